@@ -430,21 +430,34 @@ Register-bus traffic must be idle from the change of ``mode_adsl`` until
 Order at shared resources
 -------------------------
 
-==================================================== ==========================================
-Requests that meet                                   Outcome
-==================================================== ==========================================
-Tone-path read and port 0 write of one word, one cycle The read returns the written word
-Bus coefficient access and a rotation pass           The pass goes first if it started; the access waits
-                                                     until it ends. A pass waits for an access in flight
-Slip during a pass, same sign                        Joins the pass; summed multiple from its position
-Slip during a pass, opposite sign                    Joins the pass; the multiples cancel from its position
-First bin of a symbol during a pass                  Not accepted until the pass ends
-Error event in the cycle of its clearing read        The read returns the old bits, the bit is set again
-Mapper early (bank still held)                       ``map_ready`` low until the paired receive symbol ends
-Mapper late (bank incomplete at first bin)           Echo skipped for that symbol, ``ref_late`` set
-Mapper stopped                                       Later receive symbols skip echo and set ``ref_late``
-Core reset alone                                     See `Resets`_; first bin accepted once ``fft_ready`` rises
-Sample reset alone                                   See `Resets`_; no error event
-Register-bus reset alone                             Transaction dropped, core registers unchanged
-Mode change under traffic                            See `Mode change`_; no transfer is lost or repeated
-==================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A tone-path read and a port 0 write of one word in one cycle
+     - The read returns the written word
+   * - A bus coefficient access and a rotation pass
+     - A pass that has started goes first and the access waits until it ends. A pass waits for an access in flight
+   * - A slip during a pass, same sign
+     - It joins the pass, with the summed multiple from its position
+   * - A slip during a pass, opposite sign
+     - It joins the pass, and the multiples cancel from its position
+   * - The first bin of a symbol during a pass
+     - Not accepted until the pass ends
+   * - An error event in the cycle of its clearing read
+     - The read returns the old bits and the bit is set again
+   * - The mapper early (bank still held)
+     - ``map_ready`` is low until the paired receive symbol ends
+   * - The mapper late (bank incomplete at the first bin)
+     - Echo is skipped for that symbol and ``ref_late`` is set
+   * - The mapper stopped
+     - Later receive symbols skip echo and set ``ref_late``
+   * - A core reset alone
+     - See `Resets`_. The first bin is accepted once ``fft_ready`` rises
+   * - A sample reset alone
+     - See `Resets`_. No error event
+   * - A register-bus reset alone
+     - The transaction is dropped and core registers are unchanged
+   * - A mode change under traffic
+     - See `Mode change`_. No transfer is lost or repeated
