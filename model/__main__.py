@@ -1,0 +1,69 @@
+import argparse
+import sys
+from pathlib import Path
+
+from . import cordic, farrow, vectors
+
+ROOT = Path(__file__).resolve().parents[1]
+BUILD = ROOT / "build" / "model"
+
+
+def command_package(arguments):
+    path = ROOT / "rtl" / "farrow_coefficients_pkg.sv"
+    path.write_text(farrow.package_text("python3 -m model package"))
+    print(f"wrote {path.relative_to(ROOT)}")
+
+
+def command_coefficients(arguments):
+    print("taps  largest |C|  C width  V widths (m = 0..T-1)  A widths  row sums for m >= 1")
+    for taps in farrow.TAP_RANGE:
+        entry = farrow.report(taps)
+        print(f"{taps:4}  {entry['largest']:11}  {entry['width']:7}  {entry['v_width']}  "
+              f"{entry['a_width']}  {entry['dc_error']}")
+
+
+def command_cordic(arguments):
+    cosine_error, sine_error = cordic.error_against_rounding()
+    print(f"angle 0: {cordic.twiddle(0)}")
+    print(f"largest error against round-to-nearest: cos {abs(cosine_error).max()}, "
+          f"sin {abs(sine_error).max()} LSB; angles off by one: cos {(cosine_error != 0).sum()}, "
+          f"sin {(sine_error != 0).sum()} of 4096")
+
+
+def command_vectors(arguments):
+    for line in vectors.generate(taps=arguments.taps):
+        print(line)
+    print(f"wrote {vectors.CASES.relative_to(ROOT)}")
+
+
+def command_drift(arguments):
+    from . import drift
+    BUILD.mkdir(parents=True, exist_ok=True)
+    drift.main(arguments.passes, BUILD)
+
+
+def command_slips(arguments):
+    from . import line
+    BUILD.mkdir(parents=True, exist_ok=True)
+    line.main(BUILD)
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="python3 -m model")
+    commands = parser.add_subparsers(dest="command", required=True)
+    commands.add_parser("package").set_defaults(run=command_package)
+    commands.add_parser("coefficients").set_defaults(run=command_coefficients)
+    commands.add_parser("cordic").set_defaults(run=command_cordic)
+    generate = commands.add_parser("vectors")
+    generate.add_argument("--taps", type=int, default=6, choices=list(farrow.TAP_RANGE))
+    generate.set_defaults(run=command_vectors)
+    drift_parser = commands.add_parser("drift")
+    drift_parser.add_argument("--passes", type=int, default=100_000)
+    drift_parser.set_defaults(run=command_drift)
+    commands.add_parser("slips").set_defaults(run=command_slips)
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
