@@ -1,0 +1,162 @@
+DESIGN_TOP ?= grenfell_cdr
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+# sources: the design file's list, else the source list in rtl/
+ifndef RTL_FILES
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(shell cat rtl/files.f 2>/dev/null),$(wildcard rtl/*.sv))
+endif
+MODES := vdsl adsl shift
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+COMMON_CONSTRAINTS := $(filter-out $(MODES:%=constraints/%.sdc),$(CONSTRAINTS))
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
+SRAM_LIB := $(FLOW_DIR)/views/$(SRAM).lib
+
+# synthesis
+SYNTH_SDC := constraints/vdsl.sdc
+
+# floorplan
+UTILIZATION := 0.48
+ASPECT := 1.5
+DIE_MARGIN := 20
+MACRO_CHANNEL := 70
+MACRO_GAP := 60
+ECHO_CHANNEL := 150
+MACRO_HALO := 10
+
+# scan: registers whose clock passes one of these muxes join the chains; the
+# clock muxes' select registers, the divider and its reset run on raw clocks
+SCAN_TEST_MUXES := u_*_test_mux/u_mux
+SCAN_EXEMPT := u_core_mux/* u_smp_mux/* u_afe_div4/* u_afe_div_reset/*
+
+# power grid: two 1.6 um met4 straps every 40 um take 6 of 43 met4 tracks (14%)
+PDN_STRAP_WIDTH := 1.6
+PDN_MET4_PITCH := 40.0
+PDN_MET5_PITCH := 40.0
+
+# placement
+FLOW_SDC := constraints/vdsl.sdc
+PLACE_DENSITY := 0.55
+
+# routing layers, for the floorplan check until the router runs
+SIGNAL_LAYERS := met1 met2 met3 met4
+SUPPLY_LAYER := met5
+
+export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF SRAM_LIB
+export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
+
+STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_place
+PLACED := $(FLOW_DIR)/7_place
+
+.PHONY: synth floorplan place reports early equivalence check-floorplan check-floorplan-selftest FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(PLACED).odb
+reports: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/place_$(mode).summary.rpt)
+
+# Stages rebuild when the content of their inputs changes, not their dates:
+# each stamp holds the sums of its inputs and settings, and is rewritten only
+# when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/stamps/%: FORCE
+	$(call stamp,$($*_SETTINGS))
+
+# run-time views of the memory: no 0.04 ns slew limit on its address pins,
+# which no kit cell meets and which stops electrical repair
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(dir $@)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+$(SRAM_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# synthesis
+synth_SETTINGS = $(DESIGN_TOP) $(RTL_FILES)
+$(FLOW_DIR)/stamps/synth: $(RTL_FILES) $(SYNTH_SDC) $(COMMON_CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SRAM_LEF) $(SRAM_LIB)
+
+$(NETLIST): $(FLOW_DIR)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR)/synth.log)
+
+# floorplan
+floorplan_SETTINGS = $(UTILIZATION) $(ASPECT) $(DIE_MARGIN) $(MACRO_CHANNEL) $(MACRO_GAP) $(ECHO_CHANNEL) $(MACRO_HALO)
+$(FLOW_DIR)/stamps/floorplan: $(NETLIST) scripts/floorplan.py scripts/pins.py
+
+$(FLOW_DIR)/floorplan_data.tcl: $(FLOW_DIR)/stamps/floorplan
+	python3 scripts/floorplan.py --netlist $(NETLIST) --top $(DESIGN_TOP) \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(DIE_MARGIN) \
+	  --channel $(MACRO_CHANNEL) --gap $(MACRO_GAP) --echo-channel $(ECHO_CHANNEL) --halo $(MACRO_HALO) \
+	  --tcl $@ --json $(FLOW_DIR)/floorplan.json
+	python3 scripts/pins.py --floorplan $(FLOW_DIR)/floorplan.json --tcl $(FLOW_DIR)/pins_data.tcl
+
+# layout stages, each on the one before
+LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) tools/tools.mk
+1_floorplan_INPUTS := $(NETLIST) $(FLOW_DIR)/floorplan_data.tcl
+2_scan_INPUTS := $(FLOW_DIR)/1_floorplan.odb
+3_pins_INPUTS := $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/floorplan_data.tcl
+4_clock_roots_INPUTS := $(FLOW_DIR)/3_pins.odb
+5_taps_INPUTS := $(FLOW_DIR)/4_clock_roots.odb
+6_pdn_INPUTS := $(FLOW_DIR)/5_taps.odb
+7_place_INPUTS := $(FLOW_DIR)/6_pdn.odb
+2_scan_SETTINGS = $(SCAN_TEST_MUXES)
+5_taps_SETTINGS = $(MACRO_HALO)
+6_pdn_SETTINGS = $(PDN_STRAP_WIDTH) $(PDN_MET4_PITCH) $(PDN_MET5_PITCH)
+7_place_SETTINGS = $(PLACE_DENSITY)
+
+define layout_rules
+$(FLOW_DIR)/stamps/$(1): $$($(1)_INPUTS) $(LAYOUT_COMMON) flow/$(2).tcl
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$$(call layout_stage,flow/$(2).tcl,$(FLOW_DIR)/logs/$(1).log)
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout_rules,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
+
+# reports per mode at the slow corner
+$(FLOW_DIR)/stamps/reports: $(PLACED).odb flow/reports.tcl $(CONSTRAINTS) $(LAYOUT_COMMON)
+$(FLOW_DIR)/reports/place_%.summary.rpt: $(FLOW_DIR)/stamps/reports
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	MODE=$* $(call layout_stage,flow/reports.tcl,$(FLOW_DIR)/logs/reports_$*.log)
+	@cat $@
+
+# early sign-off on the placed layout
+early: $(PLACED).odb
+	signoff run signoff/grenfell_cdr.toml --early $(PLACED).def
+
+# the placed netlist against the source
+equivalence: $(PLACED).odb
+	$(call prove_equal,$(PLACED).v,$(FLOW_DIR)/equivalence)
+
+# floorplan and scan targets held on the placed layout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --utilization $(UTILIZATION) \
+	--channel $(MACRO_CHANNEL) --gap $(MACRO_GAP) --signal-layers $(SIGNAL_LAYERS) --supply-layer $(SUPPLY_LAYER) \
+	--halo $(MACRO_HALO) --floorplan-def $(FLOW_DIR)/1_floorplan.def --scan-exempt $(foreach pattern,$(SCAN_EXEMPT),'$(pattern)')
+
+check-floorplan: $(PLACED).odb
+	$(CHECK_FLOORPLAN) --def $(PLACED).def
+
+# The check must reject a copy of the placed layout with one macro turned R90.
+check-floorplan-selftest: $(PLACED).odb
+	sed -E '/^ *- u_echo /s/\) (N|FS) ;/) W ;/' $(PLACED).def > $(FLOW_DIR)/turned.def
+	if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/turned.def > $(FLOW_DIR)/turned.log 2>&1; then \
+	  echo "floorplan check passed a turned macro"; false; fi
+	grep -i "orient" $(FLOW_DIR)/turned.log

@@ -1,0 +1,133 @@
+include = "signoff/grenfell_cdr.limits.toml"
+design = "design.json"
+
+# aclk is half the core clock with rising edges aligned, so its paths to and
+# from the core are timed, not synchronized
+related_clocks = [["aclk", "clk_v"], ["aclk", "clk_a"]]
+
+[files]
+synth = "build/synth/grenfell_cdr.v"
+def = "build/flow/7_place.def"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# modes
+[[mode]]
+name = "vdsl"
+sdc = ["constraints/vdsl.sdc"]
+
+[[mode]]
+name = "adsl"
+sdc = ["constraints/adsl.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The tester drives inputs 2 to 4 ns after its scan_clk edge and strobes
+# outputs 8 ns before the next one.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*", "fft_*", "rxs_*", "map_*", "ifft_*", "eq_*", "adc_*", "dac_*",
+        "s_axi_*", "irq", "core_rst_n", "afe_rst_n", "aresetn"]
+modes = ["shift"]
+input_ns = [2.0, 4.0]
+output_ns = [0.0, 8.0]
+
+# The memories' address and mask pins carry a 0.04 ns slew limit that no kit
+# cell meets; they are held to the constraints' 1.5 ns instead.
+[[timing.macro_pin]]
+name = ["u_feq*/addr0*", "u_feq*/addr1*", "u_feq*/wmask0*",
+        "u_echo/addr0*", "u_echo/addr1*", "u_echo/wmask0*",
+        "u_txref*/addr0*", "u_txref*/addr1*", "u_txref*/wmask0*"]
+reason = "typical-only memory view with a 0.04 ns input slew limit, above its characterized range of no kit driver"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "afe_rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds the resets inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "afe_rst_n", "aresetn"]
+reason = "each domain's reset is asserted asynchronously and released through a reset synchronizer on that domain's clock"
+
+# In shift the strobe register runs on scan_clk while the divider and the
+# sample mux keep the raw afe_clk; no converter runs then.
+[[crossing]]
+scheme = "other"
+from = ["u_afe_div4.count_q", "u_smp_mux.enable0_q"]
+to = ["u_dac_strobe.strobe_q"]
+modes = ["shift"]
+reason = "scan shift only: the strobe register leaves the converter clock for the tester's while the divider and the sample mux keep it, and the strobe is not used"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_adsl"]
+gated_by = ["u_mode_switch.follow_q", "u_mode_switch.select_q", "u_core_mux.enable0_q", "u_core_mux.enable1_q",
+            "u_smp_mux.enable0_q", "u_smp_mux.enable1_q"]
+reason = "mode request from the chip clock controller, asynchronous and quasi-static; until the first mode is taken after reset the muxes' select follows the port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_switch.follow_q", "u_mode_switch.select_q"]
+gated_by = ["mode_adsl", "u_mode_switch.follow_q", "u_core_mux.enable0_q", "u_core_mux.enable1_q",
+            "u_smp_mux.enable0_q", "u_smp_mux.enable1_q"]
+reason = "clock mux select from the core into each side's two-flop synchronizer on that side's falling edge, beside the other side's enable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_mux.enable0_q", "u_core_mux.enable1_q", "u_smp_mux.enable0_q", "u_smp_mux.enable1_q"]
+gated_by = ["mode_adsl", "u_mode_switch.follow_q", "u_mode_switch.select_q"]
+reason = "each mux enable enters the other side's select synchronizer and the mode switch's synchronizer in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray_q", "u_rx_fifo.read_gray_q", "u_tx_fifo.write_gray_q", "u_tx_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.edge_toggle_q", "u_tx_fifo.edge_toggle_q"]
+reason = "toggle on every sample-clock edge, counted in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.u_event_sync.request_q", "u_rx_fifo.u_event_sync.acknowledge_q",
+        "u_tx_fifo.u_event_sync.request_q", "u_tx_fifo.u_event_sync.acknowledge_q"]
+reason = "request and acknowledge of the error-event handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.control_q[0]"]
+reason = "FIFO latency setting, static while the converter runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_afe_div_reset.sync_q", "u_rx_fifo.u_event_sync.dst_alive_q", "u_tx_fifo.u_event_sync.dst_alive_q"]
+reason = "reset state of one domain, read by the other through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.memory_q", "u_tx_fifo.memory_q"]
+to = ["u_rx_fifo.read_data_q", "u_tx_fifo.read_data_q"]
+reason = "FIFO words, read only at an address that the synchronized write pointer has passed"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the source ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the scan inputs are read once the layout stitches the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the scan outputs stay low until the layout stitches the chains"
