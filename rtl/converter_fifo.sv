@@ -1,0 +1,334 @@
+module converter_fifo #(
+  parameter bit DIRECTION = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        smp_clk,
+  input  logic        smp_rst_n,
+  input  logic        min_latency,
+
+  input  logic        wr_valid,
+  input  logic [15:0] wr_data,
+
+  output logic        rd_valid,
+  input  logic        rd_ready,
+  output logic [15:0] rd_data,
+
+  output logic        pull,
+  input  logic        pull_taken,
+
+  output logic        started,
+  output logic        overflow,
+  output logic        underflow
+);
+
+  localparam bit RECEIVE       = 1'b0;
+  localparam int ELASTIC_LEVEL = 8;
+  localparam int MINIMUM_LEVEL = 2;
+  localparam int SYNC_SLACK    = 2;
+
+  function automatic logic [4:0] binary_to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // ends of the queue
+  logic write_clk;
+  logic write_rst_n;
+  logic read_clk;
+  logic read_rst_n;
+
+  assign write_clk   = (DIRECTION == RECEIVE) ? smp_clk : clk;
+  assign write_rst_n = (DIRECTION == RECEIVE) ? smp_rst_n : rst_n;
+  assign read_clk    = (DIRECTION == RECEIVE) ? clk : smp_clk;
+  assign read_rst_n  = (DIRECTION == RECEIVE) ? rst_n : smp_rst_n;
+
+  // sample-clock edges seen in the core
+  logic edge_toggle_q;
+  logic edge_toggle_seen;
+  logic edge_seen_q;
+  logic core_turn;
+
+  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      edge_toggle_q <= 1'b0;
+    end else begin
+      edge_toggle_q <= !edge_toggle_q;
+    end
+  end
+
+  sync_bit u_edge_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (edge_toggle_q),
+    .q     (edge_toggle_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_seen_q <= 1'b0;
+    end else begin
+      edge_seen_q <= edge_toggle_seen;
+    end
+  end
+
+  assign core_turn = edge_toggle_seen ^ edge_seen_q;
+
+  // storage
+  logic [15:0] memory_q [16];
+  logic [4:0]  write_ptr_q;
+  logic        write_accept;
+
+  always_ff @(posedge write_clk) begin
+    if (write_accept) begin
+      memory_q[write_ptr_q[3:0]] <= wr_data;
+    end
+  end
+
+  // pointers across
+  // Pointers are cleared with the reset of their own end, which the caller also
+  // raises for a reset of the other end. A clear at a clock edge would leave a stale
+  // pointer wherever that reset stops this end's clock.
+  logic [4:0] write_gray_q;
+  logic [4:0] write_gray_seen;
+  logic [4:0] read_ptr_q;
+  logic [4:0] read_gray_q;
+  logic [4:0] read_gray_seen;
+
+  for (genvar i = 0; i < 5; i++) begin : g_pointer_sync
+    sync_bit u_write_gray_sync (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (write_gray_q[i]),
+      .q     (write_gray_seen[i])
+    );
+
+    sync_bit u_read_gray_sync (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (read_gray_q[i]),
+      .q     (read_gray_seen[i])
+    );
+  end
+
+  // write end
+  // The read pointer is decoded into a register, which only makes the write end
+  // see the queue one cycle fuller.
+  logic [4:0] read_ptr_seen_q;
+  logic [4:0] write_ptr_next;
+  logic [4:0] write_fill;
+  logic       full;
+  logic       write_drop;
+
+  assign write_fill     = write_ptr_q - read_ptr_seen_q;
+  assign full           = write_fill == 5'd16;
+  assign write_accept   = wr_valid && !full;
+  assign write_drop     = wr_valid && full;
+  assign write_ptr_next = write_ptr_q + 5'd1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_ptr_q     <= 5'd0;
+      write_gray_q    <= 5'd0;
+      read_ptr_seen_q <= 5'd0;
+    end else begin
+      read_ptr_seen_q <= gray_to_binary(read_gray_seen);
+      if (write_accept) begin
+        write_ptr_q  <= write_ptr_next;
+        write_gray_q <= binary_to_gray(write_ptr_next);
+      end
+    end
+  end
+
+  // read end
+  logic       read_min_latency;
+  logic [4:0] read_level;
+  logic [4:0] write_ptr_seen;
+  logic [4:0] read_fill;
+  logic [4:0] read_ptr_next;
+  logic       read_turn;
+  logic [3:0] pending_q;
+  logic       read_started_q;
+  logic       read_valid_q;
+  logic [15:0] read_data_q;
+  logic       serve;
+  logic       take;
+  logic       miss;
+
+  if (DIRECTION == RECEIVE) begin : g_core_level
+    assign read_min_latency = min_latency;
+  end else begin : g_sample_level
+    sync_bit u_min_latency_sync (
+      .clk   (smp_clk),
+      .rst_n (smp_rst_n),
+      .d     (min_latency),
+      .q     (read_min_latency)
+    );
+  end
+
+  assign read_level     = read_min_latency ? 5'(MINIMUM_LEVEL) : 5'(ELASTIC_LEVEL);
+  assign write_ptr_seen = gray_to_binary(write_gray_seen);
+  assign read_fill      = write_ptr_seen - read_ptr_q;
+  assign read_ptr_next  = read_ptr_q + 5'd1;
+  assign read_turn      = (DIRECTION == RECEIVE) ? core_turn : 1'b1;
+
+  // Turns that meet a full output register wait in pending_q and are served one a
+  // cycle once it drains.
+  assign serve = (read_turn || pending_q != 4'd0) && (!read_valid_q || rd_ready);
+  assign take  = serve && (read_started_q ? read_fill != 5'd0 : read_fill >= read_level);
+  assign miss  = serve && read_started_q && read_fill == 5'd0;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_ptr_q     <= 5'd0;
+      read_gray_q    <= 5'd0;
+      pending_q      <= 4'd0;
+      read_started_q <= 1'b0;
+      read_valid_q   <= 1'b0;
+    end else begin
+      if (take) begin
+        read_ptr_q  <= read_ptr_next;
+        read_gray_q <= binary_to_gray(read_ptr_next);
+      end
+
+      if (miss) begin
+        pending_q <= 4'd0;
+      end else if (read_turn && !serve && pending_q != 4'd15) begin
+        pending_q <= pending_q + 4'd1;
+      end else if (!read_turn && serve) begin
+        pending_q <= pending_q - 4'd1;
+      end
+
+      if (take) begin
+        read_started_q <= 1'b1;
+      end else if (miss) begin
+        read_started_q <= 1'b0;
+      end
+
+      if (take) begin
+        read_valid_q <= 1'b1;
+      end else if (rd_ready) begin
+        read_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (take) begin
+      read_data_q <= memory_q[read_ptr_q[3:0]];
+    end
+  end
+
+  assign rd_valid = read_valid_q;
+  assign rd_data  = read_data_q;
+
+  // events
+  logic sample_event;
+  logic core_event;
+  logic core_event_q;
+  logic crossed_event;
+
+  assign sample_event = (DIRECTION == RECEIVE) ? write_drop : miss;
+  assign core_event   = (DIRECTION == RECEIVE) ? miss : write_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_event_q <= 1'b0;
+    end else begin
+      core_event_q <= core_event;
+    end
+  end
+
+  event_sync u_event_sync (
+    .src_clk   (smp_clk),
+    .src_rst_n (smp_rst_n),
+    .src_event (sample_event),
+    .dst_clk   (clk),
+    .dst_rst_n (rst_n),
+    .dst_event (crossed_event)
+  );
+
+  assign overflow  = (DIRECTION == RECEIVE) ? crossed_event : core_event_q;
+  assign underflow = (DIRECTION == RECEIVE) ? core_event_q : crossed_event;
+
+  // pull pacing and start state of the core end
+  if (DIRECTION == RECEIVE) begin : g_receive_status
+    assign started = read_started_q;
+    assign pull    = 1'b0;
+  end else begin : g_transmit_pull
+    logic       core_started_q;
+    logic       short_q;
+    logic [4:0] outstanding_q;
+    logic [3:0] credit_q;
+    logic       pull_q;
+    logic [4:0] core_level;
+    logic [6:0] promised;
+    logic       credit_add;
+    logic [3:0] credit_next;
+
+    // Until the queue holds the level, pulls go out while the promised fill (entries,
+    // pulls in the resampler, pulls not yet taken) is short, and then one with each
+    // sample-clock edge. The promise runs two entries past the level because the
+    // reader sees a write two of its edges late, and at level 2 it would otherwise
+    // underflow on one late sample.
+    assign core_level = min_latency ? 5'(MINIMUM_LEVEL) : 5'(ELASTIC_LEVEL);
+    assign promised   = 7'(write_fill) + 7'(outstanding_q) + 7'(credit_q);
+    assign credit_add = core_started_q ? core_turn : short_q;
+
+    always_comb begin
+      credit_next = credit_q;
+      if (crossed_event) begin
+        credit_next = 4'd0;
+      end else if (credit_add && !pull_taken && credit_q != 4'd15) begin
+        credit_next = credit_q + 4'd1;
+      end else if (!credit_add && pull_taken && credit_q != 4'd0) begin
+        credit_next = credit_q - 4'd1;
+      end
+    end
+
+    // a reported underflow stops the reader, so pulls owed to it are dropped and the
+    // queue is filled again from the level
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        core_started_q <= 1'b0;
+        short_q        <= 1'b1;
+        outstanding_q  <= 5'd0;
+        credit_q       <= 4'd0;
+        pull_q         <= 1'b0;
+      end else begin
+        if (crossed_event) begin
+          core_started_q <= 1'b0;
+        end else if (write_fill >= core_level) begin
+          core_started_q <= 1'b1;
+        end
+
+        if (crossed_event) begin
+          short_q <= 1'b1;
+        end else begin
+          short_q <= promised < 7'(core_level) + 7'(SYNC_SLACK);
+        end
+
+        if (pull_taken && !wr_valid && outstanding_q != 5'd31) begin
+          outstanding_q <= outstanding_q + 5'd1;
+        end else if (!pull_taken && wr_valid && outstanding_q != 5'd0) begin
+          outstanding_q <= outstanding_q - 5'd1;
+        end
+
+        credit_q <= credit_next;
+        pull_q   <= credit_next != 4'd0;
+      end
+    end
+
+    assign started = core_started_q;
+    assign pull    = pull_q;
+  end
+
+endmodule

@@ -1,0 +1,1400 @@
+module grenfell_cdr #(
+  parameter int FARROW_TAPS = 4
+) (
+  // clocks, resets and mode
+  input  logic        clk_v,
+  input  logic        clk_a,
+  input  logic        aclk,
+  input  logic        afe_clk,
+  input  logic        scan_clk,
+  input  logic        core_rst_n,
+  input  logic        afe_rst_n,
+  input  logic        aresetn,
+  input  logic        mode_adsl,
+  output logic        mode_ack,
+
+  // test
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+
+  // received bins from the FFT
+  input  logic        fft_valid,
+  input  logic [15:0] fft_re,
+  input  logic [15:0] fft_im,
+  input  logic [10:0] fft_tone,
+  output logic        fft_ready,
+
+  // resampled receive samples to the FFT
+  output logic        rxs_valid,
+  output logic [15:0] rxs_data,
+  input  logic        rxs_ready,
+
+  // transmit tones from the mapper
+  input  logic        map_valid,
+  input  logic [31:0] map_data,
+  input  logic        map_last,
+  output logic        map_ready,
+
+  // transmit samples from the IFFT
+  input  logic        ifft_valid,
+  input  logic [15:0] ifft_data,
+  output logic        ifft_ready,
+
+  // equalized tones to the demapper
+  output logic        eq_valid,
+  output logic [31:0] eq_data,
+  output logic [10:0] eq_tone,
+  input  logic        eq_ready,
+
+  // converter
+  input  logic [15:0] adc_data,
+  output logic [15:0] dac_data,
+  output logic        dac_strobe,
+
+  // register bus
+  input  logic [15:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [15:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic        irq
+);
+
+  localparam int BANKS = 7;
+
+  // a unit's pipeline empties into its output buffer this many edges after the
+  // edge that accepts an input
+  localparam int TONE_HOLD = 7;
+  localparam int FARROW_HOLD = 2 * FARROW_TAPS;
+
+  // clocks
+  logic core_clk_mux;
+  logic core_clk;
+  logic core_clk_free;
+  logic tone_clk;
+  logic reference_clk;
+  logic rotation_clk;
+  logic rx_clk;
+  logic tx_clk;
+  logic loop_clk;
+  logic regs_clk;
+  logic [BANKS-1:0] bank_clk;
+  logic [BANKS-1:0] macro_clk;
+  logic afe_div4;
+  logic [1:0] afe_phase;
+  logic smp_clk_mux;
+  logic smp_clk;
+  logic smp_clk_free;
+  logic afe_clk_test;
+  logic afe_clk_free;
+  logic bus_clk;
+  logic bus_clk_free;
+  logic bus_gclk;
+  logic core_select;
+  logic core_active0;
+  logic core_active1;
+  logic smp_active0;
+  logic smp_active1;
+
+  // resets
+  logic core_rst_n_int;
+  logic core_rst_sync_n;
+  logic fifo_rst_in_n;
+  logic fifo_core_rst_n;
+  logic unused_fifo_core_rst_sync_n;
+  logic fifo_smp_rst_n;
+  logic unused_fifo_smp_rst_sync_n;
+  logic smp_rst_n;
+  logic smp_rst_sync_n;
+  logic afe_div_rst_n;
+  logic afe_div_rst_sync_n;
+  logic bus_rst_n;
+  logic bus_rst_sync_n;
+  logic core_running_bus;
+  logic unused_core_running_n;
+
+  // clock enables
+  logic tone_enable;
+  logic reference_enable;
+  logic rotation_enable;
+  logic rx_enable;
+  logic tx_enable;
+  logic loop_enable_clock;
+  logic regs_enable;
+  logic [BANKS-1:0] bank_enable;
+  logic [BANKS-1:0] macro_enable;
+  logic bus_enable;
+
+  // mode and hold
+  logic stream_hold;
+  logic mode;
+
+  // core clock: rate mux, test mux
+  clk_glitch_free_mux u_core_mux (
+    .clk0    (clk_v),
+    .clk1    (clk_a),
+    .rst0_n  (core_rst_n),
+    .rst1_n  (core_rst_n),
+    .select  (core_select),
+    .clk_out (core_clk_mux),
+    .active0 (core_active0),
+    .active1 (core_active1)
+  );
+
+  clk_test_mux u_core_test_mux (
+    .clk_func  (core_clk_mux),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clk)
+  );
+
+  // sample clock: divider, rate mux, test mux
+  // the divider and its reset synchronizer run on the raw converter clock, like the mux select flops
+  reset_sync u_afe_div_reset (
+    .clk        (afe_clk),
+    .rst_in_n   (afe_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (afe_div_rst_n),
+    .rst_sync_n (afe_div_rst_sync_n)
+  );
+
+  clk_div4 u_afe_div4 (
+    .clk     (afe_clk),
+    .rst_n   (afe_div_rst_n),
+    .clk_out (afe_div4),
+    .phase   (afe_phase)
+  );
+
+  clk_glitch_free_mux u_smp_mux (
+    .clk0    (afe_clk),
+    .clk1    (afe_div4),
+    .rst0_n  (afe_rst_n),
+    .rst1_n  (afe_rst_n),
+    .select  (core_select),
+    .clk_out (smp_clk_mux),
+    .active0 (smp_active0),
+    .active1 (smp_active1)
+  );
+
+  clk_test_mux u_smp_test_mux (
+    .clk_func  (smp_clk_mux),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (smp_clk)
+  );
+
+  // converter clock for the strobe register
+  clk_test_mux u_afe_test_mux (
+    .clk_func  (afe_clk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (afe_clk_test)
+  );
+
+  // register-bus clock
+  clk_test_mux u_bus_test_mux (
+    .clk_func  (aclk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (bus_clk)
+  );
+
+  // clock gates
+  // the free-running gates keep the reset synchronizers, the mode switch and the
+  // FIFO ends at the same insertion delay as the gated logic
+  clk_gate u_gate_core (
+    .clk         (core_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (core_clk_free)
+  );
+
+  clk_gate u_gate_tone (
+    .clk         (core_clk),
+    .enable      (tone_enable),
+    .test_enable (scan_en),
+    .gclk        (tone_clk)
+  );
+
+  clk_gate u_gate_ref (
+    .clk         (core_clk),
+    .enable      (reference_enable),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  clk_gate u_gate_rot (
+    .clk         (core_clk),
+    .enable      (rotation_enable),
+    .test_enable (scan_en),
+    .gclk        (rotation_clk)
+  );
+
+  clk_gate u_gate_rx (
+    .clk         (core_clk),
+    .enable      (rx_enable),
+    .test_enable (scan_en),
+    .gclk        (rx_clk)
+  );
+
+  clk_gate u_gate_tx (
+    .clk         (core_clk),
+    .enable      (tx_enable),
+    .test_enable (scan_en),
+    .gclk        (tx_clk)
+  );
+
+  clk_gate u_gate_loop (
+    .clk         (core_clk),
+    .enable      (loop_enable_clock),
+    .test_enable (scan_en),
+    .gclk        (loop_clk)
+  );
+
+  clk_gate u_gate_regs (
+    .clk         (core_clk),
+    .enable      (regs_enable),
+    .test_enable (scan_en),
+    .gclk        (regs_clk)
+  );
+
+  clk_gate u_gate_feq0 (
+    .clk         (core_clk),
+    .enable      (macro_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[0])
+  );
+
+  clk_gate u_gate_feq0_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[0])
+  );
+
+  clk_gate u_gate_feq1 (
+    .clk         (core_clk),
+    .enable      (macro_enable[1]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[1])
+  );
+
+  clk_gate u_gate_feq1_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[1]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[1])
+  );
+
+  clk_gate u_gate_feq2 (
+    .clk         (core_clk),
+    .enable      (macro_enable[2]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[2])
+  );
+
+  clk_gate u_gate_feq2_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[2]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[2])
+  );
+
+  clk_gate u_gate_feq3 (
+    .clk         (core_clk),
+    .enable      (macro_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[3])
+  );
+
+  clk_gate u_gate_feq3_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[3])
+  );
+
+  clk_gate u_gate_echo (
+    .clk         (core_clk),
+    .enable      (macro_enable[4]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[4])
+  );
+
+  clk_gate u_gate_echo_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[4]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[4])
+  );
+
+  clk_gate u_gate_txref0 (
+    .clk         (core_clk),
+    .enable      (macro_enable[5]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[5])
+  );
+
+  clk_gate u_gate_txref0_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[5]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[5])
+  );
+
+  clk_gate u_gate_txref1 (
+    .clk         (core_clk),
+    .enable      (macro_enable[6]),
+    .test_enable (scan_en),
+    .gclk        (macro_clk[6])
+  );
+
+  clk_gate u_gate_txref1_ctrl (
+    .clk         (core_clk),
+    .enable      (bank_enable[6]),
+    .test_enable (scan_en),
+    .gclk        (bank_clk[6])
+  );
+
+  // the sample domain has work at every sample-clock edge
+  clk_gate u_gate_smp (
+    .clk         (smp_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (smp_clk_free)
+  );
+
+  clk_gate u_gate_afe (
+    .clk         (afe_clk_test),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (afe_clk_free)
+  );
+
+  clk_gate u_gate_bus_reset (
+    .clk         (bus_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gclk        (bus_clk_free)
+  );
+
+  clk_gate u_gate_bus (
+    .clk         (bus_clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gclk        (bus_gclk)
+  );
+
+  // reset synchronizers
+  reset_sync u_core_reset (
+    .clk        (core_clk_free),
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_rst_n_int),
+    .rst_sync_n (core_rst_sync_n)
+  );
+
+  // the FIFO pointers need both ends cleared by a reset of either domain
+  assign fifo_rst_in_n = core_rst_n && afe_rst_n;
+
+  reset_sync u_fifo_core_reset (
+    .clk        (core_clk_free),
+    .rst_in_n   (fifo_rst_in_n),
+    .test_mode  (test_mode),
+    .rst_n      (fifo_core_rst_n),
+    .rst_sync_n (unused_fifo_core_rst_sync_n)
+  );
+
+  reset_sync u_fifo_smp_reset (
+    .clk        (smp_clk_free),
+    .rst_in_n   (fifo_rst_in_n),
+    .test_mode  (test_mode),
+    .rst_n      (fifo_smp_rst_n),
+    .rst_sync_n (unused_fifo_smp_rst_sync_n)
+  );
+
+  reset_sync u_smp_reset (
+    .clk        (smp_clk_free),
+    .rst_in_n   (afe_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (smp_rst_n),
+    .rst_sync_n (smp_rst_sync_n)
+  );
+
+  reset_sync u_bus_reset (
+    .clk        (bus_clk_free),
+    .rst_in_n   (aresetn),
+    .test_mode  (test_mode),
+    .rst_n      (bus_rst_n),
+    .rst_sync_n (bus_rst_sync_n)
+  );
+
+  // the core reset stops the core clock, so the bus watches the port itself
+  reset_sync u_core_running_sync (
+    .clk        (bus_clk_free),
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (unused_core_running_n),
+    .rst_sync_n (core_running_bus)
+  );
+
+  // mode change
+  mode_switch u_mode_switch (
+    .clk          (core_clk_free),
+    .rst_n        (core_rst_n_int),
+    .mode_adsl    (mode_adsl),
+    .smp_rst_n    (afe_div_rst_sync_n),
+    .core_active0 (core_active0),
+    .core_active1 (core_active1),
+    .smp_active0  (smp_active0),
+    .smp_active1  (smp_active1),
+    .core_select  (core_select),
+    .stream_hold  (stream_hold),
+    .mode         (mode),
+    .mode_ack     (mode_ack)
+  );
+
+  // converter registers
+  logic [15:0] adc_sample;
+  logic        adc_sample_valid;
+  logic        dac_load;
+  logic [15:0] dac_sample;
+
+  adc_capture u_adc_capture (
+    .clk          (smp_clk_free),
+    .rst_n        (smp_rst_n),
+    .adc_data     (adc_data),
+    .sample       (adc_sample),
+    .sample_valid (adc_sample_valid)
+  );
+
+  dac_launch u_dac_launch (
+    .clk        (smp_clk_free),
+    .rst_sync_n (smp_rst_sync_n),
+    .sample_in  (dac_sample),
+    .load       (dac_load),
+    .dac_data   (dac_data)
+  );
+
+  dac_strobe u_dac_strobe (
+    .clk        (afe_clk_free),
+    .rst_sync_n (afe_div_rst_sync_n),
+    .phase      (afe_phase),
+    .full_rate  (smp_active0),
+    .strobe     (dac_strobe)
+  );
+
+  // converter FIFOs
+  logic        configuration_min_latency;
+  logic        rx_fifo_valid;
+  logic        rx_fifo_ready;
+  logic [15:0] rx_fifo_data;
+  logic        rx_fifo_pull;
+  logic        rx_started;
+  logic        rx_overflow;
+  logic        rx_underflow;
+  logic        tx_fifo_valid;
+  logic [15:0] tx_fifo_data;
+  logic        tx_pull;
+  logic        tx_pull_taken;
+  logic        tx_started;
+  logic        tx_overflow;
+  logic        tx_underflow;
+
+  converter_fifo #(
+    .DIRECTION (1'b0)
+  ) u_rx_fifo (
+    .clk         (core_clk_free),
+    .rst_n       (fifo_core_rst_n),
+    .smp_clk     (smp_clk_free),
+    .smp_rst_n   (fifo_smp_rst_n),
+    .min_latency (configuration_min_latency),
+    .wr_valid    (adc_sample_valid),
+    .wr_data     (adc_sample),
+    .rd_valid    (rx_fifo_valid),
+    .rd_ready    (rx_fifo_ready),
+    .rd_data     (rx_fifo_data),
+    .pull        (rx_fifo_pull),
+    .pull_taken  (1'b0),
+    .started     (rx_started),
+    .overflow    (rx_overflow),
+    .underflow   (rx_underflow)
+  );
+
+  converter_fifo #(
+    .DIRECTION (1'b1)
+  ) u_tx_fifo (
+    .clk         (core_clk_free),
+    .rst_n       (fifo_core_rst_n),
+    .smp_clk     (smp_clk_free),
+    .smp_rst_n   (fifo_smp_rst_n),
+    .min_latency (configuration_min_latency),
+    .wr_valid    (tx_fifo_valid),
+    .wr_data     (tx_fifo_data),
+    .rd_valid    (dac_load),
+    .rd_ready    (1'b1),
+    .rd_data     (dac_sample),
+    .pull        (tx_pull),
+    .pull_taken  (tx_pull_taken),
+    .started     (tx_started),
+    .overflow    (tx_overflow),
+    .underflow   (tx_underflow)
+  );
+
+  // resamplers
+  // a sample reset empties them with the FIFOs, so no sample from before it leaves
+  logic        rx_accept;
+  logic [15:0] nco_mu;
+  logic [15:0] nco_mu_tx;
+  logic        tx_in_ready;
+  logic        tx_in_valid;
+
+  assign rx_accept = rx_fifo_valid && rx_fifo_ready;
+
+  farrow #(
+    .TAPS (FARROW_TAPS)
+  ) u_rx_farrow (
+    .clk         (rx_clk),
+    .rst_n       (fifo_core_rst_n),
+    .stream_hold (stream_hold),
+    .in_valid    (rx_fifo_valid),
+    .in_ready    (rx_fifo_ready),
+    .in_data     (rx_fifo_data),
+    .in_mu       (nco_mu),
+    .out_valid   (rxs_valid),
+    .out_ready   (rxs_ready),
+    .out_data    (rxs_data)
+  );
+
+  // the IFFT is pulled at the FIFO's pace and only when the resampler has room
+  assign ifft_ready = tx_pull && tx_in_ready;
+  assign tx_in_valid = ifft_valid && tx_pull;
+  assign tx_pull_taken = ifft_valid && ifft_ready;
+
+  farrow #(
+    .TAPS (FARROW_TAPS)
+  ) u_tx_farrow (
+    .clk         (tx_clk),
+    .rst_n       (fifo_core_rst_n),
+    .stream_hold (stream_hold),
+    .in_valid    (tx_in_valid),
+    .in_ready    (tx_in_ready),
+    .in_data     (ifft_data),
+    .in_mu       (nco_mu_tx),
+    .out_valid   (tx_fifo_valid),
+    .out_ready   (1'b1),
+    .out_data    (tx_fifo_data)
+  );
+
+  // timing loop
+  logic [31:0] nco_increment;
+  logic [31:0] nco_phase;
+  logic [31:0] loop_integral;
+  logic        nco_slip_plus;
+  logic        nco_slip_minus;
+  logic        phase_write;
+  logic [31:0] phase_write_data;
+  logic        pilot_valid;
+  logic [21:0] pilot_z_re;
+  logic [21:0] pilot_z_im;
+  logic        pilot_error_valid;
+  logic [23:0] pilot_error;
+  logic        configuration_loop_enable;
+  logic        configuration_echo_enable;
+  logic [10:0] configuration_pilot_tone;
+  logic        configuration_ref_i_negative;
+  logic        configuration_ref_q_negative;
+  logic [3:0]  configuration_kp;
+  logic [3:0]  configuration_ki;
+  logic [31:0] configuration_nominal;
+  logic [1:0]  configuration_offset;
+
+  nco u_nco (
+    .clk              (loop_clk),
+    .rst_n            (core_rst_n_int),
+    .advance          (rx_accept),
+    .increment        (nco_increment),
+    .phase_write      (phase_write),
+    .phase_write_data (phase_write_data),
+    .phase            (nco_phase),
+    .mu               (nco_mu),
+    .mu_tx            (nco_mu_tx),
+    .slip_plus        (nco_slip_plus),
+    .slip_minus       (nco_slip_minus)
+  );
+
+  pilot_detector u_pilot_detector (
+    .clk            (loop_clk),
+    .rst_n          (core_rst_n_int),
+    .pilot_valid    (pilot_valid),
+    .pilot_z_re     (pilot_z_re),
+    .pilot_z_im     (pilot_z_im),
+    .ref_i_negative (configuration_ref_i_negative),
+    .ref_q_negative (configuration_ref_q_negative),
+    .error_valid    (pilot_error_valid),
+    .error          (pilot_error)
+  );
+
+  loop_filter u_loop_filter (
+    .clk         (loop_clk),
+    .rst_n       (core_rst_n_int),
+    .error_valid (pilot_error_valid),
+    .error       (pilot_error),
+    .enable      (configuration_loop_enable),
+    .kp          (configuration_kp),
+    .ki          (configuration_ki),
+    .nominal     (configuration_nominal),
+    .increment   (nco_increment),
+    .integral    (loop_integral)
+  );
+
+  // tone path
+  logic              bin_accept;
+  logic [10:0]       bin_tone;
+  logic              bin_first;
+  logic              symbol_done;
+  logic              rx_symbol_start;
+  logic              rx_symbol_end;
+  logic              ref_read_enable;
+  logic [8:0]        ref_address;
+  logic              ref_bank;
+  logic              ref_valid;
+  logic [3:0]        tone_feq_read_enable;
+  logic [3:0][8:0]   tone_feq_read_address;
+  logic              tone_echo_read_enable;
+  logic [8:0]        tone_echo_read_address;
+  logic              pass_active;
+
+  logic [BANKS-1:0]       bank_read1_enable;
+  logic [BANKS-1:0][8:0]  bank_read1_address;
+  logic [BANKS-1:0][31:0] bank_read1_data;
+  logic [BANKS-1:0]       bank_primary_request;
+  logic [BANKS-1:0]       bank_primary_write;
+  logic [BANKS-1:0][8:0]  bank_primary_address;
+  logic [BANKS-1:0][31:0] bank_primary_write_data;
+  logic [BANKS-1:0][31:0] bank_read0_data;
+  logic [BANKS-1:0]       bank_read0_valid_primary;
+  logic [BANKS-1:0]       sram_csb0;
+  logic [BANKS-1:0]       sram_web0;
+  logic [BANKS-1:0][3:0]  sram_wmask0;
+  logic [BANKS-1:0][8:0]  sram_addr0;
+  logic [BANKS-1:0][31:0] sram_din0;
+  logic [BANKS-1:0][31:0] sram_dout0;
+  logic [BANKS-1:0]       sram_csb1;
+  logic [BANKS-1:0][8:0]  sram_addr1;
+  logic [BANKS-1:0][31:0] sram_dout1;
+
+  tone_path u_tone_path (
+    .clk               (tone_clk),
+    .rst_n             (core_rst_n_int),
+    .rst_sync_n        (core_rst_sync_n),
+    .mode              (mode),
+    .stream_hold       (stream_hold),
+    .pass_active       (pass_active),
+    .echo_enable       (configuration_echo_enable),
+    .pilot_tone        (configuration_pilot_tone),
+    .fft_valid         (fft_valid),
+    .fft_re            (fft_re),
+    .fft_im            (fft_im),
+    .fft_tone          (fft_tone),
+    .fft_ready         (fft_ready),
+    .eq_valid          (eq_valid),
+    .eq_data           (eq_data),
+    .eq_tone           (eq_tone),
+    .eq_ready          (eq_ready),
+    .bin_accept        (bin_accept),
+    .bin_tone          (bin_tone),
+    .bin_first         (bin_first),
+    .symbol_done       (symbol_done),
+    .rx_symbol_start   (rx_symbol_start),
+    .rx_symbol_end     (rx_symbol_end),
+    .ref_read_enable   (ref_read_enable),
+    .ref_address       (ref_address),
+    .ref_bank          (ref_bank),
+    .ref_valid         (ref_valid),
+    .ref_read_data0    (bank_read1_data[5]),
+    .ref_read_data1    (bank_read1_data[6]),
+    .feq_read_enable   (tone_feq_read_enable),
+    .feq_read_address  (tone_feq_read_address),
+    .feq_read_data     (bank_read1_data[3:0]),
+    .echo_read_enable  (tone_echo_read_enable),
+    .echo_read_address (tone_echo_read_address),
+    .echo_read_data    (bank_read1_data[4]),
+    .pilot_valid       (pilot_valid),
+    .pilot_z_re        (pilot_z_re),
+    .pilot_z_im        (pilot_z_im)
+  );
+
+  // transmit reference
+  logic [1:0]  reference_request;
+  logic [1:0]  reference_write;
+  logic [8:0]  reference_address;
+  logic [31:0] reference_write_data;
+  logic        ref_late;
+  logic        ref_overwritten;
+
+  tx_reference u_tx_reference (
+    .clk                (reference_clk),
+    .rst_n              (core_rst_n_int),
+    .stream_hold        (stream_hold),
+    .offset             (configuration_offset),
+    .map_valid          (map_valid),
+    .map_data           (map_data),
+    .map_last           (map_last),
+    .map_ready          (map_ready),
+    .rx_symbol_start    (rx_symbol_start),
+    .rx_symbol_end      (rx_symbol_end),
+    .ref_bank           (ref_bank),
+    .ref_valid          (ref_valid),
+    .primary_request    (reference_request),
+    .primary_write      (reference_write),
+    .primary_address    (reference_address),
+    .primary_write_data (reference_write_data),
+    .ref_late           (ref_late),
+    .ref_overwritten    (ref_overwritten)
+  );
+
+  // rotation engine
+  logic              slip_plus;
+  logic              slip_minus;
+  logic              bus_access_busy;
+  logic              rotation_busy;
+  logic [1:0]        open_slips;
+  logic              slip_overflow;
+  logic              unused_slip_accepted;
+  logic signed [1:0] slip_count_delta;
+  logic [3:0]        rotation_feq_request;
+  logic [3:0]        rotation_feq_write;
+  logic [3:0][8:0]   rotation_feq_address;
+  logic              rotation_echo_request;
+  logic              rotation_echo_write;
+  logic [8:0]        rotation_echo_address;
+  logic [31:0]       rotation_write_data;
+  logic [3:1]        rotation_read1_select;
+  logic              rotation_read1_enable;
+  logic [8:0]        rotation_read1_address;
+
+  rotation_engine u_rotation_engine (
+    .clk               (rotation_clk),
+    .rst_n             (core_rst_n_int),
+    .rst_sync_n        (core_rst_sync_n),
+    .slip_plus         (slip_plus),
+    .slip_minus        (slip_minus),
+    .mode              (mode),
+    .bin_accept        (bin_accept),
+    .bin_tone          (bin_tone),
+    .bin_first         (bin_first),
+    .symbol_done       (symbol_done),
+    .bus_access_busy   (bus_access_busy),
+    .pass_active       (pass_active),
+    .busy              (rotation_busy),
+    .open_slips        (open_slips),
+    .slip_overflow     (slip_overflow),
+    .slip_accepted     (unused_slip_accepted),
+    .slip_count_delta  (slip_count_delta),
+    .feq_request       (rotation_feq_request),
+    .feq_write         (rotation_feq_write),
+    .feq_address       (rotation_feq_address),
+    .echo_request      (rotation_echo_request),
+    .echo_write        (rotation_echo_write),
+    .echo_address      (rotation_echo_address),
+    .write_data        (rotation_write_data),
+    .feq0_read0_data   (bank_read0_data[0]),
+    .echo_read0_data   (bank_read0_data[4]),
+    .feq_read1_data    (bank_read1_data[3:1]),
+    .rot_read1_select  (rotation_read1_select),
+    .rot_read1_enable  (rotation_read1_enable),
+    .rot_read1_address (rotation_read1_address)
+  );
+
+  // coefficient and reference banks
+  // port 1 of feq1 to feq3 goes to the rotation engine only in cycles it reads there
+  always_comb begin
+    bank_read1_enable[0] = tone_feq_read_enable[0];
+    bank_read1_address[0] = tone_feq_read_address[0];
+    for (int b = 1; b < 4; b++) begin
+      bank_read1_enable[b] = rotation_read1_select[b] ? rotation_read1_enable : tone_feq_read_enable[b];
+      bank_read1_address[b] = rotation_read1_select[b] ? rotation_read1_address : tone_feq_read_address[b];
+    end
+    bank_read1_enable[4] = tone_echo_read_enable;
+    bank_read1_address[4] = tone_echo_read_address;
+    bank_read1_enable[5] = ref_read_enable;
+    bank_read1_address[5] = ref_address;
+    bank_read1_enable[6] = ref_read_enable;
+    bank_read1_address[6] = ref_address;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_primary_request[b] = rotation_feq_request[b];
+      bank_primary_write[b] = rotation_feq_write[b];
+      bank_primary_address[b] = rotation_feq_address[b];
+      bank_primary_write_data[b] = rotation_write_data;
+    end
+    bank_primary_request[4] = rotation_echo_request;
+    bank_primary_write[4] = rotation_echo_write;
+    bank_primary_address[4] = rotation_echo_address;
+    bank_primary_write_data[4] = rotation_write_data;
+    for (int b = 5; b < 7; b++) begin
+      bank_primary_request[b] = reference_request[b-5];
+      bank_primary_write[b] = reference_write[b-5];
+      bank_primary_address[b] = reference_address;
+      bank_primary_write_data[b] = reference_write_data;
+    end
+  end
+
+  // register file
+  logic                   bus_request;
+  logic                   bus_write;
+  logic [13:0]            bus_address;
+  logic [31:0]            bus_write_data;
+  logic [3:0]             bus_write_strobe;
+  logic                   bus_ack;
+  logic [1:0]             bus_response;
+  logic [31:0]            bus_read_data;
+  logic                   bus_ready;
+  logic [BANKS-1:0]       coef_request;
+  logic                   coef_write;
+  logic [8:0]             coef_address;
+  logic [31:0]            coef_write_data;
+  logic [BANKS-1:0]       coef_grant;
+  logic [BANKS-1:0]       coef_read_valid;
+  logic                   irq_request;
+  logic                   regs_active;
+
+  register_file u_register_file (
+    .clk              (regs_clk),
+    .rst_n            (core_rst_n_int),
+    .rst_sync_n       (core_rst_sync_n),
+    .bus_request      (bus_request),
+    .bus_write        (bus_write),
+    .bus_address      (bus_address),
+    .bus_write_data   (bus_write_data),
+    .bus_write_strobe (bus_write_strobe),
+    .bus_ack          (bus_ack),
+    .bus_response     (bus_response),
+    .bus_read_data    (bus_read_data),
+    .bus_ready        (bus_ready),
+    .coef_request     (coef_request),
+    .coef_write       (coef_write),
+    .coef_address     (coef_address),
+    .coef_write_data  (coef_write_data),
+    .coef_grant       (coef_grant),
+    .coef_read_valid  (coef_read_valid),
+    .coef_read_data   (bank_read0_data),
+    .bus_access_busy  (bus_access_busy),
+    .pass_active      (pass_active),
+    .fifo_min_latency (configuration_min_latency),
+    .loop_enable      (configuration_loop_enable),
+    .echo_enable      (configuration_echo_enable),
+    .pilot_tone       (configuration_pilot_tone),
+    .ref_i_negative   (configuration_ref_i_negative),
+    .ref_q_negative   (configuration_ref_q_negative),
+    .kp               (configuration_kp),
+    .ki               (configuration_ki),
+    .nco_nominal      (configuration_nominal),
+    .phase_write      (phase_write),
+    .phase_write_data (phase_write_data),
+    .reference_offset (configuration_offset),
+    .nco_slip_plus    (nco_slip_plus),
+    .nco_slip_minus   (nco_slip_minus),
+    .slip_plus        (slip_plus),
+    .slip_minus       (slip_minus),
+    .slip_count_delta (slip_count_delta),
+    .rotation_busy    (rotation_busy),
+    .open_slips       (open_slips),
+    .mode             (mode_ack),
+    .rx_started       (rx_started),
+    .tx_started       (tx_started),
+    .nco_increment    (nco_increment),
+    .nco_phase        (nco_phase),
+    .loop_integral    (loop_integral),
+    .rx_overflow      (rx_overflow),
+    .rx_underflow     (rx_underflow),
+    .tx_overflow      (tx_overflow),
+    .tx_underflow     (tx_underflow),
+    .ref_late         (ref_late),
+    .ref_overwritten  (ref_overwritten),
+    .slip_overflow    (slip_overflow),
+    .irq_request      (irq_request),
+    .active           (regs_active)
+  );
+
+  // register bus
+  logic slave_active;
+  logic irq_active;
+
+  axi_lite_slave u_axi_lite_slave (
+    .clk              (bus_gclk),
+    .rst_sync_n       (bus_rst_sync_n),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .bus_request      (bus_request),
+    .bus_write        (bus_write),
+    .bus_address      (bus_address),
+    .bus_write_data   (bus_write_data),
+    .bus_write_strobe (bus_write_strobe),
+    .bus_ack          (bus_ack),
+    .bus_response     (bus_response),
+    .bus_read_data    (bus_read_data),
+    .core_ready       (bus_ready),
+    .core_running     (core_running_bus),
+    .active           (slave_active)
+  );
+
+  irq u_irq (
+    .clk     (bus_gclk),
+    .rst_n   (bus_rst_n),
+    .request (irq_request),
+    .irq_out (irq),
+    .active  (irq_active)
+  );
+
+  coef_bank u_feq0_ctrl (
+    .clk                   (bank_clk[0]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[0]),
+    .read1_address         (bank_read1_address[0]),
+    .read1_data            (bank_read1_data[0]),
+    .primary_request       (bank_primary_request[0]),
+    .primary_write         (bank_primary_write[0]),
+    .primary_address       (bank_primary_address[0]),
+    .primary_write_data    (bank_primary_write_data[0]),
+    .secondary_request     (coef_request[0]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[0]),
+    .read0_data            (bank_read0_data[0]),
+    .read0_valid_primary   (bank_read0_valid_primary[0]),
+    .read0_valid_secondary (coef_read_valid[0]),
+    .sram_csb0             (sram_csb0[0]),
+    .sram_web0             (sram_web0[0]),
+    .sram_wmask0           (sram_wmask0[0]),
+    .sram_addr0            (sram_addr0[0]),
+    .sram_din0             (sram_din0[0]),
+    .sram_dout0            (sram_dout0[0]),
+    .sram_csb1             (sram_csb1[0]),
+    .sram_addr1            (sram_addr1[0]),
+    .sram_dout1            (sram_dout1[0])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_feq0 (
+    .clk0   (macro_clk[0]),
+    .csb0   (sram_csb0[0]),
+    .web0   (sram_web0[0]),
+    .wmask0 (sram_wmask0[0]),
+    .addr0  (sram_addr0[0]),
+    .din0   (sram_din0[0]),
+    .dout0  (sram_dout0[0]),
+    .clk1   (macro_clk[0]),
+    .csb1   (sram_csb1[0]),
+    .addr1  (sram_addr1[0]),
+    .dout1  (sram_dout1[0])
+  );
+
+  coef_bank u_feq1_ctrl (
+    .clk                   (bank_clk[1]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[1]),
+    .read1_address         (bank_read1_address[1]),
+    .read1_data            (bank_read1_data[1]),
+    .primary_request       (bank_primary_request[1]),
+    .primary_write         (bank_primary_write[1]),
+    .primary_address       (bank_primary_address[1]),
+    .primary_write_data    (bank_primary_write_data[1]),
+    .secondary_request     (coef_request[1]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[1]),
+    .read0_data            (bank_read0_data[1]),
+    .read0_valid_primary   (bank_read0_valid_primary[1]),
+    .read0_valid_secondary (coef_read_valid[1]),
+    .sram_csb0             (sram_csb0[1]),
+    .sram_web0             (sram_web0[1]),
+    .sram_wmask0           (sram_wmask0[1]),
+    .sram_addr0            (sram_addr0[1]),
+    .sram_din0             (sram_din0[1]),
+    .sram_dout0            (sram_dout0[1]),
+    .sram_csb1             (sram_csb1[1]),
+    .sram_addr1            (sram_addr1[1]),
+    .sram_dout1            (sram_dout1[1])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_feq1 (
+    .clk0   (macro_clk[1]),
+    .csb0   (sram_csb0[1]),
+    .web0   (sram_web0[1]),
+    .wmask0 (sram_wmask0[1]),
+    .addr0  (sram_addr0[1]),
+    .din0   (sram_din0[1]),
+    .dout0  (sram_dout0[1]),
+    .clk1   (macro_clk[1]),
+    .csb1   (sram_csb1[1]),
+    .addr1  (sram_addr1[1]),
+    .dout1  (sram_dout1[1])
+  );
+
+  coef_bank u_feq2_ctrl (
+    .clk                   (bank_clk[2]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[2]),
+    .read1_address         (bank_read1_address[2]),
+    .read1_data            (bank_read1_data[2]),
+    .primary_request       (bank_primary_request[2]),
+    .primary_write         (bank_primary_write[2]),
+    .primary_address       (bank_primary_address[2]),
+    .primary_write_data    (bank_primary_write_data[2]),
+    .secondary_request     (coef_request[2]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[2]),
+    .read0_data            (bank_read0_data[2]),
+    .read0_valid_primary   (bank_read0_valid_primary[2]),
+    .read0_valid_secondary (coef_read_valid[2]),
+    .sram_csb0             (sram_csb0[2]),
+    .sram_web0             (sram_web0[2]),
+    .sram_wmask0           (sram_wmask0[2]),
+    .sram_addr0            (sram_addr0[2]),
+    .sram_din0             (sram_din0[2]),
+    .sram_dout0            (sram_dout0[2]),
+    .sram_csb1             (sram_csb1[2]),
+    .sram_addr1            (sram_addr1[2]),
+    .sram_dout1            (sram_dout1[2])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_feq2 (
+    .clk0   (macro_clk[2]),
+    .csb0   (sram_csb0[2]),
+    .web0   (sram_web0[2]),
+    .wmask0 (sram_wmask0[2]),
+    .addr0  (sram_addr0[2]),
+    .din0   (sram_din0[2]),
+    .dout0  (sram_dout0[2]),
+    .clk1   (macro_clk[2]),
+    .csb1   (sram_csb1[2]),
+    .addr1  (sram_addr1[2]),
+    .dout1  (sram_dout1[2])
+  );
+
+  coef_bank u_feq3_ctrl (
+    .clk                   (bank_clk[3]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[3]),
+    .read1_address         (bank_read1_address[3]),
+    .read1_data            (bank_read1_data[3]),
+    .primary_request       (bank_primary_request[3]),
+    .primary_write         (bank_primary_write[3]),
+    .primary_address       (bank_primary_address[3]),
+    .primary_write_data    (bank_primary_write_data[3]),
+    .secondary_request     (coef_request[3]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[3]),
+    .read0_data            (bank_read0_data[3]),
+    .read0_valid_primary   (bank_read0_valid_primary[3]),
+    .read0_valid_secondary (coef_read_valid[3]),
+    .sram_csb0             (sram_csb0[3]),
+    .sram_web0             (sram_web0[3]),
+    .sram_wmask0           (sram_wmask0[3]),
+    .sram_addr0            (sram_addr0[3]),
+    .sram_din0             (sram_din0[3]),
+    .sram_dout0            (sram_dout0[3]),
+    .sram_csb1             (sram_csb1[3]),
+    .sram_addr1            (sram_addr1[3]),
+    .sram_dout1            (sram_dout1[3])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_feq3 (
+    .clk0   (macro_clk[3]),
+    .csb0   (sram_csb0[3]),
+    .web0   (sram_web0[3]),
+    .wmask0 (sram_wmask0[3]),
+    .addr0  (sram_addr0[3]),
+    .din0   (sram_din0[3]),
+    .dout0  (sram_dout0[3]),
+    .clk1   (macro_clk[3]),
+    .csb1   (sram_csb1[3]),
+    .addr1  (sram_addr1[3]),
+    .dout1  (sram_dout1[3])
+  );
+
+  coef_bank u_echo_ctrl (
+    .clk                   (bank_clk[4]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[4]),
+    .read1_address         (bank_read1_address[4]),
+    .read1_data            (bank_read1_data[4]),
+    .primary_request       (bank_primary_request[4]),
+    .primary_write         (bank_primary_write[4]),
+    .primary_address       (bank_primary_address[4]),
+    .primary_write_data    (bank_primary_write_data[4]),
+    .secondary_request     (coef_request[4]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[4]),
+    .read0_data            (bank_read0_data[4]),
+    .read0_valid_primary   (bank_read0_valid_primary[4]),
+    .read0_valid_secondary (coef_read_valid[4]),
+    .sram_csb0             (sram_csb0[4]),
+    .sram_web0             (sram_web0[4]),
+    .sram_wmask0           (sram_wmask0[4]),
+    .sram_addr0            (sram_addr0[4]),
+    .sram_din0             (sram_din0[4]),
+    .sram_dout0            (sram_dout0[4]),
+    .sram_csb1             (sram_csb1[4]),
+    .sram_addr1            (sram_addr1[4]),
+    .sram_dout1            (sram_dout1[4])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_echo (
+    .clk0   (macro_clk[4]),
+    .csb0   (sram_csb0[4]),
+    .web0   (sram_web0[4]),
+    .wmask0 (sram_wmask0[4]),
+    .addr0  (sram_addr0[4]),
+    .din0   (sram_din0[4]),
+    .dout0  (sram_dout0[4]),
+    .clk1   (macro_clk[4]),
+    .csb1   (sram_csb1[4]),
+    .addr1  (sram_addr1[4]),
+    .dout1  (sram_dout1[4])
+  );
+
+  coef_bank u_txref0_ctrl (
+    .clk                   (bank_clk[5]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[5]),
+    .read1_address         (bank_read1_address[5]),
+    .read1_data            (bank_read1_data[5]),
+    .primary_request       (bank_primary_request[5]),
+    .primary_write         (bank_primary_write[5]),
+    .primary_address       (bank_primary_address[5]),
+    .primary_write_data    (bank_primary_write_data[5]),
+    .secondary_request     (coef_request[5]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[5]),
+    .read0_data            (bank_read0_data[5]),
+    .read0_valid_primary   (bank_read0_valid_primary[5]),
+    .read0_valid_secondary (coef_read_valid[5]),
+    .sram_csb0             (sram_csb0[5]),
+    .sram_web0             (sram_web0[5]),
+    .sram_wmask0           (sram_wmask0[5]),
+    .sram_addr0            (sram_addr0[5]),
+    .sram_din0             (sram_din0[5]),
+    .sram_dout0            (sram_dout0[5]),
+    .sram_csb1             (sram_csb1[5]),
+    .sram_addr1            (sram_addr1[5]),
+    .sram_dout1            (sram_dout1[5])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_txref0 (
+    .clk0   (macro_clk[5]),
+    .csb0   (sram_csb0[5]),
+    .web0   (sram_web0[5]),
+    .wmask0 (sram_wmask0[5]),
+    .addr0  (sram_addr0[5]),
+    .din0   (sram_din0[5]),
+    .dout0  (sram_dout0[5]),
+    .clk1   (macro_clk[5]),
+    .csb1   (sram_csb1[5]),
+    .addr1  (sram_addr1[5]),
+    .dout1  (sram_dout1[5])
+  );
+
+  coef_bank u_txref1_ctrl (
+    .clk                   (bank_clk[6]),
+    .rst_sync_n            (core_rst_sync_n),
+    .read1_enable          (bank_read1_enable[6]),
+    .read1_address         (bank_read1_address[6]),
+    .read1_data            (bank_read1_data[6]),
+    .primary_request       (bank_primary_request[6]),
+    .primary_write         (bank_primary_write[6]),
+    .primary_address       (bank_primary_address[6]),
+    .primary_write_data    (bank_primary_write_data[6]),
+    .secondary_request     (coef_request[6]),
+    .secondary_write       (coef_write),
+    .secondary_address     (coef_address),
+    .secondary_write_data  (coef_write_data),
+    .secondary_grant       (coef_grant[6]),
+    .read0_data            (bank_read0_data[6]),
+    .read0_valid_primary   (bank_read0_valid_primary[6]),
+    .read0_valid_secondary (coef_read_valid[6]),
+    .sram_csb0             (sram_csb0[6]),
+    .sram_web0             (sram_web0[6]),
+    .sram_wmask0           (sram_wmask0[6]),
+    .sram_addr0            (sram_addr0[6]),
+    .sram_din0             (sram_din0[6]),
+    .sram_dout0            (sram_dout0[6]),
+    .sram_csb1             (sram_csb1[6]),
+    .sram_addr1            (sram_addr1[6]),
+    .sram_dout1            (sram_dout1[6])
+  );
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_txref1 (
+    .clk0   (macro_clk[6]),
+    .csb0   (sram_csb0[6]),
+    .web0   (sram_web0[6]),
+    .wmask0 (sram_wmask0[6]),
+    .addr0  (sram_addr0[6]),
+    .din0   (sram_din0[6]),
+    .dout0  (sram_dout0[6]),
+    .clk1   (macro_clk[6]),
+    .csb1   (sram_csb1[6]),
+    .addr1  (sram_addr1[6]),
+    .dout1  (sram_dout1[6])
+  );
+
+  // clock enables
+  // each enable covers every edge at which a register of its group can change:
+  // the unit's own inputs in the cycle, its visible pending outputs, and a hold
+  // count over its pipeline depth after the last transfer in
+  logic                   core_live_q;
+  logic                   stream_live_q;
+  logic                   stream_hold_q;
+  logic                   pass_active_q;
+  logic                   stream_hold_changed;
+  logic                   pass_active_changed;
+  logic                   tone_accept;
+  logic                   map_accept;
+  logic                   tx_accept;
+  logic [3:0]             tone_hold_q;
+  logic [4:0]             rx_hold_q;
+  logic [4:0]             tx_hold_q;
+  logic [1:0]             loop_hold_q;
+  logic [BANKS-1:0]       port0_busy_q;
+  logic [BANKS-1:0]       port1_busy_q;
+
+  assign tone_accept = fft_valid && fft_ready;
+  assign map_accept = map_valid && map_ready;
+  assign tx_accept = tx_in_valid && tx_in_ready;
+
+  always_ff @(posedge core_clk_free or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      core_live_q <= 1'b0;
+      stream_hold_q <= 1'b1;
+      pass_active_q <= 1'b0;
+      tone_hold_q <= '0;
+      rx_hold_q <= '0;
+      tx_hold_q <= '0;
+      loop_hold_q <= '0;
+    end else begin
+      core_live_q <= 1'b1;
+      stream_hold_q <= stream_hold;
+      pass_active_q <= pass_active;
+      if (tone_accept) begin
+        tone_hold_q <= 4'(TONE_HOLD);
+      end else if (tone_hold_q != '0) begin
+        tone_hold_q <= tone_hold_q - 4'd1;
+      end
+      if (rx_accept) begin
+        rx_hold_q <= 5'(FARROW_HOLD);
+      end else if (rx_hold_q != '0) begin
+        rx_hold_q <= rx_hold_q - 5'd1;
+      end
+      if (tx_accept) begin
+        tx_hold_q <= 5'(FARROW_HOLD);
+      end else if (tx_hold_q != '0) begin
+        tx_hold_q <= tx_hold_q - 5'd1;
+      end
+      if (pilot_error_valid) begin
+        loop_hold_q <= 2'd2;
+      end else if (loop_hold_q != '0) begin
+        loop_hold_q <= loop_hold_q - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk_free or negedge fifo_core_rst_n) begin
+    if (!fifo_core_rst_n) begin
+      stream_live_q <= 1'b0;
+    end else begin
+      stream_live_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk_free) begin
+    if (!core_rst_sync_n) begin
+      port0_busy_q <= '0;
+      port1_busy_q <= '0;
+    end else begin
+      port0_busy_q <= ~sram_csb0;
+      port1_busy_q <= bank_read1_enable;
+    end
+  end
+
+  assign stream_hold_changed = stream_hold != stream_hold_q;
+  assign pass_active_changed = pass_active != pass_active_q;
+
+  assign tone_enable = !core_live_q || !core_rst_sync_n || tone_accept || (tone_hold_q != '0) || eq_valid ||
+                       stream_hold_changed || pass_active_changed;
+
+  assign reference_enable = !core_live_q || map_accept || rx_symbol_start || rx_symbol_end || stream_hold_changed ||
+                            ref_late || ref_overwritten || (reference_request != '0);
+
+  // the engine follows the stream position even between passes; an accepted slip
+  // raises pass_active at the same edge, which keeps the clock for its count pulse
+  assign rotation_enable = !core_rst_sync_n || slip_plus || slip_minus || pass_active || bin_accept || slip_overflow;
+
+  assign rx_enable = !stream_live_q || rx_accept || (rx_hold_q != '0) || rxs_valid || stream_hold_changed;
+  assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;
+
+  // the loop filter also follows register writes to its nominal increment and enable
+  assign loop_enable_clock = !core_live_q || rx_accept || phase_write || nco_slip_plus || nco_slip_minus || pilot_valid ||
+                             pilot_error_valid || (loop_hold_q != '0) || bus_ack;
+
+  assign regs_enable = regs_active;
+
+  // a macro is clocked only at edges where one of its ports is selected
+  assign macro_enable = ~sram_csb0 | ~sram_csb1;
+
+  // capture and valid registers of a bank settle two edges after its pins go idle
+  assign bank_enable = bank_primary_request | coef_request | ~sram_csb0 | port0_busy_q | bank_read0_valid_primary |
+                       coef_read_valid | bank_read1_enable | port1_busy_q | {BANKS{!core_rst_sync_n}};
+
+  assign bus_enable = slave_active || irq_active || !bus_rst_sync_n;
+
+  // scan chains are stitched in the layout
+  logic unused_scan_in;
+  logic unused_rx_pull;
+
+  assign unused_scan_in = ^scan_in;
+  assign unused_rx_pull = rx_fifo_pull;
+  assign scan_out = '0;
+
+endmodule

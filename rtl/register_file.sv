@@ -1,0 +1,516 @@
+module register_file (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             rst_sync_n,
+
+  // request from the bus slave
+  input  logic             bus_request,
+  input  logic             bus_write,
+  input  logic [13:0]      bus_address,
+  input  logic [31:0]      bus_write_data,
+  input  logic [3:0]       bus_write_strobe,
+
+  // answer to the bus slave
+  output logic             bus_ack,
+  output logic [1:0]       bus_response,
+  output logic [31:0]      bus_read_data,
+  output logic             bus_ready,
+
+  // coefficient banks: feq0 to feq3, echo, txref0, txref1
+  output logic [6:0]       coef_request,
+  output logic             coef_write,
+  output logic [8:0]       coef_address,
+  output logic [31:0]      coef_write_data,
+  input  logic [6:0]       coef_grant,
+  input  logic [6:0]       coef_read_valid,
+  input  logic [6:0][31:0] coef_read_data,
+  output logic             bus_access_busy,
+  input  logic             pass_active,
+
+  // configuration
+  output logic             fifo_min_latency,
+  output logic             loop_enable,
+  output logic             echo_enable,
+  output logic [10:0]      pilot_tone,
+  output logic             ref_i_negative,
+  output logic             ref_q_negative,
+  output logic [3:0]       kp,
+  output logic [3:0]       ki,
+  output logic [31:0]      nco_nominal,
+  output logic             phase_write,
+  output logic [31:0]      phase_write_data,
+  output logic [1:0]       reference_offset,
+
+  // slips
+  input  logic             nco_slip_plus,
+  input  logic             nco_slip_minus,
+  output logic             slip_plus,
+  output logic             slip_minus,
+  input  logic signed [1:0] slip_count_delta,
+
+  // status
+  input  logic             rotation_busy,
+  input  logic [1:0]       open_slips,
+  input  logic             mode,
+  input  logic             rx_started,
+  input  logic             tx_started,
+  input  logic [31:0]      nco_increment,
+  input  logic [31:0]      nco_phase,
+  input  logic [31:0]      loop_integral,
+
+  // error events
+  input  logic             rx_overflow,
+  input  logic             rx_underflow,
+  input  logic             tx_overflow,
+  input  logic             tx_underflow,
+  input  logic             ref_late,
+  input  logic             ref_overwritten,
+  input  logic             slip_overflow,
+
+  output logic             irq_request,
+  output logic             active
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4743_4452;
+
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+  localparam logic [1:0] RESPONSE_DECERR = 2'b11;
+
+  localparam logic [3:0] ADDRESS_ID = 4'd0;
+  localparam logic [3:0] ADDRESS_CONTROL = 4'd1;
+  localparam logic [3:0] ADDRESS_ERRORS = 4'd2;
+  localparam logic [3:0] ADDRESS_STATE = 4'd3;
+  localparam logic [3:0] ADDRESS_IRQ_ENABLE = 4'd4;
+  localparam logic [3:0] ADDRESS_SLIP = 4'd5;
+  localparam logic [3:0] ADDRESS_PILOT = 4'd6;
+  localparam logic [3:0] ADDRESS_LOOP_GAIN = 4'd7;
+  localparam logic [3:0] ADDRESS_NCO_NOMINAL = 4'd8;
+  localparam logic [3:0] ADDRESS_NCO_INCREMENT = 4'd9;
+  localparam logic [3:0] ADDRESS_NCO_PHASE = 4'd10;
+  localparam logic [3:0] ADDRESS_LOOP_INTEGRAL = 4'd11;
+  localparam logic [3:0] ADDRESS_SLIP_COUNT = 4'd12;
+  localparam logic [3:0] ADDRESS_REFERENCE = 4'd13;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    CLAIM,
+    REQUEST,
+    READ_WAIT
+  } access_state_t;
+
+  function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] data,
+                                        input logic [3:0] strobe);
+    logic [31:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return result;
+  endfunction
+
+  access_state_t state_q;
+  logic [1:0]    ready_q;
+  logic          ack_q;
+  logic [1:0]    response_q;
+  logic [31:0]   read_data_q;
+  logic          access_busy_q;
+  logic          dropped_q;
+  logic [6:0]    bank_q;
+  logic [6:0]    coef_request_q;
+  logic          coef_write_q;
+  logic [8:0]    coef_address_q;
+  logic [31:0]   coef_write_data_q;
+  logic          modify_q;
+  logic          write_pending_q;
+
+  logic [2:0]    control_q;
+  logic [6:0]    errors_q;
+  logic [6:0]    irq_enable_q;
+  logic [10:0]   pilot_tone_q;
+  logic          ref_i_negative_q;
+  logic          ref_q_negative_q;
+  logic [3:0]    kp_q;
+  logic [3:0]    ki_q;
+  logic [31:0]   nco_nominal_q;
+  logic          phase_write_q;
+  logic [31:0]   phase_write_data_q;
+  logic [1:0]    reference_offset_q;
+  logic          slip_plus_pending_q;
+  logic          slip_minus_pending_q;
+  logic [31:0]   slip_count_q;
+  logic          irq_request_q;
+
+  logic          take;
+  logic          lost;
+  logic          register_space;
+  logic          register_valid;
+  logic [3:0]    register_index;
+  logic          feq_space;
+  logic          echo_space;
+  logic          reference0_space;
+  logic          reference1_space;
+  logic          reference_space;
+  logic [6:0]    bank_select;
+  logic          take_register;
+  logic          take_error;
+  logic [1:0]    error_response;
+  logic          take_window;
+  logic          window_request;
+  logic          waiting_for_pass;
+  logic          granted;
+  logic          read_arrived;
+  logic [31:0]   window_data;
+  logic [31:0]   register_data;
+  logic          write_taken;
+  logic          errors_read;
+  logic [6:0]    events;
+  logic          slip_collision;
+
+  // address decode on word addresses
+  assign register_space = bus_address[13:4] == 10'd0;
+  assign register_index = bus_address[3:0];
+  assign register_valid = register_space && (register_index <= ADDRESS_REFERENCE);
+  assign feq_space = bus_address[13:11] == 3'b010;
+  assign echo_space = bus_address[13:9] == 5'b01100;
+  assign reference0_space = bus_address[13:9] == 5'b01101;
+  assign reference1_space = bus_address[13:9] == 5'b01110;
+  assign reference_space = reference0_space || reference1_space;
+
+  always_comb begin
+    bank_select = '0;
+    if (feq_space) begin
+      bank_select[{1'b0, bus_address[10:9]}] = 1'b1;
+    end
+    bank_select[4] = echo_space;
+    bank_select[5] = reference0_space;
+    bank_select[6] = reference1_space;
+  end
+
+  // a request is taken once, and only with the acknowledge of the previous one low
+  // the core reset stops the clock before rst_sync_n reaches these registers, so
+  // the first edge after the restart must not take a request on stale state
+  assign take = (state_q == IDLE) && bus_request && !ack_q && ready_q[1] && rst_n;
+  assign take_register = take && register_valid;
+  assign take_error = take && !register_valid && ((bank_select == '0) || (reference_space && bus_write));
+  assign error_response = (bank_select == '0) ? RESPONSE_DECERR : RESPONSE_SLVERR;
+  assign window_request = (bank_select != '0) && !(reference_space && bus_write);
+  assign take_window = take && window_request && !pass_active;
+  assign waiting_for_pass = (state_q == IDLE) && bus_request && !ack_q && window_request && pass_active;
+  assign write_taken = take_register && bus_write;
+  assign errors_read = take_register && !bus_write && (register_index == ADDRESS_ERRORS);
+
+  // the slave's request fell: the access ends without an acknowledge
+  assign lost = dropped_q || !bus_request;
+
+  assign granted = |(coef_grant & coef_request_q);
+  assign read_arrived = |(coef_read_valid & bank_q);
+
+  always_comb begin
+    window_data = '0;
+    for (int b = 0; b < 7; b++) begin
+      if (bank_q[b]) begin
+        window_data = coef_read_data[b];
+      end
+    end
+  end
+
+  // register read data
+  always_comb begin
+    register_data = '0;
+    case (register_index)
+      ADDRESS_ID: register_data = ID_VALUE;
+      ADDRESS_CONTROL: register_data[2:0] = control_q;
+      ADDRESS_ERRORS: register_data[6:0] = errors_q;
+      ADDRESS_STATE: begin
+        register_data[0] = rotation_busy || slip_plus_pending_q || slip_minus_pending_q;
+        register_data[2:1] = open_slips;
+        register_data[4] = mode;
+        register_data[5] = rx_started;
+        register_data[6] = tx_started;
+      end
+      ADDRESS_IRQ_ENABLE: register_data[6:0] = irq_enable_q;
+      ADDRESS_PILOT: begin
+        register_data[10:0] = pilot_tone_q;
+        register_data[16] = ref_i_negative_q;
+        register_data[17] = ref_q_negative_q;
+      end
+      ADDRESS_LOOP_GAIN: begin
+        register_data[3:0] = kp_q;
+        register_data[11:8] = ki_q;
+      end
+      ADDRESS_NCO_NOMINAL: register_data = nco_nominal_q;
+      ADDRESS_NCO_INCREMENT: register_data = nco_increment;
+      ADDRESS_NCO_PHASE: register_data = nco_phase;
+      ADDRESS_LOOP_INTEGRAL: register_data = loop_integral;
+      ADDRESS_SLIP_COUNT: register_data = slip_count_q;
+      ADDRESS_REFERENCE: register_data[1:0] = reference_offset_q;
+      default: register_data = '0;
+    endcase
+  end
+
+  // service handshake
+  // ready stays low for two cycles after a reset, so the slave sees it low at
+  // one of its own edges and gives up a request that the reset dropped
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ready_q <= '0;
+    end else begin
+      ready_q <= {ready_q[0], 1'b1};
+    end
+  end
+
+  // coefficient access
+  // a claim made at the edge where pass_active rose is given back, so the pass
+  // that the rotation engine has begun to start goes first and waits for nothing
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      state_q <= IDLE;
+      ack_q <= 1'b0;
+      response_q <= RESPONSE_OKAY;
+      read_data_q <= '0;
+      access_busy_q <= 1'b0;
+      dropped_q <= 1'b0;
+      bank_q <= '0;
+      coef_request_q <= '0;
+      coef_write_q <= 1'b0;
+      coef_address_q <= '0;
+      coef_write_data_q <= '0;
+      modify_q <= 1'b0;
+      write_pending_q <= 1'b0;
+    end else begin
+      if (ack_q && !bus_request) begin
+        ack_q <= 1'b0;
+      end
+      if (state_q != IDLE && !bus_request) begin
+        dropped_q <= 1'b1;
+      end
+
+      case (state_q)
+        IDLE: begin
+          dropped_q <= 1'b0;
+          if (take_register) begin
+            ack_q <= 1'b1;
+            response_q <= RESPONSE_OKAY;
+            read_data_q <= bus_write ? '0 : register_data;
+          end else if (take_error) begin
+            ack_q <= 1'b1;
+            response_q <= error_response;
+            read_data_q <= '0;
+          end else if (take_window) begin
+            state_q <= CLAIM;
+            access_busy_q <= 1'b1;
+            bank_q <= bank_select;
+            coef_address_q <= bus_address[8:0];
+            coef_write_data_q <= bus_write_data;
+            write_pending_q <= bus_write;
+            modify_q <= bus_write && (bus_write_strobe != 4'b1111);
+          end
+        end
+
+        CLAIM: begin
+          if (!bus_request || pass_active) begin
+            state_q <= IDLE;
+            access_busy_q <= 1'b0;
+          end else begin
+            state_q <= REQUEST;
+            coef_request_q <= bank_q;
+            coef_write_q <= write_pending_q && !modify_q;
+          end
+        end
+
+        REQUEST: begin
+          if (granted) begin
+            coef_request_q <= '0;
+            if (coef_write_q) begin
+              state_q <= IDLE;
+              access_busy_q <= 1'b0;
+              if (!lost) begin
+                ack_q <= 1'b1;
+                response_q <= RESPONSE_OKAY;
+                read_data_q <= '0;
+              end
+            end else begin
+              state_q <= READ_WAIT;
+            end
+          end else if (!bus_request) begin
+            coef_request_q <= '0;
+            state_q <= IDLE;
+            access_busy_q <= 1'b0;
+          end
+        end
+
+        READ_WAIT: begin
+          if (read_arrived) begin
+            if (modify_q && !lost) begin
+              state_q <= REQUEST;
+              modify_q <= 1'b0;
+              coef_request_q <= bank_q;
+              coef_write_q <= 1'b1;
+              coef_write_data_q <= merge(window_data, coef_write_data_q, bus_write_strobe);
+            end else begin
+              state_q <= IDLE;
+              access_busy_q <= 1'b0;
+              if (!lost) begin
+                ack_q <= 1'b1;
+                response_q <= RESPONSE_OKAY;
+                read_data_q <= write_pending_q ? '0 : window_data;
+              end
+            end
+          end
+        end
+
+        default: state_q <= IDLE;
+      endcase
+    end
+  end
+
+  assign bus_ack = ack_q;
+  assign bus_response = response_q;
+  assign bus_read_data = read_data_q;
+  assign bus_ready = ready_q[1];
+
+  assign coef_request = coef_request_q;
+  assign coef_write = coef_write_q;
+  assign coef_address = coef_address_q;
+  assign coef_write_data = coef_write_data_q;
+  assign bus_access_busy = access_busy_q;
+
+  // configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      control_q <= 3'b100;
+      irq_enable_q <= '0;
+      pilot_tone_q <= '0;
+      ref_i_negative_q <= 1'b0;
+      ref_q_negative_q <= 1'b0;
+      kp_q <= '0;
+      ki_q <= '0;
+      nco_nominal_q <= '0;
+      reference_offset_q <= 2'd1;
+    end else if (write_taken) begin
+      case (register_index)
+        ADDRESS_CONTROL: begin
+          if (bus_write_strobe[0]) begin
+            control_q <= bus_write_data[2:0];
+          end
+        end
+        ADDRESS_IRQ_ENABLE: begin
+          if (bus_write_strobe[0]) begin
+            irq_enable_q <= bus_write_data[6:0];
+          end
+        end
+        ADDRESS_PILOT: begin
+          if (bus_write_strobe[0]) begin
+            pilot_tone_q[7:0] <= bus_write_data[7:0];
+          end
+          if (bus_write_strobe[1]) begin
+            pilot_tone_q[10:8] <= bus_write_data[10:8];
+          end
+          if (bus_write_strobe[2]) begin
+            ref_i_negative_q <= bus_write_data[16];
+            ref_q_negative_q <= bus_write_data[17];
+          end
+        end
+        ADDRESS_LOOP_GAIN: begin
+          if (bus_write_strobe[0]) begin
+            kp_q <= bus_write_data[3:0];
+          end
+          if (bus_write_strobe[1]) begin
+            ki_q <= bus_write_data[11:8];
+          end
+        end
+        ADDRESS_NCO_NOMINAL: nco_nominal_q <= merge(nco_nominal_q, bus_write_data, bus_write_strobe);
+        ADDRESS_REFERENCE: begin
+          if (bus_write_strobe[0]) begin
+            reference_offset_q <= bus_write_data[1:0];
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign fifo_min_latency = control_q[0];
+  assign loop_enable = control_q[1];
+  assign echo_enable = control_q[2];
+  assign pilot_tone = pilot_tone_q;
+  assign ref_i_negative = ref_i_negative_q;
+  assign ref_q_negative = ref_q_negative_q;
+  assign kp = kp_q;
+  assign ki = ki_q;
+  assign nco_nominal = nco_nominal_q;
+  assign reference_offset = reference_offset_q;
+
+  // phase write
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      phase_write_q <= 1'b0;
+      phase_write_data_q <= '0;
+    end else begin
+      phase_write_q <= write_taken && (register_index == ADDRESS_NCO_PHASE) && (bus_write_strobe != 4'b0000);
+      if (write_taken && (register_index == ADDRESS_NCO_PHASE)) begin
+        phase_write_data_q <= merge(nco_phase, bus_write_data, bus_write_strobe);
+      end
+    end
+  end
+
+  assign phase_write = phase_write_q;
+  assign phase_write_data = phase_write_data_q;
+
+  // commanded slips
+  // a command that meets an nco slip of the same sign waits one cycle, so that
+  // the rotation engine sees both
+  assign slip_collision = (slip_plus_pending_q && nco_slip_plus) || (slip_minus_pending_q && nco_slip_minus);
+  assign slip_plus = nco_slip_plus || (slip_plus_pending_q && !slip_collision);
+  assign slip_minus = nco_slip_minus || (slip_minus_pending_q && !slip_collision);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slip_plus_pending_q <= 1'b0;
+      slip_minus_pending_q <= 1'b0;
+    end else begin
+      if (!slip_collision) begin
+        slip_plus_pending_q <= 1'b0;
+        slip_minus_pending_q <= 1'b0;
+      end
+      if (write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0]) begin
+        if (bus_write_data[0]) begin
+          slip_plus_pending_q <= 1'b1;
+        end
+        if (bus_write_data[1]) begin
+          slip_minus_pending_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slip_count_q <= '0;
+    end else begin
+      slip_count_q <= slip_count_q + 32'(slip_count_delta);
+    end
+  end
+
+  // error bits
+  // an event in the cycle of the clearing read sets its bit again
+  assign events = {slip_overflow, ref_overwritten, ref_late, tx_underflow, tx_overflow, rx_underflow, rx_overflow};
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      errors_q <= '0;
+      irq_request_q <= 1'b0;
+    end else begin
+      errors_q <= (errors_read ? 7'd0 : errors_q) | events;
+      irq_request_q <= |(errors_q & irq_enable_q);
+    end
+  end
+
+  assign irq_request = irq_request_q;
+
+  // clock request for the register gate; nothing changes while an access waits for a pass
+  assign active = !rst_sync_n || !ready_q[1] || (bus_request && !waiting_for_pass) || ack_q || (state_q != IDLE) ||
+                  slip_plus_pending_q || slip_minus_pending_q || phase_write_q || (events != '0) ||
+                  (slip_count_delta != 2'sd0) || (irq_request_q != |(errors_q & irq_enable_q));
+
+endmodule

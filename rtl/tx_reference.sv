@@ -1,0 +1,163 @@
+module tx_reference #(
+  parameter int COUNT_WIDTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        stream_hold,
+  input  logic [1:0]  offset,
+
+  // transmit tones
+  input  logic        map_valid,
+  input  logic [31:0] map_data,
+  input  logic        map_last,
+  output logic        map_ready,
+
+  // receive symbols from the tone path
+  input  logic        rx_symbol_start,
+  input  logic        rx_symbol_end,
+
+  // reference bank of the current receive symbol
+  output logic        ref_bank,
+  output logic        ref_valid,
+
+  // primary ports of the two reference banks
+  output logic [1:0]  primary_request,
+  output logic [1:0]  primary_write,
+  output logic [8:0]  primary_address,
+  output logic [31:0] primary_write_data,
+
+  // events
+  output logic        ref_late,
+  output logic        ref_overwritten
+);
+
+  // transmit side
+  logic transfer;
+  logic [COUNT_WIDTH-1:0] tx_symbol_q;
+  logic [9:0] position_q;
+  logic tx_bank;
+  logic tx_start;
+  logic [COUNT_WIDTH-1:0] tx_symbol_next;
+
+  assign transfer = map_valid && map_ready;
+  assign tx_bank = tx_symbol_q[0];
+  assign tx_start = transfer && (position_q == '0);
+  assign tx_symbol_next = tx_symbol_q + COUNT_WIDTH'(transfer && map_last);
+
+  // receive side pairing
+  logic [COUNT_WIDTH-1:0] rx_symbol_q;
+  logic [1:0] rx_early_q;
+  logic [COUNT_WIDTH-1:0] needed;
+  logic paired;
+  logic needed_bank;
+  logic [1:0] complete_q;
+  logic [COUNT_WIDTH-1:0] bank_symbol_q [2];
+  logic bank_ready;
+  logic hold_active_q;
+  logic hold_bank_q;
+  logic hold_active_next;
+  logic hold_bank_next;
+
+  assign needed = rx_symbol_q - COUNT_WIDTH'(offset);
+  assign paired = rx_early_q >= offset;
+  assign needed_bank = needed[0];
+  assign bank_ready = complete_q[needed_bank] && (bank_symbol_q[needed_bank] == needed);
+
+  // distance from the needed symbol back to each bank's symbol
+  logic [1:0] behind;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [COUNT_WIDTH-1:0] distance;
+      distance = needed - bank_symbol_q[bank];
+      behind[bank] = (distance != '0) && !distance[COUNT_WIDTH-1];
+    end
+  end
+
+  // a new symbol releases the previous one; a first bin that is also the
+  // last tone ends its own symbol at once
+  always_comb begin
+    hold_active_next = hold_active_q;
+    hold_bank_next = hold_bank_q;
+    if (rx_symbol_start) begin
+      hold_active_next = paired && !rx_symbol_end;
+      hold_bank_next = needed_bank;
+    end else if (rx_symbol_end) begin
+      hold_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_symbol_q <= '0;
+      position_q <= '0;
+      rx_symbol_q <= '0;
+      rx_early_q <= '0;
+      complete_q <= '0;
+      bank_symbol_q[0] <= '0;
+      bank_symbol_q[1] <= '0;
+      hold_active_q <= 1'b0;
+      hold_bank_q <= 1'b0;
+      ref_bank <= 1'b0;
+      ref_valid <= 1'b0;
+      ref_late <= 1'b0;
+      ref_overwritten <= 1'b0;
+      map_ready <= 1'b0;
+      primary_request <= '0;
+    end else begin
+      hold_active_q <= hold_active_next;
+      hold_bank_q <= hold_bank_next;
+      map_ready <= !stream_hold && !(hold_active_next && (hold_bank_next == tx_symbol_next[0]));
+      ref_late <= rx_symbol_start && paired && !bank_ready;
+      ref_overwritten <= tx_start
+                      && ((hold_active_q && (hold_bank_q == tx_bank))
+                       || (rx_symbol_start && paired && (needed_bank == tx_bank)));
+
+      // pairing at the first bin; banks left behind the stream go stale
+      if (rx_symbol_start) begin
+        rx_symbol_q <= rx_symbol_q + 1'b1;
+        if (rx_early_q != 2'd3) begin
+          rx_early_q <= rx_early_q + 1'b1;
+        end
+        ref_bank <= needed_bank;
+        ref_valid <= paired && bank_ready;
+        if (paired) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            if (behind[bank]) begin
+              complete_q[bank] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      // mapper writes tones 0 to 511 into bank s mod 2
+      primary_request <= '0;
+      if (transfer) begin
+        if (!position_q[9]) begin
+          primary_request[tx_bank] <= 1'b1;
+          position_q <= position_q + 1'b1;
+        end
+        if (tx_start) begin
+          complete_q[tx_bank] <= 1'b0;
+          bank_symbol_q[tx_bank] <= tx_symbol_q;
+        end
+        if (map_last) begin
+          complete_q[tx_bank] <= 1'b1;
+          position_q <= '0;
+        end
+        tx_symbol_q <= tx_symbol_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && !position_q[9]) begin
+      primary_address <= position_q[8:0];
+      primary_write_data <= map_data;
+    end
+  end
+
+  assign primary_write = primary_request;
+
+endmodule
