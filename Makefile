@@ -20,7 +20,7 @@ model:
 	python3 model/test_model.py
 
 vectors:
-	python3 -m model vectors
+	python3 -m model vectors --taps 4
 	python3 -m model package
 
 bench:

@@ -189,9 +189,10 @@ is the OR of the enabled error bits, registered on ``aclk``.
 ``SLIP`` commands a slip. A write with bit 0 set commands a slip of +1, the same
 as an NCO carry. A write with bit 1 set commands a slip of -1, the same as a
 borrow. A write with both bits set commands two slips, +1 then -1. The write
-is accepted in the core cycle in which the register file takes it. The
-slip-time figure counts from that cycle to the first core cycle in which a
-read of ``STATE`` returns ``busy`` low.
+is accepted in the core cycle in which the register file takes it. ``busy``
+stays high until every open slip has completed, so the slip-time figure counts
+from the cycle that accepts the latest slip command to the first core cycle in
+which a read of ``STATE`` returns ``busy`` low.
 
 ``PILOT``
 
@@ -256,11 +257,14 @@ are the reference point's signs (+1 or -1). The error is saturated to 24 bits.
 With ``loop_enable`` set, each pilot bin updates the loop:
 
 1. ``integral = sat32(integral + (e << ki))``
-2. ``increment = nominal + sat32((e << kp) + integral)``, wrapping at 32 bits
+2. ``increment = nominal + sat32((e << kp) + integral)`` with the integral of
+   step 1, wrapping at 32 bits
 
 The new increment takes effect no more than 14 core cycles after the pilot bin
 is accepted. With ``loop_enable`` clear, the integral keeps its value and the
-increment equals ``NCO_NOMINAL``.
+increment equals ``NCO_NOMINAL``. The increment register is
+``NCO_NOMINAL`` plus the loop output at every cycle, so a write to
+``NCO_NOMINAL`` takes effect in the next cycle.
 
 The NCO is a 32-bit unsigned phase. For each receive sample n taken from the
 receive FIFO, ``phase = phase + increment`` with the increment taken as
@@ -286,8 +290,8 @@ reference for every bit. For input samples ``x[n]`` and fractional delay
 
 The receive resampler makes one output for each receive sample, with that
 sample's ``mu``. The transmit resampler makes one output for each transmit
-sample, with ``mu_tx = (2^16 - mu) mod 2^16`` of the latest receive sample, so
-it steps the opposite way. Each resampler's history starts at zero after a
+sample, with ``mu_tx = 2^16 - 1 - mu`` of the latest receive sample, so it
+steps the opposite way and the sum of the two delays stays constant. Each resampler's history starts at zero after a
 core reset.
 
 Rotation
@@ -380,9 +384,11 @@ Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a
-synchronizer on that domain's clock. Registers that drive macro pins or that
-another domain samples are cleared at a clock edge, so an assertion cannot
-change a macro access or a crossing value between edges. With ``test_mode`` high
+synchronizer on that domain's clock. Registers that drive macro pins are
+cleared at a clock edge, so an assertion cannot change a macro access between
+edges. The FIFO pointers and handshake registers are cleared by the sample and
+core resets together, so the registers that sample them are cleared at the
+same instant. With ``test_mode`` high
 the synchronizers are bypassed.
 
 =============== =================================================================
