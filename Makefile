@@ -15,6 +15,7 @@ help:
 	@echo "make model     reference model self-test"
 	@echo "make place     synthesis through placement, one database a stage"
 	@echo "make reports   placed timing per mode at the slow corner"
+	@echo "make picture   doc/layout.png of the placed design"
 
 model:
 	python3 model/test_model.py

@@ -71,21 +71,26 @@ left to a stock tree over the 2.8 mm core.
 ================================================ ============
 Element                                          ss delay
 ================================================ ============
-Pin to root, one clkbuf_16                       0.3 ns
+Pin to root, one clkbuf_16, about 0.9 mm         0.45 ns
 Glitch-free mux output, one cell                 0.4 ns
 Test mux                                         0.45 ns
-Trunk on met3 and met4, repeaters every 0.7 to   0.8 ns
-1.0 mm, at most 1.6 mm from the root
+Trunk on met3 and met4, repeaters every 0.7 to   0.92 ns
+1.0 mm, to the farthest sink at 1.84 mm
 Clock gate at the trunk tap                      0.45 ns
 One or two leaf levels                           0.5 ns
-Total                                            2.9 ns
+Total                                            3.17 ns
 ================================================ ============
 
-The rate mux and test mux sit together at the centre of the band between the
-macro rows, fed from the ``clk_v`` and ``clk_a`` pins on the north edge above the
-nearest row gap. Every core register and macro clock pin lies within 1.6 mm of
-the root, which leaves 0.6 ns of the cap for wire that the table does not
-foresee. Skew is planned at 0.3 ns against the limit of 0.6 ns.
+The rate mux and test mux sit together in the band between the macro rows, at
+the point from which the farthest macro clock pin is nearest, fed from the
+``clk_v`` and ``clk_a`` pins on the north edge. The macros' outer clock pins
+lie 3,355 µm apart, so no root can bring every sink within 1.6 mm. The
+farthest sinks (the clock pins of ``u_feq3`` and ``u_txref0``) lie 1.84 mm
+from the root, and the farthest register 1.29 mm. The wire from the pin to the
+farthest sink is 2.75 mm wherever the root sits, so the total stays at about
+3.17 ns at 0.5 ns a millimetre, which leaves 0.33 ns of the 3.5 ns cap. Skew
+is planned at 0.3 ns against the limit of 0.6 ns. These figures are planned
+from the placed layout and are measured only once the tree is built.
 
 Modes
 -----

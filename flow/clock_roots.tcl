@@ -15,12 +15,13 @@ foreach port {clk_v clk_a aclk} {
   place_on_row [get_full_name $buffer] $x $y
 }
 
-# core root: rate mux and test mux together at the band centre, the bus test
-# mux beside them so that the aclk tree starts where the core tree does
+# Core root: the test mux, which drives the core tree, sits where the
+# floorplan puts the root, with the rate mux west of it and the bus test mux
+# east of it, so that the aclk tree starts where the core tree does.
 lassign $core_root x y
-place_on_row u_core_mux/u_out $x $y
-place_on_row u_core_test_mux/u_mux [expr {$x + 6.0}] $y
-place_on_row u_bus_test_mux/u_mux [expr {$x + 12.0}] $y
+place_on_row u_core_test_mux/u_mux $x $y
+place_on_row u_core_mux/u_out [expr {$x - 6.0}] $y
+place_on_row u_bus_test_mux/u_mux [expr {$x + 6.0}] $y
 
 # sample root: divider output, sample mux and its test mux in the west column
 lassign $sample_root x y

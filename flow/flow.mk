@@ -58,7 +58,7 @@ export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PI
 STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_place
 PLACED := $(FLOW_DIR)/7_place
 
-.PHONY: synth floorplan place reports early equivalence check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan place reports picture early equivalence check-floorplan check-floorplan-selftest FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -137,6 +137,17 @@ $(FLOW_DIR)/reports/place_%.summary.rpt: $(FLOW_DIR)/stamps/reports
 	MODE=$* $(call layout_stage,flow/reports.tcl,$(FLOW_DIR)/logs/reports_$*.log)
 	@cat $@
 
+# layout picture of the placed design, macros and cell density
+OPENROAD ?= openroad
+PICTURE := doc/layout.png
+PICTURE_WIDTH := 800
+picture: $(PICTURE)
+$(PICTURE): $(PLACED).odb scripts/picture.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	PICTURE_DEF=$(PLACED).def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/picture.log; false)
+
 # early sign-off on the placed layout
 early: $(PLACED).odb
 	signoff run signoff/grenfell_cdr.toml --early $(PLACED).def
@@ -159,4 +170,4 @@ check-floorplan-selftest: $(PLACED).odb
 	sed -E '/^ *- u_echo /s/\) (N|FS) ;/) W ;/' $(PLACED).def > $(FLOW_DIR)/turned.def
 	if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/turned.def > $(FLOW_DIR)/turned.log 2>&1; then \
 	  echo "floorplan check passed a turned macro"; false; fi
-	grep -i "orient" $(FLOW_DIR)/turned.log
+	grep "macro u_echo is placed W" $(FLOW_DIR)/turned.log

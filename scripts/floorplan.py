@@ -18,13 +18,15 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
 
 
 def read_lef(paths):
-    """Masters with their class and size, and the site and grid of the technology."""
+    """Masters with their class, size and the centre of each pin's first shape,
+    and the site and grid of the technology."""
     masters = {}
     site = None
     grid = 0.005
     for path in paths:
         block = None
         kind = None
+        pin = None
         for line in open(path):
             words = line.split()
             if not words:
@@ -32,6 +34,10 @@ def read_lef(paths):
             if words[0] in ("MACRO", "SITE") and len(words) > 1 and block is None:
                 block = words
                 kind = "CORE"
+            elif block and words[0] == "PIN" and len(words) > 1 and pin is None:
+                pin = words[1]
+            elif pin and words[0] == "END" and words[1:2] == [pin]:
+                pin = None
             elif block and words[0] == "END" and words[1:2] == block[1:2]:
                 block = None
             elif block and words[0] == "CLASS":
@@ -39,9 +45,12 @@ def read_lef(paths):
             elif block and words[0] == "SIZE":
                 width, height = float(words[1]), float(words[3])
                 if block[0] == "MACRO":
-                    masters[block[1]] = {"class": kind, "width": width, "height": height}
+                    masters[block[1]] = {"class": kind, "width": width, "height": height, "pins": {}}
                 elif kind == "CORE" and site is None:
                     site = (width, height)
+            elif pin and words[0] == "RECT" and block[1] in masters:
+                x0, y0, x1, y1 = map(float, words[1:5])
+                masters[block[1]]["pins"].setdefault(pin, ((x0 + x1) / 2, (y0 + y1) / 2))
             elif words[0] == "MANUFACTURINGGRID":
                 grid = float(words[1])
     if site is None:
@@ -99,6 +108,54 @@ def snap(value, pitch, up=False):
     return round(steps * pitch, 4)
 
 
+def pin_position(place, size, pin):
+    """A macro pin in core coordinates, for the orientations that the floorplan allows."""
+    x, y, orient = place
+    width, height = size
+    px, py = pin
+    if orient in ("MY", "R180"):
+        px = width - px
+    if orient in ("MX", "R180"):
+        py = height - py
+    return x + px, y + py
+
+
+def clock_root(sinks, core, band, obstacles, site_width, row_height):
+    """The site of a free row in the band whose worst Manhattan distance to the
+    sinks is least, with that distance, outside every obstacle box."""
+    u = [x + y for x, y in sinks]
+    v = [x - y for x, y in sinks]
+    best = None
+    row = math.ceil((band[0] - core[1]) / row_height - 1e-9)
+    while core[1] + (row + 1) * row_height <= band[1] + 1e-9:
+        y = round(core[1] + row * row_height, 4)
+        row += 1
+
+        # along a row the worst distance is max(x + a, b - x)
+        a = max(y - min(u), -y - min(v))
+        b = max(max(u) - y, max(v) + y)
+
+        free = [(core[0], core[2])]
+        for x0, y0, x1, y1 in obstacles:
+            if y0 < y + row_height and y1 > y:
+                free = [piece for left, right in free
+                        for piece in ((left, min(right, x0)), (max(left, x1), right))
+                        if piece[0] <= piece[1]]
+        for left, right in free:
+            left = core[0] + snap(left - core[0], site_width, up=True)
+            right = core[0] + snap(right - core[0], site_width)
+            if left > right:
+                continue
+            x = core[0] + round(((b - a) / 2 - core[0]) / site_width) * site_width
+            x = round(min(max(x, left), right), 4)
+            candidate = (round(max(x + a, b - x), 3), y, x)
+            if best is None or candidate < best:
+                best = candidate
+    if best is None:
+        sys.exit("floorplan: no free row in the band for the clock root")
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -113,6 +170,7 @@ def main():
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--macro-grid", type=float, nargs=2, default=[6.9, 0.8],
                         help="pitch and offset of the macro top edges")
+    parser.add_argument("--clock-pins", nargs="+", default=["clk0", "clk1"], help="clock pins of the macros")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -188,24 +246,19 @@ def main():
         for left, right in zip(columns, columns[1:]):
             blockages.append([round(left + macro_width, 3), row_y, right, round(row_y + macro_height, 3)])
 
-    # clock roots: the core root at the middle of the free band at the core's
-    # centre line, the sample root in the middle of the west column
-    centre_x = (core[0] + core[2]) / 2
-    obstacles = sorted(
-        (y, y + macro_height) for name, (x, y, _) in places.items()
-        if x - args.halo <= centre_x <= x + macro_width + args.halo
-    )
-    spans = []
-    floor = core[1]
-    for low, high in obstacles:
-        if low - args.halo > floor:
-            spans.append((floor, low - args.halo))
-        floor = max(floor, high + args.halo)
-    if core[3] > floor:
-        spans.append((floor, core[3]))
-    inner = [span for span in spans if span[0] > core[1] and span[1] < core[3]] or spans
-    low, high = max(inner, key=lambda span: span[1] - span[0])
-    core_root = [round(centre_x, 3), round((low + high) / 2, 3)]
+    # Core clock root: the row site in the band between the macro rows from
+    # which the farthest memory clock pin is nearest. The clock pins sit at
+    # opposite corners of each macro, so the outer ones, not the registers,
+    # set the longest trunk. The three root cells need 20 um beside the halo.
+    clock_pins = [pin_position(place, (macro_width, macro_height), masters[macros[name]]["pins"][pin])
+                  for name, place in sorted(places.items()) for pin in args.clock_pins]
+    band = (y_south + macro_height + args.halo, y_north - args.halo)
+    keepouts = [(x - args.halo - 20.0, y - args.halo, x + macro_width + args.halo + 20.0, y + macro_height + args.halo)
+                for x, y, _ in places.values()]
+    reach, root_y, root_x = clock_root(clock_pins, core, band, keepouts, site_width, row_height)
+    core_root = [root_x, root_y]
+
+    # sample root in the middle of the west column
     sample_root = [round(core[0] + west_column / 2, 3), round((core[1] + core[3]) / 2, 3)]
 
     # the clock pins enter above the north-row gap nearest the root
@@ -230,6 +283,7 @@ def main():
         "west_column": round(west_column, 3),
         "soft_blockages": blockages,
         "core_root": core_root,
+        "core_root_reach": reach,
         "sample_root": sample_root,
         "clock_entry": clock_entry,
         "ports": modules[args.top]["ports"],
@@ -254,7 +308,8 @@ def main():
 
     print(f"floorplan: {len(cells)} cells, {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
           f"core {core_width:.2f} x {core_height:.2f} um, utilization {floorplan['utilization']:.1%}, "
-          f"west column {west_column:.1f} um")
+          f"west column {west_column:.1f} um, core clock root at {root_x:.2f} {root_y:.2f} um, "
+          f"{reach:.0f} um from the farthest memory clock pin")
 
 
 if __name__ == "__main__":
