@@ -1,5 +1,6 @@
 module coef_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst_sync_n,
 
   // port 1 read
@@ -65,23 +66,34 @@ module coef_bank (
   assign port0_write_data = primary_request ? primary_write_data : secondary_write_data;
 
   // port 0 pin registers
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+  // The chip select is set as the reset asserts, and the other pins keep the
+  // last request, so an assertion between edges can cancel a macro access but
+  // never mix its address, write enable and data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       csb0_q <= 1'b1;
-      web0_q <= 1'b1;
-      addr0_q <= '0;
-      din0_q <= '0;
-      owner_primary_q <= 1'b0;
+    end else if (!rst_sync_n) begin
+      csb0_q <= 1'b1;
     end else begin
       csb0_q <= !port0_request;
-      web0_q <= !(port0_request && port0_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      owner_primary_q <= 1'b0;
+    end else begin
       owner_primary_q <= primary_request;
-      if (port0_request) begin
-        addr0_q <= port0_address;
-      end
-      if (port0_request && port0_write) begin
-        din0_q <= port0_write_data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port0_request) begin
+      web0_q <= !port0_write;
+      addr0_q <= port0_address;
+    end
+    if (port0_request && port0_write) begin
+      din0_q <= port0_write_data;
     end
   end
 

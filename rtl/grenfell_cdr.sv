@@ -981,6 +981,7 @@ module grenfell_cdr #(
 
   coef_bank u_feq0_ctrl (
     .clk                   (bank_clk[0]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[0]),
     .read1_address         (bank_read1_address[0]),
@@ -1024,6 +1025,7 @@ module grenfell_cdr #(
 
   coef_bank u_feq1_ctrl (
     .clk                   (bank_clk[1]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[1]),
     .read1_address         (bank_read1_address[1]),
@@ -1067,6 +1069,7 @@ module grenfell_cdr #(
 
   coef_bank u_feq2_ctrl (
     .clk                   (bank_clk[2]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[2]),
     .read1_address         (bank_read1_address[2]),
@@ -1110,6 +1113,7 @@ module grenfell_cdr #(
 
   coef_bank u_feq3_ctrl (
     .clk                   (bank_clk[3]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[3]),
     .read1_address         (bank_read1_address[3]),
@@ -1153,6 +1157,7 @@ module grenfell_cdr #(
 
   coef_bank u_echo_ctrl (
     .clk                   (bank_clk[4]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[4]),
     .read1_address         (bank_read1_address[4]),
@@ -1196,6 +1201,7 @@ module grenfell_cdr #(
 
   coef_bank u_txref0_ctrl (
     .clk                   (bank_clk[5]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[5]),
     .read1_address         (bank_read1_address[5]),
@@ -1239,6 +1245,7 @@ module grenfell_cdr #(
 
   coef_bank u_txref1_ctrl (
     .clk                   (bank_clk[6]),
+    .rst_n                 (core_rst_n_int),
     .rst_sync_n            (core_rst_sync_n),
     .read1_enable          (bank_read1_enable[6]),
     .read1_address         (bank_read1_address[6]),
