@@ -31,3 +31,28 @@ bench:
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
 test: model bench ci-flow
+
+# Cases of the second review (doc/design_review.rst). The design fails S1, S3
+# and S4, which stay listed as misses: each must fail and every other case pass.
+REVIEW_CASES := s1 s2 s3 s4 s5
+REVIEW_MISSES := s1 s3 s4
+REVIEW_DIR := build/review_cases
+
+.PHONY: review-cases
+review-cases: synth
+	$(call simulate_build,$(REVIEW_DIR),review_cases_tb,$(RTL_FILES) tb/review_cases_tb.sv)
+	@passed=0; failed=0; \
+	for c in $(REVIEW_CASES); do \
+	  timeout 300 $(REVIEW_DIR)/obj/sim +case=$$c +period_ns=12.5805 > $(REVIEW_DIR)/$$c.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(REVIEW_DIR)/$$c.log | tail -1 | cut -d' ' -f2); \
+	  case " $(REVIEW_MISSES) " in *" $$c "*) expected=FAIL;; *) expected=PASS;; esac; \
+	  if [ "$$verdict" = "$$expected" ]; then passed=$$((passed+1)); echo "$$c: $$verdict as listed"; \
+	  else failed=$$((failed+1)); echo "$$c: $$verdict, listed $$expected"; fi; \
+	done; \
+	python3 -m model review > $(REVIEW_DIR)/model.log 2>&1; model=$$?; \
+	if [ $$model -eq 1 ] && grep -Eq '^S1 .* holds ' $(REVIEW_DIR)/model.log && grep -Eq '^S3 .* holds ' $(REVIEW_DIR)/model.log \
+	   && grep -Eq '^S5 .* does not hold ' $(REVIEW_DIR)/model.log; then passed=$$((passed+1)); echo "model: S1 and S3 hold and S5 does not, as listed"; \
+	else failed=$$((failed+1)); echo "model: exit $$model, see $(REVIEW_DIR)/model.log"; fi; \
+	if python3 scripts/check_reset_structure.py > $(REVIEW_DIR)/reset_structure.log 2>&1; then passed=$$((passed+1)); echo "s6: reset structure holds"; \
+	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
+	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0

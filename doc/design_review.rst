@@ -60,7 +60,10 @@ are named by their plusargs, and scripts by their make target.
      - serious
      - Derived budget of 2.9 ns: one-cell mux output, rate and test muxes at
        the root, a scripted trunk, gates at the trunk taps, every core sink
-       within 1.6 mm of the root.
+       within 1.6 mm of the root. The placed layout cannot meet the 1.6 mm
+       rule (the outer macro clock pins are 3,355 µm apart), so the root is
+       placed where the farthest macro clock pin is nearest (1.84 mm) and the
+       budget is re-derived at 3.17 ns.
      - Insertion and skew script per domain, mode and corner after clock tree
        synthesis
    * - R7
@@ -134,15 +137,21 @@ are named by their plusargs, and scripts by their make target.
        error to about 10 dB a minute at 50 ppm.
      - serious
      - 20-bit twiddles, the drift derived per 1,000 passes and the reload
-       interval stated in the integration notes.
+       interval stated in the integration notes. The model shows that the
+       16-bit coefficient rounding dominates, which limits the reload
+       interval to 0.41 s in VDSL2 and 1.9 s in ADSL2+; open.
      - Model run of 100,000 passes of one sign in each mode
+       (``python3 -m model drift``)
    * - R15
      - A resampler that took an extra input on a carry would leave the bins
        still, and the rotation would add the step it means to cancel.
      - serious
      - The slip is a one-sample step of the output grid; the fraction wraps
-       without an extra input.
+       without an extra input. The model shows the step cancelled on symbols
+       captured after the slip but not on the symbol whose window holds it;
+       open, with S1 and S3.
      - Model run at ±50 ppm through 20 slips after lock
+       (``python3 -m model slips``)
    * - R16
      - Toggle synchronizers for sample-domain error events make a false event
        when one domain alone is reset after an odd number of events.
@@ -150,6 +159,72 @@ are named by their plusargs, and scripts by their make target.
      - Request and acknowledge handshake cleared on both sides by either
        reset.
      - Bench ``+test=fifo_errors``
+
+Second review
+-------------
+
+A second review of the plan worked six further cases through it. Each was
+then run on the design as it stood. A case that holds is a fault of the
+design; one that does not hold is already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - Id
+     - Failing case
+     - Verdict
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The resampler emits one output per converter sample, so at 50 ppm the
+       FFT window moves one sample per slip against the office's symbol and
+       leaves the 320-sample cyclic extension after about 0.36 s.
+     - holds
+     - Open. The fix is to drop or repeat the accumulated samples at a symbol
+       boundary on both paths and turn the coefficients by the same multiple,
+       an architecture change.
+     - ``make review-cases`` (``+case=s1``), ``python3 -m model review --case s1``
+   * - S2
+     - One late transmit symbol could hold its bank for good, because the bank
+       is released only once the tone path has read it.
+     - does not hold
+     - A bank is released when its paired receive symbol ends, read or
+       skipped, and the mapper is never held before reception starts.
+     - ``make review-cases`` (``+case=s2``)
+   * - S3
+     - Coefficients turn at the next symbol's first bin, although bins of
+       symbols captured before the slip are still inside the FFT; with 8,000
+       cycles of FFT latency tone 1024 is wrong by 90 degrees.
+     - holds
+     - Open. The fix is to take the sample step in the cyclic extension and
+       turn from the first symbol captured after it.
+     - ``make review-cases`` (``+case=s3``), ``python3 -m model review --case s3``
+   * - S4
+     - A pass that follows a stalled or slow stream takes longer than 3,000
+       cycles (4,064 with ``eq_ready`` low for 1,500 cycles, 8,714 at one bin
+       every four cycles).
+     - holds
+     - Open. The fix is to accept a slip only when its pass can run between
+       symbols.
+     - ``make review-cases`` (``+case=s4``)
+   * - S5
+     - Echo coefficients turned by the receive step would double the echo
+       after four slips, since the two resampler steps cancel in the echo
+       path.
+     - does not hold
+     - Echo words are written back unchanged, and the transmit fraction is
+       ``2^16 - 1 - mu``.
+     - ``make review-cases`` (``+case=s5``), ``python3 -m model review --case s5``
+   * - S6
+     - A core reset asserted between edges could clear a macro's address and
+       write enable at different times and write a wrong word; an
+       ``aresetn`` alone could clear a bus request as the core samples it.
+     - held for the macros, not for the bus
+     - The chip select is set as the reset asserts and the other macro pins
+       keep the last request, so an access is cancelled, never mixed. Bus
+       request and data registers clear only at ``aclk`` edges.
+     - ``make review-cases`` (structure check of the synthesized netlist)
 
 Two points were checked and found in order: the pin counts per edge (161 east,
 141 north, 34 west) against edges of 1.8 mm and more, and the static IR drop of

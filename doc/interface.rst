@@ -427,6 +427,10 @@ new core clocks named by mode:
 4. The stream outputs are released 8 new-clock cycles after ``mode_ack``
    changes.
 
+While ``core_rst_n`` is asserted ``mode_ack`` is low. After the release it
+equals ``mode_adsl`` within 12 cycles of the requested core clock, and the
+stream outputs stay low until then.
+
 The old clock must keep running until ``mode_ack`` has changed. PLL output A
 (``clk_v``) may stop only after ``mode_ack`` rises, and must run for at least
 64 of its cycles before ``mode_adsl`` falls. The FIFOs keep their contents.

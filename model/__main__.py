@@ -48,6 +48,11 @@ def command_slips(arguments):
     line.main(BUILD)
 
 
+def command_review(arguments):
+    from . import review
+    sys.exit(review.main(arguments.case))
+
+
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -61,6 +66,9 @@ def main():
     drift_parser.add_argument("--passes", type=int, default=100_000)
     drift_parser.set_defaults(run=command_drift)
     commands.add_parser("slips").set_defaults(run=command_slips)
+    review_parser = commands.add_parser("review")
+    review_parser.add_argument("--case", action="append", choices=["s1", "s3", "s5"])
+    review_parser.set_defaults(run=command_review)
     arguments = parser.parse_args()
     arguments.run(arguments)
 
