@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something; each links to its record. Slacks are
+at ss_100C_1v60 in ns, for vdsl / adsl / shift. Clocks are ideal before the
+tree is built.
+
+============================ ============== ========== ========================= ===== ============ ========== ===== ===================
+Record                       Stage reached  Commit     WNS                       TNS   Hold         Overflow   DRC   Area
+============================ ============== ========== ========================= ===== ============ ========== ===== ===================
+``model-r14-drift``          model          533c981    -                         -     -            -          -     -
+``model-r15-slips``          model          533c981    -                         -     -            -          -     -
+``synth-farrow-taps``        synthesis      aed1db3    -                         -     -            -          -     35,173 cells at 4 taps
+``place-t4``                 placement      0bf4abd    +0.994 / +6.346 / +3.338  0     +0.252       not run    -     50.8% of 4.95 mm²
+============================ ============== ========== ========================= ===== ============ ========== ===== ===================
