@@ -30,7 +30,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow
+test: model bench ci-flow review-cases
 
 # Cases of the second review (doc/design_review.rst). The design fails S1, S3
 # and S4, which stay listed as misses: each must fail and every other case pass.
