@@ -167,7 +167,7 @@ Bit   Field                Event
 2     ``tx_overflow``      The core wrote a sample into a full transmit FIFO
 3     ``tx_underflow``     The converter read the empty transmit FIFO
 4     ``ref_late``         The reference bank of a receive symbol was incomplete at its first bin
-5     ``ref_overwritten``  The mapper started a bank whose paired receive symbol had not ended
+5     ``ref_overwritten``  The mapper started a bank in the cycle in which its paired receive symbol started
 6     ``slip_overflow``    A slip arrived while three slips were open; it was dropped
 ===== ==================== ==================================================
 
@@ -347,11 +347,14 @@ reference X. A bank is valid for receive symbol r when it holds the whole of
 transmit symbol ``r - offset`` at r's first bin. Otherwise the echo subtraction
 is skipped for the symbol, and ``ref_late`` is set if ``r - offset >= 0``.
 
-A bank is released when its paired receive symbol ends, whether it read the
-bank or skipped it. ``map_ready`` is low while the bank that the next transmit
-tone would enter is still held by a receive symbol that has not ended. Before
-the first receive symbol starts after a core reset, no bank is held and the
-mapper is never stopped.
+A bank is held from the first bin of its paired receive symbol until that
+symbol ends, whether it read the bank or skipped it. ``map_ready`` is low while
+the bank that the next transmit tone would enter is held. Because ``map_ready``
+is registered, the mapper can still start a bank in the cycle in which the
+bank becomes held; the tones are written and ``ref_overwritten`` is set. A
+mapper that runs more than one symbol ahead of reception, as it may before the
+first receive symbol after a core reset, overwrites a bank that a later
+receive symbol needs, and that symbol reports ``ref_late``.
 
 Converter FIFOs
 ---------------
@@ -399,9 +402,11 @@ Reset           Effect of that reset alone
                 memories keep their contents; every stream ``valid`` and
                 ``ready`` is low; register-bus accesses to the core complete
                 with SLVERR
-``afe_rst_n``   Empties both FIFOs, resets the divider; ``rxs_valid`` and
-                ``ifft_ready`` stay low until both sides are out of reset and
-                the receive FIFO has restarted; no error bit is set
+``afe_rst_n``   Empties both FIFOs and resets the divider; the resamplers
+                keep their histories; ``rxs_valid`` and ``ifft_ready`` stay
+                low until both sides are out of reset and the FIFOs have
+                restarted, and the receive samples held meanwhile follow
+                then; no error bit is set
 ``aresetn``     Drops the transaction in flight; the core is untouched
 =============== =================================================================
 

@@ -1,5 +1,6 @@
 module axi_lite_slave (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst_sync_n,
 
   // register bus
@@ -79,9 +80,9 @@ module axi_lite_slave (
   assign unused_address_bits = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
   // address and data channels
-  assign ar_take = s_axi_arvalid && ar_ready_q;
-  assign aw_take = s_axi_awvalid && aw_ready_q;
-  assign w_take = s_axi_wvalid && w_ready_q;
+  assign ar_take = s_axi_arvalid && s_axi_arready;
+  assign aw_take = s_axi_awvalid && s_axi_awready;
+  assign w_take = s_axi_wvalid && s_axi_wready;
   assign aw_have = aw_held_q || aw_take;
   assign w_have = w_held_q || w_take;
 
@@ -116,6 +117,8 @@ module axi_lite_slave (
   assign idle_next = !busy_next && !bvalid_next && !rvalid_next;
 
   // channel acceptance
+  // The ready outputs are cut by the reset as it asserts, so no address or data
+  // is taken and then dropped, and rise with its release at the first edge.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ar_ready_q <= 1'b1;
@@ -195,9 +198,9 @@ module axi_lite_slave (
     end
   end
 
-  assign s_axi_awready = aw_ready_q;
-  assign s_axi_wready = w_ready_q;
-  assign s_axi_arready = ar_ready_q;
+  assign s_axi_awready = aw_ready_q && rst_n;
+  assign s_axi_wready = w_ready_q && rst_n;
+  assign s_axi_arready = ar_ready_q && rst_n;
   assign s_axi_bvalid = bvalid_q;
   assign s_axi_bresp = bresp_q;
   assign s_axi_rvalid = rvalid_q;
