@@ -1,0 +1,3225 @@
+`timescale 1ns/1ps
+
+module grenfell_cdr_tb;
+  import grenfell_cdr_tb_pkg::*;
+
+  localparam real AFE_PERIOD = 56.6123;
+  localparam real DRIVE_DELAY = 1.0;
+  localparam int EQ_LATENCY = 8;
+  localparam int MAX_VERSIONS = 24;
+  localparam int ERROR_SLACK_CYCLES = 10;
+  localparam int REFERENCE_MARGIN_CYCLES = 8;
+  localparam int MAP_READY_SLACK_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 32;
+  localparam int SLIP_LIMIT_CYCLES = 3000;
+  localparam int RESYNC_SAMPLES = 100;
+  localparam logic [1:0] ANY_RESPONSE = 2'b01;
+
+  // ports
+  logic        clk_v = 0;
+  logic        clk_a = 0;
+  logic        aclk = 0;
+  logic        afe_clk = 0;
+  logic        scan_clk = 0;
+  logic        core_rst_n = 0;
+  logic        afe_rst_n = 0;
+  logic        aresetn = 0;
+  logic        mode_adsl = 0;
+  logic        mode_ack;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  logic [7:0]  scan_out;
+  logic        fft_valid = 0;
+  logic [15:0] fft_re = 0;
+  logic [15:0] fft_im = 0;
+  logic [10:0] fft_tone = 0;
+  logic        fft_ready;
+  logic        rxs_valid;
+  logic [15:0] rxs_data;
+  logic        rxs_ready = 0;
+  logic        map_valid = 0;
+  logic [31:0] map_data = 0;
+  logic        map_last = 0;
+  logic        map_ready;
+  logic        ifft_valid = 0;
+  logic [15:0] ifft_data = 0;
+  logic        ifft_ready;
+  logic        eq_valid;
+  logic [31:0] eq_data;
+  logic [10:0] eq_tone;
+  logic        eq_ready = 0;
+  logic [15:0] adc_data;
+  logic [15:0] dac_data;
+  logic        dac_strobe;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+
+  grenfell_cdr dut (.*);
+
+  axi_lite_master u_bus (
+    .aclk    (aclk),
+    .aresetn (aresetn),
+    .awaddr  (s_axi_awaddr),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .bresp   (s_axi_bresp),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .araddr  (s_axi_araddr),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready)
+  );
+
+  converter_model u_converter (
+    .afe_clk    (afe_clk),
+    .dac_data   (dac_data),
+    .dac_strobe (dac_strobe),
+    .adc_data   (adc_data)
+  );
+
+  // clock state
+  real core_period = 12.5805;
+  real tick;
+  real afe_offset = 3.417;
+  longint unsigned tick_count = 0;
+  bit neighbour_adsl = 0;
+  bit aclk_slow = 0;
+  bit aclk_slow_request = 0;
+  bit clocks_running = 0;
+  bit follow_mode_ack = 0;
+  bit clk_v_stopped = 0;
+  longint unsigned cycle = 0;
+  realtime mode_ack_change_time = 0;
+  event cycle_event;
+
+  // failures
+  string test_name;
+  int failures = 0;
+  bit finished = 0;
+  real watchdog_ns = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40)
+      $display("BENCH FAIL %s: %s (core cycle %0d, %0.3f ns)", test_name, message, cycle, $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %s: %s (core cycle %0d, %0.3f ns)", test_name, message, cycle, $realtime);
+  endfunction
+
+  function automatic realtime core_cycles(int count);
+    return count * (neighbour_adsl ? 2.0 * core_period : core_period);
+  endfunction
+
+  function automatic realtime sample_periods(int count);
+    return count * (u_converter.adsl_pattern ? 4.0 * AFE_PERIOD : AFE_PERIOD);
+  endfunction
+
+  // bench copies of the core registers
+  logic [31:0] control_value = 32'h4;
+  int reference_offset = 1;
+  int slip_count = 0;
+  int unsigned stimulus_seed = 1;
+
+  function automatic bit echo_enabled();
+    return control_value[2];
+  endfunction
+
+  // values sampled just before each neighbour rising edge
+  logic sampled_fft_valid = 0;
+  logic sampled_fft_ready = 0;
+  logic sampled_eq_valid = 0;
+  logic sampled_eq_ready = 0;
+  logic [31:0] sampled_eq_data = 0;
+  logic [10:0] sampled_eq_tone = 0;
+  logic sampled_rxs_valid = 0;
+  logic sampled_rxs_ready = 0;
+  logic [15:0] sampled_rxs_data = 0;
+  logic sampled_map_valid = 0;
+  logic sampled_map_ready = 0;
+  logic sampled_ifft_valid = 0;
+  logic sampled_ifft_ready = 0;
+  logic sampled_mode_ack = 0;
+  logic sampled_core_rst_n = 0;
+
+  function automatic void sample_neighbours();
+    sampled_fft_valid = fft_valid;
+    sampled_fft_ready = fft_ready;
+    sampled_eq_valid = eq_valid;
+    sampled_eq_ready = eq_ready;
+    sampled_eq_data = eq_data;
+    sampled_eq_tone = eq_tone;
+    sampled_rxs_valid = rxs_valid;
+    sampled_rxs_ready = rxs_ready;
+    sampled_rxs_data = rxs_data;
+    sampled_map_valid = map_valid;
+    sampled_map_ready = map_ready;
+    sampled_ifft_valid = ifft_valid;
+    sampled_ifft_ready = ifft_ready;
+    sampled_mode_ack = mode_ack;
+    sampled_core_rst_n = core_rst_n;
+  endfunction
+
+  // coefficients, with one FEQ copy per slip so that each symbol can be matched to its own
+  logic [31:0] feq_store [MAX_VERSIONS][FEQ_TONES];
+  realtime version_low_time [MAX_VERSIONS];
+  realtime version_high_time [MAX_VERSIONS];
+  int version_count = 1;
+  bit feq_known [FEQ_TONES];
+  logic [31:0] echo_store [ECHO_TONES];
+  bit echo_known [ECHO_TONES];
+
+  function automatic int current_version();
+    return version_count - 1;
+  endfunction
+
+  function automatic void reset_versions();
+    int from;
+    from = current_version();
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[0][k] = feq_store[from][k];
+    version_count = 1;
+    version_low_time[0] = -1.0e30;
+    version_high_time[0] = -1.0e30;
+  endfunction
+
+  // symbols whose first bin comes after high_time use the new copy, before low_time the old one;
+  // a copy is made when its command is issued and its window narrowed once the bus has answered
+  function automatic int add_version(int multiple, bit adsl, realtime low_time, realtime high_time);
+    int from;
+    if (version_count >= MAX_VERSIONS) begin
+      fail("bench holds too many coefficient versions");
+      return current_version();
+    end
+    from = current_version();
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[version_count][k] = rotate(feq_store[from][k], multiple, k, adsl);
+    version_low_time[version_count] = low_time;
+    version_high_time[version_count] = high_time;
+    version_count++;
+    return version_count - 1;
+  endfunction
+
+  function automatic int add_word_version(int tone, logic [31:0] value, realtime low_time, realtime high_time);
+    int from;
+    if (version_count >= MAX_VERSIONS) begin
+      fail("bench holds too many coefficient versions");
+      return current_version();
+    end
+    from = current_version();
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[version_count][k] = feq_store[from][k];
+    feq_store[version_count][tone] = value;
+    version_low_time[version_count] = low_time;
+    version_high_time[version_count] = high_time;
+    version_count++;
+    return version_count - 1;
+  endfunction
+
+  function automatic void rotate_current(int multiple, bit adsl);
+    int now_version;
+    now_version = current_version();
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[now_version][k] = rotate(feq_store[now_version][k], multiple, k, adsl);
+  endfunction
+
+  // error events with their times, checked against each read of ERRORS
+  typedef struct {
+    realtime when;
+    bit certain;
+  } error_event_t;
+
+  error_event_t error_events [7][$];
+  bit [6:0] error_free = 0;
+
+  function automatic void note_error(int bit_index, realtime when, bit certain);
+    error_event_t entry;
+    entry.when = when;
+    entry.certain = certain;
+    error_events[bit_index].push_back(entry);
+  endfunction
+
+  function automatic void clear_error_model();
+    for (int b = 0; b < 7; b++)
+      error_events[b].delete();
+  endfunction
+
+  function automatic string error_name(int bit_index);
+    case (bit_index)
+      RX_OVERFLOW: return "rx_overflow";
+      RX_UNDERFLOW: return "rx_underflow";
+      TX_OVERFLOW: return "tx_overflow";
+      TX_UNDERFLOW: return "tx_underflow";
+      REF_LATE: return "ref_late";
+      REF_OVERWRITTEN: return "ref_overwritten";
+      default: return "slip_overflow";
+    endcase
+  endfunction
+
+  // an ERRORS read whose address was taken at accept_time and whose data came back at response_time
+  function automatic void check_errors_read(logic [31:0] value, realtime accept_time, realtime response_time);
+    realtime settle;
+    error_event_t kept [$];
+    error_event_t entry;
+    int before_certain;
+    int before_any;
+    int between;
+    settle = accept_time - core_cycles(ERROR_SLACK_CYCLES);
+    if (value[31:7] != 0)
+      fail($sformatf("ERRORS reads 0x%08h, bits above 6 set", value));
+    for (int b = 0; b < 7; b++) begin
+      before_certain = 0;
+      before_any = 0;
+      between = 0;
+      kept.delete();
+      for (int i = 0; i < error_events[b].size(); i++) begin
+        entry = error_events[b][i];
+        if (entry.when > response_time)
+          kept.push_back(entry);
+        else if (entry.when < settle) begin
+          before_any++;
+          if (entry.certain)
+            before_certain++;
+        end else
+          between++;
+      end
+      if (before_certain > 0 && !value[b])
+        fail($sformatf("ERRORS.%s reads 0 after its event", error_name(b)));
+      if (value[b] && before_any == 0 && between == 0 && !error_free[b])
+        fail($sformatf("ERRORS.%s reads 1 with no event", error_name(b)));
+
+      // an event near the clearing read shows in this read or in the next one
+      if (between > 0) begin
+        if (!value[b]) begin
+          for (int i = 0; i < error_events[b].size(); i++) begin
+            entry = error_events[b][i];
+            if (entry.when >= settle && entry.when <= response_time) begin
+              entry.when = -1.0e30;
+              kept.push_back(entry);
+            end
+          end
+        end else if (before_any > 0 || between > 1) begin
+          entry.when = -1.0e30;
+          entry.certain = 0;
+          kept.push_back(entry);
+        end
+      end
+      error_events[b] = kept;
+    end
+  endfunction
+
+  // transmit symbols as the mapper wrote them
+  typedef struct {
+    realtime first_time;
+    realtime tone511_time;
+    realtime last_time;
+    bit has511;
+    bit done;
+    int tones;
+  } tx_symbol_t;
+
+  tx_symbol_t tx_symbols [$];
+  logic [31:0] tx_words [int];
+  int map_tone = 0;
+  realtime map_last_time = -1.0e30;
+
+  // receive symbols
+  typedef struct {
+    realtime first_time;
+    longint unsigned first_cycle;
+    bit ended;
+    realtime end_time;
+    int paired;
+    int echo_state;
+    int echo_resolved;
+    int version_low;
+    int version_high;
+    int version_resolved;
+    bit echo_enable;
+  } rx_symbol_t;
+
+  localparam int ECHO_SKIP = 0;
+  localparam int ECHO_USE = 1;
+  localparam int ECHO_EITHER = 2;
+
+  rx_symbol_t rx_symbols [$];
+  int previous_tone = -1;
+  int newest_resolved_version = 0;
+
+  typedef struct {
+    int tone;
+    logic [31:0] y;
+    int symbol;
+    longint unsigned cycle;
+    realtime accepted;
+  } pending_t;
+
+  pending_t pending [$];
+  int bins_accepted = 0;
+  int eq_outputs = 0;
+  int max_latency = 0;
+  int min_latency = 1 << 30;
+  bit latency_check = 0;
+  bit first_bin_watch = 0;
+  realtime first_bin_time = 0;
+
+  function automatic int last_tone();
+    return neighbour_adsl ? 511 : 2047;
+  endfunction
+
+  function automatic realtime symbol_end_time(int r);
+    if (r < 0 || r >= rx_symbols.size())
+      return 1.0e30;
+    return rx_symbols[r].ended ? rx_symbols[r].end_time : 1.0e30;
+  endfunction
+
+  // what receive symbol r finds in its reference bank at its first bin
+  function automatic int echo_state_at(int r, realtime when, output bit late_certain, output bit late_possible);
+    int s;
+    realtime margin;
+    realtime complete_time;
+    realtime overwrite_time;
+    margin = core_cycles(REFERENCE_MARGIN_CYCLES);
+    late_certain = 0;
+    late_possible = 0;
+    s = r - reference_offset;
+    if (s < 0)
+      return ECHO_SKIP;
+    if (s >= tx_symbols.size() || !tx_symbols[s].has511 || tx_symbols[s].tone511_time >= when) begin
+      late_certain = 1;
+      return ECHO_SKIP;
+    end
+    overwrite_time = (s + 2 < tx_symbols.size()) ? tx_symbols[s + 2].first_time : 1.0e30;
+    if (overwrite_time < when - margin) begin
+      late_certain = 1;
+      return ECHO_SKIP;
+    end
+    complete_time = tx_symbols[s].done ? tx_symbols[s].last_time : 1.0e30;
+    if (tx_symbols[s].tone511_time > complete_time)
+      complete_time = tx_symbols[s].tone511_time;
+    if (complete_time < when - margin && overwrite_time > when + margin)
+      return ECHO_USE;
+    late_possible = 1;
+    return ECHO_EITHER;
+  endfunction
+
+  function automatic void start_rx_symbol(realtime when);
+    rx_symbol_t symbol;
+    bit late_certain;
+    bit late_possible;
+    int r;
+    r = rx_symbols.size();
+    if (r > 0 && !rx_symbols[r - 1].ended) begin
+      rx_symbols[r - 1].ended = 1;
+      rx_symbols[r - 1].end_time = when;
+    end
+    symbol.first_time = when;
+    symbol.first_cycle = cycle;
+    symbol.ended = 0;
+    symbol.end_time = 0;
+    symbol.paired = r - reference_offset;
+    symbol.echo_state = echo_state_at(r, when, late_certain, late_possible);
+    symbol.echo_resolved = -1;
+    symbol.echo_enable = echo_enabled();
+    symbol.version_low = 0;
+    symbol.version_high = 0;
+    symbol.version_resolved = -1;
+    symbol.version_low = newest_resolved_version;
+    rx_symbols.push_back(symbol);
+    if (late_certain || late_possible)
+      note_error(REF_LATE, when, late_certain);
+  endfunction
+
+  // coefficient copies that receive symbol r may use, from the copies known now
+  function automatic void version_range(int r, output int low, output int high);
+    realtime when;
+    when = rx_symbols[r].first_time;
+    low = 0;
+    high = 0;
+    for (int v = 1; v < version_count; v++) begin
+      if (version_high_time[v] < when)
+        low = v;
+      if (version_low_time[v] <= when)
+        high = v;
+    end
+    if (low < rx_symbols[r].version_low)
+      low = rx_symbols[r].version_low;
+    if (high < low)
+      high = low;
+  endfunction
+
+  function automatic void accept_bin(int tone, logic [31:0] y);
+    pending_t entry;
+    if (first_bin_watch) begin
+      first_bin_watch = 0;
+      first_bin_time = $realtime;
+    end
+    if (previous_tone < 0 || tone <= previous_tone)
+      start_rx_symbol($realtime);
+    entry.tone = tone;
+    entry.y = y;
+    entry.symbol = rx_symbols.size() - 1;
+    entry.cycle = cycle;
+    entry.accepted = $realtime;
+    pending.push_back(entry);
+    previous_tone = tone;
+    if (tone == last_tone() && !rx_symbols[entry.symbol].ended) begin
+      rx_symbols[entry.symbol].ended = 1;
+      rx_symbols[entry.symbol].end_time = $realtime;
+    end
+    bins_accepted++;
+  endfunction
+
+  function automatic logic [31:0] expected_word(pending_t entry, int version, bit use_echo);
+    logic [31:0] x;
+    logic [31:0] h;
+    int s;
+    x = 0;
+    h = 0;
+    if (use_echo) begin
+      s = rx_symbols[entry.symbol].paired;
+      x = tx_words.exists(s * 512 + entry.tone) ? tx_words[s * 512 + entry.tone] : 32'h0;
+      h = echo_store[entry.tone];
+    end
+    return tone_output(entry.y, feq_store[version][entry.tone], h, x, use_echo);
+  endfunction
+
+  function automatic void check_output(logic [10:0] tone, logic [31:0] data);
+    pending_t entry;
+    rx_symbol_t symbol;
+    int latency;
+    int echo_low;
+    int echo_high;
+    int version_low;
+    int version_high;
+    int match_count;
+    int match_echo;
+    int match_version;
+    bit echo_ambiguous;
+    bit version_ambiguous;
+    logic [31:0] first_expected;
+    eq_outputs++;
+    if (pending.size() == 0) begin
+      fail($sformatf("eq_valid with no bin in flight (tone %0d)", tone));
+      return;
+    end
+    entry = pending.pop_front();
+    latency = int'(cycle - entry.cycle);
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency < min_latency)
+      min_latency = latency;
+    if (latency_check && latency != EQ_LATENCY)
+      fail($sformatf("tone %0d accepted in cycle %0d left in cycle %0d, latency %0d, expected %0d",
+                     entry.tone, entry.cycle, cycle, latency, EQ_LATENCY));
+    if (int'(tone) != entry.tone) begin
+      fail($sformatf("eq_tone %0d, expected %0d", tone, entry.tone));
+      return;
+    end
+    symbol = rx_symbols[entry.symbol];
+
+    // echo use and coefficient copies that the symbol may have used
+    if (entry.tone >= ECHO_TONES || !symbol.echo_enable) begin
+      echo_low = 0;
+      echo_high = 0;
+    end else if (symbol.echo_resolved >= 0) begin
+      echo_low = symbol.echo_resolved;
+      echo_high = symbol.echo_resolved;
+    end else if (symbol.echo_state == ECHO_EITHER) begin
+      echo_low = 0;
+      echo_high = 1;
+    end else begin
+      echo_low = symbol.echo_state;
+      echo_high = symbol.echo_state;
+    end
+    if (symbol.version_resolved >= 0) begin
+      version_low = symbol.version_resolved;
+      version_high = symbol.version_resolved;
+    end else
+      version_range(entry.symbol, version_low, version_high);
+    if (!feq_known[entry.tone] || (echo_high == 1 && !echo_known[entry.tone])) begin
+      fail($sformatf("bench sent tone %0d without loading its coefficients", entry.tone));
+      return;
+    end
+
+    match_count = 0;
+    match_echo = -1;
+    match_version = -1;
+    echo_ambiguous = 0;
+    version_ambiguous = 0;
+    first_expected = expected_word(entry, version_low, echo_low[0]);
+    for (int e = echo_low; e <= echo_high; e++)
+      for (int v = version_low; v <= version_high; v++)
+        if (expected_word(entry, v, e[0]) == data) begin
+          if (match_count > 0 && match_echo != e)
+            echo_ambiguous = 1;
+          if (match_count > 0 && match_version != v)
+            version_ambiguous = 1;
+          match_count++;
+          match_echo = e;
+          match_version = v;
+        end
+    if (match_count == 0) begin
+      fail($sformatf("receive symbol %0d tone %0d: eq_data 0x%08h, expected 0x%08h%s%s", entry.symbol, entry.tone,
+                     data, first_expected,
+                     choose(echo_high != echo_low, " or the other echo choice", ""),
+                     choose(version_high != version_low, $sformatf(" or coefficient copies %0d to %0d", version_low, version_high), "")));
+      return;
+    end
+
+    // the first tone that tells the cases apart fixes them for the whole symbol
+    if (echo_high != echo_low && !echo_ambiguous)
+      rx_symbols[entry.symbol].echo_resolved = match_echo;
+    if (version_high != version_low && !version_ambiguous) begin
+      rx_symbols[entry.symbol].version_resolved = match_version;
+      if (match_version < newest_resolved_version)
+        fail($sformatf("receive symbol %0d uses coefficients older than an earlier symbol's", entry.symbol));
+      else
+        newest_resolved_version = match_version;
+      for (int r = entry.symbol + 1; r < rx_symbols.size(); r++)
+        if (rx_symbols[r].version_low < match_version)
+          rx_symbols[r].version_low = match_version;
+    end
+  endfunction
+
+  function automatic int symbol_version(int r);
+    int low;
+    int high;
+    if (r < 0 || r >= rx_symbols.size())
+      return -1;
+    if (rx_symbols[r].version_resolved >= 0)
+      return rx_symbols[r].version_resolved;
+    version_range(r, low, high);
+    return (low == high) ? low : -1;
+  endfunction
+
+  // transmit tones
+  function automatic void accept_map(logic [31:0] data, logic last);
+    tx_symbol_t symbol;
+    int s;
+    int r;
+    realtime end_time;
+    realtime now;
+    now = $realtime;
+    if (map_tone == 0) begin
+      symbol.first_time = now;
+      symbol.tone511_time = 0;
+      symbol.last_time = 0;
+      symbol.has511 = 0;
+      symbol.done = 0;
+      symbol.tones = 0;
+      s = tx_symbols.size();
+      tx_symbols.push_back(symbol);
+      r = s - 2 + reference_offset;
+      // a bank is held only from its paired receive symbol's first bin to its end
+      if (s >= 2 && r < rx_symbols.size()) begin
+        end_time = symbol_end_time(r);
+        if (end_time > now + core_cycles(REFERENCE_MARGIN_CYCLES))
+          note_error(REF_OVERWRITTEN, now, 1);
+        else if (end_time > now - core_cycles(REFERENCE_MARGIN_CYCLES))
+          note_error(REF_OVERWRITTEN, now, 0);
+      end
+    end
+    s = tx_symbols.size() - 1;
+    if (map_tone < 512) begin
+      tx_words[s * 512 + map_tone] = data;
+      tx_symbols[s].tones = map_tone + 1;
+    end
+    if (map_tone == 511) begin
+      tx_symbols[s].has511 = 1;
+      tx_symbols[s].tone511_time = now;
+    end
+    if (last) begin
+      tx_symbols[s].done = 1;
+      tx_symbols[s].last_time = now;
+      map_tone = 0;
+      map_last_time = now;
+    end else
+      map_tone++;
+  endfunction
+
+  // map_ready against the banks held by receive symbols in progress
+  bit map_ready_check = 0;
+  realtime streams_free_time = 0;
+  int map_ready_violations = 0;
+
+  function automatic void check_map_ready();
+    int next_symbol;
+    int bank;
+    bit held;
+    bit unclear;
+    realtime slack;
+    realtime now;
+    if (!map_ready_check || map_tone >= 512 || !sampled_core_rst_n)
+      return;
+    now = $realtime;
+    slack = core_cycles(MAP_READY_SLACK_CYCLES);
+    if (map_last_time > now - slack || streams_free_time > now - core_cycles(SETTLE_CYCLES))
+      return;
+    next_symbol = (map_tone == 0) ? tx_symbols.size() : tx_symbols.size() - 1;
+    bank = next_symbol % 2;
+    held = 0;
+    unclear = 0;
+    for (int r = 0; r < rx_symbols.size(); r++) begin
+      if (rx_symbols[r].ended && rx_symbols[r].end_time < now - slack)
+        continue;
+      if (rx_symbols[r].paired < 0) begin
+        unclear = 1;
+        continue;
+      end
+      if (rx_symbols[r].paired % 2 != bank)
+        continue;
+      if (!rx_symbols[r].ended && rx_symbols[r].first_time < now - slack)
+        held = 1;
+      else
+        unclear = 1;
+    end
+    if (held && sampled_map_ready) begin
+      map_ready_violations++;
+      if (map_ready_violations <= 5)
+        fail($sformatf("map_ready high while bank %0d is held by a receive symbol in progress", bank));
+    end else if (!held && !unclear && !sampled_map_ready) begin
+      map_ready_violations++;
+      if (map_ready_violations <= 5)
+        fail($sformatf("map_ready low with bank %0d free", bank));
+    end
+  endfunction
+
+  // receive resampler: rxs sample n is the Farrow output for the next converter sample with mu of
+  // the NCO after n advances; skips are accepted only inside a permit window
+  bit rx_check = 0;
+  bit rx_locked = 0;
+  bit rx_history_clear = 1;
+  realtime rx_permit_until = 0;
+  int rx_next = 0;
+  int rx_history [MAX_TAPS];
+  int rx_pending_data [$];
+  int rx_pending_mu [$];
+  int rx_lock_index = -1;
+  realtime rx_lock_time = 0;
+  int rx_outputs = 0;
+  int rx_checked = 0;
+  longint nco_phase = 0;
+  int nco_increment = 0;
+  int nco_slips = 0;
+  int latest_mu = 0;
+
+  function automatic void shift_in(inout int history [MAX_TAPS], input int value);
+    for (int k = MAX_TAPS - 1; k > 0; k--)
+      history[k] = history[k - 1];
+    history[0] = value;
+  endfunction
+
+  function automatic void rx_permit(realtime deadline);
+    if (deadline > rx_permit_until)
+      rx_permit_until = deadline;
+  endfunction
+
+  // the last outputs taken in lock, so that a skip found late (mu near 0 hides the newest
+  // samples) can be placed inside them
+  int rx_zero_restarts = 0;
+  int tx_zero_restarts = 0;
+  bit tx_startup = 1;
+  int tx_held_value = 0;
+  int rx_recent_data [$];
+  int rx_recent_mu [$];
+  int rx_recent_next [$];
+  int rx_recent_history [$];
+
+  // pending outputs: the first split of them continue from rx_next, the rest from converter
+  // sample j on, with the kept history or, without a core reset only as a failure, a zero one
+  function automatic void rx_search();
+    int base [MAX_TAPS];
+    int trial [MAX_TAPS];
+    int after [MAX_TAPS];
+    int count;
+    bit good;
+    count = rx_pending_data.size();
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      if (attempt == 1 && (rx_history_clear || count < 6))
+        break;
+      if (rx_history_clear) begin
+        for (int k = 0; k < MAX_TAPS; k++)
+          base[k] = 0;
+      end else
+        base = rx_history;
+      for (int split = 0; split + 3 <= count; split++) begin
+        trial = base;
+        good = 1;
+        for (int i = 0; i < split && good; i++) begin
+          shift_in(trial, adc_value(stimulus_seed, rx_next + i));
+          if (farrow_output(trial, rx_pending_mu[i]) != rx_pending_data[i])
+            good = 0;
+        end
+        if (!good)
+          break;
+        for (int j = rx_next + split; j + count - split <= u_converter.presented; j++) begin
+          if (attempt == 1) begin
+            for (int k = 0; k < MAX_TAPS; k++)
+              after[k] = 0;
+          end else
+            after = trial;
+          good = 1;
+          for (int i = split; i < count && good; i++) begin
+            shift_in(after, adc_value(stimulus_seed, j + i - split));
+            if (farrow_output(after, rx_pending_mu[i]) != rx_pending_data[i])
+              good = 0;
+          end
+          if (good) begin
+            if (attempt == 1) begin
+              rx_zero_restarts++;
+              if (rx_zero_restarts == 1)
+                fail($sformatf("receive resampler restarted from a zero history at converter sample %0d without a core reset", j));
+            end
+            rx_history = after;
+            rx_lock_index = j;
+            rx_lock_time = $realtime;
+            rx_next = j + count - split;
+            rx_history_clear = 0;
+            rx_locked = 1;
+            rx_pending_data.delete();
+            rx_pending_mu.delete();
+            return;
+          end
+        end
+      end
+    end
+    if (count >= 12) begin
+      fail("rxs_data matches no run of converter samples through the Farrow interpolator");
+      rx_check = 0;
+    end
+  endfunction
+
+  function automatic void accept_rxs(logic [15:0] data);
+    int slip;
+    int mu;
+    int trial [MAX_TAPS];
+    int expected;
+    rx_outputs++;
+    nco_advance(nco_phase, nco_increment, slip, mu);
+    latest_mu = mu;
+    if (slip != 0) begin
+      nco_slips += slip;
+      slip_count += slip;
+    end
+    if (!rx_check)
+      return;
+    if (rx_locked) begin
+      trial = rx_history;
+      shift_in(trial, adc_value(stimulus_seed, rx_next));
+      expected = farrow_output(trial, mu);
+      if (expected == int'($signed(data))) begin
+        rx_recent_data.push_back(int'($signed(data)));
+        rx_recent_mu.push_back(mu);
+        rx_recent_next.push_back(rx_next);
+        for (int k = 0; k < MAX_TAPS; k++)
+          rx_recent_history.push_back(rx_history[k]);
+        if (rx_recent_data.size() > MAX_TAPS) begin
+          void'(rx_recent_data.pop_front());
+          void'(rx_recent_mu.pop_front());
+          void'(rx_recent_next.pop_front());
+          for (int k = 0; k < MAX_TAPS; k++)
+            void'(rx_recent_history.pop_front());
+        end
+        rx_history = trial;
+        rx_next++;
+        rx_checked++;
+        return;
+      end
+      if ($realtime > rx_permit_until) begin
+        fail($sformatf("rxs_data %0d, expected %0d (converter sample %0d, mu 0x%04h)",
+                       $signed(data), expected, rx_next, mu));
+      end
+      rx_locked = 0;
+      rx_pending_data.delete();
+      rx_pending_mu.delete();
+      if (rx_recent_data.size() > 0) begin
+        for (int k = 0; k < MAX_TAPS; k++)
+          rx_history[k] = rx_recent_history[k];
+        rx_next = rx_recent_next[0];
+        rx_pending_data = rx_recent_data;
+        rx_pending_mu = rx_recent_mu;
+      end
+    end
+    rx_recent_data.delete();
+    rx_recent_mu.delete();
+    rx_recent_next.delete();
+    rx_recent_history.delete();
+    rx_pending_data.push_back(int'($signed(data)));
+    rx_pending_mu.push_back(mu);
+    if (rx_pending_data.size() >= 3)
+      rx_search();
+  endfunction
+
+  // transmit resampler: dac_data at each strobed edge is the Farrow output of the next IFFT
+  // sample, with holds and skips accepted only inside a permit window
+  bit tx_check = 0;
+  bit tx_locked = 0;
+  realtime tx_permit_until = 0;
+  realtime tx_hold_until = 0;
+  int tx_history [MAX_TAPS];
+  int tx_expected [$];
+  int tx_inputs [$];
+  int tx_mus [$];
+  int tx_scratch [$];
+  int tx_next = 0;
+  int tx_last_dac = 0;
+  int tx_pending [$];
+  int tx_checked = 0;
+  int tx_holds = 0;
+  int ifft_index = 0;
+  int ifft_accepted = 0;
+
+  function automatic void tx_permit(realtime deadline);
+    if (deadline > tx_permit_until)
+      tx_permit_until = deadline;
+    if (deadline > tx_hold_until)
+      tx_hold_until = deadline;
+  endfunction
+
+  function automatic void accept_ifft(logic [15:0] data);
+    shift_in(tx_history, int'($signed(data)));
+    tx_expected.push_back(farrow_output(tx_history, mu_transmit(latest_mu)));
+    tx_inputs.push_back(int'($signed(data)));
+    tx_mus.push_back(mu_transmit(latest_mu));
+    ifft_accepted++;
+  endfunction
+
+  // pending dac values from position first against expected outputs from index start, with
+  // repeats collapsed on both sides since a hold repeats a value; returns the index after the run
+  function automatic int tx_run_end(bit scratch, int start, int first);
+    int i;
+    int value;
+    int previous;
+    bit have_previous;
+    i = start;
+    have_previous = 0;
+    previous = 0;
+    for (int q = first; q < tx_pending.size(); q++) begin
+      forever begin
+        if (i >= (scratch ? tx_scratch.size() : tx_expected.size()))
+          return -1;
+        value = scratch ? tx_scratch[i] : tx_expected[i];
+        if (!have_previous || value != previous)
+          break;
+        i++;
+      end
+      if (value != tx_pending[q])
+        return -1;
+      previous = value;
+      have_previous = 1;
+      i++;
+    end
+    return i;
+  endfunction
+
+  // leading pending values that may come before the run: the dac reset value and the value
+  // held before the restart, or anything while the stream first starts after a core reset
+  function automatic int tx_droppable();
+    int count;
+    count = 0;
+    while (count < tx_pending.size() && (tx_startup || tx_pending[count] == 0 || tx_pending[count] == tx_held_value))
+      count++;
+    return count;
+  endfunction
+
+  function automatic bit tx_search();
+    int last;
+    int droppable;
+    int history [MAX_TAPS];
+    droppable = tx_droppable();
+    for (int first = 0; first <= droppable && first + 4 <= tx_pending.size(); first++)
+      for (int j = tx_next; j < tx_expected.size(); j++) begin
+        last = tx_run_end(0, j, first);
+        if (last >= 0) begin
+          tx_next = last;
+          tx_locked = 1;
+          tx_startup = 0;
+          tx_pending.delete();
+          return 1;
+        end
+      end
+
+    // a restart from zero history at IFFT sample restart
+    if (tx_pending.size() < 6)
+      return 0;
+    for (int restart = (tx_next > 16 ? tx_next - 16 : 0); restart < tx_expected.size(); restart++) begin
+      for (int k = 0; k < MAX_TAPS; k++)
+        history[k] = 0;
+      tx_scratch.delete();
+      for (int i = 0; i < tx_expected.size(); i++) begin
+        if (i >= restart)
+          shift_in(history, tx_inputs[i]);
+        tx_scratch.push_back((i >= restart) ? farrow_output(history, tx_mus[i]) : tx_expected[i]);
+      end
+      for (int first = 0; first <= droppable && first + 4 <= tx_pending.size(); first++)
+        for (int j = restart; j < restart + 24 && j < tx_expected.size(); j++) begin
+          last = tx_run_end(1, j, first);
+          if (last >= 0) begin
+            tx_zero_restarts++;
+            if (tx_zero_restarts == 1)
+              fail($sformatf("transmit resampler restarted from a zero history at IFFT sample %0d without a core reset",
+                             restart));
+            tx_expected = tx_scratch;
+            tx_history = history;
+              tx_next = last;
+            tx_locked = 1;
+            tx_pending.delete();
+            return 1;
+          end
+        end
+    end
+    return 0;
+  endfunction
+
+  function automatic void take_dac_value(int value);
+    if (!tx_check)
+      return;
+    if (tx_locked) begin
+      if (tx_next < tx_expected.size() && value == tx_expected[tx_next]) begin
+        tx_next++;
+        tx_last_dac = value;
+        tx_checked++;
+        return;
+      end
+      if (value == tx_last_dac && $realtime <= tx_hold_until) begin
+        tx_holds++;
+        return;
+      end
+      if ($realtime > tx_permit_until) begin
+        if (tx_next < tx_expected.size())
+          fail($sformatf("dac_data %0d, expected %0d (IFFT sample %0d)", value, tx_expected[tx_next], tx_next));
+        else
+          fail($sformatf("dac_data %0d before IFFT sample %0d was taken", value, tx_next));
+      end
+      tx_locked = 0;
+      tx_held_value = tx_last_dac;
+      tx_pending.delete();
+    end
+    if (tx_pending.size() > 0 && value == tx_last_dac)
+      return;
+    tx_last_dac = value;
+    tx_pending.push_back(value);
+    if (tx_pending.size() < 4)
+      return;
+    if (tx_search())
+      return;
+    if (tx_pending.size() >= 12) begin
+      fail("dac_data matches no run of transmit Farrow outputs");
+      tx_check = 0;
+    end
+  endfunction
+
+  // stream drivers
+  typedef struct {
+    int tone;
+    logic [31:0] y;
+    realtime not_before;
+  } bin_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit last;
+    realtime not_before;
+  } map_entry_t;
+
+  bin_t bin_queue [$];
+  map_entry_t map_queue [$];
+  bit fft_auto = 0;
+  int fft_auto_first = 0;
+  int fft_auto_last = 2047;
+  int fft_auto_next = 0;
+  int fft_auto_count = 0;
+  int fft_gap_percent = 0;
+  bit map_auto = 0;
+  int map_auto_tones = 512;
+  int map_auto_count = 0;
+  int map_auto_tone = 0;
+  int map_gap_percent = 0;
+  int eq_ready_percent = 100;
+  int eq_ready_hold = 0;
+  int rxs_ready_percent = 100;
+  bit rxs_enable = 0;
+  bit ifft_enable = 0;
+  int ifft_gap_percent = 0;
+  int unsigned drive_count = 0;
+  bit streams_low_check = 0;
+  int streams_low_violations = 0;
+  int core_reset_edges = 0;
+  bit afe_low_check = 0;
+  int afe_low_violations = 0;
+  bit inside_symbol_check = 0;
+  int inside_symbol_violations = 0;
+  bit throughput_window = 0;
+  int throughput_cycles = 0;
+  int throughput_bins = 0;
+  int fft_ready_low_cycles = 0;
+
+  function automatic bit chance(int percent, int unsigned salt);
+    if (percent <= 0)
+      return 0;
+    if (percent >= 100)
+      return 1;
+    drive_count++;
+    return random_in(stimulus_key(salt, drive_count), 0, 99) < percent;
+  endfunction
+
+  function automatic void refill_queues();
+    bin_t bin;
+    map_entry_t word;
+    if (fft_auto && bin_queue.size() < 4) begin
+      bin.tone = fft_auto_next;
+      bin.y = random_word(stimulus_seed ^ 32'h0000_0f70, fft_auto_count, 30000);
+      bin.not_before = 0;
+      bin_queue.push_back(bin);
+      fft_auto_count++;
+      fft_auto_next = (fft_auto_next >= fft_auto_last) ? fft_auto_first : fft_auto_next + 1;
+    end
+    if (map_auto && map_queue.size() < 4) begin
+      word.data = random_word(stimulus_seed ^ 32'h0000_0a70, map_auto_count, 30000);
+      word.last = (map_auto_tone == map_auto_tones - 1);
+      word.not_before = 0;
+      map_queue.push_back(word);
+      map_auto_count++;
+      map_auto_tone = word.last ? 0 : map_auto_tone + 1;
+    end
+  endfunction
+
+  function automatic void process_edge();
+    bin_t bin;
+    map_entry_t word;
+    int dac_value;
+
+    // transfers at this edge; none while the core is in reset
+    if (sampled_core_rst_n) begin
+      if (sampled_fft_valid && sampled_fft_ready) begin
+        bin = bin_queue.pop_front();
+        accept_bin(bin.tone, bin.y);
+      end
+      if (sampled_eq_valid && sampled_eq_ready)
+        check_output(sampled_eq_tone, sampled_eq_data);
+      if (sampled_map_valid && sampled_map_ready) begin
+        word = map_queue.pop_front();
+        accept_map(word.data, word.last);
+      end
+      if (sampled_ifft_valid && sampled_ifft_ready)
+        accept_ifft(ifft_data);
+      if (sampled_rxs_valid && sampled_rxs_ready)
+        accept_rxs(sampled_rxs_data);
+    end
+    while (u_converter.dac_values.size() > 0) begin
+      dac_value = u_converter.dac_values.pop_front();
+      take_dac_value(dac_value);
+    end
+
+    // throughput while fft_valid and eq_ready are both high
+    if (throughput_window && sampled_fft_valid && sampled_eq_ready) begin
+      throughput_cycles++;
+      if (sampled_fft_ready)
+        throughput_bins++;
+    end
+    if (sampled_fft_valid && !sampled_fft_ready && sampled_core_rst_n)
+      fft_ready_low_cycles++;
+
+    // outputs held low in reset and across a mode change
+    if ((!sampled_core_rst_n && core_reset_edges > 0) || streams_low_check || release_low_check) begin
+      if (sampled_fft_ready || sampled_rxs_valid || sampled_map_ready || sampled_ifft_ready || sampled_eq_valid) begin
+        streams_low_violations++;
+        if (streams_low_violations <= 5)
+          fail($sformatf("stream outputs not low during the %s: fft_ready %0b rxs_valid %0b map_ready %0b ifft_ready %0b eq_valid %0b",
+                         choose(streams_low_check, "mode change", "core reset"), sampled_fft_ready,
+                         sampled_rxs_valid, sampled_map_ready, sampled_ifft_ready, sampled_eq_valid));
+      end
+    end
+    core_reset_edges = sampled_core_rst_n ? 0 : core_reset_edges + 1;
+    if (afe_low_check && (sampled_rxs_valid || sampled_ifft_ready)) begin
+      afe_low_violations++;
+      if (afe_low_violations <= 5)
+        fail($sformatf("rxs_valid %0b ifft_ready %0b during the sample reset", sampled_rxs_valid, sampled_ifft_ready));
+    end
+
+    // no stall inside a symbol while eq_ready stays high
+    if (inside_symbol_check && sampled_core_rst_n && rx_symbols.size() > 0 && previous_tone >= 0
+        && !rx_symbols[rx_symbols.size() - 1].ended && sampled_fft_valid && !sampled_fft_ready) begin
+      inside_symbol_violations++;
+      if (inside_symbol_violations <= 5)
+        fail($sformatf("fft_ready low inside receive symbol %0d after tone %0d", rx_symbols.size() - 1, previous_tone));
+    end
+    check_map_ready();
+  endfunction
+
+  function automatic void drive_neighbours();
+    refill_queues();
+
+    // received bins: valid and data stay until taken
+    if (!(fft_valid && !(sampled_fft_valid && sampled_fft_ready && sampled_core_rst_n))) begin
+      fft_valid = 0;
+      if (bin_queue.size() > 0 && $realtime >= bin_queue[0].not_before && !chance(fft_gap_percent, 32'h0000_f0f0)) begin
+        fft_valid = 1;
+        fft_tone = 11'(bin_queue[0].tone);
+        fft_re = bin_queue[0].y[31:16];
+        fft_im = bin_queue[0].y[15:0];
+      end
+    end
+
+    // transmit tones
+    if (!(map_valid && !(sampled_map_valid && sampled_map_ready && sampled_core_rst_n))) begin
+      map_valid = 0;
+      if (map_queue.size() > 0 && $realtime >= map_queue[0].not_before && !chance(map_gap_percent, 32'h0000_a0a0)) begin
+        map_valid = 1;
+        map_data = map_queue[0].data;
+        map_last = map_queue[0].last;
+      end
+    end
+
+    // IFFT samples
+    if (sampled_ifft_valid && sampled_ifft_ready && sampled_core_rst_n)
+      ifft_index++;
+    if (!(ifft_valid && !(sampled_ifft_valid && sampled_ifft_ready && sampled_core_rst_n))) begin
+      ifft_valid = ifft_enable && !chance(ifft_gap_percent, 32'h0000_1ff7);
+      ifft_data = 16'(ifft_value(stimulus_seed, ifft_index));
+    end
+
+    // ready inputs
+    if (eq_ready_hold > 0) begin
+      eq_ready = 0;
+      eq_ready_hold--;
+    end else
+      eq_ready = chance(eq_ready_percent, 32'h0000_e0e0);
+    rxs_ready = rxs_enable && chance(rxs_ready_percent, 32'h0000_5e5e);
+  endfunction
+
+  // clocks: clk_v from +period_ns, clk_a at twice its period, aclk at half the core clock, all
+  // rising together; afe_clk free running at an unrelated phase
+  function automatic bit neighbour_fall(longint unsigned k);
+    return neighbour_adsl ? (k % 4 == 2) : (k % 2 == 1);
+  endfunction
+
+  function automatic bit neighbour_rise(longint unsigned k);
+    return neighbour_adsl ? (k % 4 == 0) : (k % 2 == 0);
+  endfunction
+
+  initial begin : core_clocks
+    realtime next_time;
+    wait (clocks_running);
+    tick = core_period / 2.0;
+    forever begin
+      tick_count++;
+      next_time = tick_count * tick;
+      #(next_time - $realtime);
+      if (tick_count % 8 == 0)
+        aclk_slow = aclk_slow_request;
+      if (neighbour_fall(tick_count))
+        sample_neighbours();
+      clk_v = (tick_count % 2 == 0) && !clk_v_stopped;
+      if (tick_count % 4 == 0)
+        clk_a = 1;
+      else if (tick_count % 4 == 2)
+        clk_a = 0;
+      if (aclk_slow) begin
+        if (tick_count % 8 == 0)
+          aclk = 1;
+        else if (tick_count % 8 == 4)
+          aclk = 0;
+      end else begin
+        if (tick_count % 4 == 0)
+          aclk = 1;
+        else if (tick_count % 4 == 2)
+          aclk = 0;
+      end
+      if (neighbour_rise(tick_count)) begin
+        cycle++;
+        process_edge();
+
+        // the neighbours and aclk follow mode_ack at an edge common to both core clocks
+        if (tick_count % 4 == 0 && neighbour_adsl != sampled_mode_ack && follow_mode_ack) begin
+          neighbour_adsl = sampled_mode_ack;
+          aclk_slow_request = sampled_mode_ack;
+        end
+        #(DRIVE_DELAY);
+        drive_neighbours();
+        ->cycle_event;
+      end
+    end
+  end
+
+  initial begin : sample_clock
+    longint unsigned count;
+    realtime next_time;
+    wait (clocks_running);
+    count = 0;
+    forever begin
+      next_time = afe_offset + count * (AFE_PERIOD / 2.0);
+      #(next_time - $realtime);
+      afe_clk = ~afe_clk;
+      count++;
+    end
+  end
+
+  // mode_ack is low in core reset and follows mode_adsl within 12 cycles of the release, with
+  // the stream outputs low until it does
+  bit release_low_check = 0;
+
+  initial begin : mode_ack_after_reset
+    int waited;
+    forever begin
+      @(posedge core_rst_n);
+      if (mode_ack !== 0)
+        fail("mode_ack high during the core reset");
+      release_low_check = 1;
+      waited = 0;
+      while (mode_ack !== mode_adsl && waited < 12) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (mode_ack !== mode_adsl)
+        fail($sformatf("mode_ack %0b 12 cycles after the core reset with mode_adsl %0b", mode_ack, mode_adsl));
+      release_low_check = 0;
+    end
+  end
+
+  always @(posedge mode_ack or negedge mode_ack)
+    mode_ack_change_time = $realtime;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_event);
+  endtask
+
+  task automatic wait_time(realtime duration);
+    realtime deadline;
+    deadline = $realtime + duration;
+    while ($realtime < deadline)
+      @(cycle_event);
+  endtask
+
+  // register bus: one process per channel calls the master and checks the answer, so that each
+  // access in a run is only a request and a wait
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [3:0] strobe;
+    logic [1:0] expected;
+    bit errors;
+  } bus_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime accept_time;
+    realtime response_time;
+    bit dropped;
+  } bus_result_t;
+
+  bus_request_t write_requests [$];
+  bus_request_t read_requests [$];
+  string read_labels [$];
+  bus_result_t write_results [int];
+  bus_result_t read_results [int];
+  int writes_issued = 0;
+  int writes_done = 0;
+  int reads_issued = 0;
+  int reads_done = 0;
+  realtime last_accept_time;
+  realtime last_response_time;
+
+  function automatic int issue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                     logic [1:0] expected = OKAY);
+    bus_request_t request;
+    request.address = address;
+    request.data = data;
+    request.mask = 0;
+    request.strobe = strobe;
+    request.expected = expected;
+    request.errors = 0;
+    write_requests.push_back(request);
+    writes_issued++;
+    return writes_issued - 1;
+  endfunction
+
+  // mask selects the bits compared with value; errors checks an ERRORS read against the events
+  function automatic int issue_read(logic [15:0] address, logic [1:0] expected = OKAY, logic [31:0] value = 0,
+                                    logic [31:0] mask = 0, bit errors = 0, string label = "");
+    bus_request_t request;
+    request.address = address;
+    request.data = value;
+    request.mask = mask;
+    request.strobe = 0;
+    request.expected = expected;
+    request.errors = errors;
+    read_requests.push_back(request);
+    read_labels.push_back(label);
+    reads_issued++;
+    return reads_issued - 1;
+  endfunction
+
+  initial begin : write_server
+    bus_request_t request;
+    bus_result_t result;
+    forever begin
+      wait (writes_issued > writes_done);
+      request = write_requests.pop_front();
+      result.data = request.data;
+      u_bus.write(request.address, request.data, request.strobe, result.response, result.accept_time,
+                  result.response_time, result.dropped);
+      if (result.dropped) begin
+        if (request.expected != ANY_RESPONSE)
+          fail($sformatf("write to 0x%04h dropped", request.address));
+      end else if (result.response != request.expected && request.expected != ANY_RESPONSE)
+        fail($sformatf("write of 0x%08h to 0x%04h answered %0d, expected %0d", request.data, request.address,
+                       result.response, request.expected));
+      write_results[writes_done] = result;
+      writes_done++;
+    end
+  end
+
+  initial begin : read_server
+    bus_request_t request;
+    bus_result_t result;
+    string label;
+    forever begin
+      wait (reads_issued > reads_done);
+      request = read_requests.pop_front();
+      label = read_labels.pop_front();
+      u_bus.read(request.address, result.data, result.response, result.accept_time, result.response_time,
+                 result.dropped);
+      if (result.dropped) begin
+        if (request.expected != ANY_RESPONSE)
+          fail($sformatf("read of 0x%04h dropped", request.address));
+      end else if (request.expected == ANY_RESPONSE) begin
+        if (result.response != OKAY && result.data != 0)
+          fail($sformatf("read of 0x%04h answered %0d with data 0x%08h", request.address, result.response,
+                         result.data));
+      end else if (result.response != request.expected) begin
+        fail($sformatf("read of 0x%04h answered %0d, expected %0d", request.address, result.response,
+                       request.expected));
+      end else if (result.response != OKAY && result.data != 0) begin
+        fail($sformatf("read of 0x%04h answered %0d with data 0x%08h, expected 0", request.address,
+                       result.response, result.data));
+      end else begin
+        if ((result.data & request.mask) != (request.data & request.mask))
+          fail($sformatf("%s at 0x%04h reads 0x%08h, expected 0x%08h", label, request.address,
+                         result.data & request.mask, request.data & request.mask));
+        if (request.errors)
+          check_errors_read(result.data, result.accept_time, result.response_time);
+      end
+      read_results[reads_done] = result;
+      reads_done++;
+    end
+  end
+
+  task automatic await_write(int ticket, output bus_result_t result);
+    wait (writes_done > ticket);
+    result = write_results[ticket];
+    write_results.delete(ticket);
+    last_accept_time = result.accept_time;
+    last_response_time = result.response_time;
+  endtask
+
+  task automatic await_read(int ticket, output bus_result_t result);
+    wait (reads_done > ticket);
+    result = read_results[ticket];
+    read_results.delete(ticket);
+    last_accept_time = result.accept_time;
+    last_response_time = result.response_time;
+  endtask
+
+  // the next request starts on this aclk edge
+  task automatic align_bus();
+    @(posedge aclk);
+    #(DRIVE_DELAY);
+    u_bus.drive_point = $realtime;
+  endtask
+
+  task automatic bus_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strobe = 4'hF);
+    bus_result_t result;
+    await_write(issue_write(address, data, strobe, expected), result);
+  endtask
+
+  task automatic bus_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    bus_result_t result;
+    await_read(issue_read(address, expected), result);
+    data = result.data;
+  endtask
+
+  task automatic bus_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                            string what = "");
+    bus_result_t result;
+    await_read(issue_read(address, OKAY, expected, mask, 0, what), result);
+  endtask
+
+  task automatic read_errors(output logic [31:0] value);
+    bus_result_t result;
+    await_read(issue_read(REG_ERRORS, OKAY, 0, 0, 1), result);
+    value = result.data;
+  endtask
+
+  task automatic check_errors(string where);
+    logic [31:0] value;
+    read_errors(value);
+    if ((value & ~32'(error_free)) != 0)
+      note($sformatf("ERRORS 0x%02h %s", value, where));
+  endtask
+
+  // reads ERRORS until the bit shows; the bit is allowed without a modelled event meanwhile
+  task automatic wait_error_bit(int bit_index, int reads, string cause);
+    logic [31:0] value;
+    bit seen;
+    seen = 0;
+    for (int i = 0; i < reads && !seen; i++) begin
+      read_errors(value);
+      seen = value[bit_index];
+      if (!seen)
+        wait_time(sample_periods(4));
+    end
+    if (!seen)
+      fail($sformatf("ERRORS.%s never set after %s", error_name(bit_index), cause));
+  endtask
+
+  task automatic write_control(logic [31:0] value);
+    bus_write(REG_CONTROL, value);
+    control_value = value & 32'h7;
+  endtask
+
+  task automatic write_reference(int offset);
+    bus_write(REG_REFERENCE, offset);
+    reference_offset = offset;
+  endtask
+
+  // only with the converter stopped, so that the bench NCO starts where the design's does
+  task automatic write_nco(int nominal, logic [31:0] phase);
+    bus_write(REG_NCO_NOMINAL, nominal);
+    bus_write(REG_NCO_PHASE, phase);
+    nco_increment = nominal;
+    nco_phase = longint'({32'h0, phase});
+    latest_mu = int'(phase[31:16]);
+  endtask
+
+  task automatic load_feq(int first, int last);
+    for (int k = first; k <= last; k++) begin
+      bus_write(FEQ_BASE + 16'(4 * k), feq_store[current_version()][k]);
+      feq_known[k] = 1;
+    end
+  endtask
+
+  task automatic load_echo(int first, int last);
+    for (int k = first; k <= last; k++) begin
+      bus_write(ECHO_BASE + 16'(4 * k), echo_store[k]);
+      echo_known[k] = 1;
+    end
+  endtask
+
+  task automatic fill_random_coefficients(int unsigned stream);
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[current_version()][k] = random_word(stream, k, 20000);
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_store[k] = random_word(stream ^ 32'h0000_ec40, k, 16000);
+  endtask
+
+  // STATE back to back until busy reads 0, with the worst open_slips seen
+  task automatic poll_idle(output realtime idle_time, output int most_open);
+    logic [31:0] state;
+    int polls;
+    polls = 0;
+    most_open = 0;
+    forever begin
+      bus_read(REG_STATE, state);
+      polls++;
+      if (int'(state[2:1]) > most_open)
+        most_open = int'(state[2:1]);
+      if (state[2:1] != 0 && !state[0])
+        fail($sformatf("STATE 0x%02h: open slips with busy low", state));
+      if (!state[0])
+        break;
+      if (polls > 3000) begin
+        fail("STATE.busy stays high");
+        break;
+      end
+    end
+    idle_time = last_response_time;
+  endtask
+
+  // resets
+  task automatic reset_core_model();
+    pending.delete();
+    rx_symbols.delete();
+    previous_tone = -1;
+    newest_resolved_version = 0;
+    tx_symbols.delete();
+    tx_words.delete();
+    map_tone = 0;
+    map_last_time = -1.0e30;
+    control_value = 32'h4;
+    reference_offset = 1;
+    nco_phase = 0;
+    nco_increment = 0;
+    latest_mu = 0;
+    slip_count = 0;
+    clear_error_model();
+    for (int k = 0; k < MAX_TAPS; k++)
+      tx_history[k] = 0;
+    rx_locked = 0;
+    rx_history_clear = 1;
+    rx_pending_data.delete();
+    rx_pending_mu.delete();
+    rx_recent_data.delete();
+    rx_recent_mu.delete();
+    rx_recent_next.delete();
+    rx_recent_history.delete();
+    tx_locked = 0;
+    tx_startup = 1;
+    tx_pending.delete();
+    map_queue.delete();
+    map_auto_tone = 0;
+    map_valid = 0;
+    reset_versions();
+  endtask
+
+  task automatic power_on(bit adsl);
+    mode_adsl = adsl;
+    neighbour_adsl = adsl;
+    aclk_slow = adsl;
+    aclk_slow_request = adsl;
+    u_converter.adsl_pattern = adsl;
+    core_rst_n = 0;
+    afe_rst_n = 0;
+    aresetn = 0;
+    clocks_running = 1;
+    reset_core_model();
+    wait_cycles(24);
+    #(3.3);
+    core_rst_n = 1;
+    wait_cycles(12);
+    #(5.1);
+    aresetn = 1;
+    wait_cycles(8);
+    streams_free_time = $realtime;
+
+    // PLL output A may stop once mode_ack has risen; runs that stay in ADSL2+ stop it
+    if (adsl && !mode_changes) begin
+      wait_cycles(1);
+      clk_v_stopped = 1;
+    end
+  endtask
+
+  int afe_release_index = 0;
+  bit mode_changes = 0;
+
+  task automatic release_converter();
+    #(7.7);
+    afe_rst_n = 1;
+    afe_release_index = u_converter.presented;
+    rx_permit($realtime + sample_periods(RESYNC_SAMPLES));
+    tx_permit($realtime + sample_periods(RESYNC_SAMPLES));
+  endtask
+
+  // sample-domain reset alone, in the middle of traffic
+  task automatic sample_reset(int afe_cycles, real extra_ns, int first_sample_limit);
+    logic [31:0] state;
+    realtime released;
+    u_converter.check_pattern = 0;
+    #(extra_ns);
+    afe_rst_n = 0;
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    wait_cycles(6);
+    afe_low_check = 1;
+    wait_time(afe_cycles * AFE_PERIOD);
+    bus_read(REG_STATE, state);
+    if (state[5])
+      fail("STATE.rx_started high during the sample reset");
+    wait_cycles(2);
+    #(3.9);
+    afe_low_check = 0;
+    afe_rst_n = 1;
+    released = $realtime;
+    afe_release_index = u_converter.presented;
+    rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+    tx_permit_until = rx_permit_until;
+    tx_hold_until = rx_permit_until;
+    wait_time(sample_periods(RESYNC_SAMPLES) + core_cycles(4));
+    if (rx_check) begin
+      if (!rx_locked || rx_lock_time < released)
+        fail("receive stream did not restart after the sample reset");
+      else if (rx_lock_index - afe_release_index > first_sample_limit)
+        fail($sformatf("first sample after the sample reset is converter sample %0d, %0d after the release (at most %0d)",
+                       rx_lock_index, rx_lock_index - afe_release_index, first_sample_limit));
+    end
+    if (tx_check && !tx_locked)
+      fail("dac_data did not follow the transmit stream again after the sample reset");
+    u_converter.check_pattern = 1;
+  endtask
+
+  // the register map at reset values
+  task automatic check_reset_values(bit adsl, bit converter_stopped);
+    logic [31:0] value;
+    bus_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    bus_expect(REG_CONTROL, 32'h4, 32'hFFFF_FFFF, "CONTROL");
+    read_errors(value);
+    bus_expect(REG_STATE, {27'h0, adsl, 4'h0}, converter_stopped ? 32'hFFFF_FFFF : 32'hFFFF_FF9F, "STATE");
+    bus_expect(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    bus_expect(REG_SLIP, 0, 32'hFFFF_FFFF, "SLIP");
+    bus_expect(REG_PILOT, 0, 32'hFFFF_FFFF, "PILOT");
+    bus_expect(REG_LOOP_GAIN, 0, 32'hFFFF_FFFF, "LOOP_GAIN");
+    bus_expect(REG_NCO_NOMINAL, 0, 32'hFFFF_FFFF, "NCO_NOMINAL");
+    bus_expect(REG_NCO_INCREMENT, 0, 32'hFFFF_FFFF, "NCO_INCREMENT");
+    bus_expect(REG_NCO_PHASE, 0, 32'hFFFF_FFFF, "NCO_PHASE");
+    bus_expect(REG_LOOP_INTEGRAL, 0, 32'hFFFF_FFFF, "LOOP_INTEGRAL");
+    bus_expect(REG_SLIP_COUNT, 0, 32'hFFFF_FFFF, "SLIP_COUNT");
+    bus_expect(REG_REFERENCE, 1, 32'hFFFF_FFFF, "REFERENCE");
+    if (irq !== 0)
+      fail("irq high after reset");
+  endtask
+
+  task automatic start_streams();
+    rxs_enable = 1;
+    ifft_enable = 1;
+  endtask
+
+  task automatic drain_outputs(int limit = 6000);
+    int waited;
+    waited = 0;
+    while ((bin_queue.size() > 0 || pending.size() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (bin_queue.size() > 0 || pending.size() > 0)
+      fail($sformatf("%0d bins not taken and %0d tones not delivered", bin_queue.size(), pending.size()));
+  endtask
+
+  task automatic wait_bins_taken(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (bin_queue.size() > 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (bin_queue.size() > 0)
+      fail($sformatf("%0d bins not taken", bin_queue.size()));
+  endtask
+
+  task automatic wait_map_drained(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (map_queue.size() > 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (map_queue.size() > 0)
+      fail($sformatf("%0d transmit tones not taken", map_queue.size()));
+  endtask
+
+  task automatic wait_bins_accepted(int count, int limit = 40000);
+    int waited;
+    waited = 0;
+    while (bins_accepted < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (bins_accepted < count)
+      fail($sformatf("only %0d of %0d bins taken", bins_accepted, count));
+  endtask
+
+  task automatic push_symbol(int first, int last, int unsigned stream, realtime not_before = 0);
+    bin_t bin;
+    for (int k = first; k <= last; k++) begin
+      bin.tone = k;
+      bin.y = random_word(stream, k, 30000);
+      bin.not_before = (k == first) ? not_before : 0;
+      bin_queue.push_back(bin);
+    end
+  endtask
+
+  task automatic push_vector_symbol(bit adsl, int s, realtime not_before = 0);
+    bin_t bin;
+    int tones;
+    tones = adsl ? 512 : 2048;
+    for (int k = 0; k < tones; k++) begin
+      bin.tone = k;
+      bin.y = vector_y[adsl][s * tones + k];
+      bin.not_before = (k == 0) ? not_before : 0;
+      bin_queue.push_back(bin);
+    end
+  endtask
+
+  // a transmit symbol of count tones; tones 0..511 from the model's x vector when from_vector
+  task automatic push_map_symbol(int count, int unsigned stream, bit from_vector, bit adsl, int s,
+                                 realtime not_before = 0);
+    map_entry_t word;
+    for (int k = 0; k < count; k++) begin
+      if (from_vector && k < 512)
+        word.data = vector_x[adsl][s * 512 + k];
+      else
+        word.data = random_word(stream, k, 30000);
+      word.last = (k == count - 1);
+      word.not_before = (k == 0) ? not_before : 0;
+      map_queue.push_back(word);
+    end
+  endtask
+
+  task automatic wait_locked(bit need_rx, bit need_tx, int limit = 8000);
+    int waited;
+    waited = 0;
+    while (((need_rx && !rx_locked) || (need_tx && !tx_locked)) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (need_rx && !rx_locked)
+      fail("receive stream never followed the converter samples");
+    if (need_tx && !tx_locked)
+      fail("dac_data never followed the transmit Farrow outputs");
+  endtask
+
+  task automatic check_streams_locked(string where);
+    if (rx_check && !rx_locked)
+      fail($sformatf("receive stream not following the converter %s", where));
+    if (tx_check && !tx_locked)
+      fail($sformatf("dac_data not following the transmit stream %s", where));
+  endtask
+
+  // reference windows against the last transmit symbol written into each bank
+  task automatic check_reference_windows();
+    logic [31:0] value;
+    int tones [6];
+    int s;
+    tones = '{0, 1, 255, 256, 510, 511};
+    for (int bank = 0; bank < 2; bank++) begin
+      s = -1;
+      for (int i = 0; i < tx_symbols.size(); i++)
+        if (i % 2 == bank)
+          s = i;
+      if (s < 0)
+        continue;
+      for (int i = 0; i < 6; i++) begin
+        if (tones[i] >= tx_symbols[s].tones)
+          continue;
+        bus_read((bank == 0 ? REFERENCE0_BASE : REFERENCE1_BASE) + 16'(4 * tones[i]), value);
+        if (value != tx_words[s * 512 + tones[i]])
+          fail($sformatf("reference bank %0d tone %0d reads 0x%08h, transmit symbol %0d wrote 0x%08h", bank,
+                         tones[i], value, s, tx_words[s * 512 + tones[i]]));
+      end
+    end
+  endtask
+
+  task automatic check_slip_count();
+    bus_expect(REG_SLIP_COUNT, slip_count, 32'hFFFF_FFFF, "SLIP_COUNT");
+  endtask
+
+  task automatic stop_traffic();
+    fft_auto = 0;
+    map_auto = 0;
+    drain_outputs();
+  endtask
+
+  // model vectors; the bench arithmetic must reproduce every one
+  logic [31:0] vector_w [2][FEQ_TONES];
+  logic [31:0] vector_h [2][ECHO_TONES];
+  logic [31:0] vector_x [2][1024];
+  logic [31:0] vector_y [2][4096];
+  logic [31:0] vector_pilot [2][20];
+  logic [31:0] rotation_initial [POSITIONS];
+
+  function automatic string case_file(string name);
+    return {"tests/cases/", name};
+  endfunction
+
+  function automatic bit case_exists(string name);
+    int handle;
+    handle = $fopen(case_file(name), "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic check_vectors();
+    logic [19:0] cordic_cos [4096];
+    logic [19:0] cordic_sin [4096];
+    logic [31:0] rotation_start [POSITIONS];
+    logic [31:0] rotation_expected [POSITIONS];
+    logic [31:0] rotation_work [POSITIONS];
+    logic [31:0] eq_vector [4096];
+    logic [31:0] file_w [FEQ_TONES];
+    logic [31:0] file_h [ECHO_TONES];
+    logic [31:0] file_x [1024];
+    logic [31:0] file_y [4096];
+    logic [31:0] file_pilot [20];
+    logic [15:0] farrow_in [256];
+    logic [15:0] farrow_out [256];
+    logic [15:0] farrow_mu [256];
+    logic [31:0] loop_settings [16];
+    logic [31:0] loop_error [512];
+    logic [31:0] loop_integral_vector [512];
+    logic [31:0] loop_increment_vector [512];
+    logic [31:0] nco_settings [12];
+    logic [31:0] nco_phase_vector [192];
+    logic [1:0] nco_slip_vector [192];
+    logic [31:0] nco_mu_vector [192];
+    int errors;
+    int taps;
+    int tones;
+    int tone;
+    int history [MAX_TAPS];
+    int first_multiple;
+    int second_multiple;
+    int integral;
+    int increment;
+    int slip;
+    int mu;
+    longint phase;
+    longint z_re;
+    longint z_im;
+    string mode_name;
+    string outcome;
+
+    // twiddles
+    $readmemh(case_file("cordic_cos.hex"), cordic_cos);
+    $readmemh(case_file("cordic_sin.hex"), cordic_sin);
+    twiddle_setup();
+    errors = 0;
+    for (int a = 0; a < 4096; a++)
+      if (twiddle_cos[a] != int'($signed(cordic_cos[a])) || twiddle_sin[a] != int'($signed(cordic_sin[a])))
+        errors++;
+    if (errors > 0)
+      fail($sformatf("bench CORDIC differs from cordic_cos/sin.hex at %0d angles", errors));
+
+    // rotation outcomes
+    for (int adsl = 0; adsl < 2; adsl++) begin
+      if (adsl)
+        mode_name = "adsl";
+      else
+        mode_name = "vdsl";
+      $readmemh(case_file($sformatf("rot_%s_initial.hex", mode_name)), rotation_start);
+      for (int n = 0; n < 10; n++) begin
+        case (n)
+          0: begin outcome = "p1"; first_multiple = 1; second_multiple = 0; end
+          1: begin outcome = "m1"; first_multiple = -1; second_multiple = 0; end
+          2: begin outcome = "p2"; first_multiple = 2; second_multiple = 0; end
+          3: begin outcome = "m2"; first_multiple = -2; second_multiple = 0; end
+          4: begin outcome = "p3"; first_multiple = 3; second_multiple = 0; end
+          5: begin outcome = "m3"; first_multiple = -3; second_multiple = 0; end
+          6: begin outcome = "p1p1"; first_multiple = 1; second_multiple = 1; end
+          7: begin outcome = "m1m1"; first_multiple = -1; second_multiple = -1; end
+          8: begin outcome = "p1m1"; first_multiple = 1; second_multiple = -1; end
+          default: begin outcome = "m1p1"; first_multiple = -1; second_multiple = 1; end
+        endcase
+        $readmemh(case_file($sformatf("rot_%s_%s.hex", mode_name, outcome)), rotation_expected);
+        rotation_work = rotation_start;
+        for (int k = 0; k < FEQ_TONES; k++) begin
+          rotation_work[k] = rotate(rotation_work[k], first_multiple, k, adsl[0]);
+          if (second_multiple != 0)
+            rotation_work[k] = rotate(rotation_work[k], second_multiple, k, adsl[0]);
+        end
+        errors = 0;
+        for (int i = 0; i < POSITIONS; i++)
+          if (rotation_work[i] != rotation_expected[i])
+            errors++;
+        if (errors > 0)
+          fail($sformatf("bench rotation differs from rot_%s_%s.hex in %0d words", mode_name, outcome, errors));
+      end
+    end
+
+    // tone path and pilot error
+    for (int adsl = 0; adsl < 2; adsl++) begin
+      if (adsl)
+        mode_name = "adsl";
+      else
+        mode_name = "vdsl";
+      tones = adsl ? 512 : 2048;
+      $readmemh(case_file($sformatf("tone_%s_w.hex", mode_name)), file_w, 0, tones - 1);
+      $readmemh(case_file($sformatf("tone_%s_h.hex", mode_name)), file_h);
+      $readmemh(case_file($sformatf("tone_%s_x.hex", mode_name)), file_x);
+      $readmemh(case_file($sformatf("tone_%s_y.hex", mode_name)), file_y, 0, 2 * tones - 1);
+      $readmemh(case_file($sformatf("tone_%s_pilot.hex", mode_name)), file_pilot);
+      vector_w[adsl] = file_w;
+      vector_h[adsl] = file_h;
+      vector_x[adsl] = file_x;
+      vector_y[adsl] = file_y;
+      vector_pilot[adsl] = file_pilot;
+      for (int echo = 0; echo < 2; echo++) begin
+        if (echo)
+          outcome = "echo";
+        else
+          outcome = "plain";
+        $readmemh(case_file($sformatf("tone_%s_eq_%s.hex", mode_name, outcome)), eq_vector, 0, 2 * tones - 1);
+        errors = 0;
+        for (int s = 0; s < 2; s++)
+          for (int k = 0; k < tones; k++)
+            if (tone_output(vector_y[adsl][s * tones + k], vector_w[adsl][k], vector_h[adsl][k % 512],
+                            vector_x[adsl][s * 512 + k % 512], echo[0] && k < 512) != eq_vector[s * tones + k])
+              errors++;
+        if (errors > 0)
+          fail($sformatf("bench tone arithmetic differs from tone_%s_eq_%s.hex in %0d words", mode_name,
+                         outcome, errors));
+      end
+      errors = 0;
+      for (int p = 0; p < 4; p++) begin
+        tone = int'(vector_pilot[adsl][5 * p][10:0]);
+        for (int echo = 0; echo < 2; echo++)
+          for (int s = 0; s < 2; s++) begin
+            tone_product(vector_y[adsl][s * tones + tone], vector_w[adsl][tone], vector_h[adsl][tone % 512],
+                         vector_x[adsl][s * 512 + tone % 512], echo == 0 && tone < 512, z_re, z_im);
+            if (pilot_error(z_re, z_im, vector_pilot[adsl][5 * p][16], vector_pilot[adsl][5 * p][17])
+                != int'(vector_pilot[adsl][5 * p + 1 + 2 * echo + s]))
+              errors++;
+          end
+      end
+      if (errors > 0)
+        fail($sformatf("bench pilot error differs from tone_%s_pilot.hex in %0d values", mode_name, errors));
+    end
+
+    // resampler constants, with the tap count of the vectors
+    taps = 0;
+    for (int t = 4; t <= MAX_TAPS; t++)
+      if (case_exists($sformatf("farrow_t%0d_input.hex", t))) begin
+        if (taps != 0)
+          fail("Farrow vectors for more than one tap count");
+        taps = t;
+      end
+    if (taps == 0) begin
+      fail("no Farrow vectors in tests/cases");
+      taps = 6;
+    end
+    farrow_setup(taps);
+    $readmemh(case_file($sformatf("farrow_t%0d_input.hex", taps)), farrow_in);
+    $readmemh(case_file($sformatf("farrow_t%0d_nco_mu.hex", taps)), farrow_mu);
+    for (int n = 0; n < 8; n++) begin
+      case (n)
+        0: outcome = "rx_0000";
+        1: outcome = "rx_4000";
+        2: outcome = "rx_c123";
+        3: outcome = "tx_0000";
+        4: outcome = "tx_4000";
+        5: outcome = "tx_c123";
+        6: outcome = "nco_rx";
+        default: outcome = "nco_tx";
+      endcase
+      $readmemh(case_file($sformatf("farrow_t%0d_%s.hex", taps, outcome)), farrow_out);
+      for (int k = 0; k < MAX_TAPS; k++)
+        history[k] = 0;
+      errors = 0;
+      for (int i = 0; i < 256; i++) begin
+        case (n)
+          0: mu = 0;
+          1: mu = 32'h4000;
+          2: mu = 32'hC123;
+          3: mu = mu_transmit(0);
+          4: mu = mu_transmit(32'h4000);
+          5: mu = mu_transmit(32'hC123);
+          6: mu = int'(farrow_mu[i]);
+          default: mu = mu_transmit(int'(farrow_mu[i]));
+        endcase
+        shift_in(history, int'($signed(farrow_in[i])));
+        if (farrow_output(history, mu) != int'($signed(farrow_out[i])))
+          errors++;
+      end
+      if (errors > 0)
+        fail($sformatf("bench Farrow differs from farrow_t%0d_%s.hex in %0d samples", taps, outcome, errors));
+    end
+
+    // loop filter and NCO
+    $readmemh(case_file("loop_settings.hex"), loop_settings);
+    $readmemh(case_file("loop_error.hex"), loop_error);
+    $readmemh(case_file("loop_integral.hex"), loop_integral_vector);
+    $readmemh(case_file("loop_increment.hex"), loop_increment_vector);
+    errors = 0;
+    for (int c = 0; c < 8; c++) begin
+      integral = 0;
+      for (int i = 0; i < 64; i++) begin
+        loop_update(int'(loop_error[64 * c + i]), int'(loop_settings[2 * c][3:0]), int'(loop_settings[2 * c][11:8]),
+                    int'(loop_settings[2 * c + 1]), integral, increment);
+        if (integral != int'(loop_integral_vector[64 * c + i]) || increment != int'(loop_increment_vector[64 * c + i]))
+          errors++;
+      end
+    end
+    if (errors > 0)
+      fail($sformatf("bench loop filter differs from loop_*.hex in %0d steps", errors));
+    $readmemh(case_file("nco_settings.hex"), nco_settings);
+    $readmemh(case_file("nco_phase.hex"), nco_phase_vector);
+    $readmemh(case_file("nco_slip.hex"), nco_slip_vector);
+    $readmemh(case_file("nco_mu.hex"), nco_mu_vector);
+    errors = 0;
+    for (int c = 0; c < 6; c++) begin
+      phase = longint'({32'h0, nco_settings[2 * c]});
+      for (int i = 0; i < 32; i++) begin
+        nco_advance(phase, int'(nco_settings[2 * c + 1]), slip, mu);
+        if (phase != longint'({32'h0, nco_phase_vector[32 * c + i]})
+            || slip != int'($signed(nco_slip_vector[32 * c + i]))
+            || nco_mu_vector[32 * c + i] != {16'(mu), 16'(mu_transmit(mu))})
+          errors++;
+      end
+    end
+    if (errors > 0)
+      fail($sformatf("bench NCO differs from nco_*.hex in %0d steps", errors));
+  endtask
+
+  task automatic load_rotation_initial(bit adsl);
+    $readmemh(case_file($sformatf("rot_%s_initial.hex", adsl ? "adsl" : "vdsl")), rotation_initial);
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[current_version()][k] = rotation_initial[k];
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_store[k] = rotation_initial[FEQ_TONES + k];
+  endtask
+
+  // workload: VDSL2 stream with echo, converter and IFFT running
+  task automatic run_workload();
+    realtime start;
+    int rate;
+    logic [31:0] state;
+    power_on(0);
+    check_reset_values(0, 1);
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[0][k] = vector_w[0][k];
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_store[k] = vector_h[0][k];
+    load_feq(0, FEQ_TONES - 1);
+    load_echo(0, ECHO_TONES - 1);
+    bus_write(REG_PILOT, vector_pilot[0][0]);
+
+    // no carry within the run, so no slip turns the coefficients
+    write_nco(32'h0010_0000, 32'h1000_0000);
+    rx_check = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 0);
+
+    // transmit symbols of the model vectors; receive symbol r reads transmit symbol r - 1
+    map_ready_check = 1;
+    latency_check = 1;
+    start = $realtime + core_cycles(2);
+    push_map_symbol(2048, 32'h0000_1001, 1, 0, 0, start);
+    push_map_symbol(2048, 32'h0000_1002, 1, 0, 1);
+    push_vector_symbol(0, 0, start + core_cycles(100));
+    push_vector_symbol(0, 0);
+    push_vector_symbol(0, 1);
+    throughput_window = 1;
+    wait_bins_taken();
+    throughput_window = 0;
+    drain_outputs();
+    wait_map_drained();
+
+    if (eq_outputs != 3 * FEQ_TONES)
+      fail($sformatf("%0d equalized tones, expected %0d", eq_outputs, 3 * FEQ_TONES));
+    if (throughput_cycles < 4096)
+      fail($sformatf("throughput measured over %0d cycles only", throughput_cycles));
+    rate = (throughput_cycles > 0) ? (throughput_bins * 1000) / throughput_cycles : 0;
+    $display("FIGURE tones_per_kcycle %0d", rate);
+    $display("FIGURE eq_latency_cycles %0d", max_latency);
+    note($sformatf("%0d tones in %0d cycles, latency %0d to %0d, %0d receive samples checked, %0d IFFT samples taken",
+                   throughput_bins, throughput_cycles, min_latency, max_latency, rx_checked, ifft_accepted));
+
+    check_streams_locked("at the end");
+    check_errors("after the workload");
+    bus_read(REG_STATE, state);
+    if (state[6:5] != 2'b11 || state[2:0] != 0)
+      fail($sformatf("STATE 0x%02h with both FIFOs running and no slip", state));
+    bus_expect(REG_NCO_INCREMENT, 32'h0010_0000, 32'hFFFF_FFFF, "NCO_INCREMENT");
+    check_slip_count();
+    check_reference_windows();
+  endtask
+
+  // ADSL2+ workload with the reference ping-pong in line order, early, late and stopped mappers
+  task automatic run_adsl_reference();
+    realtime start;
+    realtime period;
+    power_on(1);
+    check_reset_values(1, 1);
+    for (int k = 0; k < 512; k++) begin
+      feq_store[0][k] = vector_w[1][k];
+      echo_store[k] = vector_h[1][k];
+    end
+    load_feq(0, 511);
+    load_echo(0, 511);
+    write_nco(32'h0030_0000, 32'h1000_0000);
+    rx_check = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 0);
+    map_ready_check = 1;
+    latency_check = 1;
+
+    // line order: the mapper runs ahead and waits on map_ready for each bank
+    period = core_cycles(512 + 150);
+    start = $realtime + core_cycles(2);
+    push_map_symbol(512, 0, 1, 1, 0, start);
+    push_map_symbol(512, 0, 1, 1, 1);
+    push_map_symbol(512, 32'h0000_2002, 0, 1, 2);
+    push_map_symbol(512, 32'h0000_2003, 0, 1, 3);
+    push_vector_symbol(1, 0, start + core_cycles(50));
+    push_vector_symbol(1, 0, start + core_cycles(50) + period);
+    push_vector_symbol(1, 1, start + core_cycles(50) + 2 * period);
+    push_symbol(0, 511, 32'h0000_3003, start + core_cycles(50) + 3 * period);
+    push_symbol(0, 511, 32'h0000_3004, start + core_cycles(50) + 4 * period);
+    wait_bins_taken();
+    wait_map_drained();
+
+    // late mapper: transmit symbol 4 starts 100 cycles before receive symbol 5, which pairs with it
+    start = start + core_cycles(50) + 5 * period;
+    push_map_symbol(512, 32'h0000_2004, 0, 1, 4, start - core_cycles(100));
+    push_map_symbol(512, 32'h0000_2005, 0, 1, 5);
+    push_map_symbol(512, 32'h0000_2006, 0, 1, 6);
+    push_symbol(0, 511, 32'h0000_3005, start);
+    push_symbol(0, 511, 32'h0000_3006, start + period);
+    push_symbol(0, 511, 32'h0000_3007, start + 2 * period + core_cycles(1300));
+    wait_bins_taken();
+    wait_map_drained();
+
+    // stopped mapper
+    start = $realtime + core_cycles(200);
+    push_symbol(0, 511, 32'h0000_3008, start);
+    push_symbol(0, 511, 32'h0000_3009, start + period);
+    drain_outputs();
+    check_errors("after the line-order, late and stopped mapper cases");
+    check_reference_windows();
+    if (rx_symbols.size() != 10)
+      fail($sformatf("%0d receive symbols, expected 10", rx_symbols.size()));
+    else
+      for (int r = 0; r < 10; r++)
+        if ((r == 1 || r == 2 || r == 3 || r == 4 || r == 7) != (rx_symbols[r].echo_state == ECHO_USE))
+          fail($sformatf("bench plan: receive symbol %0d finds its reference %s", r,
+                         choose(rx_symbols[r].echo_state == ECHO_USE, "valid", "not valid")));
+
+    // after a core reset the mapper is never stopped, so it overwrites the bank of transmit symbol 0
+    // before its receive symbol starts, which that symbol reports as late
+    wait_cycles(1);
+    #(2.3);
+    core_rst_n = 0;
+    reset_core_model();
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    wait_cycles(12);
+    #(5.7);
+    core_rst_n = 1;
+    streams_free_time = $realtime;
+    wait_cycles(8);
+    rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+    start = $realtime + core_cycles(4);
+    push_map_symbol(512, 0, 1, 1, 0, start);
+    push_map_symbol(512, 0, 1, 1, 1);
+    push_map_symbol(512, 32'h0000_2102, 0, 1, 2);
+    wait_map_drained();
+    start = $realtime + core_cycles(20);
+    push_symbol(0, 511, 32'h0000_3100, start);
+    push_vector_symbol(1, 0, start + period);
+    push_vector_symbol(1, 1, start + 2 * period);
+    push_symbol(0, 511, 32'h0000_3103, start + 3 * period);
+    drain_outputs();
+    for (int r = 0; r < 4; r++)
+      if ((r >= 2) != (rx_symbols[r].echo_state == ECHO_USE))
+        fail($sformatf("bench plan: after the reset receive symbol %0d finds its reference %s", r,
+                       choose(rx_symbols[r].echo_state == ECHO_USE, "valid", "not valid")));
+    check_errors("after the overwritten bank");
+    check_streams_locked("at the end");
+    check_reference_windows();
+    note($sformatf("%0d equalized tones, latency %0d to %0d, %0d receive samples checked", eq_outputs,
+                   min_latency, max_latency, rx_checked));
+  endtask
+
+  // slips without traffic: joined pairs read back against their two allowed outcomes
+  logic [31:0] feq_readback [FEQ_TONES];
+  logic [31:0] echo_readback [ECHO_TONES];
+
+  task automatic read_coefficients(bit with_echo);
+    for (int k = 0; k < FEQ_TONES; k++)
+      bus_read(FEQ_BASE + 16'(4 * k), feq_readback[k]);
+    if (with_echo)
+      for (int k = 0; k < ECHO_TONES; k++)
+        bus_read(ECHO_BASE + 16'(4 * k), echo_readback[k]);
+  endtask
+
+  // after two joined pairs each FEQ word took the separate (two roundings) or the joined (one
+  // rounding) result of each pair, separate below that pair's join position and joined from it on
+  bit [3:0] outcome_mask [FEQ_TONES];
+
+  task automatic check_two_pairs(int first_a, int second_a, int first_b, int second_b, bit adsl, string name);
+    logic [31:0] after_a;
+    logic [31:0] outcome;
+    int now_version;
+    int wrong;
+    int first_bad_below;
+    int last_bad_above;
+    int join_a;
+    int join_b;
+    bit below_a;
+    now_version = current_version();
+    wrong = 0;
+    for (int k = 0; k < FEQ_TONES; k++) begin
+      outcome_mask[k] = 0;
+      for (int separate_a = 0; separate_a < 2; separate_a++) begin
+        if (separate_a == 1)
+          after_a = rotate(rotate(feq_store[now_version][k], first_a, k, adsl), second_a, k, adsl);
+        else
+          after_a = rotate(feq_store[now_version][k], first_a + second_a, k, adsl);
+        for (int separate_b = 0; separate_b < 2; separate_b++) begin
+          if (separate_b == 1)
+            outcome = rotate(rotate(after_a, first_b, k, adsl), second_b, k, adsl);
+          else
+            outcome = rotate(after_a, first_b + second_b, k, adsl);
+          if (outcome == feq_readback[k])
+            outcome_mask[k][2 * separate_a + separate_b] = 1;
+        end
+      end
+      if (outcome_mask[k] == 0) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: FEQ tone %0d reads 0x%08h, no allowed outcome (joined twice 0x%08h)", name, k,
+                         feq_readback[k], rotate(rotate(feq_store[now_version][k], first_a + second_a, k, adsl),
+                                                 first_b + second_b, k, adsl)));
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%s: %0d FEQ words match no allowed outcome", name, wrong));
+    join_a = -1;
+    join_b = -1;
+    if (wrong == 0) begin
+      for (int position_a = 0; position_a <= FEQ_TONES && join_a < 0; position_a++) begin
+        first_bad_below = FEQ_TONES;
+        last_bad_above = -1;
+        for (int k = 0; k < FEQ_TONES; k++) begin
+          below_a = (k < position_a);
+          if (!outcome_mask[k][2 * below_a + 1] && first_bad_below == FEQ_TONES)
+            first_bad_below = k;
+          if (!outcome_mask[k][2 * below_a])
+            last_bad_above = k;
+        end
+        if (last_bad_above + 1 <= first_bad_below) begin
+          join_a = position_a;
+          join_b = last_bad_above + 1;
+        end
+      end
+      if (join_a < 0)
+        fail($sformatf("%s: the words fit no pair of join positions", name));
+      else
+        note($sformatf("%s: joins near FEQ tones %0d and %0d", name, join_a, join_b));
+    end
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_store[now_version][k] = feq_readback[k];
+  endtask
+
+  function automatic logic [31:0] slip_code(int multiple);
+    return (multiple > 0) ? 32'h1 : 32'h2;
+  endfunction
+
+  // a slip, then a second one delay cycles later (0: straight after the first write); returns
+  // the cycles from the second slip's acceptance to the first STATE read with busy low
+  task automatic slip_pair(int first, int second, int delay, bit both_bits, output int cycles,
+                           output int most_open);
+    realtime first_time;
+    realtime second_time;
+    realtime idle_time;
+    realtime one_open_time;
+    logic [31:0] state;
+    bus_result_t result;
+    bit second_done;
+    int polls;
+    most_open = 0;
+    second_done = 0;
+    one_open_time = 1.0e30;
+    bus_write(REG_SLIP, both_bits ? 32'h3 : slip_code(first));
+    first_time = last_accept_time;
+    second_time = first_time;
+    if (both_bits || second == 0)
+      second_done = 1;
+    fork
+      begin
+        if (!second_done) begin
+          if (delay > 0)
+            wait_time(first_time + core_cycles(delay) - $realtime);
+          await_write(issue_write(REG_SLIP, slip_code(second)), result);
+          second_time = result.accept_time;
+          second_done = 1;
+        end
+      end
+      begin
+        polls = 0;
+        forever begin
+          await_read(issue_read(REG_STATE), result);
+          state = result.data;
+          polls++;
+          if (int'(state[2:1]) > most_open)
+            most_open = int'(state[2:1]);
+          if (second_done && state[2:1] <= 1 && one_open_time > 1.0e29)
+            one_open_time = result.response_time;
+          if (state[2:1] != 0 && !state[0])
+            fail($sformatf("STATE 0x%02h: open slips with busy low", state));
+          if (!state[0] && second_done && result.accept_time > second_time) begin
+            idle_time = result.response_time;
+            break;
+          end
+          if (polls > 4000) begin
+            fail("STATE.busy stays high");
+            idle_time = result.response_time;
+            break;
+          end
+        end
+      end
+    join
+    cycles = int'((idle_time - second_time) / core_cycles(1) + 0.5);
+    if ((one_open_time - first_time) / core_cycles(1) > SLIP_LIMIT_CYCLES && second != 0 && !both_bits)
+      fail($sformatf("first slip still open %0.0f cycles after its arrival", (one_open_time - first_time) / core_cycles(1)));
+    if (cycles > SLIP_LIMIT_CYCLES)
+      fail($sformatf("slip completed %0d cycles after its arrival, limit %0d", cycles, SLIP_LIMIT_CYCLES));
+    if (!both_bits && second != 0)
+      note($sformatf("second slip %0.0f cycles after the first", (second_time - first_time) / core_cycles(1)));
+  endtask
+
+  task automatic run_slips(bit adsl);
+    int cycles;
+    int worst;
+    int most_open;
+    int firsts [6];
+    int seconds [6];
+    int delays [6];
+    string name;
+    logic [31:0] value;
+    realtime idle_time;
+    power_on(adsl);
+    load_rotation_initial(adsl);
+    load_feq(0, FEQ_TONES - 1);
+    load_echo(0, ECHO_TONES - 1);
+
+    // lone slip
+    slip_pair(1, 0, 0, 0, cycles, most_open);
+    worst = cycles;
+    if (most_open != 1)
+      fail($sformatf("lone slip: open_slips reached %0d", most_open));
+    rotate_current(1, adsl);
+    slip_count += 1;
+    note($sformatf("lone slip: %0d cycles", cycles));
+
+    // a second slip straight after the first (both bits of one write: +1 then -1), 100 and 2000
+    // cycles into the pass, of the same and the opposite sign; read back after each two
+    firsts = '{1, 1, 1, 1, -1, -1};
+    seconds = '{-1, 1, 1, -1, -1, 1};
+    delays = '{0, 0, 100, 100, 2000, 2000};
+    for (int i = 0; i < 6; i++) begin
+      if (i == 0)
+        name = "SLIP with both bits";
+      else
+        name = $sformatf("slips %0d, %0d at %0d cycles", firsts[i], seconds[i], delays[i]);
+      slip_pair(firsts[i], seconds[i], delays[i], i == 0, cycles, most_open);
+      if (cycles > worst)
+        worst = cycles;
+      if (i > 0 && most_open != 2)
+        fail($sformatf("%s: open_slips reached %0d, expected 2", name, most_open));
+      slip_count += firsts[i] + seconds[i];
+      note($sformatf("%s: %0d cycles", name, cycles));
+      if (i % 2 == 1) begin
+        read_coefficients(i == 5);
+        check_two_pairs(firsts[i - 1], seconds[i - 1], firsts[i], seconds[i], adsl,
+                        $sformatf("pairs %0d and %0d", i - 1, i));
+      end
+    end
+    for (int k = 0; k < ECHO_TONES; k++)
+      if (echo_readback[k] != echo_store[k]) begin
+        fail($sformatf("echo tone %0d reads 0x%08h after the passes, written 0x%08h", k, echo_readback[k], echo_store[k]));
+        break;
+      end
+    $display("FIGURE slip_cycles_%s %0d", adsl ? "adsl" : "vdsl", worst);
+    check_slip_count();
+
+    // a fourth open slip is dropped
+    bus_write(REG_SLIP, 32'h3);
+    bus_write(REG_SLIP, 32'h3);
+    note_error(SLIP_OVERFLOW, last_accept_time, 1);
+    slip_count += 1;
+    poll_idle(idle_time, most_open);
+    if (most_open != 3)
+      fail($sformatf("four slips at once: open_slips reached %0d, expected 3", most_open));
+    check_slip_count();
+    read_errors(value);
+    if (value != (1 << SLIP_OVERFLOW))
+      fail($sformatf("ERRORS 0x%02h after a fourth open slip, expected slip_overflow alone", value));
+    read_errors(value);
+  endtask
+
+  // slips while bins stream, at first bins and mid-burst, tone by tone (R11)
+  task automatic run_slip_stream();
+    int version;
+    int multiples [4];
+    int targets [4];
+    int expected_versions [8];
+    realtime idle_time;
+    int most_open;
+    power_on(0);
+    fill_random_coefficients(32'h0000_5117);
+    load_feq(0, FEQ_TONES - 1);
+    write_control(0);
+    latency_check = 1;
+    inside_symbol_check = 1;
+    for (int r = 0; r < 8; r++)
+      push_symbol(0, 2047, 32'h0000_5200 + r, (r == 0) ? $realtime + core_cycles(10) : 0);
+
+    // near the first bin of symbols 1 and 5, at tone 300 of symbol 3 and tone 1500 of symbol 6
+    multiples = '{1, -1, 1, 1};
+    targets = '{2048 - 6, 3 * 2048 + 300, 5 * 2048 - 1, 6 * 2048 + 1500};
+    for (int i = 0; i < 4; i++) begin
+      wait_bins_accepted(targets[i]);
+      version = add_version(multiples[i], 0, $realtime, 1.0e30);
+      bus_write(REG_SLIP, slip_code(multiples[i]));
+      version_low_time[version] = last_accept_time;
+      version_high_time[version] = last_response_time;
+      slip_count += multiples[i];
+    end
+    drain_outputs(20000);
+    poll_idle(idle_time, most_open);
+    inside_symbol_check = 0;
+
+    // symbols 1 and 5 may take either side; the others are fixed
+    expected_versions = '{0, -1, 1, 1, 2, -1, 3, 4};
+    for (int r = 0; r < 8; r++)
+      if (expected_versions[r] >= 0 && symbol_version(r) != expected_versions[r])
+        fail($sformatf("receive symbol %0d used the coefficients of slip copy %0d, expected %0d", r,
+                       symbol_version(r), expected_versions[r]));
+    note($sformatf("coefficient copies of symbols 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", symbol_version(0),
+                   symbol_version(1), symbol_version(2), symbol_version(3), symbol_version(4), symbol_version(5),
+                   symbol_version(6), symbol_version(7)));
+    check_slip_count();
+    check_errors("after the streamed slips");
+  endtask
+
+  // each reset alone in the middle of traffic, with an access in the first cycle after it
+  task automatic run_resets();
+    logic [31:0] value;
+    bus_result_t result;
+    realtime released;
+    int tries;
+    int ticket;
+    int edges;
+    power_on(0);
+    fill_random_coefficients(32'h0000_7e57);
+    load_feq(0, 255);
+    load_echo(0, 255);
+    write_control(5);
+    write_nco(0, 32'h4000_0000);
+    rx_check = 1;
+    tx_check = 1;
+    release_converter();
+    start_streams();
+    map_ready_check = 1;
+    fft_auto_first = 0;
+    fft_auto_last = 255;
+    fft_auto_next = 0;
+    fft_auto = 1;
+    map_auto_tones = 512;
+    map_auto = 1;
+    wait_locked(1, 1);
+    wait_cycles(1200);
+
+    // core reset alone: bus accesses answer SLVERR, registers and pipelines restart, memories stay
+    wait_cycles(1);
+    #(2.9);
+    core_rst_n = 0;
+    reset_core_model();
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    bus_read(REG_ID, value, SLVERR);
+    bus_write(REG_CONTROL, 32'h3, SLVERR);
+    wait_cycles(6);
+    #(4.4);
+    first_bin_watch = 1;
+    core_rst_n = 1;
+    released = $realtime;
+    streams_free_time = released;
+    tries = 0;
+    do begin
+      await_read(issue_read(REG_ID, ANY_RESPONSE), result);
+      tries++;
+      if (result.response == OKAY && result.data != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h after the core reset", result.data));
+      if (result.response != OKAY && result.response != SLVERR)
+        fail($sformatf("ID read answered %0d after the core reset", result.response));
+    end while (result.response != OKAY && tries < 12);
+    if (result.response != OKAY)
+      fail("register bus still answers SLVERR after the core reset ended");
+    wait_cycles(8);
+    if (first_bin_watch)
+      fail("no bin taken after the core reset");
+    else if (first_bin_time - released > core_cycles(SETTLE_CYCLES))
+      fail($sformatf("first bin after the core reset taken %0.0f cycles after the release",
+                     (first_bin_time - released) / core_cycles(1)));
+    check_reset_values(0, 0);
+    rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+    tx_permit_until = rx_permit_until;
+    tx_hold_until = rx_permit_until;
+    wait_time(sample_periods(RESYNC_SAMPLES) + core_cycles(4));
+    check_streams_locked("after the core reset");
+
+    // sample reset alone: FIFOs empty and restart, no error, the core untouched
+    sample_reset(9, 13.1, 6);
+    check_errors("after the sample reset");
+    wait_cycles(200);
+
+    // register-bus reset alone, with a write in flight; the core keeps its registers
+    bus_write(REG_IRQ_ENABLE, 32'h40);
+    ticket = issue_write(REG_PILOT, 32'h0003_0123, 4'hF, ANY_RESPONSE);
+    @(posedge aclk);
+    #(3.3);
+    aresetn = 0;
+    await_write(ticket, result);
+    repeat (5) @(posedge aclk);
+    #(7.2);
+    aresetn = 1;
+    released = $realtime;
+    await_read(issue_read(REG_IRQ_ENABLE), result);
+    edges = int'((result.accept_time - released) / (aclk_slow ? 4.0 * core_period : 2.0 * core_period) + 0.5);
+    if (result.dropped || result.response != OKAY || result.data != 32'h40)
+      fail($sformatf("IRQ_ENABLE reads 0x%08h (response %0d) after the register-bus reset, expected 0x40",
+                     result.data, result.response));
+    if (edges > 4)
+      fail($sformatf("first read after the register-bus reset taken %0d aclk cycles after the release", edges));
+    bus_expect(REG_CONTROL, 32'h4, 32'hFFFF_FFFF, "CONTROL after the register-bus reset");
+    bus_write(REG_IRQ_ENABLE, 0);
+    wait_cycles(300);
+    stop_traffic();
+    check_streams_locked("at the end");
+    check_errors("at the end");
+  endtask
+
+  // an overload of one converter FIFO; its bits may show until it has settled, then never again
+  task automatic fifo_episode(bit receive, int samples);
+    logic [31:0] value;
+    int bit_index;
+    bit_index = receive ? RX_OVERFLOW : TX_UNDERFLOW;
+    error_free[bit_index] = 1;
+
+    // the counted turns that follow an overflow can drain the FIFO at a turn
+    if (receive)
+      error_free[RX_UNDERFLOW] = 1;
+    rx_permit($realtime + sample_periods(samples + RESYNC_SAMPLES));
+    tx_permit($realtime + sample_periods(samples + RESYNC_SAMPLES));
+    if (receive)
+      rxs_enable = 0;
+    else
+      ifft_enable = 0;
+    wait_time(sample_periods(samples));
+    rxs_enable = 1;
+    ifft_enable = 1;
+    wait_error_bit(bit_index, 12, receive ? "receive back-pressure" : "the IFFT stopping");
+    wait_time(sample_periods(60));
+    read_errors(value);
+    error_free[bit_index] = 0;
+    error_free[RX_UNDERFLOW] = 0;
+    wait_time(sample_periods(40));
+    read_errors(value);
+    if (value[3:0] != 0)
+      fail($sformatf("ERRORS 0x%02h 100 samples after the %s overload ended", value, receive ? "receive" : "transmit"));
+    check_streams_locked("after the FIFO overload");
+  endtask
+
+  // FIFO events, an event meeting its clearing read, and one-domain resets after odd events
+  task automatic run_errors();
+    int in_clearing_read;
+    int in_next_read;
+    logic [31:0] value;
+    realtime base;
+    power_on(0);
+    fill_random_coefficients(32'h0000_e770);
+    load_feq(0, 3);
+    write_nco(0, 32'h2000_0000);
+    rx_check = 1;
+    tx_check = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 1);
+
+    // receive symbol 0 pairs with no transmit symbol; every later one finds the mapper stopped
+    push_symbol(0, 0, 32'h0000_e000);
+    drain_outputs();
+
+    // ref_late at every offset around the clearing read; each event must show exactly once
+    in_clearing_read = 0;
+    in_next_read = 0;
+    for (int offset = 0; offset <= 30; offset++) begin
+      align_bus();
+      base = $realtime;
+      push_symbol(0, 0, 32'h0000_e100 + offset, base + core_cycles(offset));
+      read_errors(value);
+      in_clearing_read += value[REF_LATE];
+      wait_cycles(40);
+      read_errors(value);
+      in_next_read += value[REF_LATE];
+    end
+    drain_outputs();
+    note($sformatf("ref_late swept across the clearing read: %0d shown by that read, %0d by the next", in_clearing_read,
+                   in_next_read));
+    if (in_clearing_read == 0 || in_next_read == 0)
+      fail("the sweep never put ref_late on both sides of the clearing read");
+
+    // irq follows the enabled bits
+    bus_write(REG_IRQ_ENABLE, 1 << REF_LATE);
+    push_symbol(0, 0, 32'h0000_e200);
+    drain_outputs();
+    wait_cycles(12);
+    if (irq !== 1)
+      fail("irq low with ref_late set and enabled");
+    read_errors(value);
+    repeat (3) @(posedge aclk);
+    #1;
+    if (irq !== 0)
+      fail("irq high after the clearing read");
+    bus_write(REG_IRQ_ENABLE, 1 << SLIP_OVERFLOW);
+    push_symbol(0, 0, 32'h0000_e201);
+    drain_outputs();
+    wait_cycles(12);
+    if (irq !== 0)
+      fail("irq high for a disabled bit");
+    read_errors(value);
+    bus_write(REG_IRQ_ENABLE, 0);
+
+    // receive overflow and transmit underflow
+    fifo_episode(1, 40);
+    fifo_episode(0, 40);
+
+    // one transmit underflow, then the core reset alone
+    fifo_episode(0, 30);
+    wait_cycles(1);
+    #(4.1);
+    core_rst_n = 0;
+    reset_core_model();
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    wait_cycles(16);
+    #(2.2);
+    core_rst_n = 1;
+    streams_free_time = $realtime;
+    wait_cycles(6);
+    rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+    tx_permit_until = rx_permit_until;
+    tx_hold_until = rx_permit_until;
+    wait_time(sample_periods(RESYNC_SAMPLES + 20));
+    read_errors(value);
+    if (value != 0)
+      fail($sformatf("ERRORS 0x%02h after the core reset alone", value));
+    check_streams_locked("after the core reset");
+
+    // receive overflows of two lengths, each followed by the sample reset alone
+    for (int trial = 0; trial < 2; trial++) begin
+      fifo_episode(1, 19 + trial);
+      sample_reset(7 + trial, 9.4 + 11.0 * trial, 6);
+      wait_time(sample_periods(20));
+      read_errors(value);
+      if (value != 0)
+        fail($sformatf("ERRORS 0x%02h after the sample reset alone", value));
+    end
+
+    // one transmit underflow, then the register-bus reset alone
+    fifo_episode(0, 30);
+    @(posedge aclk);
+    #(6.6);
+    aresetn = 0;
+    repeat (4) @(posedge aclk);
+    #(3.1);
+    aresetn = 1;
+    wait_time(sample_periods(30));
+    read_errors(value);
+    if (value != 0)
+      fail($sformatf("ERRORS 0x%02h after the register-bus reset alone", value));
+    check_streams_locked("at the end");
+  endtask
+
+  // register map, coefficient access against a pass and a stream read, back-pressure, loop
+  task automatic check_register_map();
+    logic [31:0] value;
+    bus_result_t write_result;
+    bus_result_t read_result;
+    int write_ticket;
+    int read_ticket;
+    logic [15:0] unmapped [8];
+
+    // decoding
+    bus_expect(16'h0003, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
+    unmapped = '{16'h0038, 16'h0100, 16'h3FFC, 16'h7800, 16'h7FFC, 16'h8000, 16'hC000, 16'hFFFC};
+    for (int i = 0; i < 8; i++) begin
+      bus_read(unmapped[i], value, DECERR);
+      bus_write(unmapped[i], 32'hFFFF_FFFF, DECERR);
+    end
+    bus_write(REFERENCE0_BASE + 16'h10, 32'h1234_5678, SLVERR);
+    bus_write(REFERENCE1_BASE + 16'h7FC, 32'h1234_5678, SLVERR);
+
+    // fields, byte strobes and read-only registers
+    bus_write(REG_CONTROL, 32'hFFFF_FFFF);
+    bus_expect(REG_CONTROL, 32'h7, 32'hFFFF_FFFF, "CONTROL");
+    bus_write(REG_CONTROL, 32'h0, OKAY, 4'b1110);
+    bus_expect(REG_CONTROL, 32'h7, 32'hFFFF_FFFF, "CONTROL after a write without byte 0");
+    bus_write(REG_CONTROL, 32'h4);
+    bus_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    bus_expect(REG_IRQ_ENABLE, 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    bus_write(REG_IRQ_ENABLE, 0);
+    bus_write(REG_PILOT, 32'hFFFF_FFFF);
+    bus_expect(REG_PILOT, 32'h0003_07FF, 32'hFFFF_FFFF, "PILOT");
+    bus_write(REG_PILOT, 32'h0, OKAY, 4'b0010);
+    bus_expect(REG_PILOT, 32'h0003_00FF, 32'hFFFF_FFFF, "PILOT after a write of byte 1");
+    bus_write(REG_PILOT, 0);
+    bus_write(REG_LOOP_GAIN, 32'hFFFF_FFFF);
+    bus_expect(REG_LOOP_GAIN, 32'h0000_0F0F, 32'hFFFF_FFFF, "LOOP_GAIN");
+    bus_write(REG_LOOP_GAIN, 0);
+    bus_write(REG_NCO_NOMINAL, 32'hA5C3_1E0F);
+    bus_write(REG_NCO_NOMINAL, 32'h1122_3344, OKAY, 4'b0101);
+    bus_expect(REG_NCO_NOMINAL, 32'hA522_1E44, 32'hFFFF_FFFF, "NCO_NOMINAL after a write of bytes 0 and 2");
+    bus_expect(REG_NCO_INCREMENT, 32'hA522_1E44, 32'hFFFF_FFFF, "NCO_INCREMENT with the loop off");
+    bus_write(REG_NCO_NOMINAL, 0);
+    bus_write(REG_NCO_PHASE, 32'h8765_4321);
+    bus_expect(REG_NCO_PHASE, 32'h8765_4321, 32'hFFFF_FFFF, "NCO_PHASE");
+    bus_write(REG_NCO_PHASE, 0);
+    bus_write(REG_REFERENCE, 32'hFFFF_FFFF);
+    bus_expect(REG_REFERENCE, 32'h3, 32'hFFFF_FFFF, "REFERENCE");
+    bus_write(REG_REFERENCE, 1);
+    bus_write(REG_ID, 0);
+    bus_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    bus_write(REG_SLIP_COUNT, 32'h55);
+    bus_write(REG_NCO_INCREMENT, 32'h55);
+    bus_write(REG_LOOP_INTEGRAL, 32'h55);
+    bus_write(REG_STATE, 32'h7F);
+    bus_expect(REG_SLIP_COUNT, 0, 32'hFFFF_FFFF, "SLIP_COUNT after a write");
+    bus_expect(REG_NCO_INCREMENT, 0, 32'hFFFF_FFFF, "NCO_INCREMENT after a write");
+    bus_expect(REG_LOOP_INTEGRAL, 0, 32'hFFFF_FFFF, "LOOP_INTEGRAL after a write");
+    bus_expect(REG_STATE, 0, 32'hFFFF_FFFF, "STATE after a write");
+
+    // coefficient byte strobes
+    bus_write(FEQ_BASE + 16'h0C, 32'hAAAA_5555);
+    bus_write(FEQ_BASE + 16'h0C, 32'h1122_3344, OKAY, 4'b0101);
+    bus_expect(FEQ_BASE + 16'h0C, 32'hAA22_5544, 32'hFFFF_FFFF, "FEQ tone 3 after a write of bytes 0 and 2");
+    bus_write(ECHO_BASE + 16'h7FC, 32'h0F0F_F0F0);
+    bus_write(ECHO_BASE + 16'h7FC, 32'h1234_5678, OKAY, 4'b1010);
+    bus_expect(ECHO_BASE + 16'h7FC, 32'h120F_56F0, 32'hFFFF_FFFF, "echo tone 511 after a write of bytes 1 and 3");
+
+    // a read and a write arriving together: the read goes first
+    bus_write(REG_PILOT, 32'h0000_0111);
+    write_ticket = issue_write(REG_PILOT, 32'h0000_0222);
+    read_ticket = issue_read(REG_PILOT);
+    await_write(write_ticket, write_result);
+    await_read(read_ticket, read_result);
+    if (read_result.data != 32'h111)
+      fail($sformatf("PILOT read beside a write returns 0x%08h, expected the old 0x111", read_result.data));
+    bus_expect(REG_PILOT, 32'h222, 32'hFFFF_FFFF, "PILOT after the write");
+    bus_write(REG_PILOT, 0);
+  endtask
+
+  task automatic run_access();
+    int version;
+    logic [31:0] value;
+    logic [31:0] word;
+    bus_result_t write_result;
+    bus_result_t read_result;
+    int write_ticket;
+    int read_ticket;
+    realtime idle_time;
+    int most_open;
+    int loop_tones [3];
+    int kps [3];
+    int kis [3];
+    int nominals [3];
+    int error;
+    int integral;
+    int increment;
+    longint z_re;
+    longint z_im;
+    logic [31:0] y;
+    power_on(0);
+    check_register_map();
+    fill_random_coefficients(32'h0000_acce);
+    load_feq(0, 127);
+    load_feq(1000, 1000);
+    write_control(0);
+
+    // a coefficient read straight after SLIP waits for the pass and sees the turned word
+    bus_write(REG_SLIP, 32'h1);
+    rotate_current(1, 0);
+    slip_count += 1;
+    bus_expect(FEQ_BASE + 16'(4 * 5), feq_store[current_version()][5], 32'hFFFF_FFFF,
+               "FEQ tone 5 read right after SLIP");
+    if ((last_response_time - last_accept_time) / core_cycles(1) < 1000)
+      note("FEQ read after SLIP returned before the pass could have ended");
+    poll_idle(idle_time, most_open);
+
+    // a coefficient write straight after SLIP lands after the pass and is not turned
+    bus_write(REG_SLIP, 32'h2);
+    rotate_current(-1, 0);
+    slip_count -= 1;
+    word = 32'h1357_2468;
+    bus_write(FEQ_BASE + 16'(4 * 6), word);
+    feq_store[current_version()][6] = word;
+    poll_idle(idle_time, most_open);
+    bus_expect(FEQ_BASE + 16'(4 * 6), word, 32'hFFFF_FFFF, "FEQ tone 6 written right after SLIP");
+
+    // a coefficient read arriving with SLIP goes first and sees the word before the pass
+    value = feq_store[current_version()][7];
+    write_ticket = issue_write(REG_SLIP, 32'h1);
+    read_ticket = issue_read(FEQ_BASE + 16'(4 * 7));
+    await_write(write_ticket, write_result);
+    await_read(read_ticket, read_result);
+    if (read_result.data != value)
+      fail($sformatf("FEQ tone 7 read beside SLIP returns 0x%08h, expected 0x%08h from before the pass",
+                     read_result.data, value));
+    rotate_current(1, 0);
+    slip_count += 1;
+    poll_idle(idle_time, most_open);
+    for (int k = 0; k < 128; k++)
+      bus_expect(FEQ_BASE + 16'(4 * k), feq_store[current_version()][k], 32'hFFFF_FFFF, $sformatf("FEQ tone %0d", k));
+    bus_expect(FEQ_BASE + 16'(4 * 1000), feq_store[current_version()][1000], 32'hFFFF_FFFF, "FEQ tone 1000");
+    check_slip_count();
+
+    // bus writes to the FEQ word that single-bin symbols of tone 1000 read every cycle
+    reset_versions();
+    latency_check = 1;
+    fft_auto_first = 1000;
+    fft_auto_last = 1000;
+    fft_auto_next = 1000;
+    fft_auto = 1;
+    wait_cycles(20);
+    for (int i = 0; i < 16; i++) begin
+      word = random_word(32'h0000_f0e0, i, 20000);
+      version = add_word_version(1000, word, $realtime, 1.0e30);
+      bus_write(FEQ_BASE + 16'(4 * 1000), word);
+      version_low_time[version] = last_accept_time - core_cycles(3);
+      version_high_time[version] = last_response_time;
+      wait_cycles(i % 5);
+    end
+    wait_cycles(20);
+    fft_auto = 0;
+    drain_outputs();
+    note($sformatf("tone 1000 read %0d coefficient copies", newest_resolved_version));
+    reset_versions();
+
+    // back-pressure on every stream, with the converter running
+    write_nco(0, 32'h6000_0000);
+    rx_check = 1;
+    tx_check = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 1);
+    latency_check = 0;
+    fft_auto_first = 0;
+    fft_auto_last = 127;
+    fft_auto_next = 0;
+    fft_auto = 1;
+    map_auto = 1;
+    map_gap_percent = 30;
+    fft_gap_percent = 15;
+    eq_ready_percent = 55;
+    rxs_ready_percent = 70;
+    ifft_gap_percent = 20;
+    fft_ready_low_cycles = 0;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(250);
+      eq_ready_hold = 20 + 3 * i;
+    end
+    eq_ready_percent = 100;
+    fft_gap_percent = 0;
+    stop_traffic();
+    if (fft_ready_low_cycles == 0)
+      fail("fft_ready never fell under eq_ready back-pressure");
+    rxs_ready_percent = 100;
+    ifft_gap_percent = 0;
+    map_gap_percent = 0;
+    wait_cycles(100);
+    check_streams_locked("after back-pressure");
+    check_errors("after back-pressure");
+    note($sformatf("%0d tones delivered, %0d receive and %0d transmit samples checked", eq_outputs, rx_checked,
+                   tx_checked));
+
+    // timing loop with the converter stopped, so that no sample moves the NCO
+    afe_rst_n = 0;
+    rx_check = 0;
+    tx_check = 0;
+    rxs_enable = 0;
+    ifft_enable = 0;
+    wait_cycles(20);
+    loop_tones = '{64, 127, 1000};
+    kps = '{0, 7, 15};
+    kis = '{0, 3, 15};
+    nominals = '{32'h0001_0000, -32'h0000_0400, 32'h7FFF_FF00};
+    integral = 0;
+    for (int setting = 0; setting < 3; setting++) begin
+      bus_write(REG_PILOT, loop_tones[setting] | (int'(setting[0]) << 16) | (int'(setting[1]) << 17));
+      bus_write(REG_LOOP_GAIN, kps[setting] | (kis[setting] << 8));
+      bus_write(REG_NCO_NOMINAL, nominals[setting]);
+      write_control(2);
+      for (int bin = 0; bin < 3; bin++) begin
+        y = random_word(32'h0000_100b + setting, bin, 30000);
+        push_symbol(loop_tones[setting], loop_tones[setting], 32'h0000_100b + setting, 0);
+        bin_queue[bin_queue.size() - 1].y = y;
+        drain_outputs();
+        wait_cycles(16);
+        tone_product(y, feq_store[current_version()][loop_tones[setting]], 0, 0, 0, z_re, z_im);
+        error = pilot_error(z_re, z_im, setting[0], setting[1]);
+        loop_update(error, kps[setting], kis[setting], nominals[setting], integral, increment);
+        bus_expect(REG_LOOP_INTEGRAL, integral, 32'hFFFF_FFFF,
+                   $sformatf("LOOP_INTEGRAL after pilot bin %0d of setting %0d (error %0d)", bin, setting, error));
+        bus_expect(REG_NCO_INCREMENT, increment, 32'hFFFF_FFFF,
+                   $sformatf("NCO_INCREMENT after pilot bin %0d of setting %0d", bin, setting));
+      end
+    end
+
+    // with the loop off the integral holds and the increment is the nominal one
+    write_control(0);
+    push_symbol(loop_tones[2], loop_tones[2], 32'h0000_100f, 0);
+    drain_outputs();
+    wait_cycles(16);
+    bus_expect(REG_LOOP_INTEGRAL, integral, 32'hFFFF_FFFF, "LOOP_INTEGRAL with the loop off");
+    bus_expect(REG_NCO_INCREMENT, nominals[2], 32'hFFFF_FFFF, "NCO_INCREMENT with the loop off");
+    bus_write(REG_NCO_NOMINAL, 0);
+    check_errors("at the end");
+  endtask
+
+  // ADSL2+ converter alignment to dac_strobe across sample resets, FIFO events, moving mu
+  task automatic run_converter_adsl();
+    int slips_before;
+    power_on(1);
+    write_control(1);
+    write_nco(0, 32'hC123_0000);
+    rx_check = 1;
+    tx_check = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 1);
+    u_converter.check_pattern = 1;
+    wait_cycles(300);
+
+    // the divider restarts at a different phase after each sample reset
+    sample_reset(9, 13.0, 6);
+    wait_cycles(100);
+    sample_reset(10, 41.5, 6);
+    wait_cycles(100);
+    sample_reset(11, 27.3, 6);
+    wait_cycles(100);
+    if (u_converter.phase_changes == 0)
+      fail("dac_strobe kept one phase across three sample resets of different lengths");
+
+    // FIFO events in ADSL2+
+    fifo_episode(1, 30);
+    fifo_episode(0, 30);
+
+    // moving mu with carries and then borrows; each slip starts a pass
+    tx_check = 0;
+    for (int direction = 0; direction < 2; direction++) begin
+      u_converter.check_pattern = 0;
+      afe_rst_n = 0;
+      rx_permit($realtime + 1.0e9);
+      wait_cycles(30);
+      slips_before = nco_slips;
+      if (direction == 0)
+        write_nco(32'h0100_0000, 32'hF000_0000);
+      else
+        write_nco(-32'h0100_0000, 32'h0800_0000);
+      release_converter();
+      rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+      wait_time(sample_periods(400));
+      if (nco_slips == slips_before)
+        fail("bench plan: no NCO slip");
+      check_streams_locked("with a moving mu");
+      u_converter.check_pattern = 1;
+    end
+    note($sformatf("%0d receive samples checked", rx_checked));
+
+    // stop the converter half way between borrows, so that every slip has reached the bench
+    while (nco_phase < 64'sh4000_0000 || nco_phase > 64'sh8000_0000)
+      wait_cycles(1);
+    u_converter.check_pattern = 0;
+    afe_rst_n = 0;
+    rx_check = 0;
+    wait_cycles(100);
+    begin
+      realtime idle_time;
+      int most_open;
+      poll_idle(idle_time, most_open);
+    end
+    check_slip_count();
+    check_errors("at the end");
+  endtask
+
+  // mode change under traffic with the mode_ack protocol
+  task automatic switch_mode(bit adsl);
+    realtime requested;
+    realtime all_low;
+    realtime acknowledged;
+    realtime release_time;
+    real old_period;
+    real new_period;
+    int waited;
+    u_converter.check_pattern = 0;
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    old_period = adsl ? core_period : 2.0 * core_period;
+    new_period = adsl ? 2.0 * core_period : core_period;
+    streams_free_time = 1.0e30;
+    follow_mode_ack = 1;
+    #(4.7);
+    mode_adsl = adsl;
+    requested = $realtime;
+
+    // every stream output low within a few old-clock cycles
+    waited = 0;
+    while ((fft_ready || rxs_valid || map_ready || ifft_ready || eq_valid) && waited < 12) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (fft_ready || rxs_valid || map_ready || ifft_ready || eq_valid)
+      fail("stream outputs still high 12 cycles after mode_adsl changed");
+    all_low = $realtime;
+    streams_low_check = 1;
+    waited = 0;
+    while (mode_ack !== adsl && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (mode_ack !== adsl) begin
+      fail("mode_ack never followed mode_adsl");
+      streams_low_check = 0;
+      return;
+    end
+    acknowledged = mode_ack_change_time;
+    if (acknowledged - all_low < 4 * old_period - 0.5)
+      fail($sformatf("stream outputs low only %0.1f old-clock cycles before mode_ack changed",
+                     (acknowledged - all_low) / old_period));
+
+    // released 8 new-clock cycles after mode_ack
+    release_time = acknowledged + 8 * new_period;
+    while ($realtime < release_time - 0.6 * new_period)
+      @(cycle_event);
+    streams_low_check = 0;
+    wait_time(2.2 * new_period);
+    if (!fft_ready)
+      fail("fft_ready still low 10 new-clock cycles after mode_ack changed");
+    streams_free_time = $realtime;
+    note($sformatf("mode_ack %0b after %0.0f ns", adsl, acknowledged - requested));
+    u_converter.adsl_pattern = adsl;
+    rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
+    tx_permit_until = rx_permit_until;
+    tx_hold_until = rx_permit_until;
+    wait_time(sample_periods(RESYNC_SAMPLES) + core_cycles(4));
+    check_streams_locked("after the mode change");
+    u_converter.check_pattern = 1;
+  endtask
+
+  task automatic run_mode_change();
+    logic [31:0] state;
+    mode_changes = 1;
+    power_on(0);
+    fill_random_coefficients(32'h0000_30de);
+    load_feq(0, 255);
+    write_control(0);
+    write_nco(0, 32'h4000_0000);
+    rx_check = 1;
+    tx_check = 1;
+    release_converter();
+    start_streams();
+    map_ready_check = 1;
+    fft_auto_first = 0;
+    fft_auto_last = 255;
+    fft_auto_next = 0;
+    fft_auto = 1;
+    map_auto_tones = 512;
+    map_auto = 1;
+    wait_locked(1, 1);
+    u_converter.check_pattern = 1;
+    wait_cycles(500);
+    switch_mode(1);
+    wait_cycles(800);
+    bus_read(REG_STATE, state);
+    if (state[4] != 1)
+      fail($sformatf("STATE 0x%02h in ADSL2+", state));
+    switch_mode(0);
+    wait_cycles(500);
+    bus_read(REG_STATE, state);
+    if (state[4] != 0)
+      fail($sformatf("STATE 0x%02h back in VDSL2", state));
+    stop_traffic();
+    wait_map_drained();
+    check_reference_windows();
+    check_streams_locked("at the end");
+    check_errors("at the end");
+    note($sformatf("%0d bins taken, %0d tones delivered, %0d receive and %0d transmit samples checked",
+                   bins_accepted, eq_outputs, rx_checked, tx_checked));
+  endtask
+
+  // run selection
+  initial begin : main
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", stimulus_seed))
+      stimulus_seed = 1;
+    u_converter.seed = stimulus_seed;
+    for (int k = 0; k < FEQ_TONES; k++)
+      feq_known[k] = 0;
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_known[k] = 0;
+    reset_versions();
+    check_vectors();
+    case (test_name)
+      "slip_vdsl": watchdog_ns = 5.0e6;
+      "slip_adsl": watchdog_ns = 1.0e7;
+      default: watchdog_ns = 2.5e6;
+    endcase
+    case (test_name)
+      "workload": run_workload();
+      "adsl_reference": run_adsl_reference();
+      "slip_vdsl": run_slips(0);
+      "slip_adsl": run_slips(1);
+      "slip_stream": run_slip_stream();
+      "resets": run_resets();
+      "errors": run_errors();
+      "access": run_access();
+      "converter_adsl": run_converter_adsl();
+      "mode_change": run_mode_change();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = failures + u_bus.failures + u_converter.failures;
+    finished = 1;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, total);
+      $error("grenfell_cdr_tb %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // simulated-time watchdog, about three times each run's length
+  initial begin : watchdog
+    wait (watchdog_ns > 0);
+    #(watchdog_ns);
+    if (!finished) begin
+      $display("BENCH FAIL %s: watchdog at %0.0f ns, core cycle %0d", test_name, $realtime, cycle);
+      $error("grenfell_cdr_tb watchdog");
+      $finish;
+    end
+  end
+
+endmodule
