@@ -402,11 +402,11 @@ Reset           Effect of that reset alone
                 memories keep their contents; every stream ``valid`` and
                 ``ready`` is low; register-bus accesses to the core complete
                 with SLVERR
-``afe_rst_n``   Empties both FIFOs and resets the divider; the resamplers
-                keep their histories; ``rxs_valid`` and ``ifft_ready`` stay
-                low until both sides are out of reset and the FIFOs have
-                restarted, and the receive samples held meanwhile follow
-                then; no error bit is set
+``afe_rst_n``   Empties both FIFOs and resets the divider; ``ifft_ready``
+                falls at once; the resamplers keep their histories and
+                deliver the samples in flight within 12 core cycles, after
+                which ``rxs_valid`` stays low until both sides are out of
+                reset and the FIFOs have restarted; no error bit is set
 ``aresetn``     Drops the transaction in flight; the core is untouched
 =============== =================================================================
 

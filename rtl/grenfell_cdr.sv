@@ -565,17 +565,12 @@ module grenfell_cdr #(
 
   assign rx_accept = rx_fifo_valid && rx_fifo_ready;
 
-  // the receive stream also stops while the receive FIFO is not started, so
-  // samples held across a sample reset wait until the converter runs again
-  logic rx_stream_hold;
-  assign rx_stream_hold = stream_hold || !rx_started;
-
   farrow #(
     .TAPS (FARROW_TAPS)
   ) u_rx_farrow (
     .clk         (rx_clk),
     .rst_n       (core_rst_n_int),
-    .stream_hold (rx_stream_hold),
+    .stream_hold (stream_hold),
     .in_valid    (rx_fifo_valid),
     .in_ready    (rx_fifo_ready),
     .in_data     (rx_fifo_data),
@@ -1303,8 +1298,6 @@ module grenfell_cdr #(
   logic                   pass_active_q;
   logic                   stream_hold_changed;
   logic                   pass_active_changed;
-  logic                   rx_hold_q_seen;
-  logic                   rx_stream_hold_changed;
   logic                   tone_accept;
   logic                   map_accept;
   logic                   tx_accept;
@@ -1323,7 +1316,6 @@ module grenfell_cdr #(
     if (!core_rst_n_int) begin
       core_live_q <= 1'b0;
       stream_hold_q <= 1'b1;
-      rx_hold_q_seen <= 1'b1;
       pass_active_q <= 1'b0;
       tone_hold_q <= '0;
       rx_hold_q <= '0;
@@ -1332,7 +1324,6 @@ module grenfell_cdr #(
     end else begin
       core_live_q <= 1'b1;
       stream_hold_q <= stream_hold;
-      rx_hold_q_seen <= rx_stream_hold;
       pass_active_q <= pass_active;
       if (tone_accept) begin
         tone_hold_q <= 4'(TONE_HOLD);
@@ -1376,7 +1367,6 @@ module grenfell_cdr #(
   end
 
   assign stream_hold_changed = stream_hold != stream_hold_q;
-  assign rx_stream_hold_changed = rx_stream_hold != rx_hold_q_seen;
   assign pass_active_changed = pass_active != pass_active_q;
 
   assign tone_enable = !core_live_q || !core_rst_sync_n || tone_accept || (tone_hold_q != '0) || eq_valid ||
@@ -1389,7 +1379,7 @@ module grenfell_cdr #(
   // raises pass_active at the same edge, which keeps the clock for its count pulse
   assign rotation_enable = !core_rst_sync_n || slip_plus || slip_minus || pass_active || bin_accept || slip_overflow;
 
-  assign rx_enable = !stream_live_q || rx_accept || (rx_hold_q != '0) || rxs_valid || rx_stream_hold_changed;
+  assign rx_enable = !stream_live_q || rx_accept || (rx_hold_q != '0) || rxs_valid || stream_hold_changed;
   assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;
 
   // the loop filter also follows register writes to its nominal increment and enable

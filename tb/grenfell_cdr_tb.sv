@@ -1073,6 +1073,7 @@ module grenfell_cdr_tb;
   int streams_low_violations = 0;
   int core_reset_edges = 0;
   bit afe_low_check = 0;
+  bit afe_pull_check = 0;
   int afe_low_violations = 0;
   bit inside_symbol_check = 0;
   int inside_symbol_violations = 0;
@@ -1158,7 +1159,7 @@ module grenfell_cdr_tb;
       end
     end
     core_reset_edges = sampled_core_rst_n ? 0 : core_reset_edges + 1;
-    if (afe_low_check && (sampled_rxs_valid || sampled_ifft_ready)) begin
+    if ((afe_low_check && (sampled_rxs_valid || sampled_ifft_ready)) || (afe_pull_check && sampled_ifft_ready)) begin
       afe_low_violations++;
       if (afe_low_violations <= 5)
         fail($sformatf("rxs_valid %0b ifft_ready %0b during the sample reset", sampled_rxs_valid, sampled_ifft_ready));
@@ -1649,7 +1650,10 @@ module grenfell_cdr_tb;
     afe_rst_n = 0;
     rx_permit($realtime + 1.0e9);
     tx_permit($realtime + 1.0e9);
-    wait_cycles(6);
+    // the IFFT pull stops at once; receive samples in flight leave within 12 cycles
+    wait_cycles(2);
+    afe_pull_check = 1;
+    wait_cycles(10);
     afe_low_check = 1;
     wait_time(afe_cycles * AFE_PERIOD);
     bus_read(REG_STATE, state);
@@ -1658,6 +1662,7 @@ module grenfell_cdr_tb;
     wait_cycles(2);
     #(3.9);
     afe_low_check = 0;
+    afe_pull_check = 0;
     afe_rst_n = 1;
     released = $realtime;
     afe_release_index = u_converter.presented;
