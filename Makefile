@@ -26,7 +26,7 @@ vectors:
 
 bench:
 	rm -rf build/signoff_function
-	signoff run signoff/grenfell_cdr.toml --only lock,design,bench --out build/signoff_function
+	signoff run signoff/grenfell_cdr.toml --only lock,design,bench,mutants --out build/signoff_function
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 

@@ -1,0 +1,40 @@
+Bench and mutants
+=================
+
+``signoff run signoff/grenfell_cdr.toml --only lock,design,bench,mutants`` at
+commit 2163eea. The bench's ten runs pass in Verilator (34 s for all of them),
+and the mutants check passes its bars.
+
+Figures::
+
+    bench_tones_per_kcycle=1000 bench_eq_latency_cycles=8
+    bench_slip_cycles_vdsl=2599 bench_slip_cycles_adsl=2599
+
+Before this run the bench had found five design faults, fixed in commits
+7b97c73 and 2163eea: the register-bus ready outputs stayed high during the
+bus reset, so the first read after it was taken and never answered; a sample
+reset cleared both resampler histories; and the receive stream held a sample
+across an NCO write when it waited for the FIFO to restart. Two expectations
+of the bench were aligned with the interface as settled (a bank is held only
+from its paired receive symbol's first bin, and ``mode_ack`` follows the mode
+within 12 cycles of a core reset's release).
+
+Mutant survivors
+----------------
+
+Of the 30 mutants drawn over all modules 4 survived, and of the 20 in control
+logic 6 survived; the bars are 26 of 30 and 14 of 20. The survivors::
+
+    rtl/grenfell_cdr.sv:1398  bus clock-gate enable term !bus_rst_sync_n stuck at 1
+    rtl/tx_reference.sv:126   stale bank not cleared (complete_q stuck at 1)
+    rtl/reset_sync.sv:31      test_mode bypass of u_afe_div_reset inverted
+    rtl/irq.sv:20             irq clock-gate enable term stuck at 0
+    rtl/sync_bit.sv:13        u_tx_fifo.u_edge_sync.stage1_q inverted
+    rtl/register_file.sv:463  commanded slip meeting an NCO borrow in one cycle
+    rtl/grenfell_cdr.sv:1383  transmit clock-gate enable term stuck at 1
+    rtl/tx_reference.sv:63    pairing of receive symbols before the offset
+    rtl/tx_reference.sv:74    stale-bank distance sign stuck at 0
+    rtl/rotation_engine.sv:222 remaining_q without reset
+
+Each survivor is a weakness of the bench and is listed as open until a test
+catches it.

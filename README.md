@@ -1,0 +1,103 @@
+# grenfell-cdr
+
+grenfell-cdr is the loop-timing clock recovery and per-tone equalizer of a
+VDSL2/ADSL2+ modem. Farrow resamplers steered by a pilot-tone timing loop
+carry the converter's samples onto the central office's grid, an echo
+canceller and frequency-domain equalizer serve 2,048 tones at one tone per
+core cycle, and a rotation engine turns all 2,560 stored coefficients when a
+sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
+512x32 SRAMs, and closes three modes (`vdsl`, `adsl`, `shift`) on one layout.
+
+<img src="doc/layout.png" width="480" alt="placed layout: three macros along the north edge, three along the south edge, one in the central band">
+
+The layout is placed, not routed, and the design is not signed off.
+
+## Targets and results
+
+Figures come from the runs named in [runs/](runs/README.rst). Slack is at
+ss_100C_1v60 after placement with ideal clocks, so insertion delay and skew
+are not in it yet.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +1.117 ns, TNS 0 | `place-t4`, 2163eea |
+| Setup, `adsl` (25.161 ns) | WNS at least 0 | +5.919 ns, TNS 0 | `place-t4`, 2163eea |
+| Setup, `shift` (40 ns) | WNS at least 0 | +3.314 ns, TNS 0 | `place-t4`, 2163eea |
+| Hold at ss | at least 0 | +0.263 ns | `place-t4`, 2163eea |
+| Hold at ff | at least 0 | not run | open |
+| Cells | about 37,000 | 34,622 (`FARROW_TAPS` 4) | `place-t4`, 2163eea; `synth-farrow-taps` |
+| Starting utilization | 48% | 48.0% (50.9% after placement) | `place-t4`, 2163eea |
+| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `bench-mutants`, 2163eea |
+| Bin to equalized tone | at most 10 cycles | 8 | `bench-mutants`, 2163eea |
+| Slip, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,599 | `bench-mutants`, 2163eea |
+| Slip, `adsl` | at most 3,000 cycles | 2,599 | `bench-mutants`, 2163eea |
+| Slip against a stalled or slow stream | at most 3,000 cycles | 4,064 and 8,714 (miss) | `make review-cases`, case S4 |
+| Pilot bin to new NCO increment | at most 14 cycles | 11 by the pipeline; no project script yet | open |
+| Insertion delay, skew | 3.5 ns, 0.6 ns | planned 3.17 ns; no tree yet | open |
+| Static IR drop | 3% per rail | not run | open |
+| Signal layers | met1 to met4 | met1 to met4 in the flow settings | `make check-floorplan` |
+
+## What is closed and what is open
+
+Closed: the specification (doc/), the bit-accurate reference model (model/),
+the RTL of every unit at full size, the self-checking testbench (ten runs,
+passing, with the mutants check passing its bars), constraints for the three
+modes, and the flow from synthesis through placement with timing met at ss in
+every mode. The early sign-off (constraints, exceptions, taps) passes on the
+placed layout, and the placed netlist is proved equivalent to the RTL.
+
+Open:
+
+- Clock tree, scan chain stitching, routing, GDS and the full sign-off have
+  not been run. Hold at the fast corner, insertion delay, skew and IR drop
+  are therefore unmeasured.
+- The second review's cases S1, S3 and S4 hold on the design and stay listed
+  as misses in doc/design_review.rst: the FFT window drifts by one sample per
+  slip, a slip turns symbols that were captured before it, and a pass that
+  follows a slow stream exceeds 3,000 cycles. Each needs an architecture
+  change.
+- The reference model shows coefficient drift of 0.1 dB after 366 passes in
+  VDSL2 (a reload every 0.41 s at 50 ppm), and a residual pilot step on the
+  symbol whose window holds a slip (runs/model-r14-drift.rst,
+  runs/model-r15-slips.rst).
+- Ten mutants survive the bench (runs/bench-mutants.rst).
+- The plan's rule that every core clock sink lies within 1.6 mm of the root
+  cannot be met; the tree budget is re-derived at 3.17 ns.
+- The shift-mode hold exceptions rest on the shift protocol (`scan_clk`
+  pulses only with `scan_en` high), which the scan shift simulation must
+  assert once it exists (doc/constraints.rst).
+
+## Test
+
+`make test` is what CI runs (`.ci/run`): the model's self-test, the sign-off
+groups lock, design, bench and mutants, the flow through placement with the
+placed reports, the early sign-off, equivalence of the placed netlist with the
+RTL, the floorplan check and its self-test on a bad input, and the second
+review's cases. It takes about 15 minutes on 4 threads.
+
+Other targets: `make place`, `make reports`, `make picture`, `make vectors`,
+`make review-cases`.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (configuration in
+signoff/), which alone decides what is signed off. The synthesis, layout,
+simulation and equivalence tools, their versions and the steps that each runs
+are listed in [tools/README.rst](tools/README.rst). The flow also uses
+OpenROAD for the layout picture, Python 3 with NumPy for the model and the
+scripts, and the sky130A kit with its SRAM macros.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, integration notes, constraints and exceptions, design review |
+| rtl/ | SystemVerilog, one module per file; `rtl/files.f` gives the order |
+| tb/ | top-level testbench and the second review's case bench |
+| model/ | bit-accurate reference model and its review runs |
+| tests/cases/ | vectors generated by the model (`make vectors`) |
+| constraints/ | SDC for `vdsl`, `adsl` and `shift` |
+| flow/, scripts/ | layout stages and the floorplan, pin, picture and check scripts |
+| tools/ | tool-specific make include, synthesis script and equivalence job |
+| signoff/ | sign-off configuration and the locked limits |
+| runs/ | the table of runs and a record of each that decided something |
