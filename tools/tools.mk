@@ -11,8 +11,8 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $
 # $(call synthesize,log)
 synthesize = THREADS=$(THREADS) $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1 || (tail -20 $(1); false)
 
-# one layout stage: $(call layout_stage,script,log)
-layout_stage = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -20 $(2); false)
+# one layout stage: $(call layout_stage,script,log[,threads])
+layout_stage = $(LAYOUT_TOOL) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -20 $(2); false)
 
 # equivalence of a netlist with the source: $(call prove_equal,netlist,folder)
 prove_equal = tools/eqcheck.sh $(1) $(2) $(THREADS)
@@ -24,3 +24,8 @@ SIMULATION_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primit
 simulate_build = mkdir -p $(1) && $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
   --Mdir $(1)/obj --top-module $(2) -o sim -Irtl $(SIMULATION_MODELS) $(3) > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; false)
+
+# four-state run of a bench with the kit's cell and memory models, every register unknown at the
+# start; the Verilator build above is two-state: $(call simulate_four_state,folder,top,files)
+simulate_four_state = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY= --top $(2) -Irtl $(SIMULATION_MODELS) $(3) > $(1)/run.log 2>&1 || (tail -30 $(1)/run.log; false)
