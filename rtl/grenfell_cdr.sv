@@ -144,6 +144,9 @@ module grenfell_cdr #(
   logic mode;
 
   // core clock: rate mux, test mux
+  logic unused_core_next0;
+  logic smp_next0;
+
   clk_glitch_free_mux u_core_mux (
     .clk0    (clk_v),
     .clk1    (clk_a),
@@ -152,7 +155,8 @@ module grenfell_cdr #(
     .select  (core_select),
     .clk_out (core_clk_mux),
     .active0 (core_active0),
-    .active1 (core_active1)
+    .active1 (core_active1),
+    .next0   (unused_core_next0)
   );
 
   clk_test_mux u_core_test_mux (
@@ -179,7 +183,10 @@ module grenfell_cdr #(
     .phase   (afe_phase)
   );
 
-  clk_glitch_free_mux u_smp_mux (
+  clk_glitch_free_mux #(
+    .CLEAR_ENABLES (1'b1),
+    .LOOK_AHEAD0   (1'b1)
+  ) u_smp_mux (
     .clk0    (afe_clk),
     .clk1    (afe_div4),
     .rst0_n  (afe_rst_n),
@@ -187,7 +194,8 @@ module grenfell_cdr #(
     .select  (core_select),
     .clk_out (smp_clk_mux),
     .active0 (smp_active0),
-    .active1 (smp_active1)
+    .active1 (smp_active1),
+    .next0   (smp_next0)
   );
 
   clk_test_mux u_smp_test_mux (
@@ -490,12 +498,15 @@ module grenfell_cdr #(
     .dac_data   (dac_data)
   );
 
+  // the strobe looks ahead to the mux enables of the next sample edge, so no
+  // strobe falls in the gap while the sample mux changes clocks
   dac_strobe u_dac_strobe (
-    .clk        (afe_clk_free),
-    .rst_sync_n (afe_div_rst_sync_n),
-    .phase      (afe_phase),
-    .full_rate  (smp_active0),
-    .strobe     (dac_strobe)
+    .clk            (afe_clk_free),
+    .rst_sync_n     (afe_div_rst_sync_n),
+    .phase          (afe_phase),
+    .full_rate      (smp_next0),
+    .divided_active (smp_active1),
+    .strobe         (dac_strobe)
   );
 
   // converter FIFOs

@@ -7,10 +7,14 @@ related_clocks = [["aclk", "clk_v"], ["aclk", "clk_a"]]
 
 [files]
 synth = "build/synth/grenfell_cdr.v"
-def = "build/flow/7_place.def"
+def = "build/flow/15_final.def"
+gds = "build/flow/final.gds"
 
+# The layout's copy of the memory LEF gives each input a gate area, which the
+# kit's LEF lacks, so that antenna repair protects the nets into it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # modes
 [[mode]]
@@ -58,7 +62,7 @@ reason = "each domain's reset is asserted asynchronously and released through a 
 # sample mux keep the raw afe_clk; no converter runs then.
 [[crossing]]
 scheme = "other"
-from = ["u_afe_div4.count_q", "u_smp_mux.enable0_q"]
+from = ["u_afe_div4.count_q", "u_smp_mux.g_look_ahead.settle0_q", "u_smp_mux.enable1_q"]
 to = ["u_dac_strobe.strobe_q"]
 modes = ["shift"]
 reason = "scan shift only: the strobe register leaves the converter clock for the tester's while the divider and the sample mux keep it, and the strobe is not used"
@@ -120,14 +124,9 @@ reason = "FIFO words, read only at an address that the synchronized write pointe
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added in the layout; the source ties the scan outputs low"
+reason = "scan flops, their eight chains from scan_in to scan_out and the lockup latches are added in the layout; the source ties the scan outputs low"
 
 [[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs are read once the layout stitches the chains"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs stay low until the layout stitches the chains"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; they hold the shifted bit for half a cycle and carry no functional data"
