@@ -6,6 +6,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include checks.mk
 
 .PHONY: help test bench mutants model vectors ci-flow
 
@@ -30,7 +31,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow review-cases
+test: model bench ci-flow review-cases checks checks-selftest
 
 # Cases of the second review (doc/design_review.rst). The design fails S1, S3
 # and S4, which stay listed as misses: each must fail and every other case pass.

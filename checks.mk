@@ -1,0 +1,87 @@
+CHECKS_DIR := build/checks
+CHECK_RTL := $(shell cat rtl/files.f)
+CHECK_SECONDS := 150
+
+.PHONY: checks clock-switch clock-switch-bad-hold clock-switch-bad-mux pilot-latency pilot-latency-bad \
+  four-state four-state-bad
+
+checks: clock-switch pilot-latency four-state
+
+# a run passes only on its closing line with no failure
+check_closing = grep -E '^(pass|FAIL) ' $(1); grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1; \
+  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1 | grep -q ' 0 failed$$'
+
+# $(call run_bench,folder,plusargs)
+run_bench = timeout $(CHECK_SECONDS) $(1)/obj/sim $(2) > $(1)/run.log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ]; then tail -20 $(1)/run.log; echo "simulation exit $$status"; false; fi
+
+# each *-bad target runs its check on a broken input and must fail
+# a broken copy of one source under build, and the file list with it in place
+# $(call broken_copy,folder,source,sed script,text that proves the edit)
+broken_copy = mkdir -p $(1) && sed -e $(3) $(2) > $(1)/$(notdir $(2)) && grep -q $(4) $(1)/$(notdir $(2))
+with_copy = $(patsubst $(2),$(1)/$(notdir $(2)),$(CHECK_RTL))
+
+# clock switch under traffic
+CLOCK_SWITCH_BENCH := tb/bus_driver.sv tb/clock_switch_tb.sv
+
+define clock_switch_run
+	$(call simulate_build,$(1),clock_switch_tb,$(2) $(CLOCK_SWITCH_BENCH))
+	$(call run_bench,$(1),)
+	@$(call check_closing,$(1)/run.log)
+endef
+
+clock-switch:
+	$(call clock_switch_run,$(CHECKS_DIR)/clock_switch,$(CHECK_RTL))
+
+# streams not held around the switch
+clock-switch-bad-hold:
+	$(call broken_copy,$(CHECKS_DIR)/clock_switch_bad_hold,rtl/mode_switch.sv,"s/assign stream_hold = hold_q;/assign stream_hold = 1'b0;/","stream_hold = 1'b0")
+	$(call clock_switch_run,$(CHECKS_DIR)/clock_switch_bad_hold,$(call with_copy,$(CHECKS_DIR)/clock_switch_bad_hold,rtl/mode_switch.sv))
+
+# clk_v passes the core mux whatever the select
+clock-switch-bad-mux:
+	$(call broken_copy,$(CHECKS_DIR)/clock_switch_bad_mux,rtl/clk_glitch_free_mux.sv,"s/\.A2 (enable0_q)/.A2 (1'b1)/","A2 (1'b1)")
+	$(call clock_switch_run,$(CHECKS_DIR)/clock_switch_bad_mux,$(call with_copy,$(CHECKS_DIR)/clock_switch_bad_mux,rtl/clk_glitch_free_mux.sv))
+
+# pilot bin to NCO increment in both modes; the bad run sets the limit below the design's figure
+PILOT_LATENCY_BENCH := tb/bus_driver.sv tb/pilot_latency_tb.sv
+
+pilot-latency:
+	$(call simulate_build,$(CHECKS_DIR)/pilot_latency,pilot_latency_tb,$(CHECK_RTL) $(PILOT_LATENCY_BENCH))
+	$(call run_bench,$(CHECKS_DIR)/pilot_latency,)
+	@$(call check_closing,$(CHECKS_DIR)/pilot_latency/run.log)
+
+pilot-latency-bad:
+	$(call simulate_build,$(CHECKS_DIR)/pilot_latency_bad,pilot_latency_tb,-DPILOT_LIMIT=9 $(CHECK_RTL) $(PILOT_LATENCY_BENCH))
+	$(call run_bench,$(CHECKS_DIR)/pilot_latency_bad,)
+	@$(call check_closing,$(CHECKS_DIR)/pilot_latency_bad/run.log)
+
+# four-state run from an unknown start, memories as the kit's model
+FOUR_STATE_BENCH := tb/bus_driver.sv tb/four_state_tb.sv
+
+define four_state_run
+	mkdir -p $(1) && timeout $(CHECK_SECONDS) $(call simulate_four_state,$(1),four_state_tb,$(2) $(FOUR_STATE_BENCH))
+	@$(call check_closing,$(1)/run.log)
+endef
+
+four-state:
+	$(call four_state_run,$(CHECKS_DIR)/four_state,$(CHECK_RTL))
+
+# mode_ack without its reset value
+four-state-bad:
+	$(call broken_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv,"/mode_q   <= 1'b0;/d","mode_q   <= mode_seen")
+	$(call four_state_run,$(CHECKS_DIR)/four_state_bad,$(call with_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv))
+
+# each check fails on its bad input, with its own closing line
+CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad
+
+.PHONY: checks-selftest
+checks-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@for target in $(CHECK_BAD_INPUTS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	    echo "$$target passed on a bad input"; exit 1; fi; \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECKS_DIR)/$$target.log \
+	    || { echo "$$target did not run to its closing line"; tail -5 $(CHECKS_DIR)/$$target.log; exit 1; }; \
+	  echo "$$target failed on its bad input"; \
+	done
