@@ -94,9 +94,9 @@ are named by their plusargs, and scripts by their make target.
      - ``mode_ack`` and a switching protocol: streams held low for four
        old-clock cycles before the switch and released eight new-clock cycles
        after ``mode_ack``.
-     - Bench ``+test=mode_switch``; the clock-switch simulation with
-       neighbour models and a PLL model that stops ``clk_v`` 0, 1, 2 and 4
-       cycles after the request
+     - Bench ``+test=mode_change``; ``make clock-switch``, with neighbour
+       models on the pin clocks and a PLL model that stops ``clk_v`` 0, 1, 2
+       and 4 cycles after ``mode_ack`` rises
    * - R10
      - A slip arriving 100 cycles into a pass that was only counted finished
        about 5,100 cycles after it arrived, against 3,000.
@@ -122,8 +122,9 @@ are named by their plusargs, and scripts by their make target.
      - serious
      - ``dac_strobe`` marks the divided clock's phase at the boundary and is
        timed with the converter ports.
-     - Bench ``+test=converter`` across sample resets, timing of the port at
-       both corners
+     - Bench ``+test=converter_adsl`` across sample resets, ``make
+       clock-switch`` across mode changes, timing of the port at both
+       corners
    * - R13
      - Swapping the echo reference at the first bin after a complete transmit
        symbol pairs receive symbol r with transmit symbol r+1, which makes the
@@ -131,7 +132,8 @@ are named by their plusargs, and scripts by their make target.
      - serious
      - Banks paired by symbol count with a symbol offset register,
        ``map_ready`` held while the bank is still in use.
-     - Bench ``+test=reference`` (line order, early, late and stopped mapper)
+     - Bench ``+test=adsl_reference`` (line order, early, late and stopped
+       mapper)
    * - R14
      - In-place rotation with 16-bit twiddles compounds the twiddle's magnitude
        error to about 10 dB a minute at 50 ppm.
@@ -158,7 +160,7 @@ are named by their plusargs, and scripts by their make target.
      - minor
      - Request and acknowledge handshake cleared on both sides by either
        reset.
-     - Bench ``+test=fifo_errors``
+     - Bench ``+test=errors``
 
 Second review
 -------------

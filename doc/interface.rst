@@ -88,7 +88,9 @@ edge is a rising edge of the divided clock. The converter samples ``dac_data``
 and presents ``adc_data`` for that edge. In VDSL2 ``dac_strobe`` is high
 throughout. The divider's phase is set by the release of ``afe_rst_n``, so the
 strobe is the only reliable reference for the converter after a sample-domain
-reset.
+reset. While the sample mux changes clocks the strobe is low in every cycle
+that does not end on a sample edge, so the converter neither loses nor repeats
+a sample across a mode change.
 
 Register bus
 ~~~~~~~~~~~~

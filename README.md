@@ -32,7 +32,9 @@ are not in it yet.
 | Slip, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,599 | `bench-mutants`, 2163eea |
 | Slip, `adsl` | at most 3,000 cycles | 2,599 | `bench-mutants`, 2163eea |
 | Slip against a stalled or slow stream | at most 3,000 cycles | 4,064 and 8,714 (miss) | `make review-cases`, case S4 |
-| Pilot bin to new NCO increment | at most 14 cycles | 11 by the pipeline; no project script yet | open |
+| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, e005bd6 |
+| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | shortest 6.290 ns; none lost or repeated (18 checks) | `make clock-switch`, e005bd6 |
+| No unknown control output after reset | none | none, after every domain's reset | `make four-state`, e005bd6 |
 | Insertion delay, skew | 3.5 ns, 0.6 ns | planned 3.17 ns; no tree yet | open |
 | Static IR drop | 3% per rail | not run | open |
 | Signal layers | met1 to met4 | met1 to met4 in the flow settings | `make check-floorplan` |
@@ -66,6 +68,8 @@ Open:
 - The shift-mode hold exceptions rest on the shift protocol (`scan_clk`
   pulses only with `scan_en` high), which the scan shift simulation must
   assert once it exists (doc/constraints.rst).
+- The clock-switch check was run on the RTL only; the issue asks for it on
+  the routed netlist as well, which does not exist yet.
 
 ## Test
 
@@ -73,10 +77,11 @@ Open:
 groups lock, design, bench and mutants, the flow through placement with the
 placed reports, the early sign-off, equivalence of the placed netlist with the
 RTL, the floorplan check and its self-test on a bad input, and the second
-review's cases. It takes about 15 minutes on 4 threads.
+review's cases, and the project's own checks (`make checks`) with their
+self-test on bad inputs. It takes about 15 minutes on 4 threads.
 
 Other targets: `make place`, `make reports`, `make picture`, `make vectors`,
-`make review-cases`.
+`make review-cases`, `make checks`.
 
 ## Tools
 
