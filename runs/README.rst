@@ -12,5 +12,6 @@ Record                       Stage reached  Commit     WNS                      
 ``model-r15-slips``          model          533c981    -                         -     -            -          -     -
 ``synth-farrow-taps``        synthesis      aed1db3    -                         -     -            -          -     35,173 cells at 4 taps
 ``place-t4``                 placement      0bf4abd    +0.994 / +6.346 / +3.338  0     +0.252       not run    -     50.8% of 4.95 mm²
+``checks-clock-switch``      simulation     e005bd6    -                         -     -            -          -     -
 ``place-t4``                 placement      2163eea    +1.117 / +5.919 / +3.314  0     +0.263       not run    -     50.9% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
