@@ -217,7 +217,10 @@ left by ``ki``.
 slips accepted since reset, NCO and commanded together, wrapping at 32 bits.
 
 ``REFERENCE``: bits 1:0 ``offset``, the symbol offset between a receive symbol
-and its transmit reference (reset value 1).
+and its transmit reference (reset value 1). It is set at bring-up. A bank whose
+transmit symbol is older than the one that a receive symbol needs is marked
+stale at that symbol's first bin and stays invalid until the mapper refills
+it, even if the offset is raised later.
 
 The FEQ window holds one word per tone: tone k at ``0x4000 + 4k`` for k from 0
 to 2047. The echo window holds tones 0 to 511 at ``0x6000 + 4k``. The

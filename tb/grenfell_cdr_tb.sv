@@ -2645,6 +2645,17 @@ module grenfell_cdr_tb;
     int in_next_read;
     logic [31:0] value;
     realtime base;
+    map_entry_t word;
+    longint phase;
+    int ticket;
+    int outputs;
+    int transfers;
+    int borrows;
+    int slip;
+    int mu;
+    int most_open;
+    realtime idle_time;
+    bus_result_t result;
     power_on(0);
     fill_random_coefficients(32'h0000_e770);
     load_feq(0, 3);
@@ -2658,6 +2669,9 @@ module grenfell_cdr_tb;
     // receive symbol 0 pairs with no transmit symbol; every later one finds the mapper stopped
     push_symbol(0, 0, 32'h0000_e000);
     drain_outputs();
+    read_errors(value);
+    if (value[REF_LATE])
+      fail("ref_late set by receive symbol 0, which has no transmit symbol to pair with");
 
     // ref_late at every offset around the clearing read; each event must show exactly once
     in_clearing_read = 0;
@@ -2703,8 +2717,14 @@ module grenfell_cdr_tb;
     fifo_episode(1, 40);
     fifo_episode(0, 40);
 
-    // one transmit underflow, then the core reset alone
+    // one transmit underflow, then the core reset alone, which drops irq with the bus idle
     fifo_episode(0, 30);
+    bus_write(REG_IRQ_ENABLE, 1 << REF_LATE);
+    push_symbol(0, 0, 32'h0000_e202);
+    drain_outputs();
+    wait_cycles(12);
+    if (irq !== 1)
+      fail("irq low with ref_late set and enabled");
     wait_cycles(1);
     #(4.1);
     core_rst_n = 0;
@@ -2720,10 +2740,41 @@ module grenfell_cdr_tb;
     tx_permit_until = rx_permit_until;
     tx_hold_until = rx_permit_until;
     wait_time(sample_periods(RESYNC_SAMPLES + 20));
+    if (irq !== 0)
+      fail("irq still high after the core reset, with the register bus idle");
     read_errors(value);
     if (value != 0)
       fail($sformatf("ERRORS 0x%02h after the core reset alone", value));
     check_streams_locked("after the core reset");
+
+    // one-bin receive symbols against a mapper that stops at tone 99 of transmit symbol 1;
+    // symbol 2 finds that bank incomplete and symbol 3 passes it, and once the offset is raised
+    // to 3 symbol 4 pairs with it again and must still find it incomplete
+    load_echo(0, 0);
+    push_map_symbol(512, 32'h0000_e300, 0, 0, 0);
+    for (int k = 0; k < 100; k++) begin
+      word.data = random_word(32'h0000_e301, k, 30000);
+      word.last = 0;
+      word.not_before = 0;
+      map_queue.push_back(word);
+    end
+    wait_map_drained();
+    for (int r = 0; r < 4; r++) begin
+      push_symbol(0, 0, 32'h0000_e310 + r);
+      drain_outputs();
+    end
+    read_errors(value);
+    write_reference(3);
+    push_symbol(0, 0, 32'h0000_e314);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    if (!value[REF_LATE])
+      fail("receive symbol 4 found the incomplete bank of transmit symbol 1 valid");
+    for (int r = 1; r < 5; r++)
+      if ((r == 1) != (rx_symbols[r].echo_state == ECHO_USE))
+        fail($sformatf("bench plan: receive symbol %0d finds its reference %s", r,
+                       choose(rx_symbols[r].echo_state == ECHO_USE, "valid", "not valid")));
 
     // receive overflows of two lengths, each followed by the sample reset alone
     for (int trial = 0; trial < 2; trial++) begin
@@ -2748,6 +2799,58 @@ module grenfell_cdr_tb;
     if (value != 0)
       fail($sformatf("ERRORS 0x%02h after the register-bus reset alone", value));
     check_streams_locked("at the end");
+
+    // A commanded slip of -1 that meets an NCO borrow in its cycle waits one cycle, so both count.
+    // With rxs held the resampler stays full, so the NCO moves only at the four transfers let
+    // through, one per cycle with a borrow at every other one. The transfers are placed around
+    // the cycle in which the SLIP write reaches the register file, and the two starting phases
+    // put the borrows on either parity, so one of the two trials meets the command.
+    load_feq(2047, 2047);
+    push_symbol(2047, 2047, 32'h0000_e400);
+    drain_outputs();
+    rx_check = 0;
+    tx_check = 0;
+    u_converter.check_pattern = 0;
+    afe_rst_n = 0;
+    wait_cycles(30);
+    write_control(5);
+    release_converter();
+    wait_time(sample_periods(40));
+    u_converter.check_pattern = 1;
+    for (int trial = 0; trial < 2; trial++) begin
+      rxs_enable = 0;
+      wait_time(sample_periods(12));
+      bus_write(REG_NCO_NOMINAL, 32'h8000_0000);
+      phase = trial ? 64'shC000_0000 : 64'sh4000_0000;
+      bus_write(REG_NCO_PHASE, 32'(phase));
+      align_bus();
+      ticket = issue_write(REG_SLIP, 32'h2);
+      wait_cycles(2);
+      outputs = rx_outputs;
+      rxs_enable = 1;
+      wait_cycles(4);
+      rxs_enable = 0;
+      await_write(ticket, result);
+      wait_cycles(8);
+      transfers = rx_outputs - outputs;
+      bus_write(REG_NCO_NOMINAL, 0);
+      rxs_enable = 1;
+      borrows = 0;
+      for (int n = 0; n < transfers; n++) begin
+        nco_advance(phase, 32'h8000_0000, slip, mu);
+        borrows -= slip;
+      end
+      if (transfers != 4)
+        fail($sformatf("bench plan: %0d receive samples let through instead of 4", transfers));
+      slip_count -= 1 + borrows;
+      bus_read(REG_STATE, value);
+      if (int'(value[2:1]) != 1 + borrows)
+        fail($sformatf("SLIP during NCO borrows: open_slips reads %0d, expected %0d", value[2:1], 1 + borrows));
+      check_slip_count();
+      if (trial == 0)
+        poll_idle(idle_time, most_open);
+    end
+    read_errors(value);
   endtask
 
   // register map, coefficient access against a pass and a stream read, back-pressure, loop
@@ -2890,6 +2993,26 @@ module grenfell_cdr_tb;
     for (int k = 0; k < 128; k++)
       bus_expect(FEQ_BASE + 16'(4 * k), feq_store[current_version()][k], 32'hFFFF_FFFF, $sformatf("FEQ tone %0d", k));
     bus_expect(FEQ_BASE + 16'(4 * 1000), feq_store[current_version()][1000], 32'hFFFF_FFFF, "FEQ tone 1000");
+    check_slip_count();
+
+    // a register-bus reset drops a coefficient read that waits for a pass, and the read is
+    // never answered after the release, when the pass ends
+    bus_write(REG_SLIP, 32'h1);
+    rotate_current(1, 0);
+    slip_count += 1;
+    read_ticket = issue_read(FEQ_BASE + 16'(4 * 9), ANY_RESPONSE);
+    repeat (20) @(posedge aclk);
+    #(3.3);
+    aresetn = 0;
+    await_read(read_ticket, read_result);
+    if (!read_result.dropped)
+      fail("FEQ read waiting for a pass was answered before the register-bus reset");
+    repeat (5) @(posedge aclk);
+    #(7.2);
+    aresetn = 1;
+    wait_cycles(SLIP_LIMIT_CYCLES);
+    poll_idle(idle_time, most_open);
+    bus_expect(FEQ_BASE + 16'(4 * 9), feq_store[current_version()][9], 32'hFFFF_FFFF, "FEQ tone 9 after the dropped read");
     check_slip_count();
 
     // bus writes to the FEQ word that single-bin symbols of tone 1000 read every cycle
