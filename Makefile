@@ -16,7 +16,12 @@ help:
 	@echo "make model     reference model self-test"
 	@echo "make place     synthesis through placement, one database a stage"
 	@echo "make reports   placed timing per mode at the slow corner"
-	@echo "make picture   doc/layout.png of the placed design"
+	@echo "make picture   doc/layout.png of the placed design (PICTURE_VIEW=routed for the final layout)"
+	@echo "make cts       clock tree and hold repair in every mode"
+	@echo "make route     global and detailed routing, fill, final database and DEF"
+	@echo "make gds       build/flow/final.gds with the kit's cells and the memory"
+	@echo "make cts-reports, groute-reports, route-reports   timing per mode behind the tree"
+	@echo "make check-scan   the chains traced in the final netlist"
 
 model:
 	python3 model/test_model.py

@@ -54,3 +54,4 @@ set_output_delay {*}$bus -max 22.645 $bus_outputs
 
 source constraints/resets.sdc
 source constraints/asynchronous.sdc
+source constraints/scan.sdc

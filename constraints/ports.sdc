@@ -1,5 +1,7 @@
 # port groups
-set stream_ports {fft_* rxs_* map_* ifft_* eq_*}
+# The scan ports join the streams in the functional modes, where the chain
+# ends still switch with the core.
+set stream_ports {fft_* rxs_* map_* ifft_* eq_* scan_in* scan_out*}
 set stream_inputs [get_ports -filter "direction == input" $stream_ports]
 set stream_outputs [get_ports -filter "direction == output" $stream_ports]
 set converter_inputs [get_ports adc_data*]

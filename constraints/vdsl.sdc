@@ -49,3 +49,4 @@ set_output_delay {*}$bus -max 11.3225 $bus_outputs
 
 source constraints/resets.sdc
 source constraints/asynchronous.sdc
+source constraints/scan.sdc

@@ -90,6 +90,8 @@ to ``u_dac_strobe/strobe_q*/D``             ``shift`` the strobe register runs o
                                                       its phase keeps ``afe_clk``
 from the resets to the ``RESET_B`` pins of  ``shift`` these registers keep their raw clocks, so the tester's resets reach
 the mux select registers and the divider              them asynchronously
+from the scan lockup latches                ``vdsl``, each latch passes a chain from one domain's registers to the next
+(``scan_lockup_*``)                         ``adsl``  domain's scan input, which ``scan_en`` keeps out of the register
 =========================================== ========= ========================================================================
 
 Hold exceptions inside one clock

@@ -27,9 +27,77 @@ proc open_stage {previous} {
   read_constraints $::env(FLOW_SDC)
 }
 
+# Behind the clock tree both corners are loaded, and the port budgets count
+# from the built tree's mean arrival.
+proc read_corner_views {} {
+  define_corners ss ff
+  foreach {corner library} [list ss $::env(SLOW_LIB) ff $::env(FAST_LIB)] {
+    read_liberty -corner $corner $library
+    read_liberty -corner $corner $::env(SRAM_LIB)
+  }
+}
+
+proc open_tree_stage {previous {constraints ""}} {
+  read_corner_views
+  read_db $::flow_dir/$previous.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_constraints [expr {$constraints eq "" ? $::env(FLOW_SDC) : $constraints}]
+}
+
+# Hold in a mode that the flow's constraints leave out: the shift paths from
+# one register's output to the next one's scan input, and in adsl the raw
+# afe_clk registers against the sample domain behind the divided clock.
+proc repair_mode_hold {previous mode name} {
+  open_tree_stage $previous constraints/$mode.sdc
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  legalize
+  check_placement -verbose
+  global_connect
+  save_stage $name
+}
+
+# conb_1 and and2_0 beside some cells break the rule npc.2, so every
+# legalisation keeps a site free on each side of them
+proc pad_cells {} {
+  set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+}
+
+proc legalize {} {
+  pad_cells
+  detailed_placement
+}
+
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
+  write_stage_size $name
+}
+
+# cells and utilization of a stage, fill and taps left out of the count
+proc write_stage_size {name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    switch -glob [$master getType] {
+      BLOCK* { set macro_area [expr {$macro_area + $area}] }
+      CORE_SPACER { }
+      CORE_WELLTAP { incr taps; set cell_area [expr {$cell_area + $area}] }
+      default { incr cells; set cell_area [expr {$cell_area + $area}] }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set report [open $::flow_dir/reports/$name.size.rpt w]
+  puts $report [format "%s: %d cells, %d taps, %.0f um2 of cells and taps, %.1f%% utilization with the macros" \
+    $name $cells $taps $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $report
 }
 
 proc microns {value} {

@@ -16,6 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -39,6 +40,11 @@ MACRO_HALO := 10
 SCAN_TEST_MUXES := u_*_test_mux/u_mux
 SCAN_EXEMPT := u_core_mux/* u_smp_mux/* u_afe_div4/* u_afe_div_reset/*
 
+# scan chains, stitched by position after global placement
+SCAN_CHAINS := 8
+SCAN_LOCKUP_CELL := sky130_fd_sc_hd__dlxtn_1
+SCAN_NO_CHAIN_END := *stage1_q* *sync*_q*
+
 # power grid: two 1.6 um met4 straps every 40 um take 6 of 43 met4 tracks (14%)
 PDN_STRAP_WIDTH := 1.6
 PDN_MET4_PITCH := 40.0
@@ -47,23 +53,49 @@ PDN_MET5_PITCH := 40.0
 # placement
 FLOW_SDC := constraints/vdsl.sdc
 PLACE_DENSITY := 0.55
+PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
-# routing layers, for the floorplan check until the router runs
+# clock tree: skew bound, and the aclk tree within 0.3 ns of the core tree's mean
+CTS_MAX_SKEW := 0.25
+CTS_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
+CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_8
+CTS_BALANCE_STEP := 0.1
+CTS_BALANCE_LIMIT := 0.3
+SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.15
+
+# routing: signals on met1 to met4, met5 carries the supply
 SIGNAL_LAYERS := met1 met2 met3 met4
 SUPPLY_LAYER := met5
+SIGNAL_LAYER_RANGE := $(firstword $(SIGNAL_LAYERS))-$(lastword $(SIGNAL_LAYERS))
+ROUTE_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+ANTENNA_MARGIN := 30
+ROUTE_THREADS := 8
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF SRAM_LIB
 export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
+export SCAN_EXEMPT SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_NO_CHAIN_END FAST_LIB
+export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN
+export SIGNAL_LAYER_RANGE ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS PADDED_CELLS
 
-STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_place
-PLACED := $(FLOW_DIR)/7_place
+STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_global_place 8_scan_chains 9_place 10_cts \
+  11_adsl_hold 12_shift_hold 13_global_route 14_route 15_final
+FINAL := $(FLOW_DIR)/15_final
+PLACED := $(FLOW_DIR)/9_place
 
-.PHONY: synth floorplan place reports picture early equivalence check-floorplan check-floorplan-selftest FORCE
+.PHONY: synth floorplan place reports cts cts-reports global-route groute-reports route route-reports gds check-scan picture early equivalence check-floorplan check-floorplan-selftest FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(PLACED).odb
+cts: $(FLOW_DIR)/12_shift_hold.odb
+global-route: $(FLOW_DIR)/13_global_route.odb
+route: $(FINAL).odb
 reports: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/place_$(mode).summary.rpt)
+cts-reports: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/cts_$(mode).summary.rpt)
+groute-reports: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/groute_$(mode).summary.rpt)
+route-reports: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/route_$(mode).summary.rpt)
 
 # Stages rebuild when the content of their inputs changes, not their dates:
 # each stamp holds the sums of its inputs and settings, and is rewritten only
@@ -79,13 +111,16 @@ $(FLOW_DIR)/stamps/%: FORCE
 
 # run-time views of the memory: no 0.04 ns slew limit on its address pins,
 # which no kit cell meets and which stops electrical repair
-$(SRAM_LIB): $(SRAM_KIT_LIB)
+$(SRAM_LIB): $(SRAM_KIT_LIB) flow/flow.mk
 	@mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
-$(SRAM_LEF): $(SRAM_KIT_LEF)
+# The memory's LEF gives its inputs no gate area, so the router would never
+# protect the nets into it: each input gets the area that the antenna rule
+# needs to see them.
+$(SRAM_LEF): $(SRAM_KIT_LEF) flow/flow.mk
 	@mkdir -p $(dir $@)
-	cp $< $@
+	sed -e '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # synthesis
 synth_SETTINGS = $(DESIGN_TOP) $(RTL_FILES)
@@ -110,41 +145,78 @@ $(FLOW_DIR)/floorplan_data.tcl: $(FLOW_DIR)/stamps/floorplan
 
 # layout stages, each on the one before
 LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) tools/tools.mk
-1_floorplan_INPUTS := $(NETLIST) $(FLOW_DIR)/floorplan_data.tcl
+1_floorplan_INPUTS := $(NETLIST) $(FLOW_DIR)/floorplan_data.tcl $(SRAM_LEF)
 2_scan_INPUTS := $(FLOW_DIR)/1_floorplan.odb
 3_pins_INPUTS := $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/floorplan_data.tcl
 4_clock_roots_INPUTS := $(FLOW_DIR)/3_pins.odb
 5_taps_INPUTS := $(FLOW_DIR)/4_clock_roots.odb
 6_pdn_INPUTS := $(FLOW_DIR)/5_taps.odb
-7_place_INPUTS := $(FLOW_DIR)/6_pdn.odb
+7_global_place_INPUTS := $(FLOW_DIR)/6_pdn.odb
+8_scan_chains_INPUTS := $(FLOW_DIR)/7_global_place.odb
+9_place_INPUTS := $(FLOW_DIR)/8_scan_chains.odb
+10_cts_INPUTS := $(FLOW_DIR)/9_place.odb
+11_adsl_hold_INPUTS := $(FLOW_DIR)/10_cts.odb constraints/adsl.sdc
+12_shift_hold_INPUTS := $(FLOW_DIR)/11_adsl_hold.odb constraints/shift.sdc
+13_global_route_INPUTS := $(FLOW_DIR)/12_shift_hold.odb
+14_route_INPUTS := $(FLOW_DIR)/13_global_route.odb
+15_final_INPUTS := $(FLOW_DIR)/14_route.odb
 2_scan_SETTINGS = $(SCAN_TEST_MUXES)
 5_taps_SETTINGS = $(MACRO_HALO)
 6_pdn_SETTINGS = $(PDN_STRAP_WIDTH) $(PDN_MET4_PITCH) $(PDN_MET5_PITCH)
-7_place_SETTINGS = $(PLACE_DENSITY)
+7_global_place_SETTINGS = $(PLACE_DENSITY)
+9_place_SETTINGS = $(PADDED_CELLS)
+8_scan_chains_SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_NO_CHAIN_END) $(SCAN_EXEMPT) $(SCAN_TEST_MUXES)
+10_cts_SETTINGS = $(FAST_LIB) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(CTS_ROOT_CELL) $(CTS_BALANCE_STEP) $(CTS_BALANCE_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+11_adsl_hold_SETTINGS = $(HOLD_MARGIN)
+12_shift_hold_SETTINGS = $(HOLD_MARGIN)
+13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+14_route_SETTINGS = $(SIGNAL_LAYER_RANGE)
+15_final_SETTINGS = $(FILL_CELLS)
+14_route_THREADS := $(ROUTE_THREADS)
 
 define layout_rules
 $(FLOW_DIR)/stamps/$(1): $$($(1)_INPUTS) $(LAYOUT_COMMON) flow/$(2).tcl
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$$(call layout_stage,flow/$(2).tcl,$(FLOW_DIR)/logs/$(1).log)
+	$$(call layout_stage,flow/$(2).tcl,$(FLOW_DIR)/logs/$(1).log,$$($(1)_THREADS))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_rules,$(stage),$(subst $(firstword $(subst _, ,$(stage)))_,,$(stage)))))
 
-# reports per mode at the slow corner
-$(FLOW_DIR)/stamps/reports: $(PLACED).odb flow/reports.tcl $(CONSTRAINTS) $(LAYOUT_COMMON)
-$(FLOW_DIR)/reports/place_%.summary.rpt: $(FLOW_DIR)/stamps/reports
+# reports per mode: setup at the slow corner, hold at both once the tree is built
+REPORT_STAGES := place:9_place:placement cts:12_shift_hold:placement groute:13_global_route:global route:15_final:extracted
+define report_rules
+$(FLOW_DIR)/stamps/reports_$(1): $(FLOW_DIR)/$(2).odb flow/reports.tcl $(CONSTRAINTS) $(LAYOUT_COMMON)
+$(FLOW_DIR)/reports/$(1)_%.summary.rpt: $(FLOW_DIR)/stamps/reports_$(1)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	MODE=$* $(call layout_stage,flow/reports.tcl,$(FLOW_DIR)/logs/reports_$*.log)
-	@cat $@
+	MODE=$$* STAGE=$(2) REPORT=$(1) WIRES=$(3) $$(call layout_stage,flow/reports.tcl,$(FLOW_DIR)/logs/reports_$(1)_$$*.log)
+	@cat $$@
+endef
+$(foreach report,$(REPORT_STAGES),$(eval $(call report_rules,$(word 1,$(subst :, ,$(report))),$(word 2,$(subst :, ,$(report))),$(word 3,$(subst :, ,$(report))))))
 
-# layout picture of the placed design, macros and cell density
+# GDS: the final layout with the kit's cells and the memory merged in
+KLAYOUT ?= klayout
+GDS := $(FLOW_DIR)/final.gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+gds: $(GDS)
+$(FLOW_DIR)/stamps/gds: $(FINAL).odb scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS) $(SRAM_LEF)
+$(GDS): $(FLOW_DIR)/stamps/gds
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" -rd gds="$(abspath $(CELL_GDS) $(SRAM_GDS))" \
+	  -rd def=$(FINAL).def -rd out=$@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; false)
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+# layout picture: the placed design with its cell density, or with
+# PICTURE_VIEW=routed the final layout with its wires
 OPENROAD ?= openroad
 PICTURE := doc/layout.png
 PICTURE_WIDTH := 800
+PICTURE_VIEW ?= placed
+PICTURE_SOURCE = $(if $(filter routed,$(PICTURE_VIEW)),$(FINAL),$(PLACED))
 picture: $(PICTURE)
-$(PICTURE): $(PLACED).odb scripts/picture.tcl
+$(PICTURE): $(PICTURE_SOURCE).odb scripts/picture.tcl
 	@mkdir -p $(FLOW_DIR)/logs
-	PICTURE_DEF=$(PLACED).def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_SOURCE).def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_VIEW=$(PICTURE_VIEW) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(FLOW_DIR)/logs/picture.log scripts/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/picture.log; false)
 
@@ -155,6 +227,12 @@ early: $(PLACED).odb
 # the placed netlist against the source
 equivalence: $(PLACED).odb
 	$(call prove_equal,$(PLACED).v,$(FLOW_DIR)/equivalence)
+
+# the chains traced in the final netlist, against the stitched order
+check-scan: $(FINAL).odb
+	python3 scripts/check_scan_chains.py --netlist $(FINAL).v --top $(DESIGN_TOP) --order $(FLOW_DIR)/scan_order.txt \
+	  --chains $(SCAN_CHAINS) > $(FLOW_DIR)/reports/scan_chains.rpt || (cat $(FLOW_DIR)/reports/scan_chains.rpt; false)
+	@tail -1 $(FLOW_DIR)/reports/scan_chains.rpt
 
 # floorplan and scan targets held on the placed layout
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \

@@ -1,15 +1,14 @@
 source flow/common.tcl
-open_stage 6_pdn
-
-# global placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+open_stage 8_scan_chains
 
 # one buffer at every port, then slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# buffer_ports leaves out inputs under case analysis, as mode_adsl is here,
+# and later repairs would take a buffer added by hand out again
+set_dont_touch [insert_buffer -net mode_adsl -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name mode_adsl_input -net_name mode_adsl_buffered]
 repair_design
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+legalize
 
 # setup repair at the slow corner, under the constraints' derates and uncertainty
 estimate_parasitics -placement
@@ -33,5 +32,5 @@ if {[string match "*Warning*" $messages]} {
   error "constraints leave part of the design untimed"
 }
 
-save_stage 7_place
-write_verilog $flow_dir/7_place.v
+save_stage 9_place
+write_verilog $flow_dir/9_place.v

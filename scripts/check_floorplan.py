@@ -15,6 +15,8 @@ SIDES = [
 UPRIGHT = {"N": "R0", "FS": "MX"}
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w+_\d+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df\w+_\d+$")
+# a lockup latch between two domains of a chain
+LOCKUP = re.compile(r"__dlxtn_")
 NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|fakediode)")
 
 
@@ -227,6 +229,9 @@ def main():
             length = 0
             while head and head[0] != "PIN" and head[0] in components and head[0] not in seen:
                 seen.add(head[0])
+                if LOCKUP.search(components[head[0]]["master"]):
+                    head = origin(net_at.get((head[0], "D")))
+                    continue
                 length += 1
                 head = origin(net_at.get((head[0], "SCD")))
             if not head or head[0] != "PIN":

@@ -38,6 +38,20 @@ modes = ["shift"]
 input_ns = [2.0, 4.0]
 output_ns = [0.0, 8.0]
 
+# In the functional modes the scan ports carry the chain ends on the core
+# clock, with the core streams' budgets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["vdsl"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["adsl"]
+input_ns = [0.0, 11.4]
+output_ns = [0.0, 10.0]
+
 # The memories' address and mask pins carry a 0.04 ns slew limit that no kit
 # cell meets; they are held to the constraints' 1.5 ns instead.
 [[timing.macro_pin]]
@@ -130,3 +144,8 @@ reason = "scan flops, their eight chains from scan_in to scan_out and the lockup
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; they hold the shifted bit for half a cycle and carry no functional data"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register bus is word addressed, so the byte offset bits are not decoded"
