@@ -14,5 +14,6 @@ Record                       Stage reached  Commit     WNS                      
 ``place-t4``                 placement      0bf4abd    +0.994 / +6.346 / +3.338  0     +0.252       not run    -     50.8% of 4.95 mm²
 ``checks-clock-switch``      simulation     e005bd6    -                         -     -            -          -     -
 ``place-t4``                 placement      2163eea    +1.117 / +5.919 / +3.314  0     +0.263       not run    -     50.9% of 4.95 mm²
+``signoff-partial-t4``       sign-off, part 4f8e703    +1.107 / +5.911 / -2.673  -     +0.108 at ff -          0     -
 ``layout-t4``                GDS            3e67e60    +1.065 / +5.911 / -2.643  -27.3 +0.096 at ff 0          0     50.9% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

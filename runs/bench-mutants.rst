@@ -38,3 +38,30 @@ logic 6 survived; the bars are 26 of 30 and 14 of 20. The survivors::
 
 Each survivor is a weakness of the bench and is listed as open until a test
 catches it.
+
+Better tests, commit 91c1cc2
+--------------------------
+
+Checks added to the errors and access runs (receive symbol 0 without a
+transmit symbol, irq across a core reset, a stale bank paired again after the
+offset is raised, a SLIP write meeting an NCO borrow, a bus reset dropping a
+coefficient read that waits for a pass) catch five of the survivors. The
+mutants check then gave 28 of 30 over all modules and 16 of 20 in control
+logic. The draw after the sample mux change of commit e005bd6 added one
+survivor (``u_smp_mux.g_look_ahead.settle0_q`` without reset).
+
+Judged unobservable in functional mode, with the reason:
+
+- ``rotation_engine.sv:222``, ``remaining_q`` without reset: it is read only
+  while its slot is open, and every slot opens by loading 2,560.
+- ``sync_bit.sv:13``, the transmit FIFO's edge synchronizer inverted: it adds
+  one turn in the second core cycle after the FIFO reset, while the reader has
+  not started and ignores it.
+- ``grenfell_cdr.sv``, the transmit clock-gate term ``!stream_live_q``: the
+  transmit resampler behind it is reset asynchronously and has nothing in
+  flight at the edges that the mutant drops.
+- ``reset_sync.sv:31``, the test_mode bypass of ``u_afe_div_reset``: only
+  visible with ``test_mode`` high, which no run sets.
+
+Still a weakness of the bench: ``tx_reference.sv:74`` (the stale-bank
+distance), which shows only when the offset is raised onto a complete bank.

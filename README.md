@@ -6,27 +6,34 @@ carry the converter's samples onto the central office's grid, an echo
 canceller and frequency-domain equalizer serve 2,048 tones at one tone per
 core cycle, and a rotation engine turns all 2,560 stored coefficients when a
 sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
-512x32 SRAMs, and closes three modes (`vdsl`, `adsl`, `shift`) on one layout.
+512x32 SRAMs, and its three modes (`vdsl`, `adsl`, `shift`) share one layout.
 
-<img src="doc/layout.png" width="480" alt="placed layout: three macros along the north edge, three along the south edge, one in the central band">
+<img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-The layout is placed, not routed, and the design is not signed off.
+The layout is routed to GDS. The design is not signed off: the whole
+sign-off has not been run, and the partial runs show the misses listed in
+signoff/pending.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/](runs/README.rst). Slack is at
-ss_100C_1v60 after placement with ideal clocks, so insertion delay and skew
-are not in it yet.
+Figures come from the runs named in [runs/](runs/README.rst). Routed figures
+are sign-off's own timing on the routed, extracted layout (`signoff-partial-t4`);
+placed figures have ideal clocks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +1.117 ns, TNS 0 | `place-t4`, 2163eea |
-| Setup, `adsl` (25.161 ns) | WNS at least 0 | +5.919 ns, TNS 0 | `place-t4`, 2163eea |
-| Setup, `shift` (40 ns) | WNS at least 0 | +3.314 ns, TNS 0 | `place-t4`, 2163eea |
-| Hold at ss | at least 0 | +0.263 ns | `place-t4`, 2163eea |
-| Hold at ff | at least 0 | not run | open |
-| Cells | about 37,000 | 34,622 (`FARROW_TAPS` 4) | `place-t4`, 2163eea; `synth-farrow-taps` |
-| Starting utilization | 48% | 48.0% (50.9% after placement) | `place-t4`, 2163eea |
+| Setup, `vdsl` (12.5805 ns), ss | WNS at least 0 | +1.107 ns routed (+1.117 placed) | `signoff-partial-t4`, 4f8e703 |
+| Setup, `adsl` (25.161 ns), ss | WNS at least 0 | +5.911 ns routed | `signoff-partial-t4`, 4f8e703 |
+| Setup, `shift` (40 ns), ss | WNS at least 0 | -2.673 ns routed (miss, reset inputs) | `signoff-partial-t4`, 4f8e703 |
+| Hold, ss and ff, every mode | at least 0 | +0.469 ns at ss, +0.108 ns at ff | `signoff-partial-t4`, 4f8e703 |
+| Insertion delay | at most 3.5 ns | 4.67 ns mean at the registers, 5.53 ns worst (miss) | `layout-t4`, `signoff-partial-t4` |
+| Skew per domain | at most 0.6 ns | spread 0.32 ns core, 0.06 ns `aclk`; no project script yet | `layout-t4` |
+| Global route overflow, router markers | none | none, none | `layout-t4` |
+| DRC, LVS | clean | clean on the layout before the last two changes | `signoff-partial-t4` |
+| Static IR drop | 3% per rail | passed in sign-off on the layout before the last two changes | `signoff-partial-t4` |
+| Cells | about 37,000 | 34,622 synthesized (`FARROW_TAPS` 4), 40,344 routed | `synth-farrow-taps`, `layout-t4` |
+| Starting utilization | 48% | 48.0% (50.9% routed) | `place-t4`, `layout-t4` |
+| Scan chains | 8, balanced within 5% | 8 of 849 or 850 registers | `layout-t4` |
 | Throughput | at least 1000 tones per 1,000 cycles | 1000 | `bench-mutants`, 2163eea |
 | Bin to equalized tone | at most 10 cycles | 8 | `bench-mutants`, 2163eea |
 | Slip, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,599 | `bench-mutants`, 2163eea |
@@ -35,24 +42,28 @@ are not in it yet.
 | Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, e005bd6 |
 | Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | shortest 6.290 ns; none lost or repeated (18 checks) | `make clock-switch`, e005bd6 |
 | No unknown control output after reset | none | none, after every domain's reset | `make four-state`, e005bd6 |
-| Insertion delay, skew | 3.5 ns, 0.6 ns | planned 3.17 ns; no tree yet | open |
-| Static IR drop | 3% per rail | not run | open |
-| Signal layers | met1 to met4 | met1 to met4 in the flow settings | `make check-floorplan` |
+| Signal layers | met1 to met4 | met1 to met4 | `layout-t4`, `make check-floorplan` |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/), the bit-accurate reference model (model/),
 the RTL of every unit at full size, the self-checking testbench (ten runs,
 passing, with the mutants check passing its bars), constraints for the three
-modes, and the flow from synthesis through placement with timing met at ss in
-every mode. The early sign-off (constraints, exceptions, taps) passes on the
+modes, and the flow from synthesis to a routed GDS with scan chains, clock
+tree, no overflow and no router marker. The early sign-off passes on the
 placed layout, and the placed netlist is proved equivalent to the RTL.
 
 Open:
 
-- Clock tree, scan chain stitching, routing, GDS and the full sign-off have
-  not been run. Hold at the fast corner, insertion delay, skew and IR drop
-  are therefore unmeasured.
+- The whole sign-off has not been run; coverage, gate-level simulation,
+  equivalence of the final netlist and the crossings check are unjudged, and
+  DRC, LVS and IR drop were judged on the layout before the last two changes.
+- `shift` misses setup by 2.67 ns and recovery by 1.33 ns on the tester's
+  reset inputs, whose input delay counts from the 5.4 ns `scan_clk` tree.
+- The clock tree misses the 3.5 ns insertion budget (4.67 ns mean). It is the
+  stock tree builder's; the scripted trunk of the clock plan is not built.
+  The insertion and skew script, the scan shift simulation and the routed
+  database's floorplan check are not written yet.
 - The second review's cases S1, S3 and S4 hold on the design and stay listed
   as misses in doc/design_review.rst: the FFT window drifts by one sample per
   slip, a slip turns symbols that were captured before it, and a pass that
@@ -62,14 +73,14 @@ Open:
   VDSL2 (a reload every 0.41 s at 50 ppm), and a residual pilot step on the
   symbol whose window holds a slip (runs/model-r14-drift.rst,
   runs/model-r15-slips.rst).
-- Ten mutants survive the bench (runs/bench-mutants.rst).
+- Six mutants survive the bench, four of them judged unobservable in
+  functional mode (runs/bench-mutants.rst).
 - The plan's rule that every core clock sink lies within 1.6 mm of the root
   cannot be met; the tree budget is re-derived at 3.17 ns.
 - The shift-mode hold exceptions rest on the shift protocol (`scan_clk`
   pulses only with `scan_en` high), which the scan shift simulation must
   assert once it exists (doc/constraints.rst).
-- The clock-switch check was run on the RTL only; the issue asks for it on
-  the routed netlist as well, which does not exist yet.
+- The clock-switch check runs on the RTL only, not yet on the routed netlist.
 
 ## Test
 
@@ -78,10 +89,11 @@ groups lock, design, bench and mutants, the flow through placement with the
 placed reports, the early sign-off, equivalence of the placed netlist with the
 RTL, the floorplan check and its self-test on a bad input, and the second
 review's cases, and the project's own checks (`make checks`) with their
-self-test on bad inputs. It takes about 15 minutes on 4 threads.
+self-test on bad inputs. It takes about 10 minutes on 4 threads.
 
-Other targets: `make place`, `make reports`, `make picture`, `make vectors`,
-`make review-cases`, `make checks`.
+Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
+`make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
+`make vectors`, `make review-cases`, `make checks`.
 
 ## Tools
 
