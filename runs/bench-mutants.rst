@@ -40,7 +40,7 @@ Each survivor is a weakness of the bench and is listed as open until a test
 catches it.
 
 Better tests, commit 91c1cc2
---------------------------
+----------------------------
 
 Checks added to the errors and access runs (receive symbol 0 without a
 transmit symbol, irq across a core reset, a stale bank paired again after the
