@@ -33,3 +33,9 @@ shift   -2.673         +1.422        +3.081        +0.469        +0.108
 
 Clock latency up to 5.53 ns, clock slew 109 ps at tt. The misses are listed in
 signoff/pending with their cause.
+
+``--only crossings,structure`` on the final netlist (commit 0f2d9e1)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    18 of 18 items passed
+          note: listed with a reason, and not verified: other/core_rst_n, other/u_afe_div4.count_q
