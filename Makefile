@@ -12,10 +12,11 @@ include checks.mk
 
 help:
 	@echo "make test      the checks that CI runs"
-	@echo "make bench     sign-off groups lock, design and bench"
+	@echo "make bench     sign-off groups lock, design, bench and mutants"
 	@echo "make model     reference model self-test"
 	@echo "make place     synthesis through placement, one database a stage"
 	@echo "make reports   placed timing per mode at the slow corner"
+	@echo "make signoff   every stage to GDS, the own checks and the whole sign-off"
 	@echo "make picture   doc/layout.png of the placed design (PICTURE_VIEW=routed for the final layout)"
 	@echo "make cts       clock tree and hold repair in every mode"
 	@echo "make route     global and detailed routing, fill, final database and DEF"
@@ -62,3 +63,9 @@ review-cases: synth
 	if python3 scripts/check_reset_structure.py > $(REVIEW_DIR)/reset_structure.log 2>&1; then passed=$$((passed+1)); echo "s6: reset structure holds"; \
 	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Every stage to GDS, the project's own checks, then the whole sign-off. It runs
+# outside CI and takes about an hour.
+.PHONY: signoff
+signoff: route gds check-scan route-reports checks checks-selftest review-cases
+	signoff run signoff/grenfell_cdr.toml

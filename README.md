@@ -91,6 +91,9 @@ RTL, the floorplan check and its self-test on a bad input, and the second
 review's cases, and the project's own checks (`make checks`) with their
 self-test on bad inputs. It takes about 10 minutes on 4 threads.
 
+`make signoff` rebuilds every stage to GDS, runs the project's own checks and
+then the whole sign-off, outside CI; it has not been run yet.
+
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
 `make vectors`, `make review-cases`, `make checks`.
