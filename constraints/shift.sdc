@@ -46,7 +46,19 @@ set_false_path -hold -to $strobe_input
 # raw-clock registers
 # The clock muxes' select registers and the divider keep their raw clocks in
 # shift, so the tester's resets reach them asynchronously.
+# The bound counts from the scan_clk edge at its source, ahead of the tester's
+# 4 ns and the tree's mean arrival (under 6 ns at ss), which leaves about
+# 10 ns inside the block, as in the functional modes.
 set raw_resets [get_pins {u_core_mux/*/RESET_B u_smp_mux/*/RESET_B u_afe_div_reset/*/RESET_B u_afe_div4/*/RESET_B}]
-set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs -to $raw_resets
+set_max_delay 20.0 -ignore_clock_latency -from $reset_inputs -to $raw_resets
 # asynchronous to the raw clocks, no hold relation
 set_false_path -hold -from $reset_inputs -to $raw_resets
+
+# tester inputs into synchronizers
+# The tester, the synchronizers' first stages and the strobe register all run
+# on scan_clk in shift, so these are ordinary scan_clk paths. The crossing
+# bounds above count from the source edge and leave the tester's input delay,
+# which counts from the tree's mean arrival, no room. These paths get the
+# scan_clk period less its setup uncertainty, clock latency included.
+set synchronizer_inputs [get_pins {u_dac_strobe/strobe_q*/D u_mode_switch/*/stage1_q*/D u_rx_fifo/*/stage1_q*/D u_tx_fifo/*/stage1_q*/D u_rx_fifo/u_event_sync/*/stage1_q*/D u_tx_fifo/u_event_sync/*/stage1_q*/D}]
+set_max_delay 38.8 -from $tester_inputs -to $synchronizer_inputs

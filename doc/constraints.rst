@@ -66,6 +66,7 @@ Exceptions
 
 Every crossing and asynchronous input keeps a bound: a ``set_max_delay`` of
 10 ns with ``-ignore_clock_latency`` for setup, paired with a hold false path.
+Two bounds in ``shift`` differ, as the table gives.
 There are no clock groups and no multicycle paths.
 
 =========================================== ========= ========================================================================
@@ -89,7 +90,14 @@ from ``mode_adsl``                          ``shift`` asynchronous and quasi-sta
 to ``u_dac_strobe/strobe_q*/D``             ``shift`` the strobe register runs on ``scan_clk`` while the divider that sets
                                                       its phase keeps ``afe_clk``
 from the resets to the ``RESET_B`` pins of  ``shift`` these registers keep their raw clocks, so the tester's resets reach
-the mux select registers and the divider              them asynchronously
+the mux select registers and the divider              them asynchronously. The bound of 20 ns counts from the ``scan_clk``
+                                                      edge and holds the tester's 4 ns and the tree's mean arrival ahead of
+                                                      the same 10 ns inside the block
+from the tester's inputs to the             ``shift`` the tester, these first stages and the strobe register all run on
+synchronizers' first stages and the                   ``scan_clk``, so the path gets the period less the setup uncertainty
+strobe register                                       (38.8 ns, clock latency included) in place of the crossing bound,
+                                                      which counts from the source edge and leaves the tester's input
+                                                      delay no room
 from the scan lockup latches                ``vdsl``, each latch passes a chain from one domain's registers to the next
 (``scan_lockup_*``)                         ``adsl``  domain's scan input, which ``scan_en`` keeps out of the register
 =========================================== ========= ========================================================================
