@@ -85,3 +85,48 @@ checks-selftest:
 	    || { echo "$$target did not run to its closing line"; tail -5 $(CHECKS_DIR)/$$target.log; exit 1; }; \
 	  echo "$$target failed on its bad input"; \
 	done
+
+# Scan shift through every chain of the routed netlist. It needs the final layout, so it
+# stays out of checks and checks-selftest, which CI runs after placement only.
+SCAN_NETLIST := $(FLOW_DIR)/15_final.v
+SCAN_CHAIN_LIST := $(FLOW_DIR)/scan_chains.txt
+SCAN_SHIFT_BENCH := tb/scan_shift_tb.sv
+
+.PHONY: scan-shift scan-shift-bad scan-shift-bad-capture scan-selftest
+
+# chain lengths from the stitching report, as plusargs
+scan_lengths = awk '$$1 ~ /^[0-9]+$$/ {printf "+chain%d_length=%d ", $$1, $$2; chains++} END {printf "+chains=%d\n", chains}' $(1)
+
+# $(call scan_shift_run,folder,netlist,plusargs)
+define scan_shift_run
+	$(call simulate_build,$(1),scan_shift_tb,$(2) $(SCAN_SHIFT_BENCH))
+	$(call scan_lengths,$(SCAN_CHAIN_LIST)) > $(1)/lengths.args
+	$(call run_bench,$(1),$$(cat $(1)/lengths.args) $(3))
+	@$(call check_closing,$(1)/run.log)
+endef
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	$(call scan_shift_run,build/scan_shift,$(SCAN_NETLIST),)
+
+# the first scan register in the netlist with its scan input tied low
+SCAN_BREAK := 0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/
+
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	$(call broken_copy,build/scan_shift_bad,$(SCAN_NETLIST),"$(SCAN_BREAK)","SCD(1'b0)")
+	$(call scan_shift_run,build/scan_shift_bad,build/scan_shift_bad/$(notdir $(SCAN_NETLIST)),)
+
+# a capture pulse after the shift, with scan_en low
+scan-shift-bad-capture: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	$(call scan_shift_run,build/scan_shift_bad_capture,$(SCAN_NETLIST),+capture_pulse)
+
+SCAN_BAD_INPUTS := scan-shift-bad scan-shift-bad-capture
+
+scan-selftest:
+	@mkdir -p build/scan_shift_selftest
+	@for target in $(SCAN_BAD_INPUTS); do \
+	  if $(MAKE) --no-print-directory $$target > build/scan_shift_selftest/$$target.log 2>&1; then \
+	    echo "$$target passed on a bad input"; exit 1; fi; \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' build/scan_shift_selftest/$$target.log \
+	    || { echo "$$target did not run to its closing line"; tail -5 build/scan_shift_selftest/$$target.log; exit 1; }; \
+	  echo "$$target failed on its bad input"; \
+	done
