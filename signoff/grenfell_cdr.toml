@@ -1,6 +1,9 @@
 include = "signoff/grenfell_cdr.limits.toml"
 design = "design.json"
 
+# gate simulation of the 40,000-cell netlist repeats the bench 80 times
+patience = 4
+
 # aclk is half the core clock with rising edges aligned, so its paths to and
 # from the core are timed, not synchronized
 related_clocks = [["aclk", "clk_v"], ["aclk", "clk_a"]]
@@ -149,3 +152,24 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the register bus is word addressed, so the byte offset bits are not decoded"
+
+# coverage
+[[coverage.exclude]]
+module = "coef_bank"
+text = ["end else if (!rst_sync_n) begin"]
+reason = "rst_n is the synchronizer's stage2_q and sync_q and rst_sync_n is its sync_q, both the port in test mode, so rst_n high always comes with rst_sync_n high"
+
+[[coverage.exclude]]
+module = "pilot_detector"
+text = ["if (difference > FULL_WIDTH'(2 ** (ERROR_WIDTH - 1) - 1)) begin", "end else if (difference < -FULL_WIDTH'(2 ** (ERROR_WIDTH - 1))) begin"]
+reason = "at the top's Z_WIDTH of 22 the difference of two 22-bit words stays within 2^22 and never leaves the 24-bit error range"
+
+[[coverage.exclude]]
+module = "register_file"
+text = ["read_data_q <= write_pending_q ? '0 : window_data;"]
+reason = "a write reaches READ_WAIT only as the read of a byte write, with modify_q set, and leaves it through this arm only when lost, which gives no acknowledge"
+
+[[coverage.exclude]]
+module = "twiddle_cordic"
+text = ["default: arctangent = 25'sd20;"]
+reason = "arctangent is called only from the generated iterations 0 to 18, since the last iteration computes no angle, so the default for 19 is never selected"

@@ -346,6 +346,7 @@ module grenfell_cdr_tb;
 
   tx_symbol_t tx_symbols [$];
   logic [31:0] tx_words [int];
+  bit tx_stale [int];
   int map_tone = 0;
   realtime map_last_time = -1.0e30;
 
@@ -411,7 +412,7 @@ module grenfell_cdr_tb;
     s = r - reference_offset;
     if (s < 0)
       return ECHO_SKIP;
-    if (s >= tx_symbols.size() || !tx_symbols[s].has511 || tx_symbols[s].tone511_time >= when) begin
+    if (s >= tx_symbols.size() || !tx_symbols[s].has511 || tx_symbols[s].tone511_time >= when || tx_stale.exists(s)) begin
       late_certain = 1;
       return ECHO_SKIP;
     end
@@ -433,6 +434,7 @@ module grenfell_cdr_tb;
     rx_symbol_t symbol;
     bit late_certain;
     bit late_possible;
+    int newest;
     int r;
     r = rx_symbols.size();
     if (r > 0 && !rx_symbols[r - 1].ended) begin
@@ -454,6 +456,17 @@ module grenfell_cdr_tb;
     rx_symbols.push_back(symbol);
     if (late_certain || late_possible)
       note_error(REF_LATE, when, late_certain);
+
+    // a bank whose symbol is older than the one paired here stays stale, even for a raised offset
+    if (symbol.paired >= 0)
+      for (int bank = 0; bank < 2; bank++) begin
+        newest = -1;
+        for (int i = bank; i < tx_symbols.size(); i += 2)
+          if (tx_symbols[i].first_time < when)
+            newest = i;
+        if (newest >= 0 && newest < symbol.paired)
+          tx_stale[newest] = 1;
+      end
   endfunction
 
   // coefficient copies that receive symbol r may use, from the copies known now
@@ -895,6 +908,8 @@ module grenfell_cdr_tb;
   int tx_holds = 0;
   int ifft_index = 0;
   int ifft_accepted = 0;
+  int tx_clips_low = 0;
+  int tx_clips_high = 0;
 
   function automatic void tx_permit(realtime deadline);
     if (deadline > tx_permit_until)
@@ -904,7 +919,11 @@ module grenfell_cdr_tb;
   endfunction
 
   function automatic void accept_ifft(logic [15:0] data);
+    longint total;
     shift_in(tx_history, int'($signed(data)));
+    total = farrow_sum(tx_history, mu_transmit(latest_mu));
+    tx_clips_low += (total < -32768);
+    tx_clips_high += (total > 32767);
     tx_expected.push_back(farrow_output(tx_history, mu_transmit(latest_mu)));
     tx_inputs.push_back(int'($signed(data)));
     tx_mus.push_back(mu_transmit(latest_mu));
@@ -1068,6 +1087,7 @@ module grenfell_cdr_tb;
   bit rxs_enable = 0;
   bit ifft_enable = 0;
   int ifft_gap_percent = 0;
+  bit ifft_full_scale = 0;
   int unsigned drive_count = 0;
   bit streams_low_check = 0;
   int streams_low_violations = 0;
@@ -1205,6 +1225,8 @@ module grenfell_cdr_tb;
     if (!(ifft_valid && !(sampled_ifft_valid && sampled_ifft_ready && sampled_core_rst_n))) begin
       ifft_valid = ifft_enable && !chance(ifft_gap_percent, 32'h0000_1ff7);
       ifft_data = 16'(ifft_value(stimulus_seed, ifft_index));
+      if (ifft_full_scale)
+        ifft_data = ifft_data[15] ? 16'h8000 : 16'h7FFF;
     end
 
     // ready inputs
@@ -1575,6 +1597,7 @@ module grenfell_cdr_tb;
     newest_resolved_version = 0;
     tx_symbols.delete();
     tx_words.delete();
+    tx_stale.delete();
     map_tone = 0;
     map_last_time = -1.0e30;
     control_value = 32'h4;
@@ -2399,6 +2422,8 @@ module grenfell_cdr_tb;
     int cycles;
     int worst;
     int most_open;
+    int now_version;
+    int wrong;
     int firsts [6];
     int seconds [6];
     int delays [6];
@@ -2449,6 +2474,30 @@ module grenfell_cdr_tb;
       end
     $display("FIGURE slip_cycles_%s %0d", adsl ? "adsl" : "vdsl", worst);
     check_slip_count();
+
+    // An unstalled pass issues its last position about POSITIONS cycles after its slip, so a second
+    // slip written just under that many cycles later arrives while the pipeline drains. It gets a
+    // pass of its own, and every word takes the two turns separately.
+    if (!adsl) begin
+      now_version = current_version();
+      slip_pair(1, 1, POSITIONS - 4, 0, cycles, most_open);
+      slip_count += 2;
+      wrong = 0;
+      for (int k = FEQ_TONES - 64; k < FEQ_TONES; k++) begin
+        feq_store[now_version][k] = rotate(rotate(feq_store[now_version][k], 1, k, adsl), 1, k, adsl);
+        bus_read(FEQ_BASE + 16'(4 * k), value);
+        if (value != feq_store[now_version][k]) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("slip after the last position: FEQ tone %0d reads 0x%08h, expected 0x%08h from two passes",
+                           k, value, feq_store[now_version][k]));
+        end
+      end
+      if (most_open != 1)
+        fail($sformatf("bench plan: the second slip met an open one (open_slips reached %0d)", most_open));
+      note($sformatf("slip after the last position: %0d cycles", cycles));
+      check_slip_count();
+    end
 
     // a fourth open slip is dropped
     bus_write(REG_SLIP, 32'h3);
@@ -2510,6 +2559,50 @@ module grenfell_cdr_tb;
     check_errors("after the streamed slips");
   endtask
 
+  // test_mode bypasses the reset synchronizers, so with scan_clk still the register-bus ready
+  // outputs follow aresetn without a clock edge
+  task automatic test_mode_resets();
+    map_ready_check = 0;
+    rx_check = 0;
+    tx_check = 0;
+    rxs_enable = 0;
+    ifft_enable = 0;
+    u_converter.check_pattern = 0;
+    wait_cycles(1);
+    #(2.1);
+    core_rst_n = 0;
+    afe_rst_n = 0;
+    aresetn = 0;
+    reset_core_model();
+    wait_cycles(12);
+    test_mode = 1;
+    #(3.0 * core_period);
+    if (s_axi_awready !== 0 || s_axi_wready !== 0 || s_axi_arready !== 0)
+      fail("register-bus ready outputs high in test mode with aresetn low");
+    aresetn = 1;
+    #(1.0);
+    if (s_axi_awready !== 1 || s_axi_wready !== 1 || s_axi_arready !== 1)
+      fail($sformatf("register-bus ready outputs %b%b%b in test mode right after aresetn rose, expected 111",
+                     s_axi_awready, s_axi_wready, s_axi_arready));
+    aresetn = 0;
+    #(1.0);
+    if (s_axi_awready !== 0 || s_axi_wready !== 0 || s_axi_arready !== 0)
+      fail("register-bus ready outputs high in test mode right after aresetn fell");
+    #(2.0 * core_period);
+    test_mode = 0;
+
+    // back to functional mode through the ordinary release
+    wait_cycles(12);
+    #(3.3);
+    core_rst_n = 1;
+    streams_free_time = $realtime;
+    wait_cycles(12);
+    #(5.1);
+    aresetn = 1;
+    wait_cycles(8);
+    check_reset_values(0, 1);
+  endtask
+
   // each reset alone in the middle of traffic, with an access in the first cycle after it
   task automatic run_resets();
     logic [31:0] value;
@@ -2518,6 +2611,8 @@ module grenfell_cdr_tb;
     int tries;
     int ticket;
     int edges;
+    int clips_low;
+    int clips_high;
     power_on(0);
     fill_random_coefficients(32'h0000_7e57);
     load_feq(0, 255);
@@ -2536,7 +2631,21 @@ module grenfell_cdr_tb;
     map_auto_tones = 512;
     map_auto = 1;
     wait_locked(1, 1);
-    wait_cycles(1200);
+    wait_cycles(600);
+
+    // IFFT samples at full scale, with mu_tx near 3/4, take the transmit resampler past both limits
+    clips_low = tx_clips_low;
+    clips_high = tx_clips_high;
+    ifft_full_scale = 1;
+    wait_time(sample_periods(150));
+    ifft_full_scale = 0;
+    clips_low = tx_clips_low - clips_low;
+    clips_high = tx_clips_high - clips_high;
+    if (clips_low == 0 || clips_high == 0)
+      fail($sformatf("bench plan: full-scale IFFT samples clipped %0d outputs at -32768 and %0d at 32767", clips_low,
+                     clips_high));
+    wait_cycles(300);
+    check_streams_locked("after full-scale IFFT samples");
 
     // core reset alone: bus accesses answer SLVERR, registers and pipelines restart, memories stay
     wait_cycles(1);
@@ -2606,6 +2715,7 @@ module grenfell_cdr_tb;
     stop_traffic();
     check_streams_locked("at the end");
     check_errors("at the end");
+    test_mode_resets();
   endtask
 
   // an overload of one converter FIFO; its bits may show until it has settled, then never again
@@ -2776,6 +2886,63 @@ module grenfell_cdr_tb;
         fail($sformatf("bench plan: receive symbol %0d finds its reference %s", r,
                        choose(rx_symbols[r].echo_state == ECHO_USE, "valid", "not valid")));
 
+    // A complete bank also goes stale once a receive symbol pairs with a newer transmit symbol.
+    // Transmit symbols 1 to 3 are completed, symbol 5 at offset 1 pairs with the missing 4, and
+    // symbol 6 at offset 3 pairs with 3 in bank 1 again and must skip echo and report it late.
+    load_feq(2047, 2047);
+    push_symbol(2047, 2047, 32'h0000_e315);
+    drain_outputs();
+    for (int k = 100; k < 512; k++) begin
+      word.data = random_word(32'h0000_e301, k, 30000);
+      word.last = (k == 511);
+      word.not_before = 0;
+      map_queue.push_back(word);
+    end
+    push_map_symbol(512, 32'h0000_e302, 0, 0, 2);
+    push_map_symbol(512, 32'h0000_e303, 0, 0, 3);
+    wait_map_drained();
+    write_reference(1);
+    push_symbol(0, 0, 32'h0000_e316);
+    push_symbol(2047, 2047, 32'h0000_e317);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    write_reference(3);
+    push_symbol(0, 0, 32'h0000_e318);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    if (!value[REF_LATE])
+      fail("receive symbol 6 found the complete but stale bank of transmit symbol 3 valid");
+    if (rx_symbols.size() != 7 || rx_symbols[6].paired != 3 || rx_symbols[6].echo_state == ECHO_USE)
+      fail("bench plan: receive symbol 6 does not pair with the stale transmit symbol 3");
+
+    // the same in bank 0, where symbol 7 at offset 1 uses transmit symbol 6, symbol 8 pairs with
+    // the missing 7, and symbol 9 at offset 3 pairs with 6 again
+    push_symbol(2047, 2047, 32'h0000_e319);
+    drain_outputs();
+    for (int t = 4; t < 7; t++)
+      push_map_symbol(512, 32'h0000_e300 + t, 0, 0, t);
+    wait_map_drained();
+    write_reference(1);
+    for (int r = 7; r < 9; r++) begin
+      push_symbol(0, 0, 32'h0000_e320 + 2 * r);
+      push_symbol(2047, 2047, 32'h0000_e321 + 2 * r);
+    end
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    write_reference(3);
+    push_symbol(0, 0, 32'h0000_e332);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    if (!value[REF_LATE])
+      fail("receive symbol 9 found the complete but stale bank of transmit symbol 6 valid");
+    if (rx_symbols.size() != 10 || rx_symbols[7].echo_state != ECHO_USE || rx_symbols[9].paired != 6
+        || rx_symbols[9].echo_state == ECHO_USE)
+      fail("bench plan: receive symbols 7 and 9 do not both pair with transmit symbol 6");
+
     // receive overflows of two lengths, each followed by the sample reset alone
     for (int trial = 0; trial < 2; trial++) begin
       fifo_episode(1, 19 + trial);
@@ -2880,14 +3047,22 @@ module grenfell_cdr_tb;
     bus_write(REG_CONTROL, 32'h4);
     bus_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     bus_expect(REG_IRQ_ENABLE, 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    bus_write(REG_IRQ_ENABLE, 0, OKAY, 4'b1110);
+    bus_expect(REG_IRQ_ENABLE, 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE after a write without byte 0");
     bus_write(REG_IRQ_ENABLE, 0);
     bus_write(REG_PILOT, 32'hFFFF_FFFF);
     bus_expect(REG_PILOT, 32'h0003_07FF, 32'hFFFF_FFFF, "PILOT");
     bus_write(REG_PILOT, 32'h0, OKAY, 4'b0010);
     bus_expect(REG_PILOT, 32'h0003_00FF, 32'hFFFF_FFFF, "PILOT after a write of byte 1");
+    bus_write(REG_PILOT, 32'h0001_0500, OKAY, 4'b1101);
+    bus_expect(REG_PILOT, 32'h0001_0000, 32'hFFFF_FFFF, "PILOT after a write without byte 1");
     bus_write(REG_PILOT, 0);
     bus_write(REG_LOOP_GAIN, 32'hFFFF_FFFF);
     bus_expect(REG_LOOP_GAIN, 32'h0000_0F0F, 32'hFFFF_FFFF, "LOOP_GAIN");
+    bus_write(REG_LOOP_GAIN, 32'h0000_0305, OKAY, 4'b1110);
+    bus_expect(REG_LOOP_GAIN, 32'h0000_030F, 32'hFFFF_FFFF, "LOOP_GAIN after a write of byte 1");
+    bus_write(REG_LOOP_GAIN, 32'h0000_0A06, OKAY, 4'b0001);
+    bus_expect(REG_LOOP_GAIN, 32'h0000_0306, 32'hFFFF_FFFF, "LOOP_GAIN after a write of byte 0");
     bus_write(REG_LOOP_GAIN, 0);
     bus_write(REG_NCO_NOMINAL, 32'hA5C3_1E0F);
     bus_write(REG_NCO_NOMINAL, 32'h1122_3344, OKAY, 4'b0101);
@@ -2899,6 +3074,8 @@ module grenfell_cdr_tb;
     bus_write(REG_NCO_PHASE, 0);
     bus_write(REG_REFERENCE, 32'hFFFF_FFFF);
     bus_expect(REG_REFERENCE, 32'h3, 32'hFFFF_FFFF, "REFERENCE");
+    bus_write(REG_REFERENCE, 32'h0000_0002, OKAY, 4'b1110);
+    bus_expect(REG_REFERENCE, 32'h3, 32'hFFFF_FFFF, "REFERENCE after a write without byte 0");
     bus_write(REG_REFERENCE, 1);
     bus_write(REG_ID, 0);
     bus_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
@@ -2929,6 +3106,41 @@ module grenfell_cdr_tb;
       fail($sformatf("PILOT read beside a write returns 0x%08h, expected the old 0x111", read_result.data));
     bus_expect(REG_PILOT, 32'h222, 32'hFFFF_FFFF, "PILOT after the write");
     bus_write(REG_PILOT, 0);
+  endtask
+
+  // a reference read while the mapper fills the same bank, and one dropped by a register-bus reset
+  task automatic check_reference_reads();
+    bus_result_t result;
+    logic [31:0] value;
+    int ticket;
+    for (int bank = 0; bank < 2; bank++) begin
+      push_map_symbol(512, 32'h0000_ac00 + bank, 0, 0, bank);
+      while (tx_symbols.size() <= bank || map_tone < 64)
+        wait_cycles(1);
+      ticket = issue_read((bank == 0 ? REFERENCE0_BASE : REFERENCE1_BASE) + 16'(4 * (3 + bank)), ANY_RESPONSE);
+      if (bank == 1) begin
+        repeat (20) @(posedge aclk);
+        #(3.3);
+        aresetn = 0;
+      end
+      await_read(ticket, result);
+      if (bank == 0 && result.dropped)
+        fail("reference bank 0 read beside the mapper dropped");
+      else if (!result.dropped && result.response != OKAY)
+        fail($sformatf("reference bank %0d read beside the mapper answered %0d", bank, result.response));
+      else if (!result.dropped && result.data != tx_words[bank * 512 + 3 + bank])
+        fail($sformatf("reference bank %0d tone %0d read beside the mapper returns 0x%08h, written 0x%08h", bank,
+                       3 + bank, result.data, tx_words[bank * 512 + 3 + bank]));
+      if (bank == 1) begin
+        if (!result.dropped)
+          note("reference read was answered before the register-bus reset");
+        repeat (5) @(posedge aclk);
+        #(7.2);
+        aresetn = 1;
+      end
+      wait_map_drained();
+    end
+    check_reference_windows();
   endtask
 
   task automatic run_access();
@@ -3014,6 +3226,7 @@ module grenfell_cdr_tb;
     poll_idle(idle_time, most_open);
     bus_expect(FEQ_BASE + 16'(4 * 9), feq_store[current_version()][9], 32'hFFFF_FFFF, "FEQ tone 9 after the dropped read");
     check_slip_count();
+    check_reference_reads();
 
     // bus writes to the FEQ word that single-bin symbols of tone 1000 read every cycle
     reset_versions();
@@ -3248,6 +3461,34 @@ module grenfell_cdr_tb;
     u_converter.check_pattern = 1;
   endtask
 
+  // a mode request withdrawn within the hold leaves mode_ack alone, and the streams resume with no
+  // transfer lost or repeated, so the stream checks run on without a permit
+  task automatic withdrawn_mode_request();
+    int low_cycles;
+    bit old_mode;
+    old_mode = mode_adsl;
+    streams_free_time = 1.0e30;
+    #(4.7);
+    mode_adsl = !old_mode;
+    wait_cycles(2);
+    mode_adsl = old_mode;
+    low_cycles = 0;
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(1);
+      if (mode_ack !== old_mode)
+        fail($sformatf("mode_ack %b after a request withdrawn within the hold", mode_ack));
+      low_cycles += !fft_ready;
+    end
+    if (low_cycles == 0)
+      fail("bench plan: fft_ready never fell for the withdrawn mode request");
+    if (!fft_ready)
+      fail("fft_ready still low 40 cycles after a withdrawn mode request");
+    streams_free_time = $realtime;
+    wait_time(sample_periods(RESYNC_SAMPLES));
+    check_streams_locked("after a withdrawn mode request");
+    note($sformatf("withdrawn mode request held fft_ready low for %0d cycles", low_cycles));
+  endtask
+
   task automatic run_mode_change();
     logic [31:0] state;
     mode_changes = 1;
@@ -3280,6 +3521,10 @@ module grenfell_cdr_tb;
     bus_read(REG_STATE, state);
     if (state[4] != 0)
       fail($sformatf("STATE 0x%02h back in VDSL2", state));
+    withdrawn_mode_request();
+    bus_read(REG_STATE, state);
+    if (state[4] != 0)
+      fail($sformatf("STATE 0x%02h after a withdrawn mode request", state));
     stop_traffic();
     wait_map_drained();
     check_reference_windows();

@@ -288,8 +288,8 @@ package grenfell_cdr_tb_pkg;
     end
   endfunction
 
-  // history[k] holds x[n-k]
-  function automatic int farrow_output(int history [MAX_TAPS], int mu);
+  // history[k] holds x[n-k]; the sum is A_0 before saturation
+  function automatic longint farrow_sum(int history [MAX_TAPS], int mu);
     longint v [MAX_TAPS];
     longint total;
     longint accumulator;
@@ -302,7 +302,11 @@ package grenfell_cdr_tb_pkg;
     accumulator = v[farrow_taps - 1];
     for (int m = farrow_taps - 2; m >= 0; m--)
       accumulator = ((accumulator * longint'(mu) + 64'sd32768) >>> 16) + v[m];
-    return sat(accumulator, 16);
+    return accumulator;
+  endfunction
+
+  function automatic int farrow_output(int history [MAX_TAPS], int mu);
+    return sat(farrow_sum(history, mu), 16);
   endfunction
 
   // converter and IFFT samples
