@@ -198,12 +198,15 @@ module axi_lite_slave (
     end
   end
 
+  // A response that completes at the first edge of a reset would show for one
+  // cycle, since the response registers clear at the edge after, so the valid
+  // outputs are cut by the asserting reset as the ready outputs are.
   assign s_axi_awready = aw_ready_q && rst_n;
   assign s_axi_wready = w_ready_q && rst_n;
   assign s_axi_arready = ar_ready_q && rst_n;
-  assign s_axi_bvalid = bvalid_q;
+  assign s_axi_bvalid = bvalid_q && rst_n;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q && rst_n;
   assign s_axi_rresp = rresp_q;
   assign s_axi_rdata = rdata_q;
 
