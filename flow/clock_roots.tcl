@@ -15,13 +15,20 @@ foreach port {clk_v clk_a aclk} {
   place_on_row [get_full_name $buffer] $x $y
 }
 
-# Core root: the test mux, which drives the core tree, sits where the
-# floorplan puts the root, with the rate mux west of it and the bus test mux
-# east of it, so that the aclk tree starts where the core tree does.
-lassign $core_root x y
-place_on_row u_core_test_mux/u_mux $x $y
-place_on_row u_core_mux/u_out [expr {$x - 6.0}] $y
-place_on_row u_bus_test_mux/u_mux [expr {$x + 6.0}] $y
+# Core and bus roots: the rate mux and the two test muxes sit right below the
+# clock pins, so that each pin buffer drives a short wire with a sharp edge
+# into its mux. The clock trunk starts beside the test muxes.
+set block [ord::get_db_block]
+set xs {}
+foreach port {clk_v clk_a} {
+  set box [[$block findBTerm $port] getBBox]
+  lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set x [expr {[tcl::mathop::+ {*}$xs] / 2.0}]
+set y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 30.0}]
+place_on_row u_core_mux/u_out $x $y
+place_on_row u_core_test_mux/u_mux [expr {$x + 6.0}] $y
+place_on_row u_bus_test_mux/u_mux [expr {$x + 12.0}] $y
 
 # sample root: divider output, sample mux and its test mux in the west column
 lassign $sample_root x y

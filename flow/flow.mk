@@ -59,8 +59,19 @@ PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 CTS_MAX_SKEW := 0.25
 CTS_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
 CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_8
-CTS_BALANCE_STEP := 0.1
+CTS_BALANCE_STEP := 0.25
 CTS_BALANCE_LIMIT := 0.3
+
+# clock trunk: a tap for each group of about three clock gates, a repeater for
+# each 1200 um from the root to a group, trunk wires on met3 and met4, copies
+# of a clock gate whose registers span more than 700 um (half perimeter), and
+# every gate of the larger size
+CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
+CTS_TRUNK_GROUP := 3
+CTS_TRUNK_REACH := 1200
+CTS_TRUNK_LAYERS := met3-met4
+CTS_GATE_SPAN := 700
+CTS_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.15
 
@@ -70,6 +81,7 @@ SUPPLY_LAYER := met5
 SIGNAL_LAYER_RANGE := $(firstword $(SIGNAL_LAYERS))-$(lastword $(SIGNAL_LAYERS))
 ROUTE_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 ANTENNA_MARGIN := 30
+MEMORY_INPUT_LAYERS := met1-met3
 ROUTE_THREADS := 8
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
@@ -77,7 +89,8 @@ export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CEL
 export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
 export SCAN_EXEMPT SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_NO_CHAIN_END FAST_LIB
 export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN
-export SIGNAL_LAYER_RANGE ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS PADDED_CELLS
+export CTS_TRUNK_CELL CTS_TRUNK_GROUP CTS_TRUNK_REACH CTS_TRUNK_LAYERS CTS_GATE_SPAN CTS_GATE_CELL
+export SIGNAL_LAYER_RANGE ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS PADDED_CELLS MEMORY_INPUT_LAYERS
 
 STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_global_place 8_scan_chains 9_place 10_cts \
   11_adsl_hold 12_shift_hold 13_global_route 14_route 15_final
@@ -166,10 +179,11 @@ LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) t
 7_global_place_SETTINGS = $(PLACE_DENSITY)
 9_place_SETTINGS = $(PADDED_CELLS)
 8_scan_chains_SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_NO_CHAIN_END) $(SCAN_EXEMPT) $(SCAN_TEST_MUXES)
-10_cts_SETTINGS = $(FAST_LIB) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(CTS_ROOT_CELL) $(CTS_BALANCE_STEP) $(CTS_BALANCE_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+10_cts_SETTINGS = $(FAST_LIB) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(CTS_ROOT_CELL) $(CTS_BALANCE_STEP) $(CTS_BALANCE_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+  $(CTS_TRUNK_CELL) $(CTS_TRUNK_GROUP) $(CTS_TRUNK_REACH) $(CTS_TRUNK_LAYERS) $(CTS_GATE_SPAN) $(CTS_GATE_CELL)
 11_adsl_hold_SETTINGS = $(HOLD_MARGIN)
 12_shift_hold_SETTINGS = $(HOLD_MARGIN)
-13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(MEMORY_INPUT_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 14_route_SETTINGS = $(SIGNAL_LAYER_RANGE)
 15_final_SETTINGS = $(FILL_CELLS)
 14_route_THREADS := $(ROUTE_THREADS)
@@ -249,3 +263,70 @@ check-floorplan-selftest: $(PLACED).odb
 	if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/turned.def > $(FLOW_DIR)/turned.log 2>&1; then \
 	  echo "floorplan check passed a turned macro"; false; fi
 	grep "macro u_echo is placed W" $(FLOW_DIR)/turned.log
+
+# clock insertion and skew of the routed tree, one session per mode and corner
+CLOCK_MODES := vdsl adsl
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+vdsl_CLOCK_DOMAINS := clk_v aclk afe_clk
+adsl_CLOCK_DOMAINS := clk_a aclk afe_div4
+INSERTION_LIMIT := 3.5
+SKEW_LIMIT := 0.6
+CLOCK_CHECK_DIR := build/clock_check
+CLOCK_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
+
+# $(call clock_session,mode,corner,database,folder)
+clock_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$(2).lib \
+  CLOCK_DOMAINS="$($(1)_CLOCK_DOMAINS)" CLOCK_DATABASE=$(3) CLOCK_RESULT=$(4)/$(1)_$(2).tsv \
+  $(call layout_stage,flow/clock_insertion.tcl,$(4)/$(1)_$(2).log)
+
+# The sessions run side by side, and the table fails for any session that
+# left no complete result.
+# $(call clock_check,database,folder,table,target)
+clock_check = rm -rf $(2) && mkdir -p $(2) && \
+  { $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),( $(call clock_session,$(mode),$(corner),$(1),$(2)) ) & )) wait; } && \
+  python3 scripts/clock_tree_table.py --results $(2) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
+    --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) --database $(1) --rules $(CLOCK_RULES) \
+    --target $(4) --output $(3)
+
+clock-insertion: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree_table.py
+	$(call clock_check,$(FINAL).odb,$(CLOCK_CHECK_DIR),runs/clock-tree.rst,clock-insertion)
+
+# The check must reject a copy of the routed layout in which one bus
+# register's clock pin hangs behind a chain of delay cells.
+DELAYED_SINK := u_axi_lite_slave/*
+DELAYED_SINK_CELL := sky130_fd_sc_hd__dlygate4sd3_1
+DELAYED_SINK_STEPS := 4
+CLOCK_BAD_DIR := $(CLOCK_CHECK_DIR)_bad
+
+
+$(CLOCK_BAD_DIR):
+	mkdir -p $@
+
+clock-insertion-bad: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl flow/delayed_sink.tcl scripts/clock_tree_table.py | $(CLOCK_BAD_DIR)
+	CLOCK_DATABASE=$(FINAL).odb DELAYED_SINK='$(DELAYED_SINK)' DELAYED_SINK_CELL=$(DELAYED_SINK_CELL) \
+	  DELAYED_SINK_STEPS=$(DELAYED_SINK_STEPS) CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) \
+	  $(call layout_stage,flow/delayed_sink.tcl,$(CLOCK_BAD_DIR)/delayed_sink.log)
+	if $(call clock_check,$(CLOCK_BAD_DIR)/15_final.odb,$(CLOCK_BAD_DIR)/sessions,$(CLOCK_BAD_DIR)/clock-tree.rst,clock-insertion-bad) \
+	  > $(CLOCK_BAD_DIR)/check.log 2>&1; then echo "clock check passed a delayed sink"; false; fi
+	grep -F "aclk: skew" $(CLOCK_BAD_DIR)/check.log | grep -F "to $$(cat $(CLOCK_BAD_DIR)/delayed_sink.txt) at"
+
+# floorplan targets held on the routed layout, its wiring included
+check-floorplan-routed: $(FINAL).odb
+	$(CHECK_FLOORPLAN) --routed --def $(FINAL).def
+
+# The routed check must reject a copy with one signal wire moved up to met5,
+# and a copy cut short.
+ROUTED_BAD_DIR := $(CLOCK_CHECK_DIR)_floorplan
+
+check-floorplan-routed-bad: $(FINAL).odb
+	@mkdir -p $(ROUTED_BAD_DIR)
+	awk '/^NETS /{nets = 1} nets && !moved && sub(/NEW met4 \(/, "NEW met5 (") {moved = 1} {print}' $(FINAL).def > $(ROUTED_BAD_DIR)/met5.def
+	if $(CHECK_FLOORPLAN) --routed --def $(ROUTED_BAD_DIR)/met5.def > $(ROUTED_BAD_DIR)/met5.log 2>&1; then \
+	  echo "routed floorplan check passed a signal wire on met5"; false; fi
+	grep "met5 carries 1 signal net, above met4" $(ROUTED_BAD_DIR)/met5.log
+	head -n -200000 $(FINAL).def > $(ROUTED_BAD_DIR)/cut.def
+	if $(CHECK_FLOORPLAN) --routed --def $(ROUTED_BAD_DIR)/cut.def > $(ROUTED_BAD_DIR)/cut.log 2>&1; then \
+	  echo "routed floorplan check passed a layout cut short"; false; fi
+	grep "not read: no END DESIGN" $(ROUTED_BAD_DIR)/cut.log

@@ -6,6 +6,21 @@ set_routing_layers -signal $::env(SIGNAL_LAYER_RANGE) -clock $::env(SIGNAL_LAYER
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The memories' inputs are met4 pins with a small gate area, so a met4 run on
+# one of their nets breaks the side-area antenna rule. These nets stay below
+# met4 and reach the pin by a via.
+set memory_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      lappend memory_inputs [[$iterm getNet] getName]
+    }
+  }
+}
+set_net_routing -layers $::env(MEMORY_INPUT_LAYERS) [get_nets [lsort -unique $memory_inputs]]
+utl::info FLW 30 "[llength [lsort -unique $memory_inputs]] memory input nets on $::env(MEMORY_INPUT_LAYERS)"
+
 utl::redirectStringBegin
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt
 set messages [utl::redirectStringEnd]
