@@ -65,7 +65,15 @@ review-cases: synth
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # Every stage to GDS, the project's own checks, then the whole sign-off. It runs
-# outside CI and takes about an hour.
+# outside CI and takes about an hour. A failing own check does not hold back
+# the sign-off, but fails the target at the end.
+OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
+  clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
+
 .PHONY: signoff
-signoff: route gds check-scan route-reports checks checks-selftest review-cases
-	signoff run signoff/grenfell_cdr.toml
+signoff: route gds
+	@failed=""; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	signoff run signoff/grenfell_cdr.toml; status=$$?; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
