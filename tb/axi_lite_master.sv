@@ -27,6 +27,7 @@ module axi_lite_master (
 
   int failures = 0;
   int response_delay_limit = 0;
+  int ready_delay = 0;
   int unsigned random_count = 0;
   int writes_open = 0;
   int reads_open = 0;
@@ -55,7 +56,10 @@ module axi_lite_master (
       $display("BENCH FAIL register bus: %s (%0.3f ns)", message, $realtime);
   endfunction
 
+  // a set ready_delay holds BREADY or RREADY low for that many cycles of VALID
   function automatic int response_delay();
+    if (ready_delay > 0)
+      return ready_delay;
     if (response_delay_limit <= 0)
       return 0;
     random_count++;

@@ -13,6 +13,7 @@ module grenfell_cdr_tb;
   localparam int SETTLE_CYCLES = 32;
   localparam int SLIP_LIMIT_CYCLES = 3000;
   localparam int RESYNC_SAMPLES = 100;
+  localparam int SWEEP_TONES = 40;
   localparam logic [1:0] ANY_RESPONSE = 2'b01;
 
   // ports
@@ -1479,6 +1480,38 @@ module grenfell_cdr_tb;
     #(DRIVE_DELAY);
     u_bus.drive_point = $realtime;
   endtask
+
+  // responses while a register-bus reset is watched: from its assertion until an address is
+  // taken after the release
+  bit reset_watch = 0;
+  bit address_offered = 0;
+  int valid_in_reset = 0;
+  int valid_after_reset = 0;
+  realtime first_stray_time = 0;
+  realtime response_rise_time = 0;
+
+  always @(posedge s_axi_bvalid or posedge s_axi_rvalid)
+    response_rise_time = $realtime;
+
+  function automatic void count_stray_valid();
+    if (reset_watch && (s_axi_bvalid || s_axi_rvalid)) begin
+      if (valid_in_reset + valid_after_reset == 0)
+        first_stray_time = $realtime;
+      if (aresetn)
+        valid_after_reset++;
+      else
+        valid_in_reset++;
+    end
+  endfunction
+
+  // the handshake is judged at the falling edge, as the master samples it
+  always @(posedge aclk or negedge aclk) begin
+    count_stray_valid();
+    if (!aclk)
+      address_offered = aresetn && ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready));
+    else if (address_offered)
+      reset_watch = 0;
+  end
 
   task automatic bus_write(logic [15:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
                            logic [3:0] strobe = 4'hF);
@@ -3143,6 +3176,201 @@ module grenfell_cdr_tb;
     check_reference_windows();
   endtask
 
+  // coefficient windows: FEQ, echo and reference
+  function automatic logic [15:0] window_address(int window, int bank, int tone);
+    case (window)
+      0: return FEQ_BASE + 16'(4 * tone);
+      1: return ECHO_BASE + 16'(4 * tone);
+      default: return (bank == 0 ? REFERENCE0_BASE : REFERENCE1_BASE) + 16'(4 * tone);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] window_word(int window, int bank, int tone);
+    case (window)
+      0: return feq_store[current_version()][tone];
+      1: return echo_store[tone];
+      default: return tx_words[bank * 512 + tone];
+    endcase
+  endfunction
+
+  function automatic void store_window_word(int window, int tone, logic [31:0] value);
+    if (window == 0) begin
+      feq_store[current_version()][tone] = value;
+      feq_known[tone] = 1;
+    end else if (window == 1) begin
+      echo_store[tone] = value;
+      echo_known[tone] = 1;
+    end
+  endfunction
+
+  // A register-bus reset in each aclk cycle of FEQ, echo and reference reads and writes, early
+  // and late in the cycle, from the address phase to the cycle a held response is taken. No
+  // response may show while aresetn is low or after it until the next address is taken. The
+  // access offered as the reset ends is taken at the first edge the synchronizer allows and
+  // answered correctly, and a write cut by the reset lands whole or not at all.
+  task automatic check_bus_reset_sweep();
+    string window_names [3];
+    string phase_names [5];
+    int first_tones [3];
+    int phase_counts [5];
+    bus_result_t result;
+    bus_result_t after;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] merged;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [15:0] address;
+    logic [1:0] write_response;
+    realtime period;
+    realtime start;
+    realtime released;
+    string name;
+    string where;
+    bit writing;
+    int window;
+    int bank;
+    int tone;
+    int due;
+    int phase;
+    int edges;
+    int trial;
+    int ticket;
+    window_names = '{"FEQ", "echo", "reference"};
+    phase_names = '{"address phase", "core access pending", "response completing", "response waiting for ready",
+                    "response taken"};
+    first_tones = '{1500, 300, 100};
+    period = aclk_slow ? 4.0 * core_period : 2.0 * core_period;
+    load_feq(first_tones[0] - 1, first_tones[0] + SWEEP_TONES);
+    load_echo(first_tones[1] - 1, first_tones[1] + SWEEP_TONES);
+    for (int kind = 0; kind < 6; kind++) begin
+      window = kind / 2;
+      writing = kind % 2;
+      write_response = (window == 2) ? SLVERR : OKAY;
+      strobe = (window == 1) ? 4'b0110 : 4'hF;
+      name = $sformatf("%s %s", window_names[window], choose(writing, "write", "read"));
+
+      // aclk edge at which the response of an undisturbed access rises
+      tone = first_tones[window] - 1;
+      address = window_address(window, 0, tone);
+      align_bus();
+      start = $realtime - DRIVE_DELAY;
+      if (writing)
+        await_write(issue_write(address, window_word(window, 0, tone), strobe, write_response), result);
+      else
+        await_read(issue_read(address, OKAY, window_word(window, 0, tone), 32'hFFFF_FFFF, 0, name), result);
+      due = int'((response_rise_time - start) / period);
+      if (due < 3 || 2 * (due + 3) > SWEEP_TONES)
+        fail($sformatf("bench plan: %s response rises at aclk edge %0d, outside 3 to %0d", name, due,
+                       SWEEP_TONES / 2 - 3));
+
+      // the sweep
+      trial = 0;
+      phase_counts = '{0, 0, 0, 0, 0};
+      for (int cycle_index = 0; cycle_index <= due + 2; cycle_index++)
+        for (int late = 0; late < 2; late++) begin
+          bank = trial % 2;
+          tone = first_tones[window] + trial;
+          address = window_address(window, bank, tone);
+          old_word = window_word(window, bank, tone);
+          new_word = random_word(32'h0000_5e00 + kind, trial, 20000);
+          merged = merge_bytes(old_word, new_word, strobe);
+          trial++;
+          u_bus.ready_delay = 2;
+          align_bus();
+          start = $realtime - DRIVE_DELAY;
+          if (writing)
+            ticket = issue_write(address, new_word, strobe, ANY_RESPONSE);
+          else
+            ticket = issue_read(address, ANY_RESPONSE);
+          #((cycle_index + (late ? 0.7 : 0.2)) * period - DRIVE_DELAY);
+          if (s_axi_arvalid || s_axi_awvalid || s_axi_wvalid)
+            phase = 0;
+          else if ((s_axi_bvalid && !s_axi_bready) || (s_axi_rvalid && !s_axi_rready))
+            phase = 3;
+          else if (s_axi_bvalid || s_axi_rvalid)
+            phase = 4;
+          else if (cycle_index == due - 1)
+            phase = 2;
+          else
+            phase = 1;
+          phase_counts[phase]++;
+          where = $sformatf("%s at 0x%04h with aresetn asserted %s in aclk cycle %0d (%s)", name, address,
+                            choose(late, "late", "early"), cycle_index, phase_names[phase]);
+          valid_in_reset = 0;
+          valid_after_reset = 0;
+          address_offered = 0;
+          reset_watch = 1;
+          aresetn = 0;
+
+          // the valid outputs fall with the asserting reset, not at an edge
+          #(0.5);
+          count_stray_valid();
+          if (writing)
+            await_write(ticket, result);
+          else
+            await_read(ticket, result);
+          u_bus.ready_delay = 0;
+          repeat (4) @(posedge aclk);
+          #(7.2);
+
+          // the access offered as the reset ends
+          aresetn = 1;
+          released = $realtime;
+          if (writing || window == 2) begin
+            if (!writing)
+              tone++;
+            await_read(issue_read(window_address(window, bank, tone)), after);
+            value = after.data;
+          end else
+            await_write(issue_write(address, new_word), after);
+          reset_watch = 0;
+          edges = int'($ceil((after.accept_time - released) / period));
+          if (after.dropped || after.response != OKAY)
+            fail($sformatf("first access after a reset of the %s answered %0d%s", where, after.response,
+                           choose(after.dropped, " (dropped)", "")));
+          if (edges > 4)
+            fail($sformatf("first access after a reset of the %s taken at aclk edge %0d after the release", where,
+                           edges));
+          if (valid_in_reset > 0)
+            fail($sformatf("%s: BVALID or RVALID high with aresetn low, %0d times from %0.3f ns", where,
+                           valid_in_reset, first_stray_time));
+          if (valid_after_reset > 0)
+            fail($sformatf("%s: stray BVALID or RVALID after the release, %0d times from %0.3f ns", where,
+                           valid_after_reset, first_stray_time));
+
+          // every swept access is still in flight when aresetn falls
+          if (!result.dropped)
+            fail($sformatf("%s answered %0d with 0x%08h instead of being dropped", where, result.response,
+                           result.data));
+
+          // the word afterwards
+          if (writing && window == 2) begin
+            if (value != old_word)
+              fail($sformatf("reference bank %0d tone %0d reads 0x%08h after the dropped write, expected 0x%08h", bank,
+                             tone, value, old_word));
+          end else if (writing) begin
+            if (value != merged && value != old_word)
+              fail($sformatf("%s tone %0d reads 0x%08h after the dropped write, expected 0x%08h or 0x%08h",
+                             window_names[window], tone, value, merged, old_word));
+            store_window_word(window, tone, value);
+          end else if (window == 2) begin
+            if (value != window_word(window, bank, tone))
+              fail($sformatf("reference bank %0d tone %0d reads 0x%08h after the release, expected 0x%08h", bank, tone,
+                             value, window_word(window, bank, tone)));
+          end else begin
+            store_window_word(window, tone, new_word);
+            bus_expect(address, new_word, 32'hFFFF_FFFF,
+                       $sformatf("%s tone %0d written after a cut read", window_names[window], tone));
+          end
+        end
+      for (int p = 0; p < 5; p++)
+        if (phase_counts[p] == 0)
+          fail($sformatf("bench plan: no register-bus reset of a %s met the %s", name, phase_names[p]));
+      note($sformatf("%s: response due at aclk edge %0d, %0d resets swept", name, due, trial));
+    end
+  endtask
+
   task automatic run_access();
     int version;
     logic [31:0] value;
@@ -3227,6 +3455,7 @@ module grenfell_cdr_tb;
     bus_expect(FEQ_BASE + 16'(4 * 9), feq_store[current_version()][9], 32'hFFFF_FFFF, "FEQ tone 9 after the dropped read");
     check_slip_count();
     check_reference_reads();
+    check_bus_reset_sweep();
 
     // bus writes to the FEQ word that single-bin symbols of tone 1000 read every cycle
     reset_versions();

@@ -89,6 +89,14 @@ package grenfell_cdr_tb_pkg;
     return when_false;
   endfunction
 
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_word, logic [31:0] data, logic [3:0] strobe);
+    /*verilator no_inline_task*/
+    logic [31:0] word;
+    for (int b = 0; b < 4; b++)
+      word[8 * b +: 8] = strobe[b] ? data[8 * b +: 8] : old_word[8 * b +: 8];
+    return word;
+  endfunction
+
   // fixed point
   function automatic int sat(longint value, int bits);
     /*verilator no_inline_task*/
