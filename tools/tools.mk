@@ -11,8 +11,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $
 # $(call synthesize,log)
 synthesize = THREADS=$(THREADS) $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1 || (tail -20 $(1); false)
 
-# one layout stage: $(call layout_stage,script,log[,threads])
-layout_stage = $(LAYOUT_TOOL) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -20 $(2); false)
+# one layout stage: $(call layout_stage,script,log[,threads]); the flow's scripts
+# reach the tool's own commands through the procedures of the hook file
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_stage = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(or $(3),$(THREADS)) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || (tail -20 $(2); false)
 
 # equivalence of a netlist with the source: $(call prove_equal,netlist,folder)
 prove_equal = tools/eqcheck.sh $(1) $(2) $(THREADS)
