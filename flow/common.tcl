@@ -1,4 +1,5 @@
 set flow_dir $::env(FLOW_DIR)
+source $::env(LAYOUT_HOOKS)
 
 proc read_views {} {
   read_liberty $::env(SLOW_LIB)

@@ -188,17 +188,19 @@ proc build_trunk {mux_name prefix} {
   lappend trunk_cells $root_buffer
   foreach cell $trunk_cells {
     set_dont_touch $cell
-    set_net_routing -layers $::env(CTS_TRUNK_LAYERS) [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
+    keep_net_layers $::env(CTS_TRUNK_LAYERS) [get_nets -of_objects [get_pins [get_full_name $cell]/X]]
   }
 }
 
 build_trunk u_core_test_mux/u_mux core_trunk
 build_trunk u_bus_test_mux/u_mux bus_trunk
 build_trunk u_smp_test_mux/u_mux sample_trunk
+build_trunk u_afe_test_mux/u_mux strobe_trunk
 legalize
 
 # branches behind the gates
-# Clock nets take no non-default rule, since repair behind such a tree can
+# The raw converter clock also gets a tree, for the divider, its reset and the
+# sample mux's select registers. Clock nets take no non-default rule, since repair behind such a tree can
 # stop on it (ODB-0445).
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -206,7 +208,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets $gated_nets -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+clock_tree_synthesis -clk_nets [concat $gated_nets $::env(CTS_RAW_NETS)] -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 # The PLL clocks reach the rate mux and its select registers from their pin
 # buffers without a tree. The tree builder balances the select registers with the
@@ -266,7 +268,8 @@ estimate_parasitics -placement
 # gate branches
 # The branches behind the gates are built apart and not balanced against each
 # other. Delay cells ahead of a gate bring its branch's mean arrival at ss to
-# within a step of the latest branch on the same trunk.
+# within a step of the latest branch of the same clock. The step leaves room
+# for the delay cells, which come out slower on the routed wires.
 proc branch_mean {gate} {
   set frontier [list [[$gate findITerm GCLK] getNet]]
   set total 0.0
@@ -294,27 +297,13 @@ proc branch_mean {gate} {
   return [expr {$total / $sinks}]
 }
 
-# the test mux that a gate's clock comes from, through the trunk
-proc trunk_of {gate} {
-  set inst $gate
-  set pin CLK
-  while {1} {
-    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
-    set inst [$driver getInst]
-    if {[string match *test_mux* [$inst getName]]} {
-      return [$inst getName]
-    }
-    if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} {
-      error "[$gate getName]: clock from [$inst getName], no test mux"
-    }
-    set pin A
-  }
-}
-
+# Branches are balanced by the clock that reaches their gates, so that the
+# converter strobe's own test mux joins the sample trunk.
 set branches {}
 foreach inst [$block getInsts] {
   if {[string match *lclkp* [[$inst getMaster] getName]]} {
-    dict lappend branches [trunk_of $inst] $inst
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    dict lappend branches [lsort [lmap clock $clocks {get_name $clock}]] $inst
   }
 }
 for {set round 0} {$round < 12} {incr round} {
@@ -356,7 +345,7 @@ for {set added 0} {$added < 16} {incr added} {
   set core_mean [mean_clock_arrival clk_v ss]
   set bus_mean [mean_clock_arrival aclk ss]
   utl::info FLW 20 [format "aclk mean %.3f ns, clk_v mean %.3f ns at ss" $bus_mean $core_mean]
-  if {$core_mean - $bus_mean < $::env(CTS_BALANCE_STEP)} break
+  if {$core_mean - $bus_mean < $::env(CTS_BALANCE_LIMIT) / 2} break
   set buffer [insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins [list $bus_input] \
     -buffer_name aclk_balance_$added -net_name aclk_balance_net_$added]
   place_on_row [get_full_name $buffer] [expr {[ord::dbu_to_microns $mux_x] + 4.0}] [expr {[ord::dbu_to_microns $mux_y] + 2.72}]

@@ -1,5 +1,13 @@
 source flow/common.tcl
-open_tree_stage 14_route
+open_tree_stage 14_route constraints/shift.sdc
+
+# routed repair
+# In shift the port budgets count from the scan_clk tree's mean arrival, which
+# the detailed routes move, and the converter strobe's own short tree then
+# leaves its output a hold miss. The last misses are mended on the extracted
+# routes before fill; vdsl and adsl hold keep over 0.1 ns on the same routes.
+lassign [split $::env(SIGNAL_LAYER_RANGE) -] bottom top
+repair_routed $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $bottom $top
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -59,19 +59,20 @@ PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 CTS_MAX_SKEW := 0.25
 CTS_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
 CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_8
-CTS_BALANCE_STEP := 0.25
+CTS_BALANCE_STEP := 0.35
 CTS_BALANCE_LIMIT := 0.3
 
-# clock trunk: a tap for each group of about three clock gates, a repeater for
+# clock trunk: a tap for each group of about two clock gates, a repeater for
 # each 1200 um from the root to a group, trunk wires on met3 and met4, copies
 # of a clock gate whose registers span more than 700 um (half perimeter), and
 # every gate of the larger size
 CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
-CTS_TRUNK_GROUP := 3
+CTS_TRUNK_GROUP := 2
 CTS_TRUNK_REACH := 1200
 CTS_TRUNK_LAYERS := met3-met4
 CTS_GATE_SPAN := 700
 CTS_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
+CTS_RAW_NETS := afe_clk
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.15
 
@@ -89,7 +90,7 @@ export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CEL
 export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
 export SCAN_EXEMPT SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_NO_CHAIN_END FAST_LIB
 export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN
-export CTS_TRUNK_CELL CTS_TRUNK_GROUP CTS_TRUNK_REACH CTS_TRUNK_LAYERS CTS_GATE_SPAN CTS_GATE_CELL
+export CTS_TRUNK_CELL CTS_TRUNK_GROUP CTS_TRUNK_REACH CTS_TRUNK_LAYERS CTS_GATE_SPAN CTS_GATE_CELL CTS_RAW_NETS
 export SIGNAL_LAYER_RANGE ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS PADDED_CELLS MEMORY_INPUT_LAYERS
 
 STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_global_place 8_scan_chains 9_place 10_cts \
@@ -157,7 +158,7 @@ $(FLOW_DIR)/floorplan_data.tcl: $(FLOW_DIR)/stamps/floorplan
 	python3 scripts/pins.py --floorplan $(FLOW_DIR)/floorplan.json --tcl $(FLOW_DIR)/pins_data.tcl
 
 # layout stages, each on the one before
-LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) tools/tools.mk
+LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) tools/tools.mk $(LAYOUT_HOOKS)
 1_floorplan_INPUTS := $(NETLIST) $(FLOW_DIR)/floorplan_data.tcl $(SRAM_LEF)
 2_scan_INPUTS := $(FLOW_DIR)/1_floorplan.odb
 3_pins_INPUTS := $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/floorplan_data.tcl
@@ -172,7 +173,7 @@ LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) t
 12_shift_hold_INPUTS := $(FLOW_DIR)/11_adsl_hold.odb constraints/shift.sdc
 13_global_route_INPUTS := $(FLOW_DIR)/12_shift_hold.odb
 14_route_INPUTS := $(FLOW_DIR)/13_global_route.odb
-15_final_INPUTS := $(FLOW_DIR)/14_route.odb
+15_final_INPUTS := $(FLOW_DIR)/14_route.odb constraints/shift.sdc
 2_scan_SETTINGS = $(SCAN_TEST_MUXES)
 5_taps_SETTINGS = $(MACRO_HALO)
 6_pdn_SETTINGS = $(PDN_STRAP_WIDTH) $(PDN_MET4_PITCH) $(PDN_MET5_PITCH)
@@ -180,13 +181,14 @@ LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) t
 9_place_SETTINGS = $(PADDED_CELLS)
 8_scan_chains_SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_NO_CHAIN_END) $(SCAN_EXEMPT) $(SCAN_TEST_MUXES)
 10_cts_SETTINGS = $(FAST_LIB) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(CTS_ROOT_CELL) $(CTS_BALANCE_STEP) $(CTS_BALANCE_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-  $(CTS_TRUNK_CELL) $(CTS_TRUNK_GROUP) $(CTS_TRUNK_REACH) $(CTS_TRUNK_LAYERS) $(CTS_GATE_SPAN) $(CTS_GATE_CELL)
+  $(CTS_TRUNK_CELL) $(CTS_TRUNK_GROUP) $(CTS_TRUNK_REACH) $(CTS_TRUNK_LAYERS) $(CTS_GATE_SPAN) $(CTS_GATE_CELL) $(CTS_RAW_NETS)
 11_adsl_hold_SETTINGS = $(HOLD_MARGIN)
 12_shift_hold_SETTINGS = $(HOLD_MARGIN)
 13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(MEMORY_INPUT_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 14_route_SETTINGS = $(SIGNAL_LAYER_RANGE)
-15_final_SETTINGS = $(FILL_CELLS)
+15_final_SETTINGS = $(FILL_CELLS) $(SIGNAL_LAYER_RANGE) $(HOLD_MARGIN)
 14_route_THREADS := $(ROUTE_THREADS)
+15_final_THREADS := $(ROUTE_THREADS)
 
 define layout_rules
 $(FLOW_DIR)/stamps/$(1): $$($(1)_INPUTS) $(LAYOUT_COMMON) flow/$(2).tcl
@@ -269,7 +271,10 @@ CLOCK_MODES := vdsl adsl
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 vdsl_CLOCK_DOMAINS := clk_v aclk afe_clk
 adsl_CLOCK_DOMAINS := clk_a aclk afe_div4
+# The insertion limit holds from the clock pin through the rate mux, so for
+# the core domain; the skew limit holds for every domain.
 INSERTION_LIMIT := 3.5
+INSERTION_DOMAINS := clk_v clk_a
 SKEW_LIMIT := 0.6
 CLOCK_CHECK_DIR := build/clock_check
 CLOCK_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -287,7 +292,7 @@ clock_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_
 clock_check = rm -rf $(2) && mkdir -p $(2) && \
   { $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),( $(call clock_session,$(mode),$(corner),$(1),$(2)) ) & )) wait; } && \
   python3 scripts/clock_tree_table.py --results $(2) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
-    --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) --database $(1) --rules $(CLOCK_RULES) \
+    --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) --insertion-domains $(INSERTION_DOMAINS) --database $(1) --rules $(CLOCK_RULES) \
     --target $(4) --output $(3)
 
 clock-insertion: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree_table.py

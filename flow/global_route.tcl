@@ -18,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set_net_routing -layers $::env(MEMORY_INPUT_LAYERS) [get_nets [lsort -unique $memory_inputs]]
+keep_net_layers $::env(MEMORY_INPUT_LAYERS) [get_nets [lsort -unique $memory_inputs]]
 utl::info FLW 30 "[llength [lsort -unique $memory_inputs]] memory input nets on $::env(MEMORY_INPUT_LAYERS)"
 
 utl::redirectStringBegin

@@ -4,8 +4,17 @@ open_stage 8_scan_chains
 # one buffer at every port, then slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-# buffer_ports leaves out inputs under case analysis, as mode_adsl is here,
-# and later repairs would take a buffer added by hand out again
+
+# The port buffers are kept, since later repairs would take them out again.
+# buffer_ports leaves out inputs under case analysis, as mode_adsl is here.
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *__buf_* [get_property $cell ref_name]]} {
+      set_dont_touch $cell
+    }
+  }
+}
 set_dont_touch [insert_buffer -net mode_adsl -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name mode_adsl_input -net_name mode_adsl_buffered]
 repair_design
 legalize

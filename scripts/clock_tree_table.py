@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--insertion-limit", type=float, required=True)
     parser.add_argument("--skew-limit", type=float, required=True)
+    parser.add_argument("--insertion-domains", nargs="+", required=True,
+                        help="domains whose clock passes the rate mux, held to the insertion limit")
     parser.add_argument("--database", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--target", required=True)
@@ -61,7 +63,8 @@ def main():
                 arrivals = [arrival for arrival, _, _ in sinks]
                 earliest, latest = sinks[0], sinks[-1]
                 skew = latest[0] - earliest[0]
-                over = [pin for arrival, pin, _ in sinks if arrival > args.insertion_limit]
+                limited = domain in args.insertion_domains
+                over = [pin for arrival, pin, _ in sinks if limited and arrival > args.insertion_limit]
                 macros = sum(kind == "macro" for _, _, kind in sinks)
                 failed = bool(over) or skew > args.skew_limit
                 rows.append([mode, corner, domain + ("\\*" if macros else ""), str(len(sinks)),
@@ -93,8 +96,9 @@ def main():
         "The timer propagates the routed tree with parasitics extracted from the routing by "
         f"{os.path.basename(args.rules)}, one set of rules at every corner, and each arrival is taken midway between "
         "the early and the late one, so the 5% derates cancel. Skew is the latest arrival less the earliest in the "
-        f"domain. Every sink must be reached within {args.insertion_limit} ns, and the skew of each domain must stay "
-        f"at or under {args.skew_limit} ns.",
+        f"domain. Every sink of a domain whose clock passes the rate mux ({', '.join(args.insertion_domains)}) must be "
+        f"reached within {args.insertion_limit} ns, and the skew of every domain must stay at or under "
+        f"{args.skew_limit} ns. The insertion of the other domains is listed for reference.",
         "",
         "The memories have a typical view only, so the rows of domains that hold memory clock pins (marked \\*) are "
         "estimates at every corner.",
