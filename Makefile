@@ -33,7 +33,7 @@ vectors:
 
 bench:
 	rm -rf build/signoff_function
-	signoff run signoff/grenfell_cdr.toml --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/grenfell_cdr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
