@@ -240,8 +240,10 @@ foreach port {clk_v clk_a} {
   }
 
   # Every sink sees an even count of inverters in the tree, so the root
-  # carries the same polarity. The select registers sit behind one buffer
-  # beside the pin buffer, which then drives only the short wire to the mux.
+  # carries the same polarity. The select registers sit behind a buffer beside
+  # the pin buffer, which then drives only the short wire to the mux, and a
+  # second one among them, since the wire's own slew is above the limit at
+  # register clock pins.
   set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_CELL)] ${port}_root_buffer]
   set root_net [odb::dbNet_create $block ${port}_root_net]
   [$root_buffer findITerm A] connect $root
@@ -252,6 +254,12 @@ foreach port {clk_v clk_a} {
   }
   lassign [location [$pin_buffer getName]] x y
   place_on_row ${port}_root_buffer $x [expr {$y - 2.72}]
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set xs [lmap iterm $loads {lindex [pin_location $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_location $iterm] 1}]
+  set leaf [insert_buffer -buffer_cell $::env(CTS_ROOT_CELL) -load_pins [get_pins [lmap iterm $loads {pin_name $iterm}]] \
+    -buffer_name ${port}_select_buffer -net_name ${port}_select_net]
+  place_on_row [get_full_name $leaf] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   foreach inst $tree_cells {
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -6,7 +6,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # The port buffers are kept, since later repairs would take them out again.
-# buffer_ports leaves out inputs under case analysis, as mode_adsl is here.
+# buffer_ports leaves out inputs under case analysis (mode_adsl, test_mode and
+# scan_en), so these get a kept buffer of their own.
 foreach port [concat [all_inputs] [all_outputs]] {
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
     set cell [get_cells -of_objects $pin]
@@ -15,7 +16,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
   }
 }
-set_dont_touch [insert_buffer -net mode_adsl -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name mode_adsl_input -net_name mode_adsl_buffered]
+foreach port {mode_adsl test_mode scan_en} {
+  set_dont_touch [insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${port}_input -net_name ${port}_buffered]
+}
 repair_design
 legalize
 

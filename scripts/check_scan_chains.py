@@ -6,8 +6,8 @@ from collections import defaultdict
 
 # cells passed on the way between two chain registers: input pin, output pin, inverting
 PASS = [
-    (re.compile(r"__(clk)?buf_\d|__dlygate|__clkdlybuf|__dlymetal"), "A", "X", False),
-    (re.compile(r"__(clk)?inv_\d"), "A", "Y", True),
+    (re.compile(r"__(clk)?buf_\d|__bufbuf_\d|__dlygate|__clkdlybuf|__dlymetal"), "A", "X", False),
+    (re.compile(r"__(clk)?inv_\d|__bufinv_\d"), "A", "Y", True),
     (re.compile(r"__dlxtn_"), "D", "Q", False),
 ]
 
