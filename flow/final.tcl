@@ -7,6 +7,7 @@ open_tree_stage 14_route constraints/shift.sdc
 # leaves its output a hold miss. The last misses are mended on the extracted
 # routes before fill; vdsl and adsl hold keep over 0.1 ns on the same routes.
 lassign [split $::env(SIGNAL_LAYER_RANGE) -] bottom top
+pad_cells
 repair_routed $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $bottom $top
 
 filler_placement $::env(FILL_CELLS)
