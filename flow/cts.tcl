@@ -199,16 +199,24 @@ build_trunk u_afe_test_mux/u_mux strobe_trunk
 legalize
 
 # branches behind the gates
-# The raw converter clock also gets a tree, for the divider, its reset and the
-# sample mux's select registers. Clock nets take no non-default rule, since repair behind such a tree can
-# stop on it (ODB-0445).
-set gated_nets {}
+# The raw converter clock and the divider's output also get a tree, for the
+# divider, its reset and the sample mux's select registers. Clock nets take no
+# non-default rule, since repair behind such a tree can stop on it (ODB-0445).
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {[string match *lclkp* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-clock_tree_synthesis -clk_nets [concat $gated_nets $::env(CTS_RAW_NETS)] -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+foreach source $::env(CTS_RAW_CLOCKS) {
+  set port [$block findBTerm $source]
+  if {$port ne "NULL"} {
+    lappend tree_nets [[$port getNet] getName]
+  } else {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $source]]]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
 # The PLL clocks reach the rate mux and its select registers from their pin
 # buffers without a tree. The tree builder balances the select registers with the
