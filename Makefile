@@ -70,10 +70,13 @@ review-cases: synth
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
   clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: route gds
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	signoff run signoff/grenfell_cdr.toml; status=$$?; \
+	signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
