@@ -130,8 +130,9 @@ FIFO synchronizers in ``shift``
    ``scan_clk`` edge, so each first stage loads its scan input and the D pin
    captures nothing. The constraints leave ``scan_en`` free, so this rests on
    the shift protocol: ``scan_clk`` pulses only while ``scan_en`` is high. The
-   testbench must assert it at every rising edge of ``scan_clk`` while
-   ``test_mode`` is high (``test_mode |-> scan_en``). A capture cycle, as
+   scan shift simulation (``make scan-shift``) asserts it at every rising edge
+   of ``scan_clk`` while ``test_mode`` is high (``test_mode |-> scan_en``), and
+   its self-test shows the assertion failing on a capture pulse. A capture cycle, as
    automatic test patterns would need, breaks the proof, and these hold checks
    must then be restored for ``scan_clk``.
 

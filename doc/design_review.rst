@@ -61,11 +61,13 @@ are named by their plusargs, and scripts by their make target.
      - Derived budget of 2.9 ns: one-cell mux output, rate and test muxes at
        the root, a scripted trunk, gates at the trunk taps, every core sink
        within 1.6 mm of the root. The placed layout cannot meet the 1.6 mm
-       rule (the outer macro clock pins are 3,355 µm apart), so the root is
-       placed where the farthest macro clock pin is nearest (1.84 mm) and the
-       budget is re-derived at 3.17 ns.
-     - Insertion and skew script per domain, mode and corner after clock tree
-       synthesis
+       rule (the outer macro clock pins are 3,355 µm apart). The built tree
+       puts the muxes under the clock pins, drives taps straight to groups of
+       about two gates, copies gates whose registers spread, and balances the
+       branches. It reaches 3.49 ns mean and 3.66 ns latest at ss, so the cap
+       is still missed by 0.16 ns (listed).
+     - ``make clock-insertion`` (runs/clock-tree.rst), record
+       ``clock-trunk``
    * - R7
      - Case analysis on ``mode_adsl`` stops at the mux select registers, so
        both core clocks reach every register and every timed path to ``aclk``

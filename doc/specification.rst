@@ -64,33 +64,43 @@ Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
 The insertion delay from the clock pin through the rate mux must stay at or
-under 3.5 ns at every corner in both modes. The fixed cells alone take 1.3 to
-1.9 ns at ss_100C_1v60, so the tree is built from a scripted trunk rather than
-left to a stock tree over the 2.8 mm core.
+under 3.5 ns at every corner in both modes. At ss_100C_1v60 every cell stage
+of the tree costs 0.25 to 0.6 ns, while a millimetre of met3 or met4 adds
+little more than its load on the driving cell, so the tree is built with as
+few stages as the distances allow.
+
+The rate mux and both test muxes sit right below the ``clk_v``, ``clk_a`` and
+``aclk`` pins on the north edge, so each pin buffer drives a short wire and
+the mux inputs see sharp edges. The select registers of the rate mux hang
+on their own buffer beside the pin buffer. Each test mux drives a root
+buffer, and the root buffer drives one tap (a clkbuf_16) for every group of
+about three clock gates. Each tap drives its wire straight to its gates on
+met3 and met4, with a repeater for each 1.2 mm. A clock gate whose registers
+span more than 700 µm (half perimeter) is copied, one copy for each group of
+its registers, so that no branch behind a gate crosses the die. The tree
+builder builds only the branches behind the gates, and delay cells ahead of
+the early gates bring every branch's mean arrival within 0.25 ns of the
+latest on the same trunk. The ``aclk`` trunk is then delayed ahead of its test
+mux to the core trunk's mean arrival.
 
 ================================================ ============
-Element                                          ss delay
+Element, latest branch at ss                     Delay
 ================================================ ============
-Pin to root, one clkbuf_16, about 0.9 mm         0.45 ns
-Glitch-free mux output, one cell                 0.4 ns
-Test mux                                         0.45 ns
-Trunk on met3 and met4, repeaters every 0.7 to   0.92 ns
-1.0 mm, to the farthest sink at 1.84 mm
-Clock gate at the trunk tap                      0.45 ns
-One or two leaf levels                           0.5 ns
-Total                                            3.17 ns
+Pin buffer, short wire                           0.24 ns
+Rate mux                                         0.28 ns
+Test mux                                         0.35 ns
+Root buffer to the taps                          0.45 ns
+Tap, about 1.2 mm                                0.5 ns
+Repeater to the gates                            0.5 to 0.65 ns
+Clock gate                                       0.35 to 0.55 ns
+Branch behind the gate, three levels             0.55 to 0.7 ns
+Total                                            3.2 to 3.7 ns
 ================================================ ============
 
-The rate mux and test mux sit together in the band between the macro rows, at
-the point from which the farthest macro clock pin is nearest, fed from the
-``clk_v`` and ``clk_a`` pins on the north edge. The macros' outer clock pins
-lie 3,355 µm apart, so no root can bring every sink within 1.6 mm. The
-farthest sinks (the clock pins of ``u_feq3`` and ``u_txref0``) lie 1.84 mm
-from the root, and the farthest register 1.29 mm. The wire from the pin to the
-farthest sink is 2.75 mm wherever the root sits, so the total stays at about
-3.17 ns at 0.5 ns a millimetre, which leaves 0.33 ns of the 3.5 ns cap. Skew
-is planned at 0.3 ns against the limit of 0.6 ns. These figures are planned
-from the placed layout and are measured only once the tree is built.
+The far ends of the tree lie about 2.4 mm of wire from the pins: the outer
+clock pins of the south macros and the stream registers along the east edge.
+The latest branches therefore stay close to the cap at ss, and the figures
+measured on the routed layout are in the runs (clock insertion table).
 
 Modes
 -----

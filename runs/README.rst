@@ -16,4 +16,9 @@ Record                       Stage reached  Commit     WNS                      
 ``place-t4``                 placement      2163eea    +1.117 / +5.919 / +3.314  0     +0.263       not run    -     50.9% of 4.95 mm²
 ``signoff-partial-t4``       sign-off, part 4f8e703    +1.107 / +5.911 / -2.673  -     +0.108 at ff -          0     -
 ``layout-t4``                GDS            3e67e60    +1.065 / +5.911 / -2.643  -27.3 +0.096 at ff 0          0     50.9% of 4.95 mm²
+``signoff-full-t4``          sign-off       41db8dc    +1.107 / +5.911 / +3.626  0     +0.108 at ff 0          0     50.9% of 4.95 mm²
+``clock-trunk``              GDS            7f923e9    +0.833 / +5.854 / +3.768  0     +0.114 at ff 0          -     51.0% of 4.95 mm²
+``signoff-trunk``            sign-off       7f923e9    +0.953 worst of all       0     +0.147       0          1     51.0% of 4.95 mm²
+``signoff-trunk``            sign-off       c2d8c2e    +0.815 worst of all       0     +0.133       0          0     51.0% of 4.95 mm²
+``signoff-final``            sign-off, PASS 82ae922    +0.921 / +5.918 / +5.847  0     +0.107 at ff 0          0     50.9% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

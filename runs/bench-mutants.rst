@@ -65,3 +65,28 @@ Judged unobservable in functional mode, with the reason:
 
 Still a weakness of the bench: ``tx_reference.sv:74`` (the stale-bank
 distance), which shows only when the offset is raised onto a complete bank.
+
+Bench for the RTL freeze, commits f7839d9 and b1a4162
+------------------------------------------------------
+
+The bench gained checks for byte strobes, reference reads during a fill, a
+slip in a pass's drain window, the resampler's output limits, the test-mode
+reset bypass, a withdrawn mode request, stale banks, and a register-bus reset
+swept across every coefficient access type. The sweep found the one design
+fault of this round (BVALID or RVALID for one cycle after ``aresetn`` fell,
+fixed in eca89b3) and fails with 72 failures on the slave before that fix.
+With ``--only lock,design,bench,coverage,mutants``: coverage 99.75% of lines
+and 99.82% of branches, mutants 28 of 30 and 17 of 20, bench 31 s for the ten
+runs on a lightly loaded machine (37.6 s under a load of ten).
+
+The stale-bank test now catches ``tx_reference.sv:74``. The survivors::
+
+    15   rtl/reset_sync.sv:31           test_mode bypass of u_afe_div_reset inverted
+    16   rtl/clk_glitch_free_mux.sv:50  settle0_q never reset
+    93   rtl/sync_bit.sv:13             u_tx_fifo.u_edge_sync.stage1_q inverted
+    98   rtl/grenfell_cdr.sv:1394       stream_live_q stuck at 1 in the transmit clock enable
+    111  rtl/rotation_engine.sv:222     remaining_q never reset
+
+Numbers 15, 93, 98 and 111 are judged unobservable in functional mode, for
+the reasons above. Number 16, the sample mux's look-ahead register without
+reset, is still a weakness of the bench: no run yet shows it.
