@@ -48,3 +48,18 @@ insertion cap is judged by ``make clock-insertion`` on the core domain.
 
 Not signed off: the own insertion check fails, and the second review's cases
 S1, S3 and S4 stay open (signoff/pending).
+
+Repeat from a clean checkout
+----------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 6"`` in a fresh clone of commit 40bcc04,
+with an empty build folder, rebuilt every stage from synthesis, ran the own
+checks and the sign-off in 37 minutes. It gave the same clock insertion table
+and::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS grenfell_cdr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    own checks failed: clock-insertion
+
+The lock check had nothing to compare there, since the clone lies outside the
+project's working folder; it passed in the run above.

@@ -104,7 +104,8 @@ the routed layout (scan chains, routed reports, scan shift simulation, clock
 insertion and skew, routed floorplan, each with its bad-input self-test) and
 then the whole sign-off; a failed own check fails the target after the
 sign-off has run. `make signoff SIGNOFF_FLAGS=--record` also writes
-runs/signoff.csv. It takes about 40 minutes.
+runs/signoff.csv. From a clean checkout it took 37 minutes on 4 threads for
+the layout and 6 for the sign-off.
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
