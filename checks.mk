@@ -75,16 +75,22 @@ four-state-bad:
 # each check fails on its bad input, with its own closing line
 CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad
 
-.PHONY: checks-selftest
-checks-selftest:
-	@mkdir -p $(CHECKS_DIR)
-	@for target in $(CHECK_BAD_INPUTS); do \
-	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+# every target must fail, after its closing line with at least one failure
+# $(call bad_inputs,folder,targets)
+define bad_inputs
+	@mkdir -p $(1)
+	@for target in $(2); do \
+	  if $(MAKE) --no-print-directory $$target > $(1)/$$target.log 2>&1; then \
 	    echo "$$target passed on a bad input"; exit 1; fi; \
-	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(CHECKS_DIR)/$$target.log \
-	    || { echo "$$target did not run to its closing line"; tail -5 $(CHECKS_DIR)/$$target.log; exit 1; }; \
+	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(1)/$$target.log \
+	    || { echo "$$target did not run to its closing line"; tail -5 $(1)/$$target.log; exit 1; }; \
 	  echo "$$target failed on its bad input"; \
 	done
+endef
+
+.PHONY: checks-selftest
+checks-selftest:
+	$(call bad_inputs,$(CHECKS_DIR),$(CHECK_BAD_INPUTS))
 
 # Scan shift through every chain of the routed netlist. It needs the final layout, so it
 # stays out of checks and checks-selftest, which CI runs after placement only.
@@ -122,11 +128,4 @@ scan-shift-bad-capture: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 SCAN_BAD_INPUTS := scan-shift-bad scan-shift-bad-capture
 
 scan-selftest:
-	@mkdir -p build/scan_shift_selftest
-	@for target in $(SCAN_BAD_INPUTS); do \
-	  if $(MAKE) --no-print-directory $$target > build/scan_shift_selftest/$$target.log 2>&1; then \
-	    echo "$$target passed on a bad input"; exit 1; fi; \
-	  grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' build/scan_shift_selftest/$$target.log \
-	    || { echo "$$target did not run to its closing line"; tail -5 build/scan_shift_selftest/$$target.log; exit 1; }; \
-	  echo "$$target failed on its bad input"; \
-	done
+	$(call bad_inputs,build/scan_shift_selftest,$(SCAN_BAD_INPUTS))
