@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something; each links to its record. Slacks are
 at ss_100C_1v60 in ns, for vdsl / adsl / shift. Clocks are ideal before the
-tree is built.
+tree is built. A sign-off marked cut was stopped once the checks that decided
+the next change had reported; its slacks are the flow's own routed reports.
 
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
 Record                       Stage reached  Commit     WNS                       TNS   Hold         Overflow   DRC   Area
@@ -18,7 +19,9 @@ Record                       Stage reached  Commit     WNS                      
 ``layout-t4``                GDS            3e67e60    +1.065 / +5.911 / -2.643  -27.3 +0.096 at ff 0          0     50.9% of 4.95 mm²
 ``signoff-full-t4``          sign-off       41db8dc    +1.107 / +5.911 / +3.626  0     +0.108 at ff 0          0     50.9% of 4.95 mm²
 ``clock-trunk``              GDS            7f923e9    +0.833 / +5.854 / +3.768  0     +0.114 at ff 0          -     51.0% of 4.95 mm²
+``signoff-trunk``            sign-off, cut  25560f6    +0.762 / +5.878 / +3.212  0     +0.116 at ff 0          -     50.9% of 4.95 mm²
 ``signoff-trunk``            sign-off       7f923e9    +0.953 worst of all       0     +0.147       0          1     51.0% of 4.95 mm²
 ``signoff-trunk``            sign-off       c2d8c2e    +0.815 worst of all       0     +0.133       0          0     51.0% of 4.95 mm²
+``signoff-trunk``            sign-off, cut  24d3aa9    +0.862 / +5.884 / +3.417  0     +0.108 at ff 0          -     51.0% of 4.95 mm²
 ``signoff-final``            sign-off, PASS 82ae922    +0.921 / +5.918 / +5.847  0     +0.107 at ff 0          0     50.9% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
