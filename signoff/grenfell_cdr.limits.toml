@@ -119,3 +119,9 @@ max = 3000
 [[goal]]
 figure = "bench_slip_cycles_adsl"
 max = 3000
+
+# the 3:2 outline at 48% starting utilization of the RTL frozen at eca89b3
+# (384,391 um2 of cells and 1,991,769 um2 of macros, 20 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 5145000
