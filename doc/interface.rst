@@ -54,10 +54,13 @@ Port            Dir   Width    Description
 ``fft_re``      in    16       Received bin, I
 ``fft_im``      in    16       Received bin, Q
 ``fft_tone``    in    11       Tone index of the bin
+``fft_tag``     in    3        ``rxs_tag`` of the symbol that the bin belongs to
 ``fft_ready``   out   1        Registered; see `Received bins`_
 ``rxs_valid``   out   1        Resampled receive sample valid
 ``rxs_data``    out   16       Resampled receive sample
 ``rxs_ready``   in    1        FFT accepts the sample
+``rxs_first``   out   1        The sample is the first of a framed symbol
+``rxs_tag``     out   3        Number of the framed symbol, modulo 8
 ``map_valid``   in    1        Transmit tone valid
 ``map_data``    in    32       Transmit tone, complex
 ``map_last``    in    1        Last tone of the transmit symbol
@@ -141,6 +144,11 @@ Address      Name              Access   Reset
 ``0x002C``   ``LOOP_INTEGRAL`` RO       0
 ``0x0030``   ``SLIP_COUNT``    RO       0
 ``0x0034``   ``REFERENCE``     RW       ``0x00000001``
+``0x0038``   ``EXTENSION``     RW       ``0x00500140``
+``0x003C``   ``SLIP_BOUND``    RW       ``0x00080020``
+``0x0040``   ``FRAME_SHIFT``   WO       0
+``0x0044``   ``DISPLACEMENT``  RO       0
+``0x0048``   ``STEP_MARGIN``   RW       ``0x0000199A``
 ``0x4000``   FEQ window        RW       memory, not reset
 ``0x6000``   echo window       RW       memory, not reset
 ``0x6800``   reference bank 0  RO       memory, not reset
@@ -170,7 +178,8 @@ Bit   Field                Event
 3     ``tx_underflow``     The converter read the empty transmit FIFO
 4     ``ref_late``         The reference bank of a receive symbol was incomplete at its first bin
 5     ``ref_overwritten``  The mapper started a bank in the cycle in which its paired receive symbol started
-6     ``slip_overflow``    A slip arrived while three slips were open; it was dropped
+6     ``slip_overflow``    A pass entry found the pass queue full and was dropped
+7     ``tag_error``        A bin was accepted with an unexpected ``fft_tag`` (see `Received bins`_)
 ===== ==================== ==================================================
 
 ``STATE``
@@ -178,23 +187,22 @@ Bit   Field                Event
 ======= ==================== ==================================================
 Bit     Field                Description
 ======= ==================== ==================================================
-0       ``busy``             A rotation pass is running or a slip is waiting
-2:1     ``open_slips``       Number of slips that have not completed (0 to 3)
+0       ``busy``             A step or realignment is pending, the pass queue
+                             is not empty or a pass is running
+3:1     ``queued``           Entries in the pass queue (0 to 4), the running
+                             pass's own included
 4       ``mode``             Mode of the core clock (0 VDSL2, 1 ADSL2+), as ``mode_ack``
 5       ``rx_started``       The receive FIFO has reached its start level
 6       ``tx_started``       The transmit FIFO has reached its start level
 ======= ==================== ==================================================
 
-``IRQ_ENABLE`` bits 6:0 enable the ``ERRORS`` bits of the same number. ``irq``
+``IRQ_ENABLE`` bits 7:0 enable the ``ERRORS`` bits of the same number. ``irq``
 is the OR of the enabled error bits, registered on ``aclk``.
 
-``SLIP`` commands a slip. A write with bit 0 set commands a slip of +1, the same
-as an NCO carry. A write with bit 1 set commands a slip of -1, the same as a
-borrow. A write with both bits set commands two slips, +1 then -1. The write
-is accepted in the core cycle in which the register file takes it. ``busy``
-stays high until every open slip has completed, so the slip-time figure counts
-from the cycle that accepts the latest slip command to the first core cycle in
-which a read of ``STATE`` returns ``busy`` low.
+``SLIP`` commands a step of the receive stream (see `Commanded steps`_). A
+write with bit 0 set asks for a step of +1, with bit 1 set for a step of -1.
+A write with both bits set asks for +1 and then -1, which cancel, so it has no
+effect and queues no pass.
 
 ``PILOT``
 
@@ -212,9 +220,11 @@ left by ``ki``.
 
 ``NCO_NOMINAL`` is the signed nominal phase increment per receive sample.
 ``NCO_INCREMENT`` is the increment in use, nominal plus the loop output.
-``NCO_PHASE`` is the 32-bit phase. A write sets it and produces no slip.
-``LOOP_INTEGRAL`` is the integral term. ``SLIP_COUNT`` is the signed count of
-slips accepted since reset, NCO and commanded together, wrapping at 32 bits.
+``NCO_PHASE`` is the 32-bit phase. A write sets it, clears the integer part of
+the receive delay and makes neither a wrap nor a step. ``LOOP_INTEGRAL`` is the
+integral term. ``SLIP_COUNT`` is the signed count of stream steps since reset,
+natural and commanded together, counted at the midpoint where they are taken
+and wrapping at 32 bits. Realignments are not counted.
 
 ``REFERENCE``: bits 1:0 ``offset``, the symbol offset between a receive symbol
 and its transmit reference (reset value 1). It is set at bring-up. A bank whose
@@ -222,9 +232,29 @@ transmit symbol is older than the one that a receive symbol needs is marked
 stale at that symbol's first bin and stays invalid until the mapper refills
 it, even if the offset is raised later.
 
+``EXTENSION`` holds the cyclic extension length L in samples, bits 9:0 for
+VDSL2 (reset 320) and bits 25:16 for ADSL2+ (reset 80). The framer takes the
+value of the current mode at each ``rxs_first``.
+
+``SLIP_BOUND`` holds the displacement bound B, bits 7:0 for VDSL2 (reset 32)
+and bits 23:16 for ADSL2+ (reset 8). A value of 0 acts as 1. B must not exceed
+``ceil(L/2) - 3`` of the same mode, so that a realignment ends inside the
+extension.
+
+``FRAME_SHIFT`` moves the framing (see `Frame shift`_). Bits 12:0 hold the
+signed shift F in samples.
+
+``DISPLACEMENT``: bits 9:0 hold the window displacement D (signed), bits 27:16
+the rotation count M (unsigned, modulo 4096).
+
+``STEP_MARGIN``: bits 15:0 hold the step margin h in units of 2^-16 sample
+(reset ``0x199A``, 0.1 sample).
+
 The FEQ window holds one word per tone: tone k at ``0x4000 + 4k`` for k from 0
 to 2047. The echo window holds tones 0 to 511 at ``0x6000 + 4k``. The
 reference windows read the stored transmit tones 0 to 511 of each bank.
+Coefficient words are read and written in the trained frame, turned by M on
+their way (see `Coefficient access`_).
 
 Received bins
 -------------
@@ -235,11 +265,24 @@ input. ``fft_ready`` is registered. It drops when the output buffer (12
 entries) could not absorb every tone in flight, so back-pressure on ``eq_ready``
 never stalls the pipeline, and throughput is one tone per core cycle while
 ``eq_ready`` stays high. Tones are delivered in the order of acceptance.
+``fft_ready`` also stays low between two symbols while a pass is decided or
+runs (see `Passes`_).
 
 A bin starts a new symbol when its tone index is at or below the previous
-bin's, or when it is the first bin after a core reset. The last tone of a
-symbol is 2047 in VDSL2 and 511 in ADSL2+. A symbol is in progress from its
-first bin until its last tone is accepted or a new symbol starts.
+bin's, or when it is the first bin after a core reset or a mode change. The
+last tone of a symbol is 2047 in VDSL2 and 511 in ADSL2+. A symbol is in
+progress from its first bin until its last tone is accepted or a new symbol
+starts. The FFT must send every symbol's tones in ascending order up to the
+last tone.
+
+Each bin carries ``fft_tag``, the ``rxs_tag`` of the framed symbol that the FFT
+took it from. The tag of the symbol in progress is the tag of the last
+accepted bin. A bin that continues the symbol in progress must carry that
+tag, and the first bin of a symbol that tag plus one, modulo 8. A bin
+accepted with any other tag sets ``tag_error``, is equalized all the same and
+sets the tag of the symbol in progress. The first bin after a core reset or a
+mode change may carry any tag. An FFT that drops or repeats a symbol
+therefore sets ``tag_error`` once, and the passes still follow the tags.
 
 Arithmetic, with Y the bin, H the echo coefficient, X the reference tone of
 the same tone index and W the FEQ coefficient, all 16-bit I/Q:
@@ -251,7 +294,9 @@ the same tone index and W the FEQ coefficient, all 16-bit I/Q:
 4. ``E = sat16(floor((Z + 2^12) / 2^13))`` on I and Q separately, with
    ``sat16`` clipping to -32768 and 32767. E is ``eq_data``.
 
-H is in Q1.15 and W in Q3.13.
+H is in Q1.15 and W in Q3.13. This D is the echo-free bin. The window
+displacement, also written D, appears only in `Receive framing`_ and
+``DISPLACEMENT``.
 
 Timing loop
 -----------
@@ -271,21 +316,30 @@ increment equals ``NCO_NOMINAL``. The increment register is
 ``NCO_NOMINAL`` plus the loop output at every cycle, so a write to
 ``NCO_NOMINAL`` takes effect in the next cycle.
 
-The NCO is a 32-bit unsigned phase. For each receive sample n taken from the
-receive FIFO, ``phase = phase + increment`` with the increment taken as
-signed. An unsigned carry out of bit 31 (increment positive) is a slip of +1.
-A borrow (increment negative, result below zero) is a slip of -1. The
-fractional delay of sample n is ``mu = phase[31:16]`` after the addition, an
-unsigned fraction in [0, 1). The fraction wraps without an extra input sample,
-so a slip steps the receive stream by one sample against the office's grid.
+The NCO is a 32-bit unsigned phase with a 2-bit signed integer part beside it.
+Together they form the receive delay tau = integer + phase / 2^32 in samples.
+For each receive sample n taken from the receive FIFO, ``phase = phase +
+increment`` with the increment taken as signed. An unsigned carry out of bit
+31 (increment positive) is a wrap of +1 and adds 1 to the integer part. A
+borrow (increment negative, result below zero) is a wrap of -1 and subtracts
+1. The integer part holds at +1 on a carry and at -2 on a borrow, which only
+offsets far outside the operating range reach. A step of the receive stream
+subtracts its sign from the integer part (see `Steps`_).
+
+The delay of receive sample n is ``mu = integer*2^16 + phase[31:16]``, formed
+after the sample's addition and after any step taken on the sample. It is an
+18-bit signed value in units of 2^-16 sample (Q2.16, -2 to 2). The delay is
+continuous across a wrap and leaves [0, 1) between a wrap and the next step.
+A larger ``mu`` takes the output from an earlier input sample. A positive
+increment, which the loop sets when the converter runs slower than the
+office, makes the delay grow and gives steps of +1.
 
 Resamplers
 ----------
 
 Both resamplers are Lagrange interpolators of ``FARROW_TAPS`` taps (T) in
 Farrow form. The model's ``farrow`` module gives the constants and is the
-reference for every bit. For input samples ``x[n]`` and fractional delay
-``mu``:
+reference for every bit. For input samples ``x[n]`` and delay ``mu``:
 
 1. ``V_m = floor((sum_k C[m][k] * x[n-k] + 2^13) / 2^14)`` for m from 0 to T-1,
    with the integer sub-filter coefficients ``C`` of the model, k from 0 to T-1.
@@ -293,20 +347,154 @@ reference for every bit. For input samples ``x[n]`` and fractional delay
    for m from T-2 down to 0.
 3. ``y = sat16(A_0)``.
 
-The receive resampler makes one output for each receive sample, with that
-sample's ``mu``. The transmit resampler makes one output for each transmit
-sample, with ``mu_tx = 2^16 - 1 - mu`` of the latest receive sample, so it
-steps the opposite way and the sum of the two delays stays constant. Each resampler's history starts at zero after a
-core reset.
+The output interpolates the input at ``n - floor((T-1)/2) - mu/2^16``. The
+receive resampler makes one output for each receive sample, with that
+sample's 18-bit signed ``mu``. In operation ``mu`` stays within -0.5 to 1.5
+sample (-32768 to 98303).
 
-Rotation
---------
+The transmit resampler makes one output for each transmit sample, with the
+16-bit ``mu_tx = 2^16 - 1 - phase[31:16]`` of the latest receive sample. Its
+history takes one IFFT sample for each output, two for the first output whose
+``mu_tx`` comes from a phase after a carry, and none for the first output whose
+``mu_tx`` comes from a phase after a borrow. Its delay is therefore continuous
+across a wrap and never steps, and the upstream signal stays on the office's
+grid. Steps, commanded steps and realignments of the receive stream do not
+reach it. Each resampler's history starts at zero after a core reset.
 
-A slip of multiple m turns FEQ coefficient W of tone k to
-``W' = round(W * T((m*k*4096/N) mod 4096))`` with N 4096 in VDSL2 and 1024
-in ADSL2+. The mode and N are taken at the start of a pass. T(a) is the twiddle
-for angle ``-2*pi*a/4096``, ``T = (c, -s)``, where c and s are the CORDIC's
-cosine and sine of the angle ``2*pi*a/4096`` in Q1.18 (20 bits):
+Receive framing
+---------------
+
+Resampled receive samples leave on ``rxs`` in framed symbols of S samples,
+4,416 in VDSL2 and 1,104 in ADSL2+. The framer numbers the samples of each
+symbol with an index i from 0 to S-1, raises ``rxs_first`` with i = 0 and holds
+``rxs_tag``, which counts framed symbols modulo 8, with every sample of the
+symbol. The first sample after a core reset or a mode change has i = 0 and tag
+0. The cyclic extension is i = 0 to L-1, with L from ``EXTENSION``, and its
+midpoint is i = floor(L/2). The FFT takes its window from the last N samples of
+each framed symbol (N 4,096 or 1,024), so L must not exceed S - N, which is
+its reset value. Every move of the stream is made at a midpoint and never
+reaches a window.
+
+A move of +1 advances the stream by one sample against the office's grid: the
+sample that takes the midpoint carries what the next sample would have
+carried. A move of -1 holds it back by one sample. The framer makes a move of
+q by dropping or repeating samples at the midpoint, and the natural steps
+make theirs through the delay. The midpoint sample is the receive sample that
+would take index floor(L/2).
+
+Drop of q samples
+   The midpoint sample and the q-1 resampled samples after it are not sent
+   and do not advance the index, so the next sample takes index floor(L/2).
+
+Repeat of q samples
+   The midpoint sample is sent q+1 times, at indices floor(L/2) to
+   floor(L/2) + q.
+
+Every framed symbol keeps exactly S samples unless ``FRAME_SHIFT`` changes it.
+
+Steps
+~~~~~
+
+Steps keep the delay near [0, 1). A step of +1 becomes pending when the
+``mu`` of a receive sample is at or above ``2^16 + h``, a step of -1 when it is
+below ``-h``, with h from ``STEP_MARGIN``. A pending step keeps its sign until
+it is taken at the next midpoint: from the midpoint sample on, the integer
+part of the delay is lowered by the step's sign s, which moves the stream by s.
+The midpoint uses the pending state as it stood before the midpoint sample,
+so a delay that crosses its bound on that sample waits for the next
+extension. At most one natural step is taken in an extension.
+
+Commanded steps
+~~~~~~~~~~~~~~~
+
+A ``SLIP`` write adds +1 for bit 0 and -1 for bit 1 to the commanded step c,
+which is clipped to -1 to +1 and taken at the next midpoint. A commanded step
+moves the stream as a natural step of the same sign does, by a drop (+1) or a
+repeat (-1) of one sample, and leaves the delay unchanged. A commanded and a
+natural step at one midpoint add.
+
+Displacement and realignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The displacement D is the sum of the stream's moves since the framing was last
+set by a core reset, a mode change, a ``FRAME_SHIFT`` write or a realignment.
+A positive D means that the windows hold office samples later than the trained
+position. When D reaches B or -B after a midpoint, with B from ``SLIP_BOUND``
+(0 acting as 1), a realignment is pending, and the next midpoint returns the
+window to its trained place. At every midpoint, in this order:
+
+1. s is the pending natural step and c the commanded step (0 if none).
+2. If a realignment is pending, q = -(D + s), else q = c. The framer drops q
+   samples if q > 0 and repeats -q samples if q < 0.
+3. The net move is m = s + q, and D becomes D + m, which is 0 after a
+   realignment.
+4. ``SLIP_COUNT`` adds s + c, and the natural and commanded steps are no longer
+   pending.
+5. If m is not 0, a pass entry (the symbol's ``rxs_tag``, m) is queued.
+6. A realignment becomes pending if D is at or beyond B or -B.
+
+A commanded step at a realigning midpoint is therefore absorbed into the
+realignment. Natural steps alone keep D within ±B, and a commanded step at the
+midpoint where D reaches ±B can take it one further for one symbol. Every
+window thus stays within B samples, or B+1 with commanded steps, of its
+trained place.
+
+Frame shift
+~~~~~~~~~~~
+
+A ``FRAME_SHIFT`` write of F moves the end of a framed symbol by F samples
+without touching the data. Let j samples of the symbol in progress have been
+sent and let len be its length (S unless shifted). If F is at or beyond ±S the
+write has no effect. Otherwise, if len + F > j, the symbol in progress ends
+after len + F samples, so a positive F delays the next ``rxs_first``.
+Otherwise the next symbol is S + F samples long, and a later write of this
+kind in the same symbol replaces it. Every write with F within ±(S-1) sets D to 0
+and clears a pending realignment. It keeps M, the pass queue and pending
+steps.
+
+Passes
+------
+
+A pass turns every stored coefficient by the net move m of one midpoint, so
+that the symbol whose extension held the midpoint and every later symbol are
+equalized in their moved windows, and no earlier symbol is. Each midpoint with
+m not 0 queues an entry of its tag and m. The queue holds four entries, the
+running pass's own included. An entry that finds it full is dropped and sets
+``slip_overflow``.
+
+Passes run between symbols. The tone path is between symbols after a core
+reset or a mode change and from the cycle in which the last tone of a symbol
+is accepted. While it is between symbols and the queue is not empty,
+``fft_ready`` is low and the tone path waits for the next bin to be presented
+(``fft_valid`` high). With d = (``fft_tag`` - head tag) mod 8:
+
+* If d is 0 to 3, the head's pass runs. The head is then removed and the test
+  is made again on the same bin.
+* If d is 4 to 7, the bin belongs to a symbol before the head's. ``fft_ready``
+  rises and the head waits for a later symbol end.
+
+``fft_ready`` rises as soon as the queue is empty. A pass starts once the port
+1 read of the last accepted bin is done. ``fft_ready`` is low from the pass's
+first cycle until the cycle after its last write. The FFT must therefore be
+able to hold a presented bin for up to 2,710 core cycles for each pass that
+runs before it: one pass in operation, four if the FFT has dropped symbols.
+
+A pass reads all 2,560 words on port 1 and writes each back on port 0, turned
+by m, at one word a cycle. The mode and N are taken at the start of the pass.
+A pass takes at most 2,700 core cycles from its first cycle to its last write,
+whatever the streams do, because no bin is accepted meanwhile. The figures
+``slip_cycles_vdsl`` and ``slip_cycles_adsl`` are the worst pass in that mode,
+from its first cycle (the first cycle of ``fft_ready`` low for the pass) to its
+last coefficient write, over every pass of the bench's slip runs, stalled and
+slow-stream cases included. M takes the pass's m at its last write, modulo
+4096.
+
+Turning a word of tone k by a multiple m uses the angle
+``a = (m*k*4096/N) mod 4096``, with N 4096 in VDSL2 and 1024 in ADSL2+. An FEQ
+word W becomes ``W*T(a)`` and an echo word H becomes ``H*conj(T(a))``, because
+the FEQ undoes the window's move and the echo estimate follows it. T(a) is the
+twiddle for the angle ``-2*pi*a/4096``, ``T = (c, -s)``, where c and s are the
+CORDIC's cosine and sine of the angle ``2*pi*a/4096`` in Q1.18 (20 bits):
 
 1. ``q = a[11:10]``, ``r = a[9:0]``.
 2. ``x = 2547003``, ``y = 0``, ``z = r*2^14``, all signed 28 bits.
@@ -318,39 +506,41 @@ cosine and sine of the angle ``2*pi*a/4096`` in Q1.18 (20 bits):
 5. By quadrant q = 0, 1, 2, 3: ``(c, s)`` is ``(c0, s0)``, ``(-s0, c0)``,
    ``(-c0, -s0)``, ``(s0, -c0)``.
 
-The product is ``W'_i = sat16(floor((W_i*T_i - W_q*T_q + 2^17) / 2^18))`` and
-``W'_q = sat16(floor((W_i*T_q + W_q*T_i + 2^17) / 2^18))``. The multiple m is the
-signed sum of the slips that a coefficient is turned by in one pass position,
-from -3 to +3. Echo coefficients take the transmit and receive steps, which
-cancel, so each pass writes them back unchanged.
+The FEQ product is ``W'_i = sat16(floor((W_i*c + W_q*s + 2^17) / 2^18))`` and
+``W'_q = sat16(floor((W_q*c - W_i*s + 2^17) / 2^18))``. The echo product is
+``H'_i = sat16(floor((H_i*c - H_q*s + 2^17) / 2^18))`` and
+``H'_q = sat16(floor((H_q*c + H_i*s + 2^17) / 2^18))``. The twiddle of angle
+0 is exactly (262144, 0), so a multiple of 0 leaves a word unchanged.
 
-Each symbol's bins use the coefficients turned by every slip whose pass started
-before the symbol's first bin, and by no later slip. A pass does not rewrite a
-coefficient that the symbol in progress has still to read, and the first bin
-of a new symbol is not accepted while a pass runs: ``fft_ready`` is low after
-the last tone of a symbol has been accepted while a pass runs or a slip waits.
+Coefficient access
+~~~~~~~~~~~~~~~~~~
 
-A slip that arrives while a pass runs joins it. From its arrival position the
-pass turns each coefficient by the summed multiple, and at the end of the
-coefficients the pass continues from the start up to that position with the
-new slip's multiple alone. A slip completes within 3,000 core cycles of its
-arrival. A fourth open slip is dropped and sets ``slip_overflow``.
+The memory holds each coefficient turned by the rotation count M, so that
+software reads and writes the coefficients of the trained window. A
+coefficient write with all four byte strobes stores the written word turned by
+M. A read returns the stored word turned by -M (4096 - M). A write with some
+strobes off turns the stored word by -M, replaces the strobed bytes, turns the
+result by M and stores it. Turning uses the pass arithmetic above, FEQ or echo
+by the window. With M of 0 every access is exact. Otherwise a word read back
+after a write may differ from the written word by one unit in I and Q.
+Reference windows are not turned.
 
 A pass does not start while a register-bus coefficient access is in flight,
-and a coefficient access waits until the pass ends. A coefficient read
-returns the word as last written by the pass or the bus.
+and a coefficient access waits until the pass ends.
 
 Transmit reference
 ------------------
 
 The mapper writes tones 0 to 511 of each transmit symbol in ascending order,
 with ``map_last`` on the symbol's final tone (tones above 511 are accepted and
-discarded). Transmit symbols are counted from 0 after a core reset and symbol
-s goes to bank ``s mod 2``. Receive symbols are counted from 0 in the same
-way, and receive symbol r uses transmit symbol ``r - offset`` as its echo
-reference X. A bank is valid for receive symbol r when it holds the whole of
-transmit symbol ``r - offset`` at r's first bin. Otherwise the echo subtraction
-is skipped for the symbol, and ``ref_late`` is set if ``r - offset >= 0``.
+discarded). Transmit symbols are numbered modulo 8 from 0 after a core reset
+or a mode change, and symbol s goes to bank ``s mod 2``. A receive symbol whose
+bins carry the tag t uses transmit symbol ``(t - offset) mod 8`` as its echo
+reference X. A bank is valid for the receive symbol when it holds the whole of
+that transmit symbol at the symbol's first bin, judged by the 3-bit numbers.
+Otherwise the echo subtraction is skipped for the symbol, and ``ref_late`` is
+set unless the symbol is one of the first ``offset`` receive symbols after a
+core reset or a mode change, whose partners were never sent.
 
 A bank is held from the first bin of its paired receive symbol until that
 symbol ends, whether it read the bank or skipped it. ``map_ready`` is low while
@@ -383,8 +573,9 @@ transmit         each resampled IFFT sample every sample-clock edge
 In the receive FIFO, turns that arrive while ``rxs`` is held by back-pressure
 are counted (up to 15) and taken later at one per core cycle. The core pulls
 IFFT samples (``ifft_ready``) at one per sample-clock edge seen in the core,
-counting missed pulls in the same way, and fills the transmit FIFO to its
-start level after each start. ``dac_data`` holds its last value at a reader
+one more at each NCO carry and one fewer at each borrow, as the transmit
+resampler takes them. It counts missed pulls in the same way and fills the
+transmit FIFO to its start level after each start. ``dac_data`` holds its last value at a reader
 turn without an entry. Sample-domain events reach the core's error bits by a
 request and acknowledge handshake.
 
@@ -404,16 +595,27 @@ Reset           Effect of that reset alone
 =============== =================================================================
 ``core_rst_n``  Empties the tone pipeline, the resamplers, the loop and both
                 FIFOs' core sides; registers return to their reset values;
-                memories keep their contents; every stream ``valid`` and
-                ``ready`` is low; register-bus accesses to the core complete
-                with SLVERR
+                clears the pass queue, a running pass, D, M, pending steps and
+                realignments and the delay's integer part; the framer
+                restarts at i = 0 with tag 0 and the tone path takes any tag
+                on its first bin; memories keep their contents, turned as
+                they were; every stream ``valid`` and ``ready`` is low;
+                register-bus accesses to the core complete with SLVERR
 ``afe_rst_n``   Empties both FIFOs and resets the divider; ``ifft_ready``
                 falls at once; the resamplers keep their histories and
                 deliver the samples in flight within 12 core cycles, after
                 which ``rxs_valid`` stays low until both sides are out of
-                reset and the FIFOs have restarted; no error bit is set
+                reset and the FIFOs have restarted; the framer, D, M, the
+                queue and pending steps are kept, and the framing slips
+                against the office's symbols by the samples lost; no error
+                bit is set
 ``aresetn``     Drops the transaction in flight; the core is untouched
 =============== =================================================================
+
+After a core reset alone, bins that the FFT still holds from before the reset
+are equalized with the coefficients as stored, and the first symbol framed
+after the reset sets ``tag_error`` unless its tag happens to follow theirs.
+Coefficients must be reloaded after a core reset, because M restarts at 0.
 
 The first access after a reset ends is served normally: a bin in the first
 cycle with ``fft_ready`` high, a register-bus transaction in the first
@@ -444,6 +646,10 @@ stream outputs stay low until then.
 The old clock must keep running until ``mode_ack`` has changed. PLL output A
 (``clk_v``) may stop only after ``mode_ack`` rises, and must run for at least
 64 of its cycles before ``mode_adsl`` falls. The FIFOs keep their contents.
+A mode change clears the pass queue, a running pass, D, M, pending steps and
+realignments and the delay's integer part, restarts the framer at i = 0 with
+tag 0 and lets the tone path take any tag on its first bin, as a core reset
+does. The coefficients of the new mode are loaded after the change.
 Register-bus traffic must be idle from the change of ``mode_adsl`` until
 ``mode_ack`` follows, since ``aclk`` changes with the mode.
 
@@ -459,12 +665,20 @@ Order at shared resources
      - The read returns the written word
    * - A bus coefficient access and a rotation pass
      - A pass that has started goes first and the access waits until it ends. A pass waits for an access in flight
-   * - A slip during a pass, same sign
-     - It joins the pass, with the summed multiple from its position
-   * - A slip during a pass, opposite sign
-     - It joins the pass, and the multiples cancel from its position
-   * - The first bin of a symbol during a pass
-     - Not accepted until the pass ends
+   * - A midpoint move while a pass runs
+     - Its entry is queued and passes before the first bin of its own symbol
+   * - A natural and a commanded step at one midpoint
+     - They add; one entry of m = 2, -2 or none is queued
+   * - A step at a realigning midpoint
+     - One entry turns the coefficients back by D
+   * - The first bin of a symbol with an entry of its tag queued
+     - Not accepted until that entry's pass ends
+   * - The first bin of an earlier symbol with entries queued
+     - Accepted with the coefficients as they are
+   * - A fifth pass entry
+     - Dropped, ``slip_overflow`` set
+   * - A bin with an unexpected tag
+     - Equalized, ``tag_error`` set
    * - An error event in the cycle of its clearing read
      - The read returns the old bits and the bit is set again
    * - The mapper early (bank still held)
