@@ -9,9 +9,11 @@ lose an echo estimate built from the transmitted tones, and pass the
 frequency-domain equalizer (FEQ) on their way to the demapper. The equalized
 pilot tone drives a phase detector, a proportional-integral loop filter and a
 numerically controlled oscillator (NCO), which steers the receive resampler and
-the transmit resampler. When the NCO phase wraps, the receive stream steps one
-sample, and a rotation engine turns every stored coefficient so that the
-equalized tones do not move.
+the transmit resampler. The block frames the receive symbols itself. The
+receive delay runs on past a wrap of the NCO, and the receive stream steps by
+one sample only at the midpoint of the next cyclic extension, where no FFT
+window sees it. Between two symbols a rotation engine turns every stored
+coefficient by the step, so that the equalized tones do not move.
 
 The block is one flat level in sky130hd. It holds about 37,000 standard cells
 and seven ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and its core runs at
@@ -131,12 +133,13 @@ mode_switch                    core      Mode change protocol and ``mode_ack``
 adc_capture, dac_launch        sample    Converter registers and ``dac_strobe``
 converter_fifo (two)           both      16-entry Gray-pointer FIFOs
 farrow (two)                   core      Receive and transmit resamplers
+receive_framer                 core      Symbol framing, steps, realignment, tags
 nco, loop_filter,              core      Timing loop
 pilot_detector
 tone_path, complex_multiplier  core      Echo subtraction, FEQ, output buffer
 tx_reference                   core      Reference ping-pong for the echo path
-rotation_engine,               core      Coefficient rotation after a slip
-twiddle_cordic
+rotation_engine,               core      Pass queue, coefficient rotation, bus
+twiddle_cordic                           accesses turned by M
 coef_bank (seven)              core      Macro capture, forwarding, port 0 arbitration
 axi_lite_slave, register_file  bus, core Configuration, status, coefficient access
 ============================== ========= =========================================
@@ -186,32 +189,105 @@ Timing loop
 The detector takes the equalized pilot before rounding at edge n+7 and forms
 the error with adders only, registered at n+8. The loop filter registers at n+9
 and n+10, and the NCO increment takes the new value at n+11, against the limit
-of 14. The NCO phase advances once per receive sample. Its fraction is the
-fractional delay, and a carry or borrow is a slip.
+of 14. The NCO phase advances once per receive sample. A carry or borrow moves
+a 2-bit integer part beside it, and the two form the receive delay, which is
+continuous across a wrap.
+
+Receive framing
+~~~~~~~~~~~~~~~
+
+The receive resampler makes one output per converter sample, so the office's
+symbols drift against a count of samples by up to 50 ppm: 0.22 sample a symbol
+in VDSL2 (4,416 × 50 ppm) and 0.055 in ADSL2+ (1,104 × 50 ppm). The framer
+counts S samples a symbol from a position that software sets once with
+``FRAME_SHIFT`` at training, and takes every step of the stream at the midpoint
+of a cyclic extension, the first L samples of a framed symbol. A step there
+moves only samples that no window uses, and it reaches the FFT as a phase ramp
+of 2π·k/N over tone k on the symbols that start after it.
+
+The step margin h keeps a loop whose offset passes near zero from stepping at
+almost every symbol. Such a loop holds the delay near a whole sample, where
+its jitter would cross the wrap back and forth. After a step of +1 the delay is
+at least h, and a step of -1 needs it below -h, so a pair of opposite steps
+needs a swing of 2h, 0.2 sample at the reset value of 0.1.
+
+Until the step the delay runs outside [0, 1) by up to h, plus the drift of the
+symbol that passes before the next midpoint (0.22 sample in VDSL2, 0.06 in
+ADSL2+), plus the jitter, so about -0.35 to 1.35 sample in VDSL2. The receive
+resampler is specified for -0.5 to 1.5 sample. Its 18-bit delay reaches -2 to
+2, and the Horner multipliers take an 18-bit signed operand.
+
+Each step moves the window by one sample against the office's symbol, and the
+displacement D counts the moves. The window must keep the channel's spread
+inside the extension wherever it sits. With an allowance A for that spread
+before the trained window and B samples of movement on either side,
+``L >= A + 2B``. An allowance of 14.5 µs (256 samples in VDSL2, 64 in ADSL2+)
+covers the line, the converter filters and the resamplers, and it leaves
+B = (L - A)/2, which gives the reset values 32 and 8 at the reset extensions of
+320 and 80. When D reaches ±B the next midpoint drops or repeats D samples
+together with any step there, so that symbol's window returns to its trained
+place and every symbol keeps its S samples. The framer makes at most B + 2
+drops or repeats from the midpoint on, so B must not exceed ``ceil(L/2) - 3``
+(157 and 37 at the reset extensions). At 50 ppm a realignment comes every B
+steps, 27.6 times a second in both modes.
+
+========================================= =============== ===============
+At 50 ppm                                 VDSL2           ADSL2+
+========================================= =============== ===============
+Symbols a second                          4,000           4,000
+Drift per symbol                          0.221 sample    0.055 sample
+Symbols between steps                     4.5             18.1
+Steps a second                            883             221
+Realignments a second (reset B)           27.6            27.6
+Passes a second                           about 911       about 248
+Core cycles a symbol                      19,872          9,936
+========================================= =============== ===============
 
 Rotation engine
 ~~~~~~~~~~~~~~~
 
-A pass turns every FEQ coefficient by its tone's phase step. One complex
-multiplier serves the pass at one coefficient per cycle, and a pipelined CORDIC
-gives the twiddle for any tone each cycle. Coefficients are turned in place, so
-the twiddle's magnitude error compounds over passes. At 50 ppm there are about
-880 slips a second in VDSL2, and 16-bit twiddles would move the magnitude by
-about 10 dB a minute. Twiddles therefore carry 20 bits, and the integration
-notes state the longest interval between coefficient reloads that keeps the
-drift under 0.1 dB.
+A pass turns every stored coefficient by the net move m of one midpoint: the
+2,048 FEQ words of tone k by ``exp(-j·2π·m·k/N)``, which undoes the window's
+move, and the 512 echo words by the conjugate, because the echo follows the
+window. The transmit resampler never steps. At a wrap it takes one IFFT sample
+more or fewer, so the upstream signal, and with it the echo, stays on the
+office's grid while the receive window moves against that grid.
 
-The pass takes the coefficients in tone order. For tones 0 to 511 it alternates
-FEQ bank 0 and the echo macro on port 0, reading and writing in opposite cycle
-parities, which stays behind a stream that moves one tone a cycle. Banks 1 to
-3 are read on port 1 and written on port 0, each once the stream has finished
-that bank or no symbol is in progress. A pass takes 2,560 cycles plus the
-pipeline depth, against the limit of 3,000.
+A pass runs between two symbols with ``fft_ready`` low, so it has both ports of
+every macro to itself. It reads a word on port 1 and writes it back on port 0,
+one word a cycle. One complex multiplier serves the pass, and a pipelined
+CORDIC gives the twiddle for any tone each cycle. A pass takes 2,560 cycles
+plus the pipeline depth, against the limit of 2,700. A symbol lasts 19,872
+core cycles in VDSL2 and 9,936 in ADSL2+, and its bins take 2,048 and 512 of
+them, so a pass fits between any two symbols.
 
-The echo path passes the transmit resampler, the converters and the receive
-resampler. A slip steps the two resamplers' grids together against the
-converter, so the echo delay is unchanged and the echo coefficients are written
-back unturned, while the pass still visits all 2,560 words.
+Each midpoint with a move queues an entry of its symbol's tag and m. The tags
+travel through the FFT, and the tone path runs an entry's pass when the first
+bin of a symbol at or after the entry's symbol is presented. Symbols captured
+before the step therefore keep their coefficients, whatever the FFT's latency.
+An entry lives from its midpoint to the first bin of its symbol. That is
+S - floor(L/2) - 1 samples to the symbol's last sample on ``rxs`` (4,255
+samples, 19,148 core cycles in VDSL2; 1,063 samples, 9,567 cycles in ADSL2+),
+then the FFT's latency F from that sample's transfer to the presentation of
+the symbol's first bin, then the pass. With ``rxs`` flowing and ``eq_ready``
+high, the pass therefore ends at most 19,148 + F + 2,710 core cycles after the
+midpoint in VDSL2 and 9,567 + F + 2,710 in ADSL2+, 29,858 and 20,277 at
+F = 8,000. With an entry at every symbol, four entries and a tag distance of 3
+cover F up to 3S + floor(L/2) samples, 60,336 core cycles in VDSL2 and 30,168
+in ADSL2+. The FFT holds the first bin of a symbol while its pass runs, up to
+2,710 cycles, and longer only when it has dropped symbols and several entries
+pass at once.
+
+Between passes the stored words are the trained words turned by M, the sum of
+every pass's multiple. Register-bus coefficient accesses go through the same
+multiplier and CORDIC with M, so software reads and writes the trained frame,
+and a bus access and a pass wait for each other.
+
+Coefficients are turned in place, so the twiddle's magnitude error and the
+rounding of every write-back compound over passes. 16-bit twiddles would move
+the magnitude by about 10 dB a minute at 50 ppm. Twiddles therefore carry 20
+bits, and the integration notes state the longest interval between coefficient
+reloads that keeps the drift under 0.1 dB.
 
 Memories
 --------
@@ -221,8 +297,8 @@ Instance            Contents                      Port 1 (read)    Port 0 (read 
 =================== ============================= ================ ============================
 u_feq0 to u_feq3    FEQ coefficients, tones       tone path,       rotation engine, register
                     512·b to 512·b+511            rotation engine  bus
-u_echo              Echo coefficients, tones      tone path        rotation engine, register
-                    0 to 511                                       bus
+u_echo              Echo coefficients, tones      tone path,       rotation engine, register
+                    0 to 511                      rotation engine  bus
 u_txref0, u_txref1  Transmit tones 0 to 511 of    tone path        mapper writes, register bus
                     one symbol                                     reads
 =================== ============================= ================ ============================
