@@ -27,6 +27,15 @@ NOMINAL_ERROR = 0.005
 SLIPS = 20
 
 
+def previous_pass(words_re, words_im, mode, multiple):
+    """the pass of the design before the slip revision: FEQ words turned, echo words written back unchanged"""
+    words_re = np.array(words_re, dtype=np.int64)
+    words_im = np.array(words_im, dtype=np.int64)
+    tones = np.arange(rotation.FEQ_TONES)
+    words_re[tones], words_im[tones] = rotation.rotate(words_re[tones], words_im[tones], multiple, tones, mode)
+    return words_re, words_im
+
+
 def qpsk(rng, count, amplitude=1):
     return amplitude * (rng.choice((-1, 1), count) + 1j * rng.choice((-1, 1), count))
 
@@ -235,7 +244,7 @@ def simulate(mode, ppm, latency_cycles, words, held=False):
         deadline = simulation.window_end(symbol) - size if held else first_bin
         while applied < len(simulation.slips) and simulation.slips[applied][0] < deadline:
             before = (words_re.copy(), words_im.copy())
-            words_re, words_im = rotation.run_pass(words_re, words_im, mode, [(0, simulation.slips[applied][1])])
+            words_re, words_im = previous_pass(words_re, words_im, mode, simulation.slips[applied][1])
             applied += 1
 
         y_re, y_im = simulation.bins(symbol)

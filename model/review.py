@@ -77,7 +77,7 @@ def window_drift(mode=MODE, ppm=PPM):
         first_bin = simulation.window_end(symbol) + simulation.latency
         simulation.generate(first_bin, increment)
         while applied < len(simulation.slips) and simulation.slips[applied][0] < first_bin:
-            words_re, words_im = rotation.run_pass(words_re, words_im, mode, [(0, simulation.slips[applied][1])])
+            words_re, words_im = line.previous_pass(words_re, words_im, mode, simulation.slips[applied][1])
             applied += 1
 
         y_re, y_im = simulation.bins(symbol)

@@ -76,11 +76,9 @@ def tone_vectors(mode, rng, summary):
 
 
 ROTATION_OUTCOMES = {
-    "p1": [[(0, 1)]], "m1": [[(0, -1)]],
-    "p2": [[(0, 2)]], "m2": [[(0, -2)]],
-    "p3": [[(0, 3)]], "m3": [[(0, -3)]],
-    "p1p1": [[(0, 1)], [(0, 1)]], "m1m1": [[(0, -1)], [(0, -1)]],
-    "p1m1": [[(0, 1)], [(0, -1)]], "m1p1": [[(0, -1)], [(0, 1)]],
+    "p1": [1], "m1": [-1], "p2": [2], "m2": [-2], "p3": [3], "m3": [-3],
+    "p1p1": [1, 1], "m1m1": [-1, -1], "p1m1": [1, -1], "m1p1": [-1, 1],
+    "m32": [-32], "p33": [33], "m9": [-9], "p8": [8],
 }
 
 
@@ -101,8 +99,8 @@ def rotation_vectors(mode, rng):
 
     for name, passes in ROTATION_OUTCOMES.items():
         result = (words_re, words_im)
-        for slips in passes:
-            result = rotation.run_pass(result[0], result[1], mode, slips)
+        for multiple in passes:
+            result = rotation.run_pass(result[0], result[1], mode, multiple)
         write_hex(f"rot_{mode}_{name}.hex", pack(result[0], result[1]), 32)
 
 
