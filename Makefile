@@ -7,6 +7,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include checks.mk
+include flow/handoff.mk
 
 .PHONY: help test bench mutants model vectors ci-flow
 
@@ -23,6 +24,9 @@ help:
 	@echo "make gds       build/flow/final.gds with the kit's cells and the memory"
 	@echo "make cts-reports, groute-reports, route-reports   timing per mode behind the tree"
 	@echo "make check-scan   the chains traced in the final netlist"
+	@echo "make handoff   GDS, database, netlists, SPEF, LEF, timing models and constraints in build/handoff"
+	@echo "make handoff-views   copy the LEF, timing models and constraints to views/ for committing"
+	@echo "make handoff-selftest   each hand-off check on its bad input"
 
 model:
 	python3 model/test_model.py
