@@ -6,6 +6,7 @@ from . import cordic, farrow, vectors
 
 ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "model"
+BUILD_REVISION = ROOT / "build" / "model_rev"
 
 
 def command_package(arguments):
@@ -48,6 +49,31 @@ def command_slips(arguments):
     line.main(BUILD)
 
 
+def command_slip_run(arguments):
+    from . import slips
+    BUILD_REVISION.mkdir(parents=True, exist_ok=True)
+    name = arguments.command
+    if name == "slip-range":
+        lines, _ = slips.report_range()
+        failed = False
+    elif name == "slip-s1":
+        lines, _, failed = slips.report_s1()
+    elif name == "slip-s3":
+        lines, _, failed = slips.report_s3()
+    elif name == "slip-echo":
+        lines, _, failed = slips.report_echo()
+    elif name == "slip-v5":
+        lines, _ = slips.report_v5(arguments.seconds)
+        failed = False
+    else:
+        lines, _ = slips.report_drift(arguments.passes)
+        failed = False
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    (BUILD_REVISION / f"{name}.txt").write_text(text)
+    return 1 if failed else 0
+
+
 def command_review(arguments):
     from . import review
     sys.exit(review.main(arguments.case))
@@ -69,8 +95,16 @@ def main():
     review_parser = commands.add_parser("review")
     review_parser.add_argument("--case", action="append", choices=["s1", "s3", "s5"])
     review_parser.set_defaults(run=command_review)
+    for name in ("slip-range", "slip-s1", "slip-s3", "slip-echo"):
+        commands.add_parser(name).set_defaults(run=command_slip_run)
+    v5 = commands.add_parser("slip-v5")
+    v5.add_argument("--seconds", type=float, default=1.0)
+    v5.set_defaults(run=command_slip_run)
+    slip_drift = commands.add_parser("slip-drift")
+    slip_drift.add_argument("--passes", type=int, default=20_000)
+    slip_drift.set_defaults(run=command_slip_run)
     arguments = parser.parse_args()
-    arguments.run(arguments)
+    return arguments.run(arguments)
 
 
 if __name__ == "__main__":

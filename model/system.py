@@ -230,7 +230,7 @@ def calibrate(mode, taps=TAPS, symbols=12):
     return words_re, words_im
 
 
-def run(line, words, symbols, loop_enable=True, nominal=None, turn_echo=True, warm=0):
+def run(line, words, symbols, loop_enable=True, nominal=None, turn_echo=True, follow_tags=True):
     """symbol by symbol: generate to the first bin, queue the midpoints, pass, equalize, update the loop"""
     mode = line.mode
     settings = SETTINGS[mode]
@@ -264,7 +264,12 @@ def run(line, words, symbols, loop_enable=True, nominal=None, turn_echo=True, wa
                 path.entry(midpoints[queued]["tag"], midpoints[queued]["multiple"])
             queued += 1
         tag = symbol % framer.TAGS
-        done = path.present(tag)
+        if follow_tags:
+            done = path.present(tag)
+        else:
+            done = []
+            while path.queue:
+                done += path.present(path.queue[0][0])
         path.accept(tag, True)
         if not turn_echo and done:
             path.words_re[rotation.FEQ_TONES:] = words[0][rotation.FEQ_TONES:]

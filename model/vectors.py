@@ -2,8 +2,8 @@ from pathlib import Path
 
 import numpy as np
 
-from . import cordic, farrow, rotation, tone
-from .fixed import pack, round_shift, unsigned
+from . import cordic, farrow, framer, passes, rotation, tone
+from .fixed import pack, round_shift, unpack, unsigned
 from .loop import LoopFilter, Nco, mu_transmit
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -169,6 +169,85 @@ def loop_vectors(rng):
     write_hex("nco_mu.hex", fractions, 32)
 
 
+BUS_COUNTS = (1, 4095, 2, 33, 4063, 1234)
+
+
+def bus_vectors(mode):
+    """rot_MODE_initial written over the bus with rotation count M, then read back"""
+    words = np.array([int(line, 16) for line in (CASES / f"rot_{mode}_initial.hex").read_text().split()])
+    for count in BUS_COUNTS:
+        path = passes.TonePath(mode)
+        path.count = count
+        addresses = [0x4000 + 4 * k for k in range(rotation.FEQ_TONES)] + \
+                    [0x6000 + 4 * k for k in range(rotation.ECHO_TONES)]
+        for address, word in zip(addresses, words):
+            path.bus_write(address, int(word))
+        write_hex(f"bus_{mode}_m{count}_stored.hex", pack(path.words_re, path.words_im), 32)
+        write_hex(f"bus_{mode}_m{count}_read.hex", [path.bus_read(address) for address in addresses], 32)
+
+
+FRAME_CASES = {
+    # mode: (symbols, ppm, phase, bound, commanded steps, frame shifts)
+    "adsl": (24, 800.0, 0x80000000, 3, {5: (1, 0), 6: (0, 1), 9: (1, 1), 11: (1, 0), 12: (0, 1), 13: (0, 1)},
+             {16: 7, 18: -50, 20: -1060}),
+    "vdsl": (12, -200.0, 0x40000000, 2, {3: (0, 1), 4: (1, 0), 7: (1, 1)}, {9: 11, 10: -4000}),
+}
+
+
+def frame_vectors(mode, rng):
+    symbols, ppm, phase, bound, commanded, shifts = FRAME_CASES[mode]
+    size = framer.SYMBOL[mode]
+    increment = int(round(-ppm * 1e-6 / (1 + ppm * 1e-6) * 2 ** 32))
+    front = framer.ReceiveFront(mode, 4, phase, bound=bound)
+    samples = symbols * size
+    adc = rng.integers(-20000, 20001, samples)
+    adc[size:size + 64] = np.tile([32767, -32768], 32)
+
+    # a commanded step is written at the first sample of its symbol, a frame shift 100 samples into it
+    waiting = dict(shifts)
+    front.command(*commanded.get(0, (0, 0)))
+    symbol = 0
+    for position in range(samples):
+        front.run(adc[position:position + 1], increment)
+        if front.symbol != symbol:
+            symbol = front.symbol
+            front.command(*commanded.get(symbol, (0, 0)))
+        if front.index == 100 and symbol in waiting:
+            front.frame_shift(waiting.pop(symbol))
+    first, tags = front.framing()
+    _, _, mu, _, rxs = front.logs()
+    settings = [phase, unsigned(increment, 32), framer.EXTENSION["vdsl"] | framer.EXTENSION["adsl"] << 16,
+                (bound << 16 | bound), framer.MARGIN, samples]
+    write_hex(f"frame_{mode}_settings.hex", settings, 32)
+    write_hex(f"frame_{mode}_commands.hex",
+              [k << 8 | plus | minus << 1 for k, (plus, minus) in sorted(commanded.items())], 32)
+    write_hex(f"frame_{mode}_shifts.hex", [k << 16 | unsigned(value, 13) for k, value in
+                                            sorted(FRAME_CASES[mode][5].items())], 32)
+    write_hex(f"frame_{mode}_input.hex", adc, 16)
+    write_hex(f"frame_{mode}_mu.hex", mu, 18)
+    write_hex(f"frame_{mode}_rxs.hex", unsigned(rxs, 16) | first << 16 | tags << 17, 20)
+    write_hex(f"frame_{mode}_midpoints.hex",
+              [m["symbol"] << 24 | unsigned(m["step"], 2) << 22 | unsigned(m["commanded"], 2) << 20
+               | int(m["realigned"]) << 19 | unsigned(m["move"], 9) << 10 | unsigned(m["displacement"], 10)
+               for m in front.midpoints], 32)
+    return front
+
+
+def transmit_vectors(taps, rng):
+    outputs = 256
+    ifft = rng.integers(-32768, 32768, outputs + 8)
+    ifft[100:116] = np.tile([32767, -32768], 8)
+    wraps = np.zeros(outputs, dtype=np.int64)
+    wraps[[20, 90, 91]] = 1
+    wraps[[50, 140, 200, 201]] = -1
+    mu_tx = rng.integers(0, 65536, outputs)
+    mu_tx[[20, 50, 90]] = [0xFFFF, 0x0000, 0x8000]
+    output, taken = framer.transmit(ifft, 0, wraps, mu_tx, taps)
+    write_hex(f"farrow_t{taps}_txwrap_input.hex", ifft[:taken], 16)
+    write_hex(f"farrow_t{taps}_txwrap_control.hex", unsigned(wraps, 2) << 16 | mu_tx, 20)
+    write_hex(f"farrow_t{taps}_txwrap_output.hex", output, 16)
+
+
 def cordic_vectors():
     cosine, sine = cordic.table()
     write_hex("cordic_cos.hex", cosine, 20)
@@ -184,6 +263,15 @@ def generate(taps=6, seed=2024):
     for mode in ("vdsl", "adsl"):
         rotation_vectors(mode, rng)
     farrow_vectors(taps, rng)
+    for mode in ("vdsl", "adsl"):
+        bus_vectors(mode)
+    frame_rng = np.random.default_rng(seed + 1)
+    for mode in ("adsl", "vdsl"):
+        front = frame_vectors(mode, frame_rng)
+        summary.append(f"frame_{mode}: {len(front.midpoints)} midpoints, moves "
+                       f"{sorted({m['multiple'] for m in front.midpoints})}, "
+                       f"{sum(1 for m in front.midpoints if m['realigned'])} realignments")
+    transmit_vectors(taps, frame_rng)
     loop_vectors(rng)
     cordic_vectors()
     return summary
