@@ -173,3 +173,17 @@ reason = "a write reaches READ_WAIT only as the read of a byte write, with modif
 module = "twiddle_cordic"
 text = ["default: arctangent = 25'sd20;"]
 reason = "arctangent is called only from the generated iterations 0 to 18, since the last iteration computes no angle, so the default for 19 is never selected"
+
+# hand-off views: the committed copies against the ones that make handoff
+# has just built from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
