@@ -26,6 +26,7 @@ help:
 	@echo "make check-scan   the chains traced in the final netlist"
 	@echo "make handoff   GDS, database, netlists, SPEF, LEF, timing models and constraints in build/handoff"
 	@echo "make handoff-views   copy the LEF, timing models and constraints to views/ for committing"
+	@echo "make datasheet, pin-table, insertion-table   the tables of doc/integration.rst"
 	@echo "make handoff-selftest   each hand-off check on its bad input"
 
 model:

@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Write the converter data sheet into the integration notes from the timing reports
+of the routed, extracted layout, one report a mode and corner."""
+
+import argparse
+import os
+import re
+import sys
+
+import records
+
+NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
+HEADER = re.compile(r"^\s*(Cap\s+)?(Slew\s+)?Delay\s+Time\s+Description\s*$")
+NET_FIELDS = re.compile(r"^ (Pin|Wire|Total) capacitance: (\d+(?:\.\d+)?)(?:-(\d+(?:\.\d+)?))?$")
+NET_COUNTS = re.compile(r"^ Number of (drivers|loads|pins): \d+$")
+NET_PIN = re.compile(r"^ \S+ .*\(-?\d+, -?\d+\)$")
+BUS_BIT = re.compile(r"^(.+)\[(\d+)\]$")
+FIFO_RULE = re.compile(r"start level \((\d+) elastic, (\d+) minimum latency\)")
+
+
+class ReportError(Exception):
+    pass
+
+
+def point(line):
+    """(delay, time, edge, description) of a line of a path, or None."""
+    words = line.split()
+    numbers = []
+    while words and NUMBER.match(words[0]):
+        numbers.append(float(words.pop(0)))
+    if not numbers or not words:
+        return None
+    edge = None
+    if words[0] in ("^", "v"):
+        edge = words.pop(0)
+    if not words:
+        return None
+    delay = numbers[-2] if len(numbers) >= 2 else None
+    return delay, numbers[-1], edge, " ".join(words)
+
+
+def read_paths(lines, where):
+    """The paths of one report_checks section; every line must be understood."""
+    paths = []
+    path = None
+    previous = ""
+    for number, line in lines:
+        text = line.strip()
+        if not text:
+            continue
+        # the kind of a start or end point may stand on a line of its own
+        after_point = previous.startswith(("Startpoint: ", "Endpoint: "))
+        previous = text
+        if text == "No paths found.":
+            continue
+        if text.startswith("Startpoint: "):
+            path = {"start": text.split()[1], "data": [], "capture": [], "stage": "data", "arrival": None,
+                    "required": None, "slack": None}
+            paths.append(path)
+            continue
+        if path is None:
+            raise ReportError(f"{where}, line {number}: outside a path: {text}")
+        if text.startswith("Endpoint: "):
+            path["end"] = text.split()[1]
+        elif after_point and text.startswith("(") and text.endswith(")"):
+            continue
+        elif text.startswith("Path Group: ") or text.startswith("Path Type: "):
+            continue
+        elif HEADER.match(line) or set(text) == {"-"}:
+            continue
+        else:
+            found = point(line)
+            if found is None:
+                raise ReportError(f"{where}, line {number}: not understood: {text}")
+            delay, time, edge, description = found
+            if description == "data arrival time":
+                if path["stage"] == "data":
+                    path["arrival"] = time
+                    path["stage"] = "capture"
+            elif description == "data required time":
+                if path["stage"] == "capture":
+                    path["required"] = time
+                    path["stage"] = "summary"
+            elif description.startswith("slack ("):
+                path["slack"] = time
+                path["stage"] = "done"
+            elif path["stage"] in ("data", "capture"):
+                path[path["stage"]].append((delay, time, edge, description))
+            elif path["stage"] != "summary":
+                raise ReportError(f"{where}, line {number}: after the slack: {text}")
+    for path in paths:
+        if path["stage"] != "done" or path["arrival"] is None or path["required"] is None:
+            raise ReportError(f"{where}: the path from {path['start']} lacks its arrival, required time or slack")
+    return paths
+
+
+def time_of(points, description, where):
+    for delay, time, edge, text in points:
+        if text == description:
+            return time
+    raise ReportError(f"{where}: no '{description}' on the path")
+
+
+def delay_of(points, description, where):
+    for delay, time, edge, text in points:
+        if text == description:
+            return delay
+    raise ReportError(f"{where}: no '{description}' line")
+
+
+def capture_clock_pin(points, where):
+    """Arrival of the capturing register's clock pin: the last pin of the capture path."""
+    pins = [time for delay, time, edge, text in points if edge is not None]
+    if not pins:
+        raise ReportError(f"{where}: the capture path has no clock pin")
+    return pins[-1]
+
+
+def input_needs(paths, port, clock, check, where):
+    """Setup or hold that the input needs at its pin, against the clock pin's edge."""
+    needs = []
+    for path in paths:
+        at_pin = time_of(path["data"], f"{port} (in)", where)
+        clock_at_pin = time_of(path["capture"], f"{clock} (in)", where)
+        register = capture_clock_pin(path["capture"], where)
+        pessimism = delay_of(path["capture"], "clock reconvergence pessimism", where)
+        data = path["arrival"] - at_pin
+        tree = register - clock_at_pin
+        if check == "setup":
+            library = delay_of(path["capture"], "library setup time", where)
+            needs.append(data - tree - pessimism - library)
+        else:
+            library = delay_of(path["capture"], "library hold time", where)
+            needs.append(tree + pessimism + library - data)
+    if not needs:
+        raise ReportError(f"{where}: no path")
+    return max(needs)
+
+
+def clock_to_output(paths, port, clock, side, where):
+    times = []
+    for path in paths:
+        if path["data"][-1][3] != f"{port} (out)":
+            raise ReportError(f"{where}: the path ends at {path['data'][-1][3]}, not at the port")
+        times.append(path["arrival"] - time_of(path["data"], f"{clock} (in)", where))
+    if not times:
+        raise ReportError(f"{where}: no path")
+    return max(times) if side == "max" else min(times)
+
+
+def capacitance(lines, port, where):
+    total = None
+    seen_net = False
+    for number, line in lines:
+        text = line.strip()
+        if not text or text in ("Driver pins", "Load pins"):
+            continue
+        if text == f"Net {port}":
+            seen_net = True
+        elif NET_FIELDS.match(line):
+            kind, low, high = NET_FIELDS.match(line).groups()
+            if kind == "Total":
+                total = max(float(low), float(high or low))
+        elif NET_COUNTS.match(line) or NET_PIN.match(line):
+            continue
+        else:
+            raise ReportError(f"{where}, line {number}: not understood: {text}")
+    if not seen_net or total is None:
+        raise ReportError(f"{where}: no total capacitance of net {port}")
+    return total * 1000.0
+
+
+def read_report(path, mode, corner):
+    """{figures} of one mode and corner."""
+    try:
+        with open(path) as handle:
+            lines = list(enumerate(handle.read().split("\n"), 1))
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}")
+    where = os.path.basename(path)
+    if not lines or lines[0][1] != f"datasheet {mode} {corner}":
+        raise ReportError(f"{where}: line 1 is not 'datasheet {mode} {corner}'")
+    clock = None
+    inputs, outputs = [], []
+    sections = {}
+    current = None
+    ended = False
+    for number, line in lines[1:]:
+        if ended:
+            if line.strip():
+                raise ReportError(f"{where}, line {number}: after the end: {line.strip()}")
+            continue
+        if line.startswith("== "):
+            words = line[3:].split()
+            if words == ["end"]:
+                ended = True
+                current = None
+                continue
+            key = tuple(words)
+            if key in sections:
+                raise ReportError(f"{where}, line {number}: section '{line[3:]}' again")
+            sections[key] = []
+            current = sections[key]
+        elif current is not None:
+            current.append((number, line))
+        elif line.startswith("clock "):
+            clock = line.split()[1]
+        elif line.startswith("input "):
+            inputs.append(line.split()[1])
+        elif line.startswith("output "):
+            outputs.append(line.split()[1])
+        elif line.strip():
+            raise ReportError(f"{where}, line {number}: not understood: {line.strip()}")
+    if not ended:
+        raise ReportError(f"{where}: the report ends early, without '== end'")
+    if clock is None or not inputs or not outputs:
+        raise ReportError(f"{where}: the clock, inputs or outputs are not listed")
+
+    def section(*key):
+        if key not in sections:
+            raise ReportError(f"{where}: no section '{' '.join(key)}'")
+        return sections[key]
+
+    figures = {"clock": clock, "inputs": {}, "outputs": {}, "capacitance": {}}
+    for port in inputs:
+        setup = read_paths(section("setup", port), f"{where}, setup {port}")
+        hold = read_paths(section("hold", port), f"{where}, hold {port}")
+        figures["inputs"][port] = (input_needs(setup, port, clock, "setup", f"{where}, setup {port}"),
+                                   input_needs(hold, port, clock, "hold", f"{where}, hold {port}"))
+    for port in outputs:
+        late = read_paths(section("output", "max", port), f"{where}, output max {port}")
+        early = read_paths(section("output", "min", port), f"{where}, output min {port}")
+        figures["outputs"][port] = (clock_to_output(early, port, clock, "min", f"{where}, output min {port}"),
+                                    clock_to_output(late, port, clock, "max", f"{where}, output max {port}"))
+    for port in [clock] + inputs + outputs:
+        figures["capacitance"][port] = capacitance(section("capacitance", port), port, f"{where}, capacitance {port}")
+    return figures
+
+
+def group(ports):
+    """Ports by bus, in the order first seen."""
+    groups = {}
+    for port in ports:
+        match = BUS_BIT.match(port)
+        groups.setdefault(match.group(1) if match else port, []).append(port)
+    return groups
+
+
+def fifo_levels(path):
+    with open(path) as handle:
+        text = " ".join(handle.read().split())
+    found = set(FIFO_RULE.findall(text))
+    if len(found) != 1:
+        raise ReportError(f"{path}: the converter FIFO rule 'start level (N elastic, M minimum latency)' "
+                          f"is found {len(found)} times")
+    elastic, minimum = found.pop()
+    return int(elastic), int(minimum)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", required=True, help="folder of MODE_CORNER.rpt")
+    parser.add_argument("--modes", nargs="+", required=True, help="MODE:TITLE")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--interface", required=True, help="the interface document, for the FIFO rule")
+    parser.add_argument("--spef", nargs="+", required=True, help="the hand-off's SPEF of each corner")
+    parser.add_argument("--stamps", nargs="+", required=True, help="stamps of the layout's stages")
+    parser.add_argument("--commit-paths", nargs="+", required=True)
+    parser.add_argument("--doc", required=True)
+    args = parser.parse_args()
+
+    modes = [tuple(item.split(":", 1)) for item in args.modes]
+    figures = {}
+    failed = []
+    for mode, title in modes:
+        for corner in args.corners:
+            path = os.path.join(args.reports, f"{mode}_{corner}.rpt")
+            try:
+                figures[mode, corner] = read_report(path, mode, corner)
+                found = figures[mode, corner]
+                print(f"pass {mode} {corner}: {len(found['inputs'])} inputs, {len(found['outputs'])} outputs "
+                      f"against {found['clock']}")
+            except ReportError as error:
+                failed.append(f"{mode} {corner}")
+                print(f"FAIL {mode} {corner}: {error}")
+    try:
+        elastic, minimum = fifo_levels(args.interface)
+        print(f"pass FIFO rule: start levels {elastic} and {minimum}")
+    except (ReportError, OSError) as error:
+        failed.append("FIFO rule")
+        print(f"FAIL FIFO rule: {error}")
+    sources = set()
+    for spef in args.spef:
+        try:
+            with open(spef + ".source") as handle:
+                sources.add(handle.read().strip())
+        except OSError:
+            failed.append(spef)
+            print(f"FAIL {spef}: no note of where the parasitics came from")
+    total = len(modes) * len(args.corners) + 1 + len(args.spef)
+    print(f"{total - len(failed)} passed, {len(failed)} failed")
+    if failed:
+        sys.exit(1)
+
+    first = figures[modes[0][0], args.corners[0]]
+    inputs = group(first["inputs"])
+    outputs = group(first["outputs"])
+    clock = first["clock"]
+    columns = [(mode, corner) for mode, title in modes for corner in args.corners]
+    for mode, corner in columns:
+        found = figures[mode, corner]
+        if group(found["inputs"]) != inputs or group(found["outputs"]) != outputs or found["clock"] != clock:
+            sys.exit(f"{mode} {corner}: other converter ports than {modes[0][0]} {args.corners[0]}")
+
+    def name(port, bits):
+        numbers = [int(BUS_BIT.match(bit).group(2)) for bit in bits if BUS_BIT.match(bit)]
+        return f"``{port}[{max(numbers)}:{min(numbers)}]``" if numbers else f"``{port}``"
+
+    def periods(count):
+        return f"{count} sample period{'' if count == 1 else 's'} and the crossing"
+
+    rows = []
+    for port, bits in inputs.items():
+        rows.append([f"{name(port, bits)} setup (ns)"] +
+                    [f"{max(figures[column]['inputs'][bit][0] for bit in bits):.2f}" for column in columns])
+        rows.append([f"{name(port, bits)} hold (ns)"] +
+                    [f"{max(figures[column]['inputs'][bit][1] for bit in bits):.2f}" for column in columns])
+    for port, bits in outputs.items():
+        rows.append([f"{name(port, bits)} clock to output, min (ns)"] +
+                    [f"{min(figures[column]['outputs'][bit][0] for bit in bits):.2f}" for column in columns])
+        rows.append([f"{name(port, bits)} clock to output, max (ns)"] +
+                    [f"{max(figures[column]['outputs'][bit][1] for bit in bits):.2f}" for column in columns])
+    for port, bits in [(clock, [clock])] + list(inputs.items()) + list(outputs.items()):
+        rows.append([f"{name(port, bits)} capacitance (fF)"] +
+                    [f"{max(figures[column]['capacitance'][bit] for bit in bits):.1f}" for column in columns])
+
+    short = [corner.split("_")[0] for corner in args.corners]
+    header = [[("Figure", 1)] + [(title, len(args.corners)) for mode, title in modes],
+              [("Corner", 1)] + [(label, 1) for mode, title in modes for label in short]]
+
+    try:
+        layout = records.layout_commit(args.stamps)
+        commit = records.head_commit(args.commit_paths)
+    except (ValueError, OSError) as error:
+        sys.exit(f"commits: {error}")
+    origin = f"commit {layout}'s flow" if layout else "a flow that no commit holds"
+    extraction = {"sign-off": "the sign-off's extraction", "layout": "an extraction in the layout session"}
+    parasitics = " and ".join(sorted(extraction.get(source, source) for source in sources))
+    corners = ", ".join(args.corners)
+    lines = [f"Measured by ``make datasheet`` at commit {commit} on the final layout, which {origin} built, "
+             f"with {parasitics} at {corners}."]
+    lines += [""] + records.table(header, rows)
+    lines += ["", "The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', "
+              "not from a simulation."]
+    fifo = [["elastic (0)", str(elastic), periods(elastic - 1)],
+            ["minimum latency (1)", str(minimum), periods(minimum - 1)]]
+    lines += [""] + records.table([[("``fifo_min_latency``", 1), ("Start level", 1), ("Latency", 1)]], fifo)
+    try:
+        records.replace_block(args.doc, "converter data sheet", lines)
+    except (ValueError, OSError) as error:
+        sys.exit(str(error))
+    print(f"wrote the converter data sheet into {args.doc}")
+
+
+if __name__ == "__main__":
+    main()
