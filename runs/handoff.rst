@@ -21,9 +21,21 @@ The LEF check::
     pass obstructions: met1, met2, met3, met4 blocked over 2765.06 x 1860.48 um, met5 open
     pass supply pins: on met5 alone (vccd1 47, vssd1 47 shapes)
 
-``make handoff-selftest`` saw both checks fail on their bad inputs: a
+``make datasheet`` at commit 60978a3 read the six timing reports of the
+converter pins (``10 passed, 0 failed``, with the FIFO rule and the three
+SPEF notes) and wrote the data sheet into the integration notes, and ``make
+pin-table`` and ``make insertion-table`` wrote their tables there.
+
+``make handoff-selftest`` saw each check fail on its bad input: a
 ``set_max_delay`` raised from 10 to 11 ns in the vdsl file (constraint line
-673 differs) and one ``adc_data`` pin moved 2 um off the west edge. A second
+673 differs), one ``adc_data`` pin moved 2 um off the west edge, and two data
+sheet reports, one cut in half and one with a garbled line::
+
+    FAIL vdsl ss_100C_1v60: vdsl_ss_100C_1v60.rpt: the report ends early, without '== end'
+    FAIL vdsl tt_025C_1v80: vdsl_tt_025C_1v80.rpt, setup adc_data[0], line 41: not understood: Path Tpye: max
+    8 passed, 2 failed
+
+A second
 ``make handoff`` from an empty build/handoff_work and fresh views gave the same
 files byte for byte, and the sign-off's comparison of the committed views
 passed both times (``--only rebuilt``, build/so_handoff_1 and
