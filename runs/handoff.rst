@@ -37,9 +37,9 @@ sheet reports, one cut in half and one with a garbled line::
 
 A second
 ``make handoff`` from an empty build/handoff_work and fresh views gave the same
-files byte for byte, and the sign-off's comparison of the committed views
-passed both times (``--only rebuilt``, build/so_handoff_1 and
-build/so_handoff_2)::
+files byte for byte, and so did a third at commit 6d86df1, which also wrote the
+netlists again. The sign-off's comparison of the committed views passed each
+time (``--only rebuilt``, build/so_handoff_1 to build/so_handoff_3)::
 
     PASS  rebuilt      10 of 10 items passed, 2 s
 
@@ -55,8 +55,8 @@ File                                                  Size (bytes) SHA-256      
 ``build/handoff/grenfell_cdr.gds``                    103,987,658  687f0f2f4981503dda7649ef4c37dc1964b68c1311f0803d7e685942fd7353d0 3f50c5e  GDS, kit cells and memories merged
 ``build/handoff/grenfell_cdr.odb``                    192,083,671  225d71df40eee585aa513e667819c0c6095ff5653527376b8029802c566558e8 3f50c5e  routed database
 ``build/handoff/grenfell_cdr.def``                    90,581,338   7a6d0fae0ab2c537544bd75e597c986f4b4688150a5e8bbd773d83d86bd42b9a 3f50c5e  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,167,016    605708769bcee397fdab9d815c4210546dd4fb90bbb15af496efc570c5248409 3f50c5e  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             48,242,776   9669d7e6fee0ce10cbb575026b5cc8548f71a08c47e4e3ce615689bf55336006 3f50c5e  routed netlist with every cell and the supplies
+``build/handoff/grenfell_cdr.v``                      9,167,016    605708769bcee397fdab9d815c4210546dd4fb90bbb15af496efc570c5248409 6d86df1  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             48,242,776   9669d7e6fee0ce10cbb575026b5cc8548f71a08c47e4e3ce615689bf55336006 6d86df1  routed netlist with every cell and the supplies
 ``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 66,279,797   0820c9edcd8f299ada303457de24b037fd0cbe312067363c13c83ed837702ba9 3f50c5e  parasitics at ss_100C_1v60, the sign-off's extraction
 ``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 65,462,208   0e59770c1d4d56a97e5e66928040a9723c635395071e610fdd8bcfcb7edc6577 3f50c5e  parasitics at tt_025C_1v80, the sign-off's extraction
 ``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 64,748,055   df843a84904fc9d0a8ba44b7e0a69d56717fe8cd8bbc0415b71fddb7f8945fc6 3f50c5e  parasitics at ff_n40C_1v95, the sign-off's extraction
