@@ -6,14 +6,16 @@ module grenfell_cdr_tb;
   localparam real AFE_PERIOD = 56.6123;
   localparam real DRIVE_DELAY = 1.0;
   localparam int EQ_LATENCY = 8;
-  localparam int MAX_VERSIONS = 24;
+  localparam int MAX_VERSIONS = 48;
   localparam int ERROR_SLACK_CYCLES = 10;
   localparam int REFERENCE_MARGIN_CYCLES = 8;
   localparam int MAP_READY_SLACK_CYCLES = 4;
   localparam int SETTLE_CYCLES = 32;
   localparam int SLIP_LIMIT_CYCLES = 3000;
   localparam int RESYNC_SAMPLES = 100;
-  localparam int SWEEP_TONES = 40;
+  localparam int SWEEP_TONES = 64;
+  localparam int PASS_LIMIT_CYCLES = 2700;
+  localparam int DECISION_CYCLES = 8;
   localparam logic [1:0] ANY_RESPONSE = 2'b01;
 
   // ports
@@ -35,9 +37,12 @@ module grenfell_cdr_tb;
   logic [15:0] fft_re = 0;
   logic [15:0] fft_im = 0;
   logic [10:0] fft_tone = 0;
+  logic [2:0]  fft_tag = 0;
   logic        fft_ready;
   logic        rxs_valid;
   logic [15:0] rxs_data;
+  logic        rxs_first;
+  logic [2:0]  rxs_tag;
   logic        rxs_ready = 0;
   logic        map_valid = 0;
   logic [31:0] map_data = 0;
@@ -120,6 +125,7 @@ module grenfell_cdr_tb;
 
   // failures
   string test_name;
+  string bench_fault;
   int failures = 0;
   bit finished = 0;
   real watchdog_ns = 0;
@@ -145,7 +151,6 @@ module grenfell_cdr_tb;
   // bench copies of the core registers
   logic [31:0] control_value = 32'h4;
   int reference_offset = 1;
-  int slip_count = 0;
   int unsigned stimulus_seed = 1;
 
   function automatic bit echo_enabled();
@@ -162,6 +167,9 @@ module grenfell_cdr_tb;
   logic sampled_rxs_valid = 0;
   logic sampled_rxs_ready = 0;
   logic [15:0] sampled_rxs_data = 0;
+  logic sampled_rxs_first = 0;
+  logic [2:0] sampled_rxs_tag = 0;
+  logic [2:0] sampled_fft_tag = 0;
   logic sampled_map_valid = 0;
   logic sampled_map_ready = 0;
   logic sampled_ifft_valid = 0;
@@ -179,6 +187,9 @@ module grenfell_cdr_tb;
     sampled_rxs_valid = rxs_valid;
     sampled_rxs_ready = rxs_ready;
     sampled_rxs_data = rxs_data;
+    sampled_rxs_first = rxs_first;
+    sampled_rxs_tag = rxs_tag;
+    sampled_fft_tag = fft_tag;
     sampled_map_valid = map_valid;
     sampled_map_ready = map_ready;
     sampled_ifft_valid = ifft_valid;
@@ -187,13 +198,14 @@ module grenfell_cdr_tb;
     sampled_core_rst_n = core_rst_n;
   endfunction
 
-  // coefficients, with one FEQ copy per slip so that each symbol can be matched to its own
+  // stored coefficients, with one copy per pass or watched write so that each symbol can be
+  // matched to its own
   logic [31:0] feq_store [MAX_VERSIONS][FEQ_TONES];
+  logic [31:0] echo_versions [MAX_VERSIONS][ECHO_TONES];
   realtime version_low_time [MAX_VERSIONS];
   realtime version_high_time [MAX_VERSIONS];
   int version_count = 1;
   bit feq_known [FEQ_TONES];
-  logic [31:0] echo_store [ECHO_TONES];
   bit echo_known [ECHO_TONES];
 
   function automatic int current_version();
@@ -205,22 +217,40 @@ module grenfell_cdr_tb;
     from = current_version();
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[0][k] = feq_store[from][k];
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_versions[0][k] = echo_versions[from][k];
     version_count = 1;
     version_low_time[0] = -1.0e30;
     version_high_time[0] = -1.0e30;
+    newest_resolved_version = 0;
+    for (int r = 0; r < rx_symbols.size(); r++) begin
+      rx_symbols[r].version_low = 0;
+      if (rx_symbols[r].version_resolved >= 0)
+        rx_symbols[r].version_resolved = 0;
+    end
   endfunction
 
-  // symbols whose first bin comes after high_time use the new copy, before low_time the old one;
-  // a copy is made when its command is issued and its window narrowed once the bus has answered
+  function automatic bit version_room();
+    if (version_count < MAX_VERSIONS)
+      return 1;
+    if (pending.size() == 0) begin
+      reset_versions();
+      return 1;
+    end
+    fail("bench holds too many coefficient versions");
+    return 0;
+  endfunction
+
+  // symbols whose first bin comes after high_time use the new copy, before low_time the old one
   function automatic int add_version(int multiple, bit adsl, realtime low_time, realtime high_time);
     int from;
-    if (version_count >= MAX_VERSIONS) begin
-      fail("bench holds too many coefficient versions");
+    if (!version_room())
       return current_version();
-    end
     from = current_version();
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[version_count][k] = rotate(feq_store[from][k], multiple, k, adsl);
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_versions[version_count][k] = rotate_echo(echo_versions[from][k], multiple, k, adsl);
     version_low_time[version_count] = low_time;
     version_high_time[version_count] = high_time;
     version_count++;
@@ -229,13 +259,13 @@ module grenfell_cdr_tb;
 
   function automatic int add_word_version(int tone, logic [31:0] value, realtime low_time, realtime high_time);
     int from;
-    if (version_count >= MAX_VERSIONS) begin
-      fail("bench holds too many coefficient versions");
+    if (!version_room())
       return current_version();
-    end
     from = current_version();
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[version_count][k] = feq_store[from][k];
+    for (int k = 0; k < ECHO_TONES; k++)
+      echo_versions[version_count][k] = echo_versions[from][k];
     feq_store[version_count][tone] = value;
     version_low_time[version_count] = low_time;
     version_high_time[version_count] = high_time;
@@ -243,12 +273,6 @@ module grenfell_cdr_tb;
     return version_count - 1;
   endfunction
 
-  function automatic void rotate_current(int multiple, bit adsl);
-    int now_version;
-    now_version = current_version();
-    for (int k = 0; k < FEQ_TONES; k++)
-      feq_store[now_version][k] = rotate(feq_store[now_version][k], multiple, k, adsl);
-  endfunction
 
   // error events with their times, checked against each read of ERRORS
   typedef struct {
@@ -256,8 +280,8 @@ module grenfell_cdr_tb;
     bit certain;
   } error_event_t;
 
-  error_event_t error_events [7][$];
-  bit [6:0] error_free = 0;
+  error_event_t error_events [ERROR_BITS][$];
+  bit [ERROR_BITS-1:0] error_free = 0;
 
   function automatic void note_error(int bit_index, realtime when, bit certain);
     error_event_t entry;
@@ -267,7 +291,7 @@ module grenfell_cdr_tb;
   endfunction
 
   function automatic void clear_error_model();
-    for (int b = 0; b < 7; b++)
+    for (int b = 0; b < ERROR_BITS; b++)
       error_events[b].delete();
   endfunction
 
@@ -279,7 +303,8 @@ module grenfell_cdr_tb;
       TX_UNDERFLOW: return "tx_underflow";
       REF_LATE: return "ref_late";
       REF_OVERWRITTEN: return "ref_overwritten";
-      default: return "slip_overflow";
+      SLIP_OVERFLOW: return "slip_overflow";
+      default: return "tag_error";
     endcase
   endfunction
 
@@ -292,9 +317,9 @@ module grenfell_cdr_tb;
     int before_any;
     int between;
     settle = accept_time - core_cycles(ERROR_SLACK_CYCLES);
-    if (value[31:7] != 0)
-      fail($sformatf("ERRORS reads 0x%08h, bits above 6 set", value));
-    for (int b = 0; b < 7; b++) begin
+    if (value[31:ERROR_BITS] != 0)
+      fail($sformatf("ERRORS reads 0x%08h, bits above %0d set", value, ERROR_BITS - 1));
+    for (int b = 0; b < ERROR_BITS; b++) begin
       before_certain = 0;
       before_any = 0;
       between = 0;
@@ -364,6 +389,10 @@ module grenfell_cdr_tb;
     int version_high;
     int version_resolved;
     bit echo_enable;
+    int tag;
+    int count;
+    int virtual_count;
+    longint framed;
   } rx_symbol_t;
 
   localparam int ECHO_SKIP = 0;
@@ -373,6 +402,9 @@ module grenfell_cdr_tb;
   rx_symbol_t rx_symbols [$];
   int previous_tone = -1;
   int newest_resolved_version = 0;
+  int rx_restart_index = 0;
+  int tx_base = 0;
+  int tag_events = 0;
 
   typedef struct {
     int tone;
@@ -388,6 +420,7 @@ module grenfell_cdr_tb;
   int max_latency = 0;
   int min_latency = 1 << 30;
   bit latency_check = 0;
+  longint unsigned eq_low_cycle = 0;
   bit first_bin_watch = 0;
   realtime first_bin_time = 0;
 
@@ -402,7 +435,10 @@ module grenfell_cdr_tb;
   endfunction
 
   // what receive symbol r finds in its reference bank at its first bin
-  function automatic int echo_state_at(int r, realtime when, output bit late_certain, output bit late_possible);
+  // a receive symbol with bins of virtual count r (its tag followed from the first bin after a
+  // restart) pairs with transmit symbol r - offset; the first offset symbols report no lateness
+  function automatic int echo_state_at(int r, int count, realtime when, output bit late_certain,
+                                       output bit late_possible);
     int s;
     realtime margin;
     realtime complete_time;
@@ -413,6 +449,7 @@ module grenfell_cdr_tb;
     s = r - reference_offset;
     if (s < 0)
       return ECHO_SKIP;
+    s += tx_base;
     if (s >= tx_symbols.size() || !tx_symbols[s].has511 || tx_symbols[s].tone511_time >= when || tx_stale.exists(s)) begin
       late_certain = 1;
       return ECHO_SKIP;
@@ -431,13 +468,15 @@ module grenfell_cdr_tb;
     return ECHO_EITHER;
   endfunction
 
-  function automatic void start_rx_symbol(realtime when);
+  function automatic void start_rx_symbol(realtime when, int tag, longint framed);
     rx_symbol_t symbol;
     bit late_certain;
     bit late_possible;
     int newest;
     int r;
+    int count;
     r = rx_symbols.size();
+    count = r - rx_restart_index;
     if (r > 0 && !rx_symbols[r - 1].ended) begin
       rx_symbols[r - 1].ended = 1;
       rx_symbols[r - 1].end_time = when;
@@ -446,8 +485,28 @@ module grenfell_cdr_tb;
     symbol.first_cycle = cycle;
     symbol.ended = 0;
     symbol.end_time = 0;
-    symbol.paired = r - reference_offset;
-    symbol.echo_state = echo_state_at(r, when, late_certain, late_possible);
+    symbol.tag = tag;
+    symbol.count = count;
+    symbol.framed = framed;
+
+    // the tag of the first bin after a restart is taken as it comes; later ones must follow it
+    if (count == 0)
+      symbol.virtual_count = (framed >= 0) ? int'(framed) : tag;
+    else begin
+      symbol.virtual_count = rx_symbols[r - 1].virtual_count + ((tag - rx_symbols[r - 1].tag + 8) % 8);
+      if (tag != (rx_symbols[r - 1].tag + 1) % 8) begin
+        tag_events++;
+        note_error(TAG_ERROR, when, 1);
+      end
+    end
+    symbol.paired = symbol.virtual_count - reference_offset;
+    symbol.echo_state = echo_state_at(symbol.virtual_count, count, when, late_certain, late_possible);
+    if (count < reference_offset) begin
+      late_certain = 0;
+      late_possible = 0;
+    end
+    if (symbol.paired >= 0)
+      symbol.paired += tx_base;
     symbol.echo_resolved = -1;
     symbol.echo_enable = echo_enabled();
     symbol.version_low = 0;
@@ -462,7 +521,7 @@ module grenfell_cdr_tb;
     if (symbol.paired >= 0)
       for (int bank = 0; bank < 2; bank++) begin
         newest = -1;
-        for (int i = bank; i < tx_symbols.size(); i += 2)
+        for (int i = tx_base + bank; i < tx_symbols.size(); i += 2)
           if (tx_symbols[i].first_time < when)
             newest = i;
         if (newest >= 0 && newest < symbol.paired)
@@ -488,14 +547,96 @@ module grenfell_cdr_tb;
       high = low;
   endfunction
 
-  function automatic void accept_bin(int tone, logic [31:0] y);
+  // pass queue as the tone path keeps it: entries from the framer's midpoints, taken by the first
+  // bin of a symbol whose tag reaches them
+  typedef struct {
+    pass_entry_t entry;
+    realtime when;
+  } queued_entry_t;
+
+  queued_entry_t pass_queue [$];
+  int rotation_count = 0;
+  int passes_run = 0;
+  int entries_dropped = 0;
+  bit tone_path_between = 1;
+  int gap_cycles = 0;
+  int pass_worst = 0;
+  int pass_spans = 0;
+  int pass_limit_cycles = PASS_LIMIT_CYCLES;
+
+  function automatic void queue_entries();
+    queued_entry_t queued;
+    while (framer.entries.size() > 0) begin
+      queued.entry = framer.entries.pop_front();
+      queued.when = $realtime;
+      if (pass_queue.size() >= QUEUE_DEPTH) begin
+        entries_dropped++;
+        note_error(SLIP_OVERFLOW, $realtime, 1);
+      end else
+        pass_queue.push_back(queued);
+    end
+  endfunction
+
+  // passes decided on a first bin with tag, each a new coefficient copy for this symbol on
+  function automatic int run_passes(int tag);
+    int passes;
+    int multiple;
+    int version;
+    realtime when;
+    passes = 0;
+    when = $realtime - core_cycles(1);
+    while (pass_queue.size() > 0 && pass_queue[0].when < $realtime
+           && ((tag - pass_queue[0].entry.tag + 8) % 8) <= 3) begin
+      multiple = pass_queue[0].entry.multiple;
+      if (bench_fault == "pass_multiple")
+        multiple = -multiple;
+      version = add_version(multiple, neighbour_adsl, when, when);
+      rotation_count = (rotation_count + multiple + 4096 * 16) % 4096;
+      void'(pass_queue.pop_front());
+      passes++;
+      passes_run++;
+    end
+    return passes;
+  endfunction
+
+  // the span of fft_ready low with a bin waiting, from the pass's first cycle to its last write
+  function automatic void close_gap(int passes);
+    int span;
+    span = gap_cycles - 1;
+    if (passes == 1) begin
+      pass_spans++;
+      if (span > pass_worst)
+        pass_worst = span;
+      if (span > pass_limit_cycles)
+        fail($sformatf("pass took %0d cycles from its first cycle to its last write, limit %0d", span,
+                       pass_limit_cycles));
+    end else if (passes > 1) begin
+      note($sformatf("%0d passes back to back in %0d cycles", passes, span));
+      if (span > passes * pass_limit_cycles)
+        fail($sformatf("%0d passes took %0d cycles, limit %0d each", passes, span, pass_limit_cycles));
+    end else if (gap_cycles > DECISION_CYCLES)
+      fail($sformatf("fft_ready low for %0d cycles between symbols with no pass to run", gap_cycles));
+    gap_cycles = 0;
+  endfunction
+
+  function automatic void accept_bin(int tone, logic [31:0] y, int tag, longint framed);
     pending_t entry;
+    int passes;
     if (first_bin_watch) begin
       first_bin_watch = 0;
       first_bin_time = $realtime;
     end
-    if (previous_tone < 0 || tone <= previous_tone)
-      start_rx_symbol($realtime);
+    if (previous_tone < 0 || tone <= previous_tone) begin
+      passes = tone_path_between ? run_passes(tag) : 0;
+      if (tone_path_between)
+        close_gap(passes);
+      start_rx_symbol($realtime, tag, framed);
+    end else if (tag != rx_symbols[rx_symbols.size() - 1].tag) begin
+      tag_events++;
+      note_error(TAG_ERROR, $realtime, 1);
+      rx_symbols[rx_symbols.size() - 1].tag = tag;
+    end
+    tone_path_between = (tone == last_tone());
     entry.tone = tone;
     entry.y = y;
     entry.symbol = rx_symbols.size() - 1;
@@ -519,7 +660,7 @@ module grenfell_cdr_tb;
     if (use_echo) begin
       s = rx_symbols[entry.symbol].paired;
       x = tx_words.exists(s * 512 + entry.tone) ? tx_words[s * 512 + entry.tone] : 32'h0;
-      h = echo_store[entry.tone];
+      h = echo_versions[version][entry.tone];
     end
     return tone_output(entry.y, feq_store[version][entry.tone], h, x, use_echo);
   endfunction
@@ -544,12 +685,16 @@ module grenfell_cdr_tb;
       return;
     end
     entry = pending.pop_front();
+    if (stall_framed >= 0 && rx_symbols[entry.symbol].framed == stall_framed && entry.tone == 100) begin
+      stall_framed = -1;
+      eq_ready_hold = 1500;
+    end
     latency = int'(cycle - entry.cycle);
     if (latency > max_latency)
       max_latency = latency;
     if (latency < min_latency)
       min_latency = latency;
-    if (latency_check && latency != EQ_LATENCY)
+    if (latency_check && latency != EQ_LATENCY && entry.cycle > eq_low_cycle)
       fail($sformatf("tone %0d accepted in cycle %0d left in cycle %0d, latency %0d, expected %0d",
                      entry.tone, entry.cycle, cycle, latency, EQ_LATENCY));
     if (int'(tone) != entry.tone) begin
@@ -650,9 +795,12 @@ module grenfell_cdr_tb;
       symbol.tones = 0;
       s = tx_symbols.size();
       tx_symbols.push_back(symbol);
-      r = s - 2 + reference_offset;
+      r = -1;
+      for (int i = rx_symbols.size() - 1; i >= rx_restart_index && r < 0; i--)
+        if (rx_symbols[i].paired == s - 2)
+          r = i;
       // a bank is held only from its paired receive symbol's first bin to its end
-      if (s >= 2 && r < rx_symbols.size()) begin
+      if (s >= tx_base + 2 && r >= 0) begin
         end_time = symbol_end_time(r);
         if (end_time > now + core_cycles(REFERENCE_MARGIN_CYCLES))
           note_error(REF_OVERWRITTEN, now, 1);
@@ -725,9 +873,11 @@ module grenfell_cdr_tb;
     end
   endfunction
 
-  // receive resampler: rxs sample n is the Farrow output for the next converter sample with mu of
-  // the NCO after n advances; skips are accepted only inside a permit window
+  // receive stream: the framer gives every rxs sample its delay, index and tag and the number of
+  // converter samples it consumed; the data is checked once the converter sample is known, and a
+  // skip is accepted only inside a permit window
   bit rx_check = 0;
+  bit frame_check = 0;
   bit rx_locked = 0;
   bit rx_history_clear = 1;
   realtime rx_permit_until = 0;
@@ -735,14 +885,17 @@ module grenfell_cdr_tb;
   int rx_history [MAX_TAPS];
   int rx_pending_data [$];
   int rx_pending_mu [$];
+  int rx_pending_consumed [$];
   int rx_lock_index = -1;
   realtime rx_lock_time = 0;
   int rx_outputs = 0;
   int rx_checked = 0;
-  longint nco_phase = 0;
-  int nco_increment = 0;
-  int nco_slips = 0;
   int latest_mu = 0;
+  int frame_failures = 0;
+  bit framer_restart_pending = 0;
+  realtime framer_restart_after = 0;
+  receive_framer framer = new(0);
+  framed_sample_t last_framed;
 
   function automatic void shift_in(inout int history [MAX_TAPS], input int value);
     for (int k = MAX_TAPS - 1; k > 0; k--)
@@ -763,8 +916,18 @@ module grenfell_cdr_tb;
   int tx_held_value = 0;
   int rx_recent_data [$];
   int rx_recent_mu [$];
+  int rx_recent_consumed [$];
   int rx_recent_next [$];
   int rx_recent_history [$];
+
+  // history after output i consumed its converter samples from index next on
+  function automatic bit rx_follows(inout int history [MAX_TAPS], inout int next, input int i);
+    for (int c = 0; c < rx_pending_consumed[i]; c++) begin
+      shift_in(history, adc_value(stimulus_seed, next));
+      next++;
+    end
+    return farrow_output(history, rx_pending_mu[i]) == rx_pending_data[i];
+  endfunction
 
   // pending outputs: the first split of them continue from rx_next, the rest from converter
   // sample j on, with the kept history or, without a core reset only as a failure, a zero one
@@ -773,6 +936,8 @@ module grenfell_cdr_tb;
     int trial [MAX_TAPS];
     int after [MAX_TAPS];
     int count;
+    int next;
+    int trial_next;
     bit good;
     count = rx_pending_data.size();
     for (int attempt = 0; attempt < 2; attempt++) begin
@@ -785,25 +950,25 @@ module grenfell_cdr_tb;
         base = rx_history;
       for (int split = 0; split + 3 <= count; split++) begin
         trial = base;
+        trial_next = rx_next;
         good = 1;
-        for (int i = 0; i < split && good; i++) begin
-          shift_in(trial, adc_value(stimulus_seed, rx_next + i));
-          if (farrow_output(trial, rx_pending_mu[i]) != rx_pending_data[i])
-            good = 0;
-        end
+        for (int i = 0; i < split && good; i++)
+          good = rx_follows(trial, trial_next, i);
         if (!good)
           break;
-        for (int j = rx_next + split; j + count - split <= u_converter.presented; j++) begin
+        for (int j = trial_next; j + count - split <= u_converter.presented; j++) begin
           if (attempt == 1) begin
             for (int k = 0; k < MAX_TAPS; k++)
               after[k] = 0;
           end else
             after = trial;
+          next = j;
           good = 1;
           for (int i = split; i < count && good; i++) begin
-            shift_in(after, adc_value(stimulus_seed, j + i - split));
-            if (farrow_output(after, rx_pending_mu[i]) != rx_pending_data[i])
+            if (i == split && rx_pending_consumed[i] == 0)
               good = 0;
+            else
+              good = rx_follows(after, next, i);
           end
           if (good) begin
             if (attempt == 1) begin
@@ -814,11 +979,12 @@ module grenfell_cdr_tb;
             rx_history = after;
             rx_lock_index = j;
             rx_lock_time = $realtime;
-            rx_next = j + count - split;
+            rx_next = next;
             rx_history_clear = 0;
             rx_locked = 1;
             rx_pending_data.delete();
             rx_pending_mu.delete();
+            rx_pending_consumed.delete();
             return;
           end
         end
@@ -830,63 +996,88 @@ module grenfell_cdr_tb;
     end
   endfunction
 
-  function automatic void accept_rxs(logic [15:0] data);
-    int slip;
-    int mu;
+  // framing of each rxs sample against the framer
+  function automatic void check_framing(framed_sample_t sample, logic first, logic [2:0] tag);
+    if (!frame_check)
+      return;
+    if (first !== sample.first || tag !== 3'(sample.tag)) begin
+      frame_failures++;
+      if (frame_failures <= 5)
+        fail($sformatf("rxs_first %0b rxs_tag %0d, expected %0b and %0d (framed symbol %0d, index %0d)", first, tag,
+                       sample.first, sample.tag, sample.symbol, sample.index));
+    end
+  endfunction
+
+  function automatic void accept_rxs(logic [15:0] data, logic first, logic [2:0] tag);
+    framed_sample_t sample;
     int trial [MAX_TAPS];
+    int next;
     int expected;
     rx_outputs++;
-    nco_advance(nco_phase, nco_increment, slip, mu);
-    latest_mu = mu;
-    if (slip != 0) begin
-      nco_slips += slip;
-      slip_count += slip;
+    if (framer_restart_pending && $realtime > framer_restart_after) begin
+      framer_restart_pending = 0;
+      framer.restart(neighbour_adsl);
     end
+    sample = framer.next_output();
+    last_framed = sample;
+    latest_mu = int'(framer.phase >> 16);
+    note_framed(sample);
+    check_framing(sample, first, tag);
     if (!rx_check)
       return;
     if (rx_locked) begin
       trial = rx_history;
-      shift_in(trial, adc_value(stimulus_seed, rx_next));
-      expected = farrow_output(trial, mu);
+      next = rx_next;
+      for (int c = 0; c < sample.consumed; c++) begin
+        shift_in(trial, adc_value(stimulus_seed, next));
+        next++;
+      end
+      expected = farrow_output(trial, sample.mu);
       if (expected == int'($signed(data))) begin
         rx_recent_data.push_back(int'($signed(data)));
-        rx_recent_mu.push_back(mu);
+        rx_recent_mu.push_back(sample.mu);
+        rx_recent_consumed.push_back(sample.consumed);
         rx_recent_next.push_back(rx_next);
         for (int k = 0; k < MAX_TAPS; k++)
           rx_recent_history.push_back(rx_history[k]);
         if (rx_recent_data.size() > MAX_TAPS) begin
           void'(rx_recent_data.pop_front());
           void'(rx_recent_mu.pop_front());
+          void'(rx_recent_consumed.pop_front());
           void'(rx_recent_next.pop_front());
           for (int k = 0; k < MAX_TAPS; k++)
             void'(rx_recent_history.pop_front());
         end
         rx_history = trial;
-        rx_next++;
+        rx_next = next;
         rx_checked++;
         return;
       end
       if ($realtime > rx_permit_until) begin
-        fail($sformatf("rxs_data %0d, expected %0d (converter sample %0d, mu 0x%04h)",
-                       $signed(data), expected, rx_next, mu));
+        fail($sformatf("rxs_data %0d, expected %0d (converter sample %0d, mu %0d, framed symbol %0d index %0d)",
+                       $signed(data), expected, next - 1, sample.mu, sample.symbol, sample.index));
       end
       rx_locked = 0;
       rx_pending_data.delete();
       rx_pending_mu.delete();
+      rx_pending_consumed.delete();
       if (rx_recent_data.size() > 0) begin
         for (int k = 0; k < MAX_TAPS; k++)
           rx_history[k] = rx_recent_history[k];
         rx_next = rx_recent_next[0];
         rx_pending_data = rx_recent_data;
         rx_pending_mu = rx_recent_mu;
+        rx_pending_consumed = rx_recent_consumed;
       end
     end
     rx_recent_data.delete();
     rx_recent_mu.delete();
+    rx_recent_consumed.delete();
     rx_recent_next.delete();
     rx_recent_history.delete();
     rx_pending_data.push_back(int'($signed(data)));
-    rx_pending_mu.push_back(mu);
+    rx_pending_mu.push_back(sample.mu);
+    rx_pending_consumed.push_back(sample.consumed);
     if (rx_pending_data.size() >= 3)
       rx_search();
   endfunction
@@ -1057,10 +1248,14 @@ module grenfell_cdr_tb;
   endfunction
 
   // stream drivers
+  // a bin's tag is the framed symbol's for the FFT model, else given when it is first presented
   typedef struct {
     int tone;
     logic [31:0] y;
     realtime not_before;
+    int tag;
+    longint framed;
+    int spacing;
   } bin_t;
 
   typedef struct {
@@ -1102,6 +1297,61 @@ module grenfell_cdr_tb;
   int throughput_cycles = 0;
   int throughput_bins = 0;
   int fft_ready_low_cycles = 0;
+  int drive_tag = 0;
+  int drive_previous_tone = 4096;
+  bit drive_restart = 1;
+  longint unsigned last_present_cycle = 0;
+
+  // FFT model: the bins of each framed symbol, from the framing seen on rxs, after a latency
+  typedef struct {
+    longint symbol;
+    int tag;
+    realtime ready;
+    int spacing;
+  } fft_symbol_t;
+
+  bit fft_model = 0;
+  bit fft_hold = 0;
+  longint fft_model_last = -1;
+  int fft_model_latency = 200;
+  int fft_model_spacing = 1;
+  int fft_model_tones [$];
+  fft_symbol_t fft_model_symbols [$];
+  longint fft_drop_symbol = -1;
+  longint fft_repeat_symbol = -1;
+  int fft_model_sent = 0;
+
+  function automatic logic [31:0] model_bin(longint symbol, int tone);
+    return random_word(stimulus_seed ^ 32'h0000_0ff7, int'(symbol) * 4096 + tone, 30000);
+  endfunction
+
+  function automatic void note_framed(framed_sample_t sample);
+    fft_symbol_t record;
+    queue_entries();
+    if (fft_model && sample.last && (fft_model_last < 0 || sample.symbol <= fft_model_last)) begin
+      record.symbol = sample.symbol;
+      record.tag = sample.tag;
+      record.ready = $realtime + core_cycles(symbol_latency(sample.symbol));
+      record.spacing = (sample.symbol == slow_framed) ? 4 : fft_model_spacing;
+      fft_model_symbols.push_back(record);
+    end
+    if (map_paced && sample.last)
+      push_paced_map(sample.symbol + 1);
+  endfunction
+
+  function automatic void push_model_symbol(fft_symbol_t record);
+    bin_t bin;
+    for (int i = 0; i < fft_model_tones.size(); i++) begin
+      bin.tone = fft_model_tones[i];
+      bin.y = model_bin(record.symbol, bin.tone);
+      bin.not_before = 0;
+      bin.tag = record.tag;
+      bin.framed = record.symbol;
+      bin.spacing = record.spacing;
+      bin_queue.push_back(bin);
+    end
+    fft_model_sent++;
+  endfunction
 
   function automatic bit chance(int percent, int unsigned salt);
     if (percent <= 0)
@@ -1115,10 +1365,21 @@ module grenfell_cdr_tb;
   function automatic void refill_queues();
     bin_t bin;
     map_entry_t word;
+    if (fft_model && !fft_hold && fft_model_symbols.size() > 0 && $realtime >= fft_model_symbols[0].ready
+        && bin_queue.size() < 8) begin
+      if (fft_model_symbols[0].symbol != fft_drop_symbol)
+        push_model_symbol(fft_model_symbols[0]);
+      if (fft_model_symbols[0].symbol == fft_repeat_symbol)
+        push_model_symbol(fft_model_symbols[0]);
+      void'(fft_model_symbols.pop_front());
+    end
     if (fft_auto && bin_queue.size() < 4) begin
       bin.tone = fft_auto_next;
       bin.y = random_word(stimulus_seed ^ 32'h0000_0f70, fft_auto_count, 30000);
       bin.not_before = 0;
+      bin.tag = -1;
+      bin.framed = -1;
+      bin.spacing = 0;
       bin_queue.push_back(bin);
       fft_auto_count++;
       fft_auto_next = (fft_auto_next >= fft_auto_last) ? fft_auto_first : fft_auto_next + 1;
@@ -1142,7 +1403,7 @@ module grenfell_cdr_tb;
     if (sampled_core_rst_n) begin
       if (sampled_fft_valid && sampled_fft_ready) begin
         bin = bin_queue.pop_front();
-        accept_bin(bin.tone, bin.y);
+        accept_bin(bin.tone, bin.y, bin.tag, bin.framed);
       end
       if (sampled_eq_valid && sampled_eq_ready)
         check_output(sampled_eq_tone, sampled_eq_data);
@@ -1153,7 +1414,7 @@ module grenfell_cdr_tb;
       if (sampled_ifft_valid && sampled_ifft_ready)
         accept_ifft(ifft_data);
       if (sampled_rxs_valid && sampled_rxs_ready)
-        accept_rxs(sampled_rxs_data);
+        accept_rxs(sampled_rxs_data, sampled_rxs_first, sampled_rxs_tag);
     end
     while (u_converter.dac_values.size() > 0) begin
       dac_value = u_converter.dac_values.pop_front();
@@ -1168,6 +1429,10 @@ module grenfell_cdr_tb;
     end
     if (sampled_fft_valid && !sampled_fft_ready && sampled_core_rst_n)
       fft_ready_low_cycles++;
+    if (sampled_fft_valid && !sampled_fft_ready && sampled_core_rst_n && tone_path_between && pass_queue.size() > 0)
+      gap_cycles++;
+    if (!sampled_eq_ready)
+      eq_low_cycle = cycle;
 
     // outputs held low in reset and across a mode change
     if ((!sampled_core_rst_n && core_reset_edges > 0) || streams_low_check || release_low_check) begin
@@ -1187,7 +1452,7 @@ module grenfell_cdr_tb;
     end
 
     // no stall inside a symbol while eq_ready stays high
-    if (inside_symbol_check && sampled_core_rst_n && rx_symbols.size() > 0 && previous_tone >= 0
+    if (inside_symbol_check && sampled_core_rst_n && rx_symbols.size() > 0 && previous_tone >= 0 && cycle > eq_low_cycle + 20
         && !rx_symbols[rx_symbols.size() - 1].ended && sampled_fft_valid && !sampled_fft_ready) begin
       inside_symbol_violations++;
       if (inside_symbol_violations <= 5)
@@ -1202,11 +1467,24 @@ module grenfell_cdr_tb;
     // received bins: valid and data stay until taken
     if (!(fft_valid && !(sampled_fft_valid && sampled_fft_ready && sampled_core_rst_n))) begin
       fft_valid = 0;
-      if (bin_queue.size() > 0 && $realtime >= bin_queue[0].not_before && !chance(fft_gap_percent, 32'h0000_f0f0)) begin
+      if (bin_queue.size() > 0 && $realtime >= bin_queue[0].not_before && !chance(fft_gap_percent, 32'h0000_f0f0)
+          && cycle >= last_present_cycle + longint'(bin_queue[0].spacing)) begin
+        if (bin_queue[0].tag < 0) begin
+          if (drive_restart)
+            drive_tag = 0;
+          else if (bin_queue[0].tone <= drive_previous_tone)
+            drive_tag = (drive_tag + 1) % 8;
+          bin_queue[0].tag = drive_tag;
+        end
+        drive_restart = 0;
+        drive_tag = bin_queue[0].tag;
+        drive_previous_tone = bin_queue[0].tone;
+        last_present_cycle = cycle;
         fft_valid = 1;
         fft_tone = 11'(bin_queue[0].tone);
         fft_re = bin_queue[0].y[31:16];
         fft_im = bin_queue[0].y[15:0];
+        fft_tag = 3'(bin_queue[0].tag);
       end
     end
 
@@ -1573,48 +1851,68 @@ module grenfell_cdr_tb;
   task automatic write_nco(int nominal, logic [31:0] phase);
     bus_write(REG_NCO_NOMINAL, nominal);
     bus_write(REG_NCO_PHASE, phase);
-    nco_increment = nominal;
-    nco_phase = longint'({32'h0, phase});
+    framer.increment = nominal;
+    framer.write_phase(longint'({32'h0, phase}));
     latest_mu = int'(phase[31:16]);
   endtask
 
-  task automatic load_feq(int first, int last);
-    for (int k = first; k <= last; k++) begin
-      bus_write(FEQ_BASE + 16'(4 * k), feq_store[current_version()][k]);
-      feq_known[k] = 1;
+  // a coefficient word as software writes it, stored turned by M
+  task automatic write_coefficient(bit echo, int tone, logic [31:0] value, logic [3:0] strobe = 4'hF);
+    int now_version;
+    now_version = current_version();
+    bus_write((echo ? ECHO_BASE : FEQ_BASE) + 16'(4 * tone), value, OKAY, strobe);
+    if (echo) begin
+      echo_versions[now_version][tone] = stored_from_write(1, echo_versions[now_version][tone], value, strobe,
+                                                           rotation_count, tone, neighbour_adsl);
+      echo_known[tone] = 1;
+    end else begin
+      feq_store[now_version][tone] = stored_from_write(0, feq_store[now_version][tone], value, strobe,
+                                                       rotation_count, tone, neighbour_adsl);
+      feq_known[tone] = 1;
     end
   endtask
 
+  function automatic logic [31:0] coefficient_read_value(bit echo, int tone);
+    return read_from_stored(echo, echo ? echo_versions[current_version()][tone] : feq_store[current_version()][tone],
+                            rotation_count, tone, neighbour_adsl);
+  endfunction
+
+  // the bench's words are loaded as they stand, which with M of 0 is what the memory then holds
+  task automatic load_feq(int first, int last);
+    for (int k = first; k <= last; k++)
+      write_coefficient(0, k, feq_store[current_version()][k]);
+  endtask
+
   task automatic load_echo(int first, int last);
-    for (int k = first; k <= last; k++) begin
-      bus_write(ECHO_BASE + 16'(4 * k), echo_store[k]);
-      echo_known[k] = 1;
-    end
+    for (int k = first; k <= last; k++)
+      write_coefficient(1, k, echo_versions[current_version()][k]);
   endtask
 
   task automatic fill_random_coefficients(int unsigned stream);
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[current_version()][k] = random_word(stream, k, 20000);
     for (int k = 0; k < ECHO_TONES; k++)
-      echo_store[k] = random_word(stream ^ 32'h0000_ec40, k, 16000);
+      echo_versions[current_version()][k] = random_word(stream ^ 32'h0000_ec40, k, 16000);
   endtask
 
-  // STATE back to back until busy reads 0, with the worst open_slips seen
-  task automatic poll_idle(output realtime idle_time, output int most_open);
+  // STATE back to back until busy reads 0, with the most queued entries seen
+  task automatic poll_idle(output realtime idle_time, output int most_queued, input int limit = 3000);
     logic [31:0] state;
     int polls;
     polls = 0;
-    most_open = 0;
+    most_queued = 0;
     forever begin
       bus_read(REG_STATE, state);
       polls++;
-      if (int'(state[2:1]) > most_open)
-        most_open = int'(state[2:1]);
-      if (state[2:1] != 0 && !state[0])
-        fail($sformatf("STATE 0x%02h: open slips with busy low", state));
+      if (int'(state[3:1]) > most_queued)
+        most_queued = int'(state[3:1]);
+      if (state[3:1] > QUEUE_DEPTH)
+        fail($sformatf("STATE 0x%02h: %0d entries queued, at most %0d", state, state[3:1], QUEUE_DEPTH));
+      if (state[3:1] != 0 && !state[0])
+        fail($sformatf("STATE 0x%02h: entries queued with busy low", state));
       if (!state[0])
         break;
-      if (polls > 3000) begin
+      if (polls > limit) begin
         fail("STATE.busy stays high");
         break;
       end
@@ -1635,10 +1933,27 @@ module grenfell_cdr_tb;
     map_last_time = -1.0e30;
     control_value = 32'h4;
     reference_offset = 1;
-    nco_phase = 0;
-    nco_increment = 0;
     latest_mu = 0;
-    slip_count = 0;
+    framer = new(neighbour_adsl);
+    framer_restart_pending = 0;
+    last_framed.symbol = -1;
+    last_framed.index = 0;
+    controller_on = 0;
+    step_codes.delete();
+    pass_queue.delete();
+    rotation_count = 0;
+    tone_path_between = 1;
+    gap_cycles = 0;
+    rx_restart_index = 0;
+    tx_base = 0;
+    drive_restart = 1;
+    fft_model_symbols.delete();
+    if (fft_valid && bin_queue.size() > 0 && bin_queue[0].framed < 0) begin
+      bin_queue[0].tag = 0;
+      fft_tag = 0;
+      drive_restart = 0;
+      drive_tag = 0;
+    end
     clear_error_model();
     for (int k = 0; k < MAX_TAPS; k++)
       tx_history[k] = 0;
@@ -1646,8 +1961,10 @@ module grenfell_cdr_tb;
     rx_history_clear = 1;
     rx_pending_data.delete();
     rx_pending_mu.delete();
+    rx_pending_consumed.delete();
     rx_recent_data.delete();
     rx_recent_mu.delete();
+    rx_recent_consumed.delete();
     rx_recent_next.delete();
     rx_recent_history.delete();
     tx_locked = 0;
@@ -1755,6 +2072,11 @@ module grenfell_cdr_tb;
     bus_expect(REG_LOOP_INTEGRAL, 0, 32'hFFFF_FFFF, "LOOP_INTEGRAL");
     bus_expect(REG_SLIP_COUNT, 0, 32'hFFFF_FFFF, "SLIP_COUNT");
     bus_expect(REG_REFERENCE, 1, 32'hFFFF_FFFF, "REFERENCE");
+    bus_expect(REG_EXTENSION, EXTENSION_RESET, 32'hFFFF_FFFF, "EXTENSION");
+    bus_expect(REG_SLIP_BOUND, SLIP_BOUND_RESET, 32'hFFFF_FFFF, "SLIP_BOUND");
+    bus_expect(REG_FRAME_SHIFT, 0, 32'hFFFF_FFFF, "FRAME_SHIFT");
+    bus_expect(REG_DISPLACEMENT, 0, 32'hFFFF_FFFF, "DISPLACEMENT");
+    bus_expect(REG_STEP_MARGIN, STEP_MARGIN_RESET, 32'hFFFF_FFFF, "STEP_MARGIN");
     if (irq !== 0)
       fail("irq high after reset");
   endtask
@@ -1814,6 +2136,9 @@ module grenfell_cdr_tb;
       bin.tone = k;
       bin.y = random_word(stream, k, 30000);
       bin.not_before = (k == first) ? not_before : 0;
+      bin.tag = -1;
+      bin.framed = -1;
+      bin.spacing = 0;
       bin_queue.push_back(bin);
     end
   endtask
@@ -1826,6 +2151,9 @@ module grenfell_cdr_tb;
       bin.tone = k;
       bin.y = vector_y[adsl][s * tones + k];
       bin.not_before = (k == 0) ? not_before : 0;
+      bin.tag = -1;
+      bin.framed = -1;
+      bin.spacing = 0;
       bin_queue.push_back(bin);
     end
   endtask
@@ -1890,7 +2218,14 @@ module grenfell_cdr_tb;
   endtask
 
   task automatic check_slip_count();
-    bus_expect(REG_SLIP_COUNT, slip_count, 32'hFFFF_FFFF, "SLIP_COUNT");
+    bus_expect(REG_SLIP_COUNT, framer.slip_count, 32'hFFFF_FFFF, "SLIP_COUNT");
+  endtask
+
+  // D and M as the framer and the passes left them
+  task automatic check_displacement(string where);
+    logic [31:0] expected;
+    expected = {4'h0, 12'(rotation_count), 6'h0, 10'(framer.displacement)};
+    bus_expect(REG_DISPLACEMENT, expected, 32'h0FFF_03FF, $sformatf("DISPLACEMENT %s", where));
   endtask
 
   task automatic stop_traffic();
@@ -1997,6 +2332,11 @@ module grenfell_cdr_tb;
           rotation_work[k] = rotate(rotation_work[k], first_multiple, k, adsl[0]);
           if (second_multiple != 0)
             rotation_work[k] = rotate(rotation_work[k], second_multiple, k, adsl[0]);
+        end
+        for (int k = 0; k < ECHO_TONES; k++) begin
+          rotation_work[FEQ_TONES + k] = rotate_echo(rotation_work[FEQ_TONES + k], first_multiple, k, adsl[0]);
+          if (second_multiple != 0)
+            rotation_work[FEQ_TONES + k] = rotate_echo(rotation_work[FEQ_TONES + k], second_multiple, k, adsl[0]);
         end
         errors = 0;
         for (int i = 0; i < POSITIONS; i++)
@@ -2146,7 +2486,7 @@ module grenfell_cdr_tb;
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[current_version()][k] = rotation_initial[k];
     for (int k = 0; k < ECHO_TONES; k++)
-      echo_store[k] = rotation_initial[FEQ_TONES + k];
+      echo_versions[current_version()][k] = rotation_initial[FEQ_TONES + k];
   endtask
 
   // workload: VDSL2 stream with echo, converter and IFFT running
@@ -2159,7 +2499,7 @@ module grenfell_cdr_tb;
     for (int k = 0; k < FEQ_TONES; k++)
       feq_store[0][k] = vector_w[0][k];
     for (int k = 0; k < ECHO_TONES; k++)
-      echo_store[k] = vector_h[0][k];
+      echo_versions[current_version()][k] = vector_h[0][k];
     load_feq(0, FEQ_TONES - 1);
     load_echo(0, ECHO_TONES - 1);
     bus_write(REG_PILOT, vector_pilot[0][0]);
@@ -2214,7 +2554,7 @@ module grenfell_cdr_tb;
     check_reset_values(1, 1);
     for (int k = 0; k < 512; k++) begin
       feq_store[0][k] = vector_w[1][k];
-      echo_store[k] = vector_h[1][k];
+      echo_versions[current_version()][k] = vector_h[1][k];
     end
     load_feq(0, 511);
     load_echo(0, 511);
@@ -2303,293 +2643,413 @@ module grenfell_cdr_tb;
                    min_latency, max_latency, rx_checked));
   endtask
 
-  // slips without traffic: joined pairs read back against their two allowed outcomes
-  logic [31:0] feq_readback [FEQ_TONES];
-  logic [31:0] echo_readback [ECHO_TONES];
+  // slip runs: framed symbols on rxs, an FFT model returning each symbol's bins with its tag, a
+  // paced mapper, commanded and natural steps, realignments and passes checked tone by tone
+  bit map_paced = 0;
+  longint stall_framed = -1;
+  longint slow_framed = -1;
+  longint late_first = -1;
+  longint late_last = -1;
+  int late_cycles = 8000;
+  int shorten_to = 0;
 
-  task automatic read_coefficients(bit with_echo);
-    for (int k = 0; k < FEQ_TONES; k++)
-      bus_read(FEQ_BASE + 16'(4 * k), feq_readback[k]);
-    if (with_echo)
-      for (int k = 0; k < ECHO_TONES; k++)
-        bus_read(ECHO_BASE + 16'(4 * k), echo_readback[k]);
-  endtask
-
-  // after two joined pairs each FEQ word took the separate (two roundings) or the joined (one
-  // rounding) result of each pair, separate below that pair's join position and joined from it on
-  bit [3:0] outcome_mask [FEQ_TONES];
-
-  task automatic check_two_pairs(int first_a, int second_a, int first_b, int second_b, bit adsl, string name);
-    logic [31:0] after_a;
-    logic [31:0] outcome;
-    int now_version;
-    int wrong;
-    int first_bad_below;
-    int last_bad_above;
-    int join_a;
-    int join_b;
-    bit below_a;
-    now_version = current_version();
-    wrong = 0;
-    for (int k = 0; k < FEQ_TONES; k++) begin
-      outcome_mask[k] = 0;
-      for (int separate_a = 0; separate_a < 2; separate_a++) begin
-        if (separate_a == 1)
-          after_a = rotate(rotate(feq_store[now_version][k], first_a, k, adsl), second_a, k, adsl);
-        else
-          after_a = rotate(feq_store[now_version][k], first_a + second_a, k, adsl);
-        for (int separate_b = 0; separate_b < 2; separate_b++) begin
-          if (separate_b == 1)
-            outcome = rotate(rotate(after_a, first_b, k, adsl), second_b, k, adsl);
-          else
-            outcome = rotate(after_a, first_b + second_b, k, adsl);
-          if (outcome == feq_readback[k])
-            outcome_mask[k][2 * separate_a + separate_b] = 1;
-        end
-      end
-      if (outcome_mask[k] == 0) begin
-        wrong++;
-        if (wrong <= 3)
-          fail($sformatf("%s: FEQ tone %0d reads 0x%08h, no allowed outcome (joined twice 0x%08h)", name, k,
-                         feq_readback[k], rotate(rotate(feq_store[now_version][k], first_a + second_a, k, adsl),
-                                                 first_b + second_b, k, adsl)));
-      end
+  function automatic void push_paced_map(longint number);
+    map_entry_t word;
+    for (int k = 0; k < 512; k++) begin
+      word.data = random_word(stimulus_seed ^ 32'h0000_3a9e ^ 32'(number), k, 30000);
+      word.last = (k == 511);
+      word.not_before = 0;
+      map_queue.push_back(word);
     end
-    if (wrong > 3)
-      fail($sformatf("%s: %0d FEQ words match no allowed outcome", name, wrong));
-    join_a = -1;
-    join_b = -1;
-    if (wrong == 0) begin
-      for (int position_a = 0; position_a <= FEQ_TONES && join_a < 0; position_a++) begin
-        first_bad_below = FEQ_TONES;
-        last_bad_above = -1;
-        for (int k = 0; k < FEQ_TONES; k++) begin
-          below_a = (k < position_a);
-          if (!outcome_mask[k][2 * below_a + 1] && first_bad_below == FEQ_TONES)
-            first_bad_below = k;
-          if (!outcome_mask[k][2 * below_a])
-            last_bad_above = k;
-        end
-        if (last_bad_above + 1 <= first_bad_below) begin
-          join_a = position_a;
-          join_b = last_bad_above + 1;
-        end
-      end
-      if (join_a < 0)
-        fail($sformatf("%s: the words fit no pair of join positions", name));
-      else
-        note($sformatf("%s: joins near FEQ tones %0d and %0d", name, join_a, join_b));
-    end
-    for (int k = 0; k < FEQ_TONES; k++)
-      feq_store[now_version][k] = feq_readback[k];
-  endtask
-
-  function automatic logic [31:0] slip_code(int multiple);
-    return (multiple > 0) ? 32'h1 : 32'h2;
   endfunction
 
-  // a slip, then a second one delay cycles later (0: straight after the first write); returns
-  // the cycles from the second slip's acceptance to the first STATE read with busy low
-  task automatic slip_pair(int first, int second, int delay, bit both_bits, output int cycles,
-                           output int most_open);
-    realtime first_time;
-    realtime second_time;
-    realtime idle_time;
-    realtime one_open_time;
-    logic [31:0] state;
+  function automatic int symbol_latency(longint symbol);
+    if (symbol >= late_first && symbol <= late_last)
+      return late_cycles;
+    return fft_model_latency;
+  endfunction
+
+  function automatic void choose_model_tones(bit adsl);
+    fft_model_tones.delete();
+    for (int k = 0; k < 8; k++)
+      fft_model_tones.push_back(k);
+    fft_model_tones.push_back(100);
+    fft_model_tones.push_back(101);
+    fft_model_tones.push_back(255);
+    fft_model_tones.push_back(256);
+    if (adsl) begin
+      fft_model_tones.push_back(300);
+      for (int k = 500; k < 512; k++)
+        fft_model_tones.push_back(k);
+    end else begin
+      fft_model_tones.push_back(511);
+      fft_model_tones.push_back(512);
+      fft_model_tones.push_back(1000);
+      fft_model_tones.push_back(1023);
+      fft_model_tones.push_back(1024);
+      fft_model_tones.push_back(1500);
+      for (int k = 2040; k < 2048; k++)
+        fft_model_tones.push_back(k);
+    end
+  endfunction
+
+  task automatic wait_framed(longint symbol, int index, int limit = 400000);
+    int waited;
+    waited = 0;
+    while ((last_framed.symbol < symbol || (last_framed.symbol == symbol && last_framed.index < index)) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("rxs never reached index %0d of framed symbol %0d", index, symbol));
+  endtask
+
+  // writes that the framer takes against its midpoint, each placed well clear of it
+  task automatic command_steps(logic [1:0] bits);
+    bus_write(REG_SLIP, 32'(bits));
+    framer.command(bits);
+  endtask
+
+  task automatic shift_frame(int shift);
+    bus_write(REG_FRAME_SHIFT, 32'(shift) & 32'h1FFF);
+    framer.frame_shift(shift);
+  endtask
+
+  // one framed symbol: the frame shift that keeps it short goes before the midpoint, or after it
+  // when a realignment is pending, and a commanded step goes before the midpoint
+  task automatic framed_symbol_actions(longint symbol, logic [1:0] bits, byte code = ".");
+    int early;
+    int late;
+    int mid;
+    bit after;
+    mid = framer.midpoint();
+    early = neighbour_adsl ? 6 : 30;
+    late = mid + (neighbour_adsl ? 40 : 90);
+    wait_framed(symbol, early);
+    if (last_framed.symbol != symbol || last_framed.index > mid - (neighbour_adsl ? 20 : 60))
+      fail($sformatf("bench plan: framed symbol %0d passed its midpoint before its writes", symbol));
+    after = framer.realign;
+    if (shorten_to > 0 && !after)
+      shift_frame(shorten_to - framer.symbol_samples());
+    if (code != ".")
+      bits = plan_bits(code);
+    if (bits != 0)
+      command_steps(bits);
+    if (code == "T")
+      command_steps(bits);
+    if (last_framed.symbol != symbol || last_framed.index >= mid - 4)
+      fail($sformatf("bench plan: the writes of framed symbol %0d reached its midpoint", symbol));
+    if (shorten_to > 0 && after) begin
+      wait_framed(symbol, late);
+      shift_frame(shorten_to - framer.symbol_samples());
+    end
+  endtask
+
+  // the commands of a plan: P +1, M -1, B both bits, S the sign of the pending natural step,
+  // O its opposite, T +1 twice, . nothing
+  function automatic logic [1:0] plan_bits(byte code);
+    case (code)
+      "P": return 2'b01;
+      "M": return 2'b10;
+      "B": return 2'b11;
+      "T": return 2'b01;
+      "S": return (framer.pending > 0) ? 2'b01 : ((framer.pending < 0) ? 2'b10 : 2'b00);
+      "O": return (framer.pending > 0) ? 2'b10 : ((framer.pending < 0) ? 2'b01 : 2'b00);
+      default: return 2'b00;
+    endcase
+  endfunction
+
+  // every framed symbol while the controller runs: its frame shift and the step planned for it
+  bit controller_on = 0;
+  byte step_codes [longint];
+  int code_pendings = 0;
+  int code_matches = 0;
+  byte deferred_code = ".";
+
+  initial begin : framing_controller
+    longint symbol;
+    byte code;
+    forever begin
+      wait (controller_on);
+      symbol = last_framed.symbol + 1;
+      code = step_codes.exists(symbol) ? step_codes[symbol] : ".";
+      wait_framed(symbol, 0);
+
+      // a step against a natural one waits for a free symbol with one pending
+      if ((code == "S" || code == "O") && framer.pending == 0) begin
+        deferred_code = code;
+        code = ".";
+      end else if (code == "." && deferred_code != "." && framer.pending != 0) begin
+        code = deferred_code;
+        deferred_code = ".";
+      end
+      if (code == "S" || code == "O")
+        code_matches++;
+      framed_symbol_actions(symbol, 2'b00, code);
+    end
+  end
+
+  // a coefficient read issued while a pass runs waits for it and sees the words it left
+  task automatic read_during_pass(int tone, int limit = 60000);
+    int waited;
+    int passes_before;
     bus_result_t result;
-    bit second_done;
-    int polls;
-    most_open = 0;
-    second_done = 0;
-    one_open_time = 1.0e30;
-    bus_write(REG_SLIP, both_bits ? 32'h3 : slip_code(first));
-    first_time = last_accept_time;
-    second_time = first_time;
-    if (both_bits || second == 0)
-      second_done = 1;
-    fork
-      begin
-        if (!second_done) begin
-          if (delay > 0)
-            wait_time(first_time + core_cycles(delay) - $realtime);
-          await_write(issue_write(REG_SLIP, slip_code(second)), result);
-          second_time = result.accept_time;
-          second_done = 1;
-        end
-      end
-      begin
-        polls = 0;
-        forever begin
-          await_read(issue_read(REG_STATE), result);
-          state = result.data;
-          polls++;
-          if (int'(state[2:1]) > most_open)
-            most_open = int'(state[2:1]);
-          if (second_done && state[2:1] <= 1 && one_open_time > 1.0e29)
-            one_open_time = result.response_time;
-          if (state[2:1] != 0 && !state[0])
-            fail($sformatf("STATE 0x%02h: open slips with busy low", state));
-          if (!state[0] && second_done && result.accept_time > second_time) begin
-            idle_time = result.response_time;
-            break;
-          end
-          if (polls > 4000) begin
-            fail("STATE.busy stays high");
-            idle_time = result.response_time;
-            break;
-          end
-        end
-      end
-    join
-    cycles = int'((idle_time - second_time) / core_cycles(1) + 0.5);
-    if ((one_open_time - first_time) / core_cycles(1) > SLIP_LIMIT_CYCLES && second != 0 && !both_bits)
-      fail($sformatf("first slip still open %0.0f cycles after its arrival", (one_open_time - first_time) / core_cycles(1)));
-    if (cycles > SLIP_LIMIT_CYCLES)
-      fail($sformatf("slip completed %0d cycles after its arrival, limit %0d", cycles, SLIP_LIMIT_CYCLES));
-    if (!both_bits && second != 0)
-      note($sformatf("second slip %0.0f cycles after the first", (second_time - first_time) / core_cycles(1)));
+    waited = 0;
+    while (!(tone_path_between && gap_cycles >= 40 && pass_queue.size() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("bench plan: no pass to read against");
+      return;
+    end
+    passes_before = passes_run;
+    await_read(issue_read(FEQ_BASE + 16'(4 * tone)), result);
+    waited = 0;
+    while (passes_run == passes_before && waited < 20) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (passes_run == passes_before)
+      fail("FEQ read during a pass answered before the pass ended");
+    else if (result.data != coefficient_read_value(0, tone))
+      fail($sformatf("FEQ tone %0d read during a pass returns 0x%08h, expected 0x%08h after the pass (M %0d)", tone,
+                     result.data, coefficient_read_value(0, tone), rotation_count));
+    if ((result.response_time - result.accept_time) / core_cycles(1) < 200)
+      fail("FEQ read during a pass did not wait for it");
+  endtask
+
+  task automatic start_slip_traffic(bit adsl, int increment, logic [31:0] phase, int short_length);
+    choose_model_tones(adsl);
+    fill_random_coefficients(adsl ? 32'h0000_51a0 : 32'h0000_51f0);
+    for (int i = 0; i < fft_model_tones.size(); i++) begin
+      write_coefficient(0, fft_model_tones[i], feq_store[current_version()][fft_model_tones[i]]);
+      if (fft_model_tones[i] < ECHO_TONES)
+        write_coefficient(1, fft_model_tones[i], echo_versions[current_version()][fft_model_tones[i]]);
+    end
+    write_control(32'h4);
+    write_nco(increment, phase);
+    rx_check = 1;
+    frame_check = 1;
+    latency_check = 1;
+    map_ready_check = 1;
+    inside_symbol_check = 1;
+
+    // the framing is kept short from its first symbol; the mapper starts level with it, so that
+    // symbol t pairs with transmit symbol t - 1
+    shorten_to = short_length;
+    controller_on = short_length > 0;
+    push_paced_map(0);
+    map_paced = 1;
+    fft_model = 1;
+    release_converter();
+    start_streams();
+    wait_locked(1, 0);
+  endtask
+
+  // STATE against the framer and the queue: busy while a step, a realignment or an entry waits
+  task automatic check_state_model(string where);
+    logic [31:0] state;
+    bit busy;
+    busy = framer.pending != 0 || framer.commanded != 0 || framer.realign || pass_queue.size() > 0;
+    bus_read(REG_STATE, state);
+    if (state[0] != busy || int'(state[3:1]) != pass_queue.size())
+      fail($sformatf("STATE 0x%02h %s, expected busy %0b and %0d queued", state, where, busy, pass_queue.size()));
+  endtask
+
+  // the converter stops as the symbol after the last planned one starts, so that no midpoint
+  // follows, and every symbol framed before it is equalized
+  task automatic finish_slip_traffic(string name);
+    longint last_symbol;
+    last_symbol = last_framed.symbol + 1;
+    wait_framed(last_symbol, 0);
+    controller_on = 0;
+    fft_model_last = last_symbol;
+    wait_framed(last_symbol + 1, 0);
+    afe_rst_n = 0;
+    rx_permit($realtime + 1.0e9);
+    tx_permit($realtime + 1.0e9);
+    map_paced = 0;
+    shorten_to = 0;
+    while (fft_model_symbols.size() > 0)
+      wait_cycles(1);
+    drain_outputs(40000);
+    wait_cycles(PASS_LIMIT_CYCLES);
+    fft_model = 0;
+    fft_model_last = -1;
+    if (fft_model_sent < 8)
+      fail($sformatf("%s: the FFT model sent only %0d symbols", name, fft_model_sent));
+    check_state_model("at the end");
+    check_slip_count();
+    check_displacement("at the end");
+    check_errors($sformatf("after %s", name));
+    note($sformatf("%s: %0d framed symbols, %0d passes, %0d tones checked, %0d receive samples checked, SLIP_COUNT %0d, D %0d, M %0d",
+                   name, last_symbol + 1, passes_run, eq_outputs, rx_checked, framer.slip_count, framer.displacement,
+                   rotation_count));
   endtask
 
   task automatic run_slips(bit adsl);
-    int cycles;
-    int worst;
-    int most_open;
-    int now_version;
-    int wrong;
-    int firsts [6];
-    int seconds [6];
-    int delays [6];
-    string name;
-    logic [31:0] value;
-    realtime idle_time;
+    string plan;
+    logic [31:0] state;
+    longint symbol;
     power_on(adsl);
-    load_rotation_initial(adsl);
-    load_feq(0, FEQ_TONES - 1);
-    load_echo(0, ECHO_TONES - 1);
 
-    // lone slip
-    slip_pair(1, 0, 0, 0, cycles, most_open);
-    worst = cycles;
-    if (most_open != 1)
-      fail($sformatf("lone slip: open_slips reached %0d", most_open));
-    rotate_current(1, adsl);
-    slip_count += 1;
-    note($sformatf("lone slip: %0d cycles", cycles));
+    // a delay that grows (VDSL2) or shrinks (ADSL2+) by about a third of a sample each short
+    // symbol; B of 1 realigns after every move
+    bus_write(REG_SLIP_BOUND, adsl ? 32'h0001_0020 : 32'h0008_0001);
+    framer.bound_value = adsl ? 32'h0001_0020 : 32'h0008_0001;
+    if (adsl)
+      start_slip_traffic(1, -32'sd3_900_000, 32'h2000_0000, 360);
+    else
+      start_slip_traffic(0, 32'sd2_000_000, 32'h2000_0000, 700);
 
-    // a second slip straight after the first (both bits of one write: +1 then -1), 100 and 2000
-    // cycles into the pass, of the same and the opposite sign; read back after each two
-    firsts = '{1, 1, 1, 1, -1, -1};
-    seconds = '{-1, 1, 1, -1, -1, 1};
-    delays = '{0, 0, 100, 100, 2000, 2000};
-    for (int i = 0; i < 6; i++) begin
-      if (i == 0)
-        name = "SLIP with both bits";
-      else
-        name = $sformatf("slips %0d, %0d at %0d cycles", firsts[i], seconds[i], delays[i]);
-      slip_pair(firsts[i], seconds[i], delays[i], i == 0, cycles, most_open);
-      if (cycles > worst)
-        worst = cycles;
-      if (i > 0 && most_open != 2)
-        fail($sformatf("%s: open_slips reached %0d, expected 2", name, most_open));
-      slip_count += firsts[i] + seconds[i];
-      note($sformatf("%s: %0d cycles", name, cycles));
-      if (i % 2 == 1) begin
-        read_coefficients(i == 5);
-        check_two_pairs(firsts[i - 1], seconds[i - 1], firsts[i], seconds[i], adsl,
-                        $sformatf("pairs %0d and %0d", i - 1, i));
-      end
+    // the third symbol's bins wait behind an eq_ready stall, the fifth's come one every four
+    // cycles, the seventh to ninth reach the tone path after later symbols' midpoints
+    symbol = last_framed.symbol + 2;
+    stall_framed = symbol + 2;
+    slow_framed = symbol + 4;
+    late_first = symbol + 6;
+    late_last = symbol + 8;
+    plan = "P.MSB.O.TPM.S.P..P.M...";
+    for (int i = 0; i < plan.len(); i++)
+      step_codes[symbol + i] = plan[i];
+    controller_on = 1;
+    wait_framed(symbol + 10, 0);
+    read_during_pass(adsl ? 300 : 1000);
+    wait_framed(symbol + plan.len(), 0);
+    if (code_matches < 2)
+      fail($sformatf("bench plan: %0d commanded steps met a pending natural step, expected 2", code_matches));
+
+    // five entries with the FFT held: the fifth finds the queue full
+    if (adsl) begin
+      symbol = last_framed.symbol + 2;
+      wait_framed(symbol - 1, 0);
+      fft_hold = 1;
+      for (int i = 0; i < 5; i++)
+        step_codes[symbol + i] = "P";
+      wait_framed(symbol + 5, 10);
+      bus_read(REG_STATE, state);
+      if (state[3:1] != QUEUE_DEPTH || !state[0])
+        fail($sformatf("STATE 0x%02h with the pass queue full, expected %0d queued and busy", state, QUEUE_DEPTH));
+      if (entries_dropped != 1)
+        fail($sformatf("bench plan: %0d entries dropped, expected 1", entries_dropped));
+      fft_hold = 0;
     end
-    for (int k = 0; k < ECHO_TONES; k++)
-      if (echo_readback[k] != echo_store[k]) begin
-        fail($sformatf("echo tone %0d reads 0x%08h after the passes, written 0x%08h", k, echo_readback[k], echo_store[k]));
-        break;
-      end
-    $display("FIGURE slip_cycles_%s %0d", adsl ? "adsl" : "vdsl", worst);
-    check_slip_count();
-
-    // An unstalled pass issues its last position about POSITIONS cycles after its slip, so a second
-    // slip written just under that many cycles later arrives while the pipeline drains. It gets a
-    // pass of its own, and every word takes the two turns separately.
-    if (!adsl) begin
-      now_version = current_version();
-      slip_pair(1, 1, POSITIONS - 4, 0, cycles, most_open);
-      slip_count += 2;
-      wrong = 0;
-      for (int k = FEQ_TONES - 64; k < FEQ_TONES; k++) begin
-        feq_store[now_version][k] = rotate(rotate(feq_store[now_version][k], 1, k, adsl), 1, k, adsl);
-        bus_read(FEQ_BASE + 16'(4 * k), value);
-        if (value != feq_store[now_version][k]) begin
-          wrong++;
-          if (wrong <= 3)
-            fail($sformatf("slip after the last position: FEQ tone %0d reads 0x%08h, expected 0x%08h from two passes",
-                           k, value, feq_store[now_version][k]));
-        end
-      end
-      if (most_open != 1)
-        fail($sformatf("bench plan: the second slip met an open one (open_slips reached %0d)", most_open));
-      note($sformatf("slip after the last position: %0d cycles", cycles));
-      check_slip_count();
-    end
-
-    // a fourth open slip is dropped
-    bus_write(REG_SLIP, 32'h3);
-    bus_write(REG_SLIP, 32'h3);
-    note_error(SLIP_OVERFLOW, last_accept_time, 1);
-    slip_count += 1;
-    poll_idle(idle_time, most_open);
-    if (most_open != 3)
-      fail($sformatf("four slips at once: open_slips reached %0d, expected 3", most_open));
-    check_slip_count();
-    read_errors(value);
-    if (value != (1 << SLIP_OVERFLOW))
-      fail($sformatf("ERRORS 0x%02h after a fourth open slip, expected slip_overflow alone", value));
-    read_errors(value);
+    finish_slip_traffic(adsl ? "ADSL2+ slips" : "VDSL2 slips");
+    if (pass_spans < 4)
+      fail($sformatf("only %0d single passes measured", pass_spans));
+    $display("FIGURE slip_cycles_%s %0d", adsl ? "adsl" : "vdsl", pass_worst);
   endtask
 
-  // slips while bins stream, at first bins and mid-burst, tone by tone (R11)
+  // the entry of a commanded step, with the FFT held so that its pass waits for a bin
+  task automatic held_entry(byte code);
+    longint symbol;
+    symbol = last_framed.symbol + 2;
+    step_codes[symbol] = code;
+    wait_framed(symbol - 1, 0);
+    fft_hold = 1;
+    wait_framed(symbol, framer.midpoint() + 8);
+    if (pass_queue.size() == 0)
+      fail("bench plan: no entry queued for the held pass");
+  endtask
+
+  // coefficient accesses against passes and M, with the stream running
   task automatic run_slip_stream();
-    int version;
-    int multiples [4];
-    int targets [4];
-    int expected_versions [8];
-    realtime idle_time;
-    int most_open;
+    longint symbol;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] word;
+    bus_result_t result;
+    int ticket;
+    int passes_before;
+    realtime released;
+    int tones [4];
     power_on(0);
-    fill_random_coefficients(32'h0000_5117);
-    load_feq(0, FEQ_TONES - 1);
-    write_control(0);
-    latency_check = 1;
-    inside_symbol_check = 1;
-    for (int r = 0; r < 8; r++)
-      push_symbol(0, 2047, 32'h0000_5200 + r, (r == 0) ? $realtime + core_cycles(10) : 0);
+    start_slip_traffic(0, 0, 32'h2000_0000, 700);
+    symbol = last_framed.symbol + 2;
+    step_codes[symbol] = "P";
+    step_codes[symbol + 2] = "P";
+    controller_on = 1;
+    wait_framed(symbol + 4, 0);
+    while (pass_queue.size() > 0)
+      wait_cycles(1);
+    wait_cycles(16);
 
-    // near the first bin of symbols 1 and 5, at tone 300 of symbol 3 and tone 1500 of symbol 6
-    multiples = '{1, -1, 1, 1};
-    targets = '{2048 - 6, 3 * 2048 + 300, 5 * 2048 - 1, 6 * 2048 + 1500};
+    // with M of 2 a full write, byte writes on both windows, and reads of each, all turned by M
+    if (rotation_count != 2)
+      fail($sformatf("bench plan: M is %0d, expected 2", rotation_count));
+    check_displacement("with M of 2");
+    tones = '{5, 101, 256, 1024};
     for (int i = 0; i < 4; i++) begin
-      wait_bins_accepted(targets[i]);
-      version = add_version(multiples[i], 0, $realtime, 1.0e30);
-      bus_write(REG_SLIP, slip_code(multiples[i]));
-      version_low_time[version] = last_accept_time;
-      version_high_time[version] = last_response_time;
-      slip_count += multiples[i];
+      word = random_word(32'h0000_5a5a, i, 20000);
+      write_coefficient(0, tones[i], word, (i == 2) ? 4'b0110 : 4'hF);
+      bus_expect(FEQ_BASE + 16'(4 * tones[i]), coefficient_read_value(0, tones[i]), 32'hFFFF_FFFF,
+                 $sformatf("FEQ tone %0d written with M of 2", tones[i]));
+      if (tones[i] < ECHO_TONES) begin
+        write_coefficient(1, tones[i], ~word, (i == 1) ? 4'b1001 : 4'hF);
+        bus_expect(ECHO_BASE + 16'(4 * tones[i]), coefficient_read_value(1, tones[i]), 32'hFFFF_FFFF,
+                   $sformatf("echo tone %0d written with M of 2", tones[i]));
+      end
     end
-    drain_outputs(20000);
-    poll_idle(idle_time, most_open);
-    inside_symbol_check = 0;
+    value = random_word(32'h0000_5a5b, 0, 20000);
+    write_coefficient(0, 7, value);
+    bus_read(FEQ_BASE + 16'(4 * 7), word);
+    if (word[31:16] - value[31:16] + 16'd1 > 16'd2 || word[15:0] - value[15:0] + 16'd1 > 16'd2)
+      fail($sformatf("FEQ tone 7 reads 0x%08h after a write of 0x%08h, more than one unit apart", word, value));
 
-    // symbols 1 and 5 may take either side; the others are fixed
-    expected_versions = '{0, -1, 1, 1, 2, -1, 3, 4};
-    for (int r = 0; r < 8; r++)
-      if (expected_versions[r] >= 0 && symbol_version(r) != expected_versions[r])
-        fail($sformatf("receive symbol %0d used the coefficients of slip copy %0d, expected %0d", r,
-                       symbol_version(r), expected_versions[r]));
-    note($sformatf("coefficient copies of symbols 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", symbol_version(0),
-                   symbol_version(1), symbol_version(2), symbol_version(3), symbol_version(4), symbol_version(5),
-                   symbol_version(6), symbol_version(7)));
-    check_slip_count();
-    check_errors("after the streamed slips");
+    // a read during a pass waits for it, and a write during a pass lands after it
+    held_entry("M");
+    fft_hold = 0;
+    read_during_pass(1000);
+    held_entry("P");
+    fft_hold = 0;
+    while (!(tone_path_between && gap_cycles >= 40))
+      wait_cycles(1);
+    passes_before = passes_run;
+    word = random_word(32'h0000_5a5c, 0, 20000);
+    ticket = issue_write(FEQ_BASE + 16'(4 * 1600), word);
+    await_write(ticket, result);
+    if (passes_run == passes_before)
+      wait_cycles(20);
+    if (passes_run == passes_before)
+      fail("FEQ write during a pass answered before the pass ended");
+    feq_store[current_version()][1600] = stored_from_write(0, feq_store[current_version()][1600], word, 4'hF,
+                                                           rotation_count, 1600, 0);
+    bus_expect(FEQ_BASE + 16'(4 * 1600), coefficient_read_value(0, 1600), 32'hFFFF_FFFF,
+               "FEQ tone 1600 written during a pass");
+
+    // a read in flight as the held bin arrives goes ahead of the pass
+    held_entry("P");
+    wait_cycles(200);
+    align_bus();
+    expected = coefficient_read_value(0, 1024);
+    ticket = issue_read(FEQ_BASE + 16'(4 * 1024));
+    wait_cycles(2);
+    released = $realtime;
+    fft_hold = 0;
+    await_read(ticket, result);
+    if (result.accept_time < released && result.data != expected)
+      fail($sformatf("FEQ tone 1024 read ahead of a pass returns 0x%08h, expected 0x%08h from before it",
+                     result.data, expected));
+
+    // a register-bus reset drops a read that waits for a pass, which is never answered after it
+    held_entry("M");
+    fft_hold = 0;
+    while (!(tone_path_between && gap_cycles >= 40))
+      wait_cycles(1);
+    ticket = issue_read(FEQ_BASE + 16'(4 * 6), ANY_RESPONSE);
+    repeat (20) @(posedge aclk);
+    #(3.3);
+    aresetn = 0;
+    await_read(ticket, result);
+    if (!result.dropped)
+      fail("FEQ read waiting for a pass was answered before the register-bus reset");
+    repeat (5) @(posedge aclk);
+    #(7.2);
+    aresetn = 1;
+    wait_cycles(PASS_LIMIT_CYCLES);
+    bus_expect(FEQ_BASE + 16'(4 * 6), coefficient_read_value(0, 6), 32'hFFFF_FFFF, "FEQ tone 6 after the dropped read");
+    finish_slip_traffic("passes against the bus");
   endtask
 
   // test_mode bypasses the reset synchronizers, so with scan_clk still the register-bus ready
@@ -3000,57 +3460,35 @@ module grenfell_cdr_tb;
       fail($sformatf("ERRORS 0x%02h after the register-bus reset alone", value));
     check_streams_locked("at the end");
 
-    // A commanded slip of -1 that meets an NCO borrow in its cycle waits one cycle, so both count.
-    // With rxs held the resampler stays full, so the NCO moves only at the four transfers let
-    // through, one per cycle with a borrow at every other one. The transfers are placed around
-    // the cycle in which the SLIP write reaches the register file, and the two starting phases
-    // put the borrows on either parity, so one of the two trials meets the command.
+    // a first bin two tags ahead and a bin with another tag inside a symbol are equalized all the
+    // same and set tag_error, which irq follows; the bins after them follow the new tags
     load_feq(2047, 2047);
+    load_feq(1, 1);
+    bus_write(REG_IRQ_ENABLE, 1 << TAG_ERROR);
     push_symbol(2047, 2047, 32'h0000_e400);
+    bin_queue[bin_queue.size() - 1].tag = (drive_tag + 3) % 8;
     drain_outputs();
-    rx_check = 0;
-    tx_check = 0;
-    u_converter.check_pattern = 0;
-    afe_rst_n = 0;
-    wait_cycles(30);
-    write_control(5);
-    release_converter();
-    wait_time(sample_periods(40));
-    u_converter.check_pattern = 1;
-    for (int trial = 0; trial < 2; trial++) begin
-      rxs_enable = 0;
-      wait_time(sample_periods(12));
-      bus_write(REG_NCO_NOMINAL, 32'h8000_0000);
-      phase = trial ? 64'shC000_0000 : 64'sh4000_0000;
-      bus_write(REG_NCO_PHASE, 32'(phase));
-      align_bus();
-      ticket = issue_write(REG_SLIP, 32'h2);
-      wait_cycles(2);
-      outputs = rx_outputs;
-      rxs_enable = 1;
-      wait_cycles(4);
-      rxs_enable = 0;
-      await_write(ticket, result);
-      wait_cycles(8);
-      transfers = rx_outputs - outputs;
-      bus_write(REG_NCO_NOMINAL, 0);
-      rxs_enable = 1;
-      borrows = 0;
-      for (int n = 0; n < transfers; n++) begin
-        nco_advance(phase, 32'h8000_0000, slip, mu);
-        borrows -= slip;
-      end
-      if (transfers != 4)
-        fail($sformatf("bench plan: %0d receive samples let through instead of 4", transfers));
-      slip_count -= 1 + borrows;
-      bus_read(REG_STATE, value);
-      if (int'(value[2:1]) != 1 + borrows)
-        fail($sformatf("SLIP during NCO borrows: open_slips reads %0d, expected %0d", value[2:1], 1 + borrows));
-      check_slip_count();
-      if (trial == 0)
-        poll_idle(idle_time, most_open);
-    end
+    wait_cycles(12);
+    if (irq !== 1)
+      fail("irq low with tag_error set and enabled");
     read_errors(value);
+    if (!value[TAG_ERROR])
+      fail("a first bin two tags ahead left tag_error clear");
+    push_symbol(0, 1, 32'h0000_e401);
+    bin_queue[bin_queue.size() - 1].tag = (drive_tag + 5) % 8;
+    push_symbol(0, 0, 32'h0000_e402);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    if (!value[TAG_ERROR])
+      fail("a bin with another tag inside a symbol left tag_error clear");
+    bus_write(REG_IRQ_ENABLE, 0);
+    push_symbol(2047, 2047, 32'h0000_e403);
+    drain_outputs();
+    wait_cycles(12);
+    read_errors(value);
+    if (value[TAG_ERROR])
+      fail("tag_error set by a bin that follows the tags");
   endtask
 
   // register map, coefficient access against a pass and a stream read, back-pressure, loop
@@ -3064,7 +3502,7 @@ module grenfell_cdr_tb;
 
     // decoding
     bus_expect(16'h0003, ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
-    unmapped = '{16'h0038, 16'h0100, 16'h3FFC, 16'h7800, 16'h7FFC, 16'h8000, 16'hC000, 16'hFFFC};
+    unmapped = '{16'h004C, 16'h0100, 16'h3FFC, 16'h7800, 16'h7FFC, 16'h8000, 16'hC000, 16'hFFFC};
     for (int i = 0; i < 8; i++) begin
       bus_read(unmapped[i], value, DECERR);
       bus_write(unmapped[i], 32'hFFFF_FFFF, DECERR);
@@ -3079,9 +3517,9 @@ module grenfell_cdr_tb;
     bus_expect(REG_CONTROL, 32'h7, 32'hFFFF_FFFF, "CONTROL after a write without byte 0");
     bus_write(REG_CONTROL, 32'h4);
     bus_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    bus_expect(REG_IRQ_ENABLE, 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    bus_expect(REG_IRQ_ENABLE, 32'hFF, 32'hFFFF_FFFF, "IRQ_ENABLE");
     bus_write(REG_IRQ_ENABLE, 0, OKAY, 4'b1110);
-    bus_expect(REG_IRQ_ENABLE, 32'h7F, 32'hFFFF_FFFF, "IRQ_ENABLE after a write without byte 0");
+    bus_expect(REG_IRQ_ENABLE, 32'hFF, 32'hFFFF_FFFF, "IRQ_ENABLE after a write without byte 0");
     bus_write(REG_IRQ_ENABLE, 0);
     bus_write(REG_PILOT, 32'hFFFF_FFFF);
     bus_expect(REG_PILOT, 32'h0003_07FF, 32'hFFFF_FFFF, "PILOT");
@@ -3110,6 +3548,23 @@ module grenfell_cdr_tb;
     bus_write(REG_REFERENCE, 32'h0000_0002, OKAY, 4'b1110);
     bus_expect(REG_REFERENCE, 32'h3, 32'hFFFF_FFFF, "REFERENCE after a write without byte 0");
     bus_write(REG_REFERENCE, 1);
+    bus_write(REG_EXTENSION, 32'hFFFF_FFFF);
+    bus_expect(REG_EXTENSION, 32'h03FF_03FF, 32'hFFFF_FFFF, "EXTENSION");
+    bus_write(REG_EXTENSION, 32'h0012_0034, OKAY, 4'b0011);
+    bus_expect(REG_EXTENSION, 32'h03FF_0034, 32'hFFFF_FFFF, "EXTENSION after a write of bytes 0 and 1");
+    bus_write(REG_EXTENSION, EXTENSION_RESET);
+    bus_write(REG_SLIP_BOUND, 32'hFFFF_FFFF);
+    bus_expect(REG_SLIP_BOUND, 32'h00FF_00FF, 32'hFFFF_FFFF, "SLIP_BOUND");
+    bus_write(REG_SLIP_BOUND, 32'h0005_0003, OKAY, 4'b0100);
+    bus_expect(REG_SLIP_BOUND, 32'h0005_00FF, 32'hFFFF_FFFF, "SLIP_BOUND after a write of byte 2");
+    bus_write(REG_SLIP_BOUND, SLIP_BOUND_RESET);
+    bus_write(REG_STEP_MARGIN, 32'hFFFF_FFFF);
+    bus_expect(REG_STEP_MARGIN, 32'h0000_FFFF, 32'hFFFF_FFFF, "STEP_MARGIN");
+    bus_write(REG_STEP_MARGIN, 32'h0000_1234, OKAY, 4'b0001);
+    bus_expect(REG_STEP_MARGIN, 32'h0000_FF34, 32'hFFFF_FFFF, "STEP_MARGIN after a write of byte 0");
+    bus_write(REG_STEP_MARGIN, STEP_MARGIN_RESET);
+    bus_write(REG_DISPLACEMENT, 32'hFFFF_FFFF);
+    bus_expect(REG_DISPLACEMENT, 0, 32'hFFFF_FFFF, "DISPLACEMENT after a write");
     bus_write(REG_ID, 0);
     bus_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
     bus_write(REG_SLIP_COUNT, 32'h55);
@@ -3188,7 +3643,7 @@ module grenfell_cdr_tb;
   function automatic logic [31:0] window_word(int window, int bank, int tone);
     case (window)
       0: return feq_store[current_version()][tone];
-      1: return echo_store[tone];
+      1: return echo_versions[current_version()][tone];
       default: return tx_words[bank * 512 + tone];
     endcase
   endfunction
@@ -3198,7 +3653,7 @@ module grenfell_cdr_tb;
       feq_store[current_version()][tone] = value;
       feq_known[tone] = 1;
     end else if (window == 1) begin
-      echo_store[tone] = value;
+      echo_versions[current_version()][tone] = value;
       echo_known[tone] = 1;
     end
   endfunction
@@ -3398,62 +3853,6 @@ module grenfell_cdr_tb;
     load_feq(1000, 1000);
     write_control(0);
 
-    // a coefficient read straight after SLIP waits for the pass and sees the turned word
-    bus_write(REG_SLIP, 32'h1);
-    rotate_current(1, 0);
-    slip_count += 1;
-    bus_expect(FEQ_BASE + 16'(4 * 5), feq_store[current_version()][5], 32'hFFFF_FFFF,
-               "FEQ tone 5 read right after SLIP");
-    if ((last_response_time - last_accept_time) / core_cycles(1) < 1000)
-      note("FEQ read after SLIP returned before the pass could have ended");
-    poll_idle(idle_time, most_open);
-
-    // a coefficient write straight after SLIP lands after the pass and is not turned
-    bus_write(REG_SLIP, 32'h2);
-    rotate_current(-1, 0);
-    slip_count -= 1;
-    word = 32'h1357_2468;
-    bus_write(FEQ_BASE + 16'(4 * 6), word);
-    feq_store[current_version()][6] = word;
-    poll_idle(idle_time, most_open);
-    bus_expect(FEQ_BASE + 16'(4 * 6), word, 32'hFFFF_FFFF, "FEQ tone 6 written right after SLIP");
-
-    // a coefficient read arriving with SLIP goes first and sees the word before the pass
-    value = feq_store[current_version()][7];
-    write_ticket = issue_write(REG_SLIP, 32'h1);
-    read_ticket = issue_read(FEQ_BASE + 16'(4 * 7));
-    await_write(write_ticket, write_result);
-    await_read(read_ticket, read_result);
-    if (read_result.data != value)
-      fail($sformatf("FEQ tone 7 read beside SLIP returns 0x%08h, expected 0x%08h from before the pass",
-                     read_result.data, value));
-    rotate_current(1, 0);
-    slip_count += 1;
-    poll_idle(idle_time, most_open);
-    for (int k = 0; k < 128; k++)
-      bus_expect(FEQ_BASE + 16'(4 * k), feq_store[current_version()][k], 32'hFFFF_FFFF, $sformatf("FEQ tone %0d", k));
-    bus_expect(FEQ_BASE + 16'(4 * 1000), feq_store[current_version()][1000], 32'hFFFF_FFFF, "FEQ tone 1000");
-    check_slip_count();
-
-    // a register-bus reset drops a coefficient read that waits for a pass, and the read is
-    // never answered after the release, when the pass ends
-    bus_write(REG_SLIP, 32'h1);
-    rotate_current(1, 0);
-    slip_count += 1;
-    read_ticket = issue_read(FEQ_BASE + 16'(4 * 9), ANY_RESPONSE);
-    repeat (20) @(posedge aclk);
-    #(3.3);
-    aresetn = 0;
-    await_read(read_ticket, read_result);
-    if (!read_result.dropped)
-      fail("FEQ read waiting for a pass was answered before the register-bus reset");
-    repeat (5) @(posedge aclk);
-    #(7.2);
-    aresetn = 1;
-    wait_cycles(SLIP_LIMIT_CYCLES);
-    poll_idle(idle_time, most_open);
-    bus_expect(FEQ_BASE + 16'(4 * 9), feq_store[current_version()][9], 32'hFFFF_FFFF, "FEQ tone 9 after the dropped read");
-    check_slip_count();
     check_reference_reads();
     check_bus_reset_sweep();
 
@@ -3588,14 +3987,16 @@ module grenfell_cdr_tb;
     fifo_episode(1, 30);
     fifo_episode(0, 30);
 
-    // moving mu with carries and then borrows; each slip starts a pass
+    // a delay that moves by about four samples a symbol, with carries and then borrows, holds its
+    // integer part at +1 and -2 and steps at the midpoints it meets
     tx_check = 0;
+    frame_check = 1;
     for (int direction = 0; direction < 2; direction++) begin
       u_converter.check_pattern = 0;
       afe_rst_n = 0;
       rx_permit($realtime + 1.0e9);
       wait_cycles(30);
-      slips_before = nco_slips;
+      slips_before = framer.wraps;
       if (direction == 0)
         write_nco(32'h0100_0000, 32'hF000_0000);
       else
@@ -3603,28 +4004,42 @@ module grenfell_cdr_tb;
       release_converter();
       rx_permit_until = $realtime + sample_periods(RESYNC_SAMPLES);
       wait_time(sample_periods(400));
-      if (nco_slips == slips_before)
-        fail("bench plan: no NCO slip");
+      if (framer.wraps == slips_before)
+        fail("bench plan: no NCO wrap");
       check_streams_locked("with a moving mu");
       u_converter.check_pattern = 1;
     end
     note($sformatf("%0d receive samples checked", rx_checked));
 
-    // stop the converter half way between borrows, so that every slip has reached the bench
-    while (nco_phase < 64'sh4000_0000 || nco_phase > 64'sh8000_0000)
-      wait_cycles(1);
+    // the entries of the steps wait for bins that never come
     u_converter.check_pattern = 0;
     afe_rst_n = 0;
     rx_check = 0;
     wait_cycles(100);
-    begin
-      realtime idle_time;
-      int most_open;
-      poll_idle(idle_time, most_open);
-    end
+    check_state_model("with the converter stopped");
     check_slip_count();
+    check_displacement("with the converter stopped");
     check_errors("at the end");
   endtask
+
+  // a mode change restarts the framer, the tags, the queue, D and M and the transmit numbering
+  function automatic void mode_restart(bit adsl, realtime acknowledged);
+    framer_restart_pending = 1;
+    framer_restart_after = acknowledged;
+    framer.adsl = adsl;
+    rx_restart_index = rx_symbols.size();
+    tx_base = tx_symbols.size() + ((map_tone != 0) ? 1 : 0);
+    if (rx_symbols.size() > 0 && !rx_symbols[rx_symbols.size() - 1].ended) begin
+      rx_symbols[rx_symbols.size() - 1].ended = 1;
+      rx_symbols[rx_symbols.size() - 1].end_time = acknowledged;
+    end
+    previous_tone = -1;
+    tone_path_between = 1;
+    gap_cycles = 0;
+    pass_queue.delete();
+    rotation_count = 0;
+    drive_restart = !fft_valid;
+  endfunction
 
   // mode change under traffic with the mode_ack protocol
   task automatic switch_mode(bit adsl);
@@ -3667,6 +4082,7 @@ module grenfell_cdr_tb;
       return;
     end
     acknowledged = mode_ack_change_time;
+    mode_restart(adsl, acknowledged);
     if (acknowledged - all_low < 4 * old_period - 0.5)
       fail($sformatf("stream outputs low only %0.1f old-clock cycles before mode_ack changed",
                      (acknowledged - all_low) / old_period));
@@ -3772,6 +4188,8 @@ module grenfell_cdr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", stimulus_seed))
       stimulus_seed = 1;
+    if (!$value$plusargs("fault=%s", bench_fault))
+      bench_fault = "";
     u_converter.seed = stimulus_seed;
     for (int k = 0; k < FEQ_TONES; k++)
       feq_known[k] = 0;
@@ -3781,7 +4199,8 @@ module grenfell_cdr_tb;
     check_vectors();
     case (test_name)
       "slip_vdsl": watchdog_ns = 5.0e6;
-      "slip_adsl": watchdog_ns = 1.0e7;
+      "slip_adsl": watchdog_ns = 8.0e6;
+      "slip_stream": watchdog_ns = 4.0e6;
       default: watchdog_ns = 2.5e6;
     endcase
     case (test_name)

@@ -22,6 +22,11 @@ package grenfell_cdr_tb_pkg;
   localparam logic [15:0] REG_LOOP_INTEGRAL = 16'h002C;
   localparam logic [15:0] REG_SLIP_COUNT = 16'h0030;
   localparam logic [15:0] REG_REFERENCE = 16'h0034;
+  localparam logic [15:0] REG_EXTENSION = 16'h0038;
+  localparam logic [15:0] REG_SLIP_BOUND = 16'h003C;
+  localparam logic [15:0] REG_FRAME_SHIFT = 16'h0040;
+  localparam logic [15:0] REG_DISPLACEMENT = 16'h0044;
+  localparam logic [15:0] REG_STEP_MARGIN = 16'h0048;
   localparam logic [15:0] FEQ_BASE = 16'h4000;
   localparam logic [15:0] ECHO_BASE = 16'h6000;
   localparam logic [15:0] REFERENCE0_BASE = 16'h6800;
@@ -40,6 +45,16 @@ package grenfell_cdr_tb_pkg;
   localparam int REF_LATE = 4;
   localparam int REF_OVERWRITTEN = 5;
   localparam int SLIP_OVERFLOW = 6;
+  localparam int TAG_ERROR = 7;
+  localparam int ERROR_BITS = 8;
+
+  // framing
+  localparam int VDSL_SYMBOL = 4416;
+  localparam int ADSL_SYMBOL = 1104;
+  localparam int EXTENSION_RESET = 32'h0050_0140;
+  localparam int SLIP_BOUND_RESET = 32'h0008_0020;
+  localparam int STEP_MARGIN_RESET = 32'h0000_199A;
+  localparam int QUEUE_DEPTH = 4;
 
   localparam int CORDIC_ATAN [20] = '{8388608, 4952084, 2616545, 1328199, 666677, 333664, 166872,
                                       83441, 41721, 20861, 10430, 5215, 2608, 1304, 652, 326, 163,
@@ -258,6 +273,31 @@ package grenfell_cdr_tb_pkg;
     return turn(word, longint'(twiddle_cos[angle]), -longint'(twiddle_sin[angle]));
   endfunction
 
+  // echo words follow the window, so they take the conjugate twiddle of the same angle
+  function automatic logic [31:0] rotate_echo(logic [31:0] word, int multiple, int tone, bit adsl);
+    int angle;
+    angle = rotation_angle(multiple, tone, adsl);
+    return turn(word, longint'(twiddle_cos[angle]), longint'(twiddle_sin[angle]));
+  endfunction
+
+  function automatic logic [31:0] rotate_word(bit echo, logic [31:0] word, int multiple, int tone, bit adsl);
+    return echo ? rotate_echo(word, multiple, tone, adsl) : rotate(word, multiple, tone, adsl);
+  endfunction
+
+  // register-bus coefficient access with the rotation count M
+  function automatic logic [31:0] stored_from_write(bit echo, logic [31:0] stored, logic [31:0] data,
+                                                    logic [3:0] strobe, int count, int tone, bit adsl);
+    logic [31:0] trained;
+    if (strobe == 4'hF)
+      return rotate_word(echo, data, count, tone, adsl);
+    trained = rotate_word(echo, stored, 4096 - count, tone, adsl);
+    return rotate_word(echo, merge_bytes(trained, data, strobe), count, tone, adsl);
+  endfunction
+
+  function automatic logic [31:0] read_from_stored(bit echo, logic [31:0] stored, int count, int tone, bit adsl);
+    return rotate_word(echo, stored, 4096 - count, tone, adsl);
+  endfunction
+
   // resamplers
   function automatic void farrow_setup(int taps);
     real polynomial [MAX_TAPS + 1];
@@ -327,5 +367,235 @@ package grenfell_cdr_tb_pkg;
     /*verilator no_inline_task*/
     return random_in(stimulus_key(seed ^ 32'h5a5a_0001, index), -24000, 24000);
   endfunction
+
+  // receive framer: NCO with its integer part, steps at the extension midpoint, commanded steps,
+  // realignment and frame shifts, one call per receive sample taken from the FIFO
+  typedef struct {
+    int mu;
+    int consumed;
+    int index;
+    int tag;
+    longint symbol;
+    bit first;
+    bit last;
+    int displacement;
+  } framed_sample_t;
+
+  typedef struct {
+    int tag;
+    longint symbol;
+    int multiple;
+    int step;
+    int commanded;
+    bit realigned;
+    bit dropped;
+  } pass_entry_t;
+
+  class receive_framer;
+    bit adsl;
+    int extension_value;
+    int bound_value;
+    int margin;
+    longint phase;
+    int whole;
+    int increment;
+    int index;
+    int length;
+    int next_length;
+    int extension;
+    int tag;
+    longint symbol;
+    bit midpoint_done;
+    int dropping;
+    int displacement;
+    bit realign;
+    int pending;
+    int commanded;
+    int slip_count;
+    int unsent;
+    int wraps;
+    pass_entry_t entries [$];
+    framed_sample_t outputs [$];
+
+    function new(bit mode_adsl);
+      adsl = mode_adsl;
+      extension_value = EXTENSION_RESET;
+      bound_value = SLIP_BOUND_RESET;
+      margin = STEP_MARGIN_RESET;
+      phase = 0;
+      increment = 0;
+      slip_count = 0;
+      restart(mode_adsl);
+    endfunction
+
+    function int symbol_samples();
+      return adsl ? ADSL_SYMBOL : VDSL_SYMBOL;
+    endfunction
+
+    function int mode_extension();
+      return adsl ? (extension_value >> 16) & 10'h3FF : extension_value & 10'h3FF;
+    endfunction
+
+    function int mode_bound();
+      int value;
+      value = adsl ? (bound_value >> 16) & 8'hFF : bound_value & 8'hFF;
+      return (value == 0) ? 1 : value;
+    endfunction
+
+    function int midpoint();
+      return extension / 2;
+    endfunction
+
+    // core reset or mode change; the phase itself is kept
+    function void restart(bit mode_adsl);
+      adsl = mode_adsl;
+      whole = 0;
+      index = 0;
+      length = symbol_samples();
+      next_length = symbol_samples();
+      extension = mode_extension();
+      tag = 0;
+      symbol = 0;
+      midpoint_done = 0;
+      dropping = 0;
+      displacement = 0;
+      realign = 0;
+      pending = 0;
+      commanded = 0;
+      unsent = 0;
+      outputs.delete();
+    endfunction
+
+    function void write_phase(longint value);
+      phase = value & 64'hFFFF_FFFF;
+      whole = 0;
+    endfunction
+
+    function void command(logic [1:0] bits);
+      commanded += int'(bits[0]);
+      if (commanded > 1)
+        commanded = 1;
+      commanded -= int'(bits[1]);
+      if (commanded < -1)
+        commanded = -1;
+    endfunction
+
+    // shift F against the samples of the symbol in progress sent so far
+    function void frame_shift(int shift);
+      int sent;
+      if (shift >= symbol_samples() || shift <= -symbol_samples())
+        return;
+      sent = index;
+      if (length + shift > sent)
+        length = length + shift;
+      else
+        next_length = symbol_samples() + shift;
+      displacement = 0;
+      realign = 0;
+    endfunction
+
+    function int current_mu();
+      return whole * 65536 + int'(phase >> 16);
+    endfunction
+
+    function void emit(int consumed);
+      framed_sample_t sample;
+      sample.mu = current_mu();
+      sample.consumed = consumed;
+      sample.index = index;
+      sample.tag = tag;
+      sample.symbol = symbol;
+      sample.first = (index == 0);
+      sample.last = (index + 1 >= length);
+      sample.displacement = displacement;
+      outputs.push_back(sample);
+      index++;
+      if (index >= length) begin
+        index = 0;
+        tag = (tag + 1) % 8;
+        symbol++;
+        length = next_length;
+        next_length = symbol_samples();
+        extension = mode_extension();
+        midpoint_done = 0;
+      end
+    endfunction
+
+    // one receive sample: NCO advance, the midpoint's moves, the step test, then its outputs
+    function void take_sample();
+      longint total;
+      int s;
+      int c;
+      int q;
+      int multiple;
+      int repeats;
+      bit skip;
+      pass_entry_t entry;
+      total = phase + longint'(increment);
+      if (total >= 64'sd4294967296) begin
+        wraps++;
+        if (whole < 1)
+          whole++;
+      end else if (total < 0) begin
+        wraps--;
+        if (whole > -2)
+          whole--;
+      end
+      phase = total & 64'h0000_0000_FFFF_FFFF;
+      unsent++;
+      repeats = 0;
+      skip = 0;
+      if (dropping > 0) begin
+        dropping--;
+        skip = 1;
+      end else if (!midpoint_done && index == midpoint()) begin
+        midpoint_done = 1;
+        s = pending;
+        c = commanded;
+        whole -= s;
+        q = realign ? -(displacement + s) : c;
+        multiple = s + q;
+        displacement += multiple;
+        slip_count += s + c;
+        pending = 0;
+        commanded = 0;
+        if (multiple != 0) begin
+          entry.tag = tag;
+          entry.symbol = symbol;
+          entry.multiple = multiple;
+          entry.step = s;
+          entry.commanded = c;
+          entry.realigned = realign;
+          entry.dropped = 0;
+          entries.push_back(entry);
+        end
+        realign = (displacement >= mode_bound() || displacement <= -mode_bound());
+        if (q > 0) begin
+          dropping = q - 1;
+          skip = 1;
+        end else
+          repeats = -q;
+      end
+      if (pending == 0) begin
+        if (current_mu() >= 65536 + margin)
+          pending = 1;
+        else if (current_mu() < -margin)
+          pending = -1;
+      end
+      if (skip)
+        return;
+      emit(unsent);
+      unsent = 0;
+      for (int r = 0; r < repeats; r++)
+        emit(0);
+    endfunction
+
+    // the next framed sample, taking receive samples as needed
+    function framed_sample_t next_output();
+      while (outputs.size() == 0)
+        take_sample();
+      return outputs.pop_front();
+    endfunction
+  endclass
 
 endpackage
