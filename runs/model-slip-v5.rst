@@ -1,0 +1,51 @@
+Model run: offsets near zero with the delay at the wrap (V5)
+============================================================
+
+Command ``python3 -m model slip-v5`` at commit 1466df7 (model only). One second
+of line time at 0 and ±0.001 ppm in each mode, with the NCO phase started at 0,
+where the delay sits on the wrap. The loop is closed on a pilot with white
+noise on the converter samples (standard deviation 800 in VDSL2 and 400 in
+ADSL2+, which gives the equalized pilot a jitter of about 1.3 degrees), and the
+framer, passes and 4-tap resampler run bit for bit. h = 0.1 is the design,
+h = 0 the control, and two more runs put four times the noise on h = 0.1.
+
+Result
+------
+
+====== ======= ===== ===== ====== ======== ======== ======== ======== ========= ========
+Mode   ppm     h     noise passes passes/s mu low   mu high  pilot sd drift dB  drift deg
+====== ======= ===== ===== ====== ======== ======== ======== ======== ========= ========
+vdsl   0       0.1   800   0      0        -0.034   0.025    1.331    0         0
+vdsl   0       0     800   484    484      -0.012   1.008    1.331    0.0049    0.112
+vdsl   +0.001  0.1   800   0      0        -0.044   0.024    1.331    0         0
+vdsl   +0.001  0     800   265    265      -0.009   1.008    1.331    0.0046    0.115
+vdsl   -0.001  0.1   800   0      0        -0.028   0.038    1.331    0         0
+vdsl   -0.001  0     800   264    264      -0.007   1.009    1.331    0.0049    0.112
+adsl   0       0.1   400   0      0        -0.056   0.071    1.385    0         0
+adsl   0       0     400   502    502      -0.016   1.015    1.385    0.0042    0.021
+adsl   +0.001  0.1   400   0      0        -0.058   0.067    1.385    0         0
+adsl   +0.001  0     400   494    494      -0.019   1.017    1.386    0.0042    0.021
+adsl   -0.001  0.1   400   0      0        -0.053   0.075    1.385    0         0
+adsl   -0.001  0     400   496    496      -0.015   1.016    1.385    0.0042    0.021
+vdsl   0       0.1   3200  1      1        -0.106   1.092    5.335    0.0010    0.008
+adsl   0       0.1   1600  58     58       -0.151   1.138    5.564    0.0042    0.021
+====== ======= ===== ===== ====== ======== ======== ======== ======== ========= ========
+
+'pilot sd' is the standard deviation of the equalized pilot phase in degrees,
+'drift' the worst FEQ word of the mode's tones against its trained word turned
+by M at the end.
+
+Without a margin the jitter carries the delay across the wrap and back, and a
+pass follows at a few hundred a second, alternately +1 and -1. With h = 0.1
+the delay's peak-to-peak excursion (0.08 in VDSL2, 0.13 in ADSL2+) stays inside
+the margin and no pass runs at all. A pilot four times as noisy (5.3 to 5.6
+degrees) reaches the margin at 1 pass a second in VDSL2 and 58 in ADSL2+, still
+below the 883 and 221 steps a second of 50 ppm. Alternating passes undo each
+other's rounding, so the coefficients move by 0.005 dB at most after 500 of
+them.
+
+Not checked
+-----------
+
+Pilot noise other than white noise on the converter samples, loop gains other
+than kp 5, ki 0 (VDSL2) and kp 8, ki 2 (ADSL2+), runs longer than one second.
