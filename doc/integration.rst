@@ -84,14 +84,17 @@ cycles, and one that meets a stream stopped inside a symbol waits for it.
 Coefficient drift
 -----------------
 
-Coefficients are turned in place on every slip, and each pass rounds the
-16-bit coefficient words. The reference model's drift run (``python3 -m model
-drift``, recorded in runs/) gives the worst magnitude error of 0.1 dB after 366
-passes of one sign in VDSL2 and after 429 in ADSL2+. At 50 ppm, which is 883
-slips a second in VDSL2 and 221 in ADSL2+, software must reload the FEQ
-coefficients at least every 0.41 s in VDSL2 and every 1.9 s in ADSL2+. These
-figures come from the model, not from the design's timing, and are not
-estimates of silicon.
+Coefficients are turned in place at every pass, and each pass rounds the
+16-bit words. At 50 ppm a pass follows every step and every realignment, 911
+a second in VDSL2 and 248 in ADSL2+ at the reset bounds. The reference model's
+drift run in that pattern (``python3 -m model slip-drift``, record
+``model-slip-drift``) finds the first word 0.1 dB off after 92 passes in VDSL2
+and after 82 in ADSL2+, so software must reload the FEQ and echo coefficients
+at least every 0.10 s in VDSL2 and every 0.33 s in ADSL2+. The interval grows
+in proportion as the offset falls, and near zero offset no pass runs at all.
+A reload writes the trained words, which the block turns by M on their way
+in. These figures come from the model, not from the design's timing, and are
+not estimates of silicon.
 
 Converter interface
 -------------------

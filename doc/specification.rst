@@ -209,13 +209,21 @@ The step margin h keeps a loop whose offset passes near zero from stepping at
 almost every symbol. Such a loop holds the delay near a whole sample, where
 its jitter would cross the wrap back and forth. After a step of +1 the delay is
 at least h, and a step of -1 needs it below -h, so a pair of opposite steps
-needs a swing of 2h, 0.2 sample at the reset value of 0.1.
+needs a swing of 2h, 0.2 sample at the reset value of 0.1. With a pilot
+jitter of 1.3 degrees the model's loop moves the delay by at most 0.08 sample
+peak to peak in VDSL2 and 0.13 in ADSL2+ near zero offset, and no pass runs in
+a second at 0 or ±0.001 ppm, against 264 to 502 passes a second without the
+margin (record ``model-slip-v5``).
 
 Until the step the delay runs outside [0, 1) by up to h, plus the drift of the
 symbol that passes before the next midpoint (0.22 sample in VDSL2, 0.06 in
-ADSL2+), plus the jitter, so about -0.35 to 1.35 sample in VDSL2. The receive
-resampler is specified for -0.5 to 1.5 sample. Its 18-bit delay reaches -2 to
-2, and the Horner multipliers take an 18-bit signed operand.
+ADSL2+), plus the jitter. The model saw -0.321 to 1.321 sample in VDSL2 and
+-0.155 to 1.155 in ADSL2+ over 400 steps (record ``model-slip-s1``). The
+receive resampler is specified for -0.5 to 1.5 sample. Its 18-bit delay
+reaches -2 to 2, and the Horner multipliers take an 18-bit signed operand. At
+the ends of the range the 4-tap resampler's error is 4.3 dB above its error at
+mid-sample, -37 dB up to tone N/8 and -15 dB up to N/4 (record
+``model-slip-range``).
 
 Each step moves the window by one sample against the office's symbol, and the
 displacement D counts the moves. The window must keep the channel's spread
@@ -229,7 +237,9 @@ together with any step there, so that symbol's window returns to its trained
 place and every symbol keeps its S samples. The framer makes at most B + 2
 drops or repeats from the midpoint on, so B must not exceed ``ceil(L/2) - 3``
 (157 and 37 at the reset extensions). At 50 ppm a realignment comes every B
-steps, 27.6 times a second in both modes.
+steps, 27.6 times a second in both modes. Over 400 steps at ±50 ppm the
+model keeps every window within B of its trained place, at the reset bounds
+and at B = 4 (record ``model-slip-s1``).
 
 ========================================= =============== ===============
 At 50 ppm                                 VDSL2           ADSL2+
@@ -286,8 +296,13 @@ and a bus access and a pass wait for each other.
 Coefficients are turned in place, so the twiddle's magnitude error and the
 rounding of every write-back compound over passes. 16-bit twiddles would move
 the magnitude by about 10 dB a minute at 50 ppm. Twiddles therefore carry 20
-bits, and the integration notes state the longest interval between coefficient
-reloads that keeps the drift under 0.1 dB.
+bits. The write-back rounds half up. The model finds no bias in it, and round
+half to even changes only ties, about one product in 100,000. What limits the
+words is the realignment, which brings a word that a pass turns by a small
+angle back over the same lattice points in every cycle, so that its rounding
+errors add up (record ``model-slip-drift``). The integration notes state the
+longest interval between coefficient reloads that keeps the drift under
+0.1 dB.
 
 Memories
 --------
