@@ -1,25 +1,48 @@
 module farrow
   import farrow_coefficients_pkg::*;
 #(
-  parameter int TAPS = 6
+  parameter int TAPS = 6,
+  parameter bit SIGNED_MU = 1'b0,
+  parameter bit FRAMED = 1'b0,
+  parameter int REPEAT_WIDTH = 9,
+  localparam int MU_WIDTH = SIGNED_MU ? 18 : 16
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        stream_hold,
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [15:0] in_data,
-  input  logic [15:0] in_mu,
-  output logic        out_valid,
-  input  logic        out_ready,
-  output logic [15:0] out_data
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    stream_hold,
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [15:0]             in_data,
+  input  logic [MU_WIDTH-1:0]     in_mu,
+  input  logic                    in_shift,
+  input  logic                    in_emit,
+
+  // framing marks of the sample, used with FRAMED
+  input  logic                    in_first,
+  input  logic [2:0]              in_tag,
+  input  logic                    in_drop,
+  input  logic                    in_repeat,
+  input  logic [REPEAT_WIDTH-1:0] repeat_count,
+  input  logic                    restart,
+  output logic [3:0]              occupancy,
+
+  output logic                    out_valid,
+  input  logic                    out_ready,
+  output logic [15:0]             out_data,
+  output logic                    out_first,
+  output logic [2:0]              out_tag
 );
 
   // sub-filter terms are the nonzero signed digits of each coefficient
   localparam int DIGITS = FARROW_COEFFICIENT_WIDTH[TAPS] + 1;
   localparam int SUM_GROUP = 8;
   localparam int ROUND_V = 2 ** 13;
-  localparam int ROWS = 10;
+  // radix-4 digits of mu, then for an unsigned mu the weight of its top bit, then
+  // the sub-filter value with the digits' negation ones, and for a signed mu the
+  // negation one of its top digit
+  localparam int BOOTH_ROWS = MU_WIDTH / 2;
+  localparam int ROWS = BOOTH_ROWS + 2;
+  localparam int VALUE_ROW = SIGNED_MU ? BOOTH_ROWS : BOOTH_ROWS + 1;
 
   // sample accepted at edge 0, last carry-save register at edge 2*TAPS-1
   localparam int LATENCY = 2 * TAPS;
@@ -253,14 +276,22 @@ module farrow
     return signed_width(v_bound(m, 1'b0), v_bound(m, 1'b1));
   endfunction
 
+  // a signed mu reaches -2, so each step can double the accumulator
   function automatic int a_width(int m);
     longint positive;
     longint negative;
+    longint larger;
     positive = 0;
     negative = 0;
-    for (int index = m; index < TAPS; index++) begin
-      positive += v_bound(index, 1'b0);
-      negative += v_bound(index, 1'b1);
+    for (int index = TAPS - 1; index >= m; index--) begin
+      if (SIGNED_MU && index < TAPS - 1) begin
+        larger = positive > negative ? positive : negative;
+        positive = 2 * larger + 1 + v_bound(index, 1'b0);
+        negative = 2 * larger + 1 + v_bound(index, 1'b1);
+      end else begin
+        positive += v_bound(index, 1'b0);
+        negative += v_bound(index, 1'b1);
+      end
     end
     return signed_width(positive, negative);
   endfunction
@@ -290,11 +321,16 @@ module farrow
     logic [63:0] majority;
     int count;
     int place;
-    for (int row = 0; row < 8; row++) begin
+    for (int row = 0; row < BOOTH_ROWS; row++) begin
       mask[row] = ((64'd1 << (in_width + 1)) - 64'd1) << (2 * row);
     end
-    mask[8] = ((64'd1 << in_width) - 64'd1) << 16;
-    mask[9] = (((64'd1 << width) - 64'd1) & ~64'hffff) | 64'h5555;
+    if (SIGNED_MU) begin
+      mask[VALUE_ROW] = (((64'd1 << width) - 64'd1) & ~64'hffff) | 64'h5555;
+      mask[VALUE_ROW + 1] = 64'h10000;
+    end else begin
+      mask[BOOTH_ROWS] = ((64'd1 << in_width) - 64'd1) << 16;
+      mask[VALUE_ROW] = (((64'd1 << width) - 64'd1) & ~64'hffff) | 64'h5555;
+    end
     count = ROWS;
     while (count > 3) begin
       for (int group = 0; group < count / 3; group++) begin
@@ -321,15 +357,18 @@ module farrow
   localparam int LEVELS = level_count();
 
   logic               accept;
+  logic               emit;
   logic               push;
   logic signed [15:0] push_data;
-  logic               pop;
 
   logic signed [15:0] history_q [TAPS];
-  logic        [15:0] mu_q [LATENCY - 1];
+  logic [MU_WIDTH-1:0] mu_q [LATENCY - 1];
   logic [LATENCY-1:0] valid_q;
 
+  // a sample may enter the history without an output, and an output may be
+  // made again from the same history
   assign accept = in_valid && in_ready;
+  assign emit = accept && in_emit;
 
   // input history
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,7 +376,7 @@ module farrow
       for (int k = 0; k < TAPS; k++) begin
         history_q[k] <= '0;
       end
-    end else if (accept) begin
+    end else if (accept && in_shift) begin
       history_q[0] <= in_data;
       for (int k = 1; k < TAPS; k++) begin
         history_q[k] <= history_q[k - 1];
@@ -356,7 +395,7 @@ module farrow
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[LATENCY-2:0], accept};
+      valid_q <= {valid_q[LATENCY-2:0], emit};
     end
   end
 
@@ -442,11 +481,12 @@ module farrow
     localparam int AW = a_width(M);
     localparam int W = AW + 16;
     localparam int CL = carry_low(IW, W);
-    localparam longint K_VALUE = 64'sd32768 - (64'sd1 <<< (IW + 15)) - ((64'sd1 <<< IW) * 64'sd21845);
+    localparam longint K_VALUE = SIGNED_MU ? 64'sd32768 - ((64'sd1 <<< IW) * 64'sd87381)
+                                           : 64'sd32768 - (64'sd1 <<< (IW + 15)) - ((64'sd1 <<< IW) * 64'sd21845);
     localparam logic [W-1:0] K = W'(K_VALUE);
 
     logic signed [IW-1:0] a_in;
-    logic        [15:0]   mu;
+    logic [MU_WIDTH-1:0]  mu;
     logic        [W-1:0]  sum_d;
     logic        [W-CL-1:0] carry_d;
     logic        [W-1:0]  sum_q;
@@ -469,7 +509,7 @@ module farrow
         logic [15:0] negative_bits;
 
         // radix-4 digits of mu, sign bits flipped and their extension folded into K
-        for (genvar digit = 0; digit < 8; digit++) begin : g_booth
+        for (genvar digit = 0; digit < BOOTH_ROWS; digit++) begin : g_booth
           logic        high;
           logic        middle;
           logic        low;
@@ -489,12 +529,18 @@ module farrow
           assign magnitude = ({(IW + 1){one}} & {a_in[IW-1], a_in}) | ({(IW + 1){two}} & {a_in, 1'b0});
           assign bits = magnitude ^ {(IW + 1){high}};
           assign row[digit] = W'({~bits[IW], bits[IW-1:0]}) << (2 * digit);
-          assign negative_bits[2 * digit] = high;
-          assign negative_bits[2 * digit + 1] = 1'b0;
+          if (digit < 8) begin : g_negative
+            assign negative_bits[2 * digit] = high;
+            assign negative_bits[2 * digit + 1] = 1'b0;
+          end
         end
 
-        assign row[8] = W'({~(mu[15] & a_in[IW-1]), {(IW - 1){mu[15]}} & a_in[IW-2:0]}) << 16;
-        assign row[9] = (W'(g_subfilter[M].v_q[2 * j]) << 16) | W'(negative_bits);
+        if (SIGNED_MU) begin : g_signed
+          assign row[BOOTH_ROWS + 1] = W'(mu[MU_WIDTH-1]) << 16;
+        end else begin : g_unsigned
+          assign row[BOOTH_ROWS] = W'({~(mu[15] & a_in[IW-1]), {(IW - 1){mu[15]}} & a_in[IW-2:0]}) << 16;
+        end
+        assign row[VALUE_ROW] = (W'(g_subfilter[M].v_q[2 * j]) << 16) | W'(negative_bits);
       end else begin : g_reduce
         localparam int IN = row_count(level - 1);
         for (genvar group = 0; group < IN / 3; group++) begin : g_adder
@@ -552,27 +598,107 @@ module farrow
 
   assign push = valid_q[LATENCY-1];
 
-  // output buffer, credits counted from acceptance
-  logic        [15:0]            storage_q [STORE_DEPTH];
-  logic        [POINTER_WIDTH-1:0] write_pointer_q;
-  logic        [POINTER_WIDTH-1:0] read_pointer_q;
-  logic        [COUNT_WIDTH-1:0] stored_q;
-  logic        [COUNT_WIDTH-1:0] occupancy_q;
-  logic        [COUNT_WIDTH-1:0] occupancy_next;
+  // framing marks travel beside the valid bits; a restart clears every mark in
+  // flight, so that the oldest sample in flight becomes the first of a symbol
+  localparam int ENTRY_WIDTH = FRAMED ? 21 : 16;
+  localparam logic [ENTRY_WIDTH-1:0] DATA_MASK = ENTRY_WIDTH'(17'h0ffff);
+  localparam int FIRST_BIT = 19;
+  localparam int REPEAT_BIT = 20;
+
+  logic                   push_drop;
+  logic                   push_keep;
+  logic [ENTRY_WIDTH-1:0] push_entry;
+  logic                   repeat_more;
+  logic [ENTRY_WIDTH-1:0] first_mark;
+
+  if (FRAMED) begin : g_marks
+    logic [5:0] marks_q [LATENCY];
+
+    always_ff @(posedge clk) begin
+      if (restart) begin
+        for (int stage = 0; stage < LATENCY; stage++) begin
+          marks_q[stage] <= '0;
+        end
+      end else begin
+        marks_q[0] <= {in_drop, in_repeat, in_first, in_tag};
+        for (int stage = 1; stage < LATENCY; stage++) begin
+          marks_q[stage] <= marks_q[stage - 1];
+        end
+      end
+    end
+
+    assign push_drop = push && marks_q[LATENCY-1][5];
+    assign push_entry = ENTRY_WIDTH'({marks_q[LATENCY-1][4:0], push_data});
+  end else begin : g_plain
+    logic unused_marks;
+    assign unused_marks = ^{in_drop, in_repeat, in_first, in_tag, restart};
+    assign push_drop = 1'b0;
+    assign push_entry = ENTRY_WIDTH'(push_data);
+  end
+
+  assign push_keep = push && !push_drop;
+
+  // output buffer, credits counted from acceptance; a dropped sample gives its
+  // credit back as it leaves the pipeline, a repeated one as its last copy leaves
+  logic [ENTRY_WIDTH-1:0]        storage_q [STORE_DEPTH];
+  logic [POINTER_WIDTH-1:0]      write_pointer_q;
+  logic [POINTER_WIDTH-1:0]      read_pointer_q;
+  logic [COUNT_WIDTH-1:0]        stored_q;
+  logic [COUNT_WIDTH-1:0]        occupancy_q;
+  logic [COUNT_WIDTH-1:0]        occupancy_next;
   logic                          head_full_q;
+  logic                          pop;
+  logic                          pop_last;
   logic                          head_load;
   logic                          head_from_store;
+  logic                          head_from_push;
   logic                          store_write;
   logic                          in_ready_q;
   logic                          out_valid_q;
-  logic        [15:0]            out_data_q;
-  logic        [15:0]            stored_head;
+  logic [ENTRY_WIDTH-1:0]        head_q;
+  logic [ENTRY_WIDTH-1:0]        stored_head;
 
   assign pop = out_valid_q && out_ready;
-  assign head_load = !head_full_q || pop;
+  assign pop_last = pop && !repeat_more;
+  assign head_load = !head_full_q || pop_last;
   assign head_from_store = head_load && (stored_q != '0);
-  assign store_write = push && !(head_load && (stored_q == '0));
-  assign occupancy_next = occupancy_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(pop);
+  assign head_from_push = head_load && (stored_q == '0) && push_keep;
+  assign store_write = push_keep && !(head_load && (stored_q == '0));
+  assign occupancy_next = occupancy_q + COUNT_WIDTH'(emit) - COUNT_WIDTH'(pop_last) - COUNT_WIDTH'(push_drop);
+
+  if (FRAMED) begin : g_repeat
+    logic [REPEAT_WIDTH-1:0] repeat_left_q;
+    logic                    first_pending_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        repeat_left_q <= '0;
+        first_pending_q <= 1'b0;
+      end else if (restart) begin
+        repeat_left_q <= '0;
+        first_pending_q <= !head_full_q;
+      end else begin
+        if (head_from_store) begin
+          repeat_left_q <= stored_head[REPEAT_BIT] ? repeat_count : '0;
+        end else if (head_from_push) begin
+          repeat_left_q <= push_entry[REPEAT_BIT] ? repeat_count : '0;
+        end else if (pop && repeat_more) begin
+          repeat_left_q <= repeat_left_q - 1'b1;
+        end
+        if (head_from_store || head_from_push) begin
+          first_pending_q <= 1'b0;
+        end
+      end
+    end
+
+    assign repeat_more = repeat_left_q != '0;
+    assign first_mark = first_pending_q ? ENTRY_WIDTH'(1) << FIRST_BIT : '0;
+  end else begin : g_single
+    logic unused_repeat;
+    assign unused_repeat = ^repeat_count;
+    assign repeat_more = 1'b0;
+    assign first_mark = '0;
+  end
 
   // read by compare, so no pointer value reads past the last entry
   always_comb begin
@@ -585,13 +711,20 @@ module farrow
   end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      storage_q[write_pointer_q] <= push_data;
-    end
-    if (head_from_store) begin
-      out_data_q <= stored_head;
-    end else if (head_load && push) begin
-      out_data_q <= push_data;
+    if (restart) begin
+      for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+        storage_q[entry] <= storage_q[entry] & DATA_MASK;
+      end
+      head_q <= (head_q & DATA_MASK) | (head_full_q ? ENTRY_WIDTH'(1) << FIRST_BIT : '0);
+    end else begin
+      if (store_write) begin
+        storage_q[write_pointer_q] <= push_entry;
+      end
+      if (head_from_store) begin
+        head_q <= stored_head | first_mark;
+      end else if (head_from_push) begin
+        head_q <= push_entry | first_mark;
+      end
     end
   end
 
@@ -613,16 +746,25 @@ module farrow
       end
       stored_q <= stored_q + COUNT_WIDTH'(store_write) - COUNT_WIDTH'(head_from_store);
       if (head_load) begin
-        head_full_q <= head_from_store || push;
+        head_full_q <= head_from_store || head_from_push;
       end
       occupancy_q <= occupancy_next;
       in_ready_q <= !stream_hold && (occupancy_next < COUNT_WIDTH'(CAPACITY));
-      out_valid_q <= !stream_hold && (head_load ? (head_from_store || push) : head_full_q);
+      out_valid_q <= !stream_hold && (head_load ? (head_from_store || head_from_push) : head_full_q);
     end
   end
 
   assign in_ready = in_ready_q;
   assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
+  assign out_data = head_q[15:0];
+  assign occupancy = 4'(occupancy_q);
+
+  if (FRAMED) begin : g_framed_out
+    assign out_first = head_q[FIRST_BIT];
+    assign out_tag = head_q[18:16];
+  end else begin : g_plain_out
+    assign out_first = 1'b0;
+    assign out_tag = '0;
+  end
 
 endmodule

@@ -576,19 +576,34 @@ module grenfell_cdr #(
 
   assign rx_accept = rx_fifo_valid && rx_fifo_ready;
 
+  logic [3:0] unused_rx_in_flight;
+  logic       unused_rx_first;
+  logic [2:0] unused_rx_tag;
+
   farrow #(
     .TAPS (FARROW_TAPS)
   ) u_rx_farrow (
-    .clk         (rx_clk),
-    .rst_n       (core_rst_n_int),
-    .stream_hold (stream_hold),
-    .in_valid    (rx_fifo_valid),
-    .in_ready    (rx_fifo_ready),
-    .in_data     (rx_fifo_data),
-    .in_mu       (nco_mu),
-    .out_valid   (rxs_valid),
-    .out_ready   (rxs_ready),
-    .out_data    (rxs_data)
+    .clk          (rx_clk),
+    .rst_n        (core_rst_n_int),
+    .stream_hold  (stream_hold),
+    .in_valid     (rx_fifo_valid),
+    .in_ready     (rx_fifo_ready),
+    .in_data      (rx_fifo_data),
+    .in_mu        (nco_mu),
+    .in_shift     (1'b1),
+    .in_emit      (1'b1),
+    .in_first     (1'b0),
+    .in_tag       (3'd0),
+    .in_drop      (1'b0),
+    .in_repeat    (1'b0),
+    .repeat_count (9'd0),
+    .restart      (1'b0),
+    .occupancy    (unused_rx_in_flight),
+    .out_valid    (rxs_valid),
+    .out_ready    (rxs_ready),
+    .out_data     (rxs_data),
+    .out_first    (unused_rx_first),
+    .out_tag      (unused_rx_tag)
   );
 
   // the IFFT is pulled at the FIFO's pace and only when the resampler has room
@@ -596,19 +611,34 @@ module grenfell_cdr #(
   assign tx_in_valid = ifft_valid && tx_pull;
   assign tx_pull_taken = ifft_valid && ifft_ready;
 
+  logic [3:0] unused_tx_in_flight;
+  logic       unused_tx_first;
+  logic [2:0] unused_tx_tag;
+
   farrow #(
     .TAPS (FARROW_TAPS)
   ) u_tx_farrow (
-    .clk         (tx_clk),
-    .rst_n       (core_rst_n_int),
-    .stream_hold (stream_hold),
-    .in_valid    (tx_in_valid),
-    .in_ready    (tx_in_ready),
-    .in_data     (ifft_data),
-    .in_mu       (nco_mu_tx),
-    .out_valid   (tx_fifo_valid),
-    .out_ready   (1'b1),
-    .out_data    (tx_fifo_data)
+    .clk          (tx_clk),
+    .rst_n        (core_rst_n_int),
+    .stream_hold  (stream_hold),
+    .in_valid     (tx_in_valid),
+    .in_ready     (tx_in_ready),
+    .in_data      (ifft_data),
+    .in_mu        (nco_mu_tx),
+    .in_shift     (1'b1),
+    .in_emit      (1'b1),
+    .in_first     (1'b0),
+    .in_tag       (3'd0),
+    .in_drop      (1'b0),
+    .in_repeat    (1'b0),
+    .repeat_count (9'd0),
+    .restart      (1'b0),
+    .occupancy    (unused_tx_in_flight),
+    .out_valid    (tx_fifo_valid),
+    .out_ready    (1'b1),
+    .out_data     (tx_fifo_data),
+    .out_first    (unused_tx_first),
+    .out_tag      (unused_tx_tag)
   );
 
   // timing loop
