@@ -573,6 +573,10 @@ module grenfell_cdr #(
   logic [15:0] nco_mu_tx;
   logic        tx_in_ready;
   logic        tx_in_valid;
+  logic        tx_accept;
+  logic        tx_extra;
+  logic        tx_skip;
+  logic        tx_owed_taken;
 
   assign rx_accept = rx_fifo_valid && rx_fifo_ready;
 
@@ -606,10 +610,15 @@ module grenfell_cdr #(
     .out_tag      (unused_rx_tag)
   );
 
-  // the IFFT is pulled at the FIFO's pace and only when the resampler has room
-  assign ifft_ready = tx_pull && tx_in_ready;
-  assign tx_in_valid = ifft_valid && tx_pull;
-  assign tx_pull_taken = ifft_valid && ifft_ready;
+  // the IFFT is pulled at the FIFO's pace and only when the resampler has room.
+  // After an NCO carry the next output takes one more IFFT sample, which enters
+  // the history alone; after a borrow it takes none and is made again from the
+  // same history, so the transmit delay never steps
+  assign tx_in_valid = tx_pull && (ifft_valid || tx_skip);
+  assign ifft_ready = tx_pull && tx_in_ready && !tx_skip;
+  assign tx_accept = tx_in_valid && tx_in_ready;
+  assign tx_pull_taken = tx_accept && !tx_extra;
+  assign tx_owed_taken = tx_accept && (tx_extra || tx_skip);
 
   logic [3:0] unused_tx_in_flight;
   logic       unused_tx_first;
@@ -625,8 +634,8 @@ module grenfell_cdr #(
     .in_ready     (tx_in_ready),
     .in_data      (ifft_data),
     .in_mu        (nco_mu_tx),
-    .in_shift     (1'b1),
-    .in_emit      (1'b1),
+    .in_shift     (!tx_skip),
+    .in_emit      (!tx_extra),
     .in_first     (1'b0),
     .in_tag       (3'd0),
     .in_drop      (1'b0),
@@ -671,11 +680,14 @@ module grenfell_cdr #(
     .increment        (nco_increment),
     .phase_write      (phase_write),
     .phase_write_data (phase_write_data),
+    .tx_owed_taken    (tx_owed_taken),
     .phase            (nco_phase),
     .mu               (nco_mu),
     .mu_tx            (nco_mu_tx),
     .slip_plus        (nco_slip_plus),
-    .slip_minus       (nco_slip_minus)
+    .slip_minus       (nco_slip_minus),
+    .tx_extra         (tx_extra),
+    .tx_skip          (tx_skip)
   );
 
   pilot_detector u_pilot_detector (
@@ -1341,7 +1353,6 @@ module grenfell_cdr #(
   logic                   pass_active_changed;
   logic                   tone_accept;
   logic                   map_accept;
-  logic                   tx_accept;
   logic [3:0]             tone_hold_q;
   logic [4:0]             rx_hold_q;
   logic [4:0]             tx_hold_q;
@@ -1351,7 +1362,6 @@ module grenfell_cdr #(
 
   assign tone_accept = fft_valid && fft_ready;
   assign map_accept = map_valid && map_ready;
-  assign tx_accept = tx_in_valid && tx_in_ready;
 
   always_ff @(posedge core_clk_free or negedge core_rst_n_int) begin
     if (!core_rst_n_int) begin
@@ -1424,8 +1434,8 @@ module grenfell_cdr #(
   assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;
 
   // the loop filter also follows register writes to its nominal increment and enable
-  assign loop_enable_clock = !core_live_q || rx_accept || phase_write || nco_slip_plus || nco_slip_minus || pilot_valid ||
-                             pilot_error_valid || (loop_hold_q != '0) || bus_ack;
+  assign loop_enable_clock = !core_live_q || rx_accept || phase_write || nco_slip_plus || nco_slip_minus ||
+                             tx_owed_taken || pilot_valid || pilot_error_valid || (loop_hold_q != '0) || bus_ack;
 
   assign regs_enable = regs_active;
 
