@@ -1,25 +1,28 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``grenfell_cdr`` beside the FFT,
-IFFT, mapper, demapper, converter and chip clock controller. The ports and
-registers are specified in the interface document.
+``grenfell_cdr`` sits between the converter and the FFT on the receive side,
+and between the mapper, the IFFT and the converter on the transmit side. The
+chip clock controller supplies its core and register-bus clocks and switches
+them between VDSL2 and ADSL2+, and software reaches it over the register bus.
+The ports, registers and arithmetic are specified in the interface document.
+These notes give what the chip around the block must provide.
 
-Clocks and resets
------------------
+The layout figures below (clock insertion, port positions, converter data
+sheet, hand-off views, power and IR drop) come from the layout that commit
+82ae922's flow built. That layout predates the slip revision of the
+interface, so it has no pins for ``fft_tag``, ``rxs_first`` and ``rxs_tag``,
+and every one of these figures will be measured again on the final layout.
+`Sources of the figures`_ lists the run behind each.
+
+Clocks
+------
 
 ``clk_v`` and ``clk_a`` come from one PLL, and ``aclk`` must be exactly half the
 selected core clock with rising edges aligned to it at the block's pins. The
 block balances its ``aclk`` tree to the core tree, so the chip's skew between
 the three pins adds to the block's own. ``afe_clk`` is asynchronous to all of
 them.
-
-The three resets may be asserted in any order. Hold each for at least four
-cycles of its domain's clock. ``mode_adsl`` must be steady from the assertion of
-``core_rst_n`` until ``mode_ack`` follows it after the release, because the
-muxes follow the pin directly while the core is in reset. A core reset
-abandons a rotation pass in progress, so the coefficients must be reloaded
-after a core reset that meets a slip.
 
 Clock insertion
 ---------------
@@ -56,126 +59,74 @@ The record lists these domains as over the block's own limits: clk_v in vdsl at 
 
 .. end generated clock insertion
 
-Mode change
------------
+Port budgets
+------------
 
-The chip clock controller changes ``aclk`` together with ``mode_adsl`` and keeps
-the register bus idle until ``mode_ack`` follows. ``clk_v`` may be stopped only
-after ``mode_ack`` has risen, and must run for at least 64 of its cycles before
-``mode_adsl`` falls again. The neighbours see every stream handshake low from
-four old-clock cycles after the change of ``mode_adsl`` until eight new-clock
-cycles after ``mode_ack``.
+The budgets of the stream, scan and register-bus ports count from the clock
+edge at the register clock pin nearest the tree's mean arrival, at every
+corner, so they move with the block's insertion above. The converter ports
+count from the ``afe_clk`` pin. An input budget is the latest arrival at the
+pin after that edge. An output budget is the time that the chip may spend
+from the pin to the neighbour's register, its setup included. In ``vdsl`` and
+``adsl`` every minimum is 0 ns, so neither an input nor an output may change
+before the edge. The setup uncertainty of the block's constraints (3% of
+each period) and the hold uncertainty (50 ps) cover the block alone, and the
+chip adds its own. Inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs
+carry 20 fF.
 
-Neighbour latencies
--------------------
+===================================================== =========== =============== ================ ================
+Ports                                                 Clock       Counted from    Input, VDSL2 /   Output, VDSL2 /
+                                                                                  ADSL2+ (ns)      ADSL2+ (ns)
+===================================================== =========== =============== ================ ================
+``fft_*``, ``rxs_*``, ``map_*``, ``ifft_*``, ``eq_*`` core        mean arrival    5.7 / 11.4       5.0 / 10.0
+``scan_in``, ``scan_out``                             core        mean arrival    5.7 / 11.4       5.0 / 10.0
+``s_axi_*``, ``irq``                                  ``aclk``    mean arrival    11.3225 / 22.645 11.3225 / 22.645
+``adc_data``, ``dac_data``, ``dac_strobe``            ``afe_clk`` ``afe_clk`` pin 25.0 / 25.0      22.0 / 22.0
+===================================================== =========== =============== ================ ================
 
-The echo of transmit symbol s lies in a receive symbol whose bins arrive about
-one symbol and the FFT's latency later. Receive symbol r is paired with
-transmit symbol ``r - offset`` through the ``REFERENCE`` register, and the pairing
-holds while the FFT and IFFT latencies together stay under about 17,300 core
-cycles in VDSL2 and 8,900 in ADSL2+. Software sets the offset at bring-up from
-the measured symbol counts.
+The core clock is ``clk_v`` in VDSL2 and ``clk_a`` in ADSL2+, and the
+register-bus budgets are 45% of the ``aclk`` period each way. The stream
+budgets take in the ports that the slip revision adds, since they match
+``fft_*`` and ``rxs_*``. In ADSL2+ the converter registers run on ``afe_clk``
+divided by 4, and the converter ports are also timed against that clock with
+the same figures. Only the ``afe_clk`` edge that ends a ``dac_strobe`` cycle
+then carries data. The scan ports join the streams in the functional modes
+because the chain ends switch with the core. In ``shift`` the tester drives
+``scan_en``, ``scan_in``, the resets and every stream, converter and bus input
+2 to 4 ns after the ``scan_clk`` edge and strobes every output 8 ns before the
+next one, at a period of 40 ns.
 
-The FFT must send each symbol's tones in ascending order, ending at tone 2047
-in VDSL2 and 511 in ADSL2+, because the rotation engine follows the stream. A
-pass that meets a stream slower than one tone a cycle takes longer than 2,600
-cycles, and one that meets a stream stopped inside a symbol waits for it.
+The other ports are asynchronous or static.
 
-Coefficient drift
------------------
-
-Coefficients are turned in place at every pass, and each pass rounds the
-16-bit words. At 50 ppm a pass follows every step and every realignment, 911
-a second in VDSL2 and 248 in ADSL2+ at the reset bounds. The reference model's
-drift run in that pattern (``python3 -m model slip-drift``, record
-``model-slip-drift``) finds the first word 0.1 dB off after 92 passes in VDSL2
-and after 82 in ADSL2+, so software must reload the FEQ and echo coefficients
-at least every 0.10 s in VDSL2 and every 0.33 s in ADSL2+. The interval grows
-in proportion as the offset falls, and near zero offset no pass runs at all.
-A reload writes the trained words, which the block turns by M on their way
-in. These figures come from the model, not from the design's timing, and are
-not estimates of silicon.
-
-Converter interface
--------------------
-
-The converter registers sit beside the west-edge pins and are timed against the
-``afe_clk`` pin.
-
-================ ============ ============================================================
-Signal           Direction    Requirement at the pins
-================ ============ ============================================================
-``adc_data``     in           Valid 25 ns after the ``afe_clk`` rising edge that launches it,
-                              until that edge (hold 0 ns); in ADSL2+ only the edge that ends
-                              a ``dac_strobe`` cycle carries data
-``dac_data``     out          Changes no earlier than 0 ns and settles no later than 22 ns
-                              after the ``afe_clk`` rising edge
-``dac_strobe``   out          As ``dac_data``
-================ ============ ============================================================
-
-Converter data sheet
---------------------
-
-The figures below are measured on the routed layout with its extracted
-parasitics, in one timing session for each mode and corner. Each is taken at
-the pins. Setup and hold of ``adc_data`` count from the ``afe_clk`` rising
-edge at its pin, and clock to output of ``dac_data`` and ``dac_strobe`` from
-the ``afe_clk`` rising edge at its pin that launches them. In ADSL2+ the sample
-registers run on ``afe_clk`` divided by 4, so their edge is the one that ends a
-``dac_strobe`` cycle, while ``dac_strobe`` itself is launched on every edge.
-
-The inputs are driven by ``sky130_fd_sc_hd__buf_2`` and the outputs carry
-20 fF, as in the constraints, and the 5% on-chip derates apply. Clock
-uncertainty is left out, because the chip adds its own. A positive hold means
-that the data must stay that long after the edge, a negative one that it may
-change that much before it. Each capacitance is the largest of a bus's bits:
-for an input, the pins and wire inside the block, and for an output, the
-block's own wire, which adds to the converter's load. No memory lies on these
-paths, so none of the figures rests on the memories' typical-only view.
-
-.. begin generated converter data sheet
-
-Measured by ``make datasheet`` at commit 60978a3 on the final layout, which commit 82ae922's flow built, with the sign-off's extraction at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
-
-============================================ ===== ===== ===== ===== ===== =====
-Figure                                       VDSL2             ADSL2+
--------------------------------------------- ----------------- -----------------
-Corner                                       ss    tt    ff    ss    tt    ff
-============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                4.99  2.27  1.48  3.43  1.45  0.96
-``adc_data[15:0]`` hold (ns)                 -3.16 -1.54 -1.04 -1.43 -0.64 -0.46
-``dac_data[15:0]`` clock to output, min (ns) 4.18  2.22  1.44  5.74  3.03  1.96
-``dac_data[15:0]`` clock to output, max (ns) 5.02  2.66  1.74  6.75  3.57  2.31
-``dac_strobe`` clock to output, min (ns)     4.08  2.16  1.40  4.08  2.16  1.40
-``dac_strobe`` clock to output, max (ns)     5.05  2.66  1.70  5.05  2.66  1.70
-``afe_clk`` capacitance (fF)                 9.2   9.2   9.1   9.2   9.2   9.1
-``adc_data[15:0]`` capacitance (fF)          4.3   4.3   4.2   4.3   4.3   4.2
-``dac_data[15:0]`` capacitance (fF)          2.2   2.1   2.0   2.2   2.1   2.0
-``dac_strobe`` capacitance (fF)              2.2   2.1   2.0   2.2   2.1   2.0
-============================================ ===== ===== ===== ===== ===== =====
-
-The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', not from a simulation.
-
-==================== =========== =================================
-``fifo_min_latency`` Start level Latency
-==================== =========== =================================
-elastic (0)          8           7 sample periods and the crossing
-minimum latency (1)  2           1 sample period and the crossing
-==================== =========== =================================
-
-.. end generated converter data sheet
-
-The crossing in the FIFO latency is the two-flop synchronizer that brings the
-write pointer into the reader's clock: one to two core-clock cycles for the
-receive FIFO and one to two sample-clock cycles for the transmit FIFO. The
-figure assumes that the writer keeps pace with the reader once it has started.
+============================================== ==============================================================
+Port                                           Constraint
+============================================== ==============================================================
+``core_rst_n``, ``afe_rst_n``, ``aresetn``     At most 10 ns from the pin to every register that it reaches,
+                                               clock latency not counted, and no hold check. Each is released
+                                               through a synchronizer on its domain's clock. In ``shift`` the
+                                               bound to the clock muxes' select registers and the divider,
+                                               which keep their raw clocks, is 20 ns from the ``scan_clk``
+                                               edge.
+``mode_adsl``                                  Held at 0 in ``vdsl`` and 1 in ``adsl``, entered through a
+                                               two-flop synchronizer. In ``shift`` at most 10 ns to the
+                                               synchronizer.
+``mode_ack``                                   At most 10 ns from its register to the pin, clock latency not
+                                               counted, and no hold check. The chip clock controller samples
+                                               it through its own synchronizer.
+``test_mode``                                  0 in ``vdsl`` and ``adsl``, 1 in ``shift``
+``scan_en``                                    0 in ``vdsl`` and ``adsl``, a tester input in ``shift``
+============================================== ==============================================================
 
 Pins
 ----
 
-Every signal pin lies on the die edge, and the supplies ``vccd1`` and
-``vssd1`` are met5 straps across the die, which the chip joins from above.
-For a bus, the table gives the positions of the two outermost bits.
+Every signal pin lies on a die edge. The converter ports are on the west
+edge, the register bus, clocks, resets, mode and test ports on the north edge,
+and the five streams on the east edge. For a bus, the table gives the
+positions of the two outermost bits. ``fft_tag``, ``rxs_first`` and
+``rxs_tag`` have no pins in this layout. The final layout places them on the
+east edge with the other stream ports, and the table is then written again
+from its DEF. The supplies are described under `Supplies and power`_.
 
 .. begin generated pin table
 
@@ -244,6 +195,328 @@ Port                   Direction Edge         Layer Position (um)
 
 .. end generated pin table
 
+Converter data sheet
+--------------------
+
+The figures below are measured on the routed layout with its extracted
+parasitics, in one timing session for each mode and corner. Each is taken at
+the pins. Setup and hold of ``adc_data`` count from the ``afe_clk`` rising
+edge at its pin, and clock to output of ``dac_data`` and ``dac_strobe`` from
+the ``afe_clk`` rising edge at its pin that launches them. In ADSL2+ the sample
+registers run on ``afe_clk`` divided by 4, so their edge is the one that ends a
+``dac_strobe`` cycle, while ``dac_strobe`` itself is launched on every edge.
+
+The inputs are driven by ``sky130_fd_sc_hd__buf_2`` and the outputs carry
+20 fF, as in the constraints, and the 5% on-chip derates apply. Clock
+uncertainty is left out, because the chip adds its own. A positive hold means
+that the data must stay that long after the edge, a negative one that it may
+change that much before it. Each capacitance is the largest of a bus's bits:
+for an input, the pins and wire inside the block, and for an output, the
+block's own wire, which adds to the converter's load. No memory lies on these
+paths, so none of the figures rests on the memories' typical-only view.
+
+.. begin generated converter data sheet
+
+Measured by ``make datasheet`` at commit 60978a3 on the final layout, which commit 82ae922's flow built, with the sign-off's extraction at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+
+============================================ ===== ===== ===== ===== ===== =====
+Figure                                       VDSL2             ADSL2+
+-------------------------------------------- ----------------- -----------------
+Corner                                       ss    tt    ff    ss    tt    ff
+============================================ ===== ===== ===== ===== ===== =====
+``adc_data[15:0]`` setup (ns)                4.99  2.27  1.48  3.43  1.45  0.96
+``adc_data[15:0]`` hold (ns)                 -3.16 -1.54 -1.04 -1.43 -0.64 -0.46
+``dac_data[15:0]`` clock to output, min (ns) 4.18  2.22  1.44  5.74  3.03  1.96
+``dac_data[15:0]`` clock to output, max (ns) 5.02  2.66  1.74  6.75  3.57  2.31
+``dac_strobe`` clock to output, min (ns)     4.08  2.16  1.40  4.08  2.16  1.40
+``dac_strobe`` clock to output, max (ns)     5.05  2.66  1.70  5.05  2.66  1.70
+``afe_clk`` capacitance (fF)                 9.2   9.2   9.1   9.2   9.2   9.1
+``adc_data[15:0]`` capacitance (fF)          4.3   4.3   4.2   4.3   4.3   4.2
+``dac_data[15:0]`` capacitance (fF)          2.2   2.1   2.0   2.2   2.1   2.0
+``dac_strobe`` capacitance (fF)              2.2   2.1   2.0   2.2   2.1   2.0
+============================================ ===== ===== ===== ===== ===== =====
+
+The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', not from a simulation.
+
+==================== =========== =================================
+``fifo_min_latency`` Start level Latency
+==================== =========== =================================
+elastic (0)          8           7 sample periods and the crossing
+minimum latency (1)  2           1 sample period and the crossing
+==================== =========== =================================
+
+.. end generated converter data sheet
+
+The crossing in the FIFO latency is the two-flop synchronizer that brings the
+write pointer into the reader's clock: one to two core-clock cycles for the
+receive FIFO and one to two sample-clock cycles for the transmit FIFO. The
+figure assumes that the writer keeps pace with the reader once it has started.
+
+Supplies and power
+------------------
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, which feeds the
+standard cells and the seven memories alike. The grid has met1 rails along the
+cell rows, met4 straps running north to south and met5 straps running west to
+east, each 1.6 µm wide at a pitch of 40 µm, and a 5 µm ring on met4 and met5 in
+the die margin. Over the memories only met5 runs, joined to each memory's met4
+``vccd1`` and ``vssd1`` pins. The abstract blocks met1 to met4 over the whole
+die.
+
+The supply pins are the met5 straps themselves. Each net has 47 shapes, 45
+straps and the north and south sides of the ring, and each runs from x =
+6.24 µm to x = 2,758.82 µm across the die. The chip's grid must join them on
+met5, either at their ends on the west and east edges or with straps of its
+own on the same tracks.
+
+The sign-off configuration names no feed points, so the sign-off fed each net
+over all 47 of its met5 shapes along their whole length. The IR drop below
+therefore assumes a feed on every strap, and the drop in the chip's own grid
+up to the straps comes on top of it.
+
+============================= ================= =========== =================================================
+Figure                        Value             Limit       Conditions
+============================= ================= =========== =================================================
+Power                         60.4 mW           none        ``vdsl`` at tt_025C_1v80, with 5 mW added for each
+                                                            memory
+Static IR drop, worse rail    0.05% (0.95 mV)   3% a rail   At that power, every strap fed
+============================= ================= =========== =================================================
+
+Both figures come from the run 'Final whole sign-off' on commit 82ae922's
+layout. They rest on the memories' typical-only views and on the 5 mW assumed
+for each memory, so they are estimates, and they will be measured again on
+the final layout.
+
+FFT
+---
+
+Each framed symbol on ``rxs`` begins with ``rxs_first`` and carries its number
+on ``rxs_tag``. It is S samples long (4,416 in VDSL2, 1,104 in ADSL2+) unless a
+``FRAME_SHIFT`` write changes it, and the FFT takes its window from its last N
+samples (4,096 or 1,024). At the reset extension, where L equals S - N (320
+and 80), the window therefore starts L samples after ``rxs_first``. Steps,
+drops and repeats happen at the midpoint of the extension, floor(L/2) samples
+after ``rxs_first``, and never inside the window. A symbol that a
+``FRAME_SHIFT`` write lengthens or shortens is S + F samples long, and its
+window is still its last N samples.
+
+Every bin carries on ``fft_tag`` the ``rxs_tag`` of the symbol that it was taken
+from. The tones of a symbol go in ascending order up to 2047 in VDSL2 and 511
+in ADSL2+, and the first bin of a symbol carries the previous symbol's tag
+plus one, modulo 8. A bin with any other tag is equalized all the same and sets
+``tag_error``, which an FFT that drops or repeats a symbol causes once. The
+first bin after a core reset or a mode change may carry any tag.
+
+A pass runs between two symbols. When the FFT presents the first bin of a
+symbol and an entry of that symbol or an earlier one is queued, ``fft_ready``
+stays low while the pass turns all 2,560 coefficients, which takes 2,560
+cycles and the pipeline's depth. The FFT must present the bin without
+waiting for ``fft_ready``, because the pass is decided on its tag, and must hold
+it for up to 2,710 core cycles for each pass that runs before it. One pass
+runs in operation, and up to four (10,840 cycles) after the FFT has dropped
+symbols. Four passes at once take longer than an ADSL2+ symbol.
+
+One symbol's bins and one pass take at most 4,758 of the 19,872 core cycles of
+a VDSL2 symbol and 3,222 of the 9,936 of an ADSL2+ symbol, so the passes cost
+no throughput, provided that the FFT keeps taking samples on ``rxs`` while it
+holds a bin. Back-pressure on ``rxs`` is absorbed only by the 16-entry receive
+FIFO (interface document, section 'Converter FIFOs').
+
+The FFT's latency F counts from the transfer of a symbol's last sample on
+``rxs`` to the presentation of its first bin. The pass queue holds four
+entries and the tag test looks three symbols ahead, which covers F up to
+3S + floor(L/2) samples, 60,336 core cycles in VDSL2 and 30,168 in ADSL2+ at
+the reset extension. Beyond that, with an entry at every symbol, entries are
+dropped and set ``slip_overflow``. A tighter bound comes from the echo
+reference below.
+
+Mapper and IFFT
+---------------
+
+The block keeps tones 0 to 511 of each transmit symbol from the mapper in one
+of two reference banks, and the receive symbol with tag t uses transmit symbol
+(t - offset) mod 8 as its echo reference, with offset from ``REFERENCE``.
+Software sets offset at bring-up so that each receive symbol is paired with
+the transmit symbol whose echo it holds. For every receive symbol, the mapper
+must have sent ``map_last`` of the paired transmit symbol before the symbol's
+first bin, and the symbol's last bin must be accepted before the mapper starts
+the transmit symbol two later, which goes to the same bank. A mapper that is
+late, or that has already overwritten the bank, leaves that symbol without
+echo subtraction and sets ``ref_late``. An early one waits with ``map_ready``
+low until the symbol's last bin.
+
+When the transmit and receive symbols are aligned at the converter, the
+receive symbol that holds the echo of a transmit symbol ends about one symbol
+after the IFFT's first sample of it, and the mapper starts the next symbol
+for the same bank two symbols after this one. The IFFT's latency, the converter path,
+one symbol, F, a pass and the symbol's bins must therefore fit in two symbols.
+The IFFT's latency counts here from the mapper's first tone of a symbol to the
+symbol's first sample on ``ifft``, and F as above. With one pass before the
+first bin and ``eq_ready`` high:
+
+=============================================== =========== ===========
+Core cycles                                     VDSL2       ADSL2+
+=============================================== =========== ===========
+Symbol                                          19,872      9,936
+Bins of one symbol, one a cycle                 2,048       512
+One pass, at most                               2,710       2,710
+IFFT and FFT latencies together, at most        15,114      6,714
+=============================================== =========== ===========
+
+The delays of the converter path (both FIFOs, the resamplers, the converter
+and the echo's path on the line) come off the last row as well. These figures
+follow from the rules of the interface document, not from a simulation.
+
+Software
+--------
+
+Framing
+~~~~~~~
+
+At training, software finds the office's symbol boundary and writes
+``FRAME_SHIFT`` with the shift F in samples that puts each window on its
+trained place. A positive F delays the next ``rxs_first``. Only one symbol
+changes length, and F must lie within ±(S-1). The write sets the displacement
+D to 0 and clears a pending realignment, and it keeps M, the pass queue and
+pending steps. It moves the windows but leaves the stored coefficients as
+they are, so the coefficients are trained and loaded after the framing is
+set.
+
+Coefficient loading
+~~~~~~~~~~~~~~~~~~~
+
+Software reads and writes the coefficients in the trained frame, through the
+FEQ window (``0x4000 + 4k``, tones 0 to 2047) and the echo window
+(``0x6000 + 4k``, tones 0 to 511). The block turns each word by M on its way
+in and by -M on its way out, with the pass arithmetic. Writes should carry
+all four byte strobes, because a partial write turns the stored word back and
+forth and rounds it twice. With M not 0 a word read back may differ from the
+written one by one unit in I and Q. A bus access waits for a running pass, up
+to 2,710 core cycles, and a pass waits for an access in flight, so loading
+needs no pause in reception. Software must keep its own copy of the trained
+words, because words read back carry the drift below.
+
+Reload interval
+~~~~~~~~~~~~~~~
+
+Each pass rounds every stored word, so the words drift away from the trained
+ones. The reference model's drift run (``python3 -m model slip-drift``, record
+``model-slip-drift``, commit 1466df7, model only) turned four random sets of
+words through the passes that 50 ppm gives at the reset bounds: B passes of
+one step each and one realignment of -B.
+
+============================================== =============== ===============
+At 50 ppm, reset bounds                        VDSL2           ADSL2+
+============================================== =============== ===============
+Passes a second                                about 911       about 248
+First word 0.1 dB off, earliest of four sets   after 92 passes after 82 passes
+Reload the FEQ and echo words at least every   0.10 s          0.33 s
+============================================== =============== ===============
+
+The intervals are the worst of four sets of words, not bounds, and they come
+from the model, not from silicon. At smaller offsets fewer passes run, which
+the run did not measure, and near zero offset no pass runs at all (record
+``model-slip-v5``). A reload writes the trained words, which the block turns
+by M on their way in.
+
+The coefficients must also be loaded again after every core reset and every
+mode change, since M restarts at 0 while the memories keep their words turned
+by the old M. This holds whether or not a pass was running. The load follows
+the new framing.
+
+Step margin, extension and bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== =================== ======================== ================= ==========================
+Register            Field, bits         Reset, VDSL2             Reset, ADSL2+     Rule
+=================== =================== ======================== ================= ==========================
+``STEP_MARGIN``     h, 15:0, in units   ``0x199A`` (0.1 sample)  the same field    see below
+                    of 2^-16 sample
+``EXTENSION``       L, 9:0 and 25:16    320                      80                L <= S - N, taken at each
+                                                                                   ``rxs_first``
+``SLIP_BOUND``      B, 7:0 and 23:16    32                       8                 B <= ceil(L/2) - 3, 0 acts
+                                                                                   as 1
+=================== =================== ======================== ================= ==========================
+
+B must not exceed ceil(L/2) - 3 of the same mode (157 and 37 at the reset
+extensions), so that a realignment, which drops or repeats up to B + 2 samples
+from the midpoint, ends inside the extension. The reset bounds leave an
+allowance of 14.5 µs (256 samples in VDSL2, 64 in ADSL2+) for the channel's
+spread before the window, from L >= A + 2B as the specification derives. A
+smaller B realigns more often and adds passes, and the drift run covered only
+the reset bounds. The margin h keeps a loop near zero offset from stepping at
+almost every symbol. At 0.1 sample the delay stays within -0.32 to 1.32
+sample in VDSL2 and -0.16 to 1.16 in ADSL2+, inside the resampler's specified
+range of -0.5 to 1.5 with 0.18 sample to spare (records ``model-slip-s1`` and ``model-slip-range``), and a larger h
+widens the excursion by the same amount.
+
+``DISPLACEMENT`` shows D and M, and ``STATE`` the entries in the pass queue.
+``slip_overflow`` means that a pass entry was dropped, after which the stored
+words no longer follow the windows.
+
+Resets
+------
+
+The three resets may be asserted in any order. Hold each for at least four
+cycles of its domain's clock. ``mode_adsl`` must be steady from the
+assertion of ``core_rst_n`` until ``mode_ack`` follows it after the release,
+because the muxes follow the pin directly while the core is in reset.
+``mode_ack`` equals ``mode_adsl`` within 12 cycles of the requested core clock
+after the release, and the stream outputs stay low until then.
+
+============== =================================================================
+Reset alone    What the chip and software must do
+============== =================================================================
+``core_rst_n`` Expect SLVERR on register-bus accesses to the core while it is
+               asserted. After the release, write the registers again, since
+               they return to their reset values, set the framing with
+               ``FRAME_SHIFT``, since the framer restarts at i = 0 with tag 0,
+               and load the coefficients, since M restarts at 0. Bins that the FFT still
+               holds from before the reset are equalized with the words as
+               stored, and the first symbol framed afterwards sets
+               ``tag_error`` once unless its tag happens to follow theirs.
+               Transmit symbols are numbered from 0 again, and the first
+               ``offset`` receive symbols go without echo subtraction and
+               without ``ref_late``.
+``afe_rst_n``  The converter takes the sample phase from ``dac_strobe`` again,
+               because the release sets the divider's phase. ``ifft_ready``
+               falls at once and ``rxs_valid`` stays low until both sides are
+               out of reset and the FIFOs have restarted. The framing slips
+               against the office's symbols by the samples lost, so software
+               sets it again with ``FRAME_SHIFT``. D, M and the pass queue are
+               kept, and the stored words stay valid when the shift returns
+               the windows to where they were before the reset. No error bit
+               is set, so software must learn of this reset from the chip.
+``aresetn``    The transaction in flight is dropped and the core is untouched,
+               so the bus master repeats the transaction.
+============== =================================================================
+
+Mode change
+-----------
+
+The chip clock controller changes ``aclk`` together with ``mode_adsl`` and keeps
+the register bus idle until ``mode_ack`` follows. The old core clock must run
+until ``mode_ack`` has changed. ``clk_v`` may be stopped only after ``mode_ack``
+has risen, and must run for at least 64 of its cycles before ``mode_adsl``
+falls again.
+
+Once the core has seen the change through its synchronizer, it holds every
+stream ``valid`` and ``ready`` output low for four old-clock cycles, and the
+core and sample muxes then switch. Each stops its output low and restarts on
+the new clock with whole pulses. ``mode_ack`` takes the new mode once both run
+on their new clocks, and the stream outputs are released eight new-clock
+cycles after it changes, so no neighbour sees a transfer while the core clock
+is stopped. In the RTL the shortest core clock pulse across a switch was
+6.290 ns against the limit of 6.29 ns, and no stream transfer was lost or
+repeated (``make clock-switch`` at commit e005bd6, record 'Own checks: clock
+switch and four-state run').
+
+A mode change clears the pass queue, D and M and restarts the framer at tag
+0, as a core reset does. The FIFOs keep their contents. After the change
+software sets the framing with ``FRAME_SHIFT`` and loads the new mode's
+coefficients. ``EXTENSION`` and ``SLIP_BOUND`` hold a field for each mode, and
+the framer takes the new mode's L at its first ``rxs_first``.
+
 Hand-off views
 --------------
 
@@ -253,7 +526,8 @@ constraints to views/, where they are committed, and the sign-off compares the
 committed copies with the ones just built. The GDS, the database, the netlists
 and the parasitics stay build products, and the run record 'Hand-off to chip
 integration' lists them with their sizes and checksums. The committed views
-come from the layout that commit 82ae922's flow built.
+come from the layout that commit 82ae922's flow built, so they lack the ports
+of the slip revision.
 
 =================== =================================== ==========================================================
 View                File                                Content
@@ -294,3 +568,29 @@ pass through one, so the arcs to ``mode_ack`` are held to the clock rather
 than to the 10 ns bound. In ADSL2+ the sample registers' arcs refer to
 ``afe_clk``, because the divided clock has no pin. Arcs through the memories
 rest on their typical-only view and are estimates.
+
+Sources of the figures
+----------------------
+
+======================================== ============================================ ===================== ====================
+Figures                                  Run                                          Layout                Estimates
+======================================== ============================================ ===================== ====================
+Clock insertion                          ``make clock-insertion``, record 'Clock      commit 82ae922's,     rows with memory
+                                         insertion and skew', commit 40bcc04          to be measured again  clock pins
+Pins                                     ``make pin-table`` on the final DEF          commit 82ae922's,     none
+                                                                                      to be measured again
+Converter data sheet                     ``make datasheet``, commit 60978a3           commit 82ae922's,     none
+                                                                                      to be measured again
+Hand-off views                           ``make handoff``, record 'Hand-off to chip   commit 82ae922's,     arcs through the
+                                         integration'                                 to be built again     memories
+Power and IR drop                        record 'Final whole sign-off'                commit 82ae922's,     both
+                                                                                      to be measured again
+Clock switch                             ``make clock-switch``, commit e005bd6        RTL only              none
+Reload interval                          ``python3 -m model slip-drift``, record      model, commit 1466df7 not of silicon
+                                         ``model-slip-drift``
+Delay range and step margin              records ``model-slip-s1``,                   model, commit 1466df7 not of silicon
+                                         ``model-slip-range``, ``model-slip-v5``
+Port budgets                             the constraints and the sign-off's limits    not a layout figure   none
+Pass hold and latency bounds             the interface document and the               not a layout figure   none
+                                         specification
+======================================== ============================================ ===================== ====================
