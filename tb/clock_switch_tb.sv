@@ -33,6 +33,11 @@ module clock_switch_tb;
   localparam int ACK_TIMEOUT_CYCLES = 400;
   localparam logic [15:0] REG_CONTROL = 16'h0004;
   localparam logic [15:0] REG_ERRORS = 16'h0008;
+  localparam logic [15:0] REG_STATE = 16'h000C;
+  localparam logic [15:0] REG_SLIP = 16'h0014;
+  localparam logic [15:0] REG_SLIP_COUNT = 16'h0030;
+  localparam logic [15:0] REG_DISPLACEMENT = 16'h0044;
+  localparam int MIDPOINT_VDSL = 160;
 
   // ports
   logic        clk_v;
@@ -53,9 +58,12 @@ module clock_switch_tb;
   logic [15:0] fft_re = 0;
   logic [15:0] fft_im = 0;
   logic [10:0] fft_tone = 0;
+  logic [2:0]  fft_tag = 0;
   logic        fft_ready;
   logic        rxs_valid;
   logic [15:0] rxs_data;
+  logic        rxs_first;
+  logic [2:0]  rxs_tag;
   logic        rxs_ready = 0;
   logic        map_valid = 0;
   logic [31:0] map_data = 0;
@@ -148,6 +156,7 @@ module clock_switch_tb;
   } check_t;
 
   int failures [CHECK_COUNT];
+  string bench_fault = "";
   int phase = 0;
   int phase_failures [2*ROUNDS+1];
   string phase_name [2*ROUNDS+1];
@@ -250,6 +259,7 @@ module clock_switch_tb;
   logic sampled_rxs_valid = 0;
   logic sampled_rxs_ready = 0;
   logic [15:0] sampled_rxs_data = 0;
+  logic sampled_rxs_first = 0;
   logic sampled_map_valid = 0;
   logic sampled_map_ready = 0;
   logic sampled_ifft_valid = 0;
@@ -265,6 +275,7 @@ module clock_switch_tb;
     sampled_rxs_valid = rxs_valid;
     sampled_rxs_ready = rxs_ready;
     sampled_rxs_data = rxs_data;
+    sampled_rxs_first = rxs_first;
     sampled_map_valid = map_valid;
     sampled_map_ready = map_ready;
     sampled_ifft_valid = ifft_valid;
@@ -317,6 +328,9 @@ module clock_switch_tb;
   endfunction
 
   bit traffic = 0;
+  int rxs_index = 0;
+  bit drop_armed = 0;
+  int drops_seen = 0;
   bit fft_taken = 0;
   bit map_taken = 0;
   bit ifft_taken = 0;
@@ -360,9 +374,15 @@ module clock_switch_tb;
       end
     end
 
-    // resampled receive samples in
+    // resampled receive samples in; the commanded step drops the midpoint sample of its symbol
     if (sampled_rxs_valid && sampled_rxs_ready) begin
       pin_transfer(RXS);
+      rxs_index = sampled_rxs_first ? 0 : rxs_index + 1;
+      if (drop_armed && rxs_index == MIDPOINT_VDSL && rxs_expected.size() > 0 && bench_fault != "no_drop") begin
+        void'(rxs_expected.pop_front());
+        drop_armed = 0;
+        drops_seen++;
+      end
       if (rxs_expected.size() == 0)
         fail(CHECK_RXS, $sformatf("receive sample 0x%04h not read from the FIFO", sampled_rxs_data));
       else if (rxs_expected.pop_front() != sampled_rxs_data)
@@ -401,6 +421,7 @@ module clock_switch_tb;
     if (traffic && !fft_valid && chance(85, 1, neighbour_cycle)) begin
       fft_valid = 1;
       fft_tone = 11'(bin_index % 512);
+      fft_tag = 3'(bin_index / 512);
       {fft_re, fft_im} = bin_word(bin_index);
     end
     if (traffic && !map_valid && chance(80, 2, neighbour_cycle)) begin
@@ -467,7 +488,7 @@ module clock_switch_tb;
         for (int k = TAPS - 1; k > 0; k--)
           rx_history[k] = rx_history[k-1];
         rx_history[0] = dut.rx_fifo_data;
-        rxs_expected.push_back(farrow_output(rx_history, dut.nco_mu));
+        rxs_expected.push_back(farrow_output(rx_history, 16'h0000));
       end
 
       // transmit samples into the resampler and out to the FIFO
@@ -475,7 +496,7 @@ module clock_switch_tb;
         for (int k = TAPS - 1; k > 0; k--)
           tx_history[k] = tx_history[k-1];
         tx_history[0] = dut.ifft_data;
-        tx_expected.push_back(farrow_output(tx_history, dut.nco_mu_tx));
+        tx_expected.push_back(farrow_output(tx_history, 16'hFFFF));
       end
       if (dut.tx_fifo_valid) begin
         if (tx_expected.size() == 0) begin
@@ -681,6 +702,7 @@ module clock_switch_tb;
   // run
   longint unsigned start_edges;
   logic [31:0] errors_value;
+  logic [31:0] state_value;
   logic [1:0] response;
   int passed;
   int failed;
@@ -695,6 +717,7 @@ module clock_switch_tb;
 
   initial begin : main
     phase_name[0] = "start";
+    void'($value$plusargs("fault=%s", bench_fault));
     for (int k = 0; k < TAPS; k++) begin
       rx_history[k] = 0;
       tx_history[k] = 0;
@@ -728,10 +751,38 @@ module clock_switch_tb;
       fail(CHECK_START, "receive or transmit samples not flowing before the first switch");
     u_bus.read(REG_ERRORS, errors_value, response);
 
+    // A commanded step of +1 is taken at the next midpoint, which drops a sample and queues a
+    // pass that 512-tone symbols never reach in VDSL2, and a step of -1 is pending when the mode
+    // request comes. The change clears both, so no pass turns the identity coefficients in ADSL2+.
+    while (rxs_index < 1000)
+      #(CLK_V_PERIOD);
+    u_bus.write(REG_SLIP, 32'h1, response);
+    drop_armed = 1;
+    while (drop_armed || rxs_index < 1000)
+      #(CLK_V_PERIOD);
+    u_bus.write(REG_SLIP, 32'h2, response);
+    u_bus.read(REG_STATE, state_value, response);
+    if (state_value[3:0] != 4'b0011)
+      fail(CHECK_START, $sformatf("STATE 0x%02h before the mode request, expected one entry queued and busy", state_value));
+    u_bus.read(REG_DISPLACEMENT, state_value, response);
+    if (state_value[9:0] != 10'd1)
+      fail(CHECK_START, $sformatf("DISPLACEMENT 0x%08h before the mode request, expected D of 1", state_value));
+
     // each round goes to ADSL2+ and back, clk_v stopped after a different count
     for (int round = 0; round < ROUNDS; round++) begin
       switch_mode(1, round);
       wait_core(MODE_CYCLES);
+      if (round == 0) begin
+        u_bus.read(REG_STATE, state_value, response);
+        if (state_value[3:0] != ((bench_fault == "queue_kept") ? 4'b0011 : 4'b0000))
+          fail(CHECK_SWITCH, $sformatf("STATE 0x%02h after the mode change, expected the queue and the step cleared", state_value));
+        u_bus.read(REG_DISPLACEMENT, state_value, response);
+        if (state_value != 0)
+          fail(CHECK_SWITCH, $sformatf("DISPLACEMENT 0x%08h after the mode change, expected 0", state_value));
+        u_bus.read(REG_SLIP_COUNT, state_value, response);
+        if (state_value != 1)
+          fail(CHECK_SWITCH, $sformatf("SLIP_COUNT %0d after the mode change, expected the one step taken", state_value));
+      end
       switch_mode(0, round);
       wait_core(MODE_CYCLES);
     end
@@ -758,6 +809,8 @@ module clock_switch_tb;
       if (pin_count[s] < 1000)
         fail(check_t'(CHECK_FFT + s), $sformatf("%s: only %0d transfers", STREAM_NAME[s], pin_count[s]));
     end
+    if (drops_seen != 1)
+      fail(CHECK_RXS, $sformatf("%0d samples dropped by the commanded step, expected 1", drops_seen));
     if (adc_captured + adc_lost != adc_presented - (adc_pending ? 1 : 0))
       fail(CHECK_ADC, $sformatf("%0d ADC samples presented, %0d captured", adc_presented, adc_captured));
 

@@ -47,9 +47,12 @@ module pilot_latency_tb;
   logic [15:0] fft_re = 0;
   logic [15:0] fft_im = 0;
   logic [10:0] fft_tone = 0;
+  logic [2:0]  fft_tag = 0;
   logic        fft_ready;
   logic        rxs_valid;
   logic [15:0] rxs_data;
+  logic        rxs_first;
+  logic [2:0]  rxs_tag;
   logic        rxs_ready = 1;
   logic        map_valid = 0;
   logic [31:0] map_data = 0;
@@ -192,6 +195,8 @@ module pilot_latency_tb;
   int bins_sent = 0;
   int pilots_sent = 0;
 
+  int symbols_sent = 0;
+
   task automatic send_symbol();
     int error;
     logic taken;
@@ -204,6 +209,7 @@ module pilot_latency_tb;
       end
       fft_valid = 1;
       fft_tone = 11'(tone);
+      fft_tag = 3'(symbols_sent);
       fft_re = 16'(1000 + tone);
       fft_im = 16'(1000 + tone);
       if (tone == PILOT_TONE) begin
@@ -223,6 +229,7 @@ module pilot_latency_tb;
       #(DRIVE_DELAY);
       fft_valid = 0;
     end
+    symbols_sent++;
   endtask
 
   // results
