@@ -13,6 +13,7 @@ rtl/dac_strobe.sv
 rtl/converter_fifo.sv
 rtl/farrow.sv
 rtl/nco.sv
+rtl/receive_framer.sv
 rtl/loop_filter.sv
 rtl/pilot_detector.sv
 rtl/complex_multiplier.sv

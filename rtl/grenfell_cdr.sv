@@ -24,11 +24,14 @@ module grenfell_cdr #(
   input  logic [15:0] fft_re,
   input  logic [15:0] fft_im,
   input  logic [10:0] fft_tone,
+  input  logic [2:0]  fft_tag,
   output logic        fft_ready,
 
   // resampled receive samples to the FFT
   output logic        rxs_valid,
   output logic [15:0] rxs_data,
+  output logic        rxs_first,
+  output logic [2:0]  rxs_tag,
   input  logic        rxs_ready,
 
   // transmit tones from the mapper
@@ -476,6 +479,20 @@ module grenfell_cdr #(
     .mode_ack     (mode_ack)
   );
 
+  // a mode change restarts the framing, the steps and the pass queue
+  logic mode_previous_q;
+  logic framing_restart;
+
+  always_ff @(posedge core_clk_free or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      mode_previous_q <= 1'b0;
+    end else begin
+      mode_previous_q <= mode;
+    end
+  end
+
+  assign framing_restart = mode != mode_previous_q;
+
   // converter registers
   logic [15:0] adc_sample;
   logic        adc_sample_valid;
@@ -569,7 +586,7 @@ module grenfell_cdr #(
   // resamplers
   // a sample reset empties them with the FIFOs, so no sample from before it leaves
   logic        rx_accept;
-  logic [15:0] nco_mu;
+  logic [17:0] nco_mu;
   logic [15:0] nco_mu_tx;
   logic        tx_in_ready;
   logic        tx_in_valid;
@@ -577,15 +594,19 @@ module grenfell_cdr #(
   logic        tx_extra;
   logic        tx_skip;
   logic        tx_owed_taken;
+  logic [3:0]  rx_in_flight;
+  logic        sample_first;
+  logic [2:0]  sample_tag;
+  logic        sample_drop;
+  logic        sample_repeat;
+  logic [8:0]  sample_repeat_count;
 
   assign rx_accept = rx_fifo_valid && rx_fifo_ready;
 
-  logic [3:0] unused_rx_in_flight;
-  logic       unused_rx_first;
-  logic [2:0] unused_rx_tag;
-
   farrow #(
-    .TAPS (FARROW_TAPS)
+    .TAPS      (FARROW_TAPS),
+    .SIGNED_MU (1'b1),
+    .FRAMED    (1'b1)
   ) u_rx_farrow (
     .clk          (rx_clk),
     .rst_n        (core_rst_n_int),
@@ -596,33 +617,33 @@ module grenfell_cdr #(
     .in_mu        (nco_mu),
     .in_shift     (1'b1),
     .in_emit      (1'b1),
-    .in_first     (1'b0),
-    .in_tag       (3'd0),
-    .in_drop      (1'b0),
-    .in_repeat    (1'b0),
-    .repeat_count (9'd0),
-    .restart      (1'b0),
-    .occupancy    (unused_rx_in_flight),
+    .in_first     (sample_first),
+    .in_tag       (sample_tag),
+    .in_drop      (sample_drop),
+    .in_repeat    (sample_repeat),
+    .repeat_count (sample_repeat_count),
+    .restart      (framing_restart),
+    .occupancy    (rx_in_flight),
     .out_valid    (rxs_valid),
     .out_ready    (rxs_ready),
     .out_data     (rxs_data),
-    .out_first    (unused_rx_first),
-    .out_tag      (unused_rx_tag)
+    .out_first    (rxs_first),
+    .out_tag      (rxs_tag)
   );
 
   // the IFFT is pulled at the FIFO's pace and only when the resampler has room.
   // After an NCO carry the next output takes one more IFFT sample, which enters
   // the history alone; after a borrow it takes none and is made again from the
   // same history, so the transmit delay never steps
+  logic [3:0] unused_tx_in_flight;
+  logic       unused_tx_first;
+  logic [2:0] unused_tx_tag;
+
   assign tx_in_valid = tx_pull && (ifft_valid || tx_skip);
   assign ifft_ready = tx_pull && tx_in_ready && !tx_skip;
   assign tx_accept = tx_in_valid && tx_in_ready;
   assign tx_pull_taken = tx_accept && !tx_extra;
   assign tx_owed_taken = tx_accept && (tx_extra || tx_skip);
-
-  logic [3:0] unused_tx_in_flight;
-  logic       unused_tx_first;
-  logic [2:0] unused_tx_tag;
 
   farrow #(
     .TAPS (FARROW_TAPS)
@@ -650,12 +671,63 @@ module grenfell_cdr #(
     .out_tag      (unused_tx_tag)
   );
 
+  // framing of the receive stream, counted as samples enter the resampler
+  logic [9:0]        configuration_extension_vdsl;
+  logic [9:0]        configuration_extension_adsl;
+  logic [7:0]        configuration_bound_vdsl;
+  logic [7:0]        configuration_bound_adsl;
+  logic [15:0]       configuration_step_margin;
+  logic              step_command_plus;
+  logic              step_command_minus;
+  logic              frame_shift;
+  logic [12:0]       frame_shift_value;
+  logic              nco_step_plus;
+  logic              nco_step_minus;
+  logic              framer_midpoint;
+  logic              entry_valid;
+  logic [2:0]        entry_tag;
+  logic [11:0]       entry_multiple;
+  logic signed [2:0] slip_count_delta;
+  logic [9:0]        displacement;
+  logic              framer_pending;
+  logic              framer_active;
+
+  receive_framer u_receive_framer (
+    .clk               (rx_clk),
+    .rst_n             (core_rst_n_int),
+    .mode              (mode),
+    .restart           (framing_restart),
+    .in_flight         (rx_in_flight),
+    .extension_vdsl    (configuration_extension_vdsl),
+    .extension_adsl    (configuration_extension_adsl),
+    .bound_vdsl        (configuration_bound_vdsl),
+    .bound_adsl        (configuration_bound_adsl),
+    .command_plus      (step_command_plus),
+    .command_minus     (step_command_minus),
+    .frame_shift       (frame_shift),
+    .frame_shift_value (frame_shift_value),
+    .accept            (rx_accept),
+    .step_plus         (nco_step_plus),
+    .step_minus        (nco_step_minus),
+    .midpoint          (framer_midpoint),
+    .sample_first      (sample_first),
+    .sample_tag        (sample_tag),
+    .sample_drop       (sample_drop),
+    .sample_repeat     (sample_repeat),
+    .repeat_count      (sample_repeat_count),
+    .entry_valid       (entry_valid),
+    .entry_tag         (entry_tag),
+    .entry_multiple    (entry_multiple),
+    .slip_count_delta  (slip_count_delta),
+    .displacement      (displacement),
+    .pending           (framer_pending),
+    .active            (framer_active)
+  );
+
   // timing loop
   logic [31:0] nco_increment;
   logic [31:0] nco_phase;
   logic [31:0] loop_integral;
-  logic        nco_slip_plus;
-  logic        nco_slip_minus;
   logic        phase_write;
   logic [31:0] phase_write_data;
   logic        pilot_valid;
@@ -676,16 +748,19 @@ module grenfell_cdr #(
   nco u_nco (
     .clk              (loop_clk),
     .rst_n            (core_rst_n_int),
+    .restart          (framing_restart),
     .advance          (rx_accept),
     .increment        (nco_increment),
     .phase_write      (phase_write),
     .phase_write_data (phase_write_data),
+    .step_margin      (configuration_step_margin),
+    .midpoint         (framer_midpoint),
     .tx_owed_taken    (tx_owed_taken),
     .phase            (nco_phase),
     .mu               (nco_mu),
     .mu_tx            (nco_mu_tx),
-    .slip_plus        (nco_slip_plus),
-    .slip_minus       (nco_slip_minus),
+    .step_plus        (nco_step_plus),
+    .step_minus       (nco_step_minus),
     .tx_extra         (tx_extra),
     .tx_skip          (tx_skip)
   );
@@ -716,12 +791,14 @@ module grenfell_cdr #(
   );
 
   // tone path
-  logic              bin_accept;
-  logic [10:0]       bin_tone;
-  logic              bin_first;
   logic              symbol_done;
   logic              rx_symbol_start;
   logic              rx_symbol_end;
+  logic [2:0]        rx_symbol_tag;
+  logic              queue_ready;
+  logic [2:0]        head_tag;
+  logic              pass_go;
+  logic              tag_error;
   logic              ref_read_enable;
   logic [8:0]        ref_address;
   logic              ref_bank;
@@ -756,25 +833,29 @@ module grenfell_cdr #(
     .rst_n             (core_rst_n_int),
     .rst_sync_n        (core_rst_sync_n),
     .mode              (mode),
+    .restart           (framing_restart),
     .stream_hold       (stream_hold),
-    .pass_active       (pass_active),
     .echo_enable       (configuration_echo_enable),
     .pilot_tone        (configuration_pilot_tone),
     .fft_valid         (fft_valid),
     .fft_re            (fft_re),
     .fft_im            (fft_im),
     .fft_tone          (fft_tone),
+    .fft_tag           (fft_tag),
     .fft_ready         (fft_ready),
     .eq_valid          (eq_valid),
     .eq_data           (eq_data),
     .eq_tone           (eq_tone),
     .eq_ready          (eq_ready),
-    .bin_accept        (bin_accept),
-    .bin_tone          (bin_tone),
-    .bin_first         (bin_first),
+    .queue_ready       (queue_ready),
+    .head_tag          (head_tag),
+    .pass_active       (pass_active),
+    .pass_go           (pass_go),
+    .tag_error         (tag_error),
     .symbol_done       (symbol_done),
     .rx_symbol_start   (rx_symbol_start),
     .rx_symbol_end     (rx_symbol_end),
+    .rx_symbol_tag     (rx_symbol_tag),
     .ref_read_enable   (ref_read_enable),
     .ref_address       (ref_address),
     .ref_bank          (ref_bank),
@@ -803,6 +884,7 @@ module grenfell_cdr #(
   tx_reference u_tx_reference (
     .clk                (reference_clk),
     .rst_n              (core_rst_n_int),
+    .restart            (framing_restart),
     .stream_hold        (stream_hold),
     .offset             (configuration_offset),
     .map_valid          (map_valid),
@@ -811,6 +893,7 @@ module grenfell_cdr #(
     .map_ready          (map_ready),
     .rx_symbol_start    (rx_symbol_start),
     .rx_symbol_end      (rx_symbol_end),
+    .rx_symbol_tag      (rx_symbol_tag),
     .ref_bank           (ref_bank),
     .ref_valid          (ref_valid),
     .primary_request    (reference_request),
@@ -822,69 +905,67 @@ module grenfell_cdr #(
   );
 
   // rotation engine
-  logic              slip_plus;
-  logic              slip_minus;
   logic              bus_access_busy;
-  logic              rotation_busy;
-  logic [1:0]        open_slips;
+  logic [2:0]        queued;
   logic              slip_overflow;
-  logic              unused_slip_accepted;
-  logic signed [1:0] slip_count_delta;
-  logic [3:0]        rotation_feq_request;
-  logic [3:0]        rotation_feq_write;
-  logic [3:0][8:0]   rotation_feq_address;
-  logic              rotation_echo_request;
-  logic              rotation_echo_write;
-  logic [8:0]        rotation_echo_address;
+  logic [11:0]       rotation_count;
+  logic              turn_request;
+  logic              turn_inverse;
+  logic              turn_echo;
+  logic [10:0]       turn_tone;
+  logic [31:0]       turn_data;
+  logic              turn_valid;
+  logic [31:0]       turn_result;
+  logic [4:0]        rotation_write_request;
+  logic [8:0]        rotation_write_address;
   logic [31:0]       rotation_write_data;
-  logic [3:1]        rotation_read1_select;
-  logic              rotation_read1_enable;
+  logic [4:0]        rotation_read1_select;
   logic [8:0]        rotation_read1_address;
+  logic              rotation_active;
 
   rotation_engine u_rotation_engine (
-    .clk               (rotation_clk),
-    .rst_n             (core_rst_n_int),
-    .rst_sync_n        (core_rst_sync_n),
-    .slip_plus         (slip_plus),
-    .slip_minus        (slip_minus),
-    .mode              (mode),
-    .bin_accept        (bin_accept),
-    .bin_tone          (bin_tone),
-    .bin_first         (bin_first),
-    .symbol_done       (symbol_done),
-    .bus_access_busy   (bus_access_busy),
-    .pass_active       (pass_active),
-    .busy              (rotation_busy),
-    .open_slips        (open_slips),
-    .slip_overflow     (slip_overflow),
-    .slip_accepted     (unused_slip_accepted),
-    .slip_count_delta  (slip_count_delta),
-    .feq_request       (rotation_feq_request),
-    .feq_write         (rotation_feq_write),
-    .feq_address       (rotation_feq_address),
-    .echo_request      (rotation_echo_request),
-    .echo_write        (rotation_echo_write),
-    .echo_address      (rotation_echo_address),
-    .write_data        (rotation_write_data),
-    .feq0_read0_data   (bank_read0_data[0]),
-    .echo_read0_data   (bank_read0_data[4]),
-    .feq_read1_data    (bank_read1_data[3:1]),
-    .rot_read1_select  (rotation_read1_select),
-    .rot_read1_enable  (rotation_read1_enable),
-    .rot_read1_address (rotation_read1_address)
+    .clk             (rotation_clk),
+    .rst_n           (core_rst_n_int),
+    .rst_sync_n      (core_rst_sync_n),
+    .restart         (framing_restart),
+    .mode            (mode),
+    .entry_valid     (entry_valid),
+    .entry_tag       (entry_tag),
+    .entry_multiple  (entry_multiple),
+    .queue_ready     (queue_ready),
+    .head_tag        (head_tag),
+    .queued          (queued),
+    .slip_overflow   (slip_overflow),
+    .rotation_count  (rotation_count),
+    .pass_go         (pass_go),
+    .bus_access_busy (bus_access_busy),
+    .pass_active     (pass_active),
+    .turn_request    (turn_request),
+    .turn_inverse    (turn_inverse),
+    .turn_echo       (turn_echo),
+    .turn_tone       (turn_tone),
+    .turn_data       (turn_data),
+    .turn_valid      (turn_valid),
+    .turn_result     (turn_result),
+    .write_request   (rotation_write_request),
+    .write_address   (rotation_write_address),
+    .write_data      (rotation_write_data),
+    .read1_select    (rotation_read1_select),
+    .read1_address   (rotation_read1_address),
+    .read1_data      (bank_read1_data[4:0]),
+    .active          (rotation_active)
   );
 
   // coefficient and reference banks
-  // port 1 of feq1 to feq3 goes to the rotation engine only in cycles it reads there
+  // port 1 of u_feq0..3 and u_echo goes to the rotation engine only in cycles it
+  // reads there, which are between symbols
   always_comb begin
-    bank_read1_enable[0] = tone_feq_read_enable[0];
-    bank_read1_address[0] = tone_feq_read_address[0];
-    for (int b = 1; b < 4; b++) begin
-      bank_read1_enable[b] = rotation_read1_select[b] ? rotation_read1_enable : tone_feq_read_enable[b];
+    for (int b = 0; b < 4; b++) begin
+      bank_read1_enable[b] = rotation_read1_select[b] || tone_feq_read_enable[b];
       bank_read1_address[b] = rotation_read1_select[b] ? rotation_read1_address : tone_feq_read_address[b];
     end
-    bank_read1_enable[4] = tone_echo_read_enable;
-    bank_read1_address[4] = tone_echo_read_address;
+    bank_read1_enable[4] = rotation_read1_select[4] || tone_echo_read_enable;
+    bank_read1_address[4] = rotation_read1_select[4] ? rotation_read1_address : tone_echo_read_address;
     bank_read1_enable[5] = ref_read_enable;
     bank_read1_address[5] = ref_address;
     bank_read1_enable[6] = ref_read_enable;
@@ -892,16 +973,12 @@ module grenfell_cdr #(
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_primary_request[b] = rotation_feq_request[b];
-      bank_primary_write[b] = rotation_feq_write[b];
-      bank_primary_address[b] = rotation_feq_address[b];
+    for (int b = 0; b < 5; b++) begin
+      bank_primary_request[b] = rotation_write_request[b];
+      bank_primary_write[b] = 1'b1;
+      bank_primary_address[b] = rotation_write_address;
       bank_primary_write_data[b] = rotation_write_data;
     end
-    bank_primary_request[4] = rotation_echo_request;
-    bank_primary_write[4] = rotation_echo_write;
-    bank_primary_address[4] = rotation_echo_address;
-    bank_primary_write_data[4] = rotation_write_data;
     for (int b = 5; b < 7; b++) begin
       bank_primary_request[b] = reference_request[b-5];
       bank_primary_write[b] = reference_write[b-5];
@@ -928,6 +1005,9 @@ module grenfell_cdr #(
   logic [BANKS-1:0]       coef_read_valid;
   logic                   irq_request;
   logic                   regs_active;
+  logic                   state_busy;
+
+  assign state_busy = nco_step_plus || nco_step_minus || framer_pending || queue_ready || pass_active;
 
   register_file u_register_file (
     .clk              (regs_clk),
@@ -963,13 +1043,27 @@ module grenfell_cdr #(
     .phase_write      (phase_write),
     .phase_write_data (phase_write_data),
     .reference_offset (configuration_offset),
-    .nco_slip_plus    (nco_slip_plus),
-    .nco_slip_minus   (nco_slip_minus),
-    .slip_plus        (slip_plus),
-    .slip_minus       (slip_minus),
+    .turn_request     (turn_request),
+    .turn_inverse     (turn_inverse),
+    .turn_echo        (turn_echo),
+    .turn_tone        (turn_tone),
+    .turn_data        (turn_data),
+    .turn_valid       (turn_valid),
+    .turn_result      (turn_result),
+    .extension_vdsl   (configuration_extension_vdsl),
+    .extension_adsl   (configuration_extension_adsl),
+    .bound_vdsl       (configuration_bound_vdsl),
+    .bound_adsl       (configuration_bound_adsl),
+    .step_margin      (configuration_step_margin),
+    .frame_shift      (frame_shift),
+    .frame_shift_value (frame_shift_value),
+    .step_plus        (step_command_plus),
+    .step_minus       (step_command_minus),
     .slip_count_delta (slip_count_delta),
-    .rotation_busy    (rotation_busy),
-    .open_slips       (open_slips),
+    .busy             (state_busy),
+    .queued           (queued),
+    .displacement     (displacement),
+    .rotation_count   (rotation_count),
     .mode             (mode_ack),
     .rx_started       (rx_started),
     .tx_started       (tx_started),
@@ -983,6 +1077,7 @@ module grenfell_cdr #(
     .ref_late         (ref_late),
     .ref_overwritten  (ref_overwritten),
     .slip_overflow    (slip_overflow),
+    .tag_error        (tag_error),
     .irq_request      (irq_request),
     .active           (regs_active)
   );
@@ -1349,8 +1444,10 @@ module grenfell_cdr #(
   logic                   stream_live_q;
   logic                   stream_hold_q;
   logic                   pass_active_q;
+  logic                   queue_ready_q;
   logic                   stream_hold_changed;
   logic                   pass_active_changed;
+  logic                   queue_ready_changed;
   logic                   tone_accept;
   logic                   map_accept;
   logic [3:0]             tone_hold_q;
@@ -1368,6 +1465,7 @@ module grenfell_cdr #(
       core_live_q <= 1'b0;
       stream_hold_q <= 1'b1;
       pass_active_q <= 1'b0;
+      queue_ready_q <= 1'b0;
       tone_hold_q <= '0;
       rx_hold_q <= '0;
       tx_hold_q <= '0;
@@ -1376,6 +1474,7 @@ module grenfell_cdr #(
       core_live_q <= 1'b1;
       stream_hold_q <= stream_hold;
       pass_active_q <= pass_active;
+      queue_ready_q <= queue_ready;
       if (tone_accept) begin
         tone_hold_q <= 4'(TONE_HOLD);
       end else if (tone_hold_q != '0) begin
@@ -1419,23 +1518,26 @@ module grenfell_cdr #(
 
   assign stream_hold_changed = stream_hold != stream_hold_q;
   assign pass_active_changed = pass_active != pass_active_q;
+  assign queue_ready_changed = queue_ready != queue_ready_q;
 
+  // between symbols with a pass queued the tone path watches the bin presented
   assign tone_enable = !core_live_q || !core_rst_sync_n || tone_accept || (tone_hold_q != '0) || eq_valid ||
-                       stream_hold_changed || pass_active_changed;
+                       stream_hold_changed || pass_active_changed || queue_ready_changed ||
+                       (queue_ready && symbol_done) || pass_go || tag_error || framing_restart;
 
   assign reference_enable = !core_live_q || map_accept || rx_symbol_start || rx_symbol_end || stream_hold_changed ||
-                            ref_late || ref_overwritten || (reference_request != '0);
+                            ref_late || ref_overwritten || (reference_request != '0) || framing_restart;
 
-  // the engine follows the stream position even between passes; an accepted slip
-  // raises pass_active at the same edge, which keeps the clock for its count pulse
-  assign rotation_enable = !core_rst_sync_n || slip_plus || slip_minus || pass_active || bin_accept || slip_overflow;
+  assign rotation_enable = rotation_active;
 
-  assign rx_enable = !stream_live_q || rx_accept || (rx_hold_q != '0) || rxs_valid || stream_hold_changed;
+  // the framer also takes register writes and the restart of a mode change
+  assign rx_enable = !stream_live_q || rx_accept || (rx_hold_q != '0) || rxs_valid || stream_hold_changed ||
+                     framing_restart || framer_active || step_command_plus || step_command_minus || frame_shift;
   assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;
 
   // the loop filter also follows register writes to its nominal increment and enable
-  assign loop_enable_clock = !core_live_q || rx_accept || phase_write || nco_slip_plus || nco_slip_minus ||
-                             tx_owed_taken || pilot_valid || pilot_error_valid || (loop_hold_q != '0) || bus_ack;
+  assign loop_enable_clock = !core_live_q || rx_accept || phase_write || tx_owed_taken || framing_restart ||
+                             pilot_valid || pilot_error_valid || (loop_hold_q != '0) || bus_ack;
 
   assign regs_enable = regs_active;
 

@@ -1,45 +1,86 @@
 module nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        restart,
   input  logic        advance,
   input  logic [31:0] increment,
   input  logic        phase_write,
   input  logic [31:0] phase_write_data,
+  input  logic [15:0] step_margin,
+  input  logic        midpoint,
   input  logic        tx_owed_taken,
   output logic [31:0] phase,
-  output logic [15:0] mu,
+  output logic [17:0] mu,
   output logic [15:0] mu_tx,
-  output logic        slip_plus,
-  output logic        slip_minus,
+  output logic        step_plus,
+  output logic        step_minus,
   output logic        tx_extra,
   output logic        tx_skip
 );
 
-  logic [32:0] sum;
-  logic        carry;
-  logic [31:0] phase_q;
-  logic        slip_plus_q;
-  logic        slip_minus_q;
+  logic [32:0]       sum;
+  logic              carry;
+  logic              wrap_up;
+  logic              wrap_down;
+  logic              take;
+  logic signed [1:0] step;
+  logic signed [1:0] whole_wrapped;
+  logic signed [1:0] whole_next;
+  logic              margin_clear;
+  logic              cross_plus;
+  logic              cross_minus;
+  logic [31:0]       phase_q;
+  logic signed [1:0] whole_q;
+  logic              step_plus_q;
+  logic              step_minus_q;
   logic signed [1:0] owed_q;
 
   // unsigned add of the two's complement increment, so one carry flags both wraps
   assign sum = {1'b0, phase_q} + {1'b0, increment};
   assign carry = sum[32];
+  assign wrap_up = !increment[31] && carry;
+  assign wrap_down = increment[31] && !carry;
+
+  // the delay is unwrapped: a wrap moves the integer part, which holds at its
+  // ends, and a pending step taken at the framer's midpoint moves it back
+  assign take = midpoint && (step_plus_q || step_minus_q);
+  assign step = step_plus_q ? 2'sd1 : -2'sd1;
+
+  always_comb begin
+    whole_wrapped = whole_q;
+    if (wrap_up && (whole_q != 2'sd1)) begin
+      whole_wrapped = whole_q + 2'sd1;
+    end else if (wrap_down && (whole_q != -2'sd2)) begin
+      whole_wrapped = whole_q - 2'sd1;
+    end
+  end
+
+  assign whole_next = whole_wrapped - (take ? step : 2'sd0);
+
+  // step pending at tau >= 1 + h or tau < -h
+  assign margin_clear = ({1'b0, sum[31:16]} + {1'b0, step_margin}) < 17'h10000;
+  assign cross_plus = (whole_next == 2'sd1) && (sum[31:16] >= step_margin);
+  assign cross_minus = (whole_next == -2'sd2) || ((whole_next == -2'sd1) && margin_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
-      slip_plus_q <= 1'b0;
-      slip_minus_q <= 1'b0;
-    end else begin
-      slip_plus_q <= 1'b0;
-      slip_minus_q <= 1'b0;
-      if (phase_write) begin
-        phase_q <= phase_write_data;
-      end else if (advance) begin
-        phase_q <= sum[31:0];
-        slip_plus_q <= !increment[31] && carry;
-        slip_minus_q <= increment[31] && !carry;
+      whole_q <= '0;
+      step_plus_q <= 1'b0;
+      step_minus_q <= 1'b0;
+    end else if (restart) begin
+      whole_q <= '0;
+      step_plus_q <= 1'b0;
+      step_minus_q <= 1'b0;
+    end else if (phase_write) begin
+      phase_q <= phase_write_data;
+      whole_q <= '0;
+    end else if (advance) begin
+      phase_q <= sum[31:0];
+      whole_q <= whole_next;
+      if (take || !(step_plus_q || step_minus_q)) begin
+        step_plus_q <= cross_plus;
+        step_minus_q <= cross_minus;
       end
     end
   end
@@ -49,18 +90,18 @@ module nco (
     if (!rst_n) begin
       owed_q <= '0;
     end else begin
-      owed_q <= owed_q + ((advance && !phase_write && !increment[31] && carry) ? 2'sd1 : 2'sd0)
-                       - ((advance && !phase_write && increment[31] && !carry) ? 2'sd1 : 2'sd0)
+      owed_q <= owed_q + ((advance && !phase_write && wrap_up) ? 2'sd1 : 2'sd0)
+                       - ((advance && !phase_write && wrap_down) ? 2'sd1 : 2'sd0)
                        - (tx_owed_taken ? (owed_q[1] ? -2'sd1 : 2'sd1) : 2'sd0);
     end
   end
 
   // mu belongs to the sample that advances in this cycle
-  assign mu = sum[31:16];
+  assign mu = {whole_next, sum[31:16]};
   assign mu_tx = ~phase_q[31:16];
   assign phase = phase_q;
-  assign slip_plus = slip_plus_q;
-  assign slip_minus = slip_minus_q;
+  assign step_plus = step_plus_q;
+  assign step_minus = step_minus_q;
   assign tx_extra = !owed_q[1] && (owed_q != 2'sd0);
   assign tx_skip = owed_q[1];
 

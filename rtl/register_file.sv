@@ -41,16 +41,32 @@ module register_file (
   output logic [31:0]      phase_write_data,
   output logic [1:0]       reference_offset,
 
-  // slips
-  input  logic             nco_slip_plus,
-  input  logic             nco_slip_minus,
-  output logic             slip_plus,
-  output logic             slip_minus,
-  input  logic signed [1:0] slip_count_delta,
+  // coefficient turning by the rotation count
+  output logic             turn_request,
+  output logic             turn_inverse,
+  output logic             turn_echo,
+  output logic [10:0]      turn_tone,
+  output logic [31:0]      turn_data,
+  input  logic             turn_valid,
+  input  logic [31:0]      turn_result,
+
+  // framing
+  output logic [9:0]       extension_vdsl,
+  output logic [9:0]       extension_adsl,
+  output logic [7:0]       bound_vdsl,
+  output logic [7:0]       bound_adsl,
+  output logic [15:0]      step_margin,
+  output logic             frame_shift,
+  output logic [12:0]      frame_shift_value,
+  output logic             step_plus,
+  output logic             step_minus,
+  input  logic signed [2:0] slip_count_delta,
 
   // status
-  input  logic             rotation_busy,
-  input  logic [1:0]       open_slips,
+  input  logic             busy,
+  input  logic [2:0]       queued,
+  input  logic [9:0]       displacement,
+  input  logic [11:0]      rotation_count,
   input  logic             mode,
   input  logic             rx_started,
   input  logic             tx_started,
@@ -66,6 +82,7 @@ module register_file (
   input  logic             ref_late,
   input  logic             ref_overwritten,
   input  logic             slip_overflow,
+  input  logic             tag_error,
 
   output logic             irq_request,
   output logic             active
@@ -77,26 +94,34 @@ module register_file (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
   localparam logic [1:0] RESPONSE_DECERR = 2'b11;
 
-  localparam logic [3:0] ADDRESS_ID = 4'd0;
-  localparam logic [3:0] ADDRESS_CONTROL = 4'd1;
-  localparam logic [3:0] ADDRESS_ERRORS = 4'd2;
-  localparam logic [3:0] ADDRESS_STATE = 4'd3;
-  localparam logic [3:0] ADDRESS_IRQ_ENABLE = 4'd4;
-  localparam logic [3:0] ADDRESS_SLIP = 4'd5;
-  localparam logic [3:0] ADDRESS_PILOT = 4'd6;
-  localparam logic [3:0] ADDRESS_LOOP_GAIN = 4'd7;
-  localparam logic [3:0] ADDRESS_NCO_NOMINAL = 4'd8;
-  localparam logic [3:0] ADDRESS_NCO_INCREMENT = 4'd9;
-  localparam logic [3:0] ADDRESS_NCO_PHASE = 4'd10;
-  localparam logic [3:0] ADDRESS_LOOP_INTEGRAL = 4'd11;
-  localparam logic [3:0] ADDRESS_SLIP_COUNT = 4'd12;
-  localparam logic [3:0] ADDRESS_REFERENCE = 4'd13;
+  localparam logic [4:0] ADDRESS_ID = 5'd0;
+  localparam logic [4:0] ADDRESS_CONTROL = 5'd1;
+  localparam logic [4:0] ADDRESS_ERRORS = 5'd2;
+  localparam logic [4:0] ADDRESS_STATE = 5'd3;
+  localparam logic [4:0] ADDRESS_IRQ_ENABLE = 5'd4;
+  localparam logic [4:0] ADDRESS_SLIP = 5'd5;
+  localparam logic [4:0] ADDRESS_PILOT = 5'd6;
+  localparam logic [4:0] ADDRESS_LOOP_GAIN = 5'd7;
+  localparam logic [4:0] ADDRESS_NCO_NOMINAL = 5'd8;
+  localparam logic [4:0] ADDRESS_NCO_INCREMENT = 5'd9;
+  localparam logic [4:0] ADDRESS_NCO_PHASE = 5'd10;
+  localparam logic [4:0] ADDRESS_LOOP_INTEGRAL = 5'd11;
+  localparam logic [4:0] ADDRESS_SLIP_COUNT = 5'd12;
+  localparam logic [4:0] ADDRESS_REFERENCE = 5'd13;
+  localparam logic [4:0] ADDRESS_EXTENSION = 5'd14;
+  localparam logic [4:0] ADDRESS_SLIP_BOUND = 5'd15;
+  localparam logic [4:0] ADDRESS_FRAME_SHIFT = 5'd16;
+  localparam logic [4:0] ADDRESS_DISPLACEMENT = 5'd17;
+  localparam logic [4:0] ADDRESS_STEP_MARGIN = 5'd18;
 
-  typedef enum logic [1:0] {
+  localparam int ERROR_BITS = 8;
+
+  typedef enum logic [2:0] {
     IDLE,
     CLAIM,
     REQUEST,
-    READ_WAIT
+    READ_WAIT,
+    TURN
   } access_state_t;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] data,
@@ -122,10 +147,14 @@ module register_file (
   logic [31:0]   coef_write_data_q;
   logic          modify_q;
   logic          write_pending_q;
+  logic          turned_q;
+  logic          turn_request_q;
+  logic          turn_inverse_q;
+  logic [31:0]   turn_data_q;
 
   logic [2:0]    control_q;
-  logic [6:0]    errors_q;
-  logic [6:0]    irq_enable_q;
+  logic [ERROR_BITS-1:0] errors_q;
+  logic [ERROR_BITS-1:0] irq_enable_q;
   logic [10:0]   pilot_tone_q;
   logic          ref_i_negative_q;
   logic          ref_q_negative_q;
@@ -135,8 +164,15 @@ module register_file (
   logic          phase_write_q;
   logic [31:0]   phase_write_data_q;
   logic [1:0]    reference_offset_q;
-  logic          slip_plus_pending_q;
-  logic          slip_minus_pending_q;
+  logic [9:0]    extension_vdsl_q;
+  logic [9:0]    extension_adsl_q;
+  logic [7:0]    bound_vdsl_q;
+  logic [7:0]    bound_adsl_q;
+  logic [15:0]   step_margin_q;
+  logic          frame_shift_q;
+  logic [12:0]   frame_shift_value_q;
+  logic          step_plus_q;
+  logic          step_minus_q;
   logic [31:0]   slip_count_q;
   logic          irq_request_q;
 
@@ -144,7 +180,7 @@ module register_file (
   logic          lost;
   logic          register_space;
   logic          register_valid;
-  logic [3:0]    register_index;
+  logic [4:0]    register_index;
   logic          feq_space;
   logic          echo_space;
   logic          reference0_space;
@@ -163,13 +199,12 @@ module register_file (
   logic [31:0]   register_data;
   logic          write_taken;
   logic          errors_read;
-  logic [6:0]    events;
-  logic          slip_collision;
+  logic [ERROR_BITS-1:0] events;
 
   // address decode on word addresses
-  assign register_space = bus_address[13:4] == 10'd0;
-  assign register_index = bus_address[3:0];
-  assign register_valid = register_space && (register_index <= ADDRESS_REFERENCE);
+  assign register_space = bus_address[13:5] == 9'd0;
+  assign register_index = bus_address[4:0];
+  assign register_valid = register_space && (register_index <= ADDRESS_STEP_MARGIN);
   assign feq_space = bus_address[13:11] == 3'b010;
   assign echo_space = bus_address[13:9] == 5'b01100;
   assign reference0_space = bus_address[13:9] == 5'b01101;
@@ -220,15 +255,15 @@ module register_file (
     case (register_index)
       ADDRESS_ID: register_data = ID_VALUE;
       ADDRESS_CONTROL: register_data[2:0] = control_q;
-      ADDRESS_ERRORS: register_data[6:0] = errors_q;
+      ADDRESS_ERRORS: register_data[ERROR_BITS-1:0] = errors_q;
       ADDRESS_STATE: begin
-        register_data[0] = rotation_busy || slip_plus_pending_q || slip_minus_pending_q;
-        register_data[2:1] = open_slips;
+        register_data[0] = busy || step_plus_q || step_minus_q;
+        register_data[3:1] = queued;
         register_data[4] = mode;
         register_data[5] = rx_started;
         register_data[6] = tx_started;
       end
-      ADDRESS_IRQ_ENABLE: register_data[6:0] = irq_enable_q;
+      ADDRESS_IRQ_ENABLE: register_data[ERROR_BITS-1:0] = irq_enable_q;
       ADDRESS_PILOT: begin
         register_data[10:0] = pilot_tone_q;
         register_data[16] = ref_i_negative_q;
@@ -244,6 +279,19 @@ module register_file (
       ADDRESS_LOOP_INTEGRAL: register_data = loop_integral;
       ADDRESS_SLIP_COUNT: register_data = slip_count_q;
       ADDRESS_REFERENCE: register_data[1:0] = reference_offset_q;
+      ADDRESS_EXTENSION: begin
+        register_data[9:0] = extension_vdsl_q;
+        register_data[25:16] = extension_adsl_q;
+      end
+      ADDRESS_SLIP_BOUND: begin
+        register_data[7:0] = bound_vdsl_q;
+        register_data[23:16] = bound_adsl_q;
+      end
+      ADDRESS_DISPLACEMENT: begin
+        register_data[9:0] = displacement;
+        register_data[27:16] = rotation_count;
+      end
+      ADDRESS_STEP_MARGIN: register_data[15:0] = step_margin_q;
       default: register_data = '0;
     endcase
   end
@@ -261,7 +309,10 @@ module register_file (
 
   // coefficient access
   // a claim made at the edge where pass_active rose is given back, so the pass
-  // that the rotation engine has begun to start goes first and waits for nothing
+  // that the rotation engine has begun to start goes first and waits for nothing.
+  // FEQ and echo words pass the rotation engine on their way in and out; a turn
+  // that the slave gave up is still waited for, so that its result cannot meet
+  // the next access
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state_q <= IDLE;
@@ -277,7 +328,12 @@ module register_file (
       coef_write_data_q <= '0;
       modify_q <= 1'b0;
       write_pending_q <= 1'b0;
+      turned_q <= 1'b0;
+      turn_request_q <= 1'b0;
+      turn_inverse_q <= 1'b0;
+      turn_data_q <= '0;
     end else begin
+      turn_request_q <= 1'b0;
       if (ack_q && !bus_request) begin
         ack_q <= 1'b0;
       end
@@ -304,6 +360,7 @@ module register_file (
             coef_write_data_q <= bus_write_data;
             write_pending_q <= bus_write;
             modify_q <= bus_write && (bus_write_strobe != 4'b1111);
+            turned_q <= bank_select[4:0] != '0;
           end
         end
 
@@ -311,6 +368,11 @@ module register_file (
           if (!bus_request || pass_active) begin
             state_q <= IDLE;
             access_busy_q <= 1'b0;
+          end else if (write_pending_q && !modify_q && turned_q) begin
+            state_q <= TURN;
+            turn_request_q <= 1'b1;
+            turn_inverse_q <= 1'b0;
+            turn_data_q <= coef_write_data_q;
           end else begin
             state_q <= REQUEST;
             coef_request_q <= bank_q;
@@ -341,7 +403,12 @@ module register_file (
 
         READ_WAIT: begin
           if (read_arrived) begin
-            if (modify_q && !lost) begin
+            if (turned_q) begin
+              state_q <= TURN;
+              turn_request_q <= 1'b1;
+              turn_inverse_q <= 1'b1;
+              turn_data_q <= window_data;
+            end else if (modify_q && !lost) begin
               state_q <= REQUEST;
               modify_q <= 1'b0;
               coef_request_q <= bank_q;
@@ -355,6 +422,31 @@ module register_file (
                 response_q <= RESPONSE_OKAY;
                 read_data_q <= write_pending_q ? '0 : window_data;
               end
+            end
+          end
+        end
+
+        TURN: begin
+          if (turn_valid) begin
+            if (lost) begin
+              state_q <= IDLE;
+              access_busy_q <= 1'b0;
+            end else if (!turn_inverse_q) begin
+              state_q <= REQUEST;
+              coef_request_q <= bank_q;
+              coef_write_q <= 1'b1;
+              coef_write_data_q <= turn_result;
+            end else if (modify_q) begin
+              modify_q <= 1'b0;
+              turn_request_q <= 1'b1;
+              turn_inverse_q <= 1'b0;
+              turn_data_q <= merge(turn_result, coef_write_data_q, bus_write_strobe);
+            end else begin
+              state_q <= IDLE;
+              access_busy_q <= 1'b0;
+              ack_q <= 1'b1;
+              response_q <= RESPONSE_OKAY;
+              read_data_q <= write_pending_q ? '0 : turn_result;
             end
           end
         end
@@ -375,6 +467,13 @@ module register_file (
   assign coef_write_data = coef_write_data_q;
   assign bus_access_busy = access_busy_q;
 
+  // the echo window holds tones 0 to 511, each FEQ bank 512 tones
+  assign turn_request = turn_request_q;
+  assign turn_inverse = turn_inverse_q;
+  assign turn_echo = bank_q[4];
+  assign turn_tone = {bank_q[3] | bank_q[2], bank_q[3] | bank_q[1], coef_address_q};
+  assign turn_data = turn_data_q;
+
   // configuration registers
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -387,6 +486,11 @@ module register_file (
       ki_q <= '0;
       nco_nominal_q <= '0;
       reference_offset_q <= 2'd1;
+      extension_vdsl_q <= 10'd320;
+      extension_adsl_q <= 10'd80;
+      bound_vdsl_q <= 8'd32;
+      bound_adsl_q <= 8'd8;
+      step_margin_q <= 16'h199a;
     end else if (write_taken) begin
       case (register_index)
         ADDRESS_CONTROL: begin
@@ -396,7 +500,7 @@ module register_file (
         end
         ADDRESS_IRQ_ENABLE: begin
           if (bus_write_strobe[0]) begin
-            irq_enable_q <= bus_write_data[6:0];
+            irq_enable_q <= bus_write_data[ERROR_BITS-1:0];
           end
         end
         ADDRESS_PILOT: begin
@@ -425,6 +529,36 @@ module register_file (
             reference_offset_q <= bus_write_data[1:0];
           end
         end
+        ADDRESS_EXTENSION: begin
+          if (bus_write_strobe[0]) begin
+            extension_vdsl_q[7:0] <= bus_write_data[7:0];
+          end
+          if (bus_write_strobe[1]) begin
+            extension_vdsl_q[9:8] <= bus_write_data[9:8];
+          end
+          if (bus_write_strobe[2]) begin
+            extension_adsl_q[7:0] <= bus_write_data[23:16];
+          end
+          if (bus_write_strobe[3]) begin
+            extension_adsl_q[9:8] <= bus_write_data[25:24];
+          end
+        end
+        ADDRESS_SLIP_BOUND: begin
+          if (bus_write_strobe[0]) begin
+            bound_vdsl_q <= bus_write_data[7:0];
+          end
+          if (bus_write_strobe[2]) begin
+            bound_adsl_q <= bus_write_data[23:16];
+          end
+        end
+        ADDRESS_STEP_MARGIN: begin
+          if (bus_write_strobe[0]) begin
+            step_margin_q[7:0] <= bus_write_data[7:0];
+          end
+          if (bus_write_strobe[1]) begin
+            step_margin_q[15:8] <= bus_write_data[15:8];
+          end
+        end
         default: ;
       endcase
     end
@@ -440,6 +574,11 @@ module register_file (
   assign ki = ki_q;
   assign nco_nominal = nco_nominal_q;
   assign reference_offset = reference_offset_q;
+  assign extension_vdsl = extension_vdsl_q;
+  assign extension_adsl = extension_adsl_q;
+  assign bound_vdsl = bound_vdsl_q;
+  assign bound_adsl = bound_adsl_q;
+  assign step_margin = step_margin_q;
 
   // phase write
   always_ff @(posedge clk) begin
@@ -457,32 +596,27 @@ module register_file (
   assign phase_write = phase_write_q;
   assign phase_write_data = phase_write_data_q;
 
-  // commanded slips
-  // a command that meets an nco slip of the same sign waits one cycle, so that
-  // the rotation engine sees both
-  assign slip_collision = (slip_plus_pending_q && nco_slip_plus) || (slip_minus_pending_q && nco_slip_minus);
-  assign slip_plus = nco_slip_plus || (slip_plus_pending_q && !slip_collision);
-  assign slip_minus = nco_slip_minus || (slip_minus_pending_q && !slip_collision);
-
+  // commanded steps and frame shifts, one-cycle pulses to the framer
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      slip_plus_pending_q <= 1'b0;
-      slip_minus_pending_q <= 1'b0;
+      step_plus_q <= 1'b0;
+      step_minus_q <= 1'b0;
+      frame_shift_q <= 1'b0;
+      frame_shift_value_q <= '0;
     end else begin
-      if (!slip_collision) begin
-        slip_plus_pending_q <= 1'b0;
-        slip_minus_pending_q <= 1'b0;
-      end
-      if (write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0]) begin
-        if (bus_write_data[0]) begin
-          slip_plus_pending_q <= 1'b1;
-        end
-        if (bus_write_data[1]) begin
-          slip_minus_pending_q <= 1'b1;
-        end
+      step_plus_q <= write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0] && bus_write_data[0];
+      step_minus_q <= write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0] && bus_write_data[1];
+      frame_shift_q <= write_taken && (register_index == ADDRESS_FRAME_SHIFT) && (bus_write_strobe[1:0] != 2'b00);
+      if (write_taken && (register_index == ADDRESS_FRAME_SHIFT)) begin
+        frame_shift_value_q <= 13'(merge('0, bus_write_data, bus_write_strobe));
       end
     end
   end
+
+  assign step_plus = step_plus_q;
+  assign step_minus = step_minus_q;
+  assign frame_shift = frame_shift_q;
+  assign frame_shift_value = frame_shift_value_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -494,14 +628,15 @@ module register_file (
 
   // error bits
   // an event in the cycle of the clearing read sets its bit again
-  assign events = {slip_overflow, ref_overwritten, ref_late, tx_underflow, tx_overflow, rx_underflow, rx_overflow};
+  assign events = {tag_error, slip_overflow, ref_overwritten, ref_late, tx_underflow, tx_overflow, rx_underflow,
+                   rx_overflow};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       errors_q <= '0;
       irq_request_q <= 1'b0;
     end else begin
-      errors_q <= (errors_read ? 7'd0 : errors_q) | events;
+      errors_q <= (errors_read ? '0 : errors_q) | events;
       irq_request_q <= |(errors_q & irq_enable_q);
     end
   end
@@ -510,7 +645,7 @@ module register_file (
 
   // clock request for the register gate; nothing changes while an access waits for a pass
   assign active = !rst_sync_n || !ready_q[1] || (bus_request && !waiting_for_pass) || ack_q || (state_q != IDLE) ||
-                  slip_plus_pending_q || slip_minus_pending_q || phase_write_q || (events != '0) ||
-                  (slip_count_delta != 2'sd0) || (irq_request_q != |(errors_q & irq_enable_q));
+                  turn_request_q || step_plus_q || step_minus_q || frame_shift_q || phase_write_q ||
+                  (events != '0) || (slip_count_delta != 3'sd0) || (irq_request_q != |(errors_q & irq_enable_q));
 
 endmodule

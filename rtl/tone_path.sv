@@ -6,8 +6,8 @@ module tone_path #(
   input  logic              rst_sync_n,
 
   input  logic              mode,
+  input  logic              restart,
   input  logic              stream_hold,
-  input  logic              pass_active,
   input  logic              echo_enable,
   input  logic [10:0]       pilot_tone,
 
@@ -16,6 +16,7 @@ module tone_path #(
   input  logic [15:0]       fft_re,
   input  logic [15:0]       fft_im,
   input  logic [10:0]       fft_tone,
+  input  logic [2:0]        fft_tag,
   output logic              fft_ready,
 
   // equalized tones
@@ -24,15 +25,18 @@ module tone_path #(
   output logic [10:0]       eq_tone,
   input  logic              eq_ready,
 
-  // stream position for the rotation engine
-  output logic              bin_accept,
-  output logic [10:0]       bin_tone,
-  output logic              bin_first,
+  // passes between symbols
+  input  logic              queue_ready,
+  input  logic [2:0]        head_tag,
+  input  logic              pass_active,
+  output logic              pass_go,
+  output logic              tag_error,
   output logic              symbol_done,
 
   // transmit reference
   output logic              rx_symbol_start,
   output logic              rx_symbol_end,
+  output logic [2:0]        rx_symbol_tag,
   output logic              ref_read_enable,
   output logic [8:0]        ref_address,
   input  logic              ref_bank,
@@ -60,38 +64,80 @@ module tone_path #(
 
   // acceptance and symbol boundaries
   logic accept;
+  logic bin_accept;
   logic first_after_reset_q;
   logic [10:0] previous_tone_q;
+  logic [2:0] symbol_tag_q;
   logic new_symbol;
   logic last_tone;
+  logic expected_tag;
 
   assign accept = fft_valid && fft_ready;
   assign new_symbol = first_after_reset_q || (fft_tone <= previous_tone_q);
   assign last_tone = mode ? (fft_tone == 11'd511) : (fft_tone == 11'd2047);
+  assign expected_tag = first_after_reset_q || (fft_tag == (new_symbol ? symbol_tag_q + 3'd1 : symbol_tag_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_after_reset_q <= 1'b1;
       previous_tone_q <= '0;
+      symbol_tag_q <= '0;
       symbol_done <= 1'b1;
       bin_accept <= 1'b0;
-      bin_first <= 1'b0;
       rx_symbol_start <= 1'b0;
       rx_symbol_end <= 1'b0;
+      tag_error <= 1'b0;
     end else begin
       bin_accept <= accept;
-      bin_first <= accept && new_symbol;
       rx_symbol_start <= accept && new_symbol;
       rx_symbol_end <= accept && last_tone;
+      tag_error <= accept && !expected_tag;
       if (accept) begin
         first_after_reset_q <= 1'b0;
         previous_tone_q <= fft_tone;
+        symbol_tag_q <= fft_tag;
         symbol_done <= last_tone;
+      end
+      if (restart) begin
+        first_after_reset_q <= 1'b1;
+        symbol_done <= 1'b1;
       end
     end
   end
 
+  assign rx_symbol_tag = symbol_tag_q;
+
+  // passes run between symbols: after the last tone fft_ready stays low while
+  // the queue holds an entry, and the tag of the bin presented then decides
+  // whether the head's pass runs first (that tag or a later one within half
+  // the tag range) or the bin is taken with the coefficients as they are
+  logic pass_go_q;
+  logic released_q;
+  logic tag_reached;
+  logic decide;
+
+  assign tag_reached = !(3'(fft_tag - head_tag) >= 3'd4);
+  assign decide = fft_valid && !fft_ready && symbol_done && queue_ready && !pass_active && !pass_go_q &&
+                  !released_q && !stream_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_go_q <= 1'b0;
+      released_q <= 1'b0;
+    end else begin
+      pass_go_q <= decide && tag_reached;
+      if (accept || restart) begin
+        released_q <= 1'b0;
+      end else if (decide && !tag_reached) begin
+        released_q <= 1'b1;
+      end
+    end
+  end
+
+  assign pass_go = pass_go_q;
+
   // stage 1: bin at the port
+  logic [10:0] bin_tone;
   logic [15:0] bin_re_q;
   logic [15:0] bin_im_q;
   logic echo_on_q;
@@ -279,6 +325,7 @@ module tone_path #(
   logic head_full_next;
   logic [COUNT_WIDTH-1:0] committed_next;
   logic symbol_done_next;
+  logic released_next;
   logic [42:0] queue_head;
 
   always_comb begin
@@ -300,6 +347,7 @@ module tone_path #(
   // committed counts buffered tones and tones in flight
   assign committed_next = committed_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(pop);
   assign symbol_done_next = accept ? last_tone : symbol_done;
+  assign released_next = !(accept || restart) && (released_q || (decide && !tag_reached));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,11 +363,9 @@ module tone_path #(
       head_full_q <= head_full_next;
       eq_valid <= head_full_next && !stream_hold;
       committed_q <= committed_next;
-      // pass_active reaches fft_ready one edge late, so a first bin can still
-      // be taken in the first cycle that pass_active is high
-      fft_ready <= !stream_hold
+          fft_ready <= !stream_hold
                 && (committed_next < COUNT_WIDTH'(BUFFER_DEPTH))
-                && !(symbol_done_next && pass_active);
+                && !(symbol_done_next && (pass_active || pass_go_q || (queue_ready && !released_next)));
       queue_count_q <= queue_count_q + COUNT_WIDTH'(queue_put) - COUNT_WIDTH'(queue_take);
       if (queue_take) begin
         read_pointer_q <= (read_pointer_q == POINTER_WIDTH'(FIFO_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;

@@ -1,8 +1,9 @@
 module tx_reference #(
-  parameter int COUNT_WIDTH = 16
+  parameter int COUNT_WIDTH = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        restart,
 
   input  logic        stream_hold,
   input  logic [1:0]  offset,
@@ -16,6 +17,7 @@ module tx_reference #(
   // receive symbols from the tone path
   input  logic        rx_symbol_start,
   input  logic        rx_symbol_end,
+  input  logic [2:0]  rx_symbol_tag,
 
   // reference bank of the current receive symbol
   output logic        ref_bank,
@@ -45,8 +47,7 @@ module tx_reference #(
   assign tx_start = transfer && (position_q == '0);
   assign tx_symbol_next = tx_symbol_q + COUNT_WIDTH'(transfer && map_last);
 
-  // receive side pairing
-  logic [COUNT_WIDTH-1:0] rx_symbol_q;
+  // receive side pairing: symbol t takes transmit symbol t - offset, both counted modulo 8
   logic [1:0] rx_early_q;
   logic [COUNT_WIDTH-1:0] needed;
   logic paired;
@@ -59,7 +60,7 @@ module tx_reference #(
   logic hold_active_next;
   logic hold_bank_next;
 
-  assign needed = rx_symbol_q - COUNT_WIDTH'(offset);
+  assign needed = COUNT_WIDTH'(rx_symbol_tag) - COUNT_WIDTH'(offset);
   assign paired = rx_early_q >= offset;
   assign needed_bank = needed[0];
   assign bank_ready = complete_q[needed_bank] && (bank_symbol_q[needed_bank] == needed);
@@ -92,7 +93,6 @@ module tx_reference #(
     if (!rst_n) begin
       tx_symbol_q <= '0;
       position_q <= '0;
-      rx_symbol_q <= '0;
       rx_early_q <= '0;
       complete_q <= '0;
       bank_symbol_q[0] <= '0;
@@ -116,7 +116,6 @@ module tx_reference #(
 
       // pairing at the first bin; banks left behind the stream go stale
       if (rx_symbol_start) begin
-        rx_symbol_q <= rx_symbol_q + 1'b1;
         if (rx_early_q != 2'd3) begin
           rx_early_q <= rx_early_q + 1'b1;
         end
@@ -147,6 +146,15 @@ module tx_reference #(
           position_q <= '0;
         end
         tx_symbol_q <= tx_symbol_next;
+      end
+
+      // a mode change numbers both sides from 0 again, with every bank empty
+      if (restart) begin
+        tx_symbol_q <= '0;
+        position_q <= '0;
+        rx_early_q <= '0;
+        complete_q <= '0;
+        hold_active_q <= 1'b0;
       end
     end
   end
