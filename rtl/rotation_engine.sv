@@ -338,9 +338,21 @@ module rotation_engine #(
     end
   end
 
+  logic [31:0] read_word;
+
+  always_comb begin
+    case (read_bank_q[2])
+      3'd0: read_word = read1_data[0];
+      3'd1: read_word = read1_data[1];
+      3'd2: read_word = read1_data[2];
+      3'd3: read_word = read1_data[3];
+      default: read_word = read1_data[4];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (stage_valid_q[DATA_STAGE-1]) begin
-      coefficient_q <= turning_q ? turn_data : read1_data[read_bank_q[2]];
+      coefficient_q <= turning_q ? turn_data : read_word;
     end
   end
 
