@@ -34,21 +34,32 @@ module tx_reference #(
   output logic        ref_overwritten
 );
 
-  // transmit side
+  // transmit side: symbols alternate between the banks, and their numbers
+  // restart at the first symbol that the mapper begins after a mode change
   logic transfer;
   logic [COUNT_WIDTH-1:0] tx_symbol_q;
   logic [9:0] position_q;
-  logic tx_bank;
+  logic tx_bank_q;
+  logic bank_base_q;
+  logic renumber_q;
   logic tx_start;
-  logic [COUNT_WIDTH-1:0] tx_symbol_next;
+  logic tx_end;
+  logic tx_bank_next;
 
   assign transfer = map_valid && map_ready;
-  assign tx_bank = tx_symbol_q[0];
   assign tx_start = transfer && (position_q == '0);
-  assign tx_symbol_next = tx_symbol_q + COUNT_WIDTH'(transfer && map_last);
+  assign tx_end = transfer && map_last;
+  assign tx_bank_next = tx_bank_q ^ tx_end;
 
-  // receive side pairing: symbol t takes transmit symbol t - offset, both counted modulo 8
+  // receive side pairing: a symbol with tag t takes transmit symbol t - offset,
+  // both numbered modulo 8; the tags are counted on from the first bin after a
+  // restart, and a symbol that counts below the offset has no partner
+  logic first_q;
+  logic [2:0] last_tag_q;
   logic [1:0] rx_early_q;
+  logic [2:0] tag_step;
+  logic [3:0] early_sum;
+  logic [1:0] early;
   logic [COUNT_WIDTH-1:0] needed;
   logic paired;
   logic needed_bank;
@@ -60,9 +71,12 @@ module tx_reference #(
   logic hold_active_next;
   logic hold_bank_next;
 
+  assign tag_step = rx_symbol_tag - last_tag_q;
+  assign early_sum = first_q ? {1'b0, rx_symbol_tag} : 4'(rx_early_q) + 4'(tag_step);
+  assign early = (early_sum > 4'd3) ? 2'd3 : early_sum[1:0];
   assign needed = COUNT_WIDTH'(rx_symbol_tag) - COUNT_WIDTH'(offset);
-  assign paired = rx_early_q >= offset;
-  assign needed_bank = needed[0];
+  assign paired = early >= offset;
+  assign needed_bank = needed[0] ^ bank_base_q;
   assign bank_ready = complete_q[needed_bank] && (bank_symbol_q[needed_bank] == needed);
 
   // distance from the needed symbol back to each bank's symbol
@@ -93,6 +107,11 @@ module tx_reference #(
     if (!rst_n) begin
       tx_symbol_q <= '0;
       position_q <= '0;
+      tx_bank_q <= 1'b0;
+      bank_base_q <= 1'b0;
+      renumber_q <= 1'b0;
+      first_q <= 1'b1;
+      last_tag_q <= '0;
       rx_early_q <= '0;
       complete_q <= '0;
       bank_symbol_q[0] <= '0;
@@ -108,17 +127,17 @@ module tx_reference #(
     end else begin
       hold_active_q <= hold_active_next;
       hold_bank_q <= hold_bank_next;
-      map_ready <= !stream_hold && !(hold_active_next && (hold_bank_next == tx_symbol_next[0]));
+      map_ready <= !stream_hold && !(hold_active_next && (hold_bank_next == tx_bank_next));
       ref_late <= rx_symbol_start && paired && !bank_ready;
       ref_overwritten <= tx_start
-                      && ((hold_active_q && (hold_bank_q == tx_bank))
-                       || (rx_symbol_start && paired && (needed_bank == tx_bank)));
+                      && ((hold_active_q && (hold_bank_q == tx_bank_q))
+                       || (rx_symbol_start && paired && (needed_bank == tx_bank_q)));
 
       // pairing at the first bin; banks left behind the stream go stale
       if (rx_symbol_start) begin
-        if (rx_early_q != 2'd3) begin
-          rx_early_q <= rx_early_q + 1'b1;
-        end
+        first_q <= 1'b0;
+        last_tag_q <= rx_symbol_tag;
+        rx_early_q <= early;
         ref_bank <= needed_bank;
         ref_valid <= paired && bank_ready;
         if (paired) begin
@@ -130,31 +149,44 @@ module tx_reference #(
         end
       end
 
-      // mapper writes tones 0 to 511 into bank s mod 2
+      // mapper writes tones 0 to 511 into the banks in turn
       primary_request <= '0;
       if (transfer) begin
         if (!position_q[9]) begin
-          primary_request[tx_bank] <= 1'b1;
+          primary_request[tx_bank_q] <= 1'b1;
           position_q <= position_q + 1'b1;
         end
         if (tx_start) begin
-          complete_q[tx_bank] <= 1'b0;
-          bank_symbol_q[tx_bank] <= tx_symbol_q;
+          complete_q[tx_bank_q] <= 1'b0;
+          bank_symbol_q[tx_bank_q] <= tx_symbol_q;
         end
         if (map_last) begin
-          complete_q[tx_bank] <= 1'b1;
           position_q <= '0;
+          tx_bank_q <= !tx_bank_q;
+          if (renumber_q) begin
+            renumber_q <= 1'b0;
+            tx_symbol_q <= '0;
+          end else begin
+            complete_q[tx_bank_q] <= 1'b1;
+            tx_symbol_q <= tx_symbol_q + 1'b1;
+          end
         end
-        tx_symbol_q <= tx_symbol_next;
       end
 
-      // a mode change numbers both sides from 0 again, with every bank empty
+      // a mode change empties the banks and restarts both numberings; a symbol
+      // that the mapper has begun finishes in its bank without a number
       if (restart) begin
-        tx_symbol_q <= '0;
-        position_q <= '0;
+        first_q <= 1'b1;
         rx_early_q <= '0;
         complete_q <= '0;
         hold_active_q <= 1'b0;
+        if (position_q == '0) begin
+          tx_symbol_q <= '0;
+          bank_base_q <= tx_bank_q;
+        end else begin
+          renumber_q <= 1'b1;
+          bank_base_q <= !tx_bank_q;
+        end
       end
     end
   end
