@@ -10,7 +10,22 @@ read_liberty $::env(CORNER_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $::env(CLOCK_DATABASE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+
+# Routed wires are extracted. A database from before routing, such as the
+# tree stage's, is timed on the placement estimate instead.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # The constraints place the port budgets at the tree's mean arrival, so they
 # are read behind the extraction.
@@ -18,8 +33,7 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set lines [list [list session $mode $corner $::env(CLOCK_DATABASE)]]
+set lines [list [list session $mode $corner $::env(CLOCK_DATABASE) [expr {$routed ? "extracted" : "placement"}]]]
 set faults {}
 
 # {clock {early late}} of each rising source edge at a pin, whichever way the
@@ -49,48 +63,24 @@ proc is_test_mux {name} {
   return 0
 }
 
-# the clock input that a buffer, inverter, delay cell or clock gate passes on,
-# or none for logic, where the trace ends
-proc clock_input {inst} {
-  set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
-  if {[llength $inputs] == 1} { return [lindex $inputs 0] }
-  set clocks [lmap term $inputs { if {[[$term getMTerm] getSigType] eq "CLOCK"} { set term } else continue }]
-  if {[llength $clocks] == 1} { return [lindex $clocks 0] }
-  return ""
-}
-
-# the test mux that drives a net through the tree, or none
-proc feeding_mux {net} {
-  global mux_of_net
-  if {[info exists mux_of_net($net)]} { return $mux_of_net($net) }
-  set found ""
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} continue
-    set inst [$term getInst]
-    if {[is_test_mux [$inst getName]]} {
-      set found [$inst getName]
-    } else {
-      set input [clock_input $inst]
-      if {$input ne "" && [$input getNet] ne "NULL"} { set found [feeding_mux [$input getNet]] }
-    }
-    break
-  }
-  set mux_of_net($net) $found
-  return $found
-}
-
-# clock behind each test mux
+# clock behind each test mux, and the test mux ahead of each clock pin
 set domain_of_mux {}
+set mux_of_pin {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![is_test_mux $name]} continue
-  set output [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { $term getMTerm } else continue }]
-  set clocks [dict keys [rising_arrivals [get_pins $name/[[lindex $output 0] getName]]]]
+  set output [output_net $inst]
+  if {$output eq "NULL"} continue
+  set output_pin [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { $term getMTerm } else continue }]
+  set clocks [dict keys [rising_arrivals [get_pins $name/[[lindex $output_pin 0] getName]]]]
   if {[llength $clocks] == 1} {
     dict set domain_of_mux $name [lindex $clocks 0]
     lappend lines [list mux $name [lindex $clocks 0]]
   } elseif {[llength $clocks] > 1} {
     lappend faults "test mux $name passes [join $clocks {, }]"
+  }
+  foreach term [lindex [clock_fanout $output {buffer inverter gate}] 1] {
+    dict set mux_of_pin $term $name
   }
 }
 if {![dict size $domain_of_mux]} {
@@ -109,7 +99,7 @@ foreach pin [all_registers -clock_pins] {
   set term [$inst findITerm [get_property $pin lib_pin_name]]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
   set arrivals [rising_arrivals $pin]
-  set mux [expr {[$term getNet] eq "NULL" ? "" : [feeding_mux [$term getNet]]}]
+  set mux [expr {[dict exists $mux_of_pin $term] ? [dict get $mux_of_pin $term] : ""}]
   if {$mux eq ""} {
     lappend lines [list raw [join [dict keys $arrivals] ,] [get_full_name $pin] $kind]
     continue

@@ -101,6 +101,64 @@ proc write_stage_size {name} {
   close $report
 }
 
+# buffer, inverter, clock gate or other, from the Liberty view of the cell
+proc cell_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {![info exists ::cell_kinds($master)]} {
+    set kind other
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne ""} {
+      foreach property {is_buffer is_inverter is_clock_gate} name {buffer inverter gate} {
+        if {[get_property $cell $property]} {
+          set kind $name
+        }
+      }
+    }
+    set ::cell_kinds($master) $kind
+  }
+  return $::cell_kinds($master)
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[cell_kind $inst] eq "gate"}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock pins behind a net as {cells pins}: the walk passes the buffers and
+# inverters, and clock gates too if kinds names them, whose instance names
+# match the pattern, and ends at any other pin.
+proc clock_fanout {net {kinds {buffer inverter}} {pattern *}} {
+  set cells {}
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set kind [cell_kind $inst]
+      set passes [expr {$kind in $kinds && [string match $pattern [$inst getName]]
+        && ($kind ne "gate" || [[$iterm getMTerm] getSigType] eq "CLOCK")}]
+      set next [expr {$passes ? [output_net $inst] : "NULL"}]
+      if {$next eq "NULL"} {
+        lappend pins $iterm
+      } else {
+        lappend cells $inst
+        lappend frontier $next
+      }
+    }
+  }
+  return [list $cells $pins]
+}
+
 proc microns {value} {
   return [ord::microns_to_dbu $value]
 }

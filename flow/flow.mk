@@ -55,22 +55,39 @@ FLOW_SDC := constraints/vdsl.sdc
 PLACE_DENSITY := 0.55
 PADDED_CELLS := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 
-# clock tree: skew bound, and the aclk tree within 0.3 ns of the core tree's mean
+# clock tree: skew bound, tap paths balanced to within 0.15 ns of their
+# clock's mean arrival, and the aclk tree within 0.3 ns of the core tree's mean
 CTS_MAX_SKEW := 0.25
 CTS_DELAY_CELL := sky130_fd_sc_hd__clkbuf_2
 CTS_ROOT_CELL := sky130_fd_sc_hd__clkbuf_8
-CTS_BALANCE_STEP := 0.35
+CTS_BALANCE_STEP := 0.15
 CTS_BALANCE_LIMIT := 0.3
 
-# clock trunk: a tap for each group of about two clock gates, a repeater for
-# each 1200 um from the root to a group, trunk wires on met3 and met4, copies
-# of a clock gate whose registers span more than 700 um (half perimeter), and
-# every gate of the larger size
-CTS_TRUNK_CELL := sky130_fd_sc_hd__clkbuf_16
-CTS_TRUNK_GROUP := 2
-CTS_TRUNK_REACH := 1200
+# clock trunk: the test mux takes the larger size and drives a root buffer for
+# each four taps. A tap serves a group of about three clock gates, where 0.1 ns
+# between their branches weighs as 400 um between them, and drives it through
+# one repeater, and two more for each further 3200 um. Trunk wires run on met3
+# and met4. A clock gate whose registers span more than 600 um (half
+# perimeter) or number more than 150 gets up to 15 copies, and every gate
+# takes the larger size. The balance ladder runs from inverter pairs to ever
+# weaker buffer pairs, and then lengthens a path past its gates in 200 um
+# steps up to 1200 um.
+CTS_MUX_CELL := sky130_fd_sc_hd__mux2_8
+CTS_TRUNK_ROOT_CELL := sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_FANOUT := 4
+CTS_TRUNK_TAPS := sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+CTS_TRUNK_REPEATERS := sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8
+CTS_TRUNK_GROUP := 3
+CTS_BRANCH_WEIGHT := 4000
+CTS_TRUNK_REACH := 1600
+CTS_DETOUR_STEP := 200
+CTS_DETOUR_LIMIT := 1200
 CTS_TRUNK_LAYERS := met3-met4
-CTS_GATE_SPAN := 700
+CTS_GATE_SPAN := 600
+CTS_GATE_SINKS := 150
+CTS_GATE_COPIES := 15
 CTS_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4
 CTS_RAW_CLOCKS := afe_clk u_afe_div4/u_out/X
 SETUP_MARGIN := 0.1
@@ -95,7 +112,9 @@ export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CEL
 export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
 export SCAN_EXEMPT SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_NO_CHAIN_END FAST_LIB
 export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN LIMIT_MARGIN ROUTED_DONT_USE
-export CTS_TRUNK_CELL CTS_TRUNK_GROUP CTS_TRUNK_REACH CTS_TRUNK_LAYERS CTS_GATE_SPAN CTS_GATE_CELL CTS_RAW_CLOCKS
+export CTS_MUX_CELL CTS_TRUNK_ROOT_CELL CTS_ROOT_FANOUT CTS_TRUNK_TAPS CTS_TRUNK_REPEATERS CTS_TRUNK_GROUP
+export CTS_BRANCH_WEIGHT CTS_TRUNK_REACH CTS_DETOUR_STEP CTS_DETOUR_LIMIT CTS_TRUNK_LAYERS
+export CTS_GATE_SPAN CTS_GATE_SINKS CTS_GATE_COPIES CTS_GATE_CELL CTS_RAW_CLOCKS
 export SIGNAL_LAYER_RANGE ROUTE_ADJUSTMENTS ANTENNA_MARGIN FILL_CELLS PADDED_CELLS MEMORY_INPUT_LAYERS
 
 STAGES := 1_floorplan 2_scan 3_pins 4_clock_roots 5_taps 6_pdn 7_global_place 8_scan_chains 9_place 10_cts \
@@ -186,7 +205,9 @@ LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) t
 9_place_SETTINGS = $(PADDED_CELLS)
 8_scan_chains_SETTINGS = $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_NO_CHAIN_END) $(SCAN_EXEMPT) $(SCAN_TEST_MUXES)
 10_cts_SETTINGS = $(FAST_LIB) $(CTS_MAX_SKEW) $(CTS_DELAY_CELL) $(CTS_ROOT_CELL) $(CTS_BALANCE_STEP) $(CTS_BALANCE_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-  $(CTS_TRUNK_CELL) $(CTS_TRUNK_GROUP) $(CTS_TRUNK_REACH) $(CTS_TRUNK_LAYERS) $(CTS_GATE_SPAN) $(CTS_GATE_CELL) $(CTS_RAW_CLOCKS)
+  $(CTS_MUX_CELL) $(CTS_TRUNK_ROOT_CELL) $(CTS_ROOT_FANOUT) $(CTS_TRUNK_TAPS) $(CTS_TRUNK_REPEATERS) $(CTS_TRUNK_GROUP) \
+  $(CTS_BRANCH_WEIGHT) $(CTS_TRUNK_REACH) $(CTS_DETOUR_STEP) $(CTS_DETOUR_LIMIT) $(CTS_TRUNK_LAYERS) \
+  $(CTS_GATE_SPAN) $(CTS_GATE_SINKS) $(CTS_GATE_COPIES) $(CTS_GATE_CELL) $(CTS_RAW_CLOCKS)
 11_adsl_hold_SETTINGS = $(HOLD_MARGIN)
 12_shift_hold_SETTINGS = $(HOLD_MARGIN)
 13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(MEMORY_INPUT_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)

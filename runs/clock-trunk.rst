@@ -61,3 +61,88 @@ latest sink (5,280 of 6,318 sinks lie over 3.5 ns), and meets it at tt
 mean. The miss stays listed in signoff/pending.
 Figures at memory clock pins rest on the typical-only memory view and are
 estimates.
+
+Inverter trunk and balanced tap paths
+-------------------------------------
+
+The routed tree of commit 24d3aa9 reached the core registers at 3.602 ns on
+the mean and at 3.784 ns at its latest sink (ss, midway arrivals from
+``make clock-insertion``). Its latest path and a path at the mean, stage by
+stage, with the arrival at the input of each stage in ns:
+
+===========  ===================================  ====================================
+Stage        Latest, ``u_txref1/clk1``            Mean, ``u_fifo_core_reset/stage1_q``
+===========  ===================================  ====================================
+test mux     mux2_2 at 0.570                      mux2_2 at 0.570
+root buffer  clkbuf_16 at 0.891                   clkbuf_16 at 0.891
+tap          clkbuf_16, one of 30, at 1.419       clkbuf_16, one of 30, at 1.420
+repeater     clkbuf_16 at 1.971, after 728 µm     clkbuf_16 at 1.958, after 833 µm
+delay cells  4 clkbuf_2 from 2.454, after 742 µm  2 clkbuf_2 from 2.363, after 622 µm
+clock gate   sdlclkp_4 at 3.462                   sdlclkp_4 at 2.932
+tree         none                                 inv_12 at 3.317, clkinv_16 at 3.478
+sink         memory clock pin at 3.784            register at 3.600
+===========  ===================================  ====================================
+
+The root buffer drove 30 taps with a 0.43 ns edge, each tap and repeater
+took about 0.55 ns for its 0.7 to 1 mm of wire, and the delay cells and the
+deepest branches (up to five levels behind a gate with 503 registers) made up
+the rest. The first attempt changes only the tree stage:
+
+- The test mux takes the larger cell (mux2_8) and drives one root buffer for
+  each four taps.
+- A tap and its repeater are inverters (clkinv_16) on paths that must come
+  early. On 1 mm of met3 or met4 an inverter stage costs about 0.3 ns against
+  0.55 ns for a clkbuf_16.
+- A gate is copied for each group of up to 150 registers within 600 µm, up to
+  15 copies, so that most branches have two levels behind the gate.
+- The trunk is built twice. Once the tree builder has built the branches, the
+  gates are grouped for the taps by position and by the delay of their
+  branch, and memory gates take taps of their own.
+- Each tap path is balanced to the mean arrival of its clock. A path more
+  than 0.15 ns early takes a slower pair of tap and repeater (clkinv_8, then
+  clkbuf_16 down to clkbuf_4 pairs), and then a longer way past its gates. No
+  delay cell is added in the core, sample or strobe trees.
+
+The same two kinds of path after the first attempt, routed:
+
+===========  =========================================  ===================================
+Stage        Latest, ``u_tx_reference/rx_symbol_q[3]``  Mean, ``u_feq2_ctrl/din0_q[15]``
+===========  =========================================  ===================================
+test mux     mux2_8 at 0.623                            mux2_8 at 0.623
+root buffer  clkbuf_16, one of 9, at 1.075              clkbuf_16, one of 9, at 1.075
+tap          clkinv_16 at 1.535                         clkinv_8 at 1.539
+repeater     clkinv_16 at 1.841, after 624 µm           clkinv_8 at 1.764, after 327 µm
+clock gate   sdlclkp_4 at 2.185, after 765 µm           sdlclkp_4 at 2.136, after 1065 µm
+tree         inv_6 at 2.591, clkinv_16 at 2.698,        inv_12 at 2.634, clkinv_16 at 2.793
+             buf_12 at 2.863
+sink         register at 3.130                          register at 2.906
+===========  =========================================  ===================================
+
+Counted from the test mux to each of the 6,318 core sinks, the paths held 6
+to 12 cells before and 4 to 8 after. Of these sinks, 328 kept their count:
+registers of ``u_rotation_engine`` and ``u_tone_path`` behind copies of 100
+to 145 registers, which the tree builder gives four levels.
+
+======  ==================================  =============  =====================  =====================  =====================  ======  ======================
+Try     Change                              Tree stage     ss mean / max / skew   tt mean / max / skew   ff mean / max / skew   aclk    vdsl setup, hold at ff
+======  ==================================  =============  =====================  =====================  =====================  ======  ======================
+before  commit 24d3aa9                      3.665 / 3.883  3.602 / 3.784 / 0.394  1.998 / 2.095 / 0.229  1.349 / 1.423 / 0.174  −0.097  +0.861, +0.108
+1       inverter trunk, balanced tap paths  3.020 / 3.191  2.908 / 3.130 / 0.527  1.622 / 1.764 / 0.310  1.107 / 1.210 / 0.222  −0.063  +0.452, +0.135
+======  ==================================  =============  =====================  =====================  =====================  ======  ======================
+
+The tree-stage column gives the clk_v mean and maximum at ss on the placement
+estimate, from the clock check run on the tree stage's database. The other
+columns are routed, the aclk column is the aclk mean less the clk_v mean at
+ss, and the slacks come from the flow's routed reports. The sign-off checks
+clocks, slack and electrical passed on the first attempt's layout, with setup
+at +0.549 ns and hold at +0.122 ns.
+
+The first attempt meets the cap at every corner with 0.37 ns to spare at ss,
+but vdsl setup lost 0.41 ns and the skew rose by 0.12 ns on the routed wires.
+The routed arrivals came 0.0 to 0.28 ns earlier than the estimate that
+balanced them, and most so on the slowed tap paths. The taps leave the mux
+side by side, and their wires took 0.20 pF/mm against 0.14 to 0.15 pF/mm for
+the repeaters' wires out in the core (``core_trunk_tap_11_net``, 812 µm,
+0.170 pF), while the estimate takes every clock wire as met3 at 0.215 pF/mm.
+The worst vdsl setup path runs between two ``u_rotation_engine`` branches that
+came out 0.29 ns apart.
