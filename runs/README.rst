@@ -30,4 +30,5 @@ Record                       Stage reached  Commit     WNS                      
 ``signoff-trunk``            sign-off       c2d8c2e    +0.815 worst of all       0     +0.133       0          0     51.0% of 4.95 mm²
 ``signoff-trunk``            sign-off, cut  24d3aa9    +0.862 / +5.884 / +3.417  0     +0.108 at ff 0          -     51.0% of 4.95 mm²
 ``signoff-final``            sign-off, PASS 82ae922    +0.921 / +5.918 / +5.847  0     +0.107 at ff 0          0     50.9% of 4.95 mm²
+``clock-trunk``              sign-off, part f4a1d48    +0.452 / +5.927 / +3.522  0     +0.135 at ff 0          0     50.8% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
