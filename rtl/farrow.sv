@@ -38,11 +38,13 @@ module farrow
   localparam int SUM_GROUP = 8;
   localparam int ROUND_V = 2 ** 13;
   // radix-4 digits of mu, then for an unsigned mu the weight of its top bit, then
-  // the sub-filter value with the digits' negation ones, and for a signed mu the
-  // negation one of its top digit
+  // the sub-filter value with the digits' negation ones, for a signed mu the
+  // negation one of its top digit, and last the constant of the sign extensions
+  // and the rounding, which leaves the carry-propagate stage two operands
   localparam int BOOTH_ROWS = MU_WIDTH / 2;
-  localparam int ROWS = BOOTH_ROWS + 2;
+  localparam int ROWS = BOOTH_ROWS + 3;
   localparam int VALUE_ROW = SIGNED_MU ? BOOTH_ROWS : BOOTH_ROWS + 1;
+  localparam int CONSTANT_ROW = ROWS - 1;
 
   // sample accepted at edge 0, last carry-save register at edge 2*TAPS-1
   localparam int LATENCY = 2 * TAPS;
@@ -315,7 +317,7 @@ module farrow
   endfunction
 
   // lowest bit of the shifted final carry row that can be nonzero
-  function automatic int carry_low(int in_width, int width);
+  function automatic int carry_low(int in_width, int width, logic [63:0] constant);
     logic [63:0] mask [ROWS];
     logic [63:0] next [ROWS];
     logic [63:0] majority;
@@ -331,6 +333,7 @@ module farrow
       mask[BOOTH_ROWS] = ((64'd1 << in_width) - 64'd1) << 16;
       mask[VALUE_ROW] = (((64'd1 << width) - 64'd1) & ~64'hffff) | 64'h5555;
     end
+    mask[CONSTANT_ROW] = constant & ((64'd1 << width) - 64'd1);
     count = ROWS;
     while (count > 3) begin
       for (int group = 0; group < count / 3; group++) begin
@@ -480,10 +483,10 @@ module farrow
     localparam int IW = a_width(M + 1);
     localparam int AW = a_width(M);
     localparam int W = AW + 16;
-    localparam int CL = carry_low(IW, W);
     localparam longint K_VALUE = SIGNED_MU ? 64'sd32768 - ((64'sd1 <<< IW) * 64'sd87381)
                                            : 64'sd32768 - (64'sd1 <<< (IW + 15)) - ((64'sd1 <<< IW) * 64'sd21845);
     localparam logic [W-1:0] K = W'(K_VALUE);
+    localparam int CL = carry_low(IW, W, 64'(K_VALUE));
 
     logic signed [IW-1:0] a_in;
     logic [MU_WIDTH-1:0]  mu;
@@ -541,6 +544,7 @@ module farrow
           assign row[BOOTH_ROWS] = W'({~(mu[15] & a_in[IW-1]), {(IW - 1){mu[15]}} & a_in[IW-2:0]}) << 16;
         end
         assign row[VALUE_ROW] = (W'(g_subfilter[M].v_q[2 * j]) << 16) | W'(negative_bits);
+        assign row[CONSTANT_ROW] = K;
       end else begin : g_reduce
         localparam int IN = row_count(level - 1);
         for (genvar group = 0; group < IN / 3; group++) begin : g_adder
@@ -575,7 +579,7 @@ module farrow
       carry_q <= carry_d;
     end
 
-    assign total = signed'(sum_q + (W'(carry_q) << CL) + K);
+    assign total = signed'(sum_q + (W'(carry_q) << CL));
     assign a_out = AW'(total >>> 16);
 
     if (j < TAPS - 2) begin : g_next
