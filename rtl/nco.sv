@@ -26,6 +26,10 @@ module nco (
   logic signed [1:0] step;
   logic signed [1:0] whole_wrapped;
   logic signed [1:0] whole_next;
+  logic [33:0]       below;
+  logic [33:0]       above;
+  logic              unused_sum_bits;
+  logic              margin_reached;
   logic              margin_clear;
   logic              cross_plus;
   logic              cross_minus;
@@ -57,9 +61,17 @@ module nco (
 
   assign whole_next = whole_wrapped - (take ? step : 2'sd0);
 
-  // step pending at tau >= 1 + h or tau < -h
-  assign margin_clear = ({1'b0, sum[31:16]} + {1'b0, step_margin}) < 17'h10000;
-  assign cross_plus = (whole_next == 2'sd1) && (sum[31:16] >= step_margin);
+  // step pending at tau >= 1 + h or tau < -h. The margin enters the sums beside
+  // the increment, so the two tests come from their top bits and do not wait
+  // for the phase: the new fraction is at least h when phase + increment - h
+  // stays at or above the wrap it made, and below 1 - h when phase + increment + h
+  // stays below the next one
+  assign below = {2'b00, phase_q} + {2'b00, increment} - {2'b00, step_margin, 16'd0};
+  assign above = {2'b00, phase_q} + {2'b00, increment} + {2'b00, step_margin, 16'd0};
+  assign unused_sum_bits = ^{below[31:0], above[31:0]};
+  assign margin_reached = !below[33] && (!carry || below[32]);
+  assign margin_clear = !above[33] && (carry || !above[32]);
+  assign cross_plus = (whole_next == 2'sd1) && margin_reached;
   assign cross_minus = (whole_next == -2'sd2) || ((whole_next == -2'sd1) && margin_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
