@@ -49,6 +49,7 @@ module receive_framer (
   logic [12:0]        deferred_shift_q;
   logic [8:0]         drop_left_q;
   logic [8:0]         repeat_count_q;
+  logic [8:0]         repeat_debt_q;
   logic signed [9:0]  displacement_q;
   logic               realign_q;
   logic signed [1:0]  command_q;
@@ -69,12 +70,21 @@ module receive_framer (
   logic               dropping;
   logic signed [1:0]  natural;
   logic signed [10:0] stepped;
-  logic signed [10:0] commanded;
+  logic               below_zero;
+  logic               at_zero;
+  logic               at_one;
+  logic               at_minus_one;
+  logic               realign_forward;
+  logic               realign_back;
   logic               move_forward;
   logic               move_back;
   logic signed [10:0] multiple;
-  logic signed [10:0] displacement_next;
-  logic [9:0]         magnitude;
+  logic signed [2:0]  steps;
+  logic signed [10:0] moved;
+  logic signed [9:0]  displacement_next;
+  logic signed [10:0] bound_high;
+  logic signed [10:0] bound_low;
+  logic               beyond;
   logic [8:0]         repeat_amount;
   logic               drop_now;
   logic               repeat_now;
@@ -100,12 +110,26 @@ module receive_framer (
   // the framer moves -(D + s), else c; the net move m is s plus the framer's
   assign natural = step_plus ? 2'sd1 : (step_minus ? -2'sd1 : 2'sd0);
   assign stepped = 11'(displacement_q) + 11'(natural);
-  assign commanded = 11'(command_q);
-  assign move_forward = realign_q ? stepped[10] : (command_q == 2'sd1);
-  assign move_back = realign_q ? (!stepped[10] && (stepped != '0)) : (command_q == -2'sd1);
-  assign multiple = realign_q ? -11'(displacement_q) : 11'(natural) + commanded;
-  assign displacement_next = realign_q ? '0 : stepped + commanded;
-  assign magnitude = displacement_next[10] ? 10'(-displacement_next) : 10'(displacement_next);
+
+  // the sign of -(D + s) without the sum, so that the drop or repeat decision
+  // does not wait for an adder
+  assign below_zero = displacement_q[9];
+  assign at_zero = displacement_q == 10'sd0;
+  assign at_one = displacement_q == 10'sd1;
+  assign at_minus_one = displacement_q == -10'sd1;
+  assign realign_forward = step_plus ? (below_zero && !at_minus_one) : (step_minus ? (below_zero || at_zero) : below_zero);
+  assign realign_back = step_plus ? !below_zero : (step_minus ? !(below_zero || at_zero || at_one) : !(below_zero || at_zero));
+  assign move_forward = realign_q ? realign_forward : (command_q == 2'sd1);
+  assign move_back = realign_q ? realign_back : (command_q == -2'sd1);
+  assign steps = 3'(natural) + 3'(command_q);
+  assign moved = 11'(displacement_q) + 11'(steps);
+  assign multiple = realign_q ? -11'(displacement_q) : 11'(steps);
+  assign displacement_next = realign_q ? '0 : 10'(moved);
+
+  // a realignment becomes pending when D reaches B or -B, with B of 0 taken as 1
+  assign bound_high = (bound == '0) ? 11'sd1 : signed'(11'(bound));
+  assign bound_low = -bound_high;
+  assign beyond = !realign_q && ((moved >= bound_high) || (moved <= bound_low));
   assign repeat_amount = realign_q ? 9'(stepped) : 9'd1;
 
   assign drop_now = dropping || (at_middle && move_forward);
@@ -114,7 +138,7 @@ module receive_framer (
   // the count wraps with the last sample, so a frame shift between symbols
   // applies to the next one; repeats never end a symbol, since B is kept
   // below the extension's half
-  assign wrap_now = !drop_now && !repeat_now && (left_q == 15'd1);
+  assign wrap_now = !drop_now && !repeat_now && (left_q == 15'd1) && (repeat_debt_q == '0);
 
   assign shift = 16'(signed'(shift_value_q));
   assign shifted_left = signed'({1'b0, left_q}) + shift;
@@ -135,6 +159,7 @@ module receive_framer (
       deferred_shift_q <= '0;
       drop_left_q <= '0;
       repeat_count_q <= '0;
+      repeat_debt_q <= '0;
       displacement_q <= '0;
       realign_q <= 1'b0;
       command_q <= '0;
@@ -153,6 +178,7 @@ module receive_framer (
       tag_q <= '0;
       deferred_q <= 1'b0;
       drop_left_q <= '0;
+      repeat_debt_q <= '0;
       displacement_q <= '0;
       realign_q <= 1'b0;
       command_q <= '0;
@@ -172,14 +198,15 @@ module receive_framer (
         end
         if (at_middle) begin
           middle_done_q <= 1'b1;
-          displacement_q <= 10'(displacement_next);
-          realign_q <= magnitude >= ((bound == '0) ? 10'd1 : 10'(bound));
+          displacement_q <= displacement_next;
+          realign_q <= beyond;
           drop_left_q <= move_forward ? (realign_q ? 9'(~stepped) : 9'd0) : 9'd0;
           repeat_count_q <= repeat_amount;
+          repeat_debt_q <= repeat_now ? repeat_amount : 9'd0;
           entry_valid_q <= multiple != '0;
           entry_tag_q <= tag_q;
           entry_multiple_q <= 12'(multiple);
-          slip_count_delta_q <= 3'(natural) + 3'(command_q);
+          slip_count_delta_q <= steps;
         end
         if (wrap_now) begin
           left_q <= start_length;
@@ -188,8 +215,15 @@ module receive_framer (
           tag_q <= tag_q + 3'd1;
           deferred_q <= 1'b0;
         end else if (!drop_now) begin
-          left_q <= left_q - 15'd1 - (repeat_now ? 15'(repeat_amount) : 15'd0);
+          left_q <= left_q - 15'd1;
         end
+      end
+
+      // the repeats of a midpoint leave the count in the next cycle without a
+      // sample, which keeps the sum of the repeats out of the sample's path
+      if (!accept && (repeat_debt_q != '0)) begin
+        left_q <= left_q - 15'(repeat_debt_q);
+        repeat_debt_q <= '0;
       end
 
       // a frame shift waits for a cycle without a sample; one that would end the
@@ -197,7 +231,7 @@ module receive_framer (
       if (frame_shift) begin
         shift_pending_q <= 1'b1;
         shift_value_q <= frame_shift_value;
-      end else if (shift_pending_q && !accept) begin
+      end else if (shift_pending_q && !accept && (repeat_debt_q == '0)) begin
         shift_pending_q <= 1'b0;
         if (shift_valid) begin
           displacement_q <= '0;
@@ -233,6 +267,6 @@ module receive_framer (
   assign slip_count_delta = slip_count_delta_q;
   assign displacement = displacement_q;
   assign pending = (command_q != '0) || realign_q;
-  assign active = shift_pending_q || entry_valid_q || (slip_count_delta_q != '0);
+  assign active = shift_pending_q || entry_valid_q || (slip_count_delta_q != '0) || (repeat_debt_q != '0);
 
 endmodule
