@@ -49,11 +49,11 @@ module rotation_engine #(
   localparam int POSITIONS = 2560;
   localparam int QUEUE_DEPTH = 4;
 
-  // an operation enters the angle product at edge 1; the twiddle and the word
-  // read on port 1 reach the multiplier operands at edge DATA_STAGE, and the
-  // result is registered at edge RESULT_STAGE
+  // an operation's tone and multiple are registered at edge 1 and their angle at
+  // edge 3; the twiddle and the word read on port 1 reach the multiplier operands
+  // at edge DATA_STAGE, and the result is registered at edge RESULT_STAGE
   localparam int TWIDDLE_LATENCY = 18 / TWIDDLE_STAGE_ITERATIONS + 1;
-  localparam int DATA_STAGE = TWIDDLE_LATENCY + 3;
+  localparam int DATA_STAGE = TWIDDLE_LATENCY + 4;
   localparam int READ_STAGE = DATA_STAGE - 3;
   localparam int RESULT_STAGE = DATA_STAGE + 3;
 
@@ -224,18 +224,26 @@ module rotation_engine #(
   end
 
   // twiddle angle m*k*4096/N mod 4096, as two partial products and their sum
+  logic [10:0] operand_tone_q;
+  logic [11:0] operand_multiple_q;
+  logic        operand_mode_q;
   logic [11:0] product_low_q;
   logic [5:0]  product_high_q;
-  logic        operation_mode_q;
+  logic        product_mode_q;
   logic        angle_valid_q;
   logic [11:0] angle_sum;
   logic [11:0] angle_q;
 
   always_ff @(posedge clk) begin
     if (start_operation) begin
-      product_low_q <= 12'(multiple * 12'(tone[5:0]));
-      product_high_q <= 6'(multiple[5:0] * 6'(tone[10:6]));
-      operation_mode_q <= issue ? pass_mode_q : mode;
+      operand_tone_q <= tone;
+      operand_multiple_q <= multiple;
+      operand_mode_q <= issue ? pass_mode_q : mode;
+    end
+    if (stage_valid_q[1]) begin
+      product_low_q <= 12'(operand_multiple_q * 12'(operand_tone_q[5:0]));
+      product_high_q <= 6'(operand_multiple_q[5:0] * 6'(operand_tone_q[10:6]));
+      product_mode_q <= operand_mode_q;
     end
   end
 
@@ -245,14 +253,14 @@ module rotation_engine #(
     if (!rst_n) begin
       angle_valid_q <= 1'b0;
     end else begin
-      angle_valid_q <= stage_valid_q[1];
+      angle_valid_q <= stage_valid_q[2];
     end
   end
 
   // the angle holds between operations, so the free-running twiddle pipeline stops toggling
   always_ff @(posedge clk) begin
-    if (stage_valid_q[1]) begin
-      angle_q <= operation_mode_q ? {angle_sum[9:0], 2'b00} : angle_sum;
+    if (stage_valid_q[2]) begin
+      angle_q <= product_mode_q ? {angle_sum[9:0], 2'b00} : angle_sum;
     end
   end
 
