@@ -325,7 +325,6 @@ module tone_path #(
   logic head_full_next;
   logic [COUNT_WIDTH-1:0] committed_next;
   logic symbol_done_next;
-  logic released_next;
   logic [42:0] queue_head;
 
   always_comb begin
@@ -347,7 +346,6 @@ module tone_path #(
   // committed counts buffered tones and tones in flight
   assign committed_next = committed_q + COUNT_WIDTH'(accept) - COUNT_WIDTH'(pop);
   assign symbol_done_next = accept ? last_tone : symbol_done;
-  assign released_next = !(accept || restart) && (released_q || (decide && !tag_reached));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,7 +363,7 @@ module tone_path #(
       committed_q <= committed_next;
           fft_ready <= !stream_hold
                 && (committed_next < COUNT_WIDTH'(BUFFER_DEPTH))
-                && !(symbol_done_next && (pass_active || pass_go_q || (queue_ready && !released_next)));
+                && !(symbol_done_next && (pass_active || pass_go_q || (queue_ready && !released_q)));
       queue_count_q <= queue_count_q + COUNT_WIDTH'(queue_put) - COUNT_WIDTH'(queue_take);
       if (queue_take) begin
         read_pointer_q <= (read_pointer_q == POINTER_WIDTH'(FIFO_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
