@@ -44,15 +44,16 @@ ci-flow: place reports early equivalence check-floorplan check-floorplan-selftes
 
 test: model bench ci-flow review-cases checks checks-selftest
 
-# Cases of the second review (doc/design_review.rst). The design fails S1, S3
-# and S4, which stay listed as misses: each must fail and every other case pass.
-REVIEW_CASES := s1 s2 s3 s4 s5
-REVIEW_MISSES := s1 s3 s4
+# Cases of the second review (doc/design_review.rst) and of the slip revision
+# (v2: core reset and a dropping or repeating FFT, v4: a table reload across
+# steps). A case listed as a miss must fail and every other case pass.
+REVIEW_CASES := s1 s2 s3 s4 s5 v2 v4
+REVIEW_MISSES :=
 REVIEW_DIR := build/review_cases
 
 .PHONY: review-cases
 review-cases: synth
-	$(call simulate_build,$(REVIEW_DIR),review_cases_tb,$(RTL_FILES) tb/review_cases_tb.sv)
+	$(call simulate_build,$(REVIEW_DIR),review_cases_tb,$(RTL_FILES) tb/grenfell_cdr_tb_pkg.sv tb/review_cases_tb.sv)
 	@passed=0; failed=0; \
 	for c in $(REVIEW_CASES); do \
 	  timeout 300 $(REVIEW_DIR)/obj/sim +case=$$c +period_ns=12.5805 > $(REVIEW_DIR)/$$c.log 2>&1; \

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module review_cases_tb;
+  import grenfell_cdr_tb_pkg::*;
 
   // register map
   localparam logic [15:0] REGISTER_ID = 16'h0000;
@@ -9,18 +10,23 @@ module review_cases_tb;
   localparam logic [15:0] REGISTER_STATE = 16'h000C;
   localparam logic [15:0] REGISTER_SLIP = 16'h0014;
   localparam logic [15:0] REGISTER_NCO_NOMINAL = 16'h0020;
+  localparam logic [15:0] REGISTER_NCO_PHASE = 16'h0028;
   localparam logic [15:0] REGISTER_SLIP_COUNT = 16'h0030;
+  localparam logic [15:0] REGISTER_SLIP_BOUND = 16'h003C;
+  localparam logic [15:0] REGISTER_DISPLACEMENT = 16'h0044;
   localparam logic [15:0] FEQ_WINDOW = 16'h4000;
   localparam logic [15:0] ECHO_WINDOW = 16'h6000;
 
   localparam logic [31:0] ID_VALUE = 32'h4743_4452;
   localparam logic [31:0] CONTROL_ECHO = 32'h0000_0004;
   localparam int VDSL_TONES = 2048;
+  localparam int FFT_SIZE = 4096;
   localparam int SYMBOL_SAMPLES = 4416;
-  localparam int SLIP_LIMIT_CYCLES = 3000;
+  localparam int PASS_LIMIT_CYCLES = 2700;
   localparam int ERROR_REF_LATE = 4;
   localparam int ERROR_REF_OVERWRITTEN = 5;
-  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam int ERROR_TAG = 7;
+  localparam real PI = 3.14159265358979;
 
   // ports
   logic        clk_v = 1'b0;
@@ -41,9 +47,12 @@ module review_cases_tb;
   logic [15:0] fft_re = '0;
   logic [15:0] fft_im = '0;
   logic [10:0] fft_tone = '0;
+  logic [2:0]  fft_tag = '0;
   logic        fft_ready;
   logic        rxs_valid;
   logic [15:0] rxs_data;
+  logic        rxs_first;
+  logic [2:0]  rxs_tag;
   logic        rxs_ready = 1'b1;
   logic        map_valid = 1'b0;
   logic [31:0] map_data = '0;
@@ -82,12 +91,15 @@ module review_cases_tb;
 
   // results
   string  case_name;
+  string  bench_fault;
   int     failures = 0;
   string  first_failure = "";
   longint cycle = 0;
+  longint watchdog_cycles = 200000;
 
   function automatic void fail(input string message);
-    $display("CHECK FAILED %s: %s (core cycle %0d)", case_name, message, cycle);
+    if (failures < 40)
+      $display("CHECK FAILED %s: %s (core cycle %0d)", case_name, message, cycle);
     if (failures == 0) begin
       first_failure = message;
     end
@@ -129,22 +141,45 @@ module review_cases_tb;
 
   always @(posedge clk_v) begin
     cycle++;
-    if (cycle == WATCHDOG_CYCLES) begin
+    if (cycle == watchdog_cycles) begin
       $display("BENCH FAIL %s: watchdog at core cycle %0d", case_name, cycle);
       $error("review_cases_tb watchdog");
       $finish;
     end
   end
 
-  // converter
+  // converter: sample n (the n-th rising edge of afe_clk) is a ramp, or the office's signal of
+  // two tones taken at office time origin + n(1 + epsilon)
   longint converter_edges = 0;
+  bit     office_signal = 0;
+  real    epsilon = 0.0;
+  real    office_origin = 0.3;
+  int     office_tones [3] = '{64, 1024, 704};
+  real    office_amplitude [3] = '{6000.0, 5000.0, 4000.0};
+  real    office_phase [3] = '{0.4, 1.1, -2.0};
+
+  function automatic real office_time(longint n);
+    return office_origin + real'(n) * (1.0 + epsilon);
+  endfunction
+
+  function automatic int adc_at(longint n);
+    real t;
+    real value;
+    if (!office_signal)
+      return int'($signed(16'(97 * (n + 1))));
+    t = office_time(n);
+    value = 0.0;
+    for (int i = 0; i < 3; i++)
+      value += office_amplitude[i] * $cos(2.0 * PI * real'(office_tones[i]) * t / real'(FFT_SIZE) + office_phase[i]);
+    return int'($floor(value + 0.5));
+  endfunction
 
   always @(posedge afe_clk) begin
     converter_edges++;
   end
 
   always @(negedge afe_clk) begin
-    adc_data <= adc_data + 16'd97;
+    adc_data <= 16'(adc_at(converter_edges));
   end
 
   // stream counters, sampled mid-cycle where every input and output is settled
@@ -188,9 +223,10 @@ module review_cases_tb;
     eq_cycle.delete();
   endfunction
 
-  // register bus
+  // register bus, one transaction at a time for every process that uses it
   longint bus_response_cycle;
   longint bus_address_cycle;
+  semaphore bus_lock = new(1);
 
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
     logic address_done;
@@ -199,6 +235,7 @@ module review_cases_tb;
     logic data_hit;
     logic response_hit;
     logic [1:0] response;
+    bus_lock.get(1);
     @(posedge aclk);
     #1;
     s_axi_awaddr = address;
@@ -223,6 +260,7 @@ module review_cases_tb;
         data_done = 1'b1;
       end
     end
+    bus_address_cycle = cycle;
     s_axi_bready = 1'b1;
     do begin
       @(negedge aclk);
@@ -233,6 +271,7 @@ module review_cases_tb;
     end while (!response_hit);
     s_axi_bready = 1'b0;
     bus_response_cycle = cycle;
+    bus_lock.put(1);
     if (response != 2'b00) begin
       fail($sformatf("write of 0x%08h to 0x%04h answered %0d", data, address, response));
     end
@@ -242,6 +281,7 @@ module review_cases_tb;
     logic address_hit;
     logic response_hit;
     logic [1:0] response;
+    bus_lock.get(1);
     @(posedge aclk);
     #1;
     s_axi_araddr = address;
@@ -265,6 +305,7 @@ module review_cases_tb;
     end while (!response_hit);
     s_axi_rready = 1'b0;
     bus_response_cycle = cycle;
+    bus_lock.put(1);
     if (response != 2'b00) begin
       fail($sformatf("read of 0x%04h answered %0d", address, response));
     end
@@ -284,15 +325,6 @@ module review_cases_tb;
 
   task automatic read_echo(input int tone, output logic [31:0] word);
     bus_read(ECHO_WINDOW + 16'(4 * tone), word);
-  endtask
-
-  // busy falls at the latest in the cycle whose read returns it low
-  task automatic wait_not_busy(output longint done_cycle);
-    logic [31:0] state;
-    do begin
-      bus_read(REGISTER_STATE, state);
-    end while (state[0]);
-    done_cycle = bus_address_cycle;
   endtask
 
   task automatic read_errors(output logic [31:0] errors);
@@ -321,27 +353,11 @@ module review_cases_tb;
   function automatic logic [31:0] equalized(input logic [31:0] bin, input logic [31:0] echo,
                                             input logic [31:0] reference, input logic [31:0] feq,
                                             input bit subtract);
-    longint d_re;
-    longint d_im;
-    longint z_re;
-    longint z_im;
-    d_re = upper(bin);
-    d_im = lower(bin);
-    if (subtract) begin
-      longint p_re;
-      longint p_im;
-      p_re = upper(echo) * upper(reference) - lower(echo) * lower(reference);
-      p_im = upper(echo) * lower(reference) + lower(echo) * upper(reference);
-      d_re = ((d_re <<< 15) - p_re + 16384) >>> 15;
-      d_im = ((d_im <<< 15) - p_im + 16384) >>> 15;
-    end
-    z_re = upper(feq) * d_re - lower(feq) * d_im;
-    z_im = upper(feq) * d_im + lower(feq) * d_re;
-    return {saturate16((z_re + 4096) >>> 13), saturate16((z_im + 4096) >>> 13)};
+    return tone_output(bin, feq, echo, reference, subtract);
   endfunction
 
   function automatic real phase_degrees(input logic [31:0] word);
-    return $atan2(real'(lower(word)), real'(upper(word))) * 180.0 / 3.14159265358979;
+    return $atan2(real'(lower(word)), real'(upper(word))) * 180.0 / PI;
   endfunction
 
   function automatic real wrap_degrees(input real value);
@@ -356,16 +372,19 @@ module review_cases_tb;
     return result;
   endfunction
 
-  // received bins: one symbol of tones 0 to 2047, a bin every gap cycles
+  // received bins: one symbol of tones 0 to 2047, a bin every gap cycles, tagged in order from the
+  // last core reset
   logic [31:0] bin_word [VDSL_TONES];
   longint      bins_accepted = 0;
   int          tone_accepted = -1;
+  int          send_tag = 0;
 
   task automatic send_symbol(input int gap);
     for (int tone = 0; tone < VDSL_TONES; tone++) begin
       logic ready_seen;
       fft_valid = 1'b1;
       fft_tone = 11'(tone);
+      fft_tag = 3'(send_tag);
       fft_re = bin_word[tone][31:16];
       fft_im = bin_word[tone][15:0];
       do begin
@@ -382,6 +401,7 @@ module review_cases_tb;
         #1;
       end
     end
+    send_tag = (send_tag + 1) % 8;
     repeat (40) begin
       @(posedge clk_v);
     end
@@ -426,14 +446,15 @@ module review_cases_tb;
     #1;
   endtask
 
-  task automatic start();
+  // the converter stays in reset until the NCO is set, so that the framer reference starts with it
+  task automatic start(input bit converter);
     logic [31:0] value;
     for (int tone = 0; tone < VDSL_TONES; tone++) begin
       bin_word[tone] = '0;
     end
     wait_cycles(20);
     core_rst_n = 1'b1;
-    afe_rst_n = 1'b1;
+    afe_rst_n = converter;
     aresetn = 1'b1;
     wait_cycles(20);
     wait_stream_ready();
@@ -448,59 +469,555 @@ module review_cases_tb;
     core_rst_n = 1'b0;
     wait_cycles(10);
     core_rst_n = 1'b1;
+    send_tag = 0;
     restart_monitors();
     wait_stream_ready();
   endtask
 
-  task automatic wait_receive_started();
-    logic [31:0] state;
-    do begin
-      bus_read(REGISTER_STATE, state);
-    end while (!state[5]);
+  // receive stream against the framer reference: data, framing and, with the office's signal, the
+  // office sample that each window sample carries
+  receive_framer framer = new(0);
+  bit     stream_check = 0;
+  bit     stream_locked = 0;
+  longint stream_next = 0;
+  longint stream_base = 0;
+  int     stream_history [MAX_TAPS];
+  int     pending_data [$];
+  int     pending_mu [$];
+  int     pending_consumed [$];
+  longint stream_checked = 0;
+  int     stream_failures = 0;
+  bit     office_check = 0;
+  bit     office_based = 0;
+  longint office_base = 0;
+  longint office_checked = 0;
+  int     worst_displacement = 0;
+  int     displacement_limit = 0;
+  framed_sample_t last_framed;
+  longint window_samples [longint];
+  longint symbols_framed = 0;
+
+  function automatic void shift_history(inout int history [MAX_TAPS], input int value);
+    for (int k = MAX_TAPS - 1; k > 0; k--)
+      history[k] = history[k - 1];
+    history[0] = value;
+  endfunction
+
+  function automatic void stream_fail(string message);
+    stream_failures++;
+    if (stream_failures <= 10)
+      fail(message);
+  endfunction
+
+  // the first outputs after the converter starts, against zero history from converter sample j on
+  function automatic void stream_search();
+    int trial [MAX_TAPS];
+    longint next;
+    bit good;
+    for (longint j = stream_base; j + pending_data.size() <= converter_edges; j++) begin
+      for (int k = 0; k < MAX_TAPS; k++)
+        trial[k] = 0;
+      next = j;
+      good = 1;
+      for (int i = 0; i < pending_data.size() && good; i++) begin
+        for (int c = 0; c < pending_consumed[i]; c++) begin
+          shift_history(trial, adc_at(next));
+          next++;
+        end
+        good = farrow_output(trial, pending_mu[i]) == pending_data[i];
+      end
+      if (good) begin
+        stream_history = trial;
+        stream_next = next;
+        stream_locked = 1;
+        return;
+      end
+    end
+    if (pending_data.size() >= 16) begin
+      stream_fail("rxs_data matches no run of converter samples");
+      stream_check = 0;
+    end
+  endfunction
+
+  // office sample of an output whose newest input is converter sample n
+  function automatic longint office_index(longint n, int mu);
+    real position;
+    position = real'(n) - 1.0 - real'(mu) / 65536.0;
+    return longint'($floor(office_origin + position * (1.0 + epsilon) + 0.5));
+  endfunction
+
+  function automatic void check_office(framed_sample_t sample);
+    longint expected;
+    longint seen;
+    int offset;
+    if (!office_check || sample.index < sample_length(sample) - FFT_SIZE)
+      return;
+    seen = office_index(stream_next - 1, sample.mu);
+    if (!office_based) begin
+      office_based = 1;
+      office_base = seen - (sample.symbol * SYMBOL_SAMPLES + sample.index) - sample.displacement;
+    end
+    expected = office_base + sample.symbol * SYMBOL_SAMPLES + sample.index;
+    offset = int'(seen - expected);
+    office_checked++;
+    if (offset != sample.displacement)
+      stream_fail($sformatf("framed symbol %0d index %0d carries office sample %0d, %0d from its trained place, D is %0d",
+                            sample.symbol, sample.index, seen, offset, sample.displacement));
+    if (offset > worst_displacement || -offset > worst_displacement)
+      worst_displacement = (offset < 0) ? -offset : offset;
+    if (offset > displacement_limit || -offset > displacement_limit)
+      stream_fail($sformatf("window of framed symbol %0d is %0d samples from its trained place, bound %0d",
+                            sample.symbol, offset, displacement_limit));
+  endfunction
+
+  // the framer reference sets every symbol's length before its first sample
+  int symbol_lengths [longint];
+
+  function automatic int sample_length(framed_sample_t sample);
+    return symbol_lengths.exists(sample.symbol) ? symbol_lengths[sample.symbol] : SYMBOL_SAMPLES;
+  endfunction
+
+  function automatic void take_stream(logic [15:0] data, logic first, logic [2:0] tag);
+    framed_sample_t sample;
+    int trial [MAX_TAPS];
+    longint next;
+    int expected;
+    sample = framer.next_output();
+    if (sample.first)
+      symbol_lengths[sample.symbol] = framer.length;
+    last_framed = sample;
+    if (first !== sample.first || tag !== 3'(sample.tag))
+      stream_fail($sformatf("rxs_first %0b rxs_tag %0d, expected %0b and %0d (framed symbol %0d index %0d)", first, tag,
+                            sample.first, sample.tag, sample.symbol, sample.index));
+    if (stream_check && stream_locked) begin
+      trial = stream_history;
+      next = stream_next;
+      for (int c = 0; c < sample.consumed; c++) begin
+        shift_history(trial, adc_at(next));
+        next++;
+      end
+      expected = farrow_output(trial, sample.mu);
+      if (expected != int'($signed(data)))
+        stream_fail($sformatf("rxs_data %0d, expected %0d (framed symbol %0d index %0d, mu %0d)", $signed(data), expected,
+                              sample.symbol, sample.index, sample.mu));
+      stream_history = trial;
+      stream_next = next;
+      stream_checked++;
+      check_office(sample);
+    end else if (stream_check) begin
+      pending_data.push_back(int'($signed(data)));
+      pending_mu.push_back(sample.mu);
+      pending_consumed.push_back(sample.consumed);
+      if (pending_data.size() >= 8)
+        stream_search();
+    end
+    take_window(sample, data);
+    queue_entries();
+  endfunction
+
+  always @(negedge clk_v) begin
+    if (rxs_valid && rxs_ready && core_rst_n)
+      take_stream(rxs_data, rxs_first, rxs_tag);
+  end
+
+  // a core reset restarts the framer with the NCO at its reset values, and the tone path
+  always @(negedge core_rst_n) begin
+    framer = new(0);
+    last_framed.symbol = -1;
+    stream_base = converter_edges > 24 ? converter_edges - 24 : 0;
+    stream_locked = 0;
+    pending_data.delete();
+    pending_mu.delete();
+    pending_consumed.delete();
+    expected_tones.delete();
+    pass_queue.delete();
+    tone_path_fresh = 1;
+    between = 1;
+    rotation_count = 0;
+    symbol_end_time.delete();
+    present_time.delete();
+    symbol_lengths.delete();
+  end
+
+  // FFT model: the window is the last N samples of each framed symbol; the tones of the office's
+  // signal are transformed, the others made up, and the bins leave after a latency
+  typedef struct {
+    int tone;
+    logic [31:0] y;
+    int tag;
+    longint symbol;
+    int spacing;
+    realtime ready;
+  } model_bin_t;
+
+  bit     fft_model = 0;
+  bit     fft_hold = 0;
+  int     fft_latency = 200;
+  int     fft_spacing = 1;
+  longint fft_drop = -1;
+  longint fft_repeat = -1;
+  longint slow_first = -1;
+  longint slow_last = -1;
+  model_bin_t model_bins [$];
+  int     window_values [$];
+  real    window_scale = 2.0 / 4096.0;
+  longint windows_taken = 0;
+  realtime symbol_end_time [longint];
+
+  function automatic logic [31:0] transform(int tone);
+    real re;
+    real im;
+    real angle;
+    re = 0.0;
+    im = 0.0;
+    for (int t = 0; t < window_values.size(); t++) begin
+      angle = -2.0 * PI * real'((longint'(tone) * t) % FFT_SIZE) / real'(FFT_SIZE);
+      re += real'(window_values[t]) * $cos(angle);
+      im += real'(window_values[t]) * $sin(angle);
+    end
+    return pack(longint'($floor(re * window_scale + 0.5)), longint'($floor(im * window_scale + 0.5)));
+  endfunction
+
+  function automatic logic [31:0] made_up_bin(longint symbol, int tone);
+    return random_word(32'h0000_0ff7, int'(symbol) * 4096 + tone, 20000);
+  endfunction
+
+  function automatic void push_bins(framed_sample_t sample, int copies);
+    model_bin_t bin;
+    bit office;
+    for (int copy = 0; copy < copies; copy++)
+      for (int tone = 0; tone < VDSL_TONES; tone++) begin
+        office = 0;
+        for (int i = 0; i < 3; i++)
+          office |= (office_signal && tone == office_tones[i]);
+        bin.tone = tone;
+        bin.y = office ? transform(tone) : made_up_bin(sample.symbol, tone);
+        bin.tag = sample.tag;
+        bin.symbol = sample.symbol;
+        bin.spacing = (sample.symbol >= slow_first && sample.symbol <= slow_last) ? 4 : fft_spacing;
+        bin.ready = $realtime + fft_latency * period_from_plusargs();
+        model_bins.push_back(bin);
+      end
+  endfunction
+
+  function automatic void take_window(framed_sample_t sample, logic [15:0] data);
+    if (sample.first)
+      window_values.delete();
+    if (sample.index >= sample_length(sample) - FFT_SIZE)
+      window_values.push_back(int'($signed(data)));
+    if (sample.last) begin
+      symbols_framed++;
+      symbol_end_time[sample.symbol] = $realtime;
+      if (window_values.size() != FFT_SIZE && sample_length(sample) >= FFT_SIZE)
+        fail($sformatf("framed symbol %0d delivered %0d window samples", sample.symbol, window_values.size()));
+      if (fft_model && window_values.size() == FFT_SIZE) begin
+        windows_taken++;
+        if (sample.symbol != fft_drop)
+          push_bins(sample, (sample.symbol == fft_repeat) ? 2 : 1);
+      end
+    end
+  endfunction
+
+  // bins on the port: held until taken, with the symbol's spacing
+  logic        fft_ready_seen = 0;
+  model_bin_t  presented;
+  longint      last_present = 0;
+  realtime     present_time [longint];
+
+  always @(negedge clk_v)
+    fft_ready_seen = fft_ready;
+
+  always @(posedge clk_v) begin
+    #1;
+    if (fft_model) begin
+      if (fft_valid && fft_ready_seen && core_rst_n) begin
+        accept_model_bin(presented);
+        fft_valid = 1'b0;
+      end
+      if (!fft_valid && !fft_hold && model_bins.size() > 0 && $realtime >= model_bins[0].ready
+          && cycle >= last_present + model_bins[0].spacing) begin
+        presented = model_bins.pop_front();
+        fft_valid = 1'b1;
+        fft_tone = 11'(presented.tone);
+        fft_re = presented.y[31:16];
+        fft_im = presented.y[15:0];
+        fft_tag = 3'(presented.tag);
+        last_present = cycle;
+        if (presented.tone == 0 && !present_time.exists(presented.symbol))
+          present_time[presented.symbol] = $realtime;
+      end
+    end
+  end
+
+  // tone path: the stored words, the pass queue and the tag rule of the interface document
+  logic [31:0] feq_words [VDSL_TONES];
+  logic [31:0] echo_words [512];
+  bit          feq_loaded [VDSL_TONES];
+  int          rotation_count = 0;
+  bit          echo_on = 0;
+  logic [31:0] reference_x [longint][512];
+
+  typedef struct {
+    pass_entry_t entry;
+    realtime when;
+    longint cycle;
+  } queued_t;
+
+  queued_t pass_queue [$];
+  int      passes_run = 0;
+  int      realignments = 0;
+  int      entries_dropped = 0;
+  int      tag_events = 0;
+  bit      between = 1;
+  bit      tone_path_fresh = 1;
+  int      previous_tone = -1;
+  int      previous_tag = 0;
+  longint  current_symbol = -1;
+  int      gap_cycles = 0;
+  int      pass_worst = 0;
+  int      pass_count = 0;
+  longint  step_delay_worst = 0;
+  longint  step_delay_excess = -1000000;
+  int      delay_checked = 0;
+
+  function automatic void queue_entries();
+    queued_t queued;
+    while (framer.entries.size() > 0) begin
+      queued.entry = framer.entries.pop_front();
+      queued.when = $realtime;
+      queued.cycle = cycle;
+      realignments += queued.entry.realigned;
+      if (pass_queue.size() >= QUEUE_DEPTH)
+        entries_dropped++;
+      else
+        pass_queue.push_back(queued);
+    end
+  endfunction
+
+  // the step-to-pass delay bound of the specification: the midpoint to the symbol's last sample,
+  // then the FFT's latency to the first bin, then the pass
+  function automatic void check_pass_delay(queued_t queued);
+    longint delay;
+    longint bound;
+    longint latency;
+    if (!symbol_end_time.exists(queued.entry.symbol) || !present_time.exists(queued.entry.symbol))
+      return;
+    delay = cycle - queued.cycle;
+    latency = longint'((present_time[queued.entry.symbol] - symbol_end_time[queued.entry.symbol]) / period_from_plusargs());
+    bound = 19148 + latency + 2710;
+    delay_checked++;
+    if (delay > step_delay_worst)
+      step_delay_worst = delay;
+    if (delay - bound > step_delay_excess)
+      step_delay_excess = delay - bound;
+    if (delay > bound)
+      fail($sformatf("pass of framed symbol %0d ended %0d cycles after its midpoint, bound %0d with the FFT's latency of %0d",
+                     queued.entry.symbol, delay, bound, latency));
+  endfunction
+
+  function automatic void run_passes(int tag);
+    int multiple;
+    int passes;
+    int span;
+    passes = 0;
+    while (pass_queue.size() > 0 && ((tag - pass_queue[0].entry.tag + 8) % 8) <= 3) begin
+      multiple = pass_queue[0].entry.multiple;
+      if (bench_fault == "pass_multiple")
+        multiple = -multiple;
+      for (int k = 0; k < VDSL_TONES; k++)
+        feq_words[k] = rotate(feq_words[k], multiple, k, 0);
+      for (int k = 0; k < 512; k++)
+        echo_words[k] = rotate_echo(echo_words[k], multiple, k, 0);
+      rotation_count = (rotation_count + multiple + 4096 * 16) % 4096;
+      check_pass_delay(pass_queue[0]);
+      void'(pass_queue.pop_front());
+      passes++;
+      passes_run++;
+    end
+    span = gap_cycles - 1;
+    if (passes == 1) begin
+      pass_count++;
+      if (span > pass_worst)
+        pass_worst = span;
+      if (span > PASS_LIMIT_CYCLES)
+        fail($sformatf("pass took %0d cycles from its first cycle to its last write, limit %0d", span, PASS_LIMIT_CYCLES));
+    end else if (passes > 1 && span > passes * PASS_LIMIT_CYCLES)
+      fail($sformatf("%0d passes took %0d cycles", passes, span));
+    gap_cycles = 0;
+  endfunction
+
+  always @(negedge clk_v) begin
+    if (fft_valid && !fft_ready && core_rst_n && between && pass_queue.size() > 0)
+      gap_cycles++;
+  end
+
+  // expected tones in order of acceptance
+  typedef struct {
+    int tone;
+    logic [31:0] value;
+    bit known;
+    longint symbol;
+  } expected_t;
+
+  expected_t expected_tones [$];
+  longint    tones_checked = 0;
+  longint    tones_seen = 0;
+  int        tone_failures = 0;
+  logic [31:0] probe_values [longint][int];
+
+  function automatic void accept_model_bin(model_bin_t bin);
+    expected_t expected;
+    logic [31:0] x;
+    if (tone_path_fresh || bin.tone <= previous_tone) begin
+      if (between)
+        run_passes(bin.tag);
+      if (!tone_path_fresh && bin.tag != (previous_tag + 1) % 8)
+        tag_events++;
+      tone_path_fresh = 0;
+      current_symbol = bin.symbol;
+    end else if (bin.tag != previous_tag)
+      tag_events++;
+    previous_tag = bin.tag;
+    previous_tone = bin.tone;
+    between = (bin.tone == VDSL_TONES - 1);
+    x = (echo_on && reference_x.exists(bin.symbol - 1) && bin.tone < 512) ? reference_x[bin.symbol - 1][bin.tone] : 32'h0;
+    expected.tone = bin.tone;
+    expected.known = feq_loaded[bin.tone];
+    expected.value = tone_output(bin.y, feq_words[bin.tone], echo_words[bin.tone % 512], x, echo_on && bin.tone < 512);
+    expected.symbol = bin.symbol;
+    expected_tones.push_back(expected);
+  endfunction
+
+  always @(negedge clk_v) begin
+    expected_t expected;
+    if (eq_valid && eq_ready && fft_model) begin
+      tones_seen++;
+      if (expected_tones.size() == 0) begin
+        tone_failures++;
+        if (tone_failures <= 10)
+          fail($sformatf("equalized tone %0d with no bin in flight", eq_tone));
+      end else begin
+        expected = expected_tones.pop_front();
+        if (int'(eq_tone) != expected.tone) begin
+          tone_failures++;
+          if (tone_failures <= 10)
+            fail($sformatf("equalized tone %0d, expected tone %0d: a tone lost or repeated", eq_tone, expected.tone));
+        end else if (expected.known) begin
+          tones_checked++;
+          for (int i = 0; i < 3; i++)
+            if (expected.tone == office_tones[i])
+              probe_values[expected.symbol][expected.tone] = eq_data;
+          if (eq_data != expected.value) begin
+            tone_failures++;
+            if (tone_failures <= 10)
+              fail($sformatf("framed symbol %0d tone %0d: eq_data 0x%08h, expected 0x%08h", expected.symbol,
+                             expected.tone, eq_data, expected.value));
+          end
+        end
+      end
+    end
+  end
+
+  // coefficients: trained words, stored turned by M
+  task automatic load_tone(int tone, logic [31:0] word);
+    bus_write(FEQ_WINDOW + 16'(4 * tone), word);
+    feq_words[tone] = rotate(word, rotation_count, tone, 0);
+    feq_loaded[tone] = 1;
   endtask
 
-  // S1: the resampled streams should carry the office's sample count, that is one
-  // sample fewer per borrow; the count is taken over 4096 converter samples with
-  // the NCO set to borrow every 256 samples
-  task automatic case_s1();
-    logic [31:0] count_before;
-    logic [31:0] count_after;
-    longint converter_start;
-    longint receive_start;
-    longint transmit_start;
-    longint converter_count;
-    longint receive_count;
-    longint transmit_count;
-    longint slips;
-    longint office_count;
-    bus_write(REGISTER_CONTROL, 32'h0);
-    wait_receive_started();
-    bus_write(REGISTER_NCO_NOMINAL, 32'hFF00_0000);
-    wait_cycles(2000);
-    bus_read(REGISTER_SLIP_COUNT, count_before);
-    converter_start = converter_edges;
-    receive_start = receive_samples;
-    transmit_start = transmit_samples;
-    wait (converter_edges >= converter_start + 4096);
-    converter_count = converter_edges - converter_start;
-    receive_count = receive_samples - receive_start;
-    transmit_count = transmit_samples - transmit_start;
-    bus_read(REGISTER_SLIP_COUNT, count_after);
-    slips = longint'($signed(count_before - count_after));
-    office_count = converter_count - slips;
-    $display("CASE s1 converter_samples %0d slips %0d office_samples %0d rxs_samples %0d ifft_samples %0d",
-             converter_count, slips, office_count, receive_count, transmit_count);
-    if (slips < 12) begin
-      fail($sformatf("only %0d slips counted, the test needs at least 12", slips));
+  task automatic load_coefficients(int every);
+    for (int k = 0; k < VDSL_TONES; k++)
+      feq_loaded[k] = 0;
+    for (int k = 0; k < VDSL_TONES; k += every)
+      load_tone(k, random_word(32'h0000_feed, k, 12000));
+    for (int i = 0; i < 3; i++)
+      load_tone(office_tones[i], {16'sd8192, 16'sd0});
+    load_tone(100, random_word(32'h0000_feed, 100, 12000));
+    load_tone(2047, random_word(32'h0000_feed, 2047, 12000));
+  endtask
+
+  // the framed stream from its first sample; SLIP writes land well after a midpoint, so that each
+  // is taken at the next one
+  task automatic start_framing(int increment, logic [31:0] phase, logic [31:0] bound);
+    bus_write(REGISTER_NCO_NOMINAL, increment);
+    bus_write(REGISTER_NCO_PHASE, phase);
+    bus_write(REGISTER_SLIP_BOUND, bound);
+    framer = new(0);
+    framer.increment = increment;
+    framer.write_phase(longint'({32'h0, phase}));
+    framer.bound_value = bound;
+    last_framed.symbol = -1;
+    stream_base = converter_edges;
+    stream_locked = 0;
+    stream_check = 1;
+    pending_data.delete();
+    pending_mu.delete();
+    pending_consumed.delete();
+    pass_queue.delete();
+    tone_path_fresh = 1;
+    between = 1;
+    fft_model = 1;
+    #(5.3);
+    afe_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_framed(longint symbol, int index);
+    while (last_framed.symbol < symbol || (last_framed.symbol == symbol && last_framed.index < index))
+      wait_cycles(1);
+  endtask
+
+  task automatic command_step(longint symbol, logic [1:0] bits);
+    wait_framed(symbol, 2000);
+    bus_write(REGISTER_SLIP, 32'(bits));
+    framer.command(bits);
+    if (last_framed.symbol != symbol || last_framed.index > 4000)
+      fail($sformatf("bench plan: SLIP write for framed symbol %0d landed at index %0d", symbol, last_framed.index));
+  endtask
+
+  // P +1, M -1, . nothing, for the symbols that follow the one given
+  task automatic run_plan(longint first, string plan);
+    for (int i = 0; i < plan.len(); i++) begin
+      if (plan[i] == "P")
+        command_step(first + i, 2'b01);
+      else if (plan[i] == "M")
+        command_step(first + i, 2'b10);
+      else
+        wait_framed(first + i, 2000);
     end
-    if (receive_count > office_count + slips / 2 || receive_count < office_count - slips / 2) begin
-      fail($sformatf("rxs carried %0d samples for %0d converter samples across %0d borrows, the office's count is %0d",
-                     receive_count, converter_count, slips, office_count));
+  endtask
+
+  task automatic drain_model(int limit = 200000);
+    int waited;
+    waited = 0;
+    while ((model_bins.size() > 0 || fft_valid || expected_tones.size() > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
     end
-    if (transmit_count > office_count + slips / 2 || transmit_count < office_count - slips / 2) begin
-      fail($sformatf("ifft gave %0d samples for %0d converter samples across %0d borrows, the office's count is %0d",
-                     transmit_count, converter_count, slips, office_count));
-    end
+    if (waited >= limit)
+      fail($sformatf("%0d bins and %0d tones still in flight", model_bins.size(), expected_tones.size()));
+  endtask
+
+  // stop the converter where no midpoint follows, and let every framed symbol through
+  task automatic stop_framing();
+    longint last;
+    last = last_framed.symbol + 1;
+    wait_framed(last, 10);
+    afe_rst_n = 1'b0;
+    wait_cycles(40);
+    drain_model();
+    wait_cycles(PASS_LIMIT_CYCLES);
+    fft_model = 0;
+  endtask
+
+  task automatic check_counts(string where);
+    logic [31:0] value;
+    bus_read(REGISTER_SLIP_COUNT, value);
+    if (value != 32'(framer.slip_count))
+      fail($sformatf("SLIP_COUNT 0x%08h %s, expected %0d", value, where, framer.slip_count));
+    bus_read(REGISTER_DISPLACEMENT, value);
+    if (value[9:0] != 10'(framer.displacement) || value[27:16] != 12'(rotation_count))
+      fail($sformatf("DISPLACEMENT 0x%08h %s, expected D %0d and M %0d", value, where, framer.displacement,
+                     rotation_count));
   endtask
 
   // S2: a transmit symbol that is late for its receive symbol costs that symbol's
@@ -616,214 +1133,315 @@ module review_cases_tb;
     end
   endtask
 
-  // S3: a symbol whose samples all left the resampler before the NCO wrapped is
-  // equalized with the coefficients of before the wrap, even when its bins come
-  // back 8000 cycles later
-  task automatic case_s3();
-    logic [31:0] state;
-    logic [31:0] count;
-    longint symbol_first;
-    longint symbol_end;
-    longint wrap_cycle;
-    real baseline;
-    real captured;
-    real error;
+  // S1: with B of 4 and commanded steps on top of the natural ones at +50 and -50 ppm, every
+  // window holds the office's symbol within B samples (B+1 for a symbol whose midpoint took a
+  // commanded step), every framed symbol is delivered whole and equal to the reference, and every
+  // symbol is equalized with the coefficients of its own window
+  task automatic framed_run(real ppm, string plan, int symbols);
+    longint first;
+    epsilon = ppm * 1.0e-6;
+    office_signal = 1;
+    start_framing(int'($floor(epsilon / (1.0 + epsilon) * 4294967296.0 + 0.5)), 32'h2000_0000, 32'h0008_0004);
+    first = 1;
+    run_plan(first, plan);
+    wait_framed(symbols, 0);
+    stop_framing();
+  endtask
 
+  task automatic case_s1();
     bus_write(REGISTER_CONTROL, 32'h0);
-    write_feq(1024, {16'sd8192, 16'sd0});
-    bin_word[1024] = {16'sd1000, 16'sd0};
-    wait_receive_started();
-
-    send_symbol(1);
-    if (!eq_seen.exists(1024)) begin
-      fail("tone 1024 of the first symbol never left");
-      return;
-    end
-    baseline = phase_degrees(eq_seen[1024]);
-
-    // symbol A: the next 4416 resampled samples
-    symbol_first = receive_samples;
-    wait (receive_samples >= symbol_first + SYMBOL_SAMPLES);
-    symbol_end = cycle;
-
-    // a borrow 1000 cycles after A's last sample
-    wait (cycle >= symbol_end + 990);
-    bus_write(REGISTER_NCO_NOMINAL, 32'hFFFF_FFFF);
-    wrap_cycle = bus_response_cycle;
-    wait_cycles(20);
-    bus_read(REGISTER_SLIP_COUNT, count);
-    if (count != 32'hFFFF_FFFF) begin
-      fail($sformatf("slip count 0x%08h after the borrow, expected -1", count));
-    end
-
-    // A's bins leave the FFT 8000 cycles after its last sample
-    wait (cycle >= symbol_end + 8000);
-    bus_read(REGISTER_STATE, state);
-    if (state[0]) begin
-      fail("pass still busy when A's bins arrive");
-    end
-    send_symbol(1);
-    if (!eq_seen.exists(4096 + 1024)) begin
-      fail("tone 1024 of symbol A never left");
-      return;
-    end
-    captured = phase_degrees(eq_seen[4096 + 1024]);
-    error = wrap_degrees(captured - baseline);
-    $display("CASE s3 wrap_after_capture_cycles %0d bins_after_capture_cycles %0d", wrap_cycle - symbol_end,
-             eq_cycle[4096] - symbol_end);
-    $display("CASE s3 tone1024_before 0x%08h tone1024_A 0x%08h error_degrees %0.2f", eq_seen[1024],
-             eq_seen[4096 + 1024], error);
-    if (error > 1.0 || error < -1.0) begin
-      fail($sformatf("tone 1024 of a symbol captured before the step is turned by %0.2f degrees", error));
-    end
-  endtask
-
-  // S4: a slip completes within 3000 cycles whatever the bin stream does
-  localparam int PASS_TONES [3] = '{100, 1024, 2000};
-
-  task automatic check_unturned(input int symbol, input logic [31:0] feq [3], input string what);
-    for (int index = 0; index < 3; index++) begin
-      int tone;
-      logic [31:0] expected;
-      tone = PASS_TONES[index];
-      expected = equalized(bin_word[tone], 32'h0, 32'h0, feq[index], 1'b0);
-      if (!eq_seen.exists(symbol * 4096 + tone)) begin
-        fail($sformatf("%s: tone %0d never left", what, tone));
-      end else if (eq_seen[symbol * 4096 + tone] != expected) begin
-        fail($sformatf("%s: tone %0d 0x%08h, expected 0x%08h with the coefficient before the slip", what, tone,
-                       eq_seen[symbol * 4096 + tone], expected));
+    displacement_limit = 5;
+    office_check = 1;
+    for (int part = 0; part < 2; part++) begin
+      office_based = 0;
+      load_coefficients(64);
+      framed_run(part ? -50.0 : 50.0, part ? "MM.M...M.PPP.P...P.." : "PP.P...P.MMM.M...M..", 22);
+      check_counts(part ? "at -50 ppm" : "at +50 ppm");
+      $display("CASE s1 %s ppm: %0d symbols framed, %0d windows, %0d window samples on the office's grid, worst displacement %0d, %0d passes, SLIP_COUNT %0d",
+               part ? "-50" : "+50", symbols_framed, windows_taken, office_checked, worst_displacement, passes_run,
+               framer.slip_count);
+      if (part == 0) begin
+        core_reset();
+        rotation_count = 0;
+        symbols_framed = 0;
+        windows_taken = 0;
       end
     end
+    if (office_checked < 40 * FFT_SIZE)
+      fail($sformatf("only %0d window samples checked against the office's grid", office_checked));
+    if (worst_displacement < 4)
+      fail($sformatf("bench plan: the window moved at most %0d samples", worst_displacement));
+    if (framer.slip_count == 0)
+      fail("bench plan: no step");
+    if (realignments < 2)
+      fail($sformatf("bench plan: %0d realignments", realignments));
   endtask
 
-  task automatic slip_during_symbol(input int gap, input int stall_cycles, output longint slip_cycles);
-    logic [31:0] feq [3];
-    longint first_bin;
-    longint accepted;
-    longint done;
-    for (int index = 0; index < 3; index++) begin
-      read_feq(PASS_TONES[index], feq[index]);
+  // S3: with 8000 cycles of FFT latency, entries of later symbols wait while earlier symbols are
+  // equalized, each symbol uses the coefficients of its own window, and the equalized phases of
+  // the office's tones stay where they were trained
+  task automatic case_s3();
+    real phase0 [3];
+    real error;
+    real worst [3];
+    longint counted;
+    bus_write(REGISTER_CONTROL, 32'h0);
+    load_coefficients(128);
+    fft_latency = 8000;
+    framed_run(50.0, "P.PM.M.P..MP", 16);
+    counted = 0;
+    for (int i = 0; i < 3; i++)
+      worst[i] = 0.0;
+    foreach (probe_values[symbol]) begin
+      for (int i = 0; i < 3; i++) begin
+        if (!probe_values[symbol].exists(office_tones[i]))
+          continue;
+        if (counted == 0)
+          phase0[i] = phase_degrees(probe_values[symbol][office_tones[i]]);
+        error = wrap_degrees(phase_degrees(probe_values[symbol][office_tones[i]]) - phase0[i]);
+        if (error > worst[i] || -error > worst[i])
+          worst[i] = (error < 0) ? -error : error;
+      end
+      counted++;
     end
-    first_bin = bins_accepted;
-    fork
-      send_symbol(gap);
-      begin
-        wait (bins_accepted > first_bin);
-        bus_write(REGISTER_SLIP, 32'h1);
-        accepted = bus_response_cycle;
-        wait_not_busy(done);
-        slip_cycles = done - accepted;
-      end
-      if (stall_cycles > 0) begin
-        wait (eq_valid && eq_tone == 11'd100 && eq_symbol == 0);
-        @(posedge clk_v);
-        #1;
-        eq_ready = 1'b0;
-        wait_cycles(stall_cycles);
-        eq_ready = 1'b1;
-      end
-    join
-    check_unturned(eq_symbol, feq, $sformatf("symbol with the slip (gap %0d, stall %0d)", gap, stall_cycles));
+    $display("CASE s3 latency %0d cycles, %0d symbols, %0d passes, equalized phase spread tone 64 %0.2f, tone 1024 %0.2f, tone 704 %0.2f degrees",
+             fft_latency, counted, passes_run, worst[0], worst[1], worst[2]);
+    if (counted < 10)
+      fail($sformatf("only %0d symbols equalized", counted));
+    if (passes_run < 6)
+      fail($sformatf("bench plan: only %0d passes", passes_run));
+    if (worst[0] > 1.0 || worst[1] > 6.0 || worst[2] > 3.0)
+      fail($sformatf("equalized phases spread by %0.2f, %0.2f and %0.2f degrees", worst[0], worst[1], worst[2]));
   endtask
+
+  // S4: a pass behind eq_ready held low 1500 cycles at tone 100 and behind a stream of one bin
+  // every four cycles still takes at most 2700 cycles, no tone is lost or repeated, and every pass
+  // ends within the specification's bound after its midpoint
+  longint stall_symbols [$];
+
+  always @(negedge clk_v) begin
+    if (fft_model && eq_valid && eq_ready && eq_tone == 11'd100 && stall_symbols.size() > 0
+        && current_symbol == stall_symbols[0]) begin
+      void'(stall_symbols.pop_front());
+      fork
+        begin
+          @(posedge clk_v);
+          #1;
+          eq_ready = 1'b0;
+          wait_cycles(1500);
+          eq_ready = 1'b1;
+        end
+      join_none
+    end
+  end
 
   task automatic case_s4();
-    longint accepted;
-    longint done;
-    longint idle_cycles;
-    longint stall_cycles;
-    longint slow_cycles;
-
     bus_write(REGISTER_CONTROL, 32'h0);
-    for (int index = 0; index < 3; index++) begin
-      write_feq(PASS_TONES[index], {16'sd6000, -16'sd3000});
-      bin_word[PASS_TONES[index]] = {16'sd1200, 16'sd700};
-    end
-
-    bus_write(REGISTER_SLIP, 32'h1);
-    accepted = bus_response_cycle;
-    wait_not_busy(done);
-    idle_cycles = done - accepted;
-
-    restart_monitors();
-    slip_during_symbol(1, 1500, stall_cycles);
-    restart_monitors();
-    slip_during_symbol(4, 0, slow_cycles);
-
-    $display("CASE s4 slip_cycles_idle %0d slip_cycles_eq_stall_1500 %0d slip_cycles_bin_every_4 %0d limit %0d",
-             idle_cycles, stall_cycles, slow_cycles, SLIP_LIMIT_CYCLES);
-    if (idle_cycles > SLIP_LIMIT_CYCLES) begin
-      fail($sformatf("slip with no symbol took %0d cycles", idle_cycles));
-    end
-    if (stall_cycles > SLIP_LIMIT_CYCLES) begin
-      fail($sformatf("slip with eq_ready low 1500 cycles at tone 100 took %0d cycles", stall_cycles));
-    end
-    if (slow_cycles > SLIP_LIMIT_CYCLES) begin
-      fail($sformatf("slip with a bin every 4 cycles took %0d cycles", slow_cycles));
-    end
+    load_coefficients(32);
+    office_signal = 1;
+    epsilon = 0.0;
+    stall_symbols = '{2, 3, 6};
+    slow_first = 4;
+    slow_last = 7;
+    start_framing(0, 32'h4000_0000, 32'h0008_0020);
+    run_plan(1, "PMPMPMPMP");
+    wait_framed(11, 0);
+    stop_framing();
+    check_counts("after the stalled and slow passes");
+    $display("CASE s4 %0d passes, worst %0d cycles from first cycle to last write (limit %0d), %0d tones in order, worst midpoint to pass end %0d cycles (%0d against the bound), %0d checked",
+             pass_count, pass_worst, PASS_LIMIT_CYCLES, tones_seen, step_delay_worst, step_delay_excess, delay_checked);
+    if (pass_count < 6)
+      fail($sformatf("bench plan: only %0d passes measured", pass_count));
+    if (delay_checked < 6)
+      fail($sformatf("bench plan: only %0d midpoint-to-pass delays checked", delay_checked));
+    if (tones_seen < 10 * VDSL_TONES)
+      fail($sformatf("only %0d tones delivered", tones_seen));
   endtask
 
-  // S5: echo words come back unchanged from every pass, while the FEQ words turn
+  // S5: echo words follow the window by the conjugate turn while FEQ words undo it, across steps
+  // of both signs and one realignment; software reads the trained words back within one unit
   localparam int ECHO_TONES [5] = '{0, 1, 100, 300, 511};
 
   task automatic case_s5();
-    logic [31:0] echo_before [5];
-    logic [31:0] echo_after;
-    logic [31:0] feq_after;
-    logic [31:0] feq_before;
-    longint done;
-    real turned;
-    real deviation;
-    int changed;
-
-    feq_before = {16'sd8000, 16'sd2000};
-    write_feq(511, feq_before);
+    logic [31:0] trained [5];
+    logic [31:0] value;
+    bus_write(REGISTER_CONTROL, 32'h0);
+    load_coefficients(64);
     for (int index = 0; index < 5; index++) begin
-      echo_before[index] = {16'(3001 * index - 7000), 16'(12000 - 2999 * index)};
-      write_echo(ECHO_TONES[index], echo_before[index]);
+      trained[index] = {16'(3001 * index - 7000), 16'(12000 - 2999 * index)};
+      write_echo(ECHO_TONES[index], trained[index]);
+      echo_words[ECHO_TONES[index]] = trained[index];
     end
-
-    // +1, +1, -1, then +1 and -1 in one write
-    bus_write(REGISTER_SLIP, 32'h1);
-    wait_not_busy(done);
-    bus_write(REGISTER_SLIP, 32'h1);
-    wait_not_busy(done);
-    bus_write(REGISTER_SLIP, 32'h2);
-    wait_not_busy(done);
-    bus_write(REGISTER_SLIP, 32'h3);
-    wait_not_busy(done);
-
-    changed = 0;
+    office_signal = 1;
+    epsilon = 0.0;
+    start_framing(0, 32'h4000_0000, 32'h0008_0003);
+    run_plan(1, "PP.P.MM.M.");
+    wait_framed(11, 0);
+    stop_framing();
+    check_counts("after the passes");
     for (int index = 0; index < 5; index++) begin
-      read_echo(ECHO_TONES[index], echo_after);
-      if (echo_after != echo_before[index]) begin
-        changed++;
-        fail($sformatf("echo word of tone %0d 0x%08h after the passes, loaded 0x%08h", ECHO_TONES[index],
-                       echo_after, echo_before[index]));
-      end
+      read_echo(ECHO_TONES[index], value);
+      if (value != read_from_stored(1, echo_words[ECHO_TONES[index]], rotation_count, ECHO_TONES[index], 0))
+        fail($sformatf("echo word of tone %0d reads 0x%08h, expected 0x%08h from the stored 0x%08h and M %0d",
+                       ECHO_TONES[index], value,
+                       read_from_stored(1, echo_words[ECHO_TONES[index]], rotation_count, ECHO_TONES[index], 0),
+                       echo_words[ECHO_TONES[index]], rotation_count));
     end
-
-    // net multiple +1 turns tone 511 by -360*511/4096 degrees
-    read_feq(511, feq_after);
-    turned = wrap_degrees(phase_degrees(feq_after) - phase_degrees(feq_before));
-    deviation = wrap_degrees(turned + 360.0 * 511.0 / 4096.0);
-    $display("CASE s5 echo_words_changed %0d of 5 feq511_turn_degrees %0.2f expected %0.2f", changed, turned,
-             wrap_degrees(-360.0 * 511.0 / 4096.0));
-    if (deviation > 0.5 || deviation < -0.5) begin
-      fail($sformatf("FEQ word of tone 511 turned by %0.2f degrees, the passes did not run as commanded", turned));
-    end
+    $display("CASE s5 %0d passes, %0d realignments, M %0d, SLIP_COUNT %0d", passes_run, realignments, rotation_count,
+             framer.slip_count);
+    if (passes_run < 8)
+      fail($sformatf("bench plan: only %0d passes", passes_run));
+    if (realignments == 0)
+      fail("bench plan: no realignment");
   endtask
+
+  // V2: a core reset alone in the middle of a symbol, with the FFT holding bins of the symbol
+  // before it; then retrained, 50 symbols of a +50 ppm line with commanded steps against the
+  // reference, and the same with an FFT that drops one symbol and with one that repeats one
+  task automatic case_v2();
+    logic [31:0] errors;
+    bus_write(REGISTER_CONTROL, 32'h0);
+    load_coefficients(128);
+    office_signal = 1;
+    epsilon = 50.0e-6;
+    start_framing(int'($floor(epsilon / (1.0 + epsilon) * 4294967296.0 + 0.5)), 32'h2000_0000, 32'h0008_0004);
+    run_plan(1, "P.M");
+    wait_framed(3, 1000);
+    fft_hold = 1;
+    wait_framed(4, 2500);
+
+    // the reset: framer, queue, D, M and the NCO restart; the held bins pass with the words as
+    // stored and the first symbol framed after it breaks their tags
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+    fft_hold = 0;
+    drain_model();
+    wait_framed(0, 1000);
+    bus_write(REGISTER_SLIP_BOUND, 32'h0008_0004);
+    framer.bound_value = 32'h0008_0004;
+    load_coefficients(128);
+    wait_framed(1, 0);
+    read_errors(errors);
+    run_plan(1, "P..P..M.P.MM....P..P.MM..P....M.PP..M.M");
+    wait_framed(50, 0);
+
+    // an FFT that drops symbol 52 and repeats symbol 56: tag_error once each, the passes follow
+    fft_drop = 52;
+    fft_repeat = 56;
+    run_plan(51, "P..P.M");
+    wait_framed(60, 0);
+    stop_framing();
+    read_errors(errors);
+    check_counts("after the dropped and repeated symbols");
+    $display("CASE v2 %0d symbols framed, %0d passes, %0d tones checked, %0d tag events, ERRORS 0x%02h", symbols_framed,
+             passes_run, tones_checked, tag_events, errors);
+    if (!errors[ERROR_TAG])
+      fail("tag_error clear after a dropped and a repeated symbol");
+    if (tag_events != 3)
+      fail($sformatf("bench plan: %0d tag events, expected 3 (after the reset, the drop and the repeat)", tag_events));
+    if (symbols_framed < 60)
+      fail($sformatf("only %0d symbols framed", symbols_framed));
+  endtask
+
+  // V4: the whole table reloaded over the register bus while steps and one realignment fall in
+  // the middle of it, then 20 symbols checked tone by tone
+  task automatic case_v4();
+    logic [31:0] word;
+    longint landed;
+    int passes_at_issue;
+    int ambiguous [$];
+    bus_write(REGISTER_CONTROL, 32'h0);
+    load_coefficients(256);
+    office_signal = 1;
+    epsilon = 0.0;
+    start_framing(0, 32'h4000_0000, 32'h0008_0002);
+    fork
+      run_plan(1, "PP.M.P");
+      begin
+        wait_framed(1, 3000);
+
+        // a word whose write meets a pass is taken as the pass left it only if the write came
+        // after; the few that met a pass start are written again afterwards
+        for (int k = 0; k < VDSL_TONES + 512; k++) begin
+          @(posedge aclk);
+          passes_at_issue = passes_run;
+          word = random_word(32'h0000_4e10, k, 12000);
+          if (k < VDSL_TONES) begin
+            feq_loaded[k] = 0;
+            bus_write(FEQ_WINDOW + 16'(4 * k), word);
+            if (bench_fault == "trace" && k >= 1660 && k <= 1670)
+              $display("CASE v4 tone %0d word 0x%08h accepted cycle %0d answered %0d, passes %0d -> %0d, gap %0d, M %0d, between %0b queue %0d fft_valid %0b fft_ready %0b previous tone %0d framed %0d/%0d",
+                       k, word, bus_address_cycle, bus_response_cycle, passes_at_issue, passes_run, gap_cycles,
+                       rotation_count, between, pass_queue.size(), fft_valid, fft_ready, previous_tone, last_framed.symbol, last_framed.index);
+            if (passes_run != passes_at_issue || gap_cycles > 0)
+              ambiguous.push_back(k);
+            feq_words[k] = rotate(word, rotation_count, k, 0);
+            feq_loaded[k] = ambiguous.size() == 0 || ambiguous[ambiguous.size() - 1] != k;
+          end else begin
+            bus_write(ECHO_WINDOW + 16'(4 * (k - VDSL_TONES)), word);
+            echo_words[k - VDSL_TONES] = rotate_echo(word, rotation_count, k - VDSL_TONES, 0);
+          end
+        end
+        for (int i = 0; i < ambiguous.size(); i++) begin
+          while (gap_cycles > 0)
+            wait_cycles(1);
+          passes_at_issue = passes_run;
+          word = random_word(32'h0000_4e11, ambiguous[i], 12000);
+          bus_write(FEQ_WINDOW + 16'(4 * ambiguous[i]), word);
+          feq_words[ambiguous[i]] = rotate(word, rotation_count, ambiguous[i], 0);
+          feq_loaded[ambiguous[i]] = 1;
+          if (passes_run != passes_at_issue)
+            fail("bench plan: a second write met a pass too");
+        end
+        landed = last_framed.symbol;
+        if (bench_fault == "trace")
+          foreach (ambiguous[i])
+            $display("CASE v4 written again: tone %0d", ambiguous[i]);
+        $display("CASE v4 reload landed in framed symbol %0d, %0d passes during it, %0d words written again", landed,
+                 passes_run, ambiguous.size());
+      end
+    join
+    wait_framed(landed + 21, 0);
+    stop_framing();
+    check_counts("after the reload");
+    if (passes_run < 4)
+      fail($sformatf("bench plan: only %0d passes", passes_run));
+    if (framer.slip_count == 0)
+      fail("bench plan: no step during the reload");
+    if (realignments == 0)
+      fail("bench plan: no realignment during the reload");
+  endtask
+
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "s1";
     end
-    start();
+    if (!$value$plusargs("fault=%s", bench_fault)) begin
+      bench_fault = "";
+    end
+    farrow_setup(4);
+    twiddle_setup();
+    case (case_name)
+      "s1": watchdog_cycles = 1400000;
+      "s3": watchdog_cycles = 700000;
+      "s4": watchdog_cycles = 500000;
+      "s5": watchdog_cycles = 500000;
+      "v2": watchdog_cycles = 1800000;
+      "v4": watchdog_cycles = 900000;
+      default: watchdog_cycles = 200000;
+    endcase
+    start(case_name == "s2");
     case (case_name)
       "s1": case_s1();
       "s2": case_s2();
       "s3": case_s3();
       "s4": case_s4();
       "s5": case_s5();
+      "v2": case_v2();
+      "v4": case_v4();
       default: fail($sformatf("no case named %s", case_name));
     endcase
     wait_cycles(10);
