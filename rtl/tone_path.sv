@@ -361,7 +361,7 @@ module tone_path #(
       head_full_q <= head_full_next;
       eq_valid <= head_full_next && !stream_hold;
       committed_q <= committed_next;
-          fft_ready <= !stream_hold
+      fft_ready <= !stream_hold
                 && (committed_next < COUNT_WIDTH'(BUFFER_DEPTH))
                 && !(symbol_done_next && (pass_active || pass_go_q || (queue_ready && !released_q)));
       queue_count_q <= queue_count_q + COUNT_WIDTH'(queue_put) - COUNT_WIDTH'(queue_take);
