@@ -16,6 +16,7 @@
     "rtl/converter_fifo.sv",
     "rtl/farrow.sv",
     "rtl/nco.sv",
+    "rtl/receive_framer.sv",
     "rtl/loop_filter.sv",
     "rtl/pilot_detector.sv",
     "rtl/complex_multiplier.sv",
