@@ -31,3 +31,20 @@ simulate_build = mkdir -p $(1) && $(SIMULATOR) verilate --binary --timing --time
 # start; the Verilator build above is two-state: $(call simulate_four_state,folder,top,files)
 simulate_four_state = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= --top $(2) -Irtl $(SIMULATION_MODELS) $(3) > $(1)/run.log 2>&1 || (tail -30 $(1)/run.log; false)
+
+# gate-level run of the routed netlist with the delays of one SDF file, the kit's models
+# with their specify blocks: $(call simulate_timed,folder,top,sdf,files,plusargs)
+# Registers and gate latches start at 0, and timing checks are reported without
+# notifiers, so that a synchronizer's setup or hold miss does not turn into an
+# unknown that a real flop never holds (README.rst, Gate-level runs).
+TIMED_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+simulate_timed = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --top $(2) \
+  -sdf max:$(2).dut=$(abspath $(3)) +no_notifier -initreg 0 -tchk_report $(1)/timing_checks.tsv -I$(1) \
+  $(TIMED_MODELS) $(4) $(5) > $(1)/run.log 2>&1
+
+# every cell of the netlist took its delays, with no file error
+timed_annotation = grep -E '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).* parse errors 0;' $(1)/run.log \
+  | sed -E 's/^\[sdf\] ([^ ]+) .*(cells [0-9]+\/[0-9]+ matched).*(IOPATH [0-9]+ \([0-9]+ applied\)).*(INTERCONNECT\/PORT [0-9]+ \([0-9]+ applied).*/\1: \2, \3, \4)/' \
+  | grep . || { echo "delays not annotated, see $(1)/run.log"; false; }
