@@ -7,6 +7,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include checks.mk
+include gatesim.mk
 include flow/handoff.mk
 
 .PHONY: help test bench mutants model vectors ci-flow
@@ -24,6 +25,7 @@ help:
 	@echo "make gds       build/flow/final.gds with the kit's cells and the memory"
 	@echo "make cts-reports, groute-reports, route-reports   timing per mode behind the tree"
 	@echo "make check-scan   the chains traced in the final netlist"
+	@echo "make clock-switch-gate, scan-shift-gate   the routed netlist with the extraction's delays"
 	@echo "make handoff   GDS, database, netlists, SPEF, LEF, timing models and constraints in build/handoff"
 	@echo "make handoff-views   copy the LEF, timing models and constraints to views/ for committing"
 	@echo "make datasheet, pin-table, insertion-table   the tables of doc/integration.rst"
@@ -76,6 +78,10 @@ review-cases: synth
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
   clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
 
+# checks on the netlist with the delays of the sign-off's extraction, which
+# therefore run after the sign-off
+OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -84,5 +90,6 @@ signoff: route gds
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \
+	for target in $(OWN_CHECKS_EXTRACTED); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	exit $$status

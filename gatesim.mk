@@ -1,0 +1,74 @@
+# Clock switch and scan shift on the routed netlist, with the delays of the
+# sign-off's extraction at the slow and the fast corner. The extraction is the
+# sign-off's own, so these checks run after it (see OWN_CHECKS_EXTRACTED).
+GATE_NETLIST := $(FLOW_DIR)/15_final.v
+GATE_LAYOUT := $(FLOW_DIR)/15_final.def
+GATE_PARASITICS := build/signoff/$(DESIGN_TOP)/parasitics
+GATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+GATE_BAD_CORNER := ss_100C_1v60
+GATE_SDF_DIR := build/gls_sdf
+GATE_SECONDS := 1200
+
+.PHONY: gate-sdf clock-switch-gate clock-switch-gate-bad scan-shift-gate scan-shift-gate-bad gate-selftest
+
+# delays per corner
+gate-sdf: $(GATE_CORNERS:%=$(GATE_SDF_DIR)/%.sdf)
+
+# an extraction older than the layout belongs to another netlist
+$(GATE_SDF_DIR)/%.sdf: $(GATE_PARASITICS)/%.spef $(GATE_NETLIST) $(GATE_LAYOUT) scripts/write_sdf.tcl
+	@mkdir -p $(GATE_SDF_DIR)
+	@test $< -nt $(GATE_LAYOUT) || { echo "$< is older than $(GATE_LAYOUT): run the sign-off's extraction first"; false; }
+	NETLIST=$(GATE_NETLIST) SPEF=$< SDF=$@.partial TOP=$(DESIGN_TOP) \
+	  CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$*.lib MACRO_LIBS=$(SRAM_KIT_LIB) \
+	  timeout $(GATE_SECONDS) sta -no_splash -threads $(THREADS) -exit scripts/write_sdf.tcl > $(GATE_SDF_DIR)/$*.log 2>&1 \
+	  || { grep -v '^Warning' $(GATE_SDF_DIR)/$*.log | tail -20; false; }
+	grep -E '^(sdf written|unannotated)' $(GATE_SDF_DIR)/$*.log
+	mv $@.partial $@
+
+# netlist without fill cells, and the probe points found in it
+# $(call gate_netlist,folder[,option])
+gate_netlist = mkdir -p $(1) && python3 scripts/gate_netlist.py $(2) $(GATE_NETLIST) $(1)/netlist.v $(1)/probe_points.svh
+
+# one run per corner, each to its closing line; the folder holds the netlist
+# $(call gate_runs,folder,top,bench,plusargs,corners)
+define gate_runs
+	@failed=0; \
+	for corner in $(5); do \
+	  mkdir -p $(1)/$$corner; \
+	  echo "$$corner:"; \
+	  timeout $(GATE_SECONDS) $(call simulate_timed,$(1)/$$corner,$(2),$(GATE_SDF_DIR)/$$corner.sdf,-I$(1) $(1)/netlist.v $(3),$(4)); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ]; then tail -20 $(1)/$$corner/run.log; echo "simulation exit $$status"; failed=1; continue; fi; \
+	  $(call timed_annotation,$(1)/$$corner) || failed=1; \
+	  { $(call check_closing,$(1)/$$corner/run.log); } || failed=1; \
+	done; \
+	test $$failed -eq 0
+endef
+
+# clock switch: the source bench reads nets of the RTL that the netlist does not
+# keep, so the netlist has its own bench with the same switches and pin-level checks
+CLOCK_SWITCH_GATE_BENCH := tb/bus_driver.sv tb/clock_pulse_probe_gate.sv tb/clock_switch_gate_tb.sv
+
+clock-switch-gate: gate-sdf
+	$(call gate_netlist,build/gls_clock_switch)
+	$(call gate_runs,build/gls_clock_switch,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),,$(GATE_CORNERS))
+
+# the core mux's output gates take the select terms ahead of their synchronizers
+clock-switch-gate-bad: gate-sdf
+	$(call gate_netlist,build/gls_clock_switch_bad,--unsynchronized-mux u_core_mux)
+	$(call gate_runs,build/gls_clock_switch_bad,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),,$(GATE_BAD_CORNER))
+
+# scan shift: the source bench with the chain lengths of the stitching report
+scan-shift-gate: gate-sdf $(SCAN_CHAIN_LIST)
+	$(call gate_netlist,build/gls_scan_shift)
+	$(call scan_lengths,$(SCAN_CHAIN_LIST)) > build/gls_scan_shift/lengths.args
+	$(call gate_runs,build/gls_scan_shift,scan_shift_tb,$(SCAN_SHIFT_BENCH),$$(cat build/gls_scan_shift/lengths.args),$(GATE_CORNERS))
+
+# two neighbouring scan registers with their scan inputs swapped
+scan-shift-gate-bad: gate-sdf $(SCAN_CHAIN_LIST)
+	$(call gate_netlist,build/gls_scan_shift_bad,--swap-scan-pair)
+	$(call scan_lengths,$(SCAN_CHAIN_LIST)) > build/gls_scan_shift_bad/lengths.args
+	$(call gate_runs,build/gls_scan_shift_bad,scan_shift_tb,$(SCAN_SHIFT_BENCH),$$(cat build/gls_scan_shift_bad/lengths.args),$(GATE_BAD_CORNER))
+
+gate-selftest:
+	$(call bad_inputs,build/gls_selftest,clock-switch-gate-bad scan-shift-gate-bad)
