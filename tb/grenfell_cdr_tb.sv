@@ -417,6 +417,7 @@ module grenfell_cdr_tb;
 
   pending_t pending [$];
   int bins_accepted = 0;
+  int echo_tones_checked = 0;
   int eq_outputs = 0;
   int max_latency = 0;
   int min_latency = 1 << 30;
@@ -564,6 +565,7 @@ module grenfell_cdr_tb;
   int pass_worst = 0;
   int pass_spans = 0;
   int pass_limit_cycles = PASS_LIMIT_CYCLES;
+  initial if ($test$plusargs("fault=pass_limit")) pass_limit_cycles = 2000;
 
   function automatic void queue_entries();
     queued_entry_t queued;
@@ -632,6 +634,10 @@ module grenfell_cdr_tb;
       if (tone_path_between)
         close_gap(passes);
       start_rx_symbol($realtime, tag, framed);
+
+      // the next transmit symbol waits for the bank that this symbol now holds
+      if (map_paced && framed >= 0)
+        push_paced_map(framed + 1);
     end else if (tag != rx_symbols[rx_symbols.size() - 1].tag) begin
       tag_events++;
       note_error(TAG_ERROR, $realtime, 1);
@@ -753,6 +759,9 @@ module grenfell_cdr_tb;
                      choose(version_high != version_low, $sformatf(" or coefficient copies %0d to %0d", version_low, version_high), "")));
       return;
     end
+
+    if (match_echo == 1 && !echo_ambiguous)
+      echo_tones_checked++;
 
     // the first tone that tells the cases apart fixes them for the whole symbol
     if (echo_high != echo_low && !echo_ambiguous)
@@ -1007,6 +1016,8 @@ module grenfell_cdr_tb;
   function automatic void check_framing(framed_sample_t sample, logic first, logic [2:0] tag);
     if (!frame_check)
       return;
+    if (bench_fault == "framing")
+      sample.tag++;
     if (first !== sample.first || tag !== 3'(sample.tag)) begin
       frame_failures++;
       if (frame_failures <= 5)
@@ -1342,8 +1353,7 @@ module grenfell_cdr_tb;
       record.spacing = (sample.symbol == slow_framed) ? 4 : fft_model_spacing;
       fft_model_symbols.push_back(record);
     end
-    if (map_paced && sample.last)
-      push_paced_map(sample.symbol + 1);
+
   endfunction
 
   function automatic void push_model_symbol(fft_symbol_t record);
@@ -2232,7 +2242,7 @@ module grenfell_cdr_tb;
   // D and M as the framer and the passes left them
   task automatic check_displacement(string where);
     logic [31:0] expected;
-    expected = {4'h0, 12'(rotation_count), 6'h0, 10'(framer.displacement)};
+    expected = {4'h0, 12'(rotation_count), 6'h0, 10'(framer.displacement + (bench_fault == "displacement"))};
     bus_expect(REG_DISPLACEMENT, expected, 32'h0FFF_03FF, $sformatf("DISPLACEMENT %s", where));
   endtask
 
@@ -2715,7 +2725,8 @@ module grenfell_cdr_tb;
   // writes that the framer takes against its midpoint, each placed well clear of it
   task automatic command_steps(logic [1:0] bits);
     bus_write(REG_SLIP, 32'(bits));
-    framer.command(bits);
+    if (bench_fault != "no_step")
+      framer.command(bits);
   endtask
 
   task automatic shift_frame(int shift);
@@ -2846,8 +2857,8 @@ module grenfell_cdr_tb;
     map_ready_check = 1;
     inside_symbol_check = 1;
 
-    // the framing is kept short from its first symbol; the mapper starts level with it, so that
-    // symbol t pairs with transmit symbol t - 1
+    // the framing is kept short from its first symbol; the mapper starts level with it and writes
+    // transmit symbol t + 1 once receive symbol t holds its bank, so that t + 1 pairs with t
     shorten_to = short_length;
     controller_on = short_length > 0;
     push_paced_map(0);
@@ -2894,9 +2905,11 @@ module grenfell_cdr_tb;
     check_slip_count();
     check_displacement("at the end");
     check_errors($sformatf("after %s", name));
-    note($sformatf("%s: %0d framed symbols, %0d passes, %0d tones checked, %0d receive samples checked, SLIP_COUNT %0d, D %0d, M %0d",
-                   name, last_symbol + 1, passes_run, eq_outputs, rx_checked, framer.slip_count, framer.displacement,
-                   rotation_count));
+    if (echo_enabled() && echo_tones_checked < 100)
+      fail($sformatf("%s: only %0d tones checked with the echo subtracted", name, echo_tones_checked));
+    note($sformatf("%s: %0d framed symbols, %0d passes, %0d tones checked (%0d with echo), %0d receive samples checked, SLIP_COUNT %0d, D %0d, M %0d",
+                   name, last_symbol + 1, passes_run, eq_outputs, echo_tones_checked, rx_checked, framer.slip_count,
+                   framer.displacement, rotation_count));
   endtask
 
   task automatic run_slips(bit adsl);
@@ -3561,7 +3574,8 @@ module grenfell_cdr_tb;
     load_feq(1, 1);
     bus_write(REG_IRQ_ENABLE, 1 << TAG_ERROR);
     push_symbol(2047, 2047, 32'h0000_e400);
-    bin_queue[bin_queue.size() - 1].tag = (drive_tag + 3) % 8;
+    if (bench_fault != "tags_follow")
+      bin_queue[bin_queue.size() - 1].tag = (drive_tag + 3) % 8;
     drain_outputs();
     wait_cycles(12);
     if (irq !== 1)

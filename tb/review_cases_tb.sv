@@ -162,9 +162,26 @@ module review_cases_tb;
     return office_origin + real'(n) * (1.0 + epsilon);
   endfunction
 
+  // with the echo on, sample n is a short echo of the DAC samples before it, kept as driven
+  bit     echo_path = 0;
+  real    echo_taps [3] = '{0.45, 0.25, -0.15};
+  int     dac_values [longint];
+  int     adc_values [longint];
+
+  function automatic int echo_at(longint n);
+    real value;
+    value = 0.0;
+    for (int j = 0; j < 3; j++)
+      if (dac_values.exists(n - 1 - j))
+        value += echo_taps[j] * real'(dac_values[n - 1 - j]);
+    return int'($floor(value + 0.5));
+  endfunction
+
   function automatic int adc_at(longint n);
     real t;
     real value;
+    if (echo_path)
+      return adc_values.exists(n) ? adc_values[n] : 0;
     if (!office_signal)
       return int'($signed(16'(97 * (n + 1))));
     t = office_time(n);
@@ -175,11 +192,39 @@ module review_cases_tb;
   endfunction
 
   always @(posedge afe_clk) begin
+    dac_values[converter_edges] = int'($signed(dac_data));
     converter_edges++;
   end
 
   always @(negedge afe_clk) begin
+    if (echo_path)
+      adc_values[converter_edges] = echo_at(converter_edges);
     adc_data <= 16'(adc_at(converter_edges));
+  end
+
+  // IFFT samples: tones that repeat every symbol, one sample for each pull
+  int     echo_tones [3] = '{128, 256, 448};
+  longint ifft_pulls = 0;
+  bit     ifft_taken = 0;
+
+  function automatic logic [15:0] transmit_sample(longint k);
+    real value;
+    value = 0.0;
+    if (echo_path)
+      for (int i = 0; i < 3; i++)
+        value += 4000.0 * $cos(2.0 * PI * real'((longint'(echo_tones[i]) * k) % FFT_SIZE) / real'(FFT_SIZE) + 0.7 * i);
+    return 16'(int'($floor(value + 0.5)));
+  endfunction
+
+  always @(negedge clk_v)
+    ifft_taken = ifft_valid && ifft_ready;
+
+  always @(posedge clk_v) begin
+    #1;
+    if (ifft_taken) begin
+      ifft_pulls++;
+      ifft_data = transmit_sample(ifft_pulls);
+    end
   end
 
   // stream counters, sampled mid-cycle where every input and output is settled
@@ -552,7 +597,7 @@ module review_cases_tb;
     int offset;
     if (!office_check || sample.index < sample_length(sample) - FFT_SIZE)
       return;
-    seen = office_index(stream_next - 1, sample.mu);
+    seen = office_index(stream_next - 1, sample.mu) + ((bench_fault == "office" && sample.symbol == 12) ? 1 : 0);
     if (!office_based) begin
       office_based = 1;
       office_base = seen - (sample.symbol * SYMBOL_SAMPLES + sample.index) - sample.displacement;
@@ -689,7 +734,7 @@ module review_cases_tb;
       for (int tone = 0; tone < VDSL_TONES; tone++) begin
         office = 0;
         for (int i = 0; i < 3; i++)
-          office |= (office_signal && tone == office_tones[i]);
+          office |= (office_signal && tone == office_tones[i]) || (echo_path && tone == echo_tones[i]);
         bin.tone = tone;
         bin.y = office ? transform(tone) : made_up_bin(sample.symbol, tone);
         bin.tag = sample.tag;
@@ -755,7 +800,48 @@ module review_cases_tb;
   bit          feq_loaded [VDSL_TONES];
   int          rotation_count = 0;
   bit          echo_on = 0;
-  logic [31:0] reference_x [longint][512];
+  localparam logic [31:0] TRANSMIT_TONE = {16'sd8000, 16'sd0};
+
+  // the mapper, paced by the tone path: transmit symbol q + 1 at the first bin of receive symbol
+  // q, so that it waits for the bank q holds and receive symbol q + 1 finds transmit symbol q
+  // complete; echo tones carry TRANSMIT_TONE
+  bit          map_paced = 0;
+  logic [32:0] map_words [$];
+  bit          map_taken = 0;
+  real         echo_power [longint];
+  real         residual_power [longint];
+  logic [31:0] echo_bins [longint][int];
+  logic [31:0] echo_trained [3];
+
+  function automatic void push_transmit_symbol();
+    bit tone_on;
+    for (int tone = 0; tone < 512; tone++) begin
+      tone_on = 0;
+      for (int i = 0; i < 3; i++)
+        tone_on |= (tone == echo_tones[i]);
+      map_words.push_back({tone == 511, tone_on ? TRANSMIT_TONE : 32'h0});
+    end
+  endfunction
+
+  always @(negedge clk_v)
+    map_taken = map_valid && map_ready;
+
+  always @(posedge clk_v) begin
+    logic [32:0] word;
+    #1;
+    if (map_paced) begin
+      if (map_taken) begin
+        map_valid = 1'b0;
+        map_last = 1'b0;
+      end
+      if (!map_valid && map_words.size() > 0) begin
+        word = map_words.pop_front();
+        map_valid = 1'b1;
+        map_data = word[31:0];
+        map_last = word[32];
+      end
+    end
+  end
 
   typedef struct {
     pass_entry_t entry;
@@ -804,7 +890,7 @@ module review_cases_tb;
       return;
     delay = cycle - queued.cycle;
     latency = longint'((present_time[queued.entry.symbol] - symbol_end_time[queued.entry.symbol]) / period_from_plusargs());
-    bound = 19148 + latency + 2710;
+    bound = 19148 + latency + 2710 - ((bench_fault == "bound") ? 3000 : 0);
     delay_checked++;
     if (delay > step_delay_worst)
       step_delay_worst = delay;
@@ -875,12 +961,22 @@ module review_cases_tb;
         tag_events++;
       tone_path_fresh = 0;
       current_symbol = bin.symbol;
+
+      // the next transmit symbol waits for the bank that this symbol now holds
+      if (map_paced)
+        push_transmit_symbol();
     end else if (bin.tag != previous_tag)
       tag_events++;
     previous_tag = bin.tag;
     previous_tone = bin.tone;
     between = (bin.tone == VDSL_TONES - 1);
-    x = (echo_on && reference_x.exists(bin.symbol - 1) && bin.tone < 512) ? reference_x[bin.symbol - 1][bin.tone] : 32'h0;
+    x = 32'h0;
+    for (int i = 0; i < 3; i++)
+      if (echo_on && bin.symbol >= 1 && bin.tone == echo_tones[i]) begin
+        x = TRANSMIT_TONE;
+        echo_power[bin.symbol] += real'(upper(bin.y) * upper(bin.y) + lower(bin.y) * lower(bin.y));
+        echo_bins[bin.symbol][i] = bin.y;
+      end
     expected.tone = bin.tone;
     expected.known = feq_loaded[bin.tone];
     expected.value = tone_output(bin.y, feq_words[bin.tone], echo_words[bin.tone % 512], x, echo_on && bin.tone < 512);
@@ -904,9 +1000,12 @@ module review_cases_tb;
             fail($sformatf("equalized tone %0d, expected tone %0d: a tone lost or repeated", eq_tone, expected.tone));
         end else if (expected.known) begin
           tones_checked++;
-          for (int i = 0; i < 3; i++)
+          for (int i = 0; i < 3; i++) begin
             if (expected.tone == office_tones[i])
               probe_values[expected.symbol][expected.tone] = eq_data;
+            if (echo_on && expected.tone == echo_tones[i])
+              residual_power[expected.symbol] += real'(upper(eq_data) * upper(eq_data) + lower(eq_data) * lower(eq_data));
+          end
           if (eq_data != expected.value) begin
             tone_failures++;
             if (tone_failures <= 10)
@@ -1262,23 +1361,121 @@ module review_cases_tb;
   // of both signs and one realignment; software reads the trained words back within one unit
   localparam int ECHO_TONES [5] = '{0, 1, 100, 300, 511};
 
+  // residual echo on the echo tones of one framed symbol, in dB below the echo
+  function automatic real echo_return_loss(longint symbol);
+    if (!echo_power.exists(symbol) || !residual_power.exists(symbol))
+      return -1.0;
+    return 10.0 * $log10(echo_power[symbol] / (residual_power[symbol] + 1.0));
+  endfunction
+
   task automatic case_s5();
     logic [31:0] trained [5];
     logic [31:0] value;
-    bus_write(REGISTER_CONTROL, 32'h0);
+    logic [31:0] estimate;
+    real trained_level;
+    real level;
+    real worst;
+    int counted;
+    echo_path = 1;
+    office_signal = 0;
+    ifft_data = transmit_sample(0);
+    echo_on = 1;
+    bus_write(REGISTER_CONTROL, CONTROL_ECHO);
     load_coefficients(64);
+    for (int i = 0; i < 3; i++)
+      load_tone(echo_tones[i], {16'sd8192, 16'sd0});
     for (int index = 0; index < 5; index++) begin
       trained[index] = {16'(3001 * index - 7000), 16'(12000 - 2999 * index)};
       write_echo(ECHO_TONES[index], trained[index]);
       echo_words[ECHO_TONES[index]] = trained[index];
     end
-    office_signal = 1;
-    epsilon = 0.0;
+    map_paced = 1;
+    push_transmit_symbol();
     start_framing(0, 32'h4000_0000, 32'h0008_0003);
-    run_plan(1, "PP.P.MM.M.");
-    wait_framed(11, 0);
+
+    // training: the estimate is the echo bin over the transmitted tone, written with M of 0
+    wait_framed(4, 0);
+    while (!echo_bins.exists(3) || echo_bins[3].size() < 3)
+      wait_cycles(1);
+    if (bench_fault == "trace") begin
+      read_errors(value);
+      $display("CASE s5 ERRORS 0x%02h at framed symbol 4", value);
+      wait_framed(5, 0);
+      read_errors(value);
+      $display("CASE s5 ERRORS 0x%02h at framed symbol 5", value);
+    end
+    for (int i = 0; i < 3; i++) begin
+      estimate = pack(longint'($floor(real'(upper(echo_bins[3][i])) * 32768.0 / 8000.0 + 0.5)),
+                      longint'($floor(real'(lower(echo_bins[3][i])) * 32768.0 / 8000.0 + 0.5)));
+      write_echo(echo_tones[i], estimate);
+      echo_words[echo_tones[i]] = estimate;
+      echo_trained[i] = estimate;
+    end
+    if (bench_fault == "trace") begin
+      read_errors(value);
+      $display("CASE s5 ERRORS 0x%02h", value);
+      bus_read(REGISTER_CONTROL, value);
+      $display("CASE s5 CONTROL 0x%08h", value);
+    end
+    if (bench_fault == "trace")
+      for (int i = 0; i < 3; i++) begin
+        read_echo(echo_tones[i], value);
+        $display("CASE s5 tone %0d echo bin 0x%08h estimate 0x%08h reads 0x%08h", echo_tones[i], echo_bins[3][i],
+                 echo_words[echo_tones[i]], value);
+        bus_read(16'h6800 + 16'(4 * echo_tones[i]), value);
+        $display("CASE s5 reference bank 0 tone %0d 0x%08h", echo_tones[i], value);
+        bus_read(16'h7000 + 16'(4 * echo_tones[i]), value);
+        $display("CASE s5 reference bank 1 tone %0d 0x%08h", echo_tones[i], value);
+      end
+    // with the fault the bench holds the memory at the trained words, as a design that wrote echo
+    // words back unturned would
+    if (bench_fault == "echo_held")
+      fork
+        begin
+          int seen;
+          logic [31:0] held;
+          seen = passes_run;
+          forever begin
+            wait (passes_run != seen);
+            seen = passes_run;
+            for (int i = 0; i < 3; i++) begin
+              held = read_from_stored(1, echo_bins[3][i] == 0 ? 32'h0 : echo_trained[i], rotation_count,
+                                      echo_tones[i], 0);
+              write_echo(echo_tones[i], held);
+              echo_words[echo_tones[i]] = rotate_echo(held, rotation_count, echo_tones[i], 0);
+            end
+          end
+        end
+      join_none
+    run_plan(7, "PP.P.MM.M.");
+    wait_framed(19, 0);
     stop_framing();
     check_counts("after the passes");
+
+    // the residual after training, then across steps of both signs and the realignment
+    trained_level = 0.0;
+    worst = 1000.0;
+    counted = 0;
+    for (longint symbol = 5; symbol <= 6; symbol++)
+      trained_level += echo_return_loss(symbol) / 2.0;
+    for (longint symbol = 7; symbol < 19; symbol++) begin
+      level = echo_return_loss(symbol);
+      if (level < 0.0)
+        continue;
+      counted++;
+      if (level < worst)
+        worst = level;
+    end
+    $display("CASE s5 echo %0.1f dB below the echo before steps (untrained %0.1f dB), worst %0.1f dB over %0d symbols across %0d passes",
+             trained_level, echo_return_loss(2), worst, counted, passes_run);
+    if (trained_level < 20.0)
+      fail($sformatf("bench plan: the trained canceller takes the echo only %0.1f dB down", trained_level));
+    // the trained residual sits at the rounding floor, so a rise is judged against 40 dB at most
+    if (worst < trained_level - 3.0 && worst < 40.0)
+      fail($sformatf("residual echo rose to %0.1f dB below the echo across the steps, trained %0.1f dB", worst,
+                     trained_level));
+    if (counted < 10)
+      fail($sformatf("only %0d symbols measured after the steps", counted));
     for (int index = 0; index < 5; index++) begin
       read_echo(ECHO_TONES[index], value);
       if (value != read_from_stored(1, echo_words[ECHO_TONES[index]], rotation_count, ECHO_TONES[index], 0))
@@ -1322,14 +1519,20 @@ module review_cases_tb;
     bus_write(REGISTER_SLIP_BOUND, 32'h0008_0004);
     framer.bound_value = 32'h0008_0004;
     load_coefficients(128);
-    wait_framed(1, 0);
+
+    // the tag_error of the first symbol framed after the reset is cleared once its bins are in
+    wait_framed(1, 2000);
     read_errors(errors);
-    run_plan(1, "P..P..M.P.MM....P..P.MM..P....M.PP..M.M");
+    if (!errors[ERROR_TAG])
+      fail("tag_error clear after the first symbol framed after the reset broke the held symbol's tags");
+    run_plan(2, "..P..M.P.MM....P..P.MM..P....M.PP..M.M");
     wait_framed(50, 0);
 
     // an FFT that drops symbol 52 and repeats symbol 56: tag_error once each, the passes follow
-    fft_drop = 52;
-    fft_repeat = 56;
+    if (bench_fault != "fft_whole") begin
+      fft_drop = 52;
+      fft_repeat = 56;
+    end
     run_plan(51, "P..P.M");
     wait_framed(60, 0);
     stop_framing();
