@@ -18,6 +18,8 @@ module clock_pulse_probe_gate #(
   real shortest_low = 1.0e9;
   real reference_high = 1.0e9;
   real reference_low = 1.0e9;
+  real checked_high = 1.0e9;
+  real checked_low = 1.0e9;
   int reference_phases = 0;
   int checked_phases = 0;
   int short_phases = 0;
@@ -59,6 +61,10 @@ module clock_pulse_probe_gate #(
             reference_low = width;
         end else begin
           checked_phases++;
+          if (high && width < checked_high)
+            checked_high = width;
+          if (!high && width < checked_low)
+            checked_low = width;
           if (width < limit_for(high) - TIME_STEP / 2.0) begin
             short_phases++;
             if (short_phases <= REPORTED)
@@ -78,10 +84,10 @@ module clock_pulse_probe_gate #(
   endfunction
 
   function automatic string figures();
-    return $sformatf({"shortest high %0.3f ns, low %0.3f ns over %0d phases; running clock %0.3f and %0.3f ns, ",
-                      "so limits %0.3f and %0.3f ns against %0.3f ns%s"},
-                     shortest_high, shortest_low, reference_phases + checked_phases, reference_high, reference_low,
-                     limit_for(1), limit_for(0), LIMIT, unknown_phases ? $sformatf(", %0d unknown", unknown_phases) : "");
+    return $sformatf({"shortest high %0.3f ns, low %0.3f ns over %0d phases from the first switch; running clock ",
+                      "%0.3f and %0.3f ns, so limits %0.3f and %0.3f ns against %0.3f ns%s"},
+                     checked_high, checked_low, checked_phases, reference_high, reference_low, limit_for(1),
+                     limit_for(0), LIMIT, unknown_phases ? $sformatf(", %0d unknown", unknown_phases) : "");
   endfunction
 
 endmodule

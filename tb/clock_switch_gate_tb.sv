@@ -27,9 +27,10 @@ module clock_switch_gate_tb;
   localparam real REQUEST_OFFSET [2*ROUNDS] = '{2.7, 5.1, 0.3, 9.9, 4.2, 1.6, 7.7, 3.3};
   localparam real RESTART_DELAY [ROUNDS-1] = '{300.0, 400.0, 500.0};
 
-  // a pass is queued and a step pending when this request is made
+  // a pass is queued and a step pending when this request is made; a step waits
+  // for the midpoint of a framed symbol (4,416 samples in VDSL2)
   localparam int SLIP_PHASE = 3;
-  localparam int SLIP_POLLS = 400;
+  localparam real SLIP_WAIT = 2 * 4416 * AFE_PERIOD;
 
   localparam int LOCKED_CYCLES = 66;
   localparam int ACK_TIMEOUT_CYCLES = 400;
@@ -545,28 +546,27 @@ module clock_switch_gate_tb;
     end
   endtask
 
-  // A commanded step; once STATE shows a queued pass (or open slip), a second one,
-  // which stays pending while the request is made. The passes turn the
-  // coefficients, so later bins are checked by tone alone.
+  // A commanded step, then once STATE shows a queued pass a second one, which
+  // stays pending while the request is made. The passes turn the coefficients,
+  // so later bins are checked by tone alone.
   task automatic queue_pass_and_step();
     logic [1:0] response;
     logic [31:0] state;
-    int polls;
+    realtime started;
     eq_data_checks = 0;
     u_bus.write(REG_SLIP, 32'h1, response);
     if (response !== 2'b00)
       fail(CHECK_SWITCH, "SLIP write not taken");
-    polls = 0;
+    started = $realtime;
     state = 0;
-    while (polls < SLIP_POLLS && !(state[0] === 1'b1 && state[3:1] != 0)) begin
+    while ($realtime - started < SLIP_WAIT && !(state[0] === 1'b1 && state[3:1] != 0))
       u_bus.read(REG_STATE, state, response);
-      polls++;
-    end
-    if (!(state[0] === 1'b1 && state[3:1] != 0))
-      fail(CHECK_SWITCH, $sformatf("no pass queued after the SLIP write, STATE 0x%02h", state[7:0]));
     u_bus.write(REG_SLIP, 32'h1, response);
     u_bus.read(REG_STATE, state, response);
-    phase_figure[phase] = $sformatf("STATE 0x%02h at the request, ", state[7:0]);
+    if (!(state[0] === 1'b1 && state[3:1] != 0))
+      fail(CHECK_SWITCH, $sformatf("no pass queued at the request, STATE 0x%02h", state[7:0]));
+    phase_figure[phase] = $sformatf("STATE 0x%02h %0.1f us after the first SLIP write, ", state[7:0],
+                                    ($realtime - started) / 1000.0);
   endtask
 
   task automatic switch_mode(bit adsl, int round);
