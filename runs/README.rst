@@ -31,4 +31,6 @@ Record                       Stage reached  Commit     WNS                      
 ``signoff-trunk``            sign-off, cut  24d3aa9    +0.862 / +5.884 / +3.417  0     +0.108 at ff 0          -     51.0% of 4.95 mm²
 ``signoff-final``            sign-off, PASS 82ae922    +0.921 / +5.918 / +5.847  0     +0.107 at ff 0          0     50.9% of 4.95 mm²
 ``clock-trunk``              sign-off, part f4a1d48    +0.452 / +5.927 / +3.522  0     +0.135 at ff 0          0     50.8% of 4.95 mm²
+``clock-trunk``              route          -          +0.505 / +5.910 / +2.495  0     +0.137 at ff 0          0     50.9% of 4.95 mm²
+``clock-trunk``              sign-off, part -          +0.831 / +5.960 / +1.942  0     +0.134 at ff 0          0     51.0% of 4.95 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -123,17 +123,19 @@ to 12 cells before and 4 to 8 after. Of these sinks, 328 kept their count:
 registers of ``u_rotation_engine`` and ``u_tone_path`` behind copies of 100
 to 145 registers, which the tree builder gives four levels.
 
-======  ==================================  =============  =====================  =====================  =====================  ======  ======================
-Try     Change                              Tree stage     ss mean / max / skew   tt mean / max / skew   ff mean / max / skew   aclk    vdsl setup, hold at ff
-======  ==================================  =============  =====================  =====================  =====================  ======  ======================
-before  commit 24d3aa9                      3.665 / 3.883  3.602 / 3.784 / 0.394  1.998 / 2.095 / 0.229  1.349 / 1.423 / 0.174  −0.097  +0.861, +0.108
-1       inverter trunk, balanced tap paths  3.020 / 3.191  2.908 / 3.130 / 0.527  1.622 / 1.764 / 0.310  1.107 / 1.210 / 0.222  −0.063  +0.452, +0.135
-======  ==================================  =============  =====================  =====================  =====================  ======  ======================
+======  =====================================  =============  =====================  =====================  =====================  ======  ======================
+Try     Change                                 Tree stage     ss mean / max / skew   tt mean / max / skew   ff mean / max / skew   aclk    vdsl setup, hold at ff
+======  =====================================  =============  =====================  =====================  =====================  ======  ======================
+before  commit 24d3aa9                         3.665 / 3.883  3.602 / 3.784 / 0.394  1.998 / 2.095 / 0.229  1.349 / 1.423 / 0.174  −0.097  +0.861, +0.108
+1       inverter trunk, balanced tap paths     3.020 / 3.191  2.908 / 3.130 / 0.527  1.622 / 1.764 / 0.310  1.107 / 1.210 / 0.222  −0.063  +0.452, +0.135
+2       spaced trunk wires, forecast estimate  2.852 / 3.063  2.931 / 3.215 / 0.568  1.632 / 1.785 / 0.312  1.112 / 1.223 / 0.230  −0.129  +0.505, +0.137
+3       strong pairs on longer ways            2.949 / 3.124  2.919 / 3.124 / 0.511  1.629 / 1.763 / 0.297  1.112 / 1.216 / 0.222  −0.067  +0.831, +0.134
+======  =====================================  =============  =====================  =====================  =====================  ======  ======================
 
 The tree-stage column gives the clk_v mean and maximum at ss on the placement
-estimate, from the clock check run on the tree stage's database. The other
-columns are routed, the aclk column is the aclk mean less the clk_v mean at
-ss, and the slacks come from the flow's routed reports. The sign-off checks
+estimate of each attempt, from the clock check run on the tree stage's
+database. The other columns are routed, the aclk column is the aclk mean less
+the clk_v mean at ss, and the slacks come from the flow's routed reports. The sign-off checks
 clocks, slack and electrical passed on the first attempt's layout, with setup
 at +0.549 ns and hold at +0.122 ns.
 
@@ -146,3 +148,37 @@ the repeaters' wires out in the core (``core_trunk_tap_11_net``, 812 µm,
 0.170 pF), while the estimate takes every clock wire as met3 at 0.215 pF/mm.
 The worst vdsl setup path runs between two ``u_rotation_engine`` branches that
 came out 0.29 ns apart.
+
+The second attempt spaced the trunk wires at twice the least spacing,
+balanced on the router's forecast of the extraction, and copied gates at 100
+registers, so that 136 of the 142 trees behind the gates kept to two levels.
+The spacing took tap wires near the mux from about 0.20 to 0.17 pF/mm, but
+the forecast took long trunk wires at about half their routed capacitance,
+and a clkinv_8 pair on 0.9 mm came out 0.35 ns later than balanced
+(``core_trunk_tap_6_net``, routed over 1133 µm for 911 µm between its ends).
+The maximum rose to 3.215 ns and the skew to 0.568 ns.
+
+The third attempt kept the spacing and the copies, estimated clock wires as
+met3 across and met4 along the core (0.02 ns mean error against the second
+attempt's routed arrivals, where the plain estimate erred by 0.10 ns and the
+forecast by 0.08 ns), and slowed tap paths only by strong pairs on longer
+ways past their gates, clear of the memories: a repeater aimed at a memory
+had landed on its far side. It met the cap with 0.38 ns to spare and brought
+vdsl setup back to within 0.03 ns of the layout before. The sign-off's slack
+and clocks checks passed on it (setup +0.616 ns, hold +0.121 ns), but its
+electrical check failed: two repair buffers below the mux saw a 1.715 ns edge
+against the limit of 1.5 ns. Their nets were routed over 2666 and 2809 µm for
+284 and 381 µm between their ends. They are two of 33 signal nets whose
+routes ran more than three times the distance between their ends (one on the
+first attempt, five before), all where the spaced trunk wires leave the mux.
+
+The first attempt therefore stands. The third attempt's tree stage without
+the spacing rule is the next step: the spacing rule cost the signal nets
+near the mux their tracks, while strong pairs on longer ways, gates copied at
+100 registers and the estimate by trunk layers held the skew at 0.511 ns and
+the setup slack. What limits the first attempt is the estimate that balances
+the tap paths. Weak tap and repeater cells on long wires came out up to
+0.28 ns away from it on the routed wires, which sets the skew of 0.527 ns
+and the 0.29 ns between the two ``u_rotation_engine`` branches on the worst
+setup path. Memory clock pins have a typical view only, so their arrivals are
+estimates.
