@@ -2934,12 +2934,16 @@ module grenfell_cdr_tb;
     slow_framed = symbol + 4;
     late_first = symbol + 6;
     late_last = symbol + 8;
-    plan = "P.MSB.O.TPM.S.P..P.M...";
+    // ADSL2+ takes a natural step at almost every symbol, so its plan is shorter; the read during
+    // a pass is made in VDSL2
+    plan = adsl ? "P.MSB.O.TPM." : "P.MSB.O.TPM.S.P..P.M...";
     for (int i = 0; i < plan.len(); i++)
       step_codes[symbol + i] = plan[i];
     controller_on = 1;
-    wait_framed(symbol + 15, 0);
-    read_during_pass(adsl ? 300 : 1000);
+    if (!adsl) begin
+      wait_framed(symbol + 15, 0);
+      read_during_pass(1000);
+    end
     wait_framed(symbol + plan.len(), 0);
     if (code_matches < 2)
       fail($sformatf("bench plan: %0d commanded steps met a pending natural step, expected 2", code_matches));
