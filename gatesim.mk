@@ -15,10 +15,12 @@ GATE_SECONDS := 1200
 gate-sdf: $(GATE_CORNERS:%=$(GATE_SDF_DIR)/%.sdf)
 
 # an extraction older than the layout belongs to another netlist
-$(GATE_SDF_DIR)/%.sdf: $(GATE_PARASITICS)/%.spef $(GATE_NETLIST) $(GATE_LAYOUT) scripts/write_sdf.tcl
+$(GATE_SDF_DIR)/%.sdf: $(wildcard $(GATE_PARASITICS)/*.spef) $(GATE_NETLIST) $(GATE_LAYOUT) scripts/write_sdf.tcl
 	@mkdir -p $(GATE_SDF_DIR)
-	@test $< -nt $(GATE_LAYOUT) || { echo "$< is older than $(GATE_LAYOUT): run the sign-off's extraction first"; false; }
-	NETLIST=$(GATE_NETLIST) SPEF=$< SDF=$@.partial TOP=$(DESIGN_TOP) \
+	@test -f $(GATE_PARASITICS)/$*.spef || { echo "no $(GATE_PARASITICS)/$*.spef: run the sign-off's extraction first"; false; }
+	@test $(GATE_PARASITICS)/$*.spef -nt $(GATE_LAYOUT) \
+	  || { echo "$(GATE_PARASITICS)/$*.spef is older than $(GATE_LAYOUT): run the sign-off's extraction first"; false; }
+	NETLIST=$(GATE_NETLIST) SPEF=$(GATE_PARASITICS)/$*.spef SDF=$@.partial TOP=$(DESIGN_TOP) \
 	  CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$*.lib MACRO_LIBS=$(SRAM_KIT_LIB) \
 	  timeout $(GATE_SECONDS) sta -no_splash -threads $(THREADS) -exit scripts/write_sdf.tcl > $(GATE_SDF_DIR)/$*.log 2>&1 \
 	  || { grep -v '^Warning' $(GATE_SDF_DIR)/$*.log | tail -20; false; }
