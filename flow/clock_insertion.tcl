@@ -22,7 +22,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
 } else {
   estimate_parasitics -placement
 }

@@ -11,7 +11,7 @@ open_tree_stage 14_route constraints/shift.sdc
 lassign [split $::env(SIGNAL_LAYER_RANGE) -] bottom top
 pad_cells
 set_dont_use $::env(ROUTED_DONT_USE)
-repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(PLATFORM_DIR)/rcx_patterns.rules $bottom $top
+repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(EXTRACTION_RULES) $bottom $top
 
 filler_placement $::env(FILL_CELLS)
 global_connect

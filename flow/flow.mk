@@ -93,8 +93,11 @@ CTS_RAW_CLOCKS := afe_clk u_afe_div4/u_out/X
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.15
 
-# The routed repair keeps slew and load 20% inside their limits, since the
-# sign-off extracts with the maximum-RC rules at ss.
+# The routed repair, the routed reports and the clock check extract with the
+# kit's maximum-RC rules, as the sign-off does. With the platform's pattern
+# rules one routed net read 1.17 ns of slew where the sign-off read 1.55 ns.
+# The repair still keeps slew and load 20% inside their limits.
+EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 LIMIT_MARGIN := 20
 ROUTED_DONT_USE := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1
 
@@ -111,7 +114,7 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 export DESIGN_TOP SYNTH_DIR FLOW_DIR NETLIST RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB SRAM_LEF SRAM_LIB
 export SYNTH_SDC FLOW_SDC MACRO_HALO SCAN_TEST_MUXES PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH PLACE_DENSITY
 export SCAN_EXEMPT SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_NO_CHAIN_END FAST_LIB
-export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN LIMIT_MARGIN ROUTED_DONT_USE
+export CTS_MAX_SKEW CTS_DELAY_CELL CTS_ROOT_CELL CTS_BALANCE_STEP CTS_BALANCE_LIMIT SETUP_MARGIN HOLD_MARGIN LIMIT_MARGIN ROUTED_DONT_USE EXTRACTION_RULES
 export CTS_MUX_CELL CTS_TRUNK_ROOT_CELL CTS_ROOT_FANOUT CTS_TRUNK_TAPS CTS_TRUNK_REPEATERS CTS_TRUNK_GROUP
 export CTS_BRANCH_WEIGHT CTS_TRUNK_REACH CTS_DETOUR_STEP CTS_DETOUR_LIMIT CTS_TRUNK_LAYERS
 export CTS_GATE_SPAN CTS_GATE_SINKS CTS_GATE_COPIES CTS_GATE_CELL CTS_RAW_CLOCKS
@@ -212,7 +215,7 @@ LAYOUT_COMMON := flow/common.tcl $(FLOW_SDC) $(COMMON_CONSTRAINTS) $(SRAM_LIB) t
 12_shift_hold_SETTINGS = $(HOLD_MARGIN)
 13_global_route_SETTINGS = $(SIGNAL_LAYER_RANGE) $(ROUTE_ADJUSTMENTS) $(ANTENNA_MARGIN) $(MEMORY_INPUT_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 14_route_SETTINGS = $(SIGNAL_LAYER_RANGE)
-15_final_SETTINGS = $(FILL_CELLS) $(SIGNAL_LAYER_RANGE) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(ROUTED_DONT_USE) $(PADDED_CELLS)
+15_final_SETTINGS = $(FILL_CELLS) $(SIGNAL_LAYER_RANGE) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(EXTRACTION_RULES) $(ROUTED_DONT_USE) $(PADDED_CELLS)
 14_route_THREADS := $(ROUTE_THREADS)
 15_final_THREADS := $(ROUTE_THREADS)
 
@@ -303,7 +306,7 @@ INSERTION_LIMIT := 3.5
 INSERTION_DOMAINS := clk_v clk_a
 SKEW_LIMIT := 0.6
 CLOCK_CHECK_DIR := build/clock_check
-CLOCK_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CLOCK_RULES := $(EXTRACTION_RULES)
 
 .PHONY: clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
 

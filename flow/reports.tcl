@@ -20,7 +20,7 @@ read_constraints constraints/$mode.sdc
 set wires $::env(WIRES)
 switch $wires {
   extracted {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
   }
   global {
     estimate_parasitics -global_routing
