@@ -11,7 +11,6 @@ module grenfell_cdr_tb;
   localparam int REFERENCE_MARGIN_CYCLES = 8;
   localparam int MAP_READY_SLACK_CYCLES = 4;
   localparam int SETTLE_CYCLES = 32;
-  localparam int SLIP_LIMIT_CYCLES = 3000;
   localparam int RESYNC_SAMPLES = 100;
   localparam int SWEEP_TONES = 64;
   localparam int PASS_LIMIT_CYCLES = 2700;
@@ -404,7 +403,6 @@ module grenfell_cdr_tb;
   int newest_resolved_version = 0;
   int rx_restart_index = 0;
   int tx_base = 0;
-  int tag_events = 0;
 
   typedef struct {
     int tone;
@@ -497,7 +495,6 @@ module grenfell_cdr_tb;
     else begin
       symbol.virtual_count = rx_symbols[r - 1].virtual_count + ((tag - rx_symbols[r - 1].tag + 8) % 8);
       if (tag != (rx_symbols[r - 1].tag + 1) % 8) begin
-        tag_events++;
         note_error(TAG_ERROR, when, 1);
       end
     end
@@ -639,7 +636,6 @@ module grenfell_cdr_tb;
       if (map_paced && framed >= 0)
         push_paced_map(framed + 1);
     end else if (tag != rx_symbols[rx_symbols.size() - 1].tag) begin
-      tag_events++;
       note_error(TAG_ERROR, $realtime, 1);
       rx_symbols[rx_symbols.size() - 1].tag = tag;
     end
@@ -1335,8 +1331,6 @@ module grenfell_cdr_tb;
   int fft_model_spacing = 1;
   int fft_model_tones [$];
   fft_symbol_t fft_model_symbols [$];
-  longint fft_drop_symbol = -1;
-  longint fft_repeat_symbol = -1;
   int fft_model_sent = 0;
 
   function automatic logic [31:0] model_bin(longint symbol, int tone);
@@ -1384,10 +1378,7 @@ module grenfell_cdr_tb;
     map_entry_t word;
     if (fft_model && fft_model_symbols.size() > 0 && $realtime >= fft_model_symbols[0].ready
         && bin_queue.size() < 8) begin
-      if (fft_model_symbols[0].symbol != fft_drop_symbol)
-        push_model_symbol(fft_model_symbols[0]);
-      if (fft_model_symbols[0].symbol == fft_repeat_symbol)
-        push_model_symbol(fft_model_symbols[0]);
+      push_model_symbol(fft_model_symbols[0]);
       void'(fft_model_symbols.pop_front());
     end
     if (fft_auto && bin_queue.size() < 4) begin
@@ -2258,7 +2249,6 @@ module grenfell_cdr_tb;
   logic [31:0] vector_x [2][1024];
   logic [31:0] vector_y [2][4096];
   logic [31:0] vector_pilot [2][20];
-  logic [31:0] rotation_initial [POSITIONS];
 
   function automatic string case_file(string name);
     return {"tests/cases/", name};
@@ -2499,12 +2489,122 @@ module grenfell_cdr_tb;
       fail($sformatf("bench NCO differs from nco_*.hex in %0d steps", errors));
   endtask
 
-  task automatic load_rotation_initial(bit adsl);
-    $readmemh(case_file($sformatf("rot_%s_initial.hex", adsl ? "adsl" : "vdsl")), rotation_initial);
-    for (int k = 0; k < FEQ_TONES; k++)
-      feq_store[current_version()][k] = rotation_initial[k];
-    for (int k = 0; k < ECHO_TONES; k++)
-      echo_versions[current_version()][k] = rotation_initial[FEQ_TONES + k];
+  // the framer against the model's framing vectors: SLIP written at the first sample of its
+  // symbol, FRAME_SHIFT when the index reaches 100
+  localparam int FRAME_LINES = 60000;
+
+  task automatic check_frame_vectors(bit adsl);
+    logic [31:0] settings [6];
+    logic [31:0] commands [8];
+    logic [31:0] shifts [4];
+    logic [15:0] input_samples [FRAME_LINES];
+    logic [17:0] mu_lines [FRAME_LINES];
+    logic [19:0] rxs_lines [FRAME_LINES];
+    receive_framer reference;
+    framed_sample_t sample;
+    int history [MAX_TAPS];
+    int next;
+    int out;
+    int errors;
+    int mu_errors;
+    longint symbol;
+    int data;
+    string mode_name;
+    mode_name = adsl ? "adsl" : "vdsl";
+    for (int i = 0; i < 8; i++)
+      commands[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < 4; i++)
+      shifts[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < FRAME_LINES; i++)
+      rxs_lines[i] = 20'hFFFFF;
+    $readmemh(case_file($sformatf("frame_%s_settings.hex", mode_name)), settings);
+    $readmemh(case_file($sformatf("frame_%s_commands.hex", mode_name)), commands);
+    $readmemh(case_file($sformatf("frame_%s_shifts.hex", mode_name)), shifts);
+    $readmemh(case_file($sformatf("frame_%s_input.hex", mode_name)), input_samples);
+    $readmemh(case_file($sformatf("frame_%s_mu.hex", mode_name)), mu_lines);
+    $readmemh(case_file($sformatf("frame_%s_rxs.hex", mode_name)), rxs_lines);
+    reference = new(adsl);
+    reference.extension_value = settings[2];
+    reference.bound_value = settings[3] + ((bench_fault == "vectors") ? 32'h0001_0001 : 0);
+    reference.margin = int'(settings[4][15:0]);
+    reference.increment = int'(settings[1]);
+    reference.restart(adsl);
+    reference.write_phase(longint'({32'h0, settings[0]}));
+    for (int k = 0; k < MAX_TAPS; k++)
+      history[k] = 0;
+    symbol = 0;
+    next = 0;
+    out = 0;
+    errors = 0;
+    mu_errors = 0;
+    for (int i = 0; i < 8; i++)
+      if (commands[i] != 32'hFFFF_FFFF && commands[i][31:8] == 0)
+        reference.command(commands[i][1:0]);
+    for (int n = 0; n < int'(settings[5]) && n < FRAME_LINES; n++) begin
+      reference.take_sample();
+      if (reference.current_mu() != int'($signed(mu_lines[n])))
+        mu_errors++;
+      while (reference.outputs.size() > 0) begin
+        sample = reference.outputs.pop_front();
+        for (int c = 0; c < sample.consumed; c++) begin
+          shift_in(history, int'($signed(input_samples[next])));
+          next++;
+        end
+        data = farrow_output(history, sample.mu);
+        if (out >= FRAME_LINES || rxs_lines[out] != {3'(sample.tag), sample.first, 16'(data)})
+          errors++;
+        out++;
+      end
+      if (reference.symbol != symbol) begin
+        symbol = reference.symbol;
+        for (int i = 0; i < 8; i++)
+          if (commands[i] != 32'hFFFF_FFFF && longint'(commands[i][31:8]) == symbol)
+            reference.command(commands[i][1:0]);
+      end
+      for (int i = 0; i < 4; i++)
+        if (shifts[i] != 32'hFFFF_FFFF && longint'(shifts[i][31:16]) == symbol && reference.index == 100) begin
+          reference.frame_shift(int'($signed(shifts[i][12:0])));
+          shifts[i] = 32'hFFFF_FFFF;
+        end
+    end
+    if (out == 0 || out >= FRAME_LINES || rxs_lines[out] != 20'hFFFFF)
+      errors++;
+    if (errors > 0 || mu_errors > 0)
+      fail($sformatf("bench framer differs from frame_%s_*.hex: %0d rxs samples and %0d delays", mode_name, errors,
+                     mu_errors));
+    else
+      note($sformatf("bench framer follows frame_%s_*.hex: %0d receive samples, %0d rxs samples", mode_name,
+                     settings[5], out));
+  endtask
+
+  // register-bus access with M against the model's bus vectors
+  task automatic check_bus_vectors(bit adsl);
+    logic [31:0] initial_words [POSITIONS];
+    logic [31:0] stored [POSITIONS];
+    logic [31:0] read_back [POSITIONS];
+    int counts [6];
+    int errors;
+    bit echo;
+    int tone;
+    string mode_name;
+    mode_name = adsl ? "adsl" : "vdsl";
+    counts = '{1, 4095, 2, 33, 4063, 1234};
+    $readmemh(case_file($sformatf("rot_%s_initial.hex", mode_name)), initial_words);
+    errors = 0;
+    for (int c = 0; c < 6; c++) begin
+      $readmemh(case_file($sformatf("bus_%s_m%0d_stored.hex", mode_name, counts[c])), stored);
+      $readmemh(case_file($sformatf("bus_%s_m%0d_read.hex", mode_name, counts[c])), read_back);
+      for (int i = 0; i < POSITIONS; i++) begin
+        echo = i >= FEQ_TONES;
+        tone = echo ? i - FEQ_TONES : i;
+        if (stored_from_write(echo, 32'h0, initial_words[i], 4'hF, counts[c] + (bench_fault == "vectors"), tone, adsl)
+            != stored[i]
+            || read_from_stored(echo, stored[i], counts[c], tone, adsl) != read_back[i])
+          errors++;
+      end
+    end
+    if (errors > 0)
+      fail($sformatf("bench bus turning differs from bus_%s_m*.hex in %0d words", mode_name, errors));
   endtask
 
   // workload: VDSL2 stream with echo, converter and IFFT running
@@ -2781,7 +2881,6 @@ module grenfell_cdr_tb;
   // every framed symbol while the controller runs: its frame shift and the step planned for it
   bit controller_on = 0;
   byte step_codes [longint];
-  int code_pendings = 0;
   int code_matches = 0;
   byte deferred_codes [$];
 
@@ -4322,6 +4421,12 @@ module grenfell_cdr_tb;
       "slip_stream": watchdog_ns = 4.0e6;
       default: watchdog_ns = 2.5e6;
     endcase
+    if (test_name == "slip_vdsl" || test_name == "slip_adsl")
+      check_frame_vectors(test_name == "slip_adsl");
+    if (test_name == "slip_stream") begin
+      check_bus_vectors(0);
+      check_bus_vectors(1);
+    end
     case (test_name)
       "workload": run_workload();
       "adsl_reference": run_adsl_reference();
