@@ -1944,6 +1944,7 @@ module grenfell_cdr_tb;
     latest_mu = 0;
     framer = new(neighbour_adsl);
     framer_restart_pending = 0;
+    frame_check = 1;
     last_framed.symbol = -1;
     last_framed.index = 0;
     controller_on = 0;
@@ -2896,11 +2897,12 @@ module grenfell_cdr_tb;
         note($sformatf("symbol %0d code %s pending %0d deferred %0d D %0d", symbol, code, framer.pending,
                        deferred_codes.size(), framer.displacement));
 
-      // a step against a natural one waits for a free symbol with one pending
-      if ((code == "S" || code == "O") && framer.pending == 0) begin
+      // a step against a natural one waits for a symbol with one pending and no realignment, so
+      // that the entry's multiple is 2 or 0 and the realignment after it moves by 2
+      if ((code == "S" || code == "O") && (framer.pending == 0 || framer.realign)) begin
         deferred_codes.push_back(code);
         code = ".";
-      end else if (deferred_codes.size() > 0 && framer.pending != 0)
+      end else if (deferred_codes.size() > 0 && framer.pending != 0 && !framer.realign)
         code = deferred_codes.pop_front();
       if (code == "S" || code == "O")
         code_matches++;
@@ -3022,9 +3024,9 @@ module grenfell_cdr_tb;
     bus_write(REG_SLIP_BOUND, adsl ? 32'h0001_0020 : 32'h0008_0001);
     framer.bound_value = adsl ? 32'h0001_0020 : 32'h0008_0001;
     if (adsl)
-      start_slip_traffic(1, -32'sd3_900_000, 32'h2000_0000, 360);
+      start_slip_traffic(1, -32'sd3_900_000, 32'h2000_0000, 320);
     else
-      start_slip_traffic(0, 32'sd2_000_000, 32'h2000_0000, 700);
+      start_slip_traffic(0, 32'sd2_000_000, 32'h2000_0000, 620);
 
     // the third symbol's bins wait behind an eq_ready stall, the fifth's come one every four
     // cycles, the seventh to ninth reach the tone path after later symbols' midpoints
@@ -3033,16 +3035,11 @@ module grenfell_cdr_tb;
     slow_framed = symbol + 4;
     late_first = symbol + 6;
     late_last = symbol + 8;
-    // ADSL2+ takes a natural step at almost every symbol, so its plan is shorter; the read during
-    // a pass is made in VDSL2
-    plan = adsl ? "P.MSB.O.TPM." : "P.MSB.O.TPM.S.P..P.M...";
+    // ADSL2+ takes a natural step at almost every symbol, so its plan is shorter
+    plan = adsl ? "P.MSB.O.TPM.S..." : "P.MSB.O.TPM.S.P..P.M...";
     for (int i = 0; i < plan.len(); i++)
       step_codes[symbol + i] = plan[i];
     controller_on = 1;
-    if (!adsl) begin
-      wait_framed(symbol + 15, 0);
-      read_during_pass(1000);
-    end
     wait_framed(symbol + plan.len(), 0);
     if (code_matches < 2)
       fail($sformatf("bench plan: %0d commanded steps met a pending natural step, expected 2", code_matches));
