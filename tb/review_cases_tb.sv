@@ -1397,13 +1397,6 @@ module review_cases_tb;
     wait_framed(4, 0);
     while (!echo_bins.exists(3) || echo_bins[3].size() < 3)
       wait_cycles(1);
-    if (bench_fault == "trace") begin
-      read_errors(value);
-      $display("CASE s5 ERRORS 0x%02h at framed symbol 4", value);
-      wait_framed(5, 0);
-      read_errors(value);
-      $display("CASE s5 ERRORS 0x%02h at framed symbol 5", value);
-    end
     for (int i = 0; i < 3; i++) begin
       estimate = pack(longint'($floor(real'(upper(echo_bins[3][i])) * 32768.0 / 8000.0 + 0.5)),
                       longint'($floor(real'(lower(echo_bins[3][i])) * 32768.0 / 8000.0 + 0.5)));
@@ -1411,22 +1404,6 @@ module review_cases_tb;
       echo_words[echo_tones[i]] = estimate;
       echo_trained[i] = estimate;
     end
-    if (bench_fault == "trace") begin
-      read_errors(value);
-      $display("CASE s5 ERRORS 0x%02h", value);
-      bus_read(REGISTER_CONTROL, value);
-      $display("CASE s5 CONTROL 0x%08h", value);
-    end
-    if (bench_fault == "trace")
-      for (int i = 0; i < 3; i++) begin
-        read_echo(echo_tones[i], value);
-        $display("CASE s5 tone %0d echo bin 0x%08h estimate 0x%08h reads 0x%08h", echo_tones[i], echo_bins[3][i],
-                 echo_words[echo_tones[i]], value);
-        bus_read(16'h6800 + 16'(4 * echo_tones[i]), value);
-        $display("CASE s5 reference bank 0 tone %0d 0x%08h", echo_tones[i], value);
-        bus_read(16'h7000 + 16'(4 * echo_tones[i]), value);
-        $display("CASE s5 reference bank 1 tone %0d 0x%08h", echo_tones[i], value);
-      end
     // with the fault the bench holds the memory at the trained words, as a design that wrote echo
     // words back unturned would
     if (bench_fault == "echo_held")
@@ -1574,10 +1551,6 @@ module review_cases_tb;
           if (k < VDSL_TONES) begin
             feq_loaded[k] = 0;
             bus_write(FEQ_WINDOW + 16'(4 * k), word);
-            if (bench_fault == "trace" && k >= 1660 && k <= 1670)
-              $display("CASE v4 tone %0d word 0x%08h accepted cycle %0d answered %0d, passes %0d -> %0d, gap %0d, M %0d, between %0b queue %0d fft_valid %0b fft_ready %0b previous tone %0d framed %0d/%0d",
-                       k, word, bus_address_cycle, bus_response_cycle, passes_at_issue, passes_run, gap_cycles,
-                       rotation_count, between, pass_queue.size(), fft_valid, fft_ready, previous_tone, last_framed.symbol, last_framed.index);
             if (passes_run != passes_at_issue || gap_cycles > 0)
               ambiguous.push_back(k);
             feq_words[k] = rotate(word, rotation_count, k, 0);
@@ -1599,9 +1572,6 @@ module review_cases_tb;
             fail("bench plan: a second write met a pass too");
         end
         landed = last_framed.symbol;
-        if (bench_fault == "trace")
-          foreach (ambiguous[i])
-            $display("CASE v4 written again: tone %0d", ambiguous[i]);
         $display("CASE v4 reload landed in framed symbol %0d, %0d passes during it, %0d words written again", landed,
                  passes_run, ambiguous.size());
       end
