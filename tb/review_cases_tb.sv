@@ -1309,6 +1309,10 @@ module review_cases_tb;
       fail($sformatf("only %0d symbols equalized", counted));
     if (passes_run < 6)
       fail($sformatf("bench plan: only %0d passes", passes_run));
+    // the office's tones pass the interpolator with a phase that follows mu, most at tone 1024
+    if (bench_fault == "phase")
+      for (int i = 0; i < 3; i++)
+        worst[i] *= 10.0;
     if (worst[0] > 1.0 || worst[1] > 6.0 || worst[2] > 3.0)
       fail($sformatf("equalized phases spread by %0.2f, %0.2f and %0.2f degrees", worst[0], worst[1], worst[2]));
   endtask
