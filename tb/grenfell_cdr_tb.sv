@@ -557,6 +557,7 @@ module grenfell_cdr_tb;
   int rotation_count = 0;
   int passes_run = 0;
   int entries_dropped = 0;
+  int even_entries = 0;
   bit tone_path_between = 1;
   int gap_cycles = 0;
   int pass_worst = 0;
@@ -569,6 +570,8 @@ module grenfell_cdr_tb;
     while (framer.entries.size() > 0) begin
       queued.entry = framer.entries.pop_front();
       queued.when = $realtime;
+      if (queued.entry.multiple > 1 || queued.entry.multiple < -1)
+        even_entries++;
       if (pass_queue.size() >= QUEUE_DEPTH) begin
         entries_dropped++;
         note_error(SLIP_OVERFLOW, $realtime, 1);
@@ -2893,9 +2896,6 @@ module grenfell_cdr_tb;
       symbol = last_framed.symbol + 1;
       code = step_codes.exists(symbol) ? step_codes[symbol] : ".";
       wait_framed(symbol, 0);
-      if (bench_fault == "trace")
-        note($sformatf("symbol %0d code %s pending %0d deferred %0d D %0d", symbol, code, framer.pending,
-                       deferred_codes.size(), framer.displacement));
 
       // a step against a natural one waits for a symbol with one pending and no realignment, so
       // that the entry's multiple is 2 or 0 and the realignment after it moves by 2
@@ -3043,6 +3043,8 @@ module grenfell_cdr_tb;
     wait_framed(symbol + plan.len(), 0);
     if (code_matches < 2)
       fail($sformatf("bench plan: %0d commanded steps met a pending natural step, expected 2", code_matches));
+    if (even_entries == 0)
+      fail("bench plan: no entry of a multiple beyond 1");
 
     // five entries with the FFT held: the fifth finds the queue full
     if (adsl) begin
