@@ -76,7 +76,7 @@ review-cases: synth
 # outside CI and takes about an hour. A failing own check does not hold back
 # the sign-off, but fails the target at the end.
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
-  clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
+  clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
 
 # checks on the netlist with the delays of the sign-off's extraction, which
 # therefore run after the sign-off
@@ -86,7 +86,7 @@ OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: route gds
+signoff: route gds handoff
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \

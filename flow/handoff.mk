@@ -7,7 +7,6 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODEL_MODES := vdsl adsl
 VIEWS_DIR := views
-SIGNOFF_RUN := build/signoff/$(DESIGN_TOP)
 
 # The final layout is taken as it lies. Named by its absolute path it matches
 # none of the flow's rules, so that no hand-off target starts a layout stage,
@@ -20,7 +19,7 @@ HANDOFF_STAMPS := $(addprefix $(FLOW_DIR)/stamps/,synth floorplan $(STAGES) gds)
 # files whose state the records give with the commit
 HANDOFF_PATHS := flow/handoff.mk flow/handoff_views.tcl flow/handoff_extract.tcl flow/handoff_sdc.tcl \
   flow/handoff_sdc_check.tcl flow/handoff_model.tcl flow/datasheet.tcl scripts/records.py \
-  scripts/mark_generated.py scripts/abstract_lef.py scripts/compare_sdc.py scripts/signoff_parasitics.py \
+  scripts/mark_generated.py scripts/abstract_lef.py scripts/compare_sdc.py \
   scripts/handoff_record.py scripts/datasheet.py constraints tools
 
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_TOP)
@@ -98,20 +97,15 @@ $(HANDOFF_LEF): $(HANDOFF_WORK)/abstract.lef scripts/mark_generated.py scripts/a
 	python3 scripts/abstract_lef.py --signal-layers $(SIGNAL_LAYERS) --supply-layer $(SUPPLY_LAYER) \
 	  $(HANDOFF_WORK)/marked.lef $@
 
-# parasitics: the sign-off's extraction where it was made from this DEF,
-# else one made here
-$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_DEF) $(HANDOFF_ODB) flow/handoff_extract.tcl scripts/signoff_parasitics.py
+# parasitics of each corner, extracted here with the kit's rules for that
+# corner, the same rules that the sign-off extracts with. A copy of the
+# sign-off's own files would tie the views to whether a sign-off ran first,
+# which a fresh checkout's build does not do.
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(HANDOFF_ODB) flow/handoff_extract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	@python3 scripts/signoff_parasitics.py --report $(SIGNOFF_RUN)/report.json --def $(HANDOFF_DEF) --def-key $(FINAL).def \
-	  --spef $(SIGNOFF_RUN)/parasitics/$*.spef --design $(DESIGN_TOP); status=$$?; \
-	if [ $$status -eq 0 ]; then \
-	  cp $(SIGNOFF_RUN)/parasitics/$*.spef $@ && echo sign-off > $@.source; \
-	elif [ $$status -eq 3 ]; then \
-	  HANDOFF_DATABASE=$(HANDOFF_ODB) RC_RULES=$(call rc_rules,$*) HANDOFF_SPEF=$@ \
-	    $(call layout_stage,flow/handoff_extract.tcl,$(HANDOFF_WORK)/logs/extract_$*.log) && echo layout > $@.source; \
-	else \
-	  exit 1; \
-	fi
+	HANDOFF_DATABASE=$(HANDOFF_ODB) RC_RULES=$(call rc_rules,$*) HANDOFF_SPEF=$@ \
+	  $(call layout_stage,flow/handoff_extract.tcl,$(HANDOFF_WORK)/logs/extract_$*.log)
+	@echo layout > $@.source
 	@$(call note_commit,$@)
 
 # constraints of each mode with every value resolved on this layout, and a
