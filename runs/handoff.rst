@@ -47,19 +47,19 @@ The products that stay in build/handoff:
 
 .. begin generated handoff products
 
-The final layout is the one that commit 82ae922's flow built.
+The final layout is the one that commit 287fc0a's flow built.
 
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    103,987,658  687f0f2f4981503dda7649ef4c37dc1964b68c1311f0803d7e685942fd7353d0 3f50c5e  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    192,083,671  225d71df40eee585aa513e667819c0c6095ff5653527376b8029802c566558e8 3f50c5e  routed database
-``build/handoff/grenfell_cdr.def``                    90,581,338   7a6d0fae0ab2c537544bd75e597c986f4b4688150a5e8bbd773d83d86bd42b9a 3f50c5e  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,167,016    605708769bcee397fdab9d815c4210546dd4fb90bbb15af496efc570c5248409 6d86df1  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             48,242,776   9669d7e6fee0ce10cbb575026b5cc8548f71a08c47e4e3ce615689bf55336006 6d86df1  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 66,279,797   0820c9edcd8f299ada303457de24b037fd0cbe312067363c13c83ed837702ba9 3f50c5e  parasitics at ss_100C_1v60, the sign-off's extraction
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 65,462,208   0e59770c1d4d56a97e5e66928040a9723c635395071e610fdd8bcfcb7edc6577 3f50c5e  parasitics at tt_025C_1v80, the sign-off's extraction
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 64,748,055   df843a84904fc9d0a8ba44b7e0a69d56717fe8cd8bbc0415b71fddb7f8945fc6 3f50c5e  parasitics at ff_n40C_1v95, the sign-off's extraction
+``build/handoff/grenfell_cdr.gds``                    106,694,138  974554c07900dec75f6ef05269458119f03684fdd92a327e2b787d8d10e188b5 43c5bab  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,786,467  f1e39480b89b9c47d6fbc402ae968abdd395eae11bc066e66755666e5c9a7701 43c5bab  routed database
+``build/handoff/grenfell_cdr.def``                    92,882,790   408ff0d56ce68836be640892c908bc9e7356877bd4eef8f398a0c33ee91f24de 43c5bab  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,494,870    57cd1b102b73b7bdaab9e4c7ae48be866f9d93ec32dad52396a7e41d78709323 43c5bab  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,072,333   36d2cf9e565e4a5c39e4d12572c4080b81cb142eaa64cfbcdf88ff2edf5cc42f 43c5bab  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,892,106   4fd5b210112a1152a7b479bfd314c744b352222a3f70a8afe4494b2474d2499e 43c5bab  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,224,197   2bda3d95430e90eac2f1de97a2232a372c224657746f79506f6d3190b1d48241 43c5bab  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,334,680   36f9e8f49d2ad08853fad895f30f4b292491e4af4853d87517b56c3a96b6b6c9 43c5bab  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products

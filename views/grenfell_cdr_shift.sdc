@@ -52,7 +52,7 @@ set_max_transition 1.5 [current_design]
 # after the scan_clk edge at the registers and strobes outputs 8 ns before
 # the next one. The resets are among them, since test_mode bypasses their
 # synchronizers.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[8].stage.y_q[1]$_DFF_P_/CLK}] -min 2.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/count_q[1]$_DFF_PP0_/CLK}] -min 2.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -60,6 +60,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_tw
     eq_ready
     fft_im[*]
     fft_re[*]
+    fft_tag[*]
     fft_tone[*]
     fft_valid
     ifft_data[*]
@@ -80,7 +81,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_tw
     scan_en
     scan_in[*]
   }]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[8].stage.y_q[1]$_DFF_P_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/count_q[1]$_DFF_PP0_/CLK}] -max 4.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -88,6 +89,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_tw
     eq_ready
     fft_im[*]
     fft_re[*]
+    fft_tag[*]
     fft_tone[*]
     fft_valid
     ifft_data[*]
@@ -108,7 +110,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_tw
     scan_en
     scan_in[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[8].stage.y_q[1]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/count_q[1]$_DFF_PP0_/CLK}] -min 0.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]
@@ -119,6 +121,8 @@ set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_t
     irq
     map_ready
     rxs_data[*]
+    rxs_first
+    rxs_tag[*]
     rxs_valid
     s_axi_arready
     s_axi_awready
@@ -130,7 +134,7 @@ set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_t
     s_axi_wready
     scan_out[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[8].stage.y_q[1]$_DFF_P_/CLK}] -max 8.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/count_q[1]$_DFF_PP0_/CLK}] -max 8.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]
@@ -141,6 +145,8 @@ set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/u_t
     irq
     map_ready
     rxs_data[*]
+    rxs_first
+    rxs_tag[*]
     rxs_valid
     s_axi_arready
     s_axi_awready
@@ -1438,6 +1444,7 @@ set_max_delay 38.8 -from [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
+    fft_tag[*]
     fft_tone[*]
     fft_valid
     ifft_data[*]
