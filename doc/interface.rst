@@ -533,14 +533,20 @@ Transmit reference
 
 The mapper writes tones 0 to 511 of each transmit symbol in ascending order,
 with ``map_last`` on the symbol's final tone (tones above 511 are accepted and
-discarded). Transmit symbols are numbered modulo 8 from 0 after a core reset
-or a mode change, and symbol s goes to bank ``s mod 2``. A receive symbol whose
-bins carry the tag t uses transmit symbol ``(t - offset) mod 8`` as its echo
-reference X. A bank is valid for the receive symbol when it holds the whole of
-that transmit symbol at the symbol's first bin, judged by the 3-bit numbers.
-Otherwise the echo subtraction is skipped for the symbol, and ``ref_late`` is
-set unless the symbol is one of the first ``offset`` receive symbols after a
-core reset or a mode change, whose partners were never sent.
+discarded). The symbols fill the two banks in turn. They are numbered modulo 8
+from 0, starting with the first symbol that the mapper begins after a core
+reset or a mode change, so symbol s goes to bank ``(s + b) mod 2``. A core
+reset sets b to 0. A mode change empties both banks but keeps the alternation:
+a symbol that the mapper has begun finishes in its own bank without a number
+and is never a reference, and b is fixed at the change so that symbol 0 takes
+the bank that the mapper's next symbol would have taken without the change. A
+receive symbol whose bins carry the tag t uses transmit symbol
+``(t - offset) mod 8`` as its echo reference X. A bank is valid for the receive
+symbol when it holds the whole of that transmit symbol at the symbol's first
+bin, judged by the 3-bit numbers. Otherwise the echo subtraction is skipped for
+the symbol, and ``ref_late`` is set unless the symbol is one of the first
+``offset`` receive symbols after a core reset or a mode change, whose partners
+were never sent.
 
 A bank is held from the first bin of its paired receive symbol until that
 symbol ends, whether it read the bank or skipped it. ``map_ready`` is low while
