@@ -373,5 +373,9 @@ The supply grid is met1 rails, met4 vertical straps and met5 horizontal straps,
 with a ring in the die margin. Met4 straps use at most 20% of the met4 tracks
 so that signals keep met4. Over the macros only met5 straps run, joined to each
 macro's met4 supply pins. Signals route on met1 to met4. The block's supply
-pins are the met5 strap ends on the north and south edges, and the static IR
-drop must stay at or under 3% on each rail with each macro taken at 5 mW.
+pins are the met5 straps themselves and the ring's north and south sides, which
+all run west to east across the whole die. Each is a pin shape along its whole
+length. The chip's grid joins them on met5, at their west and east ends or with
+straps of its own on the same tracks, and the integration notes list them
+(Supplies and power). The static IR drop must stay at or under 3% on each rail
+with each macro taken at 5 mW.
