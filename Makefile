@@ -46,9 +46,11 @@ ci-flow: place reports early equivalence check-floorplan check-floorplan-selftes
 
 test: model bench ci-flow review-cases checks checks-selftest
 
-# Cases of the second review (doc/design_review.rst) and of the slip revision
+# Cases of the second design review and of the slip revision on the bench
 # (v2: core reset and a dropping or repeating FFT, v4: a table reload across
-# steps). A case listed as a miss must fail and every other case pass.
+# steps). A case listed as a miss must fail and every other case pass. The
+# model's short runs of S1, S3, S5 and V5 must each find that the case does
+# not hold; the model exits 1 when one holds or a run misses its steps.
 REVIEW_CASES := s1 s2 s3 s4 s5 v2 v4
 REVIEW_MISSES :=
 REVIEW_DIR := build/review_cases
@@ -64,10 +66,10 @@ review-cases: synth
 	  if [ "$$verdict" = "$$expected" ]; then passed=$$((passed+1)); echo "$$c: $$verdict as listed"; \
 	  else failed=$$((failed+1)); echo "$$c: $$verdict, listed $$expected"; fi; \
 	done; \
-	python3 -m model review > $(REVIEW_DIR)/model.log 2>&1; model=$$?; \
-	if [ $$model -eq 1 ] && grep -Eq '^S1 .* holds ' $(REVIEW_DIR)/model.log && grep -Eq '^S3 .* holds ' $(REVIEW_DIR)/model.log \
-	   && grep -Eq '^S5 .* does not hold ' $(REVIEW_DIR)/model.log; then passed=$$((passed+1)); echo "model: S1 and S3 hold and S5 does not, as listed"; \
-	else failed=$$((failed+1)); echo "model: exit $$model, see $(REVIEW_DIR)/model.log"; fi; \
+	timeout 300 python3 -m model review > $(REVIEW_DIR)/model.log 2>&1; model=$$?; \
+	if [ $$model -eq 0 ] && [ $$(grep -Ec '^(S1|S3|S5|V5) .* does not hold ' $(REVIEW_DIR)/model.log) -eq 4 ]; then \
+	  passed=$$((passed+1)); echo "model: S1, S3, S5 and V5 do not hold, as listed"; \
+	else failed=$$((failed+1)); echo "model: exit $$model, see $(REVIEW_DIR)/model.log"; grep -E '^(S1|S3|S5|V5) ' $(REVIEW_DIR)/model.log; fi; \
 	if python3 scripts/check_reset_structure.py > $(REVIEW_DIR)/reset_structure.log 2>&1; then passed=$$((passed+1)); echo "s6: reset structure holds"; \
 	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0

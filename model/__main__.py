@@ -1,6 +1,12 @@
 import argparse
+import os
 import sys
 from pathlib import Path
+
+# one BLAS thread a process: the runs spread over worker processes, and threaded products ran
+# them about 2.5 times slower
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
 
 from . import cordic, farrow, vectors
 
@@ -93,7 +99,7 @@ def main():
     drift_parser.set_defaults(run=command_drift)
     commands.add_parser("slips").set_defaults(run=command_slips)
     review_parser = commands.add_parser("review")
-    review_parser.add_argument("--case", action="append", choices=["s1", "s3", "s5"])
+    review_parser.add_argument("--case", action="append", choices=["s1", "s3", "s5", "v5"])
     review_parser.set_defaults(run=command_review)
     for name in ("slip-range", "slip-s1", "slip-s3", "slip-echo"):
         commands.add_parser(name).set_defaults(run=command_slip_run)

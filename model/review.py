@@ -1,279 +1,264 @@
-import argparse
-import contextlib
-import math
-import sys
 import time
 
 import numpy as np
 
-from . import line, rotation, tone
-from .loop import Nco
+from . import drift, framer, rotation, system
+from .slips import NOISE, PASS_RATE, PPM, RATE, WARM, nominal, parallel
 
-MODE = "vdsl"
-PPM = 50.0
-CONVERTER_RATE = 17.664e6
-MER_DROP_DB = 10.0
-PHASE_LIMIT_DEG = 5.0
-ECHO_RISE_DB = 3.0
-DESIGN_TAPS = 4
+BOUND = 4
+S1_STEPS = 12
+S3_STEPS = BOUND + 6
+LATENCY_CYCLES = 8000
+ECHO_RISE_DB = 1.0
+NEAR_ZERO = (0.0, 0.001, -0.001)
 
-
-def true_increment(ppm):
-    return -ppm * 1e-6 / (1 + ppm * 1e-6) * 2 ** 32
+# reload intervals: the first word past 0.1 dB in the drift run at the highest pass rate
+RELOAD_SECONDS = {"vdsl": 0.10, "adsl": 0.33}
 
 
-def office_offset(simulation, index, symbol):
-    """office time of resampled sample index, from the start of the office's symbol (cyclic extension first)"""
-    mu = simulation.mu[index] / 65536
-    office = simulation.time_origin + (index - simulation.centre - mu) / (1 + simulation.epsilon)
-    return office - symbol * simulation.length
+def steps_of(line):
+    midpoints = line.front.midpoints
+    return (sum(1 for m in midpoints if m["step"]), sum(1 for m in midpoints if m["realigned"]),
+            sorted({m["multiple"] for m in midpoints if m["multiple"]}))
 
 
-def mer_db(reference, received):
-    error = np.sum(np.abs(received - reference) ** 2)
-    return 10 * math.log10(np.sum(np.abs(reference) ** 2) / max(error, 1e-12))
+def symbols_for(mode, steps, ppm=PPM):
+    return int(steps / (abs(ppm) * 1e-6 * framer.SYMBOL[mode]))
 
 
-@contextlib.contextmanager
-def design_taps():
-    saved = line.TAPS
-    line.TAPS = DESIGN_TAPS
-    try:
-        yield
-    finally:
-        line.TAPS = saved
+# S1: windows within B of the office's symbol
+
+def s1_job(mode, ppm, words):
+    length = framer.SYMBOL[mode]
+    symbols = WARM[mode] + symbols_for(mode, S1_STEPS + 2) + 2
+    line = system.Line(mode, ppm, (symbols + 3) * length, far="pilot", echo=False, bound=BOUND)
+    records, _, _ = system.run(line, words, symbols, nominal=nominal(ppm))
+    steps, realignments, _ = steps_of(line)
+    offsets = np.array([r["offset"] for r in records])
+    return {
+        "steps": steps, "realignments": realignments,
+        "worst_d": max(abs(m["displacement"]) for m in line.front.midpoints),
+        "worst_offset": float(np.abs(offsets).max()),
+        "lengths": sorted({r["samples"] for r in records}),
+        "count_matches": all(r["count"] == r["displacement"] % 4096 for r in records),
+        "covered": steps >= S1_STEPS and realignments >= 2,
+    }
 
 
-@contextlib.contextmanager
-def monitor_tone(mode, index):
-    settings = line.SETTINGS[mode]
-    saved = settings["monitor"]
-    settings["monitor"] = index
-    try:
-        yield
-    finally:
-        settings["monitor"] = saved
+def s1_faults(mode, r):
+    faults = []
+    if r["worst_d"] > BOUND or r["worst_offset"] > BOUND + 0.5:
+        faults.append(f"window {r['worst_offset']:.2f} samples off")
+    if r["lengths"] != [framer.SYMBOL[mode]]:
+        faults.append(f"symbols of {r['lengths']} samples")
+    if not r["count_matches"]:
+        faults.append("M differs from D")
+    return faults
 
 
-def window_drift(mode=MODE, ppm=PPM):
-    """the design's count, one resampled sample per converter sample, with the NCO at the exact rate and the
-    coefficients turned by every slip before the next first bin; the loop is left open so that only the drift
-    moves the equalized tones"""
-    settings = line.SETTINGS[mode]
-    size = settings["size"]
-    length = size + settings["prefix"]
-    per_slip = 1 / (abs(ppm) * 1e-6 * length)
-    symbols = int(settings["warm"] + 2 * (settings["prefix"] + 16) * per_slip) + 2
-    words_re, words_im = line.calibrate(mode, ppm)
-    simulation = line.Simulation(mode, ppm, 0, (symbols + 2) * length)
-    increment = int(round(true_increment(ppm)))
-
-    # the interpolator's own error grows towards the band edge, so the check keeps to the lower half
-    far = simulation.far_tones[simulation.far_tones < size // 4]
-
-    applied = 0
-    records = []
-    for symbol in range(symbols):
-        first_bin = simulation.window_end(symbol) + simulation.latency
-        simulation.generate(first_bin, increment)
-        while applied < len(simulation.slips) and simulation.slips[applied][0] < first_bin:
-            words_re, words_im = line.previous_pass(words_re, words_im, mode, simulation.slips[applied][1])
-            applied += 1
-
-        y_re, y_im = simulation.bins(symbol)
-        x = np.zeros(rotation.ECHO_TONES, dtype=complex)
-        x[simulation.echo_tones] = simulation.reference_symbol(symbol)
-        out = tone.symbol(y_re, y_im, words_re, words_im, words_re[rotation.FEQ_TONES:],
-                          words_im[rotation.FEQ_TONES:], x.real.astype(np.int64), x.imag.astype(np.int64))
-
-        start = simulation.window_end(symbol) - size
-        sent = simulation.far_symbol(symbol)[simulation.far_tones < size // 4]
-        received = out["e_re"][far] + 1j * out["e_im"][far]
-        records.append({
-            "symbol": symbol,
-            "start": start,
-            "slips": sum(1 for position, _ in simulation.slips if position < start),
-            "step": any(start <= position < start + size for position, _ in simulation.slips),
-            "offset": office_offset(simulation, start, symbol),
-            "mer": mer_db(line.EQUALIZED * sent, received),
-        })
-        # stop once the clean symbols have lost the margin, or the window has crossed the whole extension
-        clean = [r["mer"] for r in records[settings["warm"]:] if not r["step"]]
-        if len(clean) > 60 and records[-1]["offset"] < 0:
-            lost = np.median(clean[-5:]) < np.median(clean[:50]) - MER_DROP_DB
-            if lost or records[-1]["offset"] < -settings["prefix"]:
-                break
-    return simulation, records
+def s1_row(r):
+    return (f"{r['steps']:5d} {r['realignments']:7d} {r['worst_d']:7d} {r['worst_offset']:9.3f} "
+            f"{','.join(map(str, r['lengths'])):>8} {'yes' if r['count_matches'] else 'no':>5}")
 
 
-def report_window_drift():
+# S3: passes follow the tags through a slow FFT
+
+def s3_job(mode, ppm, words):
+    length = framer.SYMBOL[mode]
+    symbols = WARM[mode] + symbols_for(mode, S3_STEPS)
+    line = system.Line(mode, ppm, (symbols + 3) * length, latency_cycles=LATENCY_CYCLES, far="full", echo=True,
+                       bound=BOUND)
+    records, _, _ = system.run(line, words, symbols, nominal=nominal(ppm))
+    steps, realignments, _ = steps_of(line)
+    settled = records[WARM[mode]:]
+    quiet = [j for j in range(1, len(settled)) if not settled[j]["passes"] and not settled[j - 1]["passes"]]
+    passed = [j for j in range(1, len(settled)) if settled[j]["passes"]]
+
+    def change(key, j):
+        return abs(system.wrap_degrees(settled[j][key] - settled[j - 1][key]))
+
+    return {
+        "steps": steps, "realignments": realignments, "passes": len(passed),
+        "early": sum(1 for r in settled if r["count"] != r["displacement"] % 4096),
+        "jitter": max((change("pilot", j) for j in quiet), default=0.0),
+        "jump": max((change("pilot", j) for j in passed), default=0.0),
+        "monitor_quiet": max((change("monitor", j) for j in quiet), default=0.0),
+        "monitor_jump": max((change("monitor", j) for j in passed), default=0.0),
+        "covered": len(passed) >= 2 and realignments >= 1 and len(quiet) >= 2,
+    }
+
+
+def s3_faults(mode, r):
+    faults = []
+    if r["early"]:
+        faults.append(f"{r['early']} symbols turned early")
+    if r["jump"] > max(2 * r["jitter"], 0.5):
+        faults.append(f"pilot moved {r['jump']:.2f} deg across a pass")
+    return faults
+
+
+def s3_row(r):
+    return (f"{r['steps']:5d} {r['realignments']:7d} {r['passes']:6d} {r['early']:5d} {r['jitter']:7.3f} "
+            f"{r['jump']:7.3f} {r['monitor_quiet']:7.3f} {r['monitor_jump']:7.3f}")
+
+
+# S5 and V1: residual echo across steps of both signs and a realignment
+
+def echo_job(mode, ppm, words):
+    length = framer.SYMBOL[mode]
+    symbols = symbols_for(mode, BOUND + 4) + 4
+    line = system.Line(mode, ppm, (symbols + 3) * length, far=None, echo=True, phase=0x80000000, bound=BOUND)
+    records, _, _ = system.run(line, words, symbols, loop_enable=False,
+                               nominal=int(round(system.true_increment(ppm))))
+    steps, realignments, multiples = steps_of(line)
+    midpoints = line.front.midpoints
+    first = next((m["symbol"] for m in midpoints if m["multiple"]), None)
+    realigned = next((m["symbol"] for m in midpoints if m["realigned"]), None)
+    result = {"steps": steps, "realignments": realignments, "multiples": multiples,
+              "covered": first is not None and first > 0 and realigned is not None and min(multiples) < 0 < max(multiples)}
+    if result["covered"]:
+        result["baseline"] = max(r["echo_db"] for r in records[:first])
+        result["worst"] = max(r["echo_db"] for r in records[first:])
+        result["realigned"] = records[realigned]["echo_db"]
+    return result
+
+
+def echo_faults(mode, r):
+    if r["worst"] > r["baseline"] + ECHO_RISE_DB:
+        return [f"residual {r['worst'] - r['baseline']:.1f} dB above trained"]
+    return []
+
+
+def echo_row(r):
+    figures = (f"{r['baseline']:7.1f} {r['worst']:7.1f} {r['realigned']:9.1f}" if r["covered"]
+               else f"{'-':>7} {'-':>7} {'-':>9}")
+    return f"{r['steps']:5d} {r['realignments']:7d} {','.join(f'{m:+d}' for m in r['multiples']):>10} {figures}"
+
+
+# V5: near zero offset with the delay started at the wrap
+
+def v5_job(mode, ppm, words):
+    length = framer.SYMBOL[mode]
+    symbols = int(round(RELOAD_SECONDS[mode] * RATE[mode] / length))
+    line = system.Line(mode, ppm, (symbols + 3) * length, far="pilot", echo=False, noise=NOISE[mode], phase=0)
+    records, path, _ = system.run(line, words, symbols, nominal=int(round(system.true_increment(ppm))))
+    seconds = symbols * length / RATE[mode]
+    count = sum(len(r["passes"]) for r in records)
+    trained = words[0][:rotation.FEQ_TONES] + 1j * words[1][:rotation.FEQ_TONES]
+    expected = trained * np.exp(-2j * np.pi * path.count * np.arange(rotation.FEQ_TONES) / line.size)
+    now = path.words_re[:rotation.FEQ_TONES] + 1j * path.words_im[:rotation.FEQ_TONES]
+    used = np.arange(line.tones)
+    mu = line.mu[:line.position] / 65536
+    return {
+        "seconds": seconds, "passes": count, "rate": count / seconds,
+        "drift": float(np.abs(20 * np.log10(np.abs(now[used]) / np.abs(expected[used]))).max()),
+        "mu_low": float(mu.min()), "mu_high": float(mu.max()),
+        "covered": True,
+    }
+
+
+def v5_faults(mode, r):
+    faults = []
+    if r["rate"] > PASS_RATE[mode]:
+        faults.append(f"{r['rate']:.0f} passes a second")
+    if r["drift"] > drift.LIMIT_DB:
+        faults.append(f"drift {r['drift']:.3f} dB")
+    return faults
+
+
+def v5_row(r):
+    return (f"{r['seconds']:7.3f} {r['passes']:6d} {r['rate']:8.1f} {r['mu_low']:7.3f} {r['mu_high']:7.3f} "
+            f"{r['drift']:8.4f}")
+
+
+CASES = {
+    "s1": {
+        "id": "S1", "job": s1_job, "offsets": (PPM, -PPM), "faults": s1_faults, "row": s1_row,
+        "check": f"a window leaves B = {BOUND} of its trained place",
+        "figure": lambda rs: f"worst window {max(r['worst_offset'] for r in rs):.3f} samples off, "
+                             f"{sum(r['realignments'] for r in rs)} realignments",
+        "limit": f"{BOUND} samples, +0.5 loop error",
+        "title": f"S1: {S1_STEPS} steps after lock, B = {BOUND}, loop closed on the pilot, no echo",
+        "head": f"{'steps':>5} {'realign':>7} {'max |D|':>7} {'max |off|':>9} {'samples':>8} {'M = D':>5}",
+    },
+    "s3": {
+        "id": "S3", "job": s3_job, "offsets": (PPM, -PPM), "faults": s3_faults, "row": s3_row,
+        "check": "a symbol captured before a step is turned",
+        "figure": lambda rs: f"{sum(r['early'] for r in rs)} turned early, pilot across a pass "
+                             f"{max(r['jump'] for r in rs):.2f} deg against jitter {min(r['jitter'] for r in rs):.2f} "
+                             f"to {max(r['jitter'] for r in rs):.2f}",
+        "limit": "pilot across a pass within twice its jitter or 0.5 deg",
+        "title": f"S3: FFT latency {LATENCY_CYCLES} core cycles, B = {BOUND}, full tone set with echo, loop closed; "
+                 "pilot and tone N/4 changes in deg between quiet symbols and across a pass",
+        "head": f"{'steps':>5} {'realign':>7} {'passes':>6} {'early':>5} {'jitter':>7} {'at pass':>7} "
+                f"{'N/4 qt':>7} {'N/4 ps':>7}",
+    },
+    "s5": {
+        "id": "S5", "job": echo_job, "offsets": (PPM, -PPM), "faults": echo_faults, "row": echo_row,
+        "check": "residual echo rises across steps and a realignment",
+        "figure": lambda rs: f"worst rise {max(r['worst'] - r['baseline'] for r in rs):+.1f} dB, "
+                             f"trained {min(r['baseline'] for r in rs):.1f} to {max(r['baseline'] for r in rs):.1f} dB",
+        "limit": f"{ECHO_RISE_DB:.0f} dB above trained",
+        "title": f"S5/V1: far end off, loop open at the exact rate, B = {BOUND}, echo words turned by the "
+                 "conjugate; residual in dB against the echo",
+        "head": f"{'steps':>5} {'realign':>7} {'multiples':>10} {'before':>7} {'after':>7} {'realigned':>9}",
+    },
+    "v5": {
+        "id": "V5", "job": v5_job, "offsets": NEAR_ZERO, "faults": v5_faults, "row": v5_row,
+        "check": "passes near zero offset exceed the highest rate",
+        "figure": lambda rs: f"{max(r['rate'] for r in rs):.0f} passes a second at most, "
+                             f"drift {max(r['drift'] for r in rs):.4f} dB",
+        "limit": f"{PASS_RATE['vdsl']:.0f} and {PASS_RATE['adsl']:.0f} a second, {drift.LIMIT_DB} dB over the reload",
+        "title": f"V5: one reload interval ({RELOAD_SECONDS['vdsl']} s VDSL2, {RELOAD_SECONDS['adsl']} s ADSL2+) "
+                 f"with the NCO phase at the wrap, noise {NOISE['vdsl']:.0f} and {NOISE['adsl']:.0f} on the "
+                 f"converter samples, h = {framer.MARGIN / 65536:.1f}; drift is the worst FEQ word in dB",
+        "head": f"{'seconds':>7} {'passes':>6} {'passes/s':>8} {'mu low':>7} {'mu high':>7} {'drift dB':>8}",
+    },
+}
+
+
+def run_job(job):
+    name, mode, ppm, words = job
+    return CASES[name]["job"](mode, ppm, words)
+
+
+def main(names=None):
     started = time.time()
-    simulation, records = window_drift()
-    settings = line.SETTINGS[MODE]
-    warm = settings["warm"]
-    spread = int(math.ceil(line.PATHS[-1][0])) + 2
-    clean = [r for r in records[warm:] if not r["step"]]
-    baseline = float(np.median([r["mer"] for r in clean[:50]]))
-    lines = [f"S1 window drift, {MODE} {PPM:+.0f} ppm, NCO at the exact rate: window start in office samples from "
-             f"the start of its symbol (the data starts at {settings['prefix']}, channel and interpolator spread "
-             f"about {spread}); MER over the far-end tones below {settings['size'] // 4} of symbols with no step in "
-             f"their window, resamplers of {DESIGN_TAPS} taps",
-             f"{'symbol':>6} {'slips':>5} {'time s':>7} {'offset':>8} {'MER dB':>7}"]
-    shown = [r for r in clean if r["symbol"] % 150 == 0 or r["offset"] < 2 * spread]
-    for record in shown[:: max(1, len(shown) // 24)] + [clean[-1]]:
-        lines.append(f"{record['symbol']:6d} {record['slips']:5d} {record['start'] / CONVERTER_RATE:7.3f} "
-                     f"{record['offset']:8.2f} {record['mer']:7.2f}")
+    names = names or list(CASES)
+    words = {mode: system.calibrate(mode) for mode in ("vdsl", "adsl")}
+    jobs = [(name, mode, ppm, words[mode]) for name in names for mode in ("vdsl", "adsl")
+            for ppm in CASES[name]["offsets"]]
+    results = dict(zip(((name, mode, ppm) for name, mode, ppm, _ in jobs), parallel(run_job, jobs)))
 
-    leaving = next((r for r in clean if r["offset"] < spread), None)
-    failed = next((clean[i] for i in range(4, len(clean))
-                   if np.median([r["mer"] for r in clean[i - 4:i + 1]]) < baseline - MER_DROP_DB), None)
-    final = float(np.median([r["mer"] for r in clean[-3:]]))
-    drift = records[warm]["offset"] - records[-1]["offset"]
-    slips = records[-1]["slips"] - records[warm]["slips"]
-    generated = simulation.position
-    lines.append(f"  window moved {drift:.1f} office samples over {slips} slips; the receive resampler gave "
-                 f"{generated} samples for {generated} converter samples, and the transmit resampler gives one "
-                 f"DAC sample per IFFT sample, so the office sees the same drift upstream")
-    lines.append(f"  the far end loads {len(simulation.far_tones)} tones, so a tone takes a smaller share of the "
-                 f"interference than on a fully loaded line, and the MER falls later than it would there")
-    lines.append(f"  run time {time.time() - started:.1f} s")
-    holds = leaving is not None and failed is not None
-    figure = "window stays in the extension"
-    if leaving is not None:
-        figure = (f"window reaches the channel spread after {leaving['slips']} slips "
-                  f"({leaving['start'] / CONVERTER_RATE:.3f} s), MER {baseline:.1f} -> {final:.1f} dB")
-    if failed is not None:
-        figure += f", {MER_DROP_DB:.0f} dB lost at slip {failed['slips']} ({failed['start'] / CONVERTER_RATE:.3f} s)"
-    return lines, ("S1", "window start stays in the cyclic extension", figure,
-                   f"MER within {MER_DROP_DB:.0f} dB", holds)
-
-
-def report_captured_before(latency=8000, index=1024):
-    started = time.time()
-    settings = line.SETTINGS[MODE]
-    lines = [f"S3 bins captured before the step, {MODE} {PPM:+.0f} ppm, {DESIGN_TAPS}-tap resamplers, "
-             f"FFT latency {latency} core cycles, tone {index} (360*k/N = {360.0 * index / settings['size']:.1f} deg) "
-             f"and the pilot {settings['pilot']}",
-             f"{'rule':>9} {'slips':>5} {'captured before, turned':>24} {'worst pilot':>11} {'worst tone':>10} "
-             f"{'straddled':>9} {'worst tone':>10}"]
-    figures = {}
-    with monitor_tone(MODE, index):
-        words = line.calibrate(MODE, PPM)
-        for variant, held in (("specified", False), ("held", True)):
-            simulation, records, _ = line.simulate(MODE, PPM, latency, words, held)
-            rows, _ = line.analyse(simulation, records, settings["warm"], held)
-            wrong = [w for r in rows for w in r["wrong"]]
-            wrong_tone = [w for r in rows for w in r["wrong_monitor"]]
-            straddle_tone = [r["straddle_monitor"] for r in rows if r["straddle"] is not None]
-            figures[variant] = (len(wrong), max(map(abs, wrong_tone), default=0.0), len(straddle_tone),
-                                max(map(abs, straddle_tone), default=0.0))
-            lines.append(f"{variant:>9} {len(rows):5d} {len(wrong):24d} {max(map(abs, wrong), default=0.0):11.2f} "
-                         f"{figures[variant][1]:10.2f} {len(straddle_tone):9d} {figures[variant][3]:10.2f}")
-    lines.append("  'specified' is the design: the wrap steps the stream where it falls and a pass turns every symbol "
-                 "whose first bin follows it; 'held' steps in the cyclic extension and turns from the first window "
-                 "after the step, and is run as the control of this check")
-    lines.append(f"  run time {time.time() - started:.1f} s")
-    count, worst, straddled, straddle_worst = figures["specified"]
-    holds = (count > 0 and worst > PHASE_LIMIT_DEG) or (straddled > 0 and straddle_worst > PHASE_LIMIT_DEG)
-    figure = (f"{count} symbols turned early, tone {index} off by up to {worst:.1f} deg; "
-              f"{straddled} symbols hold the step, off by up to {straddle_worst:.1f} deg")
-    return lines, ("S3", "symbols captured before a step keep their coefficients", figure,
-                   f"{PHASE_LIMIT_DEG:.0f} deg", holds)
-
-
-def echo_residual(ppm, slips=8, turn_echo=False, mode=MODE):
-    """far end off; echo words as calibrated, written back unchanged by every pass unless turn_echo"""
-    settings = line.SETTINGS[mode]
-    size = settings["size"]
-    length = size + settings["prefix"]
-    per_slip = 1 / (abs(ppm) * 1e-6 * length)
-    symbols = int((slips + 4) * per_slip) + 4
-    words_re, words_im = line.calibrate(mode, ppm)
-    h_re = words_re[rotation.FEQ_TONES:].copy()
-    h_im = words_im[rotation.FEQ_TONES:].copy()
-    simulation = line.Simulation(mode, ppm, 0, (symbols + 2) * length, far_on=False)
-
-    # the fraction starts at the end of its range, so that a whole cycle of mu passes before the first slip
-    simulation.nco = Nco(0xFFFF0000 if ppm > 0 else 0x00010000)
-    increment = int(round(true_increment(ppm)))
-    echo = simulation.echo_tones
-    tones = np.arange(rotation.ECHO_TONES)
-    turned = 0
-    records = []
-    for symbol in range(symbols):
-        end = simulation.window_end(symbol)
-        simulation.generate(end + 1, increment)
-        if turn_echo:
-            while turned < len(simulation.slips) and simulation.slips[turned][0] < end:
-                h_re, h_im = rotation.rotate(h_re, h_im, simulation.slips[turned][1], tones, mode)
-                turned += 1
-        y_re, y_im = simulation.bins(symbol)
-        x = np.zeros(rotation.ECHO_TONES, dtype=complex)
-        x[echo] = simulation.reference_symbol(symbol)
-        d_re, d_im = tone.echo_subtract(y_re[:rotation.ECHO_TONES], y_im[:rotation.ECHO_TONES], h_re, h_im,
-                                        x.real.astype(np.int64), x.imag.astype(np.int64))
-        echo_power = np.sum(y_re[echo].astype(float) ** 2 + y_im[echo].astype(float) ** 2)
-        residual = np.sum(d_re[echo].astype(float) ** 2 + d_im[echo].astype(float) ** 2)
-        start = end - size
-        before = sum(1 for position, _ in simulation.slips if position < start)
-        inside = any(start <= position < end for position, _ in simulation.slips)
-        records.append({"slips": before, "inside": inside, "db": 10 * math.log10(max(residual, 1e-12) / echo_power)})
-    return records
-
-
-def report_echo():
-    started = time.time()
-    lines = [f"S5 residual echo on tones 0 to 511 across slips, {MODE}, {DESIGN_TAPS}-tap resamplers, far end off, "
-             "echo words calibrated at 0 ppm; residual in dB against the echo before subtraction",
-             f"{'ppm':>4} {'echo words':>10} {'slips':>5} {'before':>7} {'after, worst':>12} {'step inside':>11} "
-             f"{'after 1':>7} {'after 4':>7}"]
-    worst_rise = 0.0
-    worst_inside = -math.inf
-    for ppm in (PPM, -PPM):
-        for turn_echo in (False, True):
-            records = echo_residual(ppm, turn_echo=turn_echo)
-            baseline = max(r["db"] for r in records if r["slips"] == 0 and not r["inside"])
-            after = [r for r in records if r["slips"] > 0 and not r["inside"]]
-            inside = [r["db"] for r in records if r["inside"]]
-
-            def at(count):
-                values = [r["db"] for r in after if r["slips"] == count]
-                return f"{max(values):7.1f}" if values else f"{'-':>7}"
-
-            worst_after = max(r["db"] for r in after)
-            label = "turned" if turn_echo else "unchanged"
-            lines.append(f"{ppm:+4.0f} {label:>10} {records[-1]['slips']:5d} {baseline:7.1f} {worst_after:12.1f} "
-                         f"{max(inside, default=-math.inf):11.1f} {at(1)} {at(4)}")
-            if not turn_echo:
-                worst_rise = max(worst_rise, worst_after - baseline)
-                worst_inside = max(worst_inside, max(inside, default=-math.inf))
-    lines.append("  'unchanged' is the design's rule (the pass writes echo words back, the transmit resampler takes "
-                 "mu_tx = 2^16 - 1 - mu); 'turned' turns them by 2*pi*k/N at each slip and is the control")
-    lines.append(f"  run time {time.time() - started:.1f} s")
-    holds = worst_rise > ECHO_RISE_DB
-    figure = f"residual rises {worst_rise:.1f} dB after slips; symbols holding a step reach {worst_inside:.1f} dB"
-    return lines, ("S5", "residual echo unchanged across slips", figure, f"{ECHO_RISE_DB:.0f} dB rise", holds)
-
-
-REPORTS = {"s1": report_window_drift, "s3": report_captured_before, "s5": report_echo}
-
-
-def main(cases=None):
     lines = []
     verdicts = []
-    for name in cases or sorted(REPORTS):
-        with design_taps():
-            report_lines, verdict = REPORTS[name]()
-        lines += report_lines + [""]
-        verdicts.append(verdict)
-    lines.append(f"{'case':4} {'check':54} {'verdict':13} figure (limit)")
-    for case, check, figure, limit, holds in verdicts:
-        lines.append(f"{case:4} {check:54} {'holds' if holds else 'does not hold':13} {figure} ({limit})")
+    for name in names:
+        case = CASES[name]
+        lines += [case["title"], f"{'mode':5} {'ppm':>6} " + case["head"]]
+        faults = []
+        missing = []
+        for mode in ("vdsl", "adsl"):
+            for ppm in case["offsets"]:
+                result = results[(name, mode, ppm)]
+                lines.append(f"{mode:5} {ppm:+6.3g} " + case["row"](result))
+                where = f"{mode} {ppm:+g} ppm"
+                if not result["covered"]:
+                    missing.append(where)
+                else:
+                    faults += [f"{where}: {fault}" for fault in case["faults"](mode, result)]
+        lines.append("")
+        if missing:
+            verdict, figure = "not covered", "the run missed its steps or realignment at " + ", ".join(missing)
+        elif faults:
+            verdict, figure = "holds", "; ".join(faults)
+        else:
+            verdict, figure = "does not hold", case["figure"]([results[(name, mode, ppm)] for mode in ("vdsl", "adsl")
+                                                               for ppm in case["offsets"]])
+        verdicts.append((case["id"], case["check"], verdict, figure, case["limit"]))
+
+    for case_id, check, verdict, figure, limit in verdicts:
+        lines.append(f"{case_id:3} {check:54} {verdict:13} {figure} ({limit})")
+    lines.append(f"run time {time.time() - started:.1f} s")
     print("\n".join(lines))
-    return 1 if any(verdict[4] for verdict in verdicts) else 0
+    return 0 if all(verdict == "does not hold" for _, _, verdict, _, _ in verdicts) else 1
 
-
-if __name__ == "__main__":
-    parser = argparse.ArgumentParser(prog="python3 -m model.review")
-    parser.add_argument("--case", action="append", choices=sorted(REPORTS))
-    sys.exit(main(parser.parse_args().case))
