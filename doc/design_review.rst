@@ -140,22 +140,28 @@ are named by their plusargs, and scripts by their make target.
      - In-place rotation with 16-bit twiddles compounds the twiddle's magnitude
        error to about 10 dB a minute at 50 ppm.
      - serious
-     - 20-bit twiddles, the drift derived per 1,000 passes and the reload
-       interval stated in the integration notes. The model shows that the
-       16-bit coefficient rounding dominates, which limits the reload
-       interval to 0.41 s in VDSL2 and 1.9 s in ADSL2+; open.
-     - Model run of 100,000 passes of one sign in each mode
-       (``python3 -m model drift``)
+     - 20-bit twiddles, write-back rounded half up, and a reload interval
+       stated in the integration notes. At the highest pass rate (50 ppm at
+       the reset bounds, B passes of one step and a realignment by -B) the
+       first word leaves 0.1 dB after 92 passes in VDSL2 and 82 in ADSL2+, so
+       the words are reloaded every 0.10 s and 0.33 s. The realignment, which
+       brings small-angle words back over the same lattice points, limits the
+       interval, not the twiddles.
+     - Record ``model-slip-drift`` (``python3 -m model slip-drift``, 20,000
+       passes, four sets of words); near zero offset record
+       ``model-slip-v5``
    * - R15
      - A resampler that took an extra input on a carry would leave the bins
        still, and the rotation would add the step it means to cancel.
      - serious
-     - The slip is a one-sample step of the output grid; the fraction wraps
-       without an extra input. The model shows the step cancelled on symbols
-       captured after the slip but not on the symbol whose window holds it;
-       open, with S1 and S3.
-     - Model run at ±50 ppm through 20 slips after lock
-       (``python3 -m model slips``)
+     - The receive stream steps by one sample at the midpoint of a cyclic
+       extension, where no window holds it, and the pass turns only symbols
+       framed after the step. The first model run left 36 to 46 degrees on the
+       symbol whose window held a step. With 8,000 cycles of FFT latency the
+       revised design turns no symbol early and keeps the pilot within 0.58
+       degree in VDSL2 and 0.07 in ADSL2+; closed.
+     - Record ``model-slip-s3`` (``python3 -m model slip-s3``); the first run
+       is record ``model-r15-slips`` (``python3 -m model slips``)
    * - R16
      - Toggle synchronizers for sample-domain error events make a false event
        when one domain alone is reset after an odd number of events.
@@ -168,8 +174,10 @@ Second review
 -------------
 
 A second review of the plan worked six further cases through it. Each was
-then run on the design as it stood. A case that holds is a fault of the
-design; one that does not hold is already handled.
+run on the design as it stood, and S1 to S5 again after the slip revision
+(next section), which answers S1, S3 and S4. A case that holds is a fault of
+the design, and one that does not hold is handled. The verdicts below are
+those of the revised design.
 
 .. list-table::
    :header-rows: 1
@@ -184,11 +192,15 @@ design; one that does not hold is already handled.
      - The resampler emits one output per converter sample, so at 50 ppm the
        FFT window moves one sample per slip against the office's symbol and
        leaves the 320-sample cyclic extension after about 0.36 s.
-     - holds
-     - Open. The fix is to drop or repeat the accumulated samples at a symbol
-       boundary on both paths and turn the coefficients by the same multiple,
-       an architecture change.
-     - ``make review-cases`` (``+case=s1``), ``python3 -m model review --case s1``
+     - held, does not hold after the revision
+     - Every step of the stream is taken at the midpoint of a cyclic
+       extension. The displacement D counts the moves, and at ±B a
+       realignment drops or repeats D samples at the next midpoint, so every
+       window stays within B of its trained place and every framed symbol
+       keeps its 4,416 or 1,104 samples. Over 400 steps the model keeps every
+       window within B at the reset bounds and at B = 4.
+     - ``make review-cases`` (``+case=s1``, B of 4 at +50 and -50 ppm),
+       ``python3 -m model review`` (S1), record ``model-slip-s1``
    * - S2
      - One late transmit symbol could hold its bank for good, because the bank
        is released only once the tone path has read it.
@@ -200,26 +212,39 @@ design; one that does not hold is already handled.
      - Coefficients turn at the next symbol's first bin, although bins of
        symbols captured before the slip are still inside the FFT; with 8,000
        cycles of FFT latency tone 1024 is wrong by 90 degrees.
-     - holds
-     - Open. The fix is to take the sample step in the cyclic extension and
-       turn from the first symbol captured after it.
-     - ``make review-cases`` (``+case=s3``), ``python3 -m model review --case s3``
+     - held, does not hold after the revision
+     - Each midpoint with a move queues a pass entry with its symbol's tag,
+       and the pass runs only when a bin of that symbol or a later one is
+       presented. With 8,000 cycles of FFT latency no symbol is turned early
+       in the model, and on the bench the equalized phases spread by at most
+       3.0 degrees (tone 1024).
+     - ``make review-cases`` (``+case=s3``), ``python3 -m model review``
+       (S3), record ``model-slip-s3``
    * - S4
      - A pass that follows a stalled or slow stream takes longer than 3,000
        cycles (4,064 with ``eq_ready`` low for 1,500 cycles, 8,714 at one bin
        every four cycles).
-     - holds
-     - Open. The fix is to accept a slip only when its pass can run between
-       symbols.
-     - ``make review-cases`` (``+case=s4``)
+     - held, does not hold after the revision
+     - Passes run between symbols with ``fft_ready`` low, so no bin enters
+       while a pass runs and the streams cannot slow it. The bench's worst
+       pass behind a stall and a slow stream took 2,582 cycles against 2,700,
+       and every pass ended within the bound after its midpoint.
+     - ``make review-cases`` (``+case=s4``), bench figures
+       ``slip_cycles_vdsl`` and ``slip_cycles_adsl``
    * - S5
      - Echo coefficients turned by the receive step would double the echo
        after four slips, since the two resampler steps cancel in the echo
        path.
      - does not hold
-     - Echo words are written back unchanged, and the transmit fraction is
-       ``2^16 - 1 - mu``.
-     - ``make review-cases`` (``+case=s5``), ``python3 -m model review --case s5``
+     - The transmit resampler no longer steps. It takes one IFFT sample more
+       or fewer at a wrap, so the echo stays on the office's grid and moves
+       with the receive window, and a pass turns the echo words by the
+       conjugate of the FEQ twiddle (V1). Across steps and a realignment the
+       model's residual stays within 0.4 dB of its trained -46 dB, and the
+       bench's stays 67 dB or more below the echo against 72 dB trained,
+       which is the words' rounding floor.
+     - ``make review-cases`` (``+case=s5``), ``python3 -m model review``
+       (S5), record ``model-slip-echo``
    * - S6
      - A core reset asserted between edges could clear a macro's address and
        write enable at different times and write a wrong word; an
@@ -233,3 +258,107 @@ design; one that does not hold is already handled.
 Two points were checked and found in order: the pin counts per edge (161 east,
 141 north, 34 west) against edges of 1.8 mm and more, and the static IR drop of
 the planned grid (about 15 mV against 54 mV).
+
+Slip revision
+-------------
+
+A second round of review of the slip revision's plan found five more faults
+in it. Their fixes are part of the revised design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 28 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - A pass turned the echo words by the twiddle of the FEQ words. A step
+       moves the far-end signal and the echo in bin k by the same angle, which
+       the FEQ word must take out but the echo estimate must follow, so with
+       one turn for both the estimate misses the echo by 2·\|sin θ\| of its
+       size.
+     - Echo words take the conjugate twiddle.
+     - ``make review-cases`` (``+case=s5``: trained canceller on a
+       looped-back echo path, steps of both signs and a realignment), the main
+       bench's slip runs (``+test=slip_vdsl``, ``+test=slip_adsl``, every
+       equalized tone checked with the echo subtracted), ``python3 -m model
+       review`` (S5), record ``model-slip-echo``
+   * - V2
+     - Bins were matched to their symbols by counting symbols through the FFT.
+       A core reset alone while the FFT holds a symbol's bins, or an FFT that
+       drops or repeats a symbol, puts the count one off for good, and every
+       later pass then lands a symbol early with no error reported.
+     - A 3-bit tag leaves with each framed symbol on ``rxs_tag`` and comes
+       back with its bins on ``fft_tag``. The pass queue, the pass decision
+       and the echo reference pairing follow the tag, and a bin with an
+       unexpected tag sets ``tag_error``.
+     - ``make review-cases`` (``+case=v2``: core reset alone mid-symbol with
+       the previous symbol's bins held in the FFT, retraining, 50 symbols at
+       +50 ppm with commanded steps, then an FFT that drops one symbol and
+       repeats another, each tone against the reference and ``tag_error``
+       once for each event), ``make model`` (the model's queue and tag rule)
+   * - V3
+     - A realignment made a framed symbol longer or shorter. The FFT places
+       its window at a fixed offset from ``rxs_first``, so that moved the
+       next symbol's window and not the present one's.
+     - The realignment drops or repeats D samples, with any step there, at
+       the extension midpoint, so every framed symbol keeps 4,416 or 1,104
+       samples, and B
+       must not exceed ``ceil(L/2) - 3``, so that the repeats end inside the
+       extension.
+     - ``make review-cases`` (``+case=s1``: B of 4 at +50 and -50 ppm with
+       natural and commanded steps, an FFT model that takes the last N samples
+       of each framed symbol, every sample against the framer reference and
+       every window sample against the office's grid), ``python3 -m model
+       slip-s1`` (both modes, 400 steps, reset B and B = 4),
+       ``python3 -m model review`` (S1)
+   * - V4
+     - Software could not reload coefficients once passes had turned them. It
+       does not know the net turn, and a reload of 2,560 words spans passes.
+     - The block keeps the rotation count M. Bus writes are turned by M and
+       reads by -M, so software always sees the trained words.
+     - ``make review-cases`` (``+case=v4``: the whole table written while
+       steps and a realignment fall inside the reload, then 20 symbols
+       checked tone by tone), main bench ``+test=slip_stream`` (full and byte
+       writes and reads with M of 2)
+   * - V5
+     - Near zero offset the loop's jitter holds the delay on the wrap. A step
+       at every extension would then run a pass on nearly every symbol and
+       turn the words far more often than the reload interval allows.
+     - A step is taken only when the unwrapped delay has left [-h, 1 + h),
+       with h from ``STEP_MARGIN`` (0.1 sample), and the reload interval comes
+       from the highest pass rate, at 50 ppm (R14).
+     - ``python3 -m model slip-v5`` (record ``model-slip-v5``: 0 and ±0.001
+       ppm for one second in each mode, no pass with h = 0.1 against 264 to
+       502 a second with h = 0), ``python3 -m model review`` (V5: one reload
+       interval at 0 and ±0.001 ppm)
+
+``make review-cases`` ran on commit 344846c. All seven bench cases (s1 to s5,
+v2, v4), the structure check of S6 and the model's short runs passed. The
+bench cases that use the FFT model run it at 200 cycles of latency, except s3
+at 8,000. ``python3 -m model review`` runs S1 at B = 4 and ±50 ppm in both
+modes, S3 at B = 4 with 8,000 cycles of FFT latency, S5 at ±50 ppm in both
+modes and V5 at 0 and ±0.001 ppm over one reload interval. It found that no
+case holds in 12 to 14 s:
+
+====== ====================================================== ===============================================
+Case   Check                                                  Result
+====== ====================================================== ===============================================
+S1     A window leaves B = 4 of its trained place             does not hold, worst 4.001 samples (limit 4.5)
+S3     A symbol captured before a step is turned              does not hold, none turned early, pilot across
+                                                              a pass 0.50 degree against a limit of 1.3
+S5     Residual echo rises across steps and a realignment     does not hold, worst rise 0.4 dB (limit 1 dB)
+V5     Passes near zero offset exceed the highest rate        does not hold, no pass, no drift
+====== ====================================================== ===============================================
+
+The model records of the revision (``model-slip-range``, ``model-slip-s1``,
+``model-slip-s3``, ``model-slip-echo``, ``model-slip-v5`` and
+``model-slip-drift``) were made at commit 1466df7 and were not run again.
+
+Some tests named by the findings are narrower than asked. V2's bench case
+runs its FFT model at 200 cycles of latency, not 8,000. The residual echo of
+V1 is measured over the echo tones together, not tone by tone. V5 has no
+bench run near zero offset, and the reload interval is derived at the reset
+bounds, so a smaller B, which realigns more often, is not covered by it.
