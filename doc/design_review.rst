@@ -103,20 +103,22 @@ are named by their plusargs, and scripts by their make target.
      - A slip arriving 100 cycles into a pass that was only counted finished
        about 5,100 cycles after it arrived, against 3,000.
      - serious
-     - A slip joins the pass in progress with the summed multiple from its
-       arrival and wraps to the start for its own multiple. At most three open
-       slips.
-     - Bench ``+test=slip_vdsl`` and ``+test=slip_adsl`` (second slip 1, 100
-       and 2,000 cycles into a pass, same and opposite sign, 2,560 words read
-       back)
+     - Superseded by the slip revision. Steps and realignments are taken only
+       at the midpoint of a cyclic extension, so a symbol has one pass at
+       most, with the summed multiple, queued with its tag (four entries).
+       A pass never starts while another runs.
+     - Bench ``+test=slip_vdsl`` and ``+test=slip_adsl`` (commanded and
+       natural steps, multiples of 2, realignments, a full queue, every pass
+       checked against the reference)
    * - R11
      - An interleaved pass rewrote about 760 coefficients of the symbol being
        streamed before that symbol read them.
      - serious
-     - The pass follows the stream, and the first bin of a new symbol waits
-       while a pass runs.
-     - Bench ``+test=slip_stream`` (slip at a symbol's first bin and mid-burst,
-       tone by tone against the model)
+     - Superseded by the slip revision. A pass runs only between two symbols,
+       once the previous symbol's last bin has read its coefficients, with
+       ``fft_ready`` low until its last write.
+     - Bench ``+test=slip_stream``, and ``make review-cases`` cases s3 and s4
+       (8,000 cycles of FFT latency, a stalled and a slow stream)
    * - R12
      - In ADSL2+ the converter registers run on the divided clock, whose phase
        against ``afe_clk`` changes with every sample reset, so the converter
@@ -338,7 +340,7 @@ in it. Their fixes are part of the revised design.
 ``make review-cases`` ran on commit 344846c. All seven bench cases (s1 to s5,
 v2, v4), the structure check of S6 and the model's short runs passed. The
 bench cases that use the FFT model run it at 200 cycles of latency, except s3
-at 8,000. ``python3 -m model review`` runs S1 at B = 4 and ±50 ppm in both
+and v2 at 8,000. ``python3 -m model review`` runs S1 at B = 4 and ±50 ppm in both
 modes, S3 at B = 4 with 8,000 cycles of FFT latency, S5 at ±50 ppm in both
 modes and V5 at 0 and ±0.001 ppm over one reload interval. It found that no
 case holds in 12 to 14 s:
@@ -357,8 +359,7 @@ The model records of the revision (``model-slip-range``, ``model-slip-s1``,
 ``model-slip-s3``, ``model-slip-echo``, ``model-slip-v5`` and
 ``model-slip-drift``) were made at commit 1466df7 and were not run again.
 
-Some tests named by the findings are narrower than asked. V2's bench case
-runs its FFT model at 200 cycles of latency, not 8,000. The residual echo of
+Some tests named by the findings are narrower than asked. The residual echo of
 V1 is measured over the echo tones together, not tone by tone. V5 has no
 bench run near zero offset, and the reload interval is derived at the reset
 bounds, so a smaller B, which realigns more often, is not covered by it.

@@ -1478,6 +1478,7 @@ module review_cases_tb;
   // reference, and the same with an FFT that drops one symbol and with one that repeats one
   task automatic case_v2();
     logic [31:0] errors;
+    fft_latency = 8000;
     bus_write(REGISTER_CONTROL, 32'h0);
     load_coefficients(128);
     office_signal = 1;
