@@ -1659,6 +1659,8 @@ module grenfell_cdr_tb;
   int writes_done = 0;
   int reads_issued = 0;
   int reads_done = 0;
+  event write_answered;
+  event read_answered;
   realtime last_accept_time;
   realtime last_response_time;
 
@@ -1709,6 +1711,7 @@ module grenfell_cdr_tb;
                        result.response, request.expected));
       write_results[writes_done] = result;
       writes_done++;
+      ->write_answered;
     end
   end
 
@@ -1744,11 +1747,15 @@ module grenfell_cdr_tb;
       end
       read_results[reads_done] = result;
       reads_done++;
+      ->read_answered;
     end
   end
 
+  // each wait goes through the server's event, because Verilator gives every inlined wait on an
+  // expression a trigger of its own, and some 370 of them made the runs three times as slow
   task automatic await_write(int ticket, output bus_result_t result);
-    wait (writes_done > ticket);
+    while (writes_done <= ticket)
+      @(write_answered);
     result = write_results[ticket];
     write_results.delete(ticket);
     last_accept_time = result.accept_time;
@@ -1756,7 +1763,8 @@ module grenfell_cdr_tb;
   endtask
 
   task automatic await_read(int ticket, output bus_result_t result);
-    wait (reads_done > ticket);
+    while (reads_done <= ticket)
+      @(read_answered);
     result = read_results[ticket];
     read_results.delete(ticket);
     last_accept_time = result.accept_time;
