@@ -2027,6 +2027,32 @@ module grenfell_cdr_tb;
   int afe_release_index = 0;
   bit mode_changes = 0;
 
+  // A sample reset stops the sample clock as it asserts, so dac_strobe announces no sample edge
+  // in an afe_clk cycle that starts after afe_rst_n fell. Resets that begin in test mode or
+  // before the converter first ran are left out.
+  realtime afe_fall_time = -1.0;
+  int strobe_in_reset = 0;
+  int strobe_resets_checked = 0;
+
+  always @(negedge afe_rst_n)
+    afe_fall_time = test_mode ? -1.0 : $realtime;
+
+  always @(posedge afe_clk) begin
+    if (!afe_rst_n && !test_mode && afe_fall_time >= 0 && $realtime > afe_fall_time) begin
+      #(1.0);
+      if (!afe_rst_n && !test_mode) begin
+        if (dac_strobe !== (bench_fault == "strobe_in_reset")) begin
+          strobe_in_reset++;
+          if (strobe_in_reset <= 5)
+            fail($sformatf("dac_strobe %b in an afe_clk cycle that starts %0.1f ns after afe_rst_n fell", dac_strobe,
+                           $realtime - 1.0 - afe_fall_time));
+        end
+        if ($realtime - 1.0 - afe_fall_time < AFE_PERIOD / 2.0)
+          strobe_resets_checked++;
+      end
+    end
+  end
+
   task automatic release_converter();
     #(7.7);
     afe_rst_n = 1;
@@ -2036,10 +2062,12 @@ module grenfell_cdr_tb;
   endtask
 
   // sample-domain reset alone, in the middle of traffic
-  task automatic sample_reset(int afe_cycles, real extra_ns, int first_sample_limit);
+  task automatic sample_reset(int afe_cycles, real extra_ns, int first_sample_limit, bit low_phase = 0);
     logic [31:0] state;
     realtime released;
     u_converter.check_pattern = 0;
+    if (low_phase)
+      @(negedge afe_clk);
     #(extra_ns);
     afe_rst_n = 0;
     rx_permit($realtime + 1.0e9);
@@ -3189,12 +3217,39 @@ module grenfell_cdr_tb;
   // test_mode bypasses the reset synchronizers, so with scan_clk still the register-bus ready
   // outputs follow aresetn without a clock edge
   task automatic test_mode_resets();
+    logic [15:0] held;
+    logic [15:0] next;
     map_ready_check = 0;
     rx_check = 0;
-    tx_check = 0;
     rxs_enable = 0;
     ifft_enable = 0;
+    wait_cycles(1);
+
+    // Test mode with afe_rst_n high leaves the sample domain out of reset, so the one scan_clk
+    // edge of the run launches the next transmit sample or holds the last. test_mode rises in a
+    // low phase of afe_clk, once the converter has taken the sample on dac_data.
+    @(posedge afe_clk);
+    #(40.0);
+    held = dac_data;
+    next = (tx_next < tx_expected.size()) ? 16'(tx_expected[tx_next]) : 16'h0;
+    if (!tx_locked || held != 16'(tx_last_dac) || tx_next >= tx_expected.size() || held == 0 || next == 0)
+      fail("bench plan: no transmit sample on dac_data and in the FIFO before test mode");
+    if (bench_fault == "test_mode_launch") begin
+      held = ~held;
+      next = ~next;
+    end
+    tx_check = 0;
     u_converter.check_pattern = 0;
+    test_mode = 1;
+    #(10.0);
+    scan_clk = 1;
+    #(20.0);
+    scan_clk = 0;
+    #(5.0);
+    if (dac_data != held && dac_data != next)
+      fail($sformatf("dac_data 0x%04h after a scan_clk edge in test mode with afe_rst_n high, expected 0x%04h held or 0x%04h next",
+                     dac_data, held, next));
+
     wait_cycles(1);
     #(2.1);
     core_rst_n = 0;
@@ -3202,7 +3257,6 @@ module grenfell_cdr_tb;
     aresetn = 0;
     reset_core_model();
     wait_cycles(12);
-    test_mode = 1;
     #(3.0 * core_period);
     if (s_axi_awready !== 0 || s_axi_wready !== 0 || s_axi_arready !== 0)
       fail("register-bus ready outputs high in test mode with aresetn low");
@@ -3313,8 +3367,11 @@ module grenfell_cdr_tb;
     wait_time(sample_periods(RESYNC_SAMPLES) + core_cycles(4));
     check_streams_locked("after the core reset");
 
-    // sample reset alone: FIFOs empty and restart, no error, the core untouched
-    sample_reset(9, 13.1, 6);
+    // sample reset alone: FIFOs empty and restart, no error, the core untouched; it asserts in a
+    // low phase of afe_clk, so that the next edge is a rising one
+    sample_reset(9, 13.1, 6, 1);
+    if (strobe_resets_checked == 0)
+      fail("bench plan: no sample reset asserted in a low phase of afe_clk");
     check_errors("after the sample reset");
     wait_cycles(200);
 
