@@ -565,6 +565,9 @@ module grenfell_cdr_tb;
   int pass_limit_cycles = PASS_LIMIT_CYCLES;
   initial if ($test$plusargs("fault=pass_limit")) pass_limit_cycles = 2000;
 
+  // the multiple of the entry that enters the queue's last place while the FFT is held
+  int last_place_multiple = 0;
+
   function automatic void queue_entries();
     queued_entry_t queued;
     while (framer.entries.size() > 0) begin
@@ -572,6 +575,11 @@ module grenfell_cdr_tb;
       queued.when = $realtime;
       if (queued.entry.multiple > 1 || queued.entry.multiple < -1)
         even_entries++;
+      if (fft_hold && pass_queue.size() == QUEUE_DEPTH - 1) begin
+        last_place_multiple = queued.entry.multiple;
+        if (bench_fault == "last_place")
+          queued.entry.multiple |= 1;
+      end
       if (pass_queue.size() >= QUEUE_DEPTH) begin
         entries_dropped++;
         note_error(SLIP_OVERFLOW, $realtime, 1);
@@ -3053,6 +3061,8 @@ module grenfell_cdr_tb;
     string plan;
     logic [31:0] state;
     longint symbol;
+    int waited;
+    int dropped;
     power_on(adsl);
 
     // a delay that grows (VDSL2) or shrinks (ADSL2+) by about a third of a sample each short
@@ -3082,19 +3092,30 @@ module grenfell_cdr_tb;
     if (even_entries == 0)
       fail("bench plan: no entry of a multiple beyond 1");
 
-    // five entries with the FFT held: the fifth finds the queue full
+    // Entries with the FFT held, from an empty queue: steps with the natural one and the
+    // realignments after them move by 2 or -2, so the entry that takes the queue's last place is
+    // even, and a later one finds the queue full.
     if (adsl) begin
+      waited = 0;
+      while (pass_queue.size() > 0 && waited < 40000) begin
+        wait_cycles(1);
+        waited++;
+      end
       symbol = last_framed.symbol + 2;
-      wait_framed(symbol - 1, 0);
+      dropped = entries_dropped;
+      last_place_multiple = 0;
       fft_hold = 1;
-      for (int i = 0; i < 5; i++)
-        step_codes[symbol + i] = "P";
-      wait_framed(symbol + 5, 10);
+      for (int i = 0; i < 3; i++)
+        step_codes[symbol + 2 * i] = "S";
+      while (entries_dropped == dropped && last_framed.symbol < symbol + 12)
+        wait_cycles(1);
       bus_read(REG_STATE, state);
       if (state[3:1] != QUEUE_DEPTH || !state[0])
         fail($sformatf("STATE 0x%02h with the pass queue full, expected %0d queued and busy", state, QUEUE_DEPTH));
-      if (entries_dropped == 0)
+      if (entries_dropped == dropped)
         fail("bench plan: no entry found the queue full");
+      if (last_place_multiple != 2 && last_place_multiple != -2)
+        fail($sformatf("bench plan: the entry in the queue's last place moves by %0d, not by 2 or -2", last_place_multiple));
       fft_hold = 0;
     end
     finish_slip_traffic(adsl ? "ADSL2+ slips" : "VDSL2 slips");
