@@ -33,4 +33,8 @@ Record                       Stage reached  Commit     WNS                      
 ``clock-trunk``              sign-off, part f4a1d48    +0.452 / +5.927 / +3.522  0     +0.135 at ff 0          0     50.8% of 4.95 mm²
 ``clock-trunk``              route          -          +0.505 / +5.910 / +2.495  0     +0.137 at ff 0          0     50.9% of 4.95 mm²
 ``clock-trunk``              sign-off, part -          +0.831 / +5.960 / +1.942  0     +0.134 at ff 0          0     51.0% of 4.95 mm²
+``closure-rev``              sign-off, FAIL 7e1e67d    +0.664 / +5.612 / +4.320  0     +0.133 at ff 0          0     51.0% of 4.98 mm²
+``closure-rev``              sign-off, OPEN 287fc0a    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
+``gate-level-checks``        simulation     eec5685    -                         -     -            -          -     -
+``handoff``                  hand-off       4272673    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
