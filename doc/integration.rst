@@ -9,10 +9,8 @@ The ports, registers and arithmetic are specified in the interface document.
 These notes give what the chip around the block must provide.
 
 The layout figures below (clock insertion, port positions, converter data
-sheet, hand-off views, power and IR drop) come from the layout that commit
-82ae922's flow built. That layout predates the slip revision of the
-interface, so it has no pins for ``fft_tag``, ``rxs_first`` and ``rxs_tag``,
-and every one of these figures will be measured again on the final layout.
+sheet, hand-off views, power and IR drop) come from the final layout, built
+by the flow of commit 287fc0a from the RTL frozen at commit 3478b90.
 `Sources of the figures`_ lists the run behind each.
 
 Clocks
@@ -39,23 +37,21 @@ figures rest on the memories' typical-only view and are estimates.
 
 .. begin generated clock insertion
 
-From ``make clock-insertion`` on the final layout, recorded at commit 40bcc04 in the run record 'Clock insertion and skew'. Times in ns.
+From ``make clock-insertion`` on the final layout, recorded at commit 15bff49 in the run record 'Clock insertion and skew'. Times in ns.
 
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6318  3.390 3.602 3.784 1.865 1.998 2.095 1.250 1.349 1.423
-vdsl afe_clk  377   2.525 2.746 2.896 1.392 1.499 1.579 0.936 1.008 1.061
-vdsl aclk     118   3.427 3.505 3.566 1.874 1.924 1.967 1.256 1.298 1.331
-adsl clk_a\*  6318  3.372 3.584 3.766 1.859 1.992 2.088 1.246 1.345 1.419
-adsl afe_div4 375   4.228 4.323 4.472 2.283 2.337 2.416 1.523 1.557 1.610
-adsl aclk     118   3.427 3.505 3.566 1.874 1.924 1.967 1.256 1.298 1.331
-adsl afe_clk  2     2.525 2.544 2.562 1.392 1.408 1.424 0.936 0.951 0.966
+vdsl clk_v\*  6519  2.679 3.003 3.212 1.501 1.682 1.800 1.017 1.152 1.238
+vdsl afe_clk  377   2.580 2.773 2.890 1.440 1.523 1.601 0.971 1.028 1.083
+vdsl aclk     118   2.846 2.932 2.945 1.576 1.623 1.633 1.066 1.103 1.111
+adsl clk_a\*  6519  2.674 2.997 3.207 1.501 1.681 1.799 1.017 1.152 1.238
+adsl afe_div4 375   4.732 4.809 4.925 2.587 2.636 2.713 1.730 1.768 1.823
+adsl aclk     118   2.846 2.932 2.945 1.576 1.623 1.633 1.066 1.103 1.111
+adsl afe_clk  2     2.580 2.588 2.597 1.440 1.449 1.459 0.971 0.981 0.990
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-
-The record lists these domains as over the block's own limits: clk_v in vdsl at ss_100C_1v60, clk_a in adsl at ss_100C_1v60.
 
 .. end generated clock insertion
 
@@ -130,67 +126,70 @@ from its DEF. The supplies are described under `Supplies and power`_.
 
 .. begin generated pin table
 
-Written by ``make pin-table`` from the final DEF; die 2765.06 x 1860.48 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
+Written by ``make pin-table`` from the final DEF; die 2771.04 x 1868.64 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
 
 ====================== ========= ============ ===== ========================================================
 Port                   Direction Edge         Layer Position (um)
 ====================== ========= ============ ===== ========================================================
-``adc_data[15:0]``     input     west         met3  896.58 (adc_data[15]) to 937.38 (adc_data[0])
-``afe_clk``            input     west         met3  940.10
-``dac_strobe``         output    west         met3  942.82
-``dac_data[15:0]``     output    west         met3  945.54 (dac_data[15]) to 986.34 (dac_data[0])
-``s_axi_awaddr[15:0]`` input     north        met2  169.05 (s_axi_awaddr[15]) to 196.65 (s_axi_awaddr[0])
-``s_axi_awvalid``      input     north        met2  198.49
-``s_axi_awready``      output    north        met2  200.33
-``s_axi_wdata[31:0]``  input     north        met2  202.17 (s_axi_wdata[31]) to 259.21 (s_axi_wdata[0])
-``s_axi_wstrb[3:0]``   input     north        met2  261.05 (s_axi_wstrb[3]) to 266.57 (s_axi_wstrb[0])
-``s_axi_wvalid``       input     north        met2  268.41
-``s_axi_wready``       output    north        met2  270.25
-``s_axi_bresp[1:0]``   output    north        met2  272.09 (s_axi_bresp[1]) to 273.93 (s_axi_bresp[0])
-``s_axi_bvalid``       output    north        met2  275.77
-``s_axi_bready``       input     north        met2  277.61
-``s_axi_araddr[15:0]`` input     north        met2  279.45 (s_axi_araddr[15]) to 307.05 (s_axi_araddr[0])
-``s_axi_arvalid``      input     north        met2  308.89
-``s_axi_arready``      output    north        met2  310.73
-``s_axi_rdata[31:0]``  output    north        met2  312.57 (s_axi_rdata[31]) to 369.61 (s_axi_rdata[0])
-``s_axi_rresp[1:0]``   output    north        met2  371.45 (s_axi_rresp[1]) to 373.29 (s_axi_rresp[0])
-``s_axi_rvalid``       output    north        met2  375.13
-``s_axi_rready``       input     north        met2  376.97
-``irq``                output    north        met2  378.81
-``core_rst_n``         input     north        met2  380.65
-``afe_rst_n``          input     north        met2  382.49
-``aresetn``            input     north        met2  384.33
-``mode_adsl``          input     north        met2  386.17
-``mode_ack``           output    north        met2  388.01
-``test_mode``          input     north        met2  389.85
-``scan_en``            input     north        met2  391.69
-``scan_in[7:0]``       input     north        met2  393.53 (scan_in[7]) to 406.41 (scan_in[0])
-``scan_out[7:0]``      output    north        met2  408.25 (scan_out[7]) to 421.13 (scan_out[0])
-``clk_v``              input     north        met2  1214.17
-``clk_a``              input     north        met2  1216.01
-``aclk``               input     north        met2  1217.85
-``scan_clk``           input     north        met2  1219.69
-``fft_valid``          input     east         met3  768.74
-``fft_re[15:0]``       input     east         met3  771.46 (fft_re[15]) to 812.26 (fft_re[0])
-``fft_im[15:0]``       input     east         met3  814.98 (fft_im[15]) to 855.78 (fft_im[0])
-``fft_tone[10:0]``     input     east         met3  858.50 (fft_tone[10]) to 885.70 (fft_tone[0])
-``fft_ready``          output    east         met3  888.42
-``eq_valid``           output    east         met3  891.14
-``eq_data[31:0]``      output    east         met3  893.86 (eq_data[31]) to 978.18 (eq_data[0])
-``eq_tone[10:0]``      output    east         met3  980.90 (eq_tone[10]) to 1008.10 (eq_tone[0])
-``eq_ready``           input     east         met3  1010.82
-``map_valid``          input     east         met3  1013.54
-``map_data[31:0]``     input     east         met3  1016.26 (map_data[31]) to 1100.58 (map_data[0])
-``map_last``           input     east         met3  1103.30
-``map_ready``          output    east         met3  1106.02
-``ifft_valid``         input     east         met3  1108.74
-``ifft_data[15:0]``    input     east         met3  1111.46 (ifft_data[15]) to 1152.26 (ifft_data[0])
-``ifft_ready``         output    east         met3  1154.98
-``rxs_valid``          output    east         met3  1157.70
-``rxs_data[15:0]``     output    east         met3  1160.42 (rxs_data[15]) to 1201.22 (rxs_data[0])
-``rxs_ready``          input     east         met3  1203.94
-``vccd1``              power     over the die met5  47 horizontal straps, 1.6 to 5 um wide, most 40 um apart
-``vssd1``              ground    over the die met5  47 horizontal straps, 1.6 to 5 um wide, most 40 um apart
+``adc_data[15:0]``     input     west         met3  902.02 (adc_data[15]) to 942.82 (adc_data[0])
+``afe_clk``            input     west         met3  945.54
+``dac_strobe``         output    west         met3  948.26
+``dac_data[15:0]``     output    west         met3  950.98 (dac_data[15]) to 991.78 (dac_data[0])
+``s_axi_awaddr[15:0]`` input     north        met2  170.89 (s_axi_awaddr[15]) to 198.49 (s_axi_awaddr[0])
+``s_axi_awvalid``      input     north        met2  200.33
+``s_axi_awready``      output    north        met2  202.17
+``s_axi_wdata[31:0]``  input     north        met2  204.01 (s_axi_wdata[31]) to 261.05 (s_axi_wdata[0])
+``s_axi_wstrb[3:0]``   input     north        met2  262.89 (s_axi_wstrb[3]) to 268.41 (s_axi_wstrb[0])
+``s_axi_wvalid``       input     north        met2  270.25
+``s_axi_wready``       output    north        met2  272.09
+``s_axi_bresp[1:0]``   output    north        met2  273.93 (s_axi_bresp[1]) to 275.77 (s_axi_bresp[0])
+``s_axi_bvalid``       output    north        met2  277.61
+``s_axi_bready``       input     north        met2  279.45
+``s_axi_araddr[15:0]`` input     north        met2  281.29 (s_axi_araddr[15]) to 308.89 (s_axi_araddr[0])
+``s_axi_arvalid``      input     north        met2  310.73
+``s_axi_arready``      output    north        met2  312.57
+``s_axi_rdata[31:0]``  output    north        met2  314.41 (s_axi_rdata[31]) to 371.45 (s_axi_rdata[0])
+``s_axi_rresp[1:0]``   output    north        met2  373.29 (s_axi_rresp[1]) to 375.13 (s_axi_rresp[0])
+``s_axi_rvalid``       output    north        met2  376.97
+``s_axi_rready``       input     north        met2  378.81
+``irq``                output    north        met2  380.65
+``core_rst_n``         input     north        met2  382.49
+``afe_rst_n``          input     north        met2  384.33
+``aresetn``            input     north        met2  386.17
+``mode_adsl``          input     north        met2  388.01
+``mode_ack``           output    north        met2  389.85
+``test_mode``          input     north        met2  391.69
+``scan_en``            input     north        met2  393.53
+``scan_in[7:0]``       input     north        met2  395.37 (scan_in[7]) to 408.25 (scan_in[0])
+``scan_out[7:0]``      output    north        met2  410.09 (scan_out[7]) to 422.97 (scan_out[0])
+``clk_v``              input     north        met2  1219.69
+``clk_a``              input     north        met2  1221.53
+``aclk``               input     north        met2  1223.37
+``scan_clk``           input     north        met2  1225.21
+``fft_valid``          input     east         met3  763.30
+``fft_re[15:0]``       input     east         met3  766.02 (fft_re[15]) to 806.82 (fft_re[0])
+``fft_im[15:0]``       input     east         met3  809.54 (fft_im[15]) to 850.34 (fft_im[0])
+``fft_tone[10:0]``     input     east         met3  853.06 (fft_tone[10]) to 880.26 (fft_tone[0])
+``fft_tag[2:0]``       input     east         met3  882.98 (fft_tag[2]) to 888.42 (fft_tag[0])
+``fft_ready``          output    east         met3  891.14
+``eq_valid``           output    east         met3  893.86
+``eq_data[31:0]``      output    east         met3  896.58 (eq_data[31]) to 980.90 (eq_data[0])
+``eq_tone[10:0]``      output    east         met3  983.62 (eq_tone[10]) to 1010.82 (eq_tone[0])
+``eq_ready``           input     east         met3  1013.54
+``map_valid``          input     east         met3  1016.26
+``map_data[31:0]``     input     east         met3  1018.98 (map_data[31]) to 1103.30 (map_data[0])
+``map_last``           input     east         met3  1106.02
+``map_ready``          output    east         met3  1108.74
+``ifft_valid``         input     east         met3  1111.46
+``ifft_data[15:0]``    input     east         met3  1114.18 (ifft_data[15]) to 1154.98 (ifft_data[0])
+``ifft_ready``         output    east         met3  1157.70
+``rxs_valid``          output    east         met3  1160.42
+``rxs_data[15:0]``     output    east         met3  1163.14 (rxs_data[15]) to 1203.94 (rxs_data[0])
+``rxs_first``          output    east         met3  1206.66
+``rxs_tag[2:0]``       output    east         met3  1209.38 (rxs_tag[2]) to 1214.82 (rxs_tag[0])
+``rxs_ready``          input     east         met3  1217.54
+``vccd1``              power     over the die met5  49 horizontal straps, 1.6 to 5 um wide, most 40 um apart
+``vssd1``              ground    over the die met5  48 horizontal straps, 1.6 to 5 um wide, most 40 um apart
 ====================== ========= ============ ===== ========================================================
 
 .. end generated pin table
@@ -217,23 +216,23 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 60978a3 on the final layout, which commit 82ae922's flow built, with the sign-off's extraction at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 15bff49 on the final layout, which commit 287fc0a's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                4.99  2.27  1.48  3.43  1.45  0.96
-``adc_data[15:0]`` hold (ns)                 -3.16 -1.54 -1.04 -1.43 -0.64 -0.46
-``dac_data[15:0]`` clock to output, min (ns) 4.18  2.22  1.44  5.74  3.03  1.96
-``dac_data[15:0]`` clock to output, max (ns) 5.02  2.66  1.74  6.75  3.57  2.31
-``dac_strobe`` clock to output, min (ns)     4.08  2.16  1.40  4.08  2.16  1.40
-``dac_strobe`` clock to output, max (ns)     5.05  2.66  1.70  5.05  2.66  1.70
-``afe_clk`` capacitance (fF)                 9.2   9.2   9.1   9.2   9.2   9.1
-``adc_data[15:0]`` capacitance (fF)          4.3   4.3   4.2   4.3   4.3   4.2
-``dac_data[15:0]`` capacitance (fF)          2.2   2.1   2.0   2.2   2.1   2.0
-``dac_strobe`` capacitance (fF)              2.2   2.1   2.0   2.2   2.1   2.0
+``adc_data[15:0]`` setup (ns)                6.24  2.87  1.95  4.31  1.85  1.28
+``adc_data[15:0]`` hold (ns)                 -4.28 -2.12 -1.42 -2.14 -0.98 -0.69
+``dac_data[15:0]`` clock to output, min (ns) 3.84  2.02  1.32  5.78  3.05  1.98
+``dac_data[15:0]`` clock to output, max (ns) 4.70  2.48  1.61  6.83  3.61  2.35
+``dac_strobe`` clock to output, min (ns)     4.41  2.30  1.48  4.41  2.30  1.48
+``dac_strobe`` clock to output, max (ns)     5.52  2.87  1.82  5.52  2.87  1.82
+``afe_clk`` capacitance (fF)                 11.7  11.8  11.7  11.7  11.8  11.7
+``adc_data[15:0]`` capacitance (fF)          4.5   4.4   4.3   4.5   4.4   4.3
+``dac_data[15:0]`` capacitance (fF)          2.6   2.4   2.2   2.6   2.4   2.2
+``dac_strobe`` capacitance (fF)              2.5   2.3   2.1   2.5   2.3   2.1
 ============================================ ===== ===== ===== ===== ===== =====
 
 The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', not from a simulation.
@@ -263,29 +262,29 @@ the die margin. Over the memories only met5 runs, joined to each memory's met4
 ``vccd1`` and ``vssd1`` pins. The abstract blocks met1 to met4 over the whole
 die.
 
-The supply pins are the met5 straps themselves. Each net has 47 shapes, 45
-straps and the north and south sides of the ring, and each runs from x =
-6.24 µm to x = 2,758.82 µm across the die. The chip's grid must join them on
+The supply pins are the met5 straps themselves. ``vccd1`` has 49 shapes and
+``vssd1`` 48: the straps, the north and south sides of the ring and, for
+``vccd1``, two short pieces at the ring's corners. The straps run from x =
+6.24 µm to x = 2,764.8 µm across the die. The chip's grid must join them on
 met5, either at their ends on the west and east edges or with straps of its
 own on the same tracks.
 
 The sign-off configuration names no feed points, so the sign-off fed each net
-over all 47 of its met5 shapes along their whole length. The IR drop below
+over all of its met5 shapes along their whole length. The IR drop below
 therefore assumes a feed on every strap, and the drop in the chip's own grid
 up to the straps comes on top of it.
 
 ============================= ================= =========== =================================================
 Figure                        Value             Limit       Conditions
 ============================= ================= =========== =================================================
-Power                         60.4 mW           none        ``vdsl`` at tt_025C_1v80, with 5 mW added for each
+Power                         62.0 mW           none        ``vdsl`` at tt_025C_1v80, with 5 mW added for each
                                                             memory
-Static IR drop, worse rail    0.05% (0.95 mV)   3% a rail   At that power, every strap fed
+Static IR drop, worse rail    0.04% (0.79 mV)   3% a rail   At that power, every strap fed
 ============================= ================= =========== =================================================
 
-Both figures come from the run 'Final whole sign-off' on commit 82ae922's
-layout. They rest on the memories' typical-only views and on the 5 mW assumed
-for each memory, so they are estimates, and they will be measured again on
-the final layout.
+Both figures come from the whole sign-off of the record 'Closure on the slip
+revision'. They rest on the memories' typical-only views and on the 5 mW
+assumed for each memory, so they are estimates.
 
 FFT
 ---
@@ -508,8 +507,14 @@ on their new clocks, and the stream outputs are released eight new-clock
 cycles after it changes, so no neighbour sees a transfer while the core clock
 is stopped. In the RTL the shortest core clock pulse across a switch was
 6.290 ns against the limit of 6.29 ns, and no stream transfer was lost or
-repeated (``make clock-switch`` at commit e005bd6, record 'Own checks: clock
-switch and four-state run').
+repeated (``make clock-switch``). On the routed netlist with the sign-off's
+extracted delays at ss_100C_1v60 the core mux gave no phase shorter than
+6.434 ns high and 6.146 ns low after the first switch, and no transfer was
+lost or repeated (``make clock-switch-gate``, record 'Closure on the slip
+revision'). The low phase is that of the running clock itself: the cells
+ahead of the mux stretch the high phase and shorten the low one by 0.14 ns at
+ss, so the check holds each phase to 6.29 ns or to the running clock's own,
+whichever is shorter.
 
 A mode change clears the pass queue, D and M and restarts the framer at tag
 0, as a core reset does. The FIFOs keep their contents. After the change
@@ -525,9 +530,7 @@ build/handoff. ``make handoff-views`` copies the LEF, the timing models and the
 constraints to views/, where they are committed, and the sign-off compares the
 committed copies with the ones just built. The GDS, the database, the netlists
 and the parasitics stay build products, and the run record 'Hand-off to chip
-integration' lists them with their sizes and checksums. The committed views
-come from the layout that commit 82ae922's flow built, so they lack the ports
-of the slip revision.
+integration' lists them with their sizes and checksums.
 
 =================== =================================== ==========================================================
 View                File                                Content
@@ -546,9 +549,8 @@ Timing models       ``grenfell_cdr_MODE_CORNER.lib``    ``vdsl`` and ``adsl`` at
 Constraints         ``grenfell_cdr_MODE.sdc``           ``vdsl``, ``adsl`` and ``shift``
 =================== =================================== ==========================================================
 
-The parasitics are the sign-off's extraction when the sign-off read this
-layout's DEF, and are otherwise extracted in the hand-off with the kit's max,
-nom and min rules. The run record says which.
+The parasitics are extracted in the hand-off with the kit's max, nom and min
+rules at ss, tt and ff, the rules that the sign-off extracts with.
 
 Each constraint file holds its mode's constraints as the timer reads them on
 the final layout. Every variable and procedure is resolved, so the file reads
@@ -575,17 +577,15 @@ Sources of the figures
 ======================================== ============================================ ===================== ====================
 Figures                                  Run                                          Layout                Estimates
 ======================================== ============================================ ===================== ====================
-Clock insertion                          ``make clock-insertion``, record 'Clock      commit 82ae922's,     rows with memory
-                                         insertion and skew', commit 40bcc04          to be measured again  clock pins
-Pins                                     ``make pin-table`` on the final DEF          commit 82ae922's,     none
-                                                                                      to be measured again
-Converter data sheet                     ``make datasheet``, commit 60978a3           commit 82ae922's,     none
-                                                                                      to be measured again
-Hand-off views                           ``make handoff``, record 'Hand-off to chip   commit 82ae922's,     arcs through the
-                                         integration'                                 to be built again     memories
-Power and IR drop                        record 'Final whole sign-off'                commit 82ae922's,     both
-                                                                                      to be measured again
-Clock switch                             ``make clock-switch``, commit e005bd6        RTL only              none
+Clock insertion                          ``make clock-insertion``, record 'Clock      final, flow of        rows with memory
+                                         insertion and skew', commit 15bff49          commit 287fc0a        clock pins
+Pins                                     ``make pin-table`` on the final DEF          final                 none
+Converter data sheet                     ``make datasheet``, commit 15bff49           final                 none
+Hand-off views                           ``make handoff``, record 'Hand-off to chip   final                 arcs through the
+                                         integration'                                                       memories
+Power and IR drop                        record 'Closure on the slip revision'        final                 both
+Clock switch                             ``make clock-switch``, ``make                RTL, and final with   none
+                                         clock-switch-gate``                          extracted delays
 Reload interval                          ``python3 -m model slip-drift``, record      model, commit 1466df7 not of silicon
                                          ``model-slip-drift``
 Delay range and step margin              records ``model-slip-s1``,                   model, commit 1466df7 not of silicon
