@@ -126,6 +126,25 @@ Unchecked
 - The echo path, which is off, and the tt corner.
 - Power-on states: registers start at 0, so unknown start values remain the
   four-state check's.
-- The revised design's netlist: the layout has not been rebuilt. The bench
-  connects the ports the netlist has, and the scripts find their probe points
-  by the instance names that the source keeps.
+
+On the final layout
+-------------------
+
+``make signoff`` ran both checks again on the revised RTL's layout (flow of
+commit 287fc0a, record ``closure-rev``), with SDF written from the sign-off's
+extraction. All 42,543 cells matched their delays at both corners. Both
+checks passed, and their self-tests failed on their bad inputs.
+
+=================================== ======================= =======================
+Figure, from the first switch       ss_100C_1v60            ff_n40C_1v95
+=================================== ======================= =======================
+Core mux output, high / low         6.434 / 6.146 ns        6.329 / 6.251 ns
+Core register pin, high / low       6.621 / 5.959 ns        6.384 / 6.196 ns
+Sample mux output, high / low       28.405 / 28.207 ns      28.328 / 28.284 ns
+fft transfers, both sides           30,827                  30,211
+Clock switch checks                 20 passed, 0 failed     20 passed, 0 failed
+Scan chains (874 or 875 registers)  8, none wrong           8, none wrong
+=================================== ======================= =======================
+
+Every low phase under 6.29 ns equals the running clock's own low phase before
+the first switch, which the cells ahead of the mux and the tree shorten.
