@@ -3041,7 +3041,6 @@ module grenfell_cdr_tb;
     while (fft_model_symbols.size() > 0)
       wait_cycles(1);
     drain_outputs(40000);
-    wait_cycles(PASS_LIMIT_CYCLES);
     fft_model = 0;
     fft_model_last = -1;
     if (fft_model_sent < 8)
@@ -3092,12 +3091,12 @@ module grenfell_cdr_tb;
     if (even_entries == 0)
       fail("bench plan: no entry of a multiple beyond 1");
 
-    // Entries with the FFT held, from an empty queue: steps with the natural one and the
-    // realignments after them move by 2 or -2, so the entry that takes the queue's last place is
-    // even, and a later one finds the queue full.
+    // Entries with the FFT held: steps with the natural one and the realignments after them move
+    // by 2 or -2, and with at most two entries queued before them and one realignment pending, the
+    // entry that takes the queue's last place is one of them; a later one finds the queue full.
     if (adsl) begin
       waited = 0;
-      while (pass_queue.size() > 0 && waited < 40000) begin
+      while (pass_queue.size() > 2 && waited < 40000) begin
         wait_cycles(1);
         waited++;
       end
