@@ -37,4 +37,5 @@ Record                       Stage reached  Commit     WNS                      
 ``closure-rev``              sign-off, OPEN 287fc0a    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
 ``gate-level-checks``        simulation     eec5685    -                         -     -            -          -     -
 ``handoff``                  hand-off       4272673    -                         -     -            -          -     -
+``closure-rev``              sign-off, OPEN f4d8674    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

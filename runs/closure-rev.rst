@@ -94,6 +94,11 @@ model was being switched (commit 344846c). ``make review-cases`` passes
 since. The gate-level clock-switch and scan-shift simulations with the
 extraction's delays passed at ss and ff (record ``gate-level-checks``).
 
-Not checked here: the memories' timing at other than the typical corner, and
-the bench's time under load (42.4 s in this run, against a limit of 40 s,
-which the sign-off reports but does not enforce).
+A second ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` on the same layout,
+at commit f4d8674 with the bench's later tests and its shorter waits, gave the
+same verdict (SIGNOFF OPEN, 29 checks passed, goals open) and the same layout
+figures. Mutants rose to 29 of 30 over all modules (17 of 20 in control
+logic), and the bench's ten runs took 10.0 s in the sign-off, against 42.4 s
+in the first run. Every own check passed, the review cases included.
+
+Not checked here: the memories' timing at other than the typical corner.

@@ -46,7 +46,7 @@ the memories rest on their typical-only views and are estimates.
 | Die area (goal) | at most 5,145,000 µm² | 5,178,076 µm² (open, listed) | `closure-rev` |
 | Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss and ff | `make scan-shift`, `make scan-shift-gate` |
 | Coverage | 90% of lines and branches | 98.47% of lines, 97.54% of branches | `closure-rev` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `closure-rev` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; each survivor has a proof or a stated reason (runs/bench-mutants.rst) | `closure-rev`, second run |
 | Throughput | at least 1000 tones per 1,000 cycles | 1000 | `closure-rev` |
 | Bin to equalized tone | at most 10 cycles | 8 | `closure-rev` |
 | Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `closure-rev` |
@@ -84,9 +84,6 @@ Open:
   to the running clock's own phase, whichever is shorter: the cells ahead of
   the core mux shorten the low phase of every clock by 0.14 ns at ss
   (runs/gate-level-checks.rst).
-- The bench's time in the sign-off was 42.4 s in the closure run, under a
-  heavy load, against a limit of 40 s, which the sign-off reports but does
-  not enforce.
 - The plan's rule that every core clock sink lies within 1.6 mm of the root
   cannot be met; the tree's far ends lie about 2.4 mm of wire from the pins.
 
