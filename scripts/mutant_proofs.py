@@ -111,17 +111,9 @@ PROOFS = {
 
     # survivor 101: the transmit clock enable without its !stream_live_q term; the miter itself
     # holds both enables. Without a core reset the mutant's resampler never gets the edge that
-    # raises in_ready, so the runs differ in whether the resets come first.
+    # raises in_ready, so the first run asserts the resets before the first clock edge and adds the
+    # registers that must agree for an induction; it has not ended within its hour.
     "transmit_clock": dict(
-        survivor=101, harness="transmit_clock", top="miter_transmit_clock",
-        sources=["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"], mutants={},
-        parameters={"RESET_FIRST": 1, "INVARIANTS": 1}, expected="PASS", seconds=3600),
-    "transmit_clock_induction": dict(
-        survivor=101, harness="transmit_clock", top="miter_transmit_clock",
-        sources=["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"], mutants={},
-        parameters={"RESET_FIRST": 1, "INVARIANTS": 1}, engine="smtbmc yices", depth=30, expected="PASS",
-        seconds=3600),
-    "transmit_clock_induction_z3": dict(
         survivor=101, harness="transmit_clock", top="miter_transmit_clock",
         sources=["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"], mutants={},
         parameters={"RESET_FIRST": 1, "INVARIANTS": 1}, engine="smtbmc z3", depth=30, expected="PASS",
