@@ -90,3 +90,200 @@ The stale-bank test now catches ``tx_reference.sv:74``. The survivors::
 Numbers 15, 93, 98 and 111 are judged unobservable in functional mode, for
 the reasons above. Number 16, the sample mux's look-ahead register without
 reset, is still a weakness of the bench: no run yet shows it.
+
+Survivors of the draw at commit 4272673
+---------------------------------------
+
+``signoff run signoff/grenfell_cdr.toml --only mutants -j 4 --out build/so_mut1``
+left seven survivors. Three are now caught by new checks, and the other four
+have equivalence runs.
+
+=====  ==================================================  =====================================
+Draw   Mutant                                              Answer
+=====  ==================================================  =====================================
+17     ``reset_sync.sv:31``, test-mode bypass inverted     caught by the resets run
+18     ``clk_glitch_free_mux.sv:50``, ``settle0_q``        caught by the errors and resets runs
+       never reset
+34     rotation engine's last queue place, bit 0 of the    caught by the slip_adsl run
+       multiple stuck at 1
+32     ``coef_bank.sv:66``, FEQ bank 3 writing the pass's  equivalent except after a mode change
+       data for every port 0 write                         that stops a pass (see below)
+94     ``sync_bit.sv:13``, the transmit FIFO's edge        proved equivalent
+       synchronizer inverted
+101    ``grenfell_cdr.sv:1536``, transmit clock enable     not equivalent without a core reset,
+       without ``!stream_live_q``                          undecided with one (see below)
+109    ``rotation_engine.sv:169``, pass multiple taken in  proved equivalent
+       IDLE instead of WAIT
+=====  ==================================================  =====================================
+
+Number 17 names ``u_afe_div_reset``, but the mux that it inverts is the one
+that resets ``dac_data`` (the two synchronizers share the port's name in the
+netlist). In test mode with ``afe_rst_n`` high it clears ``dac_data`` at every
+edge. The resets run now raises ``test_mode`` in a low phase of ``afe_clk``
+with the transmit stream running, gives ``scan_clk`` one rising edge, and
+expects ``dac_data`` to hold the last transmit sample or to take the next one,
+since the synchronizers are bypassed and the sample domain is not in reset.
+One edge is no clock period, and the bench check still reports that no run
+toggles ``scan_clk``.
+
+Number 18 keeps announcing a sample edge for one more ``afe_clk`` cycle when
+``afe_rst_n`` falls in a low phase of ``afe_clk``. Every run now checks that
+``dac_strobe`` is low in each ``afe_clk`` cycle that starts after ``afe_rst_n``
+fell, until the release, because the sample clock stops as the reset asserts.
+The resets run's sample reset asserts in a low phase.
+
+Number 34 changes only an entry that enters the fourth place of the pass queue
+with an even multiple. The ADSL2+ held-queue case now queues steps with the
+natural one and the realignments after them, so that the entry in the last
+place moves by 2 and its pass is checked tone by tone.
+
+Each new check was seen to fail on a fault plusarg and on its mutant:
+
+====================  ===========  ==========================================================
+Plusarg               Run          First failure
+====================  ===========  ==========================================================
+``strobe_in_reset``   resets       ``dac_strobe 0 in an afe_clk cycle that starts 15.2 ns after afe_rst_n fell``
+``test_mode_launch``  resets       ``dac_data 0xde52 after a scan_clk edge in test mode with afe_rst_n high``
+``last_place``        slip_adsl    ``receive symbol 23 tone 1: eq_data 0x97648000, expected 0x96568000``
+====================  ===========  ==========================================================
+
+Equivalence runs
+~~~~~~~~~~~~~~~~
+
+The equivalence checker pairs registers or finds relations between them. On
+number 109, at the level of the rotation engine, it ended after 6 minutes
+without an answer (no relation between the registers was found, because
+``pass_multiple_q`` differs from the source's in states that the mutant
+reaches). These mutants leave registers that differ from the source's in such
+states, so the question is one of reachability, and the runs use SymbiYosys
+with ABC's PDR instead, or k-induction where noted. ``python3
+scripts/mutant_proofs.py`` writes each mutant as a copy of its module with one
+change, builds the miter of ``scripts/mutant_proofs/``, and runs it. Every
+register starts at zero and every input is free at every step, clocks and
+resets included, as in the sign-off's mutant proofs. A run named ``bad_*``
+carries a change that a port does show and must end in a counterexample.
+
+==================================  ========  ==============  ======  ==========================================
+Run                                 Survivor  Verdict         Time    Miter
+==================================  ========  ==============  ======  ==========================================
+``fifo_edge_sync``                  94        proved          246 s   both FIFOs, all ports compared
+``bad_fifo_edge_sync``              94        counterexample    4 s   start level 9 in the mutant
+``pass_multiple``                   109       proved            3 s   mutant's register beside the source's
+``bad_pass_multiple``               109       counterexample    2 s   register loaded from the second place
+``bus_write_data``                  32        proved          164 s   register file, rotation engine, two banks,
+                                                                      no mode change while a pass is active
+``bus_write_data_stopped_pass``     32        counterexample   13 s   the same with the mode change free
+``bad_bus_write_data``              32        counterexample    6 s   port 0 address always the pass's
+``transmit_clock_unreset``          101       counterexample    7 s   two transmit resamplers, one enable each
+``transmit_clock``                  101       undecided       25 min  the same, resets first, induction of 30 steps
+==================================  ========  ==============  ======  ==========================================
+
+Number 94 adds one turn in the first core cycle after the FIFO's core-side
+reset, and that turn is ignored because the transmit FIFO cannot have
+started by then. Number 109 loads the head's multiple in IDLE, and the head
+does not change between IDLE and the end of WAIT, where the source loads it.
+The pass multiple is read only in RUN and DRAIN, so the run keeps the
+mutant's register beside the source's and proves that the two agree there.
+The rotation engine's twiddles and products are cut points in the runs with
+one engine, so its results are free words.
+
+Number 32 is not equivalent. A mode change that stops a running pass clears
+``pass_active`` at once, while up to 17 of the pass's operations are still in
+the rotation engine's pipeline. A register-bus coefficient access taken in
+that window turns its word with the first result that leaves the pipeline,
+which belongs to the stopped pass, so the source stores (or returns) a wrong
+word, and the mutant stores a different wrong word. Outside that window the
+two store the same words. A scratch run of the bench confirmed the fault: with
+a pass running at a change to ADSL2+, FEQ writes of ``0x12345678`` accepted
+50 to 277 ns after ``mode_ack`` rose stored ``0x00000000``, and writes
+accepted 478 ns after it and later stored the word. The interface asks for
+the new mode's coefficients to be loaded after the change and lets a started
+pass go before an access, so this is a design fault. The RTL is frozen, so no
+check for it is committed. Until it is fixed, no test can tell number 32 from
+the source without failing on the source.
+
+Number 101 drops the transmit clock's edges while the FIFO's core side is in
+reset and in the cycle after it, when nothing else enables that clock. From a
+start of zeros without a core reset the mutant's resampler never gets the edge
+that first raises ``in_ready``, so the miter finds a counterexample at its
+first step. No check can use this, because the interface defines the design
+only after a reset. With both resets asserted before the first clock edge the
+question is open. PDR had not ended after 34 minutes. An induction of 30 steps
+(15 clock cycles, more than the resampler's 8-cycle pipeline), with the
+registers that must agree in both copies and a clock that toggles at every
+step, ran 25 minutes with z3 and more than 10 with yices without an answer.
+Both solvers stall in the resampler's products, which the two copies compute
+separately. Number 101 stays a survivor.
+
+Bench time
+----------
+
+The bench's runs took 26.9 s in sequence at a load of 8 to 13, and the
+sign-off's ``rtl_simulation_s`` read 38.5 and 44.5 s under heavy load. The
+simulated time of each run and its largest phases, before this work:
+
+==================  =========  =======================================================
+Run                 Simulated  Largest phases
+==================  =========  =======================================================
+workload            987 µs     FEQ and echo tables 901 µs, the three symbols 79 µs
+adsl_reference      1,041 µs   ADSL2+ tables 721 µs, line order and late mapper 163 µs
+slip_vdsl           1,000 µs   plan of 23 framed symbols 877 µs
+slip_adsl           2,256 µs   plan 1,305 µs, held queue about 500 µs, drain 188 µs
+slip_stream         806 µs     M of 2 238 µs, passes against the bus 460 µs
+resets              351 µs     tables of tones 0 to 255 180 µs
+errors              151 µs     FIFO episodes and stale banks
+access              346 µs     register-bus reset sweep 184 µs, tables 91 µs
+converter_adsl      339 µs     moving delay 184 µs
+mode_change         164 µs     FEQ tones 0 to 255 90 µs
+==================  =========  =======================================================
+
+Apart from a few words, every run loads only the coefficients of the tones
+that it sends, and none loads a table twice. The whole tables feed full
+symbols of the model's vectors, so the loads stay. The time was not spent in
+the design, though. In a profile of slip_adsl the simulator spent 40% resuming
+processes and moving them between its queues and a quarter evaluating
+triggers, against about a tenth in the design's logic. Every inlined call of
+the bench's bus waits had a trigger of its own, 374 of the model's 398, and
+all of them were evaluated at every simulated time step. The waits now go
+through one event per channel (commit 4736401), and the ten logs are the same
+to the last line.
+
+The slip runs no longer wait a pass's length (2,700 core cycles) after the
+drain before their end checks, and the held-queue case starts once at most
+two entries are queued. slip_adsl now simulates 2,200 µs, with the new case
+for number 34 included.
+
+Seconds of each run, in sequence on the same machine (binaries of commit
+4272673 and of this work, built as the bench check builds them):
+
+==================  ============  ============  ============  ============
+Run                 Before        After         Before        After
+==================  ============  ============  ============  ============
+Load                3.9 to 6.5    3.9 to 6.2    3.9 to 6.0    4.0 to 6.0
+workload            3.51          1.41          5.02          0.68
+adsl_reference      3.71          1.32          3.85          0.57
+slip_vdsl           3.94          1.81          4.02          1.48
+slip_adsl           6.62          2.32          7.75          1.33
+slip_stream         5.18          1.08          2.89          0.69
+resets              1.92          0.30          1.13          0.44
+errors              0.70          0.14          0.54          0.23
+access              1.29          0.33          1.11          0.50
+converter_adsl      1.19          0.30          0.86          0.36
+mode_change         0.55          0.17          0.54          0.27
+Total               28.6          9.2           27.7          6.5
+==================  ============  ============  ============  ============
+
+``make bench`` (run on two cores beside a proof job) passes lock, design,
+bench, coverage and mutants. ``rtl_simulation_s`` reads 9.5 s, coverage is
+98.47% of lines and 97.54% of branches as before, and the mutants check gives
+29 of 30 over all modules and 17 of 20 in control logic. The figures are
+unchanged (``bench_tones_per_kcycle=1000 bench_eq_latency_cycles=8
+bench_slip_cycles_vdsl=2582 bench_slip_cycles_adsl=2582``).
+
+Open
+----
+
+- Number 101 is undecided with a reset first.
+- The coefficient access after a mode change that stops a pass is a design
+  fault, and number 32 cannot be caught without failing on the source until it
+  is fixed.
