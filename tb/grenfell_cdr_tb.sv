@@ -4522,10 +4522,47 @@ module grenfell_cdr_tb;
       "access": run_access();
       "converter_adsl": run_converter_adsl();
       "mode_change": run_mode_change();
+      "mode_change_write": run_mode_change_write();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end
+
+  // A mode change that stops a running pass, then an FEQ write in the first clk_a cycles after
+  // mode_ack and a read back once the bus is idle. The interface has the new mode's words loaded
+  // after the change, with M at 0, so the read must return the word written. The frozen RTL fails
+  // this run (a listed miss): the change clears the pass while its last operations are still in
+  // the rotation engine's pipeline, and a bus access taken then is turned with their stale result.
+  task automatic run_mode_change_write();
+    longint symbol;
+    bus_result_t result;
+    logic [31:0] word;
+    int ticket;
+    mode_changes = 1;
+    power_on(0);
+    start_slip_traffic(0, 0, 32'h2000_0000, 700);
+    symbol = last_framed.symbol + 2;
+    step_codes[symbol] = "P";
+    controller_on = 1;
+    wait_framed(symbol, framer.midpoint() + 8);
+    while (!(tone_path_between && gap_cycles >= 300))
+      wait_cycles(1);
+    fork
+      begin
+        wait (mode_ack === 1);
+        word = 32'h1234_5678;
+        ticket = issue_write(FEQ_BASE + 16'(4 * 1600), word);
+        await_write(ticket, result);
+        wait_cycles(300);
+        await_read(issue_read(FEQ_BASE + 16'(4 * 1600), ANY_RESPONSE), result);
+        if (result.data !== word)
+          fail($sformatf("FEQ word of tone 1600 written after the mode change read back 0x%08h, written 0x%08h",
+                         result.data, word));
+      end
+    join_none
+    switch_mode(1);
+    wait_cycles(400);
+  endtask
 
   task automatic finish_run();
     int total;
