@@ -363,3 +363,20 @@ Some tests named by the findings are narrower than asked. The residual echo of
 V1 is measured over the echo tones together, not tone by tone. V5 has no
 bench run near zero offset, and the reload interval is derived at the reset
 bounds, so a smaller B, which realigns more often, is not covered by it.
+
+Fault found after the freeze
+----------------------------
+
+The proof of mutant survivor 32 (runs/bench-mutants.rst) found a fault in the
+RTL frozen at commit 3478b90. A mode change that stops a running pass clears
+the pass at once, while up to 17 of its operations are still in the rotation
+engine's pipeline. A register-bus coefficient access taken in that window is
+turned with the stale result of the stopped pass, so an FEQ write made in the
+first few ``clk_a`` cycles after ``mode_ack`` stores a wrong word (0 in the
+bench). The interface has software load the new mode's coefficients after the
+change, so the fault is real. The fix is to hold bus coefficient accesses
+until the pipeline has drained after a stopped pass. It needs an RTL change
+and a new layout, and is not made. The bench run ``mode_change_write``
+shows the fault and stands as a listed miss in ``make known-faults``. Until
+the fix, software must wait at least 500 ns after ``mode_ack`` changes before
+its first coefficient access.

@@ -198,9 +198,15 @@ a pass running at a change to ADSL2+, FEQ writes of ``0x12345678`` accepted
 50 to 277 ns after ``mode_ack`` rose stored ``0x00000000``, and writes
 accepted 478 ns after it and later stored the word. The interface asks for
 the new mode's coefficients to be loaded after the change and lets a started
-pass go before an access, so this is a design fault. The RTL is frozen, so no
-check for it is committed. Until it is fixed, no test can tell number 32 from
-the source without failing on the source.
+pass go before an access, so this is a design fault. The RTL is frozen, so the
+check for it stands as a listed miss: the main bench's run
+``mode_change_write`` (not among the sign-off's runs) writes an FEQ word in
+the first ``clk_a`` cycles after ``mode_ack`` of a change that stopped a pass
+and reads it back, and ``make known-faults`` requires it to fail with that
+message (it reads back ``0x00000000``). The run also reports the equalized
+tones of the symbol whose pass the change stopped, which the bench's
+reference does not model. Until the fault is fixed, no test can tell number
+32 from the source without failing on the source.
 
 Number 101 drops the transmit clock's edges while the FIFO's core side is in
 reset and in the cycle after it, when nothing else enables that clock. From a
