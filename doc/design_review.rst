@@ -378,5 +378,7 @@ change, so the fault is real. The fix is to hold bus coefficient accesses
 until the pipeline has drained after a stopped pass. It needs an RTL change
 and a new layout, and is not made. The bench run ``mode_change_write``
 shows the fault and stands as a listed miss in ``make known-faults``. Until
-the fix, software must wait at least 500 ns after ``mode_ack`` changes before
-its first coefficient access.
+the fix, software should wait at least 1 µs after ``mode_ack`` changes before
+its first coefficient access. The bench stored correct words from 478 ns on,
+and the stopped pass's 17 operations take at most 0.43 µs at the ADSL2+ core
+clock, but the wait rests on that reading, not on a proof.

@@ -522,6 +522,12 @@ software sets the framing with ``FRAME_SHIFT`` and loads the new mode's
 coefficients. ``EXTENSION`` and ``SLIP_BOUND`` hold a field for each mode, and
 the framer takes the new mode's L at its first ``rxs_first``.
 
+Software must wait at least 1 µs after ``mode_ack`` changes before its first
+coefficient access. A change that stops a running pass leaves the pass's last
+operations in the rotation engine for up to 0.43 µs, and an access taken then
+stores or returns a wrong word (a known fault of the frozen RTL, described in
+the design review).
+
 Hand-off views
 --------------
 

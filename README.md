@@ -76,6 +76,17 @@ Open:
   the revised area. A synthesis at higher effort saved 0.9% of cell area,
   where the goal needs 4% (runs/closure-rev.rst).
 - Release 1.0 is not named, since `--release` allows nothing pending.
+- A design fault found after the freeze by the proof of mutant survivor 32: a
+  mode change that stops a running pass leaves its last operations in the
+  rotation engine's pipeline, and a coefficient access in the next few
+  hundred nanoseconds stores or returns a wrong word. The fix needs an RTL
+  change and a new layout. The bench run `mode_change_write` shows it and
+  stands as a listed miss (`make known-faults`, in CI and `make signoff`);
+  the integration notes give software a 1 µs wait after `mode_ack` until then
+  (doc/design_review.rst).
+- Mutant survivors 32 (the fault above) and 101 (the transmit clock enable,
+  undecided by a proof with the resets first) stay; 94 and 109 are proved
+  equivalent (runs/bench-mutants.rst).
 - The coefficient reload interval is 0.10 s in VDSL2 and 0.33 s in ADSL2+ at
   50 ppm, the worst of four random coefficient sets at the highest pass rate,
   not a bound (runs/model-slip-drift.rst). A smaller bound B realigns more
