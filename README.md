@@ -17,7 +17,9 @@ insertion cap at every corner, and the whole sign-off passes every check but
 one: SIGNOFF OPEN, with the die-area goal open. The revised RTL's outline at
 48% starting utilization is 5,178,076 µm², 0.6% over the goal of 5,145,000
 µm² that the outline of the earlier RTL set, and signoff/pending lists it with
-its derivation. Release 1.0 is not named, because a release run allows
+its derivation. A fault found after the freeze, in a coefficient access
+right after a mode change that stops a pass, stands as a listed miss and
+awaits an RTL change. Release 1.0 is not named, because a release run allows
 nothing pending.
 
 ## Targets and results
