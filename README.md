@@ -106,8 +106,10 @@ Open:
 groups lock, design, bench, coverage and mutants, the flow through placement
 with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
-the second review's cases, and the project's own checks (`make checks`) with
-their self-test on bad inputs. It took 13 minutes on 4 threads.
+the review cases and the model's review, the known fault's listed-miss run
+(`make known-faults`), and the project's own checks (`make checks`) with
+their self-test on bad inputs. It took 8 minutes on 4 threads in a clean
+clone of commit 394e87c.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
@@ -117,7 +119,9 @@ then the whole sign-off, and then the checks that need the sign-off's
 extraction (clock switch and scan shift on the routed netlist with SDF
 delays at ss and ff, with their self-tests). A failed own check fails the
 target after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record`
-also writes runs/signoff.csv.
+also writes runs/signoff.csv. From a clean checkout of commit befcee3 with
+an empty build folder it took 43 minutes on 4 threads and gave the figures of
+the table above, every own check passing (runs/signoff-clean.rst).
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
