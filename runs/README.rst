@@ -39,4 +39,5 @@ Record                       Stage reached  Commit     WNS                      
 ``handoff``                  hand-off       4272673    -                         -     -            -          -     -
 ``closure-rev``              sign-off, OPEN f4d8674    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
 ``signoff-clean``            sign-off, OPEN befcee3    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
+``bench-mutants``           mutants        3a96abc    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -40,7 +40,16 @@ Violations and their fixes
 --------------------------
 
 A first whole sign-off ran on this RTL with the flow of commit f4a1d48 in a
-scratch checkout. It failed three checks, each mended at its cause:
+scratch checkout of commit 7e1e67d. It failed three checks::
+
+    FAIL  electrical   25 of 28 items passed, 480 s
+            fail slew/vdsl/ss_100C_1v60: 1 pins over; worst u_register_file/_1647_/B1 1.546 ns (at most 1.5)
+    FAIL  clocks       29 of 30 items passed, 776 s
+            fail port_skew/shift/ss_100C_1v60/scan_clk: 1.5115 ns (at most 1.2), ... 375 of 6996 port registers over
+    FAIL  mutants      1 of 2 items passed, 1149 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+
+Each was mended at its cause:
 
 - ``clocks``: port skew in ``shift`` at ss was 1.51 ns against 1.2 ns. The
   375 sample-domain registers took ``scan_clk`` 1.5 ns after the core's,
@@ -62,6 +71,13 @@ scratch checkout. It failed three checks, each mended at its cause:
 
 Results
 -------
+
+The run on the final layout ended::
+
+    PASS  drc          3 of 3 items passed, 1579 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 5.1781e+06 (at most 5.145e+06) [open: ...]
+    SIGNOFF OPEN grenfell_cdr (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
 
 Sign-off figures (runs/signoff.csv, written by this run), ns:
 

@@ -31,33 +31,33 @@ figures in runs/signoff.csv); clock insertion comes from `make
 clock-insertion` on the same layout (runs/clock-tree.rst). Figures that touch
 the memories rest on their typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.653 ns at ss, +3.471 at tt, +4.563 at ff | `closure-rev` |
-| Setup, `adsl` (25.161 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev` |
-| Setup, `shift` (40 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev` |
-| Hold, every mode | at least 0 | +0.570 ns at ss, +0.252 at tt, +0.119 at ff | `closure-rev` |
-| Insertion delay through the rate mux | at most 3.5 ns | 3.003 ns mean, 3.212 ns latest at ss (estimate at a memory pin); 1.800 ns latest at tt, 1.238 ns at ff | `clock-tree` |
-| Skew per domain | at most 0.6 ns | 0.533 ns core, 0.310 ns sample, 0.099 ns `aclk` at ss | `clock-tree` |
-| `aclk` tree against the core's mean | within 0.3 ns | 0.071 ns | `clock-tree` |
-| Global route overflow, router markers | none | none, none | `closure-rev` |
-| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna violation | `closure-rev` |
-| Static IR drop | 3% per rail | 0.04% (0.79 mV), at 62.0 mW (estimate) | `closure-rev` |
-| Cells | about 37,000 | 36,085 synthesized (`FARROW_TAPS` 4; 41,288 at 5), 42,671 placed | `closure-rev` |
-| Starting utilization | 48% | 48.0% (51.1% routed) | `closure-rev` |
-| Die area (goal) | at most 5,145,000 µm² | 5,178,076 µm² (open, listed) | `closure-rev` |
-| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss and ff | `make scan-shift`, `make scan-shift-gate` |
-| Coverage | 90% of lines and branches | 98.47% of lines, 97.54% of branches | `closure-rev` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; each survivor has a proof or a stated reason (runs/bench-mutants.rst) | `closure-rev`, second run |
-| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `closure-rev` |
-| Bin to equalized tone | at most 10 cycles | 8 | `closure-rev` |
-| Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `closure-rev` |
-| Pass, `adsl` | at most 3,000 cycles | 2,582 | `closure-rev` |
-| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency` |
-| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays: no phase shorter than the running clock's own (6.146 ns low at ss); none lost or repeated | `make clock-switch`, `make clock-switch-gate` |
-| No unknown control output after reset | none | none, after every domain's reset | `make four-state` |
-| Review cases S1 to S5, V2, V4 | pass | all pass, none listed as a miss | `make review-cases` |
-| Signal layers | met1 to met4 | met1 to met4 | `make check-floorplan-routed` |
+| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.653 ns at ss, +3.471 at tt, +4.563 at ff | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Setup, `adsl` (25.161 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Setup, `shift` (40 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Hold, every mode | at least 0 | +0.570 ns at ss, +0.252 at tt, +0.119 at ff | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Insertion delay through the rate mux | at most 3.5 ns | 3.003 ns mean, 3.212 ns latest at ss (estimate at a memory pin); 1.800 ns latest at tt, 1.238 ns at ff | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
+| Skew per domain | at most 0.6 ns | 0.533 ns core, 0.310 ns sample, 0.099 ns `aclk` at ss | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
+| `aclk` tree against the core's mean | within 0.3 ns | 0.071 ns | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
+| Global route overflow, router markers | none | none, none | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna violation | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Static IR drop | 3% per rail | 0.04% (0.79 mV), at 62.0 mW (estimate) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Cells | about 37,000 | 36,085 synthesized (`FARROW_TAPS` 4; 41,288 at 5), 42,671 placed | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Starting utilization | 48% | 48.0% (51.1% routed) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Die area (goal) | at most 5,145,000 µm² | 5,178,076 µm² (open, listed) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss and ff | `make scan-shift`, `make scan-shift-gate`, in make signoff at f4d8674 and befcee3 |
+| Coverage | 90% of lines and branches | 98.47% of lines, 97.54% of branches | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; each survivor has a proof or a stated reason (runs/bench-mutants.rst) | `closure-rev`, second make signoff at f4d8674; `signoff-clean` at befcee3 |
+| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Bin to equalized tone | at most 10 cycles | 8 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Pass, `adsl` | at most 3,000 cycles | 2,582 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
+| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, in make signoff at f4d8674 and befcee3 |
+| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays: no phase shorter than the running clock's own (6.146 ns low at ss); none lost or repeated | `make clock-switch`, `make clock-switch-gate`, in make signoff at f4d8674 and befcee3 |
+| No unknown control output after reset | none | none, after every domain's reset | `make four-state`, in make signoff at f4d8674 and befcee3 |
+| Review cases S1 to S5, V2, V4 | pass | all pass, none listed as a miss | `make review-cases`, in make signoff at befcee3 |
+| Signal layers | met1 to met4 | met1 to met4 | `make check-floorplan-routed`, in make signoff at befcee3 |
 
 ## What is closed and what is open
 
