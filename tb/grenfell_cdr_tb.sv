@@ -206,6 +206,8 @@ module grenfell_cdr_tb;
   int version_count = 1;
   bit feq_known [FEQ_TONES];
   bit echo_known [ECHO_TONES];
+  bit feq_undefined [FEQ_TONES];
+  bit echo_undefined [ECHO_TONES];
 
   function automatic int current_version();
     return version_count - 1;
@@ -417,6 +419,7 @@ module grenfell_cdr_tb;
   int bins_accepted = 0;
   int echo_tones_checked = 0;
   int eq_outputs = 0;
+  int unchecked_tones = 0;
   int max_latency = 0;
   int min_latency = 1 << 30;
   bit latency_check = 0;
@@ -739,6 +742,10 @@ module grenfell_cdr_tb;
       version_range(entry.symbol, version_low, version_high);
     if (!feq_known[entry.tone] || (echo_high == 1 && !echo_known[entry.tone])) begin
       fail($sformatf("bench sent tone %0d without loading its coefficients", entry.tone));
+      return;
+    end
+    if (feq_undefined[entry.tone] || (echo_high == 1 && echo_undefined[entry.tone])) begin
+      unchecked_tones++;
       return;
     end
 
@@ -1892,10 +1899,14 @@ module grenfell_cdr_tb;
       echo_versions[now_version][tone] = stored_from_write(1, echo_versions[now_version][tone], value, strobe,
                                                            rotation_count, tone, neighbour_adsl);
       echo_known[tone] = 1;
+      if (strobe == 4'hF)
+        echo_undefined[tone] = 0;
     end else begin
       feq_store[now_version][tone] = stored_from_write(0, feq_store[now_version][tone], value, strobe,
                                                        rotation_count, tone, neighbour_adsl);
       feq_known[tone] = 1;
+      if (strobe == 4'hF)
+        feq_undefined[tone] = 0;
     end
   endtask
 
@@ -4320,6 +4331,16 @@ module grenfell_cdr_tb;
 
   // a mode change restarts the framer, the tags, the queue, D and M and the transmit numbering
   function automatic void mode_restart(bit adsl, realtime acknowledged);
+    // A first bin held with an entry queued means a pass may have run part way. The words it
+    // leaves are undefined until the bench writes each one again, so their tones go unchecked.
+    if (tone_path_between && gap_cycles > 0 && pass_queue.size() > 0) begin
+      for (int k = 0; k < FEQ_TONES; k++)
+        feq_undefined[k] = 1;
+      for (int k = 0; k < ECHO_TONES; k++)
+        echo_undefined[k] = 1;
+      note("the mode change stopped a pass");
+    end
+
     framer_restart_pending = 1;
     framer_restart_after = acknowledged;
     framer.adsl = adsl;
@@ -4528,16 +4549,29 @@ module grenfell_cdr_tb;
     finish_run();
   end
 
-  // A mode change that stops a running pass, then an FEQ write in the first clk_a cycles after
-  // mode_ack and a read back once the bus is idle. The interface has the new mode's words loaded
-  // after the change, with M at 0, so the read must return the word written. The frozen RTL fails
-  // this run (a listed miss): the change clears the pass while its last operations are still in
-  // the rotation engine's pipeline, and a bus access taken then is turned with their stale result.
+  // A mode change that stops a running pass, with coefficient writes from the first clk_a cycles
+  // after mode_ack, each read back. M is 0 after the change, so every read must return the word
+  // written. The held symbol is equalized with whatever words the stopped pass left, so its tones
+  // go unchecked, but each of its bins must still come out once. The run then loads the ADSL2+
+  // tones again and checks the next symbol on them. The writes come as early as the bus allows,
+  // because operations of the pass left in the rotation engine's pipeline would turn the first
+  // access with a stale result.
   task automatic run_mode_change_write();
     longint symbol;
     bus_result_t result;
     logic [31:0] word;
+    logic [31:0] echo_word;
+    logic [31:0] feq_word;
     int ticket;
+    int echo_ticket;
+    int feq_ticket;
+    int held_tones;
+    int taken;
+    int symbols;
+    int outputs;
+    int unchecked;
+    bit accesses_done;
+    realtime last_response;
     mode_changes = 1;
     power_on(0);
     start_slip_traffic(0, 0, 32'h2000_0000, 700);
@@ -4547,21 +4581,68 @@ module grenfell_cdr_tb;
     wait_framed(symbol, framer.midpoint() + 8);
     while (!(tone_path_between && gap_cycles >= 300))
       wait_cycles(1);
+    held_tones = fft_model_tones.size();
+    accesses_done = 0;
     fork
       begin
         wait (mode_ack === 1);
         word = 32'h1234_5678;
+        echo_word = 32'h0f1e_2d3c;
+        feq_word = 32'h6b5a_4978;
         ticket = issue_write(FEQ_BASE + 16'(4 * 1600), word);
-        await_write(ticket, result);
+        echo_ticket = issue_write(ECHO_BASE + 16'(4 * 40), echo_word);
+        feq_ticket = issue_write(FEQ_BASE + 16'(4 * 200), feq_word);
+        await_write(echo_ticket, result);
+        await_read(issue_read(ECHO_BASE + 16'(4 * 40), ANY_RESPONSE), result);
+        if (result.data !== echo_word)
+          fail($sformatf("echo word of tone 40 written after the mode change read back 0x%08h, written 0x%08h",
+                         result.data, echo_word));
+        await_write(feq_ticket, result);
+        await_read(issue_read(FEQ_BASE + 16'(4 * 200), ANY_RESPONSE), result);
+        if (result.data !== feq_word)
+          fail($sformatf("FEQ word of tone 200 written after the mode change read back 0x%08h, written 0x%08h",
+                         result.data, feq_word));
+        last_response = result.response_time;
         wait_cycles(300);
         await_read(issue_read(FEQ_BASE + 16'(4 * 1600), ANY_RESPONSE), result);
         if (result.data !== word)
           fail($sformatf("FEQ word of tone 1600 written after the mode change read back 0x%08h, written 0x%08h",
                          result.data, word));
+        note($sformatf("tones 40 and 200 written and read back %0.0f ns after mode_ack",
+                       last_response - mode_ack_change_time));
+        accesses_done = 1;
       end
     join_none
     switch_mode(1);
-    wait_cycles(400);
+    wait (accesses_done);
+
+    // the held symbol, every bin once
+    drain_outputs();
+    if (unchecked_tones != held_tones)
+      fail($sformatf("%0d tones of the held symbol left unchecked, expected %0d", unchecked_tones, held_tones));
+    unchecked = unchecked_tones;
+    taken = bins_accepted;
+
+    // the next symbol on reloaded ADSL2+ words
+    symbols = rx_symbols.size();
+    choose_model_tones(1);
+    fill_random_coefficients(32'h0000_51a0);
+    for (int i = 0; i < fft_model_tones.size(); i++) begin
+      write_coefficient(0, fft_model_tones[i], feq_store[current_version()][fft_model_tones[i]]);
+      write_coefficient(1, fft_model_tones[i], echo_versions[current_version()][fft_model_tones[i]]);
+    end
+    if (rx_symbols.size() != symbols || bins_accepted != taken)
+      fail("bench plan: a bin was taken before the tones were loaded again");
+    outputs = eq_outputs;
+    wait_bins_accepted(taken + fft_model_tones.size());
+    drain_outputs();
+    if (rx_symbols.size() != symbols + 1 || eq_outputs - outputs != fft_model_tones.size())
+      fail($sformatf("%0d symbols and %0d tones after the reload, expected 1 and %0d", rx_symbols.size() - symbols,
+                     eq_outputs - outputs, fft_model_tones.size()));
+    if (unchecked_tones != unchecked)
+      fail($sformatf("%0d tones left unchecked after the reload", unchecked_tones - unchecked));
+    note($sformatf("%0d tones of the held symbol unchecked, %0d of the next one checked", unchecked,
+                   eq_outputs - outputs - (unchecked_tones - unchecked)));
   endtask
 
   task automatic finish_run();
