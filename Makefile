@@ -44,7 +44,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow review-cases known-faults checks checks-selftest
+test: model bench ci-flow review-cases checks checks-selftest
 
 # Cases of the second design review and of the slip revision on the bench
 # (v2: core reset and a dropping or repeating FFT, v4: a table reload across
@@ -74,30 +74,10 @@ review-cases: synth
 	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Known faults of the frozen RTL, each a run of the main bench that must fail
-# until the RTL is mended (doc/design_review.rst). A run with no verdict fails
-# the target too.
-KNOWN_FAULTS := mode_change_write
-KNOWN_FAULT_mode_change_write := written after the mode change read back
-KNOWN_FAULTS_DIR := build/known_faults
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-# $(call known_fault,run): the run must fail with its listed message
-known_fault = timeout 300 $(KNOWN_FAULTS_DIR)/obj/sim +test=$(1) +period_ns=12.5805 > $(KNOWN_FAULTS_DIR)/$(1).log 2>&1; \
-  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(KNOWN_FAULTS_DIR)/$(1).log | tail -1 | cut -d' ' -f2); \
-  if [ -n '$(KNOWN_FAULT_$(1))' ] && [ "$$verdict" = FAIL ] && grep -qF '$(KNOWN_FAULT_$(1))' $(KNOWN_FAULTS_DIR)/$(1).log; then \
-    echo "$(1): FAIL as listed"; \
-  else echo "$(1): $${verdict:-no verdict}, listed FAIL on '$(KNOWN_FAULT_$(1))', see $(KNOWN_FAULTS_DIR)/$(1).log"; failed=1; fi;
-
-.PHONY: known-faults
-known-faults:
-	$(call simulate_build,$(KNOWN_FAULTS_DIR),grenfell_cdr_tb,$(RTL_FILES) $(BENCH_FILES))
-	@failed=0; $(foreach run,$(KNOWN_FAULTS),$(call known_fault,$(run))) test $$failed -eq 0
-
 # Every stage to GDS, the project's own checks, then the whole sign-off. It runs
 # outside CI and takes about an hour. A failing own check does not hold back
 # the sign-off, but fails the target at the end.
-OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases known-faults scan-shift scan-selftest \
+OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
   clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
 
 # checks on the netlist with the delays of the sign-off's extraction, which

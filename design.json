@@ -98,7 +98,8 @@
       "+test=errors",
       "+test=access",
       "+test=converter_adsl",
-      "+test=mode_change"
+      "+test=mode_change",
+      "+test=mode_change_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -368,17 +368,18 @@ Fault found after the freeze
 ----------------------------
 
 The proof of mutant survivor 32 (runs/bench-mutants.rst) found a fault in the
-RTL frozen at commit 3478b90. A mode change that stops a running pass clears
-the pass at once, while up to 17 of its operations are still in the rotation
-engine's pipeline. A register-bus coefficient access taken in that window is
+RTL frozen at commit 3478b90. A mode change that stops a running pass cleared
+the pass at once, while up to 17 of its operations were still in the rotation
+engine's pipeline. A register-bus coefficient access taken in that window was
 turned with the stale result of the stopped pass, so an FEQ write made in the
-first few ``clk_a`` cycles after ``mode_ack`` stores a wrong word (0 in the
-bench). The interface has software load the new mode's coefficients after the
-change, so the fault is real. The fix is to hold bus coefficient accesses
-until the pipeline has drained after a stopped pass. It needs an RTL change
-and a new layout, and is not made. The bench run ``mode_change_write``
-shows the fault and stands as a listed miss in ``make known-faults``. Until
-the fix, software should wait at least 1 µs after ``mode_ack`` changes before
-its first coefficient access. The bench stored correct words from 478 ns on,
-and the stopped pass's 17 operations take at most 0.43 µs at the ADSL2+ core
-clock, but the wait rests on that reading, not on a proof.
+first few ``clk_a`` cycles after ``mode_ack`` stored a wrong word (0 in the
+bench). The remaining operations also read port 1 and wrote port 0 after the
+change.
+
+A restart of a running pass now also cancels its operations in flight. Holding
+bus accesses until the pipeline drained was the other choice, but it would
+have kept ``fft_ready`` low past the release of the streams 8 cycles after
+``mode_ack``. The bench run ``mode_change_write`` writes and reads back
+coefficient words in the first ``clk_a`` cycles after ``mode_ack`` of a change
+that stops a pass. It failed on the RTL of 3478b90 and passes on the revision,
+and it is one of the sign-off's bench runs.

@@ -522,11 +522,9 @@ software sets the framing with ``FRAME_SHIFT`` and loads the new mode's
 coefficients. ``EXTENSION`` and ``SLIP_BOUND`` hold a field for each mode, and
 the framer takes the new mode's L at its first ``rxs_first``.
 
-Software must wait at least 1 µs after ``mode_ack`` changes before its first
-coefficient access. A change that stops a running pass leaves the pass's last
-operations in the rotation engine for up to 0.43 µs, and an access taken then
-stores or returns a wrong word (a known fault of the frozen RTL, described in
-the design review).
+A pass that the change stops leaves part of the table turned, so the new
+mode's tables are loaded whole. The first coefficient access after
+``mode_ack`` changes is served normally.
 
 Hand-off views
 --------------

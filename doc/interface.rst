@@ -655,9 +655,12 @@ The old clock must keep running until ``mode_ack`` has changed. PLL output A
 A mode change clears the pass queue, a running pass, D, M, pending steps and
 realignments and the delay's integer part, restarts the framer at i = 0 with
 tag 0 and lets the tone path take any tag on its first bin, as a core reset
-does. The coefficients of the new mode are loaded after the change.
-Register-bus traffic must be idle from the change of ``mode_adsl`` until
-``mode_ack`` follows, since ``aclk`` changes with the mode.
+does. A running pass stops at the first core clock edge after ``mode_ack``
+changes, and its operations still in flight are cancelled, so each pass word
+is either turned or left as it was. The coefficients of the new mode are loaded after the
+change, and the first register-bus access after ``mode_ack`` is served
+normally. Register-bus traffic must be idle from the change of ``mode_adsl``
+until ``mode_ack`` follows, since ``aclk`` changes with the mode.
 
 Order at shared resources
 -------------------------

@@ -97,6 +97,7 @@ module rotation_engine #(
   logic [11:0]  position_q;
   logic         issue;
   logic         last_issue;
+  logic         stop;
   logic         pipeline_empty;
 
   assign push = entry_valid && (count_q != 3'(QUEUE_DEPTH));
@@ -142,10 +143,12 @@ module rotation_engine #(
   end
 
   // pass sequence; the multiple is taken while the pass waits for a bus access
-  // in flight. A restart stops the issue, and the
-  // operations in flight finish, so that a bus access never loses its turn
+  // in flight. A restart of a running pass also cancels its operations in flight,
+  // since a bus word turned after the restart would take one of their results.
+  // A bus turn never runs beside a pass, so one in flight at a restart finishes
   assign issue = state_q == RUN;
   assign last_issue = position_q == 12'(POSITIONS - 1);
+  assign stop = restart && ((state_q == RUN) || (state_q == DRAIN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,6 +216,8 @@ module rotation_engine #(
     if (!rst_n) begin
       stage_valid_q <= '0;
       turning_q <= 1'b0;
+    end else if (stop) begin
+      stage_valid_q <= '0;
     end else begin
       stage_valid_q <= {stage_valid_q[RESULT_STAGE-1:1], start_operation};
       if (turn_request) begin
@@ -318,6 +323,8 @@ module rotation_engine #(
     if (!rst_sync_n) begin
       read1_select_q <= '0;
       read1_address_q <= '0;
+    end else if (stop) begin
+      read1_select_q <= '0;
     end else begin
       read1_select_q <= '0;
       if (pass_read) begin
@@ -397,7 +404,7 @@ module rotation_engine #(
     end else begin
       write_request_q <= '0;
       turn_valid_q <= 1'b0;
-      if (pass_write) begin
+      if (pass_write && !stop) begin
         write_request_q[bank_of(write_position_q[11:9])] <= 1'b1;
       end
       if (stage_valid_q[RESULT_STAGE-1] && turning_q) begin
