@@ -14,8 +14,14 @@ GATE_SECONDS := 1200
 # delays per corner
 gate-sdf: $(GATE_CORNERS:%=$(GATE_SDF_DIR)/%.sdf)
 
-# an extraction older than the layout belongs to another netlist
-$(GATE_SDF_DIR)/%.sdf: $(wildcard $(GATE_PARASITICS)/*.spef) $(GATE_NETLIST) $(GATE_LAYOUT) scripts/write_sdf.tcl
+# An extraction older than the layout belongs to another netlist. A missing
+# one is named by the recipe, so it is a prerequisite only where it exists.
+define gate_sdf_rule
+$(GATE_SDF_DIR)/$(1).sdf: $(wildcard $(GATE_PARASITICS)/$(1).spef)
+endef
+$(foreach corner,$(GATE_CORNERS),$(eval $(call gate_sdf_rule,$(corner))))
+
+$(GATE_SDF_DIR)/%.sdf: $(GATE_NETLIST) $(GATE_LAYOUT) scripts/write_sdf.tcl
 	@mkdir -p $(GATE_SDF_DIR)
 	@test -f $(GATE_PARASITICS)/$*.spef || { echo "no $(GATE_PARASITICS)/$*.spef: run the sign-off's extraction first"; false; }
 	@test $(GATE_PARASITICS)/$*.spef -nt $(GATE_LAYOUT) \

@@ -98,6 +98,13 @@ HOLD_MARGIN := 0.15
 # rules one routed net read 1.17 ns of slew where the sign-off read 1.55 ns.
 # The repair still keeps slew and load 20% inside their limits.
 EXTRACTION_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# the rules that stand in for the sign-off's at each corner
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ss_100C_1v60_RC := max
+tt_025C_1v80_RC := nom
+ff_n40C_1v95_RC := min
+rc_rules = $(RC_RULES_DIR)/rules.openrcx.sky130A.$($(1)_RC).calibre
 LIMIT_MARGIN := 20
 ROUTED_DONT_USE := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1
 
@@ -306,12 +313,11 @@ INSERTION_LIMIT := 3.5
 INSERTION_DOMAINS := clk_v clk_a
 SKEW_LIMIT := 0.6
 CLOCK_CHECK_DIR := build/clock_check
-CLOCK_RULES := $(EXTRACTION_RULES)
 
 .PHONY: clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad
 
 # $(call clock_session,mode,corner,database,folder)
-clock_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$(2).lib \
+clock_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_hd__$(2).lib EXTRACTION_RULES=$(call rc_rules,$(2)) \
   CLOCK_DOMAINS="$($(1)_CLOCK_DOMAINS)" CLOCK_DATABASE=$(3) CLOCK_RESULT=$(4)/$(1)_$(2).tsv \
   $(call layout_stage,flow/clock_insertion.tcl,$(4)/$(1)_$(2).log)
 
@@ -321,7 +327,8 @@ clock_session = MODE=$(1) CORNER=$(2) CORNER_LIB=$(dir $(SLOW_LIB))sky130_fd_sc_
 clock_check = rm -rf $(2) && mkdir -p $(2) && \
   { $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),( $(call clock_session,$(mode),$(corner),$(1),$(2)) ) & )) wait; } && \
   python3 scripts/clock_tree_table.py --results $(2) --modes $(CLOCK_MODES) --corners $(CLOCK_CORNERS) \
-    --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) --insertion-domains $(INSERTION_DOMAINS) --database $(1) --rules $(CLOCK_RULES) \
+    --insertion-limit $(INSERTION_LIMIT) --skew-limit $(SKEW_LIMIT) --insertion-domains $(INSERTION_DOMAINS) --database $(1) \
+    --rules $(foreach corner,$(CLOCK_CORNERS),$(corner):$(notdir $(call rc_rules,$(corner)))) \
     --target $(4) --output $(3)
 
 clock-insertion: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree_table.py

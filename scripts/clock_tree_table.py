@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--insertion-domains", nargs="+", required=True,
                         help="domains whose clock passes the rate mux, held to the insertion limit")
     parser.add_argument("--database", required=True)
-    parser.add_argument("--rules", required=True)
+    parser.add_argument("--rules", nargs="+", required=True, help="CORNER:RULES, the extraction rules of each corner")
     parser.add_argument("--target", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -84,6 +84,12 @@ def main():
     def table_line(fields):
         return "  ".join(field.ljust(width) for field, width in zip(fields, widths)).rstrip()
 
+    rules = dict(item.split(":", 1) for item in args.rules)
+    missing = [corner for corner in args.corners if corner not in rules]
+    if missing:
+        sys.exit(f"no extraction rules given for {', '.join(missing)}")
+    rules_text = ", ".join(f"{rules[corner]} at {corner}" for corner in args.corners)
+
     text = [
         f".. Written by make {args.target} from {args.database}. Run the target again rather than edit this file.",
         "",
@@ -94,7 +100,7 @@ def main():
         "the domain's test mux, counted from the clock port through the rate mux (core and sample domains), the test "
         "mux and the clock gates. "
         "The timer propagates the routed tree with parasitics extracted from the routing by "
-        f"{os.path.basename(args.rules)}, one set of rules at every corner, and each arrival is taken midway between "
+        f"the kit's rules of each corner ({rules_text}), as the sign-off extracts, and each arrival is taken midway between "
         "the early and the late one, so the 5% derates cancel. Skew is the latest arrival less the earliest in the "
         f"domain. Every sink of a domain whose clock passes the rate mux ({', '.join(args.insertion_domains)}) must be "
         f"reached within {args.insertion_limit} ns, and the skew of every domain must stay at or under "
