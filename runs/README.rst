@@ -11,12 +11,12 @@ Record                       Stage reached  Commit     WNS                      
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
 ``model-r14-drift``          model          533c981    -                         -     -            -          -     -
 ``model-r15-slips``          model          533c981    -                         -     -            -          -     -
-``model-slip-range``         model          1466df7    -                         -     -            -          -     -
-``model-slip-s1``            model          1466df7    -                         -     -            -          -     -
-``model-slip-s3``            model          1466df7    -                         -     -            -          -     -
-``model-slip-echo``          model          1466df7    -                         -     -            -          -     -
-``model-slip-v5``            model          1466df7    -                         -     -            -          -     -
-``model-slip-drift``         model          1466df7    -                         -     -            -          -     -
+``model-slip-range``         model          85b1075    -                         -     -            -          -     -
+``model-slip-s1``            model          85b1075    -                         -     -            -          -     -
+``model-slip-s3``            model          85b1075    -                         -     -            -          -     -
+``model-slip-echo``          model          85b1075    -                         -     -            -          -     -
+``model-slip-v5``            model          85b1075    -                         -     -            -          -     -
+``model-slip-drift``         model          85b1075    -                         -     -            -          -     -
 ``synth-farrow-taps``        synthesis      aed1db3    -                         -     -            -          -     35,173 cells at 4 taps
 ``place-t4``                 placement      0bf4abd    +0.994 / +6.346 / +3.338  0     +0.252       not run    -     50.8% of 4.95 mm²
 ``checks-clock-switch``      simulation     e005bd6    -                         -     -            -          -     -

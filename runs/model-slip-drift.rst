@@ -1,7 +1,7 @@
 Model run: coefficient drift at the highest pass rate (R14)
 ===========================================================
 
-Command ``python3 -m model slip-drift`` at commit 1466df7 (model only). At
+Command ``python3 -m model slip-drift`` at commit 85b1075 (model only). At
 ±50 ppm a pass follows every step (883 a second in VDSL2, 221 in ADSL2+) and
 every B steps a realignment turns the words back by -B, so the passes come in
 cycles of B + 1: 32 of +1 and one of -32 in VDSL2, 8 of +1 and one of -8 in
@@ -11,6 +11,10 @@ FEQ and 512 echo words of log-uniform magnitude (2,048 to 16,384, -12 to
 specified twiddles and write-back, and compares each word with its start
 turned exactly. The one-sign passes of the first R14 run are the control, and
 two other roundings are compared on the same words.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process.
 
 Result
 ------

@@ -1,7 +1,7 @@
 Model run: residual echo across steps and a realignment (V1, S5)
 ================================================================
 
-Command ``python3 -m model slip-echo`` at commit 1466df7 (model only). The far
+Command ``python3 -m model slip-echo`` at commit 85b1075 (model only). The far
 end is off and the local transmitter's echo passes a five-tap channel on the
 converter's grid. The transmit resampler takes one IFFT sample more or fewer
 at each wrap, so the upstream signal stays on the office's grid, and the
@@ -10,6 +10,10 @@ exact rate with the loop open, the echo words are calibrated at 0 ppm on the
 trained window, and every run holds steps of one sign and one realignment of
 the other. 'unchanged' writes the echo words back as the design before the
 revision did, and is the control.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process.
 
 Result
 ------

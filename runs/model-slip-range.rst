@@ -1,7 +1,7 @@
 Model run: step margin and delay range of the receive resampler
 ================================================================
 
-Command ``python3 -m model slip-range`` at commit 1466df7 (model only). With
+Command ``python3 -m model slip-range`` at commit 85b1075 (model only). With
 the unwrapped delay the receive resampler interpolates outside [0, 1) from a
 crossing of the step margin h to the next extension midpoint. The run gives the
 Lagrange resampler's error against an ideal delay at the ends of that range
@@ -9,6 +9,10 @@ and in its middle, for ``FARROW_TAPS`` 4 (the design) and 5. The first three
 columns are the exact response, worst over a band of VDSL2 tones (the same
 fractions of the band hold in ADSL2+). The last is the integer resampler on a
 16-bit multitone of the k <= 512 band, rounding included.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process.
 
 Result
 ------

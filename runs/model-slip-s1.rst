@@ -1,13 +1,18 @@
 Model run: window held within the bound over 400 steps (S1)
 ============================================================
 
-Command ``python3 -m model slip-s1`` at commit 1466df7 (model only). The loop is
+Command ``python3 -m model slip-s1`` at commit 85b1075 (model only). The loop is
 closed on the pilot at ±50 ppm, the far end sends the pilot and one monitor
 tone without noise or echo, and the receive front (NCO with the delay's
 integer part, step rule, framer, realignment) and the 4-tap resampler run bit
 for bit. Each window's office time is compared with its trained place, and
 the tone path's rotation count M with the window's displacement D, for the
 reset bound and for B = 4.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process. Only the run times differ, at most 17 s a run in VDSL2 and 25 s in
+ADSL2+.
 
 Result
 ------

@@ -1,7 +1,7 @@
 Model run: passes follow the tags through a slow FFT (S3, R15)
 ==============================================================
 
-Command ``python3 -m model slip-s3`` at commit 1466df7 (model only). The FFT
+Command ``python3 -m model slip-s3`` at commit 85b1075 (model only). The FFT
 presents a symbol's first bin 8,000 core cycles after the symbol's last sample
 (1,778 samples in VDSL2, 889 in ADSL2+), so the next symbol's midpoint queues
 its entry before the present symbol's bins are equalized. The loop is closed,
@@ -9,6 +9,10 @@ the far end sends the full tone set with echo, and the framer, tone path,
 pass queue and passes run bit for bit with 4-tap resamplers. Each run covers
 at least one realignment. As the control, 'head' passes every queued entry at
 each symbol end, whatever the tag of the next bin.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process.
 
 Result
 ------

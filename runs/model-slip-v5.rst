@@ -1,13 +1,17 @@
 Model run: offsets near zero with the delay at the wrap (V5)
 ============================================================
 
-Command ``python3 -m model slip-v5`` at commit 1466df7 (model only). One second
+Command ``python3 -m model slip-v5`` at commit 85b1075 (model only). One second
 of line time at 0 and ±0.001 ppm in each mode, with the NCO phase started at 0,
 where the delay sits on the wrap. The loop is closed on a pilot with white
 noise on the converter samples (standard deviation 800 in VDSL2 and 400 in
 ADSL2+, which gives the equalized pilot a jitter of about 1.3 degrees), and the
 framer, passes and 4-tap resampler run bit for bit. h = 0.1 is the design,
 h = 0 the control, and two more runs put four times the noise on h = 0.1.
+
+The figures are the same as at commit 1466df7, because the model has since
+changed only in its ``review`` command and its default of one BLAS thread a
+process.
 
 Result
 ------
