@@ -3096,6 +3096,13 @@ module grenfell_cdr_tb;
     for (int i = 0; i < plan.len(); i++)
       step_codes[symbol + i] = plan[i];
     controller_on = 1;
+
+    // the read is placed in the pass of the second planned symbol, which does not realign, because
+    // a read held by a pass also holds the bus and with it a realigning symbol's frame shift
+    if (adsl) begin
+      wait_framed(symbol + 1, 0);
+      read_during_pass(300);
+    end
     wait_framed(symbol + plan.len(), 0);
     if (code_matches < 2)
       fail($sformatf("bench plan: %0d commanded steps met a pending natural step, expected 2", code_matches));
