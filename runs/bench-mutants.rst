@@ -110,8 +110,8 @@ Draw   Mutant                                              Answer
        data for every port 0 write                         that stops a pass (see below)
 94     ``sync_bit.sv:13``, the transmit FIFO's edge        proved equivalent
        synchronizer inverted
-101    ``grenfell_cdr.sv:1536``, transmit clock enable     not equivalent without a core reset,
-       without ``!stream_live_q``                          undecided with one (see below)
+101    ``grenfell_cdr.sv:1536``, transmit clock enable     proved equivalent after a core reset
+       without ``!stream_live_q``
 109    ``rotation_engine.sv:169``, pass multiple taken in  proved equivalent
        IDLE instead of WAIT
 =====  ==================================================  =====================================
@@ -174,8 +174,12 @@ Run                                 Survivor  Verdict         Time    Miter
                                                                       no mode change while a pass is active
 ``bus_write_data_stopped_pass``     32        counterexample   13 s   the same with the mode change free
 ``bad_bus_write_data``              32        counterexample    6 s   port 0 address always the pass's
-``transmit_clock_unreset``          101       counterexample    7 s   two transmit resamplers, one enable each
-``transmit_clock``                  101       undecided       25 min  the same, resets first, induction of 30 steps
+``transmit_clock``                  101       proved           12 s   the top with the mutant's resampler beside
+                                                                      its own, result word cut, core reset
+                                                                      first, induction of 24 steps
+``bad_transmit_clock``              101       counterexample   15 s   the second gate closed at the eighth edge
+                                                                      after a sample (``tx_hold_q > 1``)
+``transmit_clock_unreset``          101       counterexample   13 s   no core reset first, PDR
 ==================================  ========  ==============  ======  ==========================================
 
 Number 94 adds one turn in the first core cycle after the FIFO's core-side
@@ -208,18 +212,71 @@ tones of the symbol whose pass the change stopped, which the bench's
 reference does not model. Until the fault is fixed, no test can tell number
 32 from the source without failing on the source.
 
-Number 101 drops the transmit clock's edges while the FIFO's core side is in
-reset and in the cycle after it, when nothing else enables that clock. From a
-start of zeros without a core reset the mutant's resampler never gets the edge
-that first raises ``in_ready``, so the miter finds a counterexample at its
-first step. No check can use this, because the interface defines the design
-only after a reset. With both resets asserted before the first clock edge the
-question is open. PDR had not ended after 34 minutes. An induction of 30 steps
-(15 clock cycles, more than the resampler's 8-cycle pipeline), with the
-registers that must agree in both copies and a clock that toggles at every
-step, ran 25 minutes with z3 and more than 10 with yices without an answer.
-Both solvers stall in the resampler's products, which the two copies compute
-separately. Number 101 stays a survivor.
+Number 101 is equivalent after a core reset. ``stream_live_q`` is cleared by
+``fifo_core_rst_n``, which asserts with ``core_rst_n`` or with ``afe_rst_n``
+alone and is released through its synchronizer once both are high. The
+register sets again at the next core edge. A mode change leaves it alone.
+While it is low the source clocks the transmit resampler at every core edge,
+and the mutant only at the edges that its other terms enable: an accepted
+sample, the eight edges after one, a valid output and a change of
+``stream_hold``. During a core reset the resampler, ``tx_hold_q`` and
+``stream_hold_q`` are held in reset by ``core_rst_n_int``, and no register of
+the group has a synchronous reset. During a sample reset alone the FIFO's pull
+is low, so nothing is accepted, and the samples in flight drain on the hold
+and valid terms in both designs. At an edge that only the source clocks, no
+sample is taken and none has been taken in the eight edges before, the output
+register is empty or held by ``stream_hold``, and ``stream_hold`` is the value
+of the last clocked edge. ``in_ready`` and ``out_valid`` then already hold
+what the edge would load. Only the datapath registers, which have neither
+reset nor enable, change, and every sample rewrites them before it reads them.
+After a core reset ``in_ready`` rises at the edge where ``stream_hold`` falls,
+and the mutant clocks that edge because ``stream_hold_q`` resets to 1. After
+the first core reset, no sequence of resets, mode changes or test-mode
+settings gives a port a different value.
+
+The runs read the whole top of commit 815d7c0 from the files of
+``design.json``. The script finds the source's ``tx_enable`` assignment, the
+gate ``u_gate_tx`` and the resampler ``u_tx_farrow`` in
+``rtl/grenfell_cdr.sv`` and adds a second gate and resampler beside them. The
+second gate is enabled by the same expression with ``!stream_live_q ||``
+removed. Both resamplers read the source's nets, as the mutant's own would
+while their outputs agree. The core clock, ``core_rst_n_int``,
+``fifo_core_rst_n``, ``stream_hold``, ``tx_pull``, ``tx_skip`` and
+``tx_extra`` are cut to free values at every step, and ``ifft_valid``,
+``ifft_data`` and ``scan_en`` are free ports, so every order of the resets,
+the test-mode bypass, mode changes and FIFO states is covered. A copy of
+``rtl/farrow.sv`` takes the result word ``push_data`` from a port of the top
+that both resamplers share, which removes the taps and products. The runs
+assert that the two resamplers agree on ``in_ready``, on ``out_valid``, on
+``out_data`` while it is valid, on the valid pipeline and on the input
+history. They also assert that the mutant's gate is open (or ``scan_en`` high)
+at every edge where the source's pipeline holds or takes a sample. The
+induction adds the relations between the registers that make the checks
+inductive, each of them asserted, and a clock that toggles at every solver
+step. PDR on the same miter without them had not ended after 30 minutes.
+
+The shared result word stands for both copies' own results. A sample taken at
+edge 0 is pushed at edge 8 with a word computed from the history after edge 0
+and the mu taken at edge 0. The registers in between are loaded at edges 1 to
+7 (partial sums at 1, sub-filter values at 2 and their delay lines, carry-save
+pairs at 3, 5 and 7, accumulators at 4 and 6), and none of them has a reset or
+an enable. Both gates are open at edges 0 to 8 of every sample, and the
+histories agree, so the two words are equal. ``push_data`` is read only at a
+push. This step rests on reading ``rtl/farrow.sv`` and is not a solver run.
+
+The one assumption is a core reset before the first core clock edge. The
+interface gives register values only after ``core_rst_n`` (Interface,
+Registers), and without that reset the ports do differ
+(``transmit_clock_unreset``). The toggling clock lets an input change once in
+each half period. That is enough for the gate's latch, which takes the enable
+at the end of the low phase, and for the asynchronous resets. A scratch run
+without the ``stream_hold_changed`` term in the second gate failed at the
+``in_ready`` check in step 4.
+
+The earlier miter of this survivor copied the top's enable logic by hand and
+kept the products in both copies. PDR ran 34 minutes, and an induction of 30
+steps ran 25 minutes with z3 and more than 10 with yices, without an answer.
+
 
 Bench time
 ----------
@@ -289,7 +346,6 @@ bench_slip_cycles_vdsl=2582 bench_slip_cycles_adsl=2582``).
 Open
 ----
 
-- Number 101 is undecided with a reset first.
 - The coefficient access after a mode change that stops a pass is a design
   fault, and number 32 cannot be caught without failing on the source until it
   is fixed.

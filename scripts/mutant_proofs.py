@@ -19,6 +19,7 @@ fails every run.
 """
 
 import argparse
+import json
 import pathlib
 import re
 import shutil
@@ -32,7 +33,11 @@ DATAPATH = ("twiddle_cos", "twiddle_sin", "product_re", "product_im")
 
 
 def mutate(text, module, suffix, changes):
-    """The module's source under the name module_suffix, with each (old, new) applied once."""
+    """The module's source under the name module_suffix, with each (old, new) applied once.
+
+    changes may also be a function that makes the list from the source's text."""
+    if callable(changes):
+        changes = changes(text)
     text, count = re.subn(rf"\bmodule {module}\b", f"module {module}_{suffix}", text)
     if count != 1:
         raise SystemExit(f"module {module} not found once")
@@ -62,12 +67,148 @@ def shadow_register(load):
             "  // operation pipeline: pass positions one a cycle, or one turned bus word\n")
 
 
+def one(pattern, text):
+    """The one piece of text that the pattern matches."""
+    found = re.findall(pattern, text, re.MULTILINE | re.DOTALL)
+    if len(found) != 1:
+        raise SystemExit(f"'{pattern}' matches {len(found)} times")
+    return found[0]
+
+
+def reconnect(instance, port, net):
+    """The instance with one port's connection replaced."""
+    instance, count = re.subn(rf"(\.{port}\s*)\([^()]*\)", rf"\g<1>({net})", instance)
+    if count != 1:
+        raise SystemExit(f"port {port} not connected once")
+    return instance
+
+
+# The resampler's result word comes from a port, so its taps and products drop out and both
+# copies push the same free word, an input of the top. push_data is read only through
+# push_entry when push is set.
+PUSH_CUT = [("  output logic [2:0]              out_tag\n);",
+             "  output logic [2:0]              out_tag,\n  input  logic [15:0]             push_value\n);"),
+            ("push_data = 16'sh7fff;", "push_data = push_value;"),
+            ("push_data = 16'sh8000;", "push_data = push_value;"),
+            ("push_data = a_out[15:0];", "push_data = push_value;")]
+
+
+TRANSMIT_INVARIANTS = """
+  clock_rule u_clock_rule (.clk (core_clk));
+
+  localparam int CAPACITY = 2 * FARROW_TAPS + 2;
+  localparam int DEPTH = 2 * FARROW_TAPS + 1;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      assert (u_tx_farrow_mutant.storage_q[entry] == u_tx_farrow.storage_q[entry]);
+    end
+    assert (u_tx_farrow_mutant.write_pointer_q == u_tx_farrow.write_pointer_q);
+    assert (u_tx_farrow_mutant.read_pointer_q == u_tx_farrow.read_pointer_q);
+    assert (u_tx_farrow_mutant.stored_q == u_tx_farrow.stored_q);
+    assert (u_tx_farrow_mutant.head_full_q == u_tx_farrow.head_full_q);
+    assert (u_tx_farrow_mutant.head_q == u_tx_farrow.head_q);
+    assert (u_tx_farrow_mutant.occupancy_q == u_tx_farrow.occupancy_q);
+    assert (u_tx_farrow_mutant.out_valid_q == u_tx_farrow.out_valid_q);
+    assert (u_tx_farrow.in_ready_q == (!stream_hold_q && (u_tx_farrow.occupancy_q < CAPACITY)));
+    assert (u_tx_farrow.out_valid_q == (!stream_hold_q && u_tx_farrow.head_full_q));
+    assert (u_tx_farrow.occupancy_q == $countones(u_tx_farrow.valid_q) + u_tx_farrow.stored_q
+                                       + u_tx_farrow.head_full_q);
+    assert (u_tx_farrow.stored_q == '0 || u_tx_farrow.head_full_q);
+    assert (u_tx_farrow.write_pointer_q < DEPTH && u_tx_farrow.read_pointer_q < DEPTH);
+    assert (32'(u_tx_farrow.stored_q) % DEPTH
+            == (32'(u_tx_farrow.write_pointer_q) + DEPTH - 32'(u_tx_farrow.read_pointer_q)) % DEPTH);
+    assert (tx_hold_q <= 5'(FARROW_HOLD));
+    for (int stage = 0; stage < 2 * FARROW_TAPS; stage++) begin
+      if (u_tx_farrow.valid_q[stage]) begin
+        assert (tx_hold_q >= 5'(FARROW_HOLD - stage));
+      end
+    end
+  end
+"""
+
+
+def transmit_shadow(enable_changes, reset_first, invariants=False):
+    """The top with a second transmit resampler and clock gate beside its own, enabled by the
+    source's expression with enable_changes applied; both read the source's nets. invariants
+    adds the relations that make the checks inductive and a clock that toggles at every step."""
+    def changes(text):
+        enable = one(r"^  assign tx_enable = [^;]*;\n", text)
+        mutant_enable = enable.replace("assign tx_enable =", "assign tx_enable_mutant =")
+        for old, new in enable_changes:
+            if mutant_enable.count(old) != 1:
+                raise SystemExit(f"'{old}' not found once in the transmit clock enable")
+            mutant_enable = mutant_enable.replace(old, new)
+
+        gate = one(r"^  clk_gate u_gate_tx \([^;]*\);\n", text)
+        mutant_gate = gate.replace("u_gate_tx (", "u_gate_tx_mutant (")
+        mutant_gate = reconnect(reconnect(mutant_gate, "enable", "tx_enable_mutant"), "gclk", "tx_clk_mutant")
+
+        resampler = one(r"^  farrow #\([^;]*?\) u_tx_farrow \([^;]*\);\n", text)
+        source = resampler.replace("  farrow #(", "  farrow_cut #(")
+        source = source.replace("\n  );\n", ",\n    .push_value   (tx_push_value)\n  );\n")
+        mutant = source.replace("u_tx_farrow (", "u_tx_farrow_mutant (")
+        for port, net in [("clk", "tx_clk_mutant"), ("in_ready", "tx_in_ready_mutant"),
+                          ("out_valid", "tx_fifo_valid_mutant"), ("out_data", "tx_fifo_data_mutant"),
+                          ("occupancy", ""), ("out_first", ""), ("out_tag", "")]:
+            mutant = reconnect(mutant, port, net)
+
+        nets = ("  logic        tx_enable_mutant;\n"
+                "  logic        tx_clk_mutant;\n"
+                "  logic        tx_in_ready_mutant;\n"
+                "  logic        tx_fifo_valid_mutant;\n"
+                "  logic [15:0] tx_fifo_data_mutant;\n\n")
+        shadow = f"\n  // the mutant's transmit group\n{mutant_gate}\n{mutant}"
+
+        start = ("\n  // a core reset before the first clock edge\n"
+                 "  logic started_q = 1'b0;\n\n"
+                 "  always_ff @(posedge core_clk_free) begin\n"
+                 "    started_q <= 1'b1;\n"
+                 "  end\n\n"
+                 "  always_comb begin\n"
+                 "    if (!started_q) begin\n"
+                 "      assume (!core_rst_n_int);\n"
+                 "    end\n"
+                 "  end\n") if reset_first else ""
+
+        # While a sample is in flight or entering, the mutant's gate must open too, so that
+        # both copies compute each result at the same edges from the same history and mu.
+        checks = ("\n  always_comb begin\n"
+                  "    assert (tx_in_ready_mutant == tx_in_ready);\n"
+                  "    assert (tx_fifo_valid_mutant == tx_fifo_valid);\n"
+                  "    if (tx_fifo_valid) begin\n"
+                  "      assert (tx_fifo_data_mutant == tx_fifo_data);\n"
+                  "    end\n"
+                  "    assert (u_tx_farrow_mutant.valid_q == u_tx_farrow.valid_q);\n"
+                  "    for (int k = 0; k < FARROW_TAPS; k++) begin\n"
+                  "      assert (u_tx_farrow_mutant.history_q[k] == u_tx_farrow.history_q[k]);\n"
+                  "    end\n"
+                  "    if ((u_tx_farrow.valid_q != '0) || tx_accept) begin\n"
+                  "      assert (tx_enable_mutant || scan_en);\n"
+                  "    end\n"
+                  "  end\n")
+
+        ports = one(r"^  output logic        irq\n\);\n", text)
+        if invariants:
+            checks += TRANSMIT_INVARIANTS
+        return [(ports, ports.replace("irq\n", "irq,\n  input  logic [15:0] tx_push_value\n")),
+                (resampler, nets + source + shadow), (enable, enable + mutant_enable + start + checks)]
+    return changes
+
+
 FIFO_SOURCES = ["rtl/sync_bit.sv", "rtl/event_sync.sv", "rtl/converter_fifo.sv"]
 ENGINE_SOURCES = ["rtl/twiddle_cordic.sv", "rtl/complex_multiplier.sv", "rtl/rotation_engine.sv"]
 BUS_SOURCES = ["rtl/reset_sync.sv", *ENGINE_SOURCES, "rtl/register_file.sv", "rtl/coef_bank.sv"]
 EDGE_SYNC_CALL = ("sync_bit u_edge_sync (", "sync_bit_mutant u_edge_sync (")
 BANK_WRITE = "assign port0_write_data = primary_request ? primary_write_data : secondary_write_data;"
 BANK_ADDRESS = "assign port0_address = primary_request ? primary_address : secondary_address;"
+
+DESIGN = json.loads((ROOT / "design.json").read_text())
+TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
+    "core_clk", "core_rst_n_int", "fifo_core_rst_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
+STREAM_LIVE_TERM = ("!stream_live_q || ", "")
+TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_shadow", sources=DESIGN["files"],
+                    cuts=TRANSMIT_CUTS, check_cuts=True, cut_blackboxes=True, drop_outputs=True)
 
 PROOFS = {
     # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
@@ -109,19 +250,25 @@ PROOFS = {
         mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
         parameters={"STOPPED_PASS": 0}, cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
 
-    # survivor 101: the transmit clock enable without its !stream_live_q term; the miter itself
-    # holds both enables. Without a core reset the mutant's resampler never gets the edge that
-    # raises in_ready, so the first run asserts the resets before the first clock edge and adds the
-    # registers that must agree for an induction; it has not ended within its hour.
+    # survivor 101: the transmit clock enable without its !stream_live_q term. The top carries
+    # the mutant's resampler and gate beside its own; the nets that enter the transmit group are
+    # cut, and both resamplers push the same free word. The induction adds the relations between
+    # the registers that make it inductive, each of them asserted, and a clock that toggles at
+    # every step; PDR without them had not ended in 30 minutes. Without a core reset first the
+    # ports differ at once.
     "transmit_clock": dict(
-        survivor=101, harness="transmit_clock", top="miter_transmit_clock",
-        sources=["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"], mutants={},
-        parameters={"RESET_FIRST": 1, "INVARIANTS": 1}, engine="smtbmc z3", depth=30, expected="PASS",
-        seconds=3600),
+        **TRANSMIT_RUN, expected="PASS", engine="smtbmc yices", depth=24,
+        mutants={"rtl/farrow.sv": ("farrow", "cut", PUSH_CUT),
+                 "rtl/grenfell_cdr.sv": ("grenfell_cdr", "shadow", transmit_shadow([STREAM_LIVE_TERM], True, True))}),
+    "bad_transmit_clock": dict(
+        **TRANSMIT_RUN, expected="FAIL", engine="smtbmc yices", depth=24,
+        mutants={"rtl/farrow.sv": ("farrow", "cut", PUSH_CUT),
+                 "rtl/grenfell_cdr.sv": ("grenfell_cdr", "shadow", transmit_shadow(
+                     [STREAM_LIVE_TERM, ("(tx_hold_q != '0)", "(tx_hold_q > 5'd1)")], True, True))}),
     "transmit_clock_unreset": dict(
-        survivor=101, harness="transmit_clock", top="miter_transmit_clock",
-        sources=["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"], mutants={},
-        parameters={"RESET_FIRST": 0}, expected="FAIL"),
+        **TRANSMIT_RUN, expected="FAIL",
+        mutants={"rtl/farrow.sv": ("farrow", "cut", PUSH_CUT),
+                 "rtl/grenfell_cdr.sv": ("grenfell_cdr", "shadow", transmit_shadow([STREAM_LIVE_TERM], False))}),
 }
 
 
@@ -140,9 +287,17 @@ def write_job(name, folder):
               f"read_slang --top {proof['top']}{overrides} {' '.join(f.name for f in files)}",
               f"prep -top {proof['top']}"]
     files += rules
+    # a net that prep has folded into a constant or an alias would be cut to no effect
+    if proof.get("check_cuts"):
+        script += [f"select -assert-min 1 {cut}" for cut in proof["cuts"]]
     if proof.get("cuts"):
         script.append(f"cutpoint {' '.join(proof['cuts'])}")
-    script += ["flatten", "memory_map", "opt_clean", "setundef -zero -init"]
+    if proof.get("cut_blackboxes"):
+        script.append("cutpoint -blackbox")
+    script.append("flatten")
+    if proof.get("drop_outputs"):
+        script.append(f"delete -port {proof['top']}/o:*")
+    script += ["memory_map", "opt_clean", "setundef -zero -init"]
     job = "\n".join([
         "[options]", "mode prove", "multiclock on", f"timeout {proof.get('seconds', 1800)}",
         *([f"depth {proof['depth']}"] if "depth" in proof else []), "",
