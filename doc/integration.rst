@@ -37,20 +37,20 @@ figures rest on the memories' typical-only view and are estimates.
 
 .. begin generated clock insertion
 
-From ``make clock-insertion`` on the final layout, recorded at commit 15bff49 in the run record 'Clock insertion and skew'. Times in ns.
+From ``make clock-insertion`` on the final layout, recorded at commit d7c46a7 in the run record 'Clock insertion and skew'. Times in ns.
 
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6519  2.679 3.003 3.212 1.501 1.682 1.800 1.017 1.152 1.238
-vdsl afe_clk  377   2.580 2.773 2.890 1.440 1.523 1.601 0.971 1.028 1.083
-vdsl aclk     118   2.846 2.932 2.945 1.576 1.623 1.633 1.066 1.103 1.111
-adsl clk_a\*  6519  2.674 2.997 3.207 1.501 1.681 1.799 1.017 1.152 1.238
-adsl afe_div4 375   4.732 4.809 4.925 2.587 2.636 2.713 1.730 1.768 1.823
-adsl aclk     118   2.846 2.932 2.945 1.576 1.623 1.633 1.066 1.103 1.111
-adsl afe_clk  2     2.580 2.588 2.597 1.440 1.449 1.459 0.971 0.981 0.990
+vdsl clk_v\*  6519  2.680 2.996 3.152 1.451 1.631 1.720 0.943 1.077 1.142
+vdsl afe_clk  377   2.679 2.888 2.937 1.437 1.557 1.588 0.943 1.035 1.055
+vdsl aclk     118   2.673 2.873 2.915 1.457 1.568 1.591 0.965 1.043 1.060
+adsl clk_a\*  6519  2.669 2.985 3.141 1.447 1.626 1.716 0.940 1.074 1.139
+adsl afe_div4 375   5.067 5.276 5.324 2.674 2.795 2.826 1.729 1.821 1.841
+adsl aclk     118   2.673 2.873 2.915 1.457 1.568 1.591 0.965 1.043 1.060
+adsl afe_clk  2     2.701 2.722 2.743 1.470 1.484 1.497 0.966 0.975 0.984
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 .. end generated clock insertion
@@ -216,23 +216,23 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 15bff49 on the final layout, which commit 287fc0a's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit d7c46a7 on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                6.24  2.87  1.95  4.31  1.85  1.28
-``adc_data[15:0]`` hold (ns)                 -4.28 -2.12 -1.42 -2.14 -0.98 -0.69
-``dac_data[15:0]`` clock to output, min (ns) 3.84  2.02  1.32  5.78  3.05  1.98
-``dac_data[15:0]`` clock to output, max (ns) 4.70  2.48  1.61  6.83  3.61  2.35
-``dac_strobe`` clock to output, min (ns)     4.41  2.30  1.48  4.41  2.30  1.48
-``dac_strobe`` clock to output, max (ns)     5.52  2.87  1.82  5.52  2.87  1.82
-``afe_clk`` capacitance (fF)                 11.7  11.8  11.7  11.7  11.8  11.7
+``adc_data[15:0]`` setup (ns)                6.56  3.03  2.03  4.29  1.86  1.28
+``adc_data[15:0]`` hold (ns)                 -4.45 -2.20 -1.47 -1.94 -0.90 -0.64
+``dac_data[15:0]`` clock to output, min (ns) 3.62  1.92  1.27  5.89  3.10  2.01
+``dac_data[15:0]`` clock to output, max (ns) 4.49  2.37  1.56  6.99  3.67  2.38
+``dac_strobe`` clock to output, min (ns)     4.31  2.29  1.49  4.31  2.29  1.49
+``dac_strobe`` clock to output, max (ns)     4.89  2.59  1.67  4.89  2.59  1.67
+``afe_clk`` capacitance (fF)                 17.0  16.6  16.2  17.0  16.6  16.2
 ``adc_data[15:0]`` capacitance (fF)          4.5   4.4   4.3   4.5   4.4   4.3
 ``dac_data[15:0]`` capacitance (fF)          2.6   2.4   2.2   2.6   2.4   2.2
-``dac_strobe`` capacitance (fF)              2.5   2.3   2.1   2.5   2.3   2.1
+``dac_strobe`` capacitance (fF)              2.4   2.3   2.2   2.4   2.3   2.2
 ============================================ ===== ===== ===== ===== ===== =====
 
 The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', not from a simulation.

@@ -47,19 +47,19 @@ The products that stay in build/handoff:
 
 .. begin generated handoff products
 
-The final layout is the one that commit 287fc0a's flow built.
+The final layout is the one that commit 121a261's flow built.
 
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    106,694,138  974554c07900dec75f6ef05269458119f03684fdd92a327e2b787d8d10e188b5 43c5bab  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    196,786,467  f1e39480b89b9c47d6fbc402ae968abdd395eae11bc066e66755666e5c9a7701 43c5bab  routed database
-``build/handoff/grenfell_cdr.def``                    92,882,790   408ff0d56ce68836be640892c908bc9e7356877bd4eef8f398a0c33ee91f24de 43c5bab  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,494,870    57cd1b102b73b7bdaab9e4c7ae48be866f9d93ec32dad52396a7e41d78709323 43c5bab  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             49,072,333   36d2cf9e565e4a5c39e4d12572c4080b81cb142eaa64cfbcdf88ff2edf5cc42f 43c5bab  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,892,106   4fd5b210112a1152a7b479bfd314c744b352222a3f70a8afe4494b2474d2499e 43c5bab  parasitics at ss_100C_1v60, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,224,197   2bda3d95430e90eac2f1de97a2232a372c224657746f79506f6d3190b1d48241 43c5bab  parasitics at tt_025C_1v80, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,334,680   36f9e8f49d2ad08853fad895f30f4b292491e4af4853d87517b56c3a96b6b6c9 43c5bab  parasitics at ff_n40C_1v95, extracted in the layout session
+``build/handoff/grenfell_cdr.gds``                    106,706,942  53bab4899b5c4f6b15832c0065be8b53c08cc096963a46a7d7af6adc58926796 85b1075  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,661,554  6b40285dd8daaede341b455b4fd3f3924a7ad541ec56c05fb5bc1c46f131442d 85b1075  routed database
+``build/handoff/grenfell_cdr.def``                    92,892,374   3e0e1870238fce64950ae564411efad8a59dc7c6071962a46ba468e7df7bcebb 85b1075  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,514,132    1432434f257c08078b460fb2bd26f6cd3b493c6cade5799d9dba7cc8f83f9107 85b1075  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,035,629   7d1551a03825fe2e47d4a1a80bc3c51d3eda6703dd7a76571d019919dbf36db6 85b1075  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,380,028   8266116de57e360a5a570511573caf80823c2fb0fe8a90c2a80b6c9e2d49070c 85b1075  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 76,768,556   c34b3b466337f29db014964fdc9b75ebe9aeeeb8eee8c550459f903387779452 85b1075  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 73,873,604   782bad0504ce8bc7eeeafdebd76ace4fa239a1cdda93719a1d269465944c3111 85b1075  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products
