@@ -588,8 +588,9 @@ request and acknowledge handshake.
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released through a
-synchronizer on that domain's clock. Registers that drive macro pins are
+Every reset must be asserted after power-up, because the block's behaviour is
+defined only from a reset. Each domain's reset is asserted asynchronously and
+released through a synchronizer on that domain's clock. Registers that drive macro pins are
 cleared at a clock edge, so an assertion cannot change a macro access between
 edges. The FIFO pointers and handshake registers are cleared by the sample and
 core resets together, so the registers that sample them are cleared at the
