@@ -208,7 +208,7 @@ TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
     "core_clk", "core_rst_n_int", "fifo_core_rst_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
 STREAM_LIVE_TERM = ("!stream_live_q || ", "")
 TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_shadow", sources=DESIGN["files"],
-                    cuts=TRANSMIT_CUTS, check_cuts=True, cut_blackboxes=True, drop_outputs=True)
+                    cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)
 
 PROOFS = {
     # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
@@ -224,31 +224,28 @@ PROOFS = {
                      EDGE_SYNC_CALL, ("localparam int ELASTIC_LEVEL = 8;", "localparam int ELASTIC_LEVEL = 9;")])},
         expected="FAIL"),
 
-    # survivor 109: the pass multiple taken in IDLE instead of WAIT
+    # survivor 109: the pass multiple taken in IDLE instead of WAIT. No assertion reads the
+    # datapath, so prep removes it whole and these runs have no cut points.
     "pass_multiple": dict(
         survivor=109, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
         mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", [shadow_register("multiple_q[0]")])},
-        cuts=[f"w:u_engine.{wire}" for wire in DATAPATH], expected="PASS"),
+        expected="PASS"),
     "bad_pass_multiple": dict(
         survivor=109, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
         mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", [shadow_register("multiple_q[1]")])},
-        cuts=[f"w:u_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
+        expected="FAIL"),
 
     # survivor 32: the FEQ bank of tones 1536 to 2047 writing the pass's data for every port 0
-    # write. Without a mode change that stops a running pass the mutant stores what the source
-    # stores; with one, both store a stale result of the stopped pass, not always the same one.
+    # write. A turned bus word is still the engine's last result when the bank writes it, also
+    # after a mode change that stops a running pass, since the stop cancels the pass's operations.
     "bus_write_data": dict(
         survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
         mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_WRITE, "assign port0_write_data = primary_write_data;")])},
-        parameters={"STOPPED_PASS": 0}, cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="PASS"),
-    "bus_write_data_stopped_pass": dict(
-        survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
-        mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_WRITE, "assign port0_write_data = primary_write_data;")])},
-        parameters={"STOPPED_PASS": 1}, cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
+        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="PASS"),
     "bad_bus_write_data": dict(
         survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
         mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
-        parameters={"STOPPED_PASS": 0}, cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
+        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
 
     # survivor 101: the transmit clock enable without its !stream_live_q term. The top carries
     # the mutant's resampler and gate beside its own; the nets that enter the transmit group are
@@ -282,15 +279,13 @@ def write_job(name, folder):
         files.append(target)
     files.append(HARNESS / f"{proof['harness']}.sv")
     rules = [HARNESS / "clock_rule.v"]
-    overrides = "".join(f" -G {key}={value}" for key, value in proof.get("parameters", {}).items())
     script = [f"read_verilog -formal {' '.join(f.name for f in rules)}",
-              f"read_slang --top {proof['top']}{overrides} {' '.join(f.name for f in files)}",
+              f"read_slang --top {proof['top']} {' '.join(f.name for f in files)}",
               f"prep -top {proof['top']}"]
     files += rules
-    # a net that prep has folded into a constant or an alias would be cut to no effect
-    if proof.get("check_cuts"):
-        script += [f"select -assert-min 1 {cut}" for cut in proof["cuts"]]
+    # a net that prep has removed, folded into a constant or merged would be cut to no effect
     if proof.get("cuts"):
+        script += [f"select -assert-min 1 {cut}" for cut in proof["cuts"]]
         script.append(f"cutpoint {' '.join(proof['cuts'])}")
     if proof.get("cut_blackboxes"):
         script.append("cutpoint -blackbox")

@@ -3,11 +3,8 @@
 // synchronizer drive both copies of the bank, and the source copy answers them, so the copies see
 // the same inputs as long as their outputs agree. Every other input is free at every step, the
 // register file and the rotation engine are clocked where their own activity or scan_en enables
-// them, and the bank at any edge. With STOPPED_PASS clear, a mode change (restart) comes only
-// while no pass is active.
-module miter_bus_write_data #(
-  parameter bit STOPPED_PASS = 1'b1
-) (
+// them, and the bank at any edge. A mode change (restart) may stop a running pass.
+module miter_bus_write_data (
   input logic              clk,
   input logic              core_rst_n,
   input logic              test_mode,
@@ -175,12 +172,6 @@ module miter_bus_write_data #(
   assign coef_grant[3] = grant[0];
   assign coef_read_valid[3] = read0_valid_secondary[0];
   assign coef_read_data[3] = read0_data[0];
-
-  always_comb begin
-    if (!STOPPED_PASS) begin
-      assume (!restart || !u_rotation_engine.pass_active_q);
-    end
-  end
 
   always_comb begin
     assert (read1_data_out[0] == read1_data_out[1]);
