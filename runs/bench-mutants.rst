@@ -106,8 +106,8 @@ Draw   Mutant                                              Answer
        never reset
 34     rotation engine's last queue place, bit 0 of the    caught by the slip_adsl run
        multiple stuck at 1
-32     ``coef_bank.sv:66``, FEQ bank 3 writing the pass's  equivalent except after a mode change
-       data for every port 0 write                         that stops a pass (see below)
+32     ``coef_bank.sv:66``, FEQ bank 3 writing the pass's  proved equivalent since 121a261
+       data for every port 0 write
 94     ``sync_bit.sv:13``, the transmit FIFO's edge        proved equivalent
        synchronizer inverted
 101    ``grenfell_cdr.sv:1536``, transmit clock enable     proved equivalent after a core reset
@@ -163,24 +163,27 @@ register starts at zero and every input is free at every step, clocks and
 resets included, as in the sign-off's mutant proofs. A run named ``bad_*``
 carries a change that a port does show and must end in a counterexample.
 
-==================================  ========  ==============  ======  ==========================================
-Run                                 Survivor  Verdict         Time    Miter
-==================================  ========  ==============  ======  ==========================================
-``fifo_edge_sync``                  94        proved          246 s   both FIFOs, all ports compared
-``bad_fifo_edge_sync``              94        counterexample    4 s   start level 9 in the mutant
-``pass_multiple``                   109       proved            3 s   mutant's register beside the source's
-``bad_pass_multiple``               109       counterexample    2 s   register loaded from the second place
-``bus_write_data``                  32        proved          164 s   register file, rotation engine, two banks,
-                                                                      no mode change while a pass is active
-``bus_write_data_stopped_pass``     32        counterexample   13 s   the same with the mode change free
-``bad_bus_write_data``              32        counterexample    6 s   port 0 address always the pass's
-``transmit_clock``                  101       proved           12 s   the top with the mutant's resampler beside
-                                                                      its own, result word cut, core reset
-                                                                      first, induction of 24 steps
-``bad_transmit_clock``              101       counterexample   15 s   the second gate closed at the eighth edge
-                                                                      after a sample (``tx_hold_q > 1``)
-``transmit_clock_unreset``          101       counterexample   13 s   no core reset first, PDR
-==================================  ========  ==============  ======  ==========================================
+The table gives one call of the script at commit df67ce7, whose RTL is that
+of 121a261. The runs went in sequence, 8.5 minutes in all, at a load of
+about 8.
+
+==========================  ========  ==============  ======  ==========================================
+Run                         Survivor  Verdict         Time    Miter
+==========================  ========  ==============  ======  ==========================================
+``fifo_edge_sync``          94        proved          338 s   both FIFOs, all ports compared
+``bad_fifo_edge_sync``      94        counterexample    3 s   start level 9 in the mutant
+``pass_multiple``           109       proved            3 s   mutant's register beside the source's
+``bad_pass_multiple``       109       counterexample    2 s   register loaded from the second place
+``bus_write_data``          32        proved          126 s   register file, rotation engine, two banks,
+                                                              a mode change may stop a running pass
+``bad_bus_write_data``      32        counterexample    6 s   port 0 address always the pass's
+``transmit_clock``          101       proved           11 s   the top with the mutant's resampler beside
+                                                              its own, result word cut, core reset
+                                                              first, induction of 24 steps
+``bad_transmit_clock``      101       counterexample   13 s   the second gate closed at the eighth edge
+                                                              after a sample (``tx_hold_q > 1``)
+``transmit_clock_unreset``  101       counterexample   10 s   no core reset first, PDR
+==========================  ========  ==============  ======  ==========================================
 
 Number 94 adds one turn in the first core cycle after the FIFO's core-side
 reset, and that turn is ignored because the transmit FIFO cannot have
@@ -188,29 +191,28 @@ started by then. Number 109 loads the head's multiple in IDLE, and the head
 does not change between IDLE and the end of WAIT, where the source loads it.
 The pass multiple is read only in RUN and DRAIN, so the run keeps the
 mutant's register beside the source's and proves that the two agree there.
-The rotation engine's twiddles and products are cut points in the runs with
-one engine, so its results are free words.
+In the runs of number 32 the rotation engine's twiddles and products are cut
+points, so its results are free words. The runs of number 109 have no cut
+points, because no assertion there reads the datapath and ``prep`` removes it
+whole. Every run checks that each net it cuts is still present after
+``prep`` and ends in an error otherwise. With the four cuts that the runs of
+number 109 used to name, ``pass_multiple`` ends in that error (``selection
+contains 0 elements``), so those cuts had never applied and the proof's time
+is unchanged.
 
-Number 32 is not equivalent. A mode change that stops a running pass clears
-``pass_active`` at once, while up to 17 of the pass's operations are still in
-the rotation engine's pipeline. A register-bus coefficient access taken in
-that window turns its word with the first result that leaves the pipeline,
-which belongs to the stopped pass, so the source stores (or returns) a wrong
-word, and the mutant stores a different wrong word. Outside that window the
-two store the same words. A scratch run of the bench confirmed the fault: with
-a pass running at a change to ADSL2+, FEQ writes of ``0x12345678`` accepted
-50 to 277 ns after ``mode_ack`` rose stored ``0x00000000``, and writes
-accepted 478 ns after it and later stored the word. The interface asks for
-the new mode's coefficients to be loaded after the change and lets a started
-pass go before an access, so this is a design fault. The RTL is frozen, so the
-check for it stands as a listed miss: the main bench's run
-``mode_change_write`` (not among the sign-off's runs) writes an FEQ word in
-the first ``clk_a`` cycles after ``mode_ack`` of a change that stopped a pass
-and reads it back, and ``make known-faults`` requires it to fail with that
-message (it reads back ``0x00000000``). The run also reports the equalized
-tones of the symbol whose pass the change stopped, which the bench's
-reference does not model. Until the fault is fixed, no test can tell number
-32 from the source without failing on the source.
+Number 32 is equivalent. Every FEQ word that the register bus writes is
+turned by the rotation engine, and the bank writes it while it is still the
+engine's last result, which is the pass's write data that the mutant takes.
+The run leaves the mode change free, so a change may stop a running pass at
+any cycle. Before 121a261 such a stop left up to 17 of the pass's operations
+in the engine's pipeline, and a bus word turned right after it took one of
+their results, so the source and the mutant stored different wrong words
+(a counterexample in 13 s, and a design fault that the bench run
+``mode_change_write`` then showed). The stop now clears the pipeline's valid
+bits, the port 1 read select and the port 0 write request. The earlier run
+that kept mode changes away from an active pass is covered by this one and
+was dropped. A scratch run of the same miter on the rotation engine before
+121a261 ends in a counterexample in 29 s, at the check of ``sram_din0``.
 
 Number 101 is equivalent after a core reset. ``stream_live_q`` is cleared by
 ``fifo_core_rst_n``, which asserts with ``core_rst_n`` or with ``afe_rst_n``
@@ -234,8 +236,7 @@ and the mutant clocks that edge because ``stream_hold_q`` resets to 1. After
 the first core reset, no sequence of resets, mode changes or test-mode
 settings gives a port a different value.
 
-The runs read the whole top of commit 815d7c0 from the files of
-``design.json``. The script finds the source's ``tx_enable`` assignment, the
+The runs read the whole top from the files of ``design.json``. The script finds the source's ``tx_enable`` assignment, the
 gate ``u_gate_tx`` and the resampler ``u_tx_farrow`` in
 ``rtl/grenfell_cdr.sv`` and adds a second gate and resampler beside them. The
 second gate is enabled by the same expression with ``!stream_live_q ||``
@@ -346,6 +347,7 @@ bench_slip_cycles_vdsl=2582 bench_slip_cycles_adsl=2582``).
 Open
 ----
 
-- The coefficient access after a mode change that stops a pass is a design
-  fault, and number 32 cannot be caught without failing on the source until it
-  is fixed.
+- The step of the proof of number 101 that lets one result word stand for
+  both resamplers rests on reading ``rtl/farrow.sv`` and not on a solver run.
+- The resets run gives ``scan_clk`` one edge only, and the bench check still
+  reports that no run toggles it.
