@@ -357,7 +357,8 @@ V5     Passes near zero offset exceed the highest rate        does not hold, no 
 
 The model records of the revision (``model-slip-range``, ``model-slip-s1``,
 ``model-slip-s3``, ``model-slip-echo``, ``model-slip-v5`` and
-``model-slip-drift``) were made at commit 1466df7 and were not run again.
+``model-slip-drift``) were made at commit 1466df7 and run again at commit
+85b1075 with the same figures.
 
 Some tests named by the findings are narrower than asked. The residual echo of
 V1 is measured over the echo tones together, not tone by tone. V5 has no

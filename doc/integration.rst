@@ -10,7 +10,7 @@ These notes give what the chip around the block must provide.
 
 The layout figures below (clock insertion, port positions, converter data
 sheet, hand-off views, power and IR drop) come from the final layout, built
-by the flow of commit 287fc0a from the RTL frozen at commit 3478b90.
+by the flow of commit 121a261 from the RTL frozen at that commit.
 `Sources of the figures`_ lists the run behind each.
 
 Clocks
@@ -277,13 +277,13 @@ up to the straps comes on top of it.
 ============================= ================= =========== =================================================
 Figure                        Value             Limit       Conditions
 ============================= ================= =========== =================================================
-Power                         62.0 mW           none        ``vdsl`` at tt_025C_1v80, with 5 mW added for each
+Power                         61.4 mW           none        ``vdsl`` at tt_025C_1v80, with 5 mW added for each
                                                             memory
-Static IR drop, worse rail    0.04% (0.79 mV)   3% a rail   At that power, every strap fed
+Static IR drop, worse rail    0.04% (0.76 mV)   3% a rail   At that power, every strap fed
 ============================= ================= =========== =================================================
 
-Both figures come from the whole sign-off of the record 'Closure on the slip
-revision'. They rest on the memories' typical-only views and on the 5 mW
+Both figures come from the whole sign-off of the record 'Closure on the
+mended RTL'. They rest on the memories' typical-only views and on the 5 mW
 assumed for each memory, so they are estimates.
 
 FFT
@@ -400,7 +400,7 @@ Reload interval
 
 Each pass rounds every stored word, so the words drift away from the trained
 ones. The reference model's drift run (``python3 -m model slip-drift``, record
-``model-slip-drift``, commit 1466df7, model only) turned four random sets of
+``model-slip-drift``, commit 85b1075, model only) turned four random sets of
 words through the passes that 50 ppm gives at the reset bounds: B passes of
 one step each and one realignment of -B.
 
@@ -582,17 +582,17 @@ Sources of the figures
 Figures                                  Run                                          Layout                Estimates
 ======================================== ============================================ ===================== ====================
 Clock insertion                          ``make clock-insertion``, record 'Clock      final, flow of        rows with memory
-                                         insertion and skew', commit 15bff49          commit 287fc0a        clock pins
+                                         insertion and skew', commit d7c46a7          commit 121a261        clock pins
 Pins                                     ``make pin-table`` on the final DEF          final                 none
-Converter data sheet                     ``make datasheet``, commit 15bff49           final                 none
+Converter data sheet                     ``make datasheet``, commit d7c46a7           final                 none
 Hand-off views                           ``make handoff``, record 'Hand-off to chip   final                 arcs through the
                                          integration'                                                       memories
-Power and IR drop                        record 'Closure on the slip revision'        final                 both
+Power and IR drop                        record 'Closure on the mended RTL'           final                 both
 Clock switch                             ``make clock-switch``, ``make                RTL, and final with   none
                                          clock-switch-gate``                          extracted delays
-Reload interval                          ``python3 -m model slip-drift``, record      model, commit 1466df7 not of silicon
+Reload interval                          ``python3 -m model slip-drift``, record      model, commit 85b1075 not of silicon
                                          ``model-slip-drift``
-Delay range and step margin              records ``model-slip-s1``,                   model, commit 1466df7 not of silicon
+Delay range and step margin              records ``model-slip-s1``,                   model, commit 85b1075 not of silicon
                                          ``model-slip-range``, ``model-slip-v5``
 Port budgets                             the constraints and the sign-off's limits    not a layout figure   none
 Pass hold and latency bounds             the interface document and the               not a layout figure   none

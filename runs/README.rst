@@ -39,5 +39,9 @@ Record                       Stage reached  Commit     WNS                      
 ``handoff``                  hand-off       4272673    -                         -     -            -          -     -
 ``closure-rev``              sign-off, OPEN f4d8674    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
 ``signoff-clean``            sign-off, OPEN befcee3    +0.653 / +4.753 / +4.753  0     +0.119 at ff 0          0     51.1% of 4.98 mm²
-``bench-mutants``           mutants        3a96abc    -                         -     -            -          -     -
+``bench-mutants``            mutants        3a96abc    -                         -     -            -          -     -
+``closure-fix``              GDS            121a261    +0.970 / +5.867 / +3.664  0     +0.157 at ff 0          -     51.1% of 4.98 mm²
+``closure-fix``              sign-off, FAIL 85b1075    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
+``closure-fix``              sign-off, OPEN e3117f8    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
+``bench-mutants``            mutants        df67ce7    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -10,85 +10,81 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-The block is routed to GDS on the RTL of the slip revision, frozen at commit
-3478b90 (`FARROW_TAPS` 4). The layout of commit 287fc0a's flow closes setup
-and hold in all three modes at ss, tt and ff, meets the 3.5 ns clock
-insertion cap at every corner, and the whole sign-off passes every check but
-one: SIGNOFF OPEN, with the die-area goal open. The revised RTL's outline at
-48% starting utilization is 5,178,076 µm², 0.6% over the goal of 5,145,000
-µm² that the outline of the earlier RTL set, and signoff/pending lists it with
-its derivation. A fault found after the freeze, in a coefficient access
-right after a mode change that stops a pass, stands as a listed miss and
-awaits an RTL change. Release 1.0 is not named, because a release run allows
-nothing pending.
+The block is routed to GDS on the RTL of the slip revision with the
+stopped-pass fix, frozen at commit 121a261 (`FARROW_TAPS` 4). The layout of
+that commit's flow closes setup and hold in all three modes at ss, tt and ff,
+meets the 3.5 ns clock insertion cap at every corner, and the whole sign-off
+passes every check but one: SIGNOFF OPEN, with the die-area goal open. The
+RTL's outline at 48% starting utilization is 5,178,076 µm², 0.6% over the
+goal of 5,145,000 µm² that the outline of the earlier RTL set, and
+signoff/pending lists it with its derivation. Release 1.0 is not named,
+because a release run allows nothing pending.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/](runs/README.rst). Routed timing
-is the sign-off's own, on the routed and extracted layout of commit 287fc0a's
-flow (record `closure-rev`, `make signoff SIGNOFF_FLAGS="-j 8 --record"`,
-figures in runs/signoff.csv); clock insertion comes from `make
+is the sign-off's own, on the routed and extracted layout of commit 121a261's
+flow (record `closure-fix`, `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
+e3117f8, figures in runs/signoff.csv); clock insertion comes from `make
 clock-insertion` on the same layout (runs/clock-tree.rst). Figures that touch
 the memories rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.653 ns at ss, +3.471 at tt, +4.563 at ff | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Setup, `adsl` (25.161 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Setup, `shift` (40 ns) | WNS at least 0 | +4.753 ns at ss | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Hold, every mode | at least 0 | +0.570 ns at ss, +0.252 at tt, +0.119 at ff | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Insertion delay through the rate mux | at most 3.5 ns | 3.003 ns mean, 3.212 ns latest at ss (estimate at a memory pin); 1.800 ns latest at tt, 1.238 ns at ff | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
-| Skew per domain | at most 0.6 ns | 0.533 ns core, 0.310 ns sample, 0.099 ns `aclk` at ss | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
-| `aclk` tree against the core's mean | within 0.3 ns | 0.071 ns | `clock-tree`, make clock-insertion at 4272673 (committed in 15bff49) |
-| Global route overflow, router markers | none | none, none | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna violation | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Static IR drop | 3% per rail | 0.04% (0.79 mV), at 62.0 mW (estimate) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Cells | about 37,000 | 36,085 synthesized (`FARROW_TAPS` 4; 41,288 at 5), 42,671 placed | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Starting utilization | 48% | 48.0% (51.1% routed) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Die area (goal) | at most 5,145,000 µm² | 5,178,076 µm² (open, listed) | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss and ff | `make scan-shift`, `make scan-shift-gate`, in make signoff at f4d8674 and befcee3 |
-| Coverage | 90% of lines and branches | 98.47% of lines, 97.54% of branches | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; each survivor has a proof or a stated reason (runs/bench-mutants.rst) | `closure-rev`, second make signoff at f4d8674; `signoff-clean` at befcee3 |
-| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Bin to equalized tone | at most 10 cycles | 8 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Pass, `adsl` | at most 3,000 cycles | 2,582 | `closure-rev`, layout of 287fc0a's flow, make signoff at 4272673 |
-| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, in make signoff at f4d8674 and befcee3 |
-| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays: no phase shorter than the running clock's own (6.146 ns low at ss); none lost or repeated | `make clock-switch`, `make clock-switch-gate`, in make signoff at f4d8674 and befcee3 |
-| No unknown control output after reset | none | none, after every domain's reset | `make four-state`, in make signoff at f4d8674 and befcee3 |
-| Review cases S1 to S5, V2, V4 | pass | all pass, none listed as a miss | `make review-cases`, in make signoff at befcee3 |
-| Signal layers | met1 to met4 | met1 to met4 | `make check-floorplan-routed`, in make signoff at befcee3 |
+| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +1.168 ns at ss, +3.898 at tt, +4.602 at ff | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Setup, `adsl` (25.161 ns) | WNS at least 0 | +5.917 ns at ss | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Setup, `shift` (40 ns) | WNS at least 0 | +5.029 ns at ss | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Hold, every mode | at least 0 | +0.548 ns at ss, +0.243 at tt, +0.131 at ff | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Insertion delay through the rate mux | at most 3.5 ns | 2.996 ns mean, 3.152 ns latest at ss (estimate at a memory pin); 1.720 ns latest at tt, 1.142 ns at ff | `clock-tree`, make clock-insertion on 121a261's layout (committed in d7c46a7) |
+| Skew per domain | at most 0.6 ns | 0.472 ns core, 0.257 ns sample, 0.242 ns `aclk` at ss | `clock-tree`, make clock-insertion on 121a261's layout (committed in d7c46a7) |
+| `aclk` tree against the core's mean | within 0.3 ns | 0.123 ns | `clock-tree`, make clock-insertion on 121a261's layout (committed in d7c46a7) |
+| Global route overflow, router markers | none | none, none | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna violation | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Static IR drop | 3% per rail | 0.04% (0.76 mV), at 61.4 mW (estimate) | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Cells | about 37,000 | 36,079 synthesized (`FARROW_TAPS` 4; 41,288 at 5 on the RTL of 3478b90), 43,165 placed | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Starting utilization | 48% | 48.0% (51.1% routed) | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Die area (goal) | at most 5,145,000 µm² | 5,178,076 µm² (open, listed) | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss and ff | `make scan-shift`, `make scan-shift-gate`, in make signoff at e3117f8 |
+| Coverage | 90% of lines and branches | 98.47% of lines, 97.54% of branches | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 32, 94, 101 and 109 are proved equivalent (runs/bench-mutants.rst) | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8; proofs at df67ce7 |
+| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Bin to equalized tone | at most 10 cycles | 8 | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Pass, `adsl` | at most 3,000 cycles | 2,582 | `closure-fix`, layout of 121a261's flow, make signoff at e3117f8 |
+| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, in make signoff at e3117f8 |
+| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays: no phase shorter than the running clock's own (6.148 ns low at ss); none lost or repeated | `make clock-switch`, `make clock-switch-gate`, in make signoff at e3117f8 |
+| No unknown control output after reset | none | none, after every domain's reset | `make four-state`, in make signoff at e3117f8 |
+| Review cases S1 to S5, V2, V4 | pass | all pass, none listed as a miss | `make review-cases`, in make signoff at e3117f8 |
+| Signal layers | met1 to met4 | met1 to met4 | `make check-floorplan-routed`, in make signoff at e3117f8 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-bit-accurate reference model (model/), the RTL of the slip revision, frozen
-at commit 3478b90, the self-checking testbench (ten runs) and the review-case
-bench, constraints for the three modes, the flow from synthesis to a routed
-GDS with scan chains, a scripted clock trunk that meets the insertion cap,
-and the hand-off views (`make handoff`, committed under views/ and compared by
-the sign-off's rebuilt check). The second review's cases S1, S3 and S4 pass
-on the revised design, and the findings V1 to V5 of the revision each have
-their test (doc/design_review.rst).
+bit-accurate reference model (model/), the RTL of the slip revision with the
+stopped-pass fix, frozen at commit 121a261, the self-checking testbench
+(eleven runs) and the review-case bench, constraints for the three modes,
+the flow from synthesis to a routed GDS with scan chains, a scripted clock
+trunk that meets the insertion cap, and the hand-off views (`make handoff`,
+committed under views/ and compared by the sign-off's rebuilt check). The
+second review's cases S1, S3 and S4 pass on the revised design, and the
+findings V1 to V5 of the revision each have their test
+(doc/design_review.rst). The fault found after the first freeze (a
+coefficient access right after a mode change that stopped a pass took a
+stale result) is mended in 121a261, and the bench run `mode_change_write`
+that showed it is one of the sign-off's runs. Every mutant survivor of the
+sign-off is proved equivalent (runs/bench-mutants.rst).
 
 Open:
 
 - The die-area goal: 5,178,076 µm² against 5,145,000 µm² (signoff/pending).
-  The slip revision added 15,934 µm² of cells, and the floorplan keeps 48% of
-  the revised area. A synthesis at higher effort saved 0.9% of cell area,
-  where the goal needs 4% (runs/closure-rev.rst).
+  The slip revision added about 15,700 µm² of cells, and the floorplan keeps
+  48% of the revised area. A synthesis at higher effort saved 0.9% of cell
+  area, where the goal needs 4% (runs/closure-rev.rst).
 - Release 1.0 is not named, since `--release` allows nothing pending.
-- A design fault found after the freeze by the proof of mutant survivor 32: a
-  mode change that stops a running pass leaves its last operations in the
-  rotation engine's pipeline, and a coefficient access in the next few
-  hundred nanoseconds stores or returns a wrong word. The fix needs an RTL
-  change and a new layout. The bench run `mode_change_write` shows it and
-  stands as a listed miss (`make known-faults`, in CI and `make signoff`);
-  the integration notes give software a 1 µs wait after `mode_ack` until then
-  (doc/design_review.rst).
-- Mutant survivors 32 (the fault above) and 101 (the transmit clock enable,
-  undecided by a proof with the resets first) stay; 94 and 109 are proved
-  equivalent (runs/bench-mutants.rst).
+- The proof of survivor 101 takes one step by reading rather than by the
+  solver: both transmit resamplers share one result word, which holds because
+  every register between the input history and the output is loaded before
+  it is read (runs/bench-mutants.rst).
 - The coefficient reload interval is 0.10 s in VDSL2 and 0.33 s in ADSL2+ at
   50 ppm, the worst of four random coefficient sets at the highest pass rate,
   not a bound (runs/model-slip-drift.rst). A smaller bound B realigns more
@@ -106,10 +102,9 @@ Open:
 groups lock, design, bench, coverage and mutants, the flow through placement
 with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
-the review cases and the model's review, the known fault's listed-miss run
-(`make known-faults`), and the project's own checks (`make checks`) with
-their self-test on bad inputs. It took 8 minutes on 4 threads in a clean
-clone of commit 394e87c.
+the review cases and the model's review, and the project's own checks
+(`make checks`) with their self-test on bad inputs. It took 10 minutes on 4
+threads in a clean clone of commit 73c2cac.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
