@@ -104,7 +104,7 @@ with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
 (`make checks`) with their self-test on bad inputs. It took 10 minutes on 4
-threads in a clean clone of commit 73c2cac.
+threads in a clean clone of commit 7e0417f.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
@@ -114,9 +114,10 @@ then the whole sign-off, and then the checks that need the sign-off's
 extraction (clock switch and scan shift on the routed netlist with SDF
 delays at ss and ff, with their self-tests). A failed own check fails the
 target after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record`
-also writes runs/signoff.csv. From a clean checkout of commit befcee3 with
-an empty build folder it took 43 minutes on 4 threads and gave the figures of
-the table above, every own check passing (runs/signoff-clean.rst).
+also writes runs/signoff.csv. From a clean checkout of commit 7e0417f with
+an empty build folder it took 42 minutes on 4 threads and gave the figures of
+the table above and the same routed layout, every own check passing
+(runs/signoff-clean.rst).
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
