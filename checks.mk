@@ -3,7 +3,7 @@ CHECK_RTL := $(shell cat rtl/files.f)
 CHECK_SECONDS := 150
 
 .PHONY: checks clock-switch clock-switch-bad-hold clock-switch-bad-mux pilot-latency pilot-latency-bad \
-  four-state four-state-bad
+  four-state four-state-bad fifo-latency fifo-latency-bad
 
 checks: clock-switch pilot-latency four-state
 
@@ -72,8 +72,25 @@ four-state-bad:
 	$(call broken_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv,"/mode_q   <= 1'b0;/d","mode_q   <= mode_seen")
 	$(call four_state_run,$(CHECKS_DIR)/four_state_bad,$(call with_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv))
 
+# converter FIFO latency against the start-level rule, both FIFOs, modes and settings
+FIFO_LATENCY_BENCH := tb/bus_driver.sv tb/fifo_latency_tb.sv
+
+define fifo_latency_run
+	$(call simulate_build,$(1),fifo_latency_tb,$(2) $(FIFO_LATENCY_BENCH))
+	$(call run_bench,$(1),)
+	@$(call check_closing,$(1)/run.log)
+endef
+
+fifo-latency:
+	$(call fifo_latency_run,$(CHECKS_DIR)/fifo_latency,$(CHECK_RTL))
+
+# elastic start level one entry higher
+fifo-latency-bad:
+	$(call broken_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv,"s/ELASTIC_LEVEL = 8;/ELASTIC_LEVEL = 9;/","ELASTIC_LEVEL = 9;")
+	$(call fifo_latency_run,$(CHECKS_DIR)/fifo_latency_bad,$(call with_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv))
+
 # each check fails on its bad input, with its own closing line
-CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad
+CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad fifo-latency-bad
 
 # every target must fail, after its closing line with at least one failure
 # $(call bad_inputs,folder,targets)
