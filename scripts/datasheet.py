@@ -16,6 +16,11 @@ NET_COUNTS = re.compile(r"^ Number of (drivers|loads|pins): \d+$")
 NET_PIN = re.compile(r"^ \S+ .*\(-?\d+, -?\d+\)$")
 BUS_BIT = re.compile(r"^(.+)\[(\d+)\]$")
 FIFO_RULE = re.compile(r"start level \((\d+) elastic, (\d+) minimum latency\)")
+FIFO_MEASURED = re.compile(r"^(?:pass|FAIL) (receive|transmit) (VDSL2|ADSL2\+) (elastic|minimum latency): \d+ entries, "
+                           r"latency (\d+\.\d+) to (\d+\.\d+) sample periods")
+CLOSING = re.compile(r"^\d+ passed, \d+ failed$")
+FIFO_LOG = os.path.join("build", "checks", "fifo_latency", "run.log")
+FIFO_BENCH = ["tb/fifo_latency_tb.sv", "tb/bus_driver.sv", "rtl/files.f"]
 
 
 class ReportError(Exception):
@@ -257,6 +262,30 @@ def fifo_levels(path):
     return int(elastic), int(minimum)
 
 
+def fifo_measured(log, sources):
+    """{(fifo, setting): (low, high)} over both modes and the closing line of the FIFO latency
+    run, or None where there is no complete run newer than its sources."""
+    try:
+        with open(log) as handle:
+            lines = handle.read().split("\n")
+        logged = os.path.getmtime(log)
+        if any(os.path.getmtime(source) > logged for source in sources):
+            return None
+    except OSError:
+        return None
+    ranges = {}
+    for line in lines:
+        match = FIFO_MEASURED.match(line)
+        if match:
+            fifo, mode, setting, low, high = match.groups()
+            old = ranges.get((fifo, setting), (float(low), float(high)))
+            ranges[fifo, setting] = (min(old[0], float(low)), max(old[1], float(high)))
+    closing = [line for line in lines if CLOSING.match(line)]
+    if len(ranges) != 4 or not closing:
+        return None
+    return ranges, closing[-1]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", required=True, help="folder of MODE_CORNER.rpt")
@@ -267,6 +296,7 @@ def main():
     parser.add_argument("--stamps", nargs="+", required=True, help="stamps of the layout's stages")
     parser.add_argument("--commit-paths", nargs="+", required=True)
     parser.add_argument("--doc", required=True)
+    parser.add_argument("--fifo-log", default=FIFO_LOG, help="the run log of make fifo-latency, if there is one")
     args = parser.parse_args()
 
     modes = [tuple(item.split(":", 1)) for item in args.modes]
@@ -350,11 +380,30 @@ def main():
     lines = [f"Measured by ``make datasheet`` at commit {commit} on the final layout, which {origin} built, "
              f"with {parasitics} at {corners}."]
     lines += [""] + records.table(header, rows)
-    lines += ["", "The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', "
-              "not from a simulation."]
+    lines += ["", "The FIFO latency follows from the rules of the interface document's section 'Converter FIFOs'. "
+              "``make fifo-latency`` measures it by RTL simulation, not on the layout, from the edge that writes "
+              "an entry to the reader's edge that takes it, in both modes."]
     fifo = [["elastic (0)", str(elastic), periods(elastic - 1)],
             ["minimum latency (1)", str(minimum), periods(minimum - 1)]]
-    lines += [""] + records.table([[("``fifo_min_latency``", 1), ("Start level", 1), ("Latency", 1)]], fifo)
+    fifo_header = [("``fifo_min_latency``", 1), ("Start level", 1), ("Latency", 1)]
+    sources = FIFO_BENCH
+    try:
+        with open("rtl/files.f") as handle:
+            sources = FIFO_BENCH + handle.read().split()
+    except OSError:
+        pass
+    measured = fifo_measured(args.fifo_log, sources)
+    if measured:
+        ranges, closing = measured
+        lines[-1] += (" The measured columns give its range in sample periods, and the run ended with "
+                      f"'{closing}'.")
+        for row, setting in zip(fifo, ["elastic", "minimum latency"]):
+            row += [f"{ranges[fifo_name, setting][0]:.2f} to {ranges[fifo_name, setting][1]:.2f}"
+                    for fifo_name in ["receive", "transmit"]]
+        fifo_header += [("Receive, measured", 1), ("Transmit, measured", 1)]
+    else:
+        lines[-1] += " No run of it newer than the RTL was found, so the table gives the rule alone."
+    lines += [""] + records.table([fifo_header], fifo)
     try:
         records.replace_block(args.doc, "converter data sheet", lines)
     except (ValueError, OSError) as error:
