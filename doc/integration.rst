@@ -247,8 +247,9 @@ minimum latency (1)  2           1 sample period and the crossing
 .. end generated converter data sheet
 
 The crossing in the FIFO latency is the two-flop synchronizer that brings the
-write pointer into the reader's clock: one to two core-clock cycles for the
-receive FIFO and one to two sample-clock cycles for the transmit FIFO. The
+write pointer into the reader's clock and the reader's edge that takes the
+entry: two to three core-clock cycles for the receive FIFO and two to three
+sample-clock cycles for the transmit FIFO. The
 figure assumes that the writer keeps pace with the reader once it has started.
 
 Supplies and power

@@ -580,10 +580,16 @@ In the receive FIFO, turns that arrive while ``rxs`` is held by back-pressure
 are counted (up to 15) and taken later at one per core cycle. The core pulls
 IFFT samples (``ifft_ready``) at one per sample-clock edge seen in the core,
 one more at each NCO carry and one fewer at each borrow, as the transmit
-resampler takes them. It counts missed pulls in the same way and fills the
-transmit FIFO to its start level after each start. ``dac_data`` holds its last value at a reader
-turn without an entry. Sample-domain events reach the core's error bits by a
-request and acknowledge handshake.
+resampler takes them. It counts missed pulls in the same way. After each
+start it keeps the entries that it sees in the transmit FIFO, together with
+its pulls still in the resampler, at two above the start level, so that the
+FIFO cannot run empty at the minimum-latency level while its pointers cross.
+At a steady rate, when the sample side takes an entry, the entries written
+after it number the start level in VDSL2 and the start level plus one in
+ADSL2+. In the receive FIFO they number the start level less one.
+``dac_data`` holds its last value at a reader turn without an entry.
+Sample-domain events reach the core's error bits by a request and
+acknowledge handshake.
 
 Resets
 ------
