@@ -5,7 +5,7 @@ CHECK_SECONDS := 150
 .PHONY: checks clock-switch clock-switch-bad-hold clock-switch-bad-mux pilot-latency pilot-latency-bad \
   four-state four-state-bad fifo-latency fifo-latency-bad
 
-checks: clock-switch pilot-latency four-state
+checks: clock-switch pilot-latency four-state fifo-latency
 
 # a run passes only on its closing line with no failure
 check_closing = grep -E '^(pass|FAIL) ' $(1); grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1; \
@@ -72,7 +72,7 @@ four-state-bad:
 	$(call broken_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv,"/mode_q   <= 1'b0;/d","mode_q   <= mode_seen")
 	$(call four_state_run,$(CHECKS_DIR)/four_state_bad,$(call with_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv))
 
-# converter FIFO latency against the start-level rule, both FIFOs, modes and settings
+# converter FIFO latency against the interface rule, both FIFOs, modes and settings
 FIFO_LATENCY_BENCH := tb/bus_driver.sv tb/fifo_latency_tb.sv
 
 define fifo_latency_run

@@ -328,9 +328,9 @@ module fifo_latency_tb;
     $display("%s %s: %s", failures == 0 ? "pass" : "FAIL", name, figures);
   endfunction
 
-  // one FIFO over the stretch, against start level - 1 sample periods and a crossing of
-  // one to two reader cycles
-  task automatic check_fifo(string name, bit receive, int level, real sample_period, real reader_period,
+  // one FIFO over the stretch: each take with exactly that many entries written behind it, and
+  // a latency of that many sample periods and a crossing of two to three reader cycles
+  task automatic check_fifo(string name, bit receive, int behind, real sample_period, real reader_period,
                             string reader_unit, bit configured, logic [31:0] errors);
     real latency_low;
     real latency_high;
@@ -390,16 +390,18 @@ module fifo_latency_tb;
     else
       u_transmit.measure(SKIP, COUNT, sample_period, reader_period, latency_low, latency_high, behind_low,
                          behind_high, crossing_low, crossing_high, seen_low, seen_high);
-    rule_low = real'(level - 1) + reader_period / sample_period;
-    rule_high = real'(level - 1) + 2.0 * reader_period / sample_period;
+    if (behind_low != behind || behind_high != behind)
+      failures++;
+    rule_low = real'(behind) + 2.0 * reader_period / sample_period;
+    rule_high = real'(behind) + 3.0 * reader_period / sample_period;
     if (latency_low < rule_low - TIME_STEP / sample_period || latency_high > rule_high + TIME_STEP / sample_period)
       failures++;
     judge(name, failures, $sformatf({"%0d entries, latency %0.3f to %0.3f sample periods, rule %0.3f to %0.3f ",
-                                     "(%0d and 1 to 2 %s cycles); %0d to %0d entries written behind, ",
+                                     "(%0d and 2 to 3 %s cycles); %0d to %0d entries written behind, rule %0d; ",
                                      "crossing %0.3f to %0.3f %s cycles, synchronizer %0.3f to %0.3f"},
-                                    COUNT, latency_low, latency_high, rule_low, rule_high, level - 1, reader_unit,
-                                    behind_low, behind_high, crossing_low, crossing_high, reader_unit, seen_low,
-                                    seen_high));
+                                    COUNT, latency_low, latency_high, rule_low, rule_high, behind, reader_unit,
+                                    behind_low, behind_high, behind, crossing_low, crossing_high, reader_unit,
+                                    seen_low, seen_high));
   endtask
 
   // a core reset in the mode, the setting written, then a sample reset, which restarts both
@@ -411,6 +413,7 @@ module fifo_latency_tb;
     int waited;
     real sample_period;
     real core_period;
+    int level;
     string setting;
     setting = {mode ? "ADSL2+ " : "VDSL2 ", minimum ? "minimum latency" : "elastic"};
 
@@ -452,10 +455,12 @@ module fifo_latency_tb;
                     ? (sample_edges[sample_edges.size() - 1] - sample_edges[0]) / real'(sample_edges.size() - 1)
                     : 1.0;
     core_period = mode ? 2.0 * CLK_V_PERIOD : CLK_V_PERIOD;
-    check_fifo({"receive ", setting}, 1, minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL, sample_period, core_period,
-               "core-clock", configured, errors);
-    check_fifo({"transmit ", setting}, 0, minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL, sample_period, sample_period,
-               "sample-clock", configured, errors);
+    level = minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL;
+
+    // entries behind a take at a steady rate
+    check_fifo({"receive ", setting}, 1, level - 1, sample_period, core_period, "core-clock", configured, errors);
+    check_fifo({"transmit ", setting}, 0, mode ? level + 1 : level, sample_period, sample_period, "sample-clock",
+               configured, errors);
   endtask
 
   initial begin : main
