@@ -177,7 +177,7 @@ datasheet_table = python3 scripts/datasheet.py --reports $(1) --doc $(2) \
   --modes $(foreach mode,$(DATASHEET_MODES),$(mode):$($(mode)_TITLE)) --corners $(HANDOFF_CORNERS) \
   --interface doc/interface.rst --spef $(HANDOFF_SPEF) --stamps $(HANDOFF_STAMPS) --commit-paths $(HANDOFF_PATHS)
 
-datasheet: $(DATASHEET_REPORTS) scripts/datasheet.py scripts/records.py
+datasheet: fifo-latency $(DATASHEET_REPORTS) scripts/datasheet.py scripts/records.py
 	$(call datasheet_table,$(DATASHEET_DIR),doc/integration.rst)
 
 # pin table and clock insertion for the integration notes

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the converter data sheet into the integration notes from the timing reports
-of the routed, extracted layout, one report a mode and corner."""
+of the routed, extracted layout, one report a mode and corner, and from the FIFO
+latency run on the RTL."""
 
 import argparse
 import os
@@ -16,11 +17,17 @@ NET_COUNTS = re.compile(r"^ Number of (drivers|loads|pins): \d+$")
 NET_PIN = re.compile(r"^ \S+ .*\(-?\d+, -?\d+\)$")
 BUS_BIT = re.compile(r"^(.+)\[(\d+)\]$")
 FIFO_RULE = re.compile(r"start level \((\d+) elastic, (\d+) minimum latency\)")
-FIFO_MEASURED = re.compile(r"^(?:pass|FAIL) (receive|transmit) (VDSL2|ADSL2\+) (elastic|minimum latency): \d+ entries, "
-                           r"latency (\d+\.\d+) to (\d+\.\d+) sample periods")
-CLOSING = re.compile(r"^\d+ passed, \d+ failed$")
+FIFO_BEHIND = re.compile(r"the entries written after it number the start level((?: plus| less) one)? in VDSL2 and "
+                         r"the start level((?: plus| less) one)? in ADSL2\+\. In the receive FIFO they number "
+                         r"the start level((?: plus| less) one)?\.")
+FIFO_OFFSET = {None: 0, " plus one": 1, " less one": -1}
+FIFO_MEASURED = re.compile(r"^(pass|FAIL) (receive|transmit) (VDSL2|ADSL2\+) (elastic|minimum latency): \d+ entries, "
+                           r"latency (\d+\.\d+) to (\d+\.\d+) sample periods, .* "
+                           r"(\d+) to (\d+) entries written behind, rule (\d+);")
+FIFO_FIFOS = ["receive", "transmit"]
+FIFO_SETTINGS = ["elastic", "minimum latency"]
+CLOSING = re.compile(r"^\d+ passed, (\d+) failed$")
 FIFO_LOG = os.path.join("build", "checks", "fifo_latency", "run.log")
-FIFO_BENCH = ["tb/fifo_latency_tb.sv", "tb/bus_driver.sv", "rtl/files.f"]
 
 
 class ReportError(Exception):
@@ -251,38 +258,62 @@ def group(ports):
     return groups
 
 
-def fifo_levels(path):
+def fifo_rule(path, titles):
+    """Start levels {setting: level} and entries behind a take {(fifo, title, setting): count}."""
     with open(path) as handle:
         text = " ".join(handle.read().split())
     found = set(FIFO_RULE.findall(text))
     if len(found) != 1:
         raise ReportError(f"{path}: the converter FIFO rule 'start level (N elastic, M minimum latency)' "
                           f"is found {len(found)} times")
-    elastic, minimum = found.pop()
-    return int(elastic), int(minimum)
+    levels = dict(zip(FIFO_SETTINGS, (int(level) for level in found.pop())))
+    found = set(FIFO_BEHIND.findall(text))
+    if len(found) != 1:
+        raise ReportError(f"{path}: the entries written after a taken one ('... number the start level in VDSL2 "
+                          f"and the start level plus one in ADSL2+ ...') are found {len(found)} times")
+    vdsl, adsl, receive = (FIFO_OFFSET[offset or None] for offset in found.pop())
+    offsets = {("receive", "VDSL2"): receive, ("receive", "ADSL2+"): receive,
+               ("transmit", "VDSL2"): vdsl, ("transmit", "ADSL2+"): adsl}
+    behind = {}
+    for fifo in FIFO_FIFOS:
+        for title in titles:
+            if (fifo, title) not in offsets:
+                raise ReportError(f"{path}: no FIFO rule for mode {title}")
+            for setting in FIFO_SETTINGS:
+                behind[fifo, title, setting] = levels[setting] + offsets[fifo, title]
+    return levels, behind
 
 
-def fifo_measured(log, sources):
-    """{(fifo, setting): (low, high)} over both modes and the closing line of the FIFO latency
-    run, or None where there is no complete run newer than its sources."""
+def fifo_run(log, behind):
+    """{(fifo, title, setting): (low, high)} latency of the FIFO latency run and its closing line. The run
+    must be complete and clean, with every case and the entries behind each take as the interface has them."""
     try:
         with open(log) as handle:
             lines = handle.read().split("\n")
-        logged = os.path.getmtime(log)
-        if any(os.path.getmtime(source) > logged for source in sources):
-            return None
-    except OSError:
-        return None
+    except OSError as error:
+        raise ReportError(f"{log}: {error.strerror}; make fifo-latency writes it")
+    closing = [line for line in lines if CLOSING.match(line)]
+    if not closing:
+        raise ReportError(f"{log}: no closing line, so the run did not finish")
+    if CLOSING.match(closing[-1]).group(1) != "0":
+        raise ReportError(f"{log}: the run ended with '{closing[-1]}'")
     ranges = {}
     for line in lines:
         match = FIFO_MEASURED.match(line)
-        if match:
-            fifo, mode, setting, low, high = match.groups()
-            old = ranges.get((fifo, setting), (float(low), float(high)))
-            ranges[fifo, setting] = (min(old[0], float(low)), max(old[1], float(high)))
-    closing = [line for line in lines if CLOSING.match(line)]
-    if len(ranges) != 4 or not closing:
-        return None
+        if not match:
+            continue
+        verdict, fifo, title, setting, low, high, fewest, most, rule = match.groups()
+        key = (fifo, title, setting)
+        if verdict != "pass" or key in ranges:
+            raise ReportError(f"{log}: {fifo} {title} {setting} failed or is given twice")
+        counts = {int(fewest), int(most), int(rule)}
+        if key in behind and counts != {behind[key]}:
+            raise ReportError(f"{log}: {fifo} {title} {setting} has {fewest} to {most} entries behind a take "
+                              f"against a rule of {rule}, and the interface gives {behind[key]}")
+        ranges[key] = (float(low), float(high))
+    missing = sorted(set(behind) - set(ranges))
+    if missing:
+        raise ReportError(f"{log}: no result for {', '.join(' '.join(key) for key in missing)}")
     return ranges, closing[-1]
 
 
@@ -296,7 +327,7 @@ def main():
     parser.add_argument("--stamps", nargs="+", required=True, help="stamps of the layout's stages")
     parser.add_argument("--commit-paths", nargs="+", required=True)
     parser.add_argument("--doc", required=True)
-    parser.add_argument("--fifo-log", default=FIFO_LOG, help="the run log of make fifo-latency, if there is one")
+    parser.add_argument("--fifo-log", default=FIFO_LOG, help="the run log of make fifo-latency")
     args = parser.parse_args()
 
     modes = [tuple(item.split(":", 1)) for item in args.modes]
@@ -313,12 +344,20 @@ def main():
             except ReportError as error:
                 failed.append(f"{mode} {corner}")
                 print(f"FAIL {mode} {corner}: {error}")
+    titles = [title for mode, title in modes]
+    levels, behind = None, {}
     try:
-        elastic, minimum = fifo_levels(args.interface)
-        print(f"pass FIFO rule: start levels {elastic} and {minimum}")
+        levels, behind = fifo_rule(args.interface, titles)
+        print(f"pass FIFO rule: start levels {levels['elastic']} and {levels['minimum latency']}")
     except (ReportError, OSError) as error:
         failed.append("FIFO rule")
         print(f"FAIL FIFO rule: {error}")
+    try:
+        ranges, closing = fifo_run(args.fifo_log, behind)
+        print(f"pass FIFO latency run: {len(ranges)} cases, '{closing}'")
+    except ReportError as error:
+        failed.append("FIFO latency run")
+        print(f"FAIL FIFO latency run: {error}")
     sources = set()
     for spef in args.spef:
         try:
@@ -327,7 +366,7 @@ def main():
         except OSError:
             failed.append(spef)
             print(f"FAIL {spef}: no note of where the parasitics came from")
-    total = len(modes) * len(args.corners) + 1 + len(args.spef)
+    total = len(modes) * len(args.corners) + 2 + len(args.spef)
     print(f"{total - len(failed)} passed, {len(failed)} failed")
     if failed:
         sys.exit(1)
@@ -345,9 +384,6 @@ def main():
     def name(port, bits):
         numbers = [int(BUS_BIT.match(bit).group(2)) for bit in bits if BUS_BIT.match(bit)]
         return f"``{port}[{max(numbers)}:{min(numbers)}]``" if numbers else f"``{port}``"
-
-    def periods(count):
-        return f"{count} sample period{'' if count == 1 else 's'} and the crossing"
 
     rows = []
     for port, bits in inputs.items():
@@ -380,30 +416,23 @@ def main():
     lines = [f"Measured by ``make datasheet`` at commit {commit} on the final layout, which {origin} built, "
              f"with {parasitics} at {corners}."]
     lines += [""] + records.table(header, rows)
-    lines += ["", "The FIFO latency follows from the rules of the interface document's section 'Converter FIFOs'. "
-              "``make fifo-latency`` measures it by RTL simulation, not on the layout, from the edge that writes "
-              "an entry to the reader's edge that takes it, in both modes."]
-    fifo = [["elastic (0)", str(elastic), periods(elastic - 1)],
-            ["minimum latency (1)", str(minimum), periods(minimum - 1)]]
-    fifo_header = [("``fifo_min_latency``", 1), ("Start level", 1), ("Latency", 1)]
-    sources = FIFO_BENCH
-    try:
-        with open("rtl/files.f") as handle:
-            sources = FIFO_BENCH + handle.read().split()
-    except OSError:
-        pass
-    measured = fifo_measured(args.fifo_log, sources)
-    if measured:
-        ranges, closing = measured
-        lines[-1] += (" The measured columns give its range in sample periods, and the run ended with "
-                      f"'{closing}'.")
-        for row, setting in zip(fifo, ["elastic", "minimum latency"]):
-            row += [f"{ranges[fifo_name, setting][0]:.2f} to {ranges[fifo_name, setting][1]:.2f}"
-                    for fifo_name in ["receive", "transmit"]]
-        fifo_header += [("Receive, measured", 1), ("Transmit, measured", 1)]
-    else:
-        lines[-1] += " No run of it newer than the RTL was found, so the table gives the rule alone."
-    lines += [""] + records.table([fifo_header], fifo)
+    lines += ["", "The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. "
+              "The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows "
+              "come from ``make fifo-latency``, an RTL simulation and not the layout, whose run ended with "
+              f"'{closing}'."]
+    fifo_header = [[("Setting", 1), ("Start level", 1)] +
+                   [(f"{fifo.capitalize()} (sample periods)", len(titles)) for fifo in FIFO_FIFOS],
+                   [("``fifo_min_latency``", 1), ("", 1)] + [(title, 1) for fifo in FIFO_FIFOS for title in titles]]
+    fifo_rows = []
+    for value, setting in enumerate(FIFO_SETTINGS):
+        label = f"{setting} ({value})"
+        fifo_rows.append([f"{label}, rule", str(levels[setting])] +
+                         [f"{behind[fifo_name, title, setting]} and the crossing"
+                          for fifo_name in FIFO_FIFOS for title in titles])
+        fifo_rows.append([f"{label}, measured", ""] +
+                         ["{:.2f} to {:.2f}".format(*ranges[fifo_name, title, setting])
+                          for fifo_name in FIFO_FIFOS for title in titles])
+    lines += [""] + records.table(fifo_header, fifo_rows)
     try:
         records.replace_block(args.doc, "converter data sheet", lines)
     except (ValueError, OSError) as error:
