@@ -216,7 +216,7 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit d7c46a7 on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit b7cc59f on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
@@ -235,14 +235,18 @@ Corner                                       ss    tt    ff    ss    tt    ff
 ``dac_strobe`` capacitance (fF)              2.4   2.3   2.2   2.4   2.3   2.2
 ============================================ ===== ===== ===== ===== ===== =====
 
-The FIFO figures follow from the rules of the interface document's section 'Converter FIFOs', not from a simulation.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency``, an RTL simulation and not the layout, whose run ended with '8 passed, 0 failed'.
 
-==================== =========== =================================
-``fifo_min_latency`` Start level Latency
-==================== =========== =================================
-elastic (0)          8           7 sample periods and the crossing
-minimum latency (1)  2           1 sample period and the crossing
-==================== =========== =================================
+============================= =========== ================== ================== ================== ==================
+Setting                       Start level Receive (sample periods)              Transmit (sample periods)
+----------------------------- ----------- ------------------------------------- -------------------------------------
+``fifo_min_latency``                      VDSL2              ADSL2+             VDSL2              ADSL2+
+============================= =========== ================== ================== ================== ==================
+elastic (0), rule             8           7 and the crossing 7 and the crossing 8 and the crossing 9 and the crossing
+elastic (0), measured                     7.44 to 7.67       7.22 to 7.33       10.11 to 10.33     11.56 to 11.67
+minimum latency (1), rule     2           1 and the crossing 1 and the crossing 2 and the crossing 3 and the crossing
+minimum latency (1), measured             1.44 to 1.67       1.22 to 1.33       4.11 to 4.33       5.56 to 5.67
+============================= =========== ================== ================== ================== ==================
 
 .. end generated converter data sheet
 
