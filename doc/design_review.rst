@@ -384,3 +384,17 @@ have kept ``fft_ready`` low past the release of the streams 8 cycles after
 coefficient words in the first ``clk_a`` cycles after ``mode_ack`` of a change
 that stops a pass. It failed on the RTL of 3478b90 and passes on the revision,
 and it is one of the sign-off's bench runs.
+
+Converter FIFO latency
+----------------------
+
+The data sheet's FIFO latency was first derived from the interface rules
+alone. ``make fifo-latency`` measures it by RTL simulation and found two
+errors in the documents, not in the RTL. The reader takes an entry one edge
+after the write pointer has crossed, so the crossing costs two to three of
+the reader's cycles, not one to two. The core keeps the transmit FIFO two
+entries above the start level in its own view, so that the minimum-latency
+level cannot run empty while the pointers cross, and an entry leaves with one
+more entry behind it in VDSL2 and two more in ADSL2+ than the start level
+less one. The interface document and the integration notes now state both,
+and the check holds the RTL to them.
