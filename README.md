@@ -72,7 +72,10 @@ findings V1 to V5 of the revision each have their test
 coefficient access right after a mode change that stopped a pass took a
 stale result) is mended in 121a261, and the bench run `mode_change_write`
 that showed it is one of the sign-off's runs. Every mutant survivor of the
-sign-off is proved equivalent (runs/bench-mutants.rst).
+sign-off is proved equivalent (runs/bench-mutants.rst). The converter FIFO
+latency in the data sheet is measured by RTL simulation (`make
+fifo-latency`), which corrected two statements of the documents
+(doc/design_review.rst).
 
 Open:
 
@@ -103,7 +106,8 @@ groups lock, design, bench, coverage and mutants, the flow through placement
 with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
-(`make checks`) with their self-test on bad inputs. It took 10 minutes on 4
+(`make checks`: clock switch, pilot latency, four-state and converter FIFO
+latency) with their self-test on bad inputs. It took 10 minutes on 4
 threads in a clean clone of commit 7e0417f.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
