@@ -45,4 +45,5 @@ Record                       Stage reached  Commit     WNS                      
 ``closure-fix``              sign-off, OPEN e3117f8    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ``bench-mutants``            mutants        df67ce7    -                         -     -            -          -     -
 ``signoff-clean``            sign-off, OPEN 7e0417f    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
+``signoff-clean``            sign-off, OPEN beaac93    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -44,3 +44,31 @@ database, both netlists and the three SPEF files have the same SHA-256 as the
 working build's (DEF 3e0e1870...). The GDS differs in 2,454 bytes. The first
 30 differing offsets lie in the date fields of the library and structure
 headers, and the GDS was not compared further.
+
+Rebuild at beaac93
+------------------
+
+The build folder was lost with the machine between sessions, so the working
+checkout of commit beaac93 (the FIFO latency check and the documents it
+corrected, with no change to the RTL, constraints or flow) ran ``make signoff
+SIGNOFF_FLAGS="-j 8 --record"`` from an empty build folder at the flow's
+default of 4 threads. It took 36 minutes 3 seconds and ended with exit status
+0::
+
+    PASS  rebuilt      10 of 10 items passed, 3 s
+    PASS  slack        72 of 72 items passed, 610 s
+    PASS  drc          3 of 3 items passed, 1295 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN grenfell_cdr (not signed off): 29 passed; open: goals; not applicable: frozen, levels, faults, record
+
+The figures written to runs/signoff.csv are the committed ones, digit for
+digit: setup +1.168, +5.917 and +5.029 ns at ss, hold +0.131 ns at ff, die
+5,178,076 µm², 36,079 cells, 61.4 mW. Coverage read 98.47% of lines and
+97.54% of branches, mutants 29 of 30 and 17 of 20, bench time 9.1 s, IR drop
+0.042% (estimate). Every own check passed, now with ``make fifo-latency``
+among them (8 passed, 0 failed), and the clock insertion table gave the
+figures of the clock-tree record (3.152 ns latest at ss). The routed DEF,
+database, both netlists and the three SPEF files have the same SHA-256 as in
+the two runs above (runs/handoff.rst). The GDS has another SHA-256, and
+was not compared this time (above, the difference lay in header dates).
