@@ -80,9 +80,12 @@ fifo-latency`), which corrected two statements of the documents
 Open:
 
 - The die-area goal: 5,178,076 µm² against 5,145,000 µm² (signoff/pending).
-  The slip revision added about 15,700 µm² of cells, and the floorplan keeps
-  48% of the revised area. A synthesis at higher effort saved 0.9% of cell
-  area, where the goal needs 4% (runs/closure-rev.rst).
+  The slip revision added about 15,700 µm² of cells (receive framer, the
+  resamplers' continuous delay and the new registers), and the floorplan
+  keeps 48% of the revised area. Synthesis at its highest effort saves 1.2%
+  of cell area (die 5,167,964 µm²), where the goal needs 4%
+  (runs/die-area.rst). The goal needs a decision beyond this design: a goal
+  set on the revised RTL, or another starting utilization.
 - Release 1.0 is not named, since `--release` allows nothing pending.
 - The proof of survivor 101 takes one step by reading rather than by the
   solver: both transmit resamplers share one result word, which holds because
