@@ -199,7 +199,12 @@ handoff-sdc-bad: $(HANDOFF_BASE)_vdsl.sdc $(HANDOFF_WORK)/vdsl.reference.sdc
 	sed -e '0,/^set_max_delay 10.0 /s//set_max_delay 11.0 /' $< > $(HANDOFF_BAD_DIR)/vdsl.sdc
 	grep -q '^set_max_delay 11.0 ' $(HANDOFF_BAD_DIR)/vdsl.sdc
 	$(call replay_sdc,vdsl_bad,$(HANDOFF_BAD_DIR)/vdsl.sdc,$(HANDOFF_BAD_DIR)/vdsl.replayed.sdc)
-	python3 scripts/compare_sdc.py --pair vdsl $(HANDOFF_WORK)/vdsl.reference.sdc $(HANDOFF_BAD_DIR)/vdsl.replayed.sdc
+	python3 scripts/compare_sdc.py --pair vdsl $(HANDOFF_WORK)/vdsl.reference.sdc $(HANDOFF_BAD_DIR)/vdsl.replayed.sdc \
+	  > $(HANDOFF_BAD_DIR)/compare.log || true
+	@grep -q '^  hand-off: .* 11\.000000$$' $(HANDOFF_BAD_DIR)/compare.log \
+	  || { echo "the comparison does not name the changed delay"; grep -v ' passed, ' $(HANDOFF_BAD_DIR)/compare.log; false; }
+	cat $(HANDOFF_BAD_DIR)/compare.log
+	false
 
 handoff-lef-bad: $(HANDOFF_LEF)
 	@mkdir -p $(HANDOFF_BAD_DIR)

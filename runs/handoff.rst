@@ -35,6 +35,23 @@ sheet reports, one cut in half and one with a garbled line::
     FAIL vdsl tt_025C_1v80: vdsl_tt_025C_1v80.rpt, setup adc_data[0], line 41: not understood: Path Tpye: max
     8 passed, 2 failed
 
+The constraint check first reported the first line on which the two written
+files differ. With the delay raised, the timer wrote the reset ports as a
+command of their own and every later line moved, so the report named an
+unrelated line (``-from [list [get_cells {scan_lockup_7_0}]``, line 687 at
+commit beaac93). The check now compares whole commands and names those that
+only one side holds, and the self-test passes only when the report names the
+raised delay. Rerun on the layout of beaac93 with the working files of the
+next commit::
+
+    FAIL vdsl: 1 commands only in the mode's own, 2 only in the hand-off file
+      hand-off:    set_max_delay -ignore_clock_latency -from [list [get_ports {afe_rst_n}] [get_ports {aresetn}] [get_ports {core_rst_n}]] 11.000000
+    0 passed, 1 failed
+
+The same self-test with the earlier comparison script fails (``the comparison
+does not name the changed delay``), and the three modes' own hand-off files
+still pass (2236, 2302 and 2497 lines).
+
 A second
 ``make handoff`` from an empty build/handoff_work and fresh views gave the same
 files byte for byte, and so did a third at commit 6d86df1, which also wrote the
