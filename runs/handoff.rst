@@ -41,8 +41,7 @@ command of their own and every later line moved, so the report named an
 unrelated line (``-from [list [get_cells {scan_lockup_7_0}]``, line 687 at
 commit beaac93). The check now compares whole commands and names those that
 only one side holds, and the self-test passes only when the report names the
-raised delay. Rerun on the layout of beaac93 with the working files of the
-next commit::
+raised delay. On the layout of beaac93, with the new script::
 
     FAIL vdsl: 1 commands only in the mode's own, 2 only in the hand-off file
       hand-off:    set_max_delay -ignore_clock_latency -from [list [get_ports {afe_rst_n}] [get_ports {aresetn}] [get_ports {core_rst_n}]] 11.000000
