@@ -26,7 +26,9 @@ Figures come from the runs named in [runs/](runs/README.rst). Routed timing
 is the sign-off's own, on the routed and extracted layout of commit 121a261's
 flow (record `closure-fix`, `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
 e3117f8, figures in runs/signoff.csv); clock insertion comes from `make
-clock-insertion` on the same layout (runs/clock-tree.rst). Figures that touch
+clock-insertion` on the same layout (runs/clock-tree.rst). The same `make
+signoff` from an empty build folder at beaac93 rebuilt the same routed layout
+and gave every figure of the table again (runs/signoff-clean.rst). Figures that touch
 the memories rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
@@ -110,8 +112,8 @@ with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
 (`make checks`: clock switch, pilot latency, four-state and converter FIFO
-latency) with their self-test on bad inputs. It took 10 minutes on 4
-threads in a clean clone of commit 7e0417f.
+latency) with their self-test on bad inputs. It took 9 minutes on 4
+threads in a clean clone of commit beaac93.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
@@ -122,9 +124,9 @@ extraction (clock switch and scan shift on the routed netlist with SDF
 delays at ss and ff, with their self-tests). A failed own check fails the
 target after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record`
 also writes runs/signoff.csv. From a clean checkout of commit 7e0417f with
-an empty build folder it took 42 minutes on 4 threads and gave the figures of
-the table above and the same routed layout, every own check passing
-(runs/signoff-clean.rst).
+an empty build folder it took 42 minutes on 4 threads, and 36 minutes at
+beaac93, each time with the figures of the table above, the same routed
+layout and every own check passing (runs/signoff-clean.rst).
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
