@@ -9,8 +9,9 @@ the mutant and asserts that their ports agree, or, where the mutant changes
 one register alone, holds the mutant's register beside the source's and
 asserts that the two agree wherever the register is read. Every register
 starts at zero and every input, clocks and resets included, is free at every
-step, as the sign-off's mutant proofs assume. Cut points make a datapath's
-results free words where only one copy of it is left.
+step, as the sign-off's mutant proofs assume. The runs of transmit_word differ:
+their registers start free, and each step is one edge of their one clock. Cut
+points make a datapath's results free words where only one copy of it is left.
 
 A run passes when the solver's verdict is the one listed: PASS, every
 assertion proved, or FAIL, a counterexample found. The runs named bad_* carry
@@ -32,13 +33,18 @@ HARNESS = ROOT / "scripts" / "mutant_proofs"
 DATAPATH = ("twiddle_cos", "twiddle_sin", "product_re", "product_im")
 
 
+def module_name(module, suffix):
+    return f"{module}_{suffix}" if suffix else module
+
+
 def mutate(text, module, suffix, changes):
-    """The module's source under the name module_suffix, with each (old, new) applied once.
+    """The module's source under the name module_suffix, or its own name for an empty suffix,
+    with each (old, new) applied once.
 
     changes may also be a function that makes the list from the source's text."""
     if callable(changes):
         changes = changes(text)
-    text, count = re.subn(rf"\bmodule {module}\b", f"module {module}_{suffix}", text)
+    text, count = re.subn(rf"\bmodule {module}\b", f"module {module_name(module, suffix)}", text)
     if count != 1:
         raise SystemExit(f"module {module} not found once")
     for old, new in changes:
@@ -210,6 +216,22 @@ STREAM_LIVE_TERM = ("!stream_live_q || ", "")
 TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_shadow", sources=DESIGN["files"],
                     cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)
 
+# survivor 101, the step that the transmit_clock runs take on trust: both resamplers push the
+# same word. transmit_gate shows on the resampler alone that the mutant's gate is open from every
+# take to its push, and that both copies take each sample with the same history. transmit_word
+# starts two copies from free states at such a take and shows that they push the same word. Its
+# one check falls after the eighth edge, so ten steps from the free start cover every trace.
+# Its two histories are one register, because with two registers that are only assumed equal
+# the solver keeps two separate copies of every adder and carry-save tree and does not finish.
+WORD_SOURCES = ["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"]
+TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", (ROOT / "rtl" / "grenfell_cdr.sv").read_text()))
+GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate", sources=WORD_SOURCES, mutants={},
+                engine="smtbmc yices", depth=24)
+WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
+                mode="bmc", depth=10, single_clock=True, free_start=True,
+                joins=[("u_second.history_q", "u_first.history_q")])
+LATE_MU = ("assign mu = mu_q[2 + 2 * j];", "assign mu = mu_q[j == 0 ? 3 : 2 + 2 * j];")
+
 PROOFS = {
     # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
     "fifo_edge_sync": dict(
@@ -266,6 +288,16 @@ PROOFS = {
         **TRANSMIT_RUN, expected="FAIL",
         mutants={"rtl/farrow.sv": ("farrow", "cut", PUSH_CUT),
                  "rtl/grenfell_cdr.sv": ("grenfell_cdr", "shadow", transmit_shadow([STREAM_LIVE_TERM], False))}),
+
+    "transmit_gate": dict(**GATE_RUN, parameters=dict(TAPS=TRANSMIT_TAPS), expected="PASS"),
+    "bad_transmit_gate": dict(
+        **GATE_RUN, parameters=dict(TAPS=TRANSMIT_TAPS, OPEN_EDGES=2 * TRANSMIT_TAPS - 1), expected="FAIL"),
+    "transmit_word": dict(**WORD_RUN, sources=WORD_SOURCES, mutants={}, parameters=dict(TAPS=TRANSMIT_TAPS),
+                          expected="PASS"),
+    # both copies take the first step's mu one stage late, from the edge before the take
+    "bad_transmit_word": dict(
+        **WORD_RUN, sources=WORD_SOURCES[:1], mutants={"rtl/farrow.sv": ("farrow", "", [LATE_MU])},
+        parameters=dict(TAPS=TRANSMIT_TAPS), expected="FAIL"),
 }
 
 
@@ -274,13 +306,15 @@ def write_job(name, folder):
     folder.mkdir(parents=True, exist_ok=True)
     files = [ROOT / source for source in proof["sources"]]
     for source, (module, suffix, changes) in proof["mutants"].items():
-        target = folder / f"{module}_{suffix}.sv"
+        target = folder / f"{module_name(module, suffix)}.sv"
         target.write_text(mutate((ROOT / source).read_text(), module, suffix, changes))
         files.append(target)
     files.append(HARNESS / f"{proof['harness']}.sv")
     rules = [HARNESS / "clock_rule.v"]
     script = [f"read_verilog -formal {' '.join(f.name for f in rules)}",
-              f"read_slang --top {proof['top']} {' '.join(f.name for f in files)}",
+              f"read_slang --top {proof['top']}"
+              + "".join(f" -G {name}={value}" for name, value in proof.get("parameters", {}).items())
+              + f" {' '.join(f.name for f in files)}",
               f"prep -top {proof['top']}"]
     files += rules
     # a net that prep has removed, folded into a constant or merged would be cut to no effect
@@ -290,11 +324,17 @@ def write_job(name, folder):
     if proof.get("cut_blackboxes"):
         script.append("cutpoint -blackbox")
     script.append("flatten")
+    # a joined net loses its own drivers and reads the other net
+    for net, other in proof.get("joins", []):
+        script += [f"select -assert-count 1 w:{net}", f"select -assert-count 1 w:{other}",
+                   f"select -assert-min 1 w:{net} %ci1 c:* %i", f"delete w:{net} %ci1 c:* %i",
+                   f"connect -set {net} {other}"]
     if proof.get("drop_outputs"):
         script.append(f"delete -port {proof['top']}/o:*")
-    script += ["memory_map", "opt_clean", "setundef -zero -init"]
+    script += ["memory_map", "opt_clean", "setundef -zero" if proof.get("free_start") else "setundef -zero -init"]
     job = "\n".join([
-        "[options]", "mode prove", "multiclock on", f"timeout {proof.get('seconds', 1800)}",
+        "[options]", f"mode {proof.get('mode', 'prove')}", f"multiclock {'off' if proof.get('single_clock') else 'on'}",
+        f"timeout {proof.get('seconds', 1800)}",
         *([f"depth {proof['depth']}"] if "depth" in proof else []), "",
         "[engines]", proof.get("engine", "abc pdr"), "",
         "[script]", *script, "",

@@ -1,0 +1,136 @@
+// survivor 101: the transmit resampler clocked at every core edge against a copy clocked only
+// where the mutant's gate may be open. The gate is forced open at a take and the OPEN_EDGES
+// edges after it, at a valid output and at a change of stream_hold, and is free elsewhere. The
+// runs check the ports, the valid pipeline and the history, and that the gate is open from every
+// take to its push, which is what transmit_word starts from; the datapath is not compared here
+module miter_transmit_gate #(
+  parameter int TAPS = 4,
+  parameter int OPEN_EDGES = 2 * TAPS
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        enable,
+  input logic        stream_hold,
+  input logic        in_valid,
+  input logic [15:0] in_data,
+  input logic [15:0] in_mu,
+  input logic        in_shift,
+  input logic        in_emit,
+  input logic        out_ready
+);
+
+  localparam int CAPACITY = 2 * TAPS + 2;
+  localparam int DEPTH = 2 * TAPS + 1;
+
+  clock_rule u_clock_rule (.clk);
+
+  logic        gated_clk;
+  logic        enable_q;
+  logic        in_ready [2];
+  logic        out_valid [2];
+  logic        accept;
+  logic        stream_hold_q;
+  logic [4:0]  hold_q;
+
+  // the gate as the top's cell, a latch open while the clock is low
+  always_latch begin
+    if (!clk) begin
+      enable_q = enable;
+    end
+  end
+
+  assign gated_clk = clk && enable_q;
+
+  farrow #(
+    .TAPS (TAPS)
+  ) u_clocked (
+    .clk, .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu, .in_shift,
+    .in_emit, .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0),
+    .restart (1'b0), .occupancy (), .out_valid (out_valid[0]), .out_ready, .out_data (),
+    .out_first (), .out_tag ()
+  );
+
+  farrow #(
+    .TAPS (TAPS)
+  ) u_gated (
+    .clk (gated_clk), .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu, .in_shift,
+    .in_emit, .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0),
+    .restart (1'b0), .occupancy (), .out_valid (out_valid[1]), .out_ready, .out_data (),
+    .out_first (), .out_tag ()
+  );
+
+  // the gated copy's own take, hold count and stream_hold edge, as the top counts them
+  assign accept = in_valid && in_ready[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_hold_q <= 1'b1;
+      hold_q <= '0;
+    end else begin
+      stream_hold_q <= stream_hold;
+      if (accept) begin
+        hold_q <= 5'(OPEN_EDGES);
+      end else if (hold_q != '0) begin
+        hold_q <= hold_q - 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (accept || (hold_q != '0) || out_valid[1] || (stream_hold != stream_hold_q)) begin
+      assume (enable);
+    end
+  end
+
+  // a core reset before the first clock edge
+  logic started_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started_q <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started_q) begin
+      assume (!rst_n);
+    end
+  end
+
+  // ports, pipeline, history, and the gate open from every take to its push
+  always_comb begin
+    assert (in_ready[0] == in_ready[1]);
+    assert (out_valid[0] == out_valid[1]);
+    assert (u_gated.valid_q == u_clocked.valid_q);
+    for (int k = 0; k < TAPS; k++) begin
+      assert (u_gated.history_q[k] == u_clocked.history_q[k]);
+    end
+    if (accept || (u_clocked.valid_q != '0)) begin
+      assert (accept || (hold_q != '0));
+    end
+  end
+
+  // relations that make the checks inductive, each of them asserted
+  always_comb begin
+    assert (u_gated.write_pointer_q == u_clocked.write_pointer_q);
+    assert (u_gated.read_pointer_q == u_clocked.read_pointer_q);
+    assert (u_gated.stored_q == u_clocked.stored_q);
+    assert (u_gated.head_full_q == u_clocked.head_full_q);
+    assert (u_gated.occupancy_q == u_clocked.occupancy_q);
+    assert (u_gated.in_ready_q == u_clocked.in_ready_q);
+    assert (u_gated.out_valid_q == u_clocked.out_valid_q);
+
+    assert (u_clocked.in_ready_q == (!stream_hold_q && (u_clocked.occupancy_q < CAPACITY)));
+    assert (u_clocked.out_valid_q == (!stream_hold_q && u_clocked.head_full_q));
+    assert (u_clocked.occupancy_q == $countones(u_clocked.valid_q) + u_clocked.stored_q + u_clocked.head_full_q);
+    assert (u_clocked.stored_q == '0 || u_clocked.head_full_q);
+    assert (u_clocked.write_pointer_q < DEPTH && u_clocked.read_pointer_q < DEPTH);
+    assert (32'(u_clocked.stored_q) % DEPTH
+            == (32'(u_clocked.write_pointer_q) + DEPTH - 32'(u_clocked.read_pointer_q)) % DEPTH);
+    assert (hold_q <= 5'(OPEN_EDGES));
+    for (int stage = 0; stage < 2 * TAPS; stage++) begin
+      if (u_clocked.valid_q[stage]) begin
+        assert (hold_q >= 5'(OPEN_EDGES - stage));
+      end
+    end
+  end
+
+endmodule
