@@ -165,7 +165,8 @@ carries a change that a port does show and must end in a counterexample.
 
 The table gives one call of the script at commit df67ce7, whose RTL is that
 of 121a261. The runs went in sequence, 8.5 minutes in all, at a load of
-about 8.
+about 8. The rows of survivor 101 are from a later call of its seven runs at
+commit 73bffaf, on the same RTL, 53 s in sequence at a load of about 5.
 
 ==========================  ========  ==============  ======  ==========================================
 Run                         Survivor  Verdict         Time    Miter
@@ -180,9 +181,18 @@ Run                         Survivor  Verdict         Time    Miter
 ``transmit_clock``          101       proved           11 s   the top with the mutant's resampler beside
                                                               its own, result word cut, core reset
                                                               first, induction of 24 steps
-``bad_transmit_clock``      101       counterexample   13 s   the second gate closed at the eighth edge
+``bad_transmit_clock``      101       counterexample   14 s   the second gate closed at the eighth edge
                                                               after a sample (``tx_hold_q > 1``)
-``transmit_clock_unreset``  101       counterexample   10 s   no core reset first, PDR
+``transmit_clock_unreset``  101       counterexample   14 s   no core reset first, PDR
+``transmit_gate``           101       proved            2 s   the resampler beside a copy behind a gate
+                                                              forced open as the mutant's, core reset
+                                                              first, induction of 24 steps
+``bad_transmit_gate``       101       counterexample    3 s   the gate forced open for seven edges after
+                                                              a take, not eight
+``transmit_word``           101       proved            4 s   two resamplers with one history and free
+                                                              registers, one take, products in both
+``bad_transmit_word``       101       counterexample    5 s   both take the first step's mu one stage
+                                                              late
 ==========================  ========  ==============  ======  ==========================================
 
 Number 94 adds one turn in the first core cycle after the FIFO's core-side
@@ -256,14 +266,59 @@ induction adds the relations between the registers that make the checks
 inductive, each of them asserted, and a clock that toggles at every solver
 step. PDR on the same miter without them had not ended after 30 minutes.
 
-The shared result word stands for both copies' own results. A sample taken at
-edge 0 is pushed at edge 8 with a word computed from the history after edge 0
-and the mu taken at edge 0. The registers in between are loaded at edges 1 to
-7 (partial sums at 1, sub-filter values at 2 and their delay lines, carry-save
-pairs at 3, 5 and 7, accumulators at 4 and 6), and none of them has a reset or
-an enable. Both gates are open at edges 0 to 8 of every sample, and the
-histories agree, so the two words are equal. ``push_data`` is read only at a
-push. This step rests on reading ``rtl/farrow.sv`` and is not a solver run.
+The shared result word stands for both copies' own results, and two runs on
+``rtl/farrow.sv`` now prove it. In ``transmit_gate`` the resampler is clocked
+at every core edge, beside a copy behind a latch gate like the top's cell.
+The gate's enable is a free input that is forced high at a take and at the
+eight edges after it, at a valid output and at a change of ``stream_hold``,
+as the mutant's enable is, and free at every other edge. From a core reset, an
+induction of 24 steps proves that the two copies agree on ``in_ready``,
+``out_valid``, the valid pipeline and the history at every step, and that the
+gate is forced open at every take and while any sample is in flight. The run
+does not compare the datapath.
+
+``transmit_word`` holds two copies that are clocked at every edge and fed the
+same inputs. The second copy reads the first copy's history register in place
+of its own, and every other register of both starts free, the mu pipeline,
+partial sums, sub-filter values, carry-save pairs and accumulators included.
+Both take a sample at the first edge, and after the eighth edge both push it
+with the same word. All the products are kept in both copies. The one check
+falls after the eighth edge and the start is free, so the ten steps of the run
+cover every trace and the run is a proof, not a bounded search.
+``bad_transmit_word`` gives both copies the first Horner step's mu from
+``mu_q[3]``, which holds the mu of the edge before the take, and fails the
+word check at step 8. ``bad_transmit_gate`` fails the open-gate check at step
+20, and a scratch run of it without that check failed at the valid pipeline
+check at step 22. A joined net that does not exist ends in an error, as a
+missing cut does.
+
+How the runs fit together is still argued and not run. A sample that the
+source's resampler pushes was taken by both resamplers at the same edge with
+equal histories, and the mutant's gate was open at each edge up to its push
+(``transmit_gate`` on the resampler, ``transmit_clock`` on the top). So was
+the source's gate, whose enable holds every term of the mutant's. Over those
+edges both resamplers run as if clocked at every edge, from states whose
+histories are equal, which is the start of ``transmit_word``. The enable in ``transmit_gate`` is written in the miter
+after the top's expression, where ``transmit_clock`` takes it from the source.
+
+The miter first planned for this step, the gated copy against the clocked one
+with a history of its own and the word checked at every push, did not finish
+at full width. With the stage relations asserted (partial sums, sub-filter
+values and their delay lines, mu pipeline, carry-save pairs and accumulators,
+each while the valid bit of its stage is set), its base case passed at once,
+and the induction ran out its 30 minutes at 4 steps and its 15 minutes at 2
+steps with yices. At 2 steps with z3, and with PDR, it had not ended after 9
+minutes. Without the stage relations an induction of 20 steps ran out its 15
+minutes. The control relations alone prove in about 1 s, while those and the
+relations of the mu pipeline and the partial sums kept a 2-step induction busy
+for its whole 400 s. The stage registers of the two copies agree only while a
+sample is in flight, so each relation holds under a condition. The solver then
+has two separate copies of every adder and carry-save tree, with inputs that
+are equal only under that condition, and must prove them equal bit by bit. It
+merges the copies only when their inputs are one and the same term, which
+``transmit_word`` gets from its one history register and a clock that reaches
+both copies at every edge. The same run with two history registers, assumed
+equal at the take, ran out its 10 minutes at the word check.
 
 The one assumption is a core reset before the first core clock edge. The
 interface gives register values only after ``core_rst_n`` (Interface,
@@ -347,7 +402,9 @@ bench_slip_cycles_vdsl=2582 bench_slip_cycles_adsl=2582``).
 Open
 ----
 
-- The step of the proof of number 101 that lets one result word stand for
-  both resamplers rests on reading ``rtl/farrow.sv`` and not on a solver run.
+- The proof of number 101 is in three proved runs (``transmit_clock``,
+  ``transmit_gate`` and ``transmit_word``), and the argument that joins them
+  is not a solver run. No single miter of the gated resampler with the
+  products of both copies has finished.
 - The resets run gives ``scan_clk`` one edge only, and the bench check still
   reports that no run toggles it.
