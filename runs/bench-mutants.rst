@@ -165,8 +165,10 @@ carries a change that a port does show and must end in a counterexample.
 
 The table gives one call of the script at commit df67ce7, whose RTL is that
 of 121a261. The runs went in sequence, 8.5 minutes in all, at a load of
-about 8. The rows of survivor 101 are from a later call of its seven runs at
-commit 73bffaf, on the same RTL, 53 s in sequence at a load of about 5.
+about 8. The rows of survivor 101 are from a later call of its seven runs on
+the same RTL, 53 s in sequence at a load of about 5. One call of all thirteen
+runs at commit c09bbce then gave every listed verdict in 7 minutes 4 seconds
+at a load of about 3.
 
 ==========================  ========  ==============  ======  ==========================================
 Run                         Survivor  Verdict         Time    Miter
