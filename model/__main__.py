@@ -68,6 +68,9 @@ def command_slip_run(arguments):
         lines, _, failed = slips.report_s3()
     elif name == "slip-echo":
         lines, _, failed = slips.report_echo()
+    elif name == "slip-bound":
+        from . import bound
+        lines, _, failed = bound.report(arguments.passes, arguments.unit, not arguments.no_twiddle)
     elif name == "slip-v5":
         lines, _ = slips.report_v5(arguments.seconds)
         failed = False
@@ -109,6 +112,11 @@ def main():
     slip_drift = commands.add_parser("slip-drift")
     slip_drift.add_argument("--passes", type=int, default=20_000)
     slip_drift.set_defaults(run=command_slip_run)
+    slip_bound = commands.add_parser("slip-bound")
+    slip_bound.add_argument("--passes", type=int, default=20_000)
+    slip_bound.add_argument("--unit", type=float, default=0.5)
+    slip_bound.add_argument("--no-twiddle", action="store_true")
+    slip_bound.set_defaults(run=command_slip_run)
     arguments = parser.parse_args()
     return arguments.run(arguments)
 

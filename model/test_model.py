@@ -7,7 +7,7 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import cordic, farrow, framer, passes, rotation, tone
+from model import bound, cordic, farrow, framer, passes, rotation, tone
 from model.fixed import round_shift, sat16, sat32, wrap
 from model.loop import LoopFilter, Nco
 
@@ -154,6 +154,24 @@ def test_round_half_even():
     values = np.array([1 << 17, 3 << 17, (1 << 17) + 1, -(1 << 17), -(3 << 17), 5 << 16], dtype=np.int64)
     assert list(rotation.round_product(values, "half_even")) == [0, 2, 1, 0, -2, 1]
     assert list(rotation.round_product(values)) == [1, 2, 1, 0, -1, 1]
+
+
+def test_drift_bound():
+    feq = bound.Bound("vdsl")
+    feq.step(1)
+    assert feq.term[0] == 0 and feq.low[0] == 1 and feq.high[0] == 1, "tone 0 is turned exactly"
+    assert abs(feq.term[1] - 0.5 ** 0.5) < 1e-12, f"one pass adds {feq.term[1]}"
+    feq.step(1024)
+    assert abs(feq.term[1] - 0.5 ** 0.5) < 1e-12, "a quarter turn adds no rounding"
+
+    # the drift run's words stay within the bound, and a quarter-unit bound is exceeded
+    variants = [("design", 0.5, True), ("quarter unit", 0.25, True)]
+    run = bound.compare_run(("vdsl", 1, bound.seed_of("vdsl", 1, 3), 100, variants))
+    design, quarter = run["results"]
+    assert design["above"] == 0 and design["vector"] == 0, f"bound exceeded: {design}"
+    assert quarter["above"] > 0 and quarter["vector"] > 0, "quarter-unit bound not exceeded"
+    assert bound.passes_within("vdsl", bound.SMALLEST) == 32
+    assert bound.passes_within("adsl", bound.SMALLEST, reload=True) == 31
 
 
 def test_bus_access_turned_by_count():
