@@ -143,15 +143,18 @@ are named by their plusargs, and scripts by their make target.
        error to about 10 dB a minute at 50 ppm.
      - serious
      - 20-bit twiddles, write-back rounded half up, and a reload interval
-       stated in the integration notes. At the highest pass rate (50 ppm at
-       the reset bounds, B passes of one step and a realignment by -B) the
-       first word leaves 0.1 dB after 92 passes in VDSL2 and 82 in ADSL2+, so
-       the words are reloaded every 0.10 s and 0.33 s. The realignment, which
-       brings small-angle words back over the same lattice points, limits the
-       interval, not the twiddles.
-     - Record ``model-slip-drift`` (``python3 -m model slip-drift``, 20,000
-       passes, four sets of words); near zero offset record
-       ``model-slip-v5``
+       stated in the integration notes. A bound on the rounding of every pass
+       and the twiddles' gain keeps each word of at least 2,048 within 0.1 dB
+       for 31 passes after a load, whatever the passes. At the highest pass
+       rate (50 ppm at the reset bounds, B passes of one step and a
+       realignment by -B) the words are therefore reloaded every 0.034 s in
+       VDSL2 and 0.12 s in ADSL2+. Four random sets of words first left
+       0.1 dB after 92 and 82 passes, and a search found words that leave it
+       after 49 and 62. The rounding limits the interval, not the twiddles.
+     - Record ``model-slip-bound`` (``python3 -m model slip-bound``: the
+       bound, the drift run's words against it pass by pass, the search);
+       record ``model-slip-drift`` (20,000 passes, four sets of words); near
+       zero offset record ``model-slip-v5``
    * - R15
      - A resampler that took an extra input on a carry would leave the bins
        still, and the rotation would add the step it means to cancel.
@@ -342,7 +345,8 @@ v2, v4), the structure check of S6 and the model's short runs passed. The
 bench cases that use the FFT model run it at 200 cycles of latency, except s3
 and v2 at 8,000. ``python3 -m model review`` runs S1 at B = 4 and ±50 ppm in both
 modes, S3 at B = 4 with 8,000 cycles of FFT latency, S5 at ±50 ppm in both
-modes and V5 at 0 and ±0.001 ppm over one reload interval. It found that no
+modes and V5 at 0 and ±0.001 ppm over 0.10 s and 0.33 s, the drift record's
+reload intervals, which are longer than the bounded ones. It found that no
 case holds in 12 to 14 s:
 
 ====== ====================================================== ===============================================
@@ -362,8 +366,9 @@ The model records of the revision (``model-slip-range``, ``model-slip-s1``,
 
 Some tests named by the findings are narrower than asked. The residual echo of
 V1 is measured over the echo tones together, not tone by tone. V5 has no
-bench run near zero offset, and the reload interval is derived at the reset
-bounds, so a smaller B, which realigns more often, is not covered by it.
+bench run near zero offset. The reload interval is a bound in passes that
+holds for any B, so a smaller B, which realigns more often, shortens it only
+through the pass rate.
 
 Fault found after the freeze
 ----------------------------

@@ -404,24 +404,39 @@ Reload interval
 ~~~~~~~~~~~~~~~
 
 Each pass rounds every stored word, so the words drift away from the trained
-ones. The reference model's drift run (``python3 -m model slip-drift``, record
-``model-slip-drift``, commit 85b1075, model only) turned four random sets of
-words through the passes that 50 ppm gives at the reset bounds: B passes of
-one step each and one realignment of -B.
+ones. The interval below is a bound. Each pass adds at most half a unit of
+rounding in I and in Q, which the later passes carry along, and the
+twiddles' gain scales the word. A word of at least 2,048 in magnitude (-12 dB
+of unity in Q3.13) therefore stays within 0.1 dB of the trained word turned
+by M for 31 passes after it was loaded, whatever the multiples, the offset
+and B (``python3 -m model slip-bound``, record ``model-slip-bound``). The
+count includes the rounding of the load itself, which turns the trained word
+by M.
 
 ============================================== =============== ===============
 At 50 ppm, reset bounds                        VDSL2           ADSL2+
 ============================================== =============== ===============
 Passes a second                                about 911       about 248
-First word 0.1 dB off, earliest of four sets   after 92 passes after 82 passes
-Reload the FEQ and echo words at least every   0.10 s          0.33 s
+Passes within 0.1 dB, words of 2,048 or more   31              31
+Reload the FEQ and echo words at least every   0.034 s         0.12 s
+Earliest word past 0.1 dB found by a search    after 49 passes after 62 passes
+Earliest word past 0.1 dB, four random sets    after 92 passes after 82 passes
 ============================================== =============== ===============
 
-The intervals are the worst of four sets of words, not bounds, and they come
-from the model, not from silicon. At smaller offsets fewer passes run, which
-the run did not measure, and near zero offset no pass runs at all (record
-``model-slip-v5``). A reload writes the trained words, which the block turns
-by M on their way in.
+The search turned every word of magnitude 2,048 to 2,100 on tones 1 to 16,
+and the four random sets are those of record ``model-slip-drift``. Both lie
+above the bound, and the intervals that the random sets gave (0.10 s and
+0.33 s) are not safe. The bound rests on the model, not on silicon. It also
+takes words that never saturate at 32,767, as words of up to 16,384 do not
+while they stay within 0.1 dB.
+
+The bound counts passes, so the interval scales with the pass rate. At an
+offset of p ppm and a bound B, steps come at 883·p/50 a second in VDSL2 and
+221·p/50 in ADSL2+, and every B steps add a realignment, so the passes a
+second are the steps times 1 + 1/B. Larger words keep longer in proportion to
+the smallest word's magnitude: 64 passes at 4,096, 127 at 8,192 and 248 at
+16,384. Near zero offset no pass runs at all (record ``model-slip-v5``). A
+reload writes the trained words, which the block turns by M on their way in.
 
 The coefficients must also be loaded again after every core reset and every
 mode change, since M restarts at 0 while the memories keep their words turned
@@ -447,9 +462,9 @@ extensions), so that a realignment, which drops or repeats up to B + 2 samples
 from the midpoint, ends inside the extension. The reset bounds leave an
 allowance of 14.5 µs (256 samples in VDSL2, 64 in ADSL2+) for the channel's
 spread before the window, from L >= A + 2B as the specification derives. A
-smaller B realigns more often and adds passes, and the drift run covered only
-the reset bounds. The margin h keeps a loop near zero offset from stepping at
-almost every symbol. At 0.1 sample the delay stays within -0.32 to 1.32
+smaller B realigns more often and adds passes, which shortens the reload
+interval by the pass rate (see `Reload interval`_). The margin h keeps a
+loop near zero offset from stepping at almost every symbol. At 0.1 sample the delay stays within -0.32 to 1.32
 sample in VDSL2 and -0.16 to 1.16 in ADSL2+, inside the resampler's specified
 range of -0.5 to 1.5 with 0.18 sample to spare (records ``model-slip-s1`` and ``model-slip-range``), and a larger h
 widens the excursion by the same amount.
@@ -595,8 +610,8 @@ Hand-off views                           ``make handoff``, record 'Hand-off to c
 Power and IR drop                        record 'Closure on the mended RTL'           final                 both
 Clock switch                             ``make clock-switch``, ``make                RTL, and final with   none
                                          clock-switch-gate``                          extracted delays
-Reload interval                          ``python3 -m model slip-drift``, record      model, commit 85b1075 not of silicon
-                                         ``model-slip-drift``
+Reload interval                          ``python3 -m model slip-bound``, record      model, commit 631d274 not of silicon
+                                         ``model-slip-bound``
 Delay range and step margin              records ``model-slip-s1``,                   model, commit 85b1075 not of silicon
                                          ``model-slip-range``, ``model-slip-v5``
 Port budgets                             the constraints and the sign-off's limits    not a layout figure   none

@@ -298,11 +298,12 @@ rounding of every write-back compound over passes. 16-bit twiddles would move
 the magnitude by about 10 dB a minute at 50 ppm. Twiddles therefore carry 20
 bits. The write-back rounds half up. The model finds no bias in it, and round
 half to even changes only ties, about one product in 100,000. What limits the
-words is the realignment, which brings a word that a pass turns by a small
-angle back over the same lattice points in every cycle, so that its rounding
-errors add up (record ``model-slip-drift``). The integration notes state the
-longest interval between coefficient reloads that keeps the drift under
-0.1 dB.
+words is the rounding. The realignment brings a word that a pass turns by a
+small angle back over the same lattice points in every cycle, so that its
+rounding errors add up (record ``model-slip-drift``). Each pass adds at most
+half a unit in I and in Q, and the integration notes state the reload
+interval that this bounds for a drift under 0.1 dB (record
+``model-slip-bound``).
 
 Memories
 --------

@@ -77,7 +77,12 @@ that showed it is one of the sign-off's runs. Every mutant survivor of the
 sign-off is proved equivalent (runs/bench-mutants.rst). The converter FIFO
 latency in the data sheet is measured by RTL simulation (`make
 fifo-latency`), which corrected two statements of the documents
-(doc/design_review.rst).
+(doc/design_review.rst). The coefficient reload interval is a bound: every
+word of at least 2,048 stays within 0.1 dB for 31 passes after a load,
+whatever the passes, so the words are reloaded every 0.034 s in VDSL2 and
+0.12 s in ADSL2+ at 50 ppm (runs/model-slip-bound.rst). The intervals of the
+four random sets before it (0.10 s and 0.33 s) were not safe, since a search
+found words that leave 0.1 dB after 49 and 62 passes.
 
 Open:
 
@@ -93,10 +98,6 @@ Open:
   solver: both transmit resamplers share one result word, which holds because
   every register between the input history and the output is loaded before
   it is read (runs/bench-mutants.rst).
-- The coefficient reload interval is 0.10 s in VDSL2 and 0.33 s in ADSL2+ at
-  50 ppm, the worst of four random coefficient sets at the highest pass rate,
-  not a bound (runs/model-slip-drift.rst). A smaller bound B realigns more
-  often, and no run covers it.
 - The clock-switch check on the routed netlist holds each phase to 6.29 ns or
   to the running clock's own phase, whichever is shorter: the cells ahead of
   the core mux shorten the low phase of every clock by 0.14 ns at ss
