@@ -610,7 +610,7 @@ Hand-off views                           ``make handoff``, record 'Hand-off to c
 Power and IR drop                        record 'Closure on the mended RTL'           final                 both
 Clock switch                             ``make clock-switch``, ``make                RTL, and final with   none
                                          clock-switch-gate``                          extracted delays
-Reload interval                          ``python3 -m model slip-bound``, record      model, commit 631d274 not of silicon
+Reload interval                          ``python3 -m model slip-bound``, record      model, commit 96714c6 not of silicon
                                          ``model-slip-bound``
 Delay range and step margin              records ``model-slip-s1``,                   model, commit 85b1075 not of silicon
                                          ``model-slip-range``, ``model-slip-v5``

@@ -249,7 +249,9 @@ def report(passes=20000, unit=HALF_UNIT, twiddle=True):
         lines.append(f"{mode:5} bound: every word of at least {SMALLEST} within 0.1 dB for {kept} passes "
                      f"({kept / rate[mode]:.4f} s), {reload} after a reload ({reload / rate[mode]:.4f} s); measured: "
                      f"{measured}; searched: after {searched.get(mode, '-')} passes")
-    lines.append(f"bound {'holds' if held else 'does not hold'}: no measured or searched word past its bound")
-    lines.append(f"quarter-unit control {'exceeded' if control_seen else 'not exceeded'} in every run")
+    lines.append("bound holds: no measured or searched word past its bound" if held
+                 else "bound does not hold: a measured or searched word past its bound")
+    lines.append("quarter-unit control exceeded in every run" if control_seen
+                 else "quarter-unit control not exceeded in some run")
     lines.append(f"run time {time.time() - started:.1f} s")
     return lines, figures, not (held and control_seen)

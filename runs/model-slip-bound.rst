@@ -1,7 +1,7 @@
 Model run: a bound on the coefficient drift (R14)
 =================================================
 
-Command ``python3 -m model slip-bound`` at commit 631d274 (model only). The
+Command ``python3 -m model slip-bound`` at commit 96714c6 (model only). The
 drift run (record ``model-slip-drift``) took its reload intervals from four
 random sets of words. This run bounds the drift instead, with the model's own
 twiddle table and write-back.
@@ -110,11 +110,13 @@ takes the quarter unit as the bound under test, exits 1:
 
    vdsl    +1   24      changed     972      1    3778    160     66  0.044
    vdsl  bound: every word of at least 2048 within 0.1 dB for 65 passes (0.0714 s), 64 after a reload (0.0703 s); measured: first word past 0.1 dB after 92 passes (0.101 s); searched: after 49 passes
-   bound does not hold: no measured or searched word past its bound
+   bound does not hold: a measured or searched word past its bound
 
 With HALF_UNIT set to 0.25 the model self-test failed as well (``FAIL
 test_drift_bound one pass adds 0.3535533905932738``, 20 passed, 1 failed).
-``make model`` passes at this commit with 21 tests. The drift command
+``make model`` passes at this commit with 21 tests. The closing lines of the
+command were worded again at the next commit, and both runs above were
+repeated there with the same figures (191.7 s, and 114.3 s for the control). The drift command
 (``python3 -m model slip-drift``, 20,000 passes) gives the same figures as its
 record.
 
