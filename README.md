@@ -94,10 +94,18 @@ Open:
   (runs/die-area.rst). The goal needs a decision beyond this design: a goal
   set on the revised RTL, or another starting utilization.
 - Release 1.0 is not named, since `--release` allows nothing pending.
-- The proof of survivor 101 takes one step by reading rather than by the
-  solver: both transmit resamplers share one result word, which holds because
-  every register between the input history and the output is loaded before
-  it is read (runs/bench-mutants.rst).
+- Survivor 101 is proved equivalent in three solver runs (the top with one
+  result word for both transmit resamplers, the gated resampler's control,
+  and the pushed word from a free state), but the argument that joins them
+  is not a solver run. No single miter of the gated resampler with both
+  copies' products has finished (runs/bench-mutants.rst).
+- The reload interval rests on the model and holds for words of at least
+  2,048 in magnitude that never saturate. The worst word lies between the
+  bound and the search (31 to 49 passes in VDSL2, 31 to 62 in ADSL2+).
+- The converter FIFO latency (`make fifo-latency`) is measured on the RTL at
+  a steady sample rate, with a constant NCO increment and no back-pressure,
+  not with the layout's delays. Its receive rows reach the ends of the
+  rule's range.
 - The clock-switch check on the routed netlist holds each phase to 6.29 ns or
   to the running clock's own phase, whichever is shorter: the cells ahead of
   the core mux shorten the low phase of every clock by 0.14 ns at ss
