@@ -121,8 +121,8 @@ with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
 (`make checks`: clock switch, pilot latency, four-state and converter FIFO
-latency) with their self-test on bad inputs. It took 9 minutes on 4
-threads in a clean clone of commit beaac93.
+latency) with their self-test on bad inputs. It took 8.5 minutes on 4
+threads in a clean clone of commit 0423295.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
