@@ -48,4 +48,5 @@ Record                       Stage reached  Commit     WNS                      
 ``signoff-clean``            sign-off, OPEN beaac93    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ``die-area``                 synthesis      beaac93    -                         -     -            -          -     5.17 to 5.18 mm² die
 ``model-slip-bound``         model          96714c6    -                         -     -            -          -     -
+``bench-mutants``            mutants        c09bbce    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
