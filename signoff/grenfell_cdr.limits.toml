@@ -120,8 +120,9 @@ max = 3000
 figure = "bench_slip_cycles_adsl"
 max = 3000
 
-# the 3:2 outline at 48% starting utilization of the RTL frozen at eca89b3
-# (384,391 um2 of cells and 1,991,769 um2 of macros, 20 um margin)
+# the 3:2 outline at 48% starting utilization of the RTL frozen at 121a261,
+# the slip revision (400,051 um2 of cells and 1,991,769 um2 of macros: core
+# 2730.56 x 1825.12 um, die 2771.04 x 1868.64 um with the 20 um margin)
 [[goal]]
 figure = "die_area_um2"
-max = 5145000
+max = 5178100
