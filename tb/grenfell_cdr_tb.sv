@@ -2994,6 +2994,8 @@ module grenfell_cdr_tb;
                      result.data, coefficient_read_value(0, tone), rotation_count));
     if ((result.response_time - result.accept_time) / core_cycles(1) < 200)
       fail("FEQ read during a pass did not wait for it");
+    $display("bench: FEQ tone %0d read during a pass, answered %0d core cycles after its address, 0x%08h", tone,
+             int'((result.response_time - result.accept_time) / core_cycles(1)), result.data);
   endtask
 
   task automatic start_slip_traffic(bit adsl, int increment, logic [31:0] phase, int short_length,
