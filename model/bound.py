@@ -97,6 +97,11 @@ def passes_within(mode, magnitude, reload=False, unit=HALF_UNIT, twiddle=True, p
     return worst
 
 
+def reload_seconds(mode):
+    """longest reload interval at the 50 ppm pass rate that keeps every word of at least SMALLEST within 0.1 dB"""
+    return passes_within(mode, SMALLEST, reload=True) / slips.PASS_RATE[mode]
+
+
 def compare_run(job):
     """the drift run's words, pass by pass, against the bound of each word's own tone and start magnitude"""
     mode, sign, seed, passes, variants = job

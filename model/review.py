@@ -2,7 +2,7 @@ import time
 
 import numpy as np
 
-from . import drift, framer, rotation, system
+from . import bound, drift, framer, rotation, system
 from .slips import NOISE, PASS_RATE, PPM, RATE, WARM, nominal, parallel
 
 BOUND = 4
@@ -12,8 +12,8 @@ LATENCY_CYCLES = 8000
 ECHO_RISE_DB = 1.0
 NEAR_ZERO = (0.0, 0.001, -0.001)
 
-# reload intervals: the first word past 0.1 dB in the drift run at the highest pass rate
-RELOAD_SECONDS = {"vdsl": 0.10, "adsl": 0.33}
+# reload intervals of the drift bound at the highest pass rate
+RELOAD_SECONDS = {mode: bound.reload_seconds(mode) for mode in ("vdsl", "adsl")}
 
 
 def steps_of(line):
@@ -209,7 +209,7 @@ CASES = {
         "figure": lambda rs: f"{max(r['rate'] for r in rs):.0f} passes a second at most, "
                              f"drift {max(r['drift'] for r in rs):.4f} dB",
         "limit": f"{PASS_RATE['vdsl']:.0f} and {PASS_RATE['adsl']:.0f} a second, {drift.LIMIT_DB} dB over the reload",
-        "title": f"V5: one reload interval ({RELOAD_SECONDS['vdsl']} s VDSL2, {RELOAD_SECONDS['adsl']} s ADSL2+) "
+        "title": f"V5: one reload interval ({RELOAD_SECONDS['vdsl']:.3f} s VDSL2, {RELOAD_SECONDS['adsl']:.3f} s ADSL2+) "
                  f"with the NCO phase at the wrap, noise {NOISE['vdsl']:.0f} and {NOISE['adsl']:.0f} on the "
                  f"converter samples, h = {framer.MARGIN / 65536:.1f}; drift is the worst FEQ word in dB",
         "head": f"{'seconds':>7} {'passes':>6} {'passes/s':>8} {'mu low':>7} {'mu high':>7} {'drift dB':>8}",
