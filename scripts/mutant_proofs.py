@@ -3,6 +3,8 @@
 
 usage: python3 scripts/mutant_proofs.py [--out build/mutant_proofs] [NAME ...]
 
+MUTANT_PROOFS_RTL names a folder read in place of rtl/, such as an edited copy.
+
 Each mutant is written as a copy of its source module with one change and a
 module name of its own. A miter in scripts/mutant_proofs/ holds the source and
 the mutant and asserts that their ports agree, or, where the mutant changes
@@ -17,10 +19,17 @@ A run passes when the solver's verdict is the one listed: PASS, every
 assertion proved, or FAIL, a counterexample found. The runs named bad_* carry
 a change that a port does show and must end in FAIL. A time-out or an error
 fails every run.
+
+Where a harness writes logic of the RTL by hand, it quotes the RTL lines that
+it copies on comment lines that begin with //|, under a comment that names
+their rtl/ file. Before the solver starts, each run checks that every quoted
+block of its harness and mutants still stands in that file, with whitespace
+normalized, and fails without a solver run where one does not.
 """
 
 import argparse
 import json
+import os
 import pathlib
 import re
 import shutil
@@ -30,7 +39,55 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "scripts" / "mutant_proofs"
+RTL = pathlib.Path(os.environ.get("MUTANT_PROOFS_RTL", ROOT / "rtl")).resolve()
+QUOTE = "//|"
 DATAPATH = ("twiddle_cos", "twiddle_sin", "product_re", "product_im")
+
+
+def source_path(name):
+    """a file of the repository, with rtl/ read from RTL"""
+    parts = pathlib.PurePosixPath(name).parts
+    return RTL.joinpath(*parts[1:]) if parts[0] == "rtl" else ROOT / name
+
+
+def quoted_blocks(path):
+    """(rtl file, line number, text) of each run of quoted lines in the file, the rtl file being the last one
+    that a comment above the run names"""
+    blocks = []
+    named = None
+    block = []
+    for number, line in enumerate(path.read_text().splitlines() + [""], 1):
+        stripped = line.strip()
+        if stripped.startswith(QUOTE):
+            if not block:
+                start = number
+            block.append(stripped[len(QUOTE):])
+            continue
+        if block:
+            blocks.append((named, start, " ".join(block)))
+            block = []
+        if stripped.startswith("//"):
+            named = (re.findall(r"\brtl/[\w/]+\.sv\b", stripped) or [named])[-1]
+    return blocks
+
+
+def stale_copies(files):
+    """the quoted blocks of the files outside RTL that their rtl file no longer holds"""
+    stale = []
+    for path in files:
+        if path.resolve().is_relative_to(RTL):
+            continue
+        for named, number, text in quoted_blocks(path):
+            where = f"{path.name}:{number}"
+            quote = " ".join(text.split())
+            if named is None or not quote:
+                stale.append(f"{where} quotes no rtl/ file or no text")
+                continue
+            target = source_path(named)
+            body = " ".join(target.read_text().split()) if target.is_file() else ""
+            if not re.search(rf"(?:^| ){re.escape(quote)}(?= |$)", body):
+                stale.append(f"{where}: {named} no longer holds '{quote}'")
+    return stale
 
 
 def module_name(module, suffix):
@@ -102,6 +159,17 @@ PUSH_CUT = [("  output logic [2:0]              out_tag\n);",
 TRANSMIT_INVARIANTS = """
   clock_rule u_clock_rule (.clk (core_clk));
 
+  // hold count and stream_hold register restated below (rtl/grenfell_cdr.sv)
+  //| stream_hold_q <= 1'b1;
+  //
+  //| stream_hold_q <= stream_hold;
+  //
+  //| if (tx_accept) begin
+  //|   tx_hold_q <= 5'(FARROW_HOLD);
+  //| end else if (tx_hold_q != '0) begin
+  //|   tx_hold_q <= tx_hold_q - 5'd1;
+  //| end
+
   localparam int CAPACITY = 2 * FARROW_TAPS + 2;
   localparam int DEPTH = 2 * FARROW_TAPS + 1;
 
@@ -140,7 +208,8 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
     adds the relations that make the checks inductive and a clock that toggles at every step."""
     def changes(text):
         enable = one(r"^  assign tx_enable = [^;]*;\n", text)
-        mutant_enable = enable.replace("assign tx_enable =", "assign tx_enable_mutant =")
+        # one line, so that the changes find their terms wherever the source breaks its lines
+        mutant_enable = "  " + " ".join(enable.split()).replace("assign tx_enable =", "assign tx_enable_mutant =") + "\n"
         for old, new in enable_changes:
             if mutant_enable.count(old) != 1:
                 raise SystemExit(f"'{old}' not found once in the transmit clock enable")
@@ -224,7 +293,7 @@ TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_sh
 # Its two histories are one register, because with two registers that are only assumed equal
 # the solver keeps two separate copies of every adder and carry-save tree and does not finish.
 WORD_SOURCES = ["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"]
-TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", (ROOT / "rtl" / "grenfell_cdr.sv").read_text()))
+TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", source_path("rtl/grenfell_cdr.sv").read_text()))
 GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate", sources=WORD_SOURCES, mutants={},
                 engine="smtbmc yices", depth=24)
 WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
@@ -304,10 +373,10 @@ PROOFS = {
 def write_job(name, folder):
     proof = PROOFS[name]
     folder.mkdir(parents=True, exist_ok=True)
-    files = [ROOT / source for source in proof["sources"]]
+    files = [source_path(source) for source in proof["sources"]]
     for source, (module, suffix, changes) in proof["mutants"].items():
         target = folder / f"{module_name(module, suffix)}.sv"
-        target.write_text(mutate((ROOT / source).read_text(), module, suffix, changes))
+        target.write_text(mutate(source_path(source).read_text(), module, suffix, changes))
         files.append(target)
     files.append(HARNESS / f"{proof['harness']}.sv")
     rules = [HARNESS / "clock_rule.v"]
@@ -342,7 +411,7 @@ def write_job(name, folder):
     ])
     job_file = folder / f"{name}.sby"
     job_file.write_text(job)
-    return job_file
+    return job_file, files
 
 
 def main():
@@ -356,9 +425,22 @@ def main():
     for name in names:
         if name not in PROOFS:
             raise SystemExit(f"no proof named {name}")
-        job = write_job(name, out / name)
-        shutil.rmtree(out / name / name, ignore_errors=True)
         start = time.time()
+        shutil.rmtree(out / name / name, ignore_errors=True)
+
+        # a run whose job can't be written or whose copies of the RTL are stale fails unrun,
+        # bad twins included
+        try:
+            job, files = write_job(name, out / name)
+            stale = stale_copies(files)
+        except SystemExit as error:
+            stale = [f"job not written: {error}"]
+        if stale:
+            failed += 1
+            print(f"{name} (survivor {PROOFS[name]['survivor']}): FAIL, solver not run, listed "
+                  f"{PROOFS[name]['expected']}: {'; '.join(stale)}", flush=True)
+            continue
+
         subprocess.run(["sby", "-f", job.name], cwd=job.parent, capture_output=True, text=True)
         status = out / name / name / "status"
         verdict = status.read_text().split()[0] if status.exists() else "ERROR"

@@ -1,7 +1,13 @@
 // cells of the top for the survivor 101 runs, which read the whole top
 
 // the clock gate's latch is open while the clock is low, so the gated clock
-// takes the enable that stood at the end of the low phase
+// takes the enable that stood at the end of the low phase (rtl/clk_gate.sv)
+//| sky130_fd_sc_hd__sdlclkp_2 u_icg (
+//|   .CLK  (clk),
+//|   .GATE (enable),
+//|   .SCE  (test_enable),
+//|   .GCLK (gclk)
+//| );
 module sky130_fd_sc_hd__sdlclkp_2 (
   input  logic CLK,
   input  logic GATE,

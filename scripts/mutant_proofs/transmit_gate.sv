@@ -32,7 +32,14 @@ module miter_transmit_gate #(
   logic        stream_hold_q;
   logic [4:0]  hold_q;
 
-  // the gate as the top's cell, a latch open while the clock is low
+  // the gate as the top's cell, a latch open while the clock is low (rtl/clk_gate.sv)
+  //| sky130_fd_sc_hd__sdlclkp_2 u_icg (
+  //|   .CLK  (clk),
+  //|   .GATE (enable),
+  // on the core clock, as the top's transmit gate (rtl/grenfell_cdr.sv)
+  //| clk_gate u_gate_tx (
+  //|   .clk         (core_clk),
+  //|   .enable      (tx_enable),
   always_latch begin
     if (!clk) begin
       enable_q = enable;
@@ -50,6 +57,22 @@ module miter_transmit_gate #(
     .out_first (), .out_tag ()
   );
 
+  // connected as the top's transmit resampler (rtl/grenfell_cdr.sv)
+  //| ) u_tx_farrow (
+  //|   .clk          (tx_clk),
+  //|   .rst_n        (core_rst_n_int),
+  //|   .stream_hold  (stream_hold),
+  //|   .in_valid     (tx_in_valid),
+  //|   .in_ready     (tx_in_ready),
+  //
+  //|   .in_first     (1'b0),
+  //|   .in_tag       (3'd0),
+  //|   .in_drop      (1'b0),
+  //|   .in_repeat    (1'b0),
+  //|   .repeat_count (9'd0),
+  //|   .restart      (1'b0),
+  //
+  //|   .out_valid    (tx_fifo_valid),
   farrow #(
     .TAPS (TAPS)
   ) u_gated (
@@ -59,7 +82,25 @@ module miter_transmit_gate #(
     .out_first (), .out_tag ()
   );
 
-  // the gated copy's own take, hold count and stream_hold edge, as the top counts them
+  // the gated copy's own take, hold count and stream_hold edge, as the top counts them (rtl/grenfell_cdr.sv)
+  //| assign tx_accept = tx_in_valid && tx_in_ready;
+  //
+  //| localparam int FARROW_HOLD = 2 * FARROW_TAPS;
+  //
+  //| always_ff @(posedge core_clk_free or negedge core_rst_n_int) begin
+  //|   if (!core_rst_n_int) begin
+  //|     core_live_q <= 1'b0;
+  //|     stream_hold_q <= 1'b1;
+  //
+  //|     tx_hold_q <= '0;
+  //
+  //|     stream_hold_q <= stream_hold;
+  //
+  //|     if (tx_accept) begin
+  //|       tx_hold_q <= 5'(FARROW_HOLD);
+  //|     end else if (tx_hold_q != '0) begin
+  //|       tx_hold_q <= tx_hold_q - 5'd1;
+  //|     end
   assign accept = in_valid && in_ready[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,6 +117,10 @@ module miter_transmit_gate #(
     end
   end
 
+  // the top's enable without !stream_live_q (rtl/grenfell_cdr.sv)
+  //| assign stream_hold_changed = stream_hold != stream_hold_q;
+  //
+  //| assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;
   always_comb begin
     if (accept || (hold_q != '0) || out_valid[1] || (stream_hold != stream_hold_q)) begin
       assume (enable);
