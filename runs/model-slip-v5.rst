@@ -53,3 +53,56 @@ Not checked
 
 Pilot noise other than white noise on the converter samples, loop gains other
 than kp 5, ki 0 (VDSL2) and kp 8, ki 2 (ADSL2+), runs longer than one second.
+
+Review case over the bound's reload interval
+--------------------------------------------
+
+The review's V5 case (``python3 -m model review --case v5``) ran over the
+drift record's reload intervals of 0.10 s and 0.33 s, which the drift bound
+(record ``model-slip-bound``) showed to be unsafe. The case now takes its
+interval from the bound itself: 31 passes after a reload, at the 50 ppm pass
+rate of 911 a second in VDSL2 and 248 in ADSL2+. That gives 0.0340 s and
+0.1248 s, run as 136 and 499 whole symbols, which cover the 0.034 s and
+0.12 s that the integration notes state. The run before the
+change is from commit 8b09c49, the run after from commit 6b98c37, both at a
+load of about 1.5 with four worker processes.
+
+========  ======  ========  ======  =======  ===============  ========
+Commit    Mode    Seconds   ppm     Passes   mu low, high     Drift dB
+========  ======  ========  ======  =======  ===============  ========
+8b09c49   vdsl    0.100     0, ±1m  0        -0.026, 0.025    0
+8b09c49   adsl    0.330     0, ±1m  0        -0.053, 0.054    0
+6b98c37   vdsl    0.034     0, ±1m  0        -0.015, 0.014    0
+6b98c37   adsl    0.125     0, ±1m  0        -0.034, 0.045    0
+========  ======  ========  ======  =======  ===============  ========
+
+'±1m' stands for the three runs at 0, +0.001 and -0.001 ppm, and the mu
+columns give the extremes over the three. The verdict is the same, and the
+case took 3.0 s against 6.2 s before::
+
+   V5  passes near zero offset exceed the highest rate        does not hold 0 passes a second at most, drift 0.0000 dB (911 and 248 a second, 0.1 dB over the reload)
+   run time 3.0 s
+
+All four review cases (``python3 -m model review``) at commit 6b98c37 do not
+hold, as listed, in 8.9 s. ``make model`` passes with 21 tests.
+
+The case's check was seen to fail on a bad input. A scratch run of the same
+case with no step margin (h = 0, the control of the run above) ends with
+exit 1 at both commits, because ADSL2+ then passes above the highest rate:
+
+========  ======  ========  ==========  ===============  ========
+Commit    Mode    Seconds   Passes      Passes a second  Drift dB
+========  ======  ========  ==========  ===============  ========
+8b09c49   vdsl    0.100     30 to 38    300 to 380       0.0049
+8b09c49   adsl    0.330     166 to 170  503 to 515       0.0042
+6b98c37   vdsl    0.034     13 to 17    382 to 500       0.0037
+6b98c37   adsl    0.125     66 to 68    529 to 545       0.0042
+========  ======  ========  ==========  ===============  ========
+
+::
+
+   V5  passes near zero offset exceed the highest rate        holds         adsl +0 ppm: 545 passes a second; adsl +0.001 ppm: 529 passes a second; adsl -0.001 ppm: 545 passes a second (911 and 248 a second, 0.1 dB over the reload)
+
+The scratch run prints h = 0.1 in its title, which it takes from the design's
+constant. In VDSL2 the control stays below both limits over the shorter
+interval, so the drift limit of the check was not seen to fail in this case.
