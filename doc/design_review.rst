@@ -347,7 +347,9 @@ and v2 at 8,000. ``python3 -m model review`` runs S1 at B = 4 and ±50 ppm in bo
 modes, S3 at B = 4 with 8,000 cycles of FFT latency, S5 at ±50 ppm in both
 modes and V5 at 0 and ±0.001 ppm over 0.10 s and 0.33 s, the drift record's
 reload intervals, which are longer than the bounded ones. It found that no
-case holds in 12 to 14 s:
+case holds in 12 to 14 s. V5 now runs over the bound's own interval of 31
+passes (0.034 s and 0.125 s) and still does not hold (record
+``model-slip-v5``):
 
 ====== ====================================================== ===============================================
 Case   Check                                                  Result
