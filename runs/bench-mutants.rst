@@ -301,7 +301,8 @@ equal histories, and the mutant's gate was open at each edge up to its push
 the source's gate, whose enable holds every term of the mutant's. Over those
 edges both resamplers run as if clocked at every edge, from states whose
 histories are equal, which is the start of ``transmit_word``. The enable in ``transmit_gate`` is written in the miter
-after the top's expression, where ``transmit_clock`` takes it from the source.
+after the top's expression, where ``transmit_clock`` takes it from the source
+(see Copies of the top's logic below).
 
 The miter first planned for this step, the gated copy against the clocked one
 with a history of its own and the word checked at every push, did not finish
@@ -334,6 +335,89 @@ without the ``stream_hold_changed`` term in the second gate failed at the
 The earlier miter of this survivor copied the top's enable logic by hand and
 kept the products in both copies. PDR ran 34 minutes, and an induction of 30
 steps ran 25 minutes with z3 and more than 10 with yices, without an answer.
+
+Copies of the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two harnesses of survivor 101 write parts of the top's transmit clock logic by
+hand, so they can drift from the RTL. ``transmit_gate`` reads only
+``rtl/farrow.sv`` and its coefficient package. Its latch gate, the take, the
+hold count, the ``stream_hold`` register and the forced-open enable are
+written after ``rtl/grenfell_cdr.sv`` and ``rtl/clk_gate.sv``, so a change to
+the top's ``tx_enable`` or ``tx_hold_q`` would leave it proving a gate that the
+top no longer has, and it would still pass. ``transmit_clock`` takes the
+enable, the gate and the resampler from the source's text, but its model of
+the gate cell is written in the harness and its induction relations restate
+the hold count and the ``stream_hold`` register.
+
+Each of these copies now quotes, beside it, the RTL lines that it copies
+(comment lines that begin with ``//|``, under a comment that names the rtl/
+file). Before the solver starts, the script checks that every quoted block of
+the run's harness and generated mutants still stands in the named file as
+consecutive lines, with whitespace normalized. Where one does not, the run
+fails with the block that is missing and the solver is not run. The bad twins
+fail too, although they list FAIL, since a stale harness says nothing about
+them either. A job that can't be written (a term of ``tx_enable`` that the
+mutant removes and no longer finds, say) now fails its own run instead of
+stopping the script. The mutant's enable is written on one line before its
+changes, so a reflowed ``tx_enable`` still gives the same mutant.
+
+The check catches any change to the quoted lines: the enable's terms, the
+hold count's load and decrement, the ``stream_hold`` register's reset and
+update, the take, the gate's hookup and the constant inputs of the transmit
+resampler. It does not catch a semantic change elsewhere that feeds the copied
+logic, such as a new meaning of ``tx_in_valid``, ``tx_fifo_valid``,
+``stream_hold`` or ``core_rst_n_int`` upstream, nor a copy of the quoted lines
+left in the file while the logic itself moves, nor a change to the gate cell's
+own function, whose model follows the cell and not the RTL. The datapath of
+``transmit_gate`` and ``transmit_word`` is read from ``rtl/farrow.sv`` and
+needs no quote.
+
+The check was seen to fail on edited copies of rtl/ read through
+``MUTANT_PROOFS_RTL``, with rtl/ itself unchanged, at commit c6d86f3:
+
+=======================================  ============================  ===========================
+Edit in the copy of rtl/                 Runs                          Result
+=======================================  ============================  ===========================
+``(tx_hold_q > 5'd1)`` in ``tx_enable``  ``transmit_gate``, bad twin   FAIL, solver not run, 0.2 s
+``tx_hold_q <= 5'(FARROW_HOLD - 1)``     ``transmit_clock``,           FAIL, solver not run, 0.3 s
+                                         ``transmit_gate`` and
+                                         their bad twins
+``.SCE (1'b0)`` in ``clk_gate``          ``transmit_clock_unreset``    FAIL, solver not run
+                                         ``transmit_gate``             PASS, listed PASS, 2 s (its
+                                                                       quote stops at ``GATE``)
+``tx_enable`` broken over two lines      ``transmit_gate``,            listed verdicts (2, 11 and
+with extra spaces                        ``transmit_clock``, bad twin  13 s)
+=======================================  ============================  ===========================
+
+::
+
+   transmit_gate (survivor 101): FAIL, solver not run, listed PASS: transmit_gate.sv:123: rtl/grenfell_cdr.sv no longer holds 'assign tx_enable = !stream_live_q || tx_accept || (tx_hold_q != '0) || tx_fifo_valid || stream_hold_changed;'
+   transmit_clock (survivor 101): FAIL, solver not run, listed PASS: grenfell_cdr_shadow.sv:1617: rtl/grenfell_cdr.sv no longer holds 'if (tx_accept) begin tx_hold_q <= 5'(FARROW_HOLD); end else if (tx_hold_q != '0) begin tx_hold_q <= tx_hold_q - 5'd1; end'
+
+Before the mutant's enable was written on one line, the reflowed copy failed
+``transmit_clock`` with ``job not written: '!stream_live_q || ' not found once
+in the transmit clock enable``.
+
+On the repository's rtl/ every quote holds. One call of all thirteen runs at
+commit c6d86f3 gave every listed verdict in 8 minutes 43 seconds, in sequence
+at a load of 4 to 9 (``fifo_edge_sync`` 332 s, ``bus_write_data`` 113 s). The
+runs that carry quotes:
+
+==========================  ==============  ======  ================================
+Run                         Verdict         Time    Quoted blocks
+==========================  ==============  ======  ================================
+``transmit_clock``          proved          12 s    gate cell, hold count,
+                                                    ``stream_hold`` register
+``bad_transmit_clock``      counterexample  17 s    as ``transmit_clock``, fails the
+                                                    open-gate check at step 20
+``transmit_clock_unreset``  counterexample  13 s    gate cell
+``transmit_gate``           proved           2 s    13 blocks: gate, resampler
+                                                    hookup, take, hold count,
+                                                    ``stream_hold`` register, enable
+``bad_transmit_gate``       counterexample   3 s    as ``transmit_gate``, fails at
+                                                    step 20 as before
+==========================  ==============  ======  ================================
 
 
 Bench time
@@ -408,5 +492,8 @@ Open
   ``transmit_gate`` and ``transmit_word``), and the argument that joins them
   is not a solver run. No single miter of the gated resampler with the
   products of both copies has finished.
+- The hand copies of the top's transmit logic are checked as text only. A
+  change elsewhere in the RTL that alters what feeds the quoted lines is not
+  seen by the quote check.
 - The resets run gives ``scan_clk`` one edge only, and the bench check still
   reports that no run toggles it.
