@@ -49,4 +49,6 @@ Record                       Stage reached  Commit     WNS                      
 ``die-area``                 synthesis      beaac93    -                         -     -            -          -     5.17 to 5.18 mm² die
 ``model-slip-bound``         model          96714c6    -                         -     -            -          -     -
 ``bench-mutants``            mutants        c09bbce    -                         -     -            -          -     -
+``model-slip-v5``            model          6b98c37    -                         -     -            -          -     -
+``bench-mutants``            mutants        c6d86f3    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
