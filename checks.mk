@@ -73,7 +73,7 @@ four-state-bad:
 	$(call four_state_run,$(CHECKS_DIR)/four_state_bad,$(call with_copy,$(CHECKS_DIR)/four_state_bad,rtl/mode_switch.sv))
 
 # converter FIFO latency against the interface rule, both FIFOs, modes and settings
-FIFO_LATENCY_BENCH := tb/bus_driver.sv tb/fifo_latency_tb.sv
+FIFO_LATENCY_BENCH := tb/grenfell_cdr_tb_pkg.sv tb/bus_driver.sv tb/fifo_latency_tb.sv
 
 define fifo_latency_run
 	$(call simulate_build,$(1),fifo_latency_tb,$(2) $(FIFO_LATENCY_BENCH))

@@ -73,10 +73,13 @@ module fifo_latency_probe (
   // view of the write pointer from before its own edge, whose newest entry sets how many
   // entries were written behind entry k, and whose write starts the crossing. The
   // synchronizer's share of the crossing ends where that view first held the entry.
+  // Takes with fewer entries behind than the rule and entries faster than its floor are also
+  // counted, because an NCO carry may make one of each.
   task automatic measure(input int skip, input int count, input real sample_period, input real reader_period,
-                         output real latency_low, output real latency_high, output int behind_low,
-                         output int behind_high, output real crossing_low, output real crossing_high,
-                         output real seen_low, output real seen_high);
+                         input int behind, input real latency_floor, output real latency_low,
+                         output real latency_high, output int behind_low, output int behind_high,
+                         output real crossing_low, output real crossing_high, output real seen_low,
+                         output real seen_high, output int fewer, output int faster);
     int seen_index;
     int newest;
     real latency;
@@ -90,6 +93,8 @@ module fifo_latency_probe (
     crossing_high = -1.0e9;
     seen_low = 1.0e9;
     seen_high = -1.0e9;
+    fewer = 0;
+    faster = 0;
     seen_index = -1;
     for (int k = skip; k < skip + count; k++) begin
       while (seen_index + 1 < seen_times.size() && seen_times[seen_index + 1] < read_times[k] - TIME_STEP / 2.0)
@@ -106,12 +111,15 @@ module fifo_latency_probe (
       if (crossing > crossing_high) crossing_high = crossing;
       if (seen < seen_low) seen_low = seen;
       if (seen > seen_high) seen_high = seen;
+      if (newest - k < behind) fewer++;
+      if (latency < latency_floor) faster++;
     end
   endtask
 
 endmodule
 
 module fifo_latency_tb;
+  import grenfell_cdr_tb_pkg::*;
 
   localparam real CLK_V_PERIOD = 12.5805;
   localparam real TIME_STEP = 0.001;
@@ -128,8 +136,20 @@ module fifo_latency_tb;
   localparam int COUNT = 256;
   localparam int WAIT_SAMPLES = SKIP + COUNT + 200;
 
-  localparam logic [15:0] REG_CONTROL = 16'h0004;
-  localparam logic [15:0] REG_ERRORS = 16'h0008;
+  // tracking runs: the office's pilot on the converter, offset by a few tens of ppm, and a
+  // transform of each framed symbol's window that feeds the pilot bin back to the loop
+  localparam real TWO_PI = 6.283185307179586;
+  localparam int PILOT_TONE = 64;
+  localparam real PILOT_AMPLITUDE = 8000.0;
+  localparam real PILOT_PHASE = 0.7;
+  localparam int LOOP_KP = 8;
+  localparam int LOOP_KI = 5;
+  localparam int FFT_LATENCY = 200;
+  localparam int TRAIN_SYMBOL = 1;
+  localparam int LOCK_UPDATES = 4;
+  localparam real LOCK_PPM = 1.0;
+  localparam int LOCK_SYMBOLS = 80;
+  localparam logic [31:0] FEQ_UNITY = 32'h2000_0000;
 
   // ports
   logic        clk_v = 0;
@@ -286,15 +306,144 @@ module fifo_latency_tb;
       sample_edges.push_back($realtime);
   end
 
+  // converter samples: a count, or the office's pilot at office time n(1 + epsilon) for sample n,
+  // held from the sample edge before until the one that takes it
+  bit office = 0;
+  real epsilon = 0.0;
+  longint office_count = 0;
+
+  function automatic logic [15:0] office_sample(longint n);
+    real turns;
+    turns = real'(PILOT_TONE) * real'(n) * (1.0 + epsilon) / real'(adsl ? 1024 : 4096);
+    turns = turns - $floor(turns);
+    return 16'(int'($floor(PILOT_AMPLITUDE * $cos(TWO_PI * turns + PILOT_PHASE) + 0.5)));
+  endfunction
+
   always @(posedge afe_clk) begin
+    if (strobe_seen)
+      office_count++;
     #(DRIVE_DELAY);
-    adc_data = adc_data + 16'd1;
+    adc_data = office ? office_sample(office_count) : adc_data + 16'd1;
   end
 
   always @(posedge core_clock) begin
     if (ifft_ready) begin
       #(DRIVE_DELAY);
       ifft_data = ifft_data + 16'd1;
+    end
+  end
+
+  // FFT model: the pilot bin of each framed symbol from the last N samples on rxs, then the
+  // symbol's last tone, which lets the passes run between symbols
+  typedef struct {
+    logic [31:0] y;
+    int tag;
+    realtime ready;
+  } pilot_bin_t;
+
+  bit framing = 0;
+  int frame_index = 0;
+  longint window_re = 0;
+  longint window_im = 0;
+  logic [31:0] window_bins [$];
+  pilot_bin_t fft_queue [$];
+
+  always @(negedge core_clock) begin
+    int start;
+    int shift;
+    logic [31:0] turned;
+    pilot_bin_t bin;
+    if (office && rxs_valid && rxs_ready) begin
+      if (rxs_first) begin
+        framing = 1;
+        frame_index = 0;
+        window_re = 0;
+        window_im = 0;
+      end else
+        frame_index++;
+      start = adsl ? ADSL_SYMBOL - 1024 : VDSL_SYMBOL - 4096;
+      if (framing && frame_index >= start) begin
+        turned = rotate(pack(longint'($signed(rxs_data)), 0), frame_index - start, PILOT_TONE, adsl);
+        window_re += word_re(turned);
+        window_im += word_im(turned);
+      end
+      if (framing && frame_index == (adsl ? ADSL_SYMBOL : VDSL_SYMBOL) - 1) begin
+        shift = adsl ? 9 : 11;
+        bin.y = pack(sat((window_re + (64'sd1 <<< (shift - 1))) >>> shift, 16),
+                     sat((window_im + (64'sd1 <<< (shift - 1))) >>> shift, 16));
+        bin.tag = int'(rxs_tag);
+        bin.ready = $realtime + FFT_LATENCY * (adsl ? 2.0 : 1.0) * CLK_V_PERIOD;
+        window_bins.push_back(bin.y);
+        fft_queue.push_back(bin);
+      end
+    end
+  end
+
+  initial begin : fft_model
+    pilot_bin_t bin;
+    logic taken;
+    forever begin
+      @(posedge core_clock);
+      if (fft_queue.size() > 0 && $realtime >= fft_queue[0].ready) begin
+        bin = fft_queue.pop_front();
+        for (int part = 0; part < 2; part++) begin
+          #(DRIVE_DELAY);
+          fft_valid = 1;
+          fft_tone = part == 0 ? 11'(PILOT_TONE) : (adsl ? 11'd511 : 11'd2047);
+          fft_re = part == 0 ? bin.y[31:16] : 16'd0;
+          fft_im = part == 0 ? bin.y[15:0] : 16'd0;
+          fft_tag = 3'(bin.tag);
+          do begin
+            @(negedge core_clock);
+            taken = fft_ready;
+            @(posedge core_clock);
+          end while (!taken);
+        end
+        #(DRIVE_DELAY);
+        fft_valid = 0;
+      end
+    end
+  end
+
+  // timing loop seen in the core: NCO wraps, steps taken at midpoints and increments
+  realtime wrap_times [$];
+  realtime carry_times [$];
+  realtime step_times [$];
+  realtime increment_times [$];
+  logic [31:0] increment_values [$];
+  logic [31:0] phase_previous = 0;
+
+  always @(dut.u_nco.phase_q) begin
+    logic [31:0] advanced;
+    advanced = dut.u_nco.phase_q - phase_previous;
+    if (office && $signed(advanced) > 0 && dut.u_nco.phase_q < phase_previous) begin
+      wrap_times.push_back($realtime);
+      carry_times.push_back($realtime);
+    end
+    if (office && $signed(advanced) < 0 && dut.u_nco.phase_q > phase_previous)
+      wrap_times.push_back($realtime);
+    phase_previous = dut.u_nco.phase_q;
+  end
+
+  always @(dut.slip_count_delta) begin
+    if (office && dut.slip_count_delta != 0)
+      step_times.push_back($realtime);
+  end
+
+  realtime error_times [$];
+  int error_values [$];
+
+  always @(negedge core_clock) begin
+    if (office && dut.pilot_error_valid) begin
+      error_times.push_back($realtime);
+      error_values.push_back(int'($signed(dut.pilot_error)));
+    end
+  end
+
+  always @(dut.nco_increment) begin
+    if (office) begin
+      increment_times.push_back($realtime);
+      increment_values.push_back(dut.nco_increment);
     end
   end
 
@@ -328,10 +477,14 @@ module fifo_latency_tb;
     $display("%s %s: %s", failures == 0 ? "pass" : "FAIL", name, figures);
   endfunction
 
-  // one FIFO over the stretch: each take with exactly that many entries written behind it, and
-  // a latency of that many sample periods and a crossing of two to three reader cycles
+  // One FIFO over a stretch of entries: each take with exactly that many entries written behind
+  // it, and a latency of that many sample periods and a crossing of two to three reader cycles.
+  // Each NCO carry in the stretch may give one take with one entry fewer behind it and one entry
+  // up to one core cycle faster.
   task automatic check_fifo(string name, bit receive, int behind, real sample_period, real reader_period,
-                            string reader_unit, bit configured, logic [31:0] errors);
+                            string reader_unit, bit configured, logic [31:0] errors, int skip, int count,
+                            int carries = 0, real core_period = 0.0, string plan_fault = "",
+                            string notes = "");
     real latency_low;
     real latency_high;
     int behind_low;
@@ -347,9 +500,16 @@ module fifo_latency_tb;
     int written;
     int taken;
     int faults;
+    int fewer;
+    int faster;
+    string carried;
     failures = configured ? 0 : 1;
     if (!configured)
       $display("FAIL %s: configuration or mode not taken", name);
+    if (plan_fault != "") begin
+      $display("FAIL %s: %s", name, plan_fault);
+      failures++;
+    end
     if (receive) begin
       written = u_receive.write_times.size();
       taken = u_receive.read_times.size();
@@ -367,15 +527,15 @@ module fifo_latency_tb;
       $display("FAIL %s: ERRORS reads 0x%02h, an overflow or underflow in the run", name, errors);
       failures++;
     end
-    if (taken < SKIP + COUNT || written < SKIP + COUNT) begin
-      judge(name, failures + 1, $sformatf("%0d entries written and %0d taken, %0d needed", written, taken,
-                                          SKIP + COUNT));
+    if (skip < 0 || count <= 0 || taken < skip + count || written < skip + count) begin
+      judge(name, failures + 1, $sformatf("%0d entries written and %0d taken, entries %0d to %0d needed", written,
+                                          taken, skip, skip + count - 1));
       return;
     end
 
     // writes of the receive FIFO and takes of the transmit FIFO fall on sample-clock edges
     off_edge = 0;
-    for (int k = SKIP; k < SKIP + COUNT; k++) begin
+    for (int k = skip; k < skip + count; k++) begin
       if (receive ? !on_sample_edge(u_receive.write_times[k]) : !on_sample_edge(u_transmit.read_times[k]))
         off_edge++;
     end
@@ -384,39 +544,38 @@ module fifo_latency_tb;
       failures++;
     end
 
-    if (receive)
-      u_receive.measure(SKIP, COUNT, sample_period, reader_period, latency_low, latency_high, behind_low,
-                        behind_high, crossing_low, crossing_high, seen_low, seen_high);
-    else
-      u_transmit.measure(SKIP, COUNT, sample_period, reader_period, latency_low, latency_high, behind_low,
-                         behind_high, crossing_low, crossing_high, seen_low, seen_high);
-    if (behind_low != behind || behind_high != behind)
-      failures++;
     rule_low = real'(behind) + 2.0 * reader_period / sample_period;
     rule_high = real'(behind) + 3.0 * reader_period / sample_period;
-    if (latency_low < rule_low - TIME_STEP / sample_period || latency_high > rule_high + TIME_STEP / sample_period)
+    if (receive)
+      u_receive.measure(skip, count, sample_period, reader_period, behind, rule_low - TIME_STEP / sample_period,
+                        latency_low, latency_high, behind_low, behind_high, crossing_low, crossing_high, seen_low,
+                        seen_high, fewer, faster);
+    else
+      u_transmit.measure(skip, count, sample_period, reader_period, behind, rule_low - TIME_STEP / sample_period,
+                         latency_low, latency_high, behind_low, behind_high, crossing_low, crossing_high, seen_low,
+                         seen_high, fewer, faster);
+    if (behind_low < behind - (carries > 0 ? 1 : 0) || behind_high != behind || fewer > carries)
       failures++;
+    if (latency_low < rule_low - (carries > 0 ? core_period / sample_period : 0.0) - TIME_STEP / sample_period
+        || latency_high > rule_high + TIME_STEP / sample_period || faster > carries)
+      failures++;
+    carried = "";
+    if (carries > 0 || fewer > 0 || faster > 0)
+      carried = $sformatf("; NCO carries %0d, takes with an entry fewer behind %0d, entries faster than the rule %0d",
+                          carries, fewer, faster);
     judge(name, failures, $sformatf({"%0d entries, latency %0.3f to %0.3f sample periods, rule %0.3f to %0.3f ",
                                      "(%0d and 2 to 3 %s cycles); %0d to %0d entries written behind, rule %0d; ",
-                                     "crossing %0.3f to %0.3f %s cycles, synchronizer %0.3f to %0.3f"},
-                                    COUNT, latency_low, latency_high, rule_low, rule_high, behind, reader_unit,
+                                     "crossing %0.3f to %0.3f %s cycles, synchronizer %0.3f to %0.3f%s%s"},
+                                    count, latency_low, latency_high, rule_low, rule_high, behind, reader_unit,
                                     behind_low, behind_high, behind, crossing_low, crossing_high, reader_unit,
-                                    seen_low, seen_high));
+                                    seen_low, seen_high, carried, notes));
   endtask
 
   // a core reset in the mode, the setting written, then a sample reset, which restarts both
-  // FIFOs at the new start level and keeps the registers
-  task automatic run(bit mode, bit minimum);
+  // FIFOs at the new start level and keeps the registers; recording starts with the FIFOs
+  task automatic start_fifos(bit mode, logic [31:0] control, output bit configured);
     logic [1:0] response;
     logic [31:0] errors;
-    bit configured;
-    int waited;
-    real sample_period;
-    real core_period;
-    int level;
-    string setting;
-    setting = {mode ? "ADSL2+ " : "VDSL2 ", minimum ? "minimum latency" : "elastic"};
-
     recording = 0;
     core_rst_n = 0;
     afe_rst_n = 0;
@@ -429,7 +588,7 @@ module fifo_latency_tb;
     core_rst_n = 1;
     wait (mode_ack === mode);
     repeat (20) @(posedge core_clock);
-    u_bus.write(REG_CONTROL, 32'h4 | 32'(minimum), response);
+    u_bus.write(REG_CONTROL, control, response);
     configured = response === 2'b00;
 
     afe_rst_n = 0;
@@ -440,6 +599,38 @@ module fifo_latency_tb;
     recording = 1;
     #(DRIVE_DELAY);
     afe_rst_n = 1;
+  endtask
+
+  function automatic real mean_sample_period();
+    if (sample_edges.size() < 2)
+      return 1.0;
+    return (sample_edges[sample_edges.size() - 1] - sample_edges[0]) / real'(sample_edges.size() - 1);
+  endfunction
+
+  function automatic string setting_name(bit mode, bit minimum);
+    return {mode ? "ADSL2+ " : "VDSL2 ", minimum ? "minimum latency" : "elastic"};
+  endfunction
+
+  // entries behind a take at a steady rate
+  function automatic int receive_behind(bit minimum);
+    return (minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL) - 1;
+  endfunction
+
+  function automatic int transmit_behind(bit mode, bit minimum);
+    return (minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL) + (mode ? 1 : 0);
+  endfunction
+
+  // steady rate: constant NCO increment, loop off, entries SKIP to SKIP + COUNT - 1
+  task automatic run(bit mode, bit minimum);
+    logic [1:0] response;
+    logic [31:0] errors;
+    bit configured;
+    int waited;
+    real sample_period;
+    real core_period;
+    string setting;
+    setting = setting_name(mode, minimum);
+    start_fifos(mode, 32'h4 | 32'(minimum), configured);
 
     waited = 0;
     while ((u_receive.read_times.size() < SKIP + COUNT || u_transmit.read_times.size() < SKIP + COUNT)
@@ -451,29 +642,236 @@ module fifo_latency_tb;
     configured = configured && response === 2'b00 && mode_ack === mode;
     recording = 0;
 
-    sample_period = sample_edges.size() > 1
-                    ? (sample_edges[sample_edges.size() - 1] - sample_edges[0]) / real'(sample_edges.size() - 1)
-                    : 1.0;
+    sample_period = mean_sample_period();
     core_period = mode ? 2.0 * CLK_V_PERIOD : CLK_V_PERIOD;
-    level = minimum ? MINIMUM_LEVEL : ELASTIC_LEVEL;
-
-    // entries behind a take at a steady rate
-    check_fifo({"receive ", setting}, 1, level - 1, sample_period, core_period, "core-clock", configured, errors);
-    check_fifo({"transmit ", setting}, 0, mode ? level + 1 : level, sample_period, sample_period, "sample-clock",
-               configured, errors);
+    check_fifo({"receive ", setting}, 1, receive_behind(minimum), sample_period, core_period, "core-clock",
+               configured, errors, SKIP, COUNT);
+    check_fifo({"transmit ", setting}, 0, transmit_behind(mode, minimum), sample_period, sample_period,
+               "sample-clock", configured, errors, SKIP, COUNT);
   endtask
 
+  // first entry written at or after a moment, or the number written
+  function automatic int entry_at(bit receive, realtime moment);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = receive ? u_receive.write_times.size() : u_transmit.write_times.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if ((receive ? u_receive.write_times[middle] : u_transmit.write_times[middle]) < moment)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic int count_between(realtime times [$], realtime first, realtime last);
+    int found;
+    found = 0;
+    foreach (times[i])
+      if (times[i] >= first && times[i] <= last)
+        found++;
+    return found;
+  endfunction
+
+  function automatic real increment_ppm(logic [31:0] increment);
+    real ratio;
+    ratio = real'($signed(increment)) / 4294967296.0;
+    return 1.0e6 * ratio / (1.0 - ratio);
+  endfunction
+
+  // Tracking: the loop closed through the pilot tone with the converter offset by ppm from the
+  // office. The FEQ word of the pilot is trained on one symbol with the loop off, then the loop
+  // takes up the whole offset from a nominal increment of 0. Once the increment has stayed near
+  // the offset for LOCK_UPDATES pilot bins, the run waits for the next NCO wrap and the step that
+  // follows it, and measures every entry written from a symbol before the wrap to a symbol after
+  // the step.
+  task automatic track(bit mode, bit minimum, real ppm);
+    logic [1:0] response;
+    logic [31:0] errors;
+    logic [31:0] word;
+    bit configured;
+    int waited;
+    int limit;
+    int steady;
+    int changes;
+    int pilots;
+    int errors_low;
+    int errors_high;
+    int skip [2];
+    int count [2];
+    real symbol_time;
+    real target;
+    real angle;
+    real low_ppm;
+    real high_ppm;
+    real sample_period;
+    real core_period;
+    realtime locked;
+    realtime wrapped;
+    realtime stepped;
+    realtime first;
+    realtime last;
+    string setting;
+    string fault;
+    string notes;
+    setting = {setting_name(mode, minimum), ppm > 0 ? $sformatf(" at +%0.0f ppm", ppm) : $sformatf(" at %0.0f ppm", ppm)};
+    symbol_time = real'(mode ? ADSL_SYMBOL : VDSL_SYMBOL) * AFE_PERIOD * (mode ? 4.0 : 1.0);
+    target = ppm / (1.0e6 + ppm) * 4294967296.0;
+    fault = "";
+
+    office = 0;
+    framing = 0;
+    fft_queue.delete();
+    window_bins.delete();
+    wrap_times.delete();
+    carry_times.delete();
+    step_times.delete();
+    increment_times.delete();
+    increment_values.delete();
+    error_times.delete();
+    error_values.delete();
+    start_fifos(mode, 32'(minimum), configured);
+    u_bus.write(REG_PILOT, 32'(PILOT_TONE), response);
+    configured = configured && response === 2'b00;
+    u_bus.write(REG_LOOP_GAIN, 32'(LOOP_KP | (LOOP_KI << 8)), response);
+    configured = configured && response === 2'b00;
+    u_bus.write(FEQ_BASE + 16'(4 * PILOT_TONE), FEQ_UNITY, response);
+    configured = configured && response === 2'b00;
+    epsilon = ppm * 1.0e-6;
+    office = 1;
+
+    // the FEQ word that puts the pilot on the reference point (+1, +1), then the loop on
+    waited = 0;
+    while (window_bins.size() <= TRAIN_SYMBOL && waited < 4 * (TRAIN_SYMBOL + 3)) begin
+      #(symbol_time / 4.0);
+      waited++;
+    end
+    if (window_bins.size() <= TRAIN_SYMBOL) begin
+      fault = "no framed symbol to train on";
+    end else begin
+      angle = TWO_PI / 8.0 - $atan2(real'(word_im(window_bins[TRAIN_SYMBOL])),
+                                   real'(word_re(window_bins[TRAIN_SYMBOL])));
+      word = pack(longint'($floor(8192.0 * $cos(angle) + 0.5)), longint'($floor(8192.0 * $sin(angle) + 0.5)));
+      u_bus.write(FEQ_BASE + 16'(4 * PILOT_TONE), word, response);
+      configured = configured && response === 2'b00;
+      u_bus.write(REG_CONTROL, 32'h2 | 32'(minimum), response);
+      configured = configured && response === 2'b00;
+    end
+
+    // tracking: the increment within LOCK_PPM of the offset at LOCK_UPDATES symbol ends in a row
+    waited = 0;
+    steady = 0;
+    while (fault == "" && steady < LOCK_UPDATES && waited < LOCK_SYMBOLS) begin
+      #(symbol_time);
+      waited++;
+      if (increment_ppm(dut.nco_increment) > ppm - LOCK_PPM && increment_ppm(dut.nco_increment) < ppm + LOCK_PPM)
+        steady++;
+      else
+        steady = 0;
+    end
+    if (fault == "" && steady < LOCK_UPDATES)
+      fault = $sformatf("the loop did not settle within %0.1f ppm of %0.0f ppm", LOCK_PPM, ppm);
+    locked = $realtime;
+
+    // the next wrap, the step after it, then one more symbol
+    limit = 2 * int'(4294967296.0 / (target > 0 ? target : -target) / real'(mode ? ADSL_SYMBOL : VDSL_SYMBOL)) + 4;
+    waited = 0;
+    while (fault == "" && count_between(wrap_times, locked, $realtime) == 0 && waited < 4 * limit) begin
+      #(symbol_time / 4.0);
+      waited++;
+    end
+    wrapped = $realtime;
+    foreach (wrap_times[i])
+      if (wrap_times[i] >= locked && wrapped == $realtime)
+        wrapped = wrap_times[i];
+    while (fault == "" && count_between(step_times, wrapped, $realtime) == 0 && waited < 4 * limit) begin
+      #(symbol_time / 4.0);
+      waited++;
+    end
+    stepped = $realtime;
+    foreach (step_times[i])
+      if (step_times[i] >= wrapped && stepped == $realtime)
+        stepped = step_times[i];
+    if (fault == "" && waited >= 4 * limit)
+      fault = "no NCO wrap and step after the loop settled";
+    #(2.0 * symbol_time);
+    u_bus.read(REG_ERRORS, errors, response);
+    configured = configured && response === 2'b00 && mode_ack === mode;
+    recording = 0;
+    office = 0;
+    fft_queue.delete();
+    while (fft_valid)
+      @(posedge core_clock);
+
+    // the window and what fell inside it
+    first = wrapped - symbol_time;
+    last = stepped + symbol_time;
+    skip[1] = entry_at(1, first);
+    count[1] = entry_at(1, last) - skip[1];
+    skip[0] = entry_at(0, first);
+    count[0] = entry_at(0, last) - skip[0];
+    errors_low = 1 << 30;
+    errors_high = -(1 << 30);
+    pilots = 0;
+    foreach (error_times[i]) begin
+      if (error_times[i] >= first && error_times[i] <= last) begin
+        pilots++;
+        if (error_values[i] < errors_low) errors_low = error_values[i];
+        if (error_values[i] > errors_high) errors_high = error_values[i];
+      end
+    end
+    changes = 0;
+    low_ppm = 1.0e9;
+    high_ppm = -1.0e9;
+    foreach (increment_times[i]) begin
+      if (increment_times[i] >= first && increment_times[i] <= last) begin
+        changes++;
+        if (increment_ppm(increment_values[i]) < low_ppm) low_ppm = increment_ppm(increment_values[i]);
+        if (increment_ppm(increment_values[i]) > high_ppm) high_ppm = increment_ppm(increment_values[i]);
+      end
+    end
+    if (fault == "" && (count_between(wrap_times, first, last) == 0 || count_between(step_times, first, last) == 0
+                        || changes < 2))
+      fault = $sformatf("the window holds %0d wraps, %0d steps and %0d increment changes",
+                        count_between(wrap_times, first, last), count_between(step_times, first, last), changes);
+    notes = $sformatf({"; window of %0.2f ms around the wrap at %0.3f ms and the step at %0.3f ms: NCO wraps %0d, ",
+                       "steps %0d, increments %0d (%0.2f to %0.2f ppm), pilot errors %0d (%0d to %0d)"},
+                      (last - first) * 1.0e-6, wrapped * 1.0e-6, stepped * 1.0e-6,
+                      count_between(wrap_times, first, last), count_between(step_times, first, last), changes,
+                      low_ppm, high_ppm, pilots, errors_low, errors_high);
+
+    sample_period = mean_sample_period();
+    core_period = mode ? 2.0 * CLK_V_PERIOD : CLK_V_PERIOD;
+    check_fifo({"receive ", setting}, 1, receive_behind(minimum), sample_period, core_period, "core-clock",
+               configured, errors, skip[1], count[1], 0, core_period, fault, notes);
+    check_fifo({"transmit ", setting}, 0, transmit_behind(mode, minimum), sample_period, sample_period,
+               "sample-clock", configured, errors, skip[0], count[0], count_between(carry_times, first, last),
+               core_period, fault, notes);
+  endtask
+
+  // by hand, +tracking_ppm=P and +tracking_minimum run the tracking at another offset or setting
   initial begin : main
+    real ppm;
+    bit minimum;
+    twiddle_setup();
+    ppm = 50.0;
+    void'($value$plusargs("tracking_ppm=%f", ppm));
+    minimum = $test$plusargs("tracking_minimum");
     run(0, 0);
     run(0, 1);
     run(1, 0);
     run(1, 1);
+    track(0, minimum, ppm);
+    track(1, minimum, ppm);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #2_000_000;
+    #100_000_000;
     $display("watchdog: the run did not finish");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
