@@ -587,6 +587,10 @@ FIFO cannot run empty at the minimum-latency level while its pointers cross.
 At a steady rate, when the sample side takes an entry, the entries written
 after it number the start level in VDSL2 and the start level plus one in
 ADSL2+. In the receive FIFO they number the start level less one.
+An NCO carry delays one transmit entry. The resampler takes the extra IFFT
+sample in a cycle of its own, so the next entry is written one core cycle
+late but taken at its usual edge. Its latency is therefore up to one core
+cycle shorter, and one take may find one entry fewer written after it.
 ``dac_data`` holds its last value at a reader turn without an entry.
 Sample-domain events reach the core's error bits by a request and
 acknowledge handshake.
