@@ -29,6 +29,7 @@ help:
 	@echo "make handoff   GDS, database, netlists, SPEF, LEF, timing models and constraints in build/handoff"
 	@echo "make handoff-views   copy the LEF, timing models and constraints to views/ for committing"
 	@echo "make datasheet, pin-table, insertion-table   the tables of doc/integration.rst"
+	@echo "make fifo-table   only the converter FIFO latency table, from the RTL run"
 	@echo "make handoff-selftest   each hand-off check on its bad input"
 
 model:

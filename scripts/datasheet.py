@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Write the converter data sheet into the integration notes from the timing reports
-of the routed, extracted layout, one report a mode and corner, and from the FIFO
-latency run on the RTL."""
+of the routed, extracted layout, one report a mode and corner, and the FIFO latency
+table from the FIFO latency run on the RTL. With --fifo-only only the FIFO table is
+written, which needs no layout."""
 
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 import records
@@ -21,13 +23,15 @@ FIFO_BEHIND = re.compile(r"the entries written after it number the start level((
                          r"the start level((?: plus| less) one)? in ADSL2\+\. In the receive FIFO they number "
                          r"the start level((?: plus| less) one)?\.")
 FIFO_OFFSET = {None: 0, " plus one": 1, " less one": -1}
-FIFO_MEASURED = re.compile(r"^(pass|FAIL) (receive|transmit) (VDSL2|ADSL2\+) (elastic|minimum latency): \d+ entries, "
+FIFO_MEASURED = re.compile(r"^(pass|FAIL) (receive|transmit) (VDSL2|ADSL2\+) (elastic|minimum latency)"
+                           r"(?: at ([+-]\d+) ppm)?: \d+ entries, "
                            r"latency (\d+\.\d+) to (\d+\.\d+) sample periods, .* "
                            r"(\d+) to (\d+) entries written behind, rule (\d+);")
 FIFO_FIFOS = ["receive", "transmit"]
 FIFO_SETTINGS = ["elastic", "minimum latency"]
 CLOSING = re.compile(r"^\d+ passed, (\d+) failed$")
 FIFO_LOG = os.path.join("build", "checks", "fifo_latency", "run.log")
+FIFO_PATHS = ["rtl", "tb", "checks.mk"]
 
 
 class ReportError(Exception):
@@ -285,8 +289,10 @@ def fifo_rule(path, titles):
 
 
 def fifo_run(log, behind):
-    """{(fifo, title, setting): (low, high)} latency of the FIFO latency run and its closing line. The run
-    must be complete and clean, with every case and the entries behind each take as the interface has them."""
+    """{(fifo, title, setting, offset): (low, high)} latency of the FIFO latency run and its closing line,
+    with offset None for the steady rate and the ppm of a tracking run otherwise. The run must be complete
+    and clean, with every steady case, a tracking case for every FIFO and mode, and the entries behind each
+    take as the interface has them. At an NCO carry one take of the transmit FIFO may find one entry fewer."""
     try:
         with open(log) as handle:
             lines = handle.read().split("\n")
@@ -302,35 +308,124 @@ def fifo_run(log, behind):
         match = FIFO_MEASURED.match(line)
         if not match:
             continue
-        verdict, fifo, title, setting, low, high, fewest, most, rule = match.groups()
-        key = (fifo, title, setting)
+        verdict, fifo, title, setting, offset, low, high, fewest, most, rule = match.groups()
+        key = (fifo, title, setting, offset)
+        name = f"{fifo} {title} {setting}" + (f" at {offset} ppm" if offset else "")
         if verdict != "pass" or key in ranges:
-            raise ReportError(f"{log}: {fifo} {title} {setting} failed or is given twice")
-        counts = {int(fewest), int(most), int(rule)}
-        if key in behind and counts != {behind[key]}:
-            raise ReportError(f"{log}: {fifo} {title} {setting} has {fewest} to {most} entries behind a take "
-                              f"against a rule of {rule}, and the interface gives {behind[key]}")
+            raise ReportError(f"{log}: {name} failed or is given twice")
+        expected = behind.get((fifo, title, setting))
+        allowed = {expected - 1, expected} if offset and fifo == "transmit" and expected is not None else {expected}
+        if expected is not None and (int(most) != expected or int(rule) != expected or int(fewest) not in allowed):
+            raise ReportError(f"{log}: {name} has {fewest} to {most} entries behind a take against a rule of "
+                              f"{rule}, and the interface gives {expected}")
         ranges[key] = (float(low), float(high))
-    missing = sorted(set(behind) - set(ranges))
+    missing = [" ".join(key) for key in sorted(behind) if key + (None,) not in ranges]
+    offsets = sorted({key[3] for key in ranges if key[3]})
+    for fifo, title in sorted({(fifo, title) for fifo, title, setting in behind}):
+        if not any(key[:2] == (fifo, title) and key[3] for key in ranges):
+            missing.append(f"{fifo} {title} tracking")
+    for offset in offsets:
+        for setting in FIFO_SETTINGS:
+            present = [key for key in behind if key[2] == setting and key + (offset,) in ranges]
+            if present and len(present) != len([key for key in behind if key[2] == setting]):
+                missing.append(f"{setting} at {offset} ppm for every FIFO and mode")
     if missing:
-        raise ReportError(f"{log}: no result for {', '.join(' '.join(key) for key in missing)}")
+        raise ReportError(f"{log}: no result for {', '.join(missing)}")
     return ranges, closing[-1]
+
+
+def fifo_table(levels, behind, ranges, closing, titles, commit):
+    """The paragraph and table of the FIFO latency block."""
+    offsets = sorted({key[3] for key in ranges if key[3]})
+    tracked = sorted({(key[2], key[3]) for key in ranges if key[3]},
+                     key=lambda item: (FIFO_SETTINGS.index(item[0]), item[1]))
+    lines = ["The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. "
+             "The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows "
+             f"come from ``make fifo-latency`` at commit {commit}, an RTL simulation and not the layout, whose run "
+             f"ended with '{closing}'. The steady rows hold the NCO increment constant. In the tracking rows the "
+             f"timing loop follows the pilot of an office offset by {' and '.join(offsets)} ppm from the converter, "
+             "and the window holds an NCO wrap, the step after it and the increments that the pilot bins set."]
+    fifo_header = [[("Setting", 1), ("Start level", 1)] +
+                   [(f"{fifo.capitalize()} (sample periods)", len(titles)) for fifo in FIFO_FIFOS],
+                   [("``fifo_min_latency``", 1), ("", 1)] + [(title, 1) for fifo in FIFO_FIFOS for title in titles]]
+    fifo_rows = []
+    for value, setting in enumerate(FIFO_SETTINGS):
+        label = f"{setting} ({value})"
+        fifo_rows.append([f"{label}, rule", str(levels[setting])] +
+                         [f"{behind[fifo_name, title, setting]} and the crossing"
+                          for fifo_name in FIFO_FIFOS for title in titles])
+        fifo_rows.append([f"{label}, steady", ""] +
+                         ["{:.2f} to {:.2f}".format(*ranges[fifo_name, title, setting, None])
+                          for fifo_name in FIFO_FIFOS for title in titles])
+        for offset in [offset for tracked_setting, offset in tracked if tracked_setting == setting]:
+            fifo_rows.append([f"{label}, tracking {offset} ppm", ""] +
+                             ["{:.2f} to {:.2f}".format(*ranges[fifo_name, title, setting, offset])
+                              for fifo_name in FIFO_FIFOS for title in titles])
+    return lines + [""] + records.table(fifo_header, fifo_rows)
+
+
+def read_fifo(args, titles):
+    """The FIFO rule and run, checked, and the names of what failed."""
+    failed = []
+    levels, behind = None, {}
+    try:
+        levels, behind = fifo_rule(args.interface, titles)
+        print(f"pass FIFO rule: start levels {levels['elastic']} and {levels['minimum latency']}")
+    except (ReportError, OSError) as error:
+        failed.append("FIFO rule")
+        print(f"FAIL FIFO rule: {error}")
+    ranges, closing = {}, None
+    try:
+        ranges, closing = fifo_run(args.fifo_log, behind)
+        print(f"pass FIFO latency run: {len(ranges)} cases, '{closing}'")
+    except ReportError as error:
+        failed.append("FIFO latency run")
+        print(f"FAIL FIFO latency run: {error}")
+    return (levels, behind, ranges, closing), failed
+
+
+def write_fifo(args, titles, found):
+    try:
+        commit = records.head_commit(args.fifo_commit_paths)
+    except (ValueError, OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"commits: {error}")
+    levels, behind, ranges, closing = found
+    try:
+        records.replace_block(args.doc, "converter FIFO latency",
+                              fifo_table(levels, behind, ranges, closing, titles, commit))
+    except (ValueError, OSError) as error:
+        sys.exit(str(error))
+    print(f"wrote the converter FIFO latency into {args.doc}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reports", required=True, help="folder of MODE_CORNER.rpt")
+    parser.add_argument("--reports", help="folder of MODE_CORNER.rpt")
     parser.add_argument("--modes", nargs="+", required=True, help="MODE:TITLE")
-    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+")
     parser.add_argument("--interface", required=True, help="the interface document, for the FIFO rule")
-    parser.add_argument("--spef", nargs="+", required=True, help="the hand-off's SPEF of each corner")
-    parser.add_argument("--stamps", nargs="+", required=True, help="stamps of the layout's stages")
-    parser.add_argument("--commit-paths", nargs="+", required=True)
+    parser.add_argument("--spef", nargs="+", help="the hand-off's SPEF of each corner")
+    parser.add_argument("--stamps", nargs="+", help="stamps of the layout's stages")
+    parser.add_argument("--commit-paths", nargs="+")
     parser.add_argument("--doc", required=True)
     parser.add_argument("--fifo-log", default=FIFO_LOG, help="the run log of make fifo-latency")
+    parser.add_argument("--fifo-commit-paths", nargs="+", default=FIFO_PATHS,
+                        help="the files whose commit the FIFO latency run names")
+    parser.add_argument("--fifo-only", action="store_true", help="write only the FIFO latency table")
     args = parser.parse_args()
 
     modes = [tuple(item.split(":", 1)) for item in args.modes]
+    titles = [title for mode, title in modes]
+    if args.fifo_only:
+        found, failed = read_fifo(args, titles)
+        print(f"{2 - len(failed)} passed, {len(failed)} failed")
+        if failed:
+            sys.exit(1)
+        write_fifo(args, titles, found)
+        return
+    for option in ("reports", "corners", "spef", "stamps", "commit_paths"):
+        if not getattr(args, option):
+            parser.error(f"--{option.replace('_', '-')} is needed unless --fifo-only is given")
     figures = {}
     failed = []
     for mode, title in modes:
@@ -344,20 +439,8 @@ def main():
             except ReportError as error:
                 failed.append(f"{mode} {corner}")
                 print(f"FAIL {mode} {corner}: {error}")
-    titles = [title for mode, title in modes]
-    levels, behind = None, {}
-    try:
-        levels, behind = fifo_rule(args.interface, titles)
-        print(f"pass FIFO rule: start levels {levels['elastic']} and {levels['minimum latency']}")
-    except (ReportError, OSError) as error:
-        failed.append("FIFO rule")
-        print(f"FAIL FIFO rule: {error}")
-    try:
-        ranges, closing = fifo_run(args.fifo_log, behind)
-        print(f"pass FIFO latency run: {len(ranges)} cases, '{closing}'")
-    except ReportError as error:
-        failed.append("FIFO latency run")
-        print(f"FAIL FIFO latency run: {error}")
+    fifo_found, fifo_failed = read_fifo(args, titles)
+    failed += fifo_failed
     sources = set()
     for spef in args.spef:
         try:
@@ -416,28 +499,12 @@ def main():
     lines = [f"Measured by ``make datasheet`` at commit {commit} on the final layout, which {origin} built, "
              f"with {parasitics} at {corners}."]
     lines += [""] + records.table(header, rows)
-    lines += ["", "The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. "
-              "The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows "
-              "come from ``make fifo-latency``, an RTL simulation and not the layout, whose run ended with "
-              f"'{closing}'."]
-    fifo_header = [[("Setting", 1), ("Start level", 1)] +
-                   [(f"{fifo.capitalize()} (sample periods)", len(titles)) for fifo in FIFO_FIFOS],
-                   [("``fifo_min_latency``", 1), ("", 1)] + [(title, 1) for fifo in FIFO_FIFOS for title in titles]]
-    fifo_rows = []
-    for value, setting in enumerate(FIFO_SETTINGS):
-        label = f"{setting} ({value})"
-        fifo_rows.append([f"{label}, rule", str(levels[setting])] +
-                         [f"{behind[fifo_name, title, setting]} and the crossing"
-                          for fifo_name in FIFO_FIFOS for title in titles])
-        fifo_rows.append([f"{label}, measured", ""] +
-                         ["{:.2f} to {:.2f}".format(*ranges[fifo_name, title, setting])
-                          for fifo_name in FIFO_FIFOS for title in titles])
-    lines += [""] + records.table(fifo_header, fifo_rows)
     try:
         records.replace_block(args.doc, "converter data sheet", lines)
     except (ValueError, OSError) as error:
         sys.exit(str(error))
     print(f"wrote the converter data sheet into {args.doc}")
+    write_fifo(args, titles, fifo_found)
 
 
 if __name__ == "__main__":
