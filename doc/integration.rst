@@ -235,7 +235,11 @@ Corner                                       ss    tt    ff    ss    tt    ff
 ``dac_strobe`` capacitance (fF)              2.4   2.3   2.2   2.4   2.3   2.2
 ============================================ ===== ===== ===== ===== ===== =====
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency``, an RTL simulation and not the layout, whose run ended with '8 passed, 0 failed'.
+.. end generated converter data sheet
+
+.. begin generated converter FIFO latency
+
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit ad14fc6, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)
@@ -243,18 +247,23 @@ Setting                       Start level Receive (sample periods)              
 ``fifo_min_latency``                      VDSL2              ADSL2+             VDSL2              ADSL2+
 ============================= =========== ================== ================== ================== ==================
 elastic (0), rule             8           7 and the crossing 7 and the crossing 8 and the crossing 9 and the crossing
-elastic (0), measured                     7.44 to 7.67       7.22 to 7.33       10.11 to 10.33     11.56 to 11.67
+elastic (0), steady                       7.44 to 7.67       7.22 to 7.33       10.11 to 10.33     11.56 to 11.67
+elastic (0), tracking +50 ppm             7.44 to 7.67       7.22 to 7.33       9.94 to 10.34      11.45 to 11.67
 minimum latency (1), rule     2           1 and the crossing 1 and the crossing 2 and the crossing 3 and the crossing
-minimum latency (1), measured             1.44 to 1.67       1.22 to 1.33       4.11 to 4.33       5.56 to 5.67
+minimum latency (1), steady               1.44 to 1.67       1.22 to 1.33       4.11 to 4.33       5.56 to 5.67
 ============================= =========== ================== ================== ================== ==================
 
-.. end generated converter data sheet
+.. end generated converter FIFO latency
 
 The crossing in the FIFO latency is the two-flop synchronizer that brings the
 write pointer into the reader's clock and the reader's edge that takes the
 entry: two to three core-clock cycles for the receive FIFO and two to three
-sample-clock cycles for the transmit FIFO. The
-figure assumes that the writer keeps pace with the reader once it has started.
+sample-clock cycles for the transmit FIFO. At an NCO carry one transmit entry
+is written a core cycle late, as the interface document's section 'Converter
+FIFOs' states, so a tracking row may lie up to one core cycle below its rule
+for that entry. The tracking runs cover one carry in each mode, in the
+elastic setting only. The figure assumes that the writer keeps pace with the
+reader once it has started.
 
 Supplies and power
 ------------------
