@@ -139,6 +139,9 @@ module fifo_latency_tb;
   // tracking runs: the office's pilot on the converter, offset by a few tens of ppm, and a
   // transform of each framed symbol's window that feeds the pilot bin back to the loop
   localparam real TWO_PI = 6.283185307179586;
+
+  // A continuous tone keeps its phase from one framed symbol to the next only where tone * S / N
+  // is whole, which 64 is in both modes.
   localparam int PILOT_TONE = 64;
   localparam real PILOT_AMPLITUDE = 8000.0;
   localparam real PILOT_PHASE = 0.7;
