@@ -51,4 +51,5 @@ Record                       Stage reached  Commit     WNS                      
 ``bench-mutants``            mutants        c09bbce    -                         -     -            -          -     -
 ``model-slip-v5``            model          6b98c37    -                         -     -            -          -     -
 ``bench-mutants``            mutants        c6d86f3    -                         -     -            -          -     -
+``fifo-latency``             simulation     f0cc2fd    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
