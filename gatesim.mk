@@ -48,6 +48,7 @@ define gate_runs
 	  status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -20 $(1)/$$corner/run.log; echo "simulation exit $$status"; failed=1; continue; fi; \
 	  $(call timed_annotation,$(1)/$$corner) || failed=1; \
+	  grep -E '^(duty|clk_v high) ' $(1)/$$corner/run.log; \
 	  { $(call check_closing,$(1)/$$corner/run.log); } || failed=1; \
 	done; \
 	test $$failed -eq 0
@@ -55,7 +56,8 @@ endef
 
 # clock switch: the source bench reads nets of the RTL that the netlist does not
 # keep, so the netlist has its own bench with the same switches and pin-level checks
-CLOCK_SWITCH_GATE_BENCH := tb/bus_driver.sv tb/clock_pulse_probe_gate.sv tb/clock_switch_gate_tb.sv
+CLOCK_SWITCH_GATE_BENCH := tb/bus_driver.sv tb/clock_pulse_probe_gate.sv tb/clock_duty_probe_gate.sv \
+  tb/clock_switch_gate_tb.sv
 
 clock-switch-gate: gate-sdf
 	$(call gate_netlist,build/gls_clock_switch)

@@ -32,6 +32,10 @@ module clock_switch_gate_tb;
   localparam int SLIP_PHASE = 3;
   localparam real SLIP_WAIT = 2 * 4416 * AFE_PERIOD;
 
+  // the muxes run on the new clocks once mode_ack follows, and their phases are
+  // measured from this long after it
+  localparam real SETTLE_TIME = 32 * CLK_V_PERIOD;
+
   localparam int LOCKED_CYCLES = 66;
   localparam int ACK_TIMEOUT_CYCLES = 400;
   localparam int LATENCY_EDGES = 8;
@@ -44,6 +48,9 @@ module clock_switch_gate_tb;
   // run length in core cycles
   int start_cycles = 2500;
   int mode_cycles = 1500;
+
+  // high time of clk_v at the pin; 0 keeps half the period
+  real clk_v_high = 0.0;
 
   // ports
   logic        clk_v;
@@ -180,6 +187,49 @@ module clock_switch_gate_tb;
     .reference (1'b1)
   );
 
+  // Duty cycle from each running clock's pin to the mux output, in steady windows
+  // before the first switch and in each mode after it. Both sample mux windows
+  // measure afe_clk, through the divider in ADSL2+.
+  bit steady = 0;
+  bit steady_adsl = 0;
+  int phase = 0;
+
+  clock_duty_probe_gate #(.WINDOW("start"), .PIN("clk_v"), .POINT(`CORE_MUX_NAME)) u_clk_v_duty_start (
+    .pin    (clk_v),
+    .point  (`CORE_MUX_OUT),
+    .enable (steady && phase == 0)
+  );
+
+  clock_duty_probe_gate #(.WINDOW("VDSL2"), .PIN("clk_v"), .POINT(`CORE_MUX_NAME)) u_clk_v_duty (
+    .pin    (clk_v),
+    .point  (`CORE_MUX_OUT),
+    .enable (steady && !steady_adsl && phase > 0)
+  );
+
+  clock_duty_probe_gate #(.WINDOW("ADSL2+"), .PIN("clk_a"), .POINT(`CORE_MUX_NAME)) u_clk_a_duty (
+    .pin    (clk_a),
+    .point  (`CORE_MUX_OUT),
+    .enable (steady && steady_adsl)
+  );
+
+  clock_duty_probe_gate #(.WINDOW("start"), .PIN("afe_clk"), .POINT(`SAMPLE_MUX_NAME)) u_afe_duty_start (
+    .pin    (afe_clk),
+    .point  (`SAMPLE_MUX_OUT),
+    .enable (steady && phase == 0)
+  );
+
+  clock_duty_probe_gate #(.WINDOW("VDSL2"), .PIN("afe_clk"), .POINT(`SAMPLE_MUX_NAME)) u_afe_duty (
+    .pin    (afe_clk),
+    .point  (`SAMPLE_MUX_OUT),
+    .enable (steady && !steady_adsl && phase > 0)
+  );
+
+  clock_duty_probe_gate #(.WINDOW("ADSL2+"), .PIN("afe_clk"), .POINT(`SAMPLE_MUX_NAME), .DIVIDED(1)) u_afe_divided_duty (
+    .pin    (afe_clk),
+    .point  (`SAMPLE_MUX_OUT),
+    .enable (steady && steady_adsl)
+  );
+
   // deterministic stimulus
   function automatic int unsigned mix(int unsigned value);
     value = value ^ (value >> 16);
@@ -205,7 +255,6 @@ module clock_switch_gate_tb;
   } check_t;
 
   int failures [CHECK_COUNT];
-  int phase = 0;
   int phase_failures [2*ROUNDS+1];
   string phase_name [2*ROUNDS+1];
   string phase_figure [2*ROUNDS+1];
@@ -248,7 +297,14 @@ module clock_switch_gate_tb;
         join_none
       if (tick_count % 8 == 0)
         aclk_slow = neighbour_adsl;
-      clk_v_grid = (tick_count % 2 == 0);
+      if (clk_v_high > 0.0) begin
+        if (tick_count % 2 == 0) begin
+          clk_v_grid = 1;
+          clk_v_grid <= #(clk_v_high) 1'b0;
+        end
+      end else begin
+        clk_v_grid = (tick_count % 2 == 0);
+      end
       if (tick_count % 4 == 0)
         clk_a = 1;
       else if (tick_count % 4 == 2)
@@ -569,6 +625,14 @@ module clock_switch_gate_tb;
                                     ($realtime - started) / 1000.0);
   endtask
 
+  task automatic open_window(bit adsl, int opened);
+    #(SETTLE_TIME);
+    if (phase == opened) begin
+      steady_adsl = adsl;
+      steady = 1;
+    end
+  endtask
+
   task automatic switch_mode(bit adsl, int round);
     realtime requested;
     realtime stop_delay;
@@ -584,6 +648,7 @@ module clock_switch_gate_tb;
       queue_pass_and_step();
     #(REQUEST_OFFSET[phase - 1]);
     pulse_reference = 0;
+    steady = 0;
     locked_cycles = core_cycles_since(lock_time);
     mode_adsl = adsl;
     requested = $realtime;
@@ -597,6 +662,9 @@ module clock_switch_gate_tb;
       return;
     end
     phase_figure[phase] = $sformatf("%smode_ack after %0.1f ns", phase_figure[phase], ack_time - requested);
+    fork
+      open_window(adsl, phase);
+    join_none
 
     // PLL output A stops after mode_ack rises and relocks later; the last round
     // relocks just ahead of the cycles that the interface asks before mode_adsl falls
@@ -627,6 +695,9 @@ module clock_switch_gate_tb;
   logic [1:0] response;
   int passed;
   int failed;
+  int empty_windows;
+  real shortest_pin_high;
+  real longest_pin_high;
 
   function automatic void verdict(string name, int count, string figures);
     if (count == 0)
@@ -639,6 +710,7 @@ module clock_switch_gate_tb;
   initial begin : main
     void'($value$plusargs("start_cycles=%d", start_cycles));
     void'($value$plusargs("mode_cycles=%d", mode_cycles));
+    void'($value$plusargs("clk_v_high=%f", clk_v_high));
     phase_name[0] = "start";
     clocks_on = 1;
 
@@ -654,6 +726,7 @@ module clock_switch_gate_tb;
       fail(CHECK_START, $sformatf("insertion delay of %0.3f ns outside the neighbours' range", latency));
     pulse_checks = 1;
     pulse_reference = 1;
+    steady = 1;
     transfer_checks = 1;
     wait_core(20);
     sample_checks = 1;
@@ -676,6 +749,8 @@ module clock_switch_gate_tb;
       switch_mode(0, round);
       wait_core(mode_cycles);
     end
+
+    steady = 0;
 
     // FIFO errors since the first switch, then drain the tones
     u_bus.read(REG_ERRORS, errors_value, response);
@@ -712,6 +787,23 @@ module clock_switch_gate_tb;
     verdict("sample register clock pulses", u_sample_register_probe.failures(), u_sample_register_probe.figures());
     $display("clk_v from the PLL model: shortest high %0.3f ns, low %0.3f ns", u_clk_v_probe.shortest_high,
              u_clk_v_probe.shortest_low);
+    $display("%s", u_clk_v_duty_start.figures());
+    $display("%s", u_clk_v_duty.figures());
+    $display("%s", u_clk_a_duty.figures());
+    $display("%s", u_afe_duty_start.figures());
+    $display("%s", u_afe_duty.figures());
+    $display("%s", u_afe_divided_duty.figures());
+    empty_windows = u_clk_v_duty_start.empty() + u_clk_v_duty.empty() + u_clk_a_duty.empty() + u_afe_duty_start.empty()
+                    + u_afe_duty.empty() + u_afe_divided_duty.empty();
+    verdict("duty-cycle windows", empty_windows, $sformatf("%0d of 6 without a whole cycle", empty_windows));
+
+    // Both core mux phases reach the limit only for a clk_v high time at the pin
+    // in this range, half a picosecond wide since the phases add up to the period.
+    shortest_pin_high = CORE_PULSE_LIMIT - u_clk_v_duty_start.distortion();
+    longest_pin_high = CLK_V_PERIOD - CORE_PULSE_LIMIT - u_clk_v_duty_start.distortion();
+    $display("clk_v high at the pin for both %s phases at %0.3f ns or more: %0.4f to %0.4f ns, %0.4f to %0.4f%% of %0.4f ns",
+             `CORE_MUX_NAME, CORE_PULSE_LIMIT, shortest_pin_high, longest_pin_high, 100.0 * shortest_pin_high / CLK_V_PERIOD,
+             100.0 * longest_pin_high / CLK_V_PERIOD, CLK_V_PERIOD);
     for (int s = 0; s < 5; s++)
       verdict($sformatf("%s stream", STREAM_NAME[s]), failures[CHECK_FFT + s],
               $sformatf("%0d transfers at the neighbour, %0d at the core", pin_count[s], core_count[s]));
