@@ -1,10 +1,10 @@
 # Clock switch and scan shift on the routed netlist, with the delays of the
-# sign-off's extraction at the slow and the fast corner. The extraction is the
-# sign-off's own, so these checks run after it (see OWN_CHECKS_EXTRACTED).
+# sign-off's extraction at the slow, typical and fast corners. The extraction is
+# the sign-off's own, so these checks run after it (see OWN_CHECKS_EXTRACTED).
 GATE_NETLIST := $(FLOW_DIR)/15_final.v
 GATE_LAYOUT := $(FLOW_DIR)/15_final.def
 GATE_PARASITICS := build/signoff/$(DESIGN_TOP)/parasitics
-GATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+GATE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 GATE_BAD_CORNER := ss_100C_1v60
 GATE_SDF_DIR := build/gls_sdf
 GATE_SECONDS := 1200
