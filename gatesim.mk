@@ -9,7 +9,8 @@ GATE_BAD_CORNER := ss_100C_1v60
 GATE_SDF_DIR := build/gls_sdf
 GATE_SECONDS := 1200
 
-.PHONY: gate-sdf clock-switch-gate clock-switch-gate-bad scan-shift-gate scan-shift-gate-bad gate-selftest
+.PHONY: gate-sdf clock-switch-gate clock-switch-gate-bad clock-switch-gate-duty scan-shift-gate scan-shift-gate-bad \
+  gate-selftest
 
 # delays per corner
 gate-sdf: $(GATE_CORNERS:%=$(GATE_SDF_DIR)/%.sdf)
@@ -67,6 +68,20 @@ clock-switch-gate: gate-sdf
 clock-switch-gate-bad: gate-sdf
 	$(call gate_netlist,build/gls_clock_switch_bad,--unsynchronized-mux u_core_mux)
 	$(call gate_runs,build/gls_clock_switch_bad,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),,$(GATE_BAD_CORNER))
+
+# The cells ahead of the core mux lengthen its high phase, so at half the period
+# on clk_v its low phase is short of the limit. A clk_v high time of CLK_V_HIGH
+# at the pin must bring both phases of every clk_v window to CORE_PULSE_LIMIT.
+CLK_V_HIGH ?= 6.148
+CORE_PULSE_LIMIT := 6.29
+core_duty_limit = awk -v limit=$(CORE_PULSE_LIMIT) '/^duty (start|VDSL2) clk_v / { windows++; print; \
+  for (i = 1; i < NF; i++) if ($$i == "shortest" && ($$(i + 1) < limit || $$(i + 3) < limit)) short++ } \
+  END { if (windows != 2 || short) { print "core mux phases under " limit " ns"; exit 1 } }' $(1)
+
+clock-switch-gate-duty: gate-sdf
+	$(call gate_netlist,build/gls_clock_switch_duty)
+	$(call gate_runs,build/gls_clock_switch_duty,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),+clk_v_high=$(CLK_V_HIGH),$(GATE_BAD_CORNER))
+	@$(call core_duty_limit,build/gls_clock_switch_duty/$(GATE_BAD_CORNER)/run.log)
 
 # scan shift: the source bench with the chain lengths of the stitching report
 scan-shift-gate: gate-sdf $(SCAN_CHAIN_LIST)
