@@ -75,8 +75,9 @@ clock-switch-gate-bad: gate-sdf
 CLK_V_HIGH ?= 6.148
 CORE_PULSE_LIMIT := 6.29
 core_duty_limit = awk -v limit=$(CORE_PULSE_LIMIT) '/^duty (start|VDSL2) clk_v / { windows++; print; \
+  if ($$(NF - 1) == 0) short++; \
   for (i = 1; i < NF; i++) if ($$i == "shortest" && ($$(i + 1) < limit || $$(i + 3) < limit)) short++ } \
-  END { if (windows != 2 || short) { print "core mux phases under " limit " ns"; exit 1 } }' $(1)
+  END { if (windows != 2 || short) { print "a clk_v window without cycles, or core mux phases under " limit " ns"; exit 1 } }' $(1)
 
 clock-switch-gate-duty: gate-sdf
 	$(call gate_netlist,build/gls_clock_switch_duty)
