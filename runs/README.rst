@@ -49,4 +49,5 @@ Record                       Stage reached  Commit     WNS                      
 ``die-area``                 synthesis      beaac93    -                         -     -            -          -     5.17 to 5.18 mm² die
 ``model-slip-bound``         model          96714c6    -                         -     -            -          -     -
 ``bench-mutants``            mutants        c09bbce    -                         -     -            -          -     -
+``gate-level-checks``        simulation     cc0d2ac    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
