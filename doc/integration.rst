@@ -528,13 +528,39 @@ cycles after it changes, so no neighbour sees a transfer while the core clock
 is stopped. In the RTL the shortest core clock pulse across a switch was
 6.290 ns against the limit of 6.29 ns, and no stream transfer was lost or
 repeated (``make clock-switch``). On the routed netlist with the sign-off's
-extracted delays at ss_100C_1v60 the core mux gave no phase shorter than
-6.434 ns high and 6.146 ns low after the first switch, and no transfer was
-lost or repeated (``make clock-switch-gate``, record 'Closure on the slip
-revision'). The low phase is that of the running clock itself: the cells
-ahead of the mux stretch the high phase and shorten the low one by 0.14 ns at
-ss, so the check holds each phase to 6.29 ns or to the running clock's own,
-whichever is shorter.
+extracted delays no transfer was lost or repeated at ss_100C_1v60,
+tt_025C_1v80 or ff_n40C_1v95, and no mux output phase after the first switch
+was shorter than the running clock's own (``make clock-switch-gate`` at
+commit cc0d2ac, record 'Gate-level clock switch and scan shift', section
+'Duty cycle at three corners'). The cells between each clock pin and its mux
+lengthen the high phase and shorten the low one by the distortion below, so
+the check holds each phase to 6.29 ns (28.306 ns at the sample mux) or to the
+running clock's own, whichever is shorter. The pins are driven as the
+constraints assume, with equal phases. Through the divider the figure is
+negative, and the low phase is the longer.
+
+============================================ ============ ============ ============
+Distortion, pin to mux output                ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+============================================ ============ ============ ============
+``clk_v`` to core mux (VDSL2)                0.142 ns     0.097 ns     0.039 ns
+``clk_a`` to core mux (ADSL2+)               0.127 ns     0.081 ns     0.021 ns
+``afe_clk`` to sample mux (VDSL2)            0.194 ns     0.124 ns     0.062 ns
+``afe_clk`` through the divider (ADSL2+)     -0.156 ns    -0.092 ns    -0.072 ns
+Core mux phases on ``clk_v``, high / low     6.432 /      6.387 /      6.329 /
+                                             6.148 ns     6.193 ns     6.251 ns
+============================================ ============ ============ ============
+
+Both core mux phases reach 6.29 ns only when the ``clk_v`` high time at the
+pin is 6.29 ns less the distortion, within 0.5 ps, because the two phases add
+up to the 12.5805 ns period. From the extracted delays of the path this is
+6.1478 to 6.1483 ns (48.868% to 48.872%) at ss, 6.1930 to 6.1935 ns (49.227%
+to 49.231%) at tt and 6.2507 to 6.2512 ns (49.686% to 49.690%) at ff, so no
+duty cycle serves two corners and no clock source holds one to half a
+picosecond. At ss a high time of 6.148 ns gave both core mux phases 6.290 ns
+or more, before and after every switch, and 6.147 and 6.149 ns each left one
+phase at 6.289 ns (``make clock-switch-gate-duty`` at commits cc0d2ac and
+30e4137). The simulator's time step of 1 ps is coarser than the window, so
+the run confirms one point inside it and not its edges.
 
 A mode change clears the pass queue, D and M and restarts the framer at tag
 0, as a core reset does. The FIFOs keep their contents. After the change
