@@ -108,7 +108,8 @@ Open:
   rule's range.
 - The clock-switch check on the routed netlist holds each phase to 6.29 ns or
   to the running clock's own phase, whichever is shorter: the cells ahead of
-  the core mux shorten the low phase of every clock by 0.14 ns at ss
+  the core mux shorten the low phase of `clk_v` by 0.142 ns at ss, and both
+  phases reach 6.29 ns only for a `clk_v` high time within a 0.5 ps window
   (runs/gate-level-checks.rst).
 - The plan's rule that every core clock sink lies within 1.6 mm of the root
   cannot be met; the tree's far ends lie about 2.4 mm of wire from the pins.
@@ -130,7 +131,7 @@ review cases, scan shift simulation, clock insertion and skew, routed
 floorplan, hand-off constraints and LEF, each with its bad-input self-test),
 then the whole sign-off, and then the checks that need the sign-off's
 extraction (clock switch and scan shift on the routed netlist with SDF
-delays at ss and ff, with their self-tests). A failed own check fails the
+delays at ss, tt and ff, with their self-tests). A failed own check fails the
 target after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record`
 also writes runs/signoff.csv. From a clean checkout of commit 7e0417f with
 an empty build folder it took 42 minutes on 4 threads, and 36 minutes at
@@ -142,7 +143,7 @@ Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make vectors`, `make review-cases`, `make checks`, `make scan-shift`,
 `make clock-insertion`, `make check-floorplan-routed`, `make handoff`,
 `make handoff-views`, `make datasheet`, `make integration-doc`,
-`make clock-switch-gate`, `make scan-shift-gate`.
+`make clock-switch-gate`, `make clock-switch-gate-duty`, `make scan-shift-gate`.
 
 ## Tools
 
