@@ -1,15 +1,16 @@
 # Clock switch and scan shift on the routed netlist, with the delays of the
-# sign-off's extraction at the slow and the fast corner. The extraction is the
-# sign-off's own, so these checks run after it (see OWN_CHECKS_EXTRACTED).
+# sign-off's extraction at the slow, typical and fast corners. The extraction is
+# the sign-off's own, so these checks run after it (see OWN_CHECKS_EXTRACTED).
 GATE_NETLIST := $(FLOW_DIR)/15_final.v
 GATE_LAYOUT := $(FLOW_DIR)/15_final.def
 GATE_PARASITICS := build/signoff/$(DESIGN_TOP)/parasitics
-GATE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+GATE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 GATE_BAD_CORNER := ss_100C_1v60
 GATE_SDF_DIR := build/gls_sdf
 GATE_SECONDS := 1200
 
-.PHONY: gate-sdf clock-switch-gate clock-switch-gate-bad scan-shift-gate scan-shift-gate-bad gate-selftest
+.PHONY: gate-sdf clock-switch-gate clock-switch-gate-bad clock-switch-gate-duty scan-shift-gate scan-shift-gate-bad \
+  gate-selftest
 
 # delays per corner
 gate-sdf: $(GATE_CORNERS:%=$(GATE_SDF_DIR)/%.sdf)
@@ -48,6 +49,7 @@ define gate_runs
 	  status=$$?; \
 	  if [ $$status -ne 0 ]; then tail -20 $(1)/$$corner/run.log; echo "simulation exit $$status"; failed=1; continue; fi; \
 	  $(call timed_annotation,$(1)/$$corner) || failed=1; \
+	  grep -E '^(duty|clk_v high) ' $(1)/$$corner/run.log; \
 	  { $(call check_closing,$(1)/$$corner/run.log); } || failed=1; \
 	done; \
 	test $$failed -eq 0
@@ -55,7 +57,8 @@ endef
 
 # clock switch: the source bench reads nets of the RTL that the netlist does not
 # keep, so the netlist has its own bench with the same switches and pin-level checks
-CLOCK_SWITCH_GATE_BENCH := tb/bus_driver.sv tb/clock_pulse_probe_gate.sv tb/clock_switch_gate_tb.sv
+CLOCK_SWITCH_GATE_BENCH := tb/bus_driver.sv tb/clock_pulse_probe_gate.sv tb/clock_duty_probe_gate.sv \
+  tb/clock_switch_gate_tb.sv
 
 clock-switch-gate: gate-sdf
 	$(call gate_netlist,build/gls_clock_switch)
@@ -65,6 +68,21 @@ clock-switch-gate: gate-sdf
 clock-switch-gate-bad: gate-sdf
 	$(call gate_netlist,build/gls_clock_switch_bad,--unsynchronized-mux u_core_mux)
 	$(call gate_runs,build/gls_clock_switch_bad,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),,$(GATE_BAD_CORNER))
+
+# The cells ahead of the core mux lengthen its high phase, so at half the period
+# on clk_v its low phase is short of the limit. A clk_v high time of CLK_V_HIGH
+# at the pin must bring both phases of every clk_v window to CORE_PULSE_LIMIT.
+CLK_V_HIGH ?= 6.148
+CORE_PULSE_LIMIT := 6.29
+core_duty_limit = awk -v limit=$(CORE_PULSE_LIMIT) '/^duty (start|VDSL2) clk_v / { windows++; print; \
+  if ($$(NF - 1) == 0) short++; \
+  for (i = 1; i < NF; i++) if ($$i == "shortest" && ($$(i + 1) < limit || $$(i + 3) < limit)) short++ } \
+  END { if (windows != 2 || short) { print "a clk_v window without cycles, or core mux phases under " limit " ns"; exit 1 } }' $(1)
+
+clock-switch-gate-duty: gate-sdf
+	$(call gate_netlist,build/gls_clock_switch_duty)
+	$(call gate_runs,build/gls_clock_switch_duty,clock_switch_gate_tb,$(CLOCK_SWITCH_GATE_BENCH),+clk_v_high=$(CLK_V_HIGH),$(GATE_BAD_CORNER))
+	@$(call core_duty_limit,build/gls_clock_switch_duty/$(GATE_BAD_CORNER)/run.log)
 
 # scan shift: the source bench with the chain lengths of the stitching report
 scan-shift-gate: gate-sdf $(SCAN_CHAIN_LIST)

@@ -52,4 +52,5 @@ Record                       Stage reached  Commit     WNS                      
 ``model-slip-v5``            model          6b98c37    -                         -     -            -          -     -
 ``bench-mutants``            mutants        c6d86f3    -                         -     -            -          -     -
 ``fifo-latency``             simulation     f0cc2fd    -                         -     -            -          -     -
+``gate-level-checks``        simulation     cc0d2ac    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
