@@ -405,3 +405,14 @@ level cannot run empty while the pointers cross, and an entry leaves with one
 more entry behind it in VDSL2 and two more in ADSL2+ than the start level
 less one. The interface document and the integration notes now state both,
 and the check holds the RTL to them.
+
+A third error appeared once the check also ran with the timing loop tracking
+an office offset of +50 ppm, with an NCO carry and the step after it inside
+the measured window. At a carry the transmit resampler takes its extra IFFT
+sample in a cycle of its own, so the next transmit entry is written one core
+cycle late and taken at its usual edge. One entry then leaves up to one core
+cycle early, with one entry fewer behind it than the steady rule gives (9.94
+sample periods in VDSL2, against 10.11 at a steady rate). The interface
+document now states this exception, and the check allows exactly one such
+take and entry per carry. The run is recorded in the FIFO latency record
+(commit ad14fc6).
