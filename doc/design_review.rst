@@ -414,5 +414,5 @@ cycle late and taken at its usual edge. One entry then leaves up to one core
 cycle early, with one entry fewer behind it than the steady rule gives (9.94
 sample periods in VDSL2, against 10.11 at a steady rate). The interface
 document now states this exception, and the check allows exactly one such
-take and entry per carry. The run is recorded in the FIFO latency record
-(commit ad14fc6).
+take and entry per carry. The record 'Converter FIFO latency with the timing
+loop tracking' holds the run (commit ad14fc6).
