@@ -216,7 +216,7 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit b7cc59f on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 189cd9e on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
@@ -239,7 +239,7 @@ Corner                                       ss    tt    ff    ss    tt    ff
 
 .. begin generated converter FIFO latency
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit ad14fc6, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 189cd9e, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)
