@@ -5,6 +5,7 @@ One row per run that decided something; each links to its record. Slacks are
 at ss_100C_1v60 in ns, for vdsl / adsl / shift. Clocks are ideal before the
 tree is built. A sign-off marked cut was stopped once the checks that decided
 the next change had reported; its slacks are the flow's own routed reports.
+A stage marked clean ran from a fresh clone with an empty build folder.
 
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
 Record                       Stage reached  Commit     WNS                       TNS   Hold         Overflow   DRC   Area
@@ -53,4 +54,6 @@ Record                       Stage reached  Commit     WNS                      
 ``bench-mutants``            mutants        c6d86f3    -                         -     -            -          -     -
 ``fifo-latency``             simulation     f0cc2fd    -                         -     -            -          -     -
 ``gate-level-checks``        simulation     cc0d2ac    -                         -     -            -          -     -
+``release-1.0``              sign-off, PASS 931be64    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
+``release-1.0``              clean, PASS    931be64    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
