@@ -8,12 +8,12 @@ STATE_BITS = 28
 ONE = 1 << 18
 
 
-def twiddle_parts(angles):
+def twiddle_parts(angles, start=X_START):
     """cosine and sine of 2*pi*a/4096 in Q1.18 for an array of 12-bit angles"""
     angles = np.asarray(angles, dtype=np.int64)
     quadrant = (angles >> 10) & 3
     residue = angles & 1023
-    x = np.full(angles.shape, X_START, dtype=np.int64)
+    x = np.full(angles.shape, start, dtype=np.int64)
     y = np.zeros(angles.shape, dtype=np.int64)
     z = residue << 14
     limit = 1 << (STATE_BITS - 1)
@@ -42,8 +42,11 @@ def twiddle(angle):
     return int(_COSINE[angle]), -int(_SINE[angle])
 
 
-def table():
-    return _COSINE.copy(), _SINE.copy()
+def table(gain=1.0):
+    """the twiddle table; a gain other than 1 scales the start value and is a fault"""
+    if gain == 1.0:
+        return _COSINE.copy(), _SINE.copy()
+    return twiddle_parts(np.arange(4096), int(round(X_START * gain)))
 
 
 def error_against_rounding():

@@ -10,9 +10,10 @@ SPAN = 3
 class TonePath:
     """coefficient memory, rotation count M, pass queue and the tag checks of the tone path"""
 
-    def __init__(self, mode, words_re=None, words_im=None, rounding="half_up"):
+    def __init__(self, mode, words_re=None, words_im=None, rounding="half_up", twiddles=None):
         self.mode = mode
         self.rounding = rounding
+        self.twiddles = twiddles
         self.words_re = np.zeros(rotation.POSITIONS, dtype=np.int64) if words_re is None else np.array(words_re)
         self.words_im = np.zeros(rotation.POSITIONS, dtype=np.int64) if words_im is None else np.array(words_im)
         self.count = 0
@@ -35,7 +36,7 @@ class TonePath:
         while self.queue and (tag - self.queue[0][0]) % TAGS <= SPAN:
             head_tag, multiple = self.queue.pop(0)
             self.words_re, self.words_im = rotation.run_pass(self.words_re, self.words_im, self.mode, multiple,
-                                                             self.rounding)
+                                                             self.rounding, self.twiddles)
             self.count = rotation.wrap_count(self.count + multiple)
             done.append(multiple)
             self.passes.append((head_tag, multiple))

@@ -27,11 +27,12 @@ def round_product(value, rounding="half_up"):
     return quotient + up.astype(np.int64) if isinstance(up, np.ndarray) else quotient + int(up)
 
 
-def turn(w_re, w_im, multiple, tone, mode, echo=False, rounding="half_up"):
+def turn(w_re, w_im, multiple, tone, mode, echo=False, rounding="half_up", twiddles=None):
     """FEQ words times T(a), echo words times conj(T(a)), a = (m*k*4096/N) mod 4096"""
     angles = angle(np.asarray(multiple, dtype=np.int64), np.asarray(tone, dtype=np.int64), mode)
-    c = _COSINE[angles]
-    s = _SINE[angles]
+    cosine, sine = (_COSINE, _SINE) if twiddles is None else twiddles
+    c = cosine[angles]
+    s = sine[angles]
     if echo:
         s = -s
     w_re = np.asarray(w_re, dtype=np.int64)
@@ -53,7 +54,7 @@ def address_tones():
     return tones, echo
 
 
-def run_pass(words_re, words_im, mode, multiple, rounding="half_up"):
+def run_pass(words_re, words_im, mode, multiple, rounding="half_up", twiddles=None):
     """one pass over the 2,560 words in address order, every word turned by the same multiple"""
     words_re = np.array(words_re, dtype=np.int64)
     words_im = np.array(words_im, dtype=np.int64)
@@ -61,7 +62,7 @@ def run_pass(words_re, words_im, mode, multiple, rounding="half_up"):
     for flag in (False, True):
         chosen = echo == flag
         words_re[chosen], words_im[chosen] = turn(words_re[chosen], words_im[chosen], multiple, tones[chosen],
-                                                  mode, echo=flag, rounding=rounding)
+                                                  mode, echo=flag, rounding=rounding, twiddles=twiddles)
     return words_re, words_im
 
 

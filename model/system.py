@@ -48,7 +48,7 @@ class Line:
     """
 
     def __init__(self, mode, ppm, capacity, latency_cycles=0, far="full", echo=True, noise=0.0, bound=None,
-                 margin=framer.MARGIN, phase=0x80000000, taps=TAPS, seed=15, rounding="half_up"):
+                 margin=framer.MARGIN, phase=0x80000000, taps=TAPS, seed=15, rounding="half_up", twiddles=None):
         settings = SETTINGS[mode]
         self.mode = mode
         self.size = settings["size"]
@@ -100,6 +100,7 @@ class Line:
         self.position = 0
         self.sent = 0
         self.rounding = rounding
+        self.twiddles = twiddles
 
     # signals
 
@@ -238,7 +239,7 @@ def run(line, words, symbols, loop_enable=True, nominal=None, turn_echo=True, fo
     increment = loop.nominal
     update = None
     pilot_delay = int(math.ceil((line.pilot + 11) / line.cycles))
-    path = passes.TonePath(mode, words[0], words[1], rounding=line.rounding)
+    path = passes.TonePath(mode, words[0], words[1], rounding=line.rounding, twiddles=line.twiddles)
     queued = 0
     records = []
     for symbol in range(symbols):
