@@ -85,7 +85,7 @@ def command_slip_run(arguments):
 
 def command_review(arguments):
     from . import review
-    sys.exit(review.main(arguments.case))
+    sys.exit(review.main(arguments.case, arguments.fault))
 
 
 def main():
@@ -103,6 +103,7 @@ def main():
     commands.add_parser("slips").set_defaults(run=command_slips)
     review_parser = commands.add_parser("review")
     review_parser.add_argument("--case", action="append", choices=["s1", "s3", "s5", "v5"])
+    review_parser.add_argument("--fault", choices=["v5-drift"])
     review_parser.set_defaults(run=command_review)
     for name in ("slip-range", "slip-s1", "slip-s3", "slip-echo"):
         commands.add_parser(name).set_defaults(run=command_slip_run)

@@ -2,7 +2,7 @@ import time
 
 import numpy as np
 
-from . import bound, drift, framer, rotation, system
+from . import bound, cordic, drift, framer, rotation, system
 from .slips import NOISE, PASS_RATE, PPM, RATE, WARM, nominal, parallel
 
 BOUND = 4
@@ -14,6 +14,18 @@ NEAR_ZERO = (0.0, 0.001, -0.001)
 
 # reload intervals of the drift bound at the highest pass rate
 RELOAD_SECONDS = {mode: bound.reload_seconds(mode) for mode in ("vdsl", "adsl")}
+
+# Bad inputs of a case: line options that its check must catch. The design's margin runs no pass near zero
+# offset, so the drift fault narrows the margin until passes run below the highest rate in both modes, and
+# gives the twiddles a gain that each of them then adds to the words.
+FAULT_MARGIN = 655
+FAULT_GAIN = 1.004
+FAULTS = {
+    "v5-drift": {
+        "case": "v5", "options": {"margin": FAULT_MARGIN, "twiddles": cordic.table(FAULT_GAIN)},
+        "text": f"h = {FAULT_MARGIN / 65536:.2f} and twiddles of gain {FAULT_GAIN}",
+    },
+}
 
 
 def steps_of(line):
@@ -137,10 +149,11 @@ def echo_row(r):
 
 # V5: near zero offset with the delay started at the wrap
 
-def v5_job(mode, ppm, words):
+def v5_job(mode, ppm, words, **options):
     length = framer.SYMBOL[mode]
     symbols = int(round(RELOAD_SECONDS[mode] * RATE[mode] / length))
-    line = system.Line(mode, ppm, (symbols + 3) * length, far="pilot", echo=False, noise=NOISE[mode], phase=0)
+    line = system.Line(mode, ppm, (symbols + 3) * length, far="pilot", echo=False, noise=NOISE[mode], phase=0,
+                       **options)
     records, path, _ = system.run(line, words, symbols, nominal=int(round(system.true_increment(ppm))))
     seconds = symbols * length / RATE[mode]
     count = sum(len(r["passes"]) for r in records)
@@ -218,19 +231,23 @@ CASES = {
 
 
 def run_job(job):
-    name, mode, ppm, words = job
-    return CASES[name]["job"](mode, ppm, words)
+    name, mode, ppm, words, options = job
+    return CASES[name]["job"](mode, ppm, words, **options)
 
 
-def main(names=None):
+def main(names=None, fault=None):
     started = time.time()
+    options = {}
+    if fault:
+        names = [FAULTS[fault]["case"]]
+        options = FAULTS[fault]["options"]
     names = names or list(CASES)
     words = {mode: system.calibrate(mode) for mode in ("vdsl", "adsl")}
-    jobs = [(name, mode, ppm, words[mode]) for name in names for mode in ("vdsl", "adsl")
+    jobs = [(name, mode, ppm, words[mode], options) for name in names for mode in ("vdsl", "adsl")
             for ppm in CASES[name]["offsets"]]
-    results = dict(zip(((name, mode, ppm) for name, mode, ppm, _ in jobs), parallel(run_job, jobs)))
+    results = dict(zip(((name, mode, ppm) for name, mode, ppm, _, _ in jobs), parallel(run_job, jobs)))
 
-    lines = []
+    lines = [f"fault {fault}: {FAULTS[fault]['text']}", ""] if fault else []
     verdicts = []
     for name in names:
         case = CASES[name]

@@ -7,7 +7,7 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model import bound, cordic, farrow, framer, passes, rotation, tone
+from model import bound, cordic, farrow, framer, passes, review, rotation, system, tone
 from model.fixed import round_shift, sat16, sat32, wrap
 from model.loop import LoopFilter, Nco
 
@@ -172,6 +172,18 @@ def test_drift_bound():
     assert quarter["above"] > 0 and quarter["vector"] > 0, "quarter-unit bound not exceeded"
     assert bound.passes_within("vdsl", bound.SMALLEST) == 32
     assert bound.passes_within("adsl", bound.SMALLEST, reload=True) == 31
+
+
+def test_v5_drift_fault():
+    # the narrow margin lets passes run below the highest rate, and the twiddles' gain moves the words
+    fault = review.FAULTS["v5-drift"]["options"]
+    for mode in ("vdsl", "adsl"):
+        words = system.calibrate(mode)
+        design = review.v5_job(mode, 0.0, words)
+        assert review.v5_faults(mode, design) == [], f"{mode} design: {review.v5_faults(mode, design)}"
+        faulty = review.v5_job(mode, 0.0, words, **fault)
+        found = review.v5_faults(mode, faulty)
+        assert faulty["passes"] > 0 and len(found) == 1 and found[0].startswith("drift"), f"{mode} fault: {found}"
 
 
 def test_bus_access_turned_by_count():
