@@ -16,6 +16,8 @@ SEEDS = range(4)
 SEARCH_RING = (2048, 2100)
 SEARCH_TONES = range(1, 17)
 SEARCH_PASSES = 150
+BUILT_RING = (15900, 16384)
+BUILT_BOX = 200
 
 _COSINE, _SINE = cordic.table()
 GAIN = np.hypot(_COSINE, _SINE) / cordic.ONE
@@ -169,6 +171,40 @@ def search(job):
     return found
 
 
+def built(job):
+    """words turned once on the tone of largest twiddle gain, whose rounding lies outward on the diagonals
+
+    The gain term is a few hundredths of a unit at the largest words, so only a word that rounds by nearly half a
+    unit outward in both parts can show it. Such words lie near the diagonals after the turn.
+    """
+    mode, sign, echo, variants = job
+    tones = np.arange(1, rotation.SYMBOL_SIZE[mode] // 2)
+    tone = int(tones[np.argmax(GAIN[rotation.angle(sign, tones, mode)])])
+    angle = rotation.angle(sign, tone, mode)
+    twiddle = (_COSINE[angle] + 1j * (_SINE[angle] if echo else -_SINE[angle])) / cordic.ONE
+    low, high = BUILT_RING
+    axis = np.arange(-BUILT_BOX, BUILT_BOX + 1)
+    starts = []
+    for diagonal in np.exp(1j * np.pi * np.array([0.25, 0.75, 1.25, 1.75])):
+        centre = (low + high) / 2 * diagonal * abs(twiddle) / twiddle
+        box_re, box_im = np.meshgrid(round(centre.real) + axis, round(centre.imag) + axis)
+        starts.append(box_re.ravel() + 1j * box_im.ravel())
+    start = np.concatenate(starts)
+    start = start[(np.abs(start) >= low) & (np.abs(start) <= high)]
+    start_re, start_im = start.real.astype(np.int64), start.imag.astype(np.int64)
+    words_re, words_im = rotation.turn(start_re, start_im, sign, tone, mode, echo=echo)
+    magnitude = np.abs(start)
+    error = np.abs(20 * np.log10(np.hypot(words_re, words_im) / magnitude))
+    above = []
+    for _, unit, twiddle_gain in variants:
+        bound = Bound(mode, unit, twiddle_gain)
+        bound.step(sign)
+        limit = bound.decibels(magnitude, np.full(len(start), tone))
+        above.append(int(np.count_nonzero(error > limit + TOLERANCE)))
+    return {"mode": mode, "sign": sign, "echo": echo, "tone": tone, "gain": float(GAIN[angle]),
+            "words": len(start), "above": above}
+
+
 def seed_of(mode, sign, seed):
     """the drift run's seeds for the design rounding in the 50 ppm pattern"""
     return 14 + 10 * (sign > 0) + 100 * (mode == "adsl") + seed
@@ -246,6 +282,24 @@ def report(passes=20000, unit=HALF_UNIT, twiddle=True):
                          else f"{'-':>8} {'-':>4} {'-':>14}")
                 lines.append(f"{mode:5} {sign:+4d} {'echo' if echo else 'FEQ':>5} {len(group):5d} {len(crossed):11d} {cells}")
     lines.append("")
+
+    jobs = [(mode, sign, echo, variants) for mode in ("vdsl", "adsl") for sign in (1, -1) for echo in (False, True)]
+    cases = slips.parallel(built, jobs)
+    lines += [f"Words of start magnitude {BUILT_RING[0]} to {BUILT_RING[1]} that lie near a diagonal after one pass, "
+              "turned on the tone of largest",
+              "twiddle gain, against each bound after that pass; many round by nearly half a unit outward in both",
+              "parts. Counts of words past each bound.", "",
+              f"{'mode':5} {'sign':>4} {'part':>5} {'tone':>4} {'gain':>9} {'words':>6} "
+              + " ".join(f"{name:>12}" for name, _, _ in variants)]
+    gain_seen = True
+    for case in cases:
+        lines.append(f"{case['mode']:5} {case['sign']:+4d} {'echo' if case['echo'] else 'FEQ':>5} {case['tone']:4d} "
+                     f"{case['gain']:9.7f} {case['words']:6d} " + " ".join(f"{count:12d}" for count in case["above"]))
+        if case["above"][0]:
+            held = False
+        if not case["above"][2]:
+            gain_seen = False
+    lines.append("")
     for mode in ("vdsl", "adsl"):
         crossings = [run["crossing"] for run in runs if run["mode"] == mode and run["crossing"]]
         measured = (f"first word past 0.1 dB after {min(crossings)} passes ({min(crossings) / rate[mode]:.3f} s)"
@@ -254,9 +308,11 @@ def report(passes=20000, unit=HALF_UNIT, twiddle=True):
         lines.append(f"{mode:5} bound: every word of at least {SMALLEST} within 0.1 dB for {kept} passes "
                      f"({kept / rate[mode]:.4f} s), {reload} after a reload ({reload / rate[mode]:.4f} s); measured: "
                      f"{measured}; searched: after {searched.get(mode, '-')} passes")
-    lines.append("bound holds: no measured or searched word past its bound" if held
-                 else "bound does not hold: a measured or searched word past its bound")
+    lines.append("bound holds: no measured, searched or built word past its bound" if held
+                 else "bound does not hold: a measured, searched or built word past its bound")
     lines.append("quarter-unit control exceeded in every run" if control_seen
                  else "quarter-unit control not exceeded in some run")
+    lines.append("no-twiddle control exceeded by built words in every case" if gain_seen
+                 else "no-twiddle control not exceeded by built words in some case")
     lines.append(f"run time {time.time() - started:.1f} s")
-    return lines, figures, not (held and control_seen)
+    return lines, figures, not (held and control_seen and gain_seen)

@@ -174,6 +174,15 @@ def test_drift_bound():
     assert bound.passes_within("adsl", bound.SMALLEST, reload=True) == 31
 
 
+def test_drift_bound_gain_term():
+    # words built to round outward pass the bound without the twiddles' gain, never the bound itself
+    variants = [("design", 0.5, True), ("no twiddle", 0.5, False)]
+    for mode in ("vdsl", "adsl"):
+        case = bound.built((mode, 1, False, variants))
+        assert case["above"][0] == 0, f"{mode} bound exceeded by {case['above'][0]} built words"
+        assert case["above"][1] > 0, f"{mode} bound without the gain term not exceeded"
+
+
 def test_v5_drift_fault():
     # the narrow margin lets passes run below the highest rate, and the twiddles' gain moves the words
     fault = review.FAULTS["v5-drift"]["options"]
