@@ -56,4 +56,6 @@ Record                       Stage reached  Commit     WNS                      
 ``gate-level-checks``        simulation     cc0d2ac    -                         -     -            -          -     -
 ``release-1.0``              sign-off, PASS 931be64    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ``release-1.0``              clean, PASS    931be64    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
+``model-slip-bound``         model          ac8c428    -                         -     -            -          -     -
+``model-slip-v5``            model          ac8c428    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -101,9 +101,9 @@ The bound is not reached. At the pass where a set's own bound first admits
 The check was seen to fail. The run keeps two controls. With a quarter-unit
 rounding the bound is passed by 868 to 1,660 word-passes in every set, from
 the first pass, and the run fails unless that happens. The bound without the
-twiddles' gain is passed by no word, because the term is worth at most one
-pass at 2,048, so the comparison cannot see it and it rests on the
-derivation. ``python3 -m model slip-bound --unit 0.25 --passes 2000``, which
+twiddles' gain is passed by none of the drift run's words, because the term
+is worth at most one pass at 2,048. Words built for the purpose do pass it
+(see below). ``python3 -m model slip-bound --unit 0.25 --passes 2000``, which
 takes the quarter unit as the bound under test, exits 1:
 
 ::
@@ -120,6 +120,54 @@ repeated there with the same figures (191.7 s, and 114.3 s for the control). The
 (``python3 -m model slip-drift``, 20,000 passes) gives the same figures as its
 record.
 
+The gain term on a bad input
+----------------------------
+
+The twiddles' gain adds at most 2.8e-6 of a word a pass, about 0.045 units at
+16,384, against the 0.707 that one pass's rounding may add. A word passes a
+bound that leaves the gain out only if it rounds outward by more than 0.66
+in that one pass, on a tone of high gain, and none of the drift run's words
+does. The run therefore also turns words of 15,900 to
+16,384 once on the tone of largest twiddle gain (309 in VDSL2, gain
+1.0000028, and 106 in ADSL2+, gain 1.0000025). The words are taken from a
+box of 401 by 401 around each diagonal of the turned word, so that many round
+by nearly half a unit outward in both parts. Each word is compared with the
+bound after that pass, and the run fails if one passes the bound or if none
+passes the bound without the gain term.
+
+``python3 -m model slip-bound`` at commit ac8c428 gives the figures of the
+tables above, unchanged, and the built words below (counts are the same for
+both signs and for FEQ and echo words). It took 182.9 s and exits 0.
+
+====== ===== ========= ============ ====== ============ ==========
+Mode   Tone  Gain      Words a case Design Quarter unit No twiddle
+====== ===== ========= ============ ====== ============ ==========
+vdsl   309   1.0000028 641,748      0      125,184      1,276
+adsl   106   1.0000025 643,204      0      128,444      1,072
+====== ===== ========= ============ ====== ============ ==========
+
+::
+
+   bound holds: no measured, searched or built word past its bound
+   quarter-unit control exceeded in every run
+   no-twiddle control exceeded by built words in every case
+   run time 182.9 s
+
+The bad input for the gain term is the bound computed without it.
+``python3 -m model slip-bound --no-twiddle --passes 2000`` at ac8c428 exits 1
+in 127.9 s. Its tables give 33 passes at 2,048 (32 after a reload), the
+drift run's words stay within it, and the built words pass it (1,276 a case
+in VDSL2, 1,072 in ADSL2+)::
+
+   vdsl  bound: every word of at least 2048 within 0.1 dB for 33 passes (0.0362 s), 32 after a reload (0.0351 s); measured: first word past 0.1 dB after 92 passes (0.101 s); searched: after 49 passes
+   bound does not hold: a measured, searched or built word past its bound
+
+The self-test builds the same words for the +1 FEQ case of each mode
+(``test_drift_bound_gain_term``). With the gain dropped from each pass of the
+bound it failed (``FAIL test_drift_bound_gain_term vdsl bound exceeded by 1276
+built words``, and ``test_drift_bound`` with it, which expects 32 passes),
+21 passed and 2 failed. ``make model`` passes at ac8c428 with 23 tests.
+
 Not checked
 -----------
 
@@ -129,4 +177,7 @@ words near full scale. Words below 2,048, whose bound falls in proportion (15
 passes at 1,024). The phase of the words, which the drift run does not judge
 either. The worst word itself, between the bound and the search. The search
 covered only tones 1 to 16, magnitudes 2,048 to 2,100 and the start of the
-cycle. Writes with some byte strobes off, which round twice.
+cycle. Writes with some byte strobes off, which round twice. The built words
+catch the gain term after one pass only, and at the largest words. A missing
+gain term at 2,048, where it is worth 0.006 units a pass, was not seen to
+fail.

@@ -106,3 +106,53 @@ Commit    Mode    Seconds   Passes      Passes a second  Drift dB
 The scratch run prints h = 0.1 in its title, which it takes from the design's
 constant. In VDSL2 the control stays below both limits over the shorter
 interval, so the drift limit of the check was not seen to fail in this case.
+
+Bad input for the drift limit
+-----------------------------
+
+With the design margin no pass runs near zero offset, so a fault in the
+write-back or the twiddles never reaches the words, and the drift limit cannot
+fail on such a fault alone. The case's bad input for the limit therefore
+changes two things. The step margin is narrowed to h = 0.01 (655), where
+passes run in both modes but below the highest rate, and the twiddle table
+comes from a CORDIC start value scaled by 1.004, so every pass adds 0.035 dB
+to every word. Command ``python3 -m model review --case v5 --fault v5-drift``
+at commit ac8c428 (the fault was added at 1f58a60) exits 1 in 3.2 s, with the
+drift figure alone:
+
+::
+
+   V5  passes near zero offset exceed the highest rate        holds         vdsl +0 ppm: drift 0.176 dB; vdsl +0.001 ppm: drift 0.176 dB; vdsl -0.001 ppm: drift 0.176 dB; adsl +0 ppm: drift 0.909 dB; adsl +0.001 ppm: drift 0.980 dB; adsl -0.001 ppm: drift 0.909 dB (911 and 248 a second, 0.1 dB over the reload)
+
+Neither change alone makes the case hold. The two single changes were run
+with a scratch script that replaces the fault's options before calling the
+review, at the same commit:
+
+==================== ====== ========== =============== ============== =============
+Input                Mode   Passes     Passes a second Drift dB       Verdict
+==================== ====== ========== =============== ============== =============
+design (h = 0.1)     vdsl   0          0               0              does not hold
+design (h = 0.1)     adsl   0          0               0              does not hold
+h = 0.01             vdsl   5          147             0.0027         does not hold
+h = 0.01             adsl   22 to 24   176 to 192      0.0042         does not hold
+gain 1.004           vdsl   0          0               0              does not hold
+gain 1.004           adsl   0          0               0              does not hold
+h = 0.01, gain 1.004 vdsl   5          147             0.176          holds (drift)
+h = 0.01, gain 1.004 adsl   26 to 28   208 to 224      0.909 to 0.980 holds (drift)
+==================== ====== ========== =============== ============== =============
+
+The ranges cover 0 and ±0.001 ppm. The faulty twiddles raise the ADSL2+ pass
+rate to 224 a second, 10 % below its limit of 248. The fault run still
+prints h = 0.1 in the case's title, which comes from the design's constant;
+the fault's own line above it gives h = 0.01.
+
+The self-test runs the case at 0 ppm in each mode with and without the fault
+(``test_v5_drift_fault``) and expects no finding from the design and the
+drift alone from the fault. With the fault's gain set to 1 it failed
+(``FAIL test_v5_drift_fault vdsl fault: []``, 21 passed, 1 failed). At
+ac8c428 ``make model`` passes with 23 tests in 6.0 s, and ``python3 -m model
+review`` still finds that none of S1, S3, S5 and V5 holds, exit 0 in 8.3 s.
+
+A biased or truncating write-back was not tried as the fault. The smallest
+FEQ word is 3,768, which 0.1 dB moves by 44 units, and at most 28 passes run
+in the interval, so a rounding fault of one unit a pass cannot reach the limit.
