@@ -117,8 +117,13 @@ Open:
 - The reload interval rests on the model and holds for words of at least
   2,048 in magnitude that never saturate, and for magnitude only. The worst
   word lies between the bound and the search (31 to 49 passes in VDSL2, 31 to
-  62 in ADSL2+). No bad input exercises the bound's twiddle-gain term or V5's
-  drift limit.
+  62 in ADSL2+). The bound's twiddle-gain term is seen to fail only on words
+  built near full scale after one pass (`slip-bound --no-twiddle`); left out
+  at 2,048, where it is worth about 0.006 units a pass, it was not seen to
+  fail. V5's drift limit fails on a bad input only with a narrowed margin
+  (h = 0.01) and a twiddle gain of 1.004 together (runs/model-slip-bound.rst,
+  runs/model-slip-v5.rst, model commits after the release, 4a4edae to
+  ac8c428, which change no figure of the design).
 - The converter FIFO latency is measured on the RTL, not with the layout's
   delays, and without back-pressure, commanded steps or realignments. The
   check tracks +50 ppm in the elastic setting only; -50 ppm and the
