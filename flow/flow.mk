@@ -29,6 +29,11 @@ SYNTH_SDC := constraints/vdsl.sdc
 # floorplan
 UTILIZATION := 0.48
 ASPECT := 1.5
+# The die-area goal is release 1.0's die, so the core never exceeds that
+# layout's; a larger netlist raises the starting utilization instead, up to
+# HIGHEST_UTILIZATION.
+LARGEST_CORE := 2730.56 1825.12
+HIGHEST_UTILIZATION := 0.485
 DIE_MARGIN := 20
 MACRO_CHANNEL := 70
 MACRO_GAP := 60
@@ -180,14 +185,14 @@ $(NETLIST): $(FLOW_DIR)/stamps/synth
 	$(call synthesize,$(SYNTH_DIR)/synth.log)
 
 # floorplan
-floorplan_SETTINGS = $(UTILIZATION) $(ASPECT) $(DIE_MARGIN) $(MACRO_CHANNEL) $(MACRO_GAP) $(ECHO_CHANNEL) $(MACRO_HALO)
+floorplan_SETTINGS = $(UTILIZATION) $(LARGEST_CORE) $(HIGHEST_UTILIZATION) $(ASPECT) $(DIE_MARGIN) $(MACRO_CHANNEL) $(MACRO_GAP) $(ECHO_CHANNEL) $(MACRO_HALO)
 $(FLOW_DIR)/stamps/floorplan: $(NETLIST) scripts/floorplan.py scripts/pins.py
 
 $(FLOW_DIR)/floorplan_data.tcl: $(FLOW_DIR)/stamps/floorplan
 	python3 scripts/floorplan.py --netlist $(NETLIST) --top $(DESIGN_TOP) \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
-	  --utilization $(UTILIZATION) --aspect $(ASPECT) --margin $(DIE_MARGIN) \
-	  --channel $(MACRO_CHANNEL) --gap $(MACRO_GAP) --echo-channel $(ECHO_CHANNEL) --halo $(MACRO_HALO) \
+	  --utilization $(UTILIZATION) --largest-core $(LARGEST_CORE) --highest-utilization $(HIGHEST_UTILIZATION) \
+	  --aspect $(ASPECT) --margin $(DIE_MARGIN) --channel $(MACRO_CHANNEL) --gap $(MACRO_GAP) --echo-channel $(ECHO_CHANNEL) --halo $(MACRO_HALO) \
 	  --tcl $@ --json $(FLOW_DIR)/floorplan.json
 	python3 scripts/pins.py --floorplan $(FLOW_DIR)/floorplan.json --tcl $(FLOW_DIR)/pins_data.tcl
 
@@ -288,7 +293,7 @@ check-scan: $(FINAL).odb
 
 # floorplan and scan targets held on the placed layout
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py \
-	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --utilization $(UTILIZATION) \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --utilization $(UTILIZATION) --highest-utilization $(HIGHEST_UTILIZATION) \
 	--channel $(MACRO_CHANNEL) --gap $(MACRO_GAP) --signal-layers $(SIGNAL_LAYERS) --supply-layer $(SUPPLY_LAYER) \
 	--halo $(MACRO_HALO) --floorplan-def $(FLOW_DIR)/1_floorplan.def --scan-exempt $(foreach pattern,$(SCAN_EXEMPT),'$(pattern)')
 

@@ -171,7 +171,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="layout at the floorplan, for the utilization")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.48)
-    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--highest-utilization", type=float, default=0.485)
     parser.add_argument("--channel", type=float, default=70.0)
     parser.add_argument("--gap", type=float, default=60.0)
     parser.add_argument("--halo", type=float, default=10.0)
@@ -217,8 +217,8 @@ def main():
     floorplan = load(args.floorplan_def)
     core, core_area = core_of(floorplan)
     utilization = cell_area(floorplan) / core_area
-    print(f"utilization at the floorplan {utilization:.2%} (target {args.utilization:.0%} +/- {args.tolerance:.0%})")
-    if abs(utilization - args.utilization) > args.tolerance:
+    print(f"utilization at the floorplan {utilization:.2%} (from {args.utilization:.1%} to {args.highest_utilization:.1%})")
+    if not args.utilization <= round(utilization, 3) <= args.highest_utilization:
         fault(f"utilization {utilization:.2%} is off the target")
 
     # placed or routed layout
@@ -227,8 +227,11 @@ def main():
     layout_core = core_of(layout)[0]
     if layout_core != core:
         fault(f"core {layout_core} differs from the floorplan's {core}")
+    # the sign-off's utilisation_pct: cells, taps and macros over the core
     if args.routed:
-        print(f"utilization of the routed layout {cell_area(layout) / core_area:.2%}, fill, decap and taps left out")
+        taps = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout["components"].values()
+                   if "__tapvpwrvgnd" in c["master"])
+        print(f"routed utilisation {(cell_area(layout) + taps) / core_area:.2%} (cells, taps and macros over the core)")
     macros = {}
     for name, c in components.items():
         width, height = sizes[c["master"]]

@@ -163,6 +163,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.48)
     parser.add_argument("--aspect", type=float, default=1.5, help="core width over height")
+    parser.add_argument("--largest-core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core that the outline may not exceed; the utilization then rises")
+    parser.add_argument("--highest-utilization", type=float, default=0.485)
     parser.add_argument("--margin", type=float, default=20.0, help="die edge to core, for the supply ring")
     parser.add_argument("--channel", type=float, default=70.0, help="macro row to core edge")
     parser.add_argument("--gap", type=float, default=60.0, help="between macros")
@@ -196,6 +199,12 @@ def main():
     core_area = (cell_area + macro_area) / args.utilization
     core_height = snap(math.sqrt(core_area / args.aspect), row_height, up=True)
     core_width = snap(core_area / core_height, site_width, up=True)
+    if args.largest_core and core_width * core_height > args.largest_core[0] * args.largest_core[1]:
+        core_width, core_height = args.largest_core
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    if round(utilization, 3) > args.highest_utilization:
+        sys.exit(f"floorplan: starting utilization {utilization:.2%} on the largest core is above "
+                 f"{args.highest_utilization:.1%}")
     margin_x = snap(args.margin, site_width, up=True)
     margin_y = snap(args.margin, row_height, up=True)
     core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
@@ -273,7 +282,7 @@ def main():
         "cell_area": round(cell_area, 1),
         "macro_area": round(macro_area, 1),
         "cells": len(cells),
-        "utilization": round((cell_area + macro_area) / (core_width * core_height), 4),
+        "utilization": round(utilization, 4),
         "macro_size": [macro_width, macro_height],
         "macros": {name: {"master": macros[name], "x": x, "y": y, "orient": orient}
                    for name, (x, y, orient) in sorted(places.items())},
