@@ -334,6 +334,13 @@ starting utilization of 48%, in a 3:2 rectangle. A 20 µm margin on every side
 holds the supply ring. At a cell area of 450,000 µm² the core is about 2,760 µm
 by 1,840 µm.
 
+The die may not grow past release 1.0's 5,178,100 µm², which is the 48%
+outline of that release's 400,051 µm² of cells. The core is therefore at most
+release 1.0's 2,730.56 µm by 1,825.12 µm. A netlist with less cell area gets
+its own, smaller 48% outline, and one with more keeps that core, so its
+starting utilization rises. The floorplan script stops above 48.5%, which is
+about 2,400 µm² of extra cells, or some 120 clock gates.
+
 Each macro is 683.1 µm wide and 416.54 µm tall, has pins on all four sides with
 port 0 data on the south edge and port 1 data on the north edge, and blocks
 met1 to met4. Rows of macros keep a 70 µm channel to the core edge and 60 µm
@@ -380,3 +387,12 @@ length. The chip's grid joins them on met5, at their west and east ends or with
 straps of its own on the same tracks, and the integration notes list them
 (Supplies and power). The static IR drop must stay at or under 3% on each rail
 with each macro taken at 5 mW.
+
+The block must take at most 55.0 mW in the testbench's workload run (the
+coefficient load over the register bus, then three streamed symbols) in
+VDSL2 at tt_025C_1v80, on the routed netlist with its parasitics, over the
+whole run, with each macro counted at 5 mW on top of its own model. The
+macros take 35.9 mW of that, so the logic may take at most 19.1 mW. Clock
+gates that follow the data keep the registers of a unit from being clocked
+while they hold still (Clock gating). The same run in ADSL2+ is reported
+beside the target.

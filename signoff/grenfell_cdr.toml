@@ -187,3 +187,9 @@ built = "build/handoff/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/handoff/*.sdc"
+
+# The specification's power target (Power): at most 55.0 mW in the workload
+# run, VDSL2, tt, whole run, each macro at 5 mW on top of its own model.
+[[goal]]
+figure = "power_mw"
+max = 55.0
