@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks.mk
 include gatesim.mk
+include power.mk
 include flow/handoff.mk
 
 .PHONY: help test bench mutants model vectors ci-flow
@@ -31,6 +32,8 @@ help:
 	@echo "make datasheet, pin-table, insertion-table   the tables of doc/integration.rst"
 	@echo "make fifo-table   only the converter FIFO latency table, from the RTL run"
 	@echo "make handoff-selftest   each hand-off check on its bad input"
+	@echo "make power-phases, power-tables   power of the load, stream and ADSL2+ runs; tables by unit, class and gate"
+	@echo "make power-table-bad   the power table on bad copies of the sign-off's table"
 
 model:
 	python3 model/test_model.py
