@@ -58,4 +58,7 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.0``              clean, PASS    931be64    +1.168 / +5.917 / +5.029  0     +0.131 at ff 0          0     51.1% of 4.98 mm²
 ``model-slip-bound``         model          ac8c428    -                         -     -            -          -     -
 ``model-slip-v5``            model          ac8c428    -                         -     -            -          -     -
+``power-recovery``           power, load    318c012    -                         -     -            -          -     -
+``power-recovery``           power, stream  318c012    -                         -     -            -          -     -
+``power-recovery``           power, ADSL2+  318c012    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
