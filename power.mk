@@ -20,7 +20,9 @@ power_table = python3 scripts/power_table.py $(1) --config $(2) --liberty $(POWE
 power-phases:
 	{ $(foreach run,$(POWER_RUNS),( timeout $(POWER_SECONDS) signoff run $(call power_config,$(run)) --only power \
 	  --out build/power_$(run) > build/power_$(run).log 2>&1; echo "$(run): exit $$?" ) & ) wait; }
-	@for run in $(POWER_RUNS); do tail -1 build/power_$$run.log; done
+	@failed=0; for run in $(POWER_RUNS); do grep -E '^(PASS|FAIL) +power ' build/power_$$run.log; \
+	  grep -Eq '^PASS +power ' build/power_$$run.log || { echo "$$run: no passing power check"; failed=1; }; \
+	done; exit $$failed
 
 power-tables:
 	@mkdir -p $(POWER_DIR)
