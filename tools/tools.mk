@@ -19,13 +19,16 @@ layout_stage = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(or $(3),$(
 # equivalence of a netlist with the source: $(call prove_equal,netlist,folder)
 prove_equal = tools/eqcheck.sh $(1) $(2) $(THREADS)
 
-# simulation of a bench with the kit's cell and memory models: $(call simulate_build,folder,top,files)
+# simulation of a bench with the kit's cell and memory models: $(call simulate_build,folder,top,files[,options])
 SIMULATION_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 simulate_build = mkdir -p $(1) && $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= $(4) \
   --Mdir $(1)/obj --top-module $(2) -o sim -Irtl $(SIMULATION_MODELS) $(3) > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; false)
+
+# the same build with the source's immediate assertions in force: $(call simulate_build_assertions,folder,top,files)
+simulate_build_assertions = $(call simulate_build,$(1),$(2),$(3),--assert)
 
 # four-state run of a bench with the kit's cell and memory models, every register unknown at the
 # start; the Verilator build above is two-state: $(call simulate_four_state,folder,top,files)
