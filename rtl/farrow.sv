@@ -9,6 +9,15 @@ module farrow
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+
+  // datapath clocks and their enables, one for each edge a sample takes
+  input  logic                    history_clk,
+  input  logic [2*TAPS-1:0]       stage_clk,
+  input  logic                    storage_clk,
+  output logic                    history_enable,
+  output logic [2*TAPS-1:0]       stage_enable,
+  output logic                    storage_enable,
+
   input  logic                    stream_hold,
   input  logic                    in_valid,
   output logic                    in_ready,
@@ -373,13 +382,13 @@ module farrow
   assign accept = in_valid && in_ready;
   assign emit = accept && in_emit;
 
-  // input history
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input history, clocked only where a sample shifts in
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < TAPS; k++) begin
         history_q[k] <= '0;
       end
-    end else if (accept && in_shift) begin
+    end else begin
       history_q[0] <= in_data;
       for (int k = 1; k < TAPS; k++) begin
         history_q[k] <= history_q[k - 1];
@@ -387,9 +396,13 @@ module farrow
     end
   end
 
-  always_ff @(posedge clk) begin
+  // delay beside its sample, edge k in stage k
+  always_ff @(posedge stage_clk[0]) begin
     mu_q[0] <= in_mu;
-    for (int stage = 1; stage < LATENCY - 1; stage++) begin
+  end
+
+  for (genvar stage = 1; stage < LATENCY - 1; stage++) begin : g_mu
+    always_ff @(posedge stage_clk[stage]) begin
       mu_q[stage] <= mu_q[stage - 1];
     end
   end
@@ -455,7 +468,7 @@ module farrow
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[1]) begin
         partial_q <= sum;
       end
 
@@ -469,9 +482,12 @@ module farrow
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       v_q[0] <= VW'(total >>> 14);
-      for (int stage = 1; stage <= V_DELAY; stage++) begin
+    end
+
+    for (genvar stage = 1; stage <= V_DELAY; stage++) begin : g_delay
+      always_ff @(posedge stage_clk[2 + stage]) begin
         v_q[stage] <= v_q[stage - 1];
       end
     end
@@ -574,7 +590,7 @@ module farrow
     assign carry_d = (final_a[W-2:CL-1] & final_b[W-2:CL-1]) | (final_a[W-2:CL-1] & final_c[W-2:CL-1])
                    | (final_b[W-2:CL-1] & final_c[W-2:CL-1]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3 + 2 * j]) begin
       sum_q <= sum_d;
       carry_q <= carry_d;
     end
@@ -584,7 +600,7 @@ module farrow
 
     if (j < TAPS - 2) begin : g_next
       logic signed [AW-1:0] accumulate_q;
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[4 + 2 * j]) begin
         accumulate_q <= a_out;
       end
     end else begin : g_last
@@ -714,16 +730,20 @@ module farrow
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (restart) begin
       for (int entry = 0; entry < STORE_DEPTH; entry++) begin
         storage_q[entry] <= storage_q[entry] & DATA_MASK;
       end
+    end else if (store_write) begin
+      storage_q[write_pointer_q] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
       head_q <= (head_q & DATA_MASK) | (head_full_q ? ENTRY_WIDTH'(1) << FIRST_BIT : '0);
     end else begin
-      if (store_write) begin
-        storage_q[write_pointer_q] <= push_entry;
-      end
       if (head_from_store) begin
         head_q <= stored_head | first_mark;
       end else if (head_from_push) begin
@@ -757,6 +777,15 @@ module farrow
       out_valid_q <= !stream_hold && (head_load ? (head_from_store || head_from_push) : head_full_q);
     end
   end
+
+  // datapath clock enables
+  // The valid bits follow emitted samples, so the history takes its own enable
+  // for a sample that shifts in without an output. A group without a valid
+  // sample keeps its contents, which are read only together with a valid bit.
+  assign history_enable = accept && in_shift;
+  assign stage_enable[0] = emit;
+  assign stage_enable[LATENCY-1:1] = valid_q[LATENCY-2:0];
+  assign storage_enable = push || restart;
 
   assign in_ready = in_ready_q;
   assign out_valid = out_valid_q;

@@ -269,6 +269,67 @@ module grenfell_cdr #(
     .gclk        (tx_clk)
   );
 
+  // resampler datapath gates: the history, each edge of the pipeline and the
+  // output storage, each enabled by the valid bit of the sample that enters it
+  logic                     rx_history_enable;
+  logic [2*FARROW_TAPS-1:0] rx_stage_enable;
+  logic                     rx_storage_enable;
+  logic                     rx_history_clk;
+  logic [2*FARROW_TAPS-1:0] rx_stage_clk;
+  logic                     rx_storage_clk;
+  logic                     tx_history_enable;
+  logic [2*FARROW_TAPS-1:0] tx_stage_enable;
+  logic                     tx_storage_enable;
+  logic                     tx_history_clk;
+  logic [2*FARROW_TAPS-1:0] tx_stage_clk;
+  logic                     tx_storage_clk;
+
+  clk_gate u_gate_rx_history (
+    .clk         (core_clk),
+    .enable      (rx_history_enable),
+    .test_enable (scan_en),
+    .gclk        (rx_history_clk)
+  );
+
+  for (genvar stage = 0; stage < 2 * FARROW_TAPS; stage++) begin : g_gate_rx_stage
+    clk_gate u_gate (
+      .clk         (core_clk),
+      .enable      (rx_stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (rx_stage_clk[stage])
+    );
+  end
+
+  clk_gate u_gate_rx_storage (
+    .clk         (core_clk),
+    .enable      (rx_storage_enable),
+    .test_enable (scan_en),
+    .gclk        (rx_storage_clk)
+  );
+
+  clk_gate u_gate_tx_history (
+    .clk         (core_clk),
+    .enable      (tx_history_enable),
+    .test_enable (scan_en),
+    .gclk        (tx_history_clk)
+  );
+
+  for (genvar stage = 0; stage < 2 * FARROW_TAPS; stage++) begin : g_gate_tx_stage
+    clk_gate u_gate (
+      .clk         (core_clk),
+      .enable      (tx_stage_enable[stage]),
+      .test_enable (scan_en),
+      .gclk        (tx_stage_clk[stage])
+    );
+  end
+
+  clk_gate u_gate_tx_storage (
+    .clk         (core_clk),
+    .enable      (tx_storage_enable),
+    .test_enable (scan_en),
+    .gclk        (tx_storage_clk)
+  );
+
   clk_gate u_gate_loop (
     .clk         (core_clk),
     .enable      (loop_enable_clock),
@@ -608,27 +669,33 @@ module grenfell_cdr #(
     .SIGNED_MU (1'b1),
     .FRAMED    (1'b1)
   ) u_rx_farrow (
-    .clk          (rx_clk),
-    .rst_n        (core_rst_n_int),
-    .stream_hold  (stream_hold),
-    .in_valid     (rx_fifo_valid),
-    .in_ready     (rx_fifo_ready),
-    .in_data      (rx_fifo_data),
-    .in_mu        (nco_mu),
-    .in_shift     (1'b1),
-    .in_emit      (1'b1),
-    .in_first     (sample_first),
-    .in_tag       (sample_tag),
-    .in_drop      (sample_drop),
-    .in_repeat    (sample_repeat),
-    .repeat_count (sample_repeat_count),
-    .restart      (framing_restart),
-    .occupancy    (rx_in_flight),
-    .out_valid    (rxs_valid),
-    .out_ready    (rxs_ready),
-    .out_data     (rxs_data),
-    .out_first    (rxs_first),
-    .out_tag      (rxs_tag)
+    .clk            (rx_clk),
+    .rst_n          (core_rst_n_int),
+    .history_clk    (rx_history_clk),
+    .stage_clk      (rx_stage_clk),
+    .storage_clk    (rx_storage_clk),
+    .history_enable (rx_history_enable),
+    .stage_enable   (rx_stage_enable),
+    .storage_enable (rx_storage_enable),
+    .stream_hold    (stream_hold),
+    .in_valid       (rx_fifo_valid),
+    .in_ready       (rx_fifo_ready),
+    .in_data        (rx_fifo_data),
+    .in_mu          (nco_mu),
+    .in_shift       (1'b1),
+    .in_emit        (1'b1),
+    .in_first       (sample_first),
+    .in_tag         (sample_tag),
+    .in_drop        (sample_drop),
+    .in_repeat      (sample_repeat),
+    .repeat_count   (sample_repeat_count),
+    .restart        (framing_restart),
+    .occupancy      (rx_in_flight),
+    .out_valid      (rxs_valid),
+    .out_ready      (rxs_ready),
+    .out_data       (rxs_data),
+    .out_first      (rxs_first),
+    .out_tag        (rxs_tag)
   );
 
   // the IFFT is pulled at the FIFO's pace and only when the resampler has room.
@@ -648,27 +715,33 @@ module grenfell_cdr #(
   farrow #(
     .TAPS (FARROW_TAPS)
   ) u_tx_farrow (
-    .clk          (tx_clk),
-    .rst_n        (core_rst_n_int),
-    .stream_hold  (stream_hold),
-    .in_valid     (tx_in_valid),
-    .in_ready     (tx_in_ready),
-    .in_data      (ifft_data),
-    .in_mu        (nco_mu_tx),
-    .in_shift     (!tx_skip),
-    .in_emit      (!tx_extra),
-    .in_first     (1'b0),
-    .in_tag       (3'd0),
-    .in_drop      (1'b0),
-    .in_repeat    (1'b0),
-    .repeat_count (9'd0),
-    .restart      (1'b0),
-    .occupancy    (unused_tx_in_flight),
-    .out_valid    (tx_fifo_valid),
-    .out_ready    (1'b1),
-    .out_data     (tx_fifo_data),
-    .out_first    (unused_tx_first),
-    .out_tag      (unused_tx_tag)
+    .clk            (tx_clk),
+    .rst_n          (core_rst_n_int),
+    .history_clk    (tx_history_clk),
+    .stage_clk      (tx_stage_clk),
+    .storage_clk    (tx_storage_clk),
+    .history_enable (tx_history_enable),
+    .stage_enable   (tx_stage_enable),
+    .storage_enable (tx_storage_enable),
+    .stream_hold    (stream_hold),
+    .in_valid       (tx_in_valid),
+    .in_ready       (tx_in_ready),
+    .in_data        (ifft_data),
+    .in_mu          (nco_mu_tx),
+    .in_shift       (!tx_skip),
+    .in_emit        (!tx_extra),
+    .in_first       (1'b0),
+    .in_tag         (3'd0),
+    .in_drop        (1'b0),
+    .in_repeat      (1'b0),
+    .repeat_count   (9'd0),
+    .restart        (1'b0),
+    .occupancy      (unused_tx_in_flight),
+    .out_valid      (tx_fifo_valid),
+    .out_ready      (1'b1),
+    .out_data       (tx_fifo_data),
+    .out_first      (unused_tx_first),
+    .out_tag        (unused_tx_tag)
   );
 
   // framing of the receive stream, counted as samples enter the resampler
