@@ -3,9 +3,9 @@ CHECK_RTL := $(shell cat rtl/files.f)
 CHECK_SECONDS := 150
 
 .PHONY: checks clock-switch clock-switch-bad-hold clock-switch-bad-mux pilot-latency pilot-latency-bad \
-  four-state four-state-bad fifo-latency fifo-latency-bad
+  four-state four-state-bad fifo-latency fifo-latency-bad enable-assertions
 
-checks: clock-switch pilot-latency four-state fifo-latency
+checks: clock-switch pilot-latency four-state fifo-latency enable-assertions
 
 # a run passes only on its closing line with no failure
 check_closing = grep -E '^(pass|FAIL) ' $(1); grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1; \
@@ -89,8 +89,54 @@ fifo-latency-bad:
 	$(call broken_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv,"s/ELASTIC_LEVEL = 8;/ELASTIC_LEVEL = 9;/","ELASTIC_LEVEL = 9;")
 	$(call fifo_latency_run,$(CHECKS_DIR)/fifo_latency_bad,$(call with_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv))
 
+# every run of the locked bench, built as the sign-off builds it but with the
+# source's assertions in force, and run from the root with the first clock's period
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+# a run passes on BENCH PASS as its last verdict, with no failure or simulator error
+define enable_assertions_run
+	$(call simulate_build_assertions,$(1),$(BENCH_TOP),$(2) $(BENCH_FILES))
+	@[ -n "$$($(bench_runs))" ] || { echo "no bench runs in design.json"; false; }
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  log=$(1)/$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
+	  timeout $(CHECK_SECONDS) $(1)/obj/sim $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    passed=$$((passed+1)); echo "pass $$args"; \
+	  else \
+	    failed=$$((failed+1)); echo "FAIL $$args (exit $$status, see $$log)"; grep -E -m 3 'BENCH FAIL|%Error|Assertion failed' $$log; \
+	  fi; \
+	done < <($(bench_runs)) > $(1)/run.log; \
+	echo "$$passed passed, $$failed failed" >> $(1)/run.log
+	@$(call check_closing,$(1)/run.log)
+endef
+
+enable-assertions:
+	$(call enable_assertions_run,$(CHECKS_DIR)/enable_assertions,$(CHECK_RTL))
+
+# Bad inputs, each a broken copy of one source with a clock enable narrowed too
+# far. Name one in ENABLE_ASSERTIONS_BAD and give its source, sed script and
+# the text that proves the edit; its target is enable-assertions-bad-NAME.
+ENABLE_ASSERTIONS_BAD := farrow
+
+# the delay stage not clocked for an output made without a shift
+ENABLE_BAD_farrow_SOURCE := rtl/farrow.sv
+ENABLE_BAD_farrow_EDIT := "s/assign stage_enable\[0\] = emit;/assign stage_enable[0] = emit \&\& in_shift;/"
+ENABLE_BAD_farrow_PROOF := "stage_enable\[0\] = emit && in_shift;"
+
+ENABLE_ASSERTIONS_BAD_TARGETS := $(addprefix enable-assertions-bad-,$(ENABLE_ASSERTIONS_BAD))
+
+.PHONY: $(ENABLE_ASSERTIONS_BAD_TARGETS)
+$(ENABLE_ASSERTIONS_BAD_TARGETS): enable-assertions-bad-%:
+	$(call broken_copy,$(CHECKS_DIR)/enable_assertions_bad_$*,$(ENABLE_BAD_$*_SOURCE),$(ENABLE_BAD_$*_EDIT),$(ENABLE_BAD_$*_PROOF))
+	$(call enable_assertions_run,$(CHECKS_DIR)/enable_assertions_bad_$*,$(call with_copy,$(CHECKS_DIR)/enable_assertions_bad_$*,$(ENABLE_BAD_$*_SOURCE)))
+
 # each check fails on its bad input, with its own closing line
-CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad fifo-latency-bad
+CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad fifo-latency-bad \
+  $(ENABLE_ASSERTIONS_BAD_TARGETS)
 
 # every target must fail, after its closing line with at least one failure
 # $(call bad_inputs,folder,targets)

@@ -787,6 +787,16 @@ module farrow
   assign stage_enable[LATENCY-1:1] = valid_q[LATENCY-2:0];
   assign storage_enable = push || restart;
 
+  // each group clocked where a valid sample enters it
+  always_ff @(posedge clk) begin
+    assert (!(accept && in_shift) || history_enable);
+    assert (!emit || stage_enable[0]);
+    for (int stage = 1; stage < LATENCY; stage++) begin
+      assert (!valid_q[stage - 1] || stage_enable[stage]);
+    end
+    assert (!(store_write || restart) || storage_enable);
+  end
+
   assign in_ready = in_ready_q;
   assign out_valid = out_valid_q;
   assign out_data = head_q[15:0];
