@@ -788,13 +788,15 @@ module farrow
   assign storage_enable = push || restart;
 
   // each group clocked where a valid sample enters it
+  // The checks run only while the reset is known to be released, since the
+  // first edges of a four-state run come before the reset synchronizer has a value.
   always_ff @(posedge clk) begin
-    assert (!(accept && in_shift) || history_enable);
-    assert (!emit || stage_enable[0]);
+    assert (rst_n !== 1'b1 || !(accept && in_shift) || history_enable);
+    assert (rst_n !== 1'b1 || !emit || stage_enable[0]);
     for (int stage = 1; stage < LATENCY; stage++) begin
-      assert (!valid_q[stage - 1] || stage_enable[stage]);
+      assert (rst_n !== 1'b1 || !valid_q[stage - 1] || stage_enable[stage]);
     end
-    assert (!(store_write || restart) || storage_enable);
+    assert (rst_n !== 1'b1 || !(store_write || restart) || storage_enable);
   end
 
   assign in_ready = in_ready_q;
