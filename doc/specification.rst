@@ -104,6 +104,52 @@ clock pins of the south macros and the stream registers along the east edge.
 The latest branches therefore stay close to the cap at ss, and the figures
 measured on the routed layout are in the runs (clock insertion table).
 
+Clock gating
+------------
+
+Every core register sits behind one ``clk_gate`` cell (an ``sdlclkp`` with
+``scan_en`` on its test enable) clocked from the core trunk, so the path from
+a clock pin to any register holds exactly one rate mux, one test mux and one
+gate. The control registers of a unit keep the unit's enable, which is open at
+every edge at which one of them can change: in reset, at a change of the
+stream hold, at a restart, at a transfer and for a hold count after the last
+transfer in. Datapath registers are grouped by the edge at which a sample
+reaches them, and a group is clocked only at the edges at which a valid sample
+enters it. Its enable is a register or one gate behind registers, and it stays
+low while the sample domain is in reset or the stream is held, because no
+sample is then taken.
+
+A resampler takes a sample at edge 0 and pushes its output into the output
+storage at edge 2T, where T is ``FARROW_TAPS``. The valid bit ``valid_q[k]``
+is set at edge k for a take with an output, so the group at edge k is enabled
+by ``valid_q[k-1]``. The history has an enable of its own, because a transmit
+take after an NCO carry shifts the history without an output, and a take
+after a borrow makes an output without a shift. The control group (valid bits,
+framing marks, output head, buffer pointers, occupancy, ``in_ready``,
+``out_valid`` and the repeat count) keeps ``rx_enable`` and ``tx_enable``. Each
+resampler has 2T + 2 datapath gates (``u_gate_rx_history``,
+``g_gate_rx_stage[k]``, ``u_gate_rx_storage`` and the same for ``tx``).
+
+=========== =================================== =================== ================== =================================
+Group       Registers                           Enable              Held while closed  Why no output depends on it
+=========== =================================== =================== ================== =================================
+History     ``history_q``                       take with a shift   the last T samples It changes only at a take with a
+                                                                    shifted in         shift, so no change is missed.
+Edge 0      ``mu_q[0]``                         take with an output the delay of the   ``mu_q[1]`` copies it only at an
+                                                                    last output        edge with ``valid_q[0]``.
+Edge k,     ``mu_q[k]``, ``partial_q`` (k = 1), ``valid_q[k-1]``    the values of the  The next edge's group, or at edge
+1 to 2T - 1 ``v_q`` stage k - 2, step j's                           last output        2T - 1 the push, takes them only
+            ``sum_q`` and ``carry_q``                                                  with ``valid_q[k]``, which is set
+            (k = 3 + 2j), ``accumulate_q``                                             at the edge that writes them.
+            (k = 4 + 2j)
+Storage     ``storage_q``                       push or restart     its entries        It changes only at the write of a
+                                                                                       pushed output or at a restart, so
+                                                                                       no change is missed.
+=========== =================================== =================== ================== =================================
+
+An immediate assertion in ``farrow`` checks each row at every control edge
+after reset: the enable is high wherever a valid sample enters the group.
+
 Modes
 -----
 
