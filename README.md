@@ -145,8 +145,9 @@ groups lock, design, bench, coverage and mutants, the flow through placement
 with the placed reports, the early sign-off, equivalence of the placed
 netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
-(`make checks`: clock switch, pilot latency, four-state and converter FIFO
-latency) with their self-test on bad inputs. It took 8.9 minutes on 4
+(`make checks`: clock switch, pilot latency, four-state, converter FIFO
+latency and the locked bench's runs with the clock-gating assertions in
+force) with their self-test on bad inputs. It took 8.9 minutes on 4
 threads in a clean clone of commit 931be64.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
