@@ -6,6 +6,7 @@ module complex_multiplier #(
   localparam int P_WIDTH = (C_WIDTH > A_WIDTH + B_WIDTH ? C_WIDTH : A_WIDTH + B_WIDTH) + 1
 ) (
   input  logic                      clk,
+  input  logic                      sum_clk,
   input  logic signed [A_WIDTH-1:0] a_re,
   input  logic signed [A_WIDTH-1:0] a_im,
   input  logic signed [B_WIDTH-1:0] b_re,
@@ -222,7 +223,7 @@ module complex_multiplier #(
   end
 
   // stage 2: carry-propagate with c
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     p_re <= sum_re_q + carry_re_q + P_WIDTH'(c_re_q);
     p_im <= sum_im_q + carry_im_q + P_WIDTH'(c_im_q);
   end

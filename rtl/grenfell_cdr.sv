@@ -84,6 +84,9 @@ module grenfell_cdr #(
   localparam int TONE_HOLD = 7;
   localparam int FARROW_HOLD = 2 * FARROW_TAPS;
 
+  // stage groups of the rotation engine, at two CORDIC iterations a stage
+  localparam int ROTATION_GROUPS = 17;
+
   // clocks
   logic core_clk_mux;
   logic core_clk;
@@ -97,6 +100,7 @@ module grenfell_cdr #(
   logic regs_clk;
   logic [BANKS-1:0] bank_clk;
   logic [BANKS-1:0] macro_clk;
+  logic [ROTATION_GROUPS-1:0] rotation_stage_clk;
   logic afe_div4;
   logic [1:0] afe_phase;
   logic smp_clk_mux;
@@ -140,6 +144,7 @@ module grenfell_cdr #(
   logic regs_enable;
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] macro_enable;
+  logic [ROTATION_GROUPS-1:0] rotation_stage_enable;
   logic bus_enable;
 
   // mode and hold
@@ -281,6 +286,126 @@ module grenfell_cdr #(
     .enable      (regs_enable),
     .test_enable (scan_en),
     .gclk        (regs_clk)
+  );
+
+  // rotation engine stages, each gate opened by its stage valid bit
+  clk_gate u_gate_rot_operand (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[0])
+  );
+
+  clk_gate u_gate_rot_product (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[1]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[1])
+  );
+
+  clk_gate u_gate_rot_angle (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[2]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[2])
+  );
+
+  clk_gate u_gate_rot_twiddle0 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[3])
+  );
+
+  clk_gate u_gate_rot_twiddle1 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[4]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[4])
+  );
+
+  clk_gate u_gate_rot_twiddle2 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[5]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[5])
+  );
+
+  clk_gate u_gate_rot_twiddle3 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[6]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[6])
+  );
+
+  clk_gate u_gate_rot_twiddle4 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[7]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[7])
+  );
+
+  clk_gate u_gate_rot_twiddle5 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[8]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[8])
+  );
+
+  clk_gate u_gate_rot_twiddle6 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[9]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[9])
+  );
+
+  clk_gate u_gate_rot_twiddle7 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[10]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[10])
+  );
+
+  clk_gate u_gate_rot_twiddle8 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[11]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[11])
+  );
+
+  clk_gate u_gate_rot_twiddle9 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[12]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[12])
+  );
+
+  clk_gate u_gate_rot_data (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[13]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[13])
+  );
+
+  clk_gate u_gate_rot_carry (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[14]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[14])
+  );
+
+  clk_gate u_gate_rot_sum (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[15]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[15])
+  );
+
+  clk_gate u_gate_rot_result (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[16]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[16])
   );
 
   clk_gate u_gate_feq0 (
@@ -953,6 +1078,8 @@ module grenfell_cdr #(
     .read1_select    (rotation_read1_select),
     .read1_address   (rotation_read1_address),
     .read1_data      (bank_read1_data[4:0]),
+    .stage_clk       (rotation_stage_clk),
+    .stage_enable    (rotation_stage_enable),
     .active          (rotation_active)
   );
 

@@ -1,5 +1,7 @@
 module rotation_engine #(
-  parameter int TWIDDLE_STAGE_ITERATIONS = 2
+  parameter int TWIDDLE_STAGE_ITERATIONS = 2,
+  localparam int TWIDDLE_GROUPS = 18 / TWIDDLE_STAGE_ITERATIONS + 1,
+  localparam int STAGE_GROUPS = TWIDDLE_GROUPS + 7
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -41,6 +43,10 @@ module rotation_engine #(
   output logic [8:0]        read1_address,
   input  logic [4:0][31:0]  read1_data,
 
+  // operation stages, each clocked only at the edge that takes a valid operation
+  input  logic [STAGE_GROUPS-1:0] stage_clk,
+  output logic [STAGE_GROUPS-1:0] stage_enable,
+
   output logic              active
 );
 
@@ -56,6 +62,17 @@ module rotation_engine #(
   localparam int DATA_STAGE = TWIDDLE_LATENCY + 4;
   localparam int READ_STAGE = DATA_STAGE - 3;
   localparam int RESULT_STAGE = DATA_STAGE + 3;
+
+  // stage groups: operands, angle products, angle, one a twiddle stage, then the
+  // multiplier operands, carry-save rows, products and the result
+  localparam int OPERAND_GROUP = 0;
+  localparam int PRODUCT_GROUP = 1;
+  localparam int ANGLE_GROUP = 2;
+  localparam int TWIDDLE_GROUP = 3;
+  localparam int DATA_GROUP = TWIDDLE_GROUP + TWIDDLE_GROUPS;
+  localparam int CARRY_GROUP = DATA_GROUP + 1;
+  localparam int SUM_GROUP = DATA_GROUP + 2;
+  localparam int RESULT_GROUP = DATA_GROUP + 3;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -239,17 +256,16 @@ module rotation_engine #(
   logic [11:0] angle_sum;
   logic [11:0] angle_q;
 
-  always_ff @(posedge clk) begin
-    if (start_operation) begin
-      operand_tone_q <= tone;
-      operand_multiple_q <= multiple;
-      operand_mode_q <= issue ? pass_mode_q : mode;
-    end
-    if (stage_valid_q[1]) begin
-      product_low_q <= 12'(operand_multiple_q * 12'(operand_tone_q[5:0]));
-      product_high_q <= 6'(operand_multiple_q[5:0] * 6'(operand_tone_q[10:6]));
-      product_mode_q <= operand_mode_q;
-    end
+  always_ff @(posedge stage_clk[OPERAND_GROUP]) begin
+    operand_tone_q <= tone;
+    operand_multiple_q <= multiple;
+    operand_mode_q <= issue ? pass_mode_q : mode;
+  end
+
+  always_ff @(posedge stage_clk[PRODUCT_GROUP]) begin
+    product_low_q <= 12'(operand_multiple_q * 12'(operand_tone_q[5:0]));
+    product_high_q <= 6'(operand_multiple_q[5:0] * 6'(operand_tone_q[10:6]));
+    product_mode_q <= operand_mode_q;
   end
 
   assign angle_sum = product_low_q + {product_high_q, 6'd0};
@@ -262,11 +278,8 @@ module rotation_engine #(
     end
   end
 
-  // the angle holds between operations, so the free-running twiddle pipeline stops toggling
-  always_ff @(posedge clk) begin
-    if (stage_valid_q[2]) begin
-      angle_q <= product_mode_q ? {angle_sum[9:0], 2'b00} : angle_sum;
-    end
+  always_ff @(posedge stage_clk[ANGLE_GROUP]) begin
+    angle_q <= product_mode_q ? {angle_sum[9:0], 2'b00} : angle_sum;
   end
 
   logic               twiddle_valid;
@@ -280,6 +293,8 @@ module rotation_engine #(
   ) u_twiddle (
     .clk(clk),
     .rst_n(rst_n),
+    .stage_clk(stage_clk[TWIDDLE_GROUP +: TWIDDLE_GROUPS]),
+    .stage_enable(stage_enable[TWIDDLE_GROUP +: TWIDDLE_GROUPS]),
     .in_valid(angle_valid_q),
     .angle(angle_q),
     .out_valid(twiddle_valid),
@@ -346,11 +361,10 @@ module rotation_engine #(
 
   assign echo_word = turning_q ? turn_echo : (read_bank_q[2] == 3'd4);
 
-  always_ff @(posedge clk) begin
-    if (twiddle_valid) begin
-      twiddle_re_q <= twiddle_cos;
-      twiddle_im_q <= echo_word ? twiddle_sin : -twiddle_sin;
-    end
+  // a valid operation at the multiplier operands always meets a valid twiddle
+  always_ff @(posedge stage_clk[DATA_GROUP]) begin
+    twiddle_re_q <= twiddle_cos;
+    twiddle_im_q <= echo_word ? twiddle_sin : -twiddle_sin;
   end
 
   logic [31:0] read_word;
@@ -365,10 +379,8 @@ module rotation_engine #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q[DATA_STAGE-1]) begin
-      coefficient_q <= turning_q ? turn_data : read_word;
-    end
+  always_ff @(posedge stage_clk[DATA_GROUP]) begin
+    coefficient_q <= turning_q ? turn_data : read_word;
   end
 
   logic signed [36:0] product_re;
@@ -380,7 +392,8 @@ module rotation_engine #(
     .C_WIDTH(19),
     .NEGATE(1'b0)
   ) u_multiplier (
-    .clk(clk),
+    .clk(stage_clk[CARRY_GROUP]),
+    .sum_clk(stage_clk[SUM_GROUP]),
     .a_re(coefficient_q[31:16]),
     .a_im(coefficient_q[15:0]),
     .b_re(twiddle_re_q),
@@ -413,12 +426,45 @@ module rotation_engine #(
     end
   end
 
+  always_ff @(posedge stage_clk[RESULT_GROUP]) begin
+    write_address_q <= write_position_q[8:0];
+    write_data_q <= {saturate(product_re), saturate(product_im)};
+  end
+
+  // stage gates
+  // Each group is clocked at the edge after its stage valid bit is set, so a
+  // group that holds no valid operation keeps an old one, read by no valid
+  // stage. The twiddle stages take the valid bits of the CORDIC.
+  assign stage_enable[OPERAND_GROUP] = start_operation;
+  assign stage_enable[PRODUCT_GROUP] = stage_valid_q[1];
+  assign stage_enable[ANGLE_GROUP] = stage_valid_q[2];
+  assign stage_enable[DATA_GROUP] = stage_valid_q[DATA_STAGE-1];
+  assign stage_enable[CARRY_GROUP] = stage_valid_q[DATA_STAGE];
+  assign stage_enable[SUM_GROUP] = stage_valid_q[DATA_STAGE+1];
+  assign stage_enable[RESULT_GROUP] = stage_valid_q[RESULT_STAGE-1];
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (stage_valid_q[RESULT_STAGE-1]) begin
-      write_address_q <= write_position_q[8:0];
-      write_data_q <= {saturate(product_re), saturate(product_im)};
+    if (rst_n) begin
+      assert (!(issue || turn_request) || stage_enable[OPERAND_GROUP])
+        else $error("operand stage closed as an operation starts");
+      assert (!stage_valid_q[1] || stage_enable[PRODUCT_GROUP])
+        else $error("angle product stage closed as a valid operation enters");
+      assert (!stage_valid_q[2] || stage_enable[ANGLE_GROUP])
+        else $error("angle stage closed as a valid operation enters");
+      assert (!stage_valid_q[DATA_STAGE-1] || stage_enable[DATA_GROUP])
+        else $error("multiplier operand stage closed as a valid operation enters");
+      assert (!stage_valid_q[DATA_STAGE] || stage_enable[CARRY_GROUP])
+        else $error("carry-save stage closed as a valid operation enters");
+      assert (!stage_valid_q[DATA_STAGE+1] || stage_enable[SUM_GROUP])
+        else $error("product stage closed as a valid operation enters");
+      assert (!stage_valid_q[RESULT_STAGE-1] || stage_enable[RESULT_GROUP])
+        else $error("result stage closed as a valid operation enters");
+      assert (!stage_valid_q[DATA_STAGE-1] || twiddle_valid)
+        else $error("valid operation at the multiplier without a valid twiddle");
     end
   end
+`endif
 
   assign pipeline_empty = !(|stage_valid_q) && (write_request_q == '0);
 

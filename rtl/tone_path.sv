@@ -230,6 +230,7 @@ module tone_path #(
     .NEGATE(1'b1)
   ) u_echo_product (
     .clk(clk),
+    .sum_clk(clk),
     .a_re(reference[31:16]),
     .a_im(reference[15:0]),
     .b_re(echo_read_data[31:16]),
@@ -270,6 +271,7 @@ module tone_path #(
     .NEGATE(1'b0)
   ) u_feq_product (
     .clk(clk),
+    .sum_clk(clk),
     .a_re(difference_re),
     .a_im(difference_im),
     .b_re(coefficient5_q[31:16]),

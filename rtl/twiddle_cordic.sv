@@ -1,9 +1,13 @@
 module twiddle_cordic #(
-  // out_valid follows in_valid by 18 / STAGE_ITERATIONS + 1 cycles
-  parameter int STAGE_ITERATIONS = 2
+  // out_valid follows in_valid by 18 / STAGE_ITERATIONS + 1 cycles, one stage
+  // group a cycle, each on its own clock
+  parameter int STAGE_ITERATIONS = 2,
+  localparam int GROUPS = 18 / STAGE_ITERATIONS + 1
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic [GROUPS-1:0]  stage_clk,
+  output logic [GROUPS-1:0]  stage_enable,
   input  logic               in_valid,
   input  logic [11:0]        angle,
   output logic               out_valid,
@@ -94,6 +98,8 @@ module twiddle_cordic #(
     end
 
     if (registered_after(i)) begin : stage
+      localparam int GROUP = i / STAGE_ITERATIONS - 1;
+
       logic signed [XY_WIDTH-1:0] x_q;
       logic signed [XY_WIDTH-1:0] y_q;
       logic signed [ZB-1:0]       z_q;
@@ -108,7 +114,19 @@ module twiddle_cordic #(
         end
       end
 
+      // the stage's gate opens only for the edge that takes a valid angle
+      assign stage_enable[GROUP] = valid_in;
+
+`ifndef SYNTHESIS
       always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert (!valid_in || stage_enable[GROUP])
+            else $error("twiddle stage %0d closed as a valid angle enters", GROUP);
+        end
+      end
+`endif
+
+      always_ff @(posedge stage_clk[GROUP]) begin
         x_q <= x_next;
         y_q <= y_next;
         z_q <= z_next;
@@ -172,11 +190,20 @@ module twiddle_cordic #(
     end
   end
 
+  assign stage_enable[GROUPS-1] = valid_last;
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (valid_last) begin
-      cos_q <= 20'((cos_source + 24'sd8) >>> 4);
-      sin_q <= 20'((sin_source + 24'sd8) >>> 4);
+    if (rst_n) begin
+      assert (!valid_last || stage_enable[GROUPS-1])
+        else $error("twiddle output closed as a valid angle arrives");
     end
+  end
+`endif
+
+  always_ff @(posedge stage_clk[GROUPS-1]) begin
+    cos_q <= 20'((cos_source + 24'sd8) >>> 4);
+    sin_q <= 20'((sin_source + 24'sd8) >>> 4);
   end
 
   assign out_valid = valid_q;
