@@ -10,6 +10,10 @@ module converter_fifo #(
   input  logic        wr_valid,
   input  logic [15:0] wr_data,
 
+  // storage clock of a core-side write end, gated by memory_enable
+  input  logic        memory_clk,
+  output logic        memory_enable,
+
   output logic        rd_valid,
   input  logic        rd_ready,
   output logic [15:0] rd_data,
@@ -83,15 +87,30 @@ module converter_fifo #(
   assign core_turn = edge_toggle_seen ^ edge_seen_q;
 
   // storage
+  // A core-side write end clocks the entries only in cycles with a sample offered.
+  // The receive end writes on the sample clock, which has a write at most edges.
   logic [15:0] memory_q [16];
   logic [4:0]  write_ptr_q;
   logic        write_accept;
+  logic        storage_clk;
 
-  always_ff @(posedge write_clk) begin
+  assign storage_clk   = (DIRECTION == RECEIVE) ? write_clk : memory_clk;
+  assign memory_enable = wr_valid;
+
+  always_ff @(posedge storage_clk) begin
     if (write_accept) begin
       memory_q[write_ptr_q[3:0]] <= wr_data;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge write_clk) begin
+    if (DIRECTION != RECEIVE && write_rst_n) begin
+      assert (!write_accept || memory_enable)
+        else $error("FIFO storage closed as a sample is written");
+    end
+  end
+`endif
 
   // pointers across
   // Pointers are cleared with the reset of their own end, which the caller also

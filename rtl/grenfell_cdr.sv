@@ -101,6 +101,7 @@ module grenfell_cdr #(
   logic [BANKS-1:0] bank_clk;
   logic [BANKS-1:0] macro_clk;
   logic [ROTATION_GROUPS-1:0] rotation_stage_clk;
+  logic tx_memory_clk;
   logic afe_div4;
   logic [1:0] afe_phase;
   logic smp_clk_mux;
@@ -145,6 +146,7 @@ module grenfell_cdr #(
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] macro_enable;
   logic [ROTATION_GROUPS-1:0] rotation_stage_enable;
+  logic tx_memory_enable;
   logic bus_enable;
 
   // mode and hold
@@ -286,6 +288,14 @@ module grenfell_cdr #(
     .enable      (regs_enable),
     .test_enable (scan_en),
     .gclk        (regs_clk)
+  );
+
+  // transmit FIFO entries, open in cycles with a sample offered
+  clk_gate u_gate_tx_memory (
+    .clk         (core_clk),
+    .enable      (tx_memory_enable),
+    .test_enable (scan_en),
+    .gclk        (tx_memory_clk)
   );
 
   // rotation engine stages, each gate opened by its stage valid bit
@@ -667,45 +677,50 @@ module grenfell_cdr #(
   logic        tx_started;
   logic        tx_overflow;
   logic        tx_underflow;
+  logic        unused_rx_memory_enable;
 
   converter_fifo #(
     .DIRECTION (1'b0)
   ) u_rx_fifo (
-    .clk         (core_clk_free),
-    .rst_n       (fifo_core_rst_n),
-    .smp_clk     (smp_clk_free),
-    .smp_rst_n   (fifo_smp_rst_n),
-    .min_latency (configuration_min_latency),
-    .wr_valid    (adc_sample_valid),
-    .wr_data     (adc_sample),
-    .rd_valid    (rx_fifo_valid),
-    .rd_ready    (rx_fifo_ready),
-    .rd_data     (rx_fifo_data),
-    .pull        (rx_fifo_pull),
-    .pull_taken  (1'b0),
-    .started     (rx_started),
-    .overflow    (rx_overflow),
-    .underflow   (rx_underflow)
+    .clk           (core_clk_free),
+    .rst_n         (fifo_core_rst_n),
+    .smp_clk       (smp_clk_free),
+    .smp_rst_n     (fifo_smp_rst_n),
+    .min_latency   (configuration_min_latency),
+    .wr_valid      (adc_sample_valid),
+    .wr_data       (adc_sample),
+    .memory_clk    (1'b0),
+    .memory_enable (unused_rx_memory_enable),
+    .rd_valid      (rx_fifo_valid),
+    .rd_ready      (rx_fifo_ready),
+    .rd_data       (rx_fifo_data),
+    .pull          (rx_fifo_pull),
+    .pull_taken    (1'b0),
+    .started       (rx_started),
+    .overflow      (rx_overflow),
+    .underflow     (rx_underflow)
   );
 
   converter_fifo #(
     .DIRECTION (1'b1)
   ) u_tx_fifo (
-    .clk         (core_clk_free),
-    .rst_n       (fifo_core_rst_n),
-    .smp_clk     (smp_clk_free),
-    .smp_rst_n   (fifo_smp_rst_n),
-    .min_latency (configuration_min_latency),
-    .wr_valid    (tx_fifo_valid),
-    .wr_data     (tx_fifo_data),
-    .rd_valid    (dac_load),
-    .rd_ready    (1'b1),
-    .rd_data     (dac_sample),
-    .pull        (tx_pull),
-    .pull_taken  (tx_pull_taken),
-    .started     (tx_started),
-    .overflow    (tx_overflow),
-    .underflow   (tx_underflow)
+    .clk           (core_clk_free),
+    .rst_n         (fifo_core_rst_n),
+    .smp_clk       (smp_clk_free),
+    .smp_rst_n     (fifo_smp_rst_n),
+    .min_latency   (configuration_min_latency),
+    .wr_valid      (tx_fifo_valid),
+    .wr_data       (tx_fifo_data),
+    .memory_clk    (tx_memory_clk),
+    .memory_enable (tx_memory_enable),
+    .rd_valid      (dac_load),
+    .rd_ready      (1'b1),
+    .rd_data       (dac_sample),
+    .pull          (tx_pull),
+    .pull_taken    (tx_pull_taken),
+    .started       (tx_started),
+    .overflow      (tx_overflow),
+    .underflow     (tx_underflow)
   );
 
   // resamplers
