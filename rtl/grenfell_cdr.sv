@@ -102,6 +102,8 @@ module grenfell_cdr #(
   logic [BANKS-1:0] macro_clk;
   logic [ROTATION_GROUPS-1:0] rotation_stage_clk;
   logic tx_memory_clk;
+  logic configuration_clk;
+  logic slip_count_clk;
   logic afe_div4;
   logic [1:0] afe_phase;
   logic smp_clk_mux;
@@ -147,6 +149,8 @@ module grenfell_cdr #(
   logic [BANKS-1:0] macro_enable;
   logic [ROTATION_GROUPS-1:0] rotation_stage_enable;
   logic tx_memory_enable;
+  logic configuration_enable;
+  logic slip_count_enable;
   logic bus_enable;
 
   // mode and hold
@@ -288,6 +292,21 @@ module grenfell_cdr #(
     .enable      (regs_enable),
     .test_enable (scan_en),
     .gclk        (regs_clk)
+  );
+
+  // register file configuration and slip count
+  clk_gate u_gate_regs_configuration (
+    .clk         (core_clk),
+    .enable      (configuration_enable),
+    .test_enable (scan_en),
+    .gclk        (configuration_clk)
+  );
+
+  clk_gate u_gate_regs_slip_count (
+    .clk         (core_clk),
+    .enable      (slip_count_enable),
+    .test_enable (scan_en),
+    .gclk        (slip_count_clk)
   );
 
   // transmit FIFO entries, open in cycles with a sample offered
@@ -1152,76 +1171,80 @@ module grenfell_cdr #(
   assign state_busy = nco_step_plus || nco_step_minus || framer_pending || queue_ready || pass_active;
 
   register_file u_register_file (
-    .clk              (regs_clk),
-    .rst_n            (core_rst_n_int),
-    .rst_sync_n       (core_rst_sync_n),
-    .bus_request      (bus_request),
-    .bus_write        (bus_write),
-    .bus_address      (bus_address),
-    .bus_write_data   (bus_write_data),
-    .bus_write_strobe (bus_write_strobe),
-    .bus_ack          (bus_ack),
-    .bus_response     (bus_response),
-    .bus_read_data    (bus_read_data),
-    .bus_ready        (bus_ready),
-    .coef_request     (coef_request),
-    .coef_write       (coef_write),
-    .coef_address     (coef_address),
-    .coef_write_data  (coef_write_data),
-    .coef_grant       (coef_grant),
-    .coef_read_valid  (coef_read_valid),
-    .coef_read_data   (bank_read0_data),
-    .bus_access_busy  (bus_access_busy),
-    .pass_active      (pass_active),
-    .fifo_min_latency (configuration_min_latency),
-    .loop_enable      (configuration_loop_enable),
-    .echo_enable      (configuration_echo_enable),
-    .pilot_tone       (configuration_pilot_tone),
-    .ref_i_negative   (configuration_ref_i_negative),
-    .ref_q_negative   (configuration_ref_q_negative),
-    .kp               (configuration_kp),
-    .ki               (configuration_ki),
-    .nco_nominal      (configuration_nominal),
-    .phase_write      (phase_write),
-    .phase_write_data (phase_write_data),
-    .reference_offset (configuration_offset),
-    .turn_request     (turn_request),
-    .turn_inverse     (turn_inverse),
-    .turn_echo        (turn_echo),
-    .turn_tone        (turn_tone),
-    .turn_data        (turn_data),
-    .turn_valid       (turn_valid),
-    .turn_result      (turn_result),
-    .extension_vdsl   (configuration_extension_vdsl),
-    .extension_adsl   (configuration_extension_adsl),
-    .bound_vdsl       (configuration_bound_vdsl),
-    .bound_adsl       (configuration_bound_adsl),
-    .step_margin      (configuration_step_margin),
-    .frame_shift      (frame_shift),
-    .frame_shift_value (frame_shift_value),
-    .step_plus        (step_command_plus),
-    .step_minus       (step_command_minus),
-    .slip_count_delta (slip_count_delta),
-    .busy             (state_busy),
-    .queued           (queued),
-    .displacement     (displacement),
-    .rotation_count   (rotation_count),
-    .mode             (mode_ack),
-    .rx_started       (rx_started),
-    .tx_started       (tx_started),
-    .nco_increment    (nco_increment),
-    .nco_phase        (nco_phase),
-    .loop_integral    (loop_integral),
-    .rx_overflow      (rx_overflow),
-    .rx_underflow     (rx_underflow),
-    .tx_overflow      (tx_overflow),
-    .tx_underflow     (tx_underflow),
-    .ref_late         (ref_late),
-    .ref_overwritten  (ref_overwritten),
-    .slip_overflow    (slip_overflow),
-    .tag_error        (tag_error),
-    .irq_request      (irq_request),
-    .active           (regs_active)
+    .clk                  (regs_clk),
+    .rst_n                (core_rst_n_int),
+    .rst_sync_n           (core_rst_sync_n),
+    .bus_request          (bus_request),
+    .bus_write            (bus_write),
+    .bus_address          (bus_address),
+    .bus_write_data       (bus_write_data),
+    .bus_write_strobe     (bus_write_strobe),
+    .bus_ack              (bus_ack),
+    .bus_response         (bus_response),
+    .bus_read_data        (bus_read_data),
+    .bus_ready            (bus_ready),
+    .coef_request         (coef_request),
+    .coef_write           (coef_write),
+    .coef_address         (coef_address),
+    .coef_write_data      (coef_write_data),
+    .coef_grant           (coef_grant),
+    .coef_read_valid      (coef_read_valid),
+    .coef_read_data       (bank_read0_data),
+    .bus_access_busy      (bus_access_busy),
+    .pass_active          (pass_active),
+    .fifo_min_latency     (configuration_min_latency),
+    .loop_enable          (configuration_loop_enable),
+    .echo_enable          (configuration_echo_enable),
+    .pilot_tone           (configuration_pilot_tone),
+    .ref_i_negative       (configuration_ref_i_negative),
+    .ref_q_negative       (configuration_ref_q_negative),
+    .kp                   (configuration_kp),
+    .ki                   (configuration_ki),
+    .nco_nominal          (configuration_nominal),
+    .phase_write          (phase_write),
+    .phase_write_data     (phase_write_data),
+    .reference_offset     (configuration_offset),
+    .turn_request         (turn_request),
+    .turn_inverse         (turn_inverse),
+    .turn_echo            (turn_echo),
+    .turn_tone            (turn_tone),
+    .turn_data            (turn_data),
+    .turn_valid           (turn_valid),
+    .turn_result          (turn_result),
+    .extension_vdsl       (configuration_extension_vdsl),
+    .extension_adsl       (configuration_extension_adsl),
+    .bound_vdsl           (configuration_bound_vdsl),
+    .bound_adsl           (configuration_bound_adsl),
+    .step_margin          (configuration_step_margin),
+    .frame_shift          (frame_shift),
+    .frame_shift_value    (frame_shift_value),
+    .step_plus            (step_command_plus),
+    .step_minus           (step_command_minus),
+    .slip_count_delta     (slip_count_delta),
+    .busy                 (state_busy),
+    .queued               (queued),
+    .displacement         (displacement),
+    .rotation_count       (rotation_count),
+    .mode                 (mode_ack),
+    .rx_started           (rx_started),
+    .tx_started           (tx_started),
+    .nco_increment        (nco_increment),
+    .nco_phase            (nco_phase),
+    .loop_integral        (loop_integral),
+    .rx_overflow          (rx_overflow),
+    .rx_underflow         (rx_underflow),
+    .tx_overflow          (tx_overflow),
+    .tx_underflow         (tx_underflow),
+    .ref_late             (ref_late),
+    .ref_overwritten      (ref_overwritten),
+    .slip_overflow        (slip_overflow),
+    .tag_error            (tag_error),
+    .irq_request          (irq_request),
+    .configuration_clk    (configuration_clk),
+    .configuration_enable (configuration_enable),
+    .slip_count_clk       (slip_count_clk),
+    .slip_count_enable    (slip_count_enable),
+    .active               (regs_active)
   );
 
   // register bus

@@ -85,6 +85,13 @@ module register_file (
   input  logic             tag_error,
 
   output logic             irq_request,
+
+  // configuration and slip count registers, each on a gate of its own
+  input  logic             configuration_clk,
+  output logic             configuration_enable,
+  input  logic             slip_count_clk,
+  output logic             slip_count_enable,
+
   output logic             active
 );
 
@@ -475,7 +482,7 @@ module register_file (
   assign turn_data = turn_data_q;
 
   // configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge configuration_clk) begin
     if (!rst_sync_n) begin
       control_q <= 3'b100;
       irq_enable_q <= '0;
@@ -584,12 +591,16 @@ module register_file (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       phase_write_q <= 1'b0;
-      phase_write_data_q <= '0;
     end else begin
       phase_write_q <= write_taken && (register_index == ADDRESS_NCO_PHASE) && (bus_write_strobe != 4'b0000);
-      if (write_taken && (register_index == ADDRESS_NCO_PHASE)) begin
-        phase_write_data_q <= merge(nco_phase, bus_write_data, bus_write_strobe);
-      end
+    end
+  end
+
+  always_ff @(posedge configuration_clk) begin
+    if (!rst_sync_n) begin
+      phase_write_data_q <= '0;
+    end else if (write_taken && (register_index == ADDRESS_NCO_PHASE)) begin
+      phase_write_data_q <= merge(nco_phase, bus_write_data, bus_write_strobe);
     end
   end
 
@@ -602,14 +613,18 @@ module register_file (
       step_plus_q <= 1'b0;
       step_minus_q <= 1'b0;
       frame_shift_q <= 1'b0;
-      frame_shift_value_q <= '0;
     end else begin
       step_plus_q <= write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0] && bus_write_data[0];
       step_minus_q <= write_taken && (register_index == ADDRESS_SLIP) && bus_write_strobe[0] && bus_write_data[1];
       frame_shift_q <= write_taken && (register_index == ADDRESS_FRAME_SHIFT) && (bus_write_strobe[1:0] != 2'b00);
-      if (write_taken && (register_index == ADDRESS_FRAME_SHIFT)) begin
-        frame_shift_value_q <= 13'(merge('0, bus_write_data, bus_write_strobe));
-      end
+    end
+  end
+
+  always_ff @(posedge configuration_clk) begin
+    if (!rst_sync_n) begin
+      frame_shift_value_q <= '0;
+    end else if (write_taken && (register_index == ADDRESS_FRAME_SHIFT)) begin
+      frame_shift_value_q <= 13'(merge('0, bus_write_data, bus_write_strobe));
     end
   end
 
@@ -618,7 +633,7 @@ module register_file (
   assign frame_shift = frame_shift_q;
   assign frame_shift_value = frame_shift_value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slip_count_clk) begin
     if (!rst_sync_n) begin
       slip_count_q <= '0;
     end else begin
@@ -642,6 +657,26 @@ module register_file (
   end
 
   assign irq_request = irq_request_q;
+
+  // gates of the configuration and slip count registers
+  // Register writes are the only bus writes below word address 4096, so the
+  // configuration gate opens for those and for the reset, and is closed while
+  // the coefficient windows are loaded.
+  assign configuration_enable = !rst_sync_n || (bus_request && bus_write && !bus_address[12]);
+  assign slip_count_enable = !rst_sync_n || (slip_count_delta != 3'sd0);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    assert (rst_sync_n || configuration_enable)
+      else $error("configuration registers closed in a reset");
+    assert (!write_taken || configuration_enable)
+      else $error("configuration registers closed at a register write");
+    assert (rst_sync_n || slip_count_enable)
+      else $error("slip count closed in a reset");
+    assert ((slip_count_delta == 3'sd0) || slip_count_enable)
+      else $error("slip count closed at a step");
+  end
+`endif
 
   // clock request for the register gate; nothing changes while an access waits for a pass
   assign active = !rst_sync_n || !ready_q[1] || (bus_request && !waiting_for_pass) || ack_q || (state_q != IDLE) ||
