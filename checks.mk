@@ -3,9 +3,9 @@ CHECK_RTL := $(shell cat rtl/files.f)
 CHECK_SECONDS := 150
 
 .PHONY: checks clock-switch clock-switch-bad-hold clock-switch-bad-mux pilot-latency pilot-latency-bad \
-  four-state four-state-bad fifo-latency fifo-latency-bad
+  four-state four-state-bad fifo-latency fifo-latency-bad enable-assertions enable-assertions-bad-rotation
 
-checks: clock-switch pilot-latency four-state fifo-latency
+checks: clock-switch pilot-latency four-state fifo-latency enable-assertions
 
 # a run passes only on its closing line with no failure
 check_closing = grep -E '^(pass|FAIL) ' $(1); grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -1; \
@@ -89,8 +89,36 @@ fifo-latency-bad:
 	$(call broken_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv,"s/ELASTIC_LEVEL = 8;/ELASTIC_LEVEL = 9;/","ELASTIC_LEVEL = 9;")
 	$(call fifo_latency_run,$(CHECKS_DIR)/fifo_latency_bad,$(call with_copy,$(CHECKS_DIR)/fifo_latency_bad,rtl/converter_fifo.sv))
 
+# the bench's runs with the RTL's assertions on; a run passes on its bench verdict
+# with no assertion failure
+ASSERTION_BENCH := tb/grenfell_cdr_tb_pkg.sv tb/axi_lite_master.sv tb/converter_model.sv tb/grenfell_cdr_tb.sv
+ASSERTION_TESTS := $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+define assertion_run
+	$(call simulate_build,$(1),grenfell_cdr_tb,--assert $(2) $(ASSERTION_BENCH))
+	@passed=0; failed=0; \
+	for test in $(ASSERTION_TESTS); do \
+	  timeout $(CHECK_SECONDS) $(1)/obj/sim +test=$$test > $(1)/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(1)/$$test.log && ! grep -q '%Error' $(1)/$$test.log; then \
+	    passed=$$((passed+1)); echo "pass $$test"; \
+	  else \
+	    failed=$$((failed+1)); echo "FAIL $$test (exit $$status)"; grep -m 3 '%Error\|BENCH FAIL' $(1)/$$test.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+enable-assertions:
+	$(call assertion_run,$(CHECKS_DIR)/enable_assertions,$(CHECK_RTL))
+
+# operands of bus turns left behind a closed gate
+enable-assertions-bad-rotation:
+	$(call broken_copy,$(CHECKS_DIR)/enable_assertions_bad_rotation,rtl/rotation_engine.sv,"s/assign stage_enable\[OPERAND_GROUP\] = start_operation;/assign stage_enable[OPERAND_GROUP] = issue;/","stage_enable.OPERAND_GROUP. = issue;")
+	$(call assertion_run,$(CHECKS_DIR)/enable_assertions_bad_rotation,$(call with_copy,$(CHECKS_DIR)/enable_assertions_bad_rotation,rtl/rotation_engine.sv))
+
 # each check fails on its bad input, with its own closing line
-CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad fifo-latency-bad
+CHECK_BAD_INPUTS := clock-switch-bad-hold clock-switch-bad-mux pilot-latency-bad four-state-bad fifo-latency-bad \
+  enable-assertions-bad-rotation
 
 # every target must fail, after its closing line with at least one failure
 # $(call bad_inputs,folder,targets)
