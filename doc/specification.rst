@@ -305,6 +305,109 @@ half a unit in I and in Q, and the integration notes state the reload
 interval that this bounds for a drift under 0.1 dB (record
 ``model-slip-bound``).
 
+Clock gating
+------------
+
+Every unit runs behind a gate of its own on the core trunk, opened by the
+unit's ``active`` request. The registers that hold an operation's data rather
+than its flow stand behind further gates, each opened only at the edges that
+can change its group. These gates are ``clk_gate`` cells on ``core_clk``, with
+``scan_en`` on the test enable, and none stands behind another gate. Each
+enable is a register or a small gate behind registers. Reset terms stay in
+the enables of registers that have a reset value.
+
+In the rotation engine the pass queue, the pass control, the port 1 selects,
+the write requests and every stage valid bit, those of the CORDIC included,
+stay on the unit's gate, so a step queued between passes, a restart and a
+reset are seen as before. Each operation stage is clocked at the edge after
+its valid bit is set, which is once for a bus turn and once a position in a
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 26 18 34
+
+   * - Group
+     - Gate
+     - Registers
+     - Enable
+     - While closed
+   * - Operands
+     - ``u_gate_rot_operand``
+     - ``operand_tone_q``, ``operand_multiple_q``, ``operand_mode_q``
+     - ``issue`` or ``turn_request``
+     - The last operation's words. The angle products read them only at the edge after a start.
+   * - Angle products
+     - ``u_gate_rot_product``
+     - ``product_low_q``, ``product_high_q``, ``product_mode_q``
+     - ``stage_valid_q[1]``
+     - The last operation's products, read only by the angle stage under ``stage_valid_q[2]``.
+   * - Angle
+     - ``u_gate_rot_angle``
+     - ``angle_q``
+     - ``stage_valid_q[2]``
+     - The last angle. The first CORDIC stage takes it only under ``angle_valid_q``.
+   * - CORDIC stages 1 to 9
+     - ``u_gate_rot_twiddle0`` to ``u_gate_rot_twiddle8``
+     - ``x_q``, ``y_q``, ``z_q``, ``quadrant_q`` of each stage
+     - The stage's input valid bit
+     - The last valid angle's iterates, where release 1.0 ran the stages free. The next stage reads them only with their valid bit.
+   * - Twiddle
+     - ``u_gate_rot_twiddle9``
+     - ``cos_q``, ``sin_q``
+     - ``valid_last``
+     - The last twiddle, read only under ``twiddle_valid``.
+   * - Multiplier operands
+     - ``u_gate_rot_data``
+     - ``twiddle_re_q``, ``twiddle_im_q``, ``coefficient_q``
+     - ``stage_valid_q[13]``
+     - The last valid operation's operands. A valid operation at stage 13 always meets ``twiddle_valid``, so only a cancelled operation's twiddle is no longer taken.
+   * - Carry-save rows
+     - ``u_gate_rot_carry``
+     - ``sum_re_q``, ``carry_re_q``, ``sum_im_q``, ``carry_im_q`` of ``u_multiplier``
+     - ``stage_valid_q[14]``
+     - The last valid operation's rows, which ran free before. The product stage reads them only under ``stage_valid_q[15]``.
+   * - Products
+     - ``u_gate_rot_sum``
+     - ``p_re``, ``p_im`` of ``u_multiplier``
+     - ``stage_valid_q[15]``
+     - The last valid products, read only by the result stage under ``stage_valid_q[16]``.
+   * - Result
+     - ``u_gate_rot_result``
+     - ``write_address_q``, ``write_data_q``
+     - ``stage_valid_q[16]``
+     - The last result. The banks read it only with ``write_request`` and the register file only with ``turn_valid``, both set at the edge that loads it.
+   * - Transmit FIFO entries
+     - ``u_gate_tx_memory``
+     - ``memory_q`` of ``u_tx_fifo``
+     - ``wr_valid``, the transmit resampler's output valid
+     - The queued samples. An entry is written only when a sample is offered and the queue has room.
+   * - Configuration
+     - ``u_gate_regs_configuration``
+     - Control, interrupt enable, pilot, loop gain, nominal increment, reference, extension, bound and step margin registers, ``phase_write_data_q``, ``frame_shift_value_q``
+     - Reset, or ``bus_request`` and ``bus_write`` with ``bus_address[12]`` low
+     - The configured values. Register writes are the only bus writes below word address 4,096, so the gate stays closed while the coefficient windows are written.
+   * - Slip count
+     - ``u_gate_regs_slip_count``
+     - ``slip_count_q``
+     - Reset, or ``slip_count_delta`` not 0
+     - The count, which changes only by the framer's delta.
+
+The operand, angle product, angle, twiddle, coefficient, result, FIFO entry,
+configuration and slip count registers load under the same conditions as in
+release 1.0, since each gate's enable covers the write enable that the
+register keeps or replaces, so they hold the same values at every edge. The
+CORDIC stages, the multiplier operands' twiddle and the multiplier's two
+stages now hold the last valid operation instead of following every cycle.
+Every reader of those registers is a stage that loads only under a valid bit
+of the same operation, so no output depends on the edges they miss.
+
+Each enable is checked by an assertion in the RTL at every edge of the unit's
+clock: the gate is open wherever a valid operation enters the group, a
+register write is taken, the slip count steps or a reset is held. The
+assertions are read by the simulator only (its assertion option) and are left
+out of synthesis.
+
 Memories
 --------
 
