@@ -3,7 +3,7 @@
 // synchronizer drive both copies of the bank, and the source copy answers them, so the copies see
 // the same inputs as long as their outputs agree. Every other input is free at every step, the
 // register file and the rotation engine are clocked where their own activity or scan_en enables
-// them, and the bank at any edge. A mode change (restart) may stop a running pass.
+// them, their gated groups where their own enables or scan_en do, and the bank at any edge. A mode change (restart) may stop a running pass.
 module miter_bus_write_data (
   input logic              clk,
   input logic              core_rst_n,
@@ -47,6 +47,15 @@ module miter_bus_write_data (
   logic bank_clk;
   logic regs_active;
   logic rotation_active;
+  logic [16:0] stage_enable;
+  logic [16:0] stage_enable_q;
+  logic [16:0] stage_clk;
+  logic configuration_enable;
+  logic configuration_enable_q;
+  logic configuration_clk;
+  logic slip_count_enable;
+  logic slip_count_enable_q;
+  logic slip_count_clk;
 
   reset_sync u_core_reset (
     .clk        (clk),
@@ -61,12 +70,18 @@ module miter_bus_write_data (
       regs_enable_q = regs_active || scan_en;
       rotation_enable_q = rotation_active || scan_en;
       bank_enable_q = bank_enable || scan_en;
+      stage_enable_q = stage_enable | {17{scan_en}};
+      configuration_enable_q = configuration_enable || scan_en;
+      slip_count_enable_q = slip_count_enable || scan_en;
     end
   end
 
   assign regs_clk = clk && regs_enable_q;
   assign rotation_clk = clk && rotation_enable_q;
   assign bank_clk = clk && bank_enable_q;
+  assign stage_clk = {17{clk}} & stage_enable_q;
+  assign configuration_clk = clk && configuration_enable_q;
+  assign slip_count_clk = clk && slip_count_enable_q;
 
   // register file and rotation engine
   logic [6:0]       coef_request;
@@ -108,7 +123,7 @@ module miter_bus_write_data (
     .loop_integral (status_word), .rx_overflow (events[0]), .rx_underflow (events[1]),
     .tx_overflow (events[2]), .tx_underflow (events[3]), .ref_late (events[4]),
     .ref_overwritten (events[5]), .slip_overflow (events[6]), .tag_error (events[7]), .irq_request (),
-    .active (regs_active)
+    .configuration_clk, .configuration_enable, .slip_count_clk, .slip_count_enable, .active (regs_active)
   );
 
   rotation_engine u_rotation_engine (
@@ -116,7 +131,7 @@ module miter_bus_write_data (
     .queue_ready, .head_tag (), .queued, .slip_overflow (), .rotation_count, .pass_go, .bus_access_busy,
     .pass_active, .turn_request, .turn_inverse, .turn_echo, .turn_tone, .turn_data, .turn_valid,
     .turn_result, .write_request, .write_address, .write_data, .read1_select,
-    .read1_address (read1_select_address), .read1_data, .active (rotation_active)
+    .read1_address (read1_select_address), .read1_data, .stage_clk, .stage_enable, .active (rotation_active)
   );
 
   // the other banks answer as coef_bank does, from free read data

@@ -18,16 +18,28 @@ module miter_fifo_edge_sync (
   logic        started [2];
   logic        overflow [2];
   logic        underflow [2];
+  logic        memory_enable [2];
+  logic        memory_enable_q;
+  logic        memory_clk;
+
+  // the entries' gate, opened by the source's enable
+  always_latch begin
+    if (!clk) begin
+      memory_enable_q = memory_enable[0];
+    end
+  end
+
+  assign memory_clk = clk && memory_enable_q;
 
   converter_fifo #(.DIRECTION(1'b1)) source (
-    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data,
-    .rd_valid (rd_valid[0]), .rd_ready, .rd_data (rd_data[0]), .pull (pull[0]), .pull_taken,
+    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data, .memory_clk,
+    .memory_enable (memory_enable[0]), .rd_valid (rd_valid[0]), .rd_ready, .rd_data (rd_data[0]), .pull (pull[0]), .pull_taken,
     .started (started[0]), .overflow (overflow[0]), .underflow (underflow[0])
   );
 
   converter_fifo_mutant #(.DIRECTION(1'b1)) mutant (
-    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data,
-    .rd_valid (rd_valid[1]), .rd_ready, .rd_data (rd_data[1]), .pull (pull[1]), .pull_taken,
+    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data, .memory_clk,
+    .memory_enable (memory_enable[1]), .rd_valid (rd_valid[1]), .rd_ready, .rd_data (rd_data[1]), .pull (pull[1]), .pull_taken,
     .started (started[1]), .overflow (overflow[1]), .underflow (underflow[1])
   );
 

@@ -26,7 +26,7 @@ module miter_pass_multiple (
     .queue_ready (), .head_tag (), .queued (), .slip_overflow (), .rotation_count (), .pass_go,
     .bus_access_busy, .pass_active (), .turn_request, .turn_inverse, .turn_echo, .turn_tone, .turn_data,
     .turn_valid (), .turn_result (), .write_request (), .write_address (), .write_data (),
-    .read1_select (), .read1_address (), .read1_data, .active ()
+    .read1_select (), .read1_address (), .read1_data, .stage_clk ('0), .stage_enable (), .active ()
   );
 
 endmodule
