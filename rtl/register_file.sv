@@ -667,14 +667,16 @@ module register_file (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    assert (rst_sync_n || configuration_enable)
-      else $error("configuration registers closed in a reset");
-    assert (!write_taken || configuration_enable)
-      else $error("configuration registers closed at a register write");
-    assert (rst_sync_n || slip_count_enable)
-      else $error("slip count closed in a reset");
-    assert ((slip_count_delta == 3'sd0) || slip_count_enable)
-      else $error("slip count closed at a step");
+    if (rst_n) begin
+      assert (rst_sync_n || configuration_enable)
+        else $error("configuration registers closed in a reset");
+      assert (!write_taken || configuration_enable)
+        else $error("configuration registers closed at a register write");
+      assert (rst_sync_n || slip_count_enable)
+        else $error("slip count closed in a reset");
+      assert ((slip_count_delta == 3'sd0) || slip_count_enable)
+        else $error("slip count closed at a step");
+    end
   end
 `endif
 
