@@ -120,12 +120,17 @@ enable-assertions:
 # Bad inputs, each a broken copy of one source with a clock enable narrowed too
 # far. Name one in ENABLE_ASSERTIONS_BAD and give its source, sed script and
 # the text that proves the edit; its target is enable-assertions-bad-NAME.
-ENABLE_ASSERTIONS_BAD := farrow
+ENABLE_ASSERTIONS_BAD := farrow rotation
 
 # the delay stage not clocked for an output made without a shift
 ENABLE_BAD_farrow_SOURCE := rtl/farrow.sv
 ENABLE_BAD_farrow_EDIT := "s/assign stage_enable\[0\] = emit;/assign stage_enable[0] = emit \&\& in_shift;/"
 ENABLE_BAD_farrow_PROOF := "stage_enable\[0\] = emit && in_shift;"
+
+# operands of bus turns left behind a closed gate
+ENABLE_BAD_rotation_SOURCE := rtl/rotation_engine.sv
+ENABLE_BAD_rotation_EDIT := "s/assign stage_enable\[OPERAND_GROUP\] = start_operation;/assign stage_enable[OPERAND_GROUP] = issue;/"
+ENABLE_BAD_rotation_PROOF := "stage_enable.OPERAND_GROUP. = issue;"
 
 ENABLE_ASSERTIONS_BAD_TARGETS := $(addprefix enable-assertions-bad-,$(ENABLE_ASSERTIONS_BAD))
 

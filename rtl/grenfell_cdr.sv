@@ -84,6 +84,9 @@ module grenfell_cdr #(
   localparam int TONE_HOLD = 7;
   localparam int FARROW_HOLD = 2 * FARROW_TAPS;
 
+  // stage groups of the rotation engine, at two CORDIC iterations a stage
+  localparam int ROTATION_GROUPS = 17;
+
   // clocks
   logic core_clk_mux;
   logic core_clk;
@@ -97,6 +100,10 @@ module grenfell_cdr #(
   logic regs_clk;
   logic [BANKS-1:0] bank_clk;
   logic [BANKS-1:0] macro_clk;
+  logic [ROTATION_GROUPS-1:0] rotation_stage_clk;
+  logic tx_memory_clk;
+  logic configuration_clk;
+  logic slip_count_clk;
   logic afe_div4;
   logic [1:0] afe_phase;
   logic smp_clk_mux;
@@ -140,6 +147,10 @@ module grenfell_cdr #(
   logic regs_enable;
   logic [BANKS-1:0] bank_enable;
   logic [BANKS-1:0] macro_enable;
+  logic [ROTATION_GROUPS-1:0] rotation_stage_enable;
+  logic tx_memory_enable;
+  logic configuration_enable;
+  logic slip_count_enable;
   logic bus_enable;
 
   // mode and hold
@@ -342,6 +353,149 @@ module grenfell_cdr #(
     .enable      (regs_enable),
     .test_enable (scan_en),
     .gclk        (regs_clk)
+  );
+
+  // register file configuration and slip count
+  clk_gate u_gate_regs_configuration (
+    .clk         (core_clk),
+    .enable      (configuration_enable),
+    .test_enable (scan_en),
+    .gclk        (configuration_clk)
+  );
+
+  clk_gate u_gate_regs_slip_count (
+    .clk         (core_clk),
+    .enable      (slip_count_enable),
+    .test_enable (scan_en),
+    .gclk        (slip_count_clk)
+  );
+
+  // transmit FIFO entries, open in cycles with a sample offered
+  clk_gate u_gate_tx_memory (
+    .clk         (core_clk),
+    .enable      (tx_memory_enable),
+    .test_enable (scan_en),
+    .gclk        (tx_memory_clk)
+  );
+
+  // rotation engine stages, each gate opened by its stage valid bit
+  clk_gate u_gate_rot_operand (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[0]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[0])
+  );
+
+  clk_gate u_gate_rot_product (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[1]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[1])
+  );
+
+  clk_gate u_gate_rot_angle (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[2]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[2])
+  );
+
+  clk_gate u_gate_rot_twiddle0 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[3]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[3])
+  );
+
+  clk_gate u_gate_rot_twiddle1 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[4]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[4])
+  );
+
+  clk_gate u_gate_rot_twiddle2 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[5]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[5])
+  );
+
+  clk_gate u_gate_rot_twiddle3 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[6]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[6])
+  );
+
+  clk_gate u_gate_rot_twiddle4 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[7]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[7])
+  );
+
+  clk_gate u_gate_rot_twiddle5 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[8]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[8])
+  );
+
+  clk_gate u_gate_rot_twiddle6 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[9]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[9])
+  );
+
+  clk_gate u_gate_rot_twiddle7 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[10]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[10])
+  );
+
+  clk_gate u_gate_rot_twiddle8 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[11]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[11])
+  );
+
+  clk_gate u_gate_rot_twiddle9 (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[12]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[12])
+  );
+
+  clk_gate u_gate_rot_data (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[13]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[13])
+  );
+
+  clk_gate u_gate_rot_carry (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[14]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[14])
+  );
+
+  clk_gate u_gate_rot_sum (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[15]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[15])
+  );
+
+  clk_gate u_gate_rot_result (
+    .clk         (core_clk),
+    .enable      (rotation_stage_enable[16]),
+    .test_enable (scan_en),
+    .gclk        (rotation_stage_clk[16])
   );
 
   clk_gate u_gate_feq0 (
@@ -603,45 +757,50 @@ module grenfell_cdr #(
   logic        tx_started;
   logic        tx_overflow;
   logic        tx_underflow;
+  logic        unused_rx_memory_enable;
 
   converter_fifo #(
     .DIRECTION (1'b0)
   ) u_rx_fifo (
-    .clk         (core_clk_free),
-    .rst_n       (fifo_core_rst_n),
-    .smp_clk     (smp_clk_free),
-    .smp_rst_n   (fifo_smp_rst_n),
-    .min_latency (configuration_min_latency),
-    .wr_valid    (adc_sample_valid),
-    .wr_data     (adc_sample),
-    .rd_valid    (rx_fifo_valid),
-    .rd_ready    (rx_fifo_ready),
-    .rd_data     (rx_fifo_data),
-    .pull        (rx_fifo_pull),
-    .pull_taken  (1'b0),
-    .started     (rx_started),
-    .overflow    (rx_overflow),
-    .underflow   (rx_underflow)
+    .clk           (core_clk_free),
+    .rst_n         (fifo_core_rst_n),
+    .smp_clk       (smp_clk_free),
+    .smp_rst_n     (fifo_smp_rst_n),
+    .min_latency   (configuration_min_latency),
+    .wr_valid      (adc_sample_valid),
+    .wr_data       (adc_sample),
+    .memory_clk    (1'b0),
+    .memory_enable (unused_rx_memory_enable),
+    .rd_valid      (rx_fifo_valid),
+    .rd_ready      (rx_fifo_ready),
+    .rd_data       (rx_fifo_data),
+    .pull          (rx_fifo_pull),
+    .pull_taken    (1'b0),
+    .started       (rx_started),
+    .overflow      (rx_overflow),
+    .underflow     (rx_underflow)
   );
 
   converter_fifo #(
     .DIRECTION (1'b1)
   ) u_tx_fifo (
-    .clk         (core_clk_free),
-    .rst_n       (fifo_core_rst_n),
-    .smp_clk     (smp_clk_free),
-    .smp_rst_n   (fifo_smp_rst_n),
-    .min_latency (configuration_min_latency),
-    .wr_valid    (tx_fifo_valid),
-    .wr_data     (tx_fifo_data),
-    .rd_valid    (dac_load),
-    .rd_ready    (1'b1),
-    .rd_data     (dac_sample),
-    .pull        (tx_pull),
-    .pull_taken  (tx_pull_taken),
-    .started     (tx_started),
-    .overflow    (tx_overflow),
-    .underflow   (tx_underflow)
+    .clk           (core_clk_free),
+    .rst_n         (fifo_core_rst_n),
+    .smp_clk       (smp_clk_free),
+    .smp_rst_n     (fifo_smp_rst_n),
+    .min_latency   (configuration_min_latency),
+    .wr_valid      (tx_fifo_valid),
+    .wr_data       (tx_fifo_data),
+    .memory_clk    (tx_memory_clk),
+    .memory_enable (tx_memory_enable),
+    .rd_valid      (dac_load),
+    .rd_ready      (1'b1),
+    .rd_data       (dac_sample),
+    .pull          (tx_pull),
+    .pull_taken    (tx_pull_taken),
+    .started       (tx_started),
+    .overflow      (tx_overflow),
+    .underflow     (tx_underflow)
   );
 
   // resamplers
@@ -1026,6 +1185,8 @@ module grenfell_cdr #(
     .read1_select    (rotation_read1_select),
     .read1_address   (rotation_read1_address),
     .read1_data      (bank_read1_data[4:0]),
+    .stage_clk       (rotation_stage_clk),
+    .stage_enable    (rotation_stage_enable),
     .active          (rotation_active)
   );
 
@@ -1083,76 +1244,80 @@ module grenfell_cdr #(
   assign state_busy = nco_step_plus || nco_step_minus || framer_pending || queue_ready || pass_active;
 
   register_file u_register_file (
-    .clk              (regs_clk),
-    .rst_n            (core_rst_n_int),
-    .rst_sync_n       (core_rst_sync_n),
-    .bus_request      (bus_request),
-    .bus_write        (bus_write),
-    .bus_address      (bus_address),
-    .bus_write_data   (bus_write_data),
-    .bus_write_strobe (bus_write_strobe),
-    .bus_ack          (bus_ack),
-    .bus_response     (bus_response),
-    .bus_read_data    (bus_read_data),
-    .bus_ready        (bus_ready),
-    .coef_request     (coef_request),
-    .coef_write       (coef_write),
-    .coef_address     (coef_address),
-    .coef_write_data  (coef_write_data),
-    .coef_grant       (coef_grant),
-    .coef_read_valid  (coef_read_valid),
-    .coef_read_data   (bank_read0_data),
-    .bus_access_busy  (bus_access_busy),
-    .pass_active      (pass_active),
-    .fifo_min_latency (configuration_min_latency),
-    .loop_enable      (configuration_loop_enable),
-    .echo_enable      (configuration_echo_enable),
-    .pilot_tone       (configuration_pilot_tone),
-    .ref_i_negative   (configuration_ref_i_negative),
-    .ref_q_negative   (configuration_ref_q_negative),
-    .kp               (configuration_kp),
-    .ki               (configuration_ki),
-    .nco_nominal      (configuration_nominal),
-    .phase_write      (phase_write),
-    .phase_write_data (phase_write_data),
-    .reference_offset (configuration_offset),
-    .turn_request     (turn_request),
-    .turn_inverse     (turn_inverse),
-    .turn_echo        (turn_echo),
-    .turn_tone        (turn_tone),
-    .turn_data        (turn_data),
-    .turn_valid       (turn_valid),
-    .turn_result      (turn_result),
-    .extension_vdsl   (configuration_extension_vdsl),
-    .extension_adsl   (configuration_extension_adsl),
-    .bound_vdsl       (configuration_bound_vdsl),
-    .bound_adsl       (configuration_bound_adsl),
-    .step_margin      (configuration_step_margin),
-    .frame_shift      (frame_shift),
-    .frame_shift_value (frame_shift_value),
-    .step_plus        (step_command_plus),
-    .step_minus       (step_command_minus),
-    .slip_count_delta (slip_count_delta),
-    .busy             (state_busy),
-    .queued           (queued),
-    .displacement     (displacement),
-    .rotation_count   (rotation_count),
-    .mode             (mode_ack),
-    .rx_started       (rx_started),
-    .tx_started       (tx_started),
-    .nco_increment    (nco_increment),
-    .nco_phase        (nco_phase),
-    .loop_integral    (loop_integral),
-    .rx_overflow      (rx_overflow),
-    .rx_underflow     (rx_underflow),
-    .tx_overflow      (tx_overflow),
-    .tx_underflow     (tx_underflow),
-    .ref_late         (ref_late),
-    .ref_overwritten  (ref_overwritten),
-    .slip_overflow    (slip_overflow),
-    .tag_error        (tag_error),
-    .irq_request      (irq_request),
-    .active           (regs_active)
+    .clk                  (regs_clk),
+    .rst_n                (core_rst_n_int),
+    .rst_sync_n           (core_rst_sync_n),
+    .bus_request          (bus_request),
+    .bus_write            (bus_write),
+    .bus_address          (bus_address),
+    .bus_write_data       (bus_write_data),
+    .bus_write_strobe     (bus_write_strobe),
+    .bus_ack              (bus_ack),
+    .bus_response         (bus_response),
+    .bus_read_data        (bus_read_data),
+    .bus_ready            (bus_ready),
+    .coef_request         (coef_request),
+    .coef_write           (coef_write),
+    .coef_address         (coef_address),
+    .coef_write_data      (coef_write_data),
+    .coef_grant           (coef_grant),
+    .coef_read_valid      (coef_read_valid),
+    .coef_read_data       (bank_read0_data),
+    .bus_access_busy      (bus_access_busy),
+    .pass_active          (pass_active),
+    .fifo_min_latency     (configuration_min_latency),
+    .loop_enable          (configuration_loop_enable),
+    .echo_enable          (configuration_echo_enable),
+    .pilot_tone           (configuration_pilot_tone),
+    .ref_i_negative       (configuration_ref_i_negative),
+    .ref_q_negative       (configuration_ref_q_negative),
+    .kp                   (configuration_kp),
+    .ki                   (configuration_ki),
+    .nco_nominal          (configuration_nominal),
+    .phase_write          (phase_write),
+    .phase_write_data     (phase_write_data),
+    .reference_offset     (configuration_offset),
+    .turn_request         (turn_request),
+    .turn_inverse         (turn_inverse),
+    .turn_echo            (turn_echo),
+    .turn_tone            (turn_tone),
+    .turn_data            (turn_data),
+    .turn_valid           (turn_valid),
+    .turn_result          (turn_result),
+    .extension_vdsl       (configuration_extension_vdsl),
+    .extension_adsl       (configuration_extension_adsl),
+    .bound_vdsl           (configuration_bound_vdsl),
+    .bound_adsl           (configuration_bound_adsl),
+    .step_margin          (configuration_step_margin),
+    .frame_shift          (frame_shift),
+    .frame_shift_value    (frame_shift_value),
+    .step_plus            (step_command_plus),
+    .step_minus           (step_command_minus),
+    .slip_count_delta     (slip_count_delta),
+    .busy                 (state_busy),
+    .queued               (queued),
+    .displacement         (displacement),
+    .rotation_count       (rotation_count),
+    .mode                 (mode_ack),
+    .rx_started           (rx_started),
+    .tx_started           (tx_started),
+    .nco_increment        (nco_increment),
+    .nco_phase            (nco_phase),
+    .loop_integral        (loop_integral),
+    .rx_overflow          (rx_overflow),
+    .rx_underflow         (rx_underflow),
+    .tx_overflow          (tx_overflow),
+    .tx_underflow         (tx_underflow),
+    .ref_late             (ref_late),
+    .ref_overwritten      (ref_overwritten),
+    .slip_overflow        (slip_overflow),
+    .tag_error            (tag_error),
+    .irq_request          (irq_request),
+    .configuration_clk    (configuration_clk),
+    .configuration_enable (configuration_enable),
+    .slip_count_clk       (slip_count_clk),
+    .slip_count_enable    (slip_count_enable),
+    .active               (regs_active)
   );
 
   // register bus
