@@ -397,14 +397,23 @@ module farrow
   end
 
   // delay beside its sample, edge k in stage k
-  always_ff @(posedge stage_clk[0]) begin
-    mu_q[0] <= in_mu;
-  end
+  // Each stage is a register of its own rather than an array entry, since the
+  // stages have clocks of their own and an array written on several clocks
+  // reads as a memory.
+  for (genvar stage = 0; stage < LATENCY - 1; stage++) begin : g_mu
+    logic [MU_WIDTH-1:0] delay_q;
 
-  for (genvar stage = 1; stage < LATENCY - 1; stage++) begin : g_mu
-    always_ff @(posedge stage_clk[stage]) begin
-      mu_q[stage] <= mu_q[stage - 1];
+    if (stage == 0) begin : g_first
+      always_ff @(posedge stage_clk[0]) begin
+        delay_q <= in_mu;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        delay_q <= mu_q[stage - 1];
+      end
     end
+
+    assign mu_q[stage] = delay_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -482,14 +491,20 @@ module farrow
       end
     end
 
-    always_ff @(posedge stage_clk[2]) begin
-      v_q[0] <= VW'(total >>> 14);
-    end
+    for (genvar stage = 0; stage <= V_DELAY; stage++) begin : g_delay
+      logic signed [VW-1:0] delay_q;
 
-    for (genvar stage = 1; stage <= V_DELAY; stage++) begin : g_delay
-      always_ff @(posedge stage_clk[2 + stage]) begin
-        v_q[stage] <= v_q[stage - 1];
+      if (stage == 0) begin : g_first
+        always_ff @(posedge stage_clk[2]) begin
+          delay_q <= VW'(total >>> 14);
+        end
+      end else begin : g_next
+        always_ff @(posedge stage_clk[2 + stage]) begin
+          delay_q <= v_q[stage - 1];
+        end
       end
+
+      assign v_q[stage] = delay_q;
     end
   end
 
