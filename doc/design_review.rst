@@ -416,3 +416,66 @@ sample periods in VDSL2, against 10.11 at a steady rate). The interface
 document now states this exception, and the check allows exactly one such
 take and entry per carry. The record 'Converter FIFO latency with the timing
 loop tracking' holds the run (commit ad14fc6).
+
+Power recovery
+--------------
+
+The plan for release 1.1, clock gating that follows the data, was reviewed by
+reading the released RTL, flow and testbench. Four faults were found in the
+plan and fixed before the RTL changed. The enable setup margin at ss (about
+10.9 ns), the insertion margin (0.348 ns in ``vdsl``, 0.359 ns in ``adsl``),
+scan control of the new gates and the unchanged latencies were worked through
+and found in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 28 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Resampler gates enabled only by the samples' valid bits never raise
+       ``in_ready`` after a reset, since it resets to 0 and is set only at a
+       clock edge, nor after a stall that uses up the FFT's credits, and a
+       restart after a mode change leaves the head's old tag. The receive
+       FIFO then overflows and the IFFT is never pulled.
+     - Each resampler keeps a control group (valid bits, ready, output
+       valid, pointers, occupancy, head, marks, repeat count) on the released
+       enable. Only the datapath stages are gated by their valid bits.
+     - The bench's ``workload``, slip and mode-change runs, ``make checks``
+       (``enable-assertions`` among them), ``make clock-switch-gate``
+   * - P2
+     - Gating the rotation engine to its multiplier's cycles stops a turn
+       before it reaches the multiplier, so the register file waits for a turn
+       result and the bus write gets no response. Gating it to running passes
+       loses a step queued between passes and leaves a port 1 select set after
+       a core reset in a pass.
+     - The queue, pass control, port 1 selects, write requests and every
+       stage valid bit keep the released enable. The operand, angle, CORDIC,
+       data and multiplier stages are gated in groups, each by its own stage
+       valid bit.
+     - The bench's ``workload``, ``slip_vdsl``, ``slip_adsl``,
+       ``slip_stream`` and ``resets`` runs, ``make enable-assertions`` and
+       its bad input for the operand gate, the power check's rotation engine
+       row (record ``release-1.1``)
+   * - P3
+     - The die-area goal is 24 µm² above release 1.0's die, and the floorplan
+       sized the core from the synthesized area at 48%. One more site of core
+       width gives 5,178,936 µm², and each new gate adds 20 µm².
+     - The core is release 1.0's, or the 48% outline of the new cell area
+       where that is smaller, and the floorplan stops above a starting
+       utilization of 48.5%.
+     - ``make check-floorplan``, the sign-off's ``die_area_um2`` goal
+   * - P4
+     - The plan placed the resamplers' waste in the stream only. The workload
+       holds the sample domain in reset through the coefficient load, most of
+       the run, and the released enables hold the resampler gates open while
+       the stream is not live. Keeping that reset term on the datapath saves
+       about 1.5 mW instead of about 5.8 mW.
+     - Datapath groups stay closed while the sample domain is in reset or
+       held. Reset terms stay on control registers, and the saving is
+       budgeted for the load and the stream apart.
+     - The power check's table by unit before and after (records
+       ``power-recovery`` and ``release-1.1``)
