@@ -90,7 +90,9 @@ CTS_TRUNK_REACH := 1600
 CTS_DETOUR_STEP := 200
 CTS_DETOUR_LIMIT := 1200
 CTS_TRUNK_LAYERS := met3-met4
-CTS_GATE_SPAN := 600
+# A gate whose registers span 500 to 600 um took a branch of four levels behind
+# it, whose registers came 0.68 ns after the earliest memory pin at ss.
+CTS_GATE_SPAN := 500
 CTS_GATE_SINKS := 150
 CTS_GATE_COPIES := 15
 CTS_GATE_CELL := sky130_fd_sc_hd__sdlclkp_4

@@ -51,6 +51,15 @@ if {$tree} {
     lassign [corner_slack $check $corner] worst total
     puts [format "%s at %s: worst slack %.3f ns, tns %.3f ns" $label $corner $worst $total]
   }
+
+  # the latch setup at every clock gate's enable, gates kept open by a tie included
+  set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+  set gate_pins [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -to $gate_pins -scenes ss -sort_by_slack -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  puts [format "clock gate enables at ss: %d gates, worst setup slack %.3f ns" [llength $gate_pins] $worst]
 } else {
   puts "mode $mode, corner ss_100C_1v60, placed, ideal clocks"
   report_worst_slack -max -digits 3

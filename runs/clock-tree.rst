@@ -13,27 +13,27 @@ In adsl, 14 clock pins ahead of the test muxes run on raw clocks and are left ou
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 Mode  Corner        Domain    Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Result
 ====  ============  ========  =====  ========  =========  ========  =========  ======
-vdsl  ss_100C_1v60  clk_v\*   6519   2.680     2.996      3.152     0.472      pass
-vdsl  ss_100C_1v60  afe_clk   377    2.679     2.888      2.937     0.257      pass
-vdsl  ss_100C_1v60  aclk      118    2.673     2.873      2.915     0.242      pass
-vdsl  tt_025C_1v80  clk_v\*   6519   1.451     1.631      1.720     0.269      pass
-vdsl  tt_025C_1v80  afe_clk   377    1.437     1.557      1.588     0.151      pass
-vdsl  tt_025C_1v80  aclk      118    1.457     1.568      1.591     0.134      pass
-vdsl  ff_n40C_1v95  clk_v\*   6519   0.943     1.077      1.142     0.199      pass
-vdsl  ff_n40C_1v95  afe_clk   377    0.943     1.035      1.055     0.112      pass
-vdsl  ff_n40C_1v95  aclk      118    0.965     1.043      1.060     0.095      pass
-adsl  ss_100C_1v60  clk_a\*   6519   2.669     2.985      3.141     0.472      pass
-adsl  ss_100C_1v60  afe_div4  375    5.067     5.276      5.324     0.257      pass
-adsl  ss_100C_1v60  aclk      118    2.673     2.873      2.915     0.242      pass
-adsl  ss_100C_1v60  afe_clk   2      2.701     2.722      2.743     0.042      pass
-adsl  tt_025C_1v80  clk_a\*   6519   1.447     1.626      1.716     0.269      pass
-adsl  tt_025C_1v80  afe_div4  375    2.674     2.795      2.826     0.151      pass
-adsl  tt_025C_1v80  aclk      118    1.457     1.568      1.591     0.134      pass
-adsl  tt_025C_1v80  afe_clk   2      1.470     1.484      1.497     0.027      pass
-adsl  ff_n40C_1v95  clk_a\*   6519   0.940     1.074      1.139     0.199      pass
-adsl  ff_n40C_1v95  afe_div4  375    1.729     1.821      1.841     0.112      pass
-adsl  ff_n40C_1v95  aclk      118    0.965     1.043      1.060     0.095      pass
-adsl  ff_n40C_1v95  afe_clk   2      0.966     0.975      0.984     0.018      pass
+vdsl  ss_100C_1v60  clk_v\*   6518   2.733     3.061      3.262     0.529      pass
+vdsl  ss_100C_1v60  afe_clk   377    2.650     3.023      3.109     0.459      pass
+vdsl  ss_100C_1v60  aclk      118    2.926     2.955      3.019     0.094      pass
+vdsl  tt_025C_1v80  clk_v\*   6518   1.482     1.664      1.789     0.307      pass
+vdsl  tt_025C_1v80  afe_clk   377    1.440     1.644      1.692     0.252      pass
+vdsl  tt_025C_1v80  aclk      118    1.588     1.606      1.631     0.043      pass
+vdsl  ff_n40C_1v95  clk_v\*   6518   0.966     1.097      1.187     0.221      pass
+vdsl  ff_n40C_1v95  afe_clk   377    0.942     1.088      1.123     0.181      pass
+vdsl  ff_n40C_1v95  aclk      118    1.051     1.067      1.080     0.029      pass
+adsl  ss_100C_1v60  clk_a\*   6518   2.726     3.054      3.255     0.529      pass
+adsl  ss_100C_1v60  afe_div4  375    4.846     4.995      5.079     0.233      pass
+adsl  ss_100C_1v60  aclk      118    2.926     2.955      3.019     0.094      pass
+adsl  ss_100C_1v60  afe_clk   2      2.650     2.671      2.692     0.042      pass
+adsl  tt_025C_1v80  clk_a\*   6518   1.480     1.662      1.786     0.307      pass
+adsl  tt_025C_1v80  afe_div4  375    2.574     2.679      2.725     0.151      pass
+adsl  tt_025C_1v80  aclk      118    1.588     1.606      1.631     0.043      pass
+adsl  tt_025C_1v80  afe_clk   2      1.440     1.454      1.468     0.028      pass
+adsl  ff_n40C_1v95  clk_a\*   6518   0.964     1.095      1.185     0.221      pass
+adsl  ff_n40C_1v95  afe_div4  375    1.677     1.752      1.787     0.109      pass
+adsl  ff_n40C_1v95  aclk      118    1.051     1.067      1.080     0.029      pass
+adsl  ff_n40C_1v95  afe_clk   2      0.942     0.951      0.960     0.018      pass
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 
 Every domain meets both limits in every mode and corner.
