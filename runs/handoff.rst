@@ -63,19 +63,19 @@ The products that stay in build/handoff:
 
 .. begin generated handoff products
 
-The final layout is the one that commit 121a261's flow built.
+The final layout is the one that commit 2a3facc's flow built.
 
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    106,706,942  923b8038b52d9400480b1cd7fd3556e8f8bf15ca5a6b0a36fd09944c70d98a02 beaac93  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    196,661,554  6b40285dd8daaede341b455b4fd3f3924a7ad541ec56c05fb5bc1c46f131442d beaac93  routed database
-``build/handoff/grenfell_cdr.def``                    92,892,374   3e0e1870238fce64950ae564411efad8a59dc7c6071962a46ba468e7df7bcebb beaac93  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,514,132    1432434f257c08078b460fb2bd26f6cd3b493c6cade5799d9dba7cc8f83f9107 931be64  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             49,035,629   7d1551a03825fe2e47d4a1a80bc3c51d3eda6703dd7a76571d019919dbf36db6 931be64  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,380,028   8266116de57e360a5a570511573caf80823c2fb0fe8a90c2a80b6c9e2d49070c 189cd9e  parasitics at ss_100C_1v60, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 76,768,556   c34b3b466337f29db014964fdc9b75ebe9aeeeb8eee8c550459f903387779452 189cd9e  parasitics at tt_025C_1v80, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 73,873,604   782bad0504ce8bc7eeeafdebd76ace4fa239a1cdda93719a1d269465944c3111 189cd9e  parasitics at ff_n40C_1v95, extracted in the layout session
+``build/handoff/grenfell_cdr.gds``                    107,908,932  6560396ef8470ec0dbc3c8faae4e4d511242b79d66041e5483c1664c7baad544 7de7783  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,977,376  d3574d14c1a05488a0972ecb047165ba45d8bd62ef8eef17e87ae046bd19852f 7de7783  routed database
+``build/handoff/grenfell_cdr.def``                    93,660,602   191348eb9b87d03c28c278be6530ffaf4437874bca2afadfbce98c714f1da5ce 7de7783  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,469,144    240958953ad05e3049140929ff6474bb891104db027470870989c728883555a3 7de7783  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,002,224   0d00d6a8cf0c04f8707879ba2ae05e506d6e39d162304930a4b90f30e1ff46ed 7de7783  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 80,156,827   6f85b06e8fee1ccd1b19936290dda3f81e46d1d0e95460e3322c77f55bf983fe 7de7783  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,471,354   9479ae2f588e2052d3d691409d1ebbd9b3909050bcb60cf75bf560da143e529b 7de7783  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,507,520   f5653fd821dbb9aace81e38fc4282bfab447c20e12ee2ca74914af18f3c68e89 7de7783  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products

@@ -62,7 +62,7 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 # core streams on clk_v
-set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.x_q[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -77,7 +77,7 @@ set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twidd
     rxs_ready
     scan_in[*]
   }]
-set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.x_q[2]$_DFF_P_/CLK}] -max 5.7 [get_ports {
+set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -max 5.7 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -92,7 +92,7 @@ set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twidd
     rxs_ready
     scan_in[*]
   }]
-set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.x_q[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -105,7 +105,7 @@ set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twid
     rxs_valid
     scan_out[*]
   }]
-set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.x_q[2]$_DFF_P_/CLK}] -max 5.0 [get_ports {
+set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -max 5.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -126,7 +126,7 @@ set_output_delay -clock afe_clk -min 0.0 [get_ports {dac_data[*] dac_strobe}]
 set_output_delay -clock afe_clk -max 22.0 [get_ports {dac_data[*] dac_strobe}]
 
 # register bus, 45% of the aclk period each way
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_address_q[9]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -137,7 +137,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_addres
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_address_q[9]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -148,7 +148,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_addres
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_address_q[9]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
@@ -159,7 +159,7 @@ set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_addre
     s_axi_rvalid
     s_axi_wready
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/aw_address_q[9]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
