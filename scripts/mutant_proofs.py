@@ -219,21 +219,45 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
         mutant_gate = gate.replace("u_gate_tx (", "u_gate_tx_mutant (")
         mutant_gate = reconnect(reconnect(mutant_gate, "enable", "tx_enable_mutant"), "gclk", "tx_clk_mutant")
 
+        # the mutant's datapath gates, on the core clock and opened by its own enables
+        datapath_gates = ""
+        for pattern in (r"^  clk_gate u_gate_tx_history \([^;]*\);\n",
+                        r"^  for \(genvar stage = 0;[^\n]*: g_gate_tx_stage\n.*?\n  end\n",
+                        r"^  clk_gate u_gate_tx_storage \([^;]*\);\n"):
+            copy = one(pattern, text)
+            copy = copy.replace("g_gate_tx_stage", "g_gate_tx_stage_mutant")
+            copy = copy.replace("u_gate_tx_history (", "u_gate_tx_history_mutant (")
+            copy = copy.replace("u_gate_tx_storage (", "u_gate_tx_storage_mutant (")
+            for port in ("enable", "gclk"):
+                net = one(rf"\.{port}\s*\(([^()]*)\)", copy)
+                copy = reconnect(copy, port, re.sub(r"^(tx_\w+)", r"\1_mutant", net))
+            datapath_gates += f"\n{copy}"
+
         resampler = one(r"^  farrow #\([^;]*?\) u_tx_farrow \([^;]*\);\n", text)
         source = resampler.replace("  farrow #(", "  farrow_cut #(")
         source = source.replace("\n  );\n", ",\n    .push_value   (tx_push_value)\n  );\n")
         mutant = source.replace("u_tx_farrow (", "u_tx_farrow_mutant (")
-        for port, net in [("clk", "tx_clk_mutant"), ("in_ready", "tx_in_ready_mutant"),
+        for port, net in [("clk", "tx_clk_mutant"), ("history_clk", "tx_history_clk_mutant"),
+                          ("stage_clk", "tx_stage_clk_mutant"), ("storage_clk", "tx_storage_clk_mutant"),
+                          ("history_enable", "tx_history_enable_mutant"),
+                          ("stage_enable", "tx_stage_enable_mutant"),
+                          ("storage_enable", "tx_storage_enable_mutant"), ("in_ready", "tx_in_ready_mutant"),
                           ("out_valid", "tx_fifo_valid_mutant"), ("out_data", "tx_fifo_data_mutant"),
                           ("occupancy", ""), ("out_first", ""), ("out_tag", "")]:
             mutant = reconnect(mutant, port, net)
 
-        nets = ("  logic        tx_enable_mutant;\n"
-                "  logic        tx_clk_mutant;\n"
-                "  logic        tx_in_ready_mutant;\n"
-                "  logic        tx_fifo_valid_mutant;\n"
-                "  logic [15:0] tx_fifo_data_mutant;\n\n")
-        shadow = f"\n  // the mutant's transmit group\n{mutant_gate}\n{mutant}"
+        nets = ("  logic                     tx_enable_mutant;\n"
+                "  logic                     tx_clk_mutant;\n"
+                "  logic                     tx_history_enable_mutant;\n"
+                "  logic [2*FARROW_TAPS-1:0] tx_stage_enable_mutant;\n"
+                "  logic                     tx_storage_enable_mutant;\n"
+                "  logic                     tx_history_clk_mutant;\n"
+                "  logic [2*FARROW_TAPS-1:0] tx_stage_clk_mutant;\n"
+                "  logic                     tx_storage_clk_mutant;\n"
+                "  logic                     tx_in_ready_mutant;\n"
+                "  logic                     tx_fifo_valid_mutant;\n"
+                "  logic [15:0]              tx_fifo_data_mutant;\n\n")
+        shadow = f"\n  // the mutant's transmit group\n{mutant_gate}{datapath_gates}\n{mutant}"
 
         start = ("\n  // a core reset before the first clock edge\n"
                  "  logic started_q = 1'b0;\n\n"
@@ -246,8 +270,9 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
                  "    end\n"
                  "  end\n") if reset_first else ""
 
-        # While a sample is in flight or entering, the mutant's gate must open too, so that
-        # both copies compute each result at the same edges from the same history and mu.
+        # While a sample is in flight or entering, the mutant's gate must open too, so that its
+        # valid pipeline moves at the same edges. Equal enables then give both copies' datapath
+        # groups the same clocks.
         checks = ("\n  always_comb begin\n"
                   "    assert (tx_in_ready_mutant == tx_in_ready);\n"
                   "    assert (tx_fifo_valid_mutant == tx_fifo_valid);\n"
@@ -255,6 +280,9 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
                   "      assert (tx_fifo_data_mutant == tx_fifo_data);\n"
                   "    end\n"
                   "    assert (u_tx_farrow_mutant.valid_q == u_tx_farrow.valid_q);\n"
+                  "    assert (tx_history_enable_mutant == tx_history_enable);\n"
+                  "    assert (tx_stage_enable_mutant == tx_stage_enable);\n"
+                  "    assert (tx_storage_enable_mutant == tx_storage_enable);\n"
                   "    for (int k = 0; k < FARROW_TAPS; k++) begin\n"
                   "      assert (u_tx_farrow_mutant.history_q[k] == u_tx_farrow.history_q[k]);\n"
                   "    end\n"
@@ -282,19 +310,21 @@ DESIGN = json.loads((ROOT / "design.json").read_text())
 TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
     "core_clk", "core_rst_n_int", "fifo_core_rst_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
 STREAM_LIVE_TERM = ("!stream_live_q || ", "")
-TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_shadow", sources=DESIGN["files"],
+TRANSMIT_RUN = dict(survivor=101, harness="cells", top="grenfell_cdr_shadow", sources=DESIGN["files"],
                     cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)
 
-# survivor 101, the step that the transmit_clock runs take on trust: both resamplers push the
-# same word. transmit_gate shows on the resampler alone that the mutant's gate is open from every
-# take to its push, and that both copies take each sample with the same history. transmit_word
-# starts two copies from free states at such a take and shows that they push the same word. Its
+# survivor 101 on the resampler alone. transmit_gate shows that the mutant's gate is open from
+# every take to its push, and that both copies take each sample with the same history and open
+# their datapath gates at the same edges. transmit_word starts two copies from free states at a
+# take and shows that they push the same word, so a word reads nothing from before its take. Its
 # one check falls after the eighth edge, so ten steps from the free start cover every trace.
 # Its two histories are one register, because with two registers that are only assumed equal
 # the solver keeps two separate copies of every adder and carry-save tree and does not finish.
 WORD_SOURCES = ["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"]
+CELLS = "scripts/mutant_proofs/cells.sv"
 TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", source_path("rtl/grenfell_cdr.sv").read_text()))
-GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate", sources=WORD_SOURCES, mutants={},
+GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate",
+                sources=[*WORD_SOURCES, "rtl/clk_gate.sv", CELLS], mutants={},
                 engine="smtbmc yices", depth=24)
 WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
                 mode="bmc", depth=10, single_clock=True, free_start=True,

@@ -1,8 +1,8 @@
 // survivor 101: the transmit resampler clocked at every core edge against a copy clocked only
 // where the mutant's gate may be open. The gate is forced open at a take and the OPEN_EDGES
 // edges after it, at a valid output and at a change of stream_hold, and is free elsewhere. The
-// runs check the ports, the valid pipeline and the history, and that the gate is open from every
-// take to its push, which is what transmit_word starts from; the datapath is not compared here
+// runs check the ports, the valid pipeline, the history and the datapath gates' enables, and that
+// the gate is open from every take to its push; the datapath is not compared here
 module miter_transmit_gate #(
   parameter int TAPS = 4,
   parameter int OPEN_EDGES = 2 * TAPS
@@ -16,7 +16,8 @@ module miter_transmit_gate #(
   input logic [15:0] in_mu,
   input logic        in_shift,
   input logic        in_emit,
-  input logic        out_ready
+  input logic        out_ready,
+  input logic        scan_en
 );
 
   localparam int CAPACITY = 2 * TAPS + 2;
@@ -31,6 +32,14 @@ module miter_transmit_gate #(
   logic        accept;
   logic        stream_hold_q;
   logic [4:0]  hold_q;
+
+  // each copy's datapath clocks, from its own enables
+  logic              history_enable [2];
+  logic [2*TAPS-1:0] stage_enable [2];
+  logic              storage_enable [2];
+  logic              history_clk [2];
+  logic [2*TAPS-1:0] stage_clk [2];
+  logic              storage_clk [2];
 
   // the gate as the top's cell, a latch open while the clock is low (rtl/clk_gate.sv)
   //| sky130_fd_sc_hd__sdlclkp_2 u_icg (
@@ -48,10 +57,51 @@ module miter_transmit_gate #(
 
   assign gated_clk = clk && enable_q;
 
+  // datapath gates on the core clock, as the top's (rtl/grenfell_cdr.sv)
+  //| clk_gate u_gate_tx_history (
+  //|   .clk         (core_clk),
+  //|   .enable      (tx_history_enable),
+  //|   .test_enable (scan_en),
+  //|   .gclk        (tx_history_clk)
+  //| );
+  //
+  //| for (genvar stage = 0; stage < 2 * FARROW_TAPS; stage++) begin : g_gate_tx_stage
+  //|   clk_gate u_gate (
+  //|     .clk         (core_clk),
+  //|     .enable      (tx_stage_enable[stage]),
+  //|     .test_enable (scan_en),
+  //|     .gclk        (tx_stage_clk[stage])
+  //|   );
+  //| end
+  //
+  //| clk_gate u_gate_tx_storage (
+  //|   .clk         (core_clk),
+  //|   .enable      (tx_storage_enable),
+  //|   .test_enable (scan_en),
+  //|   .gclk        (tx_storage_clk)
+  //| );
+  for (genvar copy = 0; copy < 2; copy++) begin : g_datapath_gates
+    clk_gate u_history (
+      .clk, .enable (history_enable[copy]), .test_enable (scan_en), .gclk (history_clk[copy])
+    );
+
+    for (genvar stage = 0; stage < 2 * TAPS; stage++) begin : g_stage
+      clk_gate u_gate (
+        .clk, .enable (stage_enable[copy][stage]), .test_enable (scan_en), .gclk (stage_clk[copy][stage])
+      );
+    end
+
+    clk_gate u_storage (
+      .clk, .enable (storage_enable[copy]), .test_enable (scan_en), .gclk (storage_clk[copy])
+    );
+  end
+
   farrow #(
     .TAPS (TAPS)
   ) u_clocked (
-    .clk, .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu, .in_shift,
+    .clk, .rst_n, .history_clk (history_clk[0]), .stage_clk (stage_clk[0]), .storage_clk (storage_clk[0]),
+    .history_enable (history_enable[0]), .stage_enable (stage_enable[0]), .storage_enable (storage_enable[0]),
+    .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu, .in_shift,
     .in_emit, .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0),
     .restart (1'b0), .occupancy (), .out_valid (out_valid[0]), .out_ready, .out_data (),
     .out_first (), .out_tag ()
@@ -59,11 +109,17 @@ module miter_transmit_gate #(
 
   // connected as the top's transmit resampler (rtl/grenfell_cdr.sv)
   //| ) u_tx_farrow (
-  //|   .clk          (tx_clk),
-  //|   .rst_n        (core_rst_n_int),
-  //|   .stream_hold  (stream_hold),
-  //|   .in_valid     (tx_in_valid),
-  //|   .in_ready     (tx_in_ready),
+  //|   .clk            (tx_clk),
+  //|   .rst_n          (core_rst_n_int),
+  //|   .history_clk    (tx_history_clk),
+  //|   .stage_clk      (tx_stage_clk),
+  //|   .storage_clk    (tx_storage_clk),
+  //|   .history_enable (tx_history_enable),
+  //|   .stage_enable   (tx_stage_enable),
+  //|   .storage_enable (tx_storage_enable),
+  //|   .stream_hold    (stream_hold),
+  //|   .in_valid       (tx_in_valid),
+  //|   .in_ready       (tx_in_ready),
   //
   //|   .in_first     (1'b0),
   //|   .in_tag       (3'd0),
@@ -76,7 +132,9 @@ module miter_transmit_gate #(
   farrow #(
     .TAPS (TAPS)
   ) u_gated (
-    .clk (gated_clk), .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu, .in_shift,
+    .clk (gated_clk), .rst_n, .history_clk (history_clk[1]), .stage_clk (stage_clk[1]),
+    .storage_clk (storage_clk[1]), .history_enable (history_enable[1]), .stage_enable (stage_enable[1]),
+    .storage_enable (storage_enable[1]), .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu, .in_shift,
     .in_emit, .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0),
     .restart (1'b0), .occupancy (), .out_valid (out_valid[1]), .out_ready, .out_data (),
     .out_first (), .out_tag ()
@@ -140,10 +198,13 @@ module miter_transmit_gate #(
     end
   end
 
-  // ports, pipeline, history, and the gate open from every take to its push
+  // ports, pipeline, history, datapath enables, and the gate open from every take to its push
   always_comb begin
     assert (in_ready[0] == in_ready[1]);
     assert (out_valid[0] == out_valid[1]);
+    assert (history_enable[0] == history_enable[1]);
+    assert (stage_enable[0] == stage_enable[1]);
+    assert (storage_enable[0] == storage_enable[1]);
     assert (u_gated.valid_q == u_clocked.valid_q);
     for (int k = 0; k < TAPS; k++) begin
       assert (u_gated.history_q[k] == u_clocked.history_q[k]);

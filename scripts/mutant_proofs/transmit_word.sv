@@ -2,7 +2,8 @@
 // the resampler, both clocked at every edge and fed the same inputs, take a sample at the first
 // edge and push it before the ninth. The run joins the second copy's history to the first's, and
 // every other register of both starts free, so a word that read a register loaded before the take
-// would differ. The products are kept in both copies
+// would differ. The products are kept in both copies. Each step is one edge of the one clock, so
+// every datapath group takes it, which the top's gates give only where a valid sample enters
 module miter_transmit_word #(
   parameter int TAPS = 4
 ) (
@@ -23,7 +24,9 @@ module miter_transmit_word #(
   farrow #(
     .TAPS (TAPS)
   ) u_first (
-    .clk, .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu, .in_shift, .in_emit,
+    .clk, .rst_n, .history_clk (clk), .stage_clk ({(2 * TAPS){clk}}), .storage_clk (clk), .history_enable (),
+    .stage_enable (), .storage_enable (), .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu,
+    .in_shift, .in_emit,
     .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0), .restart (1'b0),
     .occupancy (), .out_valid (), .out_ready, .out_data (), .out_first (), .out_tag ()
   );
@@ -31,7 +34,9 @@ module miter_transmit_word #(
   farrow #(
     .TAPS (TAPS)
   ) u_second (
-    .clk, .rst_n, .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu, .in_shift, .in_emit,
+    .clk, .rst_n, .history_clk (clk), .stage_clk ({(2 * TAPS){clk}}), .storage_clk (clk), .history_enable (),
+    .stage_enable (), .storage_enable (), .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu,
+    .in_shift, .in_emit,
     .in_first (1'b0), .in_tag (3'd0), .in_drop (1'b0), .in_repeat (1'b0), .repeat_count (9'd0), .restart (1'b0),
     .occupancy (), .out_valid (), .out_ready, .out_data (), .out_first (), .out_tag ()
   );

@@ -1,4 +1,4 @@
-// cells of the top for the survivor 101 runs, which read the whole top
+// cells of the top for the runs that read the top or its clock gates
 
 // the clock gate's latch is open while the clock is low, so the gated clock
 // takes the enable that stood at the end of the low phase (rtl/clk_gate.sv)
