@@ -299,6 +299,26 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
     return changes
 
 
+def twiddle_shadow(text):
+    """The engine with the mutant's CORDIC beside its own, on the same angle, behind stage clocks
+    of its own that come in on a port."""
+    ports = one(r"^  output logic\s+active\n\);\n", text)
+    cordic = one(r"^  twiddle_cordic #\([^;]*?\) u_twiddle \([^;]*\);\n", text)
+    mutant = cordic.replace("u_twiddle (", "u_twiddle_mutant (")
+    for port, net in [("stage_clk", "mutant_twiddle_clk"), ("stage_enable", "mutant_twiddle_enable"),
+                      ("out_valid", "twiddle_valid_mutant"), ("cos_q118", "twiddle_cos_mutant"),
+                      ("sin_q118", "twiddle_sin_mutant")]:
+        mutant = reconnect(mutant, port, net)
+    nets = ("\n  // the mutant's CORDIC\n"
+            "  logic               twiddle_valid_mutant;\n"
+            "  logic signed [19:0] twiddle_cos_mutant;\n"
+            "  logic signed [19:0] twiddle_sin_mutant;\n\n")
+    return [(ports, ports.replace("active\n", "active,\n"
+                                  "  input  logic [TWIDDLE_GROUPS-1:0] mutant_twiddle_clk,\n"
+                                  "  output logic [TWIDDLE_GROUPS-1:0] mutant_twiddle_enable\n")),
+            (cordic, cordic + nets + mutant)]
+
+
 FIFO_SOURCES = ["rtl/sync_bit.sv", "rtl/event_sync.sv", "rtl/converter_fifo.sv"]
 ENGINE_SOURCES = ["rtl/twiddle_cordic.sv", "rtl/complex_multiplier.sv", "rtl/rotation_engine.sv"]
 BUS_SOURCES = ["rtl/reset_sync.sv", *ENGINE_SOURCES, "rtl/register_file.sv", "rtl/coef_bank.sv"]
@@ -330,6 +350,15 @@ WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word"
                 mode="bmc", depth=10, single_clock=True, free_start=True,
                 joins=[("u_second.history_q", "u_first.history_q")])
 LATE_MU = ("assign mu = mu_q[2 + 2 * j];", "assign mu = mu_q[j == 0 ? 3 : 2 + 2 * j];")
+
+# survivor 18: the CORDIC stage 7 gate open at every edge in functional mode, and following the
+# stage's valid bit in scan mode, where the source's is open. Both CORDICs are kept whole, and
+# the induction asserts that every stage of the two agrees, unconditionally before stage 7 and
+# while the stage holds a valid operation from it on.
+TWIDDLE_RUN = dict(survivor=18, harness="twiddle_gate", top="miter_twiddle_gate",
+                   sources=[*ENGINE_SOURCES, "rtl/clk_gate.sv", CELLS],
+                   mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", twiddle_shadow)},
+                   engine="smtbmc yices")
 
 PROOFS = {
     # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
@@ -398,6 +427,15 @@ PROOFS = {
         **WORD_RUN, sources=WORD_SOURCES[:1], mutants={"rtl/farrow.sv": ("farrow", "", [LATE_MU])},
         parameters=dict(TAPS=TRANSMIT_TAPS), expected="FAIL"),
 }
+
+
+PROOFS.update({
+    "twiddle_gate": dict(**TWIDDLE_RUN, depth=12, expected="PASS"),
+    # the mutant's stage 7 never clocked, so a valid operation meets an old twiddle
+    "bad_twiddle_gate": dict(**TWIDDLE_RUN, depth=40, parameters=dict(CLOSED=1), expected="FAIL"),
+    # the twiddle compared at every edge where the operand stage's gate is open, valid or not
+    "bad_twiddle_read": dict(**TWIDDLE_RUN, depth=40, parameters=dict(ANY_EDGE=1), expected="FAIL"),
+})
 
 
 def write_job(name, folder):
