@@ -12,8 +12,9 @@ one register alone, holds the mutant's register beside the source's and
 asserts that the two agree wherever the register is read. Every register
 starts at zero and every input, clocks and resets included, is free at every
 step, as the sign-off's mutant proofs assume. The runs of transmit_word differ:
-their registers start free, and each step is one edge of their one clock. Cut
-points make a datapath's results free words where only one copy of it is left.
+their registers start free, and each step is one edge of their one clock. The
+runs bus_write_data and bad_bus_write_data hold scan_en low. Cut points make a
+datapath's results free words where only one copy of it is left.
 
 A run passes when the solver's verdict is the one listed: PASS, every
 assertion proved, or FAIL, a counterexample found. The runs named bad_* carry
@@ -325,6 +326,9 @@ BUS_SOURCES = ["rtl/reset_sync.sv", *ENGINE_SOURCES, "rtl/register_file.sv", "rt
 EDGE_SYNC_CALL = ("sync_bit u_edge_sync (", "sync_bit_mutant u_edge_sync (")
 BANK_WRITE = "assign port0_write_data = primary_request ? primary_write_data : secondary_write_data;"
 BANK_ADDRESS = "assign port0_address = primary_request ? primary_address : secondary_address;"
+BANK_WRITE_MUTANT = (BANK_WRITE, "assign port0_write_data = primary_write_data;")
+BUS_RUN = dict(survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
+               cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH])
 
 DESIGN = json.loads((ROOT / "design.json").read_text())
 TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
@@ -388,14 +392,16 @@ PROOFS = {
     # survivor 32: the FEQ bank of tones 1536 to 2047 writing the pass's data for every port 0
     # write. A turned bus word is still the engine's last result when the bank writes it, also
     # after a mode change that stops a running pass, since the stop cancels the pass's operations.
+    # That holds in functional mode only: scan_en opens the result group's gate, which may then
+    # take another word before the bank writes, and with the products cut that word is free.
     "bus_write_data": dict(
-        survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
-        mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_WRITE, "assign port0_write_data = primary_write_data;")])},
-        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="PASS"),
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [BANK_WRITE_MUTANT])},
+        parameters=dict(FUNCTIONAL=1), expected="PASS"),
+    "bus_write_data_scan": dict(
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [BANK_WRITE_MUTANT])}, expected="FAIL"),
     "bad_bus_write_data": dict(
-        survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
-        mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
-        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
+        parameters=dict(FUNCTIONAL=1), expected="FAIL"),
 
     # survivor 101: the transmit clock enable without its !stream_live_q term. The top carries
     # the mutant's resampler and gate beside its own; the nets that enter the transmit group are

@@ -3,8 +3,11 @@
 // synchronizer drive both copies of the bank, and the source copy answers them, so the copies see
 // the same inputs as long as their outputs agree. Every other input is free at every step, the
 // register file and the rotation engine are clocked where their own activity or scan_en enables
-// them, their gated groups where their own enables or scan_en do, and the bank at any edge. A mode change (restart) may stop a running pass.
-module miter_bus_write_data (
+// them, their gated groups where their own enables or scan_en do, and the bank at any edge. A mode
+// change (restart) may stop a running pass. With FUNCTIONAL scan_en is held low
+module miter_bus_write_data #(
+  parameter bit FUNCTIONAL = 1'b0
+) (
   input logic              clk,
   input logic              core_rst_n,
   input logic              test_mode,
@@ -187,6 +190,12 @@ module miter_bus_write_data (
   assign coef_grant[3] = grant[0];
   assign coef_read_valid[3] = read0_valid_secondary[0];
   assign coef_read_data[3] = read0_data[0];
+
+  always_comb begin
+    if (FUNCTIONAL) begin
+      assume (!scan_en);
+    end
+  end
 
   always_comb begin
     assert (read1_data_out[0] == read1_data_out[1]);
