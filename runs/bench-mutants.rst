@@ -485,15 +485,189 @@ bench, coverage and mutants. ``rtl_simulation_s`` reads 9.5 s, coverage is
 unchanged (``bench_tones_per_kcycle=1000 bench_eq_latency_cycles=8
 bench_slip_cycles_vdsl=2582 bench_slip_cycles_adsl=2582``).
 
+Draw at the clock-gating RTL, commit 2a3facc
+--------------------------------------------
+
+``signoff run signoff/grenfell_cdr.toml --only lock,design,bench,mutants
+--out build/so_mut`` at commit 2a3facc, whose RTL has the clock gates that
+follow the data. The bench passes (18 of 18 items, 94 s) and the mutants check
+passes with 28 of 30 over all modules and 17 of 20 in control logic (226 s).
+The check set mutants 3 and 28 aside by its rule and drew others, and its own
+proofs found 7, 31 and 93 equivalent. The survivors:
+
+=====  ==================================================  =====================================
+Draw   Mutant                                              Answer
+=====  ==================================================  =====================================
+18     ``clk_gate.sv:8``, test enable of                   proved at the rotation engine, joined
+       ``u_gate_rot_twiddle7`` inverted (new)              to the top by argument
+32     ``coef_bank.sv:66``, FEQ bank 3 writing the pass's  proved with ``scan_en`` low only
+       data for every port 0 write
+94     ``sync_bit.sv:13``, the transmit FIFO's edge        proved equivalent
+       synchronizer inverted
+101    ``grenfell_cdr.sv:1774``, transmit clock enable     proved equivalent after a core reset
+       without ``!stream_live_q``
+109    ``rotation_engine.sv:189``, pass multiple taken in  proved equivalent
+       IDLE instead of WAIT
+=====  ==================================================  =====================================
+
+Before this work, a call of the script at 2a3facc gave the listed verdicts for
+numbers 94 and 109. ``bus_write_data`` ended in a counterexample (16 s), the
+three ``transmit_clock`` runs in an error (``Found multiple drivers for
+\g_gate_tx_stage[0].u_gate.u_icg.GATE``, since both resamplers drove the
+datapath enables of the top), and ``transmit_gate`` failed its quote check on
+the resampler's hookup. ``transmit_word`` passed with the new clock ports left
+open, because its one clock steps every register whatever its clock port.
+
+The runs of one call of all seventeen at commit f783aee, whose RTL is that of
+2a3facc, in sequence at a load of 2 to 7, 16 minutes 49 seconds in all:
+
+==========================  ========  ==============  ======  ==========================================
+Run                         Survivor  Verdict         Time    Miter
+==========================  ========  ==============  ======  ==========================================
+``fifo_edge_sync``          94        proved           249 s  as before
+``bad_fifo_edge_sync``      94        counterexample     6 s  as before
+``pass_multiple``           109       proved             3 s  as before
+``bad_pass_multiple``       109       counterexample     2 s  as before
+``bus_write_data``          32        proved           269 s  as before, ``scan_en`` held low
+``bus_write_data_scan``     32        counterexample    11 s  as before, ``scan_en`` free
+``bad_bus_write_data``      32        counterexample     5 s  as before, ``scan_en`` held low
+``transmit_clock``          101       proved            20 s  the mutant's resampler with datapath
+                                                              gates of its own, enables compared
+``bad_transmit_clock``      101       counterexample    27 s  fails the open-gate check at step 20
+``transmit_clock_unreset``  101       counterexample    28 s  fails at step 1
+``transmit_gate``           101       proved             2 s  both copies behind datapath gates,
+                                                              enables compared
+``bad_transmit_gate``       101       counterexample     3 s  fails the open-gate check at step 20
+``transmit_word``           101       proved             3 s  every datapath group clocked at
+                                                              every edge
+``bad_transmit_word``       101       counterexample     4 s  fails the word check at step 8
+``twiddle_gate``            18        proved           202 s  the engine with the mutant's CORDIC
+                                                              beside its own, induction of 12 steps
+``bad_twiddle_gate``        18        counterexample   102 s  the mutant's stage 7 held closed
+``bad_twiddle_read``        18        counterexample    73 s  the twiddle compared without its
+                                                              valid bit
+==========================  ========  ==============  ======  ==========================================
+
+Number 18 inverts the test enable of the gate in front of the CORDIC's stage
+7 (``x_q``, ``y_q``, ``z_q`` and ``quadrant_q`` of iteration 16, which have
+neither reset nor enable). With ``scan_en`` low the mutant's gate is open at
+every core edge, with it high the gate follows the stage's valid bit, and the
+source's gate does the reverse. No other register changes its clock. In
+``twiddle_gate`` the engine carries the mutant's CORDIC beside its own, on the
+same angle and valid bit, behind stage gates of its own that are the top's
+except for stage 7. The engine's clock and stage clocks come through the gate
+cell's model on the core clock, opened by ``active`` and by the stage enables
+with ``scan_en`` as the test enable, as in the top. Every input is free at
+every step, ``scan_en``, the resets and ``restart`` included. The run asserts
+that the two CORDICs give the same cosine and sine wherever
+``stage_valid_q[13]`` is set, the edge at which the multiplier operand stage
+takes the twiddle for a valid operation. The induction adds, each asserted,
+that the two CORDICs' valid bits and enables agree, that each of the engine's
+stage valid bits from ``stage_valid_q[3]`` on implies the valid bit of the
+CORDIC stage beside it, that stages 0 to 6 of the two agree always and that
+stages 7 and 8 agree while the engine's valid bit of their place is set.
+
+``bad_twiddle_gate`` holds the mutant's stage 7 closed and fails the stage 7
+check at step 22, when the first valid operation leaves it.
+``bad_twiddle_read`` compares the twiddles at every edge where the operand
+stage's gate is open, valid operation or not, and fails at step 20 with
+``scan_en`` high after a restart has stopped a running pass and cleared the
+stage valid bits.
+
+How ``twiddle_gate`` joins the top is argued and not run. From the multiplier
+operand stage on, the groups (``twiddle_re_q``, ``twiddle_im_q`` and
+``coefficient_q``, the multiplier's carry-save and sum registers, and
+``write_data_q`` with ``write_address_q``) have the same logic and the same
+gates in both designs. While any stage valid bit is set, ``active`` keeps the
+engine's clock running, so a valid operation moves one group a core edge, and
+each group's gate is open at the edge the operation enters it, since its
+enable is the valid bit that the operation carries. A group therefore holds,
+while the operation's valid bit is in its place, a value made from the
+previous group's value for the same operation, which is the same in both
+designs from the twiddle on. At other edges, which come with ``scan_en`` high,
+the groups may take different values in the two designs. The engine's results
+reach the rest of the top only through ``write_data`` into a bank's
+``din0_q``, which a bank takes only with its ``primary_request`` (the engine's
+``write_request``, set at the edge the result group takes a valid pass
+result), and through ``turn_result``, which the register file reads only with
+``turn_valid`` in its TURN state. So the two designs hand the same words to
+the banks and the register file, and no port of the top differs.
+
+Number 101 needed a new argument. Since a581f77 the transmit resampler's
+control group (valid pipeline, ready, output valid, pointers, occupancy and
+head) is the only part behind ``u_gate_tx``. Its history, mu delays, partial
+sums, sub-filter values, carry-save pairs, accumulators and output storage run
+on gates of their own on the core clock, opened by the resampler's
+``history_enable``, ``stage_enable`` and ``storage_enable``, which are made
+from ``in_ready``, the valid pipeline and the inputs. ``transmit_clock`` now
+copies those three gates for the mutant's resampler from the top's text,
+opened by that copy's own enables, and asserts besides the earlier checks that
+the two copies' enables agree at every step. Both datapaths are then clocked
+at the same edges, take the same inputs and start at zero, so they hold the
+same values and push the same words. This step is argued. It takes the place
+of the former chain through ``transmit_word``, which was needed while the
+datapath was clocked by the gate that the mutant narrows. ``transmit_gate``
+checks the same enables on the resampler alone. ``transmit_word`` now clocks
+every datapath group at every edge (each step is one edge of its one clock),
+where the top clocks a group only at the edges its enable opens. It still
+shows that a pushed word reads nothing from before its take, and is no longer
+a step of the argument.
+
+Number 32 is proved with ``scan_en`` low only. Since the result group has a
+gate of its own, ``scan_en`` opens it at edges without a valid result. In
+``bus_write_data_scan`` the register file takes the turned word at the edge
+that ``turn_valid`` marks, and ``scan_en`` was high in the low phase before
+it, so the result registers take another word at the same edge (0x00007fff for
+the turned 0x00008000). The mutant's bank then writes that word one edge
+later, where the source writes the register file's copy, and ``sram_din0``
+differs at step 45. The run cuts the products, so the other word is free.
+Whether the top's own product at that edge can differ from the turned word is
+not decided. The products come from the carry-save and operand groups, which
+still hold the turned word's operands unless ``scan_en`` opened their gates at
+the edges before. A scratch run of ``bus_write_data_scan`` without the cuts
+(BMC with yices) found no counterexample in steps 0 to 46 and ran out its 20
+minutes at step 47. In the sense that the sign-off uses, with every input
+free, number 32 is therefore not proved and stays listed. With ``scan_en``
+held low the run proves in 269 s (610 s in a scratch run of the same miter at
+a load of about 7), where PDR took 126 s at 121a261.
+
+The quote check was seen to fail on edited copies of rtl/ read through
+``MUTANT_PROOFS_RTL``:
+
+===============================================  ===============================  ============================
+Edit in the copy of rtl/                         Runs                             Result
+===============================================  ===============================  ============================
+``.test_enable (!scan_en)`` in                   ``twiddle_gate`` and its bad     FAIL, solver not run
+``u_gate_rot_twiddle7`` (the mutant)             twins
+``.history_clk (tx_clk)`` in ``u_tx_farrow``     ``transmit_gate``, bad twin      FAIL, solver not run
+``.test_enable (1'b0)`` in ``g_gate_tx_stage``   ``transmit_gate``, bad twin      FAIL, solver not run
+===============================================  ===============================  ============================
+
+::
+
+   twiddle_gate (survivor 18): FAIL, solver not run, listed PASS: twiddle_gate.sv:69: rtl/grenfell_cdr.sv no longer holds 'clk_gate u_gate_rot_twiddle7 ( .clk (core_clk), .enable (rotation_stage_enable[10]), .test_enable (scan_en), .gclk (rotation_stage_clk[10]) );'
+
+``twiddle_gate`` quotes the engine's group numbers and stage count, the
+engine's clock gate, the stage 7 gate, and the engine's clock and stage clock
+hookup in the top. The other sixteen stage gates of the harness are written as
+the top's, on the core clock with ``scan_en`` as the test enable, and are not
+quoted one by one.
+
 Open
 ----
 
-- The proof of number 101 is in three proved runs (``transmit_clock``,
-  ``transmit_gate`` and ``transmit_word``), and the argument that joins them
-  is not a solver run. No single miter of the gated resampler with the
-  products of both copies has finished.
-- The hand copies of the top's transmit logic are checked as text only. A
-  change elsewhere in the RTL that alters what feeds the quoted lines is not
-  seen by the quote check.
+- The proof of number 101 is ``transmit_clock`` with the argument that equal
+  datapath enables give both resamplers the same datapath, which is not a
+  solver run. No single miter of the gated resampler with the products of both
+  copies has finished.
+- The proof of number 18 is ``twiddle_gate`` at the rotation engine, to the
+  twiddle that the multiplier takes. The groups after it and the top's readers
+  of the engine's results are argued, not run.
+- Number 32 is proved with ``scan_en`` low only. With ``scan_en`` free the run
+  with cut products ends in a counterexample, and whether the top shows it is
+  not decided, so in the sign-off's sense it is not proved and stays listed.
+- The hand copies of the top's transmit and rotation logic are checked as text
+  only. A change elsewhere in the RTL that alters what feeds the quoted lines
+  is not seen by the quote check.
 - The resets run gives ``scan_clk`` one edge only, and the bench check still
   reports that no run toggles it.
