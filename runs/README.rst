@@ -61,4 +61,5 @@ Record                       Stage reached  Commit     WNS                      
 ``power-recovery``           power, load    318c012    -                         -     -            -          -     -
 ``power-recovery``           power, stream  318c012    -                         -     -            -          -     -
 ``power-recovery``           power, ADSL2+  318c012    -                         -     -            -          -     -
+``bench-mutants``            mutants        2a3facc    -                         -     -            -          -     -
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
