@@ -12,8 +12,9 @@ one register alone, holds the mutant's register beside the source's and
 asserts that the two agree wherever the register is read. Every register
 starts at zero and every input, clocks and resets included, is free at every
 step, as the sign-off's mutant proofs assume. The runs of transmit_word differ:
-their registers start free, and each step is one edge of their one clock. Cut
-points make a datapath's results free words where only one copy of it is left.
+their registers start free, and each step is one edge of their one clock. The
+runs bus_write_data and bad_bus_write_data hold scan_en low. Cut points make a
+datapath's results free words where only one copy of it is left.
 
 A run passes when the solver's verdict is the one listed: PASS, every
 assertion proved, or FAIL, a counterexample found. The runs named bad_* carry
@@ -219,21 +220,45 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
         mutant_gate = gate.replace("u_gate_tx (", "u_gate_tx_mutant (")
         mutant_gate = reconnect(reconnect(mutant_gate, "enable", "tx_enable_mutant"), "gclk", "tx_clk_mutant")
 
+        # the mutant's datapath gates, on the core clock and opened by its own enables
+        datapath_gates = ""
+        for pattern in (r"^  clk_gate u_gate_tx_history \([^;]*\);\n",
+                        r"^  for \(genvar stage = 0;[^\n]*: g_gate_tx_stage\n.*?\n  end\n",
+                        r"^  clk_gate u_gate_tx_storage \([^;]*\);\n"):
+            copy = one(pattern, text)
+            copy = copy.replace("g_gate_tx_stage", "g_gate_tx_stage_mutant")
+            copy = copy.replace("u_gate_tx_history (", "u_gate_tx_history_mutant (")
+            copy = copy.replace("u_gate_tx_storage (", "u_gate_tx_storage_mutant (")
+            for port in ("enable", "gclk"):
+                net = one(rf"\.{port}\s*\(([^()]*)\)", copy)
+                copy = reconnect(copy, port, re.sub(r"^(tx_\w+)", r"\1_mutant", net))
+            datapath_gates += f"\n{copy}"
+
         resampler = one(r"^  farrow #\([^;]*?\) u_tx_farrow \([^;]*\);\n", text)
         source = resampler.replace("  farrow #(", "  farrow_cut #(")
         source = source.replace("\n  );\n", ",\n    .push_value   (tx_push_value)\n  );\n")
         mutant = source.replace("u_tx_farrow (", "u_tx_farrow_mutant (")
-        for port, net in [("clk", "tx_clk_mutant"), ("in_ready", "tx_in_ready_mutant"),
+        for port, net in [("clk", "tx_clk_mutant"), ("history_clk", "tx_history_clk_mutant"),
+                          ("stage_clk", "tx_stage_clk_mutant"), ("storage_clk", "tx_storage_clk_mutant"),
+                          ("history_enable", "tx_history_enable_mutant"),
+                          ("stage_enable", "tx_stage_enable_mutant"),
+                          ("storage_enable", "tx_storage_enable_mutant"), ("in_ready", "tx_in_ready_mutant"),
                           ("out_valid", "tx_fifo_valid_mutant"), ("out_data", "tx_fifo_data_mutant"),
                           ("occupancy", ""), ("out_first", ""), ("out_tag", "")]:
             mutant = reconnect(mutant, port, net)
 
-        nets = ("  logic        tx_enable_mutant;\n"
-                "  logic        tx_clk_mutant;\n"
-                "  logic        tx_in_ready_mutant;\n"
-                "  logic        tx_fifo_valid_mutant;\n"
-                "  logic [15:0] tx_fifo_data_mutant;\n\n")
-        shadow = f"\n  // the mutant's transmit group\n{mutant_gate}\n{mutant}"
+        nets = ("  logic                     tx_enable_mutant;\n"
+                "  logic                     tx_clk_mutant;\n"
+                "  logic                     tx_history_enable_mutant;\n"
+                "  logic [2*FARROW_TAPS-1:0] tx_stage_enable_mutant;\n"
+                "  logic                     tx_storage_enable_mutant;\n"
+                "  logic                     tx_history_clk_mutant;\n"
+                "  logic [2*FARROW_TAPS-1:0] tx_stage_clk_mutant;\n"
+                "  logic                     tx_storage_clk_mutant;\n"
+                "  logic                     tx_in_ready_mutant;\n"
+                "  logic                     tx_fifo_valid_mutant;\n"
+                "  logic [15:0]              tx_fifo_data_mutant;\n\n")
+        shadow = f"\n  // the mutant's transmit group\n{mutant_gate}{datapath_gates}\n{mutant}"
 
         start = ("\n  // a core reset before the first clock edge\n"
                  "  logic started_q = 1'b0;\n\n"
@@ -246,8 +271,9 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
                  "    end\n"
                  "  end\n") if reset_first else ""
 
-        # While a sample is in flight or entering, the mutant's gate must open too, so that
-        # both copies compute each result at the same edges from the same history and mu.
+        # While a sample is in flight or entering, the mutant's gate must open too, so that its
+        # valid pipeline moves at the same edges. Equal enables then give both copies' datapath
+        # groups the same clocks.
         checks = ("\n  always_comb begin\n"
                   "    assert (tx_in_ready_mutant == tx_in_ready);\n"
                   "    assert (tx_fifo_valid_mutant == tx_fifo_valid);\n"
@@ -255,6 +281,9 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
                   "      assert (tx_fifo_data_mutant == tx_fifo_data);\n"
                   "    end\n"
                   "    assert (u_tx_farrow_mutant.valid_q == u_tx_farrow.valid_q);\n"
+                  "    assert (tx_history_enable_mutant == tx_history_enable);\n"
+                  "    assert (tx_stage_enable_mutant == tx_stage_enable);\n"
+                  "    assert (tx_storage_enable_mutant == tx_storage_enable);\n"
                   "    for (int k = 0; k < FARROW_TAPS; k++) begin\n"
                   "      assert (u_tx_farrow_mutant.history_q[k] == u_tx_farrow.history_q[k]);\n"
                   "    end\n"
@@ -271,35 +300,69 @@ def transmit_shadow(enable_changes, reset_first, invariants=False):
     return changes
 
 
+def twiddle_shadow(text):
+    """The engine with the mutant's CORDIC beside its own, on the same angle, behind stage clocks
+    of its own that come in on a port."""
+    ports = one(r"^  output logic\s+active\n\);\n", text)
+    cordic = one(r"^  twiddle_cordic #\([^;]*?\) u_twiddle \([^;]*\);\n", text)
+    mutant = cordic.replace("u_twiddle (", "u_twiddle_mutant (")
+    for port, net in [("stage_clk", "mutant_twiddle_clk"), ("stage_enable", "mutant_twiddle_enable"),
+                      ("out_valid", "twiddle_valid_mutant"), ("cos_q118", "twiddle_cos_mutant"),
+                      ("sin_q118", "twiddle_sin_mutant")]:
+        mutant = reconnect(mutant, port, net)
+    nets = ("\n  // the mutant's CORDIC\n"
+            "  logic               twiddle_valid_mutant;\n"
+            "  logic signed [19:0] twiddle_cos_mutant;\n"
+            "  logic signed [19:0] twiddle_sin_mutant;\n\n")
+    return [(ports, ports.replace("active\n", "active,\n"
+                                  "  input  logic [TWIDDLE_GROUPS-1:0] mutant_twiddle_clk,\n"
+                                  "  output logic [TWIDDLE_GROUPS-1:0] mutant_twiddle_enable\n")),
+            (cordic, cordic + nets + mutant)]
+
+
 FIFO_SOURCES = ["rtl/sync_bit.sv", "rtl/event_sync.sv", "rtl/converter_fifo.sv"]
 ENGINE_SOURCES = ["rtl/twiddle_cordic.sv", "rtl/complex_multiplier.sv", "rtl/rotation_engine.sv"]
 BUS_SOURCES = ["rtl/reset_sync.sv", *ENGINE_SOURCES, "rtl/register_file.sv", "rtl/coef_bank.sv"]
 EDGE_SYNC_CALL = ("sync_bit u_edge_sync (", "sync_bit_mutant u_edge_sync (")
 BANK_WRITE = "assign port0_write_data = primary_request ? primary_write_data : secondary_write_data;"
 BANK_ADDRESS = "assign port0_address = primary_request ? primary_address : secondary_address;"
+BANK_WRITE_MUTANT = (BANK_WRITE, "assign port0_write_data = primary_write_data;")
+BUS_RUN = dict(survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
+               cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH])
 
 DESIGN = json.loads((ROOT / "design.json").read_text())
 TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
     "core_clk", "core_rst_n_int", "fifo_core_rst_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
 STREAM_LIVE_TERM = ("!stream_live_q || ", "")
-TRANSMIT_RUN = dict(survivor=101, harness="transmit_clock", top="grenfell_cdr_shadow", sources=DESIGN["files"],
+TRANSMIT_RUN = dict(survivor=101, harness="cells", top="grenfell_cdr_shadow", sources=DESIGN["files"],
                     cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)
 
-# survivor 101, the step that the transmit_clock runs take on trust: both resamplers push the
-# same word. transmit_gate shows on the resampler alone that the mutant's gate is open from every
-# take to its push, and that both copies take each sample with the same history. transmit_word
-# starts two copies from free states at such a take and shows that they push the same word. Its
+# survivor 101 on the resampler alone. transmit_gate shows that the mutant's gate is open from
+# every take to its push, and that both copies take each sample with the same history and open
+# their datapath gates at the same edges. transmit_word starts two copies from free states at a
+# take and shows that they push the same word, so a word reads nothing from before its take. Its
 # one check falls after the eighth edge, so ten steps from the free start cover every trace.
 # Its two histories are one register, because with two registers that are only assumed equal
 # the solver keeps two separate copies of every adder and carry-save tree and does not finish.
 WORD_SOURCES = ["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"]
+CELLS = "scripts/mutant_proofs/cells.sv"
 TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", source_path("rtl/grenfell_cdr.sv").read_text()))
-GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate", sources=WORD_SOURCES, mutants={},
+GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate",
+                sources=[*WORD_SOURCES, "rtl/clk_gate.sv", CELLS], mutants={},
                 engine="smtbmc yices", depth=24)
 WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
                 mode="bmc", depth=10, single_clock=True, free_start=True,
                 joins=[("u_second.history_q", "u_first.history_q")])
 LATE_MU = ("assign mu = mu_q[2 + 2 * j];", "assign mu = mu_q[j == 0 ? 3 : 2 + 2 * j];")
+
+# survivor 18: the CORDIC stage 7 gate open at every edge in functional mode, and following the
+# stage's valid bit in scan mode, where the source's is open. Both CORDICs are kept whole, and
+# the induction asserts that every stage of the two agrees, unconditionally before stage 7 and
+# while the stage holds a valid operation from it on.
+TWIDDLE_RUN = dict(survivor=18, harness="twiddle_gate", top="miter_twiddle_gate",
+                   sources=[*ENGINE_SOURCES, "rtl/clk_gate.sv", CELLS],
+                   mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", twiddle_shadow)},
+                   engine="smtbmc yices")
 
 PROOFS = {
     # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
@@ -329,14 +392,16 @@ PROOFS = {
     # survivor 32: the FEQ bank of tones 1536 to 2047 writing the pass's data for every port 0
     # write. A turned bus word is still the engine's last result when the bank writes it, also
     # after a mode change that stops a running pass, since the stop cancels the pass's operations.
+    # That holds in functional mode only: scan_en opens the result group's gate, which may then
+    # take another word before the bank writes, and with the products cut that word is free.
     "bus_write_data": dict(
-        survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
-        mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_WRITE, "assign port0_write_data = primary_write_data;")])},
-        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="PASS"),
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [BANK_WRITE_MUTANT])},
+        parameters=dict(FUNCTIONAL=1), expected="PASS"),
+    "bus_write_data_scan": dict(
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [BANK_WRITE_MUTANT])}, expected="FAIL"),
     "bad_bus_write_data": dict(
-        survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
-        mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
-        cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH], expected="FAIL"),
+        **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
+        parameters=dict(FUNCTIONAL=1), expected="FAIL"),
 
     # survivor 101: the transmit clock enable without its !stream_live_q term. The top carries
     # the mutant's resampler and gate beside its own; the nets that enter the transmit group are
@@ -368,6 +433,15 @@ PROOFS = {
         **WORD_RUN, sources=WORD_SOURCES[:1], mutants={"rtl/farrow.sv": ("farrow", "", [LATE_MU])},
         parameters=dict(TAPS=TRANSMIT_TAPS), expected="FAIL"),
 }
+
+
+PROOFS.update({
+    "twiddle_gate": dict(**TWIDDLE_RUN, depth=12, expected="PASS"),
+    # the mutant's stage 7 never clocked, so a valid operation meets an old twiddle
+    "bad_twiddle_gate": dict(**TWIDDLE_RUN, depth=40, parameters=dict(CLOSED=1), expected="FAIL"),
+    # the twiddle compared at every edge where the operand stage's gate is open, valid or not
+    "bad_twiddle_read": dict(**TWIDDLE_RUN, depth=40, parameters=dict(ANY_EDGE=1), expected="FAIL"),
+})
 
 
 def write_job(name, folder):
