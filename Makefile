@@ -84,9 +84,9 @@ review-cases: synth
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
   clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
 
-# checks on the netlist with the delays of the sign-off's extraction, which
-# therefore run after the sign-off
-OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest
+# checks on the netlist with the delays of the sign-off's extraction, and the
+# power tables, which read the sign-off's power check, therefore run after it
+OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest power-phases power-tables power-table-bad
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
