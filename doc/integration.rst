@@ -37,20 +37,20 @@ figures rest on the memories' typical-only view and are estimates.
 
 .. begin generated clock insertion
 
-From ``make clock-insertion`` on the final layout, recorded at commit d7c46a7 in the run record 'Clock insertion and skew'. Times in ns.
+From ``make clock-insertion`` on the final layout, recorded at commit 7de7783 in the run record 'Clock insertion and skew'. Times in ns.
 
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6519  2.680 2.996 3.152 1.451 1.631 1.720 0.943 1.077 1.142
-vdsl afe_clk  377   2.679 2.888 2.937 1.437 1.557 1.588 0.943 1.035 1.055
-vdsl aclk     118   2.673 2.873 2.915 1.457 1.568 1.591 0.965 1.043 1.060
-adsl clk_a\*  6519  2.669 2.985 3.141 1.447 1.626 1.716 0.940 1.074 1.139
-adsl afe_div4 375   5.067 5.276 5.324 2.674 2.795 2.826 1.729 1.821 1.841
-adsl aclk     118   2.673 2.873 2.915 1.457 1.568 1.591 0.965 1.043 1.060
-adsl afe_clk  2     2.701 2.722 2.743 1.470 1.484 1.497 0.966 0.975 0.984
+vdsl clk_v\*  6518  2.733 3.061 3.262 1.482 1.664 1.789 0.966 1.097 1.187
+vdsl afe_clk  377   2.650 3.023 3.109 1.440 1.644 1.692 0.942 1.088 1.123
+vdsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
+adsl clk_a\*  6518  2.726 3.054 3.255 1.480 1.662 1.786 0.964 1.095 1.185
+adsl afe_div4 375   4.846 4.995 5.079 2.574 2.679 2.725 1.677 1.752 1.787
+adsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
+adsl afe_clk  2     2.650 2.671 2.692 1.440 1.454 1.468 0.942 0.951 0.960
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 .. end generated clock insertion
@@ -126,7 +126,7 @@ from its DEF. The supplies are described under `Supplies and power`_.
 
 .. begin generated pin table
 
-Written by ``make pin-table`` from the final DEF; die 2771.04 x 1868.64 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
+Written by ``make pin-table`` from the final DEF; die 2770.58 x 1868.64 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
 
 ====================== ========= ============ ===== ========================================================
 Port                   Direction Edge         Layer Position (um)
@@ -216,30 +216,30 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 189cd9e on the final layout, which commit 121a261's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 1f3f57f on the final layout, which commit 2a3facc's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                6.56  3.03  2.03  4.29  1.86  1.28
-``adc_data[15:0]`` hold (ns)                 -4.45 -2.20 -1.47 -1.94 -0.90 -0.64
-``dac_data[15:0]`` clock to output, min (ns) 3.62  1.92  1.27  5.89  3.10  2.01
-``dac_data[15:0]`` clock to output, max (ns) 4.49  2.37  1.56  6.99  3.67  2.38
-``dac_strobe`` clock to output, min (ns)     4.31  2.29  1.49  4.31  2.29  1.49
-``dac_strobe`` clock to output, max (ns)     4.89  2.59  1.67  4.89  2.59  1.67
-``afe_clk`` capacitance (fF)                 17.0  16.6  16.2  17.0  16.6  16.2
-``adc_data[15:0]`` capacitance (fF)          4.5   4.4   4.3   4.5   4.4   4.3
+``adc_data[15:0]`` setup (ns)                6.14  2.86  1.92  4.27  1.88  1.29
+``adc_data[15:0]`` hold (ns)                 -4.02 -2.04 -1.37 -1.95 -0.96 -0.67
+``dac_data[15:0]`` clock to output, min (ns) 3.94  2.07  1.34  5.82  3.05  1.97
+``dac_data[15:0]`` clock to output, max (ns) 5.06  2.67  1.73  7.13  3.75  2.42
+``dac_strobe`` clock to output, min (ns)     4.55  2.39  1.54  4.55  2.39  1.54
+``dac_strobe`` clock to output, max (ns)     5.07  2.68  1.72  5.07  2.68  1.72
+``afe_clk`` capacitance (fF)                 37.1  37.1  37.3  37.1  37.1  37.3
+``adc_data[15:0]`` capacitance (fF)          49.7  46.1  42.8  49.7  46.1  42.8
 ``dac_data[15:0]`` capacitance (fF)          2.6   2.4   2.2   2.6   2.4   2.2
-``dac_strobe`` capacitance (fF)              2.4   2.3   2.2   2.4   2.3   2.2
+``dac_strobe`` capacitance (fF)              2.4   2.3   2.1   2.4   2.3   2.1
 ============================================ ===== ===== ===== ===== ===== =====
 
 .. end generated converter data sheet
 
 .. begin generated converter FIFO latency
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 189cd9e, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 1f3f57f, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)
