@@ -68,14 +68,14 @@ The final layout is the one that commit 2a3facc's flow built.
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    107,908,932  6560396ef8470ec0dbc3c8faae4e4d511242b79d66041e5483c1664c7baad544 7de7783  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    196,977,376  d3574d14c1a05488a0972ecb047165ba45d8bd62ef8eef17e87ae046bd19852f 7de7783  routed database
-``build/handoff/grenfell_cdr.def``                    93,660,602   191348eb9b87d03c28c278be6530ffaf4437874bca2afadfbce98c714f1da5ce 7de7783  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,469,144    240958953ad05e3049140929ff6474bb891104db027470870989c728883555a3 7de7783  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             49,002,224   0d00d6a8cf0c04f8707879ba2ae05e506d6e39d162304930a4b90f30e1ff46ed 7de7783  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 80,156,827   6f85b06e8fee1ccd1b19936290dda3f81e46d1d0e95460e3322c77f55bf983fe 7de7783  parasitics at ss_100C_1v60, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,471,354   9479ae2f588e2052d3d691409d1ebbd9b3909050bcb60cf75bf560da143e529b 7de7783  parasitics at tt_025C_1v80, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,507,520   f5653fd821dbb9aace81e38fc4282bfab447c20e12ee2ca74914af18f3c68e89 7de7783  parasitics at ff_n40C_1v95, extracted in the layout session
+``build/handoff/grenfell_cdr.gds``                    107,908,932  50604249f545f6138cb835f2152c4de26cc7c5c5f881b9db289d038da65f30ef 39bdd42  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,977,376  d3574d14c1a05488a0972ecb047165ba45d8bd62ef8eef17e87ae046bd19852f 1f3f57f  routed database
+``build/handoff/grenfell_cdr.def``                    93,660,602   191348eb9b87d03c28c278be6530ffaf4437874bca2afadfbce98c714f1da5ce 1f3f57f  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,469,144    240958953ad05e3049140929ff6474bb891104db027470870989c728883555a3 39bdd42  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,002,224   0d00d6a8cf0c04f8707879ba2ae05e506d6e39d162304930a4b90f30e1ff46ed 39bdd42  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 80,156,827   6f85b06e8fee1ccd1b19936290dda3f81e46d1d0e95460e3322c77f55bf983fe 1f3f57f  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,471,354   9479ae2f588e2052d3d691409d1ebbd9b3909050bcb60cf75bf560da143e529b 1f3f57f  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,507,520   f5653fd821dbb9aace81e38fc4282bfab447c20e12ee2ca74914af18f3c68e89 1f3f57f  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products
