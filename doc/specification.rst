@@ -539,5 +539,6 @@ VDSL2 at tt_025C_1v80, on the routed netlist with its parasitics, over the
 whole run, with each macro counted at 5 mW on top of its own model. The
 macros take 35.9 mW of that, so the logic may take at most 19.1 mW. Clock
 gates that follow the data keep the registers of a unit from being clocked
-while they hold still (Clock gating). The same run in ADSL2+ is reported
-beside the target.
+while they hold still (Clock gating). The bench's ADSL2+ counterpart of the
+workload (``adsl_reference``, in mode ``adsl``) is measured by the same check
+and reported beside the target, without a limit.
