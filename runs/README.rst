@@ -62,4 +62,10 @@ Record                       Stage reached  Commit     WNS                      
 ``power-recovery``           power, stream  318c012    -                         -     -            -          -     -
 ``power-recovery``           power, ADSL2+  318c012    -                         -     -            -          -     -
 ``bench-mutants``            mutants        2a3facc    -                         -     -            -          -     -
+``release-1.1``              route          2a3facc    +0.450 / +5.220 / +3.214  0     +0.149 at ff 0          0     core skew 0.683 ns
+``release-1.1``              route          -          -                         -     -            -          -     core skew 0.813 ns
+``release-1.1``              route          7de7783    +0.558 / +5.995 / +2.791  0     +0.151 at ff 0          0     core skew 0.529 ns
+``release-1.1``              sign-off, PASS 39bdd42    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``release-1.1``              sign-off, PASS dbd99f8    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``release-1.1``              clean, PASS    dbd99f8    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
