@@ -103,7 +103,10 @@ Open:
   whether the top's own products allow it is not decided (47 steps without a
   counterexample, then the run's time-out). Survivors 18 and 101 are proved
   at the rotation engine and at the transmit resampler, and the step that
-  joins each to the top is argued, not run (runs/bench-mutants.rst).
+  joins each to the top is argued, not run (runs/bench-mutants.rst). The
+  harness of survivor 94's proof clocks the mutant FIFO's entries from the
+  source FIFO's entry gate rather than from its own; whether that hides a
+  difference was not checked.
 - Setup repair in the placement stage replaces the port buffers of six
   `adc_data` bits with buffers about 240 µm inside the core, so those pins
   present up to 49.7 fF at ss (4.5 fF in release 1.0, data sheet in
