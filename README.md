@@ -115,7 +115,9 @@ Open:
   change that stops a pass a CORDIC stage gate can stay open until the next
   turn or pass (power only). The receive framer's registers still run on
   every cycle of the coefficient load behind the receive control gate. The
-  loop filter keeps its unit gate (0.06 mW).
+  loop filter (0.06 mW), the register file's access data registers (105
+  bits) and the transmit FIFO's write pointers keep their unit gates, which
+  open on more cycles than change them.
 - The sign-off refuses `--release` together with `--record`, so the record
   was written by a run of its own at 39bdd42 and the release runs compare
   their figures with it.
