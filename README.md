@@ -155,8 +155,8 @@ netlist with the RTL, the floorplan check and its self-test on a bad input,
 the review cases and the model's review, and the project's own checks
 (`make checks`: clock switch, pilot latency, four-state, converter FIFO
 latency and the locked bench's runs with the clock-gating assertions in
-force) with their self-test on bad inputs. It took 10.0 minutes on 4
-threads in a clean clone of commit 39bdd42, beside a sign-off run.
+force) with their self-test on bad inputs. It took 11.5 minutes on 4
+threads in a clean clone of commit 6f1e567 with an empty HOME.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 project's own checks on the routed layout (scan chains, routed reports, the
