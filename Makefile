@@ -10,6 +10,7 @@ include checks.mk
 include gatesim.mk
 include power.mk
 include flow/handoff.mk
+include eco/eco.mk $(filter-out eco/eco.mk,$(wildcard eco/*.mk))
 
 .PHONY: help test bench mutants model vectors ci-flow
 
