@@ -1,7 +1,6 @@
 # The flow's fix for the adc_data port buffers is a patch for the next full
 # build. It is tried on a copy of the whole project with the eco/ patches
-# applied, placed through 9_place in its own build folder. With
-# PLACEMENT_FIX_PATCHES=eco/flow.patch the copy keeps release 1.1's RTL.
+# applied, placed through 9_place in its own build folder.
 PLACEMENT_FIX_DIR := build/eco_placement
 PLACEMENT_FIX_PATCHES := $(ECO_PATCHES)
 PLACEMENT_FIX_TREE := $(PLACEMENT_FIX_DIR)/tree
@@ -9,7 +8,7 @@ PORT_BUFFER_PORTS := adc_data\[[0-9]+\]
 PORT_BUFFER_LIMIT := 20
 CHECK_PORT_BUFFERS = python3 scripts/check_port_buffers.py --lef $(CELL_LEF) --ports '$(PORT_BUFFER_PORTS)' --limit $(PORT_BUFFER_LIMIT)
 
-.PHONY: placement-fix placement-fix-bad
+.PHONY: placement-fix placement-fix-base placement-fix-bad
 
 # The copy reads its own source list, so RTL_FILES is not handed down.
 placement-fix: $(PLACEMENT_FIX_PATCHES) scripts/check_port_buffers.py
@@ -24,6 +23,14 @@ placement-fix: $(PLACEMENT_FIX_PATCHES) scripts/check_port_buffers.py
 	$(CHECK_PORT_BUFFERS) --def $(PLACEMENT_FIX_TREE)/build/flow/9_place.def > $(PLACEMENT_FIX_DIR)/port_buffers.rpt \
 	  || { cat $(PLACEMENT_FIX_DIR)/port_buffers.rpt; false; }
 	@cat $(PLACEMENT_FIX_DIR)/port_buffers.rpt
+
+# With the RTL patch the global placer leaves the adc_data nets alone, so the
+# fix is seen at work only on release 1.1's RTL: this copy takes the flow
+# patch alone and must match release 1.1 up to the stage that it changes.
+placement-fix-base: $(PLACED).odb
+	$(MAKE) --no-print-directory placement-fix PLACEMENT_FIX_PATCHES=eco/flow.patch PLACEMENT_FIX_DIR=$(PLACEMENT_FIX_DIR)/base
+	cmp $(PLACEMENT_FIX_DIR)/base/tree/build/flow/8_scan_chains.def $(FLOW_DIR)/8_scan_chains.def
+	@echo "8_scan_chains.def of the copy is release 1.1's"
 
 # The check must reject release 1.1's placement, whose six adc_data bits
 # drive buffers 220 to 350 um inside the core, and a DEF cut short.
