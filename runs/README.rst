@@ -68,4 +68,6 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.1``              sign-off, PASS 39bdd42    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ``release-1.1``              sign-off, PASS dbd99f8    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ``release-1.1``              clean, PASS    dbd99f8    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``eco-port-buffers``         placement      01a76db    +0.778 / +6.060 / +4.038  0     +0.264       not run    -     50.4% of 4.98 mm²
+``eco-port-buffers``         placement      01a76db    +0.825 / +5.265 / +2.244  0     +0.293       not run    -     50.5% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
