@@ -23,6 +23,25 @@
      .in_valid(angle_valid_q),
      .angle(angle_q),
      .out_valid(twiddle_valid),
+@@ -465,6 +471,18 @@
+     end
+   end
+ `endif
++
++  // The unit gate stops clk once active falls, so an assertion on clk never
++  // sees a bit left behind the closed gate. This one has no clock: it is taken
++  // at the end of every time step in which a valid bit or active changes.
++`ifndef SYNTHESIS
++  always_comb begin
++    if (rst_n) begin
++      assert final (active || !(angle_valid_q || (|stage_enable[TWIDDLE_GROUP +: TWIDDLE_GROUPS]) || twiddle_valid))
++        else $error("angle or twiddle valid bit set while the unit gate is closed");
++    end
++  end
++`endif
+ 
+   assign pipeline_empty = !(|stage_valid_q) && (write_request_q == '0);
+ 
 --- a/rtl/twiddle_cordic.sv
 +++ b/rtl/twiddle_cordic.sv
 @@ -8,6 +8,7 @@
