@@ -165,6 +165,14 @@ reset are seen as before. Each operation stage is clocked at the edge after
 its valid bit is set, which is once for a bus turn and once a position in a
 pass.
 
+A restart that stops a pass, in ``RUN`` or ``DRAIN``, clears the operation
+stage valid bits, ``angle_valid_q`` and the valid bit of every CORDIC stage at
+the same edge. The unit gate therefore closes over an empty pipeline, and every
+stage gate stays closed until the next bus turn or pass. A restart in ``IDLE``
+or ``WAIT`` stops no pass and clears none of these bits, so a bus turn in
+flight at that edge finishes with its own twiddle, the one of its tone and of M
+as it was when the turn was taken.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 18 26 18 34
@@ -246,8 +254,12 @@ of the same operation, so no output depends on the edges they miss.
 
 Each enable is checked by an assertion in the RTL at every edge of the unit's
 clock: the gate is open wherever a valid operation enters the group, a
-register write is taken, the slip count steps or a reset is held. The
-assertions are left out of synthesis.
+register write is taken, the slip count steps or a reset is held. A further
+assertion in ``rotation_engine`` checks that no angle or CORDIC valid bit is
+set while the unit gate's enable (``active``) is low. The engine's clock stops
+with that enable, so this assertion has no clock and is evaluated at the end of
+every time step in which a valid bit or the enable changes. The assertions are
+left out of synthesis.
 
 Modes
 -----
