@@ -103,3 +103,8 @@ eco-bench: $(ECO_TREE)/patched
 .PHONY: eco-enable-assertions
 eco-enable-assertions: $(ECO_TREE)/patched
 	$(call enable_assertions_run,$(RTL_CHECKS_DIR)/eco_enable_assertions,$(ECO_RTL_FILES))
+
+# the same on release 1.1's RTL with the idle-gate assertion alone; only a run that stops a pass may fail
+.PHONY: release11-enable-assertions
+release11-enable-assertions: $(RELEASE11_TREE)/patched
+	$(call enable_assertions_run,$(RTL_CHECKS_DIR)/release11_enable_assertions,$(call tree_files,$(RELEASE11_TREE)))

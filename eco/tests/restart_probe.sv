@@ -40,7 +40,7 @@ module restart_probe #(
       if (restart) begin
         restarts <= restarts + 1;
         after_restart <= 1;
-        $display("PROBE restart %0d at %0.3f ns in %s cycle %0d, turn in flight %0d", restarts + 1, $realtime,
+        $display("PROBE restart %0d at %0.3f ns in %s cycle %0d, operations in flight %0d", restarts + 1, $realtime,
                  state_name(state_q), (state_q == state_seen) ? state_cycle + 1 : 1,
                  |stage_enable[TWIDDLE_GROUP-1:0] || |stage_enable[TWIDDLE_GROUP +: TWIDDLE_GROUPS]);
       end else if (after_restart && start_operation) begin
