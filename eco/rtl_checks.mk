@@ -1,6 +1,3 @@
-# Runs of the ECO's RTL change: the idle-gate assertion on release 1.1's RTL
-# and on the patched RTL, bus turns cut by a restart, and the locked bench on
-# the patched RTL.
 RTL_CHECKS_DIR := build/rtl_checks
 RELEASE11_TREE := $(RTL_CHECKS_DIR)/release11
 TWIN_TREE := $(RTL_CHECKS_DIR)/twin

@@ -1,6 +1,4 @@
-# Power of the stopped pass: the locked bench's mode_change_write run, whose
-# mode change stops a pass in RUN, in the window from the restart to the first
-# bus turn after it. "before" is release 1.1's layout, "after" the ECO's.
+# stopped-pass power on release 1.1's layout and on the ECO's
 STOPPED_PASS_BEFORE := build/power_stopped_pass
 STOPPED_PASS_AFTER := build/power_eco_stopped_pass
 
