@@ -64,3 +64,46 @@ eco-registers-bad: $(NETLIST)
 	$(call compare_registers,$(NETLIST),$(ECO_REGISTERS_BAD)/inverted.v,$(ECO_REGISTERS_BAD)/inverted) || [ $$? -eq 1 ]
 	$(call changed_registers,$(ECO_REGISTERS_BAD)/inverted,$(SYNTH_DIR)/registers.tsv,$(ECO_REGISTERS_BAD)/inverted.txt)
 	echo '$(ECO_INVERTED)' | cmp - $(ECO_REGISTERS_BAD)/inverted.txt
+
+# cone copy: the fan-in cone of each changed register's next state, copied
+# from the patched netlist into the base database under new names
+ECO_THREADS := 4
+ECO_CONES := $(ECO_DIR)/cones
+# $(call eco_stage,script,step,settings)
+eco_stage = mkdir -p $(ECO_DIR)/logs && ECO_DIR=$(ECO_DIR) $(3) $(call layout_stage,eco/$(1).tcl,$(ECO_DIR)/logs/$(2).log,$(ECO_THREADS)) && \
+  grep '^eco: ' $(ECO_DIR)/logs/$(2).log
+
+.PHONY: eco-cones eco-port-buffers eco-sweep
+
+eco-cones: $(ECO_DIR)/1_cones.odb
+
+$(ECO_CONES)/patched.json: $(ECO_NETLIST) $(SRAM_LIB)
+	@mkdir -p $(ECO_CONES)
+	yosys -q -l $(ECO_CONES)/flatten.log -p "read_liberty -lib $(SLOW_LIB); read_liberty -lib $(SRAM_LIB); read_verilog $(ECO_NETLIST); \
+	  hierarchy -check -top $(DESIGN_TOP); flatten -separator /; write_json $@"
+
+$(ECO_CONES)/plan.tsv: $(ECO_CONES)/patched.json $(ECO_REGISTERS) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $< --top $(DESIGN_TOP) --cell-liberty $(SLOW_LIB) --macro-liberty $(SRAM_LIB) \
+	  --registers $(ECO_REGISTERS) --plan $@ --state-masters $(ECO_CONES)/state_masters.txt
+
+$(ECO_DIR)/1_cones.odb: $(ECO_DIR)/base.ok $(ECO_CONES)/plan.tsv eco/cones.tcl eco/steps.tcl
+	$(call eco_stage,cones,1_cones,ECO_BASE=$(FINAL).odb ECO_PLAN=$(ECO_CONES)/plan.tsv ECO_STATE_MASTERS=$(ECO_CONES)/state_masters.txt)
+
+# port buffers: the converter data pins whose nearest load lies beyond the
+# reach get a buffer of their own. buf_2 has the smallest input capacitance
+# of the kit's buffers (1.69 fF at ss against 2.06 fF for buf_1), and drives
+# the 250 to 375 um of wire to the loads that placement moved inside.
+ECO_PORTS := adc_data*
+ECO_PORT_REACH := 50
+ECO_PORT_BUFFER := sky130_fd_sc_hd__buf_2
+
+eco-port-buffers: $(ECO_DIR)/2_port_buffers.odb
+
+$(ECO_DIR)/2_port_buffers.odb: $(ECO_DIR)/1_cones.odb eco/port_buffers.tcl eco/steps.tcl
+	$(call eco_stage,port_buffers,2_port_buffers,ECO_PORTS='$(ECO_PORTS)' ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER))
+
+# sweep of the cells that the cone copy and the port buffers left unloaded
+eco-sweep: $(ECO_DIR)/3_sweep.odb
+
+$(ECO_DIR)/3_sweep.odb: $(ECO_DIR)/2_port_buffers.odb eco/sweep.tcl eco/steps.tcl
+	$(call eco_stage,sweep,3_sweep,ECO_STATE_MASTERS=$(ECO_CONES)/state_masters.txt)
