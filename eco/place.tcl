@@ -153,16 +153,54 @@ proc gaps {y low high} {
   return $result
 }
 
+# Free sites within a reach of a target, nearest first by wire length; the reach doubles
+# from ECO_PLACE_REACH until it holds enough sites for the cell, as a target
+# can fall on a macro.
+proc free_sites {inst reach} {
+  lassign $::target([$inst getName]) target_x target_y
+  set width [[$inst getMaster] getWidth]
+  set pad [padding $inst]
+  set candidates {}
+  foreach row $::row_list {
+    lassign $row y low high orient
+    if {abs($y + $::row_height / 2.0 - $target_y) > $reach} continue
+    foreach gap [gaps $y $low $high] {
+      lassign $gap left right
+      set left [expr {$left + $pad}]
+      set right [expr {$right - $pad}]
+      set first [expr {$low + (($left - $low + $::site_width - 1) / $::site_width) * $::site_width}]
+      for {set x $first} {$x + $width <= $right} {incr x $::site_width} {
+        set distance [expr {abs($x + $width / 2.0 - $target_x) + abs($y + $::row_height / 2.0 - $target_y)}]
+        if {$distance <= $reach} {
+          lappend candidates [list $distance $x $y $orient]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $candidates]
+}
+foreach inst $new_cells {
+  set reach [microns $::env(ECO_PLACE_REACH)]
+  while {[llength [free_sites $inst $reach]] < 50} {
+    set reach [expr {2 * $reach}]
+    if {$reach > [microns 1000]} {
+      error "no free sites within 1000 um of the target of [$inst getName]"
+    }
+  }
+  set cell_reach([$inst getName]) $reach
+}
+
 # Metal of other nets near the targets. The held wiring of the base cannot
 # make way in the scratch route, so a site is taken only where every signal
 # pin of the cell keeps a way out: a via from its li1 to a met1 pad clear of
 # other met1, and from there a met1 run to a met2 via clear of other met2.
-set reach [expr {[microns $::env(ECO_PLACE_REACH)] + [microns 10]}]
 set bin_size [microns 10]
+array set claimed {met1 {} met2 {}}
 proc in_reach {x1 y1 x2 y2} {
   foreach {name point} [array get ::target] {
     lassign $point x y
-    if {$x2 > $x - $::reach && $x1 < $x + $::reach && $y2 > $y - $::reach && $y1 < $y + $::reach} {
+    set reach [expr {$::cell_reach($name) + [microns 10]}]
+    if {$x2 > $x - $reach && $x1 < $x + $reach && $y2 > $y - $reach && $y1 < $y + $reach} {
       return 1
     }
   }
@@ -182,6 +220,12 @@ proc add_via_obstacle {via box} {
   }
 }
 proc blocked {layer x1 y1 x2 y2} {
+  foreach box $::claimed($layer) {
+    lassign $box a b c d
+    if {$a < $x2 && $x1 < $c && $b < $y2 && $y1 < $d} {
+      return 1
+    }
+  }
   for {set i [expr {$x1 / $::bin_size}]} {$i <= $x2 / $::bin_size} {incr i} {
     for {set j [expr {$y1 / $::bin_size}]} {$j <= $y2 / $::bin_size} {incr j} {
       if {![info exists ::obstacles($layer,$i,$j)]} continue
@@ -292,22 +336,34 @@ proc pin_reachable {boxes x y orient height} {
           set grow [expr {$::met1_half_width + $::spacing(met1)}]
           if {[blocked met1 $low [expr {$via_y - $grow}] $high [expr {$via_y + $grow}]]} continue
           if {[pad_blocked met2 $exit_x $via_y $::met2_via_pad]} continue
-          return 1
+          lassign $::met1_via_pad half_x half_y
+          lassign $::met2_via_pad half_x2 half_y2
+          return [list [list [expr {min($via_x, $exit_x) - $half_x}] [expr {$via_y - $half_y}] \
+            [expr {max($via_x, $exit_x) + $half_x}] [expr {$via_y + $half_y}]] \
+            [list [expr {$exit_x - $half_x2}] [expr {$via_y - $half_y2}] [expr {$exit_x + $half_x2}] [expr {$via_y + $half_y2}]]]
         }
       }
     }
   }
-  return 0
+  return {}
 }
 
+# The pins' ways out must also keep clear of each other.
 proc reachable {master x y orient} {
   set height [[[ord::get_db] findMaster $master] getHeight]
+  array set ::claimed {met1 {} met2 {}}
+  set open 1
   foreach {pin boxes} [pin_shapes $master] {
-    if {![pin_reachable $boxes $x $y $orient $height]} {
-      return 0
+    set way [pin_reachable $boxes $x $y $orient $height]
+    if {![llength $way]} {
+      set open 0
+      break
     }
+    lappend ::claimed(met1) [lindex $way 0]
+    lappend ::claimed(met2) [lindex $way 1]
   }
-  return 1
+  array set ::claimed {met1 {} met2 {}}
+  return $open
 }
 
 # Nearest free sites to each target, the largest cells first. Fill is no
@@ -323,25 +379,9 @@ foreach inst [lsort -command {apply {{a b} {
   lassign $target($name) target_x target_y
   set width [[$inst getMaster] getWidth]
   set pad [padding $inst]
-  set candidates {}
-  foreach row $row_list {
-    lassign $row y low high orient
-    if {abs($y + $row_height / 2.0 - $target_y) > [microns $::env(ECO_PLACE_REACH)]} continue
-    foreach gap [gaps $y $low $high] {
-      lassign $gap left right
-      set left [expr {$left + $pad}]
-      set right [expr {$right - $pad}]
-      set first [expr {$low + (($left - $low + $site_width - 1) / $site_width) * $site_width}]
-      for {set x $first} {$x + $width <= $right} {incr x $site_width} {
-        set distance [expr {hypot($x + $width / 2.0 - $target_x, $y + $row_height / 2.0 - $target_y)}]
-        if {$distance <= [microns $::env(ECO_PLACE_REACH)]} {
-          lappend candidates [list $distance $x $y $orient]
-        }
-      }
-    }
-  }
+  set candidates [free_sites $inst $cell_reach($name)]
   set best {}
-  foreach candidate [lsort -real -index 0 $candidates] {
+  foreach candidate $candidates {
     lassign $candidate distance x y orient
     if {[reachable $master $x $y $orient]} {
       set best $candidate
@@ -350,7 +390,8 @@ foreach inst [lsort -command {apply {{a b} {
     incr blocked_sites
   }
   if {![llength $best]} {
-    error "no free site with open pins within $::env(ECO_PLACE_REACH) um of the target of $name"
+    error "no free site with open pins within [expr {$cell_reach($name) / 1000}] um of the target of $name ($master at\
+      [format "%.2f %.2f" [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}]]), [llength $candidates] free sites shut in"
   }
   lassign $best distance x y orient
   $inst setOrient $orient
@@ -425,12 +466,12 @@ foreach inst [$block getInsts] {
 }
 
 # lists and report
-set handle [open $eco_dir/removed_fill.txt w]
+set handle [open $eco_dir/4_place.removed_fill.txt w]
 foreach fill [lsort -index 0 $removed_fill] {
   puts $handle [join $fill " "]
 }
 close $handle
-set handle [open $eco_dir/added_fill.txt w]
+set handle [open $eco_dir/4_place.added_fill.txt w]
 foreach fill [lsort -index 0 $added_fill] {
   puts $handle [join $fill " "]
 }
@@ -455,6 +496,22 @@ utl::info FLW 94 "[llength $placements] new cells placed, worst [format %.3f $wo
 if {$moved || $moved_new} {
   error "placement moved $moved base cells and $moved_new new cells"
 }
+
+# What the DEF does not carry (locked and firm cells, dont_touch), for the
+# databases read back from DEF later on
+set handle [open $eco_dir/4_place.attributes w]
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status in {LOCKED FIRM} || [$inst isDoNotTouch]} {
+    puts $handle "cell [$inst getName] $status [$inst isDoNotTouch]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $handle "net [$net getName]"
+  }
+}
+close $handle
 
 write_db $eco_dir/4_place.odb
 write_def $eco_dir/4_place.def

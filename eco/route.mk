@@ -8,14 +8,14 @@ ECO_STEP_REPORTS := $(ECO_STEPS_DIR)/reports
 
 # The thread counts are part of the ECO's repeatability, so they are fixed
 # here and not taken from THREADS.
-ECO_THREADS := 4
+ECO_STEP_THREADS := 4
 ECO_ROUTE_THREADS := 8
 
 ECO_LAYOUT_COMMON := flow/common.tcl tools/tools.mk $(LAYOUT_HOOKS) eco/route.mk
-# $(call eco_stage,script,log name,threads[,environment])
-eco_stage = mkdir -p $(ECO_STEP_LOGS) $(ECO_STEP_REPORTS) && ECO_STEP_DIR=$(ECO_STEPS_DIR) $(4) $(call layout_stage,$(1),$(ECO_STEP_LOGS)/$(2).log,$(3))
+# $(call eco_step,script,log name,threads[,environment])
+eco_step = mkdir -p $(ECO_STEP_LOGS) $(ECO_STEP_REPORTS) && ECO_STEP_DIR=$(ECO_STEPS_DIR) $(4) $(call layout_stage,$(1),$(ECO_STEP_LOGS)/$(2).log,$(3))
 
-.PHONY: eco-standin eco-place
+.PHONY: eco-standin eco-place eco-route eco-antenna eco-final eco-extract eco-gds eco-reports eco-layout
 
 # stand-in for the logical steps, made from the base layout
 # (the base named by its absolute path, so that no flow stage starts)
@@ -24,7 +24,7 @@ STANDIN_BASE := $(CURDIR)/$(FINAL).odb
 eco-standin: $(STANDIN_DIR)/3_sweep.odb
 $(STANDIN_DIR)/3_sweep.odb: $(STANDIN_BASE) eco/standin.tcl
 	@mkdir -p $(STANDIN_DIR)/logs
-	STANDIN_DIR=$(STANDIN_DIR) STANDIN_BASE=$(STANDIN_BASE) $(call layout_stage,eco/standin.tcl,$(STANDIN_DIR)/logs/standin.log,$(ECO_THREADS))
+	STANDIN_DIR=$(STANDIN_DIR) STANDIN_BASE=$(STANDIN_BASE) $(call layout_stage,eco/standin.tcl,$(STANDIN_DIR)/logs/standin.log,$(ECO_STEP_THREADS))
 
 # new cells on free sites, fill taken out under them, within this many um
 # of their targets
@@ -32,7 +32,7 @@ ECO_PLACE_REACH := 40
 export ECO_PLACE_REACH
 eco-place: $(ECO_STEPS_DIR)/4_place.odb
 $(ECO_STEPS_DIR)/4_place.odb: $(ECO_STEPS_DIR)/3_sweep.odb eco/place.tcl $(ECO_LAYOUT_COMMON)
-	$(call eco_stage,eco/place.tcl,4_place,$(ECO_THREADS))
+	$(call eco_step,eco/place.tcl,4_place,$(ECO_STEP_THREADS))
 	@tail -2 $(ECO_STEP_REPORTS)/4_place.rpt
 
 # The changed nets are routed in a scratch layout in which every other net is
@@ -48,5 +48,61 @@ $(ECO_SCRATCH).def: $(ECO_STEPS_DIR)/4_place.odb scripts/eco_scratch_def.py scri
 	  --eco-nets $(ECO_STEPS_DIR)/eco_nets.txt --out $@
 
 $(ECO_SCRATCH).routed.def: $(ECO_SCRATCH).def eco/scratch_route.tcl $(ECO_LAYOUT_COMMON)
-	$(call eco_stage,eco/scratch_route.tcl,scratch_route,$(ECO_ROUTE_THREADS),ECO_SCRATCH=$(ECO_SCRATCH))
+	$(call eco_step,eco/scratch_route.tcl,scratch_route,$(ECO_ROUTE_THREADS),ECO_SCRATCH=$(ECO_SCRATCH))
 	@cat $(ECO_STEP_REPORTS)/scratch.rounds.rpt
+
+# splice of the first route, and of the last with its diodes, then fill
+ECO_FILL_MASTERS := $(FILL_CELLS)
+ECO_DIODE := sky130_fd_sc_hd__diode_2
+eco_splice = python3 scripts/eco_splice_def.py --placed $(ECO_STEPS_DIR)/4_place.def --routed $(1) \
+  --eco-nets $(ECO_STEPS_DIR)/eco_nets.txt --fill $(ECO_FILL_MASTERS) --diode $(ECO_DIODE) \
+  --out $(ECO_STEPS_DIR)/$(2).spliced.def --diodes $(ECO_STEPS_DIR)/$(2).diodes
+
+eco-route: $(ECO_STEPS_DIR)/5_route.odb
+$(ECO_STEPS_DIR)/5_route.odb: $(ECO_SCRATCH).routed.def scripts/eco_splice_def.py eco/splice.tcl $(ECO_LAYOUT_COMMON)
+	$(call eco_splice,$(ECO_SCRATCH).routed_1.def,5_route)
+	$(call eco_step,eco/splice.tcl,5_route,$(ECO_STEP_THREADS),ECO_STEP_NAME=5_route ECO_FILL=0)
+
+eco-antenna: $(ECO_STEPS_DIR)/6_antenna.odb
+$(ECO_STEPS_DIR)/6_antenna.odb: $(ECO_STEPS_DIR)/5_route.odb $(ECO_SCRATCH).routed.def
+	$(call eco_splice,$(ECO_SCRATCH).routed.def,6_antenna)
+	$(call eco_step,eco/splice.tcl,6_antenna,$(ECO_STEP_THREADS),ECO_STEP_NAME=6_antenna ECO_FILL=1)
+
+# final database, DEF and netlist
+eco-final: $(ECO_STEPS_DIR)/7_final.odb
+$(ECO_STEPS_DIR)/7_final.odb: $(ECO_STEPS_DIR)/6_antenna.odb eco/final.tcl $(ECO_LAYOUT_COMMON)
+	$(call eco_step,eco/final.tcl,7_final,$(ECO_STEP_THREADS))
+	@cat $(ECO_STEP_REPORTS)/7_final.eco_nets.rpt | tail -1
+
+# parasitics at each corner, with the flow's extraction session and rules
+ECO_SPEF_DIR := $(ECO_STEPS_DIR)/spef
+ECO_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_SPEF_DIR)/$(DESIGN_TOP)_$(corner).spef)
+eco-extract: $(ECO_SPEF)
+$(ECO_SPEF_DIR)/$(DESIGN_TOP)_%.spef: $(ECO_STEPS_DIR)/7_final.odb flow/handoff_extract.tcl
+	@mkdir -p $(ECO_SPEF_DIR) $(ECO_STEP_LOGS)
+	HANDOFF_DATABASE=$< RC_RULES=$(call rc_rules,$*) HANDOFF_SPEF=$@ \
+	  $(call layout_stage,flow/handoff_extract.tcl,$(ECO_STEP_LOGS)/extract_$*.log,$(ECO_STEP_THREADS))
+
+# GDS as the flow streams it, from the ECO's final DEF
+ECO_GDS := $(ECO_STEPS_DIR)/final.gds
+eco-gds: $(ECO_GDS)
+$(ECO_GDS): $(ECO_STEPS_DIR)/7_final.odb scripts/stream_gds.py $(CELL_GDS) $(SRAM_GDS)
+	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" -rd gds="$(abspath $(CELL_GDS) $(SRAM_GDS))" \
+	  -rd def=$(ECO_STEPS_DIR)/7_final.def -rd out=$@ > $(ECO_STEP_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_STEP_LOGS)/gds.log; false)
+	@tail -1 $(ECO_STEP_LOGS)/gds.log
+
+# Timing per mode with the flow's report session, which reads the stage
+# 15_final from FLOW_DIR: here a folder whose 15_final is the ECO's final
+# database, so that the session takes the built tree's clocks.
+ECO_TIMING_DIR := $(ECO_STEPS_DIR)/timing
+ECO_TIMING_REPORTS := $(foreach mode,$(MODES),$(ECO_TIMING_DIR)/reports/route_$(mode).summary.rpt)
+eco-reports: $(ECO_TIMING_REPORTS)
+$(ECO_TIMING_DIR)/reports/route_%.summary.rpt: $(ECO_STEPS_DIR)/7_final.odb flow/reports.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO_TIMING_DIR)/reports $(ECO_TIMING_DIR)/logs
+	ln -sf ../7_final.odb $(ECO_TIMING_DIR)/15_final.odb
+	FLOW_DIR=$(ECO_TIMING_DIR) MODE=$* STAGE=15_final REPORT=route WIRES=extracted \
+	  $(call layout_stage,flow/reports.tcl,$(ECO_TIMING_DIR)/logs/reports_route_$*.log,$(ECO_STEP_THREADS))
+	@cat $@
+
+eco-layout: eco-final eco-extract eco-gds eco-reports

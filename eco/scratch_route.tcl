@@ -59,6 +59,7 @@ proc route_round {round} {
   return [list $markers $antennas]
 }
 
+file delete {*}[glob -nocomplain $eco_dir/reports/[file tail $scratch].drc_*.rpt $eco_dir/reports/[file tail $scratch].antenna_*.rpt]
 set rounds {}
 lassign [route_round 1] markers antennas
 write_def $scratch.routed_1.def
