@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 foreach net {vccd1 vssd1} {
   check_power_grid -net $net -error_file $eco_dir/reports/grid_$net.rpt
 }
+set antennas [check_antennas -report_file $eco_dir/reports/7_final.antenna.rpt]
+utl::info FLW 111 "$antennas antenna violations over the whole layout"
+if {$antennas} {
+  error "$antennas antenna violations"
+}
 
 # wire of the nets that the ECO routed
 set handle [open $eco_dir/eco_nets.txt]

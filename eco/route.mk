@@ -15,7 +15,7 @@ ECO_LAYOUT_COMMON := flow/common.tcl tools/tools.mk $(LAYOUT_HOOKS) eco/route.mk
 # $(call eco_step,script,log name,threads[,environment])
 eco_step = mkdir -p $(ECO_STEP_LOGS) $(ECO_STEP_REPORTS) && ECO_STEP_DIR=$(ECO_STEPS_DIR) $(4) $(call layout_stage,$(1),$(ECO_STEP_LOGS)/$(2).log,$(3))
 
-.PHONY: eco-standin eco-place eco-route eco-antenna eco-final eco-extract eco-gds eco-reports eco-layout
+.PHONY: eco-standin eco-place eco-route eco-antenna eco-final eco-extract eco-gds eco-reports eco-layout eco-drc eco-drc-bad
 
 # stand-in for the logical steps, made from the base layout
 # (the base named by its absolute path, so that no flow stage starts)
@@ -106,3 +106,20 @@ $(ECO_TIMING_DIR)/reports/route_%.summary.rpt: $(ECO_STEPS_DIR)/7_final.odb flow
 	@cat $@
 
 eco-layout: eco-final eco-extract eco-gds eco-reports
+
+# The router's check over the whole final layout. It must fail on a copy in
+# which one ECO net takes a copy of another net's first wire.
+ECO_DRC_BAD := $(ECO_STEPS_DIR)/drc_bad
+eco-drc: $(ECO_STEPS_DIR)/7_final.odb eco/drc.tcl
+	ECO_DRC_SOURCE=$< ECO_DRC_REPORT=$(ECO_STEP_REPORTS)/7_final.drc.rpt \
+	  $(call layout_stage,eco/drc.tcl,$(ECO_STEP_LOGS)/drc.log,$(ECO_ROUTE_THREADS))
+	@grep FLW-0120 $(ECO_STEP_LOGS)/drc.log
+
+eco-drc-bad: $(ECO_STEPS_DIR)/7_final.odb eco/drc.tcl
+	@mkdir -p $(ECO_DRC_BAD)
+	python3 scripts/eco_def.py short --def $(ECO_STEPS_DIR)/7_final.def --eco-nets $(ECO_STEPS_DIR)/eco_nets.txt \
+	  --out $(ECO_DRC_BAD)/7_final.def > $(ECO_DRC_BAD)/short.txt
+	if ECO_DRC_SOURCE=$(ECO_DRC_BAD)/7_final.def ECO_DRC_REPORT=$(ECO_DRC_BAD)/drc.rpt \
+	  $(call layout_stage,eco/drc.tcl,$(ECO_DRC_BAD)/drc.log,$(ECO_ROUTE_THREADS)) > /dev/null; then \
+	  echo "router check passed a short"; false; fi
+	read first second < $(ECO_DRC_BAD)/short.txt && grep -A1 "violation type: Short" $(ECO_DRC_BAD)/drc.rpt | grep -F "$$first" | grep -F "$$second"

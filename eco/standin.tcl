@@ -101,6 +101,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   break
 }
 
+# a gate between two registers at the far ends of the core, whose long
+# input wires break the antenna rule
+set ends {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[$inst findITerm Q] eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  lassign [$inst getLocation] x y
+  if {$y < 600000 || $y > 1300000} continue
+  if {$x < 500000 && ![dict exists $ends west]} {
+    dict set ends west $net
+  } elseif {$x > 2300000 && ![dict exists $ends east]} {
+    dict set ends east $net
+  }
+}
+set far [new_cell sky130_fd_sc_hd__and2_0 eco_standin_far]
+[$far findITerm A] connect [dict get $ends west]
+[$far findITerm B] connect [dict get $ends east]
+[$far findITerm X] connect [new_net eco_standin_far_out]
+lappend changed [[dict get $ends west] getName] [[dict get $ends east] getName]
+
 foreach name [lsort -unique $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -141,3 +141,40 @@ def read_names(path):
             if words and not words[0].startswith("#"):
                 names.append(words[0])
     return names
+
+
+def short_copy(arguments):
+    """A copy of a DEF in which the first ECO net takes the first wire of the
+    first other routed net; prints 'net:ECO net:OTHER' as a router report names them."""
+    layout = Def(arguments.source)
+    listed = {name.replace("\\", "") for name in read_names(arguments.eco_nets)}
+    statements = list(layout.statements("NETS"))
+    victim = next(lines for name, lines in statements if name.replace("\\", "") not in listed and "+ ROUTED" in " ".join(lines))
+    words = " ".join(victim).split()
+    start = words.index("ROUTED") + 1
+    end = next(index for index in range(start + 1, len(words)) if words[index] in ("NEW", ";"))
+    wire = " ".join(words[start:end])
+    target = next(name for name, lines in statements if name.replace("\\", "") in listed and "+ ROUTED" in " ".join(lines))
+    output = []
+    inside = False
+    for number, line in enumerate(layout.lines):
+        if line.startswith(f"    - {target} "):
+            inside = True
+        if inside and line.rstrip().endswith(";"):
+            line = line.rstrip()[:-1].rstrip() + f"\n      NEW {wire} ;"
+            inside = False
+        output.append(line)
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(output))
+    print(f"net:{target} net:{victim[0].split()[1]}")
+
+
+if __name__ == "__main__":
+    import argparse
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=["short"])
+    parser.add_argument("--def", dest="source", required=True)
+    parser.add_argument("--eco-nets", required=True)
+    parser.add_argument("--out", required=True)
+    short_copy(parser.parse_args())
