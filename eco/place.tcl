@@ -381,14 +381,16 @@ foreach inst [lsort -command {apply {{a b} {
   set pad [padding $inst]
   set candidates [free_sites $inst $cell_reach($name)]
   set best {}
+  set passed 0
   foreach candidate $candidates {
     lassign $candidate distance x y orient
     if {[reachable $master $x $y $orient]} {
       set best $candidate
       break
     }
-    incr blocked_sites
+    incr passed
   }
+  incr blocked_sites $passed
   if {![llength $best]} {
     error "no free site with open pins within [expr {$cell_reach($name) / 1000}] um of the target of $name ($master at\
       [format "%.2f %.2f" [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}]]), [llength $candidates] free sites shut in"
@@ -410,7 +412,7 @@ foreach inst [lsort -command {apply {{a b} {
     }
   }
   set fill_at($y) $kept
-  lappend placements [list $name $master $target_x $target_y $x $y $distance]
+  lappend placements [list $name $master $target_x $target_y $x $y $distance $passed]
 }
 utl::info FLW 95 "$blocked_sites nearer free sites passed over for shut-in pins"
 
@@ -477,18 +479,18 @@ foreach fill [lsort -index 0 $added_fill] {
 }
 close $handle
 set handle [open $eco_dir/reports/4_place.rpt w]
-puts $handle [format "%-48s %-28s %10s %10s %10s %10s %9s" cell master target_x target_y x y distance]
+puts $handle [format "%-48s %-28s %10s %10s %10s %10s %9s %7s" cell master target_x target_y x y distance "shut in"]
 set total 0.0
 set worst 0.0
 foreach placement [lsort -index 0 $placements] {
-  lassign $placement name master target_x target_y x y distance
+  lassign $placement name master target_x target_y x y distance passed
   set distance [expr {$distance / 1000.0}]
   set total [expr {$total + $distance}]
   set worst [expr {max($worst, $distance)}]
-  puts $handle [format "%-48s %-28s %10.3f %10.3f %10.3f %10.3f %9.3f" $name $master \
-    [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
+  puts $handle [format "%-48s %-28s %10.3f %10.3f %10.3f %10.3f %9.3f %7d" $name $master \
+    [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance $passed]
 }
-puts $handle [format "%d new cells placed, distance from target in um: mean %.3f, worst %.3f" \
+puts $handle [format "%d new cells placed, wire distance from target in um: mean %.3f, worst %.3f" \
   [llength $placements] [expr {[llength $placements] ? $total / [llength $placements] : 0}] $worst]
 puts $handle "[llength $removed_fill] fill cells taken out, [llength $added_fill] added, $moved base cells moved, $moved_new new cells moved by the legaliser"
 close $handle
