@@ -15,7 +15,7 @@ ECO_LAYOUT_COMMON := flow/common.tcl tools/tools.mk $(LAYOUT_HOOKS) eco/route.mk
 # $(call eco_step,script,log name,threads[,environment])
 eco_step = mkdir -p $(ECO_STEP_LOGS) $(ECO_STEP_REPORTS) && ECO_STEP_DIR=$(ECO_STEPS_DIR) $(4) $(call layout_stage,$(1),$(ECO_STEP_LOGS)/$(2).log,$(3))
 
-.PHONY: eco-standin eco-place eco-route eco-antenna eco-final eco-extract eco-gds eco-reports eco-layout eco-drc eco-drc-bad
+.PHONY: eco-standin eco-place eco-route eco-antenna eco-final eco-extract eco-gds eco-reports eco-layout eco-drc eco-drc-bad eco-splice-bad
 
 # stand-in for the logical steps, made from the base layout
 # (the base named by its absolute path, so that no flow stage starts)
@@ -57,6 +57,19 @@ ECO_DIODE := sky130_fd_sc_hd__diode_2
 eco_splice = python3 scripts/eco_splice_def.py --placed $(ECO_STEPS_DIR)/4_place.def --routed $(1) \
   --eco-nets $(ECO_STEPS_DIR)/eco_nets.txt --fill $(ECO_FILL_MASTERS) --diode $(ECO_DIODE) \
   --out $(ECO_STEPS_DIR)/$(2).spliced.def --diodes $(ECO_STEPS_DIR)/$(2).diodes
+
+# The splice must refuse a scratch DEF in which one placed cell moved by a site.
+ECO_SPLICE_BAD := $(ECO_STEPS_DIR)/splice_bad
+eco-splice-bad: $(ECO_SCRATCH).routed.def scripts/eco_splice_def.py
+	@mkdir -p $(ECO_SPLICE_BAD)
+	awk '/^COMPONENTS/{inside = 1} inside && !done && / sky130_fd_sc_hd__(nand|nor|and|or)[0-9]/ && match($$0, /\( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " (x + 460) " "); print $$2 > "$(ECO_SPLICE_BAD)/moved.txt"; done = 1 } {print}' \
+	  $(ECO_SCRATCH).routed.def > $(ECO_SPLICE_BAD)/scratch.routed.def
+	if python3 scripts/eco_splice_def.py --placed $(ECO_STEPS_DIR)/4_place.def --routed $(ECO_SPLICE_BAD)/scratch.routed.def \
+	  --eco-nets $(ECO_STEPS_DIR)/eco_nets.txt --fill $(ECO_FILL_MASTERS) --diode $(ECO_DIODE) \
+	  --out $(ECO_SPLICE_BAD)/spliced.def --diodes $(ECO_SPLICE_BAD)/diodes > $(ECO_SPLICE_BAD)/splice.log 2>&1; then \
+	  echo "splice passed a moved cell"; false; fi
+	grep -F "cell $$(cat $(ECO_SPLICE_BAD)/moved.txt) moved" $(ECO_SPLICE_BAD)/splice.log
 
 eco-route: $(ECO_STEPS_DIR)/5_route.odb
 $(ECO_STEPS_DIR)/5_route.odb: $(ECO_SCRATCH).routed.def scripts/eco_splice_def.py eco/splice.tcl $(ECO_LAYOUT_COMMON)

@@ -63,6 +63,7 @@ file delete {*}[glob -nocomplain $eco_dir/reports/[file tail $scratch].drc_*.rpt
 set rounds {}
 lassign [route_round 1] markers antennas
 write_def $scratch.routed_1.def
+file delete $scratch.routed.def
 
 # Antenna repair and detailed route, until both are clean. Diodes need free
 # sites, so the scratch layout gives up its fill, and the splice takes out
@@ -78,7 +79,6 @@ while {($markers || $antennas) && $round < $limit} {
   }
   lassign [route_round $round] markers antennas
 }
-write_def $scratch.routed.def
 
 set report [open $eco_dir/reports/[file tail $scratch].rounds.rpt w]
 puts $report [format "%-6s %15s %20s" round "router markers" "antenna violations"]
@@ -89,3 +89,4 @@ close $report
 if {$markers || $antennas} {
   error "after $round rounds: $markers router markers, $antennas antenna violations"
 }
+write_def $scratch.routed.def
