@@ -1,7 +1,4 @@
-# Physical steps of the ECO, from the swept database to the final layout:
-# new cells placed, the changed nets routed in a scratch session and spliced
-# in, antenna repair, fill, extraction and GDS. ECO_STEPS_DIR=build/eco_standin
-# runs them on the stand-in of eco-standin instead.
+# ECO_STEPS_DIR=build/eco_standin runs the steps on the stand-in of eco-standin
 ECO_STEPS_DIR ?= $(ECO_DIR)
 ECO_STEP_LOGS := $(ECO_STEPS_DIR)/logs
 ECO_STEP_REPORTS := $(ECO_STEPS_DIR)/reports

@@ -1,10 +1,7 @@
 source flow/common.tcl
 
-# A small edit of the base layout in the form that the ECO's logical steps
-# leave it, for trying the placement and routing steps on their own: buffers
-# before the data pins of some rotation-engine registers, a port buffer at
-# one adc_data pin and one removed buffer, new cells unplaced and the wires
-# of every changed net destroyed.
+# A small edit of the base in the form that the logical steps leave theirs,
+# so that the later steps can be tried without them. It is no part of the ECO.
 set out $::env(STANDIN_DIR)
 read_views
 read_db $::env(STANDIN_BASE)

@@ -1,4 +1,3 @@
-"""DEF sections and routed wiring, shared by the ECO's scratch and splice scripts."""
 import re
 
 VIA_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*$")

@@ -1,8 +1,3 @@
-"""Scratch DEF for routing the ECO's nets alone.
-
-Every other net becomes a special net that keeps its pins and carries its
-routed wiring as fixed shapes, so the router sees it as an obstacle and can
-neither reroute nor move it."""
 import argparse
 import sys
 
@@ -43,6 +38,8 @@ def held_shapes(shapes):
     return held
 
 
+# Every other net becomes a special net that keeps its pins and carries its
+# wiring as shapes, which the router can neither reroute nor move.
 def special_statement(header, shapes):
     lines = ["    " + " ".join(header)]
     for shape in shapes:

@@ -1,9 +1,3 @@
-"""Splice the wiring of the ECO's nets from the routed scratch DEF into the placed DEF.
-
-The placed DEF stays as it is but for the ECO's nets, which take their
-statements (pins and wiring) from the scratch DEF, and the antenna diodes
-that the scratch session added. Every other cell must stand where it stood,
-and a cell may be missing from the scratch DEF only if it is fill."""
 import argparse
 import sys
 
@@ -49,7 +43,8 @@ def main():
     listed = {name.replace("\\", "") for name in read_names(arguments.eco_nets)}
     problems = []
 
-    # cells
+    # Every cell must stand where it stood, and one may be missing from the
+    # scratch DEF only if it is fill, which the scratch session gave up.
     placed_cells = dict(placed.statements("COMPONENTS"))
     routed_cells = dict(routed.statements("COMPONENTS"))
     diodes = []
@@ -65,7 +60,7 @@ def main():
         if name not in routed_cells and placement(lines)[0] not in arguments.fill:
             problems.append(f"cell {name} is missing from the scratch DEF")
 
-    # nets
+    # the ECO's nets take their pins and wiring from the scratch DEF
     placed_nets = dict(placed.statements("NETS"))
     routed_nets = dict(routed.statements("NETS"))
     diode_names = {name for name, _ in diodes}
