@@ -29,6 +29,7 @@ help:
 	@echo "make check-scan   the chains traced in the final netlist"
 	@echo "make clock-switch-gate, scan-shift-gate   the routed netlist with the extraction's delays"
 	@echo "make handoff   GDS, database, netlists, SPEF, LEF, timing models and constraints in build/handoff"
+	@echo "make records   copy the hand-off and clock tree records that make signoff renewed in build/records to runs/"
 	@echo "make handoff-views   copy the LEF, timing models and constraints to views/ for committing"
 	@echo "make datasheet, pin-table, insertion-table   the tables of doc/integration.rst"
 	@echo "make fifo-table   only the converter FIFO latency table, from the RTL run"
@@ -83,11 +84,34 @@ review-cases: synth
 # outside CI and takes about an hour. A failing own check does not hold back
 # the sign-off, but fails the target at the end.
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
-  clock-insertion clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
+  clock-tree clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
 
 # checks on the netlist with the delays of the sign-off's extraction, and the
 # power tables, which read the sign-off's power check, therefore run after it
 OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest power-phases power-tables power-table-bad
+
+# The run records that the sign-off's targets renew are written to build/records,
+# so that make signoff leaves the checkout as it found it; make records copies
+# them into runs/. The hand-off target renews one block of its record in place.
+RECORDS_DIR := build/records
+HANDOFF_RECORD := $(RECORDS_DIR)/handoff.rst
+CLOCK_TREE_RECORD := $(RECORDS_DIR)/clock-tree.rst
+
+.PHONY: clock-tree records
+
+handoff: $(HANDOFF_RECORD)
+
+$(HANDOFF_RECORD): runs/handoff.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# clock insertion and skew as make clock-insertion checks them
+clock-tree: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree_table.py
+	@mkdir -p $(RECORDS_DIR)
+	$(call clock_check,$(FINAL).odb,$(CLOCK_CHECK_DIR),$(CLOCK_TREE_RECORD),clock-tree)
+
+records:
+	cp $(HANDOFF_RECORD) $(CLOCK_TREE_RECORD) runs/
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
