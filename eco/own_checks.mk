@@ -42,22 +42,19 @@ endef
 # this checkout's repository without writing its index. A target that fails
 # does not stop the others; the list fails at the end.
 # $(call eco_own_run,targets,title)
-define eco_own_run
-	@touch $(ECO_OWN)/started
-	@failed=""; \
-	for target in $(1); do \
-	  echo "== $$target on the ECO's layout"; \
-	  ( cd $(ECO_OWN) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(abspath $(ECO_OWN)) GIT_OPTIONAL_LOCKS=0 \
-	    $(MAKE) --no-print-directory THREADS=$(THREADS) $(addprefix -o ,$(ECO_OWN_ASSUMED)) $$target ) \
-	    || failed="$$failed $$target"; \
-	done; \
-	written=$$(find $(FLOW_DIR) $(SYNTH_DIR) $(dir $(ECO_NETLIST)) $(ECO_FINAL).* $(ECO_GDS) -newer $(ECO_OWN)/started | head -5); \
-	if [ -n "$$written" ]; then echo "$(2) wrote into the layouts they check:"; echo "$$written"; exit 1; fi; \
-	if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; \
-	echo "$(2): all of $(words $(1)) passed"
-endef
+eco_own_run = touch $(ECO_OWN)/started; failed=""; \
+  for target in $(1); do \
+    echo "== $$target on the ECO's layout"; \
+    ( cd $(ECO_OWN) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(abspath $(ECO_OWN)) GIT_OPTIONAL_LOCKS=0 \
+      $(MAKE) --no-print-directory THREADS=$(THREADS) $(addprefix -o ,$(ECO_OWN_ASSUMED)) $$target ) \
+      || failed="$$failed $$target"; \
+  done; \
+  written=$$(find $(FLOW_DIR) $(SYNTH_DIR) $(dir $(ECO_NETLIST)) $(ECO_FINAL).* $(ECO_GDS) -newer $(ECO_OWN)/started | head -5); \
+  if [ -n "$$written" ]; then echo "$(2) wrote into the layouts they check:"; echo "$$written"; exit 1; fi; \
+  if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; \
+  echo "$(2): all of $(words $(1)) passed"
 
-.PHONY: eco-own-checks eco-own-checks-extracted eco-own-tree
+.PHONY: eco-own-checks eco-own-checks-extracted eco-own-tree eco-own-checks-bad eco-own-write-through
 
 eco-own-tree: $(ECO_TREE)/patched
 	$(eco_own_tree)
@@ -65,9 +62,25 @@ eco-own-tree: $(ECO_TREE)/patched
 eco-own-checks: $(ECO_TREE)/patched
 	rm -rf $(ECO_OWN)
 	$(eco_own_tree)
-	$(call eco_own_run,$(ECO_OWN_CHECKS),own checks on the ECO's layout)
+	@$(call eco_own_run,$(ECO_OWN_CHECKS),own checks on the ECO's layout)
 
 # after the ECO's sign-off, whose extraction and power check they read
 eco-own-checks-extracted: $(ECO_TREE)/patched
 	$(eco_own_tree)
-	$(call eco_own_run,$(ECO_OWN_CHECKS_EXTRACTED),own checks on the ECO's extracted layout)
+	@$(call eco_own_run,$(ECO_OWN_CHECKS_EXTRACTED),own checks on the ECO's extracted layout)
+
+# The list must fail when a target writes through a link into build/flow: here
+# one that touches the base's scan order, whose date is then put back.
+eco-own-write-through:
+	touch build/flow/scan_order.txt
+
+ECO_OWN_BAD := $(ECO_DIR)/own_bad
+
+eco-own-checks-bad: $(ECO_TREE)/patched
+	@mkdir -p $(ECO_OWN_BAD)
+	$(eco_own_tree)
+	touch -r $(FLOW_DIR)/scan_order.txt $(ECO_OWN_BAD)/scan_order.date
+	( $(call eco_own_run,eco-own-write-through,a target that writes through a link) ) > $(ECO_OWN_BAD)/run.log 2>&1; \
+	  status=$$?; touch -r $(ECO_OWN_BAD)/scan_order.date $(FLOW_DIR)/scan_order.txt; \
+	  if [ $$status -eq 0 ]; then echo "the list passed a target that wrote into build/flow"; exit 1; fi
+	grep -A1 "wrote into the layouts they check" $(ECO_OWN_BAD)/run.log
