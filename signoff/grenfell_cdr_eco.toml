@@ -180,15 +180,15 @@ reason = "arctangent is called only from the generated iterations 0 to 18, since
 # has just built from the final layout
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/eco/handoff/*.lef"
+built = "build/eco/own/build/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/eco/handoff/*.lib"
+built = "build/eco/own/build/handoff/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/eco/handoff/*.sdc"
+built = "build/eco/own/build/handoff/*.sdc"
 
 # The specification's power target (Power): at most 55.0 mW in the workload
 # run, VDSL2, tt, whole run, each macro at 5 mW on top of its own model.
@@ -197,10 +197,41 @@ figure = "power_mw"
 max = 55.0
 
 # The ECO keeps release 1.1's ports, pins, outline, placement and clock tree.
-# It removes the gates that the cone copy left without a load and the fill
-# cells on the sites that its new cells take.
+# The cells that the ECO stage removed would be its exceptions: it lists none
+# in build/eco/removed_cells.txt, since the old next state of each changed
+# register was a plain wire and the cone copy left no gate without a load. The
+# fill cells that it took out from the sites of its new cells
+# (build/eco/removed_fill.txt) are not counted by the placement comparison,
+# which refuses them as names that match no change. make eco-frozen-list holds
+# this table to those files.
 [frozen]
 start = "build/flow/15_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "removed by the ECO stage: gates left without a load once the changed registers took their new fan-in cones, and fill cells on the sites of the new cells"
+
+# The ECO's own targets: the frozen comparison's figures equal the ECO stage's
+# lists (build/eco/new_cells.txt, removed_cells.txt and eco_nets.txt), and no
+# cell of release 1.1 moves or changes size.
+[[goal]]
+figure = "cells_added"
+min = 24
+max = 24
+
+[[goal]]
+figure = "cells_removed"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 0
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 44
+max = 44
