@@ -107,3 +107,73 @@ eco-sweep: $(ECO_DIR)/3_sweep.odb
 
 $(ECO_DIR)/3_sweep.odb: $(ECO_DIR)/2_port_buffers.odb eco/sweep.tcl eco/steps.tcl
 	$(call eco_stage,sweep,3_sweep,ECO_STATE_MASTERS=$(ECO_CONES)/state_masters.txt)
+
+# The sweep must take out the whole cone of a register whose data pin is cut
+# in a copy of the second step's database, over more than one round.
+ECO_SWEEP_BAD := $(ECO_DIR)/sweep_bad
+ECO_CUT_REGISTER := u_nco/owed_q[1]$$_DFF_PP0_
+ECO_CUT_DRIVER := u_nco/_328_
+
+.PHONY: eco-sweep-bad
+
+eco-sweep-bad: $(ECO_DIR)/2_port_buffers.odb eco/sweep.tcl eco/sweep_bad.tcl
+	rm -rf $(ECO_SWEEP_BAD)
+	mkdir -p $(ECO_SWEEP_BAD)
+	cp $(ECO_DIR)/1_cones.nets $(ECO_DIR)/1_cones.cells $(ECO_SWEEP_BAD)/
+	ECO_DIR=$(ECO_SWEEP_BAD) ECO_GOOD_DIR=$(ECO_DIR) ECO_CUT_REGISTER='$(ECO_CUT_REGISTER)' \
+	  $(call layout_stage,eco/sweep_bad.tcl,$(ECO_SWEEP_BAD)/cut.log,$(ECO_THREADS))
+	ECO_DIR=$(ECO_SWEEP_BAD) ECO_STATE_MASTERS=$(ECO_CONES)/state_masters.txt \
+	  $(call layout_stage,eco/sweep.tcl,$(ECO_SWEEP_BAD)/sweep.log,$(ECO_THREADS))
+	grep '^eco: ' $(ECO_SWEEP_BAD)/sweep.log
+	grep -P '^\Q$(ECO_CUT_DRIVER)\E\t.*\tround 1: ' $(ECO_SWEEP_BAD)/removed_cells.txt
+	grep -q '	round 2: ' $(ECO_SWEEP_BAD)/removed_cells.txt || { echo "sweep stopped after one round"; false; }
+
+# The swept netlist against release 1.1's routed netlist, register by
+# register: exactly the changed registers may differ. A copy with one more
+# register's data inverted must fail.
+ECO_ROUTED_CHECK := $(ECO_DIR)/routed_check
+ECO_ROUTED_INVERTED := u_nco/owed_q[1]$$_DFF_PP0_
+routed_registers = $(call compare_registers,$(FINAL).v,$(1),$(2)) || [ $$? -eq 1 ]; \
+  $(call changed_registers,$(2),$(ECO_SYNTH_DIR)/registers.tsv,$(2)/changed.txt) && cmp $(ECO_REGISTERS) $(2)/changed.txt
+
+.PHONY: eco-routed-check eco-routed-check-bad
+
+eco-routed-check: $(ECO_DIR)/3_sweep.odb $(ECO_REGISTERS)
+	$(call routed_registers,$(ECO_DIR)/3_sweep.v,$(ECO_ROUTED_CHECK))
+
+eco-routed-check-bad: $(ECO_DIR)/3_sweep.odb $(ECO_REGISTERS)
+	rm -rf $(ECO_ROUTED_CHECK)_bad
+	mkdir -p $(ECO_ROUTED_CHECK)_bad
+	python3 scripts/eco_registers.py invert --netlist $(ECO_DIR)/3_sweep.v --register '$(ECO_ROUTED_INVERTED)' \
+	  --output $(ECO_ROUTED_CHECK)_bad/inverted.v
+	if ( $(call routed_registers,$(ECO_ROUTED_CHECK)_bad/inverted.v,$(ECO_ROUTED_CHECK)_bad) ) > $(ECO_ROUTED_CHECK)_bad/check.log 2>&1; then \
+	  echo "routed check passed a netlist with one more register changed"; false; fi
+	grep -xF '$(ECO_ROUTED_INVERTED)' $(ECO_ROUTED_CHECK)_bad/changed.txt
+
+# the swept netlist against the patched source, with the flow's own check
+.PHONY: eco-rtl-equivalence
+
+eco-rtl-equivalence: $(ECO_DIR)/3_sweep.odb
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) $(call prove_equal,$(ECO_DIR)/3_sweep.v,$(ECO_DIR)/rtl_equivalence)
+
+# Each changed register's next state in the swept netlist, by truth table
+# against the patched netlist. Release 1.1's routed netlist must fail at
+# every changed register, and a copy with one cone gate turned from AND to
+# OR must fail at its register.
+ECO_CONE_CHECK := $(ECO_DIR)/cone_check
+cone_check = python3 scripts/eco_cone_check.py --netlist $(1) --patched $(ECO_CONES)/patched.json --top $(DESIGN_TOP) \
+  --liberty $(SLOW_LIB) --liberty $(SRAM_LIB) --registers $(ECO_REGISTERS)
+
+.PHONY: eco-cone-check eco-cone-check-bad
+
+eco-cone-check: $(ECO_DIR)/3_sweep.odb $(ECO_CONES)/patched.json scripts/eco_cone_check.py
+	$(call cone_check,$(ECO_DIR)/3_sweep.v)
+
+eco-cone-check-bad: $(ECO_DIR)/3_sweep.odb $(ECO_CONES)/patched.json scripts/eco_cone_check.py
+	@mkdir -p $(ECO_CONE_CHECK)
+	if $(call cone_check,$(FINAL).v) > $(ECO_CONE_CHECK)/release.log; then echo "cone check passed release 1.1"; false; fi
+	grep -x "0 passed, $$(wc -l < $(ECO_REGISTERS)) failed" $(ECO_CONE_CHECK)/release.log
+	sed -e 's/^ sky130_fd_sc_hd__and2_1 eco_cone_10 / sky130_fd_sc_hd__or2_1 eco_cone_10 /' $(ECO_DIR)/3_sweep.v > $(ECO_CONE_CHECK)/or_gate.v
+	grep -q 'or2_1 eco_cone_10 ' $(ECO_CONE_CHECK)/or_gate.v
+	if $(call cone_check,$(ECO_CONE_CHECK)/or_gate.v) > $(ECO_CONE_CHECK)/or_gate.log; then echo "cone check passed an OR gate"; false; fi
+	grep -E '^(FAIL|[0-9]+ passed)' $(ECO_CONE_CHECK)/or_gate.log

@@ -52,6 +52,7 @@ foreach step $steps {
 set removed {}
 set removed_nets {}
 set round 0
+set rounds 0
 while {[array size candidates]} {
   incr round
   set next {}
@@ -61,6 +62,7 @@ while {[array size candidates]} {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master getName] in $kept_masters || ![is_dead $inst]} continue
     lappend removed [join [list $name [$master getName] "round $round: $candidates($name)"] \t]
+    set rounds $round
     set inputs {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -124,7 +126,7 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-puts "eco: 3_sweep: [llength $removed] cells removed in $round rounds, [llength $removed_nets] nets removed"
+puts "eco: 3_sweep: [llength $removed] cells removed, [llength $removed_nets] nets removed in $rounds rounds"
 puts "eco: totals: [llength $added] cells added, [llength $removed] removed, [llength $eco_nets] nets to route, $cells logic cells"
 save_step 3_sweep
 write_verilog $eco_dir/3_sweep.v

@@ -51,6 +51,7 @@ def changed(arguments):
             problems.append(f"{golden} paired with {candidate}")
             continue
         name, _, kind = golden.rpartition(":")
+        name = name.replace("/", ".")
         if name in instances and kind == "data":
             registers.add(instances[name])
         else:
@@ -72,12 +73,16 @@ def changed(arguments):
 
 def invert(arguments):
     text = open(arguments.netlist).read()
-    leaf = arguments.register.split("/")[-1]
-    escaped = "\\" + leaf if re.search(r"[^A-Za-z0-9_]", leaf) else leaf
-    pattern = re.compile(r"^  (sky130_fd_sc_hd__\w+) " + re.escape(escaped) + r" +\((.*?)\);", re.M | re.S)
-    found = list(pattern.finditer(text))
+    found = []
+    # a flat netlist names the register by its path, a hierarchical one by its leaf
+    for name in (arguments.register, arguments.register.split("/")[-1]):
+        escaped = "\\" + name if re.search(r"[^A-Za-z0-9_]", name) else name
+        pattern = re.compile(r"^ +(sky130_fd_sc_hd__\w+) " + re.escape(escaped) + r" +\((.*?)\);", re.M | re.S)
+        found = list(pattern.finditer(text))
+        if found:
+            break
     if len(found) != 1:
-        sys.exit(f"{len(found)} instances named {leaf}, not one")
+        sys.exit(f"{len(found)} instances named {arguments.register}, not one")
     instance = found[0]
     data = re.search(r"\.D\((.*?)\)", instance.group(2))
     inverter = (f"  wire eco_inverted_data;\n  sky130_fd_sc_hd__inv_1 eco_inverter (\n"
