@@ -73,7 +73,13 @@ ECO_CONES := $(ECO_DIR)/cones
 eco_stage = mkdir -p $(ECO_DIR)/logs && ECO_DIR=$(ECO_DIR) $(3) $(call layout_stage,eco/$(1).tcl,$(ECO_DIR)/logs/$(2).log,$(ECO_THREADS)) && \
   grep '^eco: ' $(ECO_DIR)/logs/$(2).log
 
-.PHONY: eco-cones eco-port-buffers eco-sweep
+.PHONY: eco-logic eco-logic-checks eco-logic-selftest eco-cones eco-port-buffers eco-sweep
+
+eco-logic: $(ECO_DIR)/3_sweep.odb
+
+eco-logic-checks: eco-routed-check eco-cone-check
+
+eco-logic-selftest: eco-base-bad eco-registers-bad eco-sweep-bad eco-routed-check-bad eco-cone-check-bad
 
 eco-cones: $(ECO_DIR)/1_cones.odb
 
@@ -102,7 +108,10 @@ eco-port-buffers: $(ECO_DIR)/2_port_buffers.odb
 $(ECO_DIR)/2_port_buffers.odb: $(ECO_DIR)/1_cones.odb eco/port_buffers.tcl eco/steps.tcl
 	$(call eco_stage,port_buffers,2_port_buffers,ECO_PORTS='$(ECO_PORTS)' ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER))
 
-# sweep of the cells that the cone copy and the port buffers left unloaded
+# Sweep of the cells that the cone copy and the port buffers left unloaded.
+# It writes the lists that the layout steps read, tab-separated:
+# eco_nets.txt (nets whose pins changed), new_cells.txt (name, master, note)
+# and removed_cells.txt (name, master, reason).
 eco-sweep: $(ECO_DIR)/3_sweep.odb
 
 $(ECO_DIR)/3_sweep.odb: $(ECO_DIR)/2_port_buffers.odb eco/sweep.tcl eco/steps.tcl
@@ -133,7 +142,7 @@ eco-sweep-bad: $(ECO_DIR)/2_port_buffers.odb eco/sweep.tcl eco/sweep_bad.tcl
 # register's data inverted must fail.
 ECO_ROUTED_CHECK := $(ECO_DIR)/routed_check
 ECO_ROUTED_INVERTED := u_nco/owed_q[1]$$_DFF_PP0_
-routed_registers = $(call compare_registers,$(FINAL).v,$(1),$(2)) || [ $$? -eq 1 ]; \
+routed_registers = { $(call compare_registers,$(FINAL).v,$(1),$(2)) || [ $$? -eq 1 ]; } && \
   $(call changed_registers,$(2),$(ECO_SYNTH_DIR)/registers.tsv,$(2)/changed.txt) && cmp $(ECO_REGISTERS) $(2)/changed.txt
 
 .PHONY: eco-routed-check eco-routed-check-bad
