@@ -15,7 +15,8 @@ proc drivers {net} {
 }
 
 # A cell is dead once no output reaches a cell input or a port. Antenna
-# diodes count as loads, so that no net is left with a diode and no driver.
+# diodes count as loads, so that no net is left with a diode and no driver,
+# and a cell without outputs (decap) is never dead.
 proc is_dead {inst} {
   set outputs 0
   foreach iterm [$inst getITerms] {
