@@ -95,6 +95,7 @@ proc save_step {name} {
     }
     lappend nets $net_name
   }
+  global_connect
   write_lines $::eco_dir/$name.nets $nets
   write_lines $::eco_dir/$name.cells $::new_cells
   write_db $::eco_dir/$name.odb
