@@ -159,7 +159,10 @@ eco-routed-check-bad: $(ECO_DIR)/3_sweep.odb $(ECO_REGISTERS)
 	  echo "routed check passed a netlist with one more register changed"; false; fi
 	grep -xF '$(ECO_ROUTED_INVERTED)' $(ECO_ROUTED_CHECK)_bad/changed.txt
 
-# the swept netlist against the patched source, with the flow's own check
+# The swept netlist against the patched source with the flow's own job. On a
+# routed netlist it gives no answer, release 1.1's own included: the clock
+# tree's gate copies have no partner in the source, so a difference from
+# power-up is not ruled out. It stays out of eco-logic-checks.
 .PHONY: eco-rtl-equivalence
 
 eco-rtl-equivalence: $(ECO_DIR)/3_sweep.odb
