@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Registers whose next state differs between two synthesized netlists.
-
-changed: reads the points that the register comparison found different and
-the register records of both builds, and writes the changed registers by
-instance name. It fails if a register was added or removed, changed its
-polarity, if a point other than a register's data differs, or if nothing
-differs.
-
-invert: writes a copy of a netlist with one register's data pin inverted,
-the bad input of the comparison.
-"""
+"""Registers whose next state differs between two synthesized netlists."""
 import argparse
 import re
 import sys
