@@ -42,14 +42,14 @@ endef
 # this checkout's repository without writing its index. A target that fails
 # does not stop the others; the list fails at the end.
 # $(call eco_own_run,targets,title)
-eco_own_run = touch $(ECO_OWN)/started; failed=""; \
+eco_own_run = touch $(ECO_OWN)/build/started; failed=""; \
   for target in $(1); do \
     echo "== $$target on the ECO's layout"; \
     ( cd $(ECO_OWN) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(abspath $(ECO_OWN)) GIT_OPTIONAL_LOCKS=0 \
       $(MAKE) --no-print-directory THREADS=$(THREADS) $(addprefix -o ,$(ECO_OWN_ASSUMED)) $$target ) \
       || failed="$$failed $$target"; \
   done; \
-  written=$$(find $(FLOW_DIR) $(SYNTH_DIR) $(dir $(ECO_NETLIST)) $(ECO_FINAL).* $(ECO_GDS) -newer $(ECO_OWN)/started | head -5); \
+  written=$$(find $(FLOW_DIR) $(SYNTH_DIR) $(dir $(ECO_NETLIST)) $(ECO_FINAL).* $(ECO_GDS) -newer $(ECO_OWN)/build/started | head -5); \
   if [ -n "$$written" ]; then echo "$(2) wrote into the layouts they check:"; echo "$$written"; exit 1; fi; \
   if [ -n "$$failed" ]; then echo "$(2) failed:$$failed"; exit 1; fi; \
   echo "$(2): all of $(words $(1)) passed"
