@@ -46,7 +46,7 @@ eco_own_run = touch $(ECO_OWN)/build/started; failed=""; \
   for target in $(1); do \
     echo "== $$target on the ECO's layout"; \
     ( cd $(ECO_OWN) && GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(abspath $(ECO_OWN)) GIT_OPTIONAL_LOCKS=0 \
-      $(MAKE) --no-print-directory THREADS=$(THREADS) $(addprefix -o ,$(ECO_OWN_ASSUMED)) $$target ) \
+      $(MAKE) --no-print-directory THREADS=$(THREADS) $(addprefix -o ,$(ECO_OWN_ASSUMED)) $(ECO_OWN_VARIABLES) $$target ) \
       || failed="$$failed $$target"; \
   done; \
   written=$$(find $(FLOW_DIR) $(SYNTH_DIR) $(dir $(ECO_NETLIST)) $(ECO_FINAL).* $(ECO_GDS) -newer $(ECO_OWN)/build/started | head -5); \

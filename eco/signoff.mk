@@ -14,3 +14,23 @@ eco-frozen-list-bad: $(ECO_DIR)/3_sweep.odb scripts/eco_frozen_list.py
 	if python3 scripts/eco_frozen_list.py --config $(ECO_CONFIG) $(subst $(ECO_DIR)/new_cells.txt,$(ECO_DIR)/frozen_list_bad/new_cells.txt,$(ECO_LIST_FILES)) \
 	  > $(ECO_DIR)/frozen_list_bad/check.log 2>&1; then echo "the list check passed a list with a cell left out"; false; fi
 	grep "FAIL goal cells_added is" $(ECO_DIR)/frozen_list_bad/check.log
+
+.PHONY: eco-handoff eco-handoff-views
+
+# The hand-off record names the commit whose files the layout was built from:
+# the flow's stage stamps, and one of the ECO stage's own files.
+ECO_STAMP := $(ECO_DIR)/stamps/eco
+ECO_STAMPED := $(sort $(wildcard eco/*.mk eco/*.tcl eco/*.patch eco/*.sha256 scripts/eco_*.py)) $(ECO_CONFIG)
+
+$(ECO_STAMP): $(ECO_STAMPED) FORCE
+	$(call stamp,eco)
+
+# the hand-off from the ECO's layout, built in the own checks' shadow checkout
+eco-handoff: ECO_OWN_VARIABLES = HANDOFF_STAMPS="$(abspath $(HANDOFF_STAMPS) $(ECO_STAMP))"
+eco-handoff: $(ECO_TREE)/patched $(ECO_STAMP)
+	$(eco_own_tree)
+	@$(call eco_own_run,handoff,hand-off from the ECO's layout)
+
+# committed copies of the ECO's views, when asked for
+eco-handoff-views: eco-handoff
+	cp $(addprefix $(ECO_OWN)/,$(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC)) $(VIEWS_DIR)/
