@@ -20,7 +20,9 @@ help:
 	@echo "make model     reference model self-test"
 	@echo "make place     synthesis through placement, one database a stage"
 	@echo "make reports   placed timing per mode at the slow corner"
-	@echo "make signoff   every stage to GDS, the own checks and the whole sign-off"
+	@echo "make signoff   release 1.2: release 1.1's layout, the ECO on it, the own checks and the ECO's whole sign-off"
+	@echo "make signoff-release-1.1   release 1.1's layout, its own checks and its whole sign-off"
+	@echo "make eco-layout   the ECO stage alone, from release 1.1's routed database to build/eco/7_final"
 	@echo "make picture   doc/layout.png of the placed design (PICTURE_VIEW=routed for the final layout)"
 	@echo "make cts       clock tree and hold repair in every mode"
 	@echo "make route     global and detailed routing, fill, final database and DEF"
@@ -113,11 +115,12 @@ clock-tree: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree
 records:
 	cp $(HANDOFF_RECORD) $(CLOCK_TREE_RECORD) runs/
 
+# Release 1.1's sign-off on the flow's own layout, as it was run at its release.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: route gds handoff
+.PHONY: signoff-release-1.1
+signoff-release-1.1: route gds handoff
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \

@@ -60,7 +60,6 @@ eco-own-tree: $(ECO_TREE)/patched
 	$(eco_own_tree)
 
 eco-own-checks: $(ECO_TREE)/patched
-	rm -rf $(ECO_OWN)
 	$(eco_own_tree)
 	@$(call eco_own_run,$(ECO_OWN_CHECKS),own checks on the ECO's layout)
 

@@ -25,8 +25,10 @@ ECO_STAMPED := $(sort $(wildcard eco/*.mk eco/*.tcl eco/*.patch eco/*.sha256 scr
 $(ECO_STAMP): $(ECO_STAMPED) FORCE
 	$(call stamp,eco)
 
+ECO_OWN_VARIABLES = HANDOFF_STAMPS="$(abspath $(HANDOFF_STAMPS) $(ECO_STAMP))"
+eco-own-checks eco-own-checks-extracted: $(ECO_STAMP)
+
 # the hand-off from the ECO's layout, built in the own checks' shadow checkout
-eco-handoff: ECO_OWN_VARIABLES = HANDOFF_STAMPS="$(abspath $(HANDOFF_STAMPS) $(ECO_STAMP))"
 eco-handoff: $(ECO_TREE)/patched $(ECO_STAMP)
 	$(eco_own_tree)
 	@$(call eco_own_run,handoff,hand-off from the ECO's layout)
@@ -34,3 +36,52 @@ eco-handoff: $(ECO_TREE)/patched $(ECO_STAMP)
 # committed copies of the ECO's views, when asked for
 eco-handoff-views: eco-handoff
 	cp $(addprefix $(ECO_OWN)/,$(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC)) $(VIEWS_DIR)/
+
+.PHONY: eco-datasheet
+
+# the converter data sheet from the ECO's layout, into the shadow's notes
+eco-datasheet: $(ECO_TREE)/patched $(ECO_STAMP)
+	$(eco_own_tree)
+	@$(call eco_own_run,datasheet,data sheet from the ECO's layout)
+
+.PHONY: eco-port-capacitance eco-port-capacitance-bad
+
+# every adc_data pin at most 5 fF at each corner in the ECO's data sheet reports
+PORT_CAPACITANCE_LIMIT := 5.0
+port_capacitance = python3 scripts/port_capacitance.py --reports $(1) --modes $(DATASHEET_MODES) --corners $(HANDOFF_CORNERS) \
+  --ports '$(PORT_BUFFER_PORTS)' --limit-ff $(PORT_CAPACITANCE_LIMIT)
+
+eco-port-capacitance: eco-datasheet scripts/port_capacitance.py
+	$(call port_capacitance,$(ECO_OWN)/$(DATASHEET_DIR))
+
+# The check must refuse release 1.1's reports, whose six far-buffered pins
+# give over 30 fF, and a report cut short.
+eco-port-capacitance-bad: $(DATASHEET_REPORTS) scripts/port_capacitance.py
+	@mkdir -p $(ECO_DIR)/port_capacitance_bad
+	if $(call port_capacitance,$(DATASHEET_DIR)) > $(ECO_DIR)/port_capacitance_bad/release.log 2>&1; then \
+	  echo "the capacitance check passed release 1.1's data sheet"; false; fi
+	grep "over $(PORT_CAPACITANCE_LIMIT) fF" $(ECO_DIR)/port_capacitance_bad/release.log | head -3
+	cp $(DATASHEET_REPORTS) $(ECO_DIR)/port_capacitance_bad/
+	head -n 3170 $(DATASHEET_DIR)/vdsl_ss_100C_1v60.rpt > $(ECO_DIR)/port_capacitance_bad/vdsl_ss_100C_1v60.rpt
+	if $(call port_capacitance,$(ECO_DIR)/port_capacitance_bad) > $(ECO_DIR)/port_capacitance_bad/cut.log 2>&1; then \
+	  echo "the capacitance check passed a report cut short"; false; fi
+	grep "not read" $(ECO_DIR)/port_capacitance_bad/cut.log
+
+# Release 1.2: release 1.1's layout as the flow rebuilds it, its checksums, the
+# ECO stage, the ECO's own checks, the whole sign-off of the ECO's layout, and
+# the checks that read its extraction and power. A failing own check does not
+# hold back the sign-off, but fails the target at the end.
+ECO_CHECKS := eco-logic-checks eco-logic-selftest eco-frozen-list eco-frozen-list-bad eco-splice-bad eco-drc eco-drc-bad \
+  eco-compare-def eco-compare-def-bad eco-compare-gds rtl-checks eco-proof placement-fix placement-fix-base placement-fix-bad \
+  eco-own-checks eco-own-checks-bad eco-port-capacitance eco-port-capacitance-bad
+ECO_CHECKS_EXTRACTED := eco-own-checks-extracted stopped-pass-power-before stopped-pass-power-after stopped-pass-gates \
+  stopped-pass-gates-selftest
+
+.PHONY: signoff
+signoff: route gds eco-layout eco-handoff
+	@failed=""; \
+	for target in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	for target in $(ECO_CHECKS_EXTRACTED); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
