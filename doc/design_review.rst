@@ -479,3 +479,80 @@ and found in order.
        budgeted for the load and the stream apart.
      - The power check's table by unit before and after (records
        ``power-recovery`` and ``release-1.1``)
+
+Release 1.2 functional ECO
+--------------------------
+
+The plan for release 1.2, a functional ECO on release 1.1's routed database
+for the CORDIC valid bits left set by a restart and for the ``adc_data`` port
+buffers, was reviewed by reading the released RTL, flow and requirements and
+the sign-off's rules for ``[frozen]``, ``equiv`` and ECOs. Five faults were
+found in the plan and fixed before the work began. The cone copy by register
+name, the base checksums at the flow's thread counts, the clock tree with no
+flop or gate added, the timing of the new terms, power, die area, IR drop and
+the reach of a buffer at the first site inside the core edge were worked
+through and found in order. The last of these was wrong: the first free sites
+beside some ``adc_data`` pins are taken by release 1.1's hold buffers (record
+``release-1.2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 28 28
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - A restart in RUN cancels the stage valid bits, but at that edge
+       ``angle_valid_q`` still takes the cancelled bit, and ``active`` holds
+       the unit gate open for one more edge. A CORDIC cleared on ``restart``
+       alone then loads a 1 in its first stage, the unit gate closes, and
+       that stage's gate stays open as in release 1.1. An assertion that
+       looks only at the cycle after the restart passes.
+     - ``angle_valid_q`` and every CORDIC stage valid bit clear on ``stop``,
+       at the same edge as the stage valid bits. An assertion with no clock
+       states that no such bit is set while ``active`` is low.
+     - ``make rtl-checks``: the assertion fails on release 1.1's RTL with a
+       restart in RUN and in the first and second cycles of DRAIN, and on
+       the bench's ``mode_change_write``, and passes on the patch; the
+       stopped-pass power runs before and after
+   * - E2
+     - ``[frozen]`` placement counts a removed cell, and the plan allowed
+       only fill as an exception, while the patch was to sweep the old
+       next-state logic. No run would reach SIGNOFF PASS.
+     - The ECO stage writes the name of every removed cell, and the
+       configuration lists them under the check's exceptions. The stage
+       removed none, and the fill it took out is not counted by the check.
+     - ``signoff run --only frozen``, ``make eco-frozen-list`` and its bad
+       input; goals on cells added, removed, moved and resized
+   * - E3
+     - The requirements keep a frozen design's RTL and scripts as they are.
+       The plan changed the placement stage in place and rebuilt the base
+       from a commit, so the base rested on git history and the working tree
+       no longer gave release 1.1.
+     - rtl/, constraints/, flow/ and tools/ stay as at release 1.1. The RTL
+       change and the flow fix are patches in eco/, applied to a copy. The
+       ECO has its own sign-off configuration.
+     - ``make signoff`` from a clean clone with an empty build folder; the
+       base check against the hand-off record's SHA-256 and its bad input
+   * - E4
+     - The router moves neighbouring wires and clock trunks when it
+       reroutes, whatever their wire type, so core skew and insertion would
+       reopen, and antenna repair after the last detailed route would leave
+       its diodes unrouted.
+     - The changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       into the patched DEF. Antenna repair and detailed route repeat until
+       both are clean, before fill.
+     - ``make eco-compare-def`` and its bad input, ``make eco-splice-bad``,
+       ``make clock-tree`` on the ECO's layout, the sign-off's antenna check
+   * - E5
+     - A stale CORDIC valid bit reaches no output in release 1.1, so a
+       difference between the two RTLs can only come from the change. A
+       harness that clocks both engines from one set of gates would hide a
+       difference in the enables.
+     - The output-equivalence proof must pass with each engine behind its
+       own unit gate and stage gates. A difference is mended in the patch.
+     - ``make eco-proof``: the proof passes, and a twin that clears on every
+       restart ends in a counterexample at the turn result
