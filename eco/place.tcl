@@ -105,6 +105,72 @@ foreach inst $new_cells {
   }
 }
 
+# Drive strength: each new cell takes the smallest size of its function whose
+# load limit at ss, less the flow's limit margin, covers the pins and the wire
+# on its output net, the wire taken as its half perimeter at ECO_WIRE_CAP fF a
+# micron. A cone cell placed between far leaves and loads drives a long net.
+set handle [open $::env(ECO_DRIVE_TABLE)]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] != 4} continue
+  lassign $line cell pin direction value
+  set drive_table($cell,$direction,$pin) $value
+  if {$direction eq "output"} {
+    set output_limit($cell) $value
+  }
+}
+close $handle
+set margin [expr {1.0 - $::env(LIMIT_MARGIN) / 100.0}]
+set wire_cap $::env(ECO_WIRE_CAP)
+proc point_of {iterm} {
+  set inst [$iterm getInst]
+  if {[info exists ::is_new([$inst getName])]} {
+    return $::target([$inst getName])
+  }
+  return [centre [$iterm getBBox]]
+}
+foreach inst $new_cells {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set points [list $target([$inst getName])]
+    set load 0.0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      lappend points [point_of $other]
+      set key [[[$other getInst] getMaster] getName],input,[[$other getMTerm] getName]
+      if {[info exists drive_table($key)]} {
+        set load [expr {$load + $drive_table($key)}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [centre [$bterm getBBox]]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set load [expr {$load + $length * $wire_cap}]
+    set chosen ""
+    foreach candidate [lsort -integer [lmap name [array names output_limit ${family}_*] {
+        expr {[regexp "^${family}_(\\d+)\$" $name -> number] ? $number : -1}}]] {
+      if {$candidate < $size} continue
+      if {$output_limit(${family}_$candidate) * $margin >= $load} {
+        set chosen ${family}_$candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "no size of $family drives [format %.1f $load] fF from [$inst getName]"
+    }
+    if {$chosen ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      puts "sized [$inst getName] from $master to $chosen for [format %.1f $load] fF on [format %.0f $length] um"
+    }
+  }
+}
+
 # Rows and what they hold: every cell but fill takes its sites, and a padded
 # cell one more site on each side.
 set padded $::env(PADDED_CELLS)
@@ -348,9 +414,42 @@ proc pin_reachable {boxes x y orient height} {
   return {}
 }
 
-# The pins' ways out must also keep clear of each other.
+# met1 of a master, its signal pins and obstructions, in its own frame
+proc met1_shapes {master} {
+  if {![info exists ::met1_shapes($master)]} {
+    set boxes {}
+    set cell [[ord::get_db] findMaster $master]
+    set geometry [$cell getObstructions]
+    foreach mterm [$cell getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        lappend geometry {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $geometry {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set ::met1_shapes($master) $boxes
+  }
+  return $::met1_shapes($master)
+}
+
+# The cell's own met1 must keep its spacing to the held wiring, and the pins'
+# ways out must also keep clear of each other.
 proc reachable {master x y orient} {
   set height [[[ord::get_db] findMaster $master] getHeight]
+  foreach box [met1_shapes $master] {
+    lassign $box a b c d
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $d}] [expr {$height - $b}]] b d
+    }
+    set grow $::spacing(met1)
+    if {[blocked met1 [expr {$x + $a - $grow}] [expr {$y + $b - $grow}] [expr {$x + $c + $grow}] [expr {$y + $d + $grow}]]} {
+      return 0
+    }
+  }
   array set ::claimed {met1 {} met2 {}}
   set open 1
   foreach {pin boxes} [pin_shapes $master] {

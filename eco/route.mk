@@ -26,9 +26,17 @@ $(STANDIN_DIR)/3_sweep.odb: $(STANDIN_BASE) eco/standin.tcl
 # new cells on free sites, fill taken out under them, within this many um
 # of their targets
 ECO_PLACE_REACH := 40
-export ECO_PLACE_REACH
+# wire capacitance a micron of half perimeter for sizing new cells, above the
+# 0.10 fF a micron that the sign-off's extraction gave on the longest ECO net
+ECO_WIRE_CAP := 0.15
+ECO_DRIVE_TABLE := $(ECO_STEPS_DIR)/drive_table.txt
+export ECO_PLACE_REACH ECO_WIRE_CAP ECO_DRIVE_TABLE
+
+$(ECO_DRIVE_TABLE): $(SLOW_LIB) scripts/eco_drive_table.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_drive_table.py $< --output $@
 eco-place: $(ECO_STEPS_DIR)/4_place.odb
-$(ECO_STEPS_DIR)/4_place.odb: $(ECO_STEPS_DIR)/3_sweep.odb eco/place.tcl $(ECO_LAYOUT_COMMON)
+$(ECO_STEPS_DIR)/4_place.odb: $(ECO_STEPS_DIR)/3_sweep.odb eco/place.tcl $(ECO_DRIVE_TABLE) $(ECO_LAYOUT_COMMON)
 	$(call eco_step,eco/place.tcl,4_place,$(ECO_STEP_THREADS))
 	@tail -2 $(ECO_STEP_REPORTS)/4_place.rpt
 
