@@ -1,5 +1,6 @@
-# The twin checks the ports alone. The invariants and the RTL's own twiddle-valid assertion would
-# stop it at the cleared valid bits, several cycles before the cut-short word reaches turn_result.
+# The twin checks the ports alone, since the invariants would stop it at the cleared valid bits,
+# well before the cut-short word reaches turn_result. read_slang defines SYNTHESIS, so neither run
+# holds the RTL's own assertions.
 [tasks]
 proof
 twin
@@ -18,7 +19,7 @@ smtbmc yices
 [script]
 read_verilog -formal clock_rule.v
 proof: read_slang --top miter_rotation_equal rotation_equal.sv clk_gate.sv cells.sv rotation_engine.sv twiddle_cordic.sv complex_multiplier.sv rotation_engine_patched.sv twiddle_cordic_patched.sv complex_multiplier_patched.sv
-twin: read_slang --top miter_rotation_equal -G INVARIANTS=0 -D SYNTHESIS rotation_equal.sv clk_gate.sv cells.sv rotation_engine.sv twiddle_cordic.sv complex_multiplier.sv rotation_engine_patched.sv twiddle_cordic_patched.sv complex_multiplier_patched.sv
+twin: read_slang --top miter_rotation_equal -G INVARIANTS=0 rotation_equal.sv clk_gate.sv cells.sv rotation_engine.sv twiddle_cordic.sv complex_multiplier.sv rotation_engine_patched.sv twiddle_cordic_patched.sv complex_multiplier_patched.sv
 tcl share.tcl
 prep -top miter_rotation_equal
 flatten
