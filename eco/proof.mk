@@ -9,6 +9,13 @@ eco-proof: $(ECO_TREE)/patched $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/patched $(PROOF_DIR)/twin
 
+	# The shared next values of the harness hold only while both copies' datapaths are alike, so
+	# the patch may add valid-bit clears and comments to these files and nothing else.
+	cmp rtl/complex_multiplier.sv $(ECO_TREE)/rtl/complex_multiplier.sv
+	! { diff rtl/twiddle_cordic.sv $(ECO_TREE)/rtl/twiddle_cordic.sv; \
+	    diff rtl/rotation_engine.sv $(ECO_TREE)/rtl/rotation_engine.sv; } | grep '^[<>]' \
+	  | grep -Ev "^> *(//.*|input +logic +flush,|end else if \((flush|stop)\) begin|(angle_)?valid_q <= 1'b0;|\.flush\(stop\),)$$"
+
 	# the patched copy's modules under names of their own
 	for module in rotation_engine twiddle_cordic complex_multiplier; do \
 	  sed -E 's/\b(rotation_engine|twiddle_cordic|complex_multiplier)\b/\1_patched/g' \
