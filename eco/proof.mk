@@ -4,17 +4,21 @@ PROOF_DIR := $(ECO_DIR)/proof
 PROOF_FILES := eco/proof/rotation_equal.sby eco/proof/rotation_equal.sv eco/proof/share.tcl \
   scripts/mutant_proofs/clock_rule.v scripts/mutant_proofs/cells.sv rtl/clk_gate.sv
 
+# a source without its simulation-only blocks
+synthesis_text = awk '/^`ifndef SYNTHESIS/ { skip = 1 } !skip { print } /^`endif/ { skip = 0 }'
+
 .PHONY: eco-proof
 eco-proof: $(ECO_TREE)/patched $(PROOF_FILES)
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/patched $(PROOF_DIR)/twin
 
 	# The shared next values of the harness hold only while both copies' datapaths are alike, so
-	# the patch may add valid-bit clears and comments to these files and nothing else.
+	# the patch may add valid-bit clears, comments and simulation-only blocks, which the proof
+	# does not read, to these files and nothing else.
 	cmp rtl/complex_multiplier.sv $(ECO_TREE)/rtl/complex_multiplier.sv
-	! { diff rtl/twiddle_cordic.sv $(ECO_TREE)/rtl/twiddle_cordic.sv; \
-	    diff rtl/rotation_engine.sv $(ECO_TREE)/rtl/rotation_engine.sv; } | grep '^[<>]' \
-	  | grep -Ev "^> *(//.*|input +logic +flush,|end else if \((flush|stop)\) begin|(angle_)?valid_q <= 1'b0;|\.flush\(stop\),)$$"
+	! { diff <($(synthesis_text) rtl/twiddle_cordic.sv) <($(synthesis_text) $(ECO_TREE)/rtl/twiddle_cordic.sv); \
+	    diff <($(synthesis_text) rtl/rotation_engine.sv) <($(synthesis_text) $(ECO_TREE)/rtl/rotation_engine.sv); } | grep '^[<>]' \
+	  | grep -Ev "^> *(|//.*|input +logic +flush,|end else if \((flush|stop)\) begin|(angle_)?valid_q <= 1'b0;|\.flush\(stop\),)$$"
 
 	# the patched copy's modules under names of their own
 	for module in rotation_engine twiddle_cordic complex_multiplier; do \
