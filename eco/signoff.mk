@@ -77,11 +77,42 @@ ECO_CHECKS := eco-logic-checks eco-logic-selftest eco-frozen-list eco-frozen-lis
 ECO_CHECKS_EXTRACTED := eco-own-checks-extracted stopped-pass-power-before stopped-pass-power-after stopped-pass-gates \
   stopped-pass-gates-selftest
 
+# An own check that signoff/pending lists under its own name is a listed
+# miss: its failure is reported but does not fail the target, and the target
+# fails if a listed check passes, since its row must then be removed.
+ECO_LISTED_MISSES := $(shell awk '$$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
+
 .PHONY: signoff
 signoff: route gds eco-layout eco-handoff
-	@failed=""; \
-	for target in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	@failed=""; passed=""; \
+	for target in $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; done; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	for target in $(ECO_CHECKS_EXTRACTED); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	for target in $(ECO_CHECKS_EXTRACTED); do \
+	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; done; \
+	unlisted=""; for target in $$failed; do \
+	  case " $(ECO_LISTED_MISSES) " in *" $$target "*) echo "own check $$target failed, listed in signoff/pending";; \
+	  *) unlisted="$$unlisted $$target";; esac; done; \
+	for target in $$passed; do case " $(ECO_LISTED_MISSES) " in *" $$target "*) \
+	  echo "own check $$target passed but signoff/pending lists it"; unlisted="$$unlisted $$target";; esac; done; \
+	if [ -n "$$unlisted" ]; then echo "own checks failed:$$unlisted"; exit 1; fi; \
 	exit $$status
+
+.PHONY: eco-integration-doc eco-picture
+
+# The integration notes' data sheet, pin table and clock insertion from the
+# ECO's layout, written in the shadow and copied to doc/ when asked for. The
+# insertion table reads the clock tree record of the own checks' clock-tree.
+eco-integration-doc: $(ECO_TREE)/patched $(ECO_STAMP)
+	$(eco_own_tree)
+	test -f $(ECO_OWN)/$(CLOCK_TREE_RECORD) || { echo "no clock tree record of the ECO's layout: run make eco-own-checks"; false; }
+	cp $(ECO_OWN)/$(CLOCK_TREE_RECORD) $(ECO_OWN)/runs/clock-tree.rst
+	@$(call eco_own_run,integration-doc,integration notes from the ECO's layout)
+	cp $(ECO_OWN)/doc/integration.rst doc/integration.rst
+
+# the layout picture of the ECO's final layout
+eco-picture: ECO_OWN_VARIABLES += PICTURE_VIEW=routed
+eco-picture: $(ECO_TREE)/patched $(ECO_STAMP)
+	$(eco_own_tree)
+	@$(call eco_own_run,picture,picture of the ECO's layout)
+	cp $(ECO_OWN)/$(PICTURE) $(PICTURE)
