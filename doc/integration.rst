@@ -37,20 +37,20 @@ figures rest on the memories' typical-only view and are estimates.
 
 .. begin generated clock insertion
 
-From ``make clock-insertion`` on the final layout, recorded at commit 7de7783 in the run record 'Clock insertion and skew'. Times in ns.
+From ``make clock-tree`` on the final layout, recorded at commit 7de7783 with local changes in the run record 'Clock insertion and skew'. Times in ns.
 
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6518  2.733 3.061 3.262 1.482 1.664 1.789 0.966 1.097 1.187
-vdsl afe_clk  377   2.650 3.023 3.109 1.440 1.644 1.692 0.942 1.088 1.123
+vdsl clk_v\*  6518  2.733 3.061 3.262 1.482 1.665 1.789 0.966 1.097 1.187
+vdsl afe_clk  377   2.651 3.024 3.109 1.441 1.645 1.692 0.942 1.088 1.123
 vdsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
 adsl clk_a\*  6518  2.726 3.054 3.255 1.480 1.662 1.786 0.964 1.095 1.185
-adsl afe_div4 375   4.846 4.995 5.079 2.574 2.679 2.725 1.677 1.752 1.787
+adsl afe_div4 375   4.846 4.996 5.079 2.574 2.679 2.725 1.677 1.752 1.787
 adsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
-adsl afe_clk  2     2.650 2.671 2.692 1.440 1.454 1.468 0.942 0.951 0.960
+adsl afe_clk  2     2.651 2.672 2.692 1.441 1.454 1.468 0.942 0.951 0.960
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 .. end generated clock insertion
@@ -216,21 +216,21 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 1f3f57f on the final layout, which commit 2a3facc's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 880970f on the final layout, which commit 6424731's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                6.14  2.86  1.92  4.27  1.88  1.29
-``adc_data[15:0]`` hold (ns)                 -4.02 -2.04 -1.37 -1.95 -0.96 -0.67
-``dac_data[15:0]`` clock to output, min (ns) 3.94  2.07  1.34  5.82  3.05  1.97
-``dac_data[15:0]`` clock to output, max (ns) 5.06  2.67  1.73  7.13  3.75  2.42
-``dac_strobe`` clock to output, min (ns)     4.55  2.39  1.54  4.55  2.39  1.54
+``adc_data[15:0]`` setup (ns)                6.54  3.04  2.06  4.67  2.06  1.43
+``adc_data[15:0]`` hold (ns)                 -4.02 -2.03 -1.36 -1.95 -0.94 -0.66
+``dac_data[15:0]`` clock to output, min (ns) 3.94  2.07  1.33  5.81  3.05  1.96
+``dac_data[15:0]`` clock to output, max (ns) 5.06  2.66  1.72  7.12  3.75  2.42
+``dac_strobe`` clock to output, min (ns)     4.55  2.39  1.53  4.55  2.39  1.53
 ``dac_strobe`` clock to output, max (ns)     5.07  2.68  1.72  5.07  2.68  1.72
 ``afe_clk`` capacitance (fF)                 37.1  37.1  37.3  37.1  37.1  37.3
-``adc_data[15:0]`` capacitance (fF)          49.7  46.1  42.8  49.7  46.1  42.8
+``adc_data[15:0]`` capacitance (fF)          6.4   6.0   5.7   6.4   6.0   5.7
 ``dac_data[15:0]`` capacitance (fF)          2.6   2.4   2.2   2.6   2.4   2.2
 ``dac_strobe`` capacitance (fF)              2.4   2.3   2.1   2.4   2.3   2.1
 ============================================ ===== ===== ===== ===== ===== =====
@@ -239,7 +239,7 @@ Corner                                       ss    tt    ff    ss    tt    ff
 
 .. begin generated converter FIFO latency
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 1f3f57f, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 880970f with local changes, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)
