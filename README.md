@@ -10,141 +10,135 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.1 is commit dbd99f8. It adds clock gates that follow the data to
-the RTL of release 1.0: the resamplers' datapath stages, the rotation
-engine's stages, the transmit FIFO's entries and the register file's
-configuration are each clocked only at the edges that can change them, and
-only these enables and the grouping of registers behind them changed. The
-sign-off's power check falls from 61.4 mW to 48.8 mW (goal at most 55.0 mW),
-and the logic's share from 25.5 mW to 12.9 mW. The layout closes setup and
-hold in all three modes at ss, tt and ff within the die-area goal, and the whole
-sign-off with its release bars gives SIGNOFF PASS with nothing pending and
-every own check passing (runs/release-1.1.rst).
+Release 1.2 is a functional ECO on release 1.1's routed database, and its
+commit is named in the release record (runs/release-1.2.rst). It mends two
+faults that release 1.1's record lists. A mode change that stops a pass now
+clears the rotation engine's angle and CORDIC valid bits with its stage valid
+bits, so no CORDIC stage gate stays open behind the closed unit gate. Six
+`adc_data` pins that drove only a buffer 220 to 350 µm inside the core get a
+buffer at the core edge. The frozen design (rtl/, constraints/, flow/,
+tools/) is release 1.1's, and `make` still rebuilds release 1.1's database
+from it with the SHA-256 of its hand-off record. The RTL change and the
+placement stage's fix for the next full build are patches in eco/, applied
+to a copy of the tree. The ECO stage (eco/) synthesizes the patched copy,
+copies the fan-in cones of the ten registers whose next state changed into
+the base database, adds the port buffers, places the 24 new cells with every
+other cell locked, routes the 44 changed nets in a scratch session that holds
+every other net as special wiring, and splices their wiring back. The ECO's
+own sign-off configuration (signoff/grenfell_cdr_eco.toml) keeps release
+1.1's ports, pins, outline, placement and clock tree under `[frozen]`, and its
+whole sign-off gives SIGNOFF PASS. One target is not met: four `adc_data`
+pins stay over 5 fF (6.44 fF at ss on `adc_data[6]`), since the first free
+sites beside them lie behind release 1.1's hold buffers, which the frozen
+placement keeps (signoff/pending).
+
+Release 1.1 is commit dbd99f8: clock gates that follow the data, which took
+the sign-off's power check from 61.4 mW to 48.8 mW (runs/release-1.1.rst).
+`make signoff-release-1.1` in this checkout rebuilds its layout and runs its
+own checks and its sign-off (signoff/grenfell_cdr.toml); a checkout of dbd99f8
+with `make signoff` does the same as it was released.
 
 Release 1.0 is commit 931be64, the RTL of the slip revision frozen at commit
 121a261 (`FARROW_TAPS` 4) and the layout of that commit's flow
 (runs/release-1.0.rst). A checkout of 931be64 rebuilds it with `make
-signoff`; its hand-off record is runs/handoff.rst at that commit. The items
-that stay open are listed below.
+signoff`; its hand-off record is runs/handoff.rst at that commit.
 
 ## Targets and results
 
 Figures come from the runs named in [runs/](runs/README.rst). Routed timing,
-power and the function figures are the sign-off's own, on the routed and
-extracted layout of release 1.1, from `make signoff SIGNOFF_FLAGS="-j 8
---record"` at 39bdd42 (record `release-1.1`, whose runs/signoff.csv is that
-of dbd99f8); the release run and the clean clone repeat them. Clock insertion
-comes from `make clock-insertion` in the same run (runs/clock-tree.rst).
-Figures that touch the memories rest on their typical-only views and are
-estimates.
+power and the function figures are the sign-off's own on the ECO's routed and
+extracted layout, from `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
+e7b86fd (record `release-1.2`); the own checks' figures come from the same
+run. Figures that touch the memories rest on their typical-only views and are
+estimates. Release 1.1's figure stands in brackets where it differs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Power, workload run in `vdsl` at tt (goal) | at most 55.0 mW | 48.8 mW (61.4 mW in release 1.0), of which logic 12.9 mW (estimate) | `release-1.1`, make signoff --record at 39bdd42 |
-| Power, ADSL2+ workload in `adsl` at tt (reported) | none | 44.8 mW (50.6 mW in release 1.0), of which logic 7.9 mW (estimate) | `release-1.1`, make power-phases in the same run |
-| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.418 ns at ss, +3.285 at tt, +4.387 at ff | `release-1.1`, make signoff --record at 39bdd42 |
-| Setup, `adsl` (25.161 ns) | WNS at least 0 | +6.084 ns at ss | `release-1.1`, make signoff --record at 39bdd42 |
-| Setup, `shift` (40 ns) | WNS at least 0 | +5.334 ns at ss | `release-1.1`, make signoff --record at 39bdd42 |
-| Hold, every mode | at least 0 | +0.556 ns at ss, +0.243 at tt, +0.129 at ff | `release-1.1`, make signoff --record at 39bdd42 |
-| Clock-gate enable setup at ss | at least 0 | +0.558 ns `vdsl`, +7.062 `adsl`, +22.832 `shift`, 156 gate cells | `release-1.1`, make route-reports in the same run |
-| Insertion delay through the rate mux | at most 3.5 ns | 3.061 ns mean, 3.262 ns latest at ss in `vdsl` (3.255 in `adsl`); 1.789 ns latest at tt, 1.187 ns at ff | `clock-tree`, make clock-insertion in the same run |
-| Skew per domain | at most 0.6 ns | 0.529 ns core, 0.459 ns sample, 0.094 ns `aclk` at ss | `clock-tree`, make clock-insertion in the same run |
-| `aclk` tree against the core's mean | within 0.3 ns | 0.106 ns | `clock-tree`, make clock-insertion in the same run |
-| Global route overflow, router markers | none | none, none | `release-1.1`, make signoff --record at 39bdd42 |
-| DRC, LVS, antenna | clean | 0 DRC markers, LVS clean, no antenna violation | `release-1.1`, make signoff --record at 39bdd42 |
-| Static IR drop | 3% per rail | 0.05% (0.84 mV), at 48.8 mW (estimate) | `release-1.1`, make signoff --record at 39bdd42 |
-| Cells | about 37,000 | 36,190 synthesized, 42,409 placed | `release-1.1`, make signoff --record at 39bdd42 |
-| Starting utilization | between 48.0% and 48.5% | 48.0% (effective utilization 0.480 in the floorplan stage's log), the 48% outline of 399,665 µm² of cells: core 2,730.10 x 1,825.12 µm | `release-1.1`, make signoff --record at 39bdd42 |
-| Routed utilization | none | 51.0%, cells, taps and macros over the core (the sign-off's `utilisation_pct`, which `make check-floorplan-routed` prints too) | `release-1.1`, make signoff --record at 39bdd42 |
-| Die area (goal) | at most 5,178,100 µm² | 5,177,217 µm² | `release-1.1`, make signoff --record at 39bdd42 |
-| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers; shift simulation passes, also with extracted delays at ss, tt and ff | `make scan-shift`, `make scan-shift-gate`, in the same run |
-| Coverage | 90% of lines and branches | 98.49% of lines, 97.53% of branches | `release-1.1`, make signoff --record at 39bdd42 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; survivors 18, 94, 101 and 109 are proved equivalent (18 and 101 with one argued step), 32 only with `scan_en` low (runs/bench-mutants.rst) | `release-1.1`; proofs at f783aee |
-| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `release-1.1`, make signoff --record at 39bdd42 |
-| Bin to equalized tone | at most 10 cycles | 8 | `release-1.1`, make signoff --record at 39bdd42 |
-| Pass, all 2,560 coefficients, `vdsl` | at most 3,000 cycles | 2,582, worst over every pass of the slip runs, stalled and slow streams included | `release-1.1`, make signoff --record at 39bdd42 |
-| Pass, `adsl` | at most 3,000 cycles | 2,582 | `release-1.1`, make signoff --record at 39bdd42 |
-| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | `make pilot-latency`, in the same run |
-| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays at ss, tt and ff: none lost or repeated, no phase shorter than the running clock's own (open, see below) | `make clock-switch`, `make clock-switch-gate`, in the same run |
-| Converter FIFO latency | the interface rule | within it, steady and with the loop tracking +50 ppm | `make fifo-latency`, in the same run |
-| Clock-gate enables | open wherever a group's registers must change | no assertion fails in the bench's 11 runs; both bad inputs fail | `make enable-assertions`, in the same run |
-| No unknown control output after reset | none | none, after every domain's reset | `make four-state`, in the same run |
-| Review cases S1 to S5, V2, V4 | pass | all pass, none listed as a miss | `make review-cases`, in the same run |
-| Signal layers | met1 to met4 | met1 to met4 | `make check-floorplan-routed`, in the same run |
+| Power, workload run in `vdsl` at tt (goal) | at most 55.0 mW | 48.8 mW (estimate) | `release-1.2`, make signoff --record at e7b86fd |
+| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.418 ns at ss, +3.284 at tt, +4.386 at ff | `release-1.2`, the same run |
+| Setup, `adsl` (25.161 ns) | WNS at least 0 | +6.084 ns at ss | `release-1.2`, the same run |
+| Setup, `shift` (40 ns) | WNS at least 0 | +5.334 ns at ss | `release-1.2`, the same run |
+| Hold, every mode | at least 0 | +0.557 ns at ss, +0.243 at tt, +0.129 at ff | `release-1.2`, the same run |
+| Clock-gate enable setup at ss | at least 0 | +0.556 ns `vdsl` (+0.558), +7.060 `adsl`, +22.830 `shift`, 156 gate cells | `release-1.2`, make route-reports on the ECO's layout in the same run |
+| Insertion delay through the rate mux | at most 3.5 ns | 3.262 ns latest at ss in `vdsl`, 3.255 ns in `adsl`; 1.789 ns at tt, 1.187 ns at ff | `release-1.2`, make clock-tree on the ECO's layout in the same run |
+| Skew per domain | at most 0.6 ns | 0.529 ns core, 0.458 ns sample, 0.094 ns `aclk` at ss | `release-1.2`, the same |
+| Frozen layout against release 1.1 | ports, pins, pin order, outline, placement and clock tree kept | kept; 24 cells added, none removed, moved or resized, 44 nets rerouted; changed wiring only on the ECO's nets, no supply shape changed | `release-1.2`, the sign-off's frozen check and make eco-compare-def |
+| Router markers, DRC, LVS, antenna | clean | none, 0 DRC markers, LVS clean, no antenna violation | `release-1.2`, the same run |
+| Static IR drop | 3% per rail | 0.05% (0.84 mV) (estimate) | `release-1.2`, the same run |
+| Cells | about 37,000 | 35,845 synthesized from the patched copy (36,190), 42,433 placed (42,409) | `release-1.2`, the same run |
+| Die area (goal) | at most 5,178,100 µm² | 5,177,217 µm², release 1.1's outline | `release-1.2`, the same run |
+| `adc_data` pin capacitance | at most 5 fF at ss, tt and ff | 12 of 16 pins; 6.44 fF at ss on `adc_data[6]`, 5.35 on [13], 5.29 on [5], 5.04 on [10] (49.7 fF) | `release-1.2`, make eco-port-capacitance in the same run (open) |
+| Stopped pass, CORDIC stage gates | closed after the restart | see runs/release-1.2.rst | make stopped-pass-gates in the same run |
+| Release 1.1 against the patched engine | same outputs with `scan_en` low | proved by k-induction; the twin that clears on every restart fails at the turned word | make eco-proof |
+| Restart assertion | fails on release 1.1, passes on the patch | 14 of 14 runs as listed (RUN, DRAIN cycles 1 and 2, the bench's `mode_change_write`, bus turns in WAIT and IDLE) | make rtl-checks in the same run |
+| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers, 6,995 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make scan-shift, make scan-shift-gate on the ECO's layout |
+| Coverage | 90% of lines and branches | 98.49% of lines, 97.54% of branches | `release-1.2`, the same run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 32, 94, 101 and 109, as in release 1.1 less 18; no survivor lies in the changed logic (runs/bench-mutants.rst) | `release-1.2`, the same run |
+| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `release-1.2`, the same run |
+| Bin to equalized tone | at most 10 cycles | 8 | `release-1.2`, the same run |
+| Pass, all 2,560 coefficients, `vdsl` and `adsl` | at most 3,000 cycles | 2,582 in each | `release-1.2`, the same run |
+| Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | make pilot-latency on the patched RTL in the same run |
+| Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays at ss, tt and ff: none lost or repeated, no phase shorter than the running clock's own (open, see below) | make clock-switch, make clock-switch-gate on the ECO's layout |
+| Converter FIFO latency | the interface rule | within it | make fifo-latency on the patched RTL |
+| Clock-gate enables | open wherever a group's registers must change | no assertion fails in the bench's 11 runs; both bad inputs fail | make enable-assertions on the patched RTL |
+| No unknown control output after reset | none | none | make four-state on the patched RTL |
+| Review cases S1 to S5, V2, V4 | pass | all pass | make review-cases on the patched RTL |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-bit-accurate reference model (model/), the RTL of release 1.1 (the slip
-revision with the stopped-pass fix and the clock gates that follow the
-data), the self-checking testbench (eleven runs, locked for this release) and
-the review-case bench, constraints for the three modes, the flow from
-synthesis to a routed GDS with scan chains, a scripted clock trunk that meets
-the insertion cap, and the hand-off views (`make handoff`, committed under
-views/ and compared by the sign-off's rebuilt check). Release 1.1 gives
-SIGNOFF PASS with `--release`, the power goal included, and nothing is
-pending. The power by unit, class and gate before and after, for the whole
-run, the coefficient load, the stream and the ADSL2+ workload, is in
-runs/release-1.1.rst, and release 1.0's in runs/power-recovery.rst. The
-design review's power-recovery round (P1 to P4) has its fixes and runs in
-doc/design_review.rst. Both slip runs read a coefficient during a pass. The
-converter FIFO latency in the data sheet is measured by RTL simulation
-(`make fifo-latency`). The coefficient reload interval is a bound: every word
-of at least 2,048 stays within 0.1 dB for 31 passes after a load, whatever the
-passes, so the words are reloaded every 0.034 s in VDSL2 and 0.12 s in
-ADSL2+ at 50 ppm (runs/model-slip-bound.rst).
+reference model (model/), the RTL of release 1.1 with release 1.2's patch, the
+locked testbench (which passes unchanged on the patched RTL and on the ECO's
+netlist), constraints for the three modes, the flow from synthesis to a
+routed GDS, the ECO stage from release 1.1's routed database to release
+1.2's, and the hand-off views (committed under views/, rebuilt from the ECO's
+layout). The ECO's whole sign-off passes, with `[frozen]`, `equiv` and `rtl`
+among its checks. The design review's ECO round (E1 to E5) has its fixes and
+runs in doc/design_review.rst. The cause of each fault, the ECO's figures
+and the before-and-after table are in runs/release-1.2.rst, and the cause of
+the far `adc_data` buffers in runs/eco-port-buffers.rst.
 
 Open:
 
-- Mutant survivor 32 is proved with `scan_en` held low, as the sign-off's
-  configuration holds it, but not with `scan_en` free. The rotation engine's
-  result group now has a gate of its own, which `scan_en` opens, and a run
-  with the products cut free shows a different word written to the bank;
-  whether the top's own products allow it is not decided (47 steps without a
-  counterexample, then the run's time-out). Survivors 18 and 101 are proved
-  at the rotation engine and at the transmit resampler, and the step that
-  joins each to the top is argued, not run (runs/bench-mutants.rst). The
-  harness of survivor 94's proof clocks the mutant FIFO's entries from the
-  source FIFO's entry gate rather than from its own; whether that hides a
-  difference was not checked.
-- Setup repair in the placement stage replaces the port buffers of six
-  `adc_data` bits with buffers about 240 µm inside the core, so those pins
-  present up to 49.7 fF at ss (4.5 fF in release 1.0, data sheet in
-  doc/integration.rst). Keeping the port nets from repair did not stop it.
-- The rotation engine's CORDIC valid bits survive a restart, so after a mode
-  change that stops a pass a CORDIC stage gate can stay open until the next
-  turn or pass (power only). The receive framer's registers still run on
-  every cycle of the coefficient load behind the receive control gate. The
-  loop filter (0.06 mW), the register file's access data registers (105
-  bits) and the transmit FIFO's write pointers keep their unit gates, which
-  open on more cycles than change them.
+- Four `adc_data` pins stay over the 5 fF target (signoff/pending). The
+  first free sites beside `adc_data[6]` and `[10]` lie about 30 µm and 28 µm
+  in, behind release 1.1's hold buffers on the neighbouring bits, which the
+  frozen placement keeps; `[13]` shares a row with `[10]`'s buffer, and
+  `[5]` keeps release 1.1's own hold buffer at its pin (5.29 fF in both
+  releases). The buffers stand 21 to 32 µm from their pins, not within
+  about 20 µm. The flow patch puts every input's buffer at the pin in the
+  next full build (make placement-fix-base). The same far buffers stand on
+  15 other inputs (`fft_re` bits 1 to 10 and 12 to 15, `fft_tag[1]`), which
+  the ECO leaves as they are.
+- The rotation engine proof shares the two copies' CORDIC and multiplier
+  next values where their inputs are equal (eco/proof/share.tcl), since the
+  induction over both whole datapaths did not finish; a guard refuses a patch
+  that changes those datapaths. The RTL's simulation-only assertions are not
+  read by the proofs.
+- The equivalence tool of tools/ gave no answer on the swept netlist, nor on
+  release 1.1's own routed netlist; the sign-off's `equiv` and `rtl` checks
+  and the ECO's own register comparison stand for it.
+- Mutant survivor 32 is proved with `scan_en` held low only. Survivors 101's
+  and 18's proofs join at the top by argument, not by a solver run
+  (runs/bench-mutants.rst). Survivor 94's harness clocks the mutant FIFO's
+  entries from the source FIFO's entry gate.
+- The receive framer's registers run through the coefficient load behind the
+  receive control gate. The loop filter, the register file's access data
+  registers and the transmit FIFO's write pointers keep their unit gates.
 - The sign-off refuses `--release` together with `--record`, so the record
-  was written by a run of its own at 39bdd42 and the release runs compare
-  their figures with it.
-- The clock-switch pulse limit on the routed netlist. The check holds each
+  was written by a run of its own and the release run compares with it.
+- The clock-switch pulse limit on the routed netlist: the check holds each
   phase to 6.29 ns or to the running clock's own phase, whichever is
-  shorter. The two phases of a 12.5805 ns clock add to 12.5805 ns, so once
-  the path distorts the duty cycle they cannot both be 6.29 ns or more
-  (runs/gate-level-checks.rst, doc/integration.rst; measured on release 1.0's
-  layout and not repeated for release 1.1's).
+  shorter (runs/gate-level-checks.rst; measured on release 1.0's layout).
 - The reload interval rests on the model and holds for words of at least
-  2,048 in magnitude that never saturate, and for magnitude only. The worst
-  word lies between the bound and the search (31 to 49 passes in VDSL2, 31 to
-  62 in ADSL2+). The bound's twiddle-gain term is seen to fail only on words
-  built near full scale, and V5's drift limit only with two changes together
-  (runs/model-slip-bound.rst, runs/model-slip-v5.rst).
-- The converter FIFO latency is measured on the RTL, not with the layout's
-  delays, and without back-pressure, commanded steps or realignments. The
-  check tracks +50 ppm in the elastic setting only; -50 ppm and the
-  minimum-latency setting were run by hand on release 1.0's RTL.
+  2,048 in magnitude that never saturate (runs/model-slip-bound.rst).
+- The converter FIFO latency is measured on the RTL, without the layout's
+  delays, back-pressure, commanded steps or realignments.
 - The plan's rule that every core clock sink lies within 1.6 mm of the root
-  cannot be met; the tree's far ends lie about 2.4 mm of wire from the pins.
-- The resets run gives `scan_clk` one edge only, and no bench run toggles
-  `scan_clk` (a note of the sign-off's bench check). Scan shift is simulated
-  by the own scan-shift checks.
-- The own-check benches repeat the block's port declarations rather than
-  share them, since the four-state check depends on each bench's values at
-  time 0.
+  is not met (about 2.4 mm of wire).
+- No bench run toggles `scan_clk`; scan shift is simulated by the own
+  scan-shift checks. The own-check benches repeat the block's port
+  declarations.
 
 ## Test
 
@@ -158,22 +152,28 @@ latency and the locked bench's runs with the clock-gating assertions in
 force) with their self-test on bad inputs. It took 11.5 minutes on 4
 threads in a clean clone of commit 6f1e567 with an empty HOME.
 
-`make signoff` rebuilds every stage to GDS and the hand-off views, runs the
-project's own checks on the routed layout (scan chains, routed reports, the
-review cases, scan shift simulation, clock insertion and skew, routed
-floorplan, hand-off constraints and LEF, each with its bad-input self-test),
-then the whole sign-off, and then the checks that need the sign-off's
-extraction (clock switch and scan shift on the routed netlist with SDF
-delays at ss, tt and ff, with their self-tests) and the power tables (`make
-power-phases power-tables`: the load, stream and ADSL2+ power runs and the
-tables by unit, class and gate, with the table's bad inputs). A failed own
-check fails the target after the sign-off has run. `make signoff
-SIGNOFF_FLAGS=--record` also writes runs/signoff.csv; the sign-off refuses
-`--record` beside `--release`. With `--release` from a clean clone of
-dbd99f8 with an empty build folder it took 55 minutes (beside a second
-sign-off) and gave SIGNOFF PASS with every figure of the table and the same
-routed layout (runs/release-1.1.rst); release 1.0's clean clone of 931be64
-took 39 minutes (runs/release-1.0.rst).
+`make signoff` builds release 1.2. It rebuilds release 1.1's layout through
+the flow (every stage to GDS) and checks its DEF and database against the
+SHA-256 of release 1.1's hand-off record (eco/release-1.1.sha256), runs the
+ECO stage (`make eco-layout`: synthesis of the patched copy, the changed
+registers, cone copy, port buffers, sweep, placement, scratch route and
+splice, antenna rounds, fill, extraction, GDS) and the ECO's hand-off, and
+then the ECO's own checks: the logic checks and their self-tests, the frozen
+list, the splice and router checks, the DEF comparison net by net with its
+bad input, the GDS comparison by layer, the restart assertion runs, the
+rotation engine proof, the placement of a patched copy of the whole project
+(`make placement-fix`, `placement-fix-base`, `placement-fix-bad`), release
+1.1's own checks run on the ECO's layout and the patched RTL in a shadow
+checkout under build/eco/own (`make eco-own-checks`), and the `adc_data` pin
+capacitance from the ECO's data sheet reports. The ECO configuration's whole
+sign-off follows, and then the checks that read its extraction and power
+(`make eco-own-checks-extracted`, the stopped-pass power runs before and
+after, and the twiddle gate transitions). A failed own check fails the target
+after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record` also writes
+runs/signoff.csv; the sign-off refuses `--record` beside `--release`. The
+target leaves the checkout as it found it: the records it renews go to
+build/records, and `make records` copies them to runs/. Release 1.1's
+sign-off is `make signoff-release-1.1`.
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
@@ -182,7 +182,10 @@ Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make handoff-views`, `make datasheet`, `make integration-doc`,
 `make clock-switch-gate`, `make clock-switch-gate-duty`, `make scan-shift-gate`,
 `make enable-assertions`, `make power-phases`, `make power-tables`,
-`make power-table-bad`.
+`make power-table-bad`, `make eco-layout`, `make eco-handoff`, `make eco-handoff-views`,
+`make eco-datasheet`, `make eco-integration-doc`, `make eco-picture`, `make eco-compare-def`,
+`make eco-compare-gds`, `make eco-proof`, `make rtl-checks`, `make stopped-pass-power-before`,
+`make stopped-pass-power-after`, `make stopped-pass-gates`, `make records`.
 
 ## Tools
 
@@ -206,5 +209,6 @@ scripts, and the sky130A kit with its SRAM macros.
 | flow/, scripts/ | layout stages, hand-off and data-sheet sessions, and the floorplan, pin, picture and check scripts |
 | views/ | hand-off LEF, timing models and constraints, generated by `make handoff-views` |
 | tools/ | tool-specific make include, synthesis script, layout hooks, simulator calls and equivalence job |
-| signoff/ | sign-off configuration and the locked limits |
+| eco/ | release 1.2: the RTL and flow patches, the ECO stage's scripts and make files, the restart benches and the rotation engine proof |
+| signoff/ | sign-off configurations of release 1.1 and of the ECO, the stopped-pass and power configurations, the locked limits and the pending list |
 | runs/ | the table of runs and a record of each that decided something |
