@@ -70,4 +70,6 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.1``              clean, PASS    dbd99f8    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ``eco-port-buffers``         placement      01a76db    +0.778 / +6.060 / +4.038  0     +0.264       not run    -     50.4% of 4.98 mm²
 ``eco-port-buffers``         placement      01a76db    +0.825 / +5.265 / +2.244  0     +0.293       not run    -     50.5% of 4.98 mm²
+``release-1.2``              sign-off, FAIL 2308a66    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``release-1.2``              sign-off, PASS e7b86fd    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -671,3 +671,19 @@ Open
   is not seen by the quote check.
 - The resets run gives ``scan_clk`` one edge only, and the bench check still
   reports that no run toggles it.
+
+Release 1.2
+-----------
+
+The ECO configuration's whole sign-off at e7b86fd draws its mutants from the
+patched sources in build/eco/tree: 29 of 30 caught over all modules and 17 of
+20 in control logic, with 3 and 1 more proved equivalent by the sign-off and
+two set aside by its rule. The survivors are 32, 94, 101 and 109, the same
+edits as in release 1.1. Number 18, the stage 7 twiddle gate's test enable
+inverted, is now among those that the sign-off proves equivalent itself,
+since the twiddle valid bits no longer survive a restart. No mutant of the
+draw lies in the lines that the patch changed. The changed logic is covered
+by ``make rtl-checks`` and ``make eco-proof``, whose twin that clears the bits
+on every restart fails both (20 wrong words in each restart run, and a
+counterexample at the turned word). The proofs of this record were not run
+again on the patched sources.
