@@ -73,7 +73,7 @@ estimates. Release 1.1's figure stands in brackets where it differs.
 | Restart assertion | fails on release 1.1, passes on the patch | 14 of 14 runs as listed (RUN, DRAIN cycles 1 and 2, the bench's `mode_change_write`, bus turns in WAIT and IDLE) | make rtl-checks in the same run |
 | Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers, 6,995 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make scan-shift, make scan-shift-gate on the ECO's layout |
 | Coverage | 90% of lines and branches | 98.49% of lines, 97.54% of branches | `release-1.2`, the same run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 32, 94, 101 and 109, as in release 1.1 less 18; no survivor lies in the changed logic (runs/bench-mutants.rst) | `release-1.2`, the same run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 32, 94, 101 and 109, as in release 1.1, and 18 now proved equivalent by the sign-off; no mutant of the draw lies in the patched lines (runs/bench-mutants.rst) | `release-1.2`, the same run |
 | Throughput | at least 1000 tones per 1,000 cycles | 1000 | `release-1.2`, the same run |
 | Bin to equalized tone | at most 10 cycles | 8 | `release-1.2`, the same run |
 | Pass, all 2,560 coefficients, `vdsl` and `adsl` | at most 3,000 cycles | 2,582 in each | `release-1.2`, the same run |
