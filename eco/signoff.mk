@@ -83,7 +83,7 @@ ECO_CHECKS_EXTRACTED := eco-own-checks-extracted stopped-pass-power-before stopp
 ECO_LISTED_MISSES := $(shell awk '$$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
 
 .PHONY: signoff
-signoff: route gds eco-layout eco-handoff
+signoff: route gds eco-layout eco-handoff $(ECO_DESIGN)
 	@failed=""; passed=""; \
 	for target in $(ECO_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; done; \

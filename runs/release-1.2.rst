@@ -217,7 +217,8 @@ which the frozen placement keeps, so the nearest free site to ``adc_data[6]``
 lies 30.8 µm from the core edge's row start and its buffer 31.7 µm from the
 pin, and ``adc_data[10]``'s nearest lies in a row 8.5 µm below its pin.
 ``adc_data[13]`` shares that row with ``[10]``'s buffer, and ``adc_data[5]``
-keeps release 1.1's hold buffer at its pin (5.29 fF in release 1.1 too). The
+keeps release 1.1's hold buffer at its pin (5.76 fF in
+release 1.1's data sheet reports). The
 buffers stand 21.1 to 31.7 µm from their pins, not within about 20 µm. The
 flow patch places a buffer 19.44 µm from every ``adc_data`` pin in a full
 build (``make placement-fix-base``).

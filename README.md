@@ -10,8 +10,8 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.2 is a functional ECO on release 1.1's routed database, and its
-commit is named in the release record (runs/release-1.2.rst). It mends two
+Release 1.2 is commit 3e3edc5, a functional ECO on release 1.1's routed
+database (runs/release-1.2.rst). It mends two
 faults that release 1.1's record lists. A mode change that stops a pass now
 clears the rotation engine's angle and CORDIC valid bits with its stage valid
 bits, so no CORDIC stage gate stays open behind the closed unit gate. Six
@@ -104,8 +104,8 @@ Open:
   first free sites beside `adc_data[6]` and `[10]` lie about 30 µm and 28 µm
   in, behind release 1.1's hold buffers on the neighbouring bits, which the
   frozen placement keeps; `[13]` shares a row with `[10]`'s buffer, and
-  `[5]` keeps release 1.1's own hold buffer at its pin (5.29 fF in both
-  releases). The buffers stand 21 to 32 µm from their pins, not within
+  `[5]` keeps release 1.1's own hold buffer at its pin (5.76 fF in
+  release 1.1's data sheet reports). The buffers stand 21 to 32 µm from their pins, not within
   about 20 µm. The flow patch puts every input's buffer at the pin in the
   next full build (make placement-fix-base). The same far buffers stand on
   15 other inputs (`fft_re` bits 1 to 10 and 12 to 15, `fft_tag[1]`), which
