@@ -87,6 +87,18 @@ before any solver runs, a patch that changes the multiplier or adds more than
 valid-bit clears, comments and simulation-only blocks to the engine and the
 CORDIC (seen to fail on a changed arctangent constant).
 
+Stopped-pass power runs take the locked bench's ``mode_change_write``, whose
+mode change stops a pass in RUN at 141,455 ns, in mode ``vdsl`` at tt, over
+the window from 141,470 ns to the first bus turn after the restart at
+141,590 ns (signoff/grenfell_cdr_stopped_pass_power.toml on release 1.1's
+layout, signoff/grenfell_cdr_eco_stopped_pass_power.toml on the ECO's, each
+``--only power`` with its own ``--out``). ``make stopped-pass-gates`` counts
+each twiddle stage gate's clock transitions in the window (the figures rest
+on the typical-only memory views and are estimates)::
+
+    release 1.1   44.198 mW   twiddle0 2, twiddle1 to twiddle9 9 each   10 of 10 gates toggle in the window
+    release 1.2   41.306 mW   every twiddle gate 0                        0 of 10 gates toggle in the window
+
 The ECO stage
 -------------
 

@@ -10,27 +10,27 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.2 is commit 3e3edc5, a functional ECO on release 1.1's routed
-database (runs/release-1.2.rst). It mends two
-faults that release 1.1's record lists. A mode change that stops a pass now
-clears the rotation engine's angle and CORDIC valid bits with its stage valid
-bits, so no CORDIC stage gate stays open behind the closed unit gate. Six
-`adc_data` pins that drove only a buffer 220 to 350 µm inside the core get a
-buffer at the core edge. The frozen design (rtl/, constraints/, flow/,
-tools/) is release 1.1's, and `make` still rebuilds release 1.1's database
-from it with the SHA-256 of its hand-off record. The RTL change and the
-placement stage's fix for the next full build are patches in eco/, applied
-to a copy of the tree. The ECO stage (eco/) synthesizes the patched copy,
-copies the fan-in cones of the ten registers whose next state changed into
-the base database, adds the port buffers, places the 24 new cells with every
-other cell locked, routes the 44 changed nets in a scratch session that holds
-every other net as special wiring, and splices their wiring back. The ECO's
-own sign-off configuration (signoff/grenfell_cdr_eco.toml) keeps release
-1.1's ports, pins, outline, placement and clock tree under `[frozen]`, and its
-whole sign-off gives SIGNOFF PASS. One target is not met: four `adc_data`
-pins stay over 5 fF (6.44 fF at ss on `adc_data[6]`), since the first free
-sites beside them lie behind release 1.1's hold buffers, which the frozen
-placement keeps (signoff/pending).
+Release 1.2 is commit 1ab4154, a functional ECO on release 1.1's routed
+database (runs/release-1.2.rst). It mends two faults that release 1.1's
+record lists. A mode change that stops a pass now clears the rotation
+engine's angle and CORDIC valid bits with its stage valid bits, so no CORDIC
+stage gate stays open behind the closed unit gate. Six `adc_data` pins that
+drove only a buffer 220 to 350 µm inside the core get a buffer at the core
+edge. The frozen design (rtl/, constraints/, flow/, tools/) is release
+1.1's, and `make` still rebuilds release 1.1's database from it with the
+SHA-256 of its hand-off record. The RTL change and the placement stage's fix
+for the next full build are patches in eco/, applied to a copy of the tree.
+The ECO stage (eco/) synthesizes the patched copy, copies the fan-in cones of
+the ten registers whose next state changed into the base database, adds the
+port buffers, places the 24 new cells with every other cell locked, routes
+the 44 changed nets in a scratch session that holds every other net as
+special wiring, and splices their wiring back. The ECO's own sign-off
+configuration (signoff/grenfell_cdr_eco.toml) keeps release 1.1's ports,
+pins, outline, placement and clock tree under `[frozen]`, and its whole
+sign-off gives SIGNOFF PASS. One target is not met: four `adc_data` pins stay
+over 5 fF (6.44 fF at ss on `adc_data[6]`), since the first free sites beside
+them lie behind release 1.1's hold buffers, which the frozen placement keeps
+(signoff/pending).
 
 Release 1.1 is commit dbd99f8: clock gates that follow the data, which took
 the sign-off's power check from 61.4 mW to 48.8 mW (runs/release-1.1.rst).
@@ -68,7 +68,7 @@ estimates. Release 1.1's figure stands in brackets where it differs.
 | Cells | about 37,000 | 35,845 synthesized from the patched copy (36,190), 42,433 placed (42,409) | `release-1.2`, the same run |
 | Die area (goal) | at most 5,178,100 µm² | 5,177,217 µm², release 1.1's outline | `release-1.2`, the same run |
 | `adc_data` pin capacitance | at most 5 fF at ss, tt and ff | 12 of 16 pins; 6.44 fF at ss on `adc_data[6]`, 5.35 on [13], 5.29 on [5], 5.04 on [10] (49.7 fF) | `release-1.2`, make eco-port-capacitance in the same run (open) |
-| Stopped pass, CORDIC stage gates | closed after the restart | see runs/release-1.2.rst | make stopped-pass-gates in the same run |
+| Stopped pass, CORDIC stage gates | closed after the restart | all 10 closed from the restart to the next bus turn (9 clock transitions each on 9 of them in release 1.1); 41.3 mW against 44.2 mW in that 120 ns window (estimate) | make stopped-pass-power-before, -after and stopped-pass-gates in the same run |
 | Release 1.1 against the patched engine | same outputs with `scan_en` low | proved by k-induction; the twin that clears on every restart fails at the turned word | make eco-proof |
 | Restart assertion | fails on release 1.1, passes on the patch | 14 of 14 runs as listed (RUN, DRAIN cycles 1 and 2, the bench's `mode_change_write`, bus turns in WAIT and IDLE) | make rtl-checks in the same run |
 | Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers, 6,995 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make scan-shift, make scan-shift-gate on the ECO's layout |
