@@ -209,6 +209,44 @@ registers on 8 chains, 0 faults), routed reports, the bench's assertion runs,
 the review cases, scan shift, clock insertion and skew, the routed floorplan
 and the hand-off checks, each with its bad input.
 
+Release run
+-----------
+
+Release 1.2 is commit 1ab4154. A shallow clone of it with an empty build
+folder and an empty HOME ran ``make signoff SIGNOFF_FLAGS="-j 8 --release"``
+in 52 minutes 32 seconds with exit status 0. It rebuilt release 1.1's DEF and
+database with the hand-off record's SHA-256, ran the ECO stage and every own
+check, and gave::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS grenfell_cdr_eco: 32 passed; not applicable: levels, faults
+    own check eco-port-capacitance failed, listed in signoff/pending
+
+All 142 figures of its report equal the record run's, and the ECO's final
+DEF, database, netlist and three SPEF files have the same SHA-256 as the
+record run's (the GDS differs in its header dates). The clone's ``git
+status`` was empty at the end. A first clean clone, of 3e3edc5, stopped the
+sign-off at once with ``there is no file build/eco/design.json``, since no
+prerequisite of the target built the ECO's design file; 1ab4154 adds it.
+
+The hand-off products of the release run (the shadow checkout's hand-off
+record, build/eco/own/build/records/handoff.rst in the clone)::
+
+    The final layout is the one that commit 1ab4154's flow built.
+
+    ===================================================== ============ ================================================================ ======== ===========================================================
+    File                                                  Size (bytes) SHA-256                                                          Built at Content
+    ===================================================== ============ ================================================================ ======== ===========================================================
+    ``build/handoff/grenfell_cdr.gds``                    107,963,858  786d9977dcce53ad705e08933180e444f717fa75e227b57db872fc71ae4cbf14 1ab4154  GDS, kit cells and memories merged
+    ``build/handoff/grenfell_cdr.odb``                    163,957,386  4f0cbc2e330c438599fa9aacb13739fdf48144af8ecebba5a6c912ee6b113a9d 1ab4154  routed database
+    ``build/handoff/grenfell_cdr.def``                    93,705,551   db7c9bc7e6f8cdda199924e0aa59f2a71d476181a9f22d49a03f3be72108b5a8 1ab4154  routed DEF
+    ``build/handoff/grenfell_cdr.v``                      9,472,031    f1a805bdb5a1326ea5cdb2f1e6365b37e553848205d5e878ce8612f235cb4193 1ab4154  routed netlist without fill, decap, taps and antenna diodes
+    ``build/handoff/grenfell_cdr_physical.v``             49,007,981   133c3dd443058403e7ccb32a4f2ab5385c939b4d85560e38e7bd97f09c8f3afd 1ab4154  routed netlist with every cell and the supplies
+    ``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 80,414,457   8b3c63cc90487f32c65583b3a5ba40387a73575c77e3ec504eeda52166ffa8c6 1ab4154  parasitics at ss_100C_1v60, extracted in the layout session
+    ``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,872,186   c07fab24476fbdd2396d11726d31ed39674ae992dcf13674b1eaaa675a43c905 1ab4154  parasitics at tt_025C_1v80, extracted in the layout session
+    ``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,969,608   6be2654370ad093305fd59d8473ce86a2fead63c685e8a187b7aa0376b3ba004 1ab4154  parasitics at ff_n40C_1v95, extracted in the layout session
+    ===================================================== ============ ================================================================ ======== ===========================================================
+
 The adc_data pins
 -----------------
 

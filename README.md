@@ -49,7 +49,8 @@ Figures come from the runs named in [runs/](runs/README.rst). Routed timing,
 power and the function figures are the sign-off's own on the ECO's routed and
 extracted layout, from `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
 e7b86fd (record `release-1.2`); the own checks' figures come from the same
-run. Figures that touch the memories rest on their typical-only views and are
+run, and the release run from a clean clone of 1ab4154 repeats every one.
+Figures that touch the memories rest on their typical-only views and are
 estimates. Release 1.1's figure stands in brackets where it differs.
 
 | Target | Limit | Measured | Run, commit |
@@ -170,8 +171,11 @@ sign-off follows, and then the checks that read its extraction and power
 (`make eco-own-checks-extracted`, the stopped-pass power runs before and
 after, and the twiddle gate transitions). A failed own check fails the target
 after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record` also writes
-runs/signoff.csv; the sign-off refuses `--record` beside `--release`. The
-target leaves the checkout as it found it: the records it renews go to
+runs/signoff.csv; the sign-off refuses `--record` beside `--release`. With
+`--release` from a shallow clone of 1ab4154 with an empty build folder it
+took 53 minutes and gave SIGNOFF PASS (32 passed), every figure of the record
+run, the same ECO layout, and exit status 0 with the listed miss
+(runs/release-1.2.rst). The target leaves the checkout as it found it: the records it renews go to
 build/records, and `make records` copies them to runs/. Release 1.1's
 sign-off is `make signoff-release-1.1`.
 
