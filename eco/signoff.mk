@@ -116,3 +116,21 @@ eco-picture: $(ECO_TREE)/patched $(ECO_STAMP)
 	$(eco_own_tree)
 	@$(call eco_own_run,picture,picture of the ECO's layout)
 	cp $(ECO_OWN)/$(PICTURE) $(PICTURE)
+
+.PHONY: eco-equiv-release-1.1
+
+# The sign-off's equiv and rtl checks of the ECO's layout against release
+# 1.1's netlist and sources must fail at the changed registers. The
+# configuration is the ECO's with those two files put back.
+ECO_AGAINST_RELEASE := $(ECO_DIR)/against_release_1.1
+eco-equiv-release-1.1: $(ECO_DIR)/7_final.odb $(NETLIST)
+	@mkdir -p $(ECO_AGAINST_RELEASE)
+	sed -e 's#^design = .*#design = "design.json"#' -e 's#^synth = .*#synth = "$(NETLIST)"#' \
+	  $(ECO_CONFIG) > $(ECO_AGAINST_RELEASE)/config.toml
+	grep -q '^design = "design.json"' $(ECO_AGAINST_RELEASE)/config.toml
+	signoff run $(ECO_AGAINST_RELEASE)/config.toml --only equiv,rtl --out $(ECO_AGAINST_RELEASE)/run \
+	  > $(ECO_AGAINST_RELEASE)/run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR) ' $(ECO_AGAINST_RELEASE)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv and rtl passed the ECO's layout against release 1.1"; exit 1; fi
+	grep -E '^FAIL +equiv ' $(ECO_AGAINST_RELEASE)/run.log
+	grep -E '^FAIL +rtl ' $(ECO_AGAINST_RELEASE)/run.log

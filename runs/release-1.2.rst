@@ -203,6 +203,15 @@ Throughput, latency, pass          1000, 8, 2,582                    1000, 8, 2,
 adc_data capacitance at ss         49.7 fF                           6.44 fF (four pins over 5 fF)
 ================================== ================================= =================================
 
+The same two checks against release 1.1 fail at exactly the changed
+registers. ``make eco-equiv-release-1.1`` (after the release run, at
+2068d4d with its target added; not part of ``make signoff``) runs the ECO's
+configuration with release 1.1's design file and synthesized netlist, ``--only
+equiv,rtl``::
+
+    FAIL  equiv   fail registers: 10 of 7026 registers' next states differ from the synthesised netlist: u_rotation_engine.angle_valid_q, u_rotation_engine.u_twiddle.iteration[10].stage.valid_q, ... and 5 more
+    FAIL  rtl     fail registers: 10 of 7140 registers' next states differ from the RTL: u_rotation_engine.angle_valid_q, ... and 5 more
+
 Release 1.1's own checks, run on the ECO's layout and the patched RTL in a
 shadow checkout (``make eco-own-checks``), all pass: scan chains (6,995
 registers on 8 chains, 0 faults), routed reports, the bench's assertion runs,
