@@ -204,8 +204,8 @@ adc_data capacitance at ss         49.7 fF                           6.44 fF (fo
 ================================== ================================= =================================
 
 The same two checks against release 1.1 fail at exactly the changed
-registers. ``make eco-equiv-release-1.1`` (after the release run, at
-2068d4d with its target added; not part of ``make signoff``) runs the ECO's
+registers. ``make eco-equiv-release-1.1`` (a target added in 9a233b2, after the release
+run, and not part of ``make signoff``) runs the ECO's
 configuration with release 1.1's design file and synthesized netlist, ``--only
 equiv,rtl``::
 

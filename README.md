@@ -70,6 +70,7 @@ estimates. Release 1.1's figure stands in brackets where it differs.
 | Die area (goal) | at most 5,178,100 µm² | 5,177,217 µm², release 1.1's outline | `release-1.2`, the same run |
 | `adc_data` pin capacitance | at most 5 fF at ss, tt and ff | 12 of 16 pins; 6.44 fF at ss on `adc_data[6]`, 5.35 on [13], 5.29 on [5], 5.04 on [10] (49.7 fF) | `release-1.2`, make eco-port-capacitance in the same run (open) |
 | Stopped pass, CORDIC stage gates | closed after the restart | all 10 closed from the restart to the next bus turn (9 clock transitions each on 9 of them in release 1.1); 41.3 mW against 44.2 mW in that 120 ns window (estimate) | make stopped-pass-power-before, -after and stopped-pass-gates in the same run |
+| Equivalence of the ECO's layout | `equiv` and `rtl` pass against the patched source, fail against release 1.1's at the changed registers | pass; against release 1.1 both fail at exactly the 10 changed registers | `release-1.2`; make eco-equiv-release-1.1 at 9a233b2 |
 | Release 1.1 against the patched engine | same outputs with `scan_en` low | proved by k-induction; the twin that clears on every restart fails at the turned word | make eco-proof |
 | Restart assertion | fails on release 1.1, passes on the patch | 14 of 14 runs as listed (RUN, DRAIN cycles 1 and 2, the bench's `mode_change_write`, bus turns in WAIT and IDLE) | make rtl-checks in the same run |
 | Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers, 6,995 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make scan-shift, make scan-shift-gate on the ECO's layout |
