@@ -72,5 +72,6 @@ Record                       Stage reached  Commit     WNS                      
 ``eco-port-buffers``         placement      01a76db    +0.825 / +5.265 / +2.244  0     +0.293       not run    -     50.5% of 4.98 mm²
 ``release-1.2``              sign-off, FAIL 2308a66    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ``release-1.2``              sign-off, PASS e7b86fd    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``release-1.2``              clean, FAIL    3e3edc5    -                         -     -            -          -     sign-off stopped: no design file
 ``release-1.2``              clean, PASS    1ab4154    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
