@@ -270,8 +270,13 @@ module rotation_engine #(
 
   assign angle_sum = product_low_q + {product_high_q, 6'd0};
 
+  // A stopped pass clears the angle and twiddle valid bits with the stage valid
+  // bits, since the unit gate closes behind them and would leave each twiddle
+  // stage gate open on a stale bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      angle_valid_q <= 1'b0;
+    end else if (stop) begin
       angle_valid_q <= 1'b0;
     end else begin
       angle_valid_q <= stage_valid_q[2];
@@ -295,6 +300,7 @@ module rotation_engine #(
     .rst_n(rst_n),
     .stage_clk(stage_clk[TWIDDLE_GROUP +: TWIDDLE_GROUPS]),
     .stage_enable(stage_enable[TWIDDLE_GROUP +: TWIDDLE_GROUPS]),
+    .flush(stop),
     .in_valid(angle_valid_q),
     .angle(angle_q),
     .out_valid(twiddle_valid),
@@ -462,6 +468,18 @@ module rotation_engine #(
         else $error("result stage closed as a valid operation enters");
       assert (!stage_valid_q[DATA_STAGE-1] || twiddle_valid)
         else $error("valid operation at the multiplier without a valid twiddle");
+    end
+  end
+`endif
+
+  // The unit gate stops clk once active falls, so an assertion on clk never
+  // sees a bit left behind the closed gate. This one has no clock: it is taken
+  // at the end of every time step in which a valid bit or active changes.
+`ifndef SYNTHESIS
+  always_comb begin
+    if (rst_n) begin
+      assert final (active || !(angle_valid_q || (|stage_enable[TWIDDLE_GROUP +: TWIDDLE_GROUPS]) || twiddle_valid))
+        else $error("angle or twiddle valid bit set while the unit gate is closed");
     end
   end
 `endif

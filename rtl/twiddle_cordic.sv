@@ -8,6 +8,7 @@ module twiddle_cordic #(
   input  logic               rst_n,
   input  logic [GROUPS-1:0]  stage_clk,
   output logic [GROUPS-1:0]  stage_enable,
+  input  logic               flush,
   input  logic               in_valid,
   input  logic [11:0]        angle,
   output logic               out_valid,
@@ -109,6 +110,8 @@ module twiddle_cordic #(
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           valid_q <= 1'b0;
+        end else if (flush) begin
+          valid_q <= 1'b0;
         end else begin
           valid_q <= valid_in;
         end
@@ -184,6 +187,8 @@ module twiddle_cordic #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else if (flush) begin
       valid_q <= 1'b0;
     end else begin
       valid_q <= valid_last;
