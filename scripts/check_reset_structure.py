@@ -5,6 +5,12 @@ An asynchronous clear or set changes such a register between edges, so the selec
 write enable, mask, address and data of one access can settle at different times
 while the macro samples them. The one exception is a chip-select register that the
 reset sets, which can only cancel the access.
+
+The same hazard holds for every register, clock-gate enable and macro input that
+samples a register cleared between edges: the reset that clears the source must
+clear the sink too, between edges or at an edge of the sink's own clock. A sink
+with no clear counts as cleared by the reset of its own clock, and a pair across
+the core and converter clocks is left to the crossing check.
 """
 
 import argparse
@@ -25,6 +31,10 @@ WRITE_PINS = ("csb0", "web0", "wmask0", "addr0", "din0")
 RESET_PORTS = ("core_rst_n", "afe_rst_n", "aresetn")
 BUS_SLAVE = "u_axi_lite_slave"
 FUNCTIONAL_CASE = {"test_mode": 0, "scan_en": 0}
+MACRO_CLOCKS = ("clk0", "clk1")
+SYNCHRONIZER = re.compile(r"^reset_sync(\$\d+|__\w+)?$")
+CLOCK_GROUPS = {"clk_v": "core", "clk_a": "core", "aclk": "core", "afe_clk": "converter"}
+DOMAIN_RESETS = {"clk_v": "core_rst_n", "clk_a": "core_rst_n", "afe_clk": "afe_rst_n", "aclk": "aresetn"}
 
 
 class Cell:
@@ -35,6 +45,8 @@ class Cell:
         self.gating = False
         self.asynchronous = set()
         self.presets = set()
+        self.clocks = set()
+        self.next_state = None
 
 
 def read_liberty(path):
@@ -66,6 +78,10 @@ def read_liberty(path):
                         cell.directions[pin] = value
                     elif key == "function" and pin is not None and len(stack) == 3:
                         cell.functions[pin] = value
+                    elif key == "clock" and value == "true" and pin is not None and len(stack) == 3:
+                        cell.clocks.add(pin)
+                    elif key == "next_state" and stack and stack[-1] == "ff":
+                        cell.next_state = value
                     elif key in ("clear", "preset") and stack and stack[-1] in ("ff", "latch"):
                         names = re.findall(r"[A-Za-z_]\w*", value)
                         cell.asynchronous.update(names)
@@ -248,6 +264,7 @@ class Netlist:
         self.loads = defaultdict(list)
         self.port_nets = {}
         self.constant_nets = {}
+        self.hierarchy = {}
         self.count = 0
         bindings = {}
         top_module = modules[top]
@@ -293,6 +310,7 @@ class Netlist:
         for kind, name, connections in module.instances:
             full = path + name
             if kind in self.modules:
+                self.hierarchy[full] = kind
                 child = self.modules[kind]
                 child_bindings = {}
                 for pin, bits in connections.items():
@@ -611,6 +629,357 @@ def report_bus(netlist, value):
     return asynchronous
 
 
+class Logic:
+    """truth tables of the library's functions, for constant and sensitivity questions"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.tables = {}
+        self.sensitivity = {}
+
+    def table(self, kind, pin):
+        key = (kind, pin)
+        if key not in self.tables:
+            if kind == "$buffer":
+                text = "A"
+            elif pin == "next_state":
+                text = self.netlist.library[kind].next_state
+            else:
+                text = self.netlist.library[kind].functions.get(pin)
+            if text is None:
+                self.tables[key] = None
+            else:
+                expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                names = tuple(sorted(set(re.findall(r"[A-Za-z_]\w*", expression))))
+                code = compile(expression, kind, "eval")
+                rows = [eval(code, {}, dict(zip(names, choice))) & 1
+                        for choice in itertools.product((0, 1), repeat=len(names))]
+                self.tables[key] = (names, rows)
+        return self.tables[key]
+
+    def settle(self, kind, pin, known):
+        """the output's value when it no longer depends on the unknown inputs, else None"""
+        entry = self.table(kind, pin)
+        if entry is None:
+            return None
+        names, rows = entry
+        result = None
+        for position, choice in enumerate(itertools.product((0, 1), repeat=len(names))):
+            if any(known.get(n) not in (None, c) for n, c in zip(names, choice)):
+                continue
+            if result is None:
+                result = rows[position]
+            elif rows[position] != result:
+                return None
+        return result
+
+    def sensitive_pins(self, index, value):
+        _, kind, inputs, outputs = self.netlist.cells[index]
+        known = tuple(sorted((pin, value[net]) for pin, net in inputs.items() if net in value))
+        key = (kind, known)
+        if key not in self.sensitivity:
+            fixed = dict(known)
+            found = set()
+            for out in outputs:
+                entry = self.table(kind, out)
+                if entry is None:
+                    found |= set(inputs)
+                    continue
+                names, rows = entry
+                for position, choice in enumerate(itertools.product((0, 1), repeat=len(names))):
+                    if any(fixed.get(n) not in (None, c) for n, c in zip(names, choice)):
+                        continue
+                    for bit, name in enumerate(names):
+                        flipped = position ^ (1 << (len(names) - 1 - bit))
+                        if choice[bit] == 0 and rows[position] != rows[flipped]:
+                            found.add(name)
+            self.sensitivity[key] = found
+        return [net for pin, net in inputs.items() if pin in self.sensitivity[key]]
+
+    def force(self, value, net, constant):
+        """the case values with one more net held at a constant"""
+        forced = dict(value)
+        forced[net] = constant
+        work = deque([net])
+        while work:
+            for index, _ in self.netlist.loads[work.popleft()]:
+                if self.netlist.sequential(index):
+                    continue
+                _, kind, inputs, outputs = self.netlist.cells[index]
+                known = {pin: forced.get(n) for pin, n in inputs.items()}
+                for pin, out in outputs.items():
+                    if out not in forced:
+                        result = self.settle(kind, pin, known)
+                        if result is not None:
+                            forced[out] = result
+                            work.append(out)
+        return forced
+
+
+def clock_pins(netlist, index):
+    _, kind, inputs, _ = netlist.cells[index]
+    if kind == MACRO_CELL:
+        return {pin: net for pin, net in inputs.items() if pin in MACRO_CLOCKS}
+    return {pin: net for pin, net in inputs.items() if pin in netlist.library[kind].clocks}
+
+
+def clock_ports(netlist, logic, index, value, memo):
+    """clock ports behind a register's clock pins, through gates, dividers and muxes"""
+    start = tuple(sorted(clock_pins(netlist, index).values()))
+    if start not in memo:
+        ports = set()
+        seen = set()
+        work = deque(start)
+        while work:
+            net = work.popleft()
+            if net in seen or net in value:
+                continue
+            seen.add(net)
+            source = netlist.driver.get(net)
+            if source is None or source[0] == "constant":
+                continue
+            if source[0] == "port":
+                ports.add(source[1])
+            elif netlist.sequential(source[1]):
+                work.extend(clock_pins(netlist, source[1]).values())
+            else:
+                work.extend(logic.sensitive_pins(source[1], value))
+        memo[start] = frozenset(ports)
+    return memo[start]
+
+
+def reset_sources(netlist, logic, nets, value):
+    """reset ports and registers that reach the nets through logic"""
+    ports = set()
+    registers = set()
+    seen = set()
+    work = deque(nets)
+    while work:
+        net = work.popleft()
+        if net in seen or net in value:
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "constant":
+            continue
+        if source[0] == "port":
+            if source[1] in RESET_PORTS:
+                ports.add(source[1])
+        elif netlist.sequential(source[1]):
+            registers.add(source[1])
+        else:
+            work.extend(logic.sensitive_pins(source[1], value))
+    return ports, registers
+
+
+def asynchronous_resets(netlist, logic, value):
+    """A(S): the reset ports that clear or set each register between edges"""
+    found = {}
+
+    def resolve(index, path):
+        if index in found:
+            return found[index]
+        if index in path:
+            raise ValueError(f"asynchronous pins of {netlist.cells[index][0]} reach themselves")
+        pins = netlist.asynchronous_pins(index)
+        ports, registers = reset_sources(netlist, logic, pins.values(), value)
+        resets = set(ports)
+        for register in registers:
+            resets |= resolve(register, path | {index})
+        found[index] = frozenset(resets)
+        return found[index]
+
+    for index in range(len(netlist.cells)):
+        if netlist.sequential(index) and netlist.asynchronous_pins(index):
+            resolve(index, frozenset())
+    return {index: resets for index, resets in found.items() if resets}
+
+
+def synchronizer_outputs(netlist, cleared):
+    """edge-cleared sync_q register of each reset synchronizer and the resets of its chain"""
+    instances = [path for path, kind in netlist.hierarchy.items() if SYNCHRONIZER.match(kind)]
+    outputs = {}
+    members = {}
+    for path in instances:
+        inside = [i for i, cell in enumerate(netlist.cells)
+                  if cell[0].startswith(path + "/") and netlist.sequential(i)]
+        ends = [i for i in inside if re.match(r"sync_q\b", netlist.cells[i][0][len(path) + 1:])]
+        if len(ends) != 1:
+            raise ValueError(f"{path}: {len(ends)} sync_q registers")
+        resets = set()
+        for index in inside:
+            resets |= cleared.get(index, set())
+        outputs[ends[0]] = frozenset(resets)
+        members[ends[0]] = set(inside)
+    return outputs, members
+
+
+def edge_cleared(netlist, logic, index, sink_nets, forced):
+    """the sink's next value is fixed while the forced output holds"""
+    _, kind, inputs, _ = netlist.cells[index]
+    if kind == MACRO_CELL:
+        selects = [net for pin, net in inputs.items() if pin in ("csb0", "csb1")]
+        if selects and all(forced.get(net) == 1 for net in selects):
+            return True
+    elif netlist.library[kind].next_state:
+        known = {pin: forced.get(net) for pin, net in inputs.items()}
+        return logic.settle(kind, "next_state", known) is not None
+    return all(net in forced for net in sink_nets)
+
+
+def fan_in_sources(netlist, logic, value, cleared):
+    """registers with an asynchronous clear or set, and reset ports, behind each net"""
+    memo = {}
+    empty = frozenset()
+
+    def sources(start):
+        stack = [start]
+        open_nets = set()
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            source = netlist.driver.get(net)
+            if net in value or source is None or source[0] == "constant":
+                memo[net] = empty
+            elif source[0] == "port":
+                reset = source[1] in RESET_PORTS
+                memo[net] = frozenset([-1 - RESET_PORTS.index(source[1])]) if reset else empty
+            elif netlist.sequential(source[1]):
+                memo[net] = frozenset([source[1]]) if source[1] in cleared else empty
+            else:
+                nets = logic.sensitive_pins(source[1], value)
+                pending = [n for n in nets if n not in memo]
+                if pending:
+                    if net in open_nets:
+                        raise ValueError(f"combinational loop through {netlist.cells[source[1]][0]}")
+                    open_nets.add(net)
+                    stack.extend(pending)
+                    continue
+                open_nets.discard(net)
+                found = [memo[n] for n in nets if memo[n]]
+                memo[net] = found[0] if len(found) == 1 else empty.union(*found)
+            stack.pop()
+        return memo[start]
+
+    return sources
+
+
+def check_every_register(netlist, value):
+    logic = Logic(netlist)
+    sequential = [i for i in range(len(netlist.cells)) if netlist.sequential(i)]
+    failures = []
+
+    # clock groups
+    memo = {}
+    ports_of = {i: clock_ports(netlist, logic, i, value, memo) for i in sequential}
+    group_of = {}
+    domain_of = {}
+    unclocked = []
+    for index, ports in ports_of.items():
+        groups = {CLOCK_GROUPS.get(p) for p in ports}
+        domains = {DOMAIN_RESETS.get(p) for p in ports}
+        if len(groups) != 1 or None in groups or len(domains) != 1:
+            unclocked.append(index)
+            continue
+        group_of[index] = groups.pop()
+        domain_of[index] = domains.pop()
+    for index in unclocked:
+        ports = ", ".join(sorted(ports_of[index])) or "no clock port"
+        failures.append(f"{netlist.cells[index][0]}: clock from {ports}, in no single clock group")
+
+    # asynchronous clears
+    cleared = asynchronous_resets(netlist, logic, value)
+    outputs, members = synchronizer_outputs(netlist, cleared)
+    print(f"every register, clock-gate enable and macro input, test_mode and scan_en at 0: "
+          f"{len(sequential)} sinks, {len(cleared)} registers cleared or set by a reset between edges")
+    for reset in RESET_PORTS:
+        registers = [i for i, resets in cleared.items() if reset in resets]
+        print(f"  {reset} clears or sets {count(registers, 'register')} between edges")
+
+    # sink pins
+    sinks = {}
+    for index in sequential:
+        _, kind, inputs, _ = netlist.cells[index]
+        excluded = set(clock_pins(netlist, index)) | set(netlist.asynchronous_pins(index))
+        sinks[index] = [net for pin, net in inputs.items() if pin not in excluded]
+
+    # edge clears
+    edge = defaultdict(set)
+    for output, resets in sorted(outputs.items()):
+        net = netlist.cells[output][3].get("Q")
+        if net is None or not resets:
+            raise ValueError(f"{netlist.cells[output][0]}: no output or no reset behind its chain")
+        forced = logic.force(value, net, 0)
+        reached = [i for i in sequential if edge_cleared(netlist, logic, i, sinks[i], forced)
+                   and not all(n in value for n in sinks[i])]
+        for index in reached:
+            edge[index] |= resets
+        print(f"  {netlist.cells[output][0]} ({', '.join(sorted(resets))}) clears {count(reached, 'sink')} at an edge")
+
+    resets_of = {}
+    defaulted = 0
+    for index in sequential:
+        resets = set(cleared.get(index, ())) | edge[index]
+        if not resets and index in domain_of:
+            resets = {domain_of[index]}
+            defaulted += 1
+        resets_of[index] = resets
+    print(f"  sinks with no clear, taken as cleared by the reset of their clock: {defaulted}")
+
+    # pairs
+    sources = fan_in_sources(netlist, logic, value, cleared)
+    found = defaultdict(lambda: (set(), set()))
+    crossings = 0
+    exempt = 0
+    through_edge = 0
+    for sink in sequential:
+        behind = set()
+        for net in sinks[sink]:
+            behind |= sources(net)
+        for source in behind:
+            if source < 0:
+                port = RESET_PORTS[-1 - source]
+                if port not in resets_of[sink]:
+                    found[(f"port {port}", listing_group(netlist, sink), port)][1].add(sink)
+                continue
+            if source in unclocked or sink in unclocked:
+                continue
+            if group_of[source] != group_of[sink]:
+                crossings += 1
+                continue
+            if sink in members and source in members[sink]:
+                exempt += 1
+                continue
+            for reset in cleared[source] - resets_of[sink]:
+                sources_seen, sinks_seen = found[(listing_group(netlist, source), listing_group(netlist, sink), reset)]
+                sources_seen.add(source)
+                sinks_seen.add(sink)
+            through_edge += bool(cleared[source] & (edge[sink] - set(cleared.get(sink, ()))))
+    print(f"  pairs across clock groups, left to the crossing check: {crossings}")
+    print(f"  pairs accepted through an edge clear of the sink alone: {through_edge}")
+    print(f"  exempt: {exempt} pairs of a synchronizer's sync_q and its own chain, "
+          f"which it samples as the edge-cleared copy")
+
+    for (source, sink, reset), (sources_seen, sinks_seen) in sorted(found.items()):
+        width = f" ({bits(sources_seen)})" if sources_seen else ""
+        failures.append(f"{source}{width} -> {sink} ({bits(sinks_seen)}): {reset}")
+    return failures
+
+
+def bits(members):
+    return count(members, "bit")
+
+
+def count(members, noun):
+    return f"{len(members)} {noun}" + ("" if len(members) == 1 else "s")
+
+
+def listing_group(netlist, index):
+    return re.sub(r"\[\d+\]", "", re.sub(r"\$.*$", "", netlist.cells[index][0].replace("\\", "")))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=str(ROOT / "build/synth/grenfell_cdr.v"))
@@ -643,6 +1012,13 @@ def main():
     for failure in input_failures:
         print(f"  {failure}")
     report_bus(netlist, value)
+    try:
+        register_failures = check_every_register(netlist, value)
+    except ValueError as error:
+        print(f"FAIL: {error}")
+        return 1
+    for failure in register_failures:
+        print(f"  {failure}")
 
     verdict = 0
     if pin_failures:
@@ -656,6 +1032,13 @@ def main():
         verdict = 1
     else:
         print("PASS: no write port pin register samples a register with an asynchronous clear or set")
+    if register_failures:
+        print(f"FAIL: {len(register_failures)} register groups feed a register, clock-gate enable or macro input "
+              f"that their reset does not clear")
+        verdict = 1
+    else:
+        print("PASS: every register, clock-gate enable and macro input is cleared by each reset that clears "
+              "a register it samples")
     return verdict
 
 
