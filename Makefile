@@ -52,7 +52,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow review-cases checks checks-selftest
+test: model bench ci-flow review-cases reset-structure-bad checks checks-selftest
 
 # Cases of the second design review and of the slip revision on the bench
 # (v2: core reset and a dropping or repeating FFT, v4: a table reload across
@@ -81,6 +81,22 @@ review-cases: synth
 	if python3 scripts/check_reset_structure.py > $(REVIEW_DIR)/reset_structure.log 2>&1; then passed=$$((passed+1)); echo "s6: reset structure holds"; \
 	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The reset structure check on a netlist with one violation must fail on that
+# pair alone, and pass on the copy whose sink both resets clear.
+RESET_STRUCTURE_CASE := tests/cases/reset_structure.v
+
+.PHONY: reset-structure-bad
+reset-structure-bad:
+	@mkdir -p $(REVIEW_DIR)
+	@if python3 scripts/check_reset_structure.py $(RESET_STRUCTURE_CASE) --top reset_structure_bad \
+	  > $(REVIEW_DIR)/reset_structure_bad.log 2>&1; then echo "reset structure check passed a violation"; false; fi
+	grep -Fx "  far_valid_q (1 bit) -> count_q (1 bit): afe_rst_n" $(REVIEW_DIR)/reset_structure_bad.log
+	grep -Fx "FAIL: 1 register groups feed a register, clock-gate enable or macro input that their reset does not clear" \
+	  $(REVIEW_DIR)/reset_structure_bad.log
+	@python3 scripts/check_reset_structure.py $(RESET_STRUCTURE_CASE) --top reset_structure_good \
+	  > $(REVIEW_DIR)/reset_structure_good.log 2>&1 || { tail -5 $(REVIEW_DIR)/reset_structure_good.log; false; }
+	@echo "reset structure check: the violation fails, the mended copy passes"
 
 # Every stage to GDS, the project's own checks, then the whole sign-off. It runs
 # outside CI and takes about an hour. A failing own check does not hold back
