@@ -5,6 +5,8 @@ module converter_fifo #(
   input  logic        rst_n,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        clear,
+  input  logic        smp_clear,
   input  logic        min_latency,
 
   input  logic        wr_valid,
@@ -47,13 +49,17 @@ module converter_fifo #(
   // ends of the queue
   logic write_clk;
   logic write_rst_n;
+  logic write_clear;
   logic read_clk;
   logic read_rst_n;
+  logic read_clear;
 
   assign write_clk   = (DIRECTION == RECEIVE) ? smp_clk : clk;
   assign write_rst_n = (DIRECTION == RECEIVE) ? smp_rst_n : rst_n;
+  assign write_clear = (DIRECTION == RECEIVE) ? smp_clear : clear;
   assign read_clk    = (DIRECTION == RECEIVE) ? clk : smp_clk;
   assign read_rst_n  = (DIRECTION == RECEIVE) ? rst_n : smp_rst_n;
+  assign read_clear  = (DIRECTION == RECEIVE) ? clear : smp_clear;
 
   // sample-clock edges seen in the core
   logic edge_toggle_q;
@@ -113,9 +119,10 @@ module converter_fifo #(
 `endif
 
   // pointers across
-  // Pointers are cleared with the reset of their own end, which the caller also
-  // raises for a reset of the other end. A clear at a clock edge would leave a stale
-  // pointer wherever that reset stops this end's clock.
+  // Each end is cleared asynchronously by its own domain's reset, which also stops
+  // its clock, and at its own clock edges by clear for a reset of the other
+  // domain. An asynchronous clear from the other domain would reach this end's
+  // consumers between their edges.
   logic [4:0] write_gray_q;
   logic [4:0] write_gray_seen;
   logic [4:0] read_ptr_q;
@@ -155,6 +162,10 @@ module converter_fifo #(
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_ptr_q     <= 5'd0;
+      write_gray_q    <= 5'd0;
+      read_ptr_seen_q <= 5'd0;
+    end else if (write_clear) begin
       write_ptr_q     <= 5'd0;
       write_gray_q    <= 5'd0;
       read_ptr_seen_q <= 5'd0;
@@ -207,6 +218,12 @@ module converter_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_ptr_q     <= 5'd0;
+      read_gray_q    <= 5'd0;
+      pending_q      <= 4'd0;
+      read_started_q <= 1'b0;
+      read_valid_q   <= 1'b0;
+    end else if (read_clear) begin
       read_ptr_q     <= 5'd0;
       read_gray_q    <= 5'd0;
       pending_q      <= 4'd0;
@@ -317,6 +334,12 @@ module converter_fifo #(
     // queue is filled again from the level
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        core_started_q <= 1'b0;
+        short_q        <= 1'b1;
+        outstanding_q  <= 5'd0;
+        credit_q       <= 4'd0;
+        pull_q         <= 1'b0;
+      end else if (clear) begin
         core_started_q <= 1'b0;
         short_q        <= 1'b1;
         outstanding_q  <= 5'd0;

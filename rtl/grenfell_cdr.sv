@@ -124,10 +124,12 @@ module grenfell_cdr #(
   logic core_rst_n_int;
   logic core_rst_sync_n;
   logic fifo_rst_in_n;
-  logic fifo_core_rst_n;
-  logic unused_fifo_core_rst_sync_n;
-  logic fifo_smp_rst_n;
-  logic unused_fifo_smp_rst_sync_n;
+  logic unused_fifo_core_rst_n;
+  logic fifo_core_rst_sync_n;
+  logic fifo_core_clear;
+  logic unused_fifo_smp_rst_n;
+  logic fifo_smp_rst_sync_n;
+  logic fifo_smp_clear;
   logic smp_rst_n;
   logic smp_rst_sync_n;
   logic afe_div_rst_n;
@@ -136,6 +138,8 @@ module grenfell_cdr #(
   logic bus_rst_sync_n;
   logic core_running_bus;
   logic unused_core_running_n;
+  logic core_released_bus;
+  logic unused_core_released_n;
 
   // clock enables
   logic tone_enable;
@@ -634,24 +638,30 @@ module grenfell_cdr #(
     .rst_sync_n (core_rst_sync_n)
   );
 
-  // the FIFO pointers need both ends cleared by a reset of either domain
+  // A reset of either domain empties both FIFOs. Each end takes its own domain's
+  // reset asynchronously and the other domain's at its own clock edges, from the
+  // edge-cleared output of these synchronizers, so that no register that the
+  // other reset leaves running sees a clear between its edges.
   assign fifo_rst_in_n = core_rst_n && afe_rst_n;
 
   reset_sync u_fifo_core_reset (
     .clk        (core_clk_free),
     .rst_in_n   (fifo_rst_in_n),
     .test_mode  (test_mode),
-    .rst_n      (fifo_core_rst_n),
-    .rst_sync_n (unused_fifo_core_rst_sync_n)
+    .rst_n      (unused_fifo_core_rst_n),
+    .rst_sync_n (fifo_core_rst_sync_n)
   );
 
   reset_sync u_fifo_smp_reset (
     .clk        (smp_clk_free),
     .rst_in_n   (fifo_rst_in_n),
     .test_mode  (test_mode),
-    .rst_n      (fifo_smp_rst_n),
-    .rst_sync_n (unused_fifo_smp_rst_sync_n)
+    .rst_n      (unused_fifo_smp_rst_n),
+    .rst_sync_n (fifo_smp_rst_sync_n)
   );
+
+  assign fifo_core_clear = !fifo_core_rst_sync_n;
+  assign fifo_smp_clear  = !fifo_smp_rst_sync_n;
 
   reset_sync u_smp_reset (
     .clk        (smp_clk_free),
@@ -676,6 +686,16 @@ module grenfell_cdr #(
     .test_mode  (test_mode),
     .rst_n      (unused_core_running_n),
     .rst_sync_n (core_running_bus)
+  );
+
+  // The core's registers take their reset values at its first edges after the
+  // release, so the interrupt follows the core's internal reset, not the port.
+  reset_sync u_core_released_sync (
+    .clk        (bus_clk_free),
+    .rst_in_n   (core_rst_n_int),
+    .test_mode  (test_mode),
+    .rst_n      (unused_core_released_n),
+    .rst_sync_n (core_released_bus)
   );
 
   // mode change
@@ -763,9 +783,11 @@ module grenfell_cdr #(
     .DIRECTION (1'b0)
   ) u_rx_fifo (
     .clk           (core_clk_free),
-    .rst_n         (fifo_core_rst_n),
+    .rst_n         (core_rst_n_int),
     .smp_clk       (smp_clk_free),
-    .smp_rst_n     (fifo_smp_rst_n),
+    .smp_rst_n     (smp_rst_n),
+    .clear         (fifo_core_clear),
+    .smp_clear     (fifo_smp_clear),
     .min_latency   (configuration_min_latency),
     .wr_valid      (adc_sample_valid),
     .wr_data       (adc_sample),
@@ -785,9 +807,11 @@ module grenfell_cdr #(
     .DIRECTION (1'b1)
   ) u_tx_fifo (
     .clk           (core_clk_free),
-    .rst_n         (fifo_core_rst_n),
+    .rst_n         (core_rst_n_int),
     .smp_clk       (smp_clk_free),
-    .smp_rst_n     (fifo_smp_rst_n),
+    .smp_rst_n     (smp_rst_n),
+    .clear         (fifo_core_clear),
+    .smp_clear     (fifo_smp_clear),
     .min_latency   (configuration_min_latency),
     .wr_valid      (tx_fifo_valid),
     .wr_data       (tx_fifo_data),
@@ -1359,11 +1383,12 @@ module grenfell_cdr #(
   );
 
   irq u_irq (
-    .clk     (bus_gclk),
-    .rst_n   (bus_rst_n),
-    .request (irq_request),
-    .irq_out (irq),
-    .active  (irq_active)
+    .clk           (bus_gclk),
+    .rst_n         (bus_rst_n),
+    .request       (irq_request),
+    .core_released (core_released_bus),
+    .irq_out       (irq),
+    .active        (irq_active)
   );
 
   coef_bank u_feq0_ctrl (
@@ -1736,8 +1761,10 @@ module grenfell_cdr #(
     end
   end
 
-  always_ff @(posedge core_clk_free or negedge fifo_core_rst_n) begin
-    if (!fifo_core_rst_n) begin
+  always_ff @(posedge core_clk_free or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      stream_live_q <= 1'b0;
+    end else if (fifo_core_clear) begin
       stream_live_q <= 1'b0;
     end else begin
       stream_live_q <= 1'b1;
