@@ -84,7 +84,7 @@ review-cases: synth
 
 # The reset structure check on a netlist with one violation must fail on that
 # pair alone, and pass on the copy whose sink both resets clear.
-RESET_STRUCTURE_CASE := tests/cases/reset_structure.v
+RESET_STRUCTURE_CASE := tests/cases/reset/reset_structure.v
 
 .PHONY: reset-structure-bad
 reset-structure-bad:
