@@ -27,6 +27,11 @@ simulate_build = mkdir -p $(1) && $(SIMULATOR) verilate --binary --timing --time
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= $(4) \
   --Mdir $(1)/obj --top-module $(2) -o sim -Irtl $(SIMULATION_MODELS) $(3) > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; false)
 
+# run-time plusargs of a bench built as above that start every register at 1, or at random
+# values from a seed: $(call simulation_start_random,seed)
+SIMULATION_START_ONES := +verilator+rand+reset+1
+simulation_start_random = +verilator+rand+reset+2 +verilator+seed+$(1)
+
 # the same build with the source's immediate assertions in force: $(call simulate_build_assertions,folder,top,files)
 simulate_build_assertions = $(call simulate_build,$(1),$(2),$(3),--assert)
 
