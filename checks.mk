@@ -160,6 +160,68 @@ endef
 checks-selftest:
 	$(call bad_inputs,$(CHECKS_DIR),$(CHECK_BAD_INPUTS))
 
+# Resets of one domain in mid-traffic, and irq across core resets and power-up. The bad
+# inputs run them on a copy of rtl/ with RESET_BAD_PATCH applied, which must apply exactly.
+RESET_CHECKS := reset-crossing
+RESET_BAD_INPUTS := reset-crossing-bad
+RESET_BAD_PATCH ?= tests/cases/reset_release_1_2.patch
+
+.PHONY: $(RESET_CHECKS) $(RESET_BAD_INPUTS) reset-selftest
+
+RESET_CROSSING_BENCH := tb/grenfell_cdr_tb_pkg.sv tb/bus_driver.sv tb/converter_model.sv tb/reset_crossing_tb.sv
+
+# runs by name; the power-up runs start from all ones and from random register values
+RESET_CROSSING_RUNS := crossing_vdsl crossing_adsl irq_vdsl irq_adsl power_up_ones \
+  $(addprefix power_up_seed,1 2 3 4 5 6)
+RESET_RUN_crossing_vdsl := +case=crossing +mode=vdsl
+RESET_RUN_crossing_adsl := +case=crossing +mode=adsl
+RESET_RUN_irq_vdsl := +case=irq +mode=vdsl
+RESET_RUN_irq_adsl := +case=irq +mode=adsl
+RESET_RUN_power_up_ones := +case=power_up +mode=adsl $(SIMULATION_START_ONES)
+$(foreach seed,1 2 3 4 5 6,$(eval RESET_RUN_power_up_seed$(seed) := +case=power_up +mode=adsl \
+  $(call simulation_start_random,$(seed))))
+
+# one run, which passes on its own closing line with no failure and no assertion or simulator error
+# $(call reset_crossing_one,folder,name)
+reset_crossing_one = timeout $(CHECK_SECONDS) $(1)/obj/sim $(RESET_RUN_$(2)) > $(1)/$(2).log 2>&1 < /dev/null; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1 | grep -q ' 0 failed$$' \
+    && ! grep -Eq '%Error|Assertion failed' $(1)/$(2).log; then \
+    passed=$$((passed+1)); echo "pass $(2) ($(strip $(RESET_RUN_$(2))))"; \
+  else \
+    failed=$$((failed+1)); echo "FAIL $(2) ($(strip $(RESET_RUN_$(2))), exit $$status, see $(1)/$(2).log)"; \
+    { grep -E '^(violation|setup) |%Error|Assertion failed' $(1)/$(2).log | head -20; \
+      grep -E '^FAIL ' $(1)/$(2).log; } | sed 's/^/  /'; \
+  fi;
+
+define reset_crossing_run
+	$(call simulate_build_assertions,$(1),reset_crossing_tb,$(2) $(RESET_CROSSING_BENCH))
+	@passed=0; failed=0; \
+	{ $(foreach run,$(RESET_CROSSING_RUNS),$(call reset_crossing_one,$(1),$(run))) } > $(1)/run.log; \
+	echo "$$passed passed, $$failed failed" >> $(1)/run.log
+	@cat $(1)/run.log
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1 | grep -q ' 0 failed$$'
+endef
+
+reset-crossing:
+	$(call reset_crossing_run,$(CHECKS_DIR)/reset_crossing,$(CHECK_RTL))
+
+# $(call patched_rtl,folder): the copy in folder/rtl
+define patched_rtl
+	@[ -f "$(RESET_BAD_PATCH)" ] || { echo "no patch $(RESET_BAD_PATCH)"; false; }
+	rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(RESET_BAD_PATCH)) \
+	  > $(1)/patch.log 2>&1 || { cat $(1)/patch.log; echo "$(RESET_BAD_PATCH) does not apply to rtl/"; false; }
+endef
+patched_files = $$(sed 's|^|$(1)/|' $(1)/rtl/files.f)
+
+reset-crossing-bad:
+	$(call patched_rtl,$(CHECKS_DIR)/reset_crossing_bad)
+	$(call reset_crossing_run,$(CHECKS_DIR)/reset_crossing_bad,$(call patched_files,$(CHECKS_DIR)/reset_crossing_bad))
+
+reset-selftest:
+	$(call bad_inputs,$(CHECKS_DIR)/reset_selftest,$(RESET_BAD_INPUTS))
+
 # Scan shift through every chain of the routed netlist. It needs the final layout, so it
 # stays out of checks and checks-selftest, which CI runs after placement only.
 SCAN_NETLIST := $(FLOW_DIR)/15_final.v
