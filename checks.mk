@@ -160,10 +160,11 @@ endef
 checks-selftest:
 	$(call bad_inputs,$(CHECKS_DIR),$(CHECK_BAD_INPUTS))
 
-# Resets of one domain in mid-traffic, and irq across core resets and power-up. The bad
-# inputs run them on a copy of rtl/ with RESET_BAD_PATCH applied, which must apply exactly.
-RESET_CHECKS := reset-crossing
-RESET_BAD_INPUTS := reset-crossing-bad
+# Resets of one domain in mid-traffic, irq across core resets and power-up, and the
+# four-state run with the bus reset released first. The bad inputs run them on a copy
+# of rtl/ with RESET_BAD_PATCH applied, which must apply exactly.
+RESET_CHECKS := reset-crossing four-state-bus-first
+RESET_BAD_INPUTS := reset-crossing-bad four-state-bus-first-bad
 RESET_BAD_PATCH ?= tests/cases/reset_release_1_2.patch
 
 .PHONY: $(RESET_CHECKS) $(RESET_BAD_INPUTS) reset-selftest
@@ -206,6 +207,9 @@ endef
 reset-crossing:
 	$(call reset_crossing_run,$(CHECKS_DIR)/reset_crossing,$(CHECK_RTL))
 
+four-state-bus-first:
+	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first,$(CHECK_RTL) +bus_first)
+
 # $(call patched_rtl,folder): the copy in folder/rtl
 define patched_rtl
 	@[ -f "$(RESET_BAD_PATCH)" ] || { echo "no patch $(RESET_BAD_PATCH)"; false; }
@@ -218,6 +222,10 @@ patched_files = $$(sed 's|^|$(1)/|' $(1)/rtl/files.f)
 reset-crossing-bad:
 	$(call patched_rtl,$(CHECKS_DIR)/reset_crossing_bad)
 	$(call reset_crossing_run,$(CHECKS_DIR)/reset_crossing_bad,$(call patched_files,$(CHECKS_DIR)/reset_crossing_bad))
+
+four-state-bus-first-bad:
+	$(call patched_rtl,$(CHECKS_DIR)/four_state_bus_first_bad)
+	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first_bad,$(call patched_files,$(CHECKS_DIR)/four_state_bus_first_bad) +bus_first)
 
 reset-selftest:
 	$(call bad_inputs,$(CHECKS_DIR)/reset_selftest,$(RESET_BAD_INPUTS))
