@@ -165,7 +165,7 @@ checks-selftest:
 # of rtl/ with RESET_BAD_PATCH applied, which must apply exactly.
 RESET_CHECKS := reset-crossing four-state-bus-first
 RESET_BAD_INPUTS := reset-crossing-bad four-state-bus-first-bad
-RESET_BAD_PATCH ?= tests/cases/reset_release_1_2.patch
+RESET_BAD_PATCH ?= tests/cases/reset/reset_release_1_2.patch
 
 .PHONY: $(RESET_CHECKS) $(RESET_BAD_INPUTS) reset-selftest
 
