@@ -52,7 +52,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow review-cases reset-structure-bad checks checks-selftest
+test: model bench ci-flow review-cases reset-structure-bad reset-structure-release-1.2 checks checks-selftest
 
 # Cases of the second design review and of the slip revision on the bench
 # (v2: core reset and a dropping or repeating FFT, v4: a table reload across
@@ -97,6 +97,22 @@ reset-structure-bad:
 	@python3 scripts/check_reset_structure.py $(RESET_STRUCTURE_CASE) --top reset_structure_good \
 	  > $(REVIEW_DIR)/reset_structure_good.log 2>&1 || { tail -5 $(REVIEW_DIR)/reset_structure_good.log; false; }
 	@echo "reset structure check: the violation fails, the mended copy passes"
+
+# The same check on release 1.2's reset wiring, synthesized from a copy of rtl/
+# with RESET_BAD_PATCH applied (about 20 s), must fail as it did on release
+# 1.2's own netlist.
+RESET_RELEASE_DIR := build/reset_release_1_2
+
+.PHONY: reset-structure-release-1.2
+reset-structure-release-1.2:
+	$(call patched_rtl,$(RESET_RELEASE_DIR))
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(RESET_RELEASE_DIR)/synth FLOW_DIR=$(RESET_RELEASE_DIR)/flow \
+	  RTL_FILES="$(addprefix $(RESET_RELEASE_DIR)/,$(RTL_FILES))" > $(RESET_RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(RESET_RELEASE_DIR)/synth.log; false; }
+	@if python3 scripts/check_reset_structure.py $(RESET_RELEASE_DIR)/synth/$(DESIGN_TOP).v \
+	  > $(RESET_RELEASE_DIR)/reset_structure.log 2>&1; then echo "reset structure check passed release 1.2's reset wiring"; false; fi
+	grep -Fx "FAIL: 73 register groups feed a register, clock-gate enable or macro input that their reset does not clear" \
+	  $(RESET_RELEASE_DIR)/reset_structure.log
 
 # Every stage to GDS, the project's own checks, then the whole sign-off. It runs
 # outside CI and takes about an hour. A failing own check does not hold back

@@ -168,6 +168,8 @@ RESET_BAD_INPUTS := reset-crossing-bad four-state-bus-first-bad
 RESET_BAD_PATCH ?= tests/cases/reset/reset_release_1_2.patch
 
 .PHONY: $(RESET_CHECKS) $(RESET_BAD_INPUTS) reset-selftest
+checks: $(RESET_CHECKS)
+CHECK_BAD_INPUTS += $(RESET_BAD_INPUTS)
 
 RESET_CROSSING_BENCH := tb/grenfell_cdr_tb_pkg.sv tb/bus_driver.sv tb/converter_model.sv tb/reset_crossing_tb.sv
 
