@@ -10,7 +10,7 @@ include checks.mk
 include gatesim.mk
 include power.mk
 include flow/handoff.mk
-include eco/eco.mk $(filter-out eco/eco.mk,$(wildcard eco/*.mk))
+include ports.mk
 
 .PHONY: help test bench mutants model vectors ci-flow
 
@@ -20,9 +20,7 @@ help:
 	@echo "make model     reference model self-test"
 	@echo "make place     synthesis through placement, one database a stage"
 	@echo "make reports   placed timing per mode at the slow corner"
-	@echo "make signoff   release 1.2: release 1.1's layout, the ECO on it, the own checks and the ECO's whole sign-off"
-	@echo "make signoff-release-1.1   release 1.1's layout, its own checks and its whole sign-off"
-	@echo "make eco-layout   the ECO stage alone, from release 1.1's routed database to build/eco/7_final"
+	@echo "make signoff   every stage to GDS, the hand-off, the own checks and the whole sign-off"
 	@echo "make picture   doc/layout.png of the placed design (PICTURE_VIEW=routed for the final layout)"
 	@echo "make cts       clock tree and hold repair in every mode"
 	@echo "make route     global and detailed routing, fill, final database and DEF"
@@ -38,6 +36,11 @@ help:
 	@echo "make handoff-selftest   each hand-off check on its bad input"
 	@echo "make power-phases, power-tables   power of the load, stream and ADSL2+ runs; tables by unit, class and gate"
 	@echo "make power-table-bad   the power table on bad copies of the sign-off's table"
+	@echo "make rtl-checks   the rotation engine's restart runs on rtl/, release 1.1's engine and the twin (restart-checks: without release 1.1's)"
+	@echo "make port-buffers, port-buffers-bad   adc_data port buffers beside their pins in the placed DEF"
+	@echo "make port-capacitance, port-capacitance-bad   adc_data pin capacitance in the data sheet reports"
+	@echo "make stopped-pass-power, stopped-pass-gates   power and twiddle gate transitions after a stopped pass"
+	@echo "make stopped-pass-gates-selftest   the gate count on bad copies of the power run"
 
 model:
 	python3 model/test_model.py
@@ -52,7 +55,7 @@ bench:
 
 ci-flow: place reports early equivalence check-floorplan check-floorplan-selftest
 
-test: model bench ci-flow review-cases checks checks-selftest
+test: model bench ci-flow review-cases checks checks-selftest restart-checks
 
 # Cases of the second design review and of the slip revision on the bench
 # (v2: core reset and a dropping or repeating FFT, v4: a table reload across
@@ -84,13 +87,18 @@ review-cases: synth
 
 # Every stage to GDS, the project's own checks, then the whole sign-off. It runs
 # outside CI and takes about an hour. A failing own check does not hold back
-# the sign-off, but fails the target at the end.
+# the sign-off, but fails the target at the end. RESET_CHECKS names further
+# own checks of the reset crossings, run with the others.
+RESET_CHECKS ?=
 OWN_CHECKS := check-scan route-reports checks checks-selftest review-cases scan-shift scan-selftest \
-  clock-tree clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest
+  clock-tree clock-insertion-bad check-floorplan-routed check-floorplan-routed-bad handoff-selftest \
+  rtl-checks port-buffers port-buffers-bad port-capacitance port-capacitance-bad
 
 # checks on the netlist with the delays of the sign-off's extraction, and the
-# power tables, which read the sign-off's power check, therefore run after it
-OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest power-phases power-tables power-table-bad
+# power tables and stopped-pass run, which read the sign-off's power check,
+# therefore run after it
+OWN_CHECKS_EXTRACTED := clock-switch-gate scan-shift-gate gate-selftest power-phases power-tables power-table-bad \
+  stopped-pass-power stopped-pass-gates stopped-pass-gates-selftest
 
 # The run records that the sign-off's targets renew are written to build/records,
 # so that make signoff leaves the checkout as it found it; make records copies
@@ -115,15 +123,30 @@ clock-tree: $(FINAL).odb $(SRAM_LIB) flow/clock_insertion.tcl scripts/clock_tree
 records:
 	cp $(HANDOFF_RECORD) $(CLOCK_TREE_RECORD) runs/
 
-# Release 1.1's sign-off on the flow's own layout, as it was run at its release.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-release-1.1
-signoff-release-1.1: route gds handoff
-	@failed=""; \
-	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \
-	for target in $(OWN_CHECKS_EXTRACTED); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+# An own check that signoff/pending lists under its own name is a listed
+# miss: its failure is reported but does not fail the target, and the target
+# fails if a listed check passes, since its row must then be removed.
+LISTED_MISSES := $(shell awk '$$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
+
+# make -n runs the recipe below for the sake of its sub-makes, so the sign-off
+# is only printed then
+dry_run = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo )
+
+.PHONY: signoff
+signoff: route gds handoff
+	@failed=""; passed=""; \
+	for target in $(OWN_CHECKS) $(RESET_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; done; \
+	$(dry_run)signoff run signoff/grenfell_cdr.toml $(SIGNOFF_FLAGS); status=$$?; \
+	for target in $(OWN_CHECKS_EXTRACTED); do \
+	  if $(MAKE) --no-print-directory $$target; then passed="$$passed $$target"; else failed="$$failed $$target"; fi; done; \
+	unlisted=""; for target in $$failed; do \
+	  case " $(LISTED_MISSES) " in *" $$target "*) echo "own check $$target failed, listed in signoff/pending";; \
+	  *) unlisted="$$unlisted $$target";; esac; done; \
+	for target in $$passed; do case " $(LISTED_MISSES) " in *" $$target "*) \
+	  echo "own check $$target passed but signoff/pending lists it"; unlisted="$$unlisted $$target";; esac; done; \
+	if [ -n "$$unlisted" ]; then echo "own checks failed:$$unlisted"; exit 1; fi; \
 	exit $$status

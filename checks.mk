@@ -197,3 +197,109 @@ SCAN_BAD_INPUTS := scan-shift-bad scan-shift-bad-capture
 
 scan-selftest:
 	$(call bad_inputs,build/scan_shift_selftest,$(SCAN_BAD_INPUTS))
+
+# Restart of the rotation engine, on the harness and on the locked bench with
+# the probe bound in. Release 1.1's engine is rtl/ with release 1.2's RTL patch
+# taken out and the idle-gate assertion put in, and the twin clears the valid
+# bits on every restart, not only on a stopped pass. A patch that does not
+# apply exactly fails the target. make restart-checks runs the builds of rtl/
+# and the twin alone, which read nothing in eco/.
+RTL_CHECKS_DIR := build/rtl_checks
+RELEASE11_TREE := $(RTL_CHECKS_DIR)/release11
+TWIN_TREE := $(RTL_CHECKS_DIR)/twin
+RTL_CHECK_SECONDS := 300
+RELEASE12_PATCH := eco/rtl.patch
+RELEASE11_ASSERTION := tests/cases/release11_assertion.patch
+RESTART_CLEAR := tests/cases/restart_clear.patch
+
+tree_files = $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES))
+engine_files = $(filter %/clk_gate.sv %/twiddle_cordic.sv %/rotation_engine.sv,$(1))
+HARNESS_FILES := tb/grenfell_cdr_tb_pkg.sv tb/restart_probe.sv tb/rotation_restart_tb.sv
+PROBE_FILES := $(BENCH_FILES) tb/restart_probe.sv
+
+# $(call apply_patch,tree,patch[,-R])
+apply_patch = patch -p1 $(3) --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(2))
+
+.PHONY: rtl-checks restart-checks restart-build release11-build
+
+$(RELEASE11_TREE)/patched: $(RTL_FILES) $(RELEASE12_PATCH) $(RELEASE11_ASSERTION)
+	rm -rf $(RELEASE11_TREE)
+	mkdir -p $(RELEASE11_TREE)
+	cp -r rtl $(RELEASE11_TREE)/
+	$(call apply_patch,$(RELEASE11_TREE),$(RELEASE12_PATCH),-R)
+	$(call apply_patch,$(RELEASE11_TREE),$(RELEASE11_ASSERTION))
+	touch $@
+
+$(TWIN_TREE)/patched: $(RTL_FILES) $(RESTART_CLEAR)
+	rm -rf $(TWIN_TREE)
+	mkdir -p $(TWIN_TREE)
+	cp -r rtl $(TWIN_TREE)/
+	$(call apply_patch,$(TWIN_TREE),$(RESTART_CLEAR))
+	touch $@
+
+# The twin's harness is built without the source's assertions, so that its runs
+# end on the turned word rather than on the first assertion.
+restart-build: $(TWIN_TREE)/patched
+	$(call simulate_build_assertions,$(RTL_CHECKS_DIR)/harness_patched,rotation_restart_tb,$(call engine_files,$(RTL_FILES)) $(HARNESS_FILES))
+	$(call simulate_build,$(RTL_CHECKS_DIR)/harness_twin,rotation_restart_tb,$(call engine_files,$(call tree_files,$(TWIN_TREE))) $(HARNESS_FILES),-DSYNTHESIS)
+	$(call simulate_build_assertions,$(RTL_CHECKS_DIR)/bench_patched,$(BENCH_TOP),$(RTL_FILES) $(PROBE_FILES))
+
+release11-build: $(RELEASE11_TREE)/patched
+	$(call simulate_build_assertions,$(RTL_CHECKS_DIR)/harness_release11,rotation_restart_tb,$(call engine_files,$(call tree_files,$(RELEASE11_TREE))) $(HARNESS_FILES))
+	$(call simulate_build_assertions,$(RTL_CHECKS_DIR)/bench_release11,$(BENCH_TOP),$(call tree_files,$(RELEASE11_TREE)) $(PROBE_FILES))
+
+# Each run is build:plusargs:restart:verdict. The restart field is the probe's
+# state and cycle at the first restart (underscores for spaces, "any" for the
+# turn sweeps, which restart many times). A run listed "assert" must stop on
+# the idle-gate assertion and on no other, "pass" must close with no failure
+# and no assertion, and "fail" must close with at least one failure.
+RESTART_RUNS := \
+  harness_patched:+case=run:RUN_cycle_1000:pass \
+  harness_patched:+case=drain1:DRAIN_cycle_1:pass \
+  harness_patched:+case=drain2:DRAIN_cycle_2:pass \
+  bench_patched:+test=mode_change_write:RUN_cycle_328:pass \
+  harness_patched:+case=wait_turn:any:pass \
+  harness_patched:+case=idle_turn:any:pass \
+  harness_twin:+case=wait_turn:any:fail \
+  harness_twin:+case=idle_turn:any:fail
+RELEASE11_RESTART_RUNS := \
+  harness_release11:+case=run:RUN_cycle_1000:assert \
+  harness_release11:+case=drain1:DRAIN_cycle_1:assert \
+  harness_release11:+case=drain2:DRAIN_cycle_2:assert \
+  bench_release11:+test=mode_change_write:RUN_cycle_328:assert \
+  harness_release11:+case=wait_turn:any:pass \
+  harness_release11:+case=idle_turn:any:pass
+
+IDLE_GATE_MESSAGE := angle or twiddle valid bit set while the unit gate is closed
+
+define restart_runs
+	@passed=0; failed=0; \
+	for run in $(1); do \
+	  IFS=: read -r build args restart expected <<< "$$run"; \
+	  folder=$(RTL_CHECKS_DIR)/$$build; log=$$folder/$$(echo "$$args" | tr -d '+' | tr '=' '_').log; \
+	  timeout $(RTL_CHECK_SECONDS) $$folder/obj/sim $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; status=$$?; \
+	  probe=$$(grep -m 1 '^PROBE restart' $$log); \
+	  assertions=$$(grep -c 'Assertion failed' $$log); ours=$$(grep -c 'Assertion failed.*$(IDLE_GATE_MESSAGE)' $$log); \
+	  closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$|^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  seen="exit $$status, $${closing:-no closing line}, $$assertions assertion failures ($$ours idle-gate), $${probe:-no restart}"; \
+	  good=0; \
+	  if [ "$$restart" != any ] && ! echo "$$probe" | grep -q " in $${restart//_/ },"; then good=0; \
+	  elif [ $$expected = assert ]; then \
+	    [ $$status -ne 0 ] && [ $$ours -ge 1 ] && [ $$assertions -eq $$ours ] && good=1; \
+	  elif [ $$expected = pass ]; then \
+	    [ $$status -eq 0 ] && [ $$assertions -eq 0 ] && ! grep -q '%Error' $$log && \
+	      echo "$$closing" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$|^BENCH PASS$$' && good=1; \
+	  else \
+	    [ $$status -eq 0 ] && echo "$$closing" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' && good=1; \
+	  fi; \
+	  if [ $$good -eq 1 ]; then passed=$$((passed+1)); echo "pass $$build $$args: $$expected as listed ($$seen)"; \
+	  else failed=$$((failed+1)); echo "FAIL $$build $$args: listed $$expected, $$seen, see $$log"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+restart-checks: restart-build
+	$(call restart_runs,$(RESTART_RUNS))
+
+rtl-checks: restart-build release11-build
+	$(call restart_runs,$(RESTART_RUNS) $(RELEASE11_RESTART_RUNS))

@@ -52,3 +52,43 @@ power-table-bad:
 	  grep -F "$$message" $(POWER_BAD_DIR)/$$name.log || { echo "$$name: refused without '$$message'"; cat $(POWER_BAD_DIR)/$$name.log; exit 1; }; \
 	done
 	@echo "power table refused every bad table"
+
+# Power after a stopped pass on the final layout, and the transitions of each
+# twiddle stage gate's clock in the run's window, where every gate must stay
+# closed. About five minutes.
+STOPPED_PASS_CONFIG := signoff/grenfell_cdr_stopped_pass_power.toml
+STOPPED_PASS_RUN := build/power_stopped_pass
+STOPPED_PASS_BAD_DIR := $(STOPPED_PASS_RUN)_bad
+
+.PHONY: stopped-pass-power stopped-pass-gates stopped-pass-gates-selftest
+
+stopped-pass-power:
+	@timeout $(POWER_SECONDS) signoff run $(STOPPED_PASS_CONFIG) --only power --out $(STOPPED_PASS_RUN) -j $(THREADS) \
+	  > $(STOPPED_PASS_RUN).log 2>&1; status=$$?; grep -E '^(PASS|FAIL) +power |^figures:' $(STOPPED_PASS_RUN).log; exit $$status
+
+stopped-pass-gates:
+	python3 scripts/gate_toggles.py $(STOPPED_PASS_RUN) --expect closed
+
+# The count must refuse copies of the run with the first twiddle gate's clock
+# at 1e8 transitions a second (12 in the window), with no activity file, and
+# with the report cut short.
+TWIDDLE_GATE_CLOCK := set "::so::activity\(u_gate_rot_twiddle[0-9]+\.u_icg\w*\.GCLK\)" \{
+
+stopped-pass-gates-selftest:
+	@rm -rf $(STOPPED_PASS_BAD_DIR) && mkdir -p $(STOPPED_PASS_BAD_DIR)/toggling/activity $(STOPPED_PASS_BAD_DIR)/missing $(STOPPED_PASS_BAD_DIR)/cut/activity
+	cp $(STOPPED_PASS_RUN)/report.json $(STOPPED_PASS_BAD_DIR)/toggling/
+	cp $(STOPPED_PASS_RUN)/report.json $(STOPPED_PASS_BAD_DIR)/missing/
+	cp $(STOPPED_PASS_RUN)/activity/activity.tcl $(STOPPED_PASS_BAD_DIR)/cut/activity/
+	sed -E '0,/^($(TWIDDLE_GATE_CLOCK))\S+ /s//\1100000000.0 /' $(STOPPED_PASS_RUN)/activity/activity.tcl \
+	  > $(STOPPED_PASS_BAD_DIR)/toggling/activity/activity.tcl
+	grep -Eq '^$(TWIDDLE_GATE_CLOCK)100000000.0 ' $(STOPPED_PASS_BAD_DIR)/toggling/activity/activity.tcl
+	head -c $$(( $$(wc -c < $(STOPPED_PASS_RUN)/report.json) / 2 )) $(STOPPED_PASS_RUN)/report.json \
+	  > $(STOPPED_PASS_BAD_DIR)/cut/report.json
+	@for case in toggling:"FAIL: expected every gate closed" missing:"no such file" cut:"not read"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if python3 scripts/gate_toggles.py $(STOPPED_PASS_BAD_DIR)/$$name --expect closed > $(STOPPED_PASS_BAD_DIR)/$$name.log 2>&1; then \
+	    echo "the gate count passed the $$name run"; exit 1; fi; \
+	  grep -F "$$message" $(STOPPED_PASS_BAD_DIR)/$$name.log \
+	    || { echo "$$name: refused without '$$message'"; cat $(STOPPED_PASS_BAD_DIR)/$$name.log; exit 1; }; \
+	done
+	@echo "the gate count refused every bad run"

@@ -19,7 +19,10 @@ def read_window(run):
     report_path = run / "report.json"
     if not report_path.is_file():
         fail(f"no such file: {report_path}")
-    report = json.loads(report_path.read_text())
+    try:
+        report = json.loads(report_path.read_text())
+    except ValueError as error:
+        fail(f"{report_path} not read: {error}")
     power = report.get("checks", {}).get("power")
     if not power or power.get("status") != "pass":
         fail(f"{report_path} holds no passing power check")

@@ -16,11 +16,12 @@ record lists. A mode change that stops a pass now clears the rotation
 engine's angle and CORDIC valid bits with its stage valid bits, so no CORDIC
 stage gate stays open behind the closed unit gate. Six `adc_data` pins that
 drove only a buffer 220 to 350 µm inside the core get a buffer at the core
-edge. The frozen design (rtl/, constraints/, flow/, tools/) is release
-1.1's, and `make` still rebuilds release 1.1's database from it with the
-SHA-256 of its hand-off record. The RTL change and the placement stage's fix
-for the next full build are patches in eco/, applied to a copy of the tree.
-The ECO stage (eco/) synthesizes the patched copy, copies the fan-in cones of
+edge. At that commit the frozen design (rtl/, constraints/, flow/, tools/)
+is release 1.1's, and `make signoff` rebuilds release 1.1's database from it
+with the SHA-256 of its hand-off record. The RTL change and the placement
+stage's fix for the next full build are patches in eco/, applied to a copy of
+the tree. rtl/ and flow/ now carry both patches, and the flow lays the design
+out anew. The ECO stage (eco/) synthesizes the patched copy, copies the fan-in cones of
 the ten registers whose next state changed into the base database, adds the
 port buffers, places the 24 new cells with every other cell locked, routes
 the 44 changed nets in a scratch session that holds every other net as
@@ -33,10 +34,9 @@ them lie behind release 1.1's hold buffers, which the frozen placement keeps
 (signoff/pending).
 
 Release 1.1 is commit dbd99f8: clock gates that follow the data, which took
-the sign-off's power check from 61.4 mW to 48.8 mW (runs/release-1.1.rst).
-`make signoff-release-1.1` in this checkout rebuilds its layout and runs its
-own checks and its sign-off (signoff/grenfell_cdr.toml); a checkout of dbd99f8
-with `make signoff` does the same as it was released.
+the sign-off's power check from 61.4 mW to 48.8 mW (runs/release-1.1.rst). A
+checkout of dbd99f8 rebuilds its layout and runs its own checks and its
+sign-off with `make signoff`, as it was released.
 
 Release 1.0 is commit 931be64, the RTL of the slip revision frozen at commit
 121a261 (`FARROW_TAPS` 4) and the layout of that commit's flow
@@ -152,33 +152,35 @@ the review cases and the model's review, and the project's own checks
 (`make checks`: clock switch, pilot latency, four-state, converter FIFO
 latency and the locked bench's runs with the clock-gating assertions in
 force) with their self-test on bad inputs. It took 11.5 minutes on 4
-threads in a clean clone of commit 6f1e567 with an empty HOME.
+threads in a clean clone of commit 6f1e567 with an empty HOME. The restart
+runs of the rotation engine on rtl/ and on the twin (`make restart-checks`)
+have joined it since, and took 11 s on 4 threads from an empty build folder.
 
-`make signoff` builds release 1.2. It rebuilds release 1.1's layout through
-the flow (every stage to GDS) and checks its DEF and database against the
-SHA-256 of release 1.1's hand-off record (eco/release-1.1.sha256), runs the
-ECO stage (`make eco-layout`: synthesis of the patched copy, the changed
-registers, cone copy, port buffers, sweep, placement, scratch route and
-splice, antenna rounds, fill, extraction, GDS) and the ECO's hand-off, and
-then the ECO's own checks: the logic checks and their self-tests, the frozen
-list, the splice and router checks, the DEF comparison net by net with its
-bad input, the GDS comparison by layer, the restart assertion runs, the
-rotation engine proof, the placement of a patched copy of the whole project
-(`make placement-fix`, `placement-fix-base`, `placement-fix-bad`), release
-1.1's own checks run on the ECO's layout and the patched RTL in a shadow
-checkout under build/eco/own (`make eco-own-checks`), and the `adc_data` pin
-capacitance from the ECO's data sheet reports. The ECO configuration's whole
-sign-off follows, and then the checks that read its extraction and power
-(`make eco-own-checks-extracted`, the stopped-pass power runs before and
-after, and the twiddle gate transitions). A failed own check fails the target
-after the sign-off has run. `make signoff SIGNOFF_FLAGS=--record` also writes
-runs/signoff.csv; the sign-off refuses `--record` beside `--release`. With
-`--release` from a shallow clone of 1ab4154 with an empty build folder it
-took 53 minutes and gave SIGNOFF PASS (32 passed), every figure of the record
-run, the same ECO layout, and exit status 0 with the listed miss
-(runs/release-1.2.rst). The target leaves the checkout as it found it: the records it renews go to
-build/records, and `make records` copies them to runs/. Release 1.1's
-sign-off is `make signoff-release-1.1`.
+`make signoff` builds the layout through the flow (every stage to GDS) and
+the hand-off, runs the project's own checks, then the whole sign-off
+(signoff/grenfell_cdr.toml), and then the checks that read its extraction and
+power. Besides the checks above and the routed layout's scan, clock tree,
+floorplan and hand-off checks, the own checks hold release 1.2's fixes on the
+new layout, each with its bad inputs:
+
+| Check | Runs on | Bad inputs |
+|---|---|---|
+| `make rtl-checks`, the restart assertion runs | rtl/ (harness cases and the bench's `mode_change_write`), which must pass | release 1.1's engine (rtl/ with eco/rtl.patch reversed and the assertion alone), which must stop on the idle-gate assertion, and the twin, whose turn sweeps must fail |
+| `make port-buffers`, every `adc_data` pin drives only buffers within 20 µm | the placed DEF (build/flow/9_place.def) | a copy with one port buffer moved to the middle of the die, and a DEF cut short |
+| `make port-capacitance`, every `adc_data` pin at most 5 fF at ss, tt and ff | the data sheet reports of `make datasheet` (build/handoff_datasheet) | a copy with `adc_data[0]` at 9 fF at ss, and a report cut short |
+| `make stopped-pass-power` and `make stopped-pass-gates`, no twiddle stage gate toggles after a stopped pass | a power run of the final layout (signoff/grenfell_cdr_stopped_pass_power.toml), after the sign-off | `make stopped-pass-gates-selftest`: copies of the run with one gate toggling, with no activity file and with the report cut short |
+
+`RESET_CHECKS` names further own checks, which run with the others. A failed
+own check fails the target after the sign-off has run, unless signoff/pending
+lists it under its own name; such a listed miss is reported, and the target
+fails if the check passes. `make signoff SIGNOFF_FLAGS=--record` also writes
+runs/signoff.csv; the sign-off refuses `--record` beside `--release`. The
+target leaves the checkout as it found it: the records it renews go to
+build/records, and `make records` copies them to runs/. `make -n signoff`
+prints the sign-off's command line rather than running it, although make
+runs the recipe for its sub-makes. Release 1.2 is built by `make signoff` at
+commit 1ab4154, with the ECO's files in eco/, which this checkout keeps as
+they were released but no longer builds.
 
 Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make reports`, `make route-reports`, `make picture` (`PICTURE_VIEW=routed`),
@@ -187,10 +189,10 @@ Other targets: `make place`, `make route`, `make gds`, `make check-scan`,
 `make handoff-views`, `make datasheet`, `make integration-doc`,
 `make clock-switch-gate`, `make clock-switch-gate-duty`, `make scan-shift-gate`,
 `make enable-assertions`, `make power-phases`, `make power-tables`,
-`make power-table-bad`, `make eco-layout`, `make eco-handoff`, `make eco-handoff-views`,
-`make eco-datasheet`, `make eco-integration-doc`, `make eco-picture`, `make eco-compare-def`,
-`make eco-compare-gds`, `make eco-proof`, `make rtl-checks`, `make stopped-pass-power-before`,
-`make stopped-pass-power-after`, `make stopped-pass-gates`, `make records`.
+`make power-table-bad`, `make rtl-checks`, `make restart-checks`, `make port-buffers`,
+`make port-buffers-bad`, `make port-capacitance`, `make port-capacitance-bad`,
+`make stopped-pass-power`, `make stopped-pass-gates`, `make stopped-pass-gates-selftest`,
+`make records`.
 
 ## Tools
 
@@ -207,13 +209,13 @@ scripts, and the sky130A kit with its SRAM macros.
 |---|---|
 | doc/ | specification, interface, integration notes, constraints and exceptions, design review |
 | rtl/ | SystemVerilog, one module per file; `rtl/files.f` gives the order |
-| tb/ | top-level testbench, the second review's case bench and the own check benches |
+| tb/ | top-level testbench, the second review's case bench, the own check benches and the restart harness and probe |
 | model/ | bit-accurate reference model and its review runs |
-| tests/cases/ | vectors generated by the model (`make vectors`) |
+| tests/cases/ | vectors generated by the model (`make vectors`) and the two patches of the restart runs |
 | constraints/ | SDC for `vdsl`, `adsl` and `shift` |
 | flow/, scripts/ | layout stages, hand-off and data-sheet sessions, and the floorplan, pin, picture and check scripts |
 | views/ | hand-off LEF, timing models and constraints, generated by `make handoff-views` |
 | tools/ | tool-specific make include, synthesis script, layout hooks, simulator calls and equivalence job |
-| eco/ | release 1.2: the RTL and flow patches, the ECO stage's scripts and make files, the restart benches and the rotation engine proof |
-| signoff/ | sign-off configurations of release 1.1 and of the ECO, the stopped-pass and power configurations, the locked limits and the pending list |
+| eco/ | release 1.2, built at commit 1ab4154: the RTL and flow patches, the ECO stage's scripts and make files and the rotation engine proof |
+| signoff/ | sign-off configurations of the flow's layout and of release 1.2's ECO, the stopped-pass and power configurations, the locked limits and the pending list |
 | runs/ | the table of runs and a record of each that decided something |
