@@ -85,6 +85,13 @@ review-cases: synth
 	else failed=$$((failed+1)); echo "s6: reset structure fails, see $(REVIEW_DIR)/reset_structure.log"; fi; \
 	echo "review cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# the reset structure check alone, on the synthesized netlist
+.PHONY: reset-structure
+reset-structure: synth
+	@mkdir -p $(REVIEW_DIR)
+	python3 scripts/check_reset_structure.py > $(REVIEW_DIR)/reset_structure.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(REVIEW_DIR)/reset_structure.log; exit $$status
+
 # The reset structure check on a netlist with one violation must fail on that
 # pair alone, and pass on the copy whose sink both resets clear.
 RESET_STRUCTURE_CASE := tests/cases/reset/reset_structure.v

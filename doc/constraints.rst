@@ -84,8 +84,15 @@ to the mode switch synchronizers            all       the mode request, the muxe
 to the glitch-free muxes' first stages      all       the select leaves the core and enters each side's synchronizer on that
 (``u_core_mux``, ``u_smp_mux``,                       side's falling edge, beside the other side's enable
 ``sync*_q*/D``)
-from ``core_rst_n``, ``afe_rst_n``,         ``vdsl``, asserted asynchronously and released through a synchronizer on each
-``aresetn``                                 ``adsl``  domain's clock, so only the spread of their arrival is bounded
+from ``core_rst_n``, ``afe_rst_n``,         ``vdsl``, asserted asynchronously and released through the synchronizer's first
+``aresetn`` to the reset synchronizers'     ``adsl``  stage, so only the spread of their arrival is bounded
+stages (``u_*_reset``,
+``u_core_running_sync``,
+``stage*_q*/RESET_B``)
+from the same to the glitch-free muxes'     ``vdsl``, the clocks that these registers select stop in reset, so they take the
+registers (``u_core_mux``, ``u_smp_mux``,   ``adsl``  ports directly; each is the select synchronizer's first stage or samples
+``*_q*/RESET_B``)                                     a stage that still holds its reset value, so a late release changes
+                                                      nothing
 from ``mode_adsl``                          ``shift`` asynchronous and quasi-static, enters a two-flop synchronizer
 to ``u_dac_strobe/strobe_q*/D``             ``shift`` the strobe register runs on ``scan_clk`` while the divider that sets
                                                       its phase keeps ``afe_clk``

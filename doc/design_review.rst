@@ -556,3 +556,67 @@ beside some ``adc_data`` pins are taken by release 1.1's hold buffers (record
        own unit gate and stage gates. A difference is mended in the patch.
      - ``make eco-proof``: the proof passes, and a twin that clears on every
        restart ends in a counterexample at the turn result
+
+Release 1.3 reset crossings
+---------------------------
+
+Two faults of the released RTL and one of its constraints were found after
+release 1.2, each in a case worked cycle by cycle through the RTL. Release 1.3
+mends them in rtl/ and constraints/ and is laid out anew by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 24 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - VDSL2 in mid-traffic, ``afe_rst_n`` falls between two ``clk_v``
+       edges. The FIFO reset synchronizers took either reset, so
+       ``u_rx_fifo``'s ``read_valid_q`` and ``u_tx_fifo``'s ``pull_q`` clear
+       at once, and the NCO, the framer, the resamplers, the hold counts and
+       the gates' enables, which ``afe_rst_n`` does not clear, can take a
+       split update at the next edge. ``ifft_ready`` falls between edges.
+     - high
+     - Each FIFO end is cleared asynchronously by its own domain's reset
+       only, and at its own clock edges from the edge-cleared output of the
+       FIFO reset synchronizer for the other domain's reset; ``stream_live_q``
+       likewise.
+     - ``make reset-crossing`` (an assertion that ``rx_fifo_valid``,
+       ``tx_pull``, ``ifft_ready`` and ``dac_load`` change only at edges of
+       their own clocks, afe and core resets between edges in both modes);
+       ``make reset-structure`` and ``make reset-structure-release-1.2``,
+       which fails with 73 groups on release 1.2's wiring
+   * - R2
+     - A core reset alone clears the transmit FIFO's ``read_valid_q``
+       (``dac_load``) between sample clock edges, so ``dac_data`` can take
+       part of one sample and part of the next.
+     - high
+     - As R1, at the sample end.
+     - As R1
+   * - R3
+     - ``irq`` registers the core's request on ``aclk``, but the request and
+       the error bits are cleared only at core edges, and the core clock
+       stops in reset. With ``aresetn`` released first, ``irq`` shows the
+       state from before the reset, or an unknown value at power-up, until
+       the core's first edges after its release.
+     - medium
+     - ``irq`` takes the request only while a synchronizer of the core's
+       internal reset on ``aclk`` shows the core out of reset, so it is low
+       from the second ``aclk`` edge after the assertion until the error bits
+       are 0.
+     - ``make reset-crossing`` (irq after 15 core resets a mode, power-up
+       from all ones and six random starts), ``make four-state-bus-first``
+   * - R4
+     - The reset exception covered every path from the reset ports, but its
+       reason, release through a synchronizer, covers only the paths to the
+       synchronizers' stages.
+     - low
+     - The bound and the hold false path are narrowed to the synchronizers'
+       stages and, with a reason of their own, to the clock muxes'
+       registers.
+     - The sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks;
+       doc/constraints.rst

@@ -97,9 +97,10 @@ The other ports are asynchronous or static.
 ============================================== ==============================================================
 Port                                           Constraint
 ============================================== ==============================================================
-``core_rst_n``, ``afe_rst_n``, ``aresetn``     At most 10 ns from the pin to every register that it reaches,
-                                               clock latency not counted, and no hold check. Each is released
-                                               through a synchronizer on its domain's clock. In ``shift`` the
+``core_rst_n``, ``afe_rst_n``, ``aresetn``     At most 10 ns from the pin to the reset synchronizers and the
+                                               clock muxes' select registers, clock latency not counted, and no
+                                               hold check. Each is released through a synchronizer on its
+                                               domain's clock. In ``shift`` the
                                                bound to the clock muxes' select registers and the divider,
                                                which keep their raw clocks, is 20 ns from the ``scan_clk``
                                                edge.
@@ -340,8 +341,10 @@ The FFT's latency F counts from the transfer of a symbol's last sample on
 entries and the tag test looks three symbols ahead, which covers F up to
 3S + floor(L/2) samples, 60,336 core cycles in VDSL2 and 30,168 in ADSL2+ at
 the reset extension. Beyond that, with an entry at every symbol, entries are
-dropped and set ``slip_overflow``. A tighter bound comes from the echo
-reference below.
+dropped and set ``slip_overflow``. F must be less than 4S + floor(L/2)
+samples (80,208 core cycles in VDSL2 and 40,104 in ADSL2+ at the reset
+extension), where a tag five symbols back reads as three ahead. A tighter
+bound comes from the echo reference below.
 
 Mapper and IFFT
 ---------------
@@ -356,7 +359,7 @@ first bin, and the symbol's last bin must be accepted before the mapper starts
 the transmit symbol two later, which goes to the same bank. A mapper that is
 late, or that has already overwritten the bank, leaves that symbol without
 echo subtraction and sets ``ref_late``. An early one waits with ``map_ready``
-low until the symbol's last bin.
+low until the cycle after the symbol's last tone.
 
 When the transmit and receive symbols are aligned at the converter, the
 receive symbol that holds the echo of a transmit symbol ends about one symbol
@@ -490,7 +493,11 @@ cycles of its domain's clock. ``mode_adsl`` must be steady from the
 assertion of ``core_rst_n`` until ``mode_ack`` follows it after the release,
 because the muxes follow the pin directly while the core is in reset.
 ``mode_ack`` equals ``mode_adsl`` within 12 cycles of the requested core clock
-after the release, and the stream outputs stay low until then.
+after the release, and the stream outputs stay low until then. In ADSL2+
+``mode_ack`` also waits until the sample mux runs on ``afe_div4``, up to 12
+``afe_clk`` cycles after ``afe_rst_n`` is released, so with ``afe_rst_n``
+released shortly before ``core_rst_n`` it follows within 30 core cycles of the
+release of ``core_rst_n``.
 
 ============== =================================================================
 Reset alone    What the chip and software must do
@@ -508,7 +515,8 @@ Reset alone    What the chip and software must do
                without ``ref_late``.
 ``afe_rst_n``  The converter takes the sample phase from ``dac_strobe`` again,
                because the release sets the divider's phase. ``ifft_ready``
-               falls at once and ``rxs_valid`` stays low until both sides are
+               falls at the second or third core clock edge after the
+               assertion, and ``rxs_valid`` stays low until both sides are
                out of reset and the FIFOs have restarted. The framing slips
                against the office's symbols by the samples lost, so software
                sets it again with ``FRAME_SHIFT``. D, M and the pass queue are
@@ -516,7 +524,8 @@ Reset alone    What the chip and software must do
                the windows to where they were before the reset. No error bit
                is set, so software must learn of this reset from the chip.
 ``aresetn``    The transaction in flight is dropped and the core is untouched,
-               so the bus master repeats the transaction.
+               so the bus master repeats the transaction. A write taken before
+               the assertion and not yet answered may or may not take effect.
 ============== =================================================================
 
 Mode change

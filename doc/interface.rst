@@ -125,7 +125,7 @@ Registers
 ---------
 
 Every register lies in the core domain. Fields not listed read 0 and ignore
-writes. Reset values apply after ``core_rst_n``.
+writes. Write-only registers read 0. Reset values apply after ``core_rst_n``.
 
 ============ ================= ======== =========================================
 Address      Name              Access   Reset
@@ -177,7 +177,7 @@ Bit   Field                Event
 2     ``tx_overflow``      The core wrote a sample into a full transmit FIFO
 3     ``tx_underflow``     The converter read the empty transmit FIFO
 4     ``ref_late``         The reference bank of a receive symbol was incomplete at its first bin
-5     ``ref_overwritten``  The mapper started a bank in the cycle in which its paired receive symbol started
+5     ``ref_overwritten``  The mapper started the paired bank in the cycle after the one in which the receive symbol's first bin was accepted
 6     ``slip_overflow``    A pass entry found the pass queue full and was dropped
 7     ``tag_error``        A bin was accepted with an unexpected ``fft_tag`` (see `Received bins`_)
 ===== ==================== ==================================================
@@ -197,7 +197,9 @@ Bit     Field                Description
 ======= ==================== ==================================================
 
 ``IRQ_ENABLE`` bits 7:0 enable the ``ERRORS`` bits of the same number. ``irq``
-is the OR of the enabled error bits, registered on ``aclk``.
+is the OR of the enabled error bits, registered on ``aclk``. It is low from the
+second ``aclk`` edge after ``core_rst_n`` is asserted until the core has left
+its reset, when the error bits are 0.
 
 ``SLIP`` commands a step of the receive stream (see `Commanded steps`_). A
 write with bit 0 set asks for a step of +1, with bit 1 set for a step of -1.
@@ -322,8 +324,9 @@ For each receive sample n taken from the receive FIFO, ``phase = phase +
 increment`` with the increment taken as signed. An unsigned carry out of bit
 31 (increment positive) is a wrap of +1 and adds 1 to the integer part. A
 borrow (increment negative, result below zero) is a wrap of -1 and subtracts
-1. The integer part holds at +1 on a carry and at -2 on a borrow, which only
-offsets far outside the operating range reach. A step of the receive stream
+1. The integer part holds at +1 on a carry and at -2 on a borrow. A step that
+would take it beyond -2 to +1 leaves the delay undefined. Only offsets far
+outside the operating range reach either end. A step of the receive stream
 subtracts its sign from the integer part (see `Steps`_).
 
 The delay of receive sample n is ``mu = integer*2^16 + phase[31:16]``, formed
@@ -356,7 +359,9 @@ The transmit resampler makes one output for each transmit sample, with the
 16-bit ``mu_tx = 2^16 - 1 - phase[31:16]`` of the latest receive sample. Its
 history takes one IFFT sample for each output, two for the first output whose
 ``mu_tx`` comes from a phase after a carry, and none for the first output whose
-``mu_tx`` comes from a phase after a borrow. Its delay is therefore continuous
+``mu_tx`` comes from a phase after a borrow. More than one wrap between two
+transmit outputs, which only increments near half a sample a sample give,
+leaves the transmit output undefined. Its delay is therefore continuous
 across a wrap and never steps, and the upstream signal stays on the office's
 grid. Steps, commanded steps and realignments of the receive stream do not
 reach it. Each resampler's history starts at zero after a core reset.
@@ -544,16 +549,18 @@ receive symbol whose bins carry the tag t uses transmit symbol
 ``(t - offset) mod 8`` as its echo reference X. A bank is valid for the receive
 symbol when it holds the whole of that transmit symbol at the symbol's first
 bin, judged by the 3-bit numbers. Otherwise the echo subtraction is skipped for
-the symbol, and ``ref_late`` is set unless the symbol is one of the first
-``offset`` receive symbols after a core reset or a mode change, whose partners
-were never sent.
+the symbol, and ``ref_late`` is set unless the symbol has no partner. The
+receive symbols without a partner are those whose tags, counted from 0 at a
+core reset or a mode change, are below ``offset``.
 
-A bank is held from the first bin of its paired receive symbol until that
-symbol ends, whether it read the bank or skipped it. ``map_ready`` is low while
-the bank that the next transmit tone would enter is held. Because ``map_ready``
-is registered, the mapper can still start a bank in the cycle in which the
-bank becomes held; the tones are written and ``ref_overwritten`` is set. A
-mapper that runs more than one symbol ahead of reception, as it may before the
+A bank is held by its paired receive symbol, whether the symbol reads it or
+skips it, and a symbol without a partner holds none. With the symbol's first
+bin accepted in cycle n and its last tone in cycle m, ``map_ready`` is low in
+cycles n+2 to m+1 while the bank that the next transmit tone would enter is
+held. A bank that the mapper starts in cycle n is incomplete at that bin, so
+the symbol skips echo and sets ``ref_late``. A bank started in cycle n+1, while
+``map_ready`` is still high, takes one word, which the symbol has already read,
+and ``ref_overwritten`` is set. A mapper that runs more than one symbol ahead of reception, as it may before the
 first receive symbol after a core reset, overwrites a bank that a later
 receive symbol needs, and that symbol reports ``ref_late``.
 
@@ -600,33 +607,39 @@ Resets
 
 Every reset must be asserted after power-up, because the block's behaviour is
 defined only from a reset. Each domain's reset is asserted asynchronously and
-released through a synchronizer on that domain's clock. Registers that drive macro pins are
-cleared at a clock edge, so an assertion cannot change a macro access between
-edges. The FIFO pointers and handshake registers are cleared by the sample and
-core resets together, so the registers that sample them are cleared at the
-same instant. With ``test_mode`` high
-the synchronizers are bypassed.
+released through a synchronizer on that domain's clock. Registers that drive
+macro pins are cleared at a clock edge, so an assertion cannot change a macro
+access between edges. Either reset alone empties both FIFOs, clearing the
+pointers and handshake registers at both ends. Each end is cleared by its own
+domain's reset at once, and by the other domain's reset at the second or third
+edge of its own clock after the assertion, so ``ifft_ready``, the receive
+stream and ``dac_data`` change only at edges of their own clocks. With
+``test_mode`` high the synchronizers are bypassed.
 
 =============== =================================================================
 Reset           Effect of that reset alone
 =============== =================================================================
 ``core_rst_n``  Empties the tone pipeline, the resamplers, the loop and both
-                FIFOs' core sides; registers return to their reset values;
-                clears the pass queue, a running pass, D, M, pending steps and
+                FIFOs; registers return to their reset values; clears the
+                pass queue, a running pass, D, M, pending steps and
                 realignments and the delay's integer part; the framer
                 restarts at i = 0 with tag 0 and the tone path takes any tag
                 on its first bin; memories keep their contents, turned as
                 they were; every stream ``valid`` and ``ready`` is low;
                 register-bus accesses to the core complete with SLVERR
 ``afe_rst_n``   Empties both FIFOs and resets the divider; ``ifft_ready``
-                falls at once; the resamplers keep their histories and
-                deliver the samples in flight within 12 core cycles, after
-                which ``rxs_valid`` stays low until both sides are out of
-                reset and the FIFOs have restarted; the framer, D, M, the
+                falls at the second or third core clock edge after the
+                assertion; the resamplers keep their histories and deliver
+                the samples in flight within 2T + 4 core cycles while
+                ``rxs_ready`` is high, T being ``FARROW_TAPS`` (12 at four
+                taps), after which ``rxs_valid`` stays low until both sides
+                are out of reset and the FIFOs have restarted; the framer, D, M, the
                 queue and pending steps are kept, and the framing slips
                 against the office's symbols by the samples lost; no error
                 bit is set
-``aresetn``     Drops the transaction in flight; the core is untouched
+``aresetn``     Drops the transaction in flight; the core is untouched; a
+                write taken before the assertion and not yet answered may or
+                may not take effect
 =============== =================================================================
 
 After a core reset alone, bins that the FFT still holds from before the reset
@@ -658,7 +671,12 @@ new core clocks named by mode:
 
 While ``core_rst_n`` is asserted ``mode_ack`` is low. After the release it
 equals ``mode_adsl`` within 12 cycles of the requested core clock, and the
-stream outputs stay low until then.
+stream outputs stay low until then. In ADSL2+ ``mode_ack`` also waits until the
+sample mux runs on ``afe_div4``, up to 12 ``afe_clk`` cycles after ``afe_rst_n``
+is released, so with ``afe_rst_n`` released shortly before ``core_rst_n`` it
+follows within 30 core cycles of the release of ``core_rst_n``. ``fft_ready``
+and ``map_ready`` rise in the cycle after ``mode_ack`` takes the mode, and in
+VDSL2, where ``mode_ack`` stays low, within the same bound.
 
 The old clock must keep running until ``mode_ack`` has changed. PLL output A
 (``clk_v``) may stop only after ``mode_ack`` rises, and must run for at least
@@ -702,7 +720,7 @@ Order at shared resources
    * - An error event in the cycle of its clearing read
      - The read returns the old bits and the bit is set again
    * - The mapper early (bank still held)
-     - ``map_ready`` is low until the paired receive symbol ends
+     - ``map_ready`` is low until the cycle after the paired receive symbol's last tone
    * - The mapper late (bank incomplete at the first bin)
      - Echo is skipped for that symbol and ``ref_late`` is set
    * - The mapper stopped

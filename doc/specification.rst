@@ -62,6 +62,20 @@ core tree's mean insertion within 0.3 ns. The sample domain is asynchronous to
 both, and every crossing goes through a two-flop synchronizer, a Gray-coded FIFO
 pointer or a request and acknowledge handshake.
 
+Each reset port is asserted asynchronously and released through a
+``reset_sync`` on every clock that it reaches, whose edge-cleared output
+(``rst_sync_n``) asserts at the first edge after the port. A register that one
+reset clears asynchronously feeds only registers, clock-gate enables and macro
+pins that the same reset clears, asynchronously or at their own edges, because
+a clear that reaches a running register between its edges can split a word or
+cut a gated clock pulse. The converter FIFOs therefore take each domain's reset
+asynchronously at that domain's end and at the edges of the other end's clock
+from the edge-cleared output of a synchronizer on that clock. The core clock
+stops while ``core_rst_n`` is asserted, and the core's sync-cleared registers
+take their reset values only at its first edges after the release, so ``irq``
+is held low from a synchronizer of the core's internal reset on ``aclk``.
+``make reset-structure`` checks the rule on the synthesized netlist.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
