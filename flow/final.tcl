@@ -13,6 +13,22 @@ pad_cells
 set_dont_use $::env(ROUTED_DONT_USE)
 repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(EXTRACTION_RULES) $bottom $top
 
+# The repair's last reroute is not measured again, and in release 1.3 it left
+# one net round a memory at the slew limit, which the sign-off's extraction
+# read as 1.52 ns against 1.5. The extracted routes are held to a slew limit
+# 5% inside the constraints', and the repair runs again while a pin breaks it
+# or a load limit.
+set_max_transition $::env(ROUTED_SLEW_LIMIT) [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "routed limits after repair round $round: $over pins over"
+  if {$over == 0} {
+    break
+  }
+  repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(EXTRACTION_RULES) $bottom $top
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
