@@ -60,7 +60,7 @@ pilot-latency-bad:
 FOUR_STATE_BENCH := tb/bus_driver.sv tb/four_state_tb.sv
 
 define four_state_run
-	mkdir -p $(1) && timeout $(CHECK_SECONDS) $(call simulate_four_state,$(1),four_state_tb,$(2) $(FOUR_STATE_BENCH))
+	mkdir -p $(1) && timeout $(CHECK_SECONDS) $(call simulate_four_state,$(1),four_state_tb,$(2) $(or $(3),$(FOUR_STATE_BENCH)))
 	@$(call check_closing,$(1)/run.log)
 endef
 
@@ -209,8 +209,24 @@ endef
 reset-crossing:
 	$(call reset_crossing_run,$(CHECKS_DIR)/reset_crossing,$(CHECK_RTL))
 
+# The bus-first run is a copy of the four-state bench made with
+# FOUR_STATE_BUS_FIRST_PATCH: afe_rst_n released first, aresetn 151 ns later
+# and core_rst_n 400 ns after that. Its pin clocks start high, because in four
+# states a rising edge through the core mux while its enables are unknown
+# clocks the core, which a clock stopped by the reset never does.
+FOUR_STATE_BUS_FIRST_PATCH := tests/cases/reset/four_state_bus_first.patch
+
+# $(call bus_first_bench,folder): the copy in folder/bench
+define bus_first_bench
+	rm -rf $(1)/bench && mkdir -p $(1)/bench && cp tb/four_state_tb.sv $(1)/bench/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/bench -i $(abspath $(FOUR_STATE_BUS_FIRST_PATCH)) \
+	  > $(1)/bench.log 2>&1 || { cat $(1)/bench.log; echo "$(FOUR_STATE_BUS_FIRST_PATCH) does not apply to tb/four_state_tb.sv"; false; }
+endef
+bus_first_files = tb/bus_driver.sv $(1)/bench/four_state_tb.sv
+
 four-state-bus-first:
-	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first,$(CHECK_RTL) +bus_first)
+	$(call bus_first_bench,$(CHECKS_DIR)/four_state_bus_first)
+	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first,$(CHECK_RTL),$(call bus_first_files,$(CHECKS_DIR)/four_state_bus_first))
 
 # $(call patched_rtl,folder): the copy in folder/rtl
 define patched_rtl
@@ -227,7 +243,8 @@ reset-crossing-bad:
 
 four-state-bus-first-bad:
 	$(call patched_rtl,$(CHECKS_DIR)/four_state_bus_first_bad)
-	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first_bad,$(call patched_files,$(CHECKS_DIR)/four_state_bus_first_bad) +bus_first)
+	$(call bus_first_bench,$(CHECKS_DIR)/four_state_bus_first_bad)
+	$(call four_state_run,$(CHECKS_DIR)/four_state_bus_first_bad,$(call patched_files,$(CHECKS_DIR)/four_state_bus_first_bad),$(call bus_first_files,$(CHECKS_DIR)/four_state_bus_first_bad))
 
 reset-selftest:
 	$(call bad_inputs,$(CHECKS_DIR)/reset_selftest,$(RESET_BAD_INPUTS))

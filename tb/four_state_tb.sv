@@ -123,19 +123,7 @@ module four_state_tb;
   longint unsigned tick_count = 0;
   int unsigned cycle = 0;
 
-  // +bus_first ends the register-bus reset long before the core reset. Its clocks
-  // start high, because a rising edge through the core clock mux while its enables
-  // are still unknown clocks the core's registers in this simulator, which a core
-  // clock stopped by its reset never does, and would clear them before the release.
-  bit bus_first = 0;
-
   initial begin : pin_clocks
-    bus_first = $test$plusargs("bus_first");
-    if (bus_first) begin
-      clk_v = 1;
-      clk_a = 1;
-      aclk = 1;
-    end
     forever begin
       tick_count++;
       #(tick_count * CLK_V_PERIOD / 2.0 - $realtime);
@@ -297,20 +285,11 @@ module four_state_tb;
   initial begin : main
     // power-on: every reset asserted from the start, then released one by one
     wait_ns(400);
-    if (bus_first) begin
-      afe_rst_n = 1;
-      wait_ns(151);
-      aresetn = 1;
-      step = "bus reset released first";
-      wait_ns(400);
-      core_rst_n = 1;
-    end else begin
-      aresetn = 1;
-      wait_ns(60);
-      afe_rst_n = 1;
-      wait_ns(130);
-      core_rst_n = 1;
-    end
+    aresetn = 1;
+    wait_ns(60);
+    afe_rst_n = 1;
+    wait_ns(130);
+    core_rst_n = 1;
     step = "after power-on";
     wait_ns(300);
     u_bus.write(REG_CONTROL, 32'h4, response);
