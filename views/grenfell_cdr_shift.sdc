@@ -52,7 +52,7 @@ set_max_transition 1.5 [current_design]
 # after the scan_clk edge at the registers and strobes outputs 8 ns before
 # the next one. The resets are among them, since test_mode bypasses their
 # synchronizers.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_product/sum_re_q[3]$_DFF_P_/CLK}] -min 2.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -min 2.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -81,7 +81,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_prod
     scan_en
     scan_in[*]
   }]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_product/sum_re_q[3]$_DFF_P_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -max 4.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -110,7 +110,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_prod
     scan_en
     scan_in[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_product/sum_re_q[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]
@@ -134,7 +134,7 @@ set_output_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_pro
     s_axi_wready
     scan_out[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tone_path/u_feq_product/sum_re_q[3]$_DFF_P_/CLK}] -max 8.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -max 8.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]

@@ -62,7 +62,7 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 # core streams on clk_v
-set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -77,7 +77,7 @@ set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multi
     rxs_ready
     scan_in[*]
   }]
-set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -max 5.7 [get_ports {
+set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -max 5.7 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -92,7 +92,7 @@ set_input_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multi
     rxs_ready
     scan_in[*]
   }]
-set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -105,7 +105,7 @@ set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_mult
     rxs_valid
     scan_out[*]
   }]
-set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_multiplier/carry_im_q[19]$_DFF_P_/CLK}] -max 5.0 [get_ports {
+set_output_delay -clock clk_v -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -max 5.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -126,7 +126,7 @@ set_output_delay -clock afe_clk -min 0.0 [get_ports {dac_data[*] dac_strobe}]
 set_output_delay -clock afe_clk -max 22.0 [get_ports {dac_data[*] dac_strobe}]
 
 # register bus, 45% of the aclk period each way
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -137,7 +137,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_dat
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -148,7 +148,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_dat
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
@@ -159,7 +159,7 @@ set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_da
     s_axi_rvalid
     s_axi_wready
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[10]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -max 11.3225 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
@@ -171,12 +171,68 @@ set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_da
     s_axi_wready
   }]
 
-# resets
-# The resets are asserted asynchronously and released through synchronizers,
-# so only the spread of their arrival is bounded.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {afe_rst_n aresetn core_rst_n}]
-# reset release is sampled by synchronizers, so hold has no meaning
-set_false_path -hold -from [get_ports {afe_rst_n aresetn core_rst_n}]
+# reset synchronizers
+# The reset is asserted asynchronously and its release is sampled by the
+# synchronizer's first stage, so only the spread of its arrival is bounded.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {afe_rst_n aresetn core_rst_n}] -to [get_pins {
+    u_afe_div_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_afe_div_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_bus_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_bus_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_core_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_core_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_core_running_sync/stage1_q$_DFF_PN0_/RESET_B
+    u_core_running_sync/stage2_q$_DFF_PN0_/RESET_B
+    u_fifo_core_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_fifo_core_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_fifo_smp_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_fifo_smp_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_smp_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_smp_reset/stage2_q$_DFF_PN0_/RESET_B
+  }]
+# release sampled by the first stage, no hold relation
+set_false_path -hold -from [get_ports {afe_rst_n aresetn core_rst_n}] -to [get_pins {
+    u_afe_div_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_afe_div_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_bus_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_bus_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_core_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_core_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_core_running_sync/stage1_q$_DFF_PN0_/RESET_B
+    u_core_running_sync/stage2_q$_DFF_PN0_/RESET_B
+    u_fifo_core_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_fifo_core_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_fifo_smp_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_fifo_smp_reset/stage2_q$_DFF_PN0_/RESET_B
+    u_smp_reset/stage1_q$_DFF_PN0_/RESET_B
+    u_smp_reset/stage2_q$_DFF_PN0_/RESET_B
+  }]
+
+# clock mux registers
+# The muxes' select stages take core_rst_n and afe_rst_n from the port, since
+# the clocks that they select stop in reset. Each is either the first stage of
+# the select synchronizer, whose next stage takes a late release, or samples a
+# stage that still holds its reset value, so a release near its edge changes
+# nothing.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {afe_rst_n aresetn core_rst_n}] -to [get_pins {
+    u_core_mux/sync0_q$_DFF_NN0_/RESET_B
+    u_core_mux/sync1_q$_DFF_NN0_/RESET_B
+    u_smp_mux/enable0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/enable1_q$_DFF_NN0_/RESET_B
+    u_smp_mux/g_look_ahead.settle0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/sync0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/sync1_q$_DFF_NN0_/RESET_B
+  }]
+# asynchronous release as above, no hold relation
+set_false_path -hold -from [get_ports {afe_rst_n aresetn core_rst_n}] -to [get_pins {
+    u_core_mux/sync0_q$_DFF_NN0_/RESET_B
+    u_core_mux/sync1_q$_DFF_NN0_/RESET_B
+    u_smp_mux/enable0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/enable1_q$_DFF_NN0_/RESET_B
+    u_smp_mux/g_look_ahead.settle0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/sync0_q$_DFF_NN0_/RESET_B
+    u_smp_mux/sync1_q$_DFF_NN0_/RESET_B
+  }]
 
 # mode acknowledge
 # mode_ack is sampled by the chip clock controller through its own
