@@ -44,13 +44,13 @@ Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6518  2.733 3.061 3.262 1.482 1.665 1.789 0.966 1.097 1.187
-vdsl afe_clk  377   2.651 3.024 3.109 1.441 1.645 1.692 0.942 1.088 1.123
-vdsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
-adsl clk_a\*  6518  2.726 3.054 3.255 1.480 1.662 1.786 0.964 1.095 1.185
-adsl afe_div4 375   4.846 4.996 5.079 2.574 2.679 2.725 1.677 1.752 1.787
-adsl aclk     118   2.926 2.955 3.019 1.588 1.606 1.631 1.051 1.067 1.080
-adsl afe_clk  2     2.651 2.672 2.692 1.441 1.454 1.468 0.942 0.951 0.960
+vdsl clk_v\*  6518  2.802 3.038 3.252 1.515 1.653 1.762 0.986 1.091 1.171
+vdsl afe_clk  377   2.227 2.478 2.584 1.223 1.349 1.411 0.807 0.901 0.947
+vdsl aclk     121   2.704 2.908 2.962 1.475 1.588 1.618 0.978 1.059 1.079
+adsl clk_a\*  6518  2.791 3.027 3.241 1.511 1.649 1.758 0.984 1.089 1.168
+adsl afe_div4 375   3.970 4.001 4.105 2.121 2.140 2.202 1.394 1.408 1.453
+adsl aclk     121   2.704 2.908 2.962 1.475 1.588 1.618 0.978 1.059 1.079
+adsl afe_clk  2     2.227 2.248 2.268 1.223 1.236 1.249 0.807 0.815 0.823
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 .. end generated clock insertion
@@ -217,22 +217,22 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 880970f on the final layout, which commit 6424731's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 7ddb3e2 on the final layout, which commit 4927c5f's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                6.54  3.04  2.06  4.67  2.06  1.43
-``adc_data[15:0]`` hold (ns)                 -4.02 -2.03 -1.36 -1.95 -0.94 -0.66
-``dac_data[15:0]`` clock to output, min (ns) 3.94  2.07  1.33  5.81  3.05  1.96
-``dac_data[15:0]`` clock to output, max (ns) 5.06  2.66  1.72  7.12  3.75  2.42
-``dac_strobe`` clock to output, min (ns)     4.55  2.39  1.53  4.55  2.39  1.53
-``dac_strobe`` clock to output, max (ns)     5.07  2.68  1.72  5.07  2.68  1.72
-``afe_clk`` capacitance (fF)                 37.1  37.1  37.3  37.1  37.1  37.3
-``adc_data[15:0]`` capacitance (fF)          6.4   6.0   5.7   6.4   6.0   5.7
-``dac_data[15:0]`` capacitance (fF)          2.6   2.4   2.2   2.6   2.4   2.2
+``adc_data[15:0]`` setup (ns)                4.93  2.25  1.46  3.49  1.50  0.98
+``adc_data[15:0]`` hold (ns)                 -3.14 -1.54 -1.00 -1.55 -0.71 -0.46
+``dac_data[15:0]`` clock to output, min (ns) 3.47  1.83  1.20  4.91  2.58  1.69
+``dac_data[15:0]`` clock to output, max (ns) 4.39  2.33  1.52  5.99  3.16  2.05
+``dac_strobe`` clock to output, min (ns)     3.62  1.90  1.23  3.62  1.90  1.23
+``dac_strobe`` clock to output, max (ns)     4.45  2.35  1.52  4.45  2.35  1.52
+``afe_clk`` capacitance (fF)                 20.7  20.7  20.7  20.7  20.7  20.7
+``adc_data[15:0]`` capacitance (fF)          4.4   4.4   4.3   4.4   4.4   4.3
+``dac_data[15:0]`` capacitance (fF)          2.5   2.4   2.2   2.5   2.4   2.2
 ``dac_strobe`` capacitance (fF)              2.4   2.3   2.1   2.4   2.3   2.1
 ============================================ ===== ===== ===== ===== ===== =====
 
@@ -240,7 +240,7 @@ Corner                                       ss    tt    ff    ss    tt    ff
 
 .. begin generated converter FIFO latency
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 880970f with local changes, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 7ddb3e2, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)

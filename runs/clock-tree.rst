@@ -1,4 +1,4 @@
-.. Written by make clock-insertion from build/flow/15_final.odb. Run the target again rather than edit this file.
+.. Written by make clock-tree from build/flow/15_final.odb. Run the target again rather than edit this file.
 
 Clock insertion and skew
 ========================
@@ -13,27 +13,27 @@ In adsl, 14 clock pins ahead of the test muxes run on raw clocks and are left ou
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 Mode  Corner        Domain    Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Result
 ====  ============  ========  =====  ========  =========  ========  =========  ======
-vdsl  ss_100C_1v60  clk_v\*   6518   2.733     3.061      3.262     0.529      pass
-vdsl  ss_100C_1v60  afe_clk   377    2.650     3.023      3.109     0.459      pass
-vdsl  ss_100C_1v60  aclk      118    2.926     2.955      3.019     0.094      pass
-vdsl  tt_025C_1v80  clk_v\*   6518   1.482     1.664      1.789     0.307      pass
-vdsl  tt_025C_1v80  afe_clk   377    1.440     1.644      1.692     0.252      pass
-vdsl  tt_025C_1v80  aclk      118    1.588     1.606      1.631     0.043      pass
-vdsl  ff_n40C_1v95  clk_v\*   6518   0.966     1.097      1.187     0.221      pass
-vdsl  ff_n40C_1v95  afe_clk   377    0.942     1.088      1.123     0.181      pass
-vdsl  ff_n40C_1v95  aclk      118    1.051     1.067      1.080     0.029      pass
-adsl  ss_100C_1v60  clk_a\*   6518   2.726     3.054      3.255     0.529      pass
-adsl  ss_100C_1v60  afe_div4  375    4.846     4.995      5.079     0.233      pass
-adsl  ss_100C_1v60  aclk      118    2.926     2.955      3.019     0.094      pass
-adsl  ss_100C_1v60  afe_clk   2      2.650     2.671      2.692     0.042      pass
-adsl  tt_025C_1v80  clk_a\*   6518   1.480     1.662      1.786     0.307      pass
-adsl  tt_025C_1v80  afe_div4  375    2.574     2.679      2.725     0.151      pass
-adsl  tt_025C_1v80  aclk      118    1.588     1.606      1.631     0.043      pass
-adsl  tt_025C_1v80  afe_clk   2      1.440     1.454      1.468     0.028      pass
-adsl  ff_n40C_1v95  clk_a\*   6518   0.964     1.095      1.185     0.221      pass
-adsl  ff_n40C_1v95  afe_div4  375    1.677     1.752      1.787     0.109      pass
-adsl  ff_n40C_1v95  aclk      118    1.051     1.067      1.080     0.029      pass
-adsl  ff_n40C_1v95  afe_clk   2      0.942     0.951      0.960     0.018      pass
+vdsl  ss_100C_1v60  clk_v\*   6518   2.802     3.038      3.252     0.450      pass
+vdsl  ss_100C_1v60  afe_clk   377    2.227     2.478      2.584     0.357      pass
+vdsl  ss_100C_1v60  aclk      121    2.704     2.908      2.962     0.259      pass
+vdsl  tt_025C_1v80  clk_v\*   6518   1.515     1.653      1.762     0.247      pass
+vdsl  tt_025C_1v80  afe_clk   377    1.223     1.349      1.411     0.188      pass
+vdsl  tt_025C_1v80  aclk      121    1.475     1.588      1.618     0.143      pass
+vdsl  ff_n40C_1v95  clk_v\*   6518   0.986     1.091      1.171     0.184      pass
+vdsl  ff_n40C_1v95  afe_clk   377    0.807     0.901      0.947     0.139      pass
+vdsl  ff_n40C_1v95  aclk      121    0.978     1.059      1.079     0.101      pass
+adsl  ss_100C_1v60  clk_a\*   6518   2.791     3.027      3.241     0.450      pass
+adsl  ss_100C_1v60  afe_div4  375    3.970     4.001      4.105     0.136      pass
+adsl  ss_100C_1v60  aclk      121    2.704     2.908      2.962     0.259      pass
+adsl  ss_100C_1v60  afe_clk   2      2.227     2.248      2.268     0.042      pass
+adsl  tt_025C_1v80  clk_a\*   6518   1.511     1.649      1.758     0.247      pass
+adsl  tt_025C_1v80  afe_div4  375    2.121     2.140      2.202     0.081      pass
+adsl  tt_025C_1v80  aclk      121    1.475     1.588      1.618     0.143      pass
+adsl  tt_025C_1v80  afe_clk   2      1.223     1.236      1.249     0.026      pass
+adsl  ff_n40C_1v95  clk_a\*   6518   0.984     1.089      1.168     0.184      pass
+adsl  ff_n40C_1v95  afe_div4  375    1.394     1.408      1.453     0.060      pass
+adsl  ff_n40C_1v95  aclk      121    0.978     1.059      1.079     0.101      pass
+adsl  ff_n40C_1v95  afe_clk   2      0.807     0.815      0.823     0.016      pass
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 
 Every domain meets both limits in every mode and corner.

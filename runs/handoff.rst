@@ -63,19 +63,19 @@ The products that stay in build/handoff:
 
 .. begin generated handoff products
 
-The final layout is the one that commit 2a3facc's flow built.
+The final layout is the one that commit 4927c5f's flow built.
 
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    107,908,932  50604249f545f6138cb835f2152c4de26cc7c5c5f881b9db289d038da65f30ef 39bdd42  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    196,977,376  d3574d14c1a05488a0972ecb047165ba45d8bd62ef8eef17e87ae046bd19852f 1f3f57f  routed database
-``build/handoff/grenfell_cdr.def``                    93,660,602   191348eb9b87d03c28c278be6530ffaf4437874bca2afadfbce98c714f1da5ce 1f3f57f  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,469,144    240958953ad05e3049140929ff6474bb891104db027470870989c728883555a3 39bdd42  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             49,002,224   0d00d6a8cf0c04f8707879ba2ae05e506d6e39d162304930a4b90f30e1ff46ed 39bdd42  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 80,156,827   6f85b06e8fee1ccd1b19936290dda3f81e46d1d0e95460e3322c77f55bf983fe 1f3f57f  parasitics at ss_100C_1v60, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,471,354   9479ae2f588e2052d3d691409d1ebbd9b3909050bcb60cf75bf560da143e529b 1f3f57f  parasitics at tt_025C_1v80, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,507,520   f5653fd821dbb9aace81e38fc4282bfab447c20e12ee2ca74914af18f3c68e89 1f3f57f  parasitics at ff_n40C_1v95, extracted in the layout session
+``build/handoff/grenfell_cdr.gds``                    106,988,038  4b757b07542ebee794051719588a7d67ef3906dd86a6f10df848e2a87132fae5 3a33891  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,755,316  3a104f27fe6e77a5c23ebc4d42d50749a66ab49e39cb5b5482cc0c5983b0bd5f 3a33891  routed database
+``build/handoff/grenfell_cdr.def``                    93,118,578   ad087a7f48d6fad1cee0f9ddad7f91b9c9152a6f2705eea664ab65bf057188ab 3a33891  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,565,158    58ddf11da7ce2e8976b2f01d87bdf8ae9fc78504c6f8b32b8f7e6e99e9f2055b 3a33891  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,158,205   a8cd886b9f20d7d2a8e38a9a543ad6341cffd1f645476ed67e5fdf27780043f4 3a33891  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,933,696   2f449d0a84fef83906161304523bd585b4586fd3d8cb430d37b8f4a9edab4db0 3a33891  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,248,338   a669ae77ad1f59bb4c7d3cef1cf8e4021ca7ea4d3d789684ed8221744529feda 3a33891  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,243,291   f69e52868aeee2490fcb7347edcae5a0ebc6f7f02a38336c4c3e9c0fce197855 3a33891  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products
