@@ -687,3 +687,49 @@ by ``make rtl-checks`` and ``make eco-proof``, whose twin that clears the bits
 on every restart fails both (20 wrong words in each restart run, and a
 counterexample at the turned word). The proofs of this record were not run
 again on the patched sources.
+
+Release 1.3
+-----------
+
+The whole sign-off of release 1.3 at 7ddb3e2 draws from rtl/: 29 of 30 caught
+over all modules and 17 of 20 in control logic, with 3 and 1 more proved
+equivalent by the sign-off and two set aside by its rule. The survivors are
+32, 94, 101 and 110. Number 110, bit 0 of the ``WAIT`` state constant inverted
+in the logic of ``pass_multiple_q`` (``rotation_engine.sv:189``), is the edit
+that release 1.2's draw numbered 109, and number 101 is again the transmit
+clock enable without ``!stream_live_q``. The draw's number 18 is now another
+edit, which the bench catches.
+
+The reset crossing mend gave the transmit FIFO two inputs (``clear`` and
+``smp_clear``) and clears ``stream_live_q`` at a core edge from
+``fifo_core_rst_sync_n`` in place of the asynchronous ``fifo_core_rst_n``. The
+harness of number 94 leaves both new inputs free, shared by the two copies,
+and the cut list of number 101 cuts ``fifo_core_rst_sync_n`` in place of
+``fifo_core_rst_n``. With those changes ``python3 scripts/mutant_proofs.py``
+gave the listed verdicts for numbers 94, 101 and 109 on the rtl/ of
+7ddb3e2, with the harness changes that this record's commit holds, in
+sequence beside other runs:
+
+========================== ========= ============== ======
+Run                        Survivor  Verdict        Time
+========================== ========= ============== ======
+``fifo_edge_sync``         94        proved         422 s
+``bad_fifo_edge_sync``     94        counterexample 4 s
+``transmit_clock``         101       proved         33 s
+``bad_transmit_clock``     101       counterexample 38 s
+``transmit_clock_unreset`` 101       counterexample 48 s
+``transmit_gate``          101       proved         4 s
+``bad_transmit_gate``      101       counterexample 5 s
+``transmit_word``          101       proved         6 s
+``bad_transmit_word``      101       counterexample 6 s
+``pass_multiple``          109 (110) proved         4 s
+``bad_pass_multiple``      109 (110) counterexample 3 s
+========================== ========= ============== ======
+
+Before the harness changes, ``fifo_edge_sync`` ended in a counterexample,
+since the new inputs had no driver, and the three ``transmit_clock`` runs
+stopped at the missing cut point ``fifo_core_rst_n``. The runs of number 32
+(``bus_write_data`` and its two companions) and of number 18 of release 1.1's
+draw (``twiddle_gate``) were not run again: the first was stopped after 14
+minutes without an answer, beside the sign-off's extracted checks, and
+neither reads a file that the mend changed.

@@ -332,7 +332,7 @@ BUS_RUN = dict(survivor=32, harness="bus_write_data", top="miter_bus_write_data"
 
 DESIGN = json.loads((ROOT / "design.json").read_text())
 TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
-    "core_clk", "core_rst_n_int", "fifo_core_rst_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
+    "core_clk", "core_rst_n_int", "fifo_core_rst_sync_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
 STREAM_LIVE_TERM = ("!stream_live_q || ", "")
 TRANSMIT_RUN = dict(survivor=101, harness="cells", top="grenfell_cdr_shadow", sources=DESIGN["files"],
                     cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)

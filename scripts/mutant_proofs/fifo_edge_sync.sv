@@ -5,6 +5,8 @@ module miter_fifo_edge_sync (
   input logic        smp_clk,
   input logic        rst_n,
   input logic        smp_rst_n,
+  input logic        clear,
+  input logic        smp_clear,
   input logic        min_latency,
   input logic        wr_valid,
   input logic [15:0] wr_data,
@@ -32,13 +34,13 @@ module miter_fifo_edge_sync (
   assign memory_clk = clk && memory_enable_q;
 
   converter_fifo #(.DIRECTION(1'b1)) source (
-    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data, .memory_clk,
+    .clk, .rst_n, .smp_clk, .smp_rst_n, .clear, .smp_clear, .min_latency, .wr_valid, .wr_data, .memory_clk,
     .memory_enable (memory_enable[0]), .rd_valid (rd_valid[0]), .rd_ready, .rd_data (rd_data[0]), .pull (pull[0]), .pull_taken,
     .started (started[0]), .overflow (overflow[0]), .underflow (underflow[0])
   );
 
   converter_fifo_mutant #(.DIRECTION(1'b1)) mutant (
-    .clk, .rst_n, .smp_clk, .smp_rst_n, .min_latency, .wr_valid, .wr_data, .memory_clk,
+    .clk, .rst_n, .smp_clk, .smp_rst_n, .clear, .smp_clear, .min_latency, .wr_valid, .wr_data, .memory_clk,
     .memory_enable (memory_enable[1]), .rd_valid (rd_valid[1]), .rd_ready, .rd_data (rd_data[1]), .pull (pull[1]), .pull_taken,
     .started (started[1]), .overflow (overflow[1]), .underflow (underflow[1])
   );
