@@ -74,4 +74,10 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.2``              sign-off, PASS e7b86fd    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
 ``release-1.2``              clean, FAIL    3e3edc5    -                         -     -            -          -     sign-off stopped: no design file
 ``release-1.2``              clean, PASS    1ab4154    +0.418 / +6.084 / +5.334  0     +0.129 at ff 0          0     51.0% of 4.98 mm²
+``release-1.3``              route          9783bb6    +0.839 / +5.775 / +2.989  0     +0.156 at ff 0          0     51.2% of 4.98 mm²
+``release-1.3``              route          af35c5d    +0.470 / +4.357 / +2.546  0     +0.155 at ff 0          0     51.1% of 4.98 mm²
+``release-1.3``              sign-off, part af35c5d    -                         -     -            -          -     sdc, constrained, exceptions, crossings, structure pass
+``release-1.3``              sign-off, FAIL af35c5d    +0.614 worst of all       0     +0.143 at ff 0          0     51.1% of 4.98 mm²
+``release-1.3``              route          4927c5f    +0.466 / +4.356 / +2.546  0     +0.155 at ff 0          0     51.1% of 4.98 mm²
+``release-1.3``              sign-off, PASS 7ddb3e2    +0.614 / +4.344 / +4.344  0     +0.143 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================
