@@ -80,4 +80,5 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.3``              sign-off, FAIL af35c5d    +0.614 worst of all       0     +0.143 at ff 0          0     51.1% of 4.98 mm²
 ``release-1.3``              route          4927c5f    +0.466 / +4.356 / +2.546  0     +0.155 at ff 0          0     51.1% of 4.98 mm²
 ``release-1.3``              sign-off, PASS 7ddb3e2    +0.614 / +4.344 / +4.344  0     +0.143 at ff 0          0     51.1% of 4.98 mm²
+``release-1.3``              clean, PASS    ea89bb4    +0.614 / +4.344 / +4.344  0     +0.143 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

@@ -159,7 +159,20 @@ edits; number 110 is the edit that release 1.2's draw numbered 109
 (runs/bench-mutants.rst). The whole ``make signoff`` took 74 minutes and
 ended with exit status 0.
 
-Own checks in the same run, every one passing:
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --release"`` in a shallow clone of ea89bb4
+with an empty build folder and an empty HOME took 92 minutes beside a CI run
+and ended with exit status 0. It gave SIGNOFF PASS with 30 checks passed and
+``record`` 19 of 19, the record run's figures, and a final DEF, database and
+synthesized netlist with the same SHA-256 as the record run's (``ad087a7f…``,
+``3a104f27…``, ``dc39c48f…``). Its ``lock`` check was not applicable there,
+since the clone stood outside the checkout's folder and found no locked
+limits beside it; the record run's ``lock`` passed. Every own check passed,
+and git status was clean afterwards.
+
+Own checks in the record run, every one passing:
 
 - ``make checks`` (clock switch, pilot latency 10 cycles in both modes,
   four-state, FIFO latency 12 of 12, enable assertions 11 of 11, reset

@@ -10,7 +10,8 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.3 is laid out anew by the flow from rtl/, which now carries
+Release 1.3 is commit ea89bb4 (the release run's commit), laid out anew by
+the flow from rtl/, which now carries
 release 1.2's RTL patch and placement fix beside two mends of the reset
 crossings (runs/release-1.3.rst). A reset of one domain alone used to
 clear both ends of each converter FIFO asynchronously, so the NCO, the framer,
@@ -49,7 +50,11 @@ Figures come from the runs named in [runs/](runs/README.rst). Routed timing,
 power and the function figures are the sign-off's own on the routed and
 extracted layout, from `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
 7ddb3e2 (record `release-1.3`), and the own checks' figures come from the
-same run. Figures that touch the memories rest on their typical-only views and
+same run. The release run, `make signoff SIGNOFF_FLAGS="-j 8 --release"` from
+a shallow clone of ea89bb4 with an empty build folder and HOME, gave SIGNOFF
+PASS (30 passed, record 19 of 19), every figure of the record run, the same
+DEF and database, every own check passing and exit status 0, in 92 minutes
+beside a CI run. Figures that touch the memories rest on their typical-only views and
 are estimates. Release 1.2's figure stands in brackets where it differs.
 
 | Target | Limit | Measured | Run, commit |
