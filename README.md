@@ -158,8 +158,8 @@ pilot latency, four-state, converter FIFO latency, the locked bench's runs
 with the clock-gating assertions in force, the reset crossing runs and the
 four-state run with the bus reset released first) with their self-test on
 bad inputs, and the restart runs of the rotation engine
-(`make restart-checks`). It took 17.6 minutes on 4 threads in a clean clone
-of commit 7ddb3e2 with an empty HOME, beside a sign-off run.
+(`make restart-checks`). It passed in 19.0 minutes on 4 threads in a clean
+clone of commit ea89bb4 with an empty HOME, beside the release run.
 
 `make signoff` builds the layout through the flow (every stage to GDS) and
 the hand-off, runs the project's own checks, then the whole sign-off
