@@ -21,6 +21,9 @@ run_bench = timeout $(CHECK_SECONDS) $(1)/obj/sim $(2) > $(1)/run.log 2>&1; stat
 broken_copy = mkdir -p $(1) && sed -e $(3) $(2) > $(1)/$(notdir $(2)) && grep -q $(4) $(1)/$(notdir $(2))
 with_copy = $(patsubst $(2),$(1)/$(notdir $(2)),$(CHECK_RTL))
 
+# a patch that must apply exactly: $(call apply_patch,tree,patch[,-R])
+apply_patch = patch -p1 $(3) --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(2))
+
 # clock switch under traffic
 CLOCK_SWITCH_BENCH := tb/bus_driver.sv tb/clock_switch_tb.sv
 
@@ -219,7 +222,7 @@ FOUR_STATE_BUS_FIRST_PATCH := tests/cases/reset/four_state_bus_first.patch
 # $(call bus_first_bench,folder): the copy in folder/bench
 define bus_first_bench
 	rm -rf $(1)/bench && mkdir -p $(1)/bench && cp tb/four_state_tb.sv $(1)/bench/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1)/bench -i $(abspath $(FOUR_STATE_BUS_FIRST_PATCH)) \
+	$(call apply_patch,$(1)/bench,$(FOUR_STATE_BUS_FIRST_PATCH)) \
 	  > $(1)/bench.log 2>&1 || { cat $(1)/bench.log; echo "$(FOUR_STATE_BUS_FIRST_PATCH) does not apply to tb/four_state_tb.sv"; false; }
 endef
 bus_first_files = tb/bus_driver.sv $(1)/bench/four_state_tb.sv
@@ -232,7 +235,7 @@ four-state-bus-first:
 define patched_rtl
 	@[ -f "$(RESET_BAD_PATCH)" ] || { echo "no patch $(RESET_BAD_PATCH)"; false; }
 	rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(RESET_BAD_PATCH)) \
+	$(call apply_patch,$(1),$(RESET_BAD_PATCH)) \
 	  > $(1)/patch.log 2>&1 || { cat $(1)/patch.log; echo "$(RESET_BAD_PATCH) does not apply to rtl/"; false; }
 endef
 patched_files = $$(sed 's|^|$(1)/|' $(1)/rtl/files.f)
@@ -306,8 +309,6 @@ engine_files = $(filter %/clk_gate.sv %/twiddle_cordic.sv %/rotation_engine.sv,$
 HARNESS_FILES := tb/grenfell_cdr_tb_pkg.sv tb/restart_probe.sv tb/rotation_restart_tb.sv
 PROBE_FILES := $(BENCH_FILES) tb/restart_probe.sv
 
-# $(call apply_patch,tree,patch[,-R])
-apply_patch = patch -p1 $(3) --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $(abspath $(2))
 
 .PHONY: rtl-checks restart-checks restart-build release11-build
 
