@@ -13,18 +13,21 @@ pad_cells
 set_dont_use $::env(ROUTED_DONT_USE)
 repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(EXTRACTION_RULES) $bottom $top
 
-# The repair's last reroute is not measured again, and in release 1.3 it left
-# one net round a memory at the slew limit, which the sign-off's extraction
-# read as 1.52 ns against 1.5. The extracted routes are held to a slew limit
-# 5% inside the constraints', and the repair runs again while a pin breaks it
-# or a load limit.
+# The repair does not measure its own last reroute, which can take a net
+# round a memory past a limit. The extracted routes are held to a slew limit
+# 5% inside the constraints', since the sign-off's extraction reads a little
+# more, and the repair runs again while a pin breaks it or a load limit. The
+# stage stops if the third repair leaves one.
 set_max_transition $::env(ROUTED_SLEW_LIMIT) [current_design]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
   set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "routed limits after repair round $round: $over pins over"
   if {$over == 0} {
     break
+  }
+  if {$round > 3} {
+    error "routed limits: $over pins over after [expr {$round - 1}] further repairs"
   }
   repair_routed $::env(HOLD_MARGIN) $::env(LIMIT_MARGIN) $::env(EXTRACTION_RULES) $bottom $top
 }
