@@ -194,6 +194,22 @@ Own checks in the record run, every one passing:
   stopped-pass window none of the 20 twiddle stage gates toggles, at 41.54 mW
   (41.31 on release 1.2's layout, 44.20 on release 1.1's).
 
+After the release
+-----------------
+
+Two commits after ea89bb4 tidy what the review of the change found. The final
+stage's limit loop repaired a third time without measuring it and went on
+whatever it left: a copy run with ``ROUTED_SLEW_LIMIT=0.05`` ended with
+161,037 pins over and exit 0. The loop now measures after every repair and
+stops the stage if a pin is still over after the third further repair; the
+same bad input then stopped with ``routed limits: 161037 pins over after 3
+further repairs`` (exit 2). ``make route`` at f66323c rebuilt 15_final with
+the release's DEF byte for byte (round 1: 1 pin over, round 2: 0), so no
+figure above changes. checks.mk now gives every patched copy one
+``apply_patch``; the reset tests, the bus-first bench and the restart runs
+gave their listed verdicts again. CI (``.ci/run``, clean clone of f66323c,
+empty HOME) passed.
+
 Not checked
 -----------
 

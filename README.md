@@ -25,7 +25,10 @@ exceptions of the constraints are narrowed to the reset synchronizers and the
 clock muxes' registers. The whole sign-off of the new layout gives SIGNOFF
 PASS, and every own check passes. Since the flow places every input's buffer
 at its pin, the `adc_data` capacitance target that release 1.2 left open is
-met.
+met. Later commits change records and documents, give checks.mk one patch
+command, and make the final stage stop if its routes still break a limit
+after three further repairs; `make route` rebuilds the release's final DEF
+unchanged (runs/release-1.3.rst).
 
 Release 1.2 is commit 1ab4154, a functional ECO on release 1.1's routed
 database (runs/release-1.2.rst): a mode change that stops a pass clears the
