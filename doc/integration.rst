@@ -503,7 +503,8 @@ release of ``core_rst_n``.
 Reset alone    What the chip and software must do
 ============== =================================================================
 ``core_rst_n`` Expect SLVERR on register-bus accesses to the core while it is
-               asserted. After the release, write the registers again, since
+               asserted and until the fourth ``aclk`` edge after its release.
+               After the release, write the registers again, since
                they return to their reset values, set the framing with
                ``FRAME_SHIFT``, since the framer restarts at i = 0 with tag 0,
                and load the coefficients, since M restarts at 0. Bins that the FFT still

@@ -625,8 +625,10 @@ Reset           Effect of that reset alone
                 realignments and the delay's integer part; the framer
                 restarts at i = 0 with tag 0 and the tone path takes any tag
                 on its first bin; memories keep their contents, turned as
-                they were; every stream ``valid`` and ``ready`` is low;
-                register-bus accesses to the core complete with SLVERR
+                they were, and transmit tones taken in the last two cycles
+                before the assertion may be missing from their bank; every
+                stream ``valid`` and ``ready`` is low; register-bus accesses
+                to the core complete with SLVERR
 ``afe_rst_n``   Empties both FIFOs and resets the divider; ``ifft_ready``
                 falls at the second or third core clock edge after the
                 assertion; the resamplers keep their histories and deliver
@@ -649,7 +651,9 @@ Coefficients must be reloaded after a core reset, because M restarts at 0.
 
 The first access after a reset ends is served normally: a bin in the first
 cycle with ``fft_ready`` high, a register-bus transaction in the first
-``aclk`` cycle after ``aresetn`` is released through its synchronizer.
+``aclk`` cycle after ``aresetn`` is released through its synchronizer, and a
+register-bus transaction taken from the fourth ``aclk`` edge after
+``core_rst_n`` is released; one taken earlier may be answered SLVERR.
 
 A reset of one domain alone creates no error event, whatever the number of
 events before it.
