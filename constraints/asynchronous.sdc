@@ -6,7 +6,7 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_ports mode_ack]
 set_false_path -hold -to [get_ports mode_ack]
 
 # converter fifo synchronizers
-# Gray pointers, the sample-edge toggle, the event handshake and the
+# Gray pointers, the sample-edge count, the event handshake and the
 # latency setting enter two-flop synchronizers. The bound keeps the skew
 # between pointer bits below one core period.
 set fifo_synchronizers [get_pins {u_rx_fifo/*/stage1_q*/D u_tx_fifo/*/stage1_q*/D u_rx_fifo/u_event_sync/*/stage1_q*/D u_tx_fifo/u_event_sync/*/stage1_q*/D}]

@@ -74,7 +74,7 @@ Paths                                       Modes     Reason
 =========================================== ========= ========================================================================
 to ``mode_ack``                             all       sampled by the chip clock controller through its own synchronizer, the
                                                       bound keeps the answer prompt
-to the converter FIFO synchronizers'        all       Gray pointers, sample-edge toggles, the event handshake and the latency
+to the converter FIFO synchronizers'        all       Gray pointers, sample-edge counts, the event handshake and the latency
 first stages (``u_rx_fifo``,                          setting enter two-flop synchronizers, and the bound keeps the skew
 ``u_tx_fifo``, ``stage1_q*/D``)                       between pointer bits below one core period
 from the converter FIFO words               all       a word is read in the other domain only after the pointer that covers
@@ -119,8 +119,8 @@ apply to these, so each is covered by the proof below.
 ========================= ============================ ================================================= ==============
 Exception                 Mode, launch and capture     Registers                                         Status
 ========================= ============================ ================================================= ==============
-FIFO synchronizers        ``shift``, ``scan_clk``      29 first stages, from the Gray pointers, edge     holds with the
-                                                       toggles, event request, acknowledge and reset     shift protocol
+FIFO synchronizers        ``shift``, ``scan_clk``      31 first stages, from the Gray pointers, edge     holds with the
+                                                       counts, event request, acknowledge and reset      shift protocol
                                                        state, and ``u_register_file/control_q[0]``
 FIFO words                ``shift``, ``scan_clk``      words to ``read_data_q*/D`` (32)                  holds with the
                                                                                                          shift protocol

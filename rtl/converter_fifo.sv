@@ -62,35 +62,43 @@ module converter_fifo #(
   assign read_clear  = (DIRECTION == RECEIVE) ? clear : smp_clear;
 
   // sample-clock edges seen in the core
-  logic edge_toggle_q;
-  logic edge_toggle_seen;
-  logic edge_seen_q;
-  logic core_turn;
+  // The edges are counted in a two-bit Gray code rather than by a toggle. While
+  // the core mux changes clocks the core clock can stop for more than an afe_clk
+  // period, and a toggle would hide the two edges that fall in that gap.
+  logic [1:0] edge_gray_q;
+  logic [1:0] edge_gray_seen;
+  logic [1:0] edge_count_seen;
+  logic [1:0] edge_count_q;
+  logic [1:0] core_turns;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      edge_toggle_q <= 1'b0;
+      edge_gray_q <= 2'b00;
     end else begin
-      edge_toggle_q <= !edge_toggle_q;
+      edge_gray_q <= {edge_gray_q[0], !edge_gray_q[1]};
     end
   end
 
-  sync_bit u_edge_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (edge_toggle_q),
-    .q     (edge_toggle_seen)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_edge_sync
+    sync_bit u_edge_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (edge_gray_q[i]),
+      .q     (edge_gray_seen[i])
+    );
+  end
+
+  assign edge_count_seen = {edge_gray_seen[1], edge_gray_seen[1] ^ edge_gray_seen[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      edge_seen_q <= 1'b0;
+      edge_count_q <= 2'd0;
     end else begin
-      edge_seen_q <= edge_toggle_seen;
+      edge_count_q <= edge_count_seen;
     end
   end
 
-  assign core_turn = edge_toggle_seen ^ edge_seen_q;
+  assign core_turns = edge_count_seen - edge_count_q;
 
   // storage
   // A core-side write end clocks the entries only in cycles with a sample offered.
@@ -184,7 +192,8 @@ module converter_fifo #(
   logic [4:0] write_ptr_seen;
   logic [4:0] read_fill;
   logic [4:0] read_ptr_next;
-  logic       read_turn;
+  logic [1:0] read_turns;
+  logic [4:0] turns_due;
   logic [3:0] pending_q;
   logic       read_started_q;
   logic       read_valid_q;
@@ -208,11 +217,12 @@ module converter_fifo #(
   assign write_ptr_seen = gray_to_binary(write_gray_seen);
   assign read_fill      = write_ptr_seen - read_ptr_q;
   assign read_ptr_next  = read_ptr_q + 5'd1;
-  assign read_turn      = (DIRECTION == RECEIVE) ? core_turn : 1'b1;
+  assign read_turns     = (DIRECTION == RECEIVE) ? core_turns : 2'd1;
+  assign turns_due      = 5'(pending_q) + 5'(read_turns);
 
-  // Turns that meet a full output register wait in pending_q and are served one a
-  // cycle once it drains.
-  assign serve = (read_turn || pending_q != 4'd0) && (!read_valid_q || rd_ready);
+  // Turns that meet a full output register, or arrive together, wait in
+  // pending_q and are served one a cycle.
+  assign serve = (turns_due != 5'd0) && (!read_valid_q || rd_ready);
   assign take  = serve && (read_started_q ? read_fill != 5'd0 : read_fill >= read_level);
   assign miss  = serve && read_started_q && read_fill == 5'd0;
 
@@ -237,9 +247,9 @@ module converter_fifo #(
 
       if (miss) begin
         pending_q <= 4'd0;
-      end else if (read_turn && !serve && pending_q != 4'd15) begin
-        pending_q <= pending_q + 4'd1;
-      end else if (!read_turn && serve) begin
+      end else if (5'(read_turns) > 5'(serve)) begin
+        pending_q <= (turns_due - 5'(serve) > 5'd15) ? 4'd15 : 4'(turns_due - 5'(serve));
+      end else if (5'(read_turns) < 5'(serve)) begin
         pending_q <= pending_q - 4'd1;
       end
 
@@ -307,7 +317,8 @@ module converter_fifo #(
     logic       pull_q;
     logic [4:0] core_level;
     logic [6:0] promised;
-    logic       credit_add;
+    logic [1:0] credit_add;
+    logic [5:0] credit_sum;
     logic [3:0] credit_next;
 
     // Until the queue holds the level, pulls go out while the promised fill (entries,
@@ -317,15 +328,16 @@ module converter_fifo #(
     // underflow on one late sample.
     assign core_level = min_latency ? 5'(MINIMUM_LEVEL) : 5'(ELASTIC_LEVEL);
     assign promised   = 7'(write_fill) + 7'(outstanding_q) + 7'(credit_q);
-    assign credit_add = core_started_q ? core_turn : short_q;
+    assign credit_add = core_started_q ? core_turns : 2'(short_q);
+    assign credit_sum = 6'(credit_q) + 6'(credit_add) - 6'(pull_taken);
 
     always_comb begin
       credit_next = credit_q;
       if (crossed_event) begin
         credit_next = 4'd0;
-      end else if (credit_add && !pull_taken && credit_q != 4'd15) begin
-        credit_next = credit_q + 4'd1;
-      end else if (!credit_add && pull_taken && credit_q != 4'd0) begin
+      end else if (credit_add > 2'(pull_taken)) begin
+        credit_next = (credit_sum > 6'd15) ? 4'd15 : 4'(credit_sum);
+      end else if (credit_add < 2'(pull_taken) && credit_q != 4'd0) begin
         credit_next = credit_q - 4'd1;
       end
     end

@@ -111,8 +111,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.edge_toggle_q", "u_tx_fifo.edge_toggle_q"]
-reason = "toggle on every sample-clock edge, counted in the core"
+from = ["u_rx_fifo.edge_gray_q", "u_tx_fifo.edge_gray_q"]
+reason = "two-bit Gray count of sample-clock edges, one bit changing per edge, counted in the core"
 
 [[crossing]]
 scheme = "synchroniser"
