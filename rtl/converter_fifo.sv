@@ -23,6 +23,10 @@ module converter_fifo #(
   output logic        pull,
   input  logic        pull_taken,
 
+  // transmit fill raised ahead of a mode change
+  input  logic        top_up,
+  output logic        topped_up,
+
   output logic        started,
   output logic        overflow,
   output logic        underflow
@@ -32,6 +36,7 @@ module converter_fifo #(
   localparam int ELASTIC_LEVEL = 8;
   localparam int MINIMUM_LEVEL = 2;
   localparam int SYNC_SLACK    = 2;
+  localparam int TOP_UP_LEVEL  = 14;
 
   function automatic logic [4:0] binary_to_gray(input logic [4:0] binary);
     return binary ^ (binary >> 1);
@@ -307,16 +312,23 @@ module converter_fifo #(
 
   // pull pacing and start state of the core end
   if (DIRECTION == RECEIVE) begin : g_receive_status
-    assign started = read_started_q;
-    assign pull    = 1'b0;
+    logic unused_top_up;
+
+    assign unused_top_up = top_up;
+    assign started       = read_started_q;
+    assign pull          = 1'b0;
+    assign topped_up     = 1'b1;
   end else begin : g_transmit_pull
     logic       core_started_q;
     logic       short_q;
     logic [4:0] outstanding_q;
     logic [3:0] credit_q;
+    logic [3:0] debt_q;
     logic       pull_q;
     logic [4:0] core_level;
     logic [6:0] promised;
+    logic       top_up_pull;
+    logic [1:0] turns_paid;
     logic [1:0] credit_add;
     logic [5:0] credit_sum;
     logic [3:0] credit_next;
@@ -328,7 +340,27 @@ module converter_fifo #(
     // underflow on one late sample.
     assign core_level = min_latency ? 5'(MINIMUM_LEVEL) : 5'(ELASTIC_LEVEL);
     assign promised   = 7'(write_fill) + 7'(outstanding_q) + 7'(credit_q);
-    assign credit_add = core_started_q ? core_turns : 2'(short_q);
+
+    // A mode change holds the IFFT while the reader may already take entries four
+    // times faster, which empties a queue kept at the minimum-latency level. Before
+    // the hold the core therefore pulls extra samples until the promised fill
+    // reaches TOP_UP_LEVEL, counts them in debt_q and gives them back out of later
+    // turns, so the queue then returns to its steady fill.
+    assign top_up_pull = top_up && core_started_q && promised < 7'(TOP_UP_LEVEL);
+    assign topped_up   = !core_started_q || 7'(write_fill) + 7'(outstanding_q) >= 7'(TOP_UP_LEVEL - 1);
+
+    always_comb begin
+      turns_paid = 2'd0;
+      if (!core_started_q) begin
+        turns_paid = 2'd0;
+      end else if (4'(core_turns) <= debt_q) begin
+        turns_paid = core_turns;
+      end else begin
+        turns_paid = 2'(debt_q);
+      end
+    end
+
+    assign credit_add = (core_started_q ? core_turns - turns_paid : 2'(short_q)) + 2'(top_up_pull);
     assign credit_sum = 6'(credit_q) + 6'(credit_add) - 6'(pull_taken);
 
     always_comb begin
@@ -350,12 +382,14 @@ module converter_fifo #(
         short_q        <= 1'b1;
         outstanding_q  <= 5'd0;
         credit_q       <= 4'd0;
+        debt_q         <= 4'd0;
         pull_q         <= 1'b0;
       end else if (clear) begin
         core_started_q <= 1'b0;
         short_q        <= 1'b1;
         outstanding_q  <= 5'd0;
         credit_q       <= 4'd0;
+        debt_q         <= 4'd0;
         pull_q         <= 1'b0;
       end else begin
         if (crossed_event) begin
@@ -374,6 +408,12 @@ module converter_fifo #(
           outstanding_q <= outstanding_q + 5'd1;
         end else if (!pull_taken && wr_valid && outstanding_q != 5'd0) begin
           outstanding_q <= outstanding_q - 5'd1;
+        end
+
+        if (crossed_event || !core_started_q) begin
+          debt_q <= 4'd0;
+        end else if (top_up_pull || turns_paid != 2'd0) begin
+          debt_q <= debt_q - 4'(turns_paid) + 4'(top_up_pull);
         end
 
         credit_q <= credit_next;

@@ -4,6 +4,7 @@ module farrow
   parameter int TAPS = 6,
   parameter bit SIGNED_MU = 1'b0,
   parameter bit FRAMED = 1'b0,
+  parameter bit HOLD_OUTPUT = 1'b1,
   parameter int REPEAT_WIDTH = 9,
   localparam int MU_WIDTH = SIGNED_MU ? 18 : 16
 ) (
@@ -789,7 +790,7 @@ module farrow
       end
       occupancy_q <= occupancy_next;
       in_ready_q <= !stream_hold && (occupancy_next < COUNT_WIDTH'(CAPACITY));
-      out_valid_q <= !stream_hold && (head_load ? (head_from_store || head_from_push) : head_full_q);
+      out_valid_q <= !(HOLD_OUTPUT && stream_hold) && (head_load ? (head_from_store || head_from_push) : head_full_q);
     end
   end
 

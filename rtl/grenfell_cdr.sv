@@ -160,6 +160,8 @@ module grenfell_cdr #(
   // mode and hold
   logic stream_hold;
   logic mode;
+  logic tx_top_up;
+  logic tx_topped_up;
 
   // core clock: rate mux, test mux
   logic unused_core_next0;
@@ -708,6 +710,8 @@ module grenfell_cdr #(
     .core_active1 (core_active1),
     .smp_active0  (smp_active0),
     .smp_active1  (smp_active1),
+    .topped_up    (tx_topped_up),
+    .top_up       (tx_top_up),
     .core_select  (core_select),
     .stream_hold  (stream_hold),
     .mode         (mode),
@@ -778,6 +782,7 @@ module grenfell_cdr #(
   logic        tx_overflow;
   logic        tx_underflow;
   logic        unused_rx_memory_enable;
+  logic        unused_rx_topped_up;
 
   converter_fifo #(
     .DIRECTION (1'b0)
@@ -798,6 +803,8 @@ module grenfell_cdr #(
     .rd_data       (rx_fifo_data),
     .pull          (rx_fifo_pull),
     .pull_taken    (1'b0),
+    .top_up        (1'b0),
+    .topped_up     (unused_rx_topped_up),
     .started       (rx_started),
     .overflow      (rx_overflow),
     .underflow     (rx_underflow)
@@ -822,6 +829,8 @@ module grenfell_cdr #(
     .rd_data       (dac_sample),
     .pull          (tx_pull),
     .pull_taken    (tx_pull_taken),
+    .top_up        (tx_top_up),
+    .topped_up     (tx_topped_up),
     .started       (tx_started),
     .overflow      (tx_overflow),
     .underflow     (tx_underflow)
@@ -895,8 +904,11 @@ module grenfell_cdr #(
   assign tx_pull_taken = tx_accept && !tx_extra;
   assign tx_owed_taken = tx_accept && (tx_extra || tx_skip);
 
+  // Its output feeds the transmit FIFO, not a port, so samples in flight keep
+  // moving into the FIFO while the streams are held for a mode change.
   farrow #(
-    .TAPS (FARROW_TAPS)
+    .TAPS        (FARROW_TAPS),
+    .HOLD_OUTPUT (1'b0)
   ) u_tx_farrow (
     .clk            (tx_clk),
     .rst_n          (core_rst_n_int),

@@ -7,18 +7,22 @@ module mode_switch (
   input  logic core_active1,
   input  logic smp_active0,
   input  logic smp_active1,
+  input  logic topped_up,
+  output logic top_up,
   output logic core_select,
   output logic stream_hold,
   output logic mode,
   output logic mode_ack
 );
 
+  localparam int PREPARE_CYCLES = 16;
   localparam int HOLD_CYCLES    = 4;
   localparam int RELEASE_CYCLES = 8;
 
   typedef enum logic [2:0] {
     START,
     RUN,
+    PREPARE,
     HOLD,
     SWITCH,
     RELEASE
@@ -30,7 +34,8 @@ module mode_switch (
   logic       target_q;
   logic       mode_q;
   logic       hold_q;
-  logic [2:0] count_q;
+  logic       top_up_q;
+  logic [4:0] count_q;
 
   logic       mode_seen;
   logic       core_active0_seen;
@@ -104,7 +109,8 @@ module mode_switch (
       target_q <= 1'b0;
       mode_q   <= 1'b0;
       hold_q   <= 1'b1;
-      count_q  <= 3'd0;
+      top_up_q <= 1'b0;
+      count_q  <= 5'd0;
     end else begin
       unique case (state_q)
         START: begin
@@ -119,15 +125,24 @@ module mode_switch (
         end
         RUN: begin
           if (mode_seen != mode_q) begin
+            state_q  <= PREPARE;
+            top_up_q <= 1'b1;
+            count_q  <= 5'd0;
+          end
+        end
+        PREPARE: begin
+          count_q <= count_q + 5'd1;
+          if (topped_up || count_q == 5'(PREPARE_CYCLES - 1)) begin
             state_q  <= HOLD;
-            target_q <= mode_seen;
+            target_q <= !mode_q;
             hold_q   <= 1'b1;
-            count_q  <= 3'd0;
+            top_up_q <= 1'b0;
+            count_q  <= 5'd0;
           end
         end
         HOLD: begin
-          count_q <= count_q + 3'd1;
-          if (count_q == 3'(HOLD_CYCLES - 1)) begin
+          count_q <= count_q + 5'd1;
+          if (count_q == 5'(HOLD_CYCLES - 1)) begin
             if (mode_seen == target_q) begin
               state_q  <= SWITCH;
               select_q <= target_q;
@@ -141,12 +156,12 @@ module mode_switch (
           if (switch_done) begin
             state_q <= RELEASE;
             mode_q  <= target_q;
-            count_q <= 3'd0;
+            count_q <= 5'd0;
           end
         end
         RELEASE: begin
-          count_q <= count_q + 3'd1;
-          if (count_q == 3'(RELEASE_CYCLES - 1)) begin
+          count_q <= count_q + 5'd1;
+          if (count_q == 5'(RELEASE_CYCLES - 1)) begin
             state_q <= RUN;
             hold_q  <= 1'b0;
           end
@@ -159,6 +174,7 @@ module mode_switch (
   // core clock starts on the clock that is running. The muxes synchronize it.
   assign core_select = follow_q ? mode_adsl : select_q;
 
+  assign top_up      = top_up_q;
   assign stream_hold = hold_q;
   assign mode        = mode_q;
   assign mode_ack    = mode_q;
