@@ -37,6 +37,7 @@ help:
 	@echo "make power-phases, power-tables   power of the load, stream and ADSL2+ runs; tables by unit, class and gate"
 	@echo "make power-table-bad   the power table on bad copies of the sign-off's table"
 	@echo "make rtl-checks   the rotation engine's restart runs on rtl/, release 1.1's engine and the twin (restart-checks: without release 1.1's)"
+	@echo "make mode-change, mode-change-bad   mode changes under traffic in both FIFO settings, on rtl/ and on release 1.3's handling"
 	@echo "make port-buffers, port-buffers-bad   adc_data port buffers beside their pins in the placed DEF"
 	@echo "make port-capacitance, port-capacitance-bad   adc_data pin capacitance in the data sheet reports"
 	@echo "make stopped-pass-power, stopped-pass-gates   power and twiddle gate transitions after a stopped pass"
