@@ -620,3 +620,47 @@ mends them in rtl/ and constraints/ and is laid out anew by the flow.
        registers.
      - The sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks;
        doc/constraints.rst
+
+Release 1.4 mode change under traffic
+-------------------------------------
+
+A mode change from ADSL2+ to VDSL2 under traffic was found to overflow the
+receive FIFO or run the transmit FIFO empty in about one change in 30. Worked
+through the RTL with a bench of random request phases, the failures came from
+two faults. Release 1.4 mends both in rtl/ and is laid out anew by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 24 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A change to ADSL2+. The core mux stops the core clock for up to
+       62.9 ns while the sample mux still runs on ``afe_clk``, so two sample
+       edges fall between two core edges and the edge toggle returns to its
+       old value. Both reader turns and both pull credits are lost, which
+       leaves the receive FIFO two entries fuller and the transmit FIFO two
+       emptier for good. Over repeated changes the fills drift until a change
+       to VDSL2 overflows or empties a FIFO.
+     - high
+     - Sample-clock edges cross as a two-bit Gray count through two
+       synchronizer bits, and the core takes up to three turns from one
+       step.
+     - ``make mode-change``, ``make mode-change-bad``
+   * - M2
+     - A change to VDSL2 in the minimum-latency setting. The IFFT is held from
+       the hold until eight new-clock cycles after ``mode_ack``, while the
+       converter may already read at ``afe_clk``. The transmit FIFO holds 4
+       entries at a reader turn after a start in ADSL2+, and the change costs
+       4 to 5, so the first change after a start always runs it empty. The
+       transmit resampler also held its output with the streams, which kept
+       the samples in flight out of the FIFO until the release.
+     - high
+     - A top-up before the hold pulls extra IFFT samples until the promised
+       fill reaches 14 and gives them back from later turns, and the
+       transmit resampler's output is no longer held.
+     - As M1

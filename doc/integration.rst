@@ -538,12 +538,13 @@ until ``mode_ack`` has changed. ``clk_v`` may be stopped only after ``mode_ack``
 has risen, and must run for at least 64 of its cycles before ``mode_adsl``
 falls again.
 
-Once the core has seen the change through its synchronizer, it holds every
-stream ``valid`` and ``ready`` output low for four old-clock cycles, and the
-core and sample muxes then switch. Each stops its output low and restarts on
-the new clock with whole pulses. ``mode_ack`` takes the new mode once both run
-on their new clocks, and the stream outputs are released eight new-clock
-cycles after it changes, so no neighbour sees a transfer while the core clock
+Once the core has seen the change through its synchronizer, it tops up the
+transmit FIFO for at most 16 old-clock cycles, pulling IFFT samples at up to
+one a cycle, then holds every stream ``valid`` and ``ready`` output low for
+four old-clock cycles, and the core and sample muxes then switch. Each stops
+its output low and restarts on the new clock with whole pulses. ``mode_ack``
+takes the new mode once both run on their new clocks, and the stream outputs
+are released eight new-clock cycles after it changes, so no neighbour sees a transfer while the core clock
 is stopped. In the RTL the shortest core clock pulse across a switch was
 6.290 ns against the limit of 6.29 ns, and no stream transfer was lost or
 repeated (``make clock-switch``). On the routed netlist with the sign-off's
@@ -582,8 +583,18 @@ phase at 6.289 ns (``make clock-switch-gate-duty`` at commits cc0d2ac and
 the run confirms one point inside it and not its edges.
 
 A mode change clears the pass queue, D and M and restarts the framer at tag
-0, as a core reset does. The FIFOs keep their contents. After the change
-software sets the framing with ``FRAME_SHIFT`` and loads the new mode's
+0, as a core reset does. The FIFOs keep their contents, and every converter
+sample crosses a change once in each direction with no FIFO error bit set,
+while the FFT takes ``rxs`` at once and the IFFT offers a sample at every pull.
+The top-up makes each change take up to 16 old-clock cycles longer to reach
+``mode_ack``. In 60 changes each way at drawn phases of ``mode_adsl`` against
+``afe_clk`` and ``afe_div4``, two runs in each FIFO setting (``make
+mode-change`` at commit c81a7fc), no sample was lost or repeated and no error
+bit was set. The receive FIFO's writer saw at most 14 of its 16 entries in the
+elastic setting and 8 in the minimum-latency setting, and the transmit FIFO's
+reader at least 5 and 3 entries at a turn.
+
+After the change software sets the framing with ``FRAME_SHIFT`` and loads the new mode's
 coefficients. ``EXTENSION`` and ``SLIP_BOUND`` hold a field for each mode, and
 the framer takes the new mode's L at its first ``rxs_first``.
 

@@ -583,8 +583,12 @@ receive          every sample-clock edge    one per sample-clock edge seen in th
 transmit         each resampled IFFT sample every sample-clock edge
 ================ ========================== =================================
 
-In the receive FIFO, turns that arrive while ``rxs`` is held by back-pressure
-are counted (up to 15) and taken later at one per core cycle. The core pulls
+The sample side counts its clock edges in a two-bit Gray code that the core
+reads through a synchronizer, so every sample-clock edge gives one turn, also
+where two edges fall between core clock edges while the core clock mux changes
+clocks. In the receive FIFO, turns that arrive together or while ``rxs`` is
+held by back-pressure are counted (up to 15) and taken later at one per core
+cycle. The core pulls
 IFFT samples (``ifft_ready``) at one per sample-clock edge seen in the core,
 one more at each NCO carry and one fewer at each borrow, as the transmit
 resampler takes them. It counts missed pulls in the same way. After each
@@ -599,6 +603,14 @@ sample in a cycle of its own, so the next entry is written one core cycle
 late but taken at its usual edge. Its latency is therefore up to one core
 cycle shorter, and one take may find one entry fewer written after it.
 ``dac_data`` holds its last value at a reader turn without an entry.
+
+A mode change holds ``ifft_ready`` low while the sample side may already run at
+the new rate. Before the hold the core therefore tops up the transmit FIFO: it
+pulls one more IFFT sample in each cycle in which its entries, its pulls in the
+resampler and its pulls not yet taken number fewer than 14, and it makes as
+many fewer pulls at the turns that follow. The transmit resampler keeps writing
+the FIFO during the hold. The FIFO thus covers the turns of the hold and then
+returns to its steady fill.
 Sample-domain events reach the core's error bits by a request and
 acknowledge handshake.
 
@@ -664,13 +676,15 @@ Mode change
 ``mode_adsl`` is quasi-static. A change is handled as follows, with the old and
 new core clocks named by mode:
 
-1. The core sees ``mode_adsl`` through a synchronizer and holds every stream
-   ``valid`` and ``ready`` output low for four old-clock cycles.
-2. The core clock mux and the sample clock mux switch. Each stops its output
+1. The core sees ``mode_adsl`` through a synchronizer and tops up the transmit
+   FIFO (see `Converter FIFOs`_) for at most 16 old-clock cycles.
+2. It holds every stream ``valid`` and ``ready`` output low for four old-clock
+   cycles.
+3. The core clock mux and the sample clock mux switch. Each stops its output
    low and restarts on the new clock, with no pulse shorter than half the faster
    period.
-3. ``mode_ack`` takes the new mode once both muxes run on their new clocks.
-4. The stream outputs are released 8 new-clock cycles after ``mode_ack``
+4. ``mode_ack`` takes the new mode once both muxes run on their new clocks.
+5. The stream outputs are released 8 new-clock cycles after ``mode_ack``
    changes.
 
 While ``core_rst_n`` is asserted ``mode_ack`` is low. After the release it
@@ -684,7 +698,12 @@ VDSL2, where ``mode_ack`` stays low, within the same bound.
 
 The old clock must keep running until ``mode_ack`` has changed. PLL output A
 (``clk_v``) may stop only after ``mode_ack`` rises, and must run for at least
-64 of its cycles before ``mode_adsl`` falls. The FIFOs keep their contents.
+64 of its cycles before ``mode_adsl`` falls. The FIFOs keep their contents,
+and every sample-clock edge during the change counts as a turn, so the fills
+do not drift over repeated changes. Every converter sample crosses the change
+once in each direction and no FIFO error bit is set, in both FIFO settings,
+while ``rxs_ready`` stays high and ``ifft_valid`` is high whenever
+``ifft_ready`` is.
 A mode change clears the pass queue, a running pass, D, M, pending steps and
 realignments and the delay's integer part, restarts the framer at i = 0 with
 tag 0 and lets the tone path take any tag on its first bin, as a core reset

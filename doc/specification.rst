@@ -60,7 +60,7 @@ themselves.
 register bus and the core are timed, and the ``aclk`` tree is balanced to the
 core tree's mean insertion within 0.3 ns. The sample domain is asynchronous to
 both, and every crossing goes through a two-flop synchronizer, a Gray-coded FIFO
-pointer or a request and acknowledge handshake.
+pointer or sample-edge count, or a request and acknowledge handshake.
 
 Each reset port is asserted asynchronously and released through a
 ``reset_sync`` on every clock that it reaches, whose edge-cleared output
@@ -288,7 +288,12 @@ clock even where the source is stopped.
 A mode change is a handshake with the chip clock controller, given in the
 interface document. The core holds its stream handshakes low for four
 old-clock cycles before the rate mux switches, so that no neighbour, which runs
-on the pin clocks, sees a transfer while the core clock is stopped.
+on the pin clocks, sees a transfer while the core clock is stopped. Before the
+hold it tops up the transmit FIFO, because the converter may take samples four
+times faster while the IFFT is held. The core clock can stop for more than one
+``afe_clk`` period while its mux changes clocks, so sample-clock edges reach
+the core as a two-bit Gray count, which counts up to three edges between core
+edges.
 
 Units
 -----
