@@ -62,7 +62,7 @@ set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
 # core streams on clk_a, budgets scaled with the period
-set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/twiddle_im_q[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -77,7 +77,7 @@ set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twidd
     rxs_ready
     scan_in[*]
   }]
-set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -max 11.4 [get_ports {
+set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/twiddle_im_q[2]$_DFF_P_/CLK}] -max 11.4 [get_ports {
     eq_ready
     fft_im[*]
     fft_re[*]
@@ -92,7 +92,7 @@ set_input_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twidd
     rxs_ready
     scan_in[*]
   }]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/twiddle_im_q[2]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -105,7 +105,7 @@ set_output_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twid
     rxs_valid
     scan_out[*]
   }]
-set_output_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/u_twiddle/iteration[14].stage.z_q[10]$_DFF_P_/CLK}] -max 10.0 [get_ports {
+set_output_delay -clock clk_a -reference_pin [get_pins {u_rotation_engine/twiddle_im_q[2]$_DFF_P_/CLK}] -max 10.0 [get_ports {
     eq_data[*]
     eq_tone[*]
     eq_valid
@@ -131,7 +131,7 @@ set_output_delay -clock afe_div4 -min 0.0 -add_delay [get_ports {dac_data[*] dac
 set_output_delay -clock afe_div4 -max 22.0 -add_delay [get_ports {dac_data[*] dac_strobe}]
 
 # register bus, 45% of the aclk period each way
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/ar_ready_q$_DFF_P_/CLK}] -min 0.0 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -142,7 +142,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_dat
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -max 22.645 [get_ports {
+set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/ar_ready_q$_DFF_P_/CLK}] -max 22.645 [get_ports {
     s_axi_araddr[*]
     s_axi_arvalid
     s_axi_awaddr[*]
@@ -153,7 +153,7 @@ set_input_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_dat
     s_axi_wstrb[*]
     s_axi_wvalid
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/ar_ready_q$_DFF_P_/CLK}] -min 0.0 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
@@ -164,7 +164,7 @@ set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_da
     s_axi_rvalid
     s_axi_wready
   }]
-set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/write_data_q[8]$_DFFE_PP_/CLK}] -max 22.645 [get_ports {
+set_output_delay -clock aclk -reference_pin [get_pins {u_axi_lite_slave/ar_ready_q$_DFF_P_/CLK}] -max 22.645 [get_ports {
     irq
     s_axi_arready
     s_axi_awready
@@ -247,10 +247,12 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_ports {mode_ack}]
 set_false_path -hold -to [get_ports {mode_ack}]
 
 # converter fifo synchronizers
-# Gray pointers, the sample-edge toggle, the event handshake and the
+# Gray pointers, the sample-edge count, the event handshake and the
 # latency setting enter two-flop synchronizers. The bound keeps the skew
 # between pointer bits below one core period.
 set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
+    u_rx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -261,10 +263,11 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
     u_rx_fifo/g_pointer_sync[3].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
-    u_rx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_rx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
+    u_tx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_tx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -276,7 +279,6 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
     u_tx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_sample_level.u_min_latency_sync/stage1_q$_DFF_PP0_/D
-    u_tx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_tx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
@@ -286,6 +288,8 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
 # at every scan_clk edge of the shift protocol, holds each first stage on its
 # scan input, so that the D pin captures nothing.
 set_false_path -hold -to [get_pins {
+    u_rx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -296,10 +300,11 @@ set_false_path -hold -to [get_pins {
     u_rx_fifo/g_pointer_sync[3].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
-    u_rx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_rx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
+    u_tx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_tx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -311,7 +316,6 @@ set_false_path -hold -to [get_pins {
     u_tx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_sample_level.u_min_latency_sync/stage1_q$_DFF_PP0_/D
-    u_tx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_tx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D

@@ -52,7 +52,7 @@ set_max_transition 1.5 [current_design]
 # after the scan_clk edge at the registers and strobes outputs 8 ns before
 # the next one. The resets are among them, since test_mode bypasses their
 # synchronizers.
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -min 2.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/twiddle_re_q[19]$_DFF_P_/CLK}] -min 2.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -81,7 +81,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].de
     scan_en
     scan_in[*]
   }]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -max 4.0 [get_ports {
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/twiddle_re_q[19]$_DFF_P_/CLK}] -max 4.0 [get_ports {
     adc_data[*]
     afe_rst_n
     aresetn
@@ -110,7 +110,7 @@ set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].de
     scan_en
     scan_in[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -min 0.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/twiddle_re_q[19]$_DFF_P_/CLK}] -min 0.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]
@@ -134,7 +134,7 @@ set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].d
     s_axi_wready
     scan_out[*]
   }]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_farrow/g_mu[0].delay_q[5]$_DFF_P_/CLK}] -max 8.0 [get_ports {
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_rotation_engine/twiddle_re_q[19]$_DFF_P_/CLK}] -max 8.0 [get_ports {
     dac_data[*]
     dac_strobe
     eq_data[*]
@@ -167,10 +167,12 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_ports {mode_ack}]
 set_false_path -hold -to [get_ports {mode_ack}]
 
 # converter fifo synchronizers
-# Gray pointers, the sample-edge toggle, the event handshake and the
+# Gray pointers, the sample-edge count, the event handshake and the
 # latency setting enter two-flop synchronizers. The bound keeps the skew
 # between pointer bits below one core period.
 set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
+    u_rx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -181,10 +183,11 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
     u_rx_fifo/g_pointer_sync[3].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
-    u_rx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_rx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
+    u_tx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_tx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -196,7 +199,6 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
     u_tx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_sample_level.u_min_latency_sync/stage1_q$_DFF_PP0_/D
-    u_tx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_tx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
@@ -206,6 +208,8 @@ set_max_delay 10.0 -ignore_clock_latency -to [get_pins {
 # at every scan_clk edge of the shift protocol, holds each first stage on its
 # scan input, so that the D pin captures nothing.
 set_false_path -hold -to [get_pins {
+    u_rx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -216,10 +220,11 @@ set_false_path -hold -to [get_pins {
     u_rx_fifo/g_pointer_sync[3].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
-    u_rx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_rx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
+    u_tx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_tx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -231,7 +236,6 @@ set_false_path -hold -to [get_pins {
     u_tx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_sample_level.u_min_latency_sync/stage1_q$_DFF_PP0_/D
-    u_tx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_tx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
@@ -1472,6 +1476,8 @@ set_max_delay 38.8 -from [get_ports {
     u_mode_switch/u_smp_active0_sync/stage1_q$_DFF_PP0_/D
     u_mode_switch/u_smp_active1_sync/stage1_q$_DFF_PP0_/D
     u_mode_switch/u_smp_reset_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_rx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -1482,10 +1488,11 @@ set_max_delay 38.8 -from [get_ports {
     u_rx_fifo/g_pointer_sync[3].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
-    u_rx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_rx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_rx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
+    u_tx_fifo/g_edge_sync[0].u_edge_sync/stage1_q$_DFF_PP0_/D
+    u_tx_fifo/g_edge_sync[1].u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[0].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[1].u_read_gray_sync/stage1_q$_DFF_PP0_/D
@@ -1497,7 +1504,6 @@ set_max_delay 38.8 -from [get_ports {
     u_tx_fifo/g_pointer_sync[4].u_read_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_pointer_sync[4].u_write_gray_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/g_sample_level.u_min_latency_sync/stage1_q$_DFF_PP0_/D
-    u_tx_fifo/u_edge_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_acknowledge_sync/stage1_q$_DFF_PP1_/D
     u_tx_fifo/u_event_sync/u_dst_alive_sync/stage1_q$_DFF_PP0_/D
     u_tx_fifo/u_event_sync/u_request_sync/stage1_q$_DFF_PP1_/D
