@@ -127,46 +127,46 @@ from its DEF. The supplies are described under `Supplies and power`_.
 
 .. begin generated pin table
 
-Written by ``make pin-table`` from the final DEF; die 2770.58 x 1868.64 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
+Written by ``make pin-table`` from the final DEF; die 2774.26 x 1865.92 um. Positions are pin centres in um, along the edge from its lower or left end (y on the west and east edges, x on the north and south edges).
 
 ====================== ========= ============ ===== ========================================================
 Port                   Direction Edge         Layer Position (um)
 ====================== ========= ============ ===== ========================================================
-``adc_data[15:0]``     input     west         met3  902.02 (adc_data[15]) to 942.82 (adc_data[0])
-``afe_clk``            input     west         met3  945.54
-``dac_strobe``         output    west         met3  948.26
-``dac_data[15:0]``     output    west         met3  950.98 (dac_data[15]) to 991.78 (dac_data[0])
-``s_axi_awaddr[15:0]`` input     north        met2  170.89 (s_axi_awaddr[15]) to 198.49 (s_axi_awaddr[0])
-``s_axi_awvalid``      input     north        met2  200.33
-``s_axi_awready``      output    north        met2  202.17
-``s_axi_wdata[31:0]``  input     north        met2  204.01 (s_axi_wdata[31]) to 261.05 (s_axi_wdata[0])
-``s_axi_wstrb[3:0]``   input     north        met2  262.89 (s_axi_wstrb[3]) to 268.41 (s_axi_wstrb[0])
-``s_axi_wvalid``       input     north        met2  270.25
-``s_axi_wready``       output    north        met2  272.09
-``s_axi_bresp[1:0]``   output    north        met2  273.93 (s_axi_bresp[1]) to 275.77 (s_axi_bresp[0])
-``s_axi_bvalid``       output    north        met2  277.61
-``s_axi_bready``       input     north        met2  279.45
-``s_axi_araddr[15:0]`` input     north        met2  281.29 (s_axi_araddr[15]) to 308.89 (s_axi_araddr[0])
-``s_axi_arvalid``      input     north        met2  310.73
-``s_axi_arready``      output    north        met2  312.57
-``s_axi_rdata[31:0]``  output    north        met2  314.41 (s_axi_rdata[31]) to 371.45 (s_axi_rdata[0])
-``s_axi_rresp[1:0]``   output    north        met2  373.29 (s_axi_rresp[1]) to 375.13 (s_axi_rresp[0])
-``s_axi_rvalid``       output    north        met2  376.97
-``s_axi_rready``       input     north        met2  378.81
-``irq``                output    north        met2  380.65
-``core_rst_n``         input     north        met2  382.49
-``afe_rst_n``          input     north        met2  384.33
-``aresetn``            input     north        met2  386.17
-``mode_adsl``          input     north        met2  388.01
-``mode_ack``           output    north        met2  389.85
-``test_mode``          input     north        met2  391.69
-``scan_en``            input     north        met2  393.53
-``scan_in[7:0]``       input     north        met2  395.37 (scan_in[7]) to 408.25 (scan_in[0])
-``scan_out[7:0]``      output    north        met2  410.09 (scan_out[7]) to 422.97 (scan_out[0])
-``clk_v``              input     north        met2  1219.69
-``clk_a``              input     north        met2  1221.53
-``aclk``               input     north        met2  1223.37
-``scan_clk``           input     north        met2  1225.21
+``adc_data[15:0]``     input     west         met3  899.30 (adc_data[15]) to 940.10 (adc_data[0])
+``afe_clk``            input     west         met3  942.82
+``dac_strobe``         output    west         met3  945.54
+``dac_data[15:0]``     output    west         met3  948.26 (dac_data[15]) to 989.06 (dac_data[0])
+``s_axi_awaddr[15:0]`` input     north        met2  172.73 (s_axi_awaddr[15]) to 200.33 (s_axi_awaddr[0])
+``s_axi_awvalid``      input     north        met2  202.17
+``s_axi_awready``      output    north        met2  204.01
+``s_axi_wdata[31:0]``  input     north        met2  205.85 (s_axi_wdata[31]) to 262.89 (s_axi_wdata[0])
+``s_axi_wstrb[3:0]``   input     north        met2  264.73 (s_axi_wstrb[3]) to 270.25 (s_axi_wstrb[0])
+``s_axi_wvalid``       input     north        met2  272.09
+``s_axi_wready``       output    north        met2  273.93
+``s_axi_bresp[1:0]``   output    north        met2  275.77 (s_axi_bresp[1]) to 277.61 (s_axi_bresp[0])
+``s_axi_bvalid``       output    north        met2  279.45
+``s_axi_bready``       input     north        met2  281.29
+``s_axi_araddr[15:0]`` input     north        met2  283.13 (s_axi_araddr[15]) to 310.73 (s_axi_araddr[0])
+``s_axi_arvalid``      input     north        met2  312.57
+``s_axi_arready``      output    north        met2  314.41
+``s_axi_rdata[31:0]``  output    north        met2  316.25 (s_axi_rdata[31]) to 373.29 (s_axi_rdata[0])
+``s_axi_rresp[1:0]``   output    north        met2  375.13 (s_axi_rresp[1]) to 376.97 (s_axi_rresp[0])
+``s_axi_rvalid``       output    north        met2  378.81
+``s_axi_rready``       input     north        met2  380.65
+``irq``                output    north        met2  382.49
+``core_rst_n``         input     north        met2  384.33
+``afe_rst_n``          input     north        met2  386.17
+``aresetn``            input     north        met2  388.01
+``mode_adsl``          input     north        met2  389.85
+``mode_ack``           output    north        met2  391.69
+``test_mode``          input     north        met2  393.53
+``scan_en``            input     north        met2  395.37
+``scan_in[7:0]``       input     north        met2  397.21 (scan_in[7]) to 410.09 (scan_in[0])
+``scan_out[7:0]``      output    north        met2  411.93 (scan_out[7]) to 424.81 (scan_out[0])
+``clk_v``              input     north        met2  1223.37
+``clk_a``              input     north        met2  1225.21
+``aclk``               input     north        met2  1227.05
+``scan_clk``           input     north        met2  1228.89
 ``fft_valid``          input     east         met3  763.30
 ``fft_re[15:0]``       input     east         met3  766.02 (fft_re[15]) to 806.82 (fft_re[0])
 ``fft_im[15:0]``       input     east         met3  809.54 (fft_im[15]) to 850.34 (fft_im[0])
@@ -189,7 +189,7 @@ Port                   Direction Edge         Layer Position (um)
 ``rxs_first``          output    east         met3  1206.66
 ``rxs_tag[2:0]``       output    east         met3  1209.38 (rxs_tag[2]) to 1214.82 (rxs_tag[0])
 ``rxs_ready``          input     east         met3  1217.54
-``vccd1``              power     over the die met5  49 horizontal straps, 1.6 to 5 um wide, most 40 um apart
+``vccd1``              power     over the die met5  47 horizontal straps, 1.6 to 5 um wide, most 40 um apart
 ``vssd1``              ground    over the die met5  48 horizontal straps, 1.6 to 5 um wide, most 40 um apart
 ====================== ========= ============ ===== ========================================================
 
@@ -217,20 +217,20 @@ paths, so none of the figures rests on the memories' typical-only view.
 
 .. begin generated converter data sheet
 
-Measured by ``make datasheet`` at commit 7ddb3e2 on the final layout, which commit 4927c5f's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
+Measured by ``make datasheet`` at commit 88941db on the final layout, which commit 74f9459's flow built, with an extraction in the layout session at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95.
 
 ============================================ ===== ===== ===== ===== ===== =====
 Figure                                       VDSL2             ADSL2+
 -------------------------------------------- ----------------- -----------------
 Corner                                       ss    tt    ff    ss    tt    ff
 ============================================ ===== ===== ===== ===== ===== =====
-``adc_data[15:0]`` setup (ns)                4.93  2.25  1.46  3.49  1.50  0.98
-``adc_data[15:0]`` hold (ns)                 -3.14 -1.54 -1.00 -1.55 -0.71 -0.46
-``dac_data[15:0]`` clock to output, min (ns) 3.47  1.83  1.20  4.91  2.58  1.69
-``dac_data[15:0]`` clock to output, max (ns) 4.39  2.33  1.52  5.99  3.16  2.05
-``dac_strobe`` clock to output, min (ns)     3.62  1.90  1.23  3.62  1.90  1.23
-``dac_strobe`` clock to output, max (ns)     4.45  2.35  1.52  4.45  2.35  1.52
-``afe_clk`` capacitance (fF)                 20.7  20.7  20.7  20.7  20.7  20.7
+``adc_data[15:0]`` setup (ns)                5.28  2.39  1.56  3.58  1.52  1.00
+``adc_data[15:0]`` hold (ns)                 -3.34 -1.62 -1.11 -1.47 -0.66 -0.49
+``dac_data[15:0]`` clock to output, min (ns) 3.34  1.78  1.18  5.03  2.65  1.74
+``dac_data[15:0]`` clock to output, max (ns) 4.49  2.39  1.57  6.36  3.36  2.18
+``dac_strobe`` clock to output, min (ns)     3.76  1.98  1.28  3.76  1.98  1.28
+``dac_strobe`` clock to output, max (ns)     4.63  2.45  1.56  4.63  2.45  1.56
+``afe_clk`` capacitance (fF)                 9.4   9.3   9.2   9.4   9.3   9.2
 ``adc_data[15:0]`` capacitance (fF)          4.4   4.4   4.3   4.4   4.4   4.3
 ``dac_data[15:0]`` capacitance (fF)          2.5   2.4   2.2   2.5   2.4   2.2
 ``dac_strobe`` capacitance (fF)              2.4   2.3   2.1   2.4   2.3   2.1
@@ -240,7 +240,7 @@ Corner                                       ss    tt    ff    ss    tt    ff
 
 .. begin generated converter FIFO latency
 
-The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 7ddb3e2, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
+The FIFO latency runs from the edge that writes an entry to the reader's edge that takes it. The rule rows follow from the interface document's section 'Converter FIFOs'. The measured rows come from ``make fifo-latency`` at commit 88941db, an RTL simulation and not the layout, whose run ended with '12 passed, 0 failed'. The steady rows hold the NCO increment constant. In the tracking rows the timing loop follows the pilot of an office offset by +50 ppm from the converter, and the window holds an NCO wrap, the step after it and the increments that the pilot bins set.
 
 ============================= =========== ================== ================== ================== ==================
 Setting                       Start level Receive (sample periods)              Transmit (sample periods)
