@@ -255,9 +255,9 @@ reset-selftest:
 
 # Mode changes under traffic, alternately to VDSL2 and to ADSL2+, each requested
 # at a drawn phase of afe_clk and of its divided clock. The bench is built once
-# and runs each FIFO setting with two seeds, in parallel under make -j. The bad
-# input runs the same on a copy of rtl/ with MODE_CHANGE_BAD_PATCH applied,
-# which must apply exactly.
+# and runs each FIFO setting with two seeds, side by side. The bad input runs
+# the same on a copy of rtl/ with MODE_CHANGE_BAD_PATCH applied, which must
+# apply exactly.
 MODE_CHANGE_DIR := $(CHECKS_DIR)/mode_change
 MODE_CHANGE_BAD_DIR := $(CHECKS_DIR)/mode_change_bad
 MODE_CHANGE_BENCH := tb/bus_driver.sv tb/mode_change_tb.sv
@@ -268,38 +268,35 @@ MODE_CHANGE_COUNT := 60
 
 # runs by name: setting_seed
 MODE_CHANGE_RUNS := elastic_1 elastic_2 minimum_1 minimum_2
-MODE_CHANGE_TARGETS := $(addprefix mode-change-run-,$(MODE_CHANGE_RUNS))
-MODE_CHANGE_BAD_TARGETS := $(addprefix mode-change-bad-run-,$(MODE_CHANGE_RUNS))
 
-.PHONY: mode-change mode-change-bad mode-change-build mode-change-bad-build $(MODE_CHANGE_TARGETS) $(MODE_CHANGE_BAD_TARGETS)
+.PHONY: mode-change mode-change-bad
 checks: mode-change
 CHECK_BAD_INPUTS += mode-change-bad
 
 mode_change_args = +setting=$(word 1,$(subst _, ,$(1))) +seed=$(word 2,$(subst _, ,$(1))) +changes=$(MODE_CHANGE_COUNT)
 
 # One run, which passes on its own closing line with no failure and no assertion
-# or simulator error. The run's verdict and time go to its .result file, and the
-# recipe itself never fails, so that the other runs go on.
+# or simulator error. The run's verdict and time go to its .result file.
 # $(call mode_change_one,folder,run)
-define mode_change_one
-	@start=$$(date +%s); \
-	timeout $(CHECK_SECONDS) $(1)/obj/sim $(call mode_change_args,$(2)) > $(1)/$(2).log 2>&1 < /dev/null; status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1); \
-	if [ $$status -eq 0 ] && echo "$$closing" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
-	  && ! grep -Eq '%Error|Assertion failed' $(1)/$(2).log; then \
-	  echo "pass $(2) ($(call mode_change_args,$(2))): $$closing, $$seconds s"; \
-	else \
-	  echo "FAIL $(2) ($(call mode_change_args,$(2)), exit $$status, $${closing:-no closing line}, $$seconds s, see $(1)/$(2).log)"; \
-	  { grep -E '%Error|Assertion failed' $(1)/$(2).log | head -5; \
-	    grep -E '^change .* failures? \(' $(1)/$(2).log | head -10; \
-	    awk '/^(pass|FAIL) / { block = block $$0 "\n"; next } /^[0-9]+ passed, [0-9]+ failed$$/ { printf "%s", block; exit } \
-	      { block = "" }' $(1)/$(2).log | grep '^FAIL '; } | sed 's/^/  /'; \
-	fi > $(1)/$(2).result
-endef
+mode_change_one = start=$$(date +%s); \
+  timeout $(CHECK_SECONDS) $(1)/obj/sim $(call mode_change_args,$(2)) > $(1)/$(2).log 2>&1 < /dev/null; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1); \
+  if [ $$status -eq 0 ] && echo "$$closing" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
+    && ! grep -Eq '%Error|Assertion failed' $(1)/$(2).log; then \
+    echo "pass $(2) ($(call mode_change_args,$(2))): $$closing, $$seconds s"; \
+  else \
+    echo "FAIL $(2) ($(call mode_change_args,$(2)), exit $$status, $${closing:-no closing line}, $$seconds s, see $(1)/$(2).log)"; \
+    { grep -E '%Error|Assertion failed' $(1)/$(2).log | head -5; \
+      grep -E '^change .* failures? \(' $(1)/$(2).log | head -10; \
+      awk '/^(pass|FAIL) / { block = block $$0 "\n"; next } /^[0-9]+ passed, [0-9]+ failed$$/ { printf "%s", block; exit } \
+        { block = "" }' $(1)/$(2).log | grep '^FAIL '; } | sed 's/^/  /'; \
+  fi > $(1)/$(2).result
 
-# the runs' verdicts in order, then the closing line
-define mode_change_summary
+# every run side by side, then their verdicts in order and the closing line
+define mode_change_runs
+	rm -f $(1)/*.result
+	@$(foreach run,$(MODE_CHANGE_RUNS),( $(call mode_change_one,$(1),$(run)) ) & ) wait
 	@cat $(foreach run,$(MODE_CHANGE_RUNS),$(1)/$(run).result) > $(1)/run.log; \
 	passed=$$(grep -c '^pass ' $(1)/run.log); \
 	echo "$$passed passed, $$(( $(words $(MODE_CHANGE_RUNS)) - passed )) failed" >> $(1)/run.log
@@ -307,26 +304,14 @@ define mode_change_summary
 	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1 | grep -q ' 0 failed$$'
 endef
 
-mode-change-build:
+mode-change:
 	$(call simulate_build_assertions,$(MODE_CHANGE_DIR),mode_change_tb,$(CHECK_RTL) $(MODE_CHANGE_BENCH))
-	rm -f $(MODE_CHANGE_DIR)/*.result
+	$(call mode_change_runs,$(MODE_CHANGE_DIR))
 
-$(MODE_CHANGE_TARGETS): mode-change-run-%: mode-change-build
-	$(call mode_change_one,$(MODE_CHANGE_DIR),$*)
-
-mode-change: $(MODE_CHANGE_TARGETS)
-	$(call mode_change_summary,$(MODE_CHANGE_DIR))
-
-mode-change-bad-build:
+mode-change-bad:
 	$(call patched_rtl,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_BAD_PATCH))
 	$(call simulate_build_assertions,$(MODE_CHANGE_BAD_DIR),mode_change_tb,$(call patched_files,$(MODE_CHANGE_BAD_DIR)) $(MODE_CHANGE_BENCH))
-	rm -f $(MODE_CHANGE_BAD_DIR)/*.result
-
-$(MODE_CHANGE_BAD_TARGETS): mode-change-bad-run-%: mode-change-bad-build
-	$(call mode_change_one,$(MODE_CHANGE_BAD_DIR),$*)
-
-mode-change-bad: $(MODE_CHANGE_BAD_TARGETS)
-	$(call mode_change_summary,$(MODE_CHANGE_BAD_DIR))
+	$(call mode_change_runs,$(MODE_CHANGE_BAD_DIR))
 
 # Scan shift through every chain of the routed netlist. It needs the final layout, so it
 # stays out of checks and checks-selftest, which CI runs after placement only.
