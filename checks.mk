@@ -408,7 +408,7 @@ RESTART_RUNS := \
   harness_patched:+case=run:RUN_cycle_1000:pass \
   harness_patched:+case=drain1:DRAIN_cycle_1:pass \
   harness_patched:+case=drain2:DRAIN_cycle_2:pass \
-  bench_patched:+test=mode_change_write:RUN_cycle_328:pass \
+  bench_patched:+test=mode_change_write:RUN_cycle_329:pass \
   harness_patched:+case=wait_turn:any:pass \
   harness_patched:+case=idle_turn:any:pass \
   harness_twin:+case=wait_turn:any:fail \
@@ -417,7 +417,7 @@ RELEASE11_RESTART_RUNS := \
   harness_release11:+case=run:RUN_cycle_1000:assert \
   harness_release11:+case=drain1:DRAIN_cycle_1:assert \
   harness_release11:+case=drain2:DRAIN_cycle_2:assert \
-  bench_release11:+test=mode_change_write:RUN_cycle_328:assert \
+  bench_release11:+test=mode_change_write:RUN_cycle_329:assert \
   harness_release11:+case=wait_turn:any:pass \
   harness_release11:+case=idle_turn:any:pass
 

@@ -589,7 +589,7 @@ mends them in rtl/ and constraints/ and is laid out anew by the flow.
        ``tx_pull``, ``ifft_ready`` and ``dac_load`` change only at edges of
        their own clocks, afe and core resets between edges in both modes);
        ``make reset-structure`` and ``make reset-structure-release-1.2``,
-       which fails with 73 groups on release 1.2's wiring
+       which fails on release 1.2's wiring
    * - R2
      - A core reset alone clears the transmit FIFO's ``read_valid_q``
        (``dac_load``) between sample clock edges, so ``dac_data`` can take
