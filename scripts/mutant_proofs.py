@@ -186,7 +186,7 @@ TRANSMIT_INVARIANTS = """
     assert (u_tx_farrow_mutant.occupancy_q == u_tx_farrow.occupancy_q);
     assert (u_tx_farrow_mutant.out_valid_q == u_tx_farrow.out_valid_q);
     assert (u_tx_farrow.in_ready_q == (!stream_hold_q && (u_tx_farrow.occupancy_q < CAPACITY)));
-    assert (u_tx_farrow.out_valid_q == (!stream_hold_q && u_tx_farrow.head_full_q));
+    assert (u_tx_farrow.out_valid_q == u_tx_farrow.head_full_q);
     assert (u_tx_farrow.occupancy_q == $countones(u_tx_farrow.valid_q) + u_tx_farrow.stored_q
                                        + u_tx_farrow.head_full_q);
     assert (u_tx_farrow.stored_q == '0 || u_tx_farrow.head_full_q);
@@ -320,24 +320,22 @@ def twiddle_shadow(text):
             (cordic, cordic + nets + mutant)]
 
 
-FIFO_SOURCES = ["rtl/sync_bit.sv", "rtl/event_sync.sv", "rtl/converter_fifo.sv"]
 ENGINE_SOURCES = ["rtl/twiddle_cordic.sv", "rtl/complex_multiplier.sv", "rtl/rotation_engine.sv"]
 BUS_SOURCES = ["rtl/reset_sync.sv", *ENGINE_SOURCES, "rtl/register_file.sv", "rtl/coef_bank.sv"]
-EDGE_SYNC_CALL = ("sync_bit u_edge_sync (", "sync_bit_mutant u_edge_sync (")
 BANK_WRITE = "assign port0_write_data = primary_request ? primary_write_data : secondary_write_data;"
 BANK_ADDRESS = "assign port0_address = primary_request ? primary_address : secondary_address;"
 BANK_WRITE_MUTANT = (BANK_WRITE, "assign port0_write_data = primary_write_data;")
-BUS_RUN = dict(survivor=32, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
+BUS_RUN = dict(survivor=31, harness="bus_write_data", top="miter_bus_write_data", sources=BUS_SOURCES,
                cuts=[f"w:u_rotation_engine.{wire}" for wire in DATAPATH])
 
 DESIGN = json.loads((ROOT / "design.json").read_text())
 TRANSMIT_CUTS = [f"grenfell_cdr_shadow/w:{wire}" for wire in (
     "core_clk", "core_rst_n_int", "fifo_core_rst_sync_n", "stream_hold", "tx_pull", "tx_skip", "tx_extra")]
 STREAM_LIVE_TERM = ("!stream_live_q || ", "")
-TRANSMIT_RUN = dict(survivor=101, harness="cells", top="grenfell_cdr_shadow", sources=DESIGN["files"],
+TRANSMIT_RUN = dict(survivor=98, harness="cells", top="grenfell_cdr_shadow", sources=DESIGN["files"],
                     cuts=TRANSMIT_CUTS, cut_blackboxes=True, drop_outputs=True)
 
-# survivor 101 on the resampler alone. transmit_gate shows that the mutant's gate is open from
+# survivor 98 on the resampler alone. transmit_gate shows that the mutant's gate is open from
 # every take to its push, and that both copies take each sample with the same history and open
 # their datapath gates at the same edges. transmit_word starts two copies from free states at a
 # take and shows that they push the same word, so a word reads nothing from before its take. Its
@@ -347,10 +345,10 @@ TRANSMIT_RUN = dict(survivor=101, harness="cells", top="grenfell_cdr_shadow", so
 WORD_SOURCES = ["rtl/farrow_coefficients_pkg.sv", "rtl/farrow.sv"]
 CELLS = "scripts/mutant_proofs/cells.sv"
 TRANSMIT_TAPS = int(one(r"^  parameter int FARROW_TAPS = (\d+)", source_path("rtl/grenfell_cdr.sv").read_text()))
-GATE_RUN = dict(survivor=101, harness="transmit_gate", top="miter_transmit_gate",
+GATE_RUN = dict(survivor=98, harness="transmit_gate", top="miter_transmit_gate",
                 sources=[*WORD_SOURCES, "rtl/clk_gate.sv", CELLS], mutants={},
                 engine="smtbmc yices", depth=24)
-WORD_RUN = dict(survivor=101, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
+WORD_RUN = dict(survivor=98, harness="transmit_word", top="miter_transmit_word", engine="smtbmc yices",
                 mode="bmc", depth=10, single_clock=True, free_start=True,
                 joins=[("u_second.history_q", "u_first.history_q")])
 LATE_MU = ("assign mu = mu_q[2 + 2 * j];", "assign mu = mu_q[j == 0 ? 3 : 2 + 2 * j];")
@@ -365,31 +363,18 @@ TWIDDLE_RUN = dict(survivor=18, harness="twiddle_gate", top="miter_twiddle_gate"
                    engine="smtbmc yices")
 
 PROOFS = {
-    # survivor 94: the transmit FIFO's edge synchronizer with its first stage inverted
-    "fifo_edge_sync": dict(
-        survivor=94, harness="fifo_edge_sync", top="miter_fifo_edge_sync", sources=FIFO_SOURCES,
-        mutants={"rtl/sync_bit.sv": ("sync_bit", "mutant", [("stage2_q <= stage1_q;", "stage2_q <= !stage1_q;")]),
-                 "rtl/converter_fifo.sv": ("converter_fifo", "mutant", [EDGE_SYNC_CALL])},
-        expected="PASS"),
-    "bad_fifo_edge_sync": dict(
-        survivor=94, harness="fifo_edge_sync", top="miter_fifo_edge_sync", sources=FIFO_SOURCES,
-        mutants={"rtl/sync_bit.sv": ("sync_bit", "mutant", []),
-                 "rtl/converter_fifo.sv": ("converter_fifo", "mutant", [
-                     EDGE_SYNC_CALL, ("localparam int ELASTIC_LEVEL = 8;", "localparam int ELASTIC_LEVEL = 9;")])},
-        expected="FAIL"),
-
-    # survivor 109: the pass multiple taken in IDLE instead of WAIT. No assertion reads the
+    # survivor 108: the pass multiple taken in IDLE instead of WAIT. No assertion reads the
     # datapath, so prep removes it whole and these runs have no cut points.
     "pass_multiple": dict(
-        survivor=109, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
+        survivor=108, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
         mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", [shadow_register("multiple_q[0]")])},
         expected="PASS"),
     "bad_pass_multiple": dict(
-        survivor=109, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
+        survivor=108, harness="pass_multiple", top="miter_pass_multiple", sources=ENGINE_SOURCES,
         mutants={"rtl/rotation_engine.sv": ("rotation_engine", "shadow", [shadow_register("multiple_q[1]")])},
         expected="FAIL"),
 
-    # survivor 32: the FEQ bank of tones 1536 to 2047 writing the pass's data for every port 0
+    # survivor 31: the FEQ bank of tones 1536 to 2047 writing the pass's data for every port 0
     # write. A turned bus word is still the engine's last result when the bank writes it, also
     # after a mode change that stops a running pass, since the stop cancels the pass's operations.
     # That holds in functional mode only: scan_en opens the result group's gate, which may then
@@ -403,7 +388,7 @@ PROOFS = {
         **BUS_RUN, mutants={"rtl/coef_bank.sv": ("coef_bank", "mutant", [(BANK_ADDRESS, "assign port0_address = primary_address;")])},
         parameters=dict(FUNCTIONAL=1), expected="FAIL"),
 
-    # survivor 101: the transmit clock enable without its !stream_live_q term. The top carries
+    # survivor 98: the transmit clock enable without its !stream_live_q term. The top carries
     # the mutant's resampler and gate beside its own; the nets that enter the transmit group are
     # cut, and both resamplers push the same free word. The induction adds the relations between
     # the registers that make it inductive, each of them asserted, and a clock that toggles at

@@ -1,4 +1,4 @@
-// survivor 32: the bank of FEQ tones 1536 to 2047 taking the pass's write data for every port 0
+// survivor 31: the bank of FEQ tones 1536 to 2047 taking the pass's write data for every port 0
 // write, against the source. The register file, the rotation engine and the core reset
 // synchronizer drive both copies of the bank, and the source copy answers them, so the copies see
 // the same inputs as long as their outputs agree. Every other input is free at every step, the

@@ -1,4 +1,4 @@
-// survivor 109: the mutant takes the head's multiple in IDLE, the source in WAIT. The register
+// survivor 108: the mutant takes the head's multiple in IDLE, the source in WAIT. The register
 // is the only one whose next value differs, and it is read only in RUN (the issue multiple) and
 // DRAIN (the rotation count), so the engine carries the mutant's register beside its own and
 // asserts that the two agree in those states; every input is free

@@ -1,4 +1,4 @@
-// survivor 101: the transmit resampler clocked at every core edge against a copy clocked only
+// survivor 98: the transmit resampler clocked at every core edge against a copy clocked only
 // where the mutant's gate may be open. The gate is forced open at a take and the OPEN_EDGES
 // edges after it, at a valid output and at a change of stream_hold, and is free elsewhere. The
 // runs check the ports, the valid pipeline, the history and the datapath gates' enables, and that
@@ -97,7 +97,8 @@ module miter_transmit_gate #(
   end
 
   farrow #(
-    .TAPS (TAPS)
+    .TAPS        (TAPS),
+    .HOLD_OUTPUT (1'b0)
   ) u_clocked (
     .clk, .rst_n, .history_clk (history_clk[0]), .stage_clk (stage_clk[0]), .storage_clk (storage_clk[0]),
     .history_enable (history_enable[0]), .stage_enable (stage_enable[0]), .storage_enable (storage_enable[0]),
@@ -108,6 +109,7 @@ module miter_transmit_gate #(
   );
 
   // connected as the top's transmit resampler (rtl/grenfell_cdr.sv)
+  //|   .HOLD_OUTPUT (1'b0)
   //| ) u_tx_farrow (
   //|   .clk            (tx_clk),
   //|   .rst_n          (core_rst_n_int),
@@ -130,7 +132,8 @@ module miter_transmit_gate #(
   //
   //|   .out_valid    (tx_fifo_valid),
   farrow #(
-    .TAPS (TAPS)
+    .TAPS        (TAPS),
+    .HOLD_OUTPUT (1'b0)
   ) u_gated (
     .clk (gated_clk), .rst_n, .history_clk (history_clk[1]), .stage_clk (stage_clk[1]),
     .storage_clk (storage_clk[1]), .history_enable (history_enable[1]), .stage_enable (stage_enable[1]),
@@ -225,7 +228,7 @@ module miter_transmit_gate #(
     assert (u_gated.out_valid_q == u_clocked.out_valid_q);
 
     assert (u_clocked.in_ready_q == (!stream_hold_q && (u_clocked.occupancy_q < CAPACITY)));
-    assert (u_clocked.out_valid_q == (!stream_hold_q && u_clocked.head_full_q));
+    assert (u_clocked.out_valid_q == u_clocked.head_full_q);
     assert (u_clocked.occupancy_q == $countones(u_clocked.valid_q) + u_clocked.stored_q + u_clocked.head_full_q);
     assert (u_clocked.stored_q == '0 || u_clocked.head_full_q);
     assert (u_clocked.write_pointer_q < DEPTH && u_clocked.read_pointer_q < DEPTH);

@@ -1,4 +1,4 @@
-// survivor 101: the word of a transmit sample against the state it was taken in. Two copies of
+// survivor 98: the word of a transmit sample against the state it was taken in. Two copies of
 // the resampler, both clocked at every edge and fed the same inputs, take a sample at the first
 // edge and push it before the ninth. The run joins the second copy's history to the first's, and
 // every other register of both starts free, so a word that read a register loaded before the take
@@ -22,7 +22,8 @@ module miter_transmit_word #(
   logic [3:0] edges_q = '0;
 
   farrow #(
-    .TAPS (TAPS)
+    .TAPS        (TAPS),
+    .HOLD_OUTPUT (1'b0)
   ) u_first (
     .clk, .rst_n, .history_clk (clk), .stage_clk ({(2 * TAPS){clk}}), .storage_clk (clk), .history_enable (),
     .stage_enable (), .storage_enable (), .stream_hold, .in_valid, .in_ready (in_ready[0]), .in_data, .in_mu,
@@ -32,7 +33,8 @@ module miter_transmit_word #(
   );
 
   farrow #(
-    .TAPS (TAPS)
+    .TAPS        (TAPS),
+    .HOLD_OUTPUT (1'b0)
   ) u_second (
     .clk, .rst_n, .history_clk (clk), .stage_clk ({(2 * TAPS){clk}}), .storage_clk (clk), .history_enable (),
     .stage_enable (), .storage_enable (), .stream_hold, .in_valid, .in_ready (in_ready[1]), .in_data, .in_mu,
