@@ -37,20 +37,20 @@ figures rest on the memories' typical-only view and are estimates.
 
 .. begin generated clock insertion
 
-From ``make clock-tree`` on the final layout, recorded at commit 7de7783 with local changes in the run record 'Clock insertion and skew'. Times in ns.
+From ``make clock-tree`` on the final layout, recorded at commit b46c244 with local changes in the run record 'Clock insertion and skew'. Times in ns.
 
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 Clock domain        ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
 ------------------- ----------------- ----------------- -----------------
 Mode Domain   Sinks min   mean  max   min   mean  max   min   mean  max
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
-vdsl clk_v\*  6518  2.802 3.038 3.252 1.515 1.653 1.762 0.986 1.091 1.171
-vdsl afe_clk  377   2.227 2.478 2.584 1.223 1.349 1.411 0.807 0.901 0.947
-vdsl aclk     121   2.704 2.908 2.962 1.475 1.588 1.618 0.978 1.059 1.079
-adsl clk_a\*  6518  2.791 3.027 3.241 1.511 1.649 1.758 0.984 1.089 1.168
-adsl afe_div4 375   3.970 4.001 4.105 2.121 2.140 2.202 1.394 1.408 1.453
-adsl aclk     121   2.704 2.908 2.962 1.475 1.588 1.618 0.978 1.059 1.079
-adsl afe_clk  2     2.227 2.248 2.268 1.223 1.236 1.249 0.807 0.815 0.823
+vdsl clk_v\*  6531  2.771 3.059 3.336 1.497 1.668 1.800 0.971 1.102 1.200
+vdsl afe_clk  379   2.283 2.589 2.736 1.242 1.414 1.502 0.816 0.947 1.007
+vdsl aclk     121   2.804 2.934 2.995 1.536 1.606 1.644 1.022 1.072 1.098
+adsl clk_a\*  6531  2.772 3.059 3.336 1.498 1.669 1.801 0.971 1.103 1.201
+adsl afe_div4 377   4.286 4.374 4.519 2.279 2.333 2.420 1.496 1.534 1.594
+adsl aclk     121   2.804 2.934 2.995 1.536 1.606 1.644 1.022 1.072 1.098
+adsl afe_clk  2     2.283 2.296 2.310 1.242 1.252 1.261 0.816 0.822 0.829
 ==== ======== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 .. end generated clock insertion

@@ -13,27 +13,27 @@ In adsl, 14 clock pins ahead of the test muxes run on raw clocks and are left ou
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 Mode  Corner        Domain    Sinks  Min (ns)  Mean (ns)  Max (ns)  Skew (ns)  Result
 ====  ============  ========  =====  ========  =========  ========  =========  ======
-vdsl  ss_100C_1v60  clk_v\*   6518   2.802     3.038      3.252     0.450      pass
-vdsl  ss_100C_1v60  afe_clk   377    2.227     2.478      2.584     0.357      pass
-vdsl  ss_100C_1v60  aclk      121    2.704     2.908      2.962     0.259      pass
-vdsl  tt_025C_1v80  clk_v\*   6518   1.515     1.653      1.762     0.247      pass
-vdsl  tt_025C_1v80  afe_clk   377    1.223     1.349      1.411     0.188      pass
-vdsl  tt_025C_1v80  aclk      121    1.475     1.588      1.618     0.143      pass
-vdsl  ff_n40C_1v95  clk_v\*   6518   0.986     1.091      1.171     0.184      pass
-vdsl  ff_n40C_1v95  afe_clk   377    0.807     0.901      0.947     0.139      pass
-vdsl  ff_n40C_1v95  aclk      121    0.978     1.059      1.079     0.101      pass
-adsl  ss_100C_1v60  clk_a\*   6518   2.791     3.027      3.241     0.450      pass
-adsl  ss_100C_1v60  afe_div4  375    3.970     4.001      4.105     0.136      pass
-adsl  ss_100C_1v60  aclk      121    2.704     2.908      2.962     0.259      pass
-adsl  ss_100C_1v60  afe_clk   2      2.227     2.248      2.268     0.042      pass
-adsl  tt_025C_1v80  clk_a\*   6518   1.511     1.649      1.758     0.247      pass
-adsl  tt_025C_1v80  afe_div4  375    2.121     2.140      2.202     0.081      pass
-adsl  tt_025C_1v80  aclk      121    1.475     1.588      1.618     0.143      pass
-adsl  tt_025C_1v80  afe_clk   2      1.223     1.236      1.249     0.026      pass
-adsl  ff_n40C_1v95  clk_a\*   6518   0.984     1.089      1.168     0.184      pass
-adsl  ff_n40C_1v95  afe_div4  375    1.394     1.408      1.453     0.060      pass
-adsl  ff_n40C_1v95  aclk      121    0.978     1.059      1.079     0.101      pass
-adsl  ff_n40C_1v95  afe_clk   2      0.807     0.815      0.823     0.016      pass
+vdsl  ss_100C_1v60  clk_v\*   6531   2.771     3.059      3.336     0.564      pass
+vdsl  ss_100C_1v60  afe_clk   379    2.283     2.589      2.736     0.453      pass
+vdsl  ss_100C_1v60  aclk      121    2.804     2.934      2.995     0.191      pass
+vdsl  tt_025C_1v80  clk_v\*   6531   1.497     1.668      1.800     0.303      pass
+vdsl  tt_025C_1v80  afe_clk   379    1.242     1.414      1.502     0.260      pass
+vdsl  tt_025C_1v80  aclk      121    1.536     1.606      1.644     0.107      pass
+vdsl  ff_n40C_1v95  clk_v\*   6531   0.971     1.102      1.200     0.230      pass
+vdsl  ff_n40C_1v95  afe_clk   379    0.816     0.947      1.007     0.192      pass
+vdsl  ff_n40C_1v95  aclk      121    1.022     1.072      1.098     0.076      pass
+adsl  ss_100C_1v60  clk_a\*   6531   2.772     3.059      3.336     0.564      pass
+adsl  ss_100C_1v60  afe_div4  377    4.286     4.374      4.519     0.233      pass
+adsl  ss_100C_1v60  aclk      121    2.804     2.934      2.995     0.191      pass
+adsl  ss_100C_1v60  afe_clk   2      2.283     2.296      2.310     0.027      pass
+adsl  tt_025C_1v80  clk_a\*   6531   1.498     1.669      1.801     0.303      pass
+adsl  tt_025C_1v80  afe_div4  377    2.279     2.333      2.420     0.141      pass
+adsl  tt_025C_1v80  aclk      121    1.536     1.606      1.644     0.107      pass
+adsl  tt_025C_1v80  afe_clk   2      1.242     1.252      1.261     0.019      pass
+adsl  ff_n40C_1v95  clk_a\*   6531   0.971     1.103      1.201     0.230      pass
+adsl  ff_n40C_1v95  afe_div4  377    1.496     1.534      1.594     0.098      pass
+adsl  ff_n40C_1v95  aclk      121    1.022     1.072      1.098     0.076      pass
+adsl  ff_n40C_1v95  afe_clk   2      0.816     0.822      0.829     0.013      pass
 ====  ============  ========  =====  ========  =========  ========  =========  ======
 
 Every domain meets both limits in every mode and corner.

@@ -63,19 +63,19 @@ The products that stay in build/handoff:
 
 .. begin generated handoff products
 
-The final layout is the one that commit 4927c5f's flow built.
+The final layout is the one that commit 74f9459's flow built.
 
 ===================================================== ============ ================================================================ ======== ===========================================================
 File                                                  Size (bytes) SHA-256                                                          Built at Content
 ===================================================== ============ ================================================================ ======== ===========================================================
-``build/handoff/grenfell_cdr.gds``                    106,988,038  4b757b07542ebee794051719588a7d67ef3906dd86a6f10df848e2a87132fae5 3a33891  GDS, kit cells and memories merged
-``build/handoff/grenfell_cdr.odb``                    196,755,316  3a104f27fe6e77a5c23ebc4d42d50749a66ab49e39cb5b5482cc0c5983b0bd5f 3a33891  routed database
-``build/handoff/grenfell_cdr.def``                    93,118,578   ad087a7f48d6fad1cee0f9ddad7f91b9c9152a6f2705eea664ab65bf057188ab 3a33891  routed DEF
-``build/handoff/grenfell_cdr.v``                      9,565,158    58ddf11da7ce2e8976b2f01d87bdf8ae9fc78504c6f8b32b8f7e6e99e9f2055b 3a33891  routed netlist without fill, decap, taps and antenna diodes
-``build/handoff/grenfell_cdr_physical.v``             49,158,205   a8cd886b9f20d7d2a8e38a9a543ad6341cffd1f645476ed67e5fdf27780043f4 3a33891  routed netlist with every cell and the supplies
-``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 79,933,696   2f449d0a84fef83906161304523bd585b4586fd3d8cb430d37b8f4a9edab4db0 3a33891  parasitics at ss_100C_1v60, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 77,248,338   a669ae77ad1f59bb4c7d3cef1cf8e4021ca7ea4d3d789684ed8221744529feda 3a33891  parasitics at tt_025C_1v80, extracted in the layout session
-``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 74,243,291   f69e52868aeee2490fcb7347edcae5a0ebc6f7f02a38336c4c3e9c0fce197855 3a33891  parasitics at ff_n40C_1v95, extracted in the layout session
+``build/handoff/grenfell_cdr.gds``                    106,450,882  d797bd6e06c559fd72d425e74e4d8cec838fc38397ca7ba9041d8ce70f45719d 88941db  GDS, kit cells and memories merged
+``build/handoff/grenfell_cdr.odb``                    196,559,972  fd962f91c1146395c98522c518e07ea0bae7818f67668069b54a580f114118fc 88941db  routed database
+``build/handoff/grenfell_cdr.def``                    92,742,475   ae0c111f4a727ae3357b2128a1acbd7315660316b27b7b3d7c647f8498277ad8 88941db  routed DEF
+``build/handoff/grenfell_cdr.v``                      9,539,696    f179bf3675c977af208399fd17ceaf3d2c5e7171b0c37f67b35ea0a9f7bcba00 88941db  routed netlist without fill, decap, taps and antenna diodes
+``build/handoff/grenfell_cdr_physical.v``             49,066,054   7b62f497b5d99bb9eb2a79c79c463e73f0547ecd840df9c9d1e28173440a0937 88941db  routed netlist with every cell and the supplies
+``build/handoff/spef/grenfell_cdr_ss_100C_1v60.spef`` 78,937,746   f4cd822ea867b924332470fda902dbcace2ecd4a6ae91299a008167028efe305 88941db  parasitics at ss_100C_1v60, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_tt_025C_1v80.spef`` 76,310,723   14ea7441b8f23288dfbc6723e8d38fa3b62b7b7db5d715e26d5b7d39e707adf5 88941db  parasitics at tt_025C_1v80, extracted in the layout session
+``build/handoff/spef/grenfell_cdr_ff_n40C_1v95.spef`` 73,320,848   8e1cf100f15ab128a08aad3e7a91176fbf775ba4fa6e471a22e0ae8ec4c42671 88941db  parasitics at ff_n40C_1v95, extracted in the layout session
 ===================================================== ============ ================================================================ ======== ===========================================================
 
 .. end generated handoff products

@@ -3,19 +3,19 @@ grenfell_cdr,bench_eq_latency_cycles,8
 grenfell_cdr,bench_slip_cycles_adsl,2582
 grenfell_cdr,bench_slip_cycles_vdsl,2582
 grenfell_cdr,bench_tones_per_kcycle,1000
-grenfell_cdr,cell_area_um2,506150
-grenfell_cdr,core_area_um2,4.98276e+06
-grenfell_cdr,die_area_um2,5.17722e+06
-grenfell_cdr,excepted_endpoints,540
+grenfell_cdr,cell_area_um2,507885
+grenfell_cdr,core_area_um2,4.98204e+06
+grenfell_cdr,die_area_um2,5.17655e+06
+grenfell_cdr,excepted_endpoints,552
 grenfell_cdr,exceptions,38
-grenfell_cdr,hold_slack_ns,0.143387
+grenfell_cdr,hold_slack_ns,0.122035
 grenfell_cdr,max_delays_ns,68.8
 grenfell_cdr,period_ns,12.5805
-grenfell_cdr,power_mw,49.4218
-grenfell_cdr,setup_slack_ns,0.613788
-grenfell_cdr,synth_cells,36234
-grenfell_cdr,timed_endpoints,60970
-grenfell_cdr,wire_length_um,3.23288e+06
+grenfell_cdr,power_mw,49.4293
+grenfell_cdr,setup_slack_ns,0.774548
+grenfell_cdr,synth_cells,35997
+grenfell_cdr,timed_endpoints,61147
+grenfell_cdr,wire_length_um,3.24501e+06
 grenfell_cdr_eco,bench_eq_latency_cycles,8
 grenfell_cdr_eco,bench_slip_cycles_adsl,2582
 grenfell_cdr_eco,bench_slip_cycles_vdsl,2582
