@@ -81,4 +81,8 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.3``              route          4927c5f    +0.466 / +4.356 / +2.546  0     +0.155 at ff 0          0     51.1% of 4.98 mm²
 ``release-1.3``              sign-off, PASS 7ddb3e2    +0.614 / +4.344 / +4.344  0     +0.143 at ff 0          0     51.1% of 4.98 mm²
 ``release-1.3``              clean, PASS    ea89bb4    +0.614 / +4.344 / +4.344  0     +0.143 at ff 0          0     51.1% of 4.98 mm²
+``release-1.4``              simulation     08ac464    -                         -     -            -          -     mode changes drift the FIFO fills
+``release-1.4``              simulation     5eeefd3    -                         -     -            -          -     minimum latency fails at change 1
+``release-1.4``              sign-off, part 74f9459    +0.775 / +6.097 / +5.054  0     +0.122 at ff -          -     seven groups pass
+``release-1.4``              sign-off, PASS 88941db    +0.775 / +6.097 / +5.054  0     +0.122 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

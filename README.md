@@ -10,25 +10,25 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.3 is commit ea89bb4 (the release run's commit), laid out anew by
-the flow from rtl/, which now carries
-release 1.2's RTL patch and placement fix beside two mends of the reset
-crossings (runs/release-1.3.rst). A reset of one domain alone used to
-clear both ends of each converter FIFO asynchronously, so the NCO, the framer,
-the resamplers and their clock gates, and the transmit converter register,
-could sample an end that changed between their edges. Each FIFO end now takes
-its own domain's reset asynchronously and the other domain's at its own clock
-edges. `irq`, registered on `aclk` from a request that the core clears only
-at its first edges after a core reset, showed the state from before that
-reset; it is now held low until the core has left its reset. The reset
-exceptions of the constraints are narrowed to the reset synchronizers and the
-clock muxes' registers. The whole sign-off of the new layout gives SIGNOFF
-PASS, and every own check passes. Since the flow places every input's buffer
-at its pin, the `adc_data` capacitance target that release 1.2 left open is
-met. Later commits change records and documents, give checks.mk one patch
-command, and make the final stage stop if its routes still break a limit
-after three further repairs; `make route` rebuilds the release's final DEF
-unchanged (runs/release-1.3.rst).
+Release 1.4 is laid out anew by the flow from rtl/ (runs/release-1.4.rst).
+It mends release 1.3's handling of a mode change under traffic, which could
+overflow the receive FIFO or run the transmit FIFO empty at a change to
+VDSL2. Each converter FIFO counted the sample clock's edges in
+the core through a toggle, and two edges that fell while the core clock
+stopped in a change to ADSL2+ left the toggle where it was, so the FIFO fills
+drifted over repeated changes. The edges now cross as a two-bit Gray count.
+In the minimum-latency setting the hold alone emptied the transmit FIFO, so
+the core now tops it up before the hold and gives the extra pulls back
+afterwards, and the transmit resampler keeps writing it during the hold.
+`make mode-change` changes the mode 60 times each way at drawn phases in both
+FIFO settings; release 1.3's handling fails it. The whole sign-off of the new
+layout gives SIGNOFF PASS.
+
+Release 1.3 is commit ea89bb4 (runs/release-1.3.rst): release 1.2's RTL patch
+and placement fix, laid out anew, beside two mends of the reset crossings
+(each converter FIFO end takes its own domain's reset asynchronously and the
+other domain's at its own clock edges, and `irq` is held low until the core
+has left its reset) and the narrowed reset exceptions.
 
 Release 1.2 is commit 1ab4154, a functional ECO on release 1.1's routed
 database (runs/release-1.2.rst): a mode change that stops a pass clears the
@@ -52,69 +52,66 @@ signoff`; its hand-off record is runs/handoff.rst at that commit.
 Figures come from the runs named in [runs/](runs/README.rst). Routed timing,
 power and the function figures are the sign-off's own on the routed and
 extracted layout, from `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
-7ddb3e2 (record `release-1.3`), and the own checks' figures come from the
-same run. The release run, `make signoff SIGNOFF_FLAGS="-j 8 --release"` from
-a shallow clone of ea89bb4 with an empty build folder and HOME, gave SIGNOFF
-PASS (30 passed, record 19 of 19), every figure of the record run, the same
-DEF and database, every own check passing and exit status 0, in 92 minutes
-beside a CI run. Figures that touch the memories rest on their typical-only views and
-are estimates. Release 1.2's figure stands in brackets where it differs.
+88941db in a clean clone (record `release-1.4`), and the own checks' figures
+come from the same run. Three own checks of that run failed on listings that
+the mend had moved (runs/release-1.4.rst); 58e779f mends them, and they pass
+since. Figures that touch the memories rest on their
+typical-only views and are estimates. Release 1.3's figure stands in brackets
+where it differs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Power, workload run in `vdsl` at tt (goal) | at most 55.0 mW | 49.4 mW (48.8) (estimate) | `release-1.3`, make signoff --record at 7ddb3e2 |
-| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.614 ns at ss, +3.687 at tt, +4.423 at ff (+0.418, +3.284, +4.386) | `release-1.3`, the same run |
-| Setup, `adsl` (25.161 ns) | WNS at least 0 | +4.344 ns at ss (+6.084) | `release-1.3`, the same run |
-| Setup, `shift` (40 ns) | WNS at least 0 | +4.344 ns at ss (+5.334) | `release-1.3`, the same run |
-| Hold, every mode | at least 0 | +0.655 ns at ss, +0.287 at tt, +0.143 at ff (+0.557, +0.243, +0.129) | `release-1.3`, the same run |
-| Clock-gate enable setup at ss | at least 0 | +1.771 ns `vdsl`, +8.276 `adsl`, +23.396 `shift`, 160 gate cells | `release-1.3`, make route-reports in the same run |
-| Insertion delay through the rate mux | at most 3.5 ns | 3.252 ns latest at ss in `vdsl`, 3.241 ns in `adsl`; 1.762 ns at tt, 1.171 ns at ff | `release-1.3`, make clock-tree in the same run |
-| Skew per domain | at most 0.6 ns | 0.450 ns core, 0.357 ns sample, 0.259 ns `aclk` at ss | `release-1.3`, the same |
-| Router markers, DRC, LVS, antenna | clean | none, 0 DRC markers, LVS clean, no antenna violation | `release-1.3`, the same run |
-| Slew, capacitance, fanout | within the limits | all pins; the worst slew was 1.521 ns against 1.5 in the first sign-off of the layout, mended in the final stage | `release-1.3`, the same run |
-| Static IR drop | 3% per rail | 0.05% (0.90 mV) (estimate) | `release-1.3`, the same run |
-| Cells | about 37,000 | 36,234 synthesized, 43,227 placed | `release-1.3`, the same run |
-| Die area (goal) | at most 5,178,100 µm² | 5,177,217 µm², release 1.1's outline | `release-1.3`, the same run |
-| `adc_data` pin capacitance | at most 5 fF at ss, tt and ff | 4.24 to 4.44 fF on all 16 pins, each buffer 19.44 µm from its pin (6.44 fF on `adc_data[6]`) | `release-1.3`, make port-capacitance and port-buffers in the same run |
-| Reset of one domain in mid-traffic | `rx_fifo_valid`, `tx_pull`, `ifft_ready` and `dac_load` change only at edges of their own clocks; `irq` low after a core reset | 11 of 11 runs pass (afe and core resets between edges in both modes, irq through 15 core resets a mode, power-up from 7 start states); 9 of 11 fail on release 1.2's wiring | make reset-crossing and its bad input in the same run |
-| Reset structure | no register that a reset clears asynchronously feeds a register, gate enable or memory pin that the reset does not clear | holds on 7,085 sinks; release 1.2's netlist fails with 73 groups | make review-cases and reset-structure-release-1.2 in the same run |
-| Stopped pass, CORDIC stage gates | closed after the restart | none of the 20 gate cells toggles from the restart to the next bus turn; 41.5 mW in that 120 ns window (41.3) (estimate) | make stopped-pass-power and stopped-pass-gates in the same run |
-| Restart assertion | fails on release 1.1's engine, passes on rtl/ | 14 of 14 runs as listed | make rtl-checks in the same run |
-| Equivalence | the sign-off's `equiv` and `rtl` | pass | `release-1.3`, the same run |
-| Scan chains | 8, balanced within 5% | 8 of 874 or 875 registers, 6,998 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make check-scan, scan-shift and scan-shift-gate in the same run |
-| Coverage | 90% of lines and branches | 98.51% of lines, 97.57% of branches | `release-1.3`, the same run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20; survivors 32, 94, 101 and 110, release 1.2's edits (110 is release 1.2's 109) (runs/bench-mutants.rst) | `release-1.3`, the same run |
-| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `release-1.3`, the same run |
-| Bin to equalized tone | at most 10 cycles | 8 | `release-1.3`, the same run |
-| Pass, all 2,560 coefficients, `vdsl` and `adsl` | at most 3,000 cycles | 2,582 in each | `release-1.3`, the same run |
+| Power, workload run in `vdsl` at tt (goal) | at most 55.0 mW | 49.4 mW (estimate) | `release-1.4`, make signoff --record at 88941db |
+| Setup, `vdsl` (12.5805 ns) | WNS at least 0 | +0.775 ns at ss, +3.586 at tt, +4.460 at ff (+0.614, +3.687, +4.423) | `release-1.4`, the same run |
+| Setup, `adsl` (25.161 ns) | WNS at least 0 | +6.097 ns at ss (+4.344) | `release-1.4`, the same run |
+| Setup, `shift` (40 ns) | WNS at least 0 | +5.054 ns at ss (+4.344) | `release-1.4`, the same run |
+| Hold, every mode | at least 0 | +0.494 ns at ss, +0.231 at tt, +0.122 at ff (+0.655, +0.287, +0.143) | `release-1.4`, the same run |
+| Clock-gate enable setup at ss | at least 0 | +1.319 ns `vdsl`, +7.823 `adsl`, +24.130 `shift`, 166 gate cells | `release-1.4`, make route-reports in the same run |
+| Insertion delay through the rate mux | at most 3.5 ns | 3.336 ns latest at ss in `vdsl` and `adsl`; 1.800 ns at tt, 1.200 ns at ff (3.252 at ss) | `release-1.4`, make clock-tree in the same run |
+| Skew per domain | at most 0.6 ns | 0.564 ns core, 0.453 ns sample, 0.191 ns `aclk` at ss (0.450, 0.357, 0.259) | `release-1.4`, the same |
+| Router markers, DRC, LVS, antenna | clean | none, 0 DRC markers, LVS clean, no antenna violation | `release-1.4`, the same run |
+| Slew, capacitance, fanout | within the limits | all pins | `release-1.4`, the same run |
+| Static IR drop | 3% per rail | 0.05% (0.89 mV) (estimate) | `release-1.4`, the same run |
+| Cells | about 37,000 | 35,997 synthesized, 43,131 placed | `release-1.4`, the same run |
+| Die area (goal) | at most 5,178,100 µm² | 5,176,547 µm² | `release-1.4`, the same run |
+| `adc_data` pin capacitance | at most 5 fF at ss, tt and ff | 4.3 to 4.4 fF on all 16 pins, each buffer within 20 µm of its pin | `release-1.4`, make port-capacitance and port-buffers in the same run |
+| Mode change under traffic | every converter sample once, ERRORS bits 3:0 at 0 after each change | 480 of 480 changes at drawn phases in both FIFO settings; receive writer at most 14 of 16 entries, transmit reader at least 3; release 1.3's handling fails all 4 runs | make mode-change and mode-change-bad in the same run |
+| Reset of one domain in mid-traffic | `rx_fifo_valid`, `tx_pull`, `ifft_ready` and `dac_load` change only at edges of their own clocks; `irq` low after a core reset | 11 of 11 runs pass; release 1.2's wiring fails | make reset-crossing and its bad input |
+| Reset structure | no register that a reset clears asynchronously feeds a register, gate enable or memory pin that the reset does not clear | holds on 7,100 sinks; release 1.2's wiring fails with 93 groups | make reset-structure and reset-structure-release-1.2 at 58e779f |
+| Stopped pass, CORDIC stage gates | closed after the restart | none of the 20 gate cells toggles from the restart to the next bus turn; 41.6 mW in that 120 ns window (estimate) | make stopped-pass-power and stopped-pass-gates in the same run |
+| Restart assertion | fails on release 1.1's engine, passes on rtl/ | 14 of 14 runs as listed | make rtl-checks at 58e779f |
+| Equivalence | the sign-off's `equiv` and `rtl` | pass | `release-1.4`, the same run |
+| Scan chains | 8, balanced within 5% | 8 of 876 or 877 registers, 7,013 in all; shift simulation passes, also with extracted delays at ss, tt and ff | make check-scan, scan-shift and scan-shift-gate in the same run |
+| Coverage | 90% of lines and branches | 98.53% of lines, 97.46% of branches | `release-1.4`, the same run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 31, 98 and 108, release 1.3's 32, 101 and 110 (runs/bench-mutants.rst) | `release-1.4`, the same run |
+| Throughput | at least 1000 tones per 1,000 cycles | 1000 | `release-1.4`, the same run |
+| Bin to equalized tone | at most 10 cycles | 8 | `release-1.4`, the same run |
+| Pass, all 2,560 coefficients, `vdsl` and `adsl` | at most 3,000 cycles | 2,582 in each | `release-1.4`, the same run |
 | Pilot bin to new NCO increment | at most 14 cycles | 10, both modes | make pilot-latency in the same run |
 | Clock switch under traffic | no pulse under 6.29 ns, no lost or repeated transfer | RTL: shortest 6.290 ns; routed netlist with extracted delays at ss, tt and ff: none lost or repeated, no phase shorter than the running clock's own (open, see below) | make clock-switch and clock-switch-gate in the same run |
 | Converter FIFO latency | the interface rule | within it | make fifo-latency in the same run |
 | Clock-gate enables | open wherever a group's registers must change | no assertion fails in the bench's 11 runs; both bad inputs fail | make enable-assertions in the same run |
-| No unknown control output after reset | none | none, also with `aresetn` released 400 ns before `core_rst_n` (`irq` unknown with release 1.2's wiring) | make four-state and four-state-bus-first in the same run |
+| No unknown control output after reset | none | none, also with `aresetn` released 400 ns before `core_rst_n` | make four-state and four-state-bus-first in the same run |
 | Review cases S1 to S5, V2, V4 | pass | all pass | make review-cases in the same run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-reference model (model/), the RTL of release 1.3 (release 1.1's with release
-1.2's patch and the reset crossing mends), the locked testbench, which passes
-unchanged on the RTL and the routed netlist, constraints for the three modes
-with the narrowed reset exceptions, the flow from synthesis to a routed GDS,
-and the hand-off views (committed under views/, rebuilt from the layout). The
-whole sign-off gives SIGNOFF PASS and every own check passes. The design
-review rows R1 to R4 in doc/design_review.rst give the reset faults, their
-fixes and their tests. The causes, runs and before-and-after table are in
-runs/release-1.3.rst. Release 1.2's open `adc_data` capacitance row is closed
-by the new layout, and the 15 `fft` inputs whose buffers stood far inside the
-core now drive buffers 20.8 to 21.7 µm from their pins.
+reference model (model/), the RTL of release 1.4 (release 1.3's with the
+mode-change mend), the locked testbench, which passes unchanged on the RTL
+and the routed netlist, constraints for the three modes, the flow from
+synthesis to a routed GDS, and the hand-off views (committed under views/,
+rebuilt from the layout). The design review rows M1 and M2 in
+doc/design_review.rst give the mode-change faults, their fixes and their
+tests, beside release 1.3's reset rows R1 to R4. The causes, runs and
+before-and-after table are in runs/release-1.4.rst.
 
 Open:
 
 - Release 1.2's ECO-only checks (the frozen table, the splice and DEF and GDS
   comparisons, the rotation engine proof against release 1.1's engine) run at
-  commit 1ab4154 and were not run on release 1.3, which is laid out anew. The
-  proof shares the two copies' CORDIC and multiplier next values where their
+  commit 1ab4154 and were not run on releases 1.3 and 1.4, which are laid
+  out anew. The proof shares the two copies' CORDIC and multiplier next values where their
   inputs are equal (eco/proof/share.tcl), since the induction over both whole
   datapaths did not finish.
 - The reset tests are zero-delay simulations and a structural check: they
@@ -126,15 +123,22 @@ Open:
   qualified by cleared control.
 - The equivalence tool of tools/ gives no answer on routed netlists; the
   sign-off's `equiv` and `rtl` checks stand for it.
-- Mutant survivor 32 is proved with `scan_en` held low only. Survivors 101's
-  and 18's proofs join at the top by argument, not by a solver run
-  (runs/bench-mutants.rst). Survivor 94's harness clocks the mutant FIFO's
-  entries from the source FIFO's entry gate.
+- Mutant survivor 31 is proved with `scan_en` held low only. Survivor 98's
+  and release 1.1's survivor 18's proofs join at the top by argument, not by
+  a solver run (runs/bench-mutants.rst); survivor 18's proof was not run
+  again on release 1.4.
+- The mode-change bench is a zero-delay RTL simulation over drawn phases
+  (480 changes in `make mode-change`, 2,400 more in seeds 3 to 8), not a
+  proof. Its tightest margin is the receive FIFO in the elastic setting,
+  whose writer saw 14 of its 16 entries. Neighbours that stall across a
+  change (`rxs_ready` low, the IFFT not offering) can still set a FIFO error
+  bit, as they can outside a change. The transmit top-up lengthens a change
+  by up to 16 old-clock cycles before `mode_ack`.
 - The receive framer's registers run through the coefficient load behind the
   receive control gate. The loop filter, the register file's access data
   registers and the transmit FIFO's write pointers keep their unit gates.
-- The sign-off refuses `--release` together with `--record`; release 1.3's
-  figures come from a `--record` run, and no `--release` run of it was made.
+- The sign-off refuses `--release` together with `--record`; release 1.4's
+  figures come from a `--record` run.
 - The clock-switch pulse limit on the routed netlist: the check holds each
   phase to 6.29 ns or to the running clock's own phase, whichever is
   shorter (runs/gate-level-checks.rst).
@@ -158,11 +162,11 @@ the review cases and the model's review (with the reset structure check), the
 reset structure check on its hand-written bad netlist and on release 1.2's
 reset wiring, and the project's own checks (`make checks`: clock switch,
 pilot latency, four-state, converter FIFO latency, the locked bench's runs
-with the clock-gating assertions in force, the reset crossing runs and the
-four-state run with the bus reset released first) with their self-test on
-bad inputs, and the restart runs of the rotation engine
-(`make restart-checks`). It passed in 19.0 minutes on 4 threads in a clean
-clone of commit ea89bb4 with an empty HOME, beside the release run.
+with the clock-gating assertions in force, the reset crossing runs, the
+four-state run with the bus reset released first and the mode-change runs)
+with their self-test on bad inputs, and the restart runs of the rotation
+engine (`make restart-checks`). It passed in 20.0 minutes on 4 threads in a
+clean clone of commit 24ed406 with an empty HOME, beside the record run.
 
 `make signoff` builds the layout through the flow (every stage to GDS) and
 the hand-off, runs the project's own checks, then the whole sign-off
