@@ -85,4 +85,5 @@ Record                       Stage reached  Commit     WNS                      
 ``release-1.4``              simulation     5eeefd3    -                         -     -            -          -     minimum latency fails at change 1
 ``release-1.4``              sign-off, part 74f9459    +0.775 / +6.097 / +5.054  0     +0.122 at ff -          -     seven groups pass
 ``release-1.4``              sign-off, PASS 88941db    +0.775 / +6.097 / +5.054  0     +0.122 at ff 0          0     51.1% of 4.98 mm²
+``release-1.4``              clean, PASS    7340d7c    +0.775 / +6.097 / +5.054  0     +0.122 at ff 0          0     51.1% of 4.98 mm²
 ============================ ============== ========== ========================= ===== ============ ========== ===== ===================

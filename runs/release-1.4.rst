@@ -186,6 +186,23 @@ and the stopped pass (41.56 mW in its window, no twiddle stage gate toggling).
 The survivors of the mutant draw are 31, 98 and 108, release 1.3's 32, 101
 and 110 (runs/bench-mutants.rst).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --release"`` in a shallow clone of 7340d7c
+with an empty build folder and an empty HOME took 96 minutes and ended with
+exit status 0. It gave SIGNOFF PASS with 31 checks passed, ``lock`` 3 of 3 and
+``record`` 19 of 19 among them::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS grenfell_cdr: 31 passed; not applicable: frozen, levels, faults
+
+136 of its 137 report figures equal the record run's (the one that differs is
+the simulator's wall time, 16.3 against 11.1 s), and the final DEF, database
+and synthesized netlist have the record run's SHA-256 (``ae0c111f…``,
+``fd962f91…``, ``a02e22b6…``). Every own check passed, among them the three
+that failed in the record run, and git status was clean afterwards.
+
 Not checked
 -----------
 

@@ -10,7 +10,8 @@ sample slips. It is implemented flat in sky130hd at 79.488 MHz with seven
 
 <img src="doc/layout.png" width="480" alt="routed layout: three macros along the north edge, three along the south edge, one in the central band">
 
-Release 1.4 is laid out anew by the flow from rtl/ (runs/release-1.4.rst).
+Release 1.4 is commit 7340d7c (the release run's commit), laid out anew by
+the flow from rtl/ (runs/release-1.4.rst).
 It mends release 1.3's handling of a mode change under traffic, which could
 overflow the receive FIFO or run the transmit FIFO empty at a change to
 VDSL2. Each converter FIFO counted the sample clock's edges in
@@ -22,7 +23,7 @@ the core now tops it up before the hold and gives the extra pulls back
 afterwards, and the transmit resampler keeps writing it during the hold.
 `make mode-change` changes the mode 60 times each way at drawn phases in both
 FIFO settings; release 1.3's handling fails it. The whole sign-off of the new
-layout gives SIGNOFF PASS.
+layout gives SIGNOFF PASS, and in the release run every own check passes.
 
 Release 1.3 is commit ea89bb4 (runs/release-1.3.rst): release 1.2's RTL patch
 and placement fix, laid out anew, beside two mends of the reset crossings
@@ -54,8 +55,12 @@ power and the function figures are the sign-off's own on the routed and
 extracted layout, from `make signoff SIGNOFF_FLAGS="-j 8 --record"` at
 88941db in a clean clone (record `release-1.4`), and the own checks' figures
 come from the same run. Three own checks of that run failed on listings that
-the mend had moved (runs/release-1.4.rst); 58e779f mends them, and they pass
-since. Figures that touch the memories rest on their
+the mend had moved (runs/release-1.4.rst); 58e779f mends them. The release
+run, `make signoff SIGNOFF_FLAGS="-j 8 --release"` from a shallow clone of
+7340d7c with an empty build folder and HOME, gave SIGNOFF PASS (31 passed,
+`lock` and `record` 19 of 19 among them), every figure of the record run but
+the simulator's wall time, the same DEF, database and synthesized netlist,
+every own check passing and exit status 0, in 96 minutes. Figures that touch the memories rest on their
 typical-only views and are estimates. Release 1.3's figure stands in brackets
 where it differs.
 
