@@ -187,26 +187,42 @@ RESET_RUN_power_up_ones := +case=power_up +mode=adsl $(SIMULATION_START_ONES)
 $(foreach seed,1 2 3 4 5 6,$(eval RESET_RUN_power_up_seed$(seed) := +case=power_up +mode=adsl \
   $(call simulation_start_random,$(seed))))
 
-# one run, which passes on its own closing line with no failure and no assertion or simulator error
-# $(call reset_crossing_one,folder,name)
-reset_crossing_one = timeout $(CHECK_SECONDS) $(1)/obj/sim $(RESET_RUN_$(2)) > $(1)/$(2).log 2>&1 < /dev/null; \
-  status=$$?; \
-  if [ $$status -eq 0 ] && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1 | grep -q ' 0 failed$$' \
+# One bench run, which passes on its own closing line with no failure, exit 0 and
+# no assertion or simulator error. Its verdict and time go to its .result file,
+# with the lines that match the detail pattern and the run's failed verdicts
+# where it fails. $(call bench_run,folder,name,plusargs,detail pattern)
+bench_run = start=$$(date +%s); \
+  timeout $(CHECK_SECONDS) $(1)/obj/sim $(3) > $(1)/$(2).log 2>&1 < /dev/null; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1); \
+  if [ $$status -eq 0 ] && echo "$$closing" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
     && ! grep -Eq '%Error|Assertion failed' $(1)/$(2).log; then \
-    passed=$$((passed+1)); echo "pass $(2) ($(strip $(RESET_RUN_$(2))))"; \
+    echo "pass $(2) ($(strip $(3))): $$closing, $$seconds s"; \
   else \
-    failed=$$((failed+1)); echo "FAIL $(2) ($(strip $(RESET_RUN_$(2))), exit $$status, see $(1)/$(2).log)"; \
-    { grep -E '^(violation|setup) |%Error|Assertion failed' $(1)/$(2).log | head -20; \
-      grep -E '^FAIL ' $(1)/$(2).log; } | sed 's/^/  /'; \
-  fi;
+    echo "FAIL $(2) ($(strip $(3)), exit $$status, $${closing:-no closing line}, $$seconds s, see $(1)/$(2).log)"; \
+    { grep -E '%Error|Assertion failed' $(1)/$(2).log | head -5; \
+      grep -E '$(4)' $(1)/$(2).log | head -20; \
+      awk '/^(pass|FAIL) / { block = block $$0 "\n"; next } /^[0-9]+ passed, [0-9]+ failed$$/ { printf "%s", block; exit } \
+        { block = "" }' $(1)/$(2).log | grep '^FAIL '; } | sed 's/^/  /'; \
+  fi > $(1)/$(2).result
+
+# Every run side by side, then their verdicts in order and the closing line.
+# $(call bench_runs,folder,names,plusargs variable prefix,detail pattern)
+define bench_runs
+	rm -f $(1)/*.result
+	@$(foreach run,$(2),( $(call bench_run,$(1),$(run),$($(3)$(run)),$(4)) ) & ) wait
+	@cat $(foreach run,$(2),$(1)/$(run).result) > $(1)/run.log; \
+	passed=$$(grep -c '^pass ' $(1)/run.log); \
+	echo "$$passed passed, $$(( $(words $(2)) - passed )) failed" >> $(1)/run.log
+	@cat $(1)/run.log
+	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1 | grep -q ' 0 failed$$'
+endef
+
+RESET_CROSSING_DETAIL := ^(violation|setup)[[:space:]]
 
 define reset_crossing_run
 	$(call simulate_build_assertions,$(1),reset_crossing_tb,$(2) $(RESET_CROSSING_BENCH))
-	@passed=0; failed=0; \
-	{ $(foreach run,$(RESET_CROSSING_RUNS),$(call reset_crossing_one,$(1),$(run))) } > $(1)/run.log; \
-	echo "$$passed passed, $$failed failed" >> $(1)/run.log
-	@cat $(1)/run.log
-	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1 | grep -q ' 0 failed$$'
+	$(call bench_runs,$(1),$(RESET_CROSSING_RUNS),RESET_RUN_,$(RESET_CROSSING_DETAIL))
 endef
 
 reset-crossing:
@@ -273,45 +289,18 @@ MODE_CHANGE_RUNS := elastic_1 elastic_2 minimum_1 minimum_2
 checks: mode-change
 CHECK_BAD_INPUTS += mode-change-bad
 
-mode_change_args = +setting=$(word 1,$(subst _, ,$(1))) +seed=$(word 2,$(subst _, ,$(1))) +changes=$(MODE_CHANGE_COUNT)
-
-# One run, which passes on its own closing line with no failure and no assertion
-# or simulator error. The run's verdict and time go to its .result file.
-# $(call mode_change_one,folder,run)
-mode_change_one = start=$$(date +%s); \
-  timeout $(CHECK_SECONDS) $(1)/obj/sim $(call mode_change_args,$(2)) > $(1)/$(2).log 2>&1 < /dev/null; status=$$?; \
-  seconds=$$(( $$(date +%s) - start )); \
-  closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1); \
-  if [ $$status -eq 0 ] && echo "$$closing" | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
-    && ! grep -Eq '%Error|Assertion failed' $(1)/$(2).log; then \
-    echo "pass $(2) ($(call mode_change_args,$(2))): $$closing, $$seconds s"; \
-  else \
-    echo "FAIL $(2) ($(call mode_change_args,$(2)), exit $$status, $${closing:-no closing line}, $$seconds s, see $(1)/$(2).log)"; \
-    { grep -E '%Error|Assertion failed' $(1)/$(2).log | head -5; \
-      grep -E '^change .* failures? \(' $(1)/$(2).log | head -10; \
-      awk '/^(pass|FAIL) / { block = block $$0 "\n"; next } /^[0-9]+ passed, [0-9]+ failed$$/ { printf "%s", block; exit } \
-        { block = "" }' $(1)/$(2).log | grep '^FAIL '; } | sed 's/^/  /'; \
-  fi > $(1)/$(2).result
-
-# every run side by side, then their verdicts in order and the closing line
-define mode_change_runs
-	rm -f $(1)/*.result
-	@$(foreach run,$(MODE_CHANGE_RUNS),( $(call mode_change_one,$(1),$(run)) ) & ) wait
-	@cat $(foreach run,$(MODE_CHANGE_RUNS),$(1)/$(run).result) > $(1)/run.log; \
-	passed=$$(grep -c '^pass ' $(1)/run.log); \
-	echo "$$passed passed, $$(( $(words $(MODE_CHANGE_RUNS)) - passed )) failed" >> $(1)/run.log
-	@cat $(1)/run.log
-	@grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/run.log | tail -1 | grep -q ' 0 failed$$'
-endef
+$(foreach run,$(MODE_CHANGE_RUNS),$(eval MODE_CHANGE_RUN_$(run) := +setting=$(word 1,$(subst _, ,$(run))) \
+  +seed=$(word 2,$(subst _, ,$(run))) +changes=$(MODE_CHANGE_COUNT)))
+MODE_CHANGE_DETAIL := ^change .* failures? \(
 
 mode-change:
 	$(call simulate_build_assertions,$(MODE_CHANGE_DIR),mode_change_tb,$(CHECK_RTL) $(MODE_CHANGE_BENCH))
-	$(call mode_change_runs,$(MODE_CHANGE_DIR))
+	$(call bench_runs,$(MODE_CHANGE_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
 
 mode-change-bad:
 	$(call patched_rtl,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_BAD_PATCH))
 	$(call simulate_build_assertions,$(MODE_CHANGE_BAD_DIR),mode_change_tb,$(call patched_files,$(MODE_CHANGE_BAD_DIR)) $(MODE_CHANGE_BENCH))
-	$(call mode_change_runs,$(MODE_CHANGE_BAD_DIR))
+	$(call bench_runs,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
 
 # Scan shift through every chain of the routed netlist. It needs the final layout, so it
 # stays out of checks and checks-selftest, which CI runs after placement only.
