@@ -190,8 +190,8 @@ $(foreach seed,1 2 3 4 5 6,$(eval RESET_RUN_power_up_seed$(seed) := +case=power_
 # One bench run, which passes on its own closing line with no failure, exit 0 and
 # no assertion or simulator error. Its verdict and time go to its .result file,
 # with the lines that match the detail pattern and the run's failed verdicts
-# where it fails. $(call bench_run,folder,name,plusargs,detail pattern)
-bench_run = start=$$(date +%s); \
+# where it fails. $(call plusarg_run,folder,name,plusargs,detail pattern)
+plusarg_run = start=$$(date +%s); \
   timeout $(CHECK_SECONDS) $(1)/obj/sim $(3) > $(1)/$(2).log 2>&1 < /dev/null; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
   closing=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1)/$(2).log | tail -1); \
@@ -207,10 +207,10 @@ bench_run = start=$$(date +%s); \
   fi > $(1)/$(2).result
 
 # Every run side by side, then their verdicts in order and the closing line.
-# $(call bench_runs,folder,names,plusargs variable prefix,detail pattern)
-define bench_runs
+# $(call plusarg_runs,folder,names,plusargs variable prefix,detail pattern)
+define plusarg_runs
 	rm -f $(1)/*.result
-	@$(foreach run,$(2),( $(call bench_run,$(1),$(run),$($(3)$(run)),$(4)) ) & ) wait
+	@$(foreach run,$(2),( $(call plusarg_run,$(1),$(run),$($(3)$(run)),$(4)) ) & ) wait
 	@cat $(foreach run,$(2),$(1)/$(run).result) > $(1)/run.log; \
 	passed=$$(grep -c '^pass ' $(1)/run.log); \
 	echo "$$passed passed, $$(( $(words $(2)) - passed )) failed" >> $(1)/run.log
@@ -222,7 +222,7 @@ RESET_CROSSING_DETAIL := ^(violation|setup)[[:space:]]
 
 define reset_crossing_run
 	$(call simulate_build_assertions,$(1),reset_crossing_tb,$(2) $(RESET_CROSSING_BENCH))
-	$(call bench_runs,$(1),$(RESET_CROSSING_RUNS),RESET_RUN_,$(RESET_CROSSING_DETAIL))
+	$(call plusarg_runs,$(1),$(RESET_CROSSING_RUNS),RESET_RUN_,$(RESET_CROSSING_DETAIL))
 endef
 
 reset-crossing:
@@ -295,12 +295,12 @@ MODE_CHANGE_DETAIL := ^change .* failures? \(
 
 mode-change:
 	$(call simulate_build_assertions,$(MODE_CHANGE_DIR),mode_change_tb,$(CHECK_RTL) $(MODE_CHANGE_BENCH))
-	$(call bench_runs,$(MODE_CHANGE_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
+	$(call plusarg_runs,$(MODE_CHANGE_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
 
 mode-change-bad:
 	$(call patched_rtl,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_BAD_PATCH))
 	$(call simulate_build_assertions,$(MODE_CHANGE_BAD_DIR),mode_change_tb,$(call patched_files,$(MODE_CHANGE_BAD_DIR)) $(MODE_CHANGE_BENCH))
-	$(call bench_runs,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
+	$(call plusarg_runs,$(MODE_CHANGE_BAD_DIR),$(MODE_CHANGE_RUNS),MODE_CHANGE_RUN_,$(MODE_CHANGE_DETAIL))
 
 # Scan shift through every chain of the routed netlist. It needs the final layout, so it
 # stays out of checks and checks-selftest, which CI runs after placement only.
