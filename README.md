@@ -170,8 +170,8 @@ pilot latency, four-state, converter FIFO latency, the locked bench's runs
 with the clock-gating assertions in force, the reset crossing runs, the
 four-state run with the bus reset released first and the mode-change runs)
 with their self-test on bad inputs, and the restart runs of the rotation
-engine (`make restart-checks`). It passed in 20.0 minutes on 4 threads in a
-clean clone of commit 24ed406 with an empty HOME, beside the record run.
+engine (`make restart-checks`). It passed in 19.5 minutes on 4 threads in a
+clean clone of commit 272ddb1 with an empty HOME.
 
 `make signoff` builds the layout through the flow (every stage to GDS) and
 the hand-off, runs the project's own checks, then the whole sign-off
